@@ -8,6 +8,26 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
 
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# Nets that the detailed router took off their guides can break the antenna
+# rule again. Diodes go in and the router runs again until the check is
+# clean.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+  repair_antennas $antenna_master
+  detailed_route -output_drc $report_dir/finish_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+check_antennas -report_file $report_dir/antenna_routed.txt
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
@@ -29,9 +49,6 @@ write_def $build_dir/final.def
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
-
-set report_dir $build_dir/reports
-file mkdir $report_dir
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules

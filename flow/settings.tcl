@@ -242,13 +242,13 @@ set hold_margin          0.05
 set min_routing_layer    Metal2
 set max_routing_layer    Metal5
 # Light adjustments: the tag and store column against the notch leaves
-# Metal2 and Metal4 no way past it but its sides, and heavier ones (0.65 on
-# Metal2, 0.5 on Metal3) overflowed there by over 20,000 gcell tracks.
+# Metal2 to Metal4 no way past it but its sides, and with 0.65 on Metal2 and
+# 0.5 on Metal3 a short global route left a total overflow of 22,487 there.
 set layer_adjustment     {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set antenna_master       sg13g2_antennanp
 set antenna_iterations   5
-# The first routed run held about 115 markers from its 12th pass to its
-# 18th and ended clean after its 20th, so the router keeps its default limit.
+# The first routed run held 97 to 136 markers from its 11th pass to its
+# 18th and ended clean after its 33rd, so the router keeps its default limit.
 set route_end_iteration  64
 
 # -----------------------------------------------------------------------------

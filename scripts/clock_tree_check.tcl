@@ -169,6 +169,32 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# On a routed net every wire must also be drawn at twice the width, except
+# stubs of up to one row height where the router reaches a pin. Spacing is
+# left to the router, which keeps the rule's spacing for a net that has one.
+proc narrow_wires {net} {
+  global row_height
+  set narrow {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $narrow }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      set length [um [expr {max([$box getDX], [$box getDY])}]]
+      if {min([$box getDX], [$box getDY]) < 2 * [$layer getWidth] && $length > $row_height} {
+        lappend narrow [format "%s %.1f um" [$layer getName] $length]
+      }
+    }
+  }
+  return $narrow
+}
+
 foreach port {clk hclk} {
   set level_nets [list [[$block findBTerm $port] getNet]]
   for {set level 0} {$level <= $trunk_levels} {incr level} {
@@ -187,8 +213,19 @@ foreach port {clk hclk} {
           }
         }
       }
-      set state [expr {$short eq "" ? "[$rule getName]" : "short on $short"}]
+      if {$rule eq "NULL"} {
+        set state "no rule"
+      } elseif {[llength $short]} {
+        set state "[$rule getName] under twice the minimum on $short"
+      } else {
+        set state [$rule getName]
+      }
       judge [expr {$short eq ""}] [format "clock rule      %-4s level %d %s %s" $port $level [$net getName] $state]
+      if {$routed} {
+        set narrow [narrow_wires $net]
+        judge [expr {![llength $narrow]}] [format "clock width     %-4s level %d %s %d narrow wires %s" \
+          $port $level [$net getName] [llength $narrow] [lrange $narrow 0 2]]
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm getIoType] eq "INPUT" && [is_buffer $inst]} { lappend next {*}[output_nets $inst] }

@@ -82,7 +82,7 @@ Each open sign-off item stands in signoff/pending with its figure.
   parasitics only; the cloned geometry clock gates have not been through
   the equivalence check, and 0.15 ns of skew margin is left for routing.
 - Routing and GDS: the earlier netlist of run P5 routed with no violation
-  after 20 detailed-route passes (3 h 18 min) and 70 nets over the antenna
+  after 33 detailed-route passes (3 h 18 min) and 70 nets over the antenna
   ratio (*First clock tree, route and GDS*). On this RTL, global routing of
   T2 was still in overflow after 45 extra FastRoute passes and was
   stopped. There is no routed database or GDS of this RTL and no whole
