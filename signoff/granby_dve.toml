@@ -51,17 +51,33 @@ stage  = "layout"
 reason = "scan flops are swapped in before the grid and the chains are stitched after placement"
 
 # -----------------------------------------------------------------------------
+# Unread inputs
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["rin_data[29]", "rin_data[30]", "rin_data[31]"]
+reason = "rin_data bits 31:29 are reserved and ignored (interface, table 2.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_rsp_data[30]", "fill_rsp_data[31]", "fill_rsp_data[62]", "fill_rsp_data[63]",
+          "fill_rsp_data[94]", "fill_rsp_data[95]", "fill_rsp_data[126]", "fill_rsp_data[127]"]
+reason = "the frame store's texel bits 31 and 30 are ignored (interface, section 2, fill response)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hmastlock"]
+reason = "word registers at word addresses, NONSEQ and SEQ transfers alike, and no use of burst, protection or lock (interface, section 3)"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
-# Shift holds the reset bypass and takes SD at every flop, so the test mode
-# entry comes ahead of the functional ones.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n"]
-reason = "test_mode bypasses the core reset synchronizer in shift"
-
+# Flattening names the handshake, shadow and status registers after the
+# ports of their modules, so the entries name them without hierarchy.
+# Sign-off searches crossings in func only (shift only shifts the chains),
+# so the reset bypass that test_mode selects has no entry of its own.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -70,22 +86,22 @@ reason = "core reset, asserted asynchronously and released through the clk synch
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.commit_request", "u_control.commit_acknowledge"]
+from   = ["commit_request", "commit_acknowledge"]
 reason = "four-phase commit handshake between the fabric and the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.status_request", "u_registers.status_acknowledge"]
+from   = ["status_request", "status_acknowledge"]
 reason = "four-phase status handshake between the core and the fabric"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_registers.shadow*"]
+from   = ["shadow*"]
 reason = "shadow registers are held while the commit request is high and copied by the core after its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.status_data*"]
+from   = ["status_data*"]
 reason = "status word is held while the status request is high and captured by the fabric after its synchronizer"
 
 # -----------------------------------------------------------------------------
