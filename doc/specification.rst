@@ -1034,7 +1034,14 @@ pix_*, scan_out*       bottom                    x 978.72 to 1190.40
 
 Every macro has a 10 um halo, in which the rows are cut and a hard
 placement blockage is placed. Back-to-back pairs are 20 um apart, and the
-tag and store column stands 10 um from the notch edge. A band of five rows
+tag and store column stands 110 um from the notch edge. The 100 um between
+its halo and the notch edge is a routing corridor without rows, from the
+clk trunk corridor at the junction to the top edge: it carries the nets
+from the tag channels down to LR on Metal2 to Metal5. With the column 10 um
+from the notch, these nets could pass only on the column's far side, and
+global routing overflowed there. The Metal5 blockage that holds the trunk
+corridor at the junction ends at the column's halo, so that the rows
+beside the corridor keep their stacked vias. A band of five rows
 along the bottom edge and along the top edge of UL carries no cells, so
 that the wide tap straps of section 8 cover no rail.
 

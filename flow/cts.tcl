@@ -201,6 +201,42 @@ foreach gate $split_gates {
   }
 }
 
+# With the copies on the trunk net the root buffer drove 12 loads, and the
+# copies' test enables put 12 loads on one scan_en net, against the kit's
+# fanout limit of 8 (tree T3). The copies therefore hang on a second root
+# buffer beside the first, driven from the port net, so that they keep
+# their place in the tree (a buffer between the trunk and the copies, tree
+# T5, drove a net across the L and put 0.8 ns on the insertion). The test
+# enables of the copies on a crowded scan_en net get a buffer of their own.
+set gate_roots {}
+array unset split_sce
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master || [[$inst findITerm CLK] getNet] ne $trunk_net} continue
+  lappend gate_roots $inst
+  set sce_net [[$inst findITerm SCE] getNet]
+  if {$sce_net ne "NULL"} { lappend split_sce([$sce_net getName]) [list [get_pins "[$inst getName]/SCE"] {*}[$inst getLocation]] }
+}
+if {[llength $gate_roots]} {
+  set gates_trunk [odb::dbNet_create $block clk_trunk_gates]
+  $gates_trunk setSigType CLOCK
+  trunk_buffer clk_root_gates_buffer [$core xMin] $pin_y $clk_net $gates_trunk
+  foreach inst $gate_roots {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $gates_trunk
+  }
+}
+set sce_buffers 0
+foreach name [array names split_sce] {
+  set loads 0
+  foreach iterm [[$block findNet $name] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {$loads <= $cluster_size} continue
+  lassign [centroid $split_sce($name)] x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap member $split_sce($name) { lindex $member 0 }] \
+    -location [list [um $x] [um $y]] -buffer_name scan_en_split_buffer_$sce_buffers -net_name scan_en_split_$sce_buffers
+  incr sce_buffers
+}
+puts "split gates on the second root buffer: [llength $gate_roots]; scan_en buffers for them: $sce_buffers"
+
 # Tap buffers that landed on a macro or halo go to the nearest free sites.
 detailed_placement
 
@@ -301,14 +337,70 @@ foreach port {clk hclk} {
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+
+# The specification bounds the slew at registers' clock pins at 150 ps at
+# the typical corner. Tree T2 left 13 pins over it there (worst 197 ps) and
+# 20 over 150 ps at the slow corner (worst 210 ps), all on leaf nets, so the
+# slow-corner slew is held under clock_slew_target: a driving clock buffer
+# is swapped for the next larger one, and any other driver (a clock gate) is
+# given a buffer ahead of its loads. This comes ahead of the balance, since
+# a larger leaf buffer makes its registers earlier: after the balance it
+# left the skew at 0.601 ns (tree T6).
+set ::clock_tree_built 1
+source constraints/func.sdc
+
+proc next_size {master} {
+  global clock_buffers
+  set at [lsearch -exact $clock_buffers $master]
+  if {$at < 0 || $at == [llength $clock_buffers] - 1} { return "" }
+  return [lindex $clock_buffers [expr {$at + 1}]]
+}
+
+set slew_fixes 0
+for {set round 0} {$round < $clock_slew_rounds} {incr round} {
+  estimate_parasitics -placement
+  array unset slow_nets
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_target} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { set slow_nets([$net getName]) $net }
+  }
+  foreach name [array names slow_nets] {
+    set net $slow_nets($name)
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger ne ""} {
+      replace_cell [$inst getName] $bigger
+    } else {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $x $y]
+      }
+      lassign [centroid $loads] x y
+      insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [lmap load $loads { lindex $load 0 }] \
+        -location [list [um $x] [um $y]] -buffer_name clk_slew_$slew_fixes -net_name clk_slew_net_$slew_fixes
+    }
+    incr slew_fixes
+  }
+  puts [format "clock slew round %d: %d leaf nets over %.3f ns" $round [array size slow_nets] $clock_slew_target]
+  if {![array size slow_nets]} break
+}
+puts "clock slew fixes $slew_fixes"
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Balance
 # -----------------------------------------------------------------------------
 
 # The builder balances each listed net alone. Every subtree below a tap and
 # every gated tree is therefore delayed at its root, one buffer a round,
 # until its mean sink arrival is within the tolerance of the latest one.
-set ::clock_tree_built 1
-source constraints/func.sdc
 
 proc subtree_sinks {iterm} {
   global clock_gate_master
@@ -326,19 +418,20 @@ proc subtree_sinks {iterm} {
   return $sinks
 }
 
-# A split gate on the trunk net is delayed behind its output, so that the
+# A split gate on a trunk net is delayed behind its output, so that the
 # trunk rule still ends at the tap buffers.
 set roots {}
-foreach tap [concat $tap_nets clk_trunk] {
+set gate_taps [expr {[$block findNet clk_trunk_gates] ne "NULL" ? {clk_trunk clk_trunk_gates} : {clk_trunk}}]
+foreach tap [concat $tap_nets $gate_taps] {
   foreach iterm [[$block findNet $tap] getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    if {$tap eq "clk_trunk" && [[$inst getMaster] getName] ne $clock_gate_master} continue
+    if {$tap in $gate_taps && [[$inst getMaster] getName] ne $clock_gate_master} continue
     set below [subtree_sinks $iterm]
     if {![llength $below]} continue
     set pins {}
     foreach name $below { lappend pins [get_pins $name] }
-    set delay_at [expr {$tap eq "clk_trunk" ? [$inst getName] : "[$inst getName]/[[$iterm getMTerm] getName]"}]
+    set delay_at [expr {$tap in $gate_taps ? [$inst getName] : "[$inst getName]/[[$iterm getMTerm] getName]"}]
     lappend roots [list $delay_at $pins]
   }
 }

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
-open_corners 9_route
+open_corners 9_eco
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -22,9 +22,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
-  repair_antennas $antenna_master
-  detailed_route -output_drc $report_dir/finish_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set_thread_count $route_threads
+for {set round 0} {$round < $finish_antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas $antenna_master -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/finish_drc.rpt -droute_end_iter $repair_route_end_iteration -verbose 1
 }
 check_antennas -report_file $report_dir/antenna_routed.txt
 
@@ -45,13 +46,15 @@ check_placement -verbose
 # Written ahead of extraction, which drops the router's patches.
 save_stage final
 write_def $build_dir/final.def
+# Netlist of the final layout for the reset and scan simulations, without
+# the fill and antenna cells, which have no logic
+write_verilog -remove_cells [concat $fill_masters $antenna_master] $build_dir/final.v
 
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+routed_parasitics $build_dir/final.spef
 
 report_corners routed
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/final_setup.txt

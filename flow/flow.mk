@@ -87,17 +87,23 @@ SRAM_MASTER  := RM_IHPSG13_2P_256x32_c2_bm_bist
 STREAM_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
 STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
 CHECK_MODES  := func shift
-CHECK_CORNERS := slow fast
+CHECK_CORNERS := slow fast typ
 
-.PHONY: flow-cts flow-route flow-final flow-gds flow-check-clock-tree flow-check-clock-tree-bad
+.PHONY: flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-check-clock-tree flow-check-clock-tree-bad
 
 $(FLOW_DIR)/8_cts.odb: flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/7_place.odb
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 
-$(FLOW_DIR)/9_route.odb: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/9_groute.odb: flow/groute.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb
+	$(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1 || { tail -20 $(FLOW_DIR)/groute.log; exit 1; }
+
+$(FLOW_DIR)/9_route.odb: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_groute.odb
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
-$(FLOW_DIR)/final.odb: flow/finish.tcl $(SETTINGS) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+
+$(FLOW_DIR)/final.odb: flow/finish.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, and
@@ -119,7 +125,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	mv $(FLOW_DIR)/final_stream.gds $@
 
 flow-cts:   $(FLOW_DIR)/8_cts.odb
+flow-groute: $(FLOW_DIR)/9_groute.odb
 flow-route: $(FLOW_DIR)/9_route.odb
+flow-eco:   $(FLOW_DIR)/9_eco.odb
 flow-final: $(FLOW_DIR)/final.odb
 flow-gds:   $(FLOW_DIR)/final.gds
 

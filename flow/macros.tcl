@@ -104,4 +104,19 @@ dict for {role inst} $macros {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# The corridor between the tag column and the notch edge carries the nets
+# from the tag channels down to LR and holds no cells: its rows are removed
+# from the trunk corridor at the junction up to the top edge.
+set corridor_x0 [dbu [expr {$inner_x + $width + $macro_halo - $x_pitch}]]
+set corridor_y0 [dbu [expr {$notch_y - $trunk_gap / 2 - $row_height}]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $corridor_x0 && [$box xMax] <= [dbu $notch_x] && [$box yMin] >= $corridor_y0} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts [format "routing corridor from x %.2f to the notch, %d row segments removed" [um $corridor_x0] $removed]
+
 save_stage 3_macros

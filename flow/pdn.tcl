@@ -48,8 +48,10 @@ foreach corridor $corridors {
   puts [format "trunk corridor %-8s Metal5 y %8.2f from x %8.2f to %8.2f" $name $y $x0 $x1]
 }
 set stack_x0 [expr {$notch_x - $notch_gap - [um [[[ord::get_db] findMaster $sram_master] getWidth]] - $macro_halo}]
+# It ends at the column's halo, so that the rows of the routing corridor
+# beside it keep their stacked vias to the TopMetal1 straps.
 lappend reserved [odb::dbObstruction_create $block $metal5 [dbu $stack_x0] [dbu [expr {$notch_y - $trunk_gap / 2}]] \
-  [dbu $notch_x] [dbu [expr {$notch_y + $trunk_gap / 2}]]]
+  [dbu [expr {$notch_x - $notch_gap + $macro_halo}]] [dbu [expr {$notch_y + $trunk_gap / 2}]]]
 
 # -----------------------------------------------------------------------------
 # Row under the notch

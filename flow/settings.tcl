@@ -18,6 +18,10 @@ set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_lib(slow) $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
 set sram_lib(fast) $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
+# The typical corner serves only the clock slew limit at registers' clock
+# pins, which the specification sets there.
+set cell_lib(typ)  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_lib(typ)  $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
 
 set tie_high       {sg13g2_tiehi L_HI}
 set tie_low        {sg13g2_tielo L_LO}
@@ -65,7 +69,12 @@ set macro_channel      120.0
 set macro_halo         10.0
 set macro_edge_gap     10.0
 set pair_gap           20.0
-set notch_gap          10.0
+# The tag and store column stands this far from the notch edge. At 10 um it
+# blocked Metal2 to Metal4 over its whole height next to the notch, and nets
+# from the probe logic to LR took the column's far side or overflowed (first
+# route, global route R1). The gap, less the macro halo, is a routing
+# corridor without rows.
+set notch_gap          110.0
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -193,7 +202,11 @@ set split_gate_sinks     1000
 # hold more than 8 sinks.
 set cluster_size         8
 set cluster_diameter     60
-set buffer_distance      400
+# At 400 um the roots of the hclk tree and of five gated trees drove 16
+# loads each, over the kit's fanout limit of 8 (first route, sign-off's
+# electrical check); the tree builder keeps a root within the limit at 50
+# to 200 um.
+set buffer_distance      200
 
 # Clock nets are routed on Metal3 to Metal5 and estimated with those layers'
 # resistance, because the platform's clock estimate assumes Metal2 and then
@@ -222,7 +235,14 @@ set skew_endpoints       200
 set tie_fanout           8
 set tie_separation       5.0
 
+# Slow-corner slew bound at clock pins; slew there read 1.07 times the
+# typical corner's on tree T2, and routing adds to the estimate.
+set clock_slew_target    0.12
+set clock_slew_rounds    4
+
 set insertion_limit      3.0
+# Slew at registers' clock pins at the typical corner (specification)
+set register_clock_slew_limit 0.150
 set skew_limit           0.6
 
 # -----------------------------------------------------------------------------
@@ -244,12 +264,22 @@ set max_routing_layer    Metal5
 # Light adjustments: the tag and store column against the notch leaves
 # Metal2 to Metal4 no way past it but its sides, and with 0.65 on Metal2 and
 # 0.5 on Metal3 a short global route left a total overflow of 22,487 there.
-set layer_adjustment     {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set layer_adjustment     [expr {[info exists ::env(LAYER_ADJUSTMENT)] ? $::env(LAYER_ADJUSTMENT) : {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}}]
 set antenna_master       sg13g2_antennanp
 set antenna_iterations   5
+set antenna_margin       20
+# The detailed router runs with more threads than the other stages, at a
+# fixed count so that its result repeats.
+set route_threads        8
 # The first routed run held 97 to 136 markers from its 11th pass to its
 # 18th and ended clean after its 33rd, so the router keeps its default limit.
 set route_end_iteration  64
+# A reroute after antenna repair went from 2,429 markers to 4 in 18 passes
+# and then held 4 for an hour and a half, so it stops after 20.
+set repair_route_end_iteration 20
+# Each antenna round after detailed routing costs a reroute of its nets, so
+# the finish stage allows two; what is left stays in the antenna report.
+set finish_antenna_rounds 2
 
 # -----------------------------------------------------------------------------
 # Finish
@@ -277,6 +307,21 @@ proc open_corners {name {corners {slow fast}}} {
     read_liberty -corner $corner $sram_lib($corner)
   }
   read_db [expr {[file extension $name] eq ".odb" ? $name : "$build_dir/$name.odb"}]
+}
+
+# Parasitics of the routed layout for every loaded corner. extract_parasitics
+# alone left the timer's nets without wire load (clk_trunk read 0.00 pF of
+# wire against 0.53 pF from the SPEF), so the SPEF is written and read back.
+# The kit's extraction rules are nominal only, so both corners read the same
+# file.
+proc routed_parasitics {spef} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Worst setup, total setup and worst hold slack of each loaded corner

@@ -50,8 +50,7 @@ source constraints/$mode.sdc
 
 set routed [expr {[[[$block findBTerm clk] getNet] getWire] ne "NULL"}]
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  routed_parasitics [file rootname $odb_file]_${mode}_${corner}.spef
   puts "parasitics extracted from the routed layout"
 } else {
   clock_wire_rc
@@ -266,6 +265,33 @@ foreach clock {clk hclk} {
   } else {
     puts [format "clock slew      %-4s %-5s %-4s %6.3f ns over %d pins, worst at %s; the SDC sets no clock-path limit" \
       $clock $mode $corner $worst [llength $pins] $worst_pin]
+  }
+}
+
+# The specification bounds the slew at registers' clock pins at the typical
+# corner, so that corner judges it.
+if {$corner eq "typ"} {
+  foreach clock {clk hclk} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+      set clocks [lmap c [get_property $pin clocks] { get_name $c }]
+      if {$clock ni $clocks} continue
+      incr count
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        set slew Inf
+      }
+      if {$slew > $register_clock_slew_limit} { incr over }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    judge [expr {$count > 0 && $over == 0}] [format "clock reg slew  %-4s %-5s %-4s %6.3f ns limit %.3f, %d of %d register pins over, worst at %s" \
+      $clock $mode $corner $worst $register_clock_slew_limit $over $count $worst_pin]
   }
 }
 

@@ -1,0 +1,106 @@
+# =============================================================================
+# groute.tcl                antenna cells, global route and repair
+# =============================================================================
+
+source flow/settings.tcl
+open_corners 8_cts
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# Antenna cells at the macros
+# -----------------------------------------------------------------------------
+
+# The SRAM abstract does not show how much gate its pins carry, so nets that
+# cross its edge can break the antenna rule in the GDS while check_antennas
+# passes. A diode goes beside each macro input, just outside the halo, and
+# beside each gate that a macro output drives.
+set antenna_cell [[ord::get_db] findMaster $antenna_master]
+set halo [dbu $macro_halo]
+set row  [dbu $row_height]
+set antenna_count 0
+
+proc antenna_at {net x y} {
+  global block antenna_cell antenna_count
+  set inst [odb::dbInst_create $block $antenna_cell "macro_antenna_$antenna_count"]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr antenna_count
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $halo - $row}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
+      antenna_at $net $x $y
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
+        antenna_at $net {*}[[$load getInst] getLocation]
+      }
+    }
+  }
+}
+puts "macro antenna cells $antenna_count"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -guide_file $build_dir/route.guide \
+  -congestion_report_file $report_dir/congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Repair on global-route parasitics: slew and capacitance first, then setup
+# with the stage's cap on passes, then hold at both corners, which the SRAM
+# data inputs missed by up to 0.99 ns after the first route (review finding
+# R12). Moved cells are legalized and their nets routed again.
+repair_design
+if {$setup_repair_passes > 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns 0
+}
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "global route repaired"
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/groute_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/groute_hold.txt
+
+# Antenna ratios are repaired with a margin, because the first route ended
+# with 69 nets over the ratio where global routing had left none.
+repair_antennas $antenna_master -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_antennas -report_file $report_dir/antenna_global.txt
+
+save_stage 9_groute
+
