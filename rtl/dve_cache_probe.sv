@@ -801,7 +801,10 @@ module dve_cache_probe
     end
   end
 
-  assign need_use    = {4{pixel_inside}} & compare_entry.primary;
+  // An empty compare stage holds the last arrived entry beside the words of
+  // an empty front-queue slot, which no tag read has defined. Its uses are
+  // cleared, so the queues' slot write enables never follow those words.
+  assign need_use    = {4{compare_valid & pixel_inside}} & compare_entry.primary;
   assign need_write  = need_use & (~hit | refresh);
   assign need_fill   = need_use & ~hit;
   assign write_count = 3'(need_write[0]) + 3'(need_write[1]) + 3'(need_write[2]) + 3'(need_write[3]);
