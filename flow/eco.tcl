@@ -22,17 +22,33 @@ routed_parasitics $build_dir/9_route.spef
 report_corners "routed"
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold_before.txt
 
-# Cells as routed: master and location by name
+# Cells as routed, master and location by name, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 repair_design
 repair_timing -hold -hold_margin $hold_margin
@@ -41,7 +57,8 @@ if {$setup_repair_passes > 0} {
 }
 detailed_placement
 
-# Nets of every new, resized or moved cell are unrouted
+# Nets of every new, resized or moved cell, and every net whose pins
+# changed (a removed buffer leaves a merged net behind), are unrouted.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -55,13 +72,19 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 
 set_thread_count $route_threads

@@ -29,6 +29,11 @@ for {set round 0} {$round < $finish_antenna_rounds && [check_antennas]} {incr ro
 }
 check_antennas -report_file $report_dir/antenna_routed.txt
 
+# Clock port stubs
+source flow/pin_stubs.tcl
+pin_stub clk
+pin_stub hclk
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------

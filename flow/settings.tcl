@@ -318,7 +318,23 @@ proc routed_parasitics {spef} {
   global rcx_rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
+  write_spef $spef.raw
+  # The writer can leave a net without connections (hclk on run R3), which
+  # the reader rejects. Such a net is dropped, named, and left unextracted.
+  exec awk -v dropped=$spef.dropped {
+    /^\*D_NET/ { block = $0 "\n"; keep = 1; name = $2; inside = 1; next }
+    inside && /^\*CONN/ { block = block $0 "\n"; getline line; if (line ~ /^\*CAP/) keep = 0; block = block line "\n"; next }
+    inside && /^\*END/ { block = block $0 "\n"; if (keep) printf "%s", block; else print name > dropped; inside = 0; next }
+    inside { block = block $0 "\n"; next }
+    { print }
+  } $spef.raw > $spef
+  if {[file exists $spef.dropped]} {
+    set channel [open $spef.dropped]
+    puts "extraction found no connection on nets [string trim [read $channel]], which carry no parasitics"
+    close $channel
+    file delete $spef.dropped
+  }
+  file delete $spef.raw
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }

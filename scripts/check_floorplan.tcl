@@ -96,10 +96,18 @@ foreach net [$block getNets] {
       if {[overlaps $shape {*}$notch]} { incr inside }
     }
   }
+  # Routed wires are read shape by shape: getBBox gives no box in Tcl.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps $box {*}$notch]} { incr inside }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        if {[overlaps [$shape cget -shape] {*}$notch]} { incr inside }
+      }
+    }
   }
 }
 if {$inside} { fail "$inside wire or grid shapes in the notch" } else { pass "no wire or grid shape in the notch" }
@@ -267,8 +275,15 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} { incr high_wires }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_signal} { incr high_wires }
+    }
   }
 }
 if {$high_wires} { fail "$high_wires signal shapes above Metal5" } else { pass "no signal shape above Metal5" }

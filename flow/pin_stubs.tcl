@@ -1,0 +1,71 @@
+# =============================================================================
+# pin_stubs.tcl             join clock ports to their routed wires
+# =============================================================================
+
+# The detailed router leaves the wide-rule clock port nets touching their
+# 0.2 um pin only with a zero-length point, so clk and hclk were open from
+# their ports in run R3 (RCX-0114, and an empty SPEF connection list for
+# hclk). A straight stub on the pin layer joins the pin to the nearest via
+# of the net that lands on that layer at the pin's height.
+
+proc pin_stub {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # A wire on the pin layer that reaches into the pin joins it already
+  set wire [$net getWire]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set wire_box [$shape cget -shape]
+      if {[$wire_box isVia] || [$wire_box getTechLayer] ne $layer} continue
+      if {[$wire_box getDX] > [$wire_box getDY] && [$wire_box xMin] < [$box xMax] && [$wire_box xMax] > [$box xMax]
+          && [$wire_box yMin] <= $pin_y && [$wire_box yMax] >= $pin_y} {
+        puts "pin stub $net_name not needed"
+        return
+      }
+    }
+  }
+
+  # Nearest via on the pin layer at the pin's height
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set target ""
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set via_box [$shape cget -shape]
+      if {![$via_box isVia]} continue
+      set via [$via_box getTechVia]
+      if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} continue
+      set x [expr {([$via_box xMin] + [$via_box xMax]) / 2}]
+      set y [expr {([$via_box yMin] + [$via_box yMax]) / 2}]
+      if {$y != $pin_y} continue
+      if {$target eq "" || abs($x - $pin_x) < abs([lindex $target 0] - $pin_x)} {
+        set target [list $x $y]
+      }
+    }
+  }
+  if {$target eq ""} {
+    error "no via of $net_name on [$layer getName] at the height of its pin"
+  }
+
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $pin_x $pin_y
+  $encoder addPoint [lindex $target 0] $pin_y
+  $encoder end
+  puts [format "pin stub %-5s %s from x %.2f to %.2f at y %.2f um" $net_name [$layer getName] \
+    [expr {$pin_x / 1000.0}] [expr {[lindex $target 0] / 1000.0}] [expr {$pin_y / 1000.0}]]
+}
