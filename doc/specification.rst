@@ -939,25 +939,25 @@ the bottom tap band (three pairs, two 20 um gaps, two 10 um edge gaps and
 five rows, doubled for the box), and it is rounded up to the site and row
 grid.
 
-Table 7.1 gives the derivation from the floorplan stage of the flow at
-CORDIC_ITERATIONS = 10, before scan insertion.
+Table 7.1 gives the derivation from the floorplan stage of the flow for
+run P13, before scan insertion. The logic cells include a tie cell for
+each tie load.
 
 ==================================  ==========================
 Quantity                            Value
 ==================================  ==========================
-Logic cells / flops                 49,286 / 5,657
-Logic area                          735,663 um2
-Placed cell estimate                978,039 um2
+Logic cells / flops                 95,094 / 8,752
+Logic area                          1,168,666 um2
+Placed cell estimate                1,541,993 um2
 Macro area (14 x 96,266 um2)        1,347,733 um2
-L core area (box on the grid)       4,392,292 um2
+L core area (box on the grid)       5,457,826 um2
 Height of the LL stack, doubled     2521.44 um, below the box
-Core box                            2163.84 x 2706.48 um
-Die box                             2173.44 x 2721.60 um
-Notch corner                        (1086.72, 1360.80) um
+Core box                            2412.48 x 3016.44 um
+Die box                             2422.08 x 3031.56 um
+Notch corner                        (1211.04, 1515.78) um
 ==================================  ==========================
 
-The core edges sit 4.80 um (x) and 7.56 um (y) inside the die. These
-figures follow the synthesized netlist and will be fixed at RTL freeze.
+The core edges sit 4.80 um (x) and 7.56 um (y) inside the die.
 
 7.2 Utilization
 ---------------
@@ -988,27 +988,28 @@ corners from the macro stage of the same run.
 ==========  ====  ===========  ===========  ========
 Macro       Orn   x (um)       y (um)       Quarter
 ==========  ====  ===========  ===========  ========
-u_tag0      MX    373.92       1372.14      UL
-u_tag1      R0    373.92       1629.18      UL
-u_tag2      MX    373.92       1787.94      UL
-u_tag3      R0    373.92       2044.98      UL
-u_store_lo  MX    373.92       956.34       LL
-u_store_hi  R0    373.92       1213.38      LL
+u_tag0      MX    398.40       1527.12      UL
+u_tag1      R0    398.40       1784.16      UL
+u_tag2      MX    398.40       1942.92      UL
+u_tag3      R0    398.40       2199.96      UL
+u_store_lo  MX    398.40       1111.32      LL
+u_store_hi  R0    398.40       1368.36      LL
 u_data0_0   MX    14.88        37.80        LL
 u_data0_1   R0    14.88        294.84       LL
 u_data1_0   MX    14.88        453.60       LL
 u_data1_1   R0    14.88        710.64       LL
-u_data2_0   MX    1455.84      37.80        LR
-u_data2_1   R0    1455.84      294.84       LR
-u_data3_0   MX    1455.84      453.60       LR
-u_data3_1   R0    1455.84      710.64       LR
+u_data2_0   MX    1704.48      37.80        LR
+u_data2_1   R0    1704.48      294.84       LR
+u_data3_0   MX    1704.48      453.60       LR
+u_data3_1   R0    1704.48      710.64       LR
 ==========  ====  ===========  ===========  ========
 
-The tag pairs stand in UL against the notch, with the probe and the fill
+The tag pairs stand in UL beside the routing corridor along the notch
+(section 7.5), with the probe and the fill
 request registers in the channel of u_tag0 and u_tag1. The store pair sits
 at the top of LL, under the tag macros. Data banks 0 and 1 stand along the
 left edge and banks 2 and 3 along the right edge. The texel read, hit
-decision, filter, shade and output logic lie in the 738.18 um strip between
+decision, filter, shade and output logic lie in the 986.82 um strip between
 the bank columns.
 
 7.4 Pins
@@ -1020,13 +1021,13 @@ edges. Table 7.4 gives the edges. The integration notes give the pin order.
 =====================  ========================  ============================
 Group                  Edge                      Span (um)
 =====================  ========================  ============================
-clk                    left                      y 1360.80 (junction)
+clk                    left                      y 1515.78 (junction)
 rst_n, test, scan_in   left                      above clk
 rin_*                  left                      above the test group
-hclk, hresetn, h*      left                      up to y 2009.28
-fill_req_*             notch, vertical edge      y 1515.38 to 1619.54
-fill_rsp_*             notch, horizontal edge    x 1325.28 to 1925.76
-pix_*, scan_out*       bottom                    x 978.72 to 1190.40
+hclk, hresetn, h*      left                      up to y 2168.46
+fill_req_*             notch, vertical edge      y 1670.37 to 1777.88
+fill_rsp_*             notch, horizontal edge    x 1511.76 to 2116.56
+pix_*, scan_out*       bottom                    x 1103.04 to 1319.04
 =====================  ========================  ============================
 
 7.5 Keep-outs
@@ -1052,6 +1053,33 @@ Signals use Metal1 to Metal5 only. The floorplan check in CI holds the
 placed design to these rules, to the macro pairs and orientations, the pin
 sides and layers, and the utilization of the L, and it fails on a database
 with a flipped macro and a cell in the notch.
+
+7.6 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at the state that run P13 of *granby-dve runs* placed.
+Its placed design gives the outline that brings the L to the target of
+53%. The L core area is the placed cell and macro area over 0.53, the box
+is four thirds of it at the aspect ratio of 1.25, and the edges are rounded
+up to twice the site width and twice the row height. The LL stack of
+2521.44 um stays below the box height. Table 7.6 gives the derivation.
+
+==================================  ==========================  ==========================
+Quantity                            Run P13 (placed)            Frozen outline
+==================================  ==========================  ==========================
+Placed cell area                    1,411,759 um2               1,411,759 um2
+Macro area                          1,347,733 um2               1,347,733 um2
+Core box                            2412.48 x 3016.44 um        2356.80 x 2948.40 um
+L core area                         5,457,826 um2               5,211,592 um2
+Utilization of the L                50.6%                       53.0%
+==================================  ==========================  ==========================
+
+The placed cell area grows by the clock tree and the repairs after
+placement (2.872 mm2 of design area after the tree on P13, against 2.759
+mm2 placed), so the routed utilization of the frozen outline will stand
+above 53%. The flow keeps the P13 box until a placement on the frozen
+outline is run. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 8 Power grid
 ============
@@ -1111,23 +1139,23 @@ gives every tap a similar share, at most 25 mA at 1.25 times peak power
 the technology LEF), so 25 mA at 60% of the limit needs ceil(25 / 0.84) = 30
 cuts. Every pad has an array of 4 x 11 = 44 cuts, counted in the database
 by the grid stage. Table 8.2 gives the pads from the grid stage of the
-current floorplan (core box 2266.56 x 2835.00 um).
+floorplan of run P13 (core box 2412.48 x 3016.44 um).
 
 =====  ======  =========  =========  =====
 Net    Edge    x (um)     y (um)     Cuts
 =====  ======  =========  =========  =====
-VDD    top     224.80     2837.84    44
-VSS    top     274.80     2832.16    44
-VDD    top     524.80     2837.84    44
-VSS    top     574.80     2832.16    44
-VDD    top     924.80     2837.84    44
-VSS    top     974.80     2832.16    44
+VDD    top     224.80     3019.28    44
+VSS    top     274.80     3013.61    44
+VDD    top     624.80     3019.28    44
+VSS    top     674.80     3013.61    44
+VDD    top     1024.80    3019.28    44
+VSS    top     1074.80    3013.61    44
 VDD    bottom  424.80     12.29      44
 VSS    bottom  474.80     17.95      44
-VDD    bottom  1124.80    12.29      44
-VSS    bottom  1174.80    17.95      44
-VDD    bottom  1924.80    12.29      44
-VSS    bottom  1974.80    17.95      44
+VDD    bottom  1224.80    12.29      44
+VSS    bottom  1274.80    17.95      44
+VDD    bottom  2024.80    12.29      44
+VSS    bottom  2074.80    17.95      44
 =====  ======  =========  =========  =====
 
 8.3 Limits and checks
@@ -1185,19 +1213,26 @@ Via4 array over 60% joins the SRAM strap under the VDD tap at x 1924.80 to
 a Metal4 pin of u_data2_0, and with 4.0 um SRAM straps the TopVia1 array
 above it read 60.5% instead.
 
+On the routed layout of run R3f, with the sign-off run's activity (135.7 mW
+at peak, 115.5 mW sustained), the project's reports read a VDD drop of
+4.94% at peak and 4.49% sustained (VSS 4.23% at peak), and the Via4 array
+under the bottom right VDD tap (2022.4, 106.3 um) at 199.8% of its DC
+limit, with Metal5 at 94.2% and Metal1 at 62.3%. Sign-off's own drop check
+passes on the same layout. The grid must be reinforced at the bottom taps.
+
 9 Clock tree
 ============
 
 The clock tree stage builds the tree described here on the placed
-database. It has run on placement only, not on a routed layout.
+database.
 
 The clk root is the clk pin on the left edge at the height of the arms'
-junction (y 1360.80 um). A designed trunk runs from it to the centres of
+junction (y 1515.78 um). A designed trunk runs from it to the centres of
 UL, LL and LR. The trunk nets through the second buffer level carry a
 non-default rule of twice the minimum width and spacing. Metal5 corridors
-for the trunk are reserved before the grid is drawn, at y 1360.80 um from
-x 0 to 569.76 um and at y 684.18 um from x 521.76 to 1651.68 um (grid stage
-at CORDIC_ITERATIONS = 10). Over the store and tag halos at the junction a
+for the trunk are reserved before the grid is drawn, at y 1515.78 um from
+x 0 to 631.92 um and at y 761.67 um from x 583.92 to 1838.16 um (grid stage
+of run P13). Over the store and tag halos at the junction a
 Metal5 blockage holds the corridor while the grid is drawn and is removed
 after.
 
@@ -1208,23 +1243,31 @@ its derate remains. hclk drives the fabric registers near the left edge
 through a small tree of its own.
 
 Each arm has two tap buffers on the trunk, and the tree builder builds a
-tree below each tap, below each clock gate and for hclk. The geometry
-clock gate of the RTL drives about 3,450 registers spread over all three
-arms, and one tree below it ended about 1.9 ns after the ungated
-registers. The stage therefore clones that gate into one copy for each
-cluster of at most 1,000 registers within one arm, each clocked from the
-trunk with the original's enable, so that every gated tree is as short as
-an ungated one. Early subtrees are delayed at their root, and a register
-more than 0.45 ns ahead of the latest sink gets a delay buffer at its
-leaf. Table 9.1 gives the figures on placement P11 of *granby-dve runs*,
-with placement parasitics.
+tree below each tap, below each clock gate and for hclk, with at most 8
+sinks a cluster and 200 um between buffers, so that no tree net exceeds
+the kit's fanout limit of 8. The geometry clock gate of the RTL drives
+about 3,450 registers spread over all three arms, and one tree below it
+ended about 1.9 ns after the ungated registers. The stage therefore clones
+that gate into one copy for each cluster of at most 1,000 registers within
+one arm, each with the original's enable. The copies hang on a second root
+buffer beside the first, so that each root drives at most 8 loads.
 
-=========================  ==========  ==========
-Figure                     Slow        Fast
-=========================  ==========  ==========
-clk insertion delay        2.268 ns    1.194 ns
-clk skew                   0.451 ns    0.329 ns
-=========================  ==========  ==========
+The slew at registers' clock pins must be at most 150 ps at the typical
+corner. The stage holds it under 0.12 ns at the slow corner, where it read
+1.07 times the typical figure, by sizing up a leaf buffer or buffering a
+gate's output, and does so ahead of the balance. Early subtrees are then
+delayed at their root, and a register more than 0.45 ns ahead of the
+latest sink gets a delay buffer at its leaf. Table 9.1 gives the figures
+of tree T8 on placement P13 of *granby-dve runs*, with placement
+parasitics.
+
+=========================  ==========  ==========  ==========
+Figure                     Slow        Typical     Fast
+=========================  ==========  ==========  ==========
+clk insertion delay        2.179 ns    1.517 ns    1.152 ns
+clk skew                   0.463 ns    0.364 ns    0.347 ns
+Register clock slew        -           0.104 ns    -
+=========================  ==========  ==========  ==========
 
 10 Verification and sign-off
 ============================

@@ -218,3 +218,45 @@ worst setup paths are the rotation products (-2.70 ns).
   sign-off uses maximum RC at the slow corner and minimum at the fast one.
 - No sign-off run was made on the routed database, and DRC and LVS of the
   GDS were not run.
+
+7 Correction: routed timing without wire load
+=============================================
+
+The routed figures of sections 3 to 6 came from extract_parasitics alone,
+which left the timer without any wire load on the routed nets. With the
+SPEF written and read back, clk_trunk carries 0.53 pF of wire where the
+stage had read none:
+
+::
+
+    Net clk_trunk                  before        after read_spef
+     Wire capacitance:             0.00          0.53-0.53
+
+Read that way, R2a's slow setup is WNS -10.87 ns and TNS -4,743 ns (one
+corner, func), against the -2.70 ns of table 5.1. The clock tree check had
+the same fault, so the routed insertion and skew above, and the claim that
+the routed clock wires are faster than the placement estimate, do not
+stand. With the SPEF read back, the routed clock pin arrivals lie on
+average 0.11 ns later than the placement estimate of the tree stage (0.62
+ns at most), and report_clock_skew gives 1.83 ns on the worst setup path,
+a clock gate at the trunk against a leaf register. The finish stage and
+the clock tree check now read the SPEF back (*Route of the present RTL*).
+
+A whole sign-off run on R2a (signoff 1.6d, with its own extraction) gave
+these figures, among others:
+
+=====================================  =====================================
+Check                                  R2a
+=====================================  =====================================
+setup, func, slow                      -12.52 ns, 3,707 of 15,853 endpoints
+hold, func, slow / fast                -0.418 / -0.241 ns
+clock slew at registers, typical       150 pins over 150 ps, worst 618 ps
+max slew / capacitance, slow           770 / 197 pins over
+fanout                                 6 pins over 8 (tree roots, 16)
+antenna                                70 nets
+grid and LVS                           VDD in two pieces near the notch
+=====================================  =====================================
+
+Its crossing entries named the registers with their module path, which the
+flat netlist does not carry, and 22 reserved or unused inputs had no
+entry; both are mended in the configuration.

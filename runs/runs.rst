@@ -3,9 +3,10 @@ granby-dve runs
 ==================
 
 Table 1 lists the runs that decided something. All are slow-corner
-(1.08 V, 125 C) func-mode figures with ideal clocks, 5% derates and the
-specification's uncertainty, from estimated placement parasitics. Hold,
-overflow and DRC are not measured before routing. Area is the placed
+(1.08 V, 125 C) func-mode figures with 5% derates and the specification's
+uncertainty. Placement rows use ideal clocks and estimated placement
+parasitics, and the rows from the clock tree on use propagated clocks.
+Hold, overflow and DRC are not measured before the tree. Area is the placed
 design area including the fourteen macros.
 
 ====  ===========================================  ==========  =========  ===========  ====  ========  ===  ============
@@ -33,6 +34,16 @@ P12   P11 with the rewritten filter step           placement   -1.79      -64   
 T1    P11 with the first tree stage                clock tree  -1.74      -360         0.05  -         -    -
 T2    P11 with cloned geometry gates, leaf delays  clock tree  -0.90      -30          0.05  -         -    -
       and chain removal
+R2a   P5 routed, tree R2 (routed timing with       route       -10.87     -4,743       -0.99 -         0    2.670
+      wire load read back)
+P13   P12 on the floorplan with the routing        placement   -2.27      -118         -     -         -    2.759
+      corridor
+T8    P13 with clock slew and fanout held          clock tree  -2.51      -104         0.05  -         -    2.872
+G1    T8, adjustments 0.1 / 0.1 / 0.05, repair     global      -5.02      -441         -0.18 0         -    -
+G2    T8, adjustments 0.65 / 0.5 / 0.15            global      -          -            -     stopped   -    -
+R3    G1 detailed route, eight threads             route       -7.54      -569         -0.14 -         0    -
+R3f   R3 finished: antenna rounds, clock port      sign-off    -8.85      -968.5       -0.08 -         10   2.916
+      stubs, fill (whole sign-off run)
 ====  ===========================================  ==========  =========  ===========  ====  ========  ===  ============
 
 The records beside this table give the causes and fixes:
@@ -40,5 +51,9 @@ The records beside this table give the causes and fixes:
 set index*, *Placed timing of the datapath, slow corner*, *Murphi models of
 the texel cache protocol*, *Placement of the revised cache*, *Mapping
 script and repair order*, *Supply grid drop and electromigration*, *Placement of the revised
-RTL* and *Clock tree of the revised RTL*. Hold in the clock tree rows is
-the fast corner's worst slack after repair.
+RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*
+and *Route of the present RTL*. Hold in the clock tree rows is the fast
+corner's worst slack after repair, and in the later rows the worst of both
+corners. Rows from R2a on are timed with the flow's own extraction (R2a,
+R3) or global-route parasitics (G1); R2a's hold is the figure from before
+the parasitics were read back.

@@ -128,7 +128,7 @@ corner   = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-sources.VDD = [["TopMetal1",  224.80, 2837.84], ["TopMetal1",  524.80, 2837.84], ["TopMetal1",  924.80, 2837.84],
-               ["TopMetal1",  424.80,   12.29], ["TopMetal1", 1124.80,   12.29], ["TopMetal1", 1924.80,   12.29]]
-sources.VSS = [["TopMetal1",  274.80, 2832.16], ["TopMetal1",  574.80, 2832.16], ["TopMetal1",  974.80, 2832.16],
-               ["TopMetal1",  474.80,   17.95], ["TopMetal1", 1174.80,   17.95], ["TopMetal1", 1974.80,   17.95]]
+sources.VDD = [["TopMetal1",  224.80, 3019.28], ["TopMetal1",  624.80, 3019.28], ["TopMetal1", 1024.80, 3019.28],
+               ["TopMetal1",  424.80,   12.29], ["TopMetal1", 1224.80,   12.29], ["TopMetal1", 2024.80,   12.29]]
+sources.VSS = [["TopMetal1",  274.80, 3013.61], ["TopMetal1",  674.80, 3013.61], ["TopMetal1", 1074.80, 3013.61],
+               ["TopMetal1",  474.80,   17.95], ["TopMetal1", 1274.80,   17.95], ["TopMetal1", 2074.80,   17.95]]

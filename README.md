@@ -9,92 +9,105 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Placed L, run P11](doc/images/placed_l.png)
+![Routed L, run R3f](doc/images/routed_l.png)
 
-The design is **not signed off**. It is placed; the clock tree and routing
-stages exist and have run on an earlier netlist, but no routed database of
-this RTL and no whole sign-off run exist yet.
+The design is **not signed off**. The present RTL is routed and streamed to
+GDS (run R3f), and a whole `signoff run` has reached its verdict on it in
+both modes. It ended SIGNOFF FAIL: the checks that failed outright did
+so only because signoff/pending still held rows for them from before the
+route (gatesim, size, equiv, structure, crossings, placement, macros,
+grid, power, ir, corners, clocks, sdc, constrained, exceptions and the
+macro-area goal pass on this layout), and those rows are removed. Open
+remain slack, electrical, parasitics, routing, drc, lvs, antenna, rtl and
+the throughput goal, each listed in signoff/pending and below. The RTL is
+frozen (specification, section 7.6).
 
 ## Targets and results
 
-Figures come from commit "Add the clock tree, route, finish and GDS stages
-and the clock tree check" and the runs named in *granby-dve runs*
-(runs/runs.rst). Placed timing is run P11, the RTL of that commit except
-the filter step, which was rewritten afterwards; run P12 of the present RTL
-placed at WNS -1.79 ns and TNS -64 ns, worst in the cache probe.
+Layout figures come from run R3f of *Route of the present RTL*
+(runs/route_present_rtl.rst) and from the whole sign-off run on it
+(signoff 1.6d, runs/signoff.csv). Its RTL is that of commit "Form the
+horizontal filter step as 16 t00 + fu (t10 - t00)"; the only RTL change
+since is the compare-stage fix listed under Closed, which came after the
+route.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.042 ns, WNS >= -0.35 ns at placement | WNS -1.01 ns, TNS -77 ns (P5: -4.13 ns) | run P11 |
+| Core clock, slow corner, routed | 7.042 ns | setup WNS -8.85 ns, 1,091 of 18,358 endpoints, TNS -968.5 ns; typical -2.28 ns | signoff slack, R3f |
+| Hold, routed | >= 0 | slow -0.083 ns (4 endpoints, SRAM data inputs of R12 among them), fast -0.029 ns (10) | signoff slack, R3f |
+| Core clock, placed | WNS >= -0.35 ns | -2.27 ns, TNS -118 ns | run P13 |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.616 (line 810); other lines 0.93, 0.91, 1.00, 0.95 | bench workload |
-| Cells | about 31,000 estimated; 62,000 locked as the ceiling | 84,057 after synthesis, before tie cells and scan (over the ceiling) | make flow-synth |
-| Utilization of the L | 53% at RTL freeze | 50.5% placed | floorplan check |
+| Cells | about 31,000 planned; size bar 1.5 times the locked 62,000 | 83,607 after synthesis; the size check passes | signoff size |
+| Utilization of the L | 53% at RTL freeze | 50.6% placed (P13), 53.4% routed; frozen outline 2356.80 x 2948.40 um gives 53.0% | floorplan check, specification 7.6 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.60 ns, 0.869 ns slow; 1.38 ns, 0.545 ns fast; 1.79 ns, 0.615 ns typical (routed) | clock tree check, R3f |
+| Clock slew at registers | 150 ps, typical | met | signoff clocks |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | lines 1005 of 1005, branches 377 of 377 (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
-| Reference model against double precision | within stated LSBs | latitude 22.4 of 33.5 LSB | make test-model |
-| Murphi models | no error, < 5 min | 4 of 4 pass, 3 seeded faults caught | make model |
-| Scan shift | every chain | 8 of 8 chains, 8,752 flops (run P12) | make scan-shift (CI) |
-| Four-state reset, pin order, TM2.bR | no unknown control output; written order; 5 um | pass (RTL and placed netlist); written; no TopMetal2 drawn (placed database) | make four-state, pin-order, tm2-spacing |
-| Static drop at peak | 1.6% per rail | VDD 1.68%, VSS 1.50% (placed, no tree, earlier peak window) | make ir-report, *Supply grid drop and electromigration* |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | 68.4% (one Via4 array under a tap); every other layer at most 49.3% | make em-grid, same record |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.27 ns, 0.45 ns slow; 1.19 ns, 0.33 ns fast (placement parasitics, on P11) | clock tree check, run T2 |
-| Core clock after the tree | 7.042 ns | slow setup WNS -0.90 ns, TNS -29.6 ns; hold met at both corners (placement parasitics, on P11) | run T2 |
+| Static drop | 1.6% at peak per rail | sign-off's ir passes; the project's script reads VDD 4.94%, VSS 4.23% at peak (135.7 mW) and VDD 4.49% sustained (115.5 mW) | signoff ir, make ir-report |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | VDD Via4 199.8% at (2022.4, 106.3) um under the bottom right tap, Metal5 94.2%, Metal1 62.3%; TopVia1 56.2% | make em-grid, R3f |
+| DRC, LVS | clean | DRC 10 minimum-area markers and LVS 4 opens, all on four wide-rule clock nets; otherwise clean (density not checked) | signoff drc, lvs |
+| Antennas | none | 2 nets (ratios 217 and 340 against 200) | signoff antenna |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | RTL passes after the compare-stage fix (the routed netlist precedes it); 8 of 8 chains, 8,752 flops in the final netlist; written; pass on the GDS | make four-state, scan-shift, pin-order, tm2-spacing |
 
 ## Closed
 
-- Specification (doc/specification.rst), interface with every meeting of
-  requests and each port during each reset (doc/interface.rst), integration
-  notes with the written pin order of the fill port, verification plan and
-  review table in doc/.
-- Bit-exact reference model (model/) with its precision test, generated
-  vector cases in tests/cases/, and the cycle-level throughput model.
-- Murphi models of the fill protocol and the probe pipeline (`make model`).
+- Specification, interface, integration notes with the written pin order
+  of the fill port, verification plan and review table in doc/; bit-exact
+  reference model, generated vector cases and the cycle-level throughput
+  model; Murphi models of the fill protocol and the probe pipeline.
 - Full-size RTL of every unit with fourteen macros; self-checking bench of
-  twelve runs, all passing, with directed cases for the mutant survivors;
-  unit benches of the datapath and the cache.
-- Constraints for func and shift; flow from synthesis to legal placement on
-  the L floorplan with macro pairs, pins by edge, tie cells per load, the
-  supply grid with twelve tap pads and its own connectivity checks, scan
-  replacement and location-stitched chains.
-- The project's own sign-off scripts, each seen to fail on a bad input:
-  four-state reset simulation, EM of the grid, drop at peak and sustained
-  load, TM2.bR, pin order, clock insertion, skew and trunk rule
-  (`make signoff` runs them after the whole sign-off command).
+  twelve runs, all passing; mutants and coverage in CI. RTL freeze is
+  declared, with the outline that gives 53% derived in the specification,
+  section 7.6.
+- The four-state reset simulation found an RTL fault after the cache
+  rework: an empty compare stage drove the queues' slot write enables from
+  words that no tag read had defined. The line uses are now qualified by
+  the stage's valid bit, and the simulation passes on the RTL.
+- Flow from synthesis to GDS: placement on the L with a routing corridor
+  between the tag column and the notch, a clock tree with a designed trunk,
+  slew and fanout held within the kit's limits, global route with repair,
+  detailed route with no violation, antenna repair, clock port stubs, fill
+  and the stream. Routed timing reads the extracted parasitics back.
+- A whole `signoff run` in both modes on the routed GDS, recorded in
+  runs/signoff.csv; every miss in signoff/pending.
+- `make signoff` runs the whole command and the project's own scripts,
+  each seen to fail on a bad input.
 - CI: model test, `signoff run --only lock,design,bench,mutants,coverage`,
-  the flow through placement with its unconstrained-endpoint and naming
-  checks, the floorplan check and its bad-input test, `signoff run --early`,
-  and the scan shift simulation with its bad-input test.
+  the flow through placement with its checks, `signoff run --early`, and the
+  scan shift simulation with its bad-input test.
 
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Placed timing misses the 5% target (-1.01 ns in run P11, -0.90 ns after the tree); the
-  remaining groups are in the cache probe's forwarding compares and the
-  filter (*Placement of the revised RTL*).
-- Throughput: the revised cache raises the worst line from 0.271 to 0.616,
-  but line 810 misses 0.92, and the throughput model shows that two ways
-  leave it at 0.865 even with exact victim protection.
-- Clock tree: on placement P11 the tree meets insertion and skew at both
-  corners (run T2, *Clock tree of the revised RTL*), with placement
-  parasitics only; the cloned geometry clock gates have not been through
-  the equivalence check, and 0.15 ns of skew margin is left for routing.
-- Routing and GDS: the earlier netlist of run P5 routed with no violation
-  after 33 detailed-route passes (3 h 18 min) and 70 nets over the antenna
-  ratio (*First clock tree, route and GDS*). On this RTL, global routing of
-  T2 was still in overflow after 45 extra FastRoute passes and was
-  stopped. There is no routed database or GDS of this RTL and no whole
-  sign-off run in either mode.
-- Drop and EM: one Via4 array under a tap at 68.4% and the VDD peak drop at
-  1.68%, both before the tree.
-- Size: 84,057 cells after synthesis, over the locked ceiling of
-  62,000 (twice the 31,000 estimate). The two-stage multipliers, the
-  area-oriented mapping (more, smaller cells) and the timing rework each
-  added cells; the sign-off size check, whose bar is 1.5 times the locked
-  figure, has not run on a final netlist.
-- RTL freeze and the outline for 53% utilization.
+- Setup: the cache probe's path from the probe coordinates through the set
+  index and tag-queue compare into the queue count and the tag macros'
+  enables is some 25 gate levels (-8.85 ns at sign-off). A set stage in the
+  probe, tried on a branch, cut it to 13 levels but took the all-hit
+  latency to its limit of 44 (45 for a held pixel) and the fixed-seed
+  throughput from 0.616 to 0.595, and broke two runs of the cache's unit
+  bench, so it is not in the RTL. Long nets on Metal2 and Metal3 (2.4 times
+  Metal4's resistance) add to every path at global route.
+- Clock tree: routed skew 0.869 ns at the slow corner. The router left the
+  wide-rule port nets clk and hclk open at their 0.2 um pins, and four tree
+  nets with partial parasitics (clk_tap_lr1, clk_tap_ul0, clknet_0_hclk,
+  clknet_1_1_0_hclk). A stub script joins the two ports, but its clk stub
+  is drawn at minimum width and fails the trunk rule's width check. The
+  rule should start at Metal3 and the clock pins be widened.
+- The ECO stage (flow/eco.tcl) has not completed: incremental global
+  routing stopped with GRT-0183, and the next tries with DRT-1010 on wires
+  that the repair left non-orthogonal. `make signoff` from a clean checkout
+  therefore stops at that stage; run R3f was finished from the detailed
+  route.
+- Electrical: 546 pins over the slew limit and 100 over capacitance at the
+  slow corner; 155 ports reach logic without a buffer.
+- EM at the bottom right tap and drop, as in the table.
+- Throughput: line 810 at 0.616 against 0.92 (two ways leave it at 0.865
+  even with exact victim protection).
+- Size: 83,607 cells after synthesis against the planned 31,000 (within
+  the size check's bar).
 
 ## Weaknesses found and not fixed
 
@@ -108,6 +121,18 @@ Each open sign-off item stands in signoff/pending with its figure.
   its index under line coverage and --x-assign unique; the RTL now uses a
   plain index signal there.
 - The drop and EM scripts read the power tool's internal activity file.
+- The project's drop script reads 4.94% at peak where sign-off's ir check
+  passes on the same layout and activity; the cause of the difference has
+  not been found.
+- Sign-off's rtl check finds 1,765 registers whose next states differ from
+  the RTL, while equiv and gatesim pass; 497 RTL registers have no partner
+  in the netlist. The cause has not been established.
+- Until this work the flow's routed timing and the clock tree check read
+  the routed layout without wire load (extract_parasitics without the SPEF
+  read back); the first route's routed figures were wrong by some 8 ns and
+  are corrected in its record.
+- Control mutant 104 (commit_acknowledge never reset) survives, within the
+  check's allowance, and has no directed test yet.
 
 ## Use
 
@@ -119,6 +144,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make scan-shift` | shifts a pattern through every chain of the placed netlist |
+| `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the back-end stages, each from the previous checkpoint |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and the project's own scripts |
 | `make picture` | the layout picture of the placed L |
 
