@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
-open_corners 9_eco
+open_corners 9_route
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc

@@ -100,10 +100,12 @@ $(FLOW_DIR)/9_groute.odb: flow/groute.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8
 $(FLOW_DIR)/9_route.odb: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_groute.odb
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
+# The ECO stage has not completed on a routed layout (GRT-0183, DRT-1010),
+# so the finish stage reads the detailed route until it does.
 $(FLOW_DIR)/9_eco.odb: flow/eco.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
 	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 
-$(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl $(SETTINGS) $(FLOW_DIR)/9_route.odb
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, and

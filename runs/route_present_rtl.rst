@@ -204,8 +204,9 @@ stopped on wires that the repair had left non-orthogonal:
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(32.88, 710.77) end=(33.6, 708.96), layer Metal2 on net net35004
 
-R3f was therefore finished from R3 without the ECO, and `make signoff`
-from a clean checkout stops at the ECO stage.
+R3f was therefore finished from R3 without the ECO, and the finish stage
+now reads the detailed route, so that `make signoff` rebuilds R3f's chain.
+The ECO stage stands outside it until it completes.
 
 9 Sign-off
 ==========

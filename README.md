@@ -99,8 +99,8 @@ Each open sign-off item stands in signoff/pending with its figure.
 - The ECO stage (flow/eco.tcl) has not completed: incremental global
   routing stopped with GRT-0183, and the next tries with DRT-1010 on wires
   that the repair left non-orthogonal. `make signoff` from a clean checkout
-  therefore stops at that stage; run R3f was finished from the detailed
-  route.
+  runs the finish stage on the detailed route, as run R3f was made, and
+  the ECO stage stands outside that chain until it completes.
 - Electrical: 546 pins over the slew limit and 100 over capacitance at the
   slow corner; 155 ports reach logic without a buffer.
 - EM at the bottom right tap and drop, as in the table.
