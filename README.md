@@ -84,8 +84,9 @@ Each open sign-off item stands in signoff/pending with its figure.
 
 - Setup: the cache probe's path from the probe coordinates through the set
   index and tag-queue compare into the queue count and the tag macros'
-  enables is some 25 gate levels (-8.85 ns at sign-off). A set stage in the
-  probe, tried on a branch, cut it to 13 levels but took the all-hit
+  enables is some 25 gate levels (-8.85 ns at sign-off; -2.27 ns already at
+  placement P13, against the 5% target). A set stage in the probe was
+  tried and not kept: it cut the path to 13 levels but took the all-hit
   latency to its limit of 44 (45 for a held pixel) and the fixed-seed
   throughput from 0.616 to 0.595, and broke two runs of the cache's unit
   bench, so it is not in the RTL. Long nets on Metal2 and Metal3 (2.4 times
