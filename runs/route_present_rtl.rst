@@ -216,7 +216,10 @@ minutes, most of it in the DRC deck) gave the figures of table 9.1 and
 ended SIGNOFF FAIL. Sixteen checks failed only because their pending rows
 described the state before routing and nothing failed under them; those
 rows are removed, and the remaining misses are in signoff/pending. The run
-wrote its figures to runs/signoff.csv.
+wrote its figures to runs/signoff.csv. A second whole run on the same
+layout, with the pending rows revised and the RTL carrying the
+compare-stage fix, ended SIGNOFF OPEN with 21 checks passed (record among
+them) and the same open items and figures.
 
 ===========================  ==========================================================
 Check                        R3f

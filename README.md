@@ -13,13 +13,12 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
 The design is **not signed off**. The present RTL is routed and streamed to
 GDS (run R3f), and a whole `signoff run` has reached its verdict on it in
-both modes. It ended SIGNOFF FAIL: the checks that failed outright did
-so only because signoff/pending still held rows for them from before the
-route (gatesim, size, equiv, structure, crossings, placement, macros,
-grid, power, ir, corners, clocks, sdc, constrained, exceptions and the
-macro-area goal pass on this layout), and those rows are removed. Open
-remain slack, electrical, parasitics, routing, drc, lvs, antenna, rtl and
-the throughput goal, each listed in signoff/pending and below. The RTL is
+both modes. Its first run ended SIGNOFF FAIL only because
+signoff/pending still held rows from before the route for checks that now
+pass; with those rows removed, the second whole run on the same layout
+ended **SIGNOFF OPEN**: 21 checks pass, and slack, electrical,
+parasitics, routing, drc, lvs, antenna, rtl and the throughput goal are
+open, each listed in signoff/pending and below. The RTL is
 frozen (specification, section 7.6).
 
 ## Targets and results
