@@ -301,8 +301,11 @@ puts "leaf buffers moved to their registers $snapped"
 # -----------------------------------------------------------------------------
 
 # Twice the minimum width and spacing on every net from each clock port
-# through the second buffer level.
-create_ndr -name $trunk_rule -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
+# through the second buffer level, on the clock's routing layers. Pin access
+# on Metal1 and Metal2 keeps the default width: with the rule there too, the
+# router left branches of four trunk nets short of their buffers' Metal1
+# pins (run R3f: clk_tap_lr1, clk_tap_ul0, clknet_0_hclk, clknet_1_1_0_hclk).
+create_ndr -name $trunk_rule -width "$min_clock_layer:$max_clock_layer *2" -spacing "$min_clock_layer:$max_clock_layer *2"
 set rule [$block findNonDefaultRule $trunk_rule]
 
 proc driven_buffers {net} {

@@ -38,7 +38,7 @@ $(FLOW_DIR)/5_scan.odb: flow/scan.tcl $(SETTINGS) $(FLOW_DIR)/4_pins.odb
 $(FLOW_DIR)/6_pdn.odb: flow/pdn.tcl $(SETTINGS) $(FLOW_DIR)/5_scan.odb
 	$(OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/pdn.log; exit 1; }
 
-$(FLOW_DIR)/7_place.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/6_pdn.odb
+$(FLOW_DIR)/7_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/6_pdn.odb
 	$(OPENROAD) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 
 flow-synth:     $(FLOW_DIR)/synth.v

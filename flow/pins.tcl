@@ -21,25 +21,32 @@ proc bits {pattern} {
 
 set pin_length 0.80
 set pin_width  0.20
+# The clock ports carry the trunk rule's double width from their pins, so
+# their pins are as wide as the rule's wire. At 0.2 um the router met them
+# with a zero-length point and left clk and hclk open (run R3).
+set clock_pin_width  0.40
+set clock_pin_length 1.60
 set track(Metal3) $y_pitch
 set track(Metal4) $x_pitch
 
 # Place a group along an edge from a start point, one pin every pitch.
 # Vertical edges take Metal3 pins, horizontal edges Metal4 pins.
 proc place_group {names edge at from pitch} {
-  global pin_length pin_width track pin_layer_horizontal pin_layer_vertical
+  global pin_length pin_width clock_pin_width clock_pin_length track pin_layer_horizontal pin_layer_vertical
   set position $from
   foreach name $names {
+    set width  [expr {$name in {clk hclk} ? $clock_pin_width : $pin_width}]
+    set length [expr {$name in {clk hclk} ? $clock_pin_length : $pin_length}]
     switch $edge {
-      left  { set layer $pin_layer_horizontal; set xy [list [expr {$at + $pin_length / 2}] $position] }
-      right { set layer $pin_layer_horizontal; set xy [list [expr {$at - $pin_length / 2}] $position] }
-      bottom { set layer $pin_layer_vertical;  set xy [list $position [expr {$at + $pin_length / 2}]] }
-      top    { set layer $pin_layer_vertical;  set xy [list $position [expr {$at - $pin_length / 2}]] }
+      left  { set layer $pin_layer_horizontal; set xy [list [expr {$at + $length / 2}] $position] }
+      right { set layer $pin_layer_horizontal; set xy [list [expr {$at - $length / 2}] $position] }
+      bottom { set layer $pin_layer_vertical;  set xy [list $position [expr {$at + $length / 2}]] }
+      top    { set layer $pin_layer_vertical;  set xy [list $position [expr {$at - $length / 2}]] }
     }
     set along [expr {$edge in {left right} ? 1 : 0}]
     set snapped [expr {round([lindex $xy $along] / $track($layer)) * $track($layer)}]
     lset xy $along $snapped
-    set size [expr {$edge in {left right} ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
+    set size [expr {$edge in {left right} ? [list $length $width] : [list $width $length]}]
     place_pin -pin_name $name -layer $layer -location $xy -pin_size $size
     set position [expr {$position + $pitch}]
   }

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/repair_procs.tcl
 open_stage 6_pdn
 read_liberty $sram_lib(slow)
 source $platform_dir/setRC.tcl
@@ -13,7 +14,10 @@ set_dont_use $dont_use
 # Placement
 # -----------------------------------------------------------------------------
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven: the placer reweights the nets of failing paths at its
+# overflow checkpoints. Without it the cache probe's registers spread from
+# the tag column to LR (run P13) and its paths crossed the die twice.
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
@@ -25,20 +29,34 @@ estimate_parasitics -placement
 # a chain of buffers. Built from buf_1 those chains cost up to 3 ns on a
 # multiplier operand, so the smallest buffer is kept out of the repair.
 set_dont_use sg13g2_buf_1
+# Chains of buf_2 split the reset nets at the fanout limit, each stage
+# driving up to 0.33 pF at 1 ns (run P13, recovery path of rst_n), so the
+# fanout repair starts from buf_4.
+set_dont_use sg13g2_buf_2
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
+unset_dont_use sg13g2_buf_2
 
 # Timing repair on unlegalized cells lost about 1 ns at legalization, so
 # the cells are legalized first and repair works on their real positions.
 detailed_placement
 estimate_parasitics -placement
+save_stage 7_place_legal
 
 # repair_timing stops for good after two rounds of 200 moves without TNS
 # progress, which the macro read paths of the cache reach early. Each call
 # starts afresh, and the fourth still gains on the datapath.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
+# Each round ends by taking out the chains of single-load rebuffer cells that
+# repair_timing strings on side paths: run P13 carried 55 in a row (6.3 ns)
+# on its worst path, and removing the 387 inner links alone took the placed
+# WNS from -2.27 to -1.65 ns.
+for {set round 0} {$round < 4} {incr round} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
+  remove_rebuffer_chains
+  estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Legalization

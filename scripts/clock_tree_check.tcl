@@ -157,22 +157,22 @@ foreach clock {clk hclk} {
 # -----------------------------------------------------------------------------
 
 # Every net from a clock port through the second buffer level needs twice
-# the minimum width and spacing on each signal layer.
+# the minimum width and spacing on each layer that clock nets route on.
 set signal_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   set level [$layer getRoutingLevel]
-  if {$level >= [[$tech findLayer $min_routing_layer] getRoutingLevel] &&
-      $level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
+  if {$level >= [[$tech findLayer $min_clock_layer] getRoutingLevel] &&
+      $level <= [[$tech findLayer $max_clock_layer] getRoutingLevel]} {
     lappend signal_layers $layer
   }
 }
 
-# On a routed net every wire must also be drawn at twice the width, except
-# stubs of up to one row height where the router reaches a pin. Spacing is
+# On a routed net every wire on those layers must also be drawn at twice the
+# width, except stubs of up to one row height where the router reaches a pin. Spacing is
 # left to the router, which keeps the rule's spacing for a net that has one.
 proc narrow_wires {net} {
-  global row_height
+  global row_height signal_layers
   set narrow {}
   set wire [$net getWire]
   if {$wire eq "NULL"} { return $narrow }
@@ -185,6 +185,7 @@ proc narrow_wires {net} {
       set box [$shape cget -shape]
       if {[$box isVia]} continue
       set layer [$box getTechLayer]
+      if {[lsearch -exact $signal_layers $layer] < 0} continue
       set length [um [expr {max([$box getDX], [$box getDY])}]]
       if {min([$box getDX], [$box getDY]) < 2 * [$layer getWidth] && $length > $row_height} {
         lappend narrow [format "%s %.1f um" [$layer getName] $length]
