@@ -44,14 +44,53 @@ hierarchy -check -top $top
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
-# Booth multipliers and Han-Carlson carry trees. The default carry logic is
-# a ripple chain, which abc does not restructure enough for 7.04 ns.
-synth -flatten -booth -top $top -run :fine
-opt -purge
+# Register arrays map to flops before opt_mem_widen can pack their words,
+# so that each flop keeps the word and bit of its RTL name.
+yosys proc
+flatten
+memory_map
+opt_clean
+
+# Flops stay apart until mapping. The RTL check finds no partner for a
+# register that opt_merge has folded into an equal one.
+setattr -set keep 1 t:\$*dff*
+
+# Coarse steps of synth
+# fsm is left out, as it recodes the probe state. -nodffe stops opt_dff
+# from folding a flop of unset power-up state that loads only a constant,
+# such as the probe entries' primary[0], once its enable is extracted. The
+# kit has no enable flop, so the enable is a mux either way.
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+opt -nodffe
+wreduce
+peepopt
+opt_clean
+
+# Booth multipliers
+booth
+alumacc
+share
+opt -nodffe
+opt -purge -nodffe
+
+# Han-Carlson carry trees. The default carry logic is a ripple chain, which
+# abc does not restructure enough for 7.04 ns.
 techmap -map +/techmap.v -map +/choices/han-carlson.v
-synth -top $top -run fine:
+
+# Fine steps of synth
+opt -fast -full -nodffe
+techmap
+opt -fast -nodffe
+abc
+opt -fast -nodffe
 chformal -remove
 delete t:\$print
+
+# Unread flops dropped
+setattr -unset keep t:\$_*DFF*
+opt_clean
 
 # Register names survive mapping, so equivalence can pair them up.
 splitnets

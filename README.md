@@ -125,8 +125,12 @@ Each open sign-off item stands in signoff/pending with its figure.
   passes on the same layout and activity; the cause of the difference has
   not been found.
 - Sign-off's rtl check finds 1,765 registers whose next states differ from
-  the RTL, while equiv and gatesim pass; 497 RTL registers have no partner
-  in the netlist. The cause has not been established.
+  the RTL on the routed netlist of run R3f, while equiv and gatesim pass;
+  497 RTL registers have no partner in the netlist. Synthesis merged equal
+  flops, packed register arrays into wide words and folded the probe
+  entries' primary[0], and the routed netlist precedes the compare-stage
+  fix. The present synthesis leaves no RTL register without a partner and
+  passes the check on its own netlist; no layout is built from it yet.
 - Until this work the flow's routed timing and the clock tree check read
   the routed layout without wire load (extract_parasitics without the SPEF
   read back); the first route's routed figures were wrong by some 8 ns and
