@@ -85,6 +85,8 @@ if {$core_h < $stack_h} {
 
 set core_w [expr {ceil($core_w / (2 * $x_pitch)) * 2 * $x_pitch}]
 set core_h [expr {ceil($core_h / (2 * $row_height)) * 2 * $row_height}]
+puts [format "derived core box  %8.2f x %.2f um" $core_w $core_h]
+lassign $core_box core_w core_h
 
 set margin_x [expr {10 * $x_pitch}]
 set margin_y [expr {2 * $row_height}]
