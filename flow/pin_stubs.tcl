@@ -18,7 +18,7 @@ proc pin_stub {net_name} {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # A wire on the pin layer that reaches into the pin joins it already
+  # A wire on the pin layer that overlaps the pin joins it already
   set wire [$net getWire]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -28,8 +28,8 @@ proc pin_stub {net_name} {
     while {[$paths getNextShape $shape]} {
       set wire_box [$shape cget -shape]
       if {[$wire_box isVia] || [$wire_box getTechLayer] ne $layer} continue
-      if {[$wire_box getDX] > [$wire_box getDY] && [$wire_box xMin] < [$box xMax] && [$wire_box xMax] > [$box xMax]
-          && [$wire_box yMin] <= $pin_y && [$wire_box yMax] >= $pin_y} {
+      if {[$wire_box xMin] < [$box xMax] && [$wire_box xMax] > [$box xMin]
+          && [$wire_box yMin] < [$box yMax] && [$wire_box yMax] > [$box yMin]} {
         puts "pin stub $net_name not needed"
         return
       }
