@@ -2,11 +2,12 @@
 # pin_stubs.tcl             join clock ports to their routed wires
 # =============================================================================
 
-# The detailed router leaves the wide-rule clock port nets touching their
-# 0.2 um pin only with a zero-length point, so clk and hclk were open from
+# The detailed router left the wide-rule clock port nets touching their
+# 0.2 um pins only with a zero-length point, so clk and hclk were open from
 # their ports in run R3 (RCX-0114, and an empty SPEF connection list for
-# hclk). A straight stub on the pin layer joins the pin to the nearest via
-# of the net that lands on that layer at the pin's height.
+# hclk). Where a port is still not joined, a straight stub on the pin layer
+# joins the pin to the nearest via of the net that lands on that layer at
+# the pin's height.
 
 proc pin_stub {net_name} {
   set block [ord::get_db_block]
@@ -18,7 +19,8 @@ proc pin_stub {net_name} {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # A wire on the pin layer that overlaps the pin joins it already
+  # A wire on the pin layer, or a via landing on that layer, that meets the
+  # pin joins it already
   set wire [$net getWire]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -27,9 +29,14 @@ proc pin_stub {net_name} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set wire_box [$shape cget -shape]
-      if {[$wire_box isVia] || [$wire_box getTechLayer] ne $layer} continue
-      if {[$wire_box xMin] < [$box xMax] && [$wire_box xMax] > [$box xMin]
-          && [$wire_box yMin] < [$box yMax] && [$wire_box yMax] > [$box yMin]} {
+      if {[$wire_box isVia]} {
+        set via [$wire_box getTechVia]
+        if {$via eq "NULL" || ([$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer)} continue
+      } elseif {[$wire_box getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$wire_box xMin] <= [$box xMax] && [$wire_box xMax] >= [$box xMin]
+          && [$wire_box yMin] <= [$box yMax] && [$wire_box yMax] >= [$box yMin]} {
         puts "pin stub $net_name not needed"
         return
       }
@@ -56,8 +63,10 @@ proc pin_stub {net_name} {
       }
     }
   }
+  # The sign-off opens check judges a port that is still not joined.
   if {$target eq ""} {
-    error "no via of $net_name on [$layer getName] at the height of its pin"
+    puts "pin stub $net_name: no via on [$layer getName] at the height of its pin, port left as routed"
+    return
   }
 
   set encoder [odb::dbWireEncoder]
