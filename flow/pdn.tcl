@@ -82,27 +82,39 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width \
 # TopMetal1 straps, which the rails alone could not carry. Each lies in the
 # middle of a row, clear of the stacked vias on the rails, and joins only
 # TopMetal1. Straps that would fall in a trunk corridor are left out.
+# Within spread_height of the bottom edge every row gets a wider strap,
+# because the bottom taps deliver most of the supply current. With one strap
+# in five rows there, a VSS rail beside the middle tap carried 0.45 mA
+# against a derated limit of 0.26 mA (grid EM of run R3f).
+set straps {}
 set net_names {VDD VSS}
 set count 0
-for {set y [expr {$core_y0 + $core_strap_offset}]} {$y < $core_y1 - $tap_band_rows * $row_height} {set y [expr {$y + $core_strap_pitch / 2}]} {
-  set net [lindex $net_names [expr {$count % 2}]]
+for {set y [expr {$core_y0 + ($tap_band_rows + 0.5) * $row_height}]} {$y < $core_y0 + $spread_height} {set y [expr {$y + $row_height}]} {
+  lappend straps $y [lindex $net_names [expr {$count % 2}]] $spread_strap_width
   incr count
+}
+set count 0
+for {set y [expr {$core_y0 + $core_strap_offset}]} {$y < $core_y1 - $tap_band_rows * $row_height} {set y [expr {$y + $core_strap_pitch / 2}]} {
+  if {$y >= $core_y0 + $spread_height} { lappend straps $y [lindex $net_names [expr {$count % 2}]] $core_strap_width }
+  incr count
+}
+foreach {y net width} $straps {
   set clear 1
   foreach corridor $corridors {
-    if {abs($y - [lindex $corridor 2]) < $trunk_gap / 2 + $core_strap_width} { set clear 0 }
+    if {abs($y - [lindex $corridor 2]) < $trunk_gap / 2 + $width} { set clear 0 }
   }
   if {!$clear} {
     puts [format "core strap %s at y %.2f left out of a trunk corridor" $net $y]
     continue
   }
-  add_pdn_stripe -grid core -layer Metal5 -nets $net -width $core_strap_width \
+  add_pdn_stripe -grid core -layer Metal5 -nets $net -width $width \
     -offset [expr {$y - $core_y0}] -number_of_straps 1 -pitch $core_h
 }
 
 # Wide Metal5 straps in the tap bands carry the via arrays of the pads.
 foreach edge {bottom top} {
-  foreach net {VDD VSS} y [tap_rows $edge] {
-    add_pdn_stripe -grid core -layer Metal5 -nets $net -width $tap_strap_width \
+  foreach {net y width} [tap_straps $edge] {
+    add_pdn_stripe -grid core -layer Metal5 -nets $net -width $width \
       -offset [expr {$y - $core_y0}] -number_of_straps 1 -pitch $core_h
   }
 }
@@ -129,6 +141,115 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 foreach obstruction $reserved { odb::dbObstruction_destroy $obstruction }
+
+# -----------------------------------------------------------------------------
+# Tap feed over the bottom macros
+# -----------------------------------------------------------------------------
+
+# The grid analysis joins all supply pins of a macro without resistance, so
+# the bank macros standing on the bottom band acted as buses that took 36
+# to 52 mA of each tap through the Via4 arrays under its strap (Via4 at
+# 199.8% of the derated limit on run R3f). Their SRAM straps get no TopVia1
+# on the tap straps, and feed straps joined to TopMetal1 alone carry the
+# tap current sideways across these macros instead.
+set topvia1   [$tech findLayer TopVia1]
+set topmetal1 [$tech findLayer TopMetal1]
+
+# Macros on the bottom band
+set bottom_y [dbu [expr {$core_y0 + $tap_band_rows * $row_height + $macro_halo + $row_height}]]
+set feed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [[$inst getBBox] yMin] < $bottom_y} { lappend feed_macros $inst }
+}
+
+# Via arrays of the SRAM straps on the tap straps
+set tap_x {}
+foreach {net_name edge x y} [tap_points] {
+  if {$edge eq "bottom"} { lappend tap_x $net_name [dbu $x] }
+}
+set tap_vias {}
+foreach {net_name x} $tap_x {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+      if {[[[$shape getBlockVia] getBottomLayer] getName] ne "Metal5"} continue
+      if {abs(([$shape xMin] + [$shape xMax]) / 2 - $x) > [dbu 1]} continue
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach inst $feed_macros {
+        set box [$inst getBBox]
+        if {$y > [$box yMin] && $y < [$box yMax] && $x > [$box xMin] && $x < [$box xMax]} { lappend tap_vias $shape }
+      }
+    }
+  }
+}
+foreach shape $tap_vias { odb::dbSBox_destroy $shape }
+puts "[llength $tap_vias] SRAM via arrays removed from the tap straps over [llength $feed_macros] macros"
+
+# TopVia1 array of a feed strap, 0.42 um cuts at 0.84 um pitch enclosed by
+# at least 0.42 um, as pdngen draws them on the SRAM straps
+set cut      0.42
+set columns  [expr {int(($tm1_strap_width - $cut) / (2 * $cut))}]
+set rows     [expr {int(($feed_strap_width - $cut) / (2 * $cut))}]
+set feed_via [odb::dbVia_create $block feed_topvia1]
+set params   [$feed_via getViaParams]
+$params setBottomLayer $metal5
+$params setCutLayer    $topvia1
+$params setTopLayer    $topmetal1
+$params setXCutSize    [dbu $cut]
+$params setYCutSize    [dbu $cut]
+$params setXCutSpacing [dbu $cut]
+$params setYCutSpacing [dbu $cut]
+$params setNumCutCols  $columns
+$params setNumCutRows  $rows
+set x_enclosure [dbu [expr {($tm1_strap_width - (2 * $columns - 1) * $cut) / 2}]]
+set y_enclosure [dbu [expr {($feed_strap_width - (2 * $rows - 1) * $cut) / 2}]]
+$params setXBottomEnclosure $x_enclosure
+$params setYBottomEnclosure $y_enclosure
+$params setXTopEnclosure    $x_enclosure
+$params setYTopEnclosure    $y_enclosure
+$feed_via setViaParams $params
+
+# Feed straps, one in each gap of the SRAM grid
+set feeds {}
+set margin [dbu $sram_grid_halo]
+foreach inst $feed_macros {
+  set box [$inst getBBox]
+  set sram_straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5"} continue
+        if {[$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+        if {[$shape xMin] < [$box xMin] - $margin || [$shape xMax] > [$box xMax] + $margin || [$shape getDX] < [$box getDX] / 2} continue
+        lappend sram_straps [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  set sram_straps [lsort -integer -index 0 $sram_straps]
+  set x0 [tcl::mathfunc::min {*}[lmap strap $sram_straps { lindex $strap 2 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap strap $sram_straps { lindex $strap 3 }]]
+  for {set gap 0} {$gap < [llength $sram_straps] - 1} {incr gap} {
+    set y [expr {([lindex $sram_straps $gap 1] + [lindex $sram_straps [expr {$gap + 1}] 0]) / 2}]
+    lappend feeds [lindex $net_names [expr {$gap % 2}]] $x0 $x1 $y
+  }
+}
+
+# Feed straps and their TopVia1 arrays
+set half [expr {[dbu $feed_strap_width] / 2}]
+foreach {net_name x0 x1 y} $feeds {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $metal5 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+  foreach strap_wire [$net getSWires] {
+    foreach shape [$strap_wire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {$x < $x0 || $x > $x1 || [$shape yMin] > $y || [$shape yMax] < $y} continue
+      odb::dbSBox_create $swire $feed_via $x $y STRIPE
+    }
+  }
+}
+puts "[expr {[llength $feeds] / 4}] feed straps over the bottom macros"
 
 # -----------------------------------------------------------------------------
 # Tap pads
@@ -168,7 +289,6 @@ proc cuts_under {net box} {
 
 # The pads are the block's supply pins, so the grid is fed only where the
 # chip's TopMetal2 straps land.
-set topmetal1 [$tech findLayer TopMetal1]
 set failed 0
 puts [format "%-4s %-6s %9s %9s %5s" net edge x y cuts]
 foreach {net_name edge x y} [tap_points] {

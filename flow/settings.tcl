@@ -102,8 +102,14 @@ set tm1_offset         20.0
 set core_strap_width   2.0
 set core_strap_pitch   37.8
 set core_strap_offset  28.35
+set spread_height      200.0
+# The widest strap in a row that keeps 0.28 um from the rails' stacked vias
+set spread_strap_width 2.6
 set tap_strap_width    4.5
+# Offset from the tap and width of the bottom band straps, VDD then VSS
+set bottom_tap_straps  {-1.4 6.0 0.75 8.4}
 set tap_band_rows      5
+set feed_strap_width   6.0
 set tap_current_ma     25.0
 set em_fraction        0.60
 set trunk_gap          24.0
@@ -164,6 +170,19 @@ proc tap_rows {edge} {
     return [list [expr {$y0 + 1.25 * $row_height}] [expr {$y0 + 2.75 * $row_height}]]
   }
   return [list [expr {$y1 - 1.25 * $row_height}] [expr {$y1 - 2.75 * $row_height}]]
+}
+
+# Tap band straps as {net centre width}, VDD first. The bottom taps carry
+# most of the supply current, so the bottom straps are as wide as the pads
+# allow: a pad counts only the via arrays that lie wholly under it.
+proc tap_straps {edge} {
+  global tap_strap_width bottom_tap_straps
+  lassign [tap_rows $edge] vdd_y vss_y
+  if {$edge eq "bottom"} {
+    lassign $bottom_tap_straps vdd_offset vdd_width vss_offset vss_width
+    return [list VDD [expr {$vdd_y + $vdd_offset}] $vdd_width VSS [expr {$vss_y + $vss_offset}] $vss_width]
+  }
+  return [list VDD $vdd_y $tap_strap_width VSS $vss_y $tap_strap_width]
 }
 
 # Tap points as {net edge x y}: three for each rail over UL on the top edge
