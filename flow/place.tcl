@@ -18,6 +18,76 @@ set_dont_use $dont_use
 # overflow checkpoints. Without it the cache probe's registers spread from
 # the tag column to LR (run P13) and its paths crossed the die twice.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+
+# Channel eviction
+# Signal routes cannot cross a macro, so a net from a channel of the tag and
+# store column to anything outside it leaves by a channel end, up to 360 um
+# each way. The placer sees straight distances and spreads the probe's
+# logic over the channels (run G3). Cells that share a signal net with a
+# column macro stay where they are; every other cell in a channel is placed
+# again with the channels blocked.
+set block [ord::get_db_block]
+set column_pairs {
+  u_cache.u_store.u_store_lo.u_macro u_cache.u_store.u_store_hi.u_macro
+  u_cache.u_probe.u_tag0.u_macro     u_cache.u_probe.u_tag1.u_macro
+  u_cache.u_probe.u_tag2.u_macro     u_cache.u_probe.u_tag3.u_macro
+}
+set channels {}
+set column_macros {}
+foreach {lower upper} $column_pairs {
+  set lower_box [[$block findInst $lower] getBBox]
+  set upper_box [[$block findInst $upper] getBBox]
+  lappend channels [list [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
+  lappend column_macros [$block findInst $lower] [$block findInst $upper]
+}
+
+set pinned [dict create]
+foreach macro $column_macros {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match *CLK* [[$iterm getMTerm] getName]] || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      dict set pinned [[$other getInst] getName] 1
+    }
+  }
+}
+
+proc in_channel {inst} {
+  global channels
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+set held {}
+set evicted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![in_channel $inst]} continue
+  if {[dict exists $pinned [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  } else {
+    $inst setPlacementStatus NONE
+    incr evicted
+  }
+}
+set blockages {}
+foreach channel $channels {
+  lappend blockages [odb::dbBlockage_create $block {*}$channel]
+}
+puts "channel eviction: [llength $held] cells held, $evicted placed again"
+
+global_placement -density $place_density -pad_left 1 -pad_right 1 -incremental
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
