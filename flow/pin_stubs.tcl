@@ -5,9 +5,9 @@
 # The detailed router left the wide-rule clock port nets touching their
 # 0.2 um pins only with a zero-length point, so clk and hclk were open from
 # their ports in run R3 (RCX-0114, and an empty SPEF connection list for
-# hclk). Where a port is still not joined, a straight stub on the pin layer
-# joins the pin to the nearest via of the net that lands on that layer at
-# the pin's height.
+# hclk), and the antenna rounds of run R4 took the port wires off again.
+# Where a port is not joined, a straight stub on the pin layer joins the pin
+# to the nearest via or wire of the net on that layer at the pin's height.
 
 proc pin_stub {net_name} {
   set block [ord::get_db_block]
@@ -43,7 +43,7 @@ proc pin_stub {net_name} {
     }
   }
 
-  # Nearest via on the pin layer at the pin's height
+  # Nearest via or wire of the net on the pin layer at the pin's height
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
@@ -51,30 +51,38 @@ proc pin_stub {net_name} {
   set target ""
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
-      set via_box [$shape cget -shape]
-      if {![$via_box isVia]} continue
-      set via [$via_box getTechVia]
-      if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} continue
-      set x [expr {([$via_box xMin] + [$via_box xMax]) / 2}]
-      set y [expr {([$via_box yMin] + [$via_box yMax]) / 2}]
-      if {$y != $pin_y} continue
-      if {$target eq "" || abs($x - $pin_x) < abs([lindex $target 0] - $pin_x)} {
-        set target [list $x $y]
+      set found_box [$shape cget -shape]
+      if {[$found_box isVia]} {
+        set via [$found_box getTechVia]
+        if {$via eq "NULL" || ([$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer)} continue
+      } elseif {[$found_box getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$found_box yMin] > $pin_y || [$found_box yMax] < $pin_y} continue
+      set x [expr {([$found_box xMin] + [$found_box xMax]) / 2}]
+      if {$target eq "" || abs($x - $pin_x) < abs($target - $pin_x)} {
+        set target $x
       }
     }
   }
   # The sign-off opens check judges a port that is still not joined.
   if {$target eq ""} {
-    puts "pin stub $net_name: no via on [$layer getName] at the height of its pin, port left as routed"
+    puts "pin stub $net_name: nothing on [$layer getName] at the height of its pin, port left as routed"
     return
   }
 
+  # The stub takes the net's rule width, so a trunk net keeps its width.
   set encoder [odb::dbWireEncoder]
   $encoder append $wire
-  $encoder newPath $layer ROUTED
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+    $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+  } else {
+    $encoder newPath $layer ROUTED
+  }
   $encoder addPoint $pin_x $pin_y
-  $encoder addPoint [lindex $target 0] $pin_y
+  $encoder addPoint $target $pin_y
   $encoder end
   puts [format "pin stub %-5s %s from x %.2f to %.2f at y %.2f um" $net_name [$layer getName] \
-    [expr {$pin_x / 1000.0}] [expr {[lindex $target 0] / 1000.0}] [expr {$pin_y / 1000.0}]]
+    [expr {$pin_x / 1000.0}] [expr {$target / 1000.0}] [expr {$pin_y / 1000.0}]]
 }
