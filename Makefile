@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/granby_dve.toml
 
-.PHONY: all cases test-model bench function ci clean picture
+.PHONY: all cases test-model bench function ci clean picture picture-routed
 
 all: place
 
@@ -57,4 +57,9 @@ clean:
 # Picture of the placed L for the README (generated; committed)
 picture: build/flow/7_place.odb
 	QT_QPA_PLATFORM=offscreen ODB=build/flow/7_place.odb PNG=doc/images/placed_l.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# Picture of the routed L (generated; committed)
+picture-routed: build/flow/final.odb
+	QT_QPA_PLATFORM=offscreen ODB=build/flow/final.odb PNG=doc/images/routed_l.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl

@@ -1016,7 +1016,10 @@ the bank columns.
 --------
 
 Signal pins are on Metal3 on vertical edges and on Metal4 on horizontal
-edges. Table 7.4 gives the edges. The integration notes give the pin order.
+edges, 0.2 um wide and 0.8 um deep. The clk and hclk pins are 0.4 um wide
+and 1.6 um deep, the width of the clock trunk rule (section 9), because the
+router left a wide-rule net open at a 0.2 um pin. Table 7.4 gives the
+edges. The integration notes give the pin order.
 
 =====================  ========================  ============================
 Group                  Edge                      Span (um)
@@ -1078,8 +1081,12 @@ The placed cell area grows by the clock tree and the repairs after
 placement (2.872 mm2 of design area after the tree on P13, against 2.759
 mm2 placed), so the routed utilization of the frozen outline will stand
 above 53%. The flow keeps the P13 box until a placement on the frozen
-outline is run. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+outline is run, and sets it as a fixed core box, so that the tap points and
+the pin order keep their coordinates. The synthesis that keeps every RTL
+register apart derives a box of 2440.32 x 3054.24 um, and its placement in
+the P13 box (placement P16 of chain R5) stands at 51.6% of the L. After
+the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 8 Power grid
 ============
@@ -1102,7 +1109,10 @@ Metal5      2.0 um       over the rows, in the middle of every fifth row, VDD an
                          VSS alternating 18.9 um apart, joined to TopMetal1 only
 Metal5      5.0 um       across every SRAM at 25.2 um pitch, joining its Metal4
                          VDD!, VDDARRAY! and VSS! pins to TopMetal1
-Metal5      4.5 um       one VDD and one VSS strap in each tap band, under the pads
+Metal5      4.5 um       one VDD and one VSS strap in the top tap band, under the pads
+Metal5      6.0, 8.4 um  the VDD and VSS straps of the bottom tap band
+Metal5      6.0 um       feed straps over u_data0_0 and u_data2_0, TopMetal1 only
+Metal5      2.6 um       over every row within 200 um of the bottom edge
 TopMetal1   10 um        vertical, 100 um pitch, VDD and VSS 50 um apart, joined
                          to the rails by stacked vias
 ==========  ===========  =========================================================
@@ -1117,6 +1127,19 @@ over the rows lies within 14 um of a clk trunk corridor (section 9), which
 leaves out the straps at y 716.31, 1415.61 and 1434.51 um. Over the macro
 halos at the junction the corridor is held by a Metal5 blockage while the
 grid is drawn.
+
+The bottom taps feed the two bank macros beneath them only through
+their own straps. The power analysis joins each supply pin of a macro from
+end to end, so with the SRAM straps joined to the tap straps, tap current
+ran down into u_data0_0 and u_data2_0 and out again at the other straps,
+and one Via4 array beside the bottom right VDD tap carried 199.8% of its
+share of the limit at 1.25 times peak. Over those two macros the SRAM
+straps therefore take no TopVia1 from the tap straps, and a 6 um Metal5
+feed strap in every gap of their SRAM grid joins TopMetal1 only. Within
+200 um of the bottom edge every row carries a 2.6 um Metal5 strap, and the
+bottom tap band straps are 6.0 um (VDD) and 8.4 um (VSS) wide. On a copy
+of run R3f's placement with this grid the worst grid segment stands at
+59.2% of the limit (VSS Metal1), and every Via4 under 46%.
 
 The SRAM grid has a halo of 5 um, under the 10 um placement halo. With the
 two halos equal, pdngen left the first VDD rail above every macro, 0.23 um
@@ -1229,7 +1252,10 @@ database.
 The clk root is the clk pin on the left edge at the height of the arms'
 junction (y 1515.78 um). A designed trunk runs from it to the centres of
 UL, LL and LR. The trunk nets through the second buffer level carry a
-non-default rule of twice the minimum width and spacing. Metal5 corridors
+non-default rule of twice the minimum width and spacing on Metal3 to
+Metal5, the clock's routing layers. Pin access on Metal1 and Metal2 keeps
+the default width, because with the rule there the router left branches of
+four trunk nets short of their buffers' Metal1 pins. Metal5 corridors
 for the trunk are reserved before the grid is drawn, at y 1515.78 um from
 x 0 to 631.92 um and at y 761.67 um from x 583.92 to 1838.16 um (grid stage
 of run P13). Over the store and tag halos at the junction a

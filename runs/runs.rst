@@ -9,51 +9,69 @@ parasitics, and the rows from the clock tree on use propagated clocks.
 Hold, overflow and DRC are not measured before the tree. Area is the placed
 design area including the fourteen macros.
 
-====  ===========================================  ==========  =========  ===========  ====  ========  ===  ============
-Run   Change                                       Stage       WNS (ns)   TNS (ns)     Hold  Overflow  DRC  Area (mm2)
-====  ===========================================  ==========  =========  ===========  ====  ========  ===  ============
-P1    first placement of the full RTL, 12          placement   -22.68     -15,527      -     -         -    2.287 (synth)
+====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
+Run   Change                                       Stage       WNS (ns)   TNS (ns)     Hold   Overflow  DRC   Area (mm2)
+====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
+P1    first placement of the full RTL, 12          placement   -22.68     -15,527      -      -         -     2.287 (synth)
       iterations, two-sum CORDIC, no repair
-P2    Booth and Han-Carlson synthesis, one-sum     placement   -21.48     -16,396      -     -         -    2.207
+P2    Booth and Han-Carlson synthesis, one-sum     placement   -21.48     -16,396      -      -         -     2.207
       CORDIC, 10 iterations
-P3    P2 with one repair_timing call               placement   -7.47      -7,596       -     -         -    2.215
-P4    P2 with scan chains stitched by location     placement   -21.53     -16,773      -     -         -    2.218
-P5    revised cache, four repair rounds without    placement   -4.13      -1,484       -     -         -    2.473
+P3    P2 with one repair_timing call               placement   -7.47      -7,596       -      -         -     2.215
+P4    P2 with scan chains stitched by location     placement   -21.53     -16,773      -      -         -     2.218
+P5    revised cache, four repair rounds without    placement   -4.13      -1,484       -      -         -     2.473
       buf_1
-P6    P5 with abc's area script (abc buffers       placement   -2.92      -1,406       -     -         -    2.517
+P6    P5 with abc's area script (abc buffers       placement   -2.92      -1,406       -      -         -     2.517
       kept until floorplan)
-P7    P6 with two-stage multipliers                placement   -2.67      -695         -     -         -    2.688
-P8    P7 without abc buffering, legalized before   placement   -2.61      -847         -     -         -    2.679
+P7    P6 with two-stage multipliers                placement   -2.67      -695         -      -         -     2.688
+P8    P7 without abc buffering, legalized before   placement   -2.61      -847         -      -         -     2.679
       timing repair
-P9    reworked cache probe, retire and fill queue  placement   -1.84      -805         -     -         -    2.699
-P10   two-candidate CORDIC, carry-save multiplier  placement   -0.59      -17          -     -         -    2.767
+P9    reworked cache probe, retire and fill queue  placement   -1.84      -805         -      -         -     2.699
+P10   two-candidate CORDIC, carry-save multiplier  placement   -0.59      -17          -      -         -     2.767
       stage 1, tie cell per load (fill request
       pins misplaced)
-P11   P10 with the fill request pins on the notch  placement   -1.01      -77          -     -         -    2.765
-P12   P11 with the rewritten filter step           placement   -1.79      -64          -     -         -    2.751
-T1    P11 with the first tree stage                clock tree  -1.74      -360         0.05  -         -    -
-T2    P11 with cloned geometry gates, leaf delays  clock tree  -0.90      -30          0.05  -         -    -
+P11   P10 with the fill request pins on the notch  placement   -1.01      -77          -      -         -     2.765
+P12   P11 with the rewritten filter step           placement   -1.79      -64          -      -         -     2.751
+T1    P11 with the first tree stage                clock tree  -1.74      -360         0.05   -         -     -
+T2    P11 with cloned geometry gates, leaf delays  clock tree  -0.90      -30          0.05   -         -     -
       and chain removal
-R2a   P5 routed, tree R2 (routed timing with       route       -10.87     -4,743       -0.99 -         0    2.670
+R2a   P5 routed, tree R2 (routed timing with       route       -10.87     -4,743       -0.99  -         0     2.670
       wire load read back)
-P13   P12 on the floorplan with the routing        placement   -2.27      -118         -     -         -    2.759
+P13   P12 on the floorplan with the routing        placement   -2.27      -118         -      -         -     2.759
       corridor
-T8    P13 with clock slew and fanout held          clock tree  -2.51      -104         0.05  -         -    2.872
-G1    T8, adjustments 0.1 / 0.1 / 0.05, repair     global      -5.02      -441         -0.18 0         -    -
-G2    T8, adjustments 0.65 / 0.5 / 0.15            global      -          -            -     stopped   -    -
-R3    G1 detailed route, eight threads             route       -7.54      -569         -0.14 -         0    -
-R3f   R3 finished: antenna rounds, clock port      sign-off    -8.85      -968.5       -0.08 -         10   2.916
+T8    P13 with clock slew and fanout held          clock tree  -2.51      -104         0.05   -         -     2.872
+G1    T8, adjustments 0.1 / 0.1 / 0.05, repair     global      -5.02      -441         -0.18  0         -     -
+G2    T8, adjustments 0.65 / 0.5 / 0.15            global      -          -            -      stopped   -     -
+R3    G1 detailed route, eight threads             route       -7.54      -569         -0.14  -         0     -
+R3f   R3 finished: antenna rounds, clock port      sign-off    -8.85      -968.5       -0.08  -         10    2.916
       stubs, fill (whole sign-off run)
-====  ===========================================  ==========  =========  ===========  ====  ========  ===  ============
+P14   P13 timing-driven, buf_4 fanout trees, port  placement   0.00       0            -      -         -     2.753
+      buffers, rebuffer chains removed
+T9    P14, trunk rule on Metal3 to Metal5          clock tree  -0.56      -1.89        0.05   -         -     2.870
+G3    T9, adjustments 0.1 / 0.1 / 0.05, repair     global      -3.03      -151         0.05   0         -     -
+R4    G3 detailed route, eight threads             route       -          -            -      -         0     -
+R4f   R4 finished: antenna rounds, clock port      sign-off    -6.17      -540.6       -0.49  -         10    2.909
+      stubs, fill (whole sign-off run)
+P15a  P14 with a channel fence; P15b to P15d       lacement    -          -            -      -         -
+      tried it in other ways, and none placed
+P16   P14 recipe, register-keeping synthesis, P13  placement   0.00       0            -      -         -     2.814
+      box (chain R5)
+T10   P16                                          clock tree  -0.22      -3.13        0.03   -         -     2.943
+G4    T10                                          global      -3.69      -555         -0.12  0         -     -
+R5    G4 detailed route, stopped in pass 14        route       -          -            -      -         208   -
+P17   P16 with the channel eviction                placement   -1.48      -52          -      -         -     2.832
+T11   P17                                          clock tree  -2.02      -73          0.05   -         -     2.961
+G5    T11                                          global      -3.69      -316         -0.28  0         -     -
+====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
 *Synthesis cell count by CORDIC iterations*, *Texel cache throughput and
 set index*, *Placed timing of the datapath, slow corner*, *Murphi models of
 the texel cache protocol*, *Placement of the revised cache*, *Mapping
 script and repair order*, *Supply grid drop and electromigration*, *Placement of the revised
-RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*
-and *Route of the present RTL*. Hold in the clock tree rows is the fast
+RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*,
+*Route of the present RTL*, *Register partners of the RTL check* and
+*Timing-driven placement and the channels*. Hold in the clock tree rows is the fast
 corner's worst slack after repair, and in the later rows the worst of both
 corners. Rows from R2a on are timed with the flow's own extraction (R2a,
-R3) or global-route parasitics (G1); R2a's hold is the figure from before
-the parasitics were read back.
+R3) or global-route parasitics (G1, G3 to G5); R2a's hold is the figure
+from before the parasitics were read back.

@@ -9,46 +9,54 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run R3f](doc/images/routed_l.png)
+![Routed L, run R4](doc/images/routed_l.png)
 
-The design is **not signed off**. The present RTL is routed and streamed to
-GDS (run R3f), and a whole `signoff run` has reached its verdict on it in
-both modes. Its first run ended SIGNOFF FAIL only because
-signoff/pending still held rows from before the route for checks that now
-pass; with those rows removed, the second whole run on the same layout
-ended **SIGNOFF OPEN**: 21 checks pass, and slack, electrical,
-parasitics, routing, drc, lvs, antenna, rtl and the throughput goal are
-open, each listed in signoff/pending and below. The RTL is
-frozen (specification, section 7.6).
+The design is **not signed off**. This round closed the placed timing:
+with timing-driven placement, fanout trees from buf_4 and the removal of
+rebuffer chains, the present RTL places at a slow WNS of 0.00 ns (P14 on
+the netlist of R3f, P16 on the register-keeping netlist), against -2.27 ns
+before. The chain from P14 was routed and finished (run R4), and a whole
+`signoff run` on it ended **SIGNOFF FAIL**: 19 checks pass, and two
+checks failed that no pending row covered then, clocks (port skew and one
+register's clock slew) and record (R4's figures moved from R3f's recorded
+ones). Both now stand in signoff/pending with every other miss. Routed
+setup improved from -8.85 ns (R3f) to -6.17 ns. The RTL is frozen
+(specification, section 7.6).
 
 ## Targets and results
 
-Layout figures come from run R3f of *Route of the present RTL*
-(runs/route_present_rtl.rst) and from the whole sign-off run on it
-(signoff 1.6d, runs/signoff.csv). Its RTL is that of commit "Form the
-horizontal filter step as 16 t00 + fu (t10 - t00)"; the only RTL change
-since is the compare-stage fix listed under Closed, which came after the
-route.
+Routed figures come from run R4 and the whole sign-off run on it (signoff
+1.6d), recorded in *Timing-driven placement and the channels*
+(runs/placement_channels.rst). R4 was built by the scripts of commit
+"Count a via landing on the pin layer as joining a clock port" on the
+synthesized netlist of R3f, whose RTL precedes the compare-stage fix and
+whose synthesis precedes commit "Keep every RTL register apart and named
+in synthesis". Later commits change the synthesis, the bottom of the
+supply grid and the clock port stubs; the detailed route of their
+netlist (chain R5, without the new grid) stalled at 208 violations in its
+fifteenth pass and was stopped, so no layout of them is finished.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.042 ns | setup WNS -8.85 ns, 1,091 of 18,358 endpoints, TNS -968.5 ns; typical -2.28 ns | signoff slack, R3f |
-| Hold, routed | >= 0 | slow -0.083 ns (4 endpoints, SRAM data inputs of R12 among them), fast -0.029 ns (10) | signoff slack, R3f |
-| Core clock, placed | WNS >= -0.35 ns | -2.27 ns, TNS -118 ns | run P13 |
+| Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
+| Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
+| Core clock, placed | WNS >= -0.35 ns | 0.00 ns, TNS 0 (P14 and P16; P13 was -2.27 ns) | runs P14, P16 |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.616 (line 810); other lines 0.93, 0.91, 1.00, 0.95 | bench workload |
-| Cells | about 31,000 planned; size bar 1.5 times the locked 62,000 | 83,607 after synthesis; the size check passes | signoff size |
-| Utilization of the L | 53% at RTL freeze | 50.6% placed (P13), 53.4% routed; frozen outline 2356.80 x 2948.40 um gives 53.0% | floorplan check, specification 7.6 |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.60 ns, 0.869 ns slow; 1.38 ns, 0.545 ns fast; 1.79 ns, 0.615 ns typical (routed) | clock tree check, R3f |
-| Clock slew at registers | 150 ps, typical | met | signoff clocks |
+| Cells | about 31,000 planned; size bar 1.5 times the locked 62,000 | 83,607 (R4's netlist); 87,194 with the register-keeping synthesis; the size check passes | signoff size |
+| Utilization of the L | 53% at RTL freeze | 50.4% placed (P14), 51.6% (P16); frozen outline 2356.80 x 2948.40 um gives 53.0% | floorplan check, specification 7.6 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
+| Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
+| Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | lines 1005 of 1005, branches 377 of 377 (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
-| Static drop | 1.6% at peak per rail | sign-off's ir passes; the project's script reads VDD 4.94%, VSS 4.23% at peak (135.7 mW) and VDD 4.49% sustained (115.5 mW) | signoff ir, make ir-report |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | VDD Via4 199.8% at (2022.4, 106.3) um under the bottom right tap, Metal5 94.2%, Metal1 62.3%; TopVia1 56.2% | make em-grid, R3f |
-| DRC, LVS | clean | DRC 10 minimum-area markers and LVS 4 opens, all on four wide-rule clock nets; otherwise clean (density not checked) | signoff drc, lvs |
-| Antennas | none | 2 nets (ratios 217 and 340 against 200) | signoff antenna |
-| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | RTL passes after the compare-stage fix (the routed netlist precedes it); 8 of 8 chains, 8,752 flops in the final netlist; written; pass on the GDS | make four-state, scan-shift, pin-order, tm2-spacing |
+| Static drop | 1.6% at peak per rail | sign-off's ir passes on R4; the project's script read VDD 4.94%, VSS 4.23% at peak on R3f | signoff ir, make ir-report |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R3f: VDD Via4 199.8%; with the present grid rebuilt on a copy of R3f's placement, worst 59.2% (VSS Metal1), every Via4 under 46% | make em-grid |
+| DRC, LVS | clean | DRC 10 minimum-area markers on clk_trunk; LVS 2 opens (clk_trunk, hclk) and 1 short (VDD with a signal net at (1128.0, 2173.5) um); density not checked | signoff drc, lvs, R4 |
+| Antennas | none | 1 net (a clock leaf net, ratio 225.6 against 200) | signoff antenna, R4 |
+| Register partners | every RTL register paired | R4: 1,765 registers differ, 497 unpartnered; the register-keeping synthesis passes the check on its own netlist | signoff rtl |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | RTL passes; 8 of 8 chains (9,124 flops in the placed netlist of CI); written; passed on R3f's GDS | make four-state, scan-shift, pin-order, tm2-spacing |
 
 ## Closed
 
@@ -60,17 +68,27 @@ route.
   twelve runs, all passing; mutants and coverage in CI. RTL freeze is
   declared, with the outline that gives 53% derived in the specification,
   section 7.6.
+- Placed timing within 5% of the period: timing-driven global placement,
+  fanout trees from buf_4, a buf_4 on every port, and removal of the
+  rebuffer chains that repair_timing strings on side paths (55 in a row,
+  6.3 ns, on P13's worst path). Placed WNS 0.00 ns, TNS 0 (P14, P16).
+- Synthesis keeps every RTL register apart and named: merged equal flops,
+  packed register arrays and a folded constant-loaded register had left
+  497 RTL registers without a partner in sign-off's rtl check. The check
+  passes on the new synthesized netlist (3.7% more cells, 1.9% more area).
+- The clock trunk rule covers Metal3 to Metal5, and the clk and hclk pins
+  are as wide as the rule; the four tree nets that R3f left open at Metal1
+  pins are closed in R4.
 - The four-state reset simulation found an RTL fault after the cache
   rework: an empty compare stage drove the queues' slot write enables from
   words that no tag read had defined. The line uses are now qualified by
   the stage's valid bit, and the simulation passes on the RTL.
-- Flow from synthesis to GDS: placement on the L with a routing corridor
-  between the tag column and the notch, a clock tree with a designed trunk,
-  slew and fanout held within the kit's limits, global route with repair,
-  detailed route with no violation, antenna repair, clock port stubs, fill
-  and the stream. Routed timing reads the extracted parasitics back.
-- A whole `signoff run` in both modes on the routed GDS, recorded in
-  runs/signoff.csv; every miss in signoff/pending.
+- Flow from synthesis to GDS with global route and repair, detailed route,
+  antenna repair, clock port stubs, fill and the stream; routed timing
+  reads the extracted parasitics back.
+- Whole `signoff run` in both modes on the routed GDS of R3f and of R4;
+  runs/signoff.csv holds R3f's figures (R4's run was not made with
+  --record).
 - `make signoff` runs the whole command and the project's own scripts,
   each seen to fail on a bad input.
 - CI: model test, `signoff run --only lock,design,bench,mutants,coverage`,
@@ -81,32 +99,36 @@ route.
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup: the cache probe's path from the probe coordinates through the set
-  index and tag-queue compare into the queue count and the tag macros'
-  enables is some 25 gate levels (-8.85 ns at sign-off; -2.27 ns already at
-  placement P13, against the 5% target). A set stage in the probe was
-  tried and not kept: it cut the path to 13 levels but took the all-hit
-  latency to its limit of 44 (45 for a held pixel) and the fixed-seed
-  throughput from 0.616 to 0.595, and broke two runs of the cache's unit
-  bench, so it is not in the RTL. Long nets on Metal2 and Metal3 (2.4 times
-  Metal4's resistance) add to every path at global route.
-- Clock tree: routed skew 0.869 ns at the slow corner. The router left the
-  wide-rule port nets clk and hclk open at their 0.2 um pins, and four tree
-  nets with partial parasitics (clk_tap_lr1, clk_tap_ul0, clknet_0_hclk,
-  clknet_1_1_0_hclk). A stub script joins the two ports, but its clk stub
-  is drawn at minimum width and fails the trunk rule's width check. The
-  rule should start at Metal3 and the clock pins be widened.
-- The ECO stage (flow/eco.tcl) has not completed: incremental global
-  routing stopped with GRT-0183, and the next tries with DRT-1010 on wires
-  that the repair left non-orthogonal. `make signoff` from a clean checkout
-  runs the finish stage on the detailed route, as run R3f was made, and
-  the ECO stage stands outside that chain until it completes.
-- Electrical: 546 pins over the slew limit and 100 over capacitance at the
-  slow corner; 155 ports reach logic without a buffer.
-- EM at the bottom right tap and drop, as in the table.
+- Setup (-6.17 ns routed): the macros obstruct Metal1 to Metal4 over their
+  whole area (every gap in their Metal4 obstruction holds a supply pin), so
+  a net from a channel of the tag and store column to anything outside it
+  leaves by a channel end, up to 360 um each way. The probe's logic sits in
+  both tag channels and its worst paths cross between them twice. A fence
+  that keeps it out of the channels did not place (four tries); an
+  eviction after placement cut global-route TNS by 43% at the same WNS and
+  is not in the flow. The tag macros are also clocked about 0.5 ns before
+  the probe registers, which costs the write paths into them.
+- Hold (-0.486 ns slow on scan data inputs) and output hold: the ECO stage
+  that repairs the routed layout still does not complete. The router's
+  reader joins a turn into an extended point into one diagonal segment
+  (DRT-1010); with those wires destroyed it started from over a million
+  violations.
+- Clocks: port skew 0.584 ns at clk against 0.5, and one register's clock
+  slew at 273.8 ps at the typical corner.
+- Routing, LVS, parasitics: the finish stage's antenna rounds took the
+  clk and hclk port wires off their pins in R4, hclk stayed open, and
+  clk_trunk is open between the root buffer and the LR tap buffer with 10
+  minimum-area markers; a Metal3 short to VDD at (1128.0, 2173.5) um
+  remains. The stub script now joins a port to any wire of its net at the
+  pin's height, at the rule width (after R4).
+- Electrical: 224 pins over the slew limit and 78 over capacitance at the
+  slow corner (R3f: 546 and 100).
+- Antenna: one clock leaf net at a ratio of 225.6.
+- Drop: the project's script reads 4.9% at peak where sign-off's ir check
+  passes; the cause of the difference has not been found.
 - Throughput: line 810 at 0.616 against 0.92 (two ways leave it at 0.865
   even with exact victim protection).
-- Size: 83,607 cells after synthesis against the planned 31,000 (within
+- Size: 87,194 cells after synthesis against the planned 31,000 (within
   the size check's bar).
 
 ## Weaknesses found and not fixed
@@ -124,13 +146,6 @@ Each open sign-off item stands in signoff/pending with its figure.
 - The project's drop script reads 4.94% at peak where sign-off's ir check
   passes on the same layout and activity; the cause of the difference has
   not been found.
-- Sign-off's rtl check finds 1,765 registers whose next states differ from
-  the RTL on the routed netlist of run R3f, while equiv and gatesim pass;
-  497 RTL registers have no partner in the netlist. Synthesis merged equal
-  flops, packed register arrays into wide words and folded the probe
-  entries' primary[0], and the routed netlist precedes the compare-stage
-  fix. The present synthesis leaves no RTL register without a partner and
-  passes the check on its own netlist; no layout is built from it yet.
 - Until this work the flow's routed timing and the clock tree check read
   the routed layout without wire load (extract_parasitics without the SPEF
   read back); the first route's routed figures were wrong by some 8 ns and
@@ -151,6 +166,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the back-end stages, each from the previous checkpoint |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and the project's own scripts |
 | `make picture` | the layout picture of the placed L |
+| `make picture-routed` | the layout picture of the routed L |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
