@@ -19,36 +19,13 @@ proc pin_stub {net_name} {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # A wire on the pin layer, or a via landing on that layer, that meets the
-  # pin joins it already
+  # Wires of the net on the pin layer, and vias landing on it
   set wire [$net getWire]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set wire_box [$shape cget -shape]
-      if {[$wire_box isVia]} {
-        set via [$wire_box getTechVia]
-        if {$via eq "NULL" || ([$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer)} continue
-      } elseif {[$wire_box getTechLayer] ne $layer} {
-        continue
-      }
-      if {[$wire_box xMin] <= [$box xMax] && [$wire_box xMax] >= [$box xMin]
-          && [$wire_box yMin] <= [$box yMax] && [$wire_box yMax] >= [$box yMin]} {
-        puts "pin stub $net_name not needed"
-        return
-      }
-    }
-  }
-
-  # Nearest via or wire of the net on the pin layer at the pin's height
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set target ""
+  set found {}
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set found_box [$shape cget -shape]
@@ -58,13 +35,30 @@ proc pin_stub {net_name} {
       } elseif {[$found_box getTechLayer] ne $layer} {
         continue
       }
-      if {[$found_box yMin] > $pin_y || [$found_box yMax] < $pin_y} continue
-      set x [expr {([$found_box xMin] + [$found_box xMax]) / 2}]
-      if {$target eq "" || abs($x - $pin_x) < abs($target - $pin_x)} {
-        set target $x
-      }
+      lappend found [list [$found_box xMin] [$found_box yMin] [$found_box xMax] [$found_box yMax]]
     }
   }
+
+  # One that meets the pin joins it already
+  foreach rect $found {
+    lassign $rect x0 y0 x1 y1
+    if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+      puts "pin stub $net_name not needed"
+      return
+    }
+  }
+
+  # Nearest one at the pin's height
+  set target ""
+  foreach rect $found {
+    lassign $rect x0 y0 x1 y1
+    if {$y0 > $pin_y || $y1 < $pin_y} continue
+    set x [expr {($x0 + $x1) / 2}]
+    if {$target eq "" || abs($x - $pin_x) < abs($target - $pin_x)} {
+      set target $x
+    }
+  }
+
   # The sign-off opens check judges a port that is still not joined.
   if {$target eq ""} {
     puts "pin stub $net_name: nothing on [$layer getName] at the height of its pin, port left as routed"
