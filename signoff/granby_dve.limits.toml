@@ -5,8 +5,11 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; this is the ceiling at twice that.
-cells = 62000
+# Planned size is about 88,000 cells, the synthesized full RTL with the
+# CORDIC at its smallest accepted count of 10 iterations (nineteen 16x16
+# multipliers and no full-adder cell in the kit); this is the ceiling at
+# twice that.
+cells = 176000
 
 # Static drop of 2% per rail at 1.25 times peak power is 1.6% at peak power.
 [limits]
@@ -67,7 +70,8 @@ modes     = ["func"]
 input_ns  = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
-# AHB-Lite slave on the fabric clock; hclk and hresetn carry no port delay
+# AHB-Lite slave on the fabric clock; the release of hresetn is timed
+# against hclk with the same budget
 [[timing.port]]
 name      = ["h*"]
 modes     = ["func"]
@@ -92,3 +96,10 @@ min    = 0.92
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 44
+
+# Outline at RTL freeze: the die box whose L holds the placed cells and
+# macros at 53% utilization (core 2356.80 x 2948.40 um, die 2366.40 x
+# 2963.52 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 7012874
