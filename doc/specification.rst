@@ -1080,11 +1080,10 @@ Utilization of the L                50.6%                       53.0%
 The placed cell area grows by the clock tree and the repairs after
 placement (2.872 mm2 of design area after the tree on P13, against 2.759
 mm2 placed), so the routed utilization of the frozen outline will stand
-above 53%. The flow keeps the P13 box until a placement on the frozen
-outline is run, and sets it as a fixed core box, so that the tap points and
-the pin order keep their coordinates. The synthesis that keeps every RTL
-register apart derives a box of 2440.32 x 3054.24 um, and its placement in
-the P13 box (placement P16 of chain R5) stands at 51.6% of the L. After
+above 53%. The flow sets the frozen outline as a fixed core box, so that
+the tap points and the pin order keep their coordinates while the netlist
+changes. The synthesis that keeps every RTL register apart derives a box of
+2440.32 x 3054.24 um from the floorplan estimate, which is not used. After
 the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
@@ -1161,24 +1160,24 @@ gives every tap a similar share, at most 25 mA at 1.25 times peak power
 (the design review, R14). TopVia1 allows 1.4 mA a cut (DCCURRENTDENSITY of
 the technology LEF), so 25 mA at 60% of the limit needs ceil(25 / 0.84) = 30
 cuts. Every pad has an array of 4 x 11 = 44 cuts, counted in the database
-by the grid stage. Table 8.2 gives the pads from the grid stage of the
-floorplan of run P13 (core box 2412.48 x 3016.44 um).
+by the grid stage. Table 8.2 gives the pads from the grid stage on the
+frozen outline (core box 2356.80 x 2948.40 um).
 
 =====  ======  =========  =========  =====
 Net    Edge    x (um)     y (um)     Cuts
 =====  ======  =========  =========  =====
-VDD    top     224.80     3019.28    44
-VSS    top     274.80     3013.61    44
-VDD    top     624.80     3019.28    44
-VSS    top     674.80     3013.61    44
-VDD    top     1024.80    3019.28    44
-VSS    top     1074.80    3013.61    44
+VDD    top     224.80     2951.24    44
+VSS    top     274.80     2945.57    44
+VDD    top     624.80     2951.24    44
+VSS    top     674.80     2945.57    44
+VDD    top     1024.80    2951.24    44
+VSS    top     1074.80    2945.57    44
 VDD    bottom  424.80     12.29      44
 VSS    bottom  474.80     17.95      44
 VDD    bottom  1224.80    12.29      44
 VSS    bottom  1274.80    17.95      44
-VDD    bottom  2024.80    12.29      44
-VSS    bottom  2074.80    17.95      44
+VDD    bottom  1924.80    12.29      44
+VSS    bottom  1974.80    17.95      44
 =====  ======  =========  =========  =====
 
 8.3 Limits and checks

@@ -51,10 +51,8 @@ set hold_cells         800
 set hold_cell_master   sg13g2_dlygate4sd3_1
 
 set target_utilization 0.53
-# The box of run P13 stands until a placement on the frozen outline is run
-# (specification, section 7.6), so the tap points and the pin order keep
-# their coordinates while the netlist changes.
-set core_box           {2412.48 3016.44}
+# Frozen outline of RTL freeze (specification, section 7.6)
+set core_box           {2356.80 2948.40}
 # The placed check allows 5 points: the tree and most of the repair, 15 to
 # 20% of the cell area, are still to come.
 set utilization_tolerance 0.05

@@ -121,14 +121,14 @@ reason = "angle_step runs at elaboration, and at CORDIC_ITERATIONS = 10 with two
 # pixel per clock and drew the most of the five measured lines. It is taken
 # at the corner of the drop limit.
 # The sources are the centres of the twelve TopMetal1 tap pads of the grid
-# stage, which move with the box until RTL freeze.
+# stage on the frozen outline.
 [power]
 mode     = "func"
 corner   = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-sources.VDD = [["TopMetal1",  224.80, 3019.28], ["TopMetal1",  624.80, 3019.28], ["TopMetal1", 1024.80, 3019.28],
-               ["TopMetal1",  424.80,   12.29], ["TopMetal1", 1224.80,   12.29], ["TopMetal1", 2024.80,   12.29]]
-sources.VSS = [["TopMetal1",  274.80, 3013.61], ["TopMetal1",  674.80, 3013.61], ["TopMetal1", 1074.80, 3013.61],
-               ["TopMetal1",  474.80,   17.95], ["TopMetal1", 1274.80,   17.95], ["TopMetal1", 2074.80,   17.95]]
+sources.VDD = [["TopMetal1",  224.80, 2951.24], ["TopMetal1",  624.80, 2951.24], ["TopMetal1", 1024.80, 2951.24],
+               ["TopMetal1",  424.80,   12.29], ["TopMetal1", 1224.80,   12.29], ["TopMetal1", 1924.80,   12.29]]
+sources.VSS = [["TopMetal1",  274.80, 2945.57], ["TopMetal1",  674.80, 2945.57], ["TopMetal1", 1074.80, 2945.57],
+               ["TopMetal1",  474.80,   17.95], ["TopMetal1", 1274.80,   17.95], ["TopMetal1", 1974.80,   17.95]]
