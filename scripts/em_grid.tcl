@@ -3,123 +3,37 @@
 # =============================================================================
 
 source flow/settings.tcl
+source scripts/grid_common.tcl
 set odb_file      [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/final.odb"}]
-set activity_file [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "build/signoff/granby_dve/activity/activity.tcl"}]
+set power_file    [expr {[info exists ::env(POWER)] ? $::env(POWER) : "build/own/power/peak.tsv"}]
 set out_dir       [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/own/em"}]
 set power_scale   [expr {[info exists ::env(SCALE)] ? $::env(SCALE) : 1.25}]
-set supply_v      1.08
-set failures      0
 
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-foreach file [list $odb_file $activity_file $tech_lef] {
+foreach file [list $odb_file $power_file $tech_lef] {
   if {![file exists $file]} {
     puts "EM GRID FAIL: $file is missing"
     exit 1
   }
 }
 file mkdir $out_dir
-set_thread_count 3
-read_kit
-read_db $odb_file
+read_grid_db $odb_file
+read_grid_lef
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-
-# -----------------------------------------------------------------------------
-# Limits and cut resistances from the technology LEF
-# -----------------------------------------------------------------------------
-
-# odb keeps neither the DC current limits nor the cut resistances, so both
-# come from the LEF text.
-set handle [open $tech_lef]
-set layer ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-    set type ""
-  } elseif {$layer eq ""} {
-    continue
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set layer ""
-  } elseif {[regexp {^\s*TYPE\s+(\S+)} $line -> type]} {
-  } elseif {[regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.]+)} $line -> value]} {
-    set dc_limit($layer) $value
-  } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-}
-close $handle
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Via1 Via2 Via3 Via4 TopVia1} {
-  if {![info exists dc_limit($layer)]} {
-    puts "EM GRID FAIL: no DCCURRENTDENSITY for $layer in $tech_lef"
-    exit 1
-  }
-}
-set em_fraction 0.60
 puts [format "limit %.0f%% of DCCURRENTDENSITY at %.2f times peak current" [expr {100 * $em_fraction}] $power_scale]
 
-# -----------------------------------------------------------------------------
-# Grid connectivity
-# -----------------------------------------------------------------------------
-
-# Cells that the grid does not reach stop the solver. They are reported as a
-# failure and taken out of this session only, so that the rest of the grid
-# still gets its figures.
-set left_out {}
-foreach net_name {VDD VSS} {
-  set report $out_dir/connectivity_$net_name.rpt
-  if {![catch {check_power_grid -net $net_name -error_file $report}]} continue
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set names [lsort -unique [lmap {all name} [regexp -all -inline {srcs: inst:(\S+)} $text] { set name }]]
-  set shapes [regexp -all {Unconnected shape} $text]
-  fail "$net_name: [llength $names] cells and $shapes shapes are not connected to the grid ($report)"
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      lappend left_out $name
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-::psm::clear_solvers
-if {[llength $left_out]} {
-  puts "[llength $left_out] unconnected cells are left out of the figures below: [lrange $left_out 0 4]"
-}
+drop_unconnected $out_dir
 
 # -----------------------------------------------------------------------------
-# Peak power from the workload activity
+# Peak power
 # -----------------------------------------------------------------------------
 
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  puts "parasitics $::env(SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts "parasitics estimated from placement"
-}
-namespace eval ::so {}
-source $activity_file
-puts "activity $activity_file"
-
-set peak_w 0.0
-foreach inst [$block getInsts] {
-  set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-  set peak_w [expr {$peak_w + $power}]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_scale * $power}]
-}
-if {$peak_w <= 0.0} {
-  puts "EM GRID FAIL: the activity gives no power"
-  exit 1
-}
+set result [read_powers $power_file]
+set peak_w [dict get $result power_w]
+puts "activity [dict get $result activity], parasitics [dict get $result parasitics]"
 puts [format "peak power %.2f mW, %.1f mA at %.2f V, analysed at %.1f mA" [expr {1e3 * $peak_w}] \
   [expr {1e3 * $peak_w / $supply_v}] $supply_v [expr {1e3 * $power_scale * $peak_w / $supply_v}]]
+kit_resistance
+apply_powers [dict get $result powers] $power_scale
 
 # -----------------------------------------------------------------------------
 # Grid shapes by layer
@@ -153,8 +67,9 @@ proc find_shape {key x y {margin 0}} {
   return $found
 }
 
+# Shapes of one net, with the drawn metal area of each layer
 proc read_shapes {net_name} {
-  global block shape shapes_at
+  global block shape shapes_at metal_area
   array unset shape
   array unset shapes_at
   set index 0
@@ -178,6 +93,8 @@ proc read_shapes {net_name} {
         set key [[$box getTechLayer] getName]
         set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
         set shape($index) [list $key [$box xMin] [$box yMin] [$box xMax] [$box yMax] $width]
+        set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+        set metal_area($net_name,$key) [expr {([info exists metal_area($net_name,$key)] ? $metal_area($net_name,$key) : 0.0) + $area}]
       }
       file_shape $key $box $index
       incr index
@@ -193,6 +110,7 @@ proc read_shapes {net_name} {
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set micron [$block getDbUnitsPerMicron]
+set tap_rows {}
 foreach net_name {VDD VSS} {
   set currents $out_dir/currents_$net_name.csv
   file delete $currents
@@ -201,6 +119,15 @@ foreach net_name {VDD VSS} {
     continue
   }
   puts "$net_name: [read_shapes $net_name] grid shapes"
+
+  # Tap pads of the net
+  set pads {}
+  foreach pin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set tap_ma [lrepeat [llength $pads] 0.0]
 
   # A via array is split over several solver resistors, so each resistor is
   # given its share of the array's cuts.
@@ -222,8 +149,55 @@ foreach net_name {VDD VSS} {
       if {$index >= 0} { lset shape($index) 6 [expr {[lindex $shape($index) 6] + 1}] }
     }
     lappend segments [list $index $amperes $layer0 $x0 $y0 $layer1]
+
+    # A tap's current leaves its pad through the resistors that have one
+    # node on the pad's TopMetal1 and the other off it.
+    if {$layer0 eq "TopMetal1" || $layer1 eq "TopMetal1"} {
+      set pad_index 0
+      foreach pad $pads {
+        lassign $pad px0 py0 px1 py1
+        set in0 [expr {$layer0 eq "TopMetal1" && $x0 >= $px0 && $x0 <= $px1 && $y0 >= $py0 && $y0 <= $py1}]
+        set in1 [expr {$layer1 eq "TopMetal1" && $x1 >= $px0 && $x1 <= $px1 && $y1 >= $py0 && $y1 <= $py1}]
+        if {$in0 != $in1} { lset tap_ma $pad_index [expr {[lindex $tap_ma $pad_index] + 1e3 * abs($amperes)}] }
+        incr pad_index
+      }
+    }
   }
   close $handle
+
+  # Current of each tap against the DC limit of the TopVia1 cuts under its
+  # pad. Together the taps must carry the whole load.
+  set pad_index 0
+  set tap_total 0.0
+  foreach pad $pads {
+    lassign $pad px0 py0 px1 py1
+    set cuts 0
+    set seen {}
+    foreach ix [list [expr {$px0 / $bucket}] [expr {$px1 / $bucket}]] {
+      foreach iy [list [expr {$py0 / $bucket}] [expr {$py1 / $bucket}]] {
+        if {![info exists shapes_at(via,Metal5,$ix,$iy)]} continue
+        foreach index $shapes_at(via,Metal5,$ix,$iy) {
+          lassign $shape($index) layer vx0 vy0 vx1 vy1 array_cuts
+          if {$index in $seen || $vx0 < $px0 || $vx1 > $px1 || $vy0 < $py0 || $vy1 > $py1} continue
+          lappend seen $index
+          incr cuts $array_cuts
+        }
+      }
+    }
+    set milliamperes [lindex $tap_ma $pad_index]
+    set tap_total [expr {$tap_total + $milliamperes}]
+    set use [expr {$cuts ? 100 * $milliamperes / ($dc_limit(TopVia1) * $cuts) : 999.9}]
+    lappend tap_rows [format "%-4s %9.2f %9.2f %9.2f %5d %7.1f" $net_name [um [expr {($px0 + $px1) / 2}]] [um [expr {($py0 + $py1) / 2}]] \
+      $milliamperes $cuts $use]
+    if {$use >= 100 * $em_fraction} { fail [format "%s: tap at (%.2f, %.2f) carries %.1f mA, %.1f%% of its %d cuts' limit" \
+      $net_name [um $px0] [um $py0] $milliamperes $use $cuts] }
+    incr pad_index
+  }
+  set load_ma [expr {1e3 * $power_scale * $peak_w / $supply_v}]
+  puts [format "%s: taps carry %.1f mA of the %.1f mA load" $net_name $tap_total $load_ma]
+  if {abs($tap_total - $load_ma) > 0.02 * $load_ma} {
+    fail [format "%s: the taps carry %.1f mA, not the load's %.1f mA" $net_name $tap_total $load_ma]
+  }
 
   array unset worst
   array unset count
@@ -255,7 +229,7 @@ foreach net_name {VDD VSS} {
 
   set report $out_dir/em_$net_name.rpt
   set handle [open $report w]
-  puts $handle "EM of $net_name at [format %.2f $power_scale] times peak power from $activity_file"
+  puts $handle "EM of $net_name at [format %.2f $power_scale] times peak power from [dict get $result activity]"
   puts $handle [format "%-10s %8s %10s %10s %7s %10s %10s %6s" layer segments "worst mA" "limit mA" "use %" "x (um)" "y (um)" over]
   puts [format "%-4s %-10s %8s %10s %10s %7s %10s %10s %6s" net layer segments "worst mA" "limit mA" "use %" "x (um)" "y (um)" over]
   foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
@@ -276,6 +250,31 @@ foreach net_name {VDD VSS} {
   puts "$net_name: report $report"
   if {[llength $segments] == 0 || [array size count] == 0} { fail "$net_name: no grid segment was read" }
 }
+
+# -----------------------------------------------------------------------------
+# Taps and grid metal
+# -----------------------------------------------------------------------------
+
+set handle [open $out_dir/taps.rpt w]
+puts $handle "Tap currents at [format %.2f $power_scale] times peak power, against the DC limit of the TopVia1 cuts under each pad"
+puts $handle [format "%-4s %9s %9s %9s %5s %7s" net "x (um)" "y (um)" mA cuts "use %"]
+puts [format "%-4s %9s %9s %9s %5s %7s" net "x (um)" "y (um)" mA cuts "use %"]
+foreach row $tap_rows {
+  puts $handle $row
+  puts $row
+}
+close $handle
+
+set handle [open $out_dir/grid_area.rpt w]
+puts $handle [format "%-10s %12s %12s" layer "VDD um2" "VSS um2"]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set line [format "%-10s %12.0f %12.0f" $layer \
+    [expr {[info exists metal_area(VDD,$layer)] ? $metal_area(VDD,$layer) : 0.0}] \
+    [expr {[info exists metal_area(VSS,$layer)] ? $metal_area(VSS,$layer) : 0.0}]]
+  puts $handle $line
+  puts "grid area $line"
+}
+close $handle
 
 if {$failures} {
   puts "EM GRID FAIL: $failures checks failed"

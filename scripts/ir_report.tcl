@@ -3,23 +3,21 @@
 # =============================================================================
 
 source flow/settings.tcl
+source scripts/grid_common.tcl
 set odb_file    [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/final.odb"}]
 set out_dir     [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/own/ir"}]
-set config_file signoff/granby_dve.toml
+set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "signoff/granby_dve.toml"}]
 set limits_file signoff/granby_dve.limits.toml
-set power_scale [expr {[info exists ::env(SCALE)] ? $::env(SCALE) : 1.0}]
-set activity(peak)      [expr {[info exists ::env(PEAK_ACTIVITY)] ? $::env(PEAK_ACTIVITY) : "build/signoff/granby_dve/activity/activity.tcl"}]
-set activity(sustained) [expr {[info exists ::env(SUSTAINED_ACTIVITY)] ? $::env(SUSTAINED_ACTIVITY) : "build/own/sustained/activity/activity.tcl"}]
-set supply_v    1.08
-set failures    0
+set power(peak)      [expr {[info exists ::env(PEAK_POWER)] ? $::env(PEAK_POWER) : "build/own/power/peak.tsv"}]
+set power(sustained) [expr {[info exists ::env(SUSTAINED_POWER)] ? $::env(SUSTAINED_POWER) : "build/own/power/sustained.tsv"}]
 
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
+# The specification's limit is 2% at 1.25 times peak power, which the limits
+# file states as 1.6% at peak. SCALE multiplies the load further, for the
+# bad-input test.
+set margin      1.25
+set power_scale [expr {$margin * ([info exists ::env(SCALE)] ? $::env(SCALE) : 1.0)}]
 
-foreach file [list $odb_file $activity(peak) $activity(sustained) $config_file $limits_file $tech_lef] {
+foreach file [list $odb_file $power(peak) $power(sustained) $config_file $limits_file $tech_lef] {
   if {![file exists $file]} {
     puts "IR REPORT FAIL: $file is missing"
     exit 1
@@ -29,38 +27,18 @@ foreach file [list $odb_file $activity(peak) $activity(sustained) $config_file $
 set handle [open $limits_file]
 set limits [read $handle]
 close $handle
-if {![regexp {\n\s*ir_drop_pct\s*=\s*([0-9.]+)} $limits -> limit_pct]} {
+if {![regexp {\n\s*ir_drop_pct\s*=\s*([0-9.]+)} $limits -> peak_limit_pct]} {
   puts "IR REPORT FAIL: $limits_file names no ir_drop_pct"
   exit 1
 }
-puts [format "limit %.2f%% of %.2f V at peak power (%s)" $limit_pct $supply_v $limits_file]
+set limit_pct [expr {$margin * $peak_limit_pct}]
+puts [format "limit %.2f%% of %.2f V at %.2f times peak power (%.2f%% at peak, %s)" \
+  $limit_pct $supply_v $margin $peak_limit_pct $limits_file]
 
 file mkdir $out_dir
-set_thread_count 3
-read_kit
-read_db $odb_file
+read_grid_db $odb_file
+read_grid_lef
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-
-# -----------------------------------------------------------------------------
-# Cut resistances from the technology LEF
-# -----------------------------------------------------------------------------
-
-set handle [open $tech_lef]
-set layer ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-    set type ""
-  } elseif {$layer eq ""} {
-    continue
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set layer ""
-  } elseif {[regexp {^\s*TYPE\s+(\S+)} $line -> type]} {
-  } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-}
-close $handle
 
 # -----------------------------------------------------------------------------
 # Sources against the tap pads
@@ -96,64 +74,31 @@ foreach net_name {VDD VSS} { incr pads [llength [[$block findBTerm $net_name] ge
 puts "$matched of [expr {[llength $sources] / 4}] configured sources lie on the $pads tap pads"
 if {$matched == 0 || $matched != $pads} { fail "the configured sources and the tap pads differ" }
 
+drop_unconnected $out_dir
+
 # -----------------------------------------------------------------------------
-# Grid connectivity
+# Loads
 # -----------------------------------------------------------------------------
 
-# Cells that the grid does not reach stop the solver. They are reported as a
-# failure and taken out of this session only, so that the rest of the grid
-# still gets its figures.
-set left_out {}
-foreach net_name {VDD VSS} {
-  set report $out_dir/connectivity_$net_name.rpt
-  if {![catch {check_power_grid -net $net_name -error_file $report}]} continue
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set names [lsort -unique [lmap {all name} [regexp -all -inline {srcs: inst:(\S+)} $text] { set name }]]
-  fail "$net_name: [llength $names] cells are not connected to the grid ($report)"
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      lappend left_out $name
-      odb::dbInst_destroy $inst
-    }
-  }
+foreach load {peak sustained} {
+  set result($load) [read_powers $power($load)]
+  set load_w($load) [dict get $result($load) power_w]
+  set annotated($load) [expr {100.0 * [dict get $result($load) annotated] / [dict get $result($load) pins]}]
+  puts [format "%-9s power %.2f mW, %.1f%% of pins annotated from %s" $load [expr {1e3 * $load_w($load)}] \
+    $annotated($load) [dict get $result($load) activity]]
 }
-::psm::clear_solvers
-if {[llength $left_out]} { puts "[llength $left_out] unconnected cells are left out of the figures below" }
+kit_resistance
 
 # -----------------------------------------------------------------------------
 # Drop at each load
 # -----------------------------------------------------------------------------
 
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  puts "parasitics $::env(SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts "parasitics estimated from placement"
-}
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 set rows {}
 foreach load {peak sustained} {
-  namespace eval ::so {}
-  source $activity($load)
-  set total_w 0.0
-  foreach inst [$block getInsts] {
-    set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-    set total_w [expr {$total_w + $power}]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_scale * $power}]
-  }
-  if {$total_w <= 0.0} { fail "$load: the activity gives no power" }
-  set load_w($load) $total_w
-  puts [format "%-9s power %.2f mW from %s" $load [expr {1e3 * $total_w}] $activity($load)]
-  ::psm::clear_solvers
-
+  apply_powers [dict get $result($load) powers] $power_scale
   foreach net_name {VDD VSS} {
     set voltages $out_dir/${load}_$net_name.csv
     file delete $voltages
@@ -162,11 +107,15 @@ foreach load {peak sustained} {
       continue
     }
     set worst_mv -1.0
+    set sum_mv 0.0
+    set count 0
     set handle [open $voltages]
     gets $handle
     while {[gets $handle line] >= 0} {
       lassign [split $line ,] inst terminal layer x y volts
       set drop_mv [expr {1e3 * ($net_name eq "VDD" ? $supply_v - $volts : $volts)}]
+      set sum_mv [expr {$sum_mv + $drop_mv}]
+      incr count
       if {$drop_mv > $worst_mv} { set worst [list $drop_mv $inst $x $y] ; set worst_mv $drop_mv }
     }
     close $handle
@@ -176,7 +125,8 @@ foreach load {peak sustained} {
     }
     lassign $worst drop_mv inst x y
     set drop_pct [expr {100.0 * $drop_mv / 1e3 / $supply_v}]
-    lappend rows [format "%-9s %-4s %9.2f %8.2f %8.2f %10.2f %10.2f  %s" $load $net_name [expr {1e3 * $total_w}] $drop_mv $drop_pct $x $y $inst]
+    lappend rows [format "%-9s %-4s %9.2f %8.2f %8.2f %8.2f %10.2f %10.2f  %s" $load $net_name \
+      [expr {1e3 * $power_scale * $load_w($load)}] $drop_mv $drop_pct [expr {$sum_mv / $count}] $x $y $inst]
     if {$drop_pct > $limit_pct} { fail [format "%s %s: worst drop %.2f%% over %.2f%%" $load $net_name $drop_pct $limit_pct] }
   }
 }
@@ -192,9 +142,14 @@ if {[info exists load_w(peak)] && [info exists load_w(sustained)] && $load_w(sus
     [expr {1e3 * $load_w(peak)}] [expr {1e3 * $load_w(sustained)}]]
 }
 
-set header [format "%-9s %-4s %9s %8s %8s %10s %10s  %s" load net "power mW" "drop mV" "drop %" "x (um)" "y (um)" instance]
+set header [format "%-9s %-4s %9s %8s %8s %8s %10s %10s  %s" load net "power mW" "drop mV" "drop %" "mean mV" "x (um)" "y (um)" "worst instance"]
 set handle [open $out_dir/ir_summary.rpt w]
-puts $handle "Static drop of $odb_file, limit $limit_pct% of $supply_v V"
+puts $handle "Static drop of $odb_file at [format %.2f $power_scale] times the load, limit [format %.2f $limit_pct]% of $supply_v V"
+foreach load {peak sustained} {
+  puts $handle [format "%-9s %.2f mW (SRAM %.2f mW) from %s, %.1f%% of pins annotated, parasitics %s" $load \
+    [expr {1e3 * $load_w($load)}] [expr {1e3 * [dict get $result($load) macro_w]}] [dict get $result($load) activity] \
+    $annotated($load) [dict get $result($load) parasitics]]
+}
 puts $handle $header
 puts $header
 foreach row $rows {
@@ -209,4 +164,4 @@ if {$failures} {
   puts "IR REPORT FAIL: $failures checks failed"
   exit 1
 }
-puts "IR REPORT PASS: worst drop within $limit_pct% on both nets at peak and sustained load"
+puts "IR REPORT PASS: worst drop within [format %.2f $limit_pct]% on both nets at peak and sustained load"

@@ -10,6 +10,8 @@ OWN_DIR       ?= build/own
 SIGNOFF_OUT   := build/signoff/granby_dve
 ACTIVITY      ?= $(SIGNOFF_OUT)/activity/activity.tcl
 SUSTAINED     ?= $(OWN_DIR)/sustained/activity/activity.tcl
+SPEF          ?= build/flow/final.spef
+POWER_DIR     := $(OWN_DIR)/power
 OWN_OPENROAD  := openroad -no_init -no_splash -exit
 OWN_SUMMARY   := $(OWN_DIR)/signoff_summary.txt
 
@@ -76,23 +78,33 @@ four-state-bad:
 # Grid electromigration and drop
 # -----------------------------------------------------------------------------
 
-em-grid:
-	ODB=$(ODB) ACTIVITY=$(ACTIVITY) OUT_DIR=$(OWN_DIR)/em $(OWN_OPENROAD) scripts/em_grid.tcl
+# Instance power of each load, written by a timing session, because the
+# grid sessions must read no Liberty.
+$(POWER_DIR)/peak.tsv: $(ODB) $(ACTIVITY) scripts/grid_power.tcl
+	@mkdir -p $(POWER_DIR)
+	ODB=$(ODB) SPEF=$(SPEF) ACTIVITY=$(ACTIVITY) OUT=$@ $(OWN_OPENROAD) scripts/grid_power.tcl
+
+$(POWER_DIR)/sustained.tsv: $(ODB) $(SUSTAINED) scripts/grid_power.tcl
+	@mkdir -p $(POWER_DIR)
+	ODB=$(ODB) SPEF=$(SPEF) ACTIVITY=$(SUSTAINED) OUT=$@ $(OWN_OPENROAD) scripts/grid_power.tcl
+
+em-grid: $(POWER_DIR)/peak.tsv
+	ODB=$(ODB) POWER=$(POWER_DIR)/peak.tsv OUT_DIR=$(OWN_DIR)/em $(OWN_OPENROAD) scripts/em_grid.tcl
 
 # Twenty times the peak current must break the limit.
-em-grid-bad:
-	@if ODB=$(ODB) ACTIVITY=$(ACTIVITY) OUT_DIR=$(OWN_DIR)/em_bad SCALE=20 \
+em-grid-bad: $(POWER_DIR)/peak.tsv
+	@if ODB=$(ODB) POWER=$(POWER_DIR)/peak.tsv OUT_DIR=$(OWN_DIR)/em_bad SCALE=20 \
 	    $(OWN_OPENROAD) scripts/em_grid.tcl > $(OWN_DIR)/em_bad.log 2>&1; then \
 	  echo "twenty times the peak current passed"; exit 1; fi
 	@grep -q "^FAIL .*segments at or above" $(OWN_DIR)/em_bad.log
 	@echo "em-grid-bad: overload rejected"
 
-ir-report:
-	ODB=$(ODB) PEAK_ACTIVITY=$(ACTIVITY) SUSTAINED_ACTIVITY=$(SUSTAINED) OUT_DIR=$(OWN_DIR)/ir \
+ir-report: $(POWER_DIR)/peak.tsv $(POWER_DIR)/sustained.tsv
+	ODB=$(ODB) PEAK_POWER=$(POWER_DIR)/peak.tsv SUSTAINED_POWER=$(POWER_DIR)/sustained.tsv OUT_DIR=$(OWN_DIR)/ir \
 	  $(OWN_OPENROAD) scripts/ir_report.tcl
 
-ir-report-bad:
-	@if ODB=$(ODB) PEAK_ACTIVITY=$(ACTIVITY) SUSTAINED_ACTIVITY=$(SUSTAINED) OUT_DIR=$(OWN_DIR)/ir_bad SCALE=20 \
+ir-report-bad: $(POWER_DIR)/peak.tsv $(POWER_DIR)/sustained.tsv
+	@if ODB=$(ODB) PEAK_POWER=$(POWER_DIR)/peak.tsv SUSTAINED_POWER=$(POWER_DIR)/sustained.tsv OUT_DIR=$(OWN_DIR)/ir_bad SCALE=20 \
 	    $(OWN_OPENROAD) scripts/ir_report.tcl > $(OWN_DIR)/ir_bad.log 2>&1; then \
 	  echo "twenty times the peak power passed"; exit 1; fi
 	@grep -q "^FAIL peak VDD: worst drop" $(OWN_DIR)/ir_bad.log
