@@ -190,7 +190,9 @@ puts "[llength $tap_vias] SRAM via arrays removed from the tap straps over [llen
 set cut      0.42
 set columns  [expr {int(($tm1_strap_width - $cut) / (2 * $cut))}]
 set rows     [expr {int(($feed_strap_width - $cut) / (2 * $cut))}]
-set feed_via [odb::dbVia_create $block feed_topvia1]
+# A database whose grid was ripped up still holds the via of its feed straps.
+set feed_via [$block findVia feed_topvia1]
+if {$feed_via eq "NULL"} { set feed_via [odb::dbVia_create $block feed_topvia1] }
 set params   [$feed_via getViaParams]
 $params setBottomLayer $metal5
 $params setCutLayer    $topvia1
@@ -250,6 +252,54 @@ foreach {net_name x0 x1 y} $feeds {
   }
 }
 puts "[expr {[llength $feeds] / 4}] feed straps over the bottom macros"
+
+# -----------------------------------------------------------------------------
+# Rails beside the taps
+# -----------------------------------------------------------------------------
+
+# A tap strap tied to every rail near its pad drives part of the tap current
+# sideways along the rails to the next strap of its net: 0.32 mA, 73% of the
+# limit at 1.25 times peak, beside the middle bottom VDD tap on run F0.
+# Within tap_rail_gap of each pad the tap strap therefore takes no stacked
+# via to the rails, so that the current spreads on Metal5 and TopMetal1, and
+# those rails are fed from the neighbouring straps.
+set tap_gaps [dict create]
+foreach {net_name edge x y} [tap_points] {
+  set x0 [dbu [expr {$x - $tm1_strap_width / 2}]]
+  set x1 [dbu [expr {$x + $tm1_strap_width / 2}]]
+  if {$edge eq "bottom"} {
+    lassign [list [dbu $y] [dbu [expr {$y + $tap_rail_gap}]]] y0 y1
+  } else {
+    lassign [list [dbu [expr {$y - $tap_rail_gap}]] [dbu $y]] y0 y1
+  }
+  set swires [[$block findNet $net_name] getSWires]
+
+  # Rails of the stacks, found by their Via1
+  set rail_ys {}
+  foreach swire $swires {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+      if {[[[$shape getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
+      set center_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set center_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$center_x > $x0 && $center_x < $x1 && $center_y > $y0 && $center_y < $y1} { lappend rail_ys $center_y }
+    }
+  }
+
+  # Every via of those stacks up to TopVia1, and their landing patches
+  set removed {}
+  foreach swire $swires {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {Metal1 TopMetal1}} continue
+      set center_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set center_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$center_x > $x0 && $center_x < $x1 && $center_y in $rail_ys} { lappend removed $shape }
+    }
+  }
+  foreach shape $removed { odb::dbSBox_destroy $shape }
+  foreach rail_y $rail_ys { dict set tap_gaps [list $net_name $x0 $x1 $rail_y] 1 }
+  puts [format "%s tap at (%.2f, %.2f): %d rails without a stacked via to the tap strap" $net_name $x $y [llength $rail_ys]]
+}
 
 # -----------------------------------------------------------------------------
 # Tap pads
@@ -377,6 +427,10 @@ foreach net_name {VDD VSS} {
       set found 0
       foreach y $ys {
         if {$y >= $ry0 && $y <= $ry1} { set found 1; break }
+      }
+      foreach key [dict keys $tap_gaps] {
+        lassign $key gap_net gap_x0 gap_x1 gap_y
+        if {$gap_net eq $net_name && $gap_x0 < $sx1 && $gap_x1 > $sx0 && $gap_y >= $ry0 && $gap_y <= $ry1} { set found 1 }
       }
       if {!$found} {
         incr missing

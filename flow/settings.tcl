@@ -109,6 +109,8 @@ set bottom_tap_straps  {-1.4 6.0 0.75 8.4}
 set tap_band_rows      5
 set feed_strap_width   6.0
 set tap_current_ma     25.0
+# Rails within this distance of a tap pad take no stacked via to its strap
+set tap_rail_gap       120.0
 set em_fraction        0.60
 set trunk_gap          24.0
 
