@@ -314,9 +314,11 @@ regexp {LAYER TopVia1\s+TYPE\s+CUT\s*;(.*?)END TopVia1} $lef -> layer_text
 if {![regexp {DCCURRENTDENSITY\s+AVERAGE\s+([0-9.]+)\s*;} $layer_text -> cut_limit]} {
   error "no DCCURRENTDENSITY for TopVia1 in $tech_lef"
 }
-set cuts_needed [expr {int(ceil($tap_current_ma / ($em_fraction * $cut_limit)))}]
-puts [format "TopVia1 limit %.2f mA per cut, %d cuts for %.1f mA at %.0f%%" \
-  $cut_limit $cuts_needed $tap_current_ma [expr {100 * $em_fraction}]]
+foreach {edge current} $tap_current_ma {
+  set cuts_needed($edge) [expr {int(ceil($current / ($em_fraction * $cut_limit)))}]
+  puts [format "TopVia1 limit %.2f mA per cut, %d cuts for %.1f mA at %.0f%% on the %s taps" \
+    $cut_limit $cuts_needed($edge) $current [expr {100 * $em_fraction}] $edge]
+}
 
 # Count the TopVia1 cuts of the via arrays under a pad.
 proc cuts_under {net box} {
@@ -359,9 +361,9 @@ foreach {net_name edge x y} [tap_points] {
   $rect init {*}$box
   set cuts [cuts_under $net $rect]
   puts [format "%-4s %-6s %9.2f %9.2f %5d" $net_name $edge $x $y $cuts]
-  if {$cuts < $cuts_needed} { incr failed }
+  if {$cuts < $cuts_needed($edge)} { incr failed }
 }
-if {$failed} { error "$failed tap pads have fewer than $cuts_needed TopVia1 cuts" }
+if {$failed} { error "$failed tap pads have fewer TopVia1 cuts than their current needs" }
 
 # -----------------------------------------------------------------------------
 # Grid checks

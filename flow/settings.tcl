@@ -108,7 +108,10 @@ set tap_strap_width    4.5
 set bottom_tap_straps  {-1.4 6.0 0.75 8.4}
 set tap_band_rows      5
 set feed_strap_width   6.0
-set tap_current_ma     25.0
+# Tap current at 1.25 times peak that each pad's TopVia1 array must carry at
+# the EM fraction: the worst tap of each edge on runs R4 and F0 (26.0 and
+# 40.9 mA) with some margin
+set tap_current_ma     {top 30.0 bottom 45.0}
 # Rails within this distance of a tap pad take no stacked via to its strap
 set tap_rail_gap       120.0
 set em_fraction        0.60
