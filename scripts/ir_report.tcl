@@ -125,8 +125,9 @@ foreach load {peak sustained} {
     }
     lassign $worst drop_mv inst x y
     set drop_pct [expr {100.0 * $drop_mv / 1e3 / $supply_v}]
-    lappend rows [format "%-9s %-4s %9.2f %8.2f %8.2f %8.2f %10.2f %10.2f  %s" $load $net_name \
-      [expr {1e3 * $power_scale * $load_w($load)}] $drop_mv $drop_pct [expr {$sum_mv / $count}] $x $y $inst]
+    set master [[[$block findInst $inst] getMaster] getName]
+    lappend rows [format "%-9s %-4s %9.2f %8.2f %8.2f %8.2f %10.2f %10.2f  %s %s" $load $net_name \
+      [expr {1e3 * $power_scale * $load_w($load)}] $drop_mv $drop_pct [expr {$sum_mv / $count}] $x $y $inst $master]
     if {$drop_pct > $limit_pct} { fail [format "%s %s: worst drop %.2f%% over %.2f%%" $load $net_name $drop_pct $limit_pct] }
   }
 }
@@ -142,7 +143,7 @@ if {[info exists load_w(peak)] && [info exists load_w(sustained)] && $load_w(sus
     [expr {1e3 * $load_w(peak)}] [expr {1e3 * $load_w(sustained)}]]
 }
 
-set header [format "%-9s %-4s %9s %8s %8s %8s %10s %10s  %s" load net "power mW" "drop mV" "drop %" "mean mV" "x (um)" "y (um)" "worst instance"]
+set header [format "%-9s %-4s %9s %8s %8s %8s %10s %10s  %s %s" load net "power mW" "drop mV" "drop %" "mean mV" "x (um)" "y (um)" "worst instance" master]
 set handle [open $out_dir/ir_summary.rpt w]
 puts $handle "Static drop of $odb_file at [format %.2f $power_scale] times the load, limit [format %.2f $limit_pct]% of $supply_v V"
 foreach load {peak sustained} {

@@ -20,7 +20,7 @@ OWN_CHECKS    := signoff-run sustained-activity four-state four-state-bad em-gri
                  scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad
 
 .PHONY: signoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
-        ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order pin-order-bad
+        ir-report ir-report-bad reports tm2-spacing tm2-spacing-bad pin-order pin-order-bad
 
 # -----------------------------------------------------------------------------
 # Whole run
@@ -109,6 +109,20 @@ ir-report-bad: $(POWER_DIR)/peak.tsv $(POWER_DIR)/sustained.tsv
 	  echo "twenty times the peak power passed"; exit 1; fi
 	@grep -q "^FAIL peak VDD: worst drop" $(OWN_DIR)/ir_bad.log
 	@echo "ir-report-bad: overload rejected"
+
+# -----------------------------------------------------------------------------
+# Grid reports
+# -----------------------------------------------------------------------------
+
+# The report is written whatever the figures show, and fails where a limit is
+# missed. REPORT_OUT=doc/grid publishes it from the final layout.
+REPORT_OUT    ?= $(OWN_DIR)/reports
+
+reports: $(POWER_DIR)/peak.tsv $(POWER_DIR)/sustained.tsv
+	@rm -rf $(OWN_DIR)/em $(OWN_DIR)/ir
+	-$(MAKE) --no-print-directory -k em-grid ir-report ODB=$(ODB) > $(OWN_DIR)/reports.log 2>&1
+	$(PYTHON) scripts/grid_report.py --ir $(OWN_DIR)/ir --em $(OWN_DIR)/em --peak $(POWER_DIR)/peak.tsv \
+	  --sustained $(POWER_DIR)/sustained.tsv --odb $(ODB) --out $(REPORT_OUT)
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing
