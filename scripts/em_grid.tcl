@@ -190,7 +190,7 @@ foreach net_name {VDD VSS} {
     lappend tap_rows [format "%-4s %9.2f %9.2f %9.2f %5d %7.1f" $net_name [um [expr {($px0 + $px1) / 2}]] [um [expr {($py0 + $py1) / 2}]] \
       $milliamperes $cuts $use]
     if {$use >= 100 * $em_fraction} { fail [format "%s: tap at (%.2f, %.2f) carries %.1f mA, %.1f%% of its %d cuts' limit" \
-      $net_name [um $px0] [um $py0] $milliamperes $use $cuts] }
+      $net_name [um [expr {($px0 + $px1) / 2}]] [um [expr {($py0 + $py1) / 2}]] $milliamperes $use $cuts] }
     incr pad_index
   }
   set load_ma [expr {1e3 * $power_scale * $peak_w / $supply_v}]
@@ -276,6 +276,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 close $handle
 
+write_failures $out_dir
 if {$failures} {
   puts "EM GRID FAIL: $failures checks failed"
   exit 1

@@ -5,10 +5,21 @@
 set supply_v  1.08
 set failures  0
 
+set failure_messages {}
+
 proc fail {message} {
-  global failures
+  global failures failure_messages
   incr failures
+  lappend failure_messages $message
   puts "FAIL $message"
+}
+
+# The report generator lists every failure of a session, from this file.
+proc write_failures {out_dir} {
+  global failure_messages
+  set handle [open $out_dir/failures.txt w]
+  foreach message $failure_messages { puts $handle $message }
+  close $handle
 }
 
 # -----------------------------------------------------------------------------

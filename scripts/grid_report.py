@@ -220,6 +220,8 @@ def main():
         drop_map(os.path.join(args.out, pictures[net]), x, y, drop_mv, limit_mv, net)
 
     failures = []
+    for folder in (args.ir, args.em):
+        failures += [line for line in read_text(os.path.join(folder, "failures.txt")).splitlines() if line]
     lines = []
     add = lines.append
     add("=" * 40)
@@ -265,8 +267,6 @@ def main():
         instance = row["instance"] + (" (est)" if row["master"].startswith("RM_") else "")
         add(f"{load:<9}  {net:<4}  {row['drop_mv']:9.2f}  {row['drop_pct']:8.2f}  {row['mean_mv']:9.2f}  "
             f"{'(%.2f, %.2f)' % (row['x'], row['y']):<22}  {instance}")
-        if row["drop_pct"] > limit_pct:
-            failures.append(f"{load} {net} drop {row['drop_pct']:.2f}% over {limit_pct:.2f}%")
     add("=========  ====  =========  ========  =========  ======================  ==================================")
     add("")
     for net in ("VDD", "VSS"):
@@ -295,8 +295,6 @@ def main():
                 cells.append(f"{'-':>8}  {'-':>8}  {'-':<21}")
                 continue
             cells.append(f"{row['use_pct']:8.1f}  {row['over']:8d}  {'(%.1f, %.1f)' % (row['x'], row['y']):<21}")
-            if row["over"]:
-                failures.append(f"{net} {layer} {row['over']} segments at or over 60%")
         if em["VDD"].get(layer) or em["VSS"].get(layer):
             name = layer + (" (est)" if layer in ESTIMATED_LAYERS else "")
             add(f"{name:<12}  {cells[0]}  {cells[1]}")
@@ -314,15 +312,13 @@ def main():
     for tap in sorted(taps, key=lambda tap: (tap["net"], -tap["y"], tap["x"])):
         edge = "bottom" if tap["y"] < 100 else "top"
         add(f"{tap['net']:<4}  {edge:<8}  {tap['x']:9.2f}  {tap['y']:9.2f}  {tap['ma']:9.2f}  {tap['cuts']:4d}  {tap['use_pct']:8.1f}")
-        if tap["use_pct"] >= 60.0:
-            failures.append(f"tap {tap['net']} at ({tap['x']:.2f}, {tap['y']:.2f}) at {tap['use_pct']:.1f}%")
     add("====  ========  =========  =========  =========  ====  ========")
     add("")
     add("5 Result")
     add("========")
     add("")
     if failures:
-        add("The grid misses its limits:")
+        add("The drop and EM sessions failed on:")
         add("")
         for failure in failures:
             add(f"* {failure}")

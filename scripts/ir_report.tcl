@@ -161,6 +161,7 @@ close $handle
 puts "reports in $out_dir"
 
 if {[llength $rows] != 4} { fail "only [llength $rows] of 4 drop figures were measured" }
+write_failures $out_dir
 if {$failures} {
   puts "IR REPORT FAIL: $failures checks failed"
   exit 1
