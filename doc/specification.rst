@@ -1094,7 +1094,7 @@ failing test.
 -------------
 
 The grid uses Metal5 and TopMetal1 above the Metal1 rails. The rails reach
-the vertical TopMetal1 straps through stacked vias at every crossing with a
+the vertical TopMetal1 straps through stacked vias at the crossings with a
 strap of their net. Horizontal Metal5 straps over the rows spread current
 sideways between the TopMetal1 straps, and Metal5 straps across each SRAM
 join its Metal4 supply pins to TopMetal1. Table 8.1 gives the straps by
@@ -1119,31 +1119,27 @@ TopMetal1   10 um        vertical, 100 um pitch, VDD and VSS 50 um apart, joined
 pdngen makes no via between a rail and a parallel Metal5 strap (PDN-0178,
 PDN-0179), so the Metal5 straps over the rows carry no via to the rails. Each
 lies in the middle of a row, 0.58 um clear of the Metal5 pads of the stacked
-vias on the rails beside it, and takes 10.6% of Metal5 over the rows. Without
-these straps the rails next to the bottom taps carried the current between
-neighbouring TopMetal1 straps and reached 82% of the Metal1 limit. No strap
-over the rows lies within 14 um of a clk trunk corridor (section 9), which
-leaves out the straps at y 716.31, 1415.61 and 1434.51 um. Over the macro
-halos at the junction the corridor is held by a Metal5 blockage while the
-grid is drawn.
+vias on the rails beside it, and takes 10.6% of Metal5 over the rows. No
+strap over the rows lies within 14 um of a clk trunk corridor (section 9),
+which leaves out the straps at y 735.21, 754.11, 1472.31 and 1491.21 um.
+Over the macro halos at the junction the corridor is held by a Metal5
+blockage while the grid is drawn.
 
-The bottom taps feed the two bank macros beneath them only through
-their own straps. The power analysis joins each supply pin of a macro from
-end to end, so with the SRAM straps joined to the tap straps, tap current
-ran down into u_data0_0 and u_data2_0 and out again at the other straps,
-and one Via4 array beside the bottom right VDD tap carried 199.8% of its
-share of the limit at 1.25 times peak. Over those two macros the SRAM
-straps therefore take no TopVia1 from the tap straps, and a 6 um Metal5
-feed strap in every gap of their SRAM grid joins TopMetal1 only. Within
-200 um of the bottom edge every row carries a 2.6 um Metal5 strap, and the
-bottom tap band straps are 6.0 um (VDD) and 8.4 um (VSS) wide. On a copy
-of run R3f's placement with this grid the worst grid segment stands at
-59.2% of the limit (VSS Metal1), and every Via4 under 46%.
+The TopMetal1 strap under a tap takes no stacked via to the rails within
+120 um of its pad. Tied to those rails, it drove tap current sideways along
+them to the next strap of its net, and the rails beside the middle bottom
+VDD tap carried 73% of their limit at 1.25 times peak. The rails in the gap
+are fed from the neighbouring straps, and the tap current spreads on Metal5
+and TopMetal1. The gaps leave out 116 stacked vias.
+
+Over the two bank macros on the bottom band the SRAM straps take no TopVia1
+from the tap straps, and a 6 um Metal5 feed strap in every gap of their SRAM
+grid joins TopMetal1 only, so that no tap current runs through the macros'
+own supply pins.
 
 The SRAM grid has a halo of 5 um, under the 10 um placement halo. With the
 two halos equal, pdngen left the first VDD rail above every macro, 0.23 um
-outside the halo, without a stacked via over the macro's width, and the far
-end of the rail above u_data3_1 dropped 15.5%.
+outside the halo, without a stacked via over the macro's width.
 
 The top row of LR ends on the notch edge, so its VDD rail and the VDD pins
 of its cells would lie half inside the notch. The grid stage removes that
@@ -1155,13 +1151,15 @@ row before the grid is drawn.
 The chip's TopMetal2 straps feed VDD and VSS through three taps each on the
 top edge, which lies over UL alone, and three each on the bottom edge. Each
 tap lands on a 10 x 10 um TopMetal1 pad, which is a block supply pin, where
-a TopMetal1 strap crosses the tap strap of its net. A resistive estimate
-gives every tap a similar share, at most 25 mA at 1.25 times peak power
-(the design review, R14). TopVia1 allows 1.4 mA a cut (DCCURRENTDENSITY of
-the technology LEF), so 25 mA at 60% of the limit needs ceil(25 / 0.84) = 30
-cuts. Every pad has an array of 4 x 11 = 44 cuts, counted in the database
-by the grid stage. Table 8.2 gives the pads from the grid stage on the
-frozen outline (core box 2356.80 x 2948.40 um).
+a TopMetal1 strap crosses the tap strap of its net. At 1.25 times peak the
+top taps carry up to 26.0 mA and the bottom taps up to 40.9 mA (run R4,
+section 8.4), against 25 mA in the first resistive estimate. The TopVia1
+array under each pad is sized for 30 mA at the top and 45 mA at the bottom.
+TopVia1 allows 1.4 mA a cut (DCCURRENTDENSITY of the technology LEF), so at
+60% of the limit a top pad needs ceil(30 / 0.84) = 36 cuts and a bottom pad
+ceil(45 / 0.84) = 54. The grid stage counts the cuts in the database. Table
+8.2 gives the pads from the grid stage on the frozen outline (core box
+2356.80 x 2948.40 um).
 
 =====  ======  =========  =========  =====
 Net    Edge    x (um)     y (um)     Cuts
@@ -1172,12 +1170,12 @@ VDD    top     624.80     2951.24    44
 VSS    top     674.80     2945.57    44
 VDD    top     1024.80    2951.24    44
 VSS    top     1074.80    2945.57    44
-VDD    bottom  424.80     12.29      44
-VSS    bottom  474.80     17.95      44
-VDD    bottom  1224.80    12.29      44
-VSS    bottom  1274.80    17.95      44
-VDD    bottom  1924.80    12.29      44
-VSS    bottom  1974.80    17.95      44
+VDD    bottom  424.80     12.29      66
+VSS    bottom  474.80     17.95      99
+VDD    bottom  1224.80    12.29      66
+VSS    bottom  1274.80    17.95      99
+VDD    bottom  1924.80    12.29      66
+VSS    bottom  1974.80    17.95      99
 =====  ======  =========  =========  =====
 
 8.3 Limits and checks
@@ -1185,18 +1183,30 @@ VSS    bottom  1974.80    17.95      44
 
 The static drop limit is 2% per rail at 1.25 times peak power, which is
 1.6% at peak power. Every grid segment and via must stay under 60% of its
-LEF DC limit at 1.25 times peak current. The project's grid reports measure
-both on the placed database, at the peak and at the sustained load of the
-workload. The grid stage fails on any of the faults in table 8.3.
+LEF DC limit at 1.25 times peak current. The LEF limits hold at 105 C
+junction for 15 years in 24/7 service. The project's grid reports measure
+both at 1.25 times the peak and the sustained load of the workload, on the
+placed or the final database.
+
+The reports take the instance power of each load from a timing session with
+the activity of the workload simulation, and solve the grid in a session
+that reads no Liberty, with the sheet and cut resistances of the
+technology LEF. The solver adds the timer's own power of every Liberty cell
+to the power that is set for it, and the platform's layer resistances, which
+set_layer_rc also writes into every database from placement on, are fitted
+to signal wires (Metal1 at ten times the LEF's sheet resistance, cuts at a
+tenth). With both, the drop script read three times sign-off's drop on the
+same layout. The grid stage fails on any of the faults in table 8.3.
 
 ==============================================  ===================================
 Fault                                           Found by
 ==============================================  ===================================
 row edge without a rail over the row's length   grid stage, own scan of the rails
 rail crossing a TopMetal1 strap of its net      grid stage, own scan of the stacked
-without a stacked via                           vias
+without a stacked via, outside the tap gaps     vias
 unconnected instance or shape on VDD or VSS     grid stage, check_power_grid
-tap pad with fewer than 30 TopVia1 cuts         grid stage, own count of the cuts
+tap pad with fewer TopVia1 cuts than its        grid stage, own count of the cuts
+edge's tap current needs
 unconnected placed cell                         grid reports (EM and drop)
 ==============================================  ===================================
 
@@ -1208,39 +1218,38 @@ after it.
 8.4 Results
 -----------
 
-Table 8.4 gives the figures of the grid reports on the placed database
-(57.2 mW at peak, 61.0 mW sustained). Drop is given at peak power, EM at
-1.25 times peak current.
+Table 8.4 gives the figures of the grid reports at 1.25 times the load on
+run F0, the placed database of the frozen outline after the clock tree,
+with placement parasitics. Its netlist has no workload run of its own, so
+the peak and sustained activity of the sign-off run on R4 annotate 54.6% of
+its pins and the timer propagates the rest (139.3 mW at peak, 118.7 mW
+sustained). Drop is the worst cell pin, EM the worst segment or via array
+of the layer in percent of its DC limit.
 
-==================================  ==========  ==========  ======================
-Figure                              VDD         VSS         Limit
-==================================  ==========  ==========  ======================
-Worst drop, peak load               1.68%       1.50%       1.6%
-Worst drop, sustained load          1.97%       1.56%       1.6%
-Average drop, peak load             7.7 mV      7.6 mV
-Metal1 rails                        41.3%       49.3%       60% of the DC limit
-Via1 to Via3                        12.1%       10.6%       60% of the DC limit
-Via4                                68.4%       35.7%       60% of the DC limit
-Metal5                              40.8%       30.7%       60% of the DC limit
-TopVia1                             27.5%       18.5%       60% of the DC limit
-TopMetal1                           16.4%       18.6%       60% of the DC limit
-==================================  ==========  ==========  ======================
+==================================  ==============  ==============  ========================
+Figure                              VDD             VSS             Limit
+==================================  ==============  ==============  ========================
+Worst drop, peak load               1.31%           1.32%           2%
+Worst drop, sustained load          1.12%           1.11%           2%
+Mean drop, peak load                10.8 mV         10.5 mV
+Metal1 rails                        38.0%           38.4%           60% of the DC limit
+Via1 to Via3                        6.9%            7.2%            60% of the DC limit
+Via4 (SRAM pins, estimate)          5.8%            4.3%            60% of the DC limit
+Metal5                              28.0%           28.5%           60% of the DC limit
+TopVia1                             13.8%           14.9%           60% of the DC limit
+TopMetal1                           20.3%           19.6%           60% of the DC limit
+Tap current, top / bottom           20.9 / 36.8 mA  21.5 / 37.1 mA  30 / 45 mA (cuts at 60%)
+==================================  ==============  ==============  ========================
 
-The grid does not yet meet the limits. The worst drop lies at the clock
-gate cells (u_geometry.u_clock_gate.u_gate and
-u_cache.u_texel_read.u_output_gate.u_gate), which before the clock tree
-drive the whole gated net and carry its power.
-Of 67,746 cells, 54 drop more than 1.2% at peak and 13 more than 1.6%. The
-Via4 array over 60% joins the SRAM strap under the VDD tap at x 1924.80 to
-a Metal4 pin of u_data2_0, and with 4.0 um SRAM straps the TopVia1 array
-above it read 60.5% instead.
-
-On the routed layout of run R3f, with the sign-off run's activity (135.7 mW
-at peak, 115.5 mW sustained), the project's reports read a VDD drop of
-4.94% at peak and 4.49% sustained (VSS 4.23% at peak), and the Via4 array
-under the bottom right VDD tap (2022.4, 106.3 um) at 199.8% of its DC
-limit, with Metal5 at 94.2% and Metal1 at 62.3%. Sign-off's own drop check
-passes on the same layout. The grid must be reinforced at the bottom taps.
+The worst drop lies in the left arm at the junction, about 1,450 um from the
+top and the bottom taps, where the trunk corridor leaves out a Metal5
+strap of each net (clk_root_gates_buffer at (10.80, 1481.37) um on VSS).
+Without the tap gaps the rails beside the taps read 73.3% (VDD) and 66.4%
+(VSS), and the drop 0.03 points less. The routed layout of run R4, with the
+grid before the tap gaps and the sign-off run's own activity and extraction
+(146.5 mW at peak), reads 1.41% drop on VDD at 1.25 times peak (sign-off's
+ir check 1.12% at peak), and its rails beside the bottom taps 91.1% (VDD)
+and 108.3% (VSS). No routed layout of the present grid exists yet.
 
 9 Clock tree
 ============

@@ -2,29 +2,168 @@
 Supply grid drop and electromigration
 =======================================
 
-1 Run
-=====
+1 Model of the grid reports
+===========================
 
-The grid was ripped up on a copy of the placed database of the flow and
-drawn again by the grid stage's script, then measured with ``make em-grid``
-and ``make ir-report`` at the workload's peak and sustained activity. The
-final grid was then built in a normal run from the scan database
-(``make flow-place`` into a separate flow folder), checked by the
-floorplan check and measured again. All figures below are from estimated
-placement parasitics, before the clock tree.
+On the routed layout of run R3f the project's drop script (``make
+ir-report``) read 4.94% on VDD at peak, where sign-off's ir check passed
+against 1.6% on the same layout and activity. Both were run again on run R4
+(build/flow_p14, with sign-off's activity, extraction and instance power of
+the whole sign-off run on R4), and the difference was taken apart one cause
+at a time. Table 1.1 gives the worst drop at peak power (145.3 mW in
+sign-off's power check, 146.5 mW in the project's).
 
-2 Causes and fixes
-==================
+=================================================  ==========  ==========
+Model                                              VDD         VSS
+=================================================  ==========  ==========
+Project script as it was                           3.54%       4.00%
+Kit resistances, instance power counted twice      2.26%       2.27%
+Kit resistances, instance power counted once       1.13%       1.14%
+Sign-off's ir check                                1.12%       1.13%
+=================================================  ==========  ==========
 
-Missing rail under the notch. The top row of LR ends on the notch edge at
-y 1425.06 um, so its VDD rail is centred on the edge. pdngen cut the rail at
-the notch's Metal1 obstruction, and the ten cells placed in that row had no
-VDD (PSM-0069). The cells' own VDD pins also reached 0.22 um into the notch.
-The grid stage now removes that row before the grid is drawn. It also fails
-on a row edge without a full rail, on a rail crossing a TopMetal1 strap of
-its net without a stacked via, on a check_power_grid error on either net,
-and on a tap pad with too few cuts. Run on the scan database with the old
-settings, it stops with::
+Two faults in the project's scripts made up the difference, and sign-off's
+check is right.
+
+Resistances. The grid solver takes each layer's resistance from
+set_layer_rc before the database, and the scripts sourced the platform's
+setRC.tcl for the placement estimate. Those values are fitted to the timing
+of signal wires and give Metal1 1.37 ohm per square against the kit's 0.135,
+and every cut 2 ohm against the LEF's 20 (TopVia1 0.4 against 4). The LEF
+values that the scripts set on the cut layers were overwritten. set_layer_rc
+also writes the database, so the flow's databases from placement on carry
+the platform's values. With the load counted twice in both rows, the
+platform's values raised the drop by a factor of 1.57.
+
+Load counted twice. For every instance with a Liberty cell the solver adds
+the timer's own power to the power set with set_pdnsim_inst_power. The
+scripts had loaded the activity, so the solver saw each load twice: twice the
+peak in the drop script and 2.25 times it in the EM script, which meant to
+analyse 1.25 times. Sign-off's session reads no Liberty and sees the set
+power alone.
+
+The instance power is now written by a timing session (scripts/grid_power.tcl),
+and the drop and EM sessions read no Liberty and set the kit's resistances
+from the LEF. On R4 the two drop maps then agree pin by pin within 0.11 mV
+over all 331,845 VDD pins, and the mean drops differ by 0.83%, the ratio of
+the two powers. The project's power reads the functional SDC, whose case
+analysis holds 9,148 pins constant, so 97.3% of the pins are annotated
+against sign-off's 100%.
+
+Table 1.2 gives the EM figures of R4 at 1.25 times peak current before and
+after the correction, in percent of the LEF DC limit. The Via4 array under
+the bottom right VDD tap, which read 199.8% on R3f and 218.0% on R4, carries
+23.5%. The Metal1 rails beside the bottom taps are the real limit.
+
+==========  ============  ============  ============  ============
+Layer       VDD before    VDD after     VSS before    VSS after
+==========  ============  ============  ============  ============
+Metal1      72.1%         91.1%         84.4%         108.3%
+Via4        218.0%        23.5%         89.1%         15.2%
+Metal5      101.5%        47.5%         77.6%         40.6%
+TopVia1     61.2%         17.6%         55.1%         18.1%
+TopMetal1   41.3%         20.8%         47.1%         24.0%
+==========  ============  ============  ============  ============
+
+The tap currents of R4 at 1.25 times peak are 30.8 to 36.4 mA (VDD) and
+29.5 to 40.9 mA (VSS) at the bottom taps and 20.9 to 26.0 mA at the top
+taps. The 36 to 65 mA read on R3f before came from the load counted 2.25
+times.
+
+2 Grid on the frozen outline
+============================
+
+Run F0 is the flow's placed database of the frozen outline after the clock
+tree (build/flow_f0, 8_cts.odb), with the grid of commit "Feed the bottom
+taps past the bank macros". Each grid change was drawn by the grid stage's
+script on a copy of it, with the old grid's special wires and pads removed,
+and measured with ``make em-grid`` and ``make ir-report`` at placement
+parasitics. The netlist of F0 has no workload run, so the peak and
+sustained activity of R4's sign-off run annotate 54.6% of its pins, and the
+timer propagates the rest (139.3 mW at peak, 118.7 mW sustained; R4 itself
+draws 146.5 and 124.9 mW).
+
+With the corrected model the drop is within its limit with a third of it to
+spare, and the only EM miss is the Metal1 rails beside the middle taps::
+
+    net  layer      segments   worst mA   limit mA   use %     x (um)     y (um)   over
+    VDD  Metal1       482046     0.3227     0.4400    73.3    1215.29      34.02     62
+    VSS  Metal1       475314     0.2923     0.4400    66.4    1242.00      45.36     11
+
+The rail at y 34.02 um carries 0.31 to 0.32 mA from the tap strap at x
+1224.80 um to the next VDD strap at 1124.80 um, and 0.09 mA to the one on
+the right: the tap strap is tied to the rails right beside its pad, at the
+highest voltage of the net, and drives part of the tap current sideways
+along them. Its stacked vias to the four lowest rails carry 0.30 to 0.47 mA
+each. Within a distance of each pad the tap strap now takes no stacked via
+to the rails. Table 2.1 gives the worst Metal1 figure for gaps of 40, 80,
+120 and 160 um.
+
+========  ==========  ==========  =====================================
+Gap (um)  VDD Metal1  VSS Metal1  Worst place (um)
+========  ==========  ==========  =====================================
+none      73.3%       66.4%       (1215.29, 34.02), bottom middle tap
+40        61.5%       48.1%       (1218.51, 64.26), above the gap
+80        56.0%       36.2%       (1015.97, 2861.46), below the gap
+120       38.0%       38.4%       (1065.53, 2729.16), VSS, 216 um below the top right tap
+160       32.6%       40.3%       (1065.53, 2729.16), VSS, same place
+========  ==========  ==========  =====================================
+
+The gap is 120 um. Table 2.2 gives the figures of F0 before and after it, at
+1.25 times the load.
+
+==================================  ==============  ==============
+Figure                              Before          After
+==================================  ==============  ==============
+Peak VDD / VSS worst drop           1.28% / 1.29%   1.31% / 1.32%
+Sustained VDD / VSS worst drop      1.10% / 1.08%   1.12% / 1.11%
+VDD / VSS Metal1                    73.3% / 66.4%   38.0% / 38.4%
+VDD / VSS Via1                      11.8% / 9.4%    6.9% / 7.2%
+VDD / VSS Via4 (SRAM pins)          8.4% / 7.7%     5.8% / 4.3%
+VDD / VSS Metal5                    27.0% / 27.8%   28.0% / 28.5%
+VDD / VSS TopVia1                   11.9% / 13.7%   13.8% / 14.9%
+VDD / VSS TopMetal1                 20.9% / 20.1%   20.3% / 19.6%
+Bottom / top tap, worst             37.5 / 22.0 mA  37.1 / 21.5 mA
+==================================  ==============  ==============
+
+The change removes 116 stacked vias, so it adds no metal: the grid's
+Metal5 falls by 337 um2 (VDD) and 361 um2 (VSS), and Metal1 and TopMetal1
+stay at 204,250 / 203,294 um2 and 529,959 / 512,633 um2. The sites of
+the stacks are given back to signal routing on Metal2 to Metal5, and no
+shape enters a trunk corridor. The grid stage's checks pass, and with one
+more Via1 taken out on a strap without a tap it stops with::
+
+    no stacked via from the VDD rail at y 2937.06 to the strap at x 724.80
+    Error: pdn_bad.tcl, 458 1 rail and strap crossings without a stacked via
+
+The tap arrays were sized for 25 mA. The measured worst taps are 26.0 mA
+at the top and 40.9 mA at the bottom (R4), so the grid stage now asks for
+36 cuts at the top (30 mA) and 54 at the bottom (45 mA). The present arrays
+of 44, 66 and 99 cuts meet this. A wider top band strap, mirrored from the
+bottom one, was tried and left out: pdngen refuses a strap whose offset
+and full width exceed the core height, and at 7.4 um the VSS strap was
+dropped without a message.
+
+The drop is highest in the left arm at the junction, where the trunk
+corridor leaves out a Metal5 strap of each net, about 1,450 um from the top
+and the bottom taps. It stands at two thirds of the limit, and the grid
+there was not changed.
+
+3 Earlier fixes on the placed database of R3f
+=============================================
+
+These fixes were made on a copy of R3f's placement with the old model of
+section 1. Their figures are not comparable with those above, but the
+faults were real.
+
+Missing rail under the notch. The top row of LR ends on the notch edge, so
+its VDD rail was centred on the edge, pdngen cut it at the notch's Metal1
+obstruction, and the ten cells placed in that row had no VDD (PSM-0069). The
+grid stage removes that row before the grid is drawn. It fails on a row edge
+without a full rail, on a rail crossing a TopMetal1 strap of its net without
+a stacked via, on a check_power_grid error on either net, and on a tap pad
+with too few cuts. Run on the scan database with the old settings, it
+stopped with::
 
     no rail on row ROW_374_2 at y 1425.06
     Error: pdn_neg.tcl, 226 1 row edges without a full rail
@@ -34,81 +173,40 @@ and, with the row removed but the old SRAM grid halo::
     no stacked via from the VDD rail at y 858.06 to the strap at x 2224.80
     Error: pdn_neg2.tcl, 267 59 rail and strap crossings without a stacked via
 
-VDD hot spot. The SRAM grid's halo equalled the 10 um placement halo, and
-pdngen drew the first VDD rail above each macro (0.23 um outside the halo)
-without stacked vias over the macro's width. 59 crossings were missing, on
-the rails at y 185.22, 601.02, 858.06, 1168.02, 1583.82, 1999.62 and
-2256.66 um. The rail above u_data3_1 was fed only from x 1524.80, and its
-cells 650 um away, at x 2174.84, dropped 167 mV. The SRAM grid halo is now
-5 um. This alone took the VDD Metal1 figure from 63.8% to 54.6%.
+VDD hot spot. With the SRAM grid's halo equal to the 10 um placement halo,
+pdngen drew the first VDD rail above each macro without stacked vias over
+the macro's width (59 crossings). The rail above u_data3_1 was fed from one
+end only. The SRAM grid halo is now 5 um.
 
-EM near the taps. Without Metal5 over the rows, the current from a tap
-spread to the neighbouring TopMetal1 straps only through the Metal1 rails,
-the tap band strap and the SRAMs' own Metal4 mesh. The rail at y 60.48 next
-to the VSS tap at x 1174.80 carried 0.36 mA (82% of its limit), and the
-2 um SRAM straps under the bottom taps carried up to 2.95 mA, with their
-TopVia1 arrays at 75% (VDD) and 79% (VSS). Metal5
-straps of 2 um now lie in the middle of every fifth row, VDD and VSS
-alternating 18.9 um apart, joined only to TopMetal1 (pdngen makes no via
-from a rail to a parallel strap). Those that would fall in a clk trunk
-corridor are left out. The SRAM straps were widened from 2.0 to 5.0 um.
-
-3 Results
-=========
-
-Table 3.1 gives the figures before and after. "Before" is the flow's placed
-database, "after" the placed database of the new run.
-
-==================================  ==============  ==============
-Figure                              Before          After
-==================================  ==============  ==============
-Peak VDD worst drop                 15.50%          1.68%
-Peak VSS worst drop                 1.70%           1.50%
-Sustained VDD worst drop            15.23%          1.97%
-Sustained VSS worst drop            1.72%           1.56%
-Peak VDD / VSS average drop (mV)    10.6 / 9.8      7.7 / 7.6
-VDD Metal1                          63.8% (7)       41.3%
-VDD Via4                            37.9%           68.4% (1)
-VDD Metal5                          73.8% (3)       40.8%
-VDD TopVia1                         74.9% (1)       27.5%
-VSS Metal1                          81.7% (8)       49.3%
-VSS Via4                            37.3%           35.7%
-VSS Metal5                          55.6%           30.7%
-VSS TopVia1                         78.6% (2)       18.5%
-Unconnected cells                   10              0
-==================================  ==============  ==============
-
-EM figures are in percent of the LEF DC limit at 1.25 times peak current,
-with the count of segments at or over 60% in parentheses. The before
-figures leave out the ten unconnected cells. An intermediate grid with
-4.0 um SRAM straps, measured on the old placement, read 60.5% on the VDD
-TopVia1 array at x 1928.00, y 108.80 and 31.2% on Via4, with 1.81% peak and
-1.86% sustained VDD drop.
-
-The new run's placement is legal (check_placement clean), WNS is -4.23 ns
-against -4.13 ns before, and the floorplan check passes every item at 51.3%
-utilization of the L.
+Spreading at the bottom taps. Metal5 straps of 2 um lie in the middle of
+every fifth row, VDD and VSS alternating, joined only to TopMetal1, and
+within 200 um of the bottom edge every row carries a 2.6 um strap. The SRAM
+straps over the two bank macros on the bottom band take no TopVia1 from the
+tap straps, and 6 um feed straps cross those macros instead. The Via4 figure
+that led to this was an artefact of the old model (table 1.2), and the feed
+straps stay because they cost no signal track.
 
 4 Open items
 ============
 
-* Drop is over 1.6% at the clock gate cells u_geometry.u_clock_gate.u_gate
-  (peak, 18.1 mV) and u_cache.u_texel_read.u_output_gate.u_gate (sustained,
-  21.3 mV at fanout948 beside it). Before the clock tree these cells drive
-  the whole gated net. The target of 1.2% is missed by 54 cells at peak.
-* The VDD Via4 array at x 1928.00, y 106.28 under the tap at x 1924.80 is
-  at 68.4%. The SRAM strap width trades this array against the TopVia1
-  array above it, so a change at the tap (a second pad position or more
-  Via4 cuts onto the macro pin) is still needed.
-* ir-report also fails because the peak window draws 57.22 mW, less than
-  the whole run's 60.99 mW. That is a workload question, not a grid one.
-* The SRAM straps over u_data1_1 and u_data3_1 still cross the lower clk
-  trunk corridor at y 716.31 um, as before. Only the core straps keep out.
-* pdngen warns 44 times (PDN-0110) where a TopMetal1 strap overlaps the
-  end of a core strap at the tag column's grid halo by 0.24 um. They
-  appear with the current floorplan and not with the newer one.
-* The grid stage holds cells that earlier stages left PLACED (11,493 in the
-  newest scan database, at the origin) unplaced during check_power_grid.
-  The placed check of supplies rests on the grid reports.
-* Metal5 routing room and the clk trunk have not been checked by a global
-  route with the new straps.
+* No routed layout of the present grid exists. The figures of section 2
+  rest on placement parasitics and on R4's activity, which annotates only
+  54.6% of F0's pins.
+* ``make reports`` was run on R4. It writes the report and both drop maps
+  and fails, because R4's pads lie on the older outline's tap points and its
+  rails beside the bottom taps are over the limit (section 1). At 1.25
+  times the load R4 reads 1.41% (VDD) and 1.42% (VSS) at peak and 1.20%
+  sustained (124.9 mW), its worst VDD pin at clk_tap_gates_buffer, where
+  sign-off's check also finds it. The excerpts and drop maps go into
+  doc/grid (``REPORT_OUT=doc/grid``) from the final layout, which does not
+  exist yet.
+* The power of the fourteen SRAMs (27.4 mW of 146.5 mW at peak on R4) comes
+  from scalar Liberty energies without leakage, and the solver spreads each
+  macro's current evenly over its pin shapes, so the Metal4 and Via4
+  figures at the SRAM pins are estimates.
+* The project's power reads 0.8% above sign-off's, because the functional
+  SDC holds 9,148 pins constant by case analysis.
+* pdngen warns 44 times (PDN-0110) that no via fits where the core Metal5
+  straps end at the tag column's grid halo, 1.17 um inside the VSS
+  TopMetal1 strap at x 1074.80 um.
+* TM2.bR was measured on R4's GDS only (0 TopMetal2 shapes, PASS).

@@ -51,8 +51,8 @@ fifteenth pass and was stopped, so no layout of them is finished.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | lines 1005 of 1005, branches 377 of 377 (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
-| Static drop | 1.6% at peak per rail | sign-off's ir passes on R4; the project's script read VDD 4.94%, VSS 4.23% at peak on R3f | signoff ir, make ir-report |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R3f: VDD Via4 199.8%; with the present grid rebuilt on a copy of R3f's placement, worst 59.2% (VSS Metal1), every Via4 under 46% | make em-grid |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.31% VDD, 1.32% VSS at 1.25 times peak | signoff ir, make ir-report |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 38.4% (VSS Metal1), taps 37.1 mA at most | make em-grid, make reports |
 | DRC, LVS | clean | DRC 10 minimum-area markers on clk_trunk; LVS 2 opens (clk_trunk, hclk) and 1 short (VDD with a signal net at (1128.0, 2173.5) um); density not checked | signoff drc, lvs, R4 |
 | Antennas | none | 1 net (a clock leaf net, ratio 225.6 against 200) | signoff antenna, R4 |
 | Register partners | every RTL register paired | R4: 1,765 registers differ, 497 unpartnered; the register-keeping synthesis passes the check on its own netlist | signoff rtl |
@@ -124,8 +124,9 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Electrical: 224 pins over the slew limit and 78 over capacitance at the
   slow corner (R3f: 546 and 100).
 - Antenna: one clock leaf net at a ratio of 225.6.
-- Drop: the project's script reads 4.9% at peak where sign-off's ir check
-  passes; the cause of the difference has not been found.
+- Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
+  EM limit beside the bottom taps; the present grid is checked on F0's
+  placement only (worst 38.4%), with R4's activity on 54.6% of its pins.
 - Throughput: line 810 at 0.616 against 0.92 (two ways leave it at 0.865
   even with exact victim protection).
 - Size: 87,194 cells after synthesis against the planned 31,000 (within
@@ -143,9 +144,11 @@ Each open sign-off item stands in signoff/pending with its figure.
   its index under line coverage and --x-assign unique; the RTL now uses a
   plain index signal there.
 - The drop and EM scripts read the power tool's internal activity file.
-- The project's drop script reads 4.94% at peak where sign-off's ir check
-  passes on the same layout and activity; the cause of the difference has
-  not been found.
+- Until this work the drop and EM scripts solved the grid with the
+  platform's signal-wire resistances (Metal1 at ten times the kit's) and
+  with each load counted twice, and read three times sign-off's drop; the
+  Via4 figure of 199.8% on R3f and the 36 to 65 mA tap currents came from
+  that (*Supply grid drop and electromigration*).
 - Until this work the flow's routed timing and the clock tree check read
   the routed layout without wire load (extract_parasitics without the SPEF
   read back); the first route's routed figures were wrong by some 8 ns and
