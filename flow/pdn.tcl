@@ -185,31 +185,38 @@ foreach {net_name x} $tap_x {
 foreach shape $tap_vias { odb::dbSBox_destroy $shape }
 puts "[llength $tap_vias] SRAM via arrays removed from the tap straps over [llength $feed_macros] macros"
 
-# TopVia1 array of a feed strap, 0.42 um cuts at 0.84 um pitch enclosed by
-# at least 0.42 um, as pdngen draws them on the SRAM straps
-set cut      0.42
-set columns  [expr {int(($tm1_strap_width - $cut) / (2 * $cut))}]
-set rows     [expr {int(($feed_strap_width - $cut) / (2 * $cut))}]
-# A database whose grid was ripped up still holds the via of its feed straps.
-set feed_via [$block findVia feed_topvia1]
-if {$feed_via eq "NULL"} { set feed_via [odb::dbVia_create $block feed_topvia1] }
-set params   [$feed_via getViaParams]
-$params setBottomLayer $metal5
-$params setCutLayer    $topvia1
-$params setTopLayer    $topmetal1
-$params setXCutSize    [dbu $cut]
-$params setYCutSize    [dbu $cut]
-$params setXCutSpacing [dbu $cut]
-$params setYCutSpacing [dbu $cut]
-$params setNumCutCols  $columns
-$params setNumCutRows  $rows
-set x_enclosure [dbu [expr {($tm1_strap_width - (2 * $columns - 1) * $cut) / 2}]]
-set y_enclosure [dbu [expr {($feed_strap_width - (2 * $rows - 1) * $cut) / 2}]]
-$params setXBottomEnclosure $x_enclosure
-$params setYBottomEnclosure $y_enclosure
-$params setXTopEnclosure    $x_enclosure
-$params setYTopEnclosure    $y_enclosure
-$feed_via setViaParams $params
+# TopVia1 array for a Metal5 strap of the given width under a TopMetal1
+# strap, 0.42 um cuts at 0.84 um pitch enclosed by at least 0.42 um, as
+# pdngen draws them on the SRAM straps. A database whose grid was ripped up
+# still holds the vias of the earlier grid.
+proc topvia1_array {name width} {
+  global block tm1_strap_width metal5 topvia1 topmetal1
+  set via [$block findVia $name]
+  if {$via ne "NULL"} { return $via }
+  set cut     0.42
+  set columns [expr {int(($tm1_strap_width - $cut) / (2 * $cut))}]
+  set rows    [expr {int(($width - $cut) / (2 * $cut))}]
+  set via     [odb::dbVia_create $block $name]
+  set params  [$via getViaParams]
+  $params setBottomLayer $metal5
+  $params setCutLayer    $topvia1
+  $params setTopLayer    $topmetal1
+  $params setXCutSize    [dbu $cut]
+  $params setYCutSize    [dbu $cut]
+  $params setXCutSpacing [dbu $cut]
+  $params setYCutSpacing [dbu $cut]
+  $params setNumCutCols  $columns
+  $params setNumCutRows  $rows
+  set x_enclosure [dbu [expr {($tm1_strap_width - (2 * $columns - 1) * $cut) / 2}]]
+  set y_enclosure [dbu [expr {($width - (2 * $rows - 1) * $cut) / 2}]]
+  $params setXBottomEnclosure $x_enclosure
+  $params setYBottomEnclosure $y_enclosure
+  $params setXTopEnclosure    $x_enclosure
+  $params setYTopEnclosure    $y_enclosure
+  $via setViaParams $params
+  return $via
+}
+set feed_via [topvia1_array feed_topvia1 $feed_strap_width]
 
 # Feed straps, one in each gap of the SRAM grid
 set feeds {}
@@ -252,6 +259,93 @@ foreach {net_name x0 x1 y} $feeds {
   }
 }
 puts "[expr {[llength $feeds] / 4}] feed straps over the bottom macros"
+
+# -----------------------------------------------------------------------------
+# Second TopMetal1 straps
+# -----------------------------------------------------------------------------
+
+# The drop is highest at the junction and at the top of LR, 1,450 um from
+# the taps, and most of it lies along the TopMetal1 straps. A second strap
+# of each net, tm1_extra_offset to the right of each strap, doubles their
+# conductance. It joins the Metal5 straps of its net alone, so it adds no
+# stacked via and takes no signal track below Metal5. Straps that would
+# enter the notch are left out.
+set notch_box [list [dbu $notch_x] [dbu $notch_y] [dbu $core_x1] [dbu $core_y1]]
+set extra_straps {}
+
+# The second strap beside a tap strap joins no Metal5 strap within
+# tap_rail_gap of the pad, and no second strap joins the tap band straps.
+# Joined there, it drew the tap current along the Metal5 straps (50.9% of
+# the limit beside the bottom left VDD tap of F0). The SRAM straps over the
+# feed macros stay off the second straps, as off the first ones.
+set band_bottom [dbu [expr {$core_y0 + $tap_band_rows * $row_height}]]
+set band_top    [dbu [expr {$core_y1 - $tap_band_rows * $row_height}]]
+set sram_over_feed {}
+foreach inst $feed_macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5" || [$shape getDY] != [dbu $m5_strap_width]} continue
+        if {[$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} { lappend sram_over_feed [list [$shape xMin] [$shape yMin]] }
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set parents {}
+  set metal5_straps {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$layer eq "TopMetal1" && [$shape getDY] > [$shape getDX] && [$shape getDX] == [dbu $tm1_strap_width]} {
+        lappend parents [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } elseif {$layer eq "Metal5" && [$shape getDX] > [$shape getDY]} {
+        lappend metal5_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach parent $parents {
+    lassign $parent x0 y0 x1 y1
+    set tap_ys {}
+    foreach {tap_net edge tap_x tap_y} [tap_points] {
+      if {$tap_net eq $net_name && [dbu $tap_x] > $x0 && [dbu $tap_x] < $x1} { lappend tap_ys [dbu $tap_y] }
+    }
+    set x0 [expr {$x0 + [dbu $tm1_extra_offset]}]
+    set x1 [expr {$x1 + [dbu $tm1_extra_offset]}]
+    lassign $notch_box nx0 ny0 nx1 ny1
+    if {$x1 > [dbu $core_x1] || ($x1 > $nx0 && $y1 > $ny0)} continue
+    set x [expr {($x0 + $x1) / 2}]
+    set crossings {}
+    foreach strap $metal5_straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 > $x0 || $sx1 < $x1 || $sy0 < $y0 || $sy1 > $y1} continue
+      if {[lsearch -exact $sram_over_feed [list $sx0 $sy0]] >= 0} continue
+      if {$sy1 < $band_bottom || $sy0 > $band_top} continue
+      set near_tap 0
+      foreach tap_y $tap_ys {
+        if {abs(($sy0 + $sy1) / 2 - $tap_y) < [dbu $tap_rail_gap]} { set near_tap 1 }
+      }
+      if {$near_tap} continue
+      lappend crossings [list $sy0 $sy1]
+    }
+
+    # Beyond the last strap of a net the Metal5 straps end short of it.
+    if {![llength $crossings]} continue
+    odb::dbSBox_create $swire $topmetal1 $x0 $y0 $x1 $y1 STRIPE
+    lappend extra_straps [list $net_name $x0 $y0 $x1 $y1]
+    foreach crossing $crossings {
+      lassign $crossing sy0 sy1
+      set height [expr {$sy1 - $sy0}]
+      set via [topvia1_array extra_topvia1_$height [um $height]]
+      odb::dbSBox_create $swire $via $x [expr {($sy0 + $sy1) / 2}] STRIPE
+    }
+  }
+}
+puts "[llength $extra_straps] second TopMetal1 straps"
 
 # -----------------------------------------------------------------------------
 # Rails beside the taps
@@ -418,6 +512,7 @@ foreach net_name {VDD VSS} {
   }
   foreach strap $straps {
     lassign $strap sx0 sy0 sx1 sy1
+    if {[list $net_name {*}$strap] in $extra_straps} continue
     set ys {}
     foreach key [dict keys $stacks] {
       lassign $key x y

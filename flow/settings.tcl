@@ -97,6 +97,8 @@ set sram_grid_halo     5.0
 set tm1_strap_width    10.0
 set tm1_strap_pitch    100.0
 set tm1_offset         20.0
+# Second TopMetal1 strap of each net, to the right of the first
+set tm1_extra_offset   25.0
 set core_strap_width   2.0
 set core_strap_pitch   37.8
 set core_strap_offset  28.35
