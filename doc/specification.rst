@@ -1114,6 +1114,8 @@ Metal5      6.0 um       feed straps over u_data0_0 and u_data2_0, TopMetal1 onl
 Metal5      2.6 um       over every row within 200 um of the bottom edge
 TopMetal1   10 um        vertical, 100 um pitch, VDD and VSS 50 um apart, joined
                          to the rails by stacked vias
+TopMetal1   10 um        a second strap 25 um to the right of each, joined to the
+                         Metal5 straps of its net alone
 ==========  ===========  =========================================================
 
 pdngen makes no via between a rail and a parallel Metal5 strap (PDN-0178,
@@ -1124,6 +1126,15 @@ strap over the rows lies within 14 um of a clk trunk corridor (section 9),
 which leaves out the straps at y 735.21, 754.11, 1472.31 and 1491.21 um.
 Over the macro halos at the junction the corridor is held by a Metal5
 blockage while the grid is drawn.
+
+Most of the drop lies along the TopMetal1 straps, from the taps at the top
+and bottom edges to the junction and the top of LR, about 1,450 um away.
+The second straps double their conductance without a stacked via, so they
+take no signal track below Metal5. Beside a tap strap the second strap
+joins no Metal5 strap within 120 um of the pad, and no second strap joins a
+tap band strap or an SRAM strap over the feed macros. Joined there, it drew
+the tap current along the Metal5 straps beside the pad. A second strap that
+would enter the notch or meet no Metal5 strap of its net is left out.
 
 The TopMetal1 strap under a tap takes no stacked via to the rails within
 120 um of its pad. Tied to those rails, it drove tap current sideways along
@@ -1204,6 +1215,7 @@ Fault                                           Found by
 row edge without a rail over the row's length   grid stage, own scan of the rails
 rail crossing a TopMetal1 strap of its net      grid stage, own scan of the stacked
 without a stacked via, outside the tap gaps     vias
+and the second straps
 unconnected instance or shape on VDD or VSS     grid stage, check_power_grid
 tap pad with fewer TopVia1 cuts than its        grid stage, own count of the cuts
 edge's tap current needs
@@ -1229,23 +1241,22 @@ of the layer in percent of its DC limit.
 ==================================  ==============  ==============  ========================
 Figure                              VDD             VSS             Limit
 ==================================  ==============  ==============  ========================
-Worst drop, peak load               1.31%           1.32%           2%
-Worst drop, sustained load          1.12%           1.11%           2%
-Mean drop, peak load                10.8 mV         10.5 mV
-Metal1 rails                        38.0%           38.4%           60% of the DC limit
-Via1 to Via3                        6.9%            7.2%            60% of the DC limit
-Via4 (SRAM pins, estimate)          5.8%            4.3%            60% of the DC limit
-Metal5                              28.0%           28.5%           60% of the DC limit
-TopVia1                             13.8%           14.9%           60% of the DC limit
-TopMetal1                           20.3%           19.6%           60% of the DC limit
-Tap current, top / bottom           20.9 / 36.8 mA  21.5 / 37.1 mA  30 / 45 mA (cuts at 60%)
+Worst drop, peak load               1.01%           1.05%           2%
+Worst drop, sustained load          0.86%           0.88%           2%
+Mean drop, peak load                8.9 mV          8.6 mV
+Metal1 rails                        38.4%           39.0%           60% of the DC limit
+Via1 to Via3                        6.9%            7.0%            60% of the DC limit
+Via4 (SRAM pins, estimate)          4.7%            4.2%            60% of the DC limit
+Metal5                              27.9%           29.5%           60% of the DC limit
+TopVia1                             13.8%           15.4%           60% of the DC limit
+TopMetal1                           20.3%           19.0%           60% of the DC limit
+Tap current, top / bottom           21.0 / 36.8 mA  21.9 / 36.2 mA  30 / 45 mA (cuts at 60%)
 ==================================  ==============  ==============  ========================
 
-The worst drop lies in the left arm at the junction, about 1,450 um from the
-top and the bottom taps, where the trunk corridor leaves out a Metal5
-strap of each net (clk_root_gates_buffer at (10.80, 1481.37) um on VSS).
-Without the tap gaps the rails beside the taps read 73.3% (VDD) and 66.4%
-(VSS), and the drop 0.03 points less. The routed layout of run R4, with the
+The worst drop lies in the left arm below the junction (clkload598 at
+(631.66, 1266.72) um on VDD). Without the second straps the drop read 1.31%
+and 1.32%, and without the tap gaps the rails beside the taps read 73.3%
+(VDD) and 66.4% (VSS). The routed layout of run R4, with the
 grid before the tap gaps and the sign-off run's own activity and extraction
 (146.5 mW at peak), reads 1.41% drop on VDD at 1.25 times peak (sign-off's
 ir check 1.12% at peak), and its rails beside the bottom taps 91.1% (VDD)

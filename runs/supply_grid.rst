@@ -109,29 +109,47 @@ none      73.3%       66.4%       (1215.29, 34.02), bottom middle tap
 160       32.6%       40.3%       (1065.53, 2729.16), VSS, same place
 ========  ==========  ==========  =====================================
 
-The gap is 120 um. Table 2.2 gives the figures of F0 before and after it, at
-1.25 times the load.
+The gap is 120 um. With it the drop is highest in the left arm below the
+junction and at the top of LR, 1,450 um from the taps, and most of it lies
+along the TopMetal1 straps. A second TopMetal1 strap of each net, 25 um to
+the right of every strap, is joined to the Metal5 straps of its net alone,
+so it needs no stacked via. Joined to every Metal5 strap, the second straps
+beside the taps drew tap current along the Metal5 straps next to the pads
+(50.9% beside the bottom left VDD tap, 45.8% with the tap band straps left
+out), so near a tap strap they join no Metal5 strap within the 120 um gap.
+Table 2.2 gives the figures of F0 at 1.25 times the load.
 
-==================================  ==============  ==============
-Figure                              Before          After
-==================================  ==============  ==============
-Peak VDD / VSS worst drop           1.28% / 1.29%   1.31% / 1.32%
-Sustained VDD / VSS worst drop      1.10% / 1.08%   1.12% / 1.11%
-VDD / VSS Metal1                    73.3% / 66.4%   38.0% / 38.4%
-VDD / VSS Via1                      11.8% / 9.4%    6.9% / 7.2%
-VDD / VSS Via4 (SRAM pins)          8.4% / 7.7%     5.8% / 4.3%
-VDD / VSS Metal5                    27.0% / 27.8%   28.0% / 28.5%
-VDD / VSS TopVia1                   11.9% / 13.7%   13.8% / 14.9%
-VDD / VSS TopMetal1                 20.9% / 20.1%   20.3% / 19.6%
-Bottom / top tap, worst             37.5 / 22.0 mA  37.1 / 21.5 mA
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Figure                              Before          Tap gaps        Second straps
+==================================  ==============  ==============  ==============
+Peak VDD / VSS worst drop           1.28% / 1.29%   1.31% / 1.32%   1.01% / 1.05%
+Sustained VDD / VSS worst drop      1.10% / 1.08%   1.12% / 1.11%   0.86% / 0.88%
+Peak VDD / VSS mean drop (mV)       10.4 / 10.1     10.8 / 10.5     8.9 / 8.6
+VDD / VSS Metal1                    73.3% / 66.4%   38.0% / 38.4%   38.4% / 39.0%
+VDD / VSS Via1                      11.8% / 9.4%    6.9% / 7.2%     6.9% / 7.0%
+VDD / VSS Via4 (SRAM pins)          8.4% / 7.7%     5.8% / 4.3%     4.7% / 4.2%
+VDD / VSS Metal5                    27.0% / 27.8%   28.0% / 28.5%   27.9% / 29.5%
+VDD / VSS TopVia1                   11.9% / 13.7%   13.8% / 14.9%   13.8% / 15.4%
+VDD / VSS TopMetal1                 20.9% / 20.1%   20.3% / 19.6%   20.3% / 19.0%
+Bottom / top tap, worst (mA)        37.5 / 22.0     37.1 / 21.5     36.8 / 21.9
+==================================  ==============  ==============  ==============
 
-The change removes 116 stacked vias, so it adds no metal: the grid's
-Metal5 falls by 337 um2 (VDD) and 361 um2 (VSS), and Metal1 and TopMetal1
-stay at 204,250 / 203,294 um2 and 529,959 / 512,633 um2. The sites of
-the stacks are given back to signal routing on Metal2 to Metal5, and no
-shape enters a trunk corridor. The grid stage's checks pass, and with one
-more Via1 taken out on a strap without a tap it stops with::
+Table 2.3 gives the grid metal before and after, from ``make em-grid``. The
+tap gaps remove 116 stacked vias and their Metal5 patches, which gives their
+sites on Metal2 to Metal5 back to signal routing. The 45 second straps add
+TopMetal1 only, which carries no signal. No shape enters a trunk corridor.
+
+==========  ==================  ====================  ==================
+Layer       Before (um2)        After (um2)           Added (um2)
+==========  ==================  ====================  ==================
+Metal1      204,250 / 203,294   204,250 / 203,294     0 / 0
+Metal5      566,711 / 600,652   566,374 / 600,291     -337 / -361
+TopMetal1   529,959 / 512,633   1,045,211 / 995,933   515,252 / 483,300
+==========  ==================  ====================  ==================
+
+Figures are VDD / VSS. The grid stage's checks pass on the scan database
+and on the placed copy, and with one more Via1 taken out on a strap without
+a tap it stops with::
 
     no stacked via from the VDD rail at y 2937.06 to the strap at x 724.80
     Error: pdn_bad.tcl, 458 1 rail and strap crossings without a stacked via
@@ -144,10 +162,8 @@ bottom one, was tried and left out: pdngen refuses a strap whose offset
 and full width exceed the core height, and at 7.4 um the VSS strap was
 dropped without a message.
 
-The drop is highest in the left arm at the junction, where the trunk
-corridor leaves out a Metal5 strap of each net, about 1,450 um from the top
-and the bottom taps. It stands at two thirds of the limit, and the grid
-there was not changed.
+The worst drop now stands at about half the limit, in the left arm below
+the junction (clkload598 at (631.66, 1266.72) um, VDD).
 
 3 Earlier fixes on the placed database of R3f
 =============================================

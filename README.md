@@ -51,8 +51,8 @@ fifteenth pass and was stopped, so no layout of them is finished.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | lines 1005 of 1005, branches 377 of 377 (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
-| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.31% VDD, 1.32% VSS at 1.25 times peak | signoff ir, make ir-report |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 38.4% (VSS Metal1), taps 37.1 mA at most | make em-grid, make reports |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 39.0% (VSS Metal1), taps 36.8 mA at most | make em-grid, make reports |
 | DRC, LVS | clean | DRC 10 minimum-area markers on clk_trunk; LVS 2 opens (clk_trunk, hclk) and 1 short (VDD with a signal net at (1128.0, 2173.5) um); density not checked | signoff drc, lvs, R4 |
 | Antennas | none | 1 net (a clock leaf net, ratio 225.6 against 200) | signoff antenna, R4 |
 | Register partners | every RTL register paired | R4: 1,765 registers differ, 497 unpartnered; the register-keeping synthesis passes the check on its own netlist | signoff rtl |
@@ -126,7 +126,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Antenna: one clock leaf net at a ratio of 225.6.
 - Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
   EM limit beside the bottom taps; the present grid is checked on F0's
-  placement only (worst 38.4%), with R4's activity on 54.6% of its pins.
+  placement only (worst 39.0%), with R4's activity on 54.6% of its pins.
 - Throughput: line 810 at 0.616 against 0.92 (two ways leave it at 0.865
   even with exact victim protection).
 - Size: 87,194 cells after synthesis against the planned 31,000 (within
