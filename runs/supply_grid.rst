@@ -68,7 +68,7 @@ TopMetal1   41.3%         20.8%         47.1%         24.0%
 The tap currents of R4 at 1.25 times peak are 30.8 to 36.4 mA (VDD) and
 29.5 to 40.9 mA (VSS) at the bottom taps and 20.9 to 26.0 mA at the top
 taps. The 36 to 65 mA read on R3f before came from the load counted 2.25
-times.
+times and the platform's resistances.
 
 2 Grid on the frozen outline
 ============================
@@ -77,7 +77,7 @@ Run F0 is the flow's placed database of the frozen outline after the clock
 tree (build/flow_f0, 8_cts.odb), with the grid of commit "Feed the bottom
 taps past the bank macros". Each grid change was drawn by the grid stage's
 script on a copy of it, with the old grid's special wires and pads removed,
-and measured with ``make em-grid`` and ``make ir-report`` at placement
+and measured with the scripts of ``make em-grid`` and ``make ir-report`` at placement
 parasitics. The netlist of F0 has no workload run, so the peak and
 sustained activity of R4's sign-off run annotate 54.6% of its pins, and the
 timer propagates the rest (139.3 mW at peak, 118.7 mW sustained; R4 itself
@@ -134,7 +134,7 @@ VDD / VSS TopMetal1                 20.9% / 20.1%   20.3% / 19.6%   20.3% / 19.0
 Bottom / top tap, worst (mA)        37.5 / 22.0     37.1 / 21.5     36.8 / 21.9
 ==================================  ==============  ==============  ==============
 
-Table 2.3 gives the grid metal before and after, from ``make em-grid``. The
+Table 2.3 gives the grid metal before and after, from the EM script. The
 tap gaps remove 116 stacked vias and their Metal5 patches, which gives their
 sites on Metal2 to Metal5 back to signal routing. The 45 second straps add
 TopMetal1 only, which carries no signal. No shape enters a trunk corridor.
@@ -148,8 +148,9 @@ TopMetal1   529,959 / 512,633   1,045,211 / 995,933   515,252 / 483,300
 ==========  ==================  ====================  ==================
 
 Figures are VDD / VSS. The grid stage's checks pass on the scan database
-and on the placed copy, and with one more Via1 taken out on a strap without
-a tap it stops with::
+and on the placed copy, and the floorplan check passes on the placed copy.
+With the tap gaps alone and one more Via1 taken out on a strap without a
+tap, the grid stage stops with::
 
     no stacked via from the VDD rail at y 2937.06 to the strap at x 724.80
     Error: pdn_bad.tcl, 458 1 rail and strap crossings without a stacked via
