@@ -14,10 +14,63 @@ set_dont_use $dont_use
 # Placement
 # -----------------------------------------------------------------------------
 
+# Registers at the macro pins
+# Each register that drives macro inputs and nothing else, or that captures
+# a macro output, is set beside its pins outside the halo and held there
+# through global placement, so that the rest of the logic is placed around
+# it. The macros block Metal1 to Metal4, and a register placed away from its
+# pin leaves the channel nets a detour round the channel ends.
+set block [ord::get_db_block]
+set halo [dbu $macro_halo]
+set row  [dbu $row_height]
+array unset pin_targets
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $halo - $row : [$box yMax] + $halo}]
+    set registers {}
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+      if {[$iterm getIoType] eq "INPUT" && [$other isOutputSignal]} {
+        set only_macros 1
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { set only_macros 0 }
+        }
+        if {$only_macros && [llength [$net getBTerms]] == 0} { lappend registers $inst }
+      } elseif {[$iterm getIoType] eq "OUTPUT" && [$other isInputSignal]} {
+        lappend registers $inst
+      }
+    }
+    foreach inst $registers { lappend pin_targets([$inst getName]) [list $x $y] }
+  }
+}
+set pin_registers {}
+foreach name [array names pin_targets] {
+  set inst [$block findInst $name]
+  set sum_x 0
+  set sum_y 0
+  foreach target $pin_targets($name) {
+    set sum_x [expr {$sum_x + [lindex $target 0]}]
+    set sum_y [expr {$sum_y + [lindex $target 1]}]
+  }
+  set count [llength $pin_targets($name)]
+  $inst setLocation [expr {$sum_x / $count - [[$inst getMaster] getWidth] / 2}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus FIRM
+  lappend pin_registers $inst
+}
+puts "registers held at macro pins: [llength $pin_registers]"
+
 # Timing-driven: the placer reweights the nets of failing paths at its
 # overflow checkpoints. Without it the cache probe's registers spread from
 # the tag column to LR (run P13) and its paths crossed the die twice.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+foreach inst $pin_registers { $inst setPlacementStatus PLACED }
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
