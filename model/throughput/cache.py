@@ -36,6 +36,12 @@ class Pipeline:
     vector_period: int = 256
     vector_gating: bool = False
 
+    # Epochs held in flip-flops and marked by every use, so hits write no tag
+    epoch_in_flops: bool = False
+
+    # A tag write to a set already queued joins that entry
+    merge_tag_writes: bool = False
+
 
 STALL_CAUSES = ("no_free_way", "tag_write_queue", "fill_request_queue", "store_full")
 
@@ -124,7 +130,9 @@ def simulate(lines, pipeline=Pipeline(), seed=1, trailing_pixels=64, stats=None)
     if protection not in ("epoch", "vectors", "epoch-vectors", "exact"):
         raise ValueError(protection)
     exact_protection = protection == "exact"
-    epoch_refresh = protection in ("epoch", "epoch-vectors")
+    epoch_in_flops = pipeline.epoch_in_flops
+    epoch_refresh = protection in ("epoch", "epoch-vectors") and not epoch_in_flops
+    merge_tag_writes = pipeline.merge_tag_writes
     vector_protection = protection == "vectors"
     users = [0] * (SETS * WAYS)
 
@@ -311,7 +319,10 @@ def simulate(lines, pipeline=Pipeline(), seed=1, trailing_pixels=64, stats=None)
                     writes += 1
                     misses += 1
                 if cause is None:
-                    if tag_queue_before + writes > tag_queue_depth:
+                    entries = writes
+                    if merge_tag_writes:
+                        entries = sum(1 for _, set_index, kind in plan if kind >= 0 and set_index not in tag_queue)
+                    if tag_queue_before + entries > tag_queue_depth:
                         cause = "tag_write_queue"
                     elif fill_queue_before + misses > fill_queue_depth:
                         cause = "fill_request_queue"
@@ -336,10 +347,11 @@ def simulate(lines, pipeline=Pipeline(), seed=1, trailing_pixels=64, stats=None)
                             fill_queue.append((way_index, tag_generation[way_index]))
                         if kind >= 0:
                             tag_epoch[way_index] = epoch
-                            tag_queue.append(set_index)
-                        elif exact_protection:
-                            # The bound ages its ways for the victim choice
-                            # without spending tag writes.
+                            if not (merge_tag_writes and set_index in tag_queue):
+                                tag_queue.append(set_index)
+                        elif exact_protection or epoch_in_flops:
+                            # The way is marked for the victim choice without
+                            # spending a tag write.
                             tag_epoch[way_index] = epoch
                         record.append((way_index, tag_generation[way_index]))
                         users[way_index] += 1

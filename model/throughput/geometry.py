@@ -72,8 +72,9 @@ class Effect:
 # Quad origins
 # ---------------------------------------------------------------------------
 
-def quad_origins(effect, line):
-    """Return inside flag, u0 and v0 for every pixel of one raster line.
+def texel_fixed(effect, line):
+    """Return inside flag and the texel coordinates ub and vb, in sixteenths
+    of a texel, for every pixel of one raster line.
 
     Floating point stands in for the fixed-point datapath. A texel
     coordinate can differ by one LSB from the RTL near a texel edge, which
@@ -101,10 +102,13 @@ def quad_origins(effect, line):
     v_fixed = np.floor((latitude + 0.25) * 2.0 * height * 16.0)
     v_fixed = v_fixed + 16.0 * effect.v_offset_texels
     v_fixed = np.minimum(v_fixed, 16 * (height - 1))
+    return inside, u_fixed.astype(np.int64), v_fixed.astype(np.int64)
 
-    u0 = (u_fixed // 16).astype(np.int64)
-    v0 = (v_fixed // 16).astype(np.int64)
-    return inside, u0, v0
+
+def quad_origins(effect, line):
+    """Return inside flag, u0 and v0 for every pixel of one raster line."""
+    inside, u_fixed, v_fixed = texel_fixed(effect, line)
+    return inside, u_fixed // 16, v_fixed // 16
 
 
 def quad_blocks(effect, line):

@@ -11,7 +11,8 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cache import Pipeline, ProtectionError, simulate
-from setindex import CANDIDATES, TAG_BITS
+from setindex import CANDIDATES, TAG_BITS, by_name
+from workload import Mapping, Reduction, band_levels, pixel_levels, pixel_quads
 
 
 def pixel(*blocks):
@@ -171,10 +172,6 @@ class VictimVectors(unittest.TestCase):
         self.assertEqual(four.stalls["no_free_way"], 0)
 
 
-if __name__ == "__main__":
-    unittest.main()
-
-
 class EpochVectors(unittest.TestCase):
 
     def test_stale_epoch_no_longer_aliases(self):
@@ -192,3 +189,154 @@ class EpochVectors(unittest.TestCase):
         self.assertGreater(plan.stalls["no_free_way"], 0)
         self.assertEqual(epoch_vectors.stalls["no_free_way"], 0)
         self.assertEqual(epoch_vectors.fills, 4)
+
+
+FLOP_EPOCHS = Pipeline(port_a_reuse=True, protection="epoch-vectors", store_limit=254, epoch_in_flops=True,
+                       epoch_shift=4, epoch_bits=5)
+
+
+class FlopEpochs(unittest.TestCase):
+
+    def test_hits_write_no_tag(self):
+        same = [pixel((5, 77))] * 1920
+        results = simulate([line(0, same), line(1, same)], FLOP_EPOCHS)
+        self.assertEqual(results[1].cycles, 1920)
+        self.assertEqual(results[0].tag_writes + results[1].tag_writes, 1)
+
+    def test_store_limit_keeps_window_at_256(self):
+        result, stats = late_eviction(FLOP_EPOCHS)
+        self.assertLessEqual(stats["largest_window"], 256)
+        self.assertEqual(result.fills, 3)
+        loose = Pipeline(**{**FLOP_EPOCHS.__dict__, "store_limit": 300})
+        with self.assertRaisesRegex(ProtectionError, "pixel 512 evicts set 5"):
+            late_eviction(loose)
+
+    def test_finer_epoch_frees_way_sooner(self):
+        # Pixels 10 and 11 take both ways of set 9 and have retired when
+        # pixel 60 needs a third block, while pixel 59 waits for its fill.
+        # An epoch of 64 pixels still protects both ways, one of 16 does not.
+        pixels = [BACKGROUND] * 1920
+        pixels[10] = pixel((9, 1))
+        pixels[11] = pixel((9, 2))
+        pixels[59] = pixel((20, 4))
+        pixels[60] = pixel((9, 3))
+        fixed = {"fill_latency_min": 32, "fill_latency_max": 32}
+        coarse = Pipeline(**{**FLOP_EPOCHS.__dict__, **fixed, "epoch_shift": 6, "epoch_bits": 3})
+        fine = Pipeline(**{**FLOP_EPOCHS.__dict__, **fixed})
+        self.assertGreater(simulate([line(0, pixels)], coarse)[0].stalls["no_free_way"], 0)
+        self.assertEqual(simulate([line(0, pixels)], fine)[0].stalls["no_free_way"], 0)
+
+
+class MergedTagWrites(unittest.TestCase):
+
+    def test_writes_to_a_queued_set_share_its_entry(self):
+        # Port A reads set 5 at every pixel, so no refresh of set 5 leaves
+        # the queue; merged refreshes never fill it.
+        same = [pixel((5, 77))] * 1920
+        merged = simulate([line(0, same), line(1, same)], Pipeline(merge_tag_writes=True))
+        self.assertEqual(merged[1].stalls["tag_write_queue"], 0)
+        self.assertEqual(merged[1].cycles, 1920)
+
+
+def ramp(steps, span=64):
+    """u coordinates, in sixteenths, that advance by each step in turn for
+    span pixels."""
+    values = [0]
+    for step in steps:
+        for _ in range(span):
+            values.append(values[-1] + int(round(16 * step)))
+    return np.array(values[1:], dtype=np.int64)
+
+
+class ReducedSources(unittest.TestCase):
+
+    LEVELS = Reduction("pixel", limit=1.0, levels=3, span=8, mode="blocked", hysteresis=0.8)
+
+    def test_levels_follow_span_step(self):
+        ub = ramp((0.5, 1.5, 3.0, 12.0))
+        inside = np.ones(len(ub), dtype=bool)
+        levels = pixel_levels(inside, ub, np.zeros_like(ub), 2048, self.LEVELS)
+        self.assertEqual(levels[:64].tolist(), [0] * 64)
+        self.assertEqual(levels[80:128].tolist(), [1] * 48)
+        self.assertEqual(levels[144:192].tolist(), [2] * 48)
+        self.assertEqual(levels[208:256].tolist(), [3] * 48)
+
+    def test_hysteresis_holds_level(self):
+        ub = ramp((1.5, 0.9, 1.1, 0.9, 1.1), span=16)
+        inside = np.ones(len(ub), dtype=bool)
+        held = pixel_levels(inside, ub, np.zeros_like(ub), 2048, self.LEVELS)
+        plain = pixel_levels(inside, ub, np.zeros_like(ub), 2048, Reduction(**{**self.LEVELS.__dict__,
+                                                                             "hysteresis": 1.0}))
+        self.assertEqual(set(held[24:].tolist()), {1})
+        self.assertEqual(set(plain[24:].tolist()), {0, 1})
+
+    def test_background_restarts_nothing(self):
+        ub = ramp((3.0,), span=48)
+        inside = np.ones(len(ub), dtype=bool)
+        inside[:8] = False
+        levels = pixel_levels(inside, ub, np.zeros_like(ub), 2048, self.LEVELS)
+        self.assertEqual(levels[:24].tolist(), [0] * 24)
+        self.assertEqual(levels[24], 2)
+
+    def test_band_levels_rise_toward_poles(self):
+        mapping = Mapping(2048, 1024, 0.3, 1024.0)
+        levels = band_levels(mapping, Reduction("latitude", limit=1.0, levels=3))
+        self.assertEqual(len(levels), 512)
+        self.assertEqual(levels[255], 0)
+        self.assertEqual(levels[0], 3)
+        self.assertEqual(levels[511], 3)
+        self.assertTrue((np.diff(levels[:256]) <= 0).all())
+        self.assertTrue((np.diff(levels[256:]) >= 0).all())
+        self.assertEqual(levels.tolist(), levels[::-1].tolist())
+
+    def test_quad_lines_in_distinct_sets(self):
+        rng = np.random.default_rng(5)
+        count = 4000
+        ub = rng.integers(0, 16 * 2048, count)
+        vb = rng.integers(0, 16 * 1023, count)
+        inside = rng.random(count) < 0.9
+        mapping = Mapping(2048, 1024, 0.3, 1024.0)
+        reductions = (Reduction(), self.LEVELS, Reduction("latitude", limit=0.5, levels=3))
+        for reduction in reductions:
+            with self.subTest(kind=reduction.kind):
+                bands = band_levels(mapping, reduction) if reduction.kind == "latitude" else None
+                pixels, reads = pixel_quads(inside, ub, vb, mapping, by_name("x3u5"), reduction, "bank", bands)
+                for index in range(count):
+                    if not inside[index]:
+                        self.assertEqual((pixels[index], reads[index]), ((), ()))
+                        continue
+                    sets = [set_index for set_index, _ in pixels[index]]
+                    self.assertEqual(len(sets), len(set(sets)))
+                    self.assertEqual(set(sets), set(reads[index]))
+
+    def test_line_carries_its_level(self):
+        # A level-1 block and the level-0 block of the same coordinates are
+        # different lines.
+        mapping = Mapping(2048, 1024, 0.3, 1024.0)
+        ub = ramp((0.5, 1.5))
+        vb = np.full(len(ub), 16 * 300, dtype=np.int64)
+        inside = np.ones(len(ub), dtype=bool)
+        levels = pixel_levels(inside, ub, vb, 2048, self.LEVELS)
+        pixels, _ = pixel_quads(inside, ub, vb, mapping, by_name("x3u5"), self.LEVELS, "bank")
+        for index, pixel_lines in enumerate(pixels):
+            for _, line_id in pixel_lines:
+                self.assertEqual(line_id >> 20, levels[index])
+                self.assertEqual((line_id >> 10) & 0x3FF, (300 >> levels[index]) >> 1)
+        self.assertEqual(set(levels.tolist()), {0, 1})
+
+    def test_latitude_rows_read_decimated_columns(self):
+        # Row 2 lies next to the south pole and row 512 on the equator.
+        mapping = Mapping(2048, 1024, 0.3, 1024.0)
+        reduction = Reduction("latitude", limit=1.0, levels=3)
+        bands = band_levels(mapping, reduction)
+        ub = np.array([16 * 1601, 16 * 1601], dtype=np.int64)
+        vb = np.array([16 * 2, 16 * 512], dtype=np.int64)
+        inside = np.ones(2, dtype=bool)
+        pixels, _ = pixel_quads(inside, ub, vb, mapping, by_name("x3u5"), reduction, "bank", bands)
+        polar = {line_id & 0x3FF for _, line_id in pixels[0]}
+        equator = {line_id & 0x3FF for _, line_id in pixels[1]}
+        self.assertEqual(polar, {(1601 >> 3) >> 1})
+        self.assertEqual(equator, {800, 801})
+
+if __name__ == "__main__":
+    unittest.main()

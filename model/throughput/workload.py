@@ -2,22 +2,206 @@
 # workload.py  Raster line streams for the cache model
 # ---------------------------------------------------------------------------
 
+import math
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
 
-from geometry import RASTER_WIDTH, quad_blocks
+from geometry import RASTER_WIDTH, quad_blocks, texel_fixed
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 import dve_model
 
 
-def line_stream(effect, set_function, line):
+# ---------------------------------------------------------------------------
+# Reduced sources
+# ---------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Reduction:
+    """Reduced source for the texel reads.
+
+    pixel: each pixel reads level L of a mip chain, the smallest L at which
+    its texel step from the pixel before it on the line is at most limit.
+    latitude: each block row of the source is decimated along u alone by
+    2^L, where L keeps the step along a latitude circle, centre_step / cos
+    latitude, at most limit.
+    """
+    kind: str = "none"
+    limit: float = 1.0
+    levels: int = 3
+    span: int = 8
+    mode: str = "blocked"
+    hysteresis: float = 1.0
+
+
+NO_REDUCTION = Reduction()
+
+
+@dataclass(frozen=True)
+class Mapping:
+    """What the level choice needs to know of the configured mapping."""
+    width: int
+    height: int
+    centre_step: float
+    pole_to_pole: float
+    v_offset: float = 0.0
+
+
+def pixel_levels(inside, ub, vb, width, reduction):
+    """Level of each pixel from the texel step of the line around it.
+
+    The step is the larger of |du| and |dv| over the last span pixels,
+    divided by span, because the CORDIC error of one pixel is about as large
+    as the step itself. blocked: the level is decided once per span, from
+    the span before it, and holds for the whole span; rolling: every pixel
+    takes the step over the span pixels before it. A level goes up when the
+    step passes limit at the current level and down only when it falls
+    below hysteresis times the limit of the level below. A line starts at
+    level 0, and a pixel without a step keeps the level before it.
+    """
+    span = reduction.span
+    count = len(ub)
+    du = np.zeros(count, dtype=np.int64)
+    dv = np.zeros(count, dtype=np.int64)
+    du[span:] = ub[span:] - ub[:-span]
+    dv[span:] = vb[span:] - vb[:-span]
+    du = np.mod(du + 8 * width, 16 * width) - 8 * width
+    step = (np.maximum(np.abs(du), np.abs(dv)) / (16.0 * span)).tolist()
+    known = np.zeros(count, dtype=bool)
+    known[span:] = inside[span:] & inside[:-span]
+    known = known.tolist()
+
+    levels = [0] * count
+    level = 0
+    for index in range(count):
+        if reduction.mode == "blocked":
+            decide = index % span == 0 and index > 0 and known[index - 1]
+            source = index - 1
+        else:
+            decide = known[index]
+            source = index
+        if decide:
+            value = step[source]
+            while level < reduction.levels and value > reduction.limit * 2 ** level:
+                level += 1
+            while level > 0 and value < reduction.hysteresis * reduction.limit * 2 ** (level - 1):
+                level -= 1
+        levels[index] = level
+    return np.array(levels, dtype=np.int64)
+
+
+def band_levels(mapping, reduction):
+    """Level of each block row along u, from the latitude of its row nearest
+    the pole."""
+    rows = (mapping.height + 1) // 2
+    edges = np.stack([2.0 * np.arange(rows), 2.0 * np.arange(rows) + 2.0], axis=1)
+    latitude = math.pi * (edges - mapping.v_offset) / mapping.pole_to_pole - math.pi / 2.0
+    cosine = np.clip(np.cos(latitude).min(axis=1), 0.0, 1.0)
+    levels = np.full(rows, reduction.levels, dtype=np.int64)
+    for level in range(reduction.levels - 1, -1, -1):
+        fits = mapping.centre_step <= cosine * reduction.limit * 2 ** level
+        levels = np.where(fits, level, levels)
+    return levels
+
+
+def pixel_quads(inside, ub, vb, mapping, set_function, reduction=NO_REDUCTION, order="quad",
+                bands=None):
+    """Per-pixel tuples of (set, line) for the distinct lines of each quad,
+    and per-pixel tuples of the set that each bank reads.
+
+    A line is (level << 20) | (bv << 10) | bu. order gives the order of the
+    distinct lines, by quad position (u0 v0, u1 v0, u0 v1, u1 v1) or by
+    bank {v[0], u[0]}.
+    """
+    width = mapping.width
+    height = mapping.height
+    count = len(ub)
+    if reduction.kind == "pixel":
+        pixel_level = pixel_levels(inside, ub, vb, width, reduction)
+    else:
+        pixel_level = np.zeros(count, dtype=np.int64)
+
+    # Rows of the quad, each with its own level and columns
+    level_height = height >> pixel_level
+    vb_level = np.minimum(vb >> pixel_level, 16 * (level_height - 1))
+    v0 = vb_level >> 4
+    v1 = np.where(v0 + 1 == level_height, 0, v0 + 1)
+    rows = []
+    for v in (v0, v1):
+        if reduction.kind == "latitude":
+            level = bands[v >> 1]
+        else:
+            level = pixel_level
+        level_width = width >> level
+        u0 = (ub >> level) >> 4
+        u1 = np.where(u0 + 1 == level_width, 0, u0 + 1)
+        rows.append((v, level, u0, u1))
+
+    positions = []
+    for v, level, u0, u1 in rows:
+        for u in (u0, u1):
+            bu = u >> 1
+            bv = v >> 1
+            safe_u = np.where(inside, bu, 0)
+            safe_v = np.where(inside, bv, 0)
+            sets = set_function.set_index(safe_u, safe_v)
+            lines = (level << 20) | (safe_v << 10) | safe_u
+            bank = ((v & 1) << 1) | (u & 1)
+            positions.append((sets, lines, bank))
+
+    by_bank = [None] * 4
+    for bank in range(4):
+        sets = np.zeros(count, dtype=np.int64)
+        lines = np.zeros(count, dtype=np.int64)
+        for position_sets, position_lines, position_bank in positions:
+            sets = np.where(position_bank == bank, position_sets, sets)
+            lines = np.where(position_bank == bank, position_lines, lines)
+        by_bank[bank] = (sets, lines)
+
+    walk = by_bank if order == "bank" else [(sets, lines) for sets, lines, _ in positions]
+    walk_sets = np.stack([sets for sets, _ in walk], axis=1).tolist()
+    walk_lines = np.stack([lines for _, lines in walk], axis=1).tolist()
+    bank_sets = np.stack([sets for sets, _ in by_bank], axis=1).tolist()
+    flags = inside.tolist()
+
+    pixels = []
+    reads = []
+    for index in range(count):
+        if not flags[index]:
+            pixels.append(())
+            reads.append(())
+            continue
+        distinct = {}
+        for position in range(4):
+            distinct.setdefault(walk_lines[index][position], walk_sets[index][position])
+        pixels.append(tuple((set_index, line) for line, set_index in distinct.items()))
+        reads.append(tuple(bank_sets[index]))
+    return pixels, reads
+
+
+def effect_mapping(effect):
+    return Mapping(effect.texture_width, effect.texture_height, effect.center_step(),
+                   float(effect.texture_height), effect.v_offset_texels)
+
+
+# ---------------------------------------------------------------------------
+# Floating-point frames
+# ---------------------------------------------------------------------------
+
+def line_stream(effect, set_function, line, reduction=NO_REDUCTION):
     """One raster line as per-pixel tuples of (set, block), one entry per
     distinct block of the quad, and per-pixel tuples of the set that each
     bank reads on port A."""
+    if reduction.kind != "none":
+        mapping = effect_mapping(effect)
+        bands = band_levels(mapping, reduction) if reduction.kind == "latitude" else None
+        inside, ub, vb = texel_fixed(effect, line)
+        return pixel_quads(inside, ub, vb, mapping, set_function, reduction, "quad", bands)
+
     inside, bu, bv = quad_blocks(effect, line)
     valid = bu >= 0
     safe_u = np.where(valid, bu, 0)
@@ -62,10 +246,10 @@ def bank_read_sets(inside, bu, sets):
     return result
 
 
-def frame_stream(effect, set_function, lines):
+def frame_stream(effect, set_function, lines, reduction=NO_REDUCTION):
     frame = []
     for line in lines:
-        pixels, bank_sets = line_stream(effect, set_function, line)
+        pixels, bank_sets = line_stream(effect, set_function, line, reduction)
         frame.append((line, pixels, bank_sets))
     return frame
 
@@ -74,7 +258,7 @@ def frame_stream(effect, set_function, lines):
 # Testbench case replay
 # ---------------------------------------------------------------------------
 
-def case_frames(case_file, set_function):
+def case_frames(case_file, set_function, reduction=NO_REDUCTION):
     """Frames of a testbench case as lists of (line, pixels, bank_sets),
     with every quad taken from the bit-exact reference model."""
     frames = []
@@ -82,44 +266,32 @@ def case_frames(case_file, set_function):
     for config, seed, word in dve_model.replay_case(case_file):
         x, y = dve_model.split_raster_word(word)
         result = dve_model.trace(config, x, y, seed)
-        coordinates.append((word, result))
+        coordinates.append((config, word, result))
 
-    count = len(coordinates)
-    inside = np.array([bool(result["inside"]) for _, result in coordinates])
-    u0 = np.array([result["u0"] for _, result in coordinates])
-    u1 = np.array([result["u1"] for _, result in coordinates])
-    v0 = np.array([result["v0"] for _, result in coordinates])
-    v1 = np.array([result["v1"] for _, result in coordinates])
-
-    # Block and set of the texel in each bank {v[0], u[0]}
-    sets = np.zeros((count, 4), dtype=np.int64)
-    blocks = np.zeros((count, 4), dtype=np.int64)
-    for bank in range(4):
-        u = np.where((u0 & 1) == (bank & 1), u0, u1)
-        v = np.where((v0 & 1) == (bank >> 1), v0, v1)
-        sets[:, bank] = set_function.set_index(u >> 1, v >> 1)
-        blocks[:, bank] = ((v >> 1) << 10) | (u >> 1)
-    sets = sets.tolist()
-    blocks = blocks.tolist()
-
-    line_pixels = []
-    line_reads = []
-    for index, (word, _) in enumerate(coordinates):
-        sof = (word >> 25) & 1
-        sol = (word >> 27) & 1
-        if sof:
+    # Lines in input order, each with the configuration it was traced with
+    line_runs = []
+    for index, (config, word, _) in enumerate(coordinates):
+        if (word >> 25) & 1:
             frames.append([])
-        if sol:
-            line_pixels = []
-            line_reads = []
-            frames[-1].append(((word >> 12) & 0xFFF, line_pixels, line_reads))
-        if inside[index]:
-            distinct = {}
-            for bank in range(4):
-                distinct.setdefault(blocks[index][bank], sets[index][bank])
-            line_pixels.append(tuple((set_index, block) for block, set_index in distinct.items()))
-            line_reads.append(tuple(sets[index]))
+        if (word >> 27) & 1:
+            line_runs.append([config, (word >> 12) & 0xFFF, len(frames) - 1, index, index + 1])
         else:
-            line_pixels.append(())
-            line_reads.append(())
+            line_runs[-1][4] = index + 1
+
+    for config, number, frame, start, stop in line_runs:
+        results = [result for _, _, result in coordinates[start:stop]]
+        inside = np.array([bool(result["inside"]) for result in results])
+        ub = np.array([result["ub"] for result in results], dtype=np.int64)
+        vb = np.array([result["vb"] for result in results], dtype=np.int64)
+        mapping = config_mapping(config)
+        bands = band_levels(mapping, reduction) if reduction.kind == "latitude" else None
+        pixels, reads = pixel_quads(inside, ub, vb, mapping, set_function, reduction, "bank", bands)
+        frames[frame].append((number, pixels, reads))
     return frames
+
+
+def config_mapping(config):
+    radius = 2.0 ** 20 / config.inv_radius
+    turn = config.u_scale / 16.0
+    return Mapping(config.width, config.height, turn / (2.0 * math.pi * radius),
+                   config.v_scale / 16.0, config.v_offset / 16.0)

@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# attempts.py  Throughput attempts against the present cache
+# ---------------------------------------------------------------------------
+
+import os
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import argparse
+import csv
+import dataclasses
+import sys
+import time
+from multiprocessing import Pool
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from cache import STALL_CAUSES, WINDOW_LIMIT
+from cache import simulate
+from run import ORIENTATIONS, REPOSITORY, RULES, SET_FUNCTION, TARGET, WORKLOAD_CASE, table, workload_effect
+from setindex import by_name
+from workload import NO_REDUCTION, Reduction, case_frames, frame_stream
+
+
+# ---------------------------------------------------------------------------
+# Attempts
+# ---------------------------------------------------------------------------
+
+PRESENT = RULES["epoch-vectors"]
+
+# Epochs of 16 pixels in flip-flops, marked by every use; the vectors still
+# tell whether an epoch may be trusted.
+FLOP_EPOCHS = dataclasses.replace(PRESENT, epoch_in_flops=True, epoch_shift=4, epoch_bits=5)
+BURSTS = dataclasses.replace(FLOP_EPOCHS, tag_write_queue=16, merge_tag_writes=True)
+
+PIXEL_LEVELS = Reduction("pixel", limit=1.0, levels=3, span=8, mode="blocked", hysteresis=0.8)
+LATITUDE_BANDS = Reduction("latitude", limit=1.0, levels=3)
+
+
+@dataclasses.dataclass(frozen=True)
+class Attempt:
+    pipeline: object
+    reduction: Reduction = NO_REDUCTION
+    set_function: str = SET_FUNCTION
+
+
+ATTEMPTS = {
+    "present": Attempt(PRESENT),
+    "exact": Attempt(RULES["exact"]),
+    "a": Attempt(PRESENT, PIXEL_LEVELS),
+    "b": Attempt(BURSTS),
+    "b-epochs": Attempt(FLOP_EPOCHS),
+    "c": Attempt(PRESENT, LATITUDE_BANDS),
+    "a+b": Attempt(FLOP_EPOCHS, PIXEL_LEVELS),
+    "c+b": Attempt(FLOP_EPOCHS, LATITUDE_BANDS),
+}
+
+SEED_ATTEMPTS = ("present", "a+b", "c+b")
+LIMIT_SWEEP = (0.5, 0.75, 1.0, 1.25, 1.5)
+
+
+# ---------------------------------------------------------------------------
+# Jobs
+# ---------------------------------------------------------------------------
+
+def case_job(arguments):
+    names, reduction, seeds = arguments
+    frames = case_frames(WORKLOAD_CASE, by_name(SET_FUNCTION), reduction)
+    output = []
+    for name in names:
+        attempt = ATTEMPTS[name] if isinstance(name, str) else name[1]
+        label = name if isinstance(name, str) else name[0]
+        stats = {}
+        for seed in seeds:
+            results = []
+            for number, frame in enumerate(frames):
+                results.extend(simulate(frame, attempt.pipeline, seed=seed + number, stats=stats))
+            output.append((label, seed, results, stats))
+    return output
+
+
+def frame_job(arguments):
+    orientation_index, names, reduction = arguments
+    name, orientation = ORIENTATIONS[orientation_index]
+    stream = frame_stream(workload_effect(orientation), by_name(SET_FUNCTION), range(1080), reduction)
+    output = []
+    for attempt_name in names:
+        stats = {}
+        results = simulate(stream, ATTEMPTS[attempt_name].pipeline, seed=1 + orientation_index, stats=stats)
+        output.append((attempt_name, name, results, stats))
+    return output
+
+
+def by_reduction(names):
+    groups = {}
+    for name in names:
+        groups.setdefault(ATTEMPTS[name].reduction, []).append(name)
+    return groups
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", default=str(REPOSITORY / "build" / "throughput"))
+    parser.add_argument("--attempt", nargs="+", default=["present"], choices=list(ATTEMPTS) + ["all"])
+    parser.add_argument("--seeds", type=int, default=20,
+                        help="fill latency seeds for the spread of the workload case")
+    parser.add_argument("--workers", type=int, default=2)
+    options = parser.parse_args()
+    names = list(ATTEMPTS) if "all" in options.attempt else options.attempt
+    output = Path(options.output)
+    output.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    report = []
+    safety = {}
+
+    def emit(text=""):
+        print(text, flush=True)
+        report.append(text)
+
+    def note_safety(name, stats):
+        entry = safety.setdefault(name, {"largest_window": 0, "checked": 0})
+        entry["largest_window"] = max(entry["largest_window"], stats.get("largest_window", 0))
+        entry["checked"] += stats.get("checked", 0)
+
+    with Pool(options.workers) as pool, open(output / "attempts.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["study", "attempt", "frame", "seed", "line", "cycles", "rate", "replays", "fills",
+                         "tag_writes"] + list(STALL_CAUSES))
+
+        def write_line(study, name, frame, seed, result):
+            writer.writerow([study, name, frame, seed, result.line, result.cycles, "%.4f" % result.rate,
+                             result.replays, result.fills, result.tag_writes]
+                            + [result.stalls[cause] for cause in STALL_CAUSES])
+
+        # Testbench workload case, seed 11 as in the rule-set study
+        groups = by_reduction(names)
+        case = {}
+        jobs = [(group, reduction, (11,)) for reduction, group in groups.items()]
+        for batch in pool.imap(case_job, jobs):
+            for name, seed, results, stats in batch:
+                note_safety(name, stats)
+                case[name] = results
+                for result in results:
+                    write_line("case", name, "case", seed, result)
+        line_numbers = [result.line for result in case[names[0]]]
+        rows = []
+        for name in names:
+            results = case[name]
+            line_810 = results[-1]
+            rows.append([name] + ["%.4f" % result.rate for result in results]
+                        + ["%.4f" % min(result.rate for result in results),
+                           sum(result.fills for result in results),
+                           line_810.stalls["no_free_way"], line_810.stalls["tag_write_queue"],
+                           line_810.stalls["fill_request_queue"]])
+        emit("Testbench workload case %s, fill latency seed 11" % WORKLOAD_CASE.relative_to(REPOSITORY))
+        emit(table(["attempt"] + ["line %d" % number for number in line_numbers]
+                   + ["worst", "fills", "no way", "tag q", "fill q"], rows))
+
+        # Spread over fill latency seeds
+        seeded = [name for name in names if name in SEED_ATTEMPTS]
+        if seeded and options.seeds > 1:
+            seeds = tuple(100 + 3 * index for index in range(options.seeds))
+            spread = {}
+            jobs = [(group, reduction, seeds) for reduction, group in by_reduction(seeded).items()]
+            for batch in pool.imap(case_job, jobs):
+                for name, seed, results, stats in batch:
+                    note_safety(name, stats)
+                    spread.setdefault(name, []).append([result.rate for result in results])
+                    for result in results:
+                        write_line("seeds", name, "case", seed, result)
+            rows = []
+            for name in seeded:
+                runs = spread[name]
+                columns = list(zip(*runs))
+                rows.append([name] + ["%.4f / %.4f" % (sum(column) / len(column), min(column))
+                                      for column in columns])
+            emit()
+            emit("Workload case over %d fill latency seeds, mean / lowest" % options.seeds)
+            emit(table(["attempt"] + ["line %d" % number for number in line_numbers], rows))
+
+        # Orientation frames
+        jobs = [(index, group, reduction) for reduction, group in groups.items()
+                for index in range(len(ORIENTATIONS))]
+        frames = {}
+        for batch in pool.imap_unordered(frame_job, jobs):
+            for name, orientation, results, stats in batch:
+                note_safety(name, stats)
+                frames[(name, orientation)] = results
+                for result in results:
+                    write_line("frames", name, orientation, 1, result)
+        rows = []
+        for name in names:
+            row = [name]
+            for orientation, _ in ORIENTATIONS:
+                results = frames[(name, orientation)]
+                worst = min(results, key=lambda result: result.rate)
+                passing = sum(result.rate >= TARGET for result in results)
+                row += ["%.4f" % worst.rate, worst.line, passing]
+            rows.append(row)
+        header = ["attempt"]
+        for orientation, _ in ORIENTATIONS:
+            header += [orientation, "line", "pass"]
+        emit()
+        emit("Orientation frames, worst line and lines at %.2f or more of 1080" % TARGET)
+        emit(table(header, rows))
+
+        # Limit of the reduced sources on the workload case
+        swept = [name for name in names if ATTEMPTS[name].reduction.kind != "none"]
+        if swept:
+            jobs = []
+            for name in swept:
+                attempt = ATTEMPTS[name]
+                for limit in LIMIT_SWEEP:
+                    reduction = dataclasses.replace(attempt.reduction, limit=limit)
+                    jobs.append(([("%s %.2f" % (name, limit), attempt)], reduction, (11,)))
+            rows = []
+            for batch in pool.imap(case_job, jobs):
+                for label, seed, results, stats in batch:
+                    note_safety(label.split()[0], stats)
+                    rows.append([label] + ["%.4f" % result.rate for result in results]
+                                + [sum(result.fills for result in results)])
+                    for result in results:
+                        write_line("limits", label, "case", seed, result)
+            emit()
+            emit("Workload case against the step limit of the reduced source")
+            emit(table(["attempt, limit"] + ["line %d" % number for number in line_numbers] + ["fills"], rows))
+
+    emit()
+    emit("Victim protection: replacements of a valid line checked against the window")
+    emit(table(["attempt", "replacements", "largest window"],
+               [[name, entry["checked"], entry["largest_window"]] for name, entry in safety.items()]))
+    wide = [name for name, entry in safety.items()
+            if ATTEMPTS[name].pipeline.store_limit <= WINDOW_LIMIT - 2 and entry["largest_window"] > WINDOW_LIMIT]
+    for name in wide:
+        emit("FAIL: the window of attempt %s reached %d pixels" % (name, safety[name]["largest_window"]))
+    emit()
+    emit("Elapsed %.0f s" % (time.time() - started))
+    (output / "attempts.txt").write_text("\n".join(report) + "\n")
+    if wide:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
