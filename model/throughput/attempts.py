@@ -24,6 +24,8 @@ from run import ORIENTATIONS, REPOSITORY, RULES, SET_FUNCTION, TARGET, WORKLOAD_
 from setindex import by_name
 from workload import NO_REDUCTION, Reduction, case_frames, frame_stream
 
+import dve_model
+
 
 # ---------------------------------------------------------------------------
 # Attempts
@@ -101,6 +103,32 @@ def by_reduction(names):
     return groups
 
 
+def step_profile(line_number, segment=240):
+    """Texel step along one line of the workload case, per segment of the
+    line: mean |du| and |dv| per pixel, taken over 8 pixels, and the rows
+    that the segment reads."""
+    coordinates = []
+    for config, seed, word in dve_model.replay_case(WORKLOAD_CASE):
+        x, y = dve_model.split_raster_word(word)
+        if y == line_number:
+            result = dve_model.trace(config, x, y, seed)
+            coordinates.append((config.width, result["ub"], result["vb"]))
+    rows = []
+    for start in range(0, len(coordinates) - 8, segment):
+        du = []
+        dv = []
+        for index in range(start, min(start + segment, len(coordinates) - 8)):
+            width, ub, vb = coordinates[index]
+            _, ub_next, vb_next = coordinates[index + 8]
+            step = (ub_next - ub + 8 * width) % (16 * width) - 8 * width
+            du.append(abs(step) / 128.0)
+            dv.append(abs(vb_next - vb) / 128.0)
+        rows_read = [coordinates[index][2] >> 4 for index in range(start, min(start + segment, len(coordinates)))]
+        rows.append(["%d-%d" % (start, start + segment - 1), "%.2f" % (sum(du) / len(du)),
+                     "%.2f" % (sum(dv) / len(dv)), "%d-%d" % (min(rows_read), max(rows_read))])
+    return rows
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -162,6 +190,10 @@ def main():
         emit("Testbench workload case %s, fill latency seed 11" % WORKLOAD_CASE.relative_to(REPOSITORY))
         emit(table(["attempt"] + ["line %d" % number for number in line_numbers]
                    + ["worst", "fills", "no way", "tag q", "fill q"], rows))
+
+        emit()
+        emit("Texel step along line 810 of the workload case, texels per pixel over 8 pixels")
+        emit(table(["pixels", "u step", "v step", "rows v0"], step_profile(810)))
 
         # Spread over fill latency seeds
         seeded = [name for name in names if name in SEED_ATTEMPTS]
