@@ -37,6 +37,7 @@ PRESENT = RULES["epoch-vectors"]
 # tell whether an epoch may be trusted.
 FLOP_EPOCHS = dataclasses.replace(PRESENT, epoch_in_flops=True, epoch_shift=4, epoch_bits=5)
 BURSTS = dataclasses.replace(FLOP_EPOCHS, tag_write_queue=16, merge_tag_writes=True)
+COARSE_FLOP_EPOCHS = dataclasses.replace(FLOP_EPOCHS, epoch_shift=6, epoch_bits=3)
 
 PIXEL_LEVELS = Reduction("pixel", limit=1.0, levels=3, span=8, mode="blocked", hysteresis=0.8)
 LATITUDE_BANDS = Reduction("latitude", limit=1.0, levels=3)
@@ -55,6 +56,7 @@ ATTEMPTS = {
     "a": Attempt(PRESENT, PIXEL_LEVELS),
     "b": Attempt(BURSTS),
     "b-epochs": Attempt(FLOP_EPOCHS),
+    "b-64": Attempt(COARSE_FLOP_EPOCHS),
     "c": Attempt(PRESENT, LATITUDE_BANDS),
     "a+b": Attempt(FLOP_EPOCHS, PIXEL_LEVELS),
     "c+b": Attempt(FLOP_EPOCHS, LATITUDE_BANDS),
