@@ -567,8 +567,9 @@ a+b      0.9850 / 0.9816  0.9508 / 0.9486  1.0000 / 1.0000  0.9924 / 0.9912  0.9
 c+b      0.9847 / 0.9816  0.9519 / 0.9463  1.0000 / 1.0000  0.9924 / 0.9912  0.9802 / 0.9786
 =======  ===============  ===============  ===============  ===============  ===============
 
-Table 11.6 gives the worst line of each orientation frame of table 1.1 and
-the count of its 1080 lines at 0.92 or more.
+Table 11.6 gives the worst rate of each orientation frame of table 1.1,
+with its line in parentheses, and below it the count of the frame's 1080
+lines at 0.92 or more.
 
 ========  ==============  ==============  ==============  ==============
 Attempt   Upright         Tilted          Oblique         Sideways
