@@ -20,6 +20,7 @@ cases:
 
 test-model:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/throughput/test_model.py
 
 # -----------------------------------------------------------------------------
 # Function
