@@ -14,11 +14,12 @@ OWN_OPENROAD  := openroad -no_init -no_splash -exit
 OWN_SUMMARY   := $(OWN_DIR)/signoff_summary.txt
 
 OWN_CHECKS    := signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
-                 ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order pin-order-bad \
-                 scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad
+                 ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order-check pin-order-bad \
+                 pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad
 
 .PHONY: signoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
-        ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order pin-order-bad
+        ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order pin-order-bad \
+        pin-order-check pin-order-check-bad
 
 # -----------------------------------------------------------------------------
 # Whole run
@@ -118,8 +119,32 @@ tm2-spacing-bad:
 # Pin order
 # -----------------------------------------------------------------------------
 
+PIN_ORDER_DOC ?= doc/fill_pin_order.txt
+PIN_ORDER_OUT := $(OWN_DIR)/fill_pin_order.txt
+
+# Writes the committed copy; run it once on the final database and commit.
 pin-order:
-	ODB=$(ODB) OUT=doc/fill_pin_order.txt $(OWN_OPENROAD) scripts/pin_order.tcl
+	ODB=$(ODB) OUT=$(PIN_ORDER_DOC) $(OWN_OPENROAD) scripts/pin_order.tcl
+
+# The pin order of the layout must equal the committed copy.
+pin-order-check:
+	@mkdir -p $(OWN_DIR)
+	ODB=$(ODB) OUT=$(PIN_ORDER_OUT) $(OWN_OPENROAD) scripts/pin_order.tcl
+	@diff -u $(PIN_ORDER_DOC) $(PIN_ORDER_OUT) || \
+	  { echo "PIN ORDER FAIL: $(PIN_ORDER_DOC) differs from the layout's pin order in $(PIN_ORDER_OUT)"; exit 1; }
+	@echo "PIN ORDER PASS: $(PIN_ORDER_DOC) equals the layout"
+
+# A committed copy with one response pin moved by one track must fail.
+pin-order-check-bad:
+	@mkdir -p $(OWN_DIR)
+	sed -E 's/^(2 +fill_rsp_ready .*) ([0-9]+\.[0-9]+) +([0-9]+\.[0-9]+) +([0-9]+\.[0-9]+)$$/\1 9999.99 \3 \4/' \
+	  $(PIN_ORDER_DOC) > $(OWN_DIR)/fill_pin_order_moved.txt
+	@if cmp -s $(PIN_ORDER_DOC) $(OWN_DIR)/fill_pin_order_moved.txt; then echo "no pin moved in the copy"; exit 1; fi
+	@if $(MAKE) --no-print-directory pin-order-check ODB=$(ODB) PIN_ORDER_DOC=$(OWN_DIR)/fill_pin_order_moved.txt \
+	    > $(OWN_DIR)/pin_order_check_bad.log 2>&1; then \
+	  echo "a changed committed copy passed"; exit 1; fi
+	@grep -q "^PIN ORDER FAIL: .*fill_pin_order_moved.txt differs" $(OWN_DIR)/pin_order_check_bad.log
+	@echo "pin-order-check-bad: changed copy rejected"
 
 # A copy with two response data pins swapped must fail.
 pin-order-bad:
