@@ -38,6 +38,7 @@ function:
 include flow/flow.mk
 include scripts/scan_shift/scan.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -52,7 +53,7 @@ include scripts/signoff.mk
 ci: test-model function flow-ci flow-check-bad-input flow-early scan-shift scan-shift-bad
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff
 
 # Picture of the placed L for the README (generated; committed)
 picture: build/flow/7_place.odb

@@ -15,7 +15,8 @@ OWN_SUMMARY   := $(OWN_DIR)/signoff_summary.txt
 
 OWN_CHECKS    := signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
                  ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order-check pin-order-bad \
-                 pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad
+                 pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad \
+                 handoff handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
         ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order pin-order-bad \
@@ -37,7 +38,7 @@ signoff: $(FINAL_TARGET)
 	  else \
 	    echo "FAIL $$check ($(OWN_DIR)/$$check.log)" >> $(OWN_SUMMARY); \
 	  fi; \
-	  grep -hE "^(SIGNOFF|FOUR STATE|EM GRID|IR REPORT|TM2 SPACING|PIN ORDER|SCAN SHIFT|CLOCK TREE|FAIL|[a-z-]+: )" \
+	  grep -hE "^(SIGNOFF|FOUR STATE|EM GRID|IR REPORT|TM2 SPACING|PIN ORDER|SCAN SHIFT|CLOCK TREE|HANDOFF|FAIL|[a-z-]+: )" \
 	    $(OWN_DIR)/$$check.log | tail -3 | sed "s/^/  $$check: /"; \
 	done
 	@echo "-------------------------------------------------------------------------------"
