@@ -6,16 +6,129 @@ granby-dve integration notes
 =======================
 
 granby-dve is one of the two identical channels of the effects ASIC. Its
-outline is an L, whose missing upper-right quarter holds the frame-store
-controller. The fill ports sit on the two inner edges of that notch, the
-raster input and the AHB-Lite slave on the left edge, and the pixel output
-on the bottom edge. The block uses Metal1 to Metal5 for signals and Metal5
-and TopMetal1 for its grid. Nothing of the block enters the notch.
+outline is an L, whose missing upper-right quarter, the notch, holds the
+frame-store controller. The fill ports sit on the two inner edges of the
+notch, the raster input, the AHB-Lite slave, the clocks, the resets and the
+scan inputs on the left edge, and the pixel output and the scan outputs on
+the bottom edge. The block uses Metal1 to Metal5 for signals and Metal5 and
+TopMetal1 for its grid. Nothing of the block enters the notch.
 
-2 Resets
+The outline is fixed by the frozen core box of the specification, section
+7.6, and the core edges sit 4.80 um (x) and 7.56 um (y) inside the die. The
+notch corner is the centre of the core box. Table 1.1 gives the outline of
+run R4, on which the hand-off views were first built, beside the frozen
+outline. The die size and the notch corner of the final layout are written
+into the header of the pin order file and into the LEF abstract when they
+are generated (section 9).
+
+==========================  ===========================  ===========================
+Quantity                    Run R4 (box of run P13)      Frozen outline
+==========================  ===========================  ===========================
+Core box                    2412.48 x 3016.44 um         2356.80 x 2948.40 um
+Die box                     2422.08 x 3031.56 um         core box and margins
+Notch corner (die)          (1211.04, 1515.78) um        centre of the core box
+==========================  ===========================  ===========================
+
+2 Pins
+======
+
+The pins are placed by the flow's pin stage. Signal pins are on Metal3 on
+vertical edges and on Metal4 on horizontal edges, 0.2 um wide and 0.8 um
+deep. The clk and hclk pins are 0.4 um wide and 1.6 um deep, the width of
+the clock trunk rule. Every bus runs from bit 0 upward, which is upward on
+a vertical edge and rightward on a horizontal one. Table 2.1 gives the
+order by edge. The coordinates of every pin are those of the LEF abstract.
+
+=======================  ======================================================  ======  ===============
+Edge                     Pins in order                                           Layer   Pitch
+=======================  ======================================================  ======  ===============
+left, upward             clk (at the height of the notch corner), then rst_n,    Metal3  4.2 um
+                         test_mode, scan_en, scan_in, then rin_valid,
+                         rin_ready, rin_data, then hclk, hresetn, hsel, haddr,
+                         htrans, hwrite, hsize, hburst, hprot, hmastlock,
+                         hready, hwdata, hreadyout, hresp, hrdata
+notch, vertical edge,    fill_req_valid, fill_req_ready, fill_req_addr,          Metal3  3.36 um
+upward                   fill_req_tag
+notch, horizontal edge,  fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           Metal4  3.84 to 4.32 um
+rightward                fill_rsp_data
+bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                Metal4  4.32 um
+=======================  ======================================================  ======  ===============
+
+The fill request pins face the channel of the lower tag pair, where the
+probe and its request registers sit. The fill response pins are centred on
+the horizontal edge of the notch. Their pitch alternates between 3.84 and
+4.32 um because each pin is snapped to a Metal4 track.
+
+The pin order file for the frame-store controller (fill_pin_order.txt of
+the hand-off, committed in doc/) lists the 32 request and 140 response pins
+in their order along each notch edge, each with its direction, layer,
+centre in die coordinates and offset from the notch corner, and the clk
+and rst_n pins that the fill channel shares. It is generated from the final
+database by scripts/pin_order.tcl (make pin-order). The same script fails
+when a fill pin is off its edge, on another layer or out of the bit order
+above, and make signoff fails when the committed file differs from the
+layout (make pin-order-check).
+
+3 Supply taps
+=============
+
+The chip's TopMetal2 straps feed the block through twelve taps, three for
+each net on the top edge (over UL) and three for each net on the bottom
+edge. Each tap lands on a 10 x 10 um TopMetal1 pad, which is a supply pin
+of the block, with an array of 44 TopVia1 cuts under it. Each pad is sized
+for 25 mA at 60% of the TopVia1 limit (specification, section 8.2). Table
+3.1 gives the pad centres from the grid stage on the frozen outline, in die
+coordinates. The currents through the taps come from the power report of
+the final layout, and the repository holds no figure for each tap of run
+R4.
+
+=====  ======  =========  =========  ========================
+Net    Edge    x (um)     y (um)     Current
+=====  ======  =========  =========  ========================
+VDD    top     224.80     2951.24    from the power report
+VSS    top     274.80     2945.57    from the power report
+VDD    top     624.80     2951.24    from the power report
+VSS    top     674.80     2945.57    from the power report
+VDD    top     1024.80    2951.24    from the power report
+VSS    top     1074.80    2945.57    from the power report
+VDD    bottom  424.80     12.29      from the power report
+VSS    bottom  474.80     17.95      from the power report
+VDD    bottom  1224.80    12.29      from the power report
+VSS    bottom  1274.80    17.95      from the power report
+VDD    bottom  1924.80    12.29      from the power report
+VSS    bottom  1974.80    17.95      from the power report
+=====  ======  =========  =========  ========================
+
+The chip must land a TopVia2 array of its own strap on each pad. The block
+has no other supply pin, and no supply enters it elsewhere.
+
+4 Clocks
 ========
 
-2.1 Core reset and the fill channel
+Table 4.1 lists the clocks. The two clocks are asynchronous, and every
+path between them ends at a two-stage synchronizer or at data that a
+handshake holds stable. The insertion delays are those of the timing
+models of run R4, from the clock pin to the registers.
+
+=======  ==================  ===========  =================  ========================  ========================
+Clock    Functional period   Shift        Setup / hold       Insertion, slow (R4)      Insertion, fast (R4)
+                                          uncertainty
+=======  ==================  ===========  =================  ========================  ========================
+clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    1.105 to 2.652 ns         0.493 to 1.322 ns
+hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.520 to 0.577 ns         0.235 to 0.276 ns
+=======  ==================  ===========  =================  ========================  ========================
+
+The chip's clock tree is balanced to the mean clock arrival at the port
+registers of the block, and the port budgets of section 8 count from that
+arrival. The timing models give the insertion delay as clock tree path
+arcs of clk and hclk, which a chip clock tree builder reads for the
+block's clock pins, and their setup, hold and clock-to-output arcs include
+it.
+
+5 Resets
+========
+
+5.1 Core reset and the fill channel
 -----------------------------------
 
 The frame-store controller's fill channel must be reset by rst_n, the
@@ -30,7 +143,7 @@ rst_n is asserted asynchronously and released through a two-stage
 synchronizer on clk inside the block. Its path to that synchronizer is
 bounded to one clk period and has no hold check.
 
-2.2 Fabric reset
+5.2 Fabric reset
 ----------------
 
 hresetn may be asserted whenever the fabric requires, but it must be
@@ -41,107 +154,75 @@ removal at every fabric register, with an input delay on hclk of 0 ns
 (minimum) and 7.0 ns (maximum), the same budget as the other AHB-Lite
 inputs.
 
-The minimum length of each reset is given in the specification, section
-6.7. It is 4 hclk periods for rst_n and 3 hclk periods for hresetn.
+5.3 Minimum lengths
+-------------------
 
-3 Port timing
-=============
+Each reset must stay asserted until the other domain has seen the reset
+value of every handshake signal that it drives (specification, section
+6.7). Table 5.1 gives the minimum lengths.
 
-Every budget counts from the mean clock arrival at the port registers,
-which the chip's clock tree is balanced to, and each port register is
-placed at its pins. Clock insertion therefore cancels at the ports and
-only its 5% derate remains. Table 3.1 gives the budgets in functional mode.
-Every minimum delay is 0 ns.
+=======  ==============================  ================================================
+Reset    Minimum                         Must clear
+=======  ==============================  ================================================
+rst_n    4 hclk periods (56.4 ns)        status_request seen low by the fabric, and
+                                         status_acknowledge low
+hresetn  3 hclk periods (42.3 ns)        commit_request seen low by the core, and
+                                         commit_acknowledge low
+=======  ==============================  ================================================
 
-==========================================  =======  ===========  ============
-Ports                                       Clock    Input max    Output max
-==========================================  =======  ===========  ============
-rin_valid, rin_data, rin_ready              clk      3.5 ns       3.5 ns
-fill_req_*, fill_rsp_*                      clk      2.5 ns       2.5 ns
-pix_valid, pix_data, pix_ready              clk      3.2 ns       3.2 ns
-hsel, haddr, htrans, hwrite, hsize,         hclk     7.0 ns       7.0 ns
-hburst, hprot, hmastlock, hwdata, hready,
-hreadyout, hresp, hrdata
-hresetn                                     hclk     7.0 ns
-scan_in[6:0], scan_out[6:0]                 clk      1/4 period   1/4 period
-scan_in[7], scan_out[7]                     hclk     1/4 period   1/4 period
-==========================================  =======  ===========  ============
+6 Scan
+======
 
-The budgets assume that every input is driven by sg13g2_buf_4 and that
-every output carries 10 fF, about one port register input of the
-neighbouring block and a short wire. The scan ports have a quarter of
-their clock's period in both modes. scan_out carries the last flop of each
-chain and has no function while test_mode is 0.
+The flow swaps every flop for its scan twin and stitches eight chains by
+location after placement. Seven chains run on clk and one on hclk, so no
+chain crosses a clock domain, and no chain ends on the first stage of a
+synchronizer. The chains are shifted at 25 MHz (40 ns on both clocks) with
+test_mode and scan_en at 1. test_mode makes the clock gates pass the clock,
+holds both asynchronous resets inactive and holds the memory enables low.
+In operation both are 0 and must stay static. Table 6.1 gives the scan
+ports and the chain lengths of run R4.
 
-4 Pin order
-===========
+=========  ==========  =======  ===========  ==================
+Chain      scan_in     Clock    Flops (R4)   scan_out
+=========  ==========  =======  ===========  ==================
+0 to 6     [0] to [6]  clk      1,189 or     [0] to [6]
+                                1,190 each
+7          [7]         hclk     425          [7]
+=========  ==========  =======  ===========  ==================
 
-The pins are placed by the flow's pin stage. Signal pins are on Metal3 on
-vertical edges and on Metal4 on horizontal edges. Every bus runs from bit 0
-upward, which is upward on a vertical edge and rightward on a horizontal
-one, and the groups on the left edge are 20.16 um apart. Table 4.1 gives
-the order by edge, read from the placed database at CORDIC_ITERATIONS = 10.
+The order of the flops in each chain, from scan_in to scan_out, is the
+chain file of the hand-off (section 9), which the flow writes with the
+chains. scan_out carries the last flop of each chain and has no function
+while test_mode is 0. The scan ports have a quarter of their clock's period
+in both modes (table 8.1). The BIST ports of the fourteen SRAM macros are
+tied inactive inside the block, so the macros have no test access from the
+chip. Only the func and shift modes are constrained. Capture at speed is
+not timed.
 
-=======================  ======================================================  ===============  ==========================
-Edge                     Pins in order                                           Pitch            Position (um)
-=======================  ======================================================  ===============  ==========================
-left, upward             clk, then rst_n, test_mode, scan_en, scan_in, then      4.2 um           y 1425.06 to 2073.54
-                         rin_valid, rin_ready, rin_data, then hclk,
-                         hresetn, hsel, haddr, htrans, hwrite, hsize,
-                         hburst, hprot, hmastlock, hready, hwdata,
-                         hreadyout, hresp, hrdata
-notch, vertical edge     fill_req_valid, fill_req_ready, fill_req_addr,          3.36 um          y 1579.62 to 1683.78
-(x 1138.08), upward      fill_req_tag
-notch, horizontal edge   fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           3.84 to 4.32 um  x 1402.56 to 2002.56
-(y 1425.06), rightward   fill_rsp_data
-bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                4.32 um          x 1030.08 to 1241.76
-=======================  ======================================================  ===============  ==========================
+7 Fill protocol
+===============
 
-The fill request pins face the channel of the lower tag pair, where the
-probe and its request registers sit. The fill response pins are centred on
-the horizontal edge of the notch. Their pitch alternates between 3.84 and
-4.32 um because each pin is snapped to a Metal4 track.
+7.1 Requests and responses
+--------------------------
 
-The pin order file for the frame-store controller is doc/fill_pin_order.txt.
-It lists the 32 request and 140 response pins in their order along the
-notch edges, each with its layer and centre in die coordinates. The file is
-generated by scripts/pin_order.tcl (make pin-order) from the routed
-database, and the same script fails when a fill pin is off its edge, on
-another layer or out of the bit order above. The positions follow the box
-size and are fixed at RTL freeze.
+Both directions are valid/ready on clk (interface description, section 1).
+A request names one aligned 2x2 texel block and carries a 10-bit tag
+{stamp, way, set}, and the response returns that tag unchanged with the
+block's four texels. The frame store may return responses in any order,
+must return each request's tag exactly once, and must never return a tag
+for which no request is outstanding. At most one fill is outstanding for a
+way, and the request queue of the block holds eight requests.
 
-5 Supply taps
-=============
+The block places no bound on the latency of a response. Its throughput was modelled and tested with
+the frame store taking one request per cycle and returning each response 32
+to 128 clk cycles after its request, at most one response per cycle
+(*Texel cache throughput and victim protection*, section 2, and the
+verification plan). A longer latency lowers the rate at which pixels leave,
+and the 0.92 pixel per clock of the specification holds only for the
+latency that was modelled.
 
-The chip's TopMetal2 straps feed the block through twelve taps, three for
-each net on the top edge (over UL) and three for each net on the bottom
-edge. Each tap lands on a 10 x 10 um TopMetal1 pad, which is a supply pin
-of the block, with an array of 44 TopVia1 cuts under it. Each pad is sized
-for 25 mA at 60% of the TopVia1 limit. Table 5.1 gives the pad centres from
-the grid stage at CORDIC_ITERATIONS = 10, in die coordinates.
-
-=====  ======  =========  =========
-Net    Edge    x (um)     y (um)
-=====  ======  =========  =========
-VDD    top     224.80     2709.32
-VSS    top     274.80     2703.64
-VDD    top     524.80     2709.32
-VSS    top     574.80     2703.64
-VDD    top     924.80     2709.32
-VSS    top     974.80     2703.64
-VDD    bottom  324.80     12.29
-VSS    bottom  374.80     17.95
-VDD    bottom  1124.80    12.29
-VSS    bottom  1174.80    17.95
-VDD    bottom  1824.80    12.29
-VSS    bottom  1874.80    17.95
-=====  ======  =========  =========
-
-The tap points move with the box until RTL freeze, when they are fixed for
-the chip's TopMetal2 straps.
-
-6 Texel step of the source
-==========================
+7.2 Texel step of the source
+----------------------------
 
 The cache holds 512 lines of 2x2 texels in 256 sets of two ways. A line of
 a small sphere over a large source steps over many texels per pixel, and
@@ -161,3 +242,179 @@ This limit comes from the cycle-level throughput model and not from the
 RTL. It does not by itself guarantee 0.92 on every line, because some
 lines of the sustained workload stay below 0.92 at smaller steps (same
 record, section 8).
+
+8 Constraints at the boundary
+=============================
+
+8.1 Port timing
+---------------
+
+Every budget counts from the mean clock arrival at the port registers,
+which the chip's clock tree is balanced to, and each port register is
+placed at its pins. Clock insertion therefore cancels at the ports and
+only its 5% derate remains. Table 8.1 gives the budgets in functional mode.
+Every minimum delay is 0 ns.
+
+==========================================  =======  ===========  ============
+Ports                                       Clock    Input max    Output max
+==========================================  =======  ===========  ============
+rin_valid, rin_data, rin_ready              clk      3.5 ns       3.5 ns
+fill_req_*, fill_rsp_*                      clk      2.5 ns       2.5 ns
+pix_valid, pix_data, pix_ready              clk      3.2 ns       3.2 ns
+hsel, haddr, htrans, hwrite, hsize,         hclk     7.0 ns       7.0 ns
+hburst, hprot, hmastlock, hwdata, hready,
+hreadyout, hresp, hrdata
+hresetn                                     hclk     7.0 ns
+scan_in[6:0], scan_out[6:0]                 clk      1/4 period   1/4 period
+scan_in[7], scan_out[7]                     hclk     1/4 period   1/4 period
+==========================================  =======  ===========  ============
+
+The budgets assume that every input, the clocks included, is driven by
+sg13g2_buf_4 and that every output carries 10 fF, about one port register
+input of the neighbouring block and a short wire. rst_n is asynchronous,
+and test_mode and scan_en are static in each mode. The inputs that the
+block ignores (rin_data[31:29], bits 31 and 30 of each texel of
+fill_rsp_data, haddr[1:0], htrans[0], hburst, hprot and hmastlock) and
+test_mode and scan_en, which the func constraints hold at 0, have no
+timing arc in the models.
+
+8.2 Physical
+------------
+
+The chip may route TopMetal2 anywhere over the L. Metal1 to TopMetal1
+carry the obstructions of the block's own shapes, merged by the abstract
+writer (on TopMetal1 they cover nearly all of the L but the tap pads), and every
+routing layer is obstructed over the notch. The overlap outline of the abstract is
+the L, so that the frame-store controller can be placed in the notch.
+Because the notch is obstructed, the fill port connects by abutment: each
+pin of the controller must meet its fill pin at the notch edge, on the
+same layer and at the same coordinate. A chip flow that wires the fill
+port inside the notch needs the notch obstructions taken out of its copy
+of the abstract.
+
+Each signal pin of the abstract carries the gate area behind it and the
+diffusion area of its driver and antenna diodes inside the block. The
+block's own wire from a pin to its port buffer is not counted there, so a
+chip-level antenna check must allow for it.
+
+9 Hand-off views
+================
+
+9.1 Files
+---------
+
+make handoff builds every view from the final database of the flow into
+build/handoff, with a SHA-256 list of the files, and make signoff runs it.
+Table 9.1 gives the files. The abstract and the timing models are
+committed once the final layout exists, and the committed pin order, now
+that of run R4, is regenerated from it.
+
+==========================  ================================================================
+File                        Content
+==========================  ================================================================
+granby_dve.gds              the flow's final GDS, unchanged
+granby_dve.lef              LEF abstract (section 8.2), OpenROAD's write_abstract_lef with
+                            the overlap outline, the notch obstructions, the tap pads cut out
+                            of the TopMetal1 obstructions and the antenna areas added
+granby_dve_slow.lib,        timing models in func mode, written by OpenROAD's
+granby_dve_fast.lib         write_timing_model, each in a session with only its corner loaded
+granby_dve.v                scan-inserted netlist with the antenna diodes and without the
+                            fill cells, for timing with the parasitics and for LVS
+granby_dve_logic.v          the flow's final netlist, without fill cells and antenna diodes,
+                            for simulation
+granby_dve_slow.spef,       parasitics of the final layout from the flow's extraction
+granby_dve_fast.spef
+granby_dve_func.sdc,        constraints of each mode as OpenSTA resolved them, with every
+granby_dve_shift.sdc        value and reference pin written out
+granby_dve_scan_chains.txt  the flops of each chain from scan_in to scan_out
+fill_pin_order.txt          the fill pin order (section 2)
+==========================  ================================================================
+
+The kit's extraction rules are nominal only, so both SPEF files hold the
+same parasitics, and the timing models of both corners are built on them.
+The models are written from the func constraints without the driving cell
+on clk and hclk, because the model generator counts that cell into every
+arc from the clock. They contain no supply pins, as the kit's Liberty
+does not. The written SDC files carry no comments. The reasons for their
+exceptions stand in the constraints of the repository. Their budgets name
+a register clock pin of the flat netlist as reference, so they serve the
+block's netlist and not a chip timed with the models.
+
+9.2 Checks
+----------
+
+make handoff-check reads every view back, and make handoff-check-bad
+feeds it a damaged copy of each view, which must fail. Table 9.2 gives what
+each view was checked against, with the figures of run R4.
+
+==============  ==============================================  ==================================================
+View            Checked against                                 Result on run R4
+==============  ==============================================  ==================================================
+GDS             the flow's final GDS, byte for byte             equal
+LEF             the final database, read back in OpenROAD:      2422.08 x 3031.56 um, 366 pins (364 signal pins
+                size, every port's direction and shapes,        and 12 tap pads) equal to the ports, 12 of 12 tap
+                pads at the grid stage's tap points, notch      points, notch obstructed on Metal1 to TopMetal2,
+                on every routing layer, overlap outline,        overlap 5,507,011 um2 (the L), no TopMetal2
+                no TopMetal2 outside the notch, no              obstruction outside the notch, no pad covered
+                obstruction over a pad
+Liberty         OpenSTA's reading of each model, the arcs of    222 setup and 221 hold arcs (rst_n has no hold)
+                every port, and slow against fast               and 116 clock-to-output arcs at each corner,
+                                                                clock-to-output 2.389 to 4.625 ns slow and 1.012
+                                                                to 2.100 ns fast, fast 0.42 to 0.45 times slow
+SDC             the netlist with both SPEF files, against the   func slow setup -5.217 ns (TNS -307.54 ns) and
+                layout timed with constraints/ in the same      hold -0.448 ns, fast setup 1.658 ns and hold
+                session and, for func, the flow's routed        -0.336 ns, equal to the flow's routed timing,
+                timing                                          shift slow setup 25.698 ns and hold -0.448 ns,
+                                                                equal to the layout's
+Netlists, SPEF  the flow's files, byte for byte                 equal
+Pin order       the committed copy, line for line               equal
+==============  ==============================================  ==================================================
+
+The following were not checked. The LEF has not been through a chip-level
+placement, pin access or antenna run. The models have not been compared
+with flat timing of a chip, and their constraints do not vary with the slew
+of the clock input, because the generator writes them as scalars. The SPEF
+was not compared with the sign-off extraction, which uses corner rules
+about 11% from nominal. The GDS is not run through DRC and LVS by this
+target, because sign-off's drc and lvs checks judge the same file.
+
+10 Known misses
+===============
+
+The layout of run R4 misses the items of table 10.1, each standing in the
+sign-off pending list or among the open items of the README. The final
+layout must close them before the views are handed off as signed off.
+
+==============================  ==========================================================  ========
+Item                            Figure                                                      Run
+==============================  ==========================================================  ========
+Setup, slow, func               -6.175 ns, 683 of 18,358 endpoints, TNS -540.6 ns, from     R4
+                                the probe coordinates into the tag macros, and -0.870 ns
+                                at the typical corner
+Hold                            -0.486 ns slow (198 endpoints, scan data inputs) and        R4
+                                -0.305 ns fast (374), output hold on pix_data -0.018 ns
+                                slow (4 ports) and -0.058 ns fast (33)
+Port skew at clk                0.584 ns against 0.5 ns, 69 of 295 port registers           R4
+Register clock slew             273.8 ps against 150 ps at one register, typical corner     R4
+Clock tree                      skew 1.625 ns slow against 0.6 ns, with clk_trunk open      R4
+                                towards the LR tap
+Routing and LVS                 hclk and clk_trunk open, 10 minimum-area markers on         R4
+                                clk_trunk, one Metal3 short of VDD at (1128.0, 2173.5) um
+Parasitics                      hclk and clk_trunk only partly extracted                    R4
+Antenna                         one clock leaf net at a ratio of 225.6 against 200          R4
+Slew and capacitance            224 pins over the slew limit and 78 over capacitance at     R4
+                                the slow corner
+RTL match                       1,765 registers differ and 497 are unpartnered, because     R4
+                                R4's netlist precedes the register-keeping synthesis
+Four-state reset                R4's final netlist not simulated                            R4
+ECO stage                       stops in the router (DRT-1010), so hold and slew are not    R4
+                                repaired on the routed layout
+Grid EM                         VDD Via4 at 199.8% of the limit at 1.25 times peak. The     R3f
+                                present grid reads 59.2% on a copy of R3f's placement,
+                                and no routed layout of it was checked
+Static drop                     the project's report reads 4.94% at peak against 1.6%,      R3f
+                                where sign-off's ir check passes (also on R4)
+Throughput                      line 810 at 0.616 pixel per clock against 0.92              model
+Size                            87,194 cells after synthesis against the planned 31,000,    synthesis
+                                within the size check's bar
+==============================  ==========================================================  ========
