@@ -983,25 +983,25 @@ most of the timing repair are still to come.
 Macros sit in facing pairs across a 120 um channel (120.07 um on the row
 grid). The lower macro of a pair is mirrored (MX), so that the pins of both
 face the channel. A pair is 393.94 um tall. Table 7.3 gives the lower left
-corners from the macro stage of the same run.
+corners from the macro stage on the frozen outline (run F0).
 
 ==========  ====  ===========  ===========  ========
 Macro       Orn   x (um)       y (um)       Quarter
 ==========  ====  ===========  ===========  ========
-u_tag0      MX    398.40       1527.12      UL
-u_tag1      R0    398.40       1784.16      UL
-u_tag2      MX    398.40       1942.92      UL
-u_tag3      R0    398.40       2199.96      UL
-u_store_lo  MX    398.40       1111.32      LL
-u_store_hi  R0    398.40       1368.36      LL
+u_tag0      MX    370.56       1493.10      UL
+u_tag1      R0    370.56       1750.14      UL
+u_tag2      MX    370.56       1908.90      UL
+u_tag3      R0    370.56       2165.94      UL
+u_store_lo  MX    370.56       1077.30      LL
+u_store_hi  R0    370.56       1334.34      LL
 u_data0_0   MX    14.88        37.80        LL
 u_data0_1   R0    14.88        294.84       LL
 u_data1_0   MX    14.88        453.60       LL
 u_data1_1   R0    14.88        710.64       LL
-u_data2_0   MX    1704.48      37.80        LR
-u_data2_1   R0    1704.48      294.84       LR
-u_data3_0   MX    1704.48      453.60       LR
-u_data3_1   R0    1704.48      710.64       LR
+u_data2_0   MX    1648.80      37.80        LR
+u_data2_1   R0    1648.80      294.84       LR
+u_data3_0   MX    1648.80      453.60       LR
+u_data3_1   R0    1648.80      710.64       LR
 ==========  ====  ===========  ===========  ========
 
 The tag pairs stand in UL beside the routing corridor along the notch
@@ -1009,7 +1009,7 @@ The tag pairs stand in UL beside the routing corridor along the notch
 request registers in the channel of u_tag0 and u_tag1. The store pair sits
 at the top of LL, under the tag macros. Data banks 0 and 1 stand along the
 left edge and banks 2 and 3 along the right edge. The texel read, hit
-decision, filter, shade and output logic lie in the 986.82 um strip between
+decision, filter, shade and output logic lie in the 931.14 um strip between
 the bank columns.
 
 7.4 Pins
@@ -1024,13 +1024,13 @@ edges. The integration notes give the pin order.
 =====================  ========================  ============================
 Group                  Edge                      Span (um)
 =====================  ========================  ============================
-clk                    left                      y 1515.78 (junction)
+clk                    left                      y 1481.76 (junction)
 rst_n, test, scan_in   left                      above clk
 rin_*                  left                      above the test group
-hclk, hresetn, h*      left                      up to y 2168.46
-fill_req_*             notch, vertical edge      y 1670.37 to 1777.88
-fill_rsp_*             notch, horizontal edge    x 1511.76 to 2116.56
-pix_*, scan_out*       bottom                    x 1103.04 to 1319.04
+hclk, hresetn, h*      left                      up to y 2134.44
+fill_req_*             notch, vertical edge      y 1636.35 to 1743.86
+fill_rsp_*             notch, horizontal edge    x 1470.00 to 2074.80
+pix_*, scan_out*       bottom                    x 1075.20 to 1291.20
 =====================  ========================  ============================
 
 7.5 Keep-outs
@@ -1249,15 +1249,15 @@ The clock tree stage builds the tree described here on the placed
 database.
 
 The clk root is the clk pin on the left edge at the height of the arms'
-junction (y 1515.78 um). A designed trunk runs from it to the centres of
+junction (y 1481.76 um). A designed trunk runs from it to the centres of
 UL, LL and LR. The trunk nets through the second buffer level carry a
 non-default rule of twice the minimum width and spacing on Metal3 to
 Metal5, the clock's routing layers. Pin access on Metal1 and Metal2 keeps
 the default width, because with the rule there the router left branches of
 four trunk nets short of their buffers' Metal1 pins. Metal5 corridors
-for the trunk are reserved before the grid is drawn, at y 1515.78 um from
-x 0 to 631.92 um and at y 761.67 um from x 583.92 to 1838.16 um (grid stage
-of run P13). Over the store and tag halos at the junction a
+for the trunk are reserved before the grid is drawn, at y 1481.76 um from
+x 0 to 618.00 um and at y 744.66 um from x 570.00 to 1796.40 um (grid stage
+on the frozen outline, run F0). Over the store and tag halos at the junction a
 Metal5 blockage holds the corridor while the grid is drawn and is removed
 after.
 

@@ -59,6 +59,20 @@ foreach macro [$block getInsts] {
 }
 puts "macro antenna cells $antenna_count"
 
+# The trunk nets get a diode at each load as well. Two of them broke the
+# antenna rule after the detailed route of run R4, and the reroute after
+# their diodes went in left clk_trunk beside them open.
+set macro_antennas $antenna_count
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    antenna_at $net $x $y
+  }
+}
+puts "trunk antenna cells [expr {$antenna_count - $macro_antennas}]"
+
 global_connect
 detailed_placement
 check_placement -verbose
