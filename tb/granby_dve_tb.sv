@@ -37,6 +37,15 @@ module granby_dve_tb;
   localparam int          RESET_CLK_CYCLES    = 9;
   localparam int          RESET_HCLK_CYCLES   = 3;
 
+  // Core resets across the commit acknowledge, in ns after the hclk edge
+  // that completes the COMMIT write. The range spans the copy of the
+  // specification, section 6.3, with room on either side, and no point lies
+  // on a clk or hclk edge once hclk is locked.
+  localparam real         ACK_SWEEP_FIRST_NS  = 0.25;
+  localparam real         ACK_SWEEP_LAST_NS   = 40.25;
+  localparam real         ACK_SWEEP_STEP_NS   = 1.0;
+  localparam int          ACK_SWEEP_IDLE      = 400;
+
   // The core leaves reset at the second clk edge after rst_n rises and then
   // sweeps the cache for 256 cycles. fill_rsp_ready is first high at clk
   // edge 259 after the release and rin_ready at edge 260, or later while a
@@ -233,6 +242,10 @@ module granby_dve_tb;
   int     error_count;
   longint clk_cycle = 0;
   longint hclk_cycle = 0;
+  longint hclk_rises = 0;
+  real    clk_rise_ns;
+  real    hclk_rise_ns;
+  real    hclk_stretch_ns;
   string  case_name;
 
   function automatic void fail(input string message);
@@ -486,6 +499,7 @@ module granby_dve_tb;
   int          pix_stall_left;
   int          request_stall_left;
   coordinate_t in_flight [$];
+  logic [39:0] last_pixel_data;
 
   fill_t       fill_pending [$];
   fill_t       fill_current;
@@ -662,6 +676,9 @@ module granby_dve_tb;
   longint       ahb_transfers;
   longint       ahb_errors_seen;
 
+  real          commit_write_ns;
+  longint       commit_write_edge;
+
   bit           fabric_reset_request;
   int           fabric_reset_edges;
   int           fabric_reset_left;
@@ -710,6 +727,11 @@ module granby_dve_tb;
       ahb_errors_seen++;
     if (!data_request.other_slave && !result.error)
       check_commit_timing(data_request, result.rdata);
+    if (!data_request.other_slave && !result.error && data_request.write && data_request.address == REG_COMMIT &&
+        data_request.wdata[0]) begin
+      commit_write_ns   = $realtime + SAMPLE_LEAD_NS;
+      commit_write_edge = hclk_rises + 1;
+    end
     if (data_request.has_expect) begin
       string kind;
       kind = "read";
@@ -987,6 +1009,7 @@ module granby_dve_tb;
       return;
     end
     item = in_flight.pop_front();
+    last_pixel_data = pix_data;
     if (item.peak)
       peak_end_ns = $realtime;
     if (item.data[25] && !item.data[26] && item.eofs_at_accept == eofs_accepted)
@@ -1210,6 +1233,7 @@ module granby_dve_tb;
       sample_core_ports();
       #(SAMPLE_LEAD_NS);
       clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(DRIVE_DELAY_NS);
       drive_core_ports();
       #(half - DRIVE_DELAY_NS);
@@ -1217,18 +1241,23 @@ module granby_dve_tb;
     end
   endtask
 
+  // The period is read every cycle, and a stretch lengthens one low phase,
+  // so that a test can lock hclk to clk at a chosen phase.
   task automatic run_fabric_clock();
     real half;
-    half = hclk_period_ns / 2.0;
     #(hclk_phase_ns);
     forever begin
+      half = hclk_period_ns / 2.0;
       #(half - SAMPLE_LEAD_NS);
       sample_fabric_ports();
       #(SAMPLE_LEAD_NS);
       hclk = 1'b1;
+      hclk_rise_ns = $realtime;
+      hclk_rises++;
       #(DRIVE_DELAY_NS);
       drive_fabric_ports();
-      #(half - DRIVE_DELAY_NS);
+      #(half - DRIVE_DELAY_NS + hclk_stretch_ns);
+      hclk_stretch_ns = 0.0;
       hclk = 1'b0;
     end
   endtask
@@ -1942,6 +1971,105 @@ module granby_dve_tb;
     sweep_config_final = 0;
   endtask
 
+
+  // Moves the hclk edges to the middle of the clk cycle, with hclk at twice
+  // the clk period, so that every later hclk edge keeps that phase.
+  task automatic lock_fabric_clock();
+    real offset;
+    hclk_period_ns = 2.0 * clk_period_ns;
+    repeat (2) @(posedge hclk);
+    offset = hclk_rise_ns - clk_rise_ns;
+    hclk_stretch_ns = clk_period_ns / 2.0 - offset;
+    if (hclk_stretch_ns < 0.0)
+      hclk_stretch_ns += clk_period_ns;
+    repeat (3) @(posedge hclk);
+    offset = hclk_rise_ns - clk_rise_ns;
+    if (offset < clk_period_ns / 2.0 - 0.01 || offset > clk_period_ns / 2.0 + 0.01)
+      fail($sformatf("hclk edge %.3f ns after the clk edge, not locked at half a clk period", offset));
+  endtask
+
+  // Core resets across the commit acknowledge. rst_n clears the acknowledge
+  // at once and the fabric samples it only at hclk edges, so the working
+  // configuration after the reset (the commit taken again, or the zero
+  // configuration of a commit that the fabric saw complete) can change only
+  // where the assertion passes an hclk edge, and only once. An acknowledge
+  // that outlives the assertion until the next clk edge is seen at an hclk
+  // edge inside that cycle, so the outcome changes between two hclk edges.
+  task automatic commit_acknowledge_sweep();
+    bit          interrupted;
+    bit          kept [$];
+    longint      interval [$];
+    real         offset [$];
+    int          probe_pc;
+    int          trials;
+    int          first_lost;
+    ahb_result_t result;
+    coordinate_t item;
+
+    probe_enabled = 0;
+    wait_status_clear(interrupted);
+    rebuild_image(case_length);
+    program_image(interrupted);
+    sequencer_commit(interrupted);
+    texture_seed = seed_at(case_length);
+
+    probe_pc = -1;
+    for (int i = last_config_pc + 1; i < case_length && probe_pc < 0; i++)
+      if (case_words[i][63:56] == 8'h03 && expected_pixels[sequence_at(i)][39:0] !== BACKGROUND)
+        probe_pc = i;
+    if (probe_pc < 0 || !register_image.exists(int'(REG_CTRL)) || !register_image[int'(REG_CTRL)][0]) begin
+      fail("commit acknowledge sweep: the case ends with no enabled configuration and no sphere pixel");
+      return;
+    end
+    item = probe_coordinate(probe_pc, CHECK_EITHER);
+
+    lock_fabric_clock();
+    trials = int'((ACK_SWEEP_LAST_NS - ACK_SWEEP_FIRST_NS) / ACK_SWEEP_STEP_NS) + 1;
+    for (int trial = 0; trial < trials && error_count < ERROR_STOP_COUNT; trial++) begin
+      real delay;
+      repeat (ACK_SWEEP_IDLE) @(posedge clk);
+
+      ahb_access(1, REG_COMMIT, 32'h1, 3'd2, result);
+      commit_may_be_pending = 1;
+      if (result.error || result.aborted)
+        fail("COMMIT write for the acknowledge sweep gets ERROR");
+      offset.push_back(ACK_SWEEP_FIRST_NS + ACK_SWEEP_STEP_NS * trial);
+      delay = commit_write_ns + offset[trial] - $realtime;
+      if (delay < 0.0)
+        fail("commit acknowledge sweep: reset point already passed");
+      else
+        #(delay);
+      rst_n = 1'b0;
+      interval.push_back(hclk_rises - commit_write_edge);
+      on_core_reset_asserted();
+      release_core_reset();
+      sequencer_interrupt = 0;
+      rewind_pc           = -1;
+
+      wait_status_clear(interrupted);
+      send_single_frame(item, interrupted);
+      kept.push_back(last_pixel_data === item.expected);
+    end
+
+    first_lost = -1;
+    foreach (kept[i]) begin
+      if (!kept[i] && first_lost < 0)
+        first_lost = i;
+      if (i > 0 && kept[i] && !kept[i - 1])
+        fail($sformatf("commit acknowledge sweep: configuration lost by the reset at %.2f ns, kept by the later one at %.2f ns",
+                       offset[i - 1], offset[i]));
+      if (i > 0 && kept[i] != kept[i - 1] && interval[i] == interval[i - 1])
+        fail($sformatf("commit acknowledge sweep: resets at %.2f and %.2f ns after the COMMIT edge, with no hclk edge between them, leave different configurations",
+                       offset[i - 1], offset[i]));
+    end
+    if (kept.size() == 0 || !kept[0] || first_lost < 0)
+      fail("commit acknowledge sweep: the resets do not span the commit acknowledge");
+    else
+      $display("NOTE commit acknowledge sweep: %0d resets, the configuration is kept up to %.2f ns and lost from %.2f ns after the COMMIT edge (hclk edge %0d)",
+               kept.size(), offset[first_lost - 1], offset[first_lost], interval[first_lost]);
+    probe_enabled = 1;
+  endtask
+
   // ===========================================================================
   // Run settings and watchdog
   // ===========================================================================
@@ -2231,6 +2359,13 @@ module granby_dve_tb;
     error_count           = 0;
     clk_cycle             = 0;
     hclk_cycle            = 0;
+    hclk_rises            = 0;
+    clk_rise_ns           = 0.0;
+    hclk_rise_ns          = 0.0;
+    hclk_stretch_ns       = 0.0;
+    commit_write_ns       = 0.0;
+    commit_write_edge     = 0;
+    last_pixel_data       = '0;
     case_name             = "-";
     raster_presenting     = 0;
     raster_gap_left       = 0;
@@ -2362,6 +2497,10 @@ module granby_dve_tb;
 
     if (reset_core_enabled || reset_fabric_enabled) begin
       handshake_sweep(reset_core_enabled, reset_fabric_enabled);
+      end_of_case_checks();
+    end
+    if (test_name == "reset_core") begin
+      commit_acknowledge_sweep();
       end_of_case_checks();
     end
 
