@@ -79,9 +79,11 @@ Table 2.1 lists the findings of the first round.
      - The reset sweep writes whole tag words (invalid code, stamp 0, epoch
        0) and stamp 0 into every data word.
      - bench run review (case review_r5, core reset at marker 2); reset
-       runs from a random state; the four-state reset simulation of the
-       RTL (make four-state), which also found the compare stage's line
-       uses unqualified while it held no pixel (fixed).
+       runs from a random state, and every run again from a random state
+       at a seed of its own in the mutant and coverage checks; the
+       four-state reset simulation of the RTL (make four-state), which
+       also found the compare stage's line uses unqualified while it held
+       no pixel (fixed).
    * - R6
      - A synchronizer on hresetn keeps the slave in reset for the first
        address phase after release, so that transfer is lost.

@@ -105,6 +105,29 @@ from   = ["status_data*"]
 reason = "status word is held while the status request is high and captured by the fabric after its synchronizer"
 
 # -----------------------------------------------------------------------------
+# Bench seeds
+# -----------------------------------------------------------------------------
+
+# Every run of design.json again from a random register state, each at a
+# seed of its own. The bench check starts every run at seed 1, so a fault
+# that shows from one start state in eight can pass it.
+[[extra_bench]]
+top      = "granby_dve_tb"
+files    = ["tb/granby_dve_tb.sv"]
+plusargs = ["+test=smoke +verilator+rand+reset+2 +verilator+seed+2",
+            "+test=hit_latency +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=random_config +verilator+rand+reset+2 +verilator+seed+4",
+            "+test=backpressure +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=review +verilator+rand+reset+2 +verilator+seed+6",
+            "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=reset_fabric +verilator+rand+reset+2 +verilator+seed+8",
+            "+test=reset_both +verilator+rand+reset+2 +verilator+seed+9",
+            "+test=fields +verilator+rand+reset+2 +verilator+seed+10",
+            "+test=ahb +verilator+rand+reset+2 +verilator+seed+11",
+            "+test=small_sphere +verilator+rand+reset+2 +verilator+seed+12",
+            "+test=workload +verilator+rand+reset+2 +verilator+seed+13"]
+
+# -----------------------------------------------------------------------------
 # Coverage
 # -----------------------------------------------------------------------------
 
