@@ -38,9 +38,9 @@ module granby_dve_tb;
   localparam int          RESET_HCLK_CYCLES   = 3;
 
   // Core resets across the commit acknowledge, in ns after the hclk edge
-  // that completes the COMMIT write. The range spans the copy of the
-  // specification, section 6.3, with room on either side, and no point lies
-  // on a clk or hclk edge once hclk is locked.
+  // that completes the COMMIT write. The range starts before the copy and
+  // ends after the fabric has seen the acknowledge, and no point lies on a
+  // clk or hclk edge once hclk is locked.
   localparam real         ACK_SWEEP_FIRST_NS  = 0.25;
   localparam real         ACK_SWEEP_LAST_NS   = 40.25;
   localparam real         ACK_SWEEP_STEP_NS   = 1.0;
@@ -1970,7 +1970,6 @@ module granby_dve_tb;
     end
     sweep_config_final = 0;
   endtask
-
 
   // Moves the hclk edges to the middle of the clk cycle, with hclk at twice
   // the clk period, so that every later hclk edge keeps that phase.
