@@ -12,6 +12,10 @@ module dve_cache_probe
   input  logic [11:0]              cfg_height,
 
   output logic                     probe_hold,
+  input  logic                     next_valid,
+  input  logic [10:0]              next_u0,
+  input  logic [10:0]              next_v0,
+  input  logic                     next_inside,
   input  logic                     in_valid,
   input  pixel_t                   in_pixel,
   output logic                     in_take,
@@ -44,14 +48,26 @@ module dve_cache_probe
   sweep_state_t      state;
   sweep_state_t      state_next;
   logic              sweeping;
+  logic              sweep_next;
 
   assign sweeping = state == RESET_SWEEP || state == FRAME_SWEEP;
 
   // ---------------------------------------------------------------------------
-  // Quad lines of the incoming pixel
+  // Quad lines of the next pixel
   // ---------------------------------------------------------------------------
 
-  logic [3:0][19:0]  in_blocks;
+  // Every macro input leaves from a register beside its pin, so the tag read
+  // issued at the edge that takes a pixel is decided one cycle earlier. The
+  // sets and tags are formed from the values entering the address register,
+  // or kept while probe_hold holds the geometry stages, and registered with
+  // the pixel.
+  logic [3:0][19:0]  coming_blocks;
+  logic [3:0][7:0]   coming_set;
+  logic [3:0][11:0]  coming_tag;
+  logic              coming_valid;
+  logic              coming_inside;
+  logic [3:0][7:0]   probe_set;
+  logic [3:0][11:0]  probe_tag;
   probe_entry_t      in_entry;
   logic [11:0]       last_column;
   logic [11:0]       last_row;
@@ -63,13 +79,25 @@ module dve_cache_probe
   end
 
   always_comb begin
-    in_blocks        = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
+    coming_blocks = quad_blocks(next_u0, next_v0, last_column, last_row);
+    for (int b = 0; b < 4; b++) begin
+      coming_set[b] = probe_hold ? probe_set[b] : set_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
+      coming_tag[b] = probe_hold ? probe_tag[b] : tag_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
+    end
+    coming_valid  = probe_hold ? in_valid : next_valid;
+    coming_inside = probe_hold ? in_pixel.inside_sphere : next_inside;
+  end
+
+  always_ff @(posedge clk) begin
+    probe_set <= coming_set;
+    probe_tag <= coming_tag;
+  end
+
+  always_comb begin
     in_entry.pixel   = in_pixel;
     in_entry.primary = primary_banks(in_pixel.u0[0], in_pixel.v0[0]);
-    for (int b = 0; b < 4; b++) begin
-      in_entry.set[b] = set_of(in_blocks[b][9:0], in_blocks[b][19:10]);
-      in_entry.tag[b] = tag_of(in_blocks[b][9:0], in_blocks[b][19:10]);
-    end
+    in_entry.set     = probe_set;
+    in_entry.tag     = probe_tag;
   end
 
   // ---------------------------------------------------------------------------
@@ -81,112 +109,147 @@ module dve_cache_probe
   // queue.
   // A bank whose set equals the one it read last does not read, because its
   // held word is kept current below, so port B may write that set.
-  logic [3:0]        tag_read;
-  logic [3:0]        elide;
+  //
+  // read_ahead is the read that the macro makes at the next edge, and
+  // read_set_ahead and read_valid_ahead give the last set read as it stands
+  // after that edge. last_set follows one edge later, as the set whose word
+  // the bank holds.
+  logic              probe_hold_next;
+  logic              take_next;
+  logic [3:0]        read_next;
+  logic [3:0]        elide_next;
+  logic [3:0]        read_ahead;
+  logic [3:0][7:0]   read_set_ahead;
+  logic [3:0]        read_valid_ahead;
   logic [3:0][7:0]   last_set;
-  logic [3:0]        last_valid;
+  logic [3:0]        tag_a_read_pin;
+  logic [3:0][7:0]   tag_a_address_pin;
 
-  assign in_take = in_valid & ~probe_hold;
+  assign in_take   = in_valid & ~probe_hold;
+  assign take_next = coming_valid & coming_inside & ~probe_hold_next;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      elide[b]    = last_valid[b] & (in_entry.set[b] == last_set[b]);
-      tag_read[b] = in_take & in_pixel.inside_sphere & ~elide[b];
+      elide_next[b] = read_valid_ahead[b] & (coming_set[b] == read_set_ahead[b]);
+      read_next[b]  = take_next & ~elide_next[b];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid <= '0;
-    end else if (sweeping) begin
-      last_valid <= '0;
-    end else if (in_take & in_pixel.inside_sphere) begin
-      last_valid <= '1;
+      read_valid_ahead <= '0;
+      read_ahead       <= '0;
+      tag_a_read_pin   <= '0;
+    end else begin
+      if (sweep_next) begin
+        read_valid_ahead <= '0;
+      end else if (take_next) begin
+        read_valid_ahead <= '1;
+      end
+      read_ahead     <= read_next;
+      tag_a_read_pin <= read_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take & in_pixel.inside_sphere) begin
-      last_set <= in_entry.set;
+    for (int b = 0; b < 4; b++) begin
+      if (read_next[b]) begin
+        read_set_ahead[b]    <= coming_set[b];
+        tag_a_address_pin[b] <= coming_set[b];
+      end
     end
+    last_set <= read_set_ahead;
   end
 
   // ---------------------------------------------------------------------------
   // Tag macros, one copy per bank
   // ---------------------------------------------------------------------------
 
+  // Port B registers stand apart for each copy. A write word holds the same
+  // half twice, and the mask has four groups: the tag field and the stamp
+  // with the epoch, of each way.
   logic [3:0][31:0]  tag_dout;
   logic [3:0][31:0]  tag_pin;
-  logic              tag_write;
-  logic [7:0]        tag_write_set;
-  logic [31:0]       tag_write_data;
-  logic [31:0]       tag_write_mask;
+  logic [3:0]        tag_b_write_pin;
+  logic [3:0][7:0]   tag_b_address_pin;
+  tag_half_t [3:0]   tag_b_data_pin;
+  logic [3:0][3:0]   tag_b_mask_pin;
+  logic [3:0][31:0]  tag_b_wdata;
+  logic [3:0][31:0]  tag_b_wmask;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      tag_b_wdata[m] = {tag_b_data_pin[m], tag_b_data_pin[m]};
+      tag_b_wmask[m] = {{4{tag_b_mask_pin[m][3]}}, {12{tag_b_mask_pin[m][2]}},
+                        {4{tag_b_mask_pin[m][1]}}, {12{tag_b_mask_pin[m][0]}}};
+    end
+  end
 
   dve_sram_2p_256x32 u_tag0 (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_read  (tag_read[0]),
+    .a_read  (tag_a_read_pin[0]),
     .a_write (1'b0),
-    .a_addr  (in_entry.set[0]),
+    .a_addr  (tag_a_address_pin[0]),
     .a_wdata (32'd0),
     .a_wmask (32'd0),
     .a_rdata (tag_dout[0]),
     .b_read  (1'b0),
-    .b_write (tag_write),
-    .b_addr  (tag_write_set),
-    .b_wdata (tag_write_data),
-    .b_wmask (tag_write_mask),
+    .b_write (tag_b_write_pin[0]),
+    .b_addr  (tag_b_address_pin[0]),
+    .b_wdata (tag_b_wdata[0]),
+    .b_wmask (tag_b_wmask[0]),
     .b_rdata ()
   );
 
   dve_sram_2p_256x32 u_tag1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_read  (tag_read[1]),
+    .a_read  (tag_a_read_pin[1]),
     .a_write (1'b0),
-    .a_addr  (in_entry.set[1]),
+    .a_addr  (tag_a_address_pin[1]),
     .a_wdata (32'd0),
     .a_wmask (32'd0),
     .a_rdata (tag_dout[1]),
     .b_read  (1'b0),
-    .b_write (tag_write),
-    .b_addr  (tag_write_set),
-    .b_wdata (tag_write_data),
-    .b_wmask (tag_write_mask),
+    .b_write (tag_b_write_pin[1]),
+    .b_addr  (tag_b_address_pin[1]),
+    .b_wdata (tag_b_wdata[1]),
+    .b_wmask (tag_b_wmask[1]),
     .b_rdata ()
   );
 
   dve_sram_2p_256x32 u_tag2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_read  (tag_read[2]),
+    .a_read  (tag_a_read_pin[2]),
     .a_write (1'b0),
-    .a_addr  (in_entry.set[2]),
+    .a_addr  (tag_a_address_pin[2]),
     .a_wdata (32'd0),
     .a_wmask (32'd0),
     .a_rdata (tag_dout[2]),
     .b_read  (1'b0),
-    .b_write (tag_write),
-    .b_addr  (tag_write_set),
-    .b_wdata (tag_write_data),
-    .b_wmask (tag_write_mask),
+    .b_write (tag_b_write_pin[2]),
+    .b_addr  (tag_b_address_pin[2]),
+    .b_wdata (tag_b_wdata[2]),
+    .b_wmask (tag_b_wmask[2]),
     .b_rdata ()
   );
 
   dve_sram_2p_256x32 u_tag3 (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_read  (tag_read[3]),
+    .a_read  (tag_a_read_pin[3]),
     .a_write (1'b0),
-    .a_addr  (in_entry.set[3]),
+    .a_addr  (tag_a_address_pin[3]),
     .a_wdata (32'd0),
     .a_wmask (32'd0),
     .a_rdata (tag_dout[3]),
     .b_read  (1'b0),
-    .b_write (tag_write),
-    .b_addr  (tag_write_set),
-    .b_wdata (tag_write_data),
-    .b_wmask (tag_write_mask),
+    .b_write (tag_b_write_pin[3]),
+    .b_addr  (tag_b_address_pin[3]),
+    .b_wdata (tag_b_wdata[3]),
+    .b_wmask (tag_b_wmask[3]),
     .b_rdata ()
   );
 
@@ -208,12 +271,16 @@ module dve_cache_probe
   logic [3:0]                        tag_room;
   logic                              tag_conflict;
   logic                              compare_pass;
+  logic                              pending_valid;
+  tag_write_t                        pending_write;
+  logic [3:0]                        pending_held_set;
+  logic [3:0]                        pending_fresh_tag;
+  logic [2:0][3:0]                   pending_front_set;
+  logic [2:0][3:0]                   pending_front_tag;
   logic                              issued_valid;
   tag_write_t                        issued_write;
   logic [3:0]                        issued_held_set;
   logic [3:0]                        issued_fresh_tag;
-  logic [2:0][3:0]                   issued_front_set;
-  logic [2:0][3:0]                   issued_front_tag;
 
   dve_cache_tag_queue u_tag_queue (
     .clk        (clk),
@@ -229,53 +296,73 @@ module dve_cache_probe
     .room       (tag_room)
   );
 
-  // The macro gives no defined data when port B writes the word that port A
-  // reads at the same edge, so such a write waits for a later edge. A bank
-  // that elides its read blocks nothing, and the head is compared with the
-  // held sets ahead of the incoming pixel's sets.
+  // The head leaves the queue into the port B registers, and the macro
+  // writes it one edge later. It must not meet a port A read of its set at
+  // that edge, where the macro gives no defined data, so it waits while the
+  // pixel taken in the next cycle reads that set. A bank that will elide its
+  // read blocks nothing, and the head is compared with the sets read last
+  // ahead of the next pixel's sets.
   always_comb begin
     logic [3:0] head_held;
     logic [3:0] head_read;
 
     for (int b = 0; b < 4; b++) begin
-      head_held[b] = last_valid[b] & (tag_head.set == last_set[b]);
-      head_read[b] = (in_entry.set[b] == tag_head.set) & ~head_held[b];
+      head_held[b] = read_valid_ahead[b] & (tag_head.set == read_set_ahead[b]);
+      head_read[b] = (coming_set[b] == tag_head.set) & ~head_held[b];
     end
-    tag_conflict = in_take & in_pixel.inside_sphere & |head_read;
+    tag_conflict = take_next & |head_read;
   end
 
   assign tag_pop = tag_head_valid & ~tag_conflict & (state == RUN || state == DRAIN);
 
-  always_comb begin
-    tag_write      = tag_pop;
-    tag_write_set  = tag_head.set;
-    tag_write_data = {tag_head.half, tag_head.half};
-    tag_write_mask = tag_head.way ? 32'hFFFF_0000 : 32'h0000_FFFF;
+  // The sweep writes are also set up one edge ahead, so that they reach the
+  // macro at the same edges as the sweep counter. After a reset the
+  // registers already hold the first write of the reset sweep.
+  logic [7:0] sweep_set_next;
 
-    // Reset sweep clears whole words, the frame sweep only the tag fields
-    if (state == RESET_SWEEP) begin
-      tag_write      = 1'b1;
-      tag_write_set  = sweep_set;
-      tag_write_data = {INVALID_HALF, INVALID_HALF};
-      tag_write_mask = 32'hFFFF_FFFF;
-    end else if (state == FRAME_SWEEP) begin
-      tag_write      = 1'b1;
-      tag_write_set  = sweep_set;
-      tag_write_data = {INVALID_HALF, INVALID_HALF};
-      tag_write_mask = 32'h0FFF_0FFF;
-    end
-  end
+  assign sweep_set_next = sweeping ? sweep_set + 8'd1 : sweep_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued_valid <= 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        tag_b_write_pin[m]   <= 1'b1;
+        tag_b_address_pin[m] <= 8'd0;
+        tag_b_data_pin[m]    <= INVALID_HALF;
+        tag_b_mask_pin[m]    <= 4'b1111;
+      end
     end else begin
-      issued_valid <= tag_pop;
+      for (int m = 0; m < 4; m++) begin
+        if (sweep_next) begin
+          tag_b_write_pin[m]   <= 1'b1;
+          tag_b_address_pin[m] <= sweep_set_next;
+          tag_b_data_pin[m]    <= INVALID_HALF;
+          tag_b_mask_pin[m]    <= reset_sweep_next ? 4'b1111 : 4'b0101;
+        end else begin
+          tag_b_write_pin[m]   <= tag_pop;
+          tag_b_address_pin[m] <= tag_head.set;
+          tag_b_data_pin[m]    <= tag_head.half;
+          tag_b_mask_pin[m]    <= tag_head.way ? 4'b1100 : 4'b0011;
+        end
+      end
+    end
+  end
+
+  // A popped write is pending while it sits in the port B registers and
+  // issued once the macro has written it. Each stage keeps its own copy for
+  // the forwarding below.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      issued_valid  <= 1'b0;
+    end else begin
+      pending_valid <= tag_pop;
+      issued_valid  <= pending_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_write <= tag_head;
+    pending_write <= tag_head;
+    issued_write  <= pending_write;
   end
 
   // ---------------------------------------------------------------------------
@@ -283,16 +370,21 @@ module dve_cache_probe
   // ---------------------------------------------------------------------------
 
   // current is the word of the set that each bank read last, with every
-  // write issued since. It comes from the pins in the cycle after a read and
-  // from the held copy otherwise.
+  // write popped since. It comes from the pins in the cycle after a read and
+  // from the held copy otherwise. The pins lack the write that the macro
+  // made at the edge that registered them, so the issued write is applied to
+  // them. The pending write is applied to every word.
   logic [3:0]        read_delay;
   logic [3:0]        pin_fresh;
   logic [3:0][31:0]  held_word;
+  logic [3:0][31:0]  fresh_word;
   logic [3:0][31:0]  current;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      current[b] = apply_write(pin_fresh[b] ? tag_pin[b] : held_word[b], issued_valid & issued_held_set[b], issued_write);
+      fresh_word[b] = apply_write(tag_pin[b], issued_valid & issued_held_set[b], issued_write);
+      current[b]    = apply_write(pin_fresh[b] ? fresh_word[b] : held_word[b],
+                                  pending_valid & pending_held_set[b], pending_write);
     end
   end
 
@@ -301,7 +393,7 @@ module dve_cache_probe
       read_delay <= '0;
       pin_fresh  <= '0;
     end else begin
-      read_delay <= tag_read;
+      read_delay <= read_ahead;
       pin_fresh  <= read_delay;
     end
   end
@@ -371,7 +463,7 @@ module dve_cache_probe
     for (int i = 0; i < FRONT_DEPTH; i++) begin
       for (int b = 0; b < 4; b++) begin
         front_base[i][b] = front_from_pin[i] ? current[b]
-                         : apply_write(front_words[i][b], issued_valid & issued_front_set[i][b], issued_write);
+                         : apply_write(front_words[i][b], pending_valid & pending_front_set[i][b], pending_write);
       end
     end
   end
@@ -437,44 +529,49 @@ module dve_cache_probe
     end
   end
 
-  // The write issued at an edge is compared with the sets and tags that it
-  // will meet in the next cycle, so the lookup reads registered equalities.
-  // An entry written at that edge takes its words from current, so the
-  // entry compares need not see the arriving pixel, and the current word
-  // compares need only see it.
+  // A write is compared with the sets and tags that it will meet in the next
+  // cycle at the edge that pops it, so the lookup reads registered
+  // equalities. An entry written at that edge takes its words from current,
+  // so the entry compares need not see the arriving pixel, and the current
+  // word compares need only see it. The issued stage is compared again one
+  // edge later, for the pins alone: the held word and the entries' words
+  // took it while it was pending.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      issued_held_set[b]  <= tag_head.set == last_set[b];
-      issued_fresh_tag[b] <= tag_head.half.tag == arrive_entry.tag[b];
+      pending_held_set[b]  <= tag_head.set == last_set[b];
+      pending_fresh_tag[b] <= tag_head.half.tag == arrive_entry.tag[b];
+      issued_held_set[b]   <= pending_write.set == last_set[b];
+      issued_fresh_tag[b]  <= pending_write.half.tag == arrive_entry.tag[b];
       for (int i = 0; i < FRONT_DEPTH; i++) begin
-        issued_front_set[i][b] <= tag_head.set == front_entry[i].set[b];
-        issued_front_tag[i][b] <= tag_head.half.tag == front_entry[i].tag[b];
+        pending_front_set[i][b] <= tag_head.set == front_entry[i].set[b];
+        pending_front_tag[i][b] <= tag_head.half.tag == front_entry[i].tag[b];
       end
     end
   end
 
   // Word equalities by source
   always_comb begin
+    logic pending_here;
     logic issued_here;
     logic pin_equal;
     logic held_equal;
-    logic issued_equal;
+    logic fresh_equal;
     logic words_equal;
 
     for (int b = 0; b < 4; b++) begin
       for (int w = 0; w < 2; w++) begin
         issued_here         = issued_valid & issued_held_set[b] & (issued_write.way == 1'(w));
+        pending_here        = pending_valid & pending_held_set[b] & (pending_write.way == 1'(w));
         pin_equal           = tag_pin[b][16*w +: 12] == fresh_tag[b];
         held_equal          = held_word[b][16*w +: 12] == fresh_tag[b];
-        issued_equal        = issued_fresh_tag[b];
-        current_equal[b][w] = issued_here ? issued_equal : pin_fresh[b] ? pin_equal : held_equal;
+        fresh_equal         = issued_here ? issued_fresh_tag[b] : pin_equal;
+        current_equal[b][w] = pending_here ? pending_fresh_tag[b] : pin_fresh[b] ? fresh_equal : held_equal;
 
         for (int i = 0; i < FRONT_DEPTH; i++) begin
-          issued_here  = issued_valid & issued_front_set[i][b] & (issued_write.way == 1'(w));
-          issued_equal = issued_front_tag[i][b];
+          pending_here = pending_valid & pending_front_set[i][b] & (pending_write.way == 1'(w));
           words_equal  = front_words[i][b][16*w +: 12] == front_entry[i].tag[b];
           front_equal[i][b][w] = front_from_pin[i] ? current_equal[b][w]
-                               : issued_here ? issued_equal : words_equal;
+                               : pending_here ? pending_front_tag[i][b] : words_equal;
         end
       end
     end
@@ -924,7 +1021,6 @@ module dve_cache_probe
   logic front_empty;
   logic sweep_last;
   logic drain_done;
-  logic sweep_next;
 
   assign front_empty = ~arriving & ~lookup_valid & ~compare_valid;
   assign sweep_last  = sweep_set == 8'hFF;
@@ -965,6 +1061,8 @@ module dve_cache_probe
   assign reset_sweep_next = reset_sweep && !sweep_last;
   assign sweep_next       = (sweeping && !sweep_last) || (state == DRAIN && drain_done);
 
+  assign probe_hold_next = stall | (front_count_next > 2'd1) | (state_next != RUN);
+
   // The hold follows a stall one edge late. The two pixels taken meanwhile
   // wait in the front queue, which must hold at most the lookup pixel before
   // the next one is taken.
@@ -977,7 +1075,7 @@ module dve_cache_probe
     end else begin
       state      <= state_next;
       sweep_busy <= sweep_next;
-      probe_hold <= stall | (front_count_next > 2'd1) | (state_next != RUN);
+      probe_hold <= probe_hold_next;
       if (sweeping) begin
         sweep_set <= sweep_set + 8'd1;
       end
@@ -993,9 +1091,31 @@ module dve_cache_probe
       // a pixel always finds a place
       assert (!(arriving && front_count == 2'(FRONT_DEPTH) && !lookup_advance));
 
-      // port B never writes a set that port A reads at the same edge
+      // port B never writes a set that port A reads at the same edge, and
+      // the four copies receive the same accesses
       for (int b = 0; b < 4; b++) begin
-        assert (!(tag_write && tag_read[b] && tag_write_set == in_entry.set[b]));
+        assert (!(tag_b_write_pin[b] && tag_a_read_pin[b] && tag_b_address_pin[b] == tag_a_address_pin[b]));
+        assert (tag_b_write_pin[b] == tag_b_write_pin[0] && tag_b_address_pin[b] == tag_b_address_pin[0]);
+        assert (tag_a_read_pin[b] == read_ahead[b]);
+        assert (!tag_a_read_pin[b] || tag_a_address_pin[b] == read_set_ahead[b]);
+      end
+
+      // the registered sets and tags are those of the pixel at the input,
+      // and a bank that elides its read holds the word of its set
+      if (in_valid) begin
+        logic [3:0][19:0] blocks;
+
+        blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
+        for (int b = 0; b < 4; b++) begin
+          assert (probe_set[b] == set_of(blocks[b][9:0], blocks[b][19:10]));
+          assert (probe_tag[b] == tag_of(blocks[b][9:0], blocks[b][19:10]));
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        assert (!read_ahead[b] || (in_take && in_pixel.inside_sphere));
+        if (in_take && in_pixel.inside_sphere && !read_ahead[b]) begin
+          assert (last_set[b] == probe_set[b]);
+        end
       end
 
       // the window stays within the cover of the vectors

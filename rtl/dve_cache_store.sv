@@ -18,6 +18,8 @@ module dve_cache_store
 
   output logic        entry_valid,
   output read_entry_t entry,
+  output logic        entry_valid_next,
+  output read_entry_t entry_next,
   input  logic        entry_issue,
   input  logic        entry_free,
   input  logic        entry_rewind
@@ -32,6 +34,10 @@ module dve_cache_store
   // has no room, which happens only while the head replays. The slot at the
   // write pointer is written in every cycle that write is high, and commit
   // moves the pointer on.
+  //
+  // Both ports take their accesses from registers beside the pins, so a
+  // write reaches the macro one edge after it is decided, and a read is
+  // registered at the pins three edges after it.
   logic [8:0]  write_ptr;
   logic [8:0]  commit_ptr;
   logic [8:0]  read_ptr;
@@ -41,8 +47,10 @@ module dve_cache_store
   logic        read;
   logic        read_stage1;
   logic        read_stage2;
+  logic        read_stage3;
   logic [8:0]  read_ptr1;
   logic [8:0]  read_ptr2;
+  logic [8:0]  read_ptr3;
   logic        accept;
   logic        drop;
 
@@ -53,10 +61,10 @@ module dve_cache_store
   logic [2:0]  pending;
 
   assign unissued         = buffer_count - buffer_issued - 2'(entry_issue);
-  assign pending          = 3'(unissued) + 3'(read_stage1) + 3'(read_stage2);
-  assign read             = read_ptr != write_ptr && pending < 3'd3;
-  assign accept           = read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3;
-  assign drop             = read_stage2 && read_ptr2 == commit_ptr && buffer_count == 2'd3;
+  assign pending          = 3'(unissued) + 3'(read_stage1) + 3'(read_stage2) + 3'(read_stage3);
+  assign read             = read_ptr != write_ptr && pending < 3'd4;
+  assign accept           = read_stage3 && read_ptr3 == commit_ptr && buffer_count != 2'd3;
+  assign drop             = read_stage3 && read_ptr3 == commit_ptr && buffer_count == 2'd3;
   assign count_after_read = count - 9'(accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,6 +74,7 @@ module dve_cache_store
       read_ptr    <= '0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
+      read_stage3 <= 1'b0;
       count       <= '0;
       full        <= 1'b0;
     end else begin
@@ -74,6 +83,7 @@ module dve_cache_store
       commit_ptr  <= commit_ptr + 9'(accept);
       read_stage1 <= read;
       read_stage2 <= read_stage1;
+      read_stage3 <= read_stage2;
       full        <= commit ? count_after_read >= 9'(STORE_ADMIT - 1) : count_after_read >= 9'(STORE_ADMIT);
       if (drop) begin
         read_ptr <= commit_ptr;
@@ -86,29 +96,52 @@ module dve_cache_store
   always_ff @(posedge clk) begin
     read_ptr1 <= read_ptr;
     read_ptr2 <= read_ptr1;
+    read_ptr3 <= read_ptr2;
   end
 
   // ---------------------------------------------------------------------------
   // Store macros
   // ---------------------------------------------------------------------------
 
-  logic [31:0] low_dout;
-  logic [31:0] high_dout;
-  logic [31:0] low_pin;
-  logic [31:0] high_pin;
+  // Each macro has its own pin registers
+  logic [1:0]       store_write_pin;
+  logic [1:0][7:0]  store_write_address_pin;
+  logic [1:0][31:0] store_data_pin;
+  logic [1:0]       store_read_pin;
+  logic [1:0][7:0]  store_read_address_pin;
+  logic [31:0]      low_dout;
+  logic [31:0]      high_dout;
+  logic [31:0]      low_pin;
+  logic [31:0]      high_pin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write_pin <= '0;
+      store_read_pin  <= '0;
+    end else begin
+      store_write_pin <= {2{write}};
+      store_read_pin  <= {2{read}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_write_address_pin <= {2{write_ptr[7:0]}};
+    store_read_address_pin  <= {2{read_ptr[7:0]}};
+    store_data_pin          <= record;
+  end
 
   dve_sram_2p_256x32 u_store_lo (
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (write),
-    .a_addr  (write_ptr[7:0]),
-    .a_wdata (record[31:0]),
+    .a_write (store_write_pin[0]),
+    .a_addr  (store_write_address_pin[0]),
+    .a_wdata (store_data_pin[0]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (read),
+    .b_read  (store_read_pin[0]),
     .b_write (1'b0),
-    .b_addr  (read_ptr[7:0]),
+    .b_addr  (store_read_address_pin[0]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (low_dout)
@@ -118,14 +151,14 @@ module dve_cache_store
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (write),
-    .a_addr  (write_ptr[7:0]),
-    .a_wdata (record[63:32]),
+    .a_write (store_write_pin[1]),
+    .a_addr  (store_write_address_pin[1]),
+    .a_wdata (store_data_pin[1]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (read),
+    .b_read  (store_read_pin[1]),
     .b_write (1'b0),
-    .b_addr  (read_ptr[7:0]),
+    .b_addr  (store_read_address_pin[1]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (high_dout)
@@ -220,6 +253,29 @@ module dve_cache_store
     end
   end
 
+  // Head entry after the edge, from which the texel read sets up the data
+  // macros' read registers one cycle ahead
+  logic [1:0] head_next;
+  logic [1:0] count_next;
+  logic [1:0] issued_next;
+  logic [1:0] issue_index_next;
+
+  always_comb begin
+    count_next       = buffer_count + 2'(accept) - 2'(entry_free);
+    head_next        = entry_free ? wrap3(3'(buffer_head) + 3'd1) : buffer_head;
+    issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
+    issue_index_next = wrap3(3'(head_next) + 3'(issued_next));
+    entry_valid_next = issued_next != count_next;
+  end
+
+  always_comb begin
+    if (accept && load_index == issue_index_next) begin
+      entry_next = new_entry;
+    end else begin
+      entry_next = entries[issue_index_next];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------------
@@ -228,7 +284,7 @@ module dve_cache_store
     if (rst_n) begin
       assert (!(commit && full));
       assert (!(commit && !write));
-      assert (!(write && read && write_ptr[7:0] == read_ptr[7:0]));
+      assert (!(store_write_pin[0] && store_read_pin[0] && store_write_address_pin[0] == store_read_address_pin[0]));
       assert (!(entry_issue && !entry_valid));
       assert (!(entry_free && buffer_issued == 2'd0));
       assert (!(entry_rewind && entry_free));

@@ -11,6 +11,8 @@ module dve_cache_texel_read
 
   input  logic         entry_valid,
   input  read_entry_t  entry,
+  input  logic         entry_valid_next,
+  input  read_entry_t  entry_next,
   output logic         entry_issue,
   output logic         entry_free,
   output logic         entry_rewind,
@@ -73,9 +75,18 @@ module dve_cache_texel_read
   // Data port A: fill write and reset sweep
   // ---------------------------------------------------------------------------
 
-  logic [1:0]       fill_write;
-  logic [7:0]       fill_set;
-  logic [3:0][31:0] fill_data;
+  // A response is written through registers beside the pins, two edges after
+  // the port register takes it. The data of a bank serves both its ways.
+  logic [1:0]            fill_write;
+  logic [7:0]            fill_set;
+  logic [3:0][31:0]      fill_data;
+  logic [3:0][1:0]       data_fill_write_pin;
+  logic [3:0][1:0][7:0]  data_fill_address_pin;
+  logic [3:0][30:0]      data_fill_data_pin;
+  logic [3:0][31:0]      data_fill_wdata;
+  logic                  fill_late_valid;
+  logic [7:0]            fill_late_set;
+  logic                  fill_late_way;
 
   always_comb begin
     fill_set = reset_sweep ? sweep_set : response_set;
@@ -83,35 +94,90 @@ module dve_cache_texel_read
       fill_write[w] = reset_sweep | (response_valid & (response_way == 1'(w)));
     end
     for (int b = 0; b < 4; b++) begin
-      fill_data[b] = reset_sweep ? 32'd0 : {response_stamp, 1'b0, response_data[32*b +: 30]};
+      fill_data[b]       = reset_sweep ? 32'd0 : {response_stamp, 1'b0, response_data[32*b +: 30]};
+      data_fill_wdata[b] = {data_fill_data_pin[b][30], 1'b0, data_fill_data_pin[b][29:0]};
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_fill_write_pin <= '0;
+      fill_late_valid     <= 1'b0;
+    end else begin
+      data_fill_write_pin <= {4{fill_write}};
+      fill_late_valid     <= response_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      data_fill_address_pin[b] <= {2{fill_set}};
+      data_fill_data_pin[b]    <= {fill_data[b][31], fill_data[b][29:0]};
+    end
+    fill_late_set <= response_set;
+    fill_late_way <= response_way;
   end
 
   // ---------------------------------------------------------------------------
   // Read issue
   // ---------------------------------------------------------------------------
 
-  logic             replay;
-  read_entry_t      decision_entry;
-  read_entry_t      issue_entry;
-  logic             issue_valid;
-  logic [3:0][1:0]  data_read;
-  logic [3:0]       collision;
-
-  // While the head replays, its own copy is read every cycle
-  assign issue_entry = replay ? decision_entry : entry;
-  assign issue_valid = replay | entry_valid;
-  assign entry_issue = ~replay & entry_valid;
+  // The read that the data macros make at the next edge is decided one cycle
+  // earlier and held in registers beside the pins, with a copy for the
+  // stages behind. While the head replays, its own copy is read every cycle.
+  logic                  replay;
+  logic                  replay_next;
+  read_entry_t           read_entry;
+  logic                  fail;
+  logic                  enter;
+  read_entry_t           decision_entry;
+  read_entry_t           decision_entry_next;
+  read_entry_t           issue_next;
+  logic                  issue_valid_next;
+  read_entry_t           issue_entry;
+  logic                  issue_valid;
+  logic [3:0][1:0]       data_read_pin;
+  logic [3:0][1:0][7:0]  data_address_pin;
+  logic [3:0]            collision;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int w = 0; w < 2; w++) begin
-        data_read[b][w] = issue_valid & issue_entry.inside_sphere & (issue_entry.way[b] == 1'(w));
+    replay_next         = replay ? ~retire : fail;
+    decision_entry_next = enter ? read_entry : decision_entry;
+    issue_next          = replay_next ? decision_entry_next : entry_next;
+    issue_valid_next    = replay_next | entry_valid_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid   <= 1'b0;
+      data_read_pin <= '0;
+    end else begin
+      issue_valid <= issue_valid_next;
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 2; w++) begin
+          data_read_pin[b][w] <= issue_valid_next & issue_next.inside_sphere & (issue_next.way[b] == 1'(w));
+        end
       end
-      collision[b] = response_valid
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_entry <= issue_next;
+    for (int b = 0; b < 4; b++) begin
+      data_address_pin[b] <= {2{issue_next.set[b]}};
+    end
+  end
+
+  assign entry_issue = ~replay & entry_valid;
+
+  // The fill that the macros write at the edge of this read comes from the
+  // response taken one edge earlier
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      collision[b] = fill_late_valid
                    & issue_entry.inside_sphere
-                   & (issue_entry.set[b] == response_set)
-                   & (issue_entry.way[b] == response_way);
+                   & (issue_entry.set[b] == fill_late_set)
+                   & (issue_entry.way[b] == fill_late_way);
     end
   end
 
@@ -126,14 +192,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[0]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[0]),
+    .a_write (data_fill_write_pin[0][0]),
+    .a_addr  (data_fill_address_pin[0][0]),
+    .a_wdata (data_fill_wdata[0]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[0][0]),
+    .b_read  (data_read_pin[0][0]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[0]),
+    .b_addr  (data_address_pin[0][0]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[0][0])
@@ -143,14 +209,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[1]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[0]),
+    .a_write (data_fill_write_pin[0][1]),
+    .a_addr  (data_fill_address_pin[0][1]),
+    .a_wdata (data_fill_wdata[0]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[0][1]),
+    .b_read  (data_read_pin[0][1]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[0]),
+    .b_addr  (data_address_pin[0][1]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[0][1])
@@ -160,14 +226,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[0]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[1]),
+    .a_write (data_fill_write_pin[1][0]),
+    .a_addr  (data_fill_address_pin[1][0]),
+    .a_wdata (data_fill_wdata[1]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[1][0]),
+    .b_read  (data_read_pin[1][0]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[1]),
+    .b_addr  (data_address_pin[1][0]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[1][0])
@@ -177,14 +243,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[1]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[1]),
+    .a_write (data_fill_write_pin[1][1]),
+    .a_addr  (data_fill_address_pin[1][1]),
+    .a_wdata (data_fill_wdata[1]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[1][1]),
+    .b_read  (data_read_pin[1][1]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[1]),
+    .b_addr  (data_address_pin[1][1]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[1][1])
@@ -194,14 +260,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[0]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[2]),
+    .a_write (data_fill_write_pin[2][0]),
+    .a_addr  (data_fill_address_pin[2][0]),
+    .a_wdata (data_fill_wdata[2]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[2][0]),
+    .b_read  (data_read_pin[2][0]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[2]),
+    .b_addr  (data_address_pin[2][0]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[2][0])
@@ -211,14 +277,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[1]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[2]),
+    .a_write (data_fill_write_pin[2][1]),
+    .a_addr  (data_fill_address_pin[2][1]),
+    .a_wdata (data_fill_wdata[2]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[2][1]),
+    .b_read  (data_read_pin[2][1]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[2]),
+    .b_addr  (data_address_pin[2][1]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[2][1])
@@ -228,14 +294,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[0]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[3]),
+    .a_write (data_fill_write_pin[3][0]),
+    .a_addr  (data_fill_address_pin[3][0]),
+    .a_wdata (data_fill_wdata[3]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[3][0]),
+    .b_read  (data_read_pin[3][0]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[3]),
+    .b_addr  (data_address_pin[3][0]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[3][0])
@@ -245,14 +311,14 @@ module dve_cache_texel_read
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (fill_write[1]),
-    .a_addr  (fill_set),
-    .a_wdata (fill_data[3]),
+    .a_write (data_fill_write_pin[3][1]),
+    .a_addr  (data_fill_address_pin[3][1]),
+    .a_wdata (data_fill_wdata[3]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (data_read[3][1]),
+    .b_read  (data_read_pin[3][1]),
     .b_write (1'b0),
-    .b_addr  (issue_entry.set[3]),
+    .b_addr  (data_address_pin[3][1]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (data_dout[3][1])
@@ -268,7 +334,6 @@ module dve_cache_texel_read
 
   logic        read_valid;
   logic        read_replay;
-  read_entry_t read_entry;
   logic [3:0]  read_collision;
   logic        read_discard;
 
@@ -299,10 +364,8 @@ module dve_cache_texel_read
   logic             hit;
   logic             decide;
   logic             accept;
-  logic             fail;
   logic             arrive_normal;
   logic             arrive_replay;
-  logic             enter;
 
   // The stamp check uses its own registers, one pair per bank and way, so
   // that the texel select of the output register does not load it. A bank
@@ -341,7 +404,7 @@ module dve_cache_texel_read
       decision_valid <= 1'b0;
       decision_fresh <= 1'b0;
     end else begin
-      replay         <= replay ? ~retire : fail;
+      replay         <= replay_next;
       decision_valid <= (decision_valid & ~retire) | enter;
       decision_fresh <= enter | (arrive_replay & decision_valid & ~retire);
     end
@@ -414,6 +477,18 @@ module dve_cache_texel_read
       assert (!(replay && arrive_normal));
       assert (!(arrive_normal && decision_valid && !retire && !fail));
       assert (!(reset_sweep && (issue_valid || response_valid)));
+
+      // the registered read is the one that the record buffer head or the
+      // replaying head asks for in this cycle
+      assert (issue_valid == (replay || entry_valid));
+      if (issue_valid) begin
+        assert (issue_entry == (replay ? decision_entry : entry));
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 2; w++) begin
+          assert (data_read_pin[b][w] == (issue_valid && issue_entry.inside_sphere && issue_entry.way[b] == 1'(w)));
+        end
+      end
     end
   end
 

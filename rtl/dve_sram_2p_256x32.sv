@@ -21,17 +21,17 @@ module dve_sram_2p_256x32 (
   output logic [31:0] b_rdata
 );
 
-  // Enables are forced low during scan shift so that shifting never
-  // disturbs the array contents.
-  logic a_enable;
-  logic b_enable;
+  // Every input arrives from a register beside the pins, or as a constant.
+  // The memory enables follow scan_en alone, so that scan shift never
+  // disturbs the array contents: an access is requested by the read and
+  // write enables, and the macro does nothing with both low.
+  logic memory_enable;
 
-  assign a_enable = (a_read | a_write) & ~scan_en;
-  assign b_enable = (b_read | b_write) & ~scan_en;
+  assign memory_enable = ~scan_en;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_enable),
+    .A_MEN       (memory_enable),
     .A_WEN       (a_write),
     .A_REN       (a_read),
     .A_ADDR      (a_addr),
@@ -48,7 +48,7 @@ module dve_sram_2p_256x32 (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
-    .B_MEN       (b_enable),
+    .B_MEN       (memory_enable),
     .B_WEN       (b_write),
     .B_REN       (b_read),
     .B_ADDR      (b_addr),

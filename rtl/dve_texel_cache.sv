@@ -12,6 +12,10 @@ module dve_texel_cache
   input  logic [11:0]  cfg_height,
 
   output logic         probe_hold,
+  input  logic         next_valid,
+  input  logic [10:0]  next_u0,
+  input  logic [10:0]  next_v0,
+  input  logic         next_inside,
   input  logic         in_valid,
   input  logic [10:0]  in_u0,
   input  logic [10:0]  in_v0,
@@ -64,6 +68,8 @@ module dve_texel_cache
   logic [7:0]          sweep_set;
   logic                entry_valid;
   read_entry_t         entry;
+  logic                entry_valid_next;
+  read_entry_t         entry_next;
   logic                entry_issue;
   logic                entry_free;
   logic                entry_rewind;
@@ -90,6 +96,10 @@ module dve_texel_cache
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),
     .probe_hold       (probe_hold),
+    .next_valid       (next_valid),
+    .next_u0          (next_u0),
+    .next_v0          (next_v0),
+    .next_inside      (next_inside),
     .in_valid         (in_valid),
     .in_pixel         (in_pixel),
     .in_take          (in_take),
@@ -126,20 +136,22 @@ module dve_texel_cache
   // ---------------------------------------------------------------------------
 
   dve_cache_store u_store (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .cfg_width    (cfg_width),
-    .cfg_height   (cfg_height),
-    .write        (store_write),
-    .commit       (store_commit),
-    .record       (store_record),
-    .full         (store_full),
-    .entry_valid  (entry_valid),
-    .entry        (entry),
-    .entry_issue  (entry_issue),
-    .entry_free   (entry_free),
-    .entry_rewind (entry_rewind)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_width        (cfg_width),
+    .cfg_height       (cfg_height),
+    .write            (store_write),
+    .commit           (store_commit),
+    .record           (store_record),
+    .full             (store_full),
+    .entry_valid      (entry_valid),
+    .entry            (entry),
+    .entry_valid_next (entry_valid_next),
+    .entry_next       (entry_next),
+    .entry_issue      (entry_issue),
+    .entry_free       (entry_free),
+    .entry_rewind     (entry_rewind)
   );
 
   // ---------------------------------------------------------------------------
@@ -152,6 +164,8 @@ module dve_texel_cache
     .scan_en          (scan_en),
     .entry_valid      (entry_valid),
     .entry            (entry),
+    .entry_valid_next (entry_valid_next),
+    .entry_next       (entry_next),
     .entry_issue      (entry_issue),
     .entry_free       (entry_free),
     .entry_rewind     (entry_rewind),
