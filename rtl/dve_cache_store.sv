@@ -22,7 +22,8 @@ module dve_cache_store
   output read_entry_t entry_next,
   input  logic        entry_issue,
   input  logic        entry_free,
-  input  logic        entry_rewind
+  input  logic        entry_rewind,
+  input  logic        replay_next
 );
 
   // ---------------------------------------------------------------------------
@@ -35,68 +36,88 @@ module dve_cache_store
   // write pointer is written in every cycle that write is high, and commit
   // moves the pointer on.
   //
-  // Both ports take their accesses from registers beside the pins, so a
-  // write reaches the macro one edge after it is decided, and a read is
-  // registered at the pins three edges after it.
+  // Both ports take their accesses from registers beside the pins. A write
+  // reaches the macro one edge after it is decided. A read is decided one
+  // cycle ahead, from the state after the edge, so that a record can still
+  // be read at the edge after its commit. That is the edge of its last
+  // write, and such a read takes the record from the write registers.
   logic [8:0]  write_ptr;
   logic [8:0]  commit_ptr;
   logic [8:0]  read_ptr;
+  logic [8:0]  write_ptr_next;
+  logic [8:0]  read_ptr_next;
   logic [8:0]  count;
   logic [8:0]  count_after_read;
 
   logic        read;
+  logic        read_next;
   logic        read_stage1;
   logic        read_stage2;
-  logic        read_stage3;
   logic [8:0]  read_ptr1;
   logic [8:0]  read_ptr2;
-  logic [8:0]  read_ptr3;
   logic        accept;
   logic        drop;
 
   logic [1:0]  buffer_head;
   logic [1:0]  buffer_count;
   logic [1:0]  buffer_issued;
-  logic [1:0]  unissued;
-  logic [2:0]  pending;
+  logic [1:0]  head_next;
+  logic [1:0]  count_next;
+  logic [1:0]  issued_next;
+  logic [1:0]  issue_index_next;
+  logic        entry_issue_next;
+  logic [1:0]  unissued_next;
+  logic [2:0]  pending_next;
 
-  assign unissued         = buffer_count - buffer_issued - 2'(entry_issue);
-  assign pending          = 3'(unissued) + 3'(read_stage1) + 3'(read_stage2) + 3'(read_stage3);
-  assign read             = read_ptr != write_ptr && pending < 3'd4;
-  assign accept           = read_stage3 && read_ptr3 == commit_ptr && buffer_count != 2'd3;
-  assign drop             = read_stage3 && read_ptr3 == commit_ptr && buffer_count == 2'd3;
+  function automatic logic [1:0] wrap3(input logic [2:0] index);
+    return (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
+  endfunction
+
+  assign accept           = read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3;
+  assign drop             = read_stage2 && read_ptr2 == commit_ptr && buffer_count == 2'd3;
   assign count_after_read = count - 9'(accept);
+
+  // State after the edge. The texel read issues the head entry in the next
+  // cycle unless it replays then.
+  always_comb begin
+    write_ptr_next   = commit ? write_ptr + 9'd1 : write_ptr;
+    read_ptr_next    = drop ? commit_ptr : read_ptr + 9'(read);
+    count_next       = buffer_count + 2'(accept) - 2'(entry_free);
+    head_next        = entry_free ? wrap3(3'(buffer_head) + 3'd1) : buffer_head;
+    issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
+    issue_index_next = wrap3(3'(head_next) + 3'(issued_next));
+    entry_valid_next = issued_next != count_next;
+    entry_issue_next = ~replay_next & entry_valid_next;
+    unissued_next    = count_next - issued_next - 2'(entry_issue_next);
+    pending_next     = 3'(unissued_next) + 3'(read) + 3'(read_stage1);
+    read_next        = read_ptr_next != write_ptr_next && pending_next < 3'd3;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr   <= '0;
       commit_ptr  <= '0;
       read_ptr    <= '0;
+      read        <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      read_stage3 <= 1'b0;
       count       <= '0;
       full        <= 1'b0;
     end else begin
       count       <= commit ? count_after_read + 9'd1 : count_after_read;
-      write_ptr   <= commit ? write_ptr + 9'd1 : write_ptr;
+      write_ptr   <= write_ptr_next;
       commit_ptr  <= commit_ptr + 9'(accept);
+      read_ptr    <= read_ptr_next;
+      read        <= read_next;
       read_stage1 <= read;
       read_stage2 <= read_stage1;
-      read_stage3 <= read_stage2;
       full        <= commit ? count_after_read >= 9'(STORE_ADMIT - 1) : count_after_read >= 9'(STORE_ADMIT);
-      if (drop) begin
-        read_ptr <= commit_ptr;
-      end else begin
-        read_ptr <= read_ptr + 9'(read);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     read_ptr1 <= read_ptr;
     read_ptr2 <= read_ptr1;
-    read_ptr3 <= read_ptr2;
   end
 
   // ---------------------------------------------------------------------------
@@ -120,13 +141,13 @@ module dve_cache_store
       store_read_pin  <= '0;
     end else begin
       store_write_pin <= {2{write}};
-      store_read_pin  <= {2{read}};
+      store_read_pin  <= {2{read_next}};
     end
   end
 
   always_ff @(posedge clk) begin
     store_write_address_pin <= {2{write_ptr[7:0]}};
-    store_read_address_pin  <= {2{read_ptr[7:0]}};
+    store_read_address_pin  <= {2{read_ptr_next[7:0]}};
     store_data_pin          <= record;
   end
 
@@ -169,6 +190,34 @@ module dve_cache_store
     high_pin <= high_dout;
   end
 
+  // Bypass of a read that meets the write of its slot. The macro gives no
+  // defined data there, so the record is taken from the write registers and
+  // kept beside the pin registers until they hold the read.
+  logic        written;
+  logic [7:0]  written_slot;
+  logic        bypass_stage1;
+  logic        bypass_stage2;
+  record_t     bypass_record1;
+  record_t     bypass_record2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written       <= 1'b0;
+      bypass_stage1 <= 1'b0;
+      bypass_stage2 <= 1'b0;
+    end else begin
+      written       <= write;
+      bypass_stage1 <= read && written && read_ptr[7:0] == written_slot;
+      bypass_stage2 <= bypass_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_slot   <= write_ptr[7:0];
+    bypass_record1 <= store_data_pin;
+    bypass_record2 <= bypass_record1;
+  end
+
   // ---------------------------------------------------------------------------
   // Record buffer
   // ---------------------------------------------------------------------------
@@ -187,7 +236,7 @@ module dve_cache_store
   read_entry_t      new_entry;
 
   always_comb begin
-    pin_record              = {high_pin, low_pin};
+    pin_record              = bypass_stage2 ? bypass_record2 : {high_pin, low_pin};
     pin_blocks              = quad_blocks(pin_record.u0, pin_record.v0, last_column, last_row);
     new_entry.way           = pin_record.way;
     new_entry.stamp         = pin_record.stamp;
@@ -203,10 +252,6 @@ module dve_cache_store
       new_entry.set[b] = set_of(pin_blocks[b][9:0], pin_blocks[b][19:10]);
     end
   end
-
-  function automatic logic [1:0] wrap3(input logic [2:0] index);
-    return (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
-  endfunction
 
   logic [1:0]  load_index;
   logic [1:0]  issue_index;
@@ -255,19 +300,6 @@ module dve_cache_store
 
   // Head entry after the edge, from which the texel read sets up the data
   // macros' read registers one cycle ahead
-  logic [1:0] head_next;
-  logic [1:0] count_next;
-  logic [1:0] issued_next;
-  logic [1:0] issue_index_next;
-
-  always_comb begin
-    count_next       = buffer_count + 2'(accept) - 2'(entry_free);
-    head_next        = entry_free ? wrap3(3'(buffer_head) + 3'd1) : buffer_head;
-    issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
-    issue_index_next = wrap3(3'(head_next) + 3'(issued_next));
-    entry_valid_next = issued_next != count_next;
-  end
-
   always_comb begin
     if (accept && load_index == issue_index_next) begin
       entry_next = new_entry;
@@ -284,7 +316,11 @@ module dve_cache_store
     if (rst_n) begin
       assert (!(commit && full));
       assert (!(commit && !write));
-      assert (!(store_write_pin[0] && store_read_pin[0] && store_write_address_pin[0] == store_read_address_pin[0]));
+      assert (!(write && read && write_ptr[7:0] == read_ptr[7:0]));
+
+      // the registered read is the one that the pointers and the buffer
+      // room ask for in this cycle
+      assert (read == (read_ptr != write_ptr && 3'(2'(buffer_count - buffer_issued - 2'(entry_issue))) + 3'(read_stage1) + 3'(read_stage2) < 3'd3));
       assert (!(entry_issue && !entry_valid));
       assert (!(entry_free && buffer_issued == 2'd0));
       assert (!(entry_rewind && entry_free));

@@ -16,6 +16,7 @@ module dve_cache_texel_read
   output logic         entry_issue,
   output logic         entry_free,
   output logic         entry_rewind,
+  output logic         replay_next,
 
   input  logic         reset_sweep,
   input  logic         reset_sweep_next,
@@ -126,7 +127,6 @@ module dve_cache_texel_read
   // earlier and held in registers beside the pins, with a copy for the
   // stages behind. While the head replays, its own copy is read every cycle.
   logic                  replay;
-  logic                  replay_next;
   read_entry_t           read_entry;
   logic                  fail;
   logic                  enter;

@@ -73,6 +73,7 @@ module dve_texel_cache
   logic                entry_issue;
   logic                entry_free;
   logic                entry_rewind;
+  logic                replay_next;
 
   assign in_pixel = '{
     u0:        in_u0,
@@ -151,7 +152,8 @@ module dve_texel_cache
     .entry_next       (entry_next),
     .entry_issue      (entry_issue),
     .entry_free       (entry_free),
-    .entry_rewind     (entry_rewind)
+    .entry_rewind     (entry_rewind),
+    .replay_next      (replay_next)
   );
 
   // ---------------------------------------------------------------------------
@@ -169,6 +171,7 @@ module dve_texel_cache
     .entry_issue      (entry_issue),
     .entry_free       (entry_free),
     .entry_rewind     (entry_rewind),
+    .replay_next      (replay_next),
     .reset_sweep      (reset_sweep),
     .reset_sweep_next (reset_sweep_next),
     .sweep_set        (sweep_set),
