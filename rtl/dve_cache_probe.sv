@@ -315,34 +315,49 @@ module dve_cache_probe
 
   assign tag_pop = tag_head_valid & ~tag_conflict & (state == RUN || state == DRAIN);
 
-  // The sweep writes are also set up one edge ahead, so that they reach the
-  // macro at the same edges as the sweep counter. After a reset the
-  // registers already hold the first write of the reset sweep.
+  // The frame sweep's writes are also set up one edge ahead, so that they
+  // reach the macro at the edges that the sweep counter names, and the last
+  // one lands before the first read after the sweep. The reset sweep's
+  // writes trail the counter by one edge, because the registers reset to no
+  // write, and the last one lands long before the raster input opens.
   logic [7:0] sweep_set_next;
 
   assign sweep_set_next = sweeping ? sweep_set + 8'd1 : sweep_set;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int m = 0; m < 4; m++) begin
-        tag_b_write_pin[m]   <= 1'b1;
-        tag_b_address_pin[m] <= 8'd0;
+  // The write enables stand in separate registers, because synthesis reads
+  // equal bits of one register as a sign extension and keeps only one.
+  logic tag_b_write;
+
+  assign tag_b_write = reset_sweep | sweep_next | tag_pop;
+
+  for (genvar m = 0; m < 4; m++) begin : gen_tag_b_write
+    logic tag_b_write_pin_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_b_write_pin_copy <= 1'b0;
+      end else begin
+        tag_b_write_pin_copy <= tag_b_write;
+      end
+    end
+
+    assign tag_b_write_pin[m] = tag_b_write_pin_copy;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (reset_sweep) begin
+        tag_b_address_pin[m] <= sweep_set;
         tag_b_data_pin[m]    <= INVALID_HALF;
         tag_b_mask_pin[m]    <= 4'b1111;
-      end
-    end else begin
-      for (int m = 0; m < 4; m++) begin
-        if (sweep_next) begin
-          tag_b_write_pin[m]   <= 1'b1;
-          tag_b_address_pin[m] <= sweep_set_next;
-          tag_b_data_pin[m]    <= INVALID_HALF;
-          tag_b_mask_pin[m]    <= reset_sweep_next ? 4'b1111 : 4'b0101;
-        end else begin
-          tag_b_write_pin[m]   <= tag_pop;
-          tag_b_address_pin[m] <= tag_head.set;
-          tag_b_data_pin[m]    <= tag_head.half;
-          tag_b_mask_pin[m]    <= tag_head.way ? 4'b1100 : 4'b0011;
-        end
+      end else if (sweep_next) begin
+        tag_b_address_pin[m] <= sweep_set_next;
+        tag_b_data_pin[m]    <= INVALID_HALF;
+        tag_b_mask_pin[m]    <= 4'b0101;
+      end else begin
+        tag_b_address_pin[m] <= tag_head.set;
+        tag_b_data_pin[m]    <= tag_head.half;
+        tag_b_mask_pin[m]    <= tag_head.way ? 4'b1100 : 4'b0011;
       end
     end
   end

@@ -135,14 +135,24 @@ module dve_cache_store
   logic [31:0]      low_pin;
   logic [31:0]      high_pin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_write_pin <= '0;
-      store_read_pin  <= '0;
-    end else begin
-      store_write_pin <= {2{write}};
-      store_read_pin  <= {2{read_next}};
+  // The enables stand in separate registers, because synthesis reads equal
+  // bits of one register as a sign extension and keeps only one.
+  for (genvar m = 0; m < 2; m++) begin : gen_enable_pin
+    logic store_write_pin_copy;
+    logic store_read_pin_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        store_write_pin_copy <= 1'b0;
+        store_read_pin_copy  <= 1'b0;
+      end else begin
+        store_write_pin_copy <= write;
+        store_read_pin_copy  <= read_next;
+      end
     end
+
+    assign store_write_pin[m] = store_write_pin_copy;
+    assign store_read_pin[m]  = store_read_pin_copy;
   end
 
   always_ff @(posedge clk) begin
