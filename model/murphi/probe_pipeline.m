@@ -20,7 +20,8 @@ const
   CORE_RESET      : false;
 
   -- 1 drops forwarding of queued tag writes, 2 puts the probed pixel in the
-  -- epoch window
+  -- epoch window, 3 checks a popped tag write against the read at the edge
+  -- that pops it instead of the edge that writes it
   SEED_FAULT      : 0;
 
 type
@@ -119,6 +120,8 @@ var
   hold            : boolean;
   tag_writes      : array [0 .. WRITE_DEPTH - 1] of tag_write_t;
   write_count     : 0 .. WRITE_DEPTH;
+  pin_valid       : boolean;
+  pin_write       : tag_write_t;
   requests        : array [0 .. REQUEST_DEPTH - 1] of fill_t;
   request_count   : 0 .. REQUEST_DEPTH;
 
@@ -385,6 +388,7 @@ begin
     for i : 0 .. WRITE_DEPTH - 1 do
       if i < write_count then shift_epoch(tag_writes[i].half); end;
     end;
+    if pin_valid then shift_epoch(pin_write.half); end;
   else
     phase := phase + 1;
   end;
@@ -403,6 +407,8 @@ begin
   hold := false;
   undefine tag_writes;
   write_count := 0;
+  pin_valid := false;
+  undefine pin_write;
   undefine requests;
   request_count := 0;
   clear_slot(store_write);
@@ -461,7 +467,8 @@ end;
 -- =============================================================================
 
 procedure clock(request_ready : boolean; answer : answer_t; pix_ready : boolean;
-                victim : way_t; var accepted : boolean);
+                victim : way_t; incoming : boolean; incoming_set : set_t;
+                var accepted : boolean);
 var
   retire          : boolean;
   line            : line_t;
@@ -484,6 +491,10 @@ var
   port_b          : boolean;
   port_b_write    : tag_write_t;
   moves           : boolean;
+  next_valid      : boolean;
+  next_set        : set_t;
+  next_blocked    : boolean;
+  next_moves      : boolean;
   next_compare    : probe_t;
   next_skid       : probe_t;
   next_tag_read   : probe_t;
@@ -605,11 +616,37 @@ begin
     end;
   end;
 
-  -- tag port B, never to the set that port A reads at this edge
+  -- tag port B: the macro writes the pin registers at this edge, and the
+  -- head of the queue moves into them, unless the pixel read at the next
+  -- edge reads its set
   moves := address_moves();
+  if pin_valid then
+    assert !(moves & pin_write.set = address.pixel.set)
+      "port B write meets a port A read of its set";
+    tags[pin_write.set][pin_write.way] := pin_write.half;
+  end;
+  next_valid := false;
+  if address.valid & !moves then
+    next_valid := true;
+    next_set := address.pixel.set;
+  elsif incoming then
+    next_valid := true;
+    next_set := incoming_set;
+  end;
+  next_blocked := stall
+                | (eof_block & !(eof_sweep & sweep_set = NUM_SETS - 1))
+                | (moves & address.pixel.eof)
+                | (reset_sweep & sweep_set != NUM_SETS - 1);
+  next_moves := next_valid & !next_blocked;
+  if SEED_FAULT = 3 then
+    next_moves := moves;
+    if moves then
+      next_set := address.pixel.set;
+    end;
+  end;
   port_b := false;
   if write_count > 0 then
-    if !(moves & tag_writes[0].set = address.pixel.set) then
+    if !(next_moves & tag_writes[0].set = next_set) then
       port_b := true;
       port_b_write := tag_writes[0];
       for i : 0 .. WRITE_DEPTH - 2 do
@@ -618,6 +655,12 @@ begin
       undefine tag_writes[WRITE_DEPTH - 1];
       write_count := write_count - 1;
     end;
+  end;
+  pin_valid := port_b;
+  if port_b then
+    pin_write := port_b_write;
+  else
+    undefine pin_write;
   end;
   if new_write then
     assert write_count < WRITE_DEPTH "tag write queue overflow";
@@ -683,7 +726,6 @@ begin
     snoop(next_tag_read, port_b_write);
     snoop(next_skid, port_b_write);
     snoop(next_compare, port_b_write);
-    tags[port_b_write.set][port_b_write.way] := port_b_write.half;
   end;
   tag_read := next_tag_read;
   skid := next_skid;
@@ -841,7 +883,7 @@ ruleset request_ready : boolean; answer : answer_t; pix_ready : boolean;
   ==>
   var accepted : boolean;
   begin
-    clock(request_ready, answer, pix_ready, victim, accepted);
+    clock(request_ready, answer, pix_ready, victim, false, 0, accepted);
   end;
 
   ruleset s : set_t; b : block_t; eof : boolean do
@@ -852,7 +894,7 @@ ruleset request_ready : boolean; answer : answer_t; pix_ready : boolean;
     ==>
     var accepted : boolean;
     begin
-      clock(request_ready, answer, pix_ready, victim, accepted);
+      clock(request_ready, answer, pix_ready, victim, true, s, accepted);
       assert accepted "input not taken";
       assert in_count < MAX_FLIGHT "too many pixels in flight";
       address.valid := true;
@@ -878,6 +920,7 @@ invariant "idle way has equal tag and data stamps"
       | exists i : 0 .. WRITE_DEPTH - 1 do
           i < write_count & tag_writes[i].set = s & tag_writes[i].way = w
         endexists
+      | (pin_valid & pin_write.set = s & pin_write.way = w)
     endforall endforall;
 
 invariant "waiting way has opposite stamps in tag word and data"
