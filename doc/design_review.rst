@@ -48,10 +48,12 @@ Table 2.1 lists the findings of the first round.
        one set at one edge return undefined bits.
      - serious
      - A compare sees every tag write issued after its read was issued,
-       queued or written. A port B write never goes to the set that port A
-       reads at the same edge.
+       queued, in the port B registers or written. A port B write never
+       goes to the set that port A reads at the same edge.
      - bench run review (case review_r2); Murphi pipeline model, which
-       finds the lost allocation when forwarding of queued writes is removed
+       finds the lost allocation when forwarding of queued writes is
+       removed, and a port B write meeting a port A read of its set when a
+       popped write is checked against the read at the wrong edge
    * - R3
      - The texel read of the next pixel is issued before the head's
        decision, so holding the read stages on a head miss either freezes
@@ -249,7 +251,8 @@ Point left open                                        Decision
 =====================================================  =====================================================
 A tag write queued before a read but held back by      It is forwarded to that read's compare, like every
 that same read                                         write still in the queue.
-Words held in the compare or the skid entry            Each port B write is applied to them as it is made.
+Words held in the compare or the skid entry            Each tag write is applied to them as it leaves the
+                                                       queue for the port B registers.
 A fill written to an address read at the same edge     The flag travels with every read, not only the
                                                        head's, and counts as a stamp mismatch.
 pix_ready low at the hit decision                      The head replays. The texel read stages are never

@@ -472,18 +472,22 @@ still queued or already written. Three mechanisms together give this.
 The entry of the lookup pixel is a register, loaded at each edge from the
 front queue entry that becomes the head, so that the queue forwarding
 compares registered sets and tags. Each word source (the pins, the held
-word, a front queue entry and the issued write) is compared with the tags of
-its own pixel before the head is selected, and only the equality bits pass
-the head select. A tag write is compared with the sets and tags that it will
-meet in the next cycle at the edge that issues it, and these equalities are
-registered beside the issued write.
+word, a front queue entry and the pending and issued writes) is compared
+with the tags of its own pixel before the head is selected, and only the
+equality bits pass the head select. A tag write is compared with the sets
+and tags that it will meet in the next cycle at the edge that pops it, and
+again one edge later for the words at the pins. These equalities are
+registered beside the pending and the issued write.
 
 A bank does not read port A when its set equals the set it read last,
 because its current word is kept up to date as above. Such a bank does not
 block port B. A port B write is never issued to a set that port A reads at
-the same edge, because the macro gives no defined data then. It waits for
-the next edge at which that set is not read. Both sweeps clear the record of
-the last set read, so the first pixel after a sweep reads every bank.
+the same edge, because the macro gives no defined data then. The head of the
+queue therefore stays queued while the pixel taken in the next cycle will
+read its set. That read is known one cycle ahead, from the sets of that
+pixel and the value that the registered probe_hold will take. Both sweeps
+clear the record of the last set read, so the first pixel after a sweep
+reads every bank.
 
 4.5 Victim protection
 ---------------------
@@ -568,7 +572,14 @@ the store only the hit decision holds pixels (section 4.8).
 -------------------------------------
 
 The store is a 256-record circular buffer on the two store macros. Records
-are written on port A and read on port B. A record leaves the store when it
+are written on port A and read on port B. A write reaches the macros one
+edge after the compare stage decides it, from registers beside the pins. A
+read is decided one cycle ahead, from the pointers and the record buffer as
+they will stand after the edge, so a record can still be read at the edge
+after its commit. That edge also makes the record's last write, for which
+the macros give no defined data, so such a read takes the record from the
+write registers, and two registers carry it beside the store's output
+registers. A record leaves the store when it
 enters the three-entry record buffer, where the sets are recomputed from the
 quad origin with the wrap of section 3.6. Records are read ahead of that
 point. A record that arrives at a full buffer is dropped and read again,
@@ -598,8 +609,10 @@ would let the window reach 257 pixels.
 -------------------------------
 
 Each record in turn has its four texels read on port B of the data macros of
-its ways and registered at the pins. The read of the next pixel is issued
-before the decision on the current one. The hit decision compares the stamp
+its ways and registered at the pins. The read address and enables are
+decided one cycle ahead, from the record buffer and the hit decision as they
+will stand after the edge, and registered beside the pins. The read of the
+next pixel is issued before the decision on the current one. The hit decision compares the stamp
 of each bank's data word with the stamp that the pixel carries from its probe.
 The check uses its own copy of the expected way and stamp of each bank,
 registered with the decision stage, so that the texel select of the output
@@ -624,8 +637,10 @@ order without allocating or reading, and their quad output is undefined.
 
 fill_rsp_data, fill_rsp_tag and fill_rsp_valid are registered at the port,
 and fill_rsp_ready is high except during the reset sweep. One edge later the
-response writes its four texels into the four banks at {set, way} on port A
-of the data macros, with the stamp from its tag in bit 31. Responses may
+response enters registers beside the pins of the data macros, and at the
+next edge it writes its four texels into the four banks at {set, way} on
+port A, with the stamp from its tag in bit 31. The data registers of a bank
+serve both its ways. Responses may
 return in any order, and each is written where its tag says. At most one fill
 is outstanding for a way, because the way cannot be allocated again while
 the pixel that requested it waits.
@@ -638,9 +653,10 @@ Table 4.7 gives the outcome wherever two requests can meet.
 ==========================================================  ==========================================
 Case                                                        Outcome
 ==========================================================  ==========================================
-tag read and tag write of one set at one edge               write waits one edge or more
+tag read and tag write of one set at one edge               write stays queued one edge or more
 tag write to the set that a bank elides at the same edge    write proceeds, applied to the held word
-tag write issued after a read, before its compare           applied to the held word
+tag write popped after a read, before its compare           applied to the held word
+tag write issued at the edge after a read of its set        applied to the words at the pins
 tag write queued at the lookup                              applied by forwarding, newest last
 tag write of the pixel ahead, at the edge of the lookup     applied to the second lookup copy
 two pixels missing on one block                             second one hits the allocation, one fill
@@ -652,7 +668,7 @@ record write of a stalled pixel                             rewritten each cycle
 texel read and fill write of one data word at one edge      write completes, the head replays
 fill written while the head replays                         next replay read sees it
 fills returning out of order                                each written at its own set and way
-store write and read of one record at one edge              cannot occur, reads trail the writes
+store write and read of one record at one edge              read takes the record from the write registers
 record arriving at a full record buffer                     dropped and read again
 fill request taken while requests are pushed                pop moves the head, pushes use free slots
 out_ready low with out_valid high                           head replays until it can retire
@@ -680,6 +696,14 @@ fill_rsp_ready low until the sweep ends, and the first pixel can be taken
 257 edges after the reset is released. Fills that were outstanding at the
 reset are forgotten, because the frame-store controller's fill channel is
 reset by the same reset. sweep_busy is high while either sweep writes.
+
+The frame sweep's writes are set up in the port B registers one edge ahead
+of the sweep counter, so the macros write each set at the edge at which the
+counter names it, and the last set is written before the first read after
+the sweep. The reset sweep's writes trail the counter by one edge, because
+the pin registers reset to no access: its tag and data words are written at
+edges 2 to 257 after the release. No fill can be taken before edge 259 and
+no tag read comes before the raster input opens at edge 260.
 
 4.12 Rules beyond the throughput model
 --------------------------------------
@@ -717,12 +741,54 @@ u_cache.u_texel_read.u_data<b>_<w>            8      fill write, reset sweep    
 u_cache.u_store.u_store_lo, u_store_hi        2      record write                 record read
 ============================================  =====  ===========================  ===========================
 
-Every macro is instantiated through the wrapper dve_sram_2p_256x32, which
-forms each port's memory enable from its read and write requests. The
+Every macro is instantiated through the wrapper dve_sram_2p_256x32. The
 wrapper ties A_DLY and B_DLY to 1 and every BIST input (clock, enable,
 memory enable, write and read enables, address, data and bit mask) to 0.
-The memory enables are forced low while scan_en is 1, so that scan shift
-never disturbs the array contents.
+Its memory enables are the inverse of scan_en, high in func and low in
+shift, so that scan shift never disturbs the array contents even though
+every register shifts. An access is requested by the read and write enables
+alone: with both low the macro does nothing, and its Liberty models give
+that case no clock power.
+
+Every other macro input is driven by a register beside the pins, with no
+logic in between, or tied to a constant, so that a net from logic elsewhere
+in the block meets a register with a whole cycle for its wire. A register
+may drive several pins of one macro (the two halves of a tag word) or the
+same pin of the two macros of a facing pair (the fill data of a bank).
+Table 5.2 gives the registers, under u_cache, for bank b, way w and store
+half h (m = 0 for lo, 1 for hi).
+
+==================  ===========================  ====================================================
+Port                Pins                         Registers
+==================  ===========================  ====================================================
+u_tag<b> A          A_REN, A_ADDR                u_probe.tag_a_read_pin[b],
+                                                 u_probe.tag_a_address_pin[b]
+u_tag<b> B          B_WEN, B_ADDR, B_DIN, B_BM   u_probe.gen_tag_b_write[b].tag_b_write_pin_copy,
+                                                 u_probe.tag_b_address_pin[b],
+                                                 u_probe.tag_b_data_pin[b] (both halves),
+                                                 u_probe.tag_b_mask_pin[b] (four groups)
+u_store_<h> A       A_WEN, A_ADDR, A_DIN         u_store.gen_enable_pin[m].store_write_pin_copy,
+                                                 u_store.store_write_address_pin[m],
+                                                 u_store.store_data_pin[m]
+u_store_<h> B       B_REN, B_ADDR                u_store.gen_enable_pin[m].store_read_pin_copy,
+                                                 u_store.store_read_address_pin[m]
+u_data<b>_<w> A     A_WEN, A_ADDR, A_DIN         u_texel_read.data_fill_write_pin[b][w],
+                                                 u_texel_read.data_fill_address_pin[b][w],
+                                                 u_texel_read.data_fill_data_pin[b] (both ways,
+                                                 bit 30 of A_DIN tied to 0)
+u_data<b>_<w> B     B_REN, B_ADDR                u_texel_read.data_read_pin[b][w],
+                                                 u_texel_read.data_address_pin[b][w]
+==================  ===========================  ====================================================
+
+The other pins, the memory enables aside, are tied to constants: the read
+enable, data and mask of each write-only port, the write enable, data and
+mask of each read-only port, the store and data write masks (all ones), DLY
+and the BIST inputs. The registers are kept apart and named through synthesis, so that
+sign-off's rtl check pairs each with its RTL register. The enables that
+several macros share stand in separate registers, because synthesis reads
+equal bits of one register as a sign extension and keeps one. The project's
+macro pin check lists the driver of every macro input in the synthesized
+netlist and fails on any pin behind logic.
 
 Every macro output is captured by a register placed at the macro pins, with
 no logic in between. The read takes about 5.3 ns of the 7.042 ns period at
@@ -733,8 +799,9 @@ The macro inputs need about 1.0 ns of hold at the slow corner and about
 0.4 ns at the fast corner (A_DIN in the macro's Liberty models). A pin
 register launches sooner than that, and clocking a macro early enough is
 not allowed by the 0.6 ns skew limit of section 9. Hold delay cells on the
-macro inputs that are driven from nearby registers are therefore part of
-the cell and area budget. The floorplan estimate counts 800 cells of
+macro inputs are therefore part of the cell and area budget, and with the
+registers of table 5.2 beside the pins this holds for all 820
+register-driven inputs. The floorplan estimate counts 800 cells of
 sg13g2_dlygate4sd3_1 (section 7). Early macro clocking is not counted on
 for hold.
 
@@ -1088,6 +1155,28 @@ the P13 box (placement P16 of chain R5) stands at 51.6% of the L. After
 the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
+7.7 Changes after freeze
+------------------------
+
+Table 7.7 lists the RTL changes made after the freeze, each with its
+reason and effect.
+
+====  ======================================  ======================================  ======================================
+No.   Change                                  Reason                                  Effect
+====  ======================================  ======================================  ======================================
+1     Every macro input is driven by a        The routed setup of run R4 misses by    The all-hit latency stays at 43
+      register beside its pins, or tied to    6.17 ns at the slow corner. Its worst   cycles (bench run hit_latency). Fills
+      a constant (sections 4.2 to 4.4, 4.7    paths run from the probe's coordinate   are written one edge later, and the
+      to 4.11 and 5). The tag read is         registers through the set function      worst workload line falls from 0.616
+      decided a cycle ahead from the values   and the tag write queue into B_WEN and  to 0.594 pixel per clock (bench run
+      entering the address register, tag      B_MEN of the tag macros and into the    workload). Synthesis gives 88,278
+      and store writes reach the macros one   port A read addresses. The macros       cells and 9,998 flops, against
+      edge after they are decided, and a      obstruct Metal1 to Metal4, so such a    87,194 and 9,124.
+      store read that meets the write of its  net leaves a macro channel only at its
+      record takes the write registers.       ends (*Timing-driven placement and the
+                                              channels*, sections 5 and 9).
+====  ======================================  ======================================  ======================================
+
 8 Power grid
 ============
 
@@ -1349,11 +1438,12 @@ implements.
 No.   Decision
 ====  =========================================================================
 1     The compare applies every tag write still in the queue, whatever its
-      age, and every port B write made after the edge at which its own read
-      was issued. A write queued before the read but held back by that read
-      belongs to the first group.
+      age, and every write that left the queue after the edge at which its
+      own read was issued, whether it waits in the port B registers or has
+      been written. A write queued before the read but held back by that
+      read belongs to the first group.
 2     The held compare and the skid entry keep their tag words and apply each
-      port B write to them as it is made.
+      tag write to them as it leaves the queue for the port B registers.
 3     No tag read is issued on port A while the hold register is set. The
       read issued in the lag cycle goes to the skid entry.
 4     The store room test counts the record in the store write register.
@@ -1375,6 +1465,9 @@ No.   Decision
       after it is 0, as the reset sweep writes.
 11    The controller's fill channel may leave reset before or after the core.
       Until it does it takes no request and presents no response.
+12    A tag write leaves the queue for the port B registers only when the
+      pixel read at the next edge, the edge of the macro write, does not
+      read its set.
 ====  =========================================================================
 
 Seeded faults showed that the models find the faults of the design review.
@@ -1382,14 +1475,20 @@ A fill channel not reset by rst_n breaks the one-fill-per-line invariant,
 queued tag writes that are not forwarded let a line be replaced while a
 pixel needs it (R2), and an epoch window that includes the probed pixel
 deadlocks (R1). The last fault needs three pixels in one epoch, so the
-pipeline model uses epochs of three pixels.
+pipeline model uses epochs of three pixels. A tag write that leaves the
+queue when the read at its own edge, rather than at the edge of the macro
+write, misses its set lets the macro write a set that port A reads at the
+same edge.
 
 The models leave out a second set in the pipeline model (so a port B write
 beside a port A read of another set is not checked), quads that span two or
 four blocks (the four tag copies are one array), aliasing of a stale 3-bit
 epoch, the stages past the hit decision, and continuous raster input in the
-progress check. Frame ends and core reset are checked in separate runs,
-because together they did not finish within five minutes.
+progress check. The pipeline model keeps a popped tag write in the port B
+registers for one cycle, as the RTL does, but writes the reset sweep at the
+edges of its counter, where the RTL's reset sweep trails by one edge that no
+read can meet (section 4.11). Frame ends and core reset are checked in
+separate runs, because together they did not finish within five minutes.
 
 10.3 Sign-off and CI
 --------------------

@@ -7,25 +7,38 @@ Texel cache protocol, Murphi model runs
 
 The two models in model/murphi were checked with rumur 2025.02.02 from the
 Debian package. The C that rumur emits was built with ``cc -O2 -mcx16`` and
-run with 4 threads under a 300 s time-out by ``make model``. The probe
-pipeline model runs in three configurations, each under five minutes. Table
-1.1 gives the tool's own summary lines.
+run under a 300 s time-out by ``make model``. The probe pipeline model runs
+in three configurations, each under five minutes. Table 1.1 gives the
+tool's own summary lines.
+
+The runs of table 1.1 follow the change that registers every macro input
+beside its pins (specification, section 7.7): the pipeline model keeps a
+popped tag write in the port B registers for one cycle and checks it against
+the read at the edge that writes it. They ran with 2 threads (``make model
+MURPHI_THREADS=2``), on a machine shared with other runs. The first run of
+the changed model found "line replaced while a pixel needs it" after 185,875
+states. Its trace showed a fault of the model, not of the design: the epoch
+of the write in the port B registers was not shifted at a retirement, as the
+epochs of the queued writes are, so the write landed one epoch late. With
+the shift added every run passes.
 
 ==========================  ========================  ===============  =======================================================
 Run                         Overridden constants      Wall time        rumur summary
 ==========================  ========================  ===============  =======================================================
-fill_protocol               none                      26.5 s           No error found. 1172611 states, 4482895 rules fired
-probe_pipeline              none                      62.9 s           No error found. 2347203 states, 6454803 rules fired
-probe_pipeline_reset        NUM_BLOCKS=2,             20.3 s           No error found. 1043584 states, 2775865 rules fired
+fill_protocol               none                      35.4 s           No error found. 1172611 states, 4482895 rules fired
+probe_pipeline              none                      126.3 s          No error found. 2604251 states, 7053355 rules fired
+probe_pipeline_reset        NUM_BLOCKS=2,             38.0 s           No error found. 1134054 states, 3007050 rules fired
                             CORE_RESET=true
-probe_pipeline_frames       NUM_BLOCKS=2,             59.9 s           No error found. 3409136 states, 8390657 rules fired
+probe_pipeline_frames       NUM_BLOCKS=2,             121.3 s          No error found. 3624336 states, 8932649 rules fired
                             FRAME_ENDS=true,
                             MAX_FLIGHT=3
 ==========================  ========================  ===============  =======================================================
 
-The state vectors are 116 bits (fill protocol) and 349 to 362 bits (probe
-pipeline). Neither model found a fault in the cache design as specified,
-with the fixes of the design review in place.
+Before the change, with 4 threads, the three pipeline runs passed 2347203,
+1043584 and 3409136 states in 62.9 s, 20.3 s and 59.9 s. The state vectors
+are 116 bits (fill protocol) and 363 to 376 bits (probe pipeline). Neither
+model found a fault in the cache design as specified, with the fixes of the
+design review in place.
 
 2 Seeded faults
 ===============
@@ -37,12 +50,18 @@ the results.
 =======================  ===========================================  ====================================================================  ===========
 Run                      Fault                                        Tool output                                                           States
 =======================  ===========================================  ====================================================================  ===========
-fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       56
+fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       66
                                                                       failed
-probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            262
+probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            298
                          compare
-probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  246468
+probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  1317049
+probe_pipeline_seed3     popped tag write checked against the read    Assertion failed: ... port B write meets a port A read of its set     326
+                         at the edge that pops it, not the edge that
+                         writes it
 =======================  ===========================================  ====================================================================  ===========
+
+The states are those explored up to the report, with 2 threads, after the
+change of section 1 (before it, with 4 threads: 56, 262 and 246468).
 
 The first run of probe_pipeline_seed2 used epochs of two pixels and ended
 with "No error found" after 1093059 states. With two ways the deadlock of the
