@@ -579,13 +579,12 @@ they will stand after the edge, so a record can still be read at the edge
 after its commit. That edge also makes the record's last write, for which
 the macros give no defined data, so such a read takes the record from the
 write registers, and two registers carry it beside the store's output
-registers. A record leaves the store when it
-enters the three-entry record buffer, where the sets are recomputed from the
-quad origin with the wrap of section 3.6. Records are read ahead of that
-point. A record that arrives at a full buffer is dropped and read again,
-which happens only while the head replays. Buffer entries are freed when
-their pixel reaches the hit decision, so the pixels discarded by a replay
-are read again from the buffer.
+registers. A record leaves the store when it enters the three-entry record
+buffer, where the sets are recomputed from the quad origin with the wrap of
+section 3.6. Records are read ahead of that point. A record that arrives at
+a full buffer is dropped and read again, which happens only while the head
+replays. Buffer entries are freed when their pixel reaches the hit decision,
+so the pixels discarded by a replay are read again from the buffer.
 
 A pixel passes the compare only while the store holds fewer than 253
 records. Every pixel of the window is in one of three places, and table 4.6
@@ -612,14 +611,13 @@ Each record in turn has its four texels read on port B of the data macros of
 its ways and registered at the pins. The read address and enables are
 decided one cycle ahead, from the record buffer and the hit decision as they
 will stand after the edge, and registered beside the pins. The read of the
-next pixel is issued before the decision on the current one. The hit decision compares the stamp
-of each bank's data word with the stamp that the pixel carries from its probe.
-The check uses its own copy of the expected way and stamp of each bank,
-registered with the decision stage, so that the texel select of the output
-register does not load it.
-The pixel retires into the output register when every stamp matches, no read
-met a fill write (section 4.10) and the output register is free or being
-taken (out_ready).
+next pixel is issued before the decision on the current one. The hit
+decision compares the stamp of each bank's data word with the stamp that the
+pixel carries from its probe. The check uses its own copy of the expected
+way and stamp of each bank, registered with the decision stage, so that the
+texel select of the output register does not load it. The pixel retires into
+the output register when every stamp matches, no read met a fill write
+(section 4.10) and the output register is free or being taken (out_ready).
 
 Otherwise the head replays. The reads issued after it are discarded, the
 record buffer is rewound to the first of them, and from the next edge the
@@ -640,10 +638,9 @@ and fill_rsp_ready is high except during the reset sweep. One edge later the
 response enters registers beside the pins of the data macros, and at the
 next edge it writes its four texels into the four banks at {set, way} on
 port A, with the stamp from its tag in bit 31. The data registers of a bank
-serve both its ways. Responses may
-return in any order, and each is written where its tag says. At most one fill
-is outstanding for a way, because the way cannot be allocated again while
-the pixel that requested it waits.
+serve both its ways. Responses may return in any order, and each is written
+where its tag says. At most one fill is outstanding for a way, because the
+way cannot be allocated again while the pixel that requested it waits.
 
 4.10 Requests that meet on one address or resource
 --------------------------------------------------
@@ -783,12 +780,12 @@ u_data<b>_<w> B     B_REN, B_ADDR                u_texel_read.data_read_pin[b][w
 The other pins, the memory enables aside, are tied to constants: the read
 enable, data and mask of each write-only port, the write enable, data and
 mask of each read-only port, the store and data write masks (all ones), DLY
-and the BIST inputs. The registers are kept apart and named through synthesis, so that
-sign-off's rtl check pairs each with its RTL register. The enables that
-several macros share stand in separate registers, because synthesis reads
-equal bits of one register as a sign extension and keeps one. The project's
-macro pin check lists the driver of every macro input in the synthesized
-netlist and fails on any pin behind logic.
+and the BIST inputs. The registers are kept apart and named through
+synthesis, so that sign-off's rtl check pairs each with its RTL register.
+The enables that several macros share stand in separate registers, because
+synthesis reads equal bits of one register as a sign extension and keeps
+one. The project's macro pin check lists the driver of every macro input in
+the synthesized netlist and fails on any pin behind logic.
 
 Every macro output is captured by a register placed at the macro pins, with
 no logic in between. The read takes about 5.3 ns of the 7.042 ns period at
@@ -1169,9 +1166,9 @@ No.   Change                                  Reason                            
       a constant (sections 4.2 to 4.4, 4.7    paths run from the probe's coordinate   are written one edge later, and the
       to 4.11 and 5). The tag read is         registers through the set function      worst workload line falls from 0.616
       decided a cycle ahead from the values   and the tag write queue into B_WEN and  to 0.594 pixel per clock (bench run
-      entering the address register, tag      B_MEN of the tag macros and into the    workload). Synthesis gives 88,278
-      and store writes reach the macros one   port A read addresses. The macros       cells and 9,998 flops, against
-      edge after they are decided, and a      obstruct Metal1 to Metal4, so such a    87,194 and 9,124.
+      entering the address register, tag      B_MEN of the tag macros and into the    workload). The flow's synthesis gives
+      and store writes reach the macros one   port A read addresses. The macros       88,278 cells and 9,998 flops, against
+      edge after they are decided, and a      obstruct Metal1 to Metal4, so such a    87,194 and 9,124 before.
       store read that meets the write of its  net leaves a macro channel only at its
       record takes the write registers.       ends (*Timing-driven placement and the
                                               channels*, sections 5 and 9).
