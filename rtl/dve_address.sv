@@ -12,8 +12,6 @@ module dve_address (
   input  logic [15:0] v_offset,
   input  logic [16:0] u_span,
   input  logic [14:0] v_limit,
-  output logic [10:0] next_u0,
-  output logic [10:0] next_v0,
   output logic [10:0] out_u0,
   output logic [10:0] out_v0,
   output logic [3:0]  out_fu,
@@ -118,11 +116,6 @@ module dve_address (
 
   assign v_sum = product_v[32:15];
   assign v_final = v_sum > {3'b000, v_limit} ? {3'b000, v_limit} : v_sum;
-
-  // The tag probe forms the sets of the quad from the values that enter the
-  // output register, so that its read address leaves from a register
-  assign next_u0 = u_aligned[14:4];
-  assign next_v0 = v_final[14:4];
 
   always_ff @(posedge clk) begin
     out_u0 <= u_aligned[14:4];

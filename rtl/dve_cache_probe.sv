@@ -12,10 +12,6 @@ module dve_cache_probe
   input  logic [11:0]              cfg_height,
 
   output logic                     probe_hold,
-  input  logic                     next_valid,
-  input  logic [10:0]              next_u0,
-  input  logic [10:0]              next_v0,
-  input  logic                     next_inside,
   input  logic                     in_valid,
   input  pixel_t                   in_pixel,
   output logic                     in_take,
@@ -53,14 +49,17 @@ module dve_cache_probe
   assign sweeping = state == RESET_SWEEP || state == FRAME_SWEEP;
 
   // ---------------------------------------------------------------------------
-  // Quad lines of the next pixel
+  // Issue stage and the quad lines of its next pixel
   // ---------------------------------------------------------------------------
 
   // Every macro input leaves from a register beside its pin, so the tag read
-  // issued at the edge that takes a pixel is decided one cycle earlier. The
-  // sets and tags are formed from the values entering the address register,
-  // or kept while probe_hold holds the geometry stages, and registered with
-  // the pixel.
+  // that the macro makes at the edge that takes a pixel is decided one cycle
+  // earlier. The pixel waits for that edge in the issue stage, and its sets
+  // and tags are formed from the address stage's output register as it
+  // enters. probe_hold holds the issue stage with the geometry stages.
+  logic              issue_valid;
+  pixel_t            issue_pixel;
+  logic              issue_take;
   logic [3:0][19:0]  coming_blocks;
   logic [3:0][7:0]   coming_set;
   logic [3:0][11:0]  coming_tag;
@@ -72,6 +71,23 @@ module dve_cache_probe
   logic [11:0]       last_column;
   logic [11:0]       last_row;
 
+  assign in_take    = in_valid & ~probe_hold;
+  assign issue_take = issue_valid & ~probe_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (!probe_hold) begin
+      issue_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!probe_hold) begin
+      issue_pixel <= in_pixel;
+    end
+  end
+
   // The configuration changes only while the cache is empty
   always_ff @(posedge clk) begin
     last_column <= cfg_width - 12'd1;
@@ -79,13 +95,13 @@ module dve_cache_probe
   end
 
   always_comb begin
-    coming_blocks = quad_blocks(next_u0, next_v0, last_column, last_row);
+    coming_blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
     for (int b = 0; b < 4; b++) begin
       coming_set[b] = probe_hold ? probe_set[b] : set_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
       coming_tag[b] = probe_hold ? probe_tag[b] : tag_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
     end
-    coming_valid  = probe_hold ? in_valid : next_valid;
-    coming_inside = probe_hold ? in_pixel.inside_sphere : next_inside;
+    coming_valid  = probe_hold ? issue_valid : in_valid;
+    coming_inside = probe_hold ? issue_pixel.inside_sphere : in_pixel.inside_sphere;
   end
 
   always_ff @(posedge clk) begin
@@ -94,8 +110,8 @@ module dve_cache_probe
   end
 
   always_comb begin
-    in_entry.pixel   = in_pixel;
-    in_entry.primary = primary_banks(in_pixel.u0[0], in_pixel.v0[0]);
+    in_entry.pixel   = issue_pixel;
+    in_entry.primary = primary_banks(issue_pixel.u0[0], issue_pixel.v0[0]);
     in_entry.set     = probe_set;
     in_entry.tag     = probe_tag;
   end
@@ -110,12 +126,18 @@ module dve_cache_probe
   // A bank whose set equals the one it read last does not read, because its
   // held word is kept current below, so port B may write that set.
   //
+  // The read is made for the pixel that will stand in the issue stage,
+  // whether or not probe_hold then keeps it there, so that the stall does
+  // not reach the read and write enables. A held pixel finds its sets read
+  // and elides them at the edge that takes it. No read is made while a sweep
+  // comes or runs.
+  //
   // read_ahead is the read that the macro makes at the next edge, and
   // read_set_ahead and read_valid_ahead give the last set read as it stands
   // after that edge. last_set follows one edge later, as the set whose word
   // the bank holds.
   logic              probe_hold_next;
-  logic              take_next;
+  logic              read_pixel_next;
   logic [3:0]        read_next;
   logic [3:0]        elide_next;
   logic [3:0]        read_ahead;
@@ -125,13 +147,12 @@ module dve_cache_probe
   logic [3:0]        tag_a_read_pin;
   logic [3:0][7:0]   tag_a_address_pin;
 
-  assign in_take   = in_valid & ~probe_hold;
-  assign take_next = coming_valid & coming_inside & ~probe_hold_next;
+  assign read_pixel_next = coming_valid & coming_inside & (state_next == RUN);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       elide_next[b] = read_valid_ahead[b] & (coming_set[b] == read_set_ahead[b]);
-      read_next[b]  = take_next & ~elide_next[b];
+      read_next[b]  = read_pixel_next & ~elide_next[b];
     end
   end
 
@@ -143,7 +164,7 @@ module dve_cache_probe
     end else begin
       if (sweep_next) begin
         read_valid_ahead <= '0;
-      end else if (take_next) begin
+      end else if (read_pixel_next) begin
         read_valid_ahead <= '1;
       end
       read_ahead     <= read_next;
@@ -151,14 +172,16 @@ module dve_cache_probe
     end
   end
 
+  // The address registers load in every cycle, so that only the read
+  // enables wait for the elision compare
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (read_next[b]) begin
-        read_set_ahead[b]    <= coming_set[b];
-        tag_a_address_pin[b] <= coming_set[b];
+        read_set_ahead[b] <= coming_set[b];
       end
     end
-    last_set <= read_set_ahead;
+    tag_a_address_pin <= coming_set;
+    last_set          <= read_set_ahead;
   end
 
   // ---------------------------------------------------------------------------
@@ -299,7 +322,7 @@ module dve_cache_probe
   // The head leaves the queue into the port B registers, and the macro
   // writes it one edge later. It must not meet a port A read of its set at
   // that edge, where the macro gives no defined data, so it waits while the
-  // pixel taken in the next cycle reads that set. A bank that will elide its
+  // read set up in this cycle is of that set. A bank that will elide its
   // read blocks nothing, and the head is compared with the sets read last
   // ahead of the next pixel's sets.
   always_comb begin
@@ -310,7 +333,7 @@ module dve_cache_probe
       head_held[b] = read_valid_ahead[b] & (tag_head.set == read_set_ahead[b]);
       head_read[b] = (coming_set[b] == tag_head.set) & ~head_held[b];
     end
-    tag_conflict = take_next & |head_read;
+    tag_conflict = read_pixel_next & |head_read;
   end
 
   assign tag_pop = tag_head_valid & ~tag_conflict & (state == RUN || state == DRAIN);
@@ -490,7 +513,7 @@ module dve_cache_probe
       front_count    <= '0;
       front_from_pin <= '0;
     end else begin
-      arriving    <= in_take;
+      arriving    <= issue_take;
       front_count <= front_count_next;
       if (lookup_advance) begin
         front_head <= advance_head;
@@ -502,7 +525,7 @@ module dve_cache_probe
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
+    if (issue_take) begin
       arrive_entry <= in_entry;
     end
     for (int i = 0; i < FRONT_DEPTH; i++) begin
@@ -1050,7 +1073,7 @@ module dve_cache_probe
         end
       end
       RUN: begin
-        if (in_take && in_pixel.flags[FLAG_EOF]) begin
+        if (issue_take && issue_pixel.flags[FLAG_EOF]) begin
           state_next = DRAIN;
         end
       end
@@ -1071,7 +1094,7 @@ module dve_cache_probe
   end
 
   // A sweep never starts from the pixel taken in the same cycle, so the
-  // sweep flags are formed without in_take, which arrives late.
+  // sweep flags are formed without issue_take.
   assign reset_sweep      = state == RESET_SWEEP;
   assign reset_sweep_next = reset_sweep && !sweep_last;
   assign sweep_next       = (sweeping && !sweep_last) || (state == DRAIN && drain_done);
@@ -1115,20 +1138,20 @@ module dve_cache_probe
         assert (!tag_a_read_pin[b] || tag_a_address_pin[b] == read_set_ahead[b]);
       end
 
-      // the registered sets and tags are those of the pixel at the input,
-      // and a bank that elides its read holds the word of its set
-      if (in_valid) begin
+      // the registered sets and tags are those of the pixel in the issue
+      // stage, and a bank that elides its read holds the word of its set
+      if (issue_valid) begin
         logic [3:0][19:0] blocks;
 
-        blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
+        blocks = quad_blocks(issue_pixel.u0, issue_pixel.v0, last_column, last_row);
         for (int b = 0; b < 4; b++) begin
           assert (probe_set[b] == set_of(blocks[b][9:0], blocks[b][19:10]));
           assert (probe_tag[b] == tag_of(blocks[b][9:0], blocks[b][19:10]));
         end
       end
       for (int b = 0; b < 4; b++) begin
-        assert (!read_ahead[b] || (in_take && in_pixel.inside_sphere));
-        if (in_take && in_pixel.inside_sphere && !read_ahead[b]) begin
+        assert (!read_ahead[b] || (issue_valid && issue_pixel.inside_sphere));
+        if (issue_take && issue_pixel.inside_sphere && !read_ahead[b]) begin
           assert (last_set[b] == probe_set[b]);
         end
       end
@@ -1149,7 +1172,7 @@ module dve_cache_probe
 
       // no pixel is probed during a sweep
       if (sweeping) begin
-        assert (front_empty && !in_take);
+        assert (front_empty && !issue_take);
       end
     end
   end

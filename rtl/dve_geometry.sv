@@ -15,10 +15,6 @@ module dve_geometry (
   input  logic [11:0]  in_y,
   input  logic [4:0]   in_flags,
 
-  output logic         next_valid,
-  output logic [10:0]  next_u0,
-  output logic [10:0]  next_v0,
-  output logic         next_inside,
   output logic         out_valid,
   output logic [10:0]  out_u0,
   output logic [10:0]  out_v0,
@@ -65,8 +61,7 @@ module dve_geometry (
     end
   end
 
-  assign next_valid = stage_valid[GEOMETRY_LATENCY-2];
-  assign out_valid  = stage_valid[GEOMETRY_LATENCY-1];
+  assign out_valid = stage_valid[GEOMETRY_LATENCY-1];
   assign busy = |stage_valid;
 
   dve_delay #(.WIDTH(5), .DEPTH(GEOMETRY_LATENCY)) u_flags_delay (
@@ -99,16 +94,11 @@ module dve_geometry (
     .out_inside (on_sphere)
   );
 
-  // The last stage stands apart, because the tag probe reads its input
-  dve_delay #(.WIDTH(1), .DEPTH(AFTER_SETUP - 1)) u_inside_delay (
+  dve_delay #(.WIDTH(1), .DEPTH(AFTER_SETUP)) u_inside_delay (
     .clk      (gated_clk),
     .in_data  (on_sphere),
-    .out_data (next_inside)
+    .out_data (out_inside)
   );
-
-  always_ff @(posedge gated_clk) begin
-    out_inside <= next_inside;
-  end
 
   dve_key_ramp u_key_ramp (
     .clk      (gated_clk),
@@ -265,8 +255,6 @@ module dve_geometry (
     .v_offset (configuration.v_offset),
     .u_span   (texture.u_span),
     .v_limit  (texture.v_limit),
-    .next_u0  (next_u0),
-    .next_v0  (next_v0),
     .out_u0   (out_u0),
     .out_v0   (out_v0),
     .out_fu   (out_fu),

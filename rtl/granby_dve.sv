@@ -170,10 +170,6 @@ module granby_dve (
     .out_take   (take)
   );
 
-  logic        next_valid;
-  logic [10:0] next_u0;
-  logic [10:0] next_v0;
-  logic        next_inside;
   logic        probe_valid;
   logic [10:0] probe_u0;
   logic [10:0] probe_v0;
@@ -195,10 +191,6 @@ module granby_dve (
     .in_x          (coordinate_x),
     .in_y          (coordinate_y),
     .in_flags      (take_flags),
-    .next_valid    (next_valid),
-    .next_u0       (next_u0),
-    .next_v0       (next_v0),
-    .next_inside   (next_inside),
     .out_valid     (probe_valid),
     .out_u0        (probe_u0),
     .out_v0        (probe_v0),
@@ -235,10 +227,6 @@ module granby_dve (
     .cfg_width      (texture.width),
     .cfg_height     (texture.height),
     .probe_hold     (probe_hold),
-    .next_valid     (next_valid),
-    .next_u0        (next_u0),
-    .next_v0        (next_v0),
-    .next_inside    (next_inside),
     .in_valid       (probe_valid),
     .in_u0          (probe_u0),
     .in_v0          (probe_v0),
