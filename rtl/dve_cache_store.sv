@@ -41,6 +41,11 @@ module dve_cache_store
   // cycle ahead, from the state after the edge, so that a record can still
   // be read at the edge after its commit. That is the edge of its last
   // write, and such a read takes the record from the write registers.
+  //
+  // A record committed to an empty store, with room in the record buffer,
+  // is not read at all. It goes from the write registers straight into the
+  // buffer at the next edge, two edges before a read could deliver it, and
+  // its macro write is never read.
   logic [8:0]  write_ptr;
   logic [8:0]  commit_ptr;
   logic [8:0]  read_ptr;
@@ -51,6 +56,8 @@ module dve_cache_store
 
   logic        read;
   logic        read_next;
+  logic        direct;
+  logic        direct_next;
   logic        read_stage1;
   logic        read_stage2;
   logic [8:0]  read_ptr1;
@@ -73,16 +80,25 @@ module dve_cache_store
     return (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
   endfunction
 
-  assign accept           = read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3;
+  assign accept           = direct || (read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3);
   assign drop             = read_stage2 && read_ptr2 == commit_ptr && buffer_count == 2'd3;
   assign count_after_read = count - 9'(accept);
 
   // State after the edge. The texel read issues the head entry in the next
-  // cycle unless it replays then.
+  // cycle unless it replays then. commit comes late from the compare, so
+  // the read is formed for either outcome and commit selects one.
+  logic [8:0]  read_ptr_kept;
+  logic        direct_room;
+  logic        read_if_held;
+  logic        read_if_commit;
+
   always_comb begin
     write_ptr_next   = commit ? write_ptr + 9'd1 : write_ptr;
-    read_ptr_next    = drop ? commit_ptr : read_ptr + 9'(read);
     count_next       = buffer_count + 2'(accept) - 2'(entry_free);
+    direct_room      = count_after_read == 9'd0 && count_next != 2'd3;
+    direct_next      = commit && direct_room;
+    read_ptr_kept    = drop ? commit_ptr : read_ptr + 9'(read);
+    read_ptr_next    = direct_next ? write_ptr_next : read_ptr_kept;
     head_next        = entry_free ? wrap3(3'(buffer_head) + 3'd1) : buffer_head;
     issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
     issue_index_next = wrap3(3'(head_next) + 3'(issued_next));
@@ -90,7 +106,9 @@ module dve_cache_store
     entry_issue_next = ~replay_next & entry_valid_next;
     unissued_next    = count_next - issued_next - 2'(entry_issue_next);
     pending_next     = 3'(unissued_next) + 3'(read) + 3'(read_stage1);
-    read_next        = read_ptr_next != write_ptr_next && pending_next < 3'd3;
+    read_if_held     = read_ptr_kept != write_ptr && pending_next < 3'd3;
+    read_if_commit   = read_ptr_kept != write_ptr + 9'd1 && pending_next < 3'd3 && !direct_room;
+    read_next        = commit ? read_if_commit : read_if_held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,6 +119,7 @@ module dve_cache_store
       read        <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
+      direct      <= 1'b0;
       count       <= '0;
       full        <= 1'b0;
     end else begin
@@ -111,6 +130,7 @@ module dve_cache_store
       read        <= read_next;
       read_stage1 <= read;
       read_stage2 <= read_stage1;
+      direct      <= direct_next;
       full        <= commit ? count_after_read >= 9'(STORE_ADMIT - 1) : count_after_read >= 9'(STORE_ADMIT);
     end
   end
@@ -246,7 +266,13 @@ module dve_cache_store
   read_entry_t      new_entry;
 
   always_comb begin
-    pin_record              = bypass_stage2 ? bypass_record2 : {high_pin, low_pin};
+    if (direct) begin
+      pin_record = store_data_pin;
+    end else if (bypass_stage2) begin
+      pin_record = bypass_record2;
+    end else begin
+      pin_record = {high_pin, low_pin};
+    end
     pin_blocks              = quad_blocks(pin_record.u0, pin_record.v0, last_column, last_row);
     new_entry.way           = pin_record.way;
     new_entry.stamp         = pin_record.stamp;
@@ -325,6 +351,7 @@ module dve_cache_store
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(commit && full));
+      assert (!(direct && (buffer_count == 2'd3 || (read_stage2 && read_ptr2 == commit_ptr))));
       assert (!(commit && !write));
       assert (!(write && read && write_ptr[7:0] == read_ptr[7:0]));
 
