@@ -11,34 +11,43 @@ run under a 300 s time-out by ``make model``. The probe pipeline model runs
 in three configurations, each under five minutes. Table 1.1 gives the
 tool's own summary lines.
 
-The runs of table 1.1 follow the change that registers every macro input
-beside its pins (specification, section 7.7): the pipeline model keeps a
-popped tag write in the port B registers for one cycle and checks it against
-the read at the edge that writes it. They ran with 2 threads (``make model
-MURPHI_THREADS=2``), on a machine shared with other runs. The first run of
-the changed model found "line replaced while a pixel needs it" after 185,875
-states. Its trace showed a fault of the model, not of the design: the epoch
-of the write in the port B registers was not shifted at a retirement, as the
-epochs of the queued writes are, so the write landed one epoch late. With
-the shift added every run passes.
+The runs of table 1.1 follow the second change after freeze (specification,
+section 7.7). The pixel in the issue stage, the model's address slot, reads
+its tag word at the first edge at which reads are allowed, whether or not
+the hold keeps it there, and keeps the word current with the port B writes
+until it moves on. A popped tag write is checked against the read set up
+for the edge that writes it, and a record written to an empty store enters
+the record buffer at the next edge without passing through the store. The
+runs used 3 threads (``make model MURPHI_THREADS=3``) on a machine shared
+with other runs, and every run passes.
+
+The change before it, which registers every macro input beside its pins,
+added the port B registers: a popped tag write stays there for one cycle
+and is checked against the read at the edge that writes it. Its first run
+found "line replaced while a pixel needs it" after 185,875 states, a fault
+of the model, not of the design: the epoch of the write in the port B
+registers was not shifted at a retirement, as the epochs of the queued
+writes are, so the write landed one epoch late. Those runs passed, with
+2 threads, after 2,604,251, 1,134,054 and 3,624,336 states in 126.3 s,
+38.0 s and 121.3 s for the three pipeline configurations.
 
 ==========================  ========================  ===============  =======================================================
 Run                         Overridden constants      Wall time        rumur summary
 ==========================  ========================  ===============  =======================================================
-fill_protocol               none                      35.4 s           No error found. 1172611 states, 4482895 rules fired
-probe_pipeline              none                      126.3 s          No error found. 2604251 states, 7053355 rules fired
-probe_pipeline_reset        NUM_BLOCKS=2,             38.0 s           No error found. 1134054 states, 3007050 rules fired
+fill_protocol               none                      29.1 s           No error found. 1172611 states, 4482895 rules fired
+probe_pipeline              none                      66.8 s           No error found. 1839793 states, 5068419 rules fired
+probe_pipeline_reset        NUM_BLOCKS=2,             18.2 s           No error found. 759294 states, 2065016 rules fired
                             CORE_RESET=true
-probe_pipeline_frames       NUM_BLOCKS=2,             121.3 s          No error found. 3624336 states, 8932649 rules fired
+probe_pipeline_frames       NUM_BLOCKS=2,             61.2 s           No error found. 2644312 states, 6604569 rules fired
                             FRAME_ENDS=true,
                             MAX_FLIGHT=3
 ==========================  ========================  ===============  =======================================================
 
-Before the change, with 4 threads, the three pipeline runs passed 2347203,
-1043584 and 3409136 states in 62.9 s, 20.3 s and 59.9 s. The state vectors
-are 116 bits (fill protocol) and 363 to 376 bits (probe pipeline). Neither
-model found a fault in the cache design as specified, with the fixes of the
-design review in place.
+Before the macro pin registers, with 4 threads, the three pipeline runs
+passed 2347203, 1043584 and 3409136 states in 62.9 s, 20.3 s and 59.9 s.
+The state vectors are 116 bits (fill protocol) and 385 to 398 bits (probe
+pipeline). Neither model found a fault in the cache design as specified,
+with the fixes of the design review in place.
 
 2 Seeded faults
 ===============
@@ -50,18 +59,23 @@ the results.
 =======================  ===========================================  ====================================================================  ===========
 Run                      Fault                                        Tool output                                                           States
 =======================  ===========================================  ====================================================================  ===========
-fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       66
+fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       61
                                                                       failed
-probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            298
+probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            140
                          compare
-probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  1317049
-probe_pipeline_seed3     popped tag write checked against the read    Assertion failed: ... port B write meets a port A read of its set     326
+probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  22598
+probe_pipeline_seed3     popped tag write checked against the read    Assertion failed: ... port B write meets a port A read of its set     173
                          at the edge that pops it, not the edge that
                          writes it
+probe_pipeline_seed4     popped tag write checked only against the    Assertion failed: ... port B write meets a port A read of its set     19708
+                         read of a pixel that moves on, not the read
+                         of one that the hold keeps
 =======================  ===========================================  ====================================================================  ===========
 
-The states are those explored up to the report, with 2 threads, after the
-change of section 1 (before it, with 4 threads: 56, 262 and 246468).
+The states are those explored up to the report, with 3 threads, after the
+second change of section 1. With the port B registers alone, and 2 threads,
+the first four took 66, 298, 1317049 and 326 states, and before them, with
+4 threads, the first three took 56, 262 and 246468.
 
 The first run of probe_pipeline_seed2 used epochs of two pixels and ended
 with "No error found" after 1093059 states. With two ways the deadlock of the
@@ -121,6 +135,9 @@ The following are not modelled:
 
 * A second set. A port B write to one set beside a port A read of another is
   therefore not checked, and every read in the model blocks every write.
+* Read elision by set. Every pixel reads its word once in the model, where
+  the design elides a read of the set that its bank read last. A pixel that
+  the hold keeps reads only once in both.
 * Quads that span two or four blocks, so the four tag copies are one array
   and every pixel reads one line.
 * Aliasing of a stale 3-bit epoch into the window, which only adds a stall.

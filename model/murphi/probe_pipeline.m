@@ -21,7 +21,8 @@ const
 
   -- 1 drops forwarding of queued tag writes, 2 puts the probed pixel in the
   -- epoch window, 3 checks a popped tag write against the read at the edge
-  -- that pops it instead of the edge that writes it
+  -- that pops it instead of the edge that writes it, 4 checks it against
+  -- the read of a pixel that moves on, missing the read of a held one
   SEED_FAULT      : 0;
 
 type
@@ -112,8 +113,12 @@ var
   tags            : array [set_t] of word_t;
   data            : array [set_t] of array [way_t] of line_t;
 
-  -- tag probe
+  -- tag probe; the address slot is the issue stage, whose pixel reads its
+  -- tag word at the first edge it may and keeps it current until it moves
   address         : slot_t;
+  address_read    : boolean;
+  address_word    : word_t;
+  read_pin        : boolean;
   tag_read        : probe_t;
   skid            : probe_t;
   compare         : probe_t;
@@ -381,6 +386,7 @@ begin
       end;
     end;
     for w : way_t do
+      if address_read then shift_epoch(address_word[w]); end;
       if tag_read.valid then shift_epoch(tag_read.word[w]); end;
       if skid.valid then shift_epoch(skid.word[w]); end;
       if compare.valid then shift_epoch(compare.word[w]); end;
@@ -401,6 +407,9 @@ end;
 procedure core_reset();
 begin
   clear_slot(address);
+  address_read := false;
+  undefine address_word;
+  read_pin := false;
   clear_probe(tag_read);
   clear_probe(skid);
   clear_probe(compare);
@@ -494,7 +503,9 @@ var
   next_valid      : boolean;
   next_set        : set_t;
   next_blocked    : boolean;
-  next_moves      : boolean;
+  read_blocked    : boolean;
+  next_read       : boolean;
+  pop_read        : boolean;
   next_compare    : probe_t;
   next_skid       : probe_t;
   next_tag_read   : probe_t;
@@ -616,14 +627,23 @@ begin
     end;
   end;
 
-  -- tag port B: the macro writes the pin registers at this edge, and the
-  -- head of the queue moves into them, unless the pixel read at the next
-  -- edge reads its set
+  -- tag ports: the macro makes the read and the write of the pin registers
+  -- at this edge, and the head of the queue moves into the port B registers
+  -- unless the read set up for the next edge is of its set. The issue
+  -- pixel reads at the first edge it may, whether or not the hold then
+  -- keeps it, so that the read does not wait for the stall.
   moves := address_moves();
   if pin_valid then
-    assert !(moves & pin_write.set = address.pixel.set)
+    assert !(read_pin & pin_write.set = address.pixel.set)
       "port B write meets a port A read of its set";
     tags[pin_write.set][pin_write.way] := pin_write.half;
+  end;
+  if read_pin then
+    address_read := true;
+    address_word := tags[address.pixel.set];
+  end;
+  if moves then
+    assert address_read "pixel moves without its tag word";
   end;
   next_valid := false;
   if address.valid & !moves then
@@ -633,20 +653,23 @@ begin
     next_valid := true;
     next_set := incoming_set;
   end;
-  next_blocked := stall
-                | (eof_block & !(eof_sweep & sweep_set = NUM_SETS - 1))
+  read_blocked := (eof_block & !(eof_sweep & sweep_set = NUM_SETS - 1))
                 | (moves & address.pixel.eof)
                 | (reset_sweep & sweep_set != NUM_SETS - 1);
-  next_moves := next_valid & !next_blocked;
+  next_blocked := stall | read_blocked;
+  next_read := next_valid & !(address.valid & !moves & address_read) & !read_blocked;
+  pop_read := next_read;
   if SEED_FAULT = 3 then
-    next_moves := moves;
-    if moves then
+    pop_read := read_pin;
+    if read_pin then
       next_set := address.pixel.set;
     end;
+  elsif SEED_FAULT = 4 then
+    pop_read := next_read & !next_blocked;
   end;
   port_b := false;
   if write_count > 0 then
-    if !(next_moves & tag_writes[0].set = next_set) then
+    if !(pop_read & tag_writes[0].set = next_set) then
       port_b := true;
       port_b_write := tag_writes[0];
       for i : 0 .. WRITE_DEPTH - 2 do
@@ -713,7 +736,7 @@ begin
   if moves then
     next_tag_read.valid := true;
     next_tag_read.pixel := address.pixel;
-    next_tag_read.word := tags[address.pixel.set];
+    next_tag_read.word := address_word;
     if address.pixel.eof then
       eof_block := true;
     end;
@@ -721,8 +744,16 @@ begin
   end;
   if moves | accepted then
     clear_slot(address);
+    address_read := false;
+    undefine address_word;
   end;
+  read_pin := next_read;
   if port_b then
+    if address_read then
+      if address.pixel.set = port_b_write.set then
+        address_word[port_b_write.way] := port_b_write.half;
+      end;
+    end;
     snoop(next_tag_read, port_b_write);
     snoop(next_skid, port_b_write);
     snoop(next_compare, port_b_write);
@@ -750,10 +781,17 @@ begin
     undefine store[STORE_DEPTH - 1];
     store_count := store_count - 1;
   end;
+  -- a record written to an empty store goes straight into the buffer
   if store_write.valid then
-    assert store_count < STORE_DEPTH "in-flight store overflow";
-    store[store_count] := store_write.pixel;
-    store_count := store_count + 1;
+    if store_count = 0 & buffer_count < BUFFER_DEPTH then
+      buffer[buffer_count].pixel := store_write.pixel;
+      buffer[buffer_count].ready := false;
+      buffer_count := buffer_count + 1;
+    else
+      assert store_count < STORE_DEPTH "in-flight store overflow";
+      store[store_count] := store_write.pixel;
+      store_count := store_count + 1;
+    end;
   end;
   store_write := next_store_write;
 
