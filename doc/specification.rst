@@ -97,30 +97,31 @@ CORDIC latitude        two iterations per stage                          ceil(N 
 Address generation     v: scale with offset, then clamp                  2
                        (u: scale, offset and wrap during the latitude
                        CORDIC, then a delay line)
-Texel cache            tag probe 4, in-flight store 3, texel read 3      10
+Texel cache            tag probe 5, in-flight store 1, texel read 3      9
 Bilinear filter        horizontal, then vertical interpolation           2
 Shade and output       shade register, output register                   2
 =====================  ================================================  ===============
 
 The all-hit latency, counted from the clk edge that transfers a coordinate
 at rin to the edge that transfers its pixel at pix with pix_ready high, is
-therefore 33 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
-count. The limit is 44 cycles, which only N = 10 meets.
+therefore 32 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
+count. The limit is 44 cycles, which N = 10 to 12 meet.
 
 ==========  ==========
 N           Latency
 ==========  ==========
-10          43
-11, 12      45
-13, 14      47
+10          42
+11, 12      44
+13, 14      46
 ==========  ==========
 
-The hit_latency run of the testbench reports FIGURE hit_latency_cycles 43.
+The hit_latency run of the testbench reports FIGURE hit_latency_cycles 42.
 The bench counts as all-hit every pixel for which no fill request was
 made. That includes pixels that hit but are held
 for one cycle at the compare, when a hit refreshes the epochs of four lines
 and the tag write queue has fewer than four free entries. A pixel that is
-not held takes 43 cycles.
+not held takes 42 cycles, and two more if its record follows others still
+in the in-flight store (section 4.7).
 
 A coordinate may still be accepted in the cycle after the pipeline is held,
 because rin_ready and the probe hold are both registered. Such coordinates
@@ -379,29 +380,30 @@ Bits        Field        Meaning
 4.2 Pipeline
 ------------
 
-The probe has four cycles and the store and the texel read three each. Table
-4.4 gives the work of each cycle for a pixel whose texels all hit, counted
-from the cycle in which the pixel is in the address-generation output
-register.
+The probe has five cycles, the store one and the texel read three. Table
+4.4 gives the work of each cycle for a pixel whose texels all hit and whose
+record finds the in-flight store empty, counted from the cycle in which the
+pixel is in the address-generation output register.
 
 =====  ===============  ======================================================
 Cycle  Unit             Work
 =====  ===============  ======================================================
-0      tag probe        sets of the quad formed, tag read issued at the edge
-1      tag probe        tag macro access, words registered at the pins
-2      tag probe        lookup: forwarding and tag match of each way
-3      tag probe        compare: allocation and stall, record written
-4      in-flight store  record read issued at the edge
-5      in-flight store  store macro access, record registered at the pins
-6      in-flight store  sets recomputed, record enters the record buffer
-7      texel read       data read issued at the edge
-8      texel read       data macro access, words registered at the pins
-9      texel read       stamp check and hit decision
-10                      out_valid high with the quad
+0      tag probe        sets of the quad formed, tag read set up at the edge
+1      tag probe        issue stage, tag read made at the edge
+2      tag probe        tag macro access, words registered at the pins
+3      tag probe        lookup: forwarding and tag match of each way
+4      tag probe        compare: allocation and stall, record written
+5      in-flight store  sets recomputed, record enters the record buffer
+6      texel read       data read made at the edge
+7      texel read       data macro access, words registered at the pins
+8      texel read       stamp check and hit decision
+9                       out_valid high with the quad
 =====  ===============  ======================================================
 
-The all-hit latency is therefore 10 cycles, and one pixel per clock is
-accepted and delivered while every texel hits and out_ready stays high.
+The all-hit latency is therefore 9 cycles, and one pixel per clock is
+accepted and delivered while every texel hits and out_ready stays high. A
+record that follows others still in the store is read from its macros,
+which takes three cycles in place of cycle 5.
 
 4.3 Tag probe
 -------------
@@ -409,11 +411,13 @@ accepted and delivered while every texel hits and out_ready stays high.
 The probe handles one pixel per clock in these steps.
 
 1. Read. The four sets of the quad are formed from u0, v0, u1 and v1 (section
-   3.6) and each bank reads its own set on port A of its tag copy at the edge
-   that takes the pixel. A bank whose set equals the set it read last does
-   not read (section 4.4). A pixel with inside = 0 occupies the same slot but
-   reads nothing. The wrap of u1 and v1 is tested against registered copies
-   of width - 1 and height - 1.
+   3.6) as the pixel moves from the address-generation output register into
+   the issue stage of the probe, and each bank reads its own set on port A
+   of its tag copy at the edge that takes the pixel from the issue stage. A
+   bank whose set equals the set it read last does not read (section 4.4).
+   A pixel with inside = 0 occupies the same slot but reads nothing. The
+   wrap of u1 and v1 is tested against registered copies of width - 1 and
+   height - 1.
 2. Arrival. One edge later the pixel enters the three-entry front queue. The
    head of the queue is the lookup stage. An entry keeps the tag words of its
    pixel and takes every tag write issued while it waits.
@@ -482,12 +486,15 @@ registered beside the pending and the issued write.
 A bank does not read port A when its set equals the set it read last,
 because its current word is kept up to date as above. Such a bank does not
 block port B. A port B write is never issued to a set that port A reads at
-the same edge, because the macro gives no defined data then. The head of the
-queue therefore stays queued while the pixel taken in the next cycle will
-read its set. That read is known one cycle ahead, from the sets of that
-pixel and the value that the registered probe_hold will take. Both sweeps
-clear the record of the last set read, so the first pixel after a sweep
-reads every bank.
+the same edge, because the macro gives no defined data then. The read
+registers are loaded one cycle ahead with the sets of the pixel that will
+stand in the issue stage, and the head of the queue stays queued while that
+read is of its set. The read is made whether or not probe_hold then keeps
+the pixel in the issue stage, so that neither the read nor the pop waits
+for the stall. A pixel that is kept finds its sets read last and reads
+nothing more. No read is set up while a sweep is due or running, and both
+sweeps clear the record of the last set read, so the first pixel after a
+sweep reads every bank.
 
 4.5 Victim protection
 ---------------------
@@ -565,8 +572,9 @@ probe_hold is registered. It is high after any edge following a stall, and
 whenever the front queue will hold more than the lookup pixel, so the two
 pixels taken before the hold takes effect always find a place in the
 three-entry front queue. It is also high from the edge that takes a pixel
-with eof set until the frame sweep ends, and during the reset sweep. After
-the store only the hit decision holds pixels (section 4.8).
+with eof set until the frame sweep ends, and during the reset sweep. It
+holds the issue stage of the probe with the geometry stages. After the
+store only the hit decision holds pixels (section 4.8).
 
 4.7 In-flight store and record buffer
 -------------------------------------
@@ -585,6 +593,13 @@ section 3.6. Records are read ahead of that point. A record that arrives at
 a full buffer is dropped and read again, which happens only while the head
 replays. Buffer entries are freed when their pixel reaches the hit decision,
 so the pixels discarded by a replay are read again from the buffer.
+
+A record committed while the store holds no other record, and while the
+record buffer will have room after the edge, is not read. At the next edge
+it enters the record buffer from the write registers, two edges before a
+read could deliver it, and its write to the macros is never read. Every
+pixel takes this path while all texels hit. The choice is made in the
+cycle of the commit, so that no read of the record is set up.
 
 A pixel passes the compare only while the store holds fewer than 253
 records. Every pixel of the window is in one of three places, and table 4.6
@@ -651,6 +666,7 @@ Table 4.7 gives the outcome wherever two requests can meet.
 Case                                                        Outcome
 ==========================================================  ==========================================
 tag read and tag write of one set at one edge               write stays queued one edge or more
+tag read of a pixel held in the issue stage                 read made once, later reads elided
 tag write to the set that a bank elides at the same edge    write proceeds, applied to the held word
 tag write popped after a read, before its compare           applied to the held word
 tag write issued at the edge after a read of its set        applied to the words at the pins
@@ -666,6 +682,7 @@ texel read and fill write of one data word at one edge      write completes, the
 fill written while the head replays                         next replay read sees it
 fills returning out of order                                each written at its own set and way
 store write and read of one record at one edge              read takes the record from the write registers
+record committed to an empty store with buffer room         enters the buffer from the write registers
 record arriving at a full record buffer                     dropped and read again
 fill request taken while requests are pushed                pop moves the head, pushes use free slots
 out_ready low with out_valid high                           head replays until it can retire
@@ -784,8 +801,11 @@ and the BIST inputs. The registers are kept apart and named through
 synthesis, so that sign-off's rtl check pairs each with its RTL register.
 The enables that several macros share stand in separate registers, because
 synthesis reads equal bits of one register as a sign extension and keeps
-one. The project's macro pin check lists the driver of every macro input in
-the synthesized netlist and fails on any pin behind logic.
+one. The tag read address registers load the sets of the pixel that will
+stand in the issue stage in every cycle, read or not, so that only A_REN
+waits for the elision compare. The project's macro pin check lists the
+driver of every macro input in the synthesized netlist and fails on any pin
+behind logic.
 
 Every macro output is captured by a register placed at the macro pins, with
 no logic in between. The read takes about 5.3 ns of the 7.042 ns period at
@@ -1172,6 +1192,19 @@ No.   Change                                  Reason                            
       store read that meets the write of its  net leaves a macro channel only at its
       record takes the write registers.       ends (*Timing-driven placement and the
                                               channels*, sections 5 and 9).
+2     The tag read is formed from the         Placement trial F2 of change 1 on the   The all-hit latency falls from 43 to
+      address-generation output register,     frozen outline reached a slow-corner    42 cycles (bench run hit_latency), and
+      and the pixel waits for it in an        WNS of -6.96 ns before setup repair     the worst workload line rises from
+      issue stage of the probe. The read is   and about -3.7 ns after it, where       0.594 to 0.598 pixel per clock (bench
+      made whether or not probe_hold keeps    trial F0 on the RTL before change 1     run workload). In a slow-corner STA
+      the pixel. A record committed to an     reached +0.02 ns. Its worst path ran    of the flow's synthesized netlist,
+      empty store enters the record buffer    from the v multiplier's carry-save      buffered for fanout and without
+      from the write registers (sections      registers through the final add and     wires, the worst logic path into the
+      2, 4.2 to 4.7, 4.10 and 5).             clamp, the set function, the read       cache falls from 6.25 to 3.89 ns, and
+                                              elision and the tag write pop into      no logic path exceeds 5.5 ns (73
+                                              the tag queue count, 13.4 ns in about   endpoints before). The synthesis
+                                              70 cells against the 7.042 ns period.   gives 89,001 cells and 10,054 flops,
+                                                                                      against 88,278 and 9,998 before.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
