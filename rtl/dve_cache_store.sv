@@ -68,7 +68,6 @@ module dve_cache_store
   logic [1:0]  buffer_head;
   logic [1:0]  buffer_count;
   logic [1:0]  buffer_issued;
-  logic [1:0]  head_next;
   logic [1:0]  count_next;
   logic [1:0]  issued_next;
   logic [1:0]  issue_index_next;
@@ -87,6 +86,12 @@ module dve_cache_store
   // State after the edge. The texel read issues the head entry in the next
   // cycle unless it replays then. commit comes late from the compare, so
   // the read is formed for either outcome and commit selects one.
+  //
+  // The hit decision frees and rewinds late. A freed entry moves the head
+  // and the issued count alike, and a rewind always starts a replay, in
+  // which the texel read takes no entry. The entry to issue next is
+  // therefore formed from the registered pointers alone, as if there were
+  // no rewind.
   logic [8:0]  read_ptr_kept;
   logic        direct_room;
   logic        read_if_held;
@@ -99,10 +104,9 @@ module dve_cache_store
     direct_next      = commit && direct_room;
     read_ptr_kept    = drop ? commit_ptr : read_ptr + 9'(read);
     read_ptr_next    = direct_next ? write_ptr_next : read_ptr_kept;
-    head_next        = entry_free ? wrap3(3'(buffer_head) + 3'd1) : buffer_head;
     issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
-    issue_index_next = wrap3(3'(head_next) + 3'(issued_next));
-    entry_valid_next = issued_next != count_next;
+    issue_index_next = wrap3(3'(buffer_head) + 3'(buffer_issued) + 3'(entry_issue));
+    entry_valid_next = 3'(buffer_issued) + 3'(entry_issue) != 3'(buffer_count) + 3'(accept);
     entry_issue_next = ~replay_next & entry_valid_next;
     unissued_next    = count_next - issued_next - 2'(entry_issue_next);
     pending_next     = 3'(unissued_next) + 3'(read) + 3'(read_stage1);

@@ -131,7 +131,6 @@ module dve_cache_texel_read
   logic                  fail;
   logic                  enter;
   read_entry_t           decision_entry;
-  read_entry_t           decision_entry_next;
   read_entry_t           issue_next;
   logic                  issue_valid_next;
   read_entry_t           issue_entry;
@@ -140,11 +139,13 @@ module dve_cache_texel_read
   logic [3:0][1:0][7:0]  data_address_pin;
   logic [3:0]            collision;
 
+  // A replay never starts at an edge at which an entry enters the decision
+  // stage, so it reads the registered decision entry, and retire only
+  // selects between results formed without it.
   always_comb begin
-    replay_next         = replay ? ~retire : fail;
-    decision_entry_next = enter ? read_entry : decision_entry;
-    issue_next          = replay_next ? decision_entry_next : entry_next;
-    issue_valid_next    = replay_next | entry_valid_next;
+    replay_next      = replay ? ~retire : fail;
+    issue_next       = replay_next ? decision_entry : entry_next;
+    issue_valid_next = replay_next | entry_valid_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -475,6 +476,7 @@ module dve_cache_texel_read
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(replay && arrive_normal));
+      assert (!(replay_next && enter));
       assert (!(arrive_normal && decision_valid && !retire && !fail));
       assert (!(reset_sweep && (issue_valid || response_valid)));
 
