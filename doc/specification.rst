@@ -625,8 +625,12 @@ would let the window reach 257 pixels.
 Each record in turn has its four texels read on port B of the data macros of
 its ways and registered at the pins. The read address and enables are
 decided one cycle ahead, from the record buffer and the hit decision as they
-will stand after the edge, and registered beside the pins. The read of the
-next pixel is issued before the decision on the current one. The hit
+will stand after the edge, and registered beside the pins. The buffer entry
+to read next is formed from the registered buffer pointers, because a freed
+entry moves the head and the issued count alike and a rewind always starts
+a replay, so the decision only selects between that entry and the
+replaying one. The read of the next pixel is issued before the decision on
+the current one. The hit
 decision compares the stamp of each bank's data word with the stamp that the
 pixel carries from its probe. The check uses its own copy of the expected
 way and stamp of each bank, registered with the decision stage, so that the
@@ -1199,11 +1203,11 @@ No.   Change                                  Reason                            
       made whether or not probe_hold keeps    trial F0 on the RTL before change 1     run workload). In a slow-corner STA
       the pixel. A record committed to an     reached +0.02 ns. Its worst path ran    of the flow's synthesized netlist,
       empty store enters the record buffer    from the v multiplier's carry-save      buffered for fanout and without
-      from the write registers (sections      registers through the final add and     wires, the worst logic path into the
-      2, 4.2 to 4.7, 4.10 and 5).             clamp, the set function, the read       cache falls from 6.25 to 3.89 ns, and
-                                              elision and the tag write pop into      no logic path exceeds 5.5 ns (73
-                                              the tag queue count, 13.4 ns in about   endpoints before). The synthesis
-                                              70 cells against the 7.042 ns period.   gives 89,001 cells and 10,054 flops,
+      from the write registers. The texel     registers through the final add and     wires, the worst logic path into the
+      read forms its next entry from the      clamp, the set function, the read       cache falls from 6.25 to 4.06 ns, and
+      registered buffer pointers (sections    elision and the tag write pop into      no logic path exceeds 5.5 ns (73
+      2, 4.2 to 4.8, 4.10 and 5).             the tag queue count, 13.4 ns in about   endpoints before). The synthesis
+                                              70 cells against the 7.042 ns period.   gives 89,040 cells and 10,054 flops,
                                                                                       against 88,278 and 9,998 before.
 ====  ======================================  ======================================  ======================================
 
