@@ -97,30 +97,31 @@ CORDIC latitude        two iterations per stage                          ceil(N 
 Address generation     v: scale with offset, then clamp                  2
                        (u: scale, offset and wrap during the latitude
                        CORDIC, then a delay line)
-Texel cache            tag probe 4, in-flight store 3, texel read 3      10
+Texel cache            tag probe 5, in-flight store 1, texel read 3      9
 Bilinear filter        horizontal, then vertical interpolation           2
 Shade and output       shade register, output register                   2
 =====================  ================================================  ===============
 
 The all-hit latency, counted from the clk edge that transfers a coordinate
 at rin to the edge that transfers its pixel at pix with pix_ready high, is
-therefore 33 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
-count. The limit is 44 cycles, which only N = 10 meets.
+therefore 32 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
+count. The limit is 44 cycles, which N = 10 to 12 meet.
 
 ==========  ==========
 N           Latency
 ==========  ==========
-10          43
-11, 12      45
-13, 14      47
+10          42
+11, 12      44
+13, 14      46
 ==========  ==========
 
-The hit_latency run of the testbench reports FIGURE hit_latency_cycles 43.
+The hit_latency run of the testbench reports FIGURE hit_latency_cycles 42.
 The bench counts as all-hit every pixel for which no fill request was
 made. That includes pixels that hit but are held
 for one cycle at the compare, when a hit refreshes the epochs of four lines
 and the tag write queue has fewer than four free entries. A pixel that is
-not held takes 43 cycles.
+not held takes 42 cycles, and two more if its record follows others still
+in the in-flight store (section 4.7).
 
 A coordinate may still be accepted in the cycle after the pipeline is held,
 because rin_ready and the probe hold are both registered. Such coordinates
@@ -379,29 +380,30 @@ Bits        Field        Meaning
 4.2 Pipeline
 ------------
 
-The probe has four cycles and the store and the texel read three each. Table
-4.4 gives the work of each cycle for a pixel whose texels all hit, counted
-from the cycle in which the pixel is in the address-generation output
-register.
+The probe has five cycles, the store one and the texel read three. Table
+4.4 gives the work of each cycle for a pixel whose texels all hit and whose
+record finds the in-flight store empty, counted from the cycle in which the
+pixel is in the address-generation output register.
 
 =====  ===============  ======================================================
 Cycle  Unit             Work
 =====  ===============  ======================================================
-0      tag probe        sets of the quad formed, tag read issued at the edge
-1      tag probe        tag macro access, words registered at the pins
-2      tag probe        lookup: forwarding and tag match of each way
-3      tag probe        compare: allocation and stall, record written
-4      in-flight store  record read issued at the edge
-5      in-flight store  store macro access, record registered at the pins
-6      in-flight store  sets recomputed, record enters the record buffer
-7      texel read       data read issued at the edge
-8      texel read       data macro access, words registered at the pins
-9      texel read       stamp check and hit decision
-10                      out_valid high with the quad
+0      tag probe        sets of the quad formed, tag read set up at the edge
+1      tag probe        issue stage, tag read made at the edge
+2      tag probe        tag macro access, words registered at the pins
+3      tag probe        lookup: forwarding and tag match of each way
+4      tag probe        compare: allocation and stall, record written
+5      in-flight store  sets recomputed, record enters the record buffer
+6      texel read       data read made at the edge
+7      texel read       data macro access, words registered at the pins
+8      texel read       stamp check and hit decision
+9                       out_valid high with the quad
 =====  ===============  ======================================================
 
-The all-hit latency is therefore 10 cycles, and one pixel per clock is
-accepted and delivered while every texel hits and out_ready stays high.
+The all-hit latency is therefore 9 cycles, and one pixel per clock is
+accepted and delivered while every texel hits and out_ready stays high. A
+record that follows others still in the store is read from its macros,
+which takes three cycles in place of cycle 5.
 
 4.3 Tag probe
 -------------
@@ -409,11 +411,13 @@ accepted and delivered while every texel hits and out_ready stays high.
 The probe handles one pixel per clock in these steps.
 
 1. Read. The four sets of the quad are formed from u0, v0, u1 and v1 (section
-   3.6) and each bank reads its own set on port A of its tag copy at the edge
-   that takes the pixel. A bank whose set equals the set it read last does
-   not read (section 4.4). A pixel with inside = 0 occupies the same slot but
-   reads nothing. The wrap of u1 and v1 is tested against registered copies
-   of width - 1 and height - 1.
+   3.6) as the pixel moves from the address-generation output register into
+   the issue stage of the probe, and each bank reads its own set on port A
+   of its tag copy at the edge that takes the pixel from the issue stage. A
+   bank whose set equals the set it read last does not read (section 4.4).
+   A pixel with inside = 0 occupies the same slot but reads nothing. The
+   wrap of u1 and v1 is tested against registered copies of width - 1 and
+   height - 1.
 2. Arrival. One edge later the pixel enters the three-entry front queue. The
    head of the queue is the lookup stage. An entry keeps the tag words of its
    pixel and takes every tag write issued while it waits.
@@ -472,18 +476,25 @@ still queued or already written. Three mechanisms together give this.
 The entry of the lookup pixel is a register, loaded at each edge from the
 front queue entry that becomes the head, so that the queue forwarding
 compares registered sets and tags. Each word source (the pins, the held
-word, a front queue entry and the issued write) is compared with the tags of
-its own pixel before the head is selected, and only the equality bits pass
-the head select. A tag write is compared with the sets and tags that it will
-meet in the next cycle at the edge that issues it, and these equalities are
-registered beside the issued write.
+word, a front queue entry and the pending and issued writes) is compared
+with the tags of its own pixel before the head is selected, and only the
+equality bits pass the head select. A tag write is compared with the sets
+and tags that it will meet in the next cycle at the edge that pops it, and
+again one edge later for the words at the pins. These equalities are
+registered beside the pending and the issued write.
 
 A bank does not read port A when its set equals the set it read last,
 because its current word is kept up to date as above. Such a bank does not
 block port B. A port B write is never issued to a set that port A reads at
-the same edge, because the macro gives no defined data then. It waits for
-the next edge at which that set is not read. Both sweeps clear the record of
-the last set read, so the first pixel after a sweep reads every bank.
+the same edge, because the macro gives no defined data then. The read
+registers are loaded one cycle ahead with the sets of the pixel that will
+stand in the issue stage, and the head of the queue stays queued while that
+read is of its set. The read is made whether or not probe_hold then keeps
+the pixel in the issue stage, so that neither the read nor the pop waits
+for the stall. A pixel that is kept finds its sets read last and reads
+nothing more. No read is set up while a sweep is due or running, and both
+sweeps clear the record of the last set read, so the first pixel after a
+sweep reads every bank.
 
 4.5 Victim protection
 ---------------------
@@ -561,20 +572,34 @@ probe_hold is registered. It is high after any edge following a stall, and
 whenever the front queue will hold more than the lookup pixel, so the two
 pixels taken before the hold takes effect always find a place in the
 three-entry front queue. It is also high from the edge that takes a pixel
-with eof set until the frame sweep ends, and during the reset sweep. After
-the store only the hit decision holds pixels (section 4.8).
+with eof set until the frame sweep ends, and during the reset sweep. It
+holds the issue stage of the probe with the geometry stages. After the
+store only the hit decision holds pixels (section 4.8).
 
 4.7 In-flight store and record buffer
 -------------------------------------
 
 The store is a 256-record circular buffer on the two store macros. Records
-are written on port A and read on port B. A record leaves the store when it
-enters the three-entry record buffer, where the sets are recomputed from the
-quad origin with the wrap of section 3.6. Records are read ahead of that
-point. A record that arrives at a full buffer is dropped and read again,
-which happens only while the head replays. Buffer entries are freed when
-their pixel reaches the hit decision, so the pixels discarded by a replay
-are read again from the buffer.
+are written on port A and read on port B. A write reaches the macros one
+edge after the compare stage decides it, from registers beside the pins. A
+read is decided one cycle ahead, from the pointers and the record buffer as
+they will stand after the edge, so a record can still be read at the edge
+after its commit. That edge also makes the record's last write, for which
+the macros give no defined data, so such a read takes the record from the
+write registers, and two registers carry it beside the store's output
+registers. A record leaves the store when it enters the three-entry record
+buffer, where the sets are recomputed from the quad origin with the wrap of
+section 3.6. Records are read ahead of that point. A record that arrives at
+a full buffer is dropped and read again, which happens only while the head
+replays. Buffer entries are freed when their pixel reaches the hit decision,
+so the pixels discarded by a replay are read again from the buffer.
+
+A record committed while the store holds no other record, and while the
+record buffer will have room after the edge, is not read. At the next edge
+it enters the record buffer from the write registers, two edges before a
+read could deliver it, and its write to the macros is never read. Every
+pixel takes this path while all texels hit. The choice is made in the
+cycle of the commit, so that no read of the record is set up.
 
 A pixel passes the compare only while the store holds fewer than 253
 records. Every pixel of the window is in one of three places, and table 4.6
@@ -598,15 +623,20 @@ would let the window reach 257 pixels.
 -------------------------------
 
 Each record in turn has its four texels read on port B of the data macros of
-its ways and registered at the pins. The read of the next pixel is issued
-before the decision on the current one. The hit decision compares the stamp
-of each bank's data word with the stamp that the pixel carries from its probe.
-The check uses its own copy of the expected way and stamp of each bank,
-registered with the decision stage, so that the texel select of the output
-register does not load it.
-The pixel retires into the output register when every stamp matches, no read
-met a fill write (section 4.10) and the output register is free or being
-taken (out_ready).
+its ways and registered at the pins. The read address and enables are
+decided one cycle ahead, from the record buffer and the hit decision as they
+will stand after the edge, and registered beside the pins. The buffer entry
+to read next is formed from the registered buffer pointers, because a freed
+entry moves the head and the issued count alike and a rewind always starts
+a replay, so the decision only selects between that entry and the
+replaying one. The read of the next pixel is issued before the decision on
+the current one. The hit
+decision compares the stamp of each bank's data word with the stamp that the
+pixel carries from its probe. The check uses its own copy of the expected
+way and stamp of each bank, registered with the decision stage, so that the
+texel select of the output register does not load it. The pixel retires into
+the output register when every stamp matches, no read met a fill write
+(section 4.10) and the output register is free or being taken (out_ready).
 
 Otherwise the head replays. The reads issued after it are discarded, the
 record buffer is rewound to the first of them, and from the next edge the
@@ -624,11 +654,12 @@ order without allocating or reading, and their quad output is undefined.
 
 fill_rsp_data, fill_rsp_tag and fill_rsp_valid are registered at the port,
 and fill_rsp_ready is high except during the reset sweep. One edge later the
-response writes its four texels into the four banks at {set, way} on port A
-of the data macros, with the stamp from its tag in bit 31. Responses may
-return in any order, and each is written where its tag says. At most one fill
-is outstanding for a way, because the way cannot be allocated again while
-the pixel that requested it waits.
+response enters registers beside the pins of the data macros, and at the
+next edge it writes its four texels into the four banks at {set, way} on
+port A, with the stamp from its tag in bit 31. The data registers of a bank
+serve both its ways. Responses may return in any order, and each is written
+where its tag says. At most one fill is outstanding for a way, because the
+way cannot be allocated again while the pixel that requested it waits.
 
 4.10 Requests that meet on one address or resource
 --------------------------------------------------
@@ -638,9 +669,11 @@ Table 4.7 gives the outcome wherever two requests can meet.
 ==========================================================  ==========================================
 Case                                                        Outcome
 ==========================================================  ==========================================
-tag read and tag write of one set at one edge               write waits one edge or more
+tag read and tag write of one set at one edge               write stays queued one edge or more
+tag read of a pixel held in the issue stage                 read made once, later reads elided
 tag write to the set that a bank elides at the same edge    write proceeds, applied to the held word
-tag write issued after a read, before its compare           applied to the held word
+tag write popped after a read, before its compare           applied to the held word
+tag write issued at the edge after a read of its set        applied to the words at the pins
 tag write queued at the lookup                              applied by forwarding, newest last
 tag write of the pixel ahead, at the edge of the lookup     applied to the second lookup copy
 two pixels missing on one block                             second one hits the allocation, one fill
@@ -652,7 +685,8 @@ record write of a stalled pixel                             rewritten each cycle
 texel read and fill write of one data word at one edge      write completes, the head replays
 fill written while the head replays                         next replay read sees it
 fills returning out of order                                each written at its own set and way
-store write and read of one record at one edge              cannot occur, reads trail the writes
+store write and read of one record at one edge              read takes the record from the write registers
+record committed to an empty store with buffer room         enters the buffer from the write registers
 record arriving at a full record buffer                     dropped and read again
 fill request taken while requests are pushed                pop moves the head, pushes use free slots
 out_ready low with out_valid high                           head replays until it can retire
@@ -680,6 +714,14 @@ fill_rsp_ready low until the sweep ends, and the first pixel can be taken
 257 edges after the reset is released. Fills that were outstanding at the
 reset are forgotten, because the frame-store controller's fill channel is
 reset by the same reset. sweep_busy is high while either sweep writes.
+
+The frame sweep's writes are set up in the port B registers one edge ahead
+of the sweep counter, so the macros write each set at the edge at which the
+counter names it, and the last set is written before the first read after
+the sweep. The reset sweep's writes trail the counter by one edge, because
+the pin registers reset to no access: its tag and data words are written at
+edges 2 to 257 after the release. No fill can be taken before edge 259 and
+no tag read comes before the raster input opens at edge 260.
 
 4.12 Rules beyond the throughput model
 --------------------------------------
@@ -717,12 +759,57 @@ u_cache.u_texel_read.u_data<b>_<w>            8      fill write, reset sweep    
 u_cache.u_store.u_store_lo, u_store_hi        2      record write                 record read
 ============================================  =====  ===========================  ===========================
 
-Every macro is instantiated through the wrapper dve_sram_2p_256x32, which
-forms each port's memory enable from its read and write requests. The
+Every macro is instantiated through the wrapper dve_sram_2p_256x32. The
 wrapper ties A_DLY and B_DLY to 1 and every BIST input (clock, enable,
 memory enable, write and read enables, address, data and bit mask) to 0.
-The memory enables are forced low while scan_en is 1, so that scan shift
-never disturbs the array contents.
+Its memory enables are the inverse of scan_en, high in func and low in
+shift, so that scan shift never disturbs the array contents even though
+every register shifts. An access is requested by the read and write enables
+alone: with both low the macro does nothing, and its Liberty models give
+that case no clock power.
+
+Every other macro input is driven by a register beside the pins, with no
+logic in between, or tied to a constant, so that a net from logic elsewhere
+in the block meets a register with a whole cycle for its wire. A register
+may drive several pins of one macro (the two halves of a tag word) or the
+same pin of the two macros of a facing pair (the fill data of a bank).
+Table 5.2 gives the registers, under u_cache, for bank b, way w and store
+half h (m = 0 for lo, 1 for hi).
+
+==================  ===========================  ====================================================
+Port                Pins                         Registers
+==================  ===========================  ====================================================
+u_tag<b> A          A_REN, A_ADDR                u_probe.tag_a_read_pin[b],
+                                                 u_probe.tag_a_address_pin[b]
+u_tag<b> B          B_WEN, B_ADDR, B_DIN, B_BM   u_probe.gen_tag_b_write[b].tag_b_write_pin_copy,
+                                                 u_probe.tag_b_address_pin[b],
+                                                 u_probe.tag_b_data_pin[b] (both halves),
+                                                 u_probe.tag_b_mask_pin[b] (four groups)
+u_store_<h> A       A_WEN, A_ADDR, A_DIN         u_store.gen_enable_pin[m].store_write_pin_copy,
+                                                 u_store.store_write_address_pin[m],
+                                                 u_store.store_data_pin[m]
+u_store_<h> B       B_REN, B_ADDR                u_store.gen_enable_pin[m].store_read_pin_copy,
+                                                 u_store.store_read_address_pin[m]
+u_data<b>_<w> A     A_WEN, A_ADDR, A_DIN         u_texel_read.data_fill_write_pin[b][w],
+                                                 u_texel_read.data_fill_address_pin[b][w],
+                                                 u_texel_read.data_fill_data_pin[b] (both ways,
+                                                 bit 30 of A_DIN tied to 0)
+u_data<b>_<w> B     B_REN, B_ADDR                u_texel_read.data_read_pin[b][w],
+                                                 u_texel_read.data_address_pin[b][w]
+==================  ===========================  ====================================================
+
+The other pins, the memory enables aside, are tied to constants: the read
+enable, data and mask of each write-only port, the write enable, data and
+mask of each read-only port, the store and data write masks (all ones), DLY
+and the BIST inputs. The registers are kept apart and named through
+synthesis, so that sign-off's rtl check pairs each with its RTL register.
+The enables that several macros share stand in separate registers, because
+synthesis reads equal bits of one register as a sign extension and keeps
+one. The tag read address registers load the sets of the pixel that will
+stand in the issue stage in every cycle, read or not, so that only A_REN
+waits for the elision compare. The project's macro pin check lists the
+driver of every macro input in the synthesized netlist and fails on any pin
+behind logic.
 
 Every macro output is captured by a register placed at the macro pins, with
 no logic in between. The read takes about 5.3 ns of the 7.042 ns period at
@@ -733,8 +820,9 @@ The macro inputs need about 1.0 ns of hold at the slow corner and about
 0.4 ns at the fast corner (A_DIN in the macro's Liberty models). A pin
 register launches sooner than that, and clocking a macro early enough is
 not allowed by the 0.6 ns skew limit of section 9. Hold delay cells on the
-macro inputs that are driven from nearby registers are therefore part of
-the cell and area budget. The floorplan estimate counts 800 cells of
+macro inputs are therefore part of the cell and area budget, and with the
+registers of table 5.2 beside the pins this holds for all 820
+register-driven inputs. The floorplan estimate counts 800 cells of
 sg13g2_dlygate4sd3_1 (section 7). Early macro clocking is not counted on
 for hold.
 
@@ -1087,6 +1175,41 @@ changes. The synthesis that keeps every RTL register apart derives a box of
 the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
+7.7 Changes after freeze
+------------------------
+
+Table 7.7 lists the RTL changes made after the freeze, each with its
+reason and effect.
+
+====  ======================================  ======================================  ======================================
+No.   Change                                  Reason                                  Effect
+====  ======================================  ======================================  ======================================
+1     Every macro input is driven by a        The routed setup of run R4 misses by    The all-hit latency stays at 43
+      register beside its pins, or tied to    6.17 ns at the slow corner. Its worst   cycles (bench run hit_latency). Fills
+      a constant (sections 4.2 to 4.4, 4.7    paths run from the probe's coordinate   are written one edge later, and the
+      to 4.11 and 5). The tag read is         registers through the set function      worst workload line falls from 0.616
+      decided a cycle ahead from the values   and the tag write queue into B_WEN and  to 0.594 pixel per clock (bench run
+      entering the address register, tag      B_MEN of the tag macros and into the    workload). The flow's synthesis gives
+      and store writes reach the macros one   port A read addresses. The macros       88,278 cells and 9,998 flops, against
+      edge after they are decided, and a      obstruct Metal1 to Metal4, so such a    87,194 and 9,124 before.
+      store read that meets the write of its  net leaves a macro channel only at its
+      record takes the write registers.       ends (*Timing-driven placement and the
+                                              channels*, sections 5 and 9).
+2     The tag read is formed from the         Placement trial F2 of change 1 on the   The all-hit latency falls from 43 to
+      address-generation output register,     frozen outline reached a slow-corner    42 cycles (bench run hit_latency), and
+      and the pixel waits for it in an        WNS of -6.96 ns before setup repair     the worst workload line rises from
+      issue stage of the probe. The read is   and about -3.7 ns after it, where       0.594 to 0.598 pixel per clock (bench
+      made whether or not probe_hold keeps    trial F0 on the RTL before change 1     run workload). In a slow-corner STA
+      the pixel. A record committed to an     reached +0.02 ns. Its worst path ran    of the flow's synthesized netlist,
+      empty store enters the record buffer    from the v multiplier's carry-save      buffered for fanout and without
+      from the write registers. The texel     registers through the final add and     wires, the worst logic path into the
+      read forms its next entry from the      clamp, the set function, the read       cache falls from 6.25 to 4.06 ns, and
+      registered buffer pointers (sections    elision and the tag write pop into      no logic path exceeds 5.5 ns (73
+      2, 4.2 to 4.8, 4.10 and 5).             the tag queue count, 13.4 ns in about   endpoints before). The synthesis
+                                              70 cells against the 7.042 ns period.   gives 89,040 cells and 10,054 flops,
+                                                                                      against 88,278 and 9,998 before.
+====  ======================================  ======================================  ======================================
+
 8 Power grid
 ============
 
@@ -1348,11 +1471,12 @@ implements.
 No.   Decision
 ====  =========================================================================
 1     The compare applies every tag write still in the queue, whatever its
-      age, and every port B write made after the edge at which its own read
-      was issued. A write queued before the read but held back by that read
-      belongs to the first group.
+      age, and every write that left the queue after the edge at which its
+      own read was issued, whether it waits in the port B registers or has
+      been written. A write queued before the read but held back by that
+      read belongs to the first group.
 2     The held compare and the skid entry keep their tag words and apply each
-      port B write to them as it is made.
+      tag write to them as it leaves the queue for the port B registers.
 3     No tag read is issued on port A while the hold register is set. The
       read issued in the lag cycle goes to the skid entry.
 4     The store room test counts the record in the store write register.
@@ -1374,6 +1498,9 @@ No.   Decision
       after it is 0, as the reset sweep writes.
 11    The controller's fill channel may leave reset before or after the core.
       Until it does it takes no request and presents no response.
+12    A tag write leaves the queue for the port B registers only when the
+      pixel read at the next edge, the edge of the macro write, does not
+      read its set.
 ====  =========================================================================
 
 Seeded faults showed that the models find the faults of the design review.
@@ -1381,14 +1508,20 @@ A fill channel not reset by rst_n breaks the one-fill-per-line invariant,
 queued tag writes that are not forwarded let a line be replaced while a
 pixel needs it (R2), and an epoch window that includes the probed pixel
 deadlocks (R1). The last fault needs three pixels in one epoch, so the
-pipeline model uses epochs of three pixels.
+pipeline model uses epochs of three pixels. A tag write that leaves the
+queue when the read at its own edge, rather than at the edge of the macro
+write, misses its set lets the macro write a set that port A reads at the
+same edge.
 
 The models leave out a second set in the pipeline model (so a port B write
 beside a port A read of another set is not checked), quads that span two or
 four blocks (the four tag copies are one array), aliasing of a stale 3-bit
 epoch, the stages past the hit decision, and continuous raster input in the
-progress check. Frame ends and core reset are checked in separate runs,
-because together they did not finish within five minutes.
+progress check. The pipeline model keeps a popped tag write in the port B
+registers for one cycle, as the RTL does, but writes the reset sweep at the
+edges of its counter, where the RTL's reset sweep trails by one edge that no
+read can meet (section 4.11). Frame ends and core reset are checked in
+separate runs, because together they did not finish within five minutes.
 
 10.3 Sign-off and CI
 --------------------

@@ -64,9 +64,12 @@ module dve_texel_cache
   logic [7:0]          sweep_set;
   logic                entry_valid;
   read_entry_t         entry;
+  logic                entry_valid_next;
+  read_entry_t         entry_next;
   logic                entry_issue;
   logic                entry_free;
   logic                entry_rewind;
+  logic                replay_next;
 
   assign in_pixel = '{
     u0:        in_u0,
@@ -126,20 +129,23 @@ module dve_texel_cache
   // ---------------------------------------------------------------------------
 
   dve_cache_store u_store (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .cfg_width    (cfg_width),
-    .cfg_height   (cfg_height),
-    .write        (store_write),
-    .commit       (store_commit),
-    .record       (store_record),
-    .full         (store_full),
-    .entry_valid  (entry_valid),
-    .entry        (entry),
-    .entry_issue  (entry_issue),
-    .entry_free   (entry_free),
-    .entry_rewind (entry_rewind)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_width        (cfg_width),
+    .cfg_height       (cfg_height),
+    .write            (store_write),
+    .commit           (store_commit),
+    .record           (store_record),
+    .full             (store_full),
+    .entry_valid      (entry_valid),
+    .entry            (entry),
+    .entry_valid_next (entry_valid_next),
+    .entry_next       (entry_next),
+    .entry_issue      (entry_issue),
+    .entry_free       (entry_free),
+    .entry_rewind     (entry_rewind),
+    .replay_next      (replay_next)
   );
 
   // ---------------------------------------------------------------------------
@@ -152,9 +158,12 @@ module dve_texel_cache
     .scan_en          (scan_en),
     .entry_valid      (entry_valid),
     .entry            (entry),
+    .entry_valid_next (entry_valid_next),
+    .entry_next       (entry_next),
     .entry_issue      (entry_issue),
     .entry_free       (entry_free),
     .entry_rewind     (entry_rewind),
+    .replay_next      (replay_next),
     .reset_sweep      (reset_sweep),
     .reset_sweep_next (reset_sweep_next),
     .sweep_set        (sweep_set),
