@@ -61,6 +61,14 @@ R5    G4 detailed route, stopped in pass 14        route       -          -     
 P17   P16 with the channel eviction                placement   -1.48      -52          -      -         -     2.832
 T11   P17                                          clock tree  -2.02      -73          0.05   -         -     2.961
 G5    T11                                          global      -3.69      -316         -0.28  0         -     -
+F0    frozen outline (2356.80 x 2948.40 um), R5's  placement   +0.02      0            -      -         -     2.814
+      netlist
+F0    tree                                         tree        -0.23      -0.9         +0.04  -         -     2.941
+F0    global route and repair                      global      -2.50      -194         +0.04  0         -     -
+F1    F0 with the registers at macro pins held     placement   +0.04      0            -      -         -     2.809
+      through global placement
+F2    every macro input from a register (RTL)      placement   -3.68      -292.5       -      -         -     2.895
+F0c   F0 with a macro clock tap 0.40 ns early      global      -2.94      -418         -0.30  0         -     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
@@ -69,8 +77,9 @@ set index*, *Placed timing of the datapath, slow corner*, *Murphi models of
 the texel cache protocol*, *Placement of the revised cache*, *Mapping
 script and repair order*, *Supply grid drop and electromigration*, *Placement of the revised
 RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*,
-*Route of the present RTL*, *Register partners of the RTL check* and
-*Timing-driven placement and the channels*. Hold in the clock tree rows is the fast
+*Route of the present RTL*, *Register partners of the RTL check*,
+*Timing-driven placement and the channels* and *Frozen outline and the
+registers at the macro pins*. Hold in the clock tree rows is the fast
 corner's worst slack after repair, and in the later rows the worst of both
 corners. Rows from R2a on are timed with the flow's own extraction (R2a,
 R3) or global-route parasitics (G1, G3 to G5); R2a's hold is the figure

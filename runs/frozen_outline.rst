@@ -1,0 +1,135 @@
+==================================================
+Frozen outline and the registers at the macro pins
+==================================================
+
+1 Runs
+======
+
+These trials move the flow to the outline of RTL freeze (core 2356.80 x
+2948.40 um, die 2366.40 x 2963.52 um, specification section 7.6) and judge
+each change at placement, tree or global route. F0 and F1 take the
+register-keeping synthesis of chain R5 (87,194 cells). F2 takes the
+synthesis of the RTL in which every SRAM input is driven by a register
+(88,278 cells, specification section 7.7). Stages ran with four threads,
+each chain in a build folder of its own (build/flow_f0, flow_f1, flow_f2,
+flow_f0c).
+
+2 Frozen outline, F0
+====================
+
+The box shrinks by 55.68 um in x and 68.04 um in y. The macro columns keep
+their places relative to the edges and the notch, the bank column strip
+narrows from 986.82 to 931.14 um, and the tap points and the trunk
+corridors move with the box. The tap points in the sign-off configuration
+come from the grid stage of F0.
+
+============================  ===============  ==========================
+Figure                        P16 (P13 box)    F0
+============================  ===============  ==========================
+Utilization of the L          51.6%            54.0%
+Placed WNS                    0.00 ns          +0.02 ns
+Tree, repaired                -                -0.23 ns, hold +0.04 ns
+Global route, before repair   -                -5.35 ns, TNS -1,299 ns
+Global route, repaired        -3.69 ns (G4)    -2.50 ns, TNS -194 ns
+Overflow                      0                0
+============================  ===============  ==========================
+
+The worst paths at global route are those of R4: from the probe's
+coordinate registers (probe_v0, probe_u0) through the set hash into the
+tag macros' port B and the tag write queue's count and valid bits.
+
+::
+
+    Startpoint: probe_v0[10]$_DFF_P_   Endpoint: u_cache.u_probe.u_tag_queue.count[3]$_DFF_PN0_   -2.501
+    Startpoint: probe_v0[10]$_DFF_P_   Endpoint: u_cache.u_probe.u_tag3.u_macro                   -2.482
+
+The project's clock tree check on F0's global route reads an insertion
+delay of 2.935 ns against 3.0, a skew of 0.463 ns against 0.6, and the 28
+macro clock pins at 2.621 to 2.710 ns, level with the registers.
+
+3 Registers held at the macro pins, F1
+======================================
+
+The placement stage now sets each register that drives only macro inputs,
+or that captures a macro output, beside its pins outside the halo and holds
+it there through global placement. On main's RTL this holds 486 registers.
+Registers more than 100 um from their pin fell from 230 to 37 (the rest are
+probe_u0 and probe_v0, which also drive logic), and placed WNS stayed at
++0.04 ns.
+
+The floorplan check gains the rule that each macro input comes from a
+register, a tie cell or the inverse of scan_en, each output goes to
+registers only, and each such register lies within 100 um of its pin. On
+F1 it fails, as main's RTL has 754 macro inputs behind logic.
+
+4 Registers at every macro input, F2
+====================================
+
+With every macro input driven by a register, 862 registers are held at
+the pins and the logic rule passes. Placed timing got worse:
+
+==========================  ============  ============
+Figure                      F1            F2
+==========================  ============  ============
+Placed WNS before repair    -1.41 ns      -6.96 ns
+Placed WNS                  +0.04 ns      -3.68 ns
+Placed TNS                  0             -292.5 ns
+Utilization of the L        54.0%         55.5%
+==========================  ============  ============
+
+The tag read is decided a cycle ahead from the address stage's inputs, so
+the address unit's multiplier, final add and wrap, the set hash and the
+probe's read and collision decisions share one cycle, about 13.4 ns of
+logic in 70 cells:
+
+::
+
+    0.385    0.385 ^ u_geometry.u_address.u_product_v.partial_sum[12]$_DFF_P_/Q
+    ...
+    0.099   13.330 v u_cache.u_probe.u_tag_queue.count[3]$_DFF_PN0_/D
+           -6.864   slack (VIOLATED)
+
+The distance rule also fails on 229 pins: a tag write data register drives
+the same bit in both halves of the word and on all four tag copies
+(tag_b_data_pin, 126 pins, and tag_b_mask_pin), a store data register
+drives both store macros (store_data_pin, 44), and the tag wrappers'
+read address registers (a_addr, 32) drive logic besides the pins, so the
+placement stage does not hold them. The RTL therefore needs one register
+for each pin, or for each facing pin pair, and the read set taken from
+registered coordinates. F2 went no further.
+
+5 Macro clock lead, F0c
+=======================
+
+F0c gave the 28 macro clock pins a tap of their own on the trunk and let
+the balance step delay that subtree only to 0.40 ns ahead of the latest
+register subtree. An SRAM input holds 0.40 ns after its clock at the fast
+corner, where a pin register's clock-to-output is about 0.12 ns, and the
+read data leaves 5.3 ns after the clock at the slow corner, so an early
+macro clock serves both sides of the pin registers. On F0's placement it
+failed:
+
+==============================  =================  =================
+Figure (global route)           F0                 F0c
+==============================  =================  =================
+Macro clock arrival, slow       2.621 to 2.710 ns  1.832 to 2.576 ns
+Skew, slow                      0.463 ns           1.157 ns
+Insertion, slow                 2.935 ns           2.990 ns
+Hold buffers after the tree     585                987
+WNS, TNS after repair           -2.50, -194 ns     -2.94, -418 ns
+Hold after repair, fast         +0.039 ns          -0.304 ns
+==============================  =================  =================
+
+One tap for macros spread over the whole L builds a tree whose ends differ
+by 0.74 ns, so the skew limit fails, and on main's RTL the logic into the
+macro inputs loses what the early clock takes. The change is not in the
+flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
+does not leave room for without a second trunk level.
+
+6 Not run or open
+=================
+
+* No trial of this record was routed in detail, since none reached a
+  global-route WNS of -0.35 ns.
+* The diodes at the trunk nets' loads (global route stage) are not yet
+  tested on a detailed route.
