@@ -188,25 +188,15 @@ module dve_cache_probe
   // Tag macros, one copy per bank
   // ---------------------------------------------------------------------------
 
-  // Port B registers stand apart for each copy. A write word holds the same
-  // half twice, and the mask has four groups: the tag field and the stamp
-  // with the epoch, of each way.
+  // The port B enable and address registers stand apart for each copy, and
+  // the data and mask registers for each facing pair (u_tag0 with u_tag1,
+  // u_tag2 with u_tag3), one register per pin.
   logic [3:0][31:0]  tag_dout;
   logic [3:0][31:0]  tag_pin;
   logic [3:0]        tag_b_write_pin;
   logic [3:0][7:0]   tag_b_address_pin;
-  tag_half_t [3:0]   tag_b_data_pin;
-  logic [3:0][3:0]   tag_b_mask_pin;
-  logic [3:0][31:0]  tag_b_wdata;
-  logic [3:0][31:0]  tag_b_wmask;
-
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      tag_b_wdata[m] = {tag_b_data_pin[m], tag_b_data_pin[m]};
-      tag_b_wmask[m] = {{4{tag_b_mask_pin[m][3]}}, {12{tag_b_mask_pin[m][2]}},
-                        {4{tag_b_mask_pin[m][1]}}, {12{tag_b_mask_pin[m][0]}}};
-    end
-  end
+  logic [1:0][31:0]  tag_b_data_pin;
+  logic [1:0][31:0]  tag_b_mask_pin;
 
   dve_sram_2p_256x32 u_tag0 (
     .clk     (clk),
@@ -220,8 +210,8 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[0]),
     .b_addr  (tag_b_address_pin[0]),
-    .b_wdata (tag_b_wdata[0]),
-    .b_wmask (tag_b_wmask[0]),
+    .b_wdata (tag_b_data_pin[0]),
+    .b_wmask (tag_b_mask_pin[0]),
     .b_rdata ()
   );
 
@@ -237,8 +227,8 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[1]),
     .b_addr  (tag_b_address_pin[1]),
-    .b_wdata (tag_b_wdata[1]),
-    .b_wmask (tag_b_wmask[1]),
+    .b_wdata (tag_b_data_pin[0]),
+    .b_wmask (tag_b_mask_pin[0]),
     .b_rdata ()
   );
 
@@ -254,8 +244,8 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[2]),
     .b_addr  (tag_b_address_pin[2]),
-    .b_wdata (tag_b_wdata[2]),
-    .b_wmask (tag_b_wmask[2]),
+    .b_wdata (tag_b_data_pin[1]),
+    .b_wmask (tag_b_mask_pin[1]),
     .b_rdata ()
   );
 
@@ -271,8 +261,8 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[3]),
     .b_addr  (tag_b_address_pin[3]),
-    .b_wdata (tag_b_wdata[3]),
-    .b_wmask (tag_b_wmask[3]),
+    .b_wdata (tag_b_data_pin[1]),
+    .b_wmask (tag_b_mask_pin[1]),
     .b_rdata ()
   );
 
@@ -367,21 +357,46 @@ module dve_cache_probe
     assign tag_b_write_pin[m] = tag_b_write_pin_copy;
   end
 
+  // A write word holds the same half twice, and the mask has four groups:
+  // the tag field and the stamp with the epoch, of each way
+  tag_half_t   tag_b_half;
+  logic [3:0]  tag_b_groups;
+  logic [31:0] tag_b_mask;
+
+  always_comb begin
+    if (reset_sweep) begin
+      tag_b_half   = INVALID_HALF;
+      tag_b_groups = 4'b1111;
+    end else if (sweep_next) begin
+      tag_b_half   = INVALID_HALF;
+      tag_b_groups = 4'b0101;
+    end else begin
+      tag_b_half   = tag_head.half;
+      tag_b_groups = tag_head.way ? 4'b1100 : 4'b0011;
+    end
+    tag_b_mask = {{4{tag_b_groups[3]}}, {12{tag_b_groups[2]}},
+                  {4{tag_b_groups[1]}}, {12{tag_b_groups[0]}}};
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (reset_sweep) begin
         tag_b_address_pin[m] <= sweep_set;
-        tag_b_data_pin[m]    <= INVALID_HALF;
-        tag_b_mask_pin[m]    <= 4'b1111;
       end else if (sweep_next) begin
         tag_b_address_pin[m] <= sweep_set_next;
-        tag_b_data_pin[m]    <= INVALID_HALF;
-        tag_b_mask_pin[m]    <= 4'b0101;
       end else begin
         tag_b_address_pin[m] <= tag_head.set;
-        tag_b_data_pin[m]    <= tag_head.half;
-        tag_b_mask_pin[m]    <= tag_head.way ? 4'b1100 : 4'b0011;
       end
+    end
+    tag_b_data_pin <= {2{tag_b_half, tag_b_half}};
+  end
+
+  // Each mask bit is loaded in a procedure of its own, because synthesis
+  // keeps one bit of a register whose top bits are loaded alike.
+  for (genvar k = 0; k < 32; k++) begin : gen_tag_b_mask
+    always_ff @(posedge clk) begin
+      tag_b_mask_pin[0][k] <= tag_b_mask[k];
+      tag_b_mask_pin[1][k] <= tag_b_mask[k];
     end
   end
 

@@ -148,10 +148,13 @@ module dve_cache_store
   // Store macros
   // ---------------------------------------------------------------------------
 
-  // Each macro has its own pin registers
+  // Each macro has its own pin registers. The direct path and the bypass
+  // take the record from a copy, so that the data registers drive the pins
+  // alone.
   logic [1:0]       store_write_pin;
   logic [1:0][7:0]  store_write_address_pin;
   logic [1:0][31:0] store_data_pin;
+  record_t          written_record;
   logic [1:0]       store_read_pin;
   logic [1:0][7:0]  store_read_address_pin;
   logic [31:0]      low_dout;
@@ -183,6 +186,7 @@ module dve_cache_store
     store_write_address_pin <= {2{write_ptr[7:0]}};
     store_read_address_pin  <= {2{read_ptr_next[7:0]}};
     store_data_pin          <= record;
+    written_record          <= record;
   end
 
   dve_sram_2p_256x32 u_store_lo (
@@ -248,7 +252,7 @@ module dve_cache_store
 
   always_ff @(posedge clk) begin
     written_slot   <= write_ptr[7:0];
-    bypass_record1 <= store_data_pin;
+    bypass_record1 <= written_record;
     bypass_record2 <= bypass_record1;
   end
 
@@ -271,7 +275,7 @@ module dve_cache_store
 
   always_comb begin
     if (direct) begin
-      pin_record = store_data_pin;
+      pin_record = written_record;
     end else if (bypass_stage2) begin
       pin_record = bypass_record2;
     end else begin
