@@ -771,10 +771,17 @@ that case no clock power.
 Every other macro input is driven by a register beside the pins, with no
 logic in between, or tied to a constant, so that a net from logic elsewhere
 in the block meets a register with a whole cycle for its wire. A register
-may drive several pins of one macro (the two halves of a tag word) or the
-same pin of the two macros of a facing pair (the fill data of a bank).
-Table 5.2 gives the registers, under u_cache, for bank b, way w and store
-half h (m = 0 for lo, 1 for hi).
+drives one pin of one macro, or the same pin of the two macros of a facing
+pair, and nothing else. The pins of bit k and bit k + 16 lie in different
+halves of the 702.83 um pin edge, and a bit mask group spans up to 12 pins,
+so a register that drove several of them could stand beside none. The
+placement stage holds only a register that drives macro inputs alone. Logic
+that needs a value held at the pins therefore reads its own copy, and the
+direct store path and the store bypass take the record from written_record
+beside store_data_pin. Table 5.2 gives the registers, under u_cache, for
+bank b, way w, store half h (m = 0 for lo, 1 for hi) and tag pair p (0 for
+u_tag0 and u_tag1, 1 for u_tag2 and u_tag3). A register of a pair drives the
+pin of both macros.
 
 ==================  ===========================  ====================================================
 Port                Pins                         Registers
@@ -783,8 +790,8 @@ u_tag<b> A          A_REN, A_ADDR                u_probe.tag_a_read_pin[b],
                                                  u_probe.tag_a_address_pin[b]
 u_tag<b> B          B_WEN, B_ADDR, B_DIN, B_BM   u_probe.gen_tag_b_write[b].tag_b_write_pin_copy,
                                                  u_probe.tag_b_address_pin[b],
-                                                 u_probe.tag_b_data_pin[b] (both halves),
-                                                 u_probe.tag_b_mask_pin[b] (four groups)
+                                                 u_probe.tag_b_data_pin[p] (pair, a bit per pin),
+                                                 u_probe.tag_b_mask_pin[p] (pair, a bit per pin)
 u_store_<h> A       A_WEN, A_ADDR, A_DIN         u_store.gen_enable_pin[m].store_write_pin_copy,
                                                  u_store.store_write_address_pin[m],
                                                  u_store.store_data_pin[m]
@@ -792,7 +799,7 @@ u_store_<h> B       B_REN, B_ADDR                u_store.gen_enable_pin[m].store
                                                  u_store.store_read_address_pin[m]
 u_data<b>_<w> A     A_WEN, A_ADDR, A_DIN         u_texel_read.data_fill_write_pin[b][w],
                                                  u_texel_read.data_fill_address_pin[b][w],
-                                                 u_texel_read.data_fill_data_pin[b] (both ways,
+                                                 u_texel_read.data_fill_data_pin[b] (pair,
                                                  bit 30 of A_DIN tied to 0)
 u_data<b>_<w> B     B_REN, B_ADDR                u_texel_read.data_read_pin[b][w],
                                                  u_texel_read.data_address_pin[b][w]
@@ -805,11 +812,13 @@ and the BIST inputs. The registers are kept apart and named through
 synthesis, so that sign-off's rtl check pairs each with its RTL register.
 The enables that several macros share stand in separate registers, because
 synthesis reads equal bits of one register as a sign extension and keeps
-one. The tag read address registers load the sets of the pixel that will
-stand in the issue stage in every cycle, read or not, so that only A_REN
-waits for the elision compare. The project's macro pin check lists the
-driver of every macro input in the synthesized netlist and fails on any pin
-behind logic.
+one. For the same reason each bit of the tag write mask is loaded in a
+procedure of its own. The tag read address registers load the sets of the
+pixel that will stand in the issue stage in every cycle, read or not, so
+that only A_REN waits for the elision compare. The project's macro pin check
+lists the driver of every macro input in the synthesized netlist. It fails
+on any pin behind logic, on a register that drives two pins of one macro or
+pins of two pairs, and on a pin register that also drives logic.
 
 Every macro output is captured by a register placed at the macro pins, with
 no logic in between. The read takes about 5.3 ns of the 7.042 ns period at
@@ -1208,6 +1217,15 @@ No.   Change                                  Reason                            
       2, 4.2 to 4.8, 4.10 and 5).             the tag queue count, 13.4 ns in about   endpoints before). The synthesis
                                               70 cells against the 7.042 ns period.   gives 89,040 cells and 10,054 flops,
                                                                                       against 88,278 and 9,998 before.
+3     Every SRAM input pin has a register     Placement trial F2 of change 1 left     The all-hit latency stays at 42 cycles
+      that drives that pin alone, or the      229 pins more than 100 um from their    (bench run hit_latency), and the worst
+      same pin of the facing macro of its     registers. A tag write data register    workload line at 0.598 pixel per clock
+      pair. The tag write data and mask of    drove bit k and bit k + 16, which lie   (bench run workload). The macro pin
+      each tag pair have a register per pin,  in different halves of the pin edge, a  check passes on the flow's synthesis,
+      and the direct store path and the       mask register drove 4 or 12 pins, and   which gives 89,272 cells and 10,159
+      store bypass read a copy of the store   the store data registers also fed       flops, against 89,040 and 10,054
+      data registers (section 5).             logic, so placement did not hold them   before. No placement trial has been
+                                              at the pins.                            run on it.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
