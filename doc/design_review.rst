@@ -13,6 +13,9 @@ Murphi models of the cache protocol added their own findings (section 4).
 The cycle-level throughput model showed that the planned victim protection
 misses the sustained rate (section 5). The revision that follows from it
 changes the cache, and it needs the same review before its RTL is frozen.
+The later change that adds texel levels and holds the epochs in flip-flops
+was reviewed before its RTL by a reviewer given only the requirements and
+the changed specification (section 6).
 
 Severity is serious where the case hangs the pipeline, loses or corrupts a
 pixel or a register value, or misses a target of the specification, and
@@ -331,3 +334,212 @@ checked. It still does not meet 0.92 on every line. Line 810 of the
 workload runs at 0.613, and the worst lines of the tilted, oblique and
 sideways frames at 0.845, 0.615 and 0.580. Vectors without the epoch were
 rejected, because they drop the worst line of the workload to 0.085.
+
+6 Texel levels and flip-flop epochs
+===================================
+
+The change adds a level per pixel, chosen along the raster line with
+hysteresis, names a cache line by its level and block, and moves the epoch
+of each way from the tag word into flip-flops with 16-pixel epochs. It was
+read against the requirements with concrete pixel sequences, coordinates,
+levels, sets, epochs and fill timings. Table 6.1 lists the findings.
+
+.. list-table:: Findings on texel levels and flip-flop epochs
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Section 10.2 of the specification still states that both Murphi
+       models pass with the design as specified, but it describes the
+       frozen cache, whose epochs sit in the tag word and are refreshed by
+       tag writes, and it leaves out the aliasing of a 3-bit epoch. In the
+       changed cache a hit writes no tag, the epochs are flip-flops written
+       one edge after the pass and brought to the lookup by the registered
+       marks and the second lookup copy, an epoch is 16 pixels in 5 bits,
+       and the match and the forwarding compare the level, so one block
+       can take both ways of a set at two levels. Section 10.2 shows no
+       model check of any of this, and the requirements ask for the check
+       before the RTL is written.
+     - serious
+     - Give the pipeline model the epoch array with its write one edge
+       after the pass, the registered epochs applied by the lookup and the
+       epochs of the pixel ahead in the second copy, and the level in the
+       match and in the forwarding, with the modelled block requested at
+       two levels. Run both models again and bring section 10.2 to the
+       result and to what the models leave out.
+     - Murphi pipeline model with flip-flop epochs and levels (to be
+       written), with seeded faults that drop the registered epochs from
+       the lookup and the level from the match
+   * - L2
+     - A vertical edge in the source between columns 99 and 100 crosses
+       half height at u = 99.5 at level 0. A level-L texel averages source
+       columns 2^L u to 2^L u + 2^L - 1, but uL = ub >> L samples it as if
+       it stood at column 2^L u, so the same edge crosses at 99.0 at level
+       1, 98.0 at level 2 and 96.0 at level 3. The picture moves by
+       (2^L - 1) / 2 source texels towards lower u and v, which at level 3
+       is 1.1 pixels at the step of 3.2 texels per pixel where that level
+       still holds. Where the level changes between spans or between
+       neighbouring lines, edges step by 0.5 to 0.63 pixel, and the steps
+       move with the sphere.
+     - minor
+     - Centre the levels in the third address cycle, with
+       uL = ((ub - 8 (2^L - 1)) mod 16W) >> L and
+       vL = min(max(vb - 8 (2^L - 1), 0) >> L, 16 (H_L - 1)). The same
+       edge then crosses at 99.5 at every level. The model and section 3.6
+       change together.
+     - model test levels_registration (to be written), one edge at every
+       level
+   * - L3
+     - With width4 = 1 (W = 4), u_scale = 0xFFFF and u_offset = 0, which
+       section 3.6 allows and computes exactly, ub runs up to 65,470 after
+       its one subtraction. On a globe of radius 200 pixels seen from its
+       equator the step at the centre line is about S = 350 after the
+       short-way correction, so the level rises to 2, and pixels ask for
+       level-2 blocks up to bu = 511 where W_2 = 4. Level-2 texel 1022 is
+       the mean of level-1 columns 2044 and 2045, which one subtraction of
+       W_1 = 4 leaves far outside level 1, so the interface description
+       gives it no value. The testbench's frame store and the reference
+       model can then fill these blocks differently.
+     - minor
+     - Define a texel of every level at any column as the texel at that
+       column modulo the level's width, and read level L - 1 the same way
+       in the decimation. Otherwise make the mapping limits of section 3.6
+       register constraints that the bench keeps to.
+     - bench case levels_wide_scale (to be written), u_scale = 0xFFFF over
+       a texture of width4 = 1 on a globe of radius 200
+   * - L4
+     - A frame whose last pixels all hit ends with eof, and sof follows at
+       once at a coordinate outside the sphere with no commit pending. The
+       sof coordinate is taken, waits for the drain and the 256-cycle
+       end-of-frame sweep with no fill outstanding, and makes no fill
+       request, so section 2 counts it as all-hit and says it takes 44
+       cycles, although it takes more than 300. A pixel taken while
+       pix_ready is low also counts. With the latency at the limit, a
+       bench that reports the largest figure over these pixels shows a
+       miss, and one that reports the smallest can hide a real one.
+     - minor
+     - Define the all-hit latency over pixels whose coordinate bypasses
+       the input queue and during whose passage no fill is outstanding, no
+       sweep runs and pix_ready stays high. State that every such pixel
+       takes exactly 44 cycles, and let hit_latency report the largest.
+     - bench run hit_latency, with an exact check on every such pixel (to
+       be written)
+   * - L5
+     - A level-0 pixel and a level-1 pixel that both miss on block
+       (bu, bv) = (5, 5) make two fill requests with the same
+       fill_req_addr and different fill_req_level, outstanding together in
+       the two ways of one set. Table 4.1 of the interface description
+       covers one block of one level only, its row for fill_req_ready low
+       holds addr and tag stable but not the level, and its third-block row
+       does not say that the same block at a third level is a third line. A
+       controller written from the table can merge the two requests, and a
+       bench written from it need not check the level.
+     - minor
+     - Add a row for one block at two levels (two requests with one
+       address, each answered under its own tag and both counted in FILLS),
+       name fill_req_level in the row for fill_req_ready low, and speak of a
+       third line of one set.
+     - bench case levels_same_block (to be written); a port assertion that
+       addr, level and tag hold while fill_req_valid is high and
+       fill_req_ready low
+   * - L6
+     - Section 6.5 still has the reset sweep write epoch 0 into the tag
+       words, where section 4.11 writes level 0, and does not say that the
+       epoch array keeps its contents through a core reset. Decision 10 of
+       section 10.2 gives the epoch written by the reset sweep as its
+       reason. Section 6.4 gives about 49 cycles from an eof coordinate to
+       FRAMES and section 6.2 gives 747 or 748 flops per clk chain, both
+       measured before the extra address cycle and the 2560 epoch flops,
+       which alone take a chain to about 1,110.
+     - minor
+     - Bring sections 6.2, 6.4, 6.5 and 10.2 to the changed design, and
+       mark the figures that wait for a run of the changed RTL.
+     - bench reset runs (FRAMES timing) and the scan shift simulation
+       (chain lengths), on the changed RTL
+   * - L7
+     - The 2560 epoch flops each need a load multiplexer, and each quarter
+       needs two 64-input read multiplexers of 5 bits. At the kit's Liberty
+       areas (sg13g2_sdfrbpq_1 63.5 um2, sg13g2_mux2_1 18.1 um2,
+       sg13g2_mux4_1 38.1 um2) that is about 0.24 mm2, which takes the L of
+       the frozen outline from 53.0% (table 7.6, run P13's placed cells
+       and the macros) to about 57.6%, within half a point of the 58% that
+       the floorplan check accepts. Section 7.7 states no area, and
+       sections 7.1 and 7.6 still derive the outline without it.
+     - minor
+     - Give the added area and the utilization of the L in section 7.7
+       from a synthesis of the changed RTL, and state whether the frozen
+       outline holds.
+     - floorplan check in CI, on the first placement of the changed RTL
+   * - L8
+     - fill_req_level adds two output pins on the notch edge, where the
+       frame-store controller abuts. Table 7.4 keeps the span of y 1670.37
+       to 1777.88 um set for the 32 pins of the frozen fill_req group, and
+       the pin order written for the controller is unchanged, although the
+       frozen outline is meant to keep the coordinates of every pin.
+     - minor
+     - Place fill_req_level in the fill_req group, give the new span in
+       table 7.4 and change the pin order in the integration notes.
+     - floorplan check of pin sides and layers in CI; the pin order itself
+       is not covered yet
+   * - L9
+     - Row S2 leaves small spheres to the frame-store controller, which
+       must supply a reduced source beyond a centre-line step of 0.59
+       texels per pixel. The level rule keeps level 0 up to a step of 1.0
+       and lets every level run between 0.4 and 1.0 of its own texels per
+       pixel. A globe of radius 340 pixels seen from its equator, over a
+       1920-texel turn (0.90 at the centre line), stays at level 0, where
+       S2 puts the line below 0.92. The change does not say whether S2's
+       rule still binds the controller, and taking the refresh writes off
+       port B may have moved the 0.59 bound.
+     - minor
+     - Run the small-sphere case of the throughput model with levels at
+       centre-line steps of 0.6 to 1.0. Then lower the rise threshold of
+       section 3.6 to the step that holds 0.92, or keep S2's rule in the
+       integration notes, and state which.
+     - throughput model, small sphere with levels (not run); bench run
+       small_sphere
+
+The following cases were worked through the changed rules and were handled
+correctly.
+
+* The units of table 2.1 add up to 44 cycles at N = 10, as tables 2.1 and
+  2.2 state, and no hit waits on the tag write queue any longer.
+* The level rises above 1.0, 2.0 and 4.0 source texels per pixel and falls
+  below 0.8, 1.6 and 3.2. A rise and a fall can never both apply, a jump of
+  several levels in one decision is well defined, and boundary steps (S =
+  128 at level 0) keep the level.
+* A step across the longitude seam (ub from 16W - 10 to 30) is corrected to
+  the short one.
+* For every width4 and height4, uL stays below 16 W_L, u1 and v1 stay
+  inside the level, one subtraction of W_(L-1) suffices for every column
+  that the decimation reads inside a level, bv stays below 768, and the
+  columns and rows of a quad differ in their block's low bit across the
+  wrap. With W = 20, levels 1 and 2 stay continuous across the seam,
+  although W_L 2^L exceeds W.
+* A span start whose step cannot be measured leaves no trace at the output,
+  because the inside coordinates of a line form one run and the level is 0
+  from sol to the first measured span.
+* A way needed by a pixel of the window always has its bit set and its
+  epoch in the window. A marked way is at most 31 epochs old, and a window
+  of 256 pixels, or 257 with a late retirement, spans at most 17 epochs, so
+  the 5-bit epochs cannot alias. A way with no bit set was last used
+  before every pixel of the window. The victim order (epoch - E) mod 32 is
+  unambiguous under a set bit.
+* Epochs of the pixel in the compare stage, of a pixel that passed one edge
+  earlier and of one already written reach the lookup by the second copy,
+  the registered epochs and the array, also while the pixel ahead stalls.
+* Three pixels of one epoch on three blocks of one set stall and resume once
+  the pixels ahead retire (R1). Two pixels missing on one block of one level
+  make one fill, and one block at two levels takes two ways.
+* The invalid code matches no line whatever its level field, the frame
+  sweep keeps stamps and levels under the bit mask, the reset sweep writes
+  level 0, and the record keeps the level in bits 31 and 63, which are bit
+  31 of each store macro.
+* The epoch array without reset is read only under a vector bit, which
+  both sweeps clear, so neither a random start state nor the epochs of an
+  earlier frame can protect or choose a way.
