@@ -18,9 +18,12 @@ module dve_cache_store
 
   output logic        entry_valid,
   output read_entry_t entry,
+  output logic        entry_valid_next,
+  output read_entry_t entry_next,
   input  logic        entry_issue,
   input  logic        entry_free,
-  input  logic        entry_rewind
+  input  logic        entry_rewind,
+  input  logic        replay_next
 );
 
   // ---------------------------------------------------------------------------
@@ -32,13 +35,29 @@ module dve_cache_store
   // has no room, which happens only while the head replays. The slot at the
   // write pointer is written in every cycle that write is high, and commit
   // moves the pointer on.
+  //
+  // Both ports take their accesses from registers beside the pins. A write
+  // reaches the macro one edge after it is decided. A read is decided one
+  // cycle ahead, from the state after the edge, so that a record can still
+  // be read at the edge after its commit. That is the edge of its last
+  // write, and such a read takes the record from the write registers.
+  //
+  // A record committed to an empty store, with room in the record buffer,
+  // is not read at all. It goes from the write registers straight into the
+  // buffer at the next edge, two edges before a read could deliver it, and
+  // its macro write is never read.
   logic [8:0]  write_ptr;
   logic [8:0]  commit_ptr;
   logic [8:0]  read_ptr;
+  logic [8:0]  write_ptr_next;
+  logic [8:0]  read_ptr_next;
   logic [8:0]  count;
   logic [8:0]  count_after_read;
 
   logic        read;
+  logic        read_next;
+  logic        direct;
+  logic        direct_next;
   logic        read_stage1;
   logic        read_stage2;
   logic [8:0]  read_ptr1;
@@ -49,37 +68,74 @@ module dve_cache_store
   logic [1:0]  buffer_head;
   logic [1:0]  buffer_count;
   logic [1:0]  buffer_issued;
-  logic [1:0]  unissued;
-  logic [2:0]  pending;
+  logic [1:0]  count_next;
+  logic [1:0]  issued_next;
+  logic [1:0]  issue_index_next;
+  logic        entry_issue_next;
+  logic [1:0]  unissued_next;
+  logic [2:0]  pending_next;
 
-  assign unissued         = buffer_count - buffer_issued - 2'(entry_issue);
-  assign pending          = 3'(unissued) + 3'(read_stage1) + 3'(read_stage2);
-  assign read             = read_ptr != write_ptr && pending < 3'd3;
-  assign accept           = read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3;
+  function automatic logic [1:0] wrap3(input logic [2:0] index);
+    return (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
+  endfunction
+
+  assign accept           = direct || (read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3);
   assign drop             = read_stage2 && read_ptr2 == commit_ptr && buffer_count == 2'd3;
   assign count_after_read = count - 9'(accept);
+
+  // State after the edge. The texel read issues the head entry in the next
+  // cycle unless it replays then. commit comes late from the compare, so
+  // the read is formed for either outcome and commit selects one.
+  //
+  // The hit decision frees and rewinds late. A freed entry moves the head
+  // and the issued count alike, and a rewind always starts a replay, in
+  // which the texel read takes no entry. The entry to issue next is
+  // therefore formed from the registered pointers alone, as if there were
+  // no rewind.
+  logic [8:0]  read_ptr_kept;
+  logic        direct_room;
+  logic        read_if_held;
+  logic        read_if_commit;
+
+  always_comb begin
+    write_ptr_next   = commit ? write_ptr + 9'd1 : write_ptr;
+    count_next       = buffer_count + 2'(accept) - 2'(entry_free);
+    direct_room      = count_after_read == 9'd0 && count_next != 2'd3;
+    direct_next      = commit && direct_room;
+    read_ptr_kept    = drop ? commit_ptr : read_ptr + 9'(read);
+    read_ptr_next    = direct_next ? write_ptr_next : read_ptr_kept;
+    issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
+    issue_index_next = wrap3(3'(buffer_head) + 3'(buffer_issued) + 3'(entry_issue));
+    entry_valid_next = 3'(buffer_issued) + 3'(entry_issue) != 3'(buffer_count) + 3'(accept);
+    entry_issue_next = ~replay_next & entry_valid_next;
+    unissued_next    = count_next - issued_next - 2'(entry_issue_next);
+    pending_next     = 3'(unissued_next) + 3'(read) + 3'(read_stage1);
+    read_if_held     = read_ptr_kept != write_ptr && pending_next < 3'd3;
+    read_if_commit   = read_ptr_kept != write_ptr + 9'd1 && pending_next < 3'd3 && !direct_room;
+    read_next        = commit ? read_if_commit : read_if_held;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr   <= '0;
       commit_ptr  <= '0;
       read_ptr    <= '0;
+      read        <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
+      direct      <= 1'b0;
       count       <= '0;
       full        <= 1'b0;
     end else begin
       count       <= commit ? count_after_read + 9'd1 : count_after_read;
-      write_ptr   <= commit ? write_ptr + 9'd1 : write_ptr;
+      write_ptr   <= write_ptr_next;
       commit_ptr  <= commit_ptr + 9'(accept);
+      read_ptr    <= read_ptr_next;
+      read        <= read_next;
       read_stage1 <= read;
       read_stage2 <= read_stage1;
+      direct      <= direct_next;
       full        <= commit ? count_after_read >= 9'(STORE_ADMIT - 1) : count_after_read >= 9'(STORE_ADMIT);
-      if (drop) begin
-        read_ptr <= commit_ptr;
-      end else begin
-        read_ptr <= read_ptr + 9'(read);
-      end
     end
   end
 
@@ -92,23 +148,59 @@ module dve_cache_store
   // Store macros
   // ---------------------------------------------------------------------------
 
-  logic [31:0] low_dout;
-  logic [31:0] high_dout;
-  logic [31:0] low_pin;
-  logic [31:0] high_pin;
+  // Each macro has its own pin registers. The direct path and the bypass
+  // take the record from a copy, so that the data registers drive the pins
+  // alone.
+  logic [1:0]       store_write_pin;
+  logic [1:0][7:0]  store_write_address_pin;
+  logic [1:0][31:0] store_data_pin;
+  record_t          written_record;
+  logic [1:0]       store_read_pin;
+  logic [1:0][7:0]  store_read_address_pin;
+  logic [31:0]      low_dout;
+  logic [31:0]      high_dout;
+  logic [31:0]      low_pin;
+  logic [31:0]      high_pin;
+
+  // The enables stand in separate registers, because synthesis reads equal
+  // bits of one register as a sign extension and keeps only one.
+  for (genvar m = 0; m < 2; m++) begin : gen_enable_pin
+    logic store_write_pin_copy;
+    logic store_read_pin_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        store_write_pin_copy <= 1'b0;
+        store_read_pin_copy  <= 1'b0;
+      end else begin
+        store_write_pin_copy <= write;
+        store_read_pin_copy  <= read_next;
+      end
+    end
+
+    assign store_write_pin[m] = store_write_pin_copy;
+    assign store_read_pin[m]  = store_read_pin_copy;
+  end
+
+  always_ff @(posedge clk) begin
+    store_write_address_pin <= {2{write_ptr[7:0]}};
+    store_read_address_pin  <= {2{read_ptr_next[7:0]}};
+    store_data_pin          <= record;
+    written_record          <= record;
+  end
 
   dve_sram_2p_256x32 u_store_lo (
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (write),
-    .a_addr  (write_ptr[7:0]),
-    .a_wdata (record[31:0]),
+    .a_write (store_write_pin[0]),
+    .a_addr  (store_write_address_pin[0]),
+    .a_wdata (store_data_pin[0]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (read),
+    .b_read  (store_read_pin[0]),
     .b_write (1'b0),
-    .b_addr  (read_ptr[7:0]),
+    .b_addr  (store_read_address_pin[0]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (low_dout)
@@ -118,14 +210,14 @@ module dve_cache_store
     .clk     (clk),
     .scan_en (scan_en),
     .a_read  (1'b0),
-    .a_write (write),
-    .a_addr  (write_ptr[7:0]),
-    .a_wdata (record[63:32]),
+    .a_write (store_write_pin[1]),
+    .a_addr  (store_write_address_pin[1]),
+    .a_wdata (store_data_pin[1]),
     .a_wmask (32'hFFFF_FFFF),
     .a_rdata (),
-    .b_read  (read),
+    .b_read  (store_read_pin[1]),
     .b_write (1'b0),
-    .b_addr  (read_ptr[7:0]),
+    .b_addr  (store_read_address_pin[1]),
     .b_wdata (32'd0),
     .b_wmask (32'd0),
     .b_rdata (high_dout)
@@ -134,6 +226,34 @@ module dve_cache_store
   always_ff @(posedge clk) begin
     low_pin  <= low_dout;
     high_pin <= high_dout;
+  end
+
+  // Bypass of a read that meets the write of its slot. The macro gives no
+  // defined data there, so the record is taken from the write registers and
+  // kept beside the pin registers until they hold the read.
+  logic        written;
+  logic [7:0]  written_slot;
+  logic        bypass_stage1;
+  logic        bypass_stage2;
+  record_t     bypass_record1;
+  record_t     bypass_record2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written       <= 1'b0;
+      bypass_stage1 <= 1'b0;
+      bypass_stage2 <= 1'b0;
+    end else begin
+      written       <= write;
+      bypass_stage1 <= read && written && read_ptr[7:0] == written_slot;
+      bypass_stage2 <= bypass_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_slot   <= write_ptr[7:0];
+    bypass_record1 <= written_record;
+    bypass_record2 <= bypass_record1;
   end
 
   // ---------------------------------------------------------------------------
@@ -154,7 +274,13 @@ module dve_cache_store
   read_entry_t      new_entry;
 
   always_comb begin
-    pin_record              = {high_pin, low_pin};
+    if (direct) begin
+      pin_record = written_record;
+    end else if (bypass_stage2) begin
+      pin_record = bypass_record2;
+    end else begin
+      pin_record = {high_pin, low_pin};
+    end
     pin_blocks              = quad_blocks(pin_record.u0, pin_record.v0, last_column, last_row);
     new_entry.way           = pin_record.way;
     new_entry.stamp         = pin_record.stamp;
@@ -170,10 +296,6 @@ module dve_cache_store
       new_entry.set[b] = set_of(pin_blocks[b][9:0], pin_blocks[b][19:10]);
     end
   end
-
-  function automatic logic [1:0] wrap3(input logic [2:0] index);
-    return (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
-  endfunction
 
   logic [1:0]  load_index;
   logic [1:0]  issue_index;
@@ -220,6 +342,16 @@ module dve_cache_store
     end
   end
 
+  // Head entry after the edge, from which the texel read sets up the data
+  // macros' read registers one cycle ahead
+  always_comb begin
+    if (accept && load_index == issue_index_next) begin
+      entry_next = new_entry;
+    end else begin
+      entry_next = entries[issue_index_next];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------------
@@ -227,8 +359,13 @@ module dve_cache_store
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(commit && full));
+      assert (!(direct && (buffer_count == 2'd3 || (read_stage2 && read_ptr2 == commit_ptr))));
       assert (!(commit && !write));
       assert (!(write && read && write_ptr[7:0] == read_ptr[7:0]));
+
+      // the registered read is the one that the pointers and the buffer
+      // room ask for in this cycle
+      assert (read == (read_ptr != write_ptr && 3'(2'(buffer_count - buffer_issued - 2'(entry_issue))) + 3'(read_stage1) + 3'(read_stage2) < 3'd3));
       assert (!(entry_issue && !entry_valid));
       assert (!(entry_free && buffer_issued == 2'd0));
       assert (!(entry_rewind && entry_free));
