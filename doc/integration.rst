@@ -409,11 +409,13 @@ RTL match                       1,765 registers differ and 497 are unpartnered, 
 Four-state reset                R4's final netlist not simulated                            R4
 ECO stage                       stops in the router (DRT-1010), so hold and slew are not    R4
                                 repaired on the routed layout
-Grid EM                         VDD Via4 at 199.8% of the limit at 1.25 times peak. The     R3f
-                                present grid reads 59.2% on a copy of R3f's placement,
-                                and no routed layout of it was checked
-Static drop                     the project's report reads 4.94% at peak against 1.6%,      R3f
-                                where sign-off's ir check passes (also on R4)
+Grid EM                         Metal1 rails beside the bottom taps at 108.3% (VSS) of      R4
+                                the limit at 1.25 times peak on R4's older grid; the
+                                present grid reads 39.0% on F0's placement, and no routed
+                                layout of it was checked
+Static drop                     1.41% at 1.25 times peak against 2% (sign-off's ir check    R4
+                                1.12% at peak); 1.05% on F0's placement with the present
+                                grid
 Throughput                      line 810 at 0.616 pixel per clock against 0.92              model
 Size                            87,194 cells after synthesis against the planned 31,000,    synthesis
                                 within the size check's bar
