@@ -185,29 +185,38 @@ foreach {net_name x} $tap_x {
 foreach shape $tap_vias { odb::dbSBox_destroy $shape }
 puts "[llength $tap_vias] SRAM via arrays removed from the tap straps over [llength $feed_macros] macros"
 
-# TopVia1 array of a feed strap, 0.42 um cuts at 0.84 um pitch enclosed by
-# at least 0.42 um, as pdngen draws them on the SRAM straps
-set cut      0.42
-set columns  [expr {int(($tm1_strap_width - $cut) / (2 * $cut))}]
-set rows     [expr {int(($feed_strap_width - $cut) / (2 * $cut))}]
-set feed_via [odb::dbVia_create $block feed_topvia1]
-set params   [$feed_via getViaParams]
-$params setBottomLayer $metal5
-$params setCutLayer    $topvia1
-$params setTopLayer    $topmetal1
-$params setXCutSize    [dbu $cut]
-$params setYCutSize    [dbu $cut]
-$params setXCutSpacing [dbu $cut]
-$params setYCutSpacing [dbu $cut]
-$params setNumCutCols  $columns
-$params setNumCutRows  $rows
-set x_enclosure [dbu [expr {($tm1_strap_width - (2 * $columns - 1) * $cut) / 2}]]
-set y_enclosure [dbu [expr {($feed_strap_width - (2 * $rows - 1) * $cut) / 2}]]
-$params setXBottomEnclosure $x_enclosure
-$params setYBottomEnclosure $y_enclosure
-$params setXTopEnclosure    $x_enclosure
-$params setYTopEnclosure    $y_enclosure
-$feed_via setViaParams $params
+# TopVia1 array for a Metal5 strap of the given width under a TopMetal1
+# strap, 0.42 um cuts at 0.84 um pitch enclosed by at least 0.42 um, as
+# pdngen draws them on the SRAM straps. A database whose grid was ripped up
+# still holds the vias of the earlier grid.
+proc topvia1_array {name width} {
+  global block tm1_strap_width metal5 topvia1 topmetal1
+  set via [$block findVia $name]
+  if {$via ne "NULL"} { return $via }
+  set cut     0.42
+  set columns [expr {int(($tm1_strap_width - $cut) / (2 * $cut))}]
+  set rows    [expr {int(($width - $cut) / (2 * $cut))}]
+  set via     [odb::dbVia_create $block $name]
+  set params  [$via getViaParams]
+  $params setBottomLayer $metal5
+  $params setCutLayer    $topvia1
+  $params setTopLayer    $topmetal1
+  $params setXCutSize    [dbu $cut]
+  $params setYCutSize    [dbu $cut]
+  $params setXCutSpacing [dbu $cut]
+  $params setYCutSpacing [dbu $cut]
+  $params setNumCutCols  $columns
+  $params setNumCutRows  $rows
+  set x_enclosure [dbu [expr {($tm1_strap_width - (2 * $columns - 1) * $cut) / 2}]]
+  set y_enclosure [dbu [expr {($width - (2 * $rows - 1) * $cut) / 2}]]
+  $params setXBottomEnclosure $x_enclosure
+  $params setYBottomEnclosure $y_enclosure
+  $params setXTopEnclosure    $x_enclosure
+  $params setYTopEnclosure    $y_enclosure
+  $via setViaParams $params
+  return $via
+}
+set feed_via [topvia1_array feed_topvia1 $feed_strap_width]
 
 # Feed straps, one in each gap of the SRAM grid
 set feeds {}
@@ -252,6 +261,141 @@ foreach {net_name x0 x1 y} $feeds {
 puts "[expr {[llength $feeds] / 4}] feed straps over the bottom macros"
 
 # -----------------------------------------------------------------------------
+# Second TopMetal1 straps
+# -----------------------------------------------------------------------------
+
+# The drop is highest at the junction and at the top of LR, 1,450 um from
+# the taps, and most of it lies along the TopMetal1 straps. A second strap
+# of each net, tm1_extra_offset to the right of each strap, doubles their
+# conductance. It joins the Metal5 straps of its net alone, so it adds no
+# stacked via and takes no signal track below Metal5. Straps that would
+# enter the notch are left out.
+set notch_box [list [dbu $notch_x] [dbu $notch_y] [dbu $core_x1] [dbu $core_y1]]
+set extra_straps {}
+
+# The second strap beside a tap strap joins no Metal5 strap within
+# tap_rail_gap of the pad, and no second strap joins the tap band straps.
+# Joined there, it drew the tap current along the Metal5 straps (50.9% of
+# the limit beside the bottom left VDD tap of F0). The SRAM straps over the
+# feed macros stay off the second straps, as off the first ones.
+set band_bottom [dbu [expr {$core_y0 + $tap_band_rows * $row_height}]]
+set band_top    [dbu [expr {$core_y1 - $tap_band_rows * $row_height}]]
+set sram_over_feed {}
+foreach inst $feed_macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5" || [$shape getDY] != [dbu $m5_strap_width]} continue
+        if {[$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} { lappend sram_over_feed [list [$shape xMin] [$shape yMin]] }
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set parents {}
+  set metal5_straps {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$layer eq "TopMetal1" && [$shape getDY] > [$shape getDX] && [$shape getDX] == [dbu $tm1_strap_width]} {
+        lappend parents [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } elseif {$layer eq "Metal5" && [$shape getDX] > [$shape getDY]} {
+        lappend metal5_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach parent $parents {
+    lassign $parent x0 y0 x1 y1
+    set tap_ys {}
+    foreach {tap_net edge tap_x tap_y} [tap_points] {
+      if {$tap_net eq $net_name && [dbu $tap_x] > $x0 && [dbu $tap_x] < $x1} { lappend tap_ys [dbu $tap_y] }
+    }
+    set x0 [expr {$x0 + [dbu $tm1_extra_offset]}]
+    set x1 [expr {$x1 + [dbu $tm1_extra_offset]}]
+    lassign $notch_box nx0 ny0 nx1 ny1
+    if {$x1 > [dbu $core_x1] || ($x1 > $nx0 && $y1 > $ny0)} continue
+    set x [expr {($x0 + $x1) / 2}]
+    set crossings {}
+    foreach strap $metal5_straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 > $x0 || $sx1 < $x1 || $sy0 < $y0 || $sy1 > $y1} continue
+      if {[lsearch -exact $sram_over_feed [list $sx0 $sy0]] >= 0} continue
+      if {$sy1 < $band_bottom || $sy0 > $band_top} continue
+      set near_tap 0
+      foreach tap_y $tap_ys {
+        if {abs(($sy0 + $sy1) / 2 - $tap_y) < [dbu $tap_rail_gap]} { set near_tap 1 }
+      }
+      if {$near_tap} continue
+      lappend crossings [list $sy0 $sy1]
+    }
+
+    # Beyond the last strap of a net the Metal5 straps end short of it.
+    if {![llength $crossings]} continue
+    odb::dbSBox_create $swire $topmetal1 $x0 $y0 $x1 $y1 STRIPE
+    lappend extra_straps [list $net_name $x0 $y0 $x1 $y1]
+    foreach crossing $crossings {
+      lassign $crossing sy0 sy1
+      set height [expr {$sy1 - $sy0}]
+      set via [topvia1_array extra_topvia1_$height [um $height]]
+      odb::dbSBox_create $swire $via $x [expr {($sy0 + $sy1) / 2}] STRIPE
+    }
+  }
+}
+puts "[llength $extra_straps] second TopMetal1 straps"
+
+# -----------------------------------------------------------------------------
+# Rails beside the taps
+# -----------------------------------------------------------------------------
+
+# A tap strap tied to every rail near its pad drives part of the tap current
+# sideways along the rails to the next strap of its net: 0.32 mA, 73% of the
+# limit at 1.25 times peak, beside the middle bottom VDD tap on run F0.
+# Within tap_rail_gap of each pad the tap strap therefore takes no stacked
+# via to the rails, so that the current spreads on Metal5 and TopMetal1, and
+# those rails are fed from the neighbouring straps.
+set tap_gaps [dict create]
+foreach {net_name edge x y} [tap_points] {
+  set x0 [dbu [expr {$x - $tm1_strap_width / 2}]]
+  set x1 [dbu [expr {$x + $tm1_strap_width / 2}]]
+  if {$edge eq "bottom"} {
+    lassign [list [dbu $y] [dbu [expr {$y + $tap_rail_gap}]]] y0 y1
+  } else {
+    lassign [list [dbu [expr {$y - $tap_rail_gap}]] [dbu $y]] y0 y1
+  }
+  set swires [[$block findNet $net_name] getSWires]
+
+  # Rails of the stacks, found by their Via1
+  set rail_ys {}
+  foreach swire $swires {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+      if {[[[$shape getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
+      set center_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set center_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$center_x > $x0 && $center_x < $x1 && $center_y > $y0 && $center_y < $y1} { lappend rail_ys $center_y }
+    }
+  }
+
+  # Every via of those stacks up to TopVia1, and their landing patches
+  set removed {}
+  foreach swire $swires {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {Metal1 TopMetal1}} continue
+      set center_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set center_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$center_x > $x0 && $center_x < $x1 && $center_y in $rail_ys} { lappend removed $shape }
+    }
+  }
+  foreach shape $removed { odb::dbSBox_destroy $shape }
+  foreach rail_y $rail_ys { dict set tap_gaps [list $net_name $x0 $x1 $rail_y] 1 }
+  puts [format "%s tap at (%.2f, %.2f): %d rails without a stacked via to the tap strap" $net_name $x $y [llength $rail_ys]]
+}
+
+# -----------------------------------------------------------------------------
 # Tap pads
 # -----------------------------------------------------------------------------
 
@@ -264,9 +408,11 @@ regexp {LAYER TopVia1\s+TYPE\s+CUT\s*;(.*?)END TopVia1} $lef -> layer_text
 if {![regexp {DCCURRENTDENSITY\s+AVERAGE\s+([0-9.]+)\s*;} $layer_text -> cut_limit]} {
   error "no DCCURRENTDENSITY for TopVia1 in $tech_lef"
 }
-set cuts_needed [expr {int(ceil($tap_current_ma / ($em_fraction * $cut_limit)))}]
-puts [format "TopVia1 limit %.2f mA per cut, %d cuts for %.1f mA at %.0f%%" \
-  $cut_limit $cuts_needed $tap_current_ma [expr {100 * $em_fraction}]]
+foreach {edge current} $tap_current_ma {
+  set cuts_needed($edge) [expr {int(ceil($current / ($em_fraction * $cut_limit)))}]
+  puts [format "TopVia1 limit %.2f mA per cut, %d cuts for %.1f mA at %.0f%% on the %s taps" \
+    $cut_limit $cuts_needed($edge) $current [expr {100 * $em_fraction}] $edge]
+}
 
 # Count the TopVia1 cuts of the via arrays under a pad.
 proc cuts_under {net box} {
@@ -309,9 +455,9 @@ foreach {net_name edge x y} [tap_points] {
   $rect init {*}$box
   set cuts [cuts_under $net $rect]
   puts [format "%-4s %-6s %9.2f %9.2f %5d" $net_name $edge $x $y $cuts]
-  if {$cuts < $cuts_needed} { incr failed }
+  if {$cuts < $cuts_needed($edge)} { incr failed }
 }
-if {$failed} { error "$failed tap pads have fewer than $cuts_needed TopVia1 cuts" }
+if {$failed} { error "$failed tap pads have fewer TopVia1 cuts than their current needs" }
 
 # -----------------------------------------------------------------------------
 # Grid checks
@@ -366,6 +512,7 @@ foreach net_name {VDD VSS} {
   }
   foreach strap $straps {
     lassign $strap sx0 sy0 sx1 sy1
+    if {[list $net_name {*}$strap] in $extra_straps} continue
     set ys {}
     foreach key [dict keys $stacks] {
       lassign $key x y
@@ -377,6 +524,10 @@ foreach net_name {VDD VSS} {
       set found 0
       foreach y $ys {
         if {$y >= $ry0 && $y <= $ry1} { set found 1; break }
+      }
+      foreach key [dict keys $tap_gaps] {
+        lassign $key gap_net gap_x0 gap_x1 gap_y
+        if {$gap_net eq $net_name && $gap_x0 < $sx1 && $gap_x1 > $sx0 && $gap_y >= $ry0 && $gap_y <= $ry1} { set found 1 }
       }
       if {!$found} {
         incr missing
