@@ -80,7 +80,7 @@ puts [format "left edge    %3d pins from %.2f to %.2f um" \
 
 # Fill request pins face the channel of the lower tag pair, where the
 # probe logic and the request registers sit.
-set request [concat fill_req_valid fill_req_ready [bits fill_req_addr*] [bits fill_req_tag*]]
+set request [concat fill_req_valid fill_req_ready [bits fill_req_addr*] [bits fill_req_tag*] [bits fill_req_level*]]
 # Tie cells carry their load's name, so only macros are matched.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -12,7 +12,7 @@ register-keeping synthesis of chain R5 (87,194 cells). F2 takes the
 synthesis of the RTL in which every SRAM input is driven by a register
 (88,278 cells, specification section 7.7). Stages ran with four threads,
 each chain in a build folder of its own (build/flow_f0, flow_f1, flow_f2,
-flow_f0c).
+flow_f3, flow_f0c).
 
 2 Frozen outline, F0
 ====================
@@ -98,7 +98,47 @@ placement stage does not hold them. The RTL therefore needs one register
 for each pin, or for each facing pin pair, and the read set taken from
 registered coordinates. F2 went no further.
 
-5 Macro clock lead, F0c
+5 Probe issue stage, F3
+=======================
+
+F3 takes the RTL with the tag read formed from the address stage's output
+register in a probe issue stage (commit "Form the tag read from the address
+stage's output register", 89,040 cells, before the texel read's next-entry
+change and before one register per pin). The flow is that of F0.
+
+==============================  =================  =================
+Figure                          F2                 F3
+==============================  =================  =================
+Placed WNS before repair        -6.96 ns           -1.17 ns
+Placed WNS, TNS                 -3.68, -292.5 ns   -0.32, -108.6 ns
+Utilization of the L            55.5%              55.3%
+Hold buffers after the tree     -                  1,715
+Tree, repaired                  -                  -1.66 ns
+Global route, before repair     -                  -5.56 ns
+Global route, repaired          -                  -2.21 ns, TNS -404
+Hold after global route, fast   -                  -0.092 ns
+==============================  =================  =================
+
+The probe no longer leads the list. The worst paths at the tree and at
+global route run from the data macros' capture registers through the
+stamp check and hit decision into the texel read's issue entries (-2.21
+ns), which the texel read change that followed F3 shortens, and from the
+probe's hold register to the tag write enables of all four copies (-2.02
+ns), a stall that fans out across both tag channels:
+
+::
+
+    Startpoint: u_cache.u_texel_read.data_pin[191]$_DFF_P_  Endpoint: u_cache.u_texel_read.issue_entry[71]$_DFF_P_   -2.211
+    Startpoint: probe_hold$_DFF_PN1_  Endpoint: u_cache.u_probe.gen_tag_b_write[0].tag_b_write_pin_copy$_DFF_PN0_    -2.015
+
+The hold buffers rose from 585 to 1,715: an SRAM input holds 0.40 ns at
+the fast corner, and each pin register now meets its pin through a short
+wire. The distance rule failed on 205 pins, the shared tag data, mask and
+store data registers that the one-register-per-pin change removes.
+Placement took 39 minutes, against 4 for F0, as repair_timing held at
+-0.32 ns through its four rounds.
+
+6 Macro clock lead, F0c
 =======================
 
 F0c gave the 28 macro clock pins a tap of their own on the trunk and let
@@ -126,7 +166,7 @@ macro inputs loses what the early clock takes. The change is not in the
 flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
 does not leave room for without a second trunk level.
 
-6 Not run or open
+7 Not run or open
 =================
 
 * No trial of this record was routed in detail, since none reached a

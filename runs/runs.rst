@@ -69,6 +69,9 @@ F1    F0 with the registers at macro pins held     placement   +0.04      0     
       through global placement
 F2    every macro input from a register (RTL)      placement   -3.68      -292.5       -      -         -     2.895
 F0c   F0 with a macro clock tap 0.40 ns early      global      -2.94      -418         -0.30  0         -     -
+F3    probe issue stage (RTL), tag read from the   placement   -0.32      -108.6       -      -         -     2.883
+      address stage's output register
+F3    global route and repair                      global      -2.21      -404         -0.09  0         -     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

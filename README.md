@@ -11,45 +11,48 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
 ![Routed L, run R4](doc/images/routed_l.png)
 
-The design is **not signed off**. This round closed the placed timing:
-with timing-driven placement, fanout trees from buf_4 and the removal of
-rebuffer chains, the present RTL places at a slow WNS of 0.00 ns (P14 on
-the netlist of R3f, P16 on the register-keeping netlist), against -2.27 ns
-before. The chain from P14 was routed and finished (run R4), and a whole
-`signoff run` on it ended **SIGNOFF FAIL**: 19 checks pass, and two
-checks failed that no pending row covered then, clocks (port skew and one
-register's clock slew) and record (R4's figures moved from R3f's recorded
-ones). Both now stand in signoff/pending with every other miss. Routed
-setup improved from -8.85 ns (R3f) to -6.17 ns. The RTL is frozen
-(specification, section 7.6).
+The design is **not signed off**, and no layout of the present RTL or
+the frozen outline is routed yet. This round moved the flow to the outline
+of RTL freeze (core 2356.80 x 2948.40 um) and changed the RTL after freeze
+at the cause of the routed setup misses: every SRAM input is now driven by
+a register of its own that the placement stage holds beside its pin, and
+the tag read is formed from the address stage's output register, with the
+all-hit latency at 42 cycles. Three throughput attempts were made in the
+cycle-level model, and only levels per pixel with 16-pixel epochs in
+flip-flops reaches 0.92 on every workload line (0.954 at worst, model
+only). The drop script now agrees with sign-off's ir check (1.13% against
+1.12% on R4), and the grid meets drop and EM with margin on the placed
+frozen outline. Hand-off views, the pin order check against the layout, a
+directed test for control mutant 104 and further bench seeds are in. The
+routed figures below are still those of run R4, whose whole `signoff run`
+ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
 ## Targets and results
 
 Routed figures come from run R4 and the whole sign-off run on it (signoff
 1.6d), recorded in *Timing-driven placement and the channels*
-(runs/placement_channels.rst). R4 was built by the scripts of commit
-"Count a via landing on the pin layer as joining a clock port" on the
-synthesized netlist of R3f, whose RTL precedes the compare-stage fix and
-whose synthesis precedes commit "Keep every RTL register apart and named
-in synthesis". Later commits change the synthesis, the bottom of the
-supply grid and the clock port stubs; the detailed route of their
-netlist (chain R5, without the new grid) stalled at 208 violations in its
-fifteenth pass and was stopped, so no layout of them is finished.
+(runs/placement_channels.rst). R4 was built in the box of run P13, on the
+synthesized netlist of R3f, by the scripts of commit "Count a via landing
+on the pin layer as joining a clock port". Placed and global-route
+figures of the frozen outline come from the trials in *Frozen outline and
+the registers at the macro pins* (runs/frozen_outline.rst). Function
+figures are those of the sign-off function run of commit "Merge
+rtl-pinregs" (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed | WNS >= -0.35 ns | 0.00 ns, TNS 0 (P14 and P16; P13 was -2.27 ns) | runs P14, P16 |
-| All-hit latency | <= 44 cycles | 43 | bench hit_latency |
-| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.616 (line 810); other lines 0.93, 0.91, 1.00, 0.95 | bench workload |
-| Cells | about 31,000 planned; size bar 1.5 times the locked 62,000 | 83,607 (R4's netlist); 87,194 with the register-keeping synthesis; the size check passes | signoff size |
-| Utilization of the L | 53% at RTL freeze | 50.4% placed (P14), 51.6% (P16); frozen outline 2356.80 x 2948.40 um gives 53.0% | floorplan check, specification 7.6 |
+| Core clock, placed | WNS >= -0.35 ns | frozen outline: +0.02 ns on the RTL before the pin registers (F0); -0.32 ns with the pin registers and the probe issue stage (F3, before the texel read change); global route after repair -2.21 ns (F3), -2.50 ns (F0) | runs F0, F3 |
+| All-hit latency | <= 44 cycles | 42 | bench hit_latency |
+| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.598 (line 810); other lines 0.93, 0.91, 1.00, 0.95; levels per pixel with flip-flop epochs (not landed): 0.954 at worst in the model | bench workload, throughput model |
+| Cells | about 88,000 planned; ceiling 176,000 | 89,272 after synthesis | flow synthesis, signoff size |
+| Utilization of the L | 53% at RTL freeze | 54.0% placed on the frozen outline (F0), 55.3% with the pin registers (F3) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 control | signoff mutants |
-| Coverage | 90% of lines and branches | lines 1005 of 1005, branches 377 of 377 (one exclusion with its reason) | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | signoff mutants |
+| Coverage | 90% of lines and branches | lines 1155 of 1155, branches 425 of 425 (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 39.0% (VSS Metal1), taps 36.8 mA at most | make em-grid, make reports |
@@ -94,20 +97,59 @@ fifteenth pass and was stopped, so no layout of them is finished.
 - CI: model test, `signoff run --only lock,design,bench,mutants,coverage`,
   the flow through placement with its checks, `signoff run --early`, and the
   scan shift simulation with its bad-input test.
+- The flow builds the frozen outline, and the tap points, the pin table
+  and the trunk corridors moved with it (run F0).
+- Every SRAM input is driven by a register of its own, or one shared only
+  with the same pin of the facing macro, with no logic between, and the
+  placement stage holds these registers beside their pins. The tag read is
+  formed from the address stage's output register in a probe issue stage,
+  which took the worst placed path from -6.96 to -1.17 ns before repair
+  (F2, F3), and the all-hit latency falls to 42 cycles.
+  scripts/macro_pins.py checks the synthesized netlist for it.
+- Throughput attempts in the cycle-level model, which agrees with the bench
+  within 0.01 on every workload line: levels per pixel, protection nearer
+  the bound with merged tag writes, and latitude bands. Only levels per
+  pixel with 16-pixel epochs in flip-flops reaches 0.92 on every workload
+  line (0.954 at worst; *Texel cache throughput and victim protection*,
+  section 11), and it is the adopted change. Its specification was
+  reviewed before its RTL (design review, section 6).
+- The drop script agrees with sign-off's ir check: the grid sessions had
+  used the platform's signal-wire resistances and counted each load twice.
+  The tap rail gaps and second TopMetal1 straps give 1.05% of drop and 39.0%
+  of the EM limit at worst on F0's placement at 1.25 times peak, and `make
+  reports` writes the drop and EM report with its maps.
+- Hand-off views by `make handoff` and `make handoff-check` (abstract of
+  the L, Liberty per corner, resolved SDC, netlists, SPEF), tried on R4,
+  and a pin order check that fails when the committed order differs from
+  the layout.
+- A directed reset sweep across the commit acknowledge catches control
+  mutant 104, every bench run runs again from a random register state at a
+  seed of its own in the mutant and coverage checks, and the three cache
+  cases added for earlier survivors still catch their mutants on the
+  present probe.
 
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup (-6.17 ns routed): the macros obstruct Metal1 to Metal4 over their
-  whole area (every gap in their Metal4 obstruction holds a supply pin), so
-  a net from a channel of the tag and store column to anything outside it
-  leaves by a channel end, up to 360 um each way. The probe's logic sits in
-  both tag channels and its worst paths cross between them twice. A fence
-  that keeps it out of the channels did not place (four tries); an
-  eviction after placement cut global-route TNS by 43% at the same WNS and
-  is not in the flow. The tag macros are also clocked about 0.5 ns before
-  the probe registers, which costs the write paths into them.
+- Setup (-6.17 ns routed on R4, -2.21 ns at global route on F3): the
+  macros obstruct Metal1 to Metal4, so a net from a channel leaves by its
+  ends. With the pin registers the probe's paths into the tag macros are
+  gone; F3's worst paths run from the data macros' capture registers into
+  the texel read's issue entries, which the later texel read change
+  shortens, and from the probe's hold register to the tag write enables of
+  all four copies. No trial has reached the -0.35 ns at global route that
+  detailed routing waits for. An early macro clock tap (F0c) broke the
+  skew limit and is not in the flow.
+- Levels per pixel with flip-flop epochs: its RTL, reference model, Murphi
+  models and cases exist on a branch, but the testbench's frame store does
+  not serve the levels yet, and its synthesis (104,238 cells, 13,000 flops)
+  is estimated to put the L near 60%, above the floorplan check's band, so
+  it has not landed. The throughput stays at 0.598 on line 810 until it
+  does.
+- Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
+  frozen outline's 7,012,874 um2 that the flow now builds; no layout of
+  the frozen outline is routed.
 - Hold (-0.486 ns slow on scan data inputs) and output hold: the ECO stage
   that repairs the routed layout still does not complete. The router's
   reader joins a turn into an extended point into one diagonal segment
@@ -127,19 +169,19 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
   EM limit beside the bottom taps; the present grid is checked on F0's
   placement only (worst 39.0%), with R4's activity on 54.6% of its pins.
-- Throughput: line 810 at 0.616 against 0.92 (two ways leave it at 0.865
-  even with exact victim protection).
-- Size: 87,194 cells after synthesis against the planned 31,000 (within
-  the size check's bar).
+- Throughput: line 810 at 0.598 against 0.92 on the landed RTL.
 
 ## Weaknesses found and not fixed
 
-- Each bench run uses one register-randomization seed; the geometry valid
-  bits fault (fixed) passed the bench by luck on most seeds and was found by
-  the mutant check's reference run.
-- The three cache cases added for mutant survivors are tied to the probe's
-  timing as first built and have not been checked against their original
-  mutants after the probe rework.
+- The bench check itself still runs each run at one register seed; the
+  further seeds run only in the mutant and coverage checks. The geometry
+  valid-bit fault shows at about one seed in eight.
+- The sign-off bench is built without the RTL's assertions; with them on,
+  the twelve runs pass and no assertion fires (run by hand, not in CI).
+- Mutant 105 (fill_rsp_ready one edge late) survives, since the bench
+  checks only that it does not rise early.
+- The unit testbench of the texel cache (outside CI) no longer builds
+  against the probe with the issue stage.
 - Verilator 5.046 miscompiled a wide array select with a function call in
   its index under line coverage and --x-assign unique; the RTL now uses a
   plain index signal there.
@@ -153,8 +195,9 @@ Each open sign-off item stands in signoff/pending with its figure.
   the routed layout without wire load (extract_parasitics without the SPEF
   read back); the first route's routed figures were wrong by some 8 ns and
   are corrected in its record.
-- Control mutant 104 (commit_acknowledge never reset) survives, within the
-  check's allowance, and has no directed test yet.
+- Placement with the pin registers took 39 minutes in F3 against 4 in
+  F0, and the hold repair after the tree inserts 1,715 buffers (585 on
+  F0), mostly at SRAM inputs, whose hold is 0.40 ns at the fast corner.
 
 ## Use
 
@@ -170,6 +213,9 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make signoff` | rebuilds to GDS, runs `signoff run` and the project's own scripts |
 | `make picture` | the layout picture of the placed L |
 | `make picture-routed` | the layout picture of the routed L |
+| `make handoff`, `make handoff-check` | the hand-off views from build/flow, and their read-back checks |
+| `make reports` | the drop and EM report of build/flow/final.odb with its drop maps |
+| `make pin-order` | writes doc/fill_pin_order.txt from the layout (`pin-order-check` compares) |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
