@@ -15,7 +15,7 @@ set notch_y [um $notch_y]
 # Expand a port pattern into its bits, in bus order.
 proc bits {pattern} {
   set names {}
-  foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  foreach port [get_ports -quiet $pattern] { lappend names [get_full_name $port] }
   return [lsort -dictionary $names]
 }
 
