@@ -12,7 +12,7 @@ register-keeping synthesis of chain R5 (87,194 cells). F2 takes the
 synthesis of the RTL in which every SRAM input is driven by a register
 (88,278 cells, specification section 7.7). Stages ran with four threads,
 each chain in a build folder of its own (build/flow_f0, flow_f1, flow_f2,
-flow_f3, flow_f0c).
+flow_f3, flow_f4, flow_f0c).
 
 2 Frozen outline, F0
 ====================
@@ -138,7 +138,39 @@ store data registers that the one-register-per-pin change removes.
 Placement took 39 minutes, against 4 for F0, as repair_timing held at
 -0.32 ns through its four rounds.
 
-6 Macro clock lead, F0c
+6 Levels per pixel, F4
+======================
+
+F4 takes main's RTL (pin registers, probe issue stage, one register per
+pin) together with the RTL of levels per pixel with 16-pixel epochs in
+flip-flops, which is not on main. Synthesis gives 104,238 cells and 13,000
+flops against 89,040 and 10,054. The placement was stopped in its first
+round of setup repair.
+
+==============================  =================  =================
+Figure                          F3                 F4
+==============================  =================  =================
+Placed WNS before repair        -1.17 ns           -6.80 ns
+Utilization of the L, legal     55.3% (repaired)   61.8% (before repair)
+Registers held at macro pins    -                  995
+==============================  =================  =================
+
+The level of a span is formed in one cycle from the span's end
+coordinates, through the step, its magnitude and the hysteresis compare,
+about 13.3 ns of logic:
+
+::
+
+    Startpoint: u_geometry.u_address.end_u[1]$_DFF_P_
+    0.096   13.292 v _098589_/Y (sg13g2_nand2_1)
+    -6.800   slack (VIOLATED)
+
+The utilization is above the floorplan check's band of 53% +- 5 points,
+so the change cannot land as built. Its level decision must be pipelined
+across the span, and its area, mostly the 2,560 epoch flip-flops and their
+read multiplexers, must be found room for or reduced.
+
+7 Macro clock lead, F0c
 =======================
 
 F0c gave the 28 macro clock pins a tap of their own on the trunk and let
@@ -166,7 +198,7 @@ macro inputs loses what the early clock takes. The change is not in the
 flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
 does not leave room for without a second trunk level.
 
-7 Not run or open
+8 Not run or open
 =================
 
 * No trial of this record was routed in detail, since none reached a

@@ -141,12 +141,13 @@ Each open sign-off item stands in signoff/pending with its figure.
   all four copies. No trial has reached the -0.35 ns at global route that
   detailed routing waits for. An early macro clock tap (F0c) broke the
   skew limit and is not in the flow.
-- Levels per pixel with flip-flop epochs: its RTL, reference model, Murphi
-  models and cases exist on a branch, but the testbench's frame store does
-  not serve the levels yet, and its synthesis (104,238 cells, 13,000 flops)
-  is estimated to put the L near 60%, above the floorplan check's band, so
-  it has not landed. The throughput stays at 0.598 on line 810 until it
-  does.
+- Levels per pixel with flip-flop epochs: its specification was reviewed,
+  and its RTL, reference model, Murphi models and cases were built outside
+  main, but it has not landed. The testbench's frame store does not serve
+  the levels yet; its placement trial F4 (104,238 cells, 13,000 flops)
+  placed at 61.8% of the L, above the floorplan check's band of 53% +- 5
+  points, with the level decision at -6.80 ns in one cycle. The
+  throughput stays at 0.598 on line 810 until it lands.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds; no layout of
   the frozen outline is routed.
