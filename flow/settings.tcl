@@ -77,6 +77,10 @@ set pair_gap           20.0
 # route, global route R1). The gap, less the macro halo, is a routing
 # corridor without rows.
 set notch_gap          110.0
+# A register at a macro pin lies at most this far from it (Manhattan, from
+# the register's origin), which a register across a 120 um channel from a
+# pin of either macro of a pair meets.
+set pin_register_distance 100.0
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -138,7 +138,25 @@ store data registers that the one-register-per-pin change removes.
 Placement took 39 minutes, against 4 for F0, as repair_timing held at
 -0.32 ns through its four rounds.
 
-6 Levels per pixel, F4
+6 One register per pin, F5
+==========================
+
+F5 is the placement that the CI dry run of commit "Merge the grid work"
+made: main's RTL with the texel read's next entry from registered
+pointers and one register for each SRAM pin (89,272 cells), with the
+present grid. It placed at a WNS of -0.02 ns (TNS -0.02 ns) and 55.5% of
+the L, with 2.894 mm2 of design area, and the distance rule passes on it:
+
+::
+
+    macro signal pins checked: 5180
+    pass every macro pin meets a register or a tie cell
+    pass every macro pin register beside its pin
+
+The rule therefore joins the floorplan check in CI. It failed on F1 (754
+pins behind logic), F2 (229 registers over 100 um away) and F3 (205).
+
+7 Levels per pixel, F4
 ======================
 
 F4 takes main's RTL (pin registers, probe issue stage, one register per
@@ -170,7 +188,7 @@ so the change cannot land as built. Its level decision must be pipelined
 across the span, and its area, mostly the 2,560 epoch flip-flops and their
 read multiplexers, must be found room for or reduced.
 
-7 Macro clock lead, F0c
+8 Macro clock lead, F0c
 =======================
 
 F0c gave the 28 macro clock pins a tap of their own on the trunk and let
@@ -198,7 +216,7 @@ macro inputs loses what the early clock takes. The change is not in the
 flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
 does not leave room for without a second trunk level.
 
-8 Not run or open
+9 Not run or open
 =================
 
 * No trial of this record was routed in detail, since none reached a

@@ -72,6 +72,8 @@ F0c   F0 with a macro clock tap 0.40 ns early      global      -2.94      -418  
 F3    probe issue stage (RTL), tag read from the   placement   -0.32      -108.6       -      -         -     2.883
       address stage's output register
 F3    global route and repair                      global      -2.21      -404         -0.09  0         -     -
+F5    one register per SRAM pin, texel read from   placement   -0.02      -0.02        -      -         -     2.894
+      registered pointers, present grid (CI run)
 F4    F3's RTL with levels per pixel and epochs    placement   -6.80      -            -      -         -     -
       in flip-flops, stopped before repair
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============

@@ -227,6 +227,92 @@ foreach {lower upper quarter} $pairs {
 }
 
 # -----------------------------------------------------------------------------
+# Registers at the macro pins
+# -----------------------------------------------------------------------------
+
+# Every macro input comes from a register, a tie cell or the inverse of
+# scan_en, and every macro output goes to registers only, through buffers
+# at most, and each such register lies within pin_register_distance of its
+# pin.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+proc register_ends {net direction} {
+  set ends {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {$direction eq "driver" && ![$iterm isOutputSignal]} continue
+    if {$direction eq "load" && ![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [$master getName]]} continue
+    if {[is_buffer $inst]} {
+      set next [[$inst findITerm [expr {$direction eq "driver" ? "A" : "X"}]] getNet]
+      foreach end [register_ends $next $direction] { lappend ends $end }
+    } else {
+      lappend ends $inst
+    }
+  }
+  return $ends
+}
+
+# The memory enables are the inverse of scan_en, which is static in
+# function mode and keeps the arrays still while the chains shift.
+proc from_scan_enable {inst} {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] { if {[$term getName] eq "scan_en"} { return 1 } }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { set next [[[$iterm getInst] findITerm A] getNet] }
+    }
+    set net $next
+  }
+  return 0
+}
+
+set unregistered {}
+set distant {}
+set pin_count 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set direction [expr {[$iterm getIoType] eq "INPUT" ? "driver" : "load"}]
+    incr pin_count
+    foreach end [register_ends $net $direction] {
+      set master [$end getMaster]
+      set name [$master getName]
+      if {$direction eq "driver" && ([string match sg13g2_tie* $name] || [from_scan_enable $end])} continue
+      if {![$master isSequential] || [string match sg13g2_slgcp* $name]} {
+        lappend unregistered "[$inst getName]/[[$iterm getMTerm] getName] ([$end getName])"
+        continue
+      }
+      lassign [$end getLocation] x y
+      if {[um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $pin_register_distance} {
+        lappend distant "[$inst getName]/[[$iterm getMTerm] getName] ([$end getName])"
+      }
+    }
+  }
+}
+puts "macro signal pins checked: $pin_count"
+if {[llength $unregistered]} {
+  fail "[llength $unregistered] macro pins with logic between pin and register: [lrange $unregistered 0 3]"
+} else {
+  pass "every macro pin meets a register or a tie cell"
+}
+if {[llength $distant]} {
+  fail [format "%d macro pins with a register over %.0f um away: %s" [llength $distant] $pin_register_distance [lrange $distant 0 3]]
+} else {
+  pass "every macro pin register beside its pin"
+}
+
+# -----------------------------------------------------------------------------
 # Pin sides and layers
 # -----------------------------------------------------------------------------
 
