@@ -43,11 +43,11 @@ rtl-pinregs" (bench, mutants, coverage).
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed | WNS >= -0.35 ns | frozen outline: +0.02 ns on the RTL before the pin registers (F0); -0.32 ns with the pin registers and the probe issue stage (F3, before the texel read change); global route after repair -2.21 ns (F3), -2.50 ns (F0) | runs F0, F3 |
+| Core clock, placed | WNS >= -0.35 ns | -0.02 ns, TNS -0.02 ns, with one register per SRAM pin (F5, the CI placement of commit "Merge the grid work"); +0.02 ns before the pin registers (F0); global route after repair -2.21 ns (F3), -2.50 ns (F0) | runs F0, F3, F5 |
 | All-hit latency | <= 44 cycles | 42 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.598 (line 810); other lines 0.93, 0.91, 1.00, 0.95; levels per pixel with flip-flop epochs (not landed): 0.954 at worst in the model | bench workload, throughput model |
 | Cells | about 88,000 planned; ceiling 176,000 | 89,272 after synthesis | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 54.0% placed on the frozen outline (F0), 55.3% with the pin registers (F3) | floorplan check, specification 7.6 |
+| Utilization of the L | 53% at RTL freeze | 55.5% placed on the frozen outline (F5); 54.0% before the pin registers (F0) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
@@ -104,8 +104,10 @@ rtl-pinregs" (bench, mutants, coverage).
   placement stage holds these registers beside their pins. The tag read is
   formed from the address stage's output register in a probe issue stage,
   which took the worst placed path from -6.96 to -1.17 ns before repair
-  (F2, F3), and the all-hit latency falls to 42 cycles.
-  scripts/macro_pins.py checks the synthesized netlist for it.
+  (F2, F3), and the all-hit latency falls to 42 cycles. The present RTL
+  places at -0.02 ns (F5). scripts/macro_pins.py checks the synthesized
+  netlist, and the floorplan check in CI the placed distance of each pin
+  register.
 - Throughput attempts in the cycle-level model, which agrees with the bench
   within 0.01 on every workload line: levels per pixel, protection nearer
   the bound with merged tag writes, and latitude bands. Only levels per
