@@ -2,25 +2,239 @@
 # eco.tcl                   timing repair on the routed layout
 # =============================================================================
 
-# The routed database is timed with its extracted parasitics and repaired:
-# slew and capacitance, then hold at both corners and setup at the slow one.
-# Only the nets of new, resized or moved cells lose their wires; they are
-# routed again around everything else.
-
 source flow/settings.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set spef $build_dir/9_route.spef
+
+# -----------------------------------------------------------------------------
+# Parasitics of the detailed route
+# -----------------------------------------------------------------------------
+
+# Extraction reorders every wire of the block it reads. The reordered wires
+# turn into points that carry an extension, which the detailed router reads
+# as diagonal segments (DRT-1010), and they lose the router's patches. The
+# SPEF is therefore written in a session of its own (ECO_EXTRACT=1) that
+# saves no database, and the repair session only reads it.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  open_corners 9_route
+  source $platform_dir/setRC.tcl
+  set ::clock_tree_built 1
+  source constraints/func.sdc
+  routed_parasitics $spef
+  report_corners routed
+  exit
+}
+
 open_corners 9_route
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
 set_dont_use $dont_use
-
 set block [ord::get_db_block]
-set report_dir $build_dir/reports
-file mkdir $report_dir
 
-routed_parasitics $build_dir/9_route.spef
-report_corners "routed"
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
+report_corners routed
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
+
+# -----------------------------------------------------------------------------
+# Clock nets
+# -----------------------------------------------------------------------------
+
+# Pieces of a net: its wire shapes, via boxes and pin shapes, joined where
+# two overlap on one layer and across each via
+proc net_pieces {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set via_count 0
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] via_x via_y
+        incr via_count
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          lappend rects [list [$layer getName] [expr {[$box xMin] + $via_x}] [expr {[$box yMin] + $via_y}] \
+            [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}] "via $via_count"]
+        }
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rect
+      if {[$layer getType] ne "ROUTING"} continue
+      lappend rects [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] pin]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin]
+      }
+    }
+  }
+
+  set count [llength $rects]
+  for {set i 0} {$i < $count} {incr i} { set parent($i) $i }
+  set join {{a b} {
+    upvar 1 parent parent
+    foreach side {a b} {
+      set i [set $side]
+      while {$parent($i) != $i} { set i $parent($i) }
+      set root($side) $i
+    }
+    set parent($root(a)) $root(b)
+  }}
+
+  # Boxes of one via
+  set first_box [dict create]
+  set index 0
+  foreach rect $rects {
+    set source [lindex $rect 5]
+    if {[string match "via *" $source]} {
+      if {[dict exists $first_box $source]} {
+        apply $join [dict get $first_box $source] $index
+      } else {
+        dict set first_box $source $index
+      }
+    }
+    incr index
+  }
+
+  # Overlaps on one layer, swept by left edge
+  set sorted {}
+  set index 0
+  foreach rect $rects {
+    lappend sorted [list $index {*}[lrange $rect 0 4]]
+    incr index
+  }
+  set sorted [lsort -index 1 [lsort -index 2 -integer $sorted]]
+  for {set a 0} {$a < $count} {incr a} {
+    lassign [lindex $sorted $a] index_a layer_a ax0 ay0 ax1 ay1
+    for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+      lassign [lindex $sorted $b] index_b layer_b bx0 by0 bx1 by1
+      if {$layer_b ne $layer_a || $bx0 > $ax1} break
+      if {$by0 <= $ay1 && $by1 >= $ay0} { apply $join $index_a $index_b }
+    }
+  }
+
+  set roots [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set root $i
+    while {$parent($root) != $root} { set root $parent($root) }
+    dict set roots $root 1
+  }
+  return [dict size $roots]
+}
+
+# Nets of the tree: clock nets, nets with a routing rule, and the clock ports
+proc clock_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getName] in {clk hclk}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc open_clock_nets {block} {
+  set open {}
+  foreach net [clock_nets $block] {
+    set pieces [net_pieces $net]
+    if {$pieces != 1} { lappend open "[$net getName] ($pieces pieces)" }
+  }
+  return $open
+}
+
+# The detailed router writes the nets with a routing rule back in pieces
+# whenever it runs on a routed block, also with their wires marked FIXED:
+# a route of R4 with nothing changed left clk_trunk in 3 pieces and six
+# more clock nets open. Their wires are kept aside as global wires, which
+# the router does not read, and put back after each route.
+proc keep_clock_wires {block} {
+  foreach net [clock_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set kept [odb::dbWire_create $net 1]
+    $kept append $wire
+  }
+}
+
+proc restore_clock_wires {block} {
+  foreach net [clock_nets $block] {
+    set kept [$net getGlobalWire]
+    if {$kept eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [odb::dbWire_create $net]
+    $wire append $kept
+    odb::dbWire_destroy $kept
+  }
+}
+
+set open_before [open_clock_nets $block]
+puts "eco: [llength [clock_nets $block]] clock nets, [llength $open_before] open as routed"
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# The antenna report names nets without the escapes of the database
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+  if {$net eq "NULL"} { error "eco: no net $name in the block" }
+  return $net
+}
+
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set channel [open $report]
+  set found [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
+  close $channel
+  return [lmap {line name} $found {set name}]
+}
+
+# Cells held in place while the legalizer places what is new
+proc hold_placed {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set antennas_before [antenna_nets $report_dir/antenna_eco_before.txt]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
 
 # Cells as routed, master and location by name, and each net's pins
 proc net_pins {net} {
@@ -50,12 +264,90 @@ foreach {layer adjustment} $layer_adjustment {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 global_route -start_incremental -allow_congestion
 
-repair_design
+# Nets keep their extracted parasitics until the repair changes them.
+# repair_design then estimates a changed net by its Steiner tree: with the
+# detailed-route source it builds trees from the global routes read back
+# from the guides, and one of those stopped it (RSZ-0074, net _046502_,
+# found route to 1 pins, expected 2). repair_timing takes the detailed-route
+# source itself on a routed block and routes each changed net globally.
+est::set_parasitics_src placement
+
+# The flow's extraction is nominal, and sign-off reads the slow corner with
+# its maximum RC, so slew and capacitance are repaired with a margin (%).
+set electrical_margin 15
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# Drivers whose routed wire detours around the macro column
+#
+# repair_design sizes its buffer trees on Steiner estimates. A net that the
+# router took around the macro column can be 2 to 6 times its bounding box,
+# so the repair reports it fixed and its extracted slew stays over the
+# limit. The drivers of such nets are upsized where the kit has a stronger
+# cell of the kind, and otherwise get a buffer at their output.
+proc find_iterm {block pin_name} {
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} { return NULL }
+  return [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+}
+
+set electrical_report $report_dir/eco_electrical_repaired.txt
+report_check_types -max_slew -max_capacitance -violators > $electrical_report
+set channel [open $electrical_report]
+set violations [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} [read $channel]]
+close $channel
+set drivers [dict create]
+foreach {line pin_name} $violations {
+  if {[string first / $pin_name] < 0} {
+    set term [$block findBTerm $pin_name]
+  } else {
+    set term [find_iterm $block $pin_name]
+  }
+  if {$term eq "NULL"} { error "eco: no pin $pin_name in the block" }
+  set net [$term getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { dict set drivers [$net getName] $iterm }
+  }
+}
+set upsized 0
+set buffered 0
+dict for {net_name iterm} $drivers {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(sg13g2_(?:buf|inv))_(1|2|4)$} $master -> kind size]} {
+    replace_cell [$inst getName] ${kind}_[expr {$size < 4 ? 4 : 8}]
+    incr upsized
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    # Without a name the command stops on a null pointer (signal 11).
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location [list [um $x] [um $y]] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
+    incr buffered
+  }
+}
+puts "eco: [dict size $drivers] nets over the slew or capacitance limit, $upsized drivers upsized, $buffered buffered"
+
 repair_timing -hold -hold_margin $hold_margin
-if {$setup_repair_passes > 0} {
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns 0
+report_corners repaired
+
+# Cells that the repair left as they were are held in place, so that the
+# legalizer moves only new and resized cells and no clock net is torn up.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
 }
 detailed_placement
+release $held
+check_placement -verbose
 
 # Nets of every new, resized or moved cell, and every net whose pins
 # changed (a removed buffer leaves a merged net behind), are unrouted.
@@ -78,16 +370,110 @@ foreach net [$block getNets] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
   dict set touched $name $net
 }
+set clock_names [lmap net [clock_nets $block] {$net getName}]
+set touched_clocks {}
 dict for {name net} $touched {
+  if {$name in $clock_names} { lappend touched_clocks $name }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
+puts "eco: clock nets routed again: [expr {[llength $touched_clocks] ? [join $touched_clocks] : "none"}]"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 
-set_thread_count $route_threads
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $repair_route_end_iteration -verbose 1
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set_thread_count $thread_count
+set drc_report $report_dir/eco_drc.rpt
+keep_clock_wires $block
+detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
+restore_clock_wires $block
+
+# Antenna nets of the detailed route are left to the finish stage's rounds.
+# A round of repair_antennas here put diodes on 125 nets, rerouted for over
+# half an hour and ended on a short to a VDD via stack (run E1). Nets that
+# break the rule only since the ECO routed them get a diode beside each
+# gate they drive, and only those nets are routed again.
+set antennas_new {}
+foreach name [antenna_nets $report_dir/antenna_eco.txt] {
+  if {$name ni $antennas_before} { lappend antennas_new $name }
+}
+puts "eco: [llength $antennas_before] antenna nets as routed, new since the ECO: [expr {[llength $antennas_new] ? [join $antennas_new] : "none"}]"
+
+set diode [[ord::get_db] findMaster $antenna_master]
+set diode_count 0
+for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 0} {incr round} {
+  global_route -start_incremental -allow_congestion
+  set held [hold_placed $block]
+  foreach name $antennas_new {
+    set net [find_net $block $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} continue
+      set inst [odb::dbInst_create $block $diode "eco_antenna_$diode_count"]
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr diode_count
+    }
+  }
+  detailed_placement
+  release $held
+  check_placement -verbose
+  foreach name $antennas_new {
+    set wire [[find_net $block $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_antenna.rpt
+  global_connect
+  puts "eco: $diode_count diodes in all, on [llength $antennas_new] nets this round"
+  keep_clock_wires $block
+  detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
+  restore_clock_wires $block
+  set antennas_new {}
+  foreach name [antenna_nets $report_dir/antenna_eco.txt] {
+    if {$name ni $antennas_before} { lappend antennas_new $name }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+set failures {}
+
+# The router writes its report after its last pass, and an empty one when
+# it ends clean.
+if {![file exists $drc_report]} {
+  lappend failures "no router report $drc_report"
+} else {
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "eco: $markers routing violations left"
+  if {$markers > 0} { lappend failures "$markers routing violations" }
+}
+
+if {[llength $antennas_new] > 0} { lappend failures "new antenna nets [join $antennas_new {, }]" }
+
+set open_after [open_clock_nets $block]
+puts "eco: [llength $open_after] clock nets open after routing: [join $open_after {, }]"
+if {[llength $open_after] > 0} { lappend failures "open clock nets: [join $open_after {, }]" }
+
+if {[llength $failures] > 0} {
+  save_stage 9_eco_failed
+  puts "ECO FAIL: [join $failures {; }]"
+  exit 1
+}
 
 save_stage 9_eco
+
+# Routed timing, after the database is written because extraction reorders
+# the wires
+routed_parasitics $build_dir/9_eco.spef
+report_corners "eco routed"
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
