@@ -1,0 +1,220 @@
+==================================
+ECO stage on the routed layout
+==================================
+
+The ECO stage repairs hold at both corners, output hold, slew and
+capacitance on the detailed route, timed with the route's own extracted
+parasitics, and routes only the nets that the repair changed. Runs E1 to
+E4 start from a copy of the detailed route of run R4 (placement P14, tree
+T9, global route G3). Every OpenROAD session ran with four threads,
+including the detailed router.
+
+1 Runs
+======
+
+Table 1.1 lists the runs. D1 is a detailed route of R4's database with
+nothing changed, made to see what the router alone does to a routed block.
+
+====  ==========================================  ==========================================
+Run   Stage as run                                Result
+====  ==========================================  ==========================================
+E1    repair, detailed route, then up to two      first route clean after 7 passes; the
+      rounds of repair_antennas with a reroute    first antenna round ended on 1 short
+      each                                        after 20 passes; stopped in the second
+E2    E1 without the antenna rounds               stopped, since E1 gave its antenna count
+E3    E2 with diodes on the antenna nets that     both routes clean; failed its own checks
+      the ECO added                               (4 clock nets open, 1 new antenna net)
+D1    detailed route of R4, nothing changed,      clean; 7 clock nets open; the same with
+      three passes                                every clock wire marked FIXED
+E4    E3 with the clock wires kept aside during   the stage as committed (section 5)
+      each route, diode rounds repeated
+====  ==========================================  ==========================================
+
+2 DRT-1010
+==========
+
+The stage as first written stopped in the detailed router on the ECO of
+run R3:
+
+::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(32.88, 710.77)
+      end=(33.6, 708.96), layer Metal2 on net net35004
+
+The stage extracted parasitics in the same session, ahead of the repair.
+extract_parasitics reorders the wire of every net in the block before it
+extracts, and the reordered encoding ends the segment after a turn on a
+point that carries an extension. The router's wire reader closes a path at
+a turn only when the next point has no extension, so it joins the two
+segments into one diagonal. On R4's detailed route the count of nets with
+such a turn is 0 as read and 3,177 after extract_parasitics alone, with no
+other command in the session. The reordering also drops the router's
+patches, which is why destroying the wires of the nets with a turn let the
+router start but left it at 1,094,155 violations after its first pass.
+
+The extraction now runs in a session of its own that writes the SPEF and
+saves no database (ECO_EXTRACT=1), and the repair session reads that SPEF
+for each corner. With it, no DRT-1010 was raised in E1 to E4.
+
+3 Other stops
+=============
+
+Three more faults were met and worked around in the stage:
+
+- repair_design with the detailed-route parasitics source builds its
+  buffer trees from the global routes, which the session reads back from
+  the stored guides, and stopped on one of them:
+  ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  '_113326_/Y' and net '_046502_' ... found route to 1 pins, expected 2``.
+  repair_design now estimates changed nets by their Steiner trees, and
+  repair_timing takes the detailed-route source itself.
+- repair_design reported every slew and capacitance violation repaired,
+  while 100 pins stayed over their limit. Their nets detour around the
+  macro column, so the routed wire is 2 to 6 times the bounding box (net
+  _006192_: 1,221 um of wire for 217 um), and the Steiner estimate that
+  sizes the repair sees no violation. The stage upsizes the drivers of
+  such nets (buf and inv to size 4 or 8) and buffers the others at their
+  output. A second repair_design with a maximum wire length of 300 um
+  cleared 80 of the 100 pins but inserted 4,998 buffers on 2,970 nets, and
+  one of 1,000 um cleared 2.
+- insert_buffer without -buffer_name stops on a null pointer (signal 11 in
+  odb::dbBlock::makeNewInstName).
+
+4 Clock nets in a second detailed route
+=======================================
+
+The detailed router opens the nets with the trunk rule whenever it runs
+again on a routed block. Run D1 routed R4's database with nothing changed
+for three passes and ended clean, but left seven nets in pieces that were
+whole as read:
+
+::
+
+    after: {clk (2 pieces)} {hclk (2 pieces)} {clk_tap_gates (2 pieces)}
+      {clk_tap_lr0 (2 pieces)} {clk_tap_ll0 (3 pieces)} {clk_trunk (3 pieces)}
+      {clk_trunk_gates (2 pieces)}
+
+With every clock net's wire type set to FIXED the result was the same. In
+E3 the port wire of clk lost its Metal3 shape, and clk_trunk went from 98
+to 126 shapes, with new Metal5. R4's final database, after the finish
+stage's two antenna rounds, holds clk_trunk in 8 pieces and hclk in 2,
+which accounts for the open trunk and the hold misses of R4's sign-off.
+
+The stage therefore copies the wire of every clock net into the net's
+global wire, which the router does not read, ahead of each detailed route,
+and puts it back afterwards. It counts the pieces of every clock net (the
+clock nets, the nets with a rule, and the two clock ports) from its wire
+shapes, via boxes and pin shapes, and fails if any is open at the end. Run
+on R4's final database the count names hclk (2 pieces) and clk_trunk (8
+pieces), and on R4's detailed route it finds all 2,184 clock nets whole.
+
+5 The stage
+===========
+
+The stage takes 9_route.odb and writes 9_eco.odb, which the finish stage
+reads. Its steps are:
+
+1. Extract the detailed route and write the SPEF, in a session that saves
+   nothing.
+2. Read the SPEF for the slow and the fast corner, and count the clock
+   nets' pieces and the antenna nets as routed.
+3. repair_design with a slew and capacitance margin of 15%, then upsize or
+   buffer the drivers of nets still over a limit on the extracted
+   parasitics.
+4. repair_timing -hold with a margin of 0.05 ns at both corners.
+5. Legalize with every unchanged cell held (FIRM), destroy the wires of
+   every new, resized or moved cell's nets and of every net whose pins
+   changed, and route them globally (incremental).
+6. Detailed route with the clock wires kept aside.
+7. For antenna nets that the ECO added, a diode beside each gate they
+   drive, and those nets routed again, up to two rounds.
+8. Fail on any routing violation, open clock net or added antenna net;
+   otherwise write 9_eco.odb and time it on its own extraction.
+
+The antenna nets that the detailed route already had are left to the
+finish stage's rounds. A repair_antennas round in the stage (E1) put
+diodes on 125 nets, rerouted for over half an hour and ended on a short to
+the VDD via stack at (1125.1, 2173.5) um on Metal3, the place of R4's short
+with VDD after its finish stage.
+
+6 Results
+=========
+
+Table 6.1 gives R4's detailed route as the stage reads it and the ECO's
+result (E4), from the flow's own extraction, whose rules are nominal, with
+both corners loaded in one session.
+
+=======================================  ====================  ====================
+Figure                                   R4 as routed          E4
+=======================================  ====================  ====================
+Slow setup WNS / TNS (ns)                -4.798 / -257.05      -3.136 / -147.63
+Slow hold WNS (ns)                       -0.031                0.080
+Fast hold WNS (ns)                       0.003                 -0.005
+Slew / capacitance / fanout pins over    118 / 41 / 5          11 / 7 / 0
+Router's violations at the end           0                     0
+Antenna nets                             122                   117, none added
+Clock nets open (of 2,184)               0                     0
+=======================================  ====================  ====================
+
+The repair inserted 54 buffers and resized 15 cells in repair_design,
+upsized 27 drivers and buffered 25 for the detours, and added 26 hold
+buffers. Legalization moved only the 147 new and resized cells, and 302
+nets were routed again, none of them a clock net. The first detailed route
+went from 3,281 violations to 0 in 8 passes:
+
+::
+
+    pass 0: 3281   pass 1: 471   pass 2: 373   pass 3: 30
+    pass 4:    9   pass 5:   4   pass 6:   4   pass 7:  0
+
+Seven nets broke the antenna rule only after the ECO's route, and 12
+diodes beside their gates took them off the list; their route went from
+457 violations to 0 in 6 passes. The stage took 27 min 15 s (84 s of
+extraction, 25 min 51 s of repair and routing).
+
+Table 6.2 compares sign-off's timing groups (signoff 1.6d) on R4's final
+database, from its whole run, with E4's database. E4 was judged by
+`signoff run --only timing` through a copy of the configuration whose odb
+names 9_eco.odb, so its layout has no fill and no clock port stubs.
+
+=======================================  ======================  =========================
+Item                                     R4 final                E4
+=======================================  ======================  =========================
+Setup, slow, func                        -6.175 ns, 683          -3.900 ns, 922 endpoints,
+                                         endpoints, TNS -540.6   TNS -401.4
+Setup, typical, func                     -0.870 ns               0.437 ns
+Hold, slow, func                         -0.486 ns (198)         0.034 ns
+Hold, fast, func                         -0.305 ns (374)         -0.033 ns (3), A_DIN[6]
+                                                                 of u_store_lo
+Hold, fast, shift                        not recorded            -0.002 ns (2), rin_data[26]
+Output hold, slow / fast                 -0.018 / -0.058 ns      0.278 / 0.130 ns
+Slew / capacitance pins, slow            224 / 78                70 / 40
+Port skew at clk, slow                   0.584 ns                0.308 ns
+Register clock slew, typical             273.8 ps                282.1 ps
+=======================================  ======================  =========================
+
+Hold now passes at the slow corner, output hold at every corner, and the
+port skew at clk is within its limit, with the trunk whole. The
+fast corner misses on three SRAM data inputs by up to 33 ps: the repair
+met 0.051 ns on estimates of the new nets, and the route and sign-off's
+minimum RC took the margin away.
+
+7 Not checked
+=============
+
+The finish stage was run on E4 with two changes outside the repository:
+it opened 9_eco in place of 9_route, and its detailed routes used four
+threads. It was still in its first antenna round when this record was
+written.
+
+- Setup is not repaired by the stage. R4's 683 failing endpoints were
+  timed with the trunk open, so the two counts are not like for like.
+- Slew and capacitance still miss at sign-off (70 and 40 pins at the slow
+  corner). The detour pass runs once, before hold repair, on nominal
+  parasitics, and nets that repair_design itself created (fanout52712,
+  587.8 fF) detour too.
+- The clock wires that are put back after each route were not checked
+  against the new routes by a separate DRC run. The router's count of 0 is
+  from its own view of the clock nets.
+- Sign-off's drc, lvs and antenna checks were not run on E4.
+- E2 and D1 kept no database, so their figures are from their logs only.
