@@ -202,10 +202,19 @@ minimum RC took the margin away.
 7 Not checked
 =============
 
-The finish stage was run on E4 with two changes outside the repository:
-it opened 9_eco in place of 9_route, and its detailed routes used four
-threads. It was still in its first antenna round when this record was
-written.
+The finish stage was run on E4 (run E4f) with two changes outside the
+repository: it opened 9_eco in place of 9_route, and its detailed routes
+used four threads. It took 44 min. Its two antenna rounds (117 nets, then
+6) each ended with 0 violations and left 3 antenna nets, and both port
+stubs were drawn. The rounds opened clk_trunk again, into 8 pieces, as in
+R4 and D1, and the finish stage's own routed timing reads a slow hold of
+-0.450 ns and a fast hold of -0.351 ns (setup -3.175 ns, TNS -177.89 ns).
+Sign-off's timing groups on E4f's final database read what R4 read with
+its trunk open: slow hold -0.499 ns (179 endpoints), fast hold -0.318 ns
+(367), output hold -0.006 ns slow and -0.052 ns fast, setup -3.951 ns (927
+endpoints, TNS -440.6 ns), 77 slew and 38 capacitance pins at the slow
+corner. The finish stage needs the same keeping aside of the clock wires
+around its detailed route before its result can be judged.
 
 - Setup is not repaired by the stage. R4's 683 failing endpoints were
   timed with the trunk open, so the two counts are not like for like.
