@@ -3,7 +3,8 @@
 # =============================================================================
 
 source flow/settings.tcl
-open_corners 9_route
+source flow/clock_wires.tcl
+open_corners 9_eco
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -23,9 +24,31 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# The router opens the nets with the trunk rule whenever it runs again on a
+# routed block, so every clock net whose pins the round leaves alone keeps
+# its wire aside during the route. The cells as routed are held while the
+# diodes are legalized.
+proc clock_pin_counts {block} {
+  set counts [dict create]
+  foreach net [clock_nets $block] { dict set counts [$net getName] [llength [$net getITerms]] }
+  return $counts
+}
+
 for {set round 0} {$round < $finish_antenna_rounds && [check_antennas]} {incr round} {
+  set pins_before [clock_pin_counts $block]
+  set held [hold_placed $block]
   repair_antennas $antenna_master -ratio_margin $antenna_margin
+  release $held
+  set changed {}
+  dict for {name count} [clock_pin_counts $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} { lappend changed $name }
+  }
+  puts "finish: antenna round $round, clock nets with new diodes: [expr {[llength $changed] ? [join $changed] : "none"}]"
+  keep_clock_wires $block $changed
   detailed_route -output_drc $report_dir/finish_drc.rpt -droute_end_iter $repair_route_end_iteration -verbose 1
+  restore_clock_wires $block
 }
 check_antennas -report_file $report_dir/antenna_routed.txt
 
@@ -33,6 +56,14 @@ check_antennas -report_file $report_dir/antenna_routed.txt
 source flow/pin_stubs.tcl
 pin_stub clk
 pin_stub hclk
+
+set open_clocks [open_clock_nets $block]
+if {[llength $open_clocks]} {
+  save_stage final_failed
+  puts "finish: open clock nets: [join $open_clocks]"
+  exit 1
+}
+puts "finish: [llength [clock_nets $block]] clock nets whole"
 
 # -----------------------------------------------------------------------------
 # Fill

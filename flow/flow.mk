@@ -104,11 +104,11 @@ $(FLOW_DIR)/9_route.odb: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_g
 # parasitics are written in a session of their own ahead of the repair. The
 # repair session fails on a routing violation, an open clock net or an
 # antenna net that the ECO added.
-$(FLOW_DIR)/9_eco.odb: flow/eco.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 
-$(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl flow/clock_wires.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, and

@@ -60,8 +60,8 @@ foreach macro [$block getInsts] {
 puts "macro antenna cells $antenna_count"
 
 # The trunk nets get a diode at each load as well. Two of them broke the
-# antenna rule after the detailed route of run R4, and the reroute after
-# their diodes went in left clk_trunk beside them open.
+# antenna rule after the detailed route of run R4, and a trunk net that
+# gains a diode after routing must be routed again, which opens it.
 set macro_antennas $antenna_count
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} continue

@@ -199,7 +199,58 @@ fast corner misses on three SRAM data inputs by up to 33 ps: the repair
 met 0.051 ns on estimates of the new nets, and the route and sign-off's
 minimum RC took the margin away.
 
-7 Not checked
+7 Finish with the clock wires kept aside, E4g
+=============================================
+
+The finish stage now opens 9_eco, holds the cells as routed while
+repair_antennas legalizes its diodes, and keeps the wire of every clock
+net whose pins the round leaves alone aside during each detailed route.
+A clock net that gains a diode is routed again with the rest. It fails on
+an open clock net. Run E4g took E4's database (build/flow_e4g) with the
+committed scripts, eight router threads, in 29 minutes:
+
+::
+
+    finish: antenna round 0, clock nets with new diodes: clk_tap_gates clknet_5_0__leaf_u_cache.u_texel_read.output_clk
+    finish: antenna round 1, clock nets with new diodes: clk_tap_gates clknet_5_0__leaf_u_cache.u_texel_read.output_clk
+    finish: 2184 clock nets whole
+
+==================================  ======================  ======================
+Figure                              E4f                     E4g
+==================================  ======================  ======================
+Antenna nets, first and last        117, 3                  117, 2
+Router violations at the end        0                       0
+Clock nets open (stage's count)     clk_trunk in 8 pieces   none
+Hold, slow / fast (flow's timing)   -0.450 / -0.351 ns      +0.088 / +0.021 ns
+Setup, slow (flow's timing)         -3.175 ns               -3.237 ns
+==================================  ======================  ======================
+
+clk_tap_gates, a trunk net, gained diodes in both rounds, since R4
+predates the diodes that the global route stage now puts at each trunk
+load, and it was routed again and came out whole.
+
+Sign-off's routing check on E4g's final database (run outside the
+repository with its configuration pointed at build/flow_e4g) finds no open
+net, but ten shorts and one cut short, every one between a clock net and a
+signal net:
+
+::
+
+    FAIL  routing      4 of 11 items passed, 311 s
+          fail shorts: 10 shorts: clknet_leaf_19_u_geometry.gated_clk_split_3 to
+            u_cache.u_texel_read.issue_entry[51] on Metal2 at 548.640 928.200 um, ...
+          fail rules/Short/Metal5: 14 ... _033882_ and clknet_0_clk_tap_ul0_regs at 373.878 2335.200 um
+
+A wire kept aside as a global wire is not seen by the router, which routes
+the nets around the diodes across its place, and the wire put back then
+shorts with them. R4 after its finish stage had the opposite fault, open
+clock nets and one short. The clock wires must stay visible to the router
+as fixed shapes during the route: as special wires of a special net, which
+the router takes as obstructions and does not route, turned back into the
+net's wire afterwards. That is the next change to flow/clock_wires.tcl,
+and it applies to the ECO stage's routes as well.
+
+8 Not checked
 =============
 
 The finish stage was run on E4 (run E4f) with two changes outside the
@@ -213,8 +264,7 @@ Sign-off's timing groups on E4f's final database read what R4 read with
 its trunk open: slow hold -0.499 ns (179 endpoints), fast hold -0.318 ns
 (367), output hold -0.006 ns slow and -0.052 ns fast, setup -3.951 ns (927
 endpoints, TNS -440.6 ns), 77 slew and 38 capacitance pins at the slow
-corner. The finish stage needs the same keeping aside of the clock wires
-around its detailed route before its result can be judged.
+corner. Section 7 gives the finish stage with the clock wires kept aside.
 
 - Setup is not repaired by the stage. R4's 683 failing endpoints were
   timed with the trunk open, so the two counts are not like for like.

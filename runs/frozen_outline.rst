@@ -156,6 +156,42 @@ the L, with 2.894 mm2 of design area, and the distance rule passes on it:
 The rule therefore joins the floorplan check in CI. It failed on F1 (754
 pins behind logic), F2 (229 registers over 100 um away) and F3 (205).
 
+The tree and global route of F5 (build/flow_f5) give:
+
+==============================  =================  =================
+Figure                          F3                 F5
+==============================  =================  =================
+Hold buffers after the tree     1,715              1,893
+Tree, repaired                  -1.66 ns           -0.47 ns, TNS -4.9
+Global route, before repair     -5.56 ns           -6.26 ns
+Global route, repaired          -2.21 ns, -404     -3.72 ns, -320
+Hold after global route, fast   -0.092 ns          -0.039 ns
+Trunk diodes                    -                  114
+Overflow                        0                  0
+==============================  =================  =================
+
+The texel read no longer appears among the worst paths. All of them now
+run from the probe's coordinate register through the set compare, the
+hit and collision decisions and the tag write queue into the tag write
+enables of the four copies and the queue's count and valid bits. At global
+route the wires dominate: a nand2_2 driving the enable copies takes 1.0
+ns, and the buf_16 after it another 1.2 ns across both tag channels:
+
+::
+
+    0.403    3.375 ^ probe_u0[9]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+    0.864    4.239 ^ _066320_/Y (sg13g2_xnor2_1)
+    ...
+    0.996   11.394 v _130759_/Y (sg13g2_nand2_2)
+    1.216   12.610 v place33350/X (sg13g2_buf_16)
+    0.147   12.757 v u_cache.u_probe.gen_tag_b_write[1].tag_b_write_pin_copy$_DFF_PN0_/D
+   -3.722   slack (VIOLATED)
+
+The next RTL step is a register between the tag write decision and the
+pin registers of each tag pair, so that the decision stays in the probe's
+region and a whole cycle carries it to each channel; the forwarding rules
+then cover one more edge.
+
 7 Levels per pixel, F4
 ======================
 

@@ -74,6 +74,8 @@ F3    probe issue stage (RTL), tag read from the   placement   -0.32      -108.6
 F3    global route and repair                      global      -2.21      -404         -0.09  0         -     -
 F5    one register per SRAM pin, texel read from   placement   -0.02      -0.02        -      -         -     2.894
       registered pointers, present grid (CI run)
+F5    tree                                         tree        -0.47      -4.9         +0.05  -         -     -
+F5    global route and repair                      global      -3.72      -320         -0.04  0         -     -
 F4    F3's RTL with levels per pixel and epochs    placement   -6.80      -            -      -         -     -
       in flip-flops, stopped before repair
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============

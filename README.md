@@ -134,38 +134,48 @@ rtl-pinregs" (bench, mutants, coverage).
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup (-6.17 ns routed on R4, -2.21 ns at global route on F3): the
+- Setup (-6.17 ns routed on R4, -3.72 ns at global route on F5): the
   macros obstruct Metal1 to Metal4, so a net from a channel leaves by its
-  ends. With the pin registers the probe's paths into the tag macros are
-  gone; F3's worst paths run from the data macros' capture registers into
-  the texel read's issue entries, which the later texel read change
-  shortens, and from the probe's hold register to the tag write enables of
-  all four copies. No trial has reached the -0.35 ns at global route that
-  detailed routing waits for. An early macro clock tap (F0c) broke the
-  skew limit and is not in the flow.
+  ends. With the pin registers the texel read no longer fails; every worst
+  path of F5 runs from the probe's coordinate register through the hit and
+  collision decisions and the tag write queue into the write enables of
+  the four tag copies, whose pin registers stand in two channels 400 um
+  apart. A register stage between the write decision and the pin
+  registers is the next change. No trial has reached the -0.35 ns at
+  global route that detailed routing waits for. An early macro clock tap
+  (F0c) broke the skew limit and is not in the flow.
 - Levels per pixel with flip-flop epochs: its specification was reviewed,
   and its RTL, reference model, Murphi models and cases were built outside
-  main, but it has not landed. The testbench's frame store does not serve
-  the levels yet; its placement trial F4 (104,238 cells, 13,000 flops)
+  main, and the testbench's frame store now serves the levels outside main
+  too, where the twelve runs pass at 0.939 pixel per clock on the worst
+  line (line 180), 0.989 on line 810 and 43 cycles of all-hit latency. It
+  has not landed: its placement trial F4 (104,238 cells, 13,000 flops)
   placed at 61.8% of the L, above the floorplan check's band of 53% +- 5
   points, with the level decision at -6.80 ns in one cycle. The
   throughput stays at 0.598 on line 810 until it lands.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds; no layout of
   the frozen outline is routed.
-- Hold (-0.486 ns slow on scan data inputs) and output hold: the ECO stage
-  that repairs the routed layout still does not complete. The router's
-  reader joins a turn into an extended point into one diagonal segment
-  (DRT-1010); with those wires destroyed it started from over a million
-  violations.
+- Hold (-0.486 ns slow on R4) and output hold: the ECO stage now completes
+  on R4's detailed route in 27 minutes with no routing violation and every
+  clock net whole. Sign-off's timing on its database reads hold +0.034 ns
+  slow and -0.033 ns fast (three SRAM inputs), output hold met, port skew
+  0.308 ns and 70 slew and 40 capacitance pins (*ECO stage on the routed
+  layout*). DRT-1010 came from extracting parasitics in the session that
+  routes, which reorders every wire.
 - Clocks: port skew 0.584 ns at clk against 0.5, and one register's clock
   slew at 273.8 ps at the typical corner.
-- Routing, LVS, parasitics: the finish stage's antenna rounds took the
-  clk and hclk port wires off their pins in R4, hclk stayed open, and
-  clk_trunk is open between the root buffer and the LR tap buffer with 10
-  minimum-area markers; a Metal3 short to VDD at (1128.0, 2173.5) um
-  remains. The stub script now joins a port to any wire of its net at the
-  pin's height, at the rule width (after R4).
+- Routing, LVS, parasitics: R4's detailed route was whole (sign-off's
+  routing check on it passes), but every later run of the detailed router
+  opens the nets with the trunk rule, also with nothing changed, so the
+  finish stage's antenna rounds left clk_trunk in pieces, hclk off its
+  port and a Metal3 short to VDD at (1128.0, 2173.5) um. The ECO and finish
+  stages now keep the clock wires aside during each route and fail on an
+  open clock net, and the trunk nets get their diodes before global route.
+  On R4's ECO result (E4g) every clock net stays whole, but the router,
+  which no longer sees the kept wires, routes across them: sign-off's
+  routing check finds ten clock-to-signal shorts. The wires must be held
+  as fixed shapes instead (*ECO stage on the routed layout*, section 7).
 - Electrical: 224 pins over the slew limit and 78 over capacitance at the
   slow corner (R3f: 546 and 100).
 - Antenna: one clock leaf net at a ratio of 225.6.
