@@ -141,7 +141,10 @@ Each open sign-off item stands in signoff/pending with its figure.
   collision decisions and the tag write queue into the write enables of
   the four tag copies, whose pin registers stand in two channels 400 um
   apart. A register stage between the write decision and the pin
-  registers is the next change. No trial has reached the -0.35 ns at
+  registers was built outside main and passes the function checks at 42
+  cycles, but a read that meets the staged write now waits a cycle (line
+  360 falls from 1.000 to 0.992), and it has no placement trial yet, so it
+  has not landed. No trial has reached the -0.35 ns at
   global route that detailed routing waits for. An early macro clock tap
   (F0c) broke the skew limit and is not in the flow.
 - Levels per pixel with flip-flop epochs: its specification was reviewed,
@@ -151,8 +154,13 @@ Each open sign-off item stands in signoff/pending with its figure.
   line (line 180), 0.989 on line 810 and 43 cycles of all-hit latency. It
   has not landed: its placement trial F4 (104,238 cells, 13,000 flops)
   placed at 61.8% of the L, above the floorplan check's band of 53% +- 5
-  points, with the level decision at -6.80 ns in one cycle. The
-  throughput stays at 0.598 on line 810 until it lands.
+  points, with the level decision at -6.80 ns in one cycle. Since then the
+  level is decided over two register stages (4.67 ns at worst in the
+  address stage, without wires) and the epochs are stored in 4 bits,
+  which leaves an estimated 60.7% of the L; latches for the epoch array or
+  levels alone (0.942 at worst in the model, with weaker orientation
+  frames) are the candidates left. The throughput stays at 0.598 on line
+  810 until it lands.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds; no layout of
   the frozen outline is routed.
