@@ -22,8 +22,11 @@ cycle-level model, and only levels per pixel with 16-pixel epochs in
 flip-flops reaches 0.92 on every workload line (0.954 at worst, model
 only). The drop script now agrees with sign-off's ir check (1.13% against
 1.12% on R4), and the grid meets drop and EM with margin on the placed
-frozen outline. Hand-off views, the pin order check against the layout, a
-directed test for control mutant 104 and further bench seeds are in. The
+frozen outline. The ECO stage now completes on R4's detailed route and
+meets hold at the slow corner there; the cause of DRT-1010 was extraction
+in the routing session. Hand-off views, the pin order check against the
+layout, a directed test for control mutant 104 and further bench seeds are
+in. The
 routed figures below are still those of run R4, whose whole `signoff run`
 ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
