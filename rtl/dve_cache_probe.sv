@@ -136,10 +136,19 @@ module dve_cache_probe
   // read_set_ahead and read_valid_ahead give the last set read as it stands
   // after that edge. last_set follows one edge later, as the set whose word
   // the bank holds.
+  //
+  // A read set up in this cycle reaches the macro at the same edge as the
+  // write now in the port B stage. A bank that would read that set makes no
+  // read, and the pixel is held for one cycle and reads it at the next edge,
+  // so the queue pops without looking at the pixel's sets.
   logic              probe_hold_next;
   logic              read_pixel_next;
   logic [3:0]        read_next;
   logic [3:0]        elide_next;
+  logic [3:0]        collide_next;
+  logic              read_blocked;
+  logic              tag_b_write_stage;
+  logic [7:0]        tag_b_address_stage;
   logic [3:0]        read_ahead;
   logic [3:0][7:0]   read_set_ahead;
   logic [3:0]        read_valid_ahead;
@@ -151,9 +160,11 @@ module dve_cache_probe
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      elide_next[b] = read_valid_ahead[b] & (coming_set[b] == read_set_ahead[b]);
-      read_next[b]  = read_pixel_next & ~elide_next[b];
+      elide_next[b]   = read_valid_ahead[b] & (coming_set[b] == read_set_ahead[b]);
+      collide_next[b] = tag_b_write_stage & (coming_set[b] == tag_b_address_stage);
+      read_next[b]    = read_pixel_next & ~elide_next[b] & ~collide_next[b];
     end
+    read_blocked = read_pixel_next & |(~elide_next & collide_next);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,8 +175,8 @@ module dve_cache_probe
     end else begin
       if (sweep_next) begin
         read_valid_ahead <= '0;
-      end else if (read_pixel_next) begin
-        read_valid_ahead <= '1;
+      end else begin
+        read_valid_ahead <= read_valid_ahead | read_next;
       end
       read_ahead     <= read_next;
       tag_a_read_pin <= read_next;
@@ -282,14 +293,17 @@ module dve_cache_probe
   logic                              tag_head_valid;
   tag_write_t                        tag_head;
   logic [3:0]                        tag_room;
-  logic                              tag_conflict;
   logic                              compare_pass;
+  logic                              staged_valid;
+  tag_write_t                        staged_write;
+  logic [3:0]                        staged_held_set;
+  logic [3:0]                        staged_fresh_tag;
+  logic [2:0][3:0]                   staged_front_set;
+  logic [2:0][3:0]                   staged_front_tag;
   logic                              pending_valid;
   tag_write_t                        pending_write;
   logic [3:0]                        pending_held_set;
   logic [3:0]                        pending_fresh_tag;
-  logic [2:0][3:0]                   pending_front_set;
-  logic [2:0][3:0]                   pending_front_tag;
   logic                              issued_valid;
   tag_write_t                        issued_write;
   logic [3:0]                        issued_held_set;
@@ -309,40 +323,75 @@ module dve_cache_probe
     .room       (tag_room)
   );
 
-  // The head leaves the queue into the port B registers, and the macro
-  // writes it one edge later. It must not meet a port A read of its set at
-  // that edge, where the macro gives no defined data, so it waits while the
-  // read set up in this cycle is of that set. A bank that will elide its
-  // read blocks nothing, and the head is compared with the sets read last
-  // ahead of the next pixel's sets.
-  always_comb begin
-    logic [3:0] head_held;
-    logic [3:0] head_read;
+  // The head leaves the queue into the port B stage at every edge, and
+  // reaches the pin registers one edge later. The read issue above keeps
+  // port A off its set at the edge at which the macro writes it.
+  assign tag_pop = tag_head_valid & (state == RUN || state == DRAIN);
 
-    for (int b = 0; b < 4; b++) begin
-      head_held[b] = read_valid_ahead[b] & (tag_head.set == read_set_ahead[b]);
-      head_read[b] = (coming_set[b] == tag_head.set) & ~head_held[b];
-    end
-    tag_conflict = read_pixel_next & |head_read;
-  end
-
-  assign tag_pop = tag_head_valid & ~tag_conflict & (state == RUN || state == DRAIN);
-
-  // The frame sweep's writes are also set up one edge ahead, so that they
-  // reach the macro at the edges that the sweep counter names, and the last
-  // one lands before the first read after the sweep. The reset sweep's
-  // writes trail the counter by one edge, because the registers reset to no
-  // write, and the last one lands long before the raster input opens.
+  // Sweep writes pass through the same stage. The frame sweep's writes are
+  // set up as the counter names them and reach the macro two edges later,
+  // and the first read after the sweep is checked against the last one
+  // like any other. The reset sweep's writes trail the counter by one more
+  // edge, because the registers reset to no write.
   logic [7:0] sweep_set_next;
 
   assign sweep_set_next = sweeping ? sweep_set + 8'd1 : sweep_set;
 
-  // The write enables stand in separate registers, because synthesis reads
-  // equal bits of one register as a sign extension and keeps only one.
-  logic tag_b_write;
+  // A write word holds the same half twice, and the mask has four groups:
+  // the tag field and the stamp with the epoch, of each way
+  logic        tag_b_write;
+  logic [7:0]  tag_b_address;
+  tag_half_t   tag_b_half;
+  logic [3:0]  tag_b_groups;
 
   assign tag_b_write = reset_sweep | sweep_next | tag_pop;
 
+  always_comb begin
+    if (reset_sweep) begin
+      tag_b_address = sweep_set;
+      tag_b_half    = INVALID_HALF;
+      tag_b_groups  = 4'b1111;
+    end else if (sweep_next) begin
+      tag_b_address = sweep_set_next;
+      tag_b_half    = INVALID_HALF;
+      tag_b_groups  = 4'b0101;
+    end else begin
+      tag_b_address = tag_head.set;
+      tag_b_half    = tag_head.half;
+      tag_b_groups  = tag_head.way ? 4'b1100 : 4'b0011;
+    end
+  end
+
+  // Port B stage
+  //
+  // The write is decided here, and the pin registers of both pairs stand
+  // in macro channels far apart. The stage gives each net to the pins a
+  // cycle of its own, and the pins load it unchanged.
+  tag_half_t   tag_b_half_stage;
+  logic [3:0]  tag_b_groups_stage;
+  logic [31:0] tag_b_mask_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_b_write_stage <= 1'b0;
+    end else begin
+      tag_b_write_stage <= tag_b_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_b_address_stage <= tag_b_address;
+    tag_b_half_stage    <= tag_b_half;
+    tag_b_groups_stage  <= tag_b_groups;
+  end
+
+  assign tag_b_mask_stage = {{4{tag_b_groups_stage[3]}}, {12{tag_b_groups_stage[2]}},
+                             {4{tag_b_groups_stage[1]}}, {12{tag_b_groups_stage[0]}}};
+
+  // Pin registers
+  //
+  // The write enables stand in separate registers, because synthesis reads
+  // equal bits of one register as a sign extension and keeps only one.
   for (genvar m = 0; m < 4; m++) begin : gen_tag_b_write
     logic tag_b_write_pin_copy;
 
@@ -350,71 +399,47 @@ module dve_cache_probe
       if (!rst_n) begin
         tag_b_write_pin_copy <= 1'b0;
       end else begin
-        tag_b_write_pin_copy <= tag_b_write;
+        tag_b_write_pin_copy <= tag_b_write_stage;
       end
     end
 
     assign tag_b_write_pin[m] = tag_b_write_pin_copy;
   end
 
-  // A write word holds the same half twice, and the mask has four groups:
-  // the tag field and the stamp with the epoch, of each way
-  tag_half_t   tag_b_half;
-  logic [3:0]  tag_b_groups;
-  logic [31:0] tag_b_mask;
-
-  always_comb begin
-    if (reset_sweep) begin
-      tag_b_half   = INVALID_HALF;
-      tag_b_groups = 4'b1111;
-    end else if (sweep_next) begin
-      tag_b_half   = INVALID_HALF;
-      tag_b_groups = 4'b0101;
-    end else begin
-      tag_b_half   = tag_head.half;
-      tag_b_groups = tag_head.way ? 4'b1100 : 4'b0011;
-    end
-    tag_b_mask = {{4{tag_b_groups[3]}}, {12{tag_b_groups[2]}},
-                  {4{tag_b_groups[1]}}, {12{tag_b_groups[0]}}};
-  end
-
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (reset_sweep) begin
-        tag_b_address_pin[m] <= sweep_set;
-      end else if (sweep_next) begin
-        tag_b_address_pin[m] <= sweep_set_next;
-      end else begin
-        tag_b_address_pin[m] <= tag_head.set;
-      end
+      tag_b_address_pin[m] <= tag_b_address_stage;
     end
-    tag_b_data_pin <= {2{tag_b_half, tag_b_half}};
+    tag_b_data_pin <= {2{tag_b_half_stage, tag_b_half_stage}};
   end
 
   // Each mask bit is loaded in a procedure of its own, because synthesis
   // keeps one bit of a register whose top bits are loaded alike.
   for (genvar k = 0; k < 32; k++) begin : gen_tag_b_mask
     always_ff @(posedge clk) begin
-      tag_b_mask_pin[0][k] <= tag_b_mask[k];
-      tag_b_mask_pin[1][k] <= tag_b_mask[k];
+      tag_b_mask_pin[0][k] <= tag_b_mask_stage[k];
+      tag_b_mask_pin[1][k] <= tag_b_mask_stage[k];
     end
   end
 
-  // A popped write is pending while it sits in the port B registers and
-  // issued once the macro has written it. Each stage keeps its own copy for
-  // the forwarding below.
+  // A popped write is staged while it sits in the port B stage, pending
+  // while it sits in the pin registers and issued once the macro has written
+  // it. Each step keeps its own copy for the forwarding below.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      staged_valid  <= 1'b0;
       pending_valid <= 1'b0;
       issued_valid  <= 1'b0;
     end else begin
-      pending_valid <= tag_pop;
+      staged_valid  <= tag_pop;
+      pending_valid <= staged_valid;
       issued_valid  <= pending_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_write <= tag_head;
+    staged_write  <= tag_head;
+    pending_write <= staged_write;
     issued_write  <= pending_write;
   end
 
@@ -425,8 +450,9 @@ module dve_cache_probe
   // current is the word of the set that each bank read last, with every
   // write popped since. It comes from the pins in the cycle after a read and
   // from the held copy otherwise. The pins lack the write that the macro
-  // made at the edge that registered them, so the issued write is applied to
-  // them. The pending write is applied to every word.
+  // made at the edge that registered them and the one in the pin registers,
+  // so the issued and the pending write are applied to them. The staged
+  // write is applied to every word.
   logic [3:0]        read_delay;
   logic [3:0]        pin_fresh;
   logic [3:0][31:0]  held_word;
@@ -435,9 +461,10 @@ module dve_cache_probe
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fresh_word[b] = apply_write(tag_pin[b], issued_valid & issued_held_set[b], issued_write);
-      current[b]    = apply_write(pin_fresh[b] ? fresh_word[b] : held_word[b],
+      fresh_word[b] = apply_write(apply_write(tag_pin[b], issued_valid & issued_held_set[b], issued_write),
                                   pending_valid & pending_held_set[b], pending_write);
+      current[b]    = apply_write(pin_fresh[b] ? fresh_word[b] : held_word[b],
+                                  staged_valid & staged_held_set[b], staged_write);
     end
   end
 
@@ -516,7 +543,7 @@ module dve_cache_probe
     for (int i = 0; i < FRONT_DEPTH; i++) begin
       for (int b = 0; b < 4; b++) begin
         front_base[i][b] = front_from_pin[i] ? current[b]
-                         : apply_write(front_words[i][b], pending_valid & pending_front_set[i][b], pending_write);
+                         : apply_write(front_words[i][b], staged_valid & staged_front_set[i][b], staged_write);
       end
     end
   end
@@ -586,24 +613,27 @@ module dve_cache_probe
   // cycle at the edge that pops it, so the lookup reads registered
   // equalities. An entry written at that edge takes its words from current,
   // so the entry compares need not see the arriving pixel, and the current
-  // word compares need only see it. The issued stage is compared again one
-  // edge later, for the pins alone: the held word and the entries' words
-  // took it while it was pending.
+  // word compares need only see it. The pending and issued steps are
+  // compared again at each later edge, for the pins alone: the held word and
+  // the entries' words took the write while it was staged.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      pending_held_set[b]  <= tag_head.set == last_set[b];
-      pending_fresh_tag[b] <= tag_head.half.tag == arrive_entry.tag[b];
+      staged_held_set[b]   <= tag_head.set == last_set[b];
+      staged_fresh_tag[b]  <= tag_head.half.tag == arrive_entry.tag[b];
+      pending_held_set[b]  <= staged_write.set == last_set[b];
+      pending_fresh_tag[b] <= staged_write.half.tag == arrive_entry.tag[b];
       issued_held_set[b]   <= pending_write.set == last_set[b];
       issued_fresh_tag[b]  <= pending_write.half.tag == arrive_entry.tag[b];
       for (int i = 0; i < FRONT_DEPTH; i++) begin
-        pending_front_set[i][b] <= tag_head.set == front_entry[i].set[b];
-        pending_front_tag[i][b] <= tag_head.half.tag == front_entry[i].tag[b];
+        staged_front_set[i][b] <= tag_head.set == front_entry[i].set[b];
+        staged_front_tag[i][b] <= tag_head.half.tag == front_entry[i].tag[b];
       end
     end
   end
 
   // Word equalities by source
   always_comb begin
+    logic staged_here;
     logic pending_here;
     logic issued_here;
     logic pin_equal;
@@ -615,16 +645,17 @@ module dve_cache_probe
       for (int w = 0; w < 2; w++) begin
         issued_here         = issued_valid & issued_held_set[b] & (issued_write.way == 1'(w));
         pending_here        = pending_valid & pending_held_set[b] & (pending_write.way == 1'(w));
+        staged_here         = staged_valid & staged_held_set[b] & (staged_write.way == 1'(w));
         pin_equal           = tag_pin[b][16*w +: 12] == fresh_tag[b];
         held_equal          = held_word[b][16*w +: 12] == fresh_tag[b];
-        fresh_equal         = issued_here ? issued_fresh_tag[b] : pin_equal;
-        current_equal[b][w] = pending_here ? pending_fresh_tag[b] : pin_fresh[b] ? fresh_equal : held_equal;
+        fresh_equal         = pending_here ? pending_fresh_tag[b] : issued_here ? issued_fresh_tag[b] : pin_equal;
+        current_equal[b][w] = staged_here ? staged_fresh_tag[b] : pin_fresh[b] ? fresh_equal : held_equal;
 
         for (int i = 0; i < FRONT_DEPTH; i++) begin
-          pending_here = pending_valid & pending_front_set[i][b] & (pending_write.way == 1'(w));
+          staged_here  = staged_valid & staged_front_set[i][b] & (staged_write.way == 1'(w));
           words_equal  = front_words[i][b][16*w +: 12] == front_entry[i].tag[b];
           front_equal[i][b][w] = front_from_pin[i] ? current_equal[b][w]
-                               : pending_here ? pending_front_tag[i][b] : words_equal;
+                               : staged_here ? staged_front_tag[i][b] : words_equal;
         end
       end
     end
@@ -1114,7 +1145,7 @@ module dve_cache_probe
   assign reset_sweep_next = reset_sweep && !sweep_last;
   assign sweep_next       = (sweeping && !sweep_last) || (state == DRAIN && drain_done);
 
-  assign probe_hold_next = stall | (front_count_next > 2'd1) | (state_next != RUN);
+  assign probe_hold_next = stall | read_blocked | (front_count_next > 2'd1) | (state_next != RUN);
 
   // The hold follows a stall one edge late. The two pixels taken meanwhile
   // wait in the front queue, which must hold at most the lookup pixel before
