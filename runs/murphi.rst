@@ -11,15 +11,30 @@ run under a 300 s time-out by ``make model``. The probe pipeline model runs
 in three configurations, each under five minutes. Table 1.1 gives the
 tool's own summary lines.
 
-The runs of table 1.1 follow the second change after freeze (specification,
-section 7.7). The pixel in the issue stage, the model's address slot, reads
-its tag word at the first edge at which reads are allowed, whether or not
-the hold keeps it there, and keeps the word current with the port B writes
-until it moves on. A popped tag write is checked against the read set up
-for the edge that writes it, and a record written to an empty store enters
-the record buffer at the next edge without passing through the store. The
-runs used 3 threads (``make model MURPHI_THREADS=3``) on a machine shared
-with other runs, and every run passes.
+The runs of table 1.1 follow the fourth change after freeze (specification,
+section 7.7). A popped tag write stands one cycle in the port B stage and
+one in the pin registers, and the macro writes it at the edge after that.
+The pixel in the issue stage, the model's address slot, reads its tag word
+at the first edge at which reads are allowed, whether or not the hold keeps
+it there, and keeps the word current with the port B writes until it moves
+on. A word read from the macro takes the staged write, which the read did
+not see. A read whose set is that of the staged write is not made, and the
+pixel is held for one cycle and reads at the next edge. The queue pops at
+every edge while it holds a write. The runs used 2 threads (``make model
+MURPHI_THREADS=2``) on a machine shared with other runs, and every run
+passes. The state vectors of the probe pipeline grew to 399 to 412 bits.
+
+The end-of-frame sweep of the model writes the tags at the edges of its
+counter, not through the port B registers. The sweep therefore starts in
+the model only when the stage and the pin registers are empty, which keeps
+the order of the RTL, where the sweep writes pass through the same
+registers behind the last queued write.
+
+The second change after freeze checked a popped tag write against the read
+set up for the edge that wrote it, and a record written to an empty store
+entered the record buffer at the next edge without passing through the
+store. Those runs, with 3 threads, passed after 1839793, 759294 and 2644312
+states in 66.8 s, 18.2 s and 61.2 s for the three pipeline configurations.
 
 The change before it, which registers every macro input beside its pins,
 added the port B registers: a popped tag write stays there for one cycle
@@ -34,11 +49,11 @@ writes are, so the write landed one epoch late. Those runs passed, with
 ==========================  ========================  ===============  =======================================================
 Run                         Overridden constants      Wall time        rumur summary
 ==========================  ========================  ===============  =======================================================
-fill_protocol               none                      29.1 s           No error found. 1172611 states, 4482895 rules fired
-probe_pipeline              none                      66.8 s           No error found. 1839793 states, 5068419 rules fired
-probe_pipeline_reset        NUM_BLOCKS=2,             18.2 s           No error found. 759294 states, 2065016 rules fired
+fill_protocol               none                      36.8 s           No error found. 1172611 states, 4482895 rules fired
+probe_pipeline              none                      97.1 s           No error found. 1968071 states, 5401955 rules fired
+probe_pipeline_reset        NUM_BLOCKS=2,             29.3 s           No error found. 861184 states, 2304003 rules fired
                             CORE_RESET=true
-probe_pipeline_frames       NUM_BLOCKS=2,             61.2 s           No error found. 2644312 states, 6604569 rules fired
+probe_pipeline_frames       NUM_BLOCKS=2,             95.2 s           No error found. 2990088 states, 7460169 rules fired
                             FRAME_ENDS=true,
                             MAX_FLIGHT=3
 ==========================  ========================  ===============  =======================================================
@@ -59,23 +74,29 @@ the results.
 =======================  ===========================================  ====================================================================  ===========
 Run                      Fault                                        Tool output                                                           States
 =======================  ===========================================  ====================================================================  ===========
-fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       61
+fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       66
                                                                       failed
-probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            140
+probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            76
                          compare
-probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  22598
-probe_pipeline_seed3     popped tag write checked against the read    Assertion failed: ... port B write meets a port A read of its set     173
-                         at the edge that pops it, not the edge that
-                         writes it
-probe_pipeline_seed4     popped tag write checked only against the    Assertion failed: ... port B write meets a port A read of its set     19708
-                         read of a pixel that moves on, not the read
-                         of one that the hold keeps
+probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  1094023
+probe_pipeline_seed3     read checked against the write in the pin    Assertion failed: ... port B write meets a port A read of its set     863
+                         registers, not the staged write that the
+                         macro makes at the read's edge
+probe_pipeline_seed4     read checked against the staged write only   Assertion failed: ... port B write meets a port A read of its set     19867
+                         for a pixel that moves on, not for one that
+                         the hold keeps
+probe_pipeline_seed5     staged write not applied to a word read      Assertion failed: ... line replaced while a pixel needs it            3896
+                         from the macro
 =======================  ===========================================  ====================================================================  ===========
 
-The states are those explored up to the report, with 3 threads, after the
-second change of section 1. With the port B registers alone, and 2 threads,
-the first four took 66, 298, 1317049 and 326 states, and before them, with
-4 threads, the first three took 56, 262 and 246468.
+The states are those explored up to the report, with 2 threads, after the
+fourth change of section 1. Seeds 3 and 4 were restated for it, because the
+queue no longer checks a pop against a read, and seed 5 is the missing
+forwarding of the extra edge. After the second change, with 3 threads, the
+first five took 61, 140, 22598, 173 and 19708 states. With the port B
+registers alone, and 2 threads, the first four took 66, 298, 1317049 and
+326 states, and before them, with 4 threads, the first three took 56, 262
+and 246468.
 
 The first run of probe_pipeline_seed2 used epochs of two pixels and ended
 with "No error found" after 1093059 states. With two ways the deadlock of the
@@ -134,7 +155,8 @@ without finishing, and it is not part of ``make model``.
 The following are not modelled:
 
 * A second set. A port B write to one set beside a port A read of another is
-  therefore not checked, and every read in the model blocks every write.
+  therefore not checked, and every staged write in the model holds every
+  pixel that would read.
 * Read elision by set. Every pixel reads its word once in the model, where
   the design elides a read of the set that its bank read last. A pixel that
   the hold keeps reads only once in both.

@@ -20,9 +20,10 @@ const
   CORE_RESET      : false;
 
   -- 1 drops forwarding of queued tag writes, 2 puts the probed pixel in the
-  -- epoch window, 3 checks a popped tag write against the read at the edge
-  -- that pops it instead of the edge that writes it, 4 checks it against
-  -- the read of a pixel that moves on, missing the read of a held one
+  -- epoch window, 3 checks a read against the write in the pin registers
+  -- instead of the staged write that the macro makes at the read's edge,
+  -- 4 checks only the read of a pixel that moves on, missing the read of a
+  -- held one, 5 leaves the staged write out of a word read from the macro
   SEED_FAULT      : 0;
 
 type
@@ -125,6 +126,8 @@ var
   hold            : boolean;
   tag_writes      : array [0 .. WRITE_DEPTH - 1] of tag_write_t;
   write_count     : 0 .. WRITE_DEPTH;
+  stage_valid     : boolean;
+  stage_write     : tag_write_t;
   pin_valid       : boolean;
   pin_write       : tag_write_t;
   requests        : array [0 .. REQUEST_DEPTH - 1] of fill_t;
@@ -264,7 +267,8 @@ end;
 function drained() : boolean;
 begin
   return !tag_read.valid & !skid.valid & !compare.valid & !store_write.valid
-       & store_count = 0 & buffer_count = 0 & !head.valid & write_count = 0;
+       & store_count = 0 & buffer_count = 0 & !head.valid & write_count = 0
+       & !stage_valid & !pin_valid;
 end;
 
 procedure clear_slot(var slot : slot_t);
@@ -394,6 +398,7 @@ begin
     for i : 0 .. WRITE_DEPTH - 1 do
       if i < write_count then shift_epoch(tag_writes[i].half); end;
     end;
+    if stage_valid then shift_epoch(stage_write.half); end;
     if pin_valid then shift_epoch(pin_write.half); end;
   else
     phase := phase + 1;
@@ -416,6 +421,8 @@ begin
   hold := false;
   undefine tag_writes;
   write_count := 0;
+  stage_valid := false;
+  undefine stage_write;
   pin_valid := false;
   undefine pin_write;
   undefine requests;
@@ -502,10 +509,9 @@ var
   moves           : boolean;
   next_valid      : boolean;
   next_set        : set_t;
-  next_blocked    : boolean;
   read_blocked    : boolean;
   next_read       : boolean;
-  pop_read        : boolean;
+  collided        : boolean;
   next_compare    : probe_t;
   next_skid       : probe_t;
   next_tag_read   : probe_t;
@@ -628,10 +634,12 @@ begin
   end;
 
   -- tag ports: the macro makes the read and the write of the pin registers
-  -- at this edge, and the head of the queue moves into the port B registers
-  -- unless the read set up for the next edge is of its set. The issue
-  -- pixel reads at the first edge it may, whether or not the hold then
-  -- keeps it, so that the read does not wait for the stall.
+  -- at this edge, the staged write moves into the pin registers, and the
+  -- head of the queue moves into the stage. A read set up for the next edge
+  -- meets the staged write at the macro, so a pixel that would read its set
+  -- reads nothing and is held for a cycle. The issue pixel reads at the
+  -- first edge it may, whether or not the hold then keeps it, so that the
+  -- read does not wait for the stall.
   moves := address_moves();
   if pin_valid then
     assert !(read_pin & pin_write.set = address.pixel.set)
@@ -641,6 +649,11 @@ begin
   if read_pin then
     address_read := true;
     address_word := tags[address.pixel.set];
+    if stage_valid & SEED_FAULT != 5 then
+      if stage_write.set = address.pixel.set then
+        address_word[stage_write.way] := stage_write.half;
+      end;
+    end;
   end;
   if moves then
     assert address_read "pixel moves without its tag word";
@@ -656,34 +669,39 @@ begin
   read_blocked := (eof_block & !(eof_sweep & sweep_set = NUM_SETS - 1))
                 | (moves & address.pixel.eof)
                 | (reset_sweep & sweep_set != NUM_SETS - 1);
-  next_blocked := stall | read_blocked;
   next_read := next_valid & !(address.valid & !moves & address_read) & !read_blocked;
-  pop_read := next_read;
   if SEED_FAULT = 3 then
-    pop_read := read_pin;
-    if read_pin then
-      next_set := address.pixel.set;
-    end;
+    collided := next_read & pin_valid & pin_write.set = next_set;
   elsif SEED_FAULT = 4 then
-    pop_read := next_read & !next_blocked;
+    collided := next_read & stage_valid & stage_write.set = next_set
+              & !(address.valid & !moves);
+  else
+    collided := next_read & stage_valid & stage_write.set = next_set;
+  end;
+  if collided then
+    next_read := false;
   end;
   port_b := false;
   if write_count > 0 then
-    if !(pop_read & tag_writes[0].set = next_set) then
-      port_b := true;
-      port_b_write := tag_writes[0];
-      for i : 0 .. WRITE_DEPTH - 2 do
-        tag_writes[i] := tag_writes[i + 1];
-      end;
-      undefine tag_writes[WRITE_DEPTH - 1];
-      write_count := write_count - 1;
+    port_b := true;
+    port_b_write := tag_writes[0];
+    for i : 0 .. WRITE_DEPTH - 2 do
+      tag_writes[i] := tag_writes[i + 1];
     end;
+    undefine tag_writes[WRITE_DEPTH - 1];
+    write_count := write_count - 1;
   end;
-  pin_valid := port_b;
-  if port_b then
-    pin_write := port_b_write;
+  pin_valid := stage_valid;
+  if stage_valid then
+    pin_write := stage_write;
   else
     undefine pin_write;
+  end;
+  stage_valid := port_b;
+  if port_b then
+    stage_write := port_b_write;
+  else
+    undefine stage_write;
   end;
   if new_write then
     assert write_count < WRITE_DEPTH "tag write queue overflow";
@@ -761,7 +779,7 @@ begin
   tag_read := next_tag_read;
   skid := next_skid;
   compare := next_compare;
-  hold := stall;
+  hold := stall | collided;
 
   -- in-flight store read into the record buffer, then write
   for i : 0 .. BUFFER_DEPTH - 1 do
@@ -958,6 +976,7 @@ invariant "idle way has equal tag and data stamps"
       | exists i : 0 .. WRITE_DEPTH - 1 do
           i < write_count & tag_writes[i].set = s & tag_writes[i].way = w
         endexists
+      | (stage_valid & stage_write.set = s & stage_write.way = w)
       | (pin_valid & pin_write.set = s & pin_write.way = w)
     endforall endforall;
 
