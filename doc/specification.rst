@@ -403,7 +403,12 @@ Cycle  Unit             Work
 The all-hit latency is therefore 9 cycles, and one pixel per clock is
 accepted and delivered while every texel hits and out_ready stays high. A
 record that follows others still in the store is read from its macros,
-which takes three cycles in place of cycle 5.
+which takes three cycles in place of cycle 5. A pixel whose read would meet
+a tag write at the macro waits one cycle in the issue stage (section 4.4).
+
+A tag write leaves its queue into the port B stage of the probe, moves into
+the pin registers at the next edge, and is written by the macros at the edge
+after that, two edges after the pop.
 
 4.3 Tag probe
 -------------
@@ -415,6 +420,8 @@ The probe handles one pixel per clock in these steps.
    the issue stage of the probe, and each bank reads its own set on port A
    of its tag copy at the edge that takes the pixel from the issue stage. A
    bank whose set equals the set it read last does not read (section 4.4).
+   A bank whose set is that of the tag write in the port B stage does not
+   read either, and the pixel then waits one cycle in the issue stage.
    A pixel with inside = 0 occupies the same slot but reads nothing. The
    wrap of u1 and v1 is tested against registered copies of width - 1 and
    height - 1.
@@ -448,8 +455,9 @@ that it needs can be accepted at once, so it never allocates in part. The
 tag write queue and the fill request queue hold 8 entries each and take up
 to four entries per clock. Both are circular. New entries are written into
 free slots while the compare decides, and only the count and the valid bits
-wait for the pixel to pass. Tag writes leave their queue one per clock on
-port B of all four tag copies. Fill requests leave through the port register
+wait for the pixel to pass. Tag writes leave their queue one per clock into
+the port B stage and reach port B of all four tag copies two edges later.
+Fill requests leave through the port register
 (fill_req_valid, fill_req_addr, fill_req_tag), and a request taken by the
 controller moves only the head index of its queue.
 
@@ -459,11 +467,14 @@ controller moves only the head index of its queue.
 A compare sees every tag write issued after its read, whether the write is
 still queued or already written. Three mechanisms together give this.
 
-* Issued writes. Each bank keeps its current word, the word of the set it read
-  last with every write issued since. It is taken from the pins in the cycle
-  after a read and from a held copy otherwise, and the write issued at each
-  edge is applied to it. Every front queue entry and the lookup apply the
-  same write to their own words.
+* Popped writes. A write that leaves the queue is staged for one cycle in
+  the port B stage, pending for one cycle in the pin registers, and issued
+  at the edge at which the macros write it. Each bank keeps its current
+  word, the word of the set it read last with every write popped since. In
+  the cycle after a read it is taken from the pins with the issued and the
+  pending write applied, because the read saw neither. Otherwise it is taken
+  from a held copy. The staged write is applied to either. Every front queue
+  entry and the lookup apply the staged write to their own words.
 * Queued writes. The lookup applies the newest queued write of each set and
   way. A queued write stops being forwarded when a newer write to the same
   set and way is queued, so the lookup applies at most one queued write to
@@ -476,25 +487,30 @@ still queued or already written. Three mechanisms together give this.
 The entry of the lookup pixel is a register, loaded at each edge from the
 front queue entry that becomes the head, so that the queue forwarding
 compares registered sets and tags. Each word source (the pins, the held
-word, a front queue entry and the pending and issued writes) is compared
-with the tags of its own pixel before the head is selected, and only the
-equality bits pass the head select. A tag write is compared with the sets
-and tags that it will meet in the next cycle at the edge that pops it, and
-again one edge later for the words at the pins. These equalities are
-registered beside the pending and the issued write.
+word, a front queue entry and the staged, pending and issued writes) is
+compared with the tags of its own pixel before the head is selected, and
+only the equality bits pass the head select. A tag write is compared with
+the sets and tags that it will meet in the next cycle at the edge that pops
+it, and again at each of the next two edges for the words at the pins.
+These equalities are registered beside the staged, the pending and the
+issued write.
 
 A bank does not read port A when its set equals the set it read last,
-because its current word is kept up to date as above. Such a bank does not
-block port B. A port B write is never issued to a set that port A reads at
-the same edge, because the macro gives no defined data then. The read
-registers are loaded one cycle ahead with the sets of the pixel that will
-stand in the issue stage, and the head of the queue stays queued while that
-read is of its set. The read is made whether or not probe_hold then keeps
-the pixel in the issue stage, so that neither the read nor the pop waits
-for the stall. A pixel that is kept finds its sets read last and reads
-nothing more. No read is set up while a sweep is due or running, and both
-sweeps clear the record of the last set read, so the first pixel after a
-sweep reads every bank.
+because its current word is kept up to date as above. A port B write is
+never made to a set that port A reads at the same edge, because the macro
+gives no defined data then. The read registers are loaded one cycle ahead
+with the sets of the pixel that will stand in the issue stage, in the cycle
+in which the write that the macros make at the same edge stands in the port
+B stage. A bank whose set equals the set of that staged write makes no read,
+and probe_hold keeps the pixel in the issue stage for one cycle, after which
+the bank reads its set with the write in place. A bank that elides its read
+meets no write. The queue therefore pops at every edge while it holds a
+write, and the pop does not depend on the sets of any pixel. The read is
+made whether or not probe_hold then keeps the pixel in the issue stage, so
+that the read does not wait for the stall. A pixel that is kept finds its
+sets read last and reads nothing more. No read is set up while a sweep is
+due or running, and both sweeps clear the record of the last set read, so
+the first pixel after a sweep reads every bank.
 
 4.5 Victim protection
 ---------------------
@@ -669,11 +685,11 @@ Table 4.7 gives the outcome wherever two requests can meet.
 ==========================================================  ==========================================
 Case                                                        Outcome
 ==========================================================  ==========================================
-tag read and tag write of one set at one edge               write stays queued one edge or more
+tag read and tag write of one set at one edge               pixel held one cycle, read at next edge
 tag read of a pixel held in the issue stage                 read made once, later reads elided
 tag write to the set that a bank elides at the same edge    write proceeds, applied to the held word
 tag write popped after a read, before its compare           applied to the held word
-tag write issued at the edge after a read of its set        applied to the words at the pins
+tag write issued or in the pin registers after a read       applied to the words at the pins
 tag write queued at the lookup                              applied by forwarding, newest last
 tag write of the pixel ahead, at the edge of the lookup     applied to the second lookup copy
 two pixels missing on one block                             second one hits the allocation, one fill
@@ -715,13 +731,15 @@ fill_rsp_ready low until the sweep ends, and the first pixel can be taken
 reset are forgotten, because the frame-store controller's fill channel is
 reset by the same reset. sweep_busy is high while either sweep writes.
 
-The frame sweep's writes are set up in the port B registers one edge ahead
-of the sweep counter, so the macros write each set at the edge at which the
-counter names it, and the last set is written before the first read after
-the sweep. The reset sweep's writes trail the counter by one edge, because
-the pin registers reset to no access: its tag and data words are written at
-edges 2 to 257 after the release. No fill can be taken before edge 259 and
-no tag read comes before the raster input opens at edge 260.
+The frame sweep's writes enter the port B stage one edge ahead of the sweep
+counter, so the macros write each set one edge after the counter names it.
+The first read after the sweep is held against the last sweep write as
+against any staged write (section 4.4). The reset sweep's tag writes trail
+the counter by one edge more, because the stage and the pin registers reset
+to no access, and its tag words are written at edges 3 to 258 after the
+release. Its data words are written at edges 2 to 257. No fill can be taken
+before edge 259 and no tag read comes before the raster input opens at edge
+260.
 
 4.12 Rules beyond the throughput model
 --------------------------------------
@@ -815,10 +833,19 @@ synthesis reads equal bits of one register as a sign extension and keeps
 one. For the same reason each bit of the tag write mask is loaded in a
 procedure of its own. The tag read address registers load the sets of the
 pixel that will stand in the issue stage in every cycle, read or not, so
-that only A_REN waits for the elision compare. The project's macro pin check
-lists the driver of every macro input in the synthesized netlist. It fails
-on any pin behind logic, on a register that drives two pins of one macro or
-pins of two pairs, and on a pin register that also drives logic.
+that only A_REN waits for the elision compare.
+
+The tag write is decided in the probe, and the two tag pairs stand in macro
+channels about 400 um apart. The port B registers of both pairs therefore
+load from a stage in the probe (u_probe.tag_b_write_stage,
+tag_b_address_stage, tag_b_half_stage and tag_b_groups_stage), with no logic
+between the stage and the pins beyond the copy that each pair needs, so the
+net to each channel has a whole cycle.
+
+The project's macro pin check lists the driver of every macro input in the
+synthesized netlist. It fails on any pin behind logic, on a register that
+drives two pins of one macro or pins of two pairs, and on a pin register
+that also drives logic.
 
 Every macro output is captured by a register placed at the macro pins, with
 no logic in between. The read takes about 5.3 ns of the 7.042 ns period at
@@ -1226,6 +1253,23 @@ No.   Change                                  Reason                            
       store bypass read a copy of the store   the store data registers also fed       flops, against 89,040 and 10,054
       data registers (section 5).             logic, so placement did not hold them   before. No placement trial has been
                                               at the pins.                            run on it.
+4     A tag write leaves its queue into a     Placement trial F5 reached -3.72 ns at  The all-hit latency stays at 42 cycles
+      port B stage in the probe, which alone  global route after repair. Its worst    (bench run hit_latency), and the worst
+      loads the pin registers of both tag     paths ran from the probe's coordinate   workload line falls from 0.598 to
+      pairs, and reaches the macros two       registers through the set compare, the  0.593 pixel per clock (bench run
+      edges after the pop. A bank whose read  read collision check and the tag write  workload). In the slow-corner STA of
+      would meet the staged write at the      pop into the tag B_WEN pin registers    the flow's synthesized netlist,
+      macro reads nothing, and the pixel      and the tag queue's count and valid     buffered for fanout and without wires,
+      waits one cycle in the issue stage, so  bits, about 7 ns of logic followed by   the worst logic path into the tag
+      the pop no longer depends on the        a net to the pin registers of both tag  write registers falls from 2.98 ns
+      pixel's sets (sections 4.2 to 4.4,      pairs, whose channels are about 400 um  (B_WEN, from probe_u0) to 2.14 ns into
+      4.10, 4.11 and 5).                      apart.                                  the stage and 0.46 ns into the pin
+                                                                                      registers, and into the queue count
+                                                                                      from 3.67 ns (from probe_u0) to 3.26
+                                                                                      ns (from the compare). The synthesis
+                                                                                      gives 89,611 cells and 10,222 flops,
+                                                                                      against 89,272 and 10,159 before. No
+                                                                                      placement trial has been run on it.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
@@ -1510,11 +1554,11 @@ No.   Decision
 ====  =========================================================================
 1     The compare applies every tag write still in the queue, whatever its
       age, and every write that left the queue after the edge at which its
-      own read was issued, whether it waits in the port B registers or has
-      been written. A write queued before the read but held back by that
-      read belongs to the first group.
+      own read was issued, whether it waits in the port B stage or pin
+      registers or has been written. A word read from the macro takes the
+      write in the port B stage, which the read did not see.
 2     The held compare and the skid entry keep their tag words and apply each
-      tag write to them as it leaves the queue for the port B registers.
+      tag write to them as it leaves the queue for the port B stage.
 3     No tag read is issued on port A while the hold register is set. The
       read issued in the lag cycle goes to the skid entry.
 4     The store room test counts the record in the store write register.
@@ -1536,9 +1580,10 @@ No.   Decision
       after it is 0, as the reset sweep writes.
 11    The controller's fill channel may leave reset before or after the core.
       Until it does it takes no request and presents no response.
-12    A tag write leaves the queue for the port B registers only when the
-      pixel read at the next edge, the edge of the macro write, does not
-      read its set.
+12    A tag write leaves the queue for the port B stage at every edge. A
+      read set up while a write stands in the stage meets it at the macro,
+      so a pixel that would read its set reads nothing and is held for one
+      cycle.
 ====  =========================================================================
 
 Seeded faults showed that the models find the faults of the design review.
@@ -1546,19 +1591,22 @@ A fill channel not reset by rst_n breaks the one-fill-per-line invariant,
 queued tag writes that are not forwarded let a line be replaced while a
 pixel needs it (R2), and an epoch window that includes the probed pixel
 deadlocks (R1). The last fault needs three pixels in one epoch, so the
-pipeline model uses epochs of three pixels. A tag write that leaves the
-queue when the read at its own edge, rather than at the edge of the macro
-write, misses its set lets the macro write a set that port A reads at the
-same edge.
+pipeline model uses epochs of three pixels. A read checked against the
+write in the pin registers rather than the staged one, or checked only for
+a pixel that moves on, lets the macro write a set that port A reads at the
+same edge. A word read from the macro without the staged write lets a line
+be replaced while a pixel needs it.
 
 The models leave out a second set in the pipeline model (so a port B write
 beside a port A read of another set is not checked), quads that span two or
 four blocks (the four tag copies are one array), aliasing of a stale 3-bit
 epoch, the stages past the hit decision, and continuous raster input in the
 progress check. The pipeline model keeps a popped tag write in the port B
-registers for one cycle, as the RTL does, but writes the reset sweep at the
-edges of its counter, where the RTL's reset sweep trails by one edge that no
-read can meet (section 4.11). Frame ends and core reset are checked in
+stage and then in the pin registers for one cycle each, as the RTL does,
+but writes both sweeps at the edges of their counter. Its end-of-frame sweep
+therefore starts only when the stage and the pin registers are empty, which
+keeps the order of the RTL, and the RTL's reset sweep trails by edges that
+no read can meet (section 4.11). Frame ends and core reset are checked in
 separate runs, because together they did not finish within five minutes.
 
 10.3 Sign-off and CI
