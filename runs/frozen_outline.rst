@@ -12,7 +12,7 @@ register-keeping synthesis of chain R5 (87,194 cells). F2 takes the
 synthesis of the RTL in which every SRAM input is driven by a register
 (88,278 cells, specification section 7.7). Stages ran with four threads,
 each chain in a build folder of its own (build/flow_f0, flow_f1, flow_f2,
-flow_f3, flow_f4, flow_f0c).
+flow_f3, flow_f4, flow_f5, flow_f6, flow_f0c).
 
 2 Frozen outline, F0
 ====================
@@ -192,7 +192,43 @@ pin registers of each tag pair, so that the decision stays in the probe's
 region and a whole cycle carries it to each channel; the forwarding rules
 then cover one more edge.
 
-7 Levels per pixel, F4
+7 Port B stage of the tag writes, F6
+====================================
+
+F6 takes that step (change 4 after freeze, 89,611 cells): the write that
+leaves the queue is registered in a port B stage in the probe, both tag
+pairs' pin registers load from it, and the pop no longer looks at the
+pixel being read. A read whose set equals the staged write's set waits a
+cycle in the issue stage instead. The flow is that of F5 (build/flow_f6).
+
+==============================  =================  =================
+Figure                          F5                 F6
+==============================  =================  =================
+Placed WNS before repair        -                  -1.35 ns
+Placed WNS                      -0.02 ns           0.00 ns
+Hold buffers after the tree     1,893              1,731
+Tree, repaired                  -0.47 ns           -0.33 ns, TNS -3.8
+Global route, before repair     -6.26 ns           -4.36 ns
+Global route, repaired          -3.72 ns, -320     -1.95 ns, -113
+Hold after global route, fast   -0.039 ns          +0.003 ns
+Overflow                        0                  0
+==============================  =================  =================
+
+The tag write enables are gone from the worst paths. They now run from the
+probe's coordinate register into probe_hold, read_ahead, the tag read pin
+registers and read_set_ahead, the read side's check against the staged
+write:
+
+::
+
+    Startpoint: probe_v0[0]$_DFF_P_   Endpoint: probe_hold$_DFF_PN1_                  -1.954
+    Startpoint: probe_v0[0]$_DFF_P_   Endpoint: u_cache.u_probe.read_ahead[0]$_DFF_PN0_  -1.899
+
+The wait costs the bench's workload 0.8% on line 360 (1.000 to 0.992) and
+line 810 falls from 0.598 to 0.593. No trial has yet reached the -0.35 ns
+that detailed routing waits for.
+
+8 Levels per pixel, F4
 ======================
 
 F4 takes main's RTL (pin registers, probe issue stage, one register per
@@ -224,7 +260,7 @@ so the change cannot land as built. Its level decision must be pipelined
 across the span, and its area, mostly the 2,560 epoch flip-flops and their
 read multiplexers, must be found room for or reduced.
 
-8 Macro clock lead, F0c
+9 Macro clock lead, F0c
 =======================
 
 F0c gave the 28 macro clock pins a tap of their own on the trunk and let
@@ -252,8 +288,8 @@ macro inputs loses what the early clock takes. The change is not in the
 flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
 does not leave room for without a second trunk level.
 
-9 Not run or open
-=================
+10 Not run or open
+==================
 
 * No trial of this record was routed in detail, since none reached a
   global-route WNS of -0.35 ns.

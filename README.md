@@ -16,8 +16,11 @@ the frozen outline is routed yet. This round moved the flow to the outline
 of RTL freeze (core 2356.80 x 2948.40 um) and changed the RTL after freeze
 at the cause of the routed setup misses: every SRAM input is now driven by
 a register of its own that the placement stage holds beside its pin, and
-the tag read is formed from the address stage's output register, with the
-all-hit latency at 42 cycles. Three throughput attempts were made in the
+the tag read is formed from the address stage's output register, and a
+port B stage carries each tag write to its pin registers, with the all-hit
+latency at 42 cycles. Global route of the present RTL reads -1.95 ns after
+repair (F6), against -3.72 ns without the port B stage and -2.50 ns before
+the pin registers. Three throughput attempts were made in the
 cycle-level model, and only levels per pixel with 16-pixel epochs in
 flip-flops reaches 0.92 on every workload line (0.954 at worst, model
 only). The drop script now agrees with sign-off's ir check (1.13% against
@@ -39,23 +42,23 @@ synthesized netlist of R3f, by the scripts of commit "Count a via landing
 on the pin layer as joining a clock port". Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
-figures are those of the sign-off function run of commit "Merge
-rtl-pinregs" (bench, mutants, coverage).
+figures are those of the sign-off function run of commit "Register the
+tag write in a port B stage" (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed | WNS >= -0.35 ns | -0.02 ns, TNS -0.02 ns, with one register per SRAM pin (F5, the CI placement of commit "Merge the grid work"); +0.02 ns before the pin registers (F0); global route after repair -2.21 ns (F3), -2.50 ns (F0) | runs F0, F3, F5 |
+| Core clock, placed | WNS >= -0.35 ns | 0.00 ns, TNS 0, present RTL (F6); -0.02 ns with one register per SRAM pin (F5); global route after repair -1.95 ns, TNS -113 ns (F6), -3.72 ns (F5), -2.50 ns before the pin registers (F0) | runs F0, F5, F6 |
 | All-hit latency | <= 44 cycles | 42 | bench hit_latency |
-| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.598 (line 810); other lines 0.93, 0.91, 1.00, 0.95; levels per pixel with flip-flop epochs (not landed): 0.954 at worst in the model | bench workload, throughput model |
-| Cells | about 88,000 planned; ceiling 176,000 | 89,272 after synthesis | flow synthesis, signoff size |
+| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.593 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel with flip-flop epochs (not landed): 0.954 at worst in the model, 0.939 in the bench outside main | bench workload, throughput model |
+| Cells | about 88,000 planned; ceiling 176,000 | 89,611 after synthesis | flow synthesis, signoff size |
 | Utilization of the L | 53% at RTL freeze | 55.5% placed on the frozen outline (F5); 54.0% before the pin registers (F0) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | signoff mutants |
-| Coverage | 90% of lines and branches | lines 1155 of 1155, branches 425 of 425 (one exclusion with its reason) | signoff coverage |
+| Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 39.0% (VSS Metal1), taps 36.8 mA at most | make em-grid, make reports |
@@ -107,8 +110,10 @@ rtl-pinregs" (bench, mutants, coverage).
   placement stage holds these registers beside their pins. The tag read is
   formed from the address stage's output register in a probe issue stage,
   which took the worst placed path from -6.96 to -1.17 ns before repair
-  (F2, F3), and the all-hit latency falls to 42 cycles. The present RTL
-  places at -0.02 ns (F5). scripts/macro_pins.py checks the synthesized
+  (F2, F3), and the all-hit latency falls to 42 cycles. A port B stage in
+  the probe registers each tag write ahead of the pin registers of both
+  tag pairs (F6: global route -1.95 ns against -3.72 ns). The present RTL
+  places at 0.00 ns (F6). scripts/macro_pins.py checks the synthesized
   netlist, and the floorplan check in CI the placed distance of each pin
   register.
 - Throughput attempts in the cycle-level model, which agrees with the bench
@@ -137,19 +142,16 @@ rtl-pinregs" (bench, mutants, coverage).
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup (-6.17 ns routed on R4, -3.72 ns at global route on F5): the
+- Setup (-6.17 ns routed on R4, -1.95 ns at global route on F6): the
   macros obstruct Metal1 to Metal4, so a net from a channel leaves by its
-  ends. With the pin registers the texel read no longer fails; every worst
-  path of F5 runs from the probe's coordinate register through the hit and
-  collision decisions and the tag write queue into the write enables of
-  the four tag copies, whose pin registers stand in two channels 400 um
-  apart. A register stage between the write decision and the pin
-  registers was built outside main and passes the function checks at 42
-  cycles, but a read that meets the staged write now waits a cycle (line
-  360 falls from 1.000 to 0.992), and it has no placement trial yet, so it
-  has not landed. No trial has reached the -0.35 ns at
-  global route that detailed routing waits for. An early macro clock tap
-  (F0c) broke the skew limit and is not in the flow.
+  ends. With the pin registers and the port B stage, the texel read and
+  the tag write enables no longer fail; F6's worst paths run from the
+  probe's coordinate register into its hold and read decisions, the read
+  side's check against the staged write. No trial has reached the -0.35 ns
+  at global route that detailed routing waits for. An early macro clock
+  tap (F0c) broke the skew limit and is not in the flow.
+- The port B stage makes a read that meets the staged tag write wait a
+  cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Levels per pixel with flip-flop epochs: its specification was reviewed,
   and its RTL, reference model, Murphi models and cases were built outside
   main, and the testbench's frame store now serves the levels outside main
@@ -162,7 +164,7 @@ Each open sign-off item stands in signoff/pending with its figure.
   address stage, without wires) and the epochs are stored in 4 bits,
   which leaves an estimated 60.7% of the L; latches for the epoch array or
   levels alone (0.942 at worst in the model, with weaker orientation
-  frames) are the candidates left. The throughput stays at 0.598 on line
+  frames) are the candidates left. The throughput stays at 0.593 on line
   810 until it lands.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds; no layout of
@@ -193,7 +195,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
   EM limit beside the bottom taps; the present grid is checked on F0's
   placement only (worst 39.0%), with R4's activity on 54.6% of its pins.
-- Throughput: line 810 at 0.598 against 0.92 on the landed RTL.
+- Throughput: line 810 at 0.593 against 0.92 on the landed RTL.
 
 ## Weaknesses found and not fixed
 
