@@ -93,6 +93,7 @@ global_route -guide_file $build_dir/route.guide \
 
 estimate_parasitics -global_routing
 report_corners "global route"
+report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/groute_endpoints_pre_repair.txt
 
 # Repair on global-route parasitics: slew and capacitance first, then setup
 # with the stage's cap on passes, then hold at both corners, which the SRAM
@@ -110,6 +111,7 @@ estimate_parasitics -global_routing
 report_corners "global route repaired"
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/groute_hold.txt
+report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/groute_endpoints.txt
 
 # Antenna ratios are repaired with a margin, because the first route ended
 # with 69 nets over the ratio where global routing had left none.
