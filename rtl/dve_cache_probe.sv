@@ -54,9 +54,15 @@ module dve_cache_probe
 
   // Every macro input leaves from a register beside its pin, so the tag read
   // that the macro makes at the edge that takes a pixel is decided one cycle
-  // earlier. The pixel waits for that edge in the issue stage, and its sets
-  // and tags are formed from the address stage's output register as it
-  // enters. probe_hold holds the issue stage with the geometry stages.
+  // earlier. The pixel waits for that edge in the issue stage. Its quad
+  // lines' sets and tags are formed in a quad stage ahead of it, from the
+  // address stage's output register, so that the read decision starts from
+  // registered sets. probe_hold holds the quad and issue stages with the
+  // geometry stages.
+  logic              quad_valid;
+  pixel_t            quad_pixel;
+  logic [3:0][7:0]   quad_set;
+  logic [3:0][11:0]  quad_tag;
   logic              issue_valid;
   pixel_t            issue_pixel;
   logic              issue_take;
@@ -76,15 +82,11 @@ module dve_cache_probe
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      quad_valid  <= 1'b0;
       issue_valid <= 1'b0;
     end else if (!probe_hold) begin
-      issue_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!probe_hold) begin
-      issue_pixel <= in_pixel;
+      quad_valid  <= in_valid;
+      issue_valid <= quad_valid;
     end
   end
 
@@ -94,14 +96,26 @@ module dve_cache_probe
     last_row    <= cfg_height - 12'd1;
   end
 
-  always_comb begin
-    coming_blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
-    for (int b = 0; b < 4; b++) begin
-      coming_set[b] = probe_hold ? probe_set[b] : set_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
-      coming_tag[b] = probe_hold ? probe_tag[b] : tag_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
+  assign coming_blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
+
+  always_ff @(posedge clk) begin
+    if (!probe_hold) begin
+      quad_pixel  <= in_pixel;
+      issue_pixel <= quad_pixel;
+      for (int b = 0; b < 4; b++) begin
+        quad_set[b] <= set_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
+        quad_tag[b] <= tag_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
+      end
     end
-    coming_valid  = probe_hold ? issue_valid : in_valid;
-    coming_inside = probe_hold ? issue_pixel.inside_sphere : in_pixel.inside_sphere;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      coming_set[b] = probe_hold ? probe_set[b] : quad_set[b];
+      coming_tag[b] = probe_hold ? probe_tag[b] : quad_tag[b];
+    end
+    coming_valid  = probe_hold ? issue_valid : quad_valid;
+    coming_inside = probe_hold ? issue_pixel.inside_sphere : quad_pixel.inside_sphere;
   end
 
   always_ff @(posedge clk) begin
