@@ -97,30 +97,30 @@ CORDIC latitude        two iterations per stage                          ceil(N 
 Address generation     v: scale with offset, then clamp                  2
                        (u: scale, offset and wrap during the latitude
                        CORDIC, then a delay line)
-Texel cache            tag probe 5, in-flight store 1, texel read 3      9
+Texel cache            tag probe 6, in-flight store 1, texel read 3      10
 Bilinear filter        horizontal, then vertical interpolation           2
 Shade and output       shade register, output register                   2
 =====================  ================================================  ===============
 
 The all-hit latency, counted from the clk edge that transfers a coordinate
 at rin to the edge that transfers its pixel at pix with pix_ready high, is
-therefore 32 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
-count. The limit is 44 cycles, which N = 10 to 12 meet.
+therefore 33 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
+count. The limit is 44 cycles, which N = 10 meets.
 
 ==========  ==========
 N           Latency
 ==========  ==========
-10          42
-11, 12      44
-13, 14      46
+10          43
+11, 12      45
+13, 14      47
 ==========  ==========
 
-The hit_latency run of the testbench reports FIGURE hit_latency_cycles 42.
+The hit_latency run of the testbench reports FIGURE hit_latency_cycles 43.
 The bench counts as all-hit every pixel for which no fill request was
 made. That includes pixels that hit but are held
 for one cycle at the compare, when a hit refreshes the epochs of four lines
 and the tag write queue has fewer than four free entries. A pixel that is
-not held takes 42 cycles, and two more if its record follows others still
+not held takes 43 cycles, and two more if its record follows others still
 in the in-flight store (section 4.7).
 
 A coordinate may still be accepted in the cycle after the pipeline is held,
@@ -380,7 +380,7 @@ Bits        Field        Meaning
 4.2 Pipeline
 ------------
 
-The probe has five cycles, the store one and the texel read three. Table
+The probe has six cycles, the store one and the texel read three. Table
 4.4 gives the work of each cycle for a pixel whose texels all hit and whose
 record finds the in-flight store empty, counted from the cycle in which the
 pixel is in the address-generation output register.
@@ -388,22 +388,23 @@ pixel is in the address-generation output register.
 =====  ===============  ======================================================
 Cycle  Unit             Work
 =====  ===============  ======================================================
-0      tag probe        sets of the quad formed, tag read set up at the edge
-1      tag probe        issue stage, tag read made at the edge
-2      tag probe        tag macro access, words registered at the pins
-3      tag probe        lookup: forwarding and tag match of each way
-4      tag probe        compare: allocation and stall, record written
-5      in-flight store  sets recomputed, record enters the record buffer
-6      texel read       data read made at the edge
-7      texel read       data macro access, words registered at the pins
-8      texel read       stamp check and hit decision
-9                       out_valid high with the quad
+0      tag probe        sets and tags of the quad formed
+1      tag probe        quad stage, tag read set up at the edge
+2      tag probe        issue stage, tag read made at the edge
+3      tag probe        tag macro access, words registered at the pins
+4      tag probe        lookup: forwarding and tag match of each way
+5      tag probe        compare: allocation and stall, record written
+6      in-flight store  sets recomputed, record enters the record buffer
+7      texel read       data read made at the edge
+8      texel read       data macro access, words registered at the pins
+9      texel read       stamp check and hit decision
+10                      out_valid high with the quad
 =====  ===============  ======================================================
 
-The all-hit latency is therefore 9 cycles, and one pixel per clock is
+The all-hit latency is therefore 10 cycles, and one pixel per clock is
 accepted and delivered while every texel hits and out_ready stays high. A
 record that follows others still in the store is read from its macros,
-which takes three cycles in place of cycle 5. A pixel whose read would meet
+which takes three cycles in place of cycle 6. A pixel whose read would meet
 a tag write at the macro waits one cycle in the issue stage (section 4.4).
 
 A tag write leaves its queue into the port B stage of the probe, moves into
@@ -415,10 +416,12 @@ after that, two edges after the pop.
 
 The probe handles one pixel per clock in these steps.
 
-1. Read. The four sets of the quad are formed from u0, v0, u1 and v1 (section
-   3.6) as the pixel moves from the address-generation output register into
-   the issue stage of the probe, and each bank reads its own set on port A
-   of its tag copy at the edge that takes the pixel from the issue stage. A
+1. Read. The four sets and tags of the quad are formed from u0, v0, u1 and
+   v1 (section 3.6) as the pixel moves from the address-generation output
+   register into the quad stage of the probe. The quad stage registers them
+   with the pixel, and the issue stage follows it. Each bank reads its own
+   set on port A of its tag copy at the edge that takes the pixel from the
+   issue stage. A
    bank whose set equals the set it read last does not read (section 4.4).
    A bank whose set is that of the tag write in the port B stage does not
    read either, and the pixel then waits one cycle in the issue stage.
@@ -589,7 +592,7 @@ whenever the front queue will hold more than the lookup pixel, so the two
 pixels taken before the hold takes effect always find a place in the
 three-entry front queue. It is also high from the edge that takes a pixel
 with eof set until the frame sweep ends, and during the reset sweep. It
-holds the issue stage of the probe with the geometry stages. After the
+holds the quad and issue stages of the probe with the geometry stages. After the
 store only the hit decision holds pixels (section 4.8).
 
 4.7 In-flight store and record buffer
@@ -1270,6 +1273,18 @@ No.   Change                                  Reason                            
                                                                                       gives 89,611 cells and 10,222 flops,
                                                                                       against 89,272 and 10,159 before. No
                                                                                       placement trial has been run on it.
+5     The sets and tags of the quad are       Trial F6 of change 4 reached -1.95 ns   The all-hit latency rises from 42 to
+      formed in a quad stage of the probe     at global route after repair. Its       43 cycles (bench run hit_latency), and
+      from the address-generation output      worst paths ran from probe_v0 through   the worst workload line rises from
+      register, and the read decision takes   the wrap of u1 and v1, the set          0.593 to 0.613 pixel per clock (bench
+      them from that register (sections 2,    function and the elision and            run workload). The synthesis gives
+      4.2 and 4.3).                           collision compares into probe_hold,     90,863 cells and 10,357 flops, against
+                                              read_ahead and the tag read pin         89,611 and 10,222 before.
+                                              registers, about 1,800 um of wire
+                                              between the address register above
+                                              the tag column, the probe between
+                                              the tag pairs and probe_hold below
+                                              them.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
