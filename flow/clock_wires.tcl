@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_wires.tcl           clock net pieces and wires kept aside
+# clock_wires.tcl           clock net pieces and wires held while routing
 # =============================================================================
 
 # Pieces of a net: its wire shapes, via boxes and pin shapes, joined where
@@ -121,31 +121,143 @@ proc open_clock_nets {block} {
   return $open
 }
 
-# The detailed router writes the nets with a routing rule back in pieces
-# whenever it runs on a routed block, also with their wires marked FIXED:
-# a route of R4 with nothing changed left clk_trunk in 3 pieces and six
-# more clock nets open. Their wires are kept aside as global wires, which
-# the router does not read, and put back after each route.
-proc keep_clock_wires {block {changed {}}} {
-  foreach net [clock_nets $block] {
-    if {[$net getName] in $changed} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set kept [odb::dbWire_create $net 1]
-    $kept append $wire
+# Shapes of a wire: {rect layer x0 y0 x1 y1} for each segment and patch,
+# {via name x y} for each via
+#
+# The path iterator leaves out the router's patches (RECT entries), so they
+# are read from the decoder: four entries at the patch's index, offsets from
+# the last point.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
   }
+
+  # Decoder codes: 4 and 5 a point, 8 a patch, 12 the end
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set x 0
+  set y 0
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      4 - 5 { lassign [$decoder getPoint] x y }
+      8 {
+        set index [$decoder getJunctionId]
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx0 dy0 dx1 dy1
+        lappend shapes [list rect [[$decoder getLayer] getName] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+          [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      }
+    }
+  }
+  return $shapes
 }
 
-proc restore_clock_wires {block} {
+# Clock wires held during a detailed route
+#
+# The detailed router writes the nets with a routing rule back in pieces
+# whenever it runs on a routed block, also with their wires marked FIXED: a
+# route of R4 with nothing changed left clk_trunk in 3 pieces and six more
+# clock nets open. A wire kept aside where the router cannot see it was
+# crossed by signal routes (E4g, ten shorts). Each held net is therefore made
+# special for the route, with every segment, patch and via of its wire as a
+# special wire, which the router leaves alone and routes around. Its regular
+# wire waits as the net's global wire and is put back afterwards.
+#
+# The router reads the block only at its first route in a session. Later
+# routes keep the first view of each net, special or not, so in later routes
+# only the nets held in the first are held again, and a held net that must
+# be routed stops the stage.
+set clock_hold_first {}
+set clock_hold_shapes {}
+
+proc keep_clock_wires {block {changed {}}} {
+  global clock_hold_first clock_hold_shapes
+  set tech [[$block getDb] getTech]
+  set first_route [expr {[dict size $clock_hold_first] == 0}]
+  set clock_hold_shapes {}
   foreach net [clock_nets $block] {
-    set kept [$net getGlobalWire]
-    if {$kept eq "NULL"} continue
+    set name [$net getName]
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$name in $changed || $wire eq "NULL"} {
+      if {[dict exists $clock_hold_first $name]} {
+        error "clock net $name was held in an earlier route of this session and cannot be routed in it"
+      }
+      continue
+    }
+    if {!$first_route && ![dict exists $clock_hold_first $name]} continue
+
+    set shapes [wire_shapes $wire]
+    set kept [odb::dbWire_create $net 1]
+    $kept append $wire
+    odb::dbWire_destroy $wire
+
+    # The router takes a special wire's smaller even side as its width, and
+    # stops on a box with both sides odd, which is covered by two boxes of
+    # even width instead.
+    set special [odb::dbSWire_create $net FIXED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via_name x y
+        set via [$tech findVia $via_name]
+        if {$via eq "NULL"} { set via [$block findVia $via_name] }
+        odb::dbSBox_create $special $via $x $y STRIPE
+        continue
+      }
+      lassign $shape kind layer_name x0 y0 x1 y1
+      set layer [$tech findLayer $layer_name]
+      if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
+        odb::dbSBox_create $special $layer $x0 $y0 [expr {$x1 - 1}] $y1 STRIPE
+        odb::dbSBox_create $special $layer [expr {$x0 + 1}] $y0 $x1 $y1 STRIPE
+      } else {
+        odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 STRIPE
+      }
+    }
+    $net setSpecial
+    dict set clock_hold_shapes $net $shapes
+    if {$first_route} { dict set clock_hold_first $name 1 }
+  }
+  return [dict size $clock_hold_shapes]
+}
+
+# Held nets back to regular nets with their own wires, failing if the router
+# wrote a wire for one or a wire comes back with other shapes
+proc restore_clock_wires {block} {
+  global clock_hold_shapes
+  set failures {}
+  dict for {net shapes} $clock_hold_shapes {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      lappend failures "$name (routed while held)"
+      odb::dbWire_destroy $wire
+    }
+    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    $net clearSpecial
+    set kept [$net getGlobalWire]
     set wire [odb::dbWire_create $net]
     $wire append $kept
     odb::dbWire_destroy $kept
+    if {[wire_shapes $wire] ne $shapes} { lappend failures "$name (shapes changed)" }
   }
+  set count [dict size $clock_hold_shapes]
+  set clock_hold_shapes {}
+  if {[llength $failures]} {
+    error "clock wires: [llength $failures] of $count held nets not restored: [join [lrange $failures 0 9] {, }]"
+  }
+  return $count
 }
 
 # Cells held in place while the legalizer places what is new

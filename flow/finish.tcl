@@ -4,13 +4,17 @@
 
 source flow/settings.tcl
 source flow/clock_wires.tcl
-open_corners 9_eco
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-source constraints/func.sdc
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+proc open_finish {name} {
+  global platform_dir
+  open_corners $name
+  source $platform_dir/setRC.tcl
+  set ::clock_tree_built 1
+  source constraints/func.sdc
+}
 
 # -----------------------------------------------------------------------------
 # Antennas
@@ -19,24 +23,31 @@ file mkdir $report_dir
 # Nets that the detailed router took off their guides can break the antenna
 # rule again. Diodes go in and the router runs again until the check is
 # clean.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_thread_count $route_threads
-set block [ord::get_db_block]
-
-# The router opens the nets with the trunk rule whenever it runs again on a
-# routed block, so every clock net whose pins the round leaves alone keeps
-# its wire aside during the route. The cells as routed are held while the
-# diodes are legalized.
+#
+# Each round runs in a session of its own (FINISH_ROUND), because the router
+# reads the block only at its first route in a session, and every clock net
+# whose pins the round leaves alone is held as special wires during the
+# route. The cells as routed are held while the diodes are legalized.
 proc clock_pin_counts {block} {
   set counts [dict create]
   foreach net [clock_nets $block] { dict set counts [$net getName] [llength [$net getITerms]] }
   return $counts
 }
 
-for {set round 0} {$round < $finish_antenna_rounds && [check_antennas]} {incr round} {
+if {[info exists ::env(FINISH_ROUND)]} {
+  set round $::env(FINISH_ROUND)
+  open_finish [expr {$round == 0 ? "9_eco" : "finish_round[expr {$round - 1}]"}]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_thread_count $route_threads
+  set block [ord::get_db_block]
+  if {![check_antennas]} {
+    puts "finish: antenna round $round, no antenna nets"
+    exit
+  }
+
   set pins_before [clock_pin_counts $block]
   set held [hold_placed $block]
   repair_antennas $antenna_master -ratio_margin $antenna_margin
@@ -46,10 +57,26 @@ for {set round 0} {$round < $finish_antenna_rounds && [check_antennas]} {incr ro
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} { lappend changed $name }
   }
   puts "finish: antenna round $round, clock nets with new diodes: [expr {[llength $changed] ? [join $changed] : "none"}]"
-  keep_clock_wires $block $changed
+
+  puts "finish: [keep_clock_wires $block $changed] clock nets held"
   detailed_route -output_drc $report_dir/finish_drc.rpt -droute_end_iter $repair_route_end_iteration -verbose 1
-  restore_clock_wires $block
+  puts "finish: [restore_clock_wires $block] clock nets restored"
+  save_stage finish_round$round
+  exit
 }
+
+foreach stale [glob -nocomplain $build_dir/finish_round*.odb] { file delete $stale }
+set input 9_eco
+for {set round 0} {$round < $finish_antenna_rounds} {incr round} {
+  set ::env(FINISH_ROUND) $round
+  exec openroad -no_init -no_splash -exit flow/finish.tcl >@ stdout 2>@ stderr
+  if {![file exists $build_dir/finish_round$round.odb]} break
+  set input finish_round$round
+}
+unset ::env(FINISH_ROUND)
+
+open_finish $input
+set block [ord::get_db_block]
 check_antennas -report_file $report_dir/antenna_routed.txt
 
 # Clock port stubs
