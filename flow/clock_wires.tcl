@@ -165,6 +165,18 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Route guides of a net as {layer via_layer x0 y0 x1 y1 congested jumper term}
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return [lsort $guides]
+}
+
 # Clock wires held during a detailed route
 #
 # The detailed router writes the nets with a routing rule back in pieces
@@ -174,7 +186,9 @@ proc wire_shapes {wire} {
 # crossed by signal routes (E4g, ten shorts). Each held net is therefore made
 # special for the route, with every segment, patch and via of its wire as a
 # special wire, which the router leaves alone and routes around. Its regular
-# wire waits as the net's global wire and is put back afterwards.
+# wire waits as the net's global wire and is put back afterwards. Its route
+# guides are taken off for the route, since the router stops on the guides
+# of a special net (DRT-0218), and put back with the wire.
 #
 # The router reads the block only at its first route in a session. Later
 # routes keep the first view of each net, special or not, so in later routes
@@ -182,12 +196,14 @@ proc wire_shapes {wire} {
 # be routed stops the stage.
 set clock_hold_first {}
 set clock_hold_shapes {}
+set clock_hold_guides {}
 
 proc keep_clock_wires {block {changed {}}} {
-  global clock_hold_first clock_hold_shapes
+  global clock_hold_first clock_hold_shapes clock_hold_guides
   set tech [[$block getDb] getTech]
   set first_route [expr {[dict size $clock_hold_first] == 0}]
   set clock_hold_shapes {}
+  set clock_hold_guides {}
   foreach net [clock_nets $block] {
     set name [$net getName]
     set wire [$net getWire]
@@ -225,6 +241,8 @@ proc keep_clock_wires {block {changed {}}} {
         odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 STRIPE
       }
     }
+    dict set clock_hold_guides $net [net_guides $net]
+    $net clearGuides
     $net setSpecial
     dict set clock_hold_shapes $net $shapes
     if {$first_route} { dict set clock_hold_first $name 1 }
@@ -232,10 +250,11 @@ proc keep_clock_wires {block {changed {}}} {
   return [dict size $clock_hold_shapes]
 }
 
-# Held nets back to regular nets with their own wires, failing if the router
-# wrote a wire for one or a wire comes back with other shapes
+# Held nets back to regular nets with their own wires and guides, failing if
+# the router wrote a wire for one or a wire or guide comes back changed
 proc restore_clock_wires {block} {
-  global clock_hold_shapes
+  global clock_hold_shapes clock_hold_guides
+  set tech [[$block getDb] getTech]
   set failures {}
   dict for {net shapes} $clock_hold_shapes {
     set name [$net getName]
@@ -251,9 +270,22 @@ proc restore_clock_wires {block} {
     $wire append $kept
     odb::dbWire_destroy $kept
     if {[wire_shapes $wire] ne $shapes} { lappend failures "$name (shapes changed)" }
+
+    set guides [dict get $clock_hold_guides $net]
+    if {[llength [$net getGuides]]} { lappend failures "$name (guides written while held)" }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $term
+    }
+    if {[net_guides $net] ne $guides} { lappend failures "$name (guides changed)" }
   }
   set count [dict size $clock_hold_shapes]
   set clock_hold_shapes {}
+  set clock_hold_guides {}
   if {[llength $failures]} {
     error "clock wires: [llength $failures] of $count held nets not restored: [join [lrange $failures 0 9] {, }]"
   }
