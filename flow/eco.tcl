@@ -228,9 +228,9 @@ global_connect
 
 set_thread_count $thread_count
 set drc_report $report_dir/eco_drc.rpt
-keep_clock_wires $block
+puts "eco: [keep_clock_wires $block] clock nets held"
 detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
-restore_clock_wires $block
+puts "eco: [restore_clock_wires $block] clock nets restored"
 
 # Antenna nets of the detailed route are left to the finish stage's rounds.
 # A round of repair_antennas here put diodes on 125 nets, rerouted for over
@@ -269,9 +269,9 @@ for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_antenna.rpt
   global_connect
   puts "eco: $diode_count diodes in all, on [llength $antennas_new] nets this round"
-  keep_clock_wires $block
+  puts "eco: [keep_clock_wires $block] clock nets held"
   detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
-  restore_clock_wires $block
+  puts "eco: [restore_clock_wires $block] clock nets restored"
   set antennas_new {}
   foreach name [antenna_nets $report_dir/antenna_eco.txt] {
     if {$name ni $antennas_before} { lappend antennas_new $name }
