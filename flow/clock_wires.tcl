@@ -188,7 +188,10 @@ proc net_guides {net} {
 # special wire, which the router leaves alone and routes around. Its regular
 # wire waits as the net's global wire and is put back afterwards. Its route
 # guides are taken off for the route, since the router stops on the guides
-# of a special net (DRT-0218), and put back with the wire.
+# of a special net (DRT-0218), and put back with the wire. The preferred
+# access points of its pins are cleared and stay so: the router keeps those
+# it read for a special net's pins, then frees them when it writes new ones
+# for the cell, and stopped on them (signal 11 in dbITerm::setAccessPoint).
 #
 # The router reads the block only at its first route in a session. Later
 # routes keep the first view of each net, special or not, so in later routes
@@ -243,6 +246,7 @@ proc keep_clock_wires {block {changed {}}} {
     }
     dict set clock_hold_guides $net [net_guides $net]
     $net clearGuides
+    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
     $net setSpecial
     dict set clock_hold_shapes $net $shapes
     if {$first_route} { dict set clock_hold_first $name 1 }

@@ -34,43 +34,84 @@ proc clock_pin_counts {block} {
   return $counts
 }
 
+# A held wire can stand where a cell placed after the route needs its pin
+# reached (E4h: hold52793/A under a clock leaf's Metal2, left as a short by
+# the ECO's route), so the router cannot clear the violation. Such a net is
+# released, and the round is routed once more with it routed too.
+proc blocking_clock_nets {report} {
+  global clock_hold_first
+  set channel [open $report]
+  set found [regexp -all -inline -line {net:(\S+)} [read $channel]]
+  close $channel
+  set names {}
+  foreach {match name} $found {
+    if {[dict exists $clock_hold_first $name] && $name ni $names} { lappend names $name }
+  }
+  return $names
+}
+
 if {[info exists ::env(FINISH_ROUND)]} {
   set round $::env(FINISH_ROUND)
-  open_finish [expr {$round == 0 ? "9_eco" : "finish_round[expr {$round - 1}]"}]
+  set released [expr {[info exists ::env(FINISH_RELEASE)] ? $::env(FINISH_RELEASE) : {}}]
+  if {[llength $released]} {
+    open_finish finish_round$round
+  } else {
+    open_finish [expr {$round == 0 ? "9_eco" : "finish_round[expr {$round - 1}]"}]
+  }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
   foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set_thread_count $route_threads
   set block [ord::get_db_block]
-  if {![check_antennas]} {
-    puts "finish: antenna round $round, no antenna nets"
-    exit
+
+  if {[llength $released]} {
+    set changed $released
+    puts "finish: antenna round $round routed again, clock nets released: [join $released]"
+  } else {
+    if {![check_antennas]} {
+      puts "finish: antenna round $round, no antenna nets"
+      exit
+    }
+    set pins_before [clock_pin_counts $block]
+    set held [hold_placed $block]
+    repair_antennas $antenna_master -ratio_margin $antenna_margin
+    release $held
+    set changed {}
+    dict for {name count} [clock_pin_counts $block] {
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} { lappend changed $name }
+    }
+    puts "finish: antenna round $round, clock nets with new diodes: [expr {[llength $changed] ? [join $changed] : "none"}]"
   }
 
-  set pins_before [clock_pin_counts $block]
-  set held [hold_placed $block]
-  repair_antennas $antenna_master -ratio_margin $antenna_margin
-  release $held
-  set changed {}
-  dict for {name count} [clock_pin_counts $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} { lappend changed $name }
-  }
-  puts "finish: antenna round $round, clock nets with new diodes: [expr {[llength $changed] ? [join $changed] : "none"}]"
-
+  set drc_report $report_dir/finish_drc_$round[expr {[llength $released] ? "_released" : ""}].rpt
   puts "finish: [keep_clock_wires $block $changed] clock nets held"
-  detailed_route -output_drc $report_dir/finish_drc.rpt -droute_end_iter $repair_route_end_iteration -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
   puts "finish: [restore_clock_wires $block] clock nets restored"
   save_stage finish_round$round
+
+  set blocking [blocking_clock_nets $drc_report]
+  set channel [open $build_dir/finish_round$round.blocking w]
+  puts $channel $blocking
+  close $channel
+  puts "finish: held clock nets in the router's violations: [expr {[llength $blocking] ? [join $blocking] : "none"}]"
   exit
 }
 
-foreach stale [glob -nocomplain $build_dir/finish_round*.odb] { file delete $stale }
+foreach stale [glob -nocomplain $build_dir/finish_round*] { file delete $stale }
 set input 9_eco
 for {set round 0} {$round < $finish_antenna_rounds} {incr round} {
   set ::env(FINISH_ROUND) $round
   exec openroad -no_init -no_splash -exit flow/finish.tcl >@ stdout 2>@ stderr
   if {![file exists $build_dir/finish_round$round.odb]} break
+  set channel [open $build_dir/finish_round$round.blocking]
+  set blocking [string trim [read $channel]]
+  close $channel
+  if {[llength $blocking]} {
+    set ::env(FINISH_RELEASE) $blocking
+    exec openroad -no_init -no_splash -exit flow/finish.tcl >@ stdout 2>@ stderr
+    unset ::env(FINISH_RELEASE)
+  }
   set input finish_round$round
 }
 unset ::env(FINISH_ROUND)
