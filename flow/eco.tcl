@@ -192,11 +192,14 @@ check_placement -verbose
 # changed (a removed buffer leaves a merged net behind), are unrouted.
 set touched [dict create]
 set changed 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   incr changed
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -219,6 +222,61 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
 puts "eco: clock nets routed again: [expr {[llength $touched_clocks] ? [join $touched_clocks] : "none"}]"
 
+# Clock wires over new or moved cells
+#
+# A held clock wire on Metal1 or Metal2 over a cell that the repair placed
+# can leave one of its pins out of the router's reach: hold52793/A of E4 lay
+# under a clock leaf's Metal2 wire, which the router cannot move while the
+# net is held. Such clock nets are routed with the changed nets instead.
+proc lower_boxes {net} {
+  set block [$net getBlock]
+  set tech [[$block getDb] getTech]
+  set boxes {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "rect"} {
+      if {[lindex $shape 1] in {Metal1 Metal2}} { lappend boxes [lrange $shape 2 end] }
+      continue
+    }
+    lassign $shape kind via_name x y
+    set via [$tech findVia $via_name]
+    if {$via eq "NULL"} { set via [$block findVia $via_name] }
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] ni {Metal1 Metal2}} continue
+      lappend boxes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+    }
+  }
+  return $boxes
+}
+
+set bin [dbu 50]
+set cell_bins [dict create]
+foreach box $changed_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} { dict lappend cell_bins "$i $j" $box }
+  }
+}
+set clocks_over_cells {}
+foreach net [clock_nets $block] {
+  if {[$net getWire] eq "NULL"} continue
+  set over 0
+  foreach box [lower_boxes $net] {
+    lassign $box x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && !$over} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin && !$over} {incr j} {
+        if {![dict exists $cell_bins "$i $j"]} continue
+        foreach cell [dict get $cell_bins "$i $j"] {
+          lassign $cell cx0 cy0 cx1 cy1
+          if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} { set over 1; break }
+        }
+      }
+    }
+    if {$over} break
+  }
+  if {$over} { lappend clocks_over_cells [$net getName] }
+}
+puts "eco: clock nets over new or moved cells, routed with them: [expr {[llength $clocks_over_cells] ? [join $clocks_over_cells] : "none"}]"
+
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 
@@ -228,7 +286,7 @@ global_connect
 
 set_thread_count $thread_count
 set drc_report $report_dir/eco_drc.rpt
-puts "eco: [keep_clock_wires $block] clock nets held"
+puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
 detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
 puts "eco: [restore_clock_wires $block] clock nets restored"
 
