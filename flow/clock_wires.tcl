@@ -183,15 +183,15 @@ proc net_guides {net} {
 # whenever it runs on a routed block, also with their wires marked FIXED: a
 # route of R4 with nothing changed left clk_trunk in 3 pieces and six more
 # clock nets open. A wire kept aside where the router cannot see it was
-# crossed by signal routes (E4g, ten shorts). Each held net is therefore made
-# special for the route, with every segment, patch and via of its wire as a
-# special wire, which the router leaves alone and routes around. Its regular
+# crossed by signal routes (ten shorts after E4 and E4g). Each held net is
+# made special for the route, with every segment, patch and via of its wire as
+# a special wire, which the router leaves alone and routes around. Its regular
 # wire waits as the net's global wire and is put back afterwards. Its route
-# guides are taken off for the route, since the router stops on the guides
-# of a special net (DRT-0218), and put back with the wire. The preferred
-# access points of its pins are cleared and stay so: the router keeps those
-# it read for a special net's pins, then frees them when it writes new ones
-# for the cell, and stopped on them (signal 11 in dbITerm::setAccessPoint).
+# guides are taken off for the route, since the router stops on the guides of
+# a special net (DRT-0218), and put back with the wire. The preferred access
+# points of its pins are cleared and stay so: the router keeps those it read
+# for a special net's pins and sets them again after deleting the cell's
+# stored ones, which stopped it (signal 11 in dbITerm::setAccessPoint).
 #
 # The router reads the block only at its first route in a session. Later
 # routes keep the first view of each net, special or not, so in later routes
