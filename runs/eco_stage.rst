@@ -107,6 +107,7 @@ clock nets, the nets with a rule, and the two clock ports) from its wire
 shapes, via boxes and pin shapes, and fails if any is open at the end. Run
 on R4's final database the count names hclk (2 pieces) and clk_trunk (8
 pieces), and on R4's detailed route it finds all 2,184 clock nets whole.
+Section 8 gives the form that replaced the global wire.
 
 5 The stage
 ===========
@@ -125,7 +126,9 @@ reads. Its steps are:
 5. Legalize with every unchanged cell held (FIRM), destroy the wires of
    every new, resized or moved cell's nets and of every net whose pins
    changed, and route them globally (incremental).
-6. Detailed route with the clock wires kept aside.
+6. Detailed route with every unchanged clock net held as special wires,
+   except those with Metal1 or Metal2 over a new or moved cell, which are
+   routed with the changed nets (section 8).
 7. For antenna nets that the ECO added, a diode beside each gate they
    drive, and those nets routed again, up to two rounds.
 8. Fail on any routing violation, open clock net or added antenna net;
@@ -140,6 +143,7 @@ with VDD after its finish stage.
 6 Results
 =========
 
+E4 was run with the clock wires kept aside as global wires (section 4).
 Table 6.1 gives R4's detailed route as the stage reads it and the ECO's
 result (E4), from the flow's own extraction, whose rules are nominal, with
 both corners loaded in one session.
@@ -247,10 +251,108 @@ shorts with them. R4 after its finish stage had the opposite fault, open
 clock nets and one short. The clock wires must stay visible to the router
 as fixed shapes during the route: as special wires of a special net, which
 the router takes as obstructions and does not route, turned back into the
-net's wire afterwards. That is the next change to flow/clock_wires.tcl,
-and it applies to the ECO stage's routes as well.
+net's wire afterwards. Section 8 gives that change.
 
-8 Not checked
+8 Clock wires held as special wires, E4h
+========================================
+
+Every clock net whose pins a route leaves alone is now held during the
+route as a special net. Its wire segments, the router's patches and its
+vias stand as special wires of the same shapes, which the router does not
+route and keeps its other nets clear of. Its regular wire waits as the
+net's global wire, and once the route ends the net is made regular again
+with that wire. Three faults of the router shaped the change:
+
+- The router's guide reader stops on the guides of a special net
+  (``[ERROR DRT-0218] Guide is not connected to design for net clk``), so
+  a held net's guides are taken off for the route and put back with its
+  wire.
+- The router reads each pin's preferred access points from the database
+  and keeps them for the pins of a special net. When it writes back, it
+  first deletes the stored access points of every cell whose pin access it
+  redid and then sets those kept ones, and it stopped with signal 11 in
+  ``dbITerm::setAccessPoint``. The preferred access points of a held net's
+  pins are cleared before the route and are left cleared.
+- A second detailed route in one session does not read the block again
+  but keeps its first view of every net, special or not (E4g's log reads
+  the design once for its two rounds). The finish stage therefore runs
+  each antenna round in an OpenROAD session of its own. In the ECO stage,
+  whose routes share one session, later routes hold only the nets held in
+  the first, and a net held there that must be routed stops the stage.
+
+The database's path iterator leaves out the router's patches, which are
+read from the wire's encoding instead. The clock wires of E4's database
+hold 70,159 shapes, 9,351 of them patches, and none has two odd sides,
+which the router would refuse as a special wire. The restore fails if the
+router wrote a wire for a held net, or if a net's shapes or guides differ
+from those it had before. Held and restored on E4's database without a
+route, all 2,184 clock nets came back with the same shapes and guides and
+none open. A held net given a wire, one given a guide and one whose record
+lost a shape were each rejected.
+
+Two of E4g's ten shorts were already in E4's database, made by the ECO's
+own route while the clock wires were out of its sight: entries[112]
+against a store clock leaf at (594.2, 1064.3) um and issue_entry[51]
+against clknet_leaf_19_u_geometry.gated_clk_split_3 at (548.6, 928.2) um,
+both on Metal2. At the first, the ECO placed hold52793, whose input pin
+lies under the leaf's Metal2 wire and Via2, and no route of entries[112]
+reaches it while the leaf is held. The first round of E4h ended on that
+short at its pass limit:
+
+::
+
+    violation type: Short
+      srcs: net:u_cache.u_store.entries\[112\]
+            net:clknet_4_7__leaf_u_cache.u_store.gen_entry\[0\].u_gate.gated_clk
+      bbox = (594.1400, 1064.3000) - (594.3400, 1064.4250) on Layer Metal2
+
+A finish round whose last violations name a held clock net is now routed
+once more, in a new session, with that net released. For the ECO stage,
+whose first route has no second try, every clock net with Metal1 or Metal2
+over a cell that the repair added, resized or moved is routed with the
+changed nets. Against the 159 cells in which E4's database differs from
+R4's route, that names 16 clock nets, both leaves above among them.
+
+Run E4h took a copy of E4's database (build/flow_e4h, E4g's input) through
+the committed finish stage with eight router threads, in 31 min 46 s:
+
+::
+
+    finish: antenna round 0, clock nets with new diodes: clk_tap_gates clknet_5_0__leaf_u_cache.u_texel_read.output_clk
+    finish: 2182 clock nets held
+    finish: held clock nets in the router's violations: clknet_4_7__leaf_u_cache.u_store.gen_entry\[0\].u_gate.gated_clk
+    finish: antenna round 0 routed again, clock nets released: clknet_4_7__leaf_u_cache.u_store.gen_entry\[0\].u_gate.gated_clk
+    finish: antenna round 1, clock nets with new diodes: clk_tap_gates clknet_5_0__leaf_u_cache.u_texel_read.output_clk
+    finish: 2184 clock nets whole
+
+The first route went from 2,860 violations to 1 in 19 passes, the route
+with the leaf released from 1 to 0 in 4, and the second round from 154 to
+0 in 6. Sign-off's routing check (signoff 1.6d) was run by ``signoff run
+--only routing`` through a copy of the configuration whose files name
+E4h's final database, its GDS streamed by the commands of the flow's GDS
+target, and the synthesized netlist that E4g used. Table 8.1 compares E4h
+with E4g.
+
+==================================  ======================  ======================
+Figure                              E4g                     E4h
+==================================  ======================  ======================
+Antenna nets, each round and last   117, 4, 2               117, 6, 1
+Router violations after each route  0, 0                    1, 0 (leaf released),
+                                                            0
+Clock nets open (stage's count)     none                    none
+Sign-off routing items passed       4 of 11                 6 of 6
+Shorts (sign-off)                   10, and 1 cut short     0
+Open signal nets (sign-off)         0                       0 of 111,662
+Hold, slow / fast (flow's timing)   +0.088 / +0.021 ns      +0.089 / +0.012 ns
+Setup, slow (flow's timing)         -3.237 ns, TNS -149.42  -3.280 ns, TNS -148.97
+Run time                            28 min 35 s             31 min 46 s
+==================================  ======================  ======================
+
+The antenna net left is clknet_5_0__leaf_u_cache.u_texel_read.output_clk,
+at a ratio of 225.6 against 200 on Metal2, the net and ratio left in R4's
+finished database. It gains diodes in both rounds and keeps the ratio.
+
+9 Not checked
 =============
 
 The finish stage was run on E4 (run E4f) with two changes outside the
@@ -272,8 +374,10 @@ corner. Section 7 gives the finish stage with the clock wires kept aside.
   corner). The detour pass runs once, before hold repair, on nominal
   parasitics, and nets that repair_design itself created (fanout52712,
   587.8 fF) detour too.
-- The clock wires that are put back after each route were not checked
-  against the new routes by a separate DRC run. The router's count of 0 is
-  from its own view of the clock nets.
-- Sign-off's drc, lvs and antenna checks were not run on E4.
+- Sign-off's drc, lvs and antenna checks were not run on E4 or E4h, and
+  its timing groups were not run on E4h. Its routing check on E4h is the
+  only check of the restored clock wires against the new routes.
+- The pins of held clock nets leave each route without preferred access
+  points. No later step of the flow was seen to need them, and this was
+  not checked further.
 - E2 and D1 kept no database, so their figures are from their logs only.
