@@ -165,6 +165,13 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Pins of a net by instance and terminal
+proc clock_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [lsort $pins]
+}
+
 # Route guides of a net as {layer via_layer x0 y0 x1 y1 congested jumper term}
 proc net_guides {net} {
   set guides {}
@@ -195,8 +202,10 @@ proc net_guides {net} {
 #
 # The router reads the block only at its first route in a session. Later
 # routes keep the first view of each net, special or not, so in later routes
-# only the nets held in the first are held again, and a held net that must
-# be routed stops the stage.
+# only the nets held in the first are held again, and a held net whose pins
+# changed stops the stage. A held net that lost its wire between two routes
+# with its pins as they were (u_geometry.gated_clk in E4i's antenna round)
+# gets back the copy that the last restore left, when the caller keeps them.
 set clock_hold_first {}
 set clock_hold_shapes {}
 set clock_hold_guides {}
@@ -210,6 +219,14 @@ proc keep_clock_wires {block {changed {}}} {
   foreach net [clock_nets $block] {
     set name [$net getName]
     set wire [$net getWire]
+    set copy [$net getGlobalWire]
+    if {$wire eq "NULL" && $copy ne "NULL" && $name ni $changed && [dict exists $clock_hold_first $name]
+        && [dict get $clock_hold_first $name] eq [clock_net_pins $net]} {
+      puts "clock wires: $name lost its wire since the last route and takes back its copy"
+      set wire [odb::dbWire_create $net]
+      $wire append $copy
+    }
+    if {$copy ne "NULL"} { odb::dbWire_destroy $copy }
     if {$name in $changed || $wire eq "NULL"} {
       if {[dict exists $clock_hold_first $name]} {
         error "clock net $name was held in an earlier route of this session and cannot be routed in it"
@@ -249,14 +266,16 @@ proc keep_clock_wires {block {changed {}}} {
     foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
     $net setSpecial
     dict set clock_hold_shapes $net $shapes
-    if {$first_route} { dict set clock_hold_first $name 1 }
+    if {$first_route} { dict set clock_hold_first $name [clock_net_pins $net] }
   }
   return [dict size $clock_hold_shapes]
 }
 
 # Held nets back to regular nets with their own wires and guides, failing if
-# the router wrote a wire for one or a wire or guide comes back changed
-proc restore_clock_wires {block} {
+# the router wrote a wire for one or a wire or guide comes back changed. With
+# keep_copies each net keeps a copy of its wire as its global wire until the
+# next hold or drop_clock_copies.
+proc restore_clock_wires {block {keep_copies 0}} {
   global clock_hold_shapes clock_hold_guides
   set tech [[$block getDb] getTech]
   set failures {}
@@ -272,7 +291,7 @@ proc restore_clock_wires {block} {
     set kept [$net getGlobalWire]
     set wire [odb::dbWire_create $net]
     $wire append $kept
-    odb::dbWire_destroy $kept
+    if {!$keep_copies} { odb::dbWire_destroy $kept }
     if {[wire_shapes $wire] ne $shapes} { lappend failures "$name (shapes changed)" }
 
     set guides [dict get $clock_hold_guides $net]
@@ -294,6 +313,13 @@ proc restore_clock_wires {block} {
     error "clock wires: [llength $failures] of $count held nets not restored: [join [lrange $failures 0 9] {, }]"
   }
   return $count
+}
+
+proc drop_clock_copies {block} {
+  foreach net [clock_nets $block] {
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} { odb::dbWire_destroy $copy }
+  }
 }
 
 # Cells held in place while the legalizer places what is new

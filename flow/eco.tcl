@@ -288,7 +288,7 @@ set_thread_count $thread_count
 set drc_report $report_dir/eco_drc.rpt
 puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
 detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
-puts "eco: [restore_clock_wires $block] clock nets restored"
+puts "eco: [restore_clock_wires $block 1] clock nets restored"
 
 # Antenna nets of the detailed route are left to the finish stage's rounds.
 # A round of repair_antennas here put diodes on 125 nets, rerouted for over
@@ -329,7 +329,7 @@ for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 
   puts "eco: $diode_count diodes in all, on [llength $antennas_new] nets this round"
   puts "eco: [keep_clock_wires $block] clock nets held"
   detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
-  puts "eco: [restore_clock_wires $block] clock nets restored"
+  puts "eco: [restore_clock_wires $block 1] clock nets restored"
   set antennas_new {}
   foreach name [antenna_nets $report_dir/antenna_eco.txt] {
     if {$name ni $antennas_before} { lappend antennas_new $name }
@@ -360,6 +360,7 @@ set open_after [open_clock_nets $block]
 puts "eco: [llength $open_after] clock nets open after routing: [join $open_after {, }]"
 if {[llength $open_after] > 0} { lappend failures "open clock nets: [join $open_after {, }]" }
 
+drop_clock_copies $block
 if {[llength $failures] > 0} {
   save_stage 9_eco_failed
   puts "ECO FAIL: [join $failures {; }]"
