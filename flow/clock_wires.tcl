@@ -190,7 +190,7 @@ proc net_guides {net} {
 # whenever it runs on a routed block, also with their wires marked FIXED: a
 # route of R4 with nothing changed left clk_trunk in 3 pieces and six more
 # clock nets open. A wire kept aside where the router cannot see it was
-# crossed by signal routes (ten shorts after E4 and E4g). Each held net is
+# crossed by signal routes (nine shorts in E4, ten in E4g). Each held net is
 # made special for the route, with every segment, patch and via of its wire as
 # a special wire, which the router leaves alone and routes around. Its regular
 # wire waits as the net's global wire and is put back afterwards. Its route

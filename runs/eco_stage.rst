@@ -278,7 +278,9 @@ with that wire. Three faults of the router shaped the change:
   the design once for its two rounds). The finish stage therefore runs
   each antenna round in an OpenROAD session of its own. In the ECO stage,
   whose routes share one session, later routes hold only the nets held in
-  the first, and a net held there that must be routed stops the stage.
+  the first. A net held there whose pins changed stops the stage, and one
+  that lost its wire with its pins unchanged takes back the copy that the
+  last restore kept (run E4i below).
 
 The database's path iterator leaves out the router's patches, which are
 read from the wire's encoding instead. The clock wires of E4's database
@@ -290,8 +292,9 @@ route, all 2,184 clock nets came back with the same shapes and guides and
 none open. A held net given a wire, one given a guide and one whose record
 lost a shape were each rejected.
 
-Two of E4g's ten shorts were already in E4's database, made by the ECO's
-own route while the clock wires were out of its sight: entries[112]
+E4's database itself holds nine clock-to-signal shorts at sign-off's
+routing check (table 8.2), made by the ECO's own route while the clock
+wires were out of its sight. Two of them are among E4g's ten: entries[112]
 against a store clock leaf at (594.2, 1064.3) um and issue_entry[51]
 against clknet_leaf_19_u_geometry.gated_clk_split_3 at (548.6, 928.2) um,
 both on Metal2. At the first, the ECO placed hold52793, whose input pin
@@ -352,6 +355,47 @@ The antenna net left is clknet_5_0__leaf_u_cache.u_texel_read.output_clk,
 at a ratio of 225.6 against 200 on Metal2, the net and ratio left in R4's
 finished database. It gains diodes in both rounds and keeps the ratio.
 
+Run E4i took a copy of R4's detailed route (build/flow_e4i) through the ECO
+stage with four threads. Its repair matched E4's (147 cells new, resized or
+moved, 302 nets routed again), 15 clock nets lay over those cells and were
+routed with them, and the other 2,169 were held. The first attempt stopped
+in its antenna round, because u_geometry.gated_clk, held in the first
+route, had no wire when the round held the clock nets again, with its pins
+unchanged. One of the round's four new antenna nets, scan_en_split_051149,
+drives the scan enable of that net's clock gate, so a diode went in beside
+the gate. The same round on E4's database lost no clock wire, and what
+removed the wire was not found. With the kept copies, the second attempt
+named 11 such nets, clk_trunk_gates among them, and gave each its copy
+back:
+
+::
+
+    clock wires: u_geometry.gated_clk lost its wire since the last route and takes back its copy
+    clock wires: clk_trunk_gates lost its wire since the last route and takes back its copy
+    ...
+    eco: 0 routing violations left
+    eco: 0 clock nets open after routing:
+
+Its first route went from 3,447 violations to 0 in 7 passes and its
+antenna route, for 10 diodes on 4 nets, from 485 to 0 in 6. The second
+attempt took 28 min 49 s, after the first attempt's extraction of 78 s.
+Sign-off's routing check was run on E4's and E4i's databases as on E4h,
+each with a DEF written from the database and streamed to GDS. Table 8.2
+compares the two ECO runs.
+
+==================================  ======================  ======================
+Figure                              E4                      E4i
+==================================  ======================  ======================
+Clock nets held in the first route  none (kept aside)       2,169 (15 routed)
+Router violations at the end        0                       0
+Clock nets open (stage's count)     0                       0
+Sign-off routing items passed       4 of 9                  6 of 6
+Shorts (sign-off)                   9                       0
+Open signal nets (sign-off)         0 of 111,662            0 of 111,662
+Slow setup WNS / TNS (ns)           -3.136 / -147.63        -3.121 / -170.06
+Slow / fast hold WNS (ns)           0.080 / -0.005          0.080 / 0.049
+==================================  ======================  ======================
+
 9 Not checked
 =============
 
@@ -374,9 +418,15 @@ corner. Section 7 gives the finish stage with the clock wires kept aside.
   corner). The detour pass runs once, before hold repair, on nominal
   parasitics, and nets that repair_design itself created (fanout52712,
   587.8 fF) detour too.
-- Sign-off's drc, lvs and antenna checks were not run on E4 or E4h, and
-  its timing groups were not run on E4h. Its routing check on E4h is the
-  only check of the restored clock wires against the new routes.
+- Sign-off's drc, lvs and antenna checks were not run on E4, E4h or E4i,
+  and its timing groups were not run on E4h or E4i. Its routing check is
+  the only check of the restored clock wires against the new routes.
+- What removed the wires of 11 held clock nets between E4i's two routes
+  was not found. The ECO stage puts the copies back; the finish stage,
+  which routes each round in a session of its own, was not seen to lose
+  one.
+- E4h was not run from E4i's database, so the finish stage has not yet run
+  on an ECO made with held clock wires.
 - The pins of held clock nets leave each route without preferred access
   points. No later step of the flow was seen to need them, and this was
   not checked further.

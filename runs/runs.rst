@@ -82,6 +82,8 @@ E4    ECO stage on R4's detailed route             ECO         -3.14      -147.6
 E4g   finish on E4, clock wires kept aside         finish      -3.24      -149.4       +0.02  -         0     -
 E4h   finish on E4, clock nets held as special     finish      -3.28      -149.0       +0.01  -         0     -
       wires
+E4i   ECO stage on R4's detailed route, clock      ECO         -3.12      -170.1       +0.05  -         0     -
+      nets held as special wires
 F4    F3's RTL with levels per pixel and epochs    placement   -6.80      -            -      -         -     -
       in flip-flops, stopped before repair
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
@@ -97,8 +99,8 @@ RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*,
 registers at the macro pins* and *ECO stage on the routed layout*. Hold
 in the clock tree rows is the fast corner's worst slack after repair, and
 in the later rows the worst of both corners. Rows from R2a on are timed
-with the flow's own extraction (R2a, R3, E4, E4g, E4h) or global-route
+with the flow's own extraction (R2a, R3, E4, E4g, E4h, E4i) or global-route
 parasitics (G1, G3 to G5, F0, F3, F5, F6); R2a's hold is the figure from
-before the parasitics were read back. DRC in the E4, E4g and E4h rows is
-the router's own count; sign-off's routing check finds ten shorts on E4g
-and none on E4h.
+before the parasitics were read back. DRC in the E4 to E4i rows is the
+router's own count; sign-off's routing check finds ten shorts on E4g and
+none on E4h or E4i.
