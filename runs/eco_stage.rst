@@ -317,7 +317,8 @@ changed nets. Against the 159 cells in which E4's database differs from
 R4's route, that names 16 clock nets, both leaves above among them.
 
 Run E4h took a copy of E4's database (build/flow_e4h, E4g's input) through
-the committed finish stage with eight router threads, in 31 min 46 s:
+the finish stage of commit "Clear the preferred access points of held clock
+pins" with eight router threads, in 31 min 46 s:
 
 ::
 
@@ -426,7 +427,9 @@ corner. Section 7 gives the finish stage with the clock wires kept aside.
   which routes each round in a session of its own, was not seen to lose
   one.
 - E4h was not run from E4i's database, so the finish stage has not yet run
-  on an ECO made with held clock wires.
+  on an ECO made with held clock wires. Nor was it run again after the
+  copies for the ECO went into the clock wire procedures, which leave the
+  finish stage's path as it was.
 - The pins of held clock nets leave each route without preferred access
   points. No later step of the flow was seen to need them, and this was
   not checked further.
