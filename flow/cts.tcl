@@ -6,6 +6,7 @@ source flow/settings.tcl
 open_corners 7_place
 source $platform_dir/setRC.tcl
 source constraints/func.sdc
+source flow/repair_procs.tcl
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -571,7 +572,7 @@ puts "rebuffer chains removed: [llength $chained] cells"
 if {[llength $chained]} { remove_buffers {*}$chained }
 
 set_dont_use sg13g2_buf_1
-repair_design
+repair_design {*}$wire_length_option
 
 # -----------------------------------------------------------------------------
 # Useful skew
@@ -622,8 +623,15 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
 puts "useful skew buffers $skew_buffers"
 detailed_placement
 
+# The repair strings rebuffer chains of its own again (trial F10: 18 buf_2
+# in a row, 2.1 ns, on the worst path after the tree), so their inner links
+# are taken out and the repair runs once more.
 if {$setup_repair_passes > 0} {
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns 0
+  for {set round 0} {$round < 2} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
+    remove_rebuffer_chains
+    estimate_parasitics -placement
+  }
 }
 
 # Hold is repaired at both corners, because the macro inputs need up to

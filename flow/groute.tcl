@@ -99,15 +99,27 @@ report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $re
 # with the stage's cap on passes, then hold at both corners, which the SRAM
 # data inputs missed by up to 0.99 ns after the first route (review finding
 # R12). Moved cells are legalized and their nets routed again.
-repair_design
+repair_design {*}$wire_length_option
 if {$setup_repair_passes > 0} {
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns 0
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# Legalizing the hold buffers and routing the moved nets again cost trial
+# F8b 0.29 ns of the repaired WNS, so setup is repaired once more on the
+# new routes, without hold buffers this time.
+report_corners "global route first repair"
+if {$setup_repair_passes > 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 report_corners "global route repaired"
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/groute_hold.txt

@@ -66,11 +66,35 @@ foreach name [array names pin_targets] {
 }
 puts "registers held at macro pins: [llength $pin_registers]"
 
+# Pair channels
+# A cell in the channel between the two macros of a pair reaches the rest of
+# the L only round the channel's ends (trial F7: CORDIC stages between the
+# bank 3 macros and probe logic between the tag pairs, each with a net of
+# 1.5 to 2 ns at global route). Soft blockages keep global placement out of
+# the channels, where only the pin registers stand, and still let the
+# legalizer put repair and hold buffers there.
+set channel_blockages {}
+foreach lower [$block getInsts] {
+  if {![[$lower getMaster] isBlock]} continue
+  set low [$lower getBBox]
+  foreach upper [$block getInsts] {
+    if {![[$upper getMaster] isBlock]} continue
+    set high [$upper getBBox]
+    set gap [expr {[$high yMin] - [$low yMax]}]
+    if {[$high xMin] != [$low xMin] || $gap <= 0 || $gap > [dbu [expr {$macro_channel + 1}]]} continue
+    set channel [odb::dbBlockage_create $block [$low xMin] [expr {[$low yMax] + $halo}] [$low xMax] [expr {[$high yMin] - $halo}]]
+    $channel setSoft
+    lappend channel_blockages $channel
+  }
+}
+puts "pair channels kept for pin registers: [llength $channel_blockages]"
+
 # Timing-driven: the placer reweights the nets of failing paths at its
 # overflow checkpoints. Without it the cache probe's registers spread from
 # the tag column to LR (run P13) and its paths crossed the die twice.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 foreach inst $pin_registers { $inst setPlacementStatus PLACED }
+foreach channel $channel_blockages { odb::dbBlockage_destroy $channel }
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
@@ -89,7 +113,7 @@ set_dont_use sg13g2_buf_2
 
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design
+repair_design {*}$wire_length_option
 unset_dont_use sg13g2_buf_2
 
 # Timing repair on unlegalized cells lost about 1 ns at legalization, so

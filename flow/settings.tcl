@@ -285,6 +285,18 @@ set skew_limit           0.6
 # stage for hours. SETUP_REPAIR_PASSES=0 skips it.
 set setup_repair_passes  [expr {[info exists ::env(SETUP_REPAIR_PASSES)] ? $::env(SETUP_REPAIR_PASSES) : 50}]
 set setup_margin         0.05
+# Longest net that repair_design leaves unbuffered, from placement on. The
+# kit's xnor2, a21oi and a221oi come in one drive only, and in trials F7 to
+# F8b such a gate ended most failing paths at global route, driving 500 to
+# 900 um to a buffer beside the far register for 1.5 to 2.0 ns. At 300 um
+# (F10) the added buffers congested the right ends of the tag channels at
+# global route. MAX_WIRE_LENGTH=0 leaves the tool's own limit.
+set max_wire_length      [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 500}]
+set wire_length_option   [expr {$max_wire_length > 0 ? [list -max_wire_length $max_wire_length] : {}}]
+# Share of the failing endpoints that setup repair after the tree and at
+# global route works on. At 0 it repairs the worst endpoint alone: trial F8
+# left 235 of 675 endpoints failing at global route after its repair.
+set setup_repair_tns     100
 set hold_margin          0.05
 
 # -----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ register-keeping synthesis of chain R5 (87,194 cells). F2 takes the
 synthesis of the RTL in which every SRAM input is driven by a register
 (88,278 cells, specification section 7.7). Stages ran with four threads,
 each chain in a build folder of its own (build/flow_f0, flow_f1, flow_f2,
-flow_f3, flow_f4, flow_f5, flow_f6, flow_f0c).
+flow_f3, flow_f4, flow_f5, flow_f6, flow_f0c, flow_f7 to flow_f10).
 
 2 Frozen outline, F0
 ====================
@@ -288,7 +288,123 @@ macro inputs loses what the early clock takes. The change is not in the
 flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
 does not leave room for without a second trunk level.
 
-10 Not run or open
+10 Quad stage, F7
+=================
+
+F7 takes change 5 after freeze (90,863 cells, 10,357 flops): the sets and
+tags of the quad are registered in a quad stage of the probe from the
+address register, so the read decision starts from registered sets. The
+flow is that of F6 (build/flow_f7).
+
+==============================  =================  =================
+Figure                          F6                 F7
+==============================  =================  =================
+Placed WNS                      0.00 ns            0.00 ns
+Hold buffers after the tree     1,731              1,760
+Tree, repaired                  -0.33 ns, TNS -3.8 -0.72 ns, TNS -3.5
+Global route, before repair     -4.36 ns           -5.56 ns, -961
+Global route, repaired          -1.95 ns, -113     -1.51 ns, -110
+Hold after global route, fast   +0.003 ns          +0.046 ns
+Failing endpoints, repaired     -                  386
+==============================  =================  =================
+
+probe_v0 is gone from the failing paths. The 386 failing endpoints spread
+over the CORDIC stages, the v product, the filter and the probe's lookup.
+Most of the worst paths end on a gate that the kit has in one drive only
+(xnor2_1, a221oi_1), driving 500 to 900 um to a buffer beside the far
+register:
+
+::
+
+    0.110    8.228 v _091298_/Y (sg13g2_a21oi_1)            (1914.2, 657.7)
+    1.548    9.777 ^ _091299_/Y (sg13g2_xnor2_1)            (1914.7, 661.5)
+    0.579   10.355 ^ place33167/X (sg13g2_buf_8)            (1985.8, 869.4)
+   -1.506   slack (VIOLATED)   u_geometry.u_latitude.g_stage[2].u_y_first.a[17]
+
+The driver of that path stands between the two macros of bank 3's pair.
+The channels between the two macros of a pair held 1,363 to 2,454 cells
+each, pin registers and unrelated logic alike, and a net from there
+reaches the rest of the L only round the channel's ends.
+
+11 Pair channels, F8 and F8b
+============================
+
+F8 puts a soft placement blockage over the channel between the two macros
+of each pair while global placement runs, after the pin registers are
+held at their pins. The legalizer may still place repair and hold buffers
+there. F8b repeats F8 from its placement with setup repair after the tree
+and at global route working on every failing endpoint (repair_timing
+-repair_tns 100) rather than on the worst alone.
+
+==============================  =================  =================  =================
+Figure                          F7                 F8                 F8b
+==============================  =================  =================  =================
+Cells in a pair channel         1,363 to 2,454     249 to 382         as F8
+Placed WNS                      0.00 ns            0.00 ns            as F8
+Tree, repaired                  -0.72 ns           -0.92 ns, -4.3     -0.63 ns, -2.3
+Global route, before repair     -5.56 ns, -961     -3.12 ns, -284     -3.27 ns, -256
+Global route, setup repaired    -                  -0.84 ns           -0.73 ns, -11.7
+Global route, after hold repair -1.51 ns, -110     -0.84 ns, -54      -1.02 ns, -20.0
+Failing endpoints, repaired     386                199                83
+Hold after global route, fast   +0.046 ns          -0.335 ns          -0.026 ns
+Overflow                        0                  0                  0
+Global route stage              490 s              828 s              1476 s
+==============================  =================  =================  =================
+
+The channels now hold the pin registers (127 to 164 in each) and few other
+cells. The global route before repair gains 2.4 ns. Repairing every
+failing endpoint costs ten minutes at global route and takes TNS from -54
+to -20 ns. The hold buffers that follow, with their legalization and the
+nets routed again, take WNS from -0.73 back to -1.02 ns.
+
+F8's fast-corner hold miss is a scan path between two pin registers of a
+bank macro whose clocks the useful skew step set 0.74 ns apart
+(u_cache.u_texel_read.data_pin[249] to data_pin[248], SCD). Hold repair
+left it (RSZ-0064). F8b's repair did not meet that path either.
+
+The worst path of F8b again ends on an xnor2_1 that drives 870 um, from
+the last latitude CORDIC stage between the lower bank columns to the
+latitude register beside the address stage:
+
+::
+
+    0.205    8.083 v place33917/X (sg13g2_buf_1)            (1502.9, 831.6)
+    1.583    9.666 ^ _087584_/Y (sg13g2_xnor2_1)            (1509.1, 842.9)
+    0.565   10.231 ^ place33771/X (sg13g2_buf_8)            (1161.6, 1364.6)
+   -1.022   slack (VIOLATED)   u_geometry.latitude[14]
+
+12 Levels alone, placed, F9
+===========================
+
+F9 placed the RTL of levels per pixel alone (branch levels: 93,323 cells,
+10,725 flops, all-hit latency 43 cycles) with F8's flow. The placement's
+four repair rounds ended at -0.39 ns, TNS -8.1 ns, on the step sample
+registers of the level decision (u_geometry.u_address.sample_v[12]),
+against 0.00 ns for F8. The run was stopped after placement to free the
+cores for F10, so the tree and global route of the level RTL are not
+known.
+
+13 Long nets buffered, F10
+==========================
+
+F10 repeats F8b from synthesis with repair_design limited to nets of 300
+um at placement, after the tree and at global route, so that a gate of
+one drive no longer drives a long net alone, and with a second setup
+repair on the routes of the first. Placement buffered 2,929 long nets with
+6,154 buffers (5.9% more area), and placed at 0.00 ns. The tree's repair
+reached -0.45 ns (TNS -4.4), but its worst path carried 18 rebuffer cells
+in a row (2.1 ns), which the tree stage's repair had strung after the
+chains from placement were taken out.
+
+Global route then failed with congestion (GRT-0116): 28 overflowing edges,
+16 on Metal5, 8 on Metal3 and 4 on Metal4, at x 1065 to 1080 um between y
+1742 and 2167 um, the right ends of the tag channels, where the nets of the
+tag pin registers leave for the corridor. The wire length rose from 9.23 m
+(F8b) to 10.13 m. The run F11, which took F10's placement with the chains
+removed after each setup repair, was stopped, since it shares the
+placement that congests.
+
+14 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a
