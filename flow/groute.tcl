@@ -110,15 +110,23 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 
 # Legalizing the hold buffers and routing the moved nets again cost trial
-# F8b 0.29 ns of the repaired WNS, so setup is repaired once more on the
-# new routes, without hold buffers this time.
+# F8b 0.29 ns of the repaired WNS, so setup is repaired again on the new
+# routes, without hold buffers, while a round gains. A fresh global route
+# of the repaired placement in another session read 0.30 ns worse than
+# these incremental routes (trial F12b), so the rounds stay in this session.
 report_corners "global route first repair"
-if {$setup_repair_passes > 0} {
+proc slow_setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+for {set round 0} {$setup_repair_passes > 0 && $round < $setup_repair_rounds} {incr round} {
+  set before [slow_setup_wns]
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
   estimate_parasitics -global_routing
+  report_corners "global route setup round $round"
+  if {[slow_setup_wns] < $before + 0.010} break
 }
 report_corners "global route repaired"
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/groute_setup.txt

@@ -297,6 +297,9 @@ set wire_length_option   [expr {$max_wire_length > 0 ? [list -max_wire_length $m
 # global route works on. At 0 it repairs the worst endpoint alone: trial F8
 # left 235 of 675 endpoints failing at global route after its repair.
 set setup_repair_tns     100
+# Setup repair rounds on the global routes after the hold repair, while a
+# round gains 10 ps or more (trial F12b: the second round gained 0.26 ns)
+set setup_repair_rounds  3
 set hold_margin          0.05
 
 # -----------------------------------------------------------------------------

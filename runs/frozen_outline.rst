@@ -404,7 +404,56 @@ tag pin registers leave for the corridor. The wire length rose from 9.23 m
 removed after each setup repair, was stopped, since it shares the
 placement that congests.
 
-14 Not run or open
+14 Long nets at 500 um and the repair rounds, F12b
+==================================================
+
+The remove_buffers call that took the rebuffer chains out at global route
+crashed in the global router (signal 11 in GlobalRouter::removeNet, run
+F12a on F8's placement, after its first setup repair had reached -0.61
+ns), so chains are taken out only after the tree's repair, where no route
+exists yet. F12b repeats F10 with nets limited to 500 um, which the tool
+warns is below its own 1,471 um. Placement buffered fewer nets and placed
+at 0.00 ns with the L at 57.7% (floorplan check), inside the band.
+
+==============================  =================  =================
+Figure                          F8b                F12b
+==============================  =================  =================
+Tree, repaired                  -0.63 ns, -2.3     +0.013 ns, 0
+Useful skew buffers             223                111
+Hold buffers after the tree     1,822              1,835
+Global route, before repair     -3.27 ns, -256     -2.72 ns, -158
+After setup and hold repair     -1.02 ns, -20.0    -0.74 ns, -12.2
+After the second setup repair   -                  -0.47 ns, -7.6
+Failing endpoints, repaired     83                 30
+Hold after global route, fast   -0.026 ns          -0.052 ns
+Overflow                        0                  0
+Wire length                     9.23 m             9.47 m
+Global route stage              1,476 s            3,141 s
+==============================  =================  =================
+
+The 30 failing endpoints are the vertical interpolation's product into
+u_pixel_path.color (about 6.6 ns of logic, with two short rebuffer chains
+on it) and the in-flight store's read pointer and read decision (the
+compare of the read pointer two stages back with the commit pointer, the
+drop and the direct-path room ahead of read_ptr and the store macros'
+B_ADDR registers):
+
+::
+
+    u_pixel_path.color[29]$_DFF_P_/D          -0.474 (VIOLATED)
+    u_cache.u_store.read$_DFF_PN0_/D          -0.448 (VIOLATED)
+    u_cache.u_store.read_ptr[2]$_DFF_PN0_/D   -0.442 (VIOLATED)
+
+Since the second repair still gained 0.26 ns, a stage of its own read
+F12b's repaired placement into the global router again in a new session
+to repeat the setup repair. That fresh global route read -0.77 ns (TNS
+-16.6) and fast hold -0.19 ns, where the incremental routes of the stage
+had read -0.47 ns, and its repair round gained 8 ps, so the stage was
+dropped. The global route stage itself now repeats the setup round on its
+incremental routes while a round gains at least 10 ps, up to three rounds
+(F12c, from F12b's tree).
+
+15 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a
