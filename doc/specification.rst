@@ -1279,10 +1279,10 @@ No.   Change                                  Reason                            
       register, and the read decision takes   the wrap of u1 and v1, the set          0.593 to 0.613 pixel per clock (bench
       them from that register (sections 2,    function and the elision and            run workload). The synthesis gives
       4.2 and 4.3).                           collision compares into probe_hold,     90,863 cells and 10,357 flops, against
-                                              read_ahead and the tag read pin         89,611 and 10,222 before.
-                                              registers, about 1,800 um of wire
-                                              between the address register above
-                                              the tag column, the probe between
+                                              read_ahead and the tag read pin         89,611 and 10,222 before. Trial F7
+                                              registers, about 1,800 um of wire       reached -1.51 ns at global route after
+                                              between the address register above      repair, without probe_v0 among its
+                                              the tag column, the probe between       failing paths.
                                               the tag pairs and probe_hold below
                                               them.
 ====  ======================================  ======================================  ======================================

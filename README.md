@@ -12,26 +12,24 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 ![Routed L, run R4](doc/images/routed_l.png)
 
 The design is **not signed off**, and no layout of the present RTL or
-the frozen outline is routed yet. This round moved the flow to the outline
-of RTL freeze (core 2356.80 x 2948.40 um) and changed the RTL after freeze
-at the cause of the routed setup misses: every SRAM input is now driven by
-a register of its own that the placement stage holds beside its pin, and
-the tag read is formed from the address stage's output register, and a
-port B stage carries each tag write to its pin registers, with the all-hit
-latency at 42 cycles. Global route of the present RTL reads -1.95 ns after
-repair (F6), against -3.72 ns without the port B stage and -2.50 ns before
-the pin registers. Three throughput attempts were made in the
-cycle-level model, and only levels per pixel with 16-pixel epochs in
-flip-flops reaches 0.92 on every workload line (0.954 at worst, model
-only). The drop script now agrees with sign-off's ir check (1.13% against
-1.12% on R4), and the grid meets drop and EM with margin on the placed
-frozen outline. The ECO stage now completes on R4's detailed route and
-meets hold at the slow corner there; the cause of DRT-1010 was extraction
-in the routing session. Hand-off views, the pin order check against the
-layout, a directed test for control mutant 104 and further bench seeds are
-in. The
-routed figures below are still those of run R4, whose whole `signoff run`
-ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
+the frozen outline is routed yet. The flow builds the outline of RTL
+freeze (core 2356.80 x 2948.40 um). Every SRAM input is driven by a
+register of its own that the placement stage holds beside its pin, the
+tag read is decided from registered sets in a quad stage and an issue
+stage of the probe, and a port B stage carries each tag write to its pin
+registers, with the all-hit latency at 43 cycles. Global placement now
+keeps out of the macro pair channels, nets over 500 um are buffered, and
+setup repair after the tree and at global route works on every failing
+endpoint in repeated rounds. The tree of trial F12b is repaired to +0.013
+ns, and its global route reads -0.47 ns after repair (30 endpoints, TNS
+-7.6 ns), against -1.95 ns for F6 before these changes; detailed routing
+waits for -0.35 ns there. The ECO and finish stages now hold every
+unchanged clock net as special wires while the router runs, and on R4's
+database the sign-off routing check finds no short and no open after
+either stage (runs E4h, E4i). Levels per pixel alone, built outside main,
+reach 0.925 on the worst workload line in the bench. The routed figures
+below are still those of run R4, whose whole `signoff run` ended
+**SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -42,18 +40,19 @@ synthesized netlist of R3f, by the scripts of commit "Count a via landing
 on the pin layer as joining a clock port". Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
-figures are those of the sign-off function run of commit "Register the
-tag write in a port B stage" (bench, mutants, coverage).
+figures are those of the sign-off function run of the quad stage's commit
+"Specify the quad stage" (bench, mutants, coverage), which main merged
+unchanged.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed | WNS >= -0.35 ns | 0.00 ns, TNS 0, present RTL (F6); -0.02 ns with one register per SRAM pin (F5); global route after repair -1.95 ns, TNS -113 ns (F6), -3.72 ns (F5), -2.50 ns before the pin registers (F0) | runs F0, F5, F6 |
-| All-hit latency | <= 44 cycles | 42 | bench hit_latency |
-| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.593 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel with flip-flop epochs (not landed): 0.954 at worst in the model, 0.939 in the bench outside main | bench workload, throughput model |
-| Cells | about 88,000 planned; ceiling 176,000 | 89,611 after synthesis | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 55.5% placed on the frozen outline (F5); 54.0% before the pin registers (F0) | floorplan check, specification 7.6 |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | placed 0.00 ns, tree +0.013 ns, global route -0.47 ns after repair, TNS -7.6 ns, 30 endpoints (F12b); -1.95 ns for F6 before the quad stage, the channel keep-outs and the repair rounds | runs F6 to F12b |
+| All-hit latency | <= 44 cycles | 43 | bench hit_latency |
+| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.613 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel alone (not landed): 0.925 at worst in the bench with a frame store that serves levels, placed at -0.39 ns (F9) | bench workload, throughput model |
+| Cells | about 88,000 planned; ceiling 176,000 | 90,863 after synthesis | flow synthesis, signoff size |
+| Utilization of the L | 53% at RTL freeze | 57.7% placed on the frozen outline with nets over 500 um buffered (F12b); 55.5% before (F5) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
@@ -110,12 +109,25 @@ tag write in a port B stage" (bench, mutants, coverage).
   placement stage holds these registers beside their pins. The tag read is
   formed from the address stage's output register in a probe issue stage,
   which took the worst placed path from -6.96 to -1.17 ns before repair
-  (F2, F3), and the all-hit latency falls to 42 cycles. A port B stage in
-  the probe registers each tag write ahead of the pin registers of both
-  tag pairs (F6: global route -1.95 ns against -3.72 ns). The present RTL
-  places at 0.00 ns (F6). scripts/macro_pins.py checks the synthesized
-  netlist, and the floorplan check in CI the placed distance of each pin
-  register.
+  (F2, F3). A port B stage in the probe registers each tag write ahead of
+  the pin registers of both tag pairs (F6: global route -1.95 ns against
+  -3.72 ns), and a quad stage registers the quad lines' sets and tags
+  ahead of the read decision (F7: -1.51 ns), with the all-hit latency at
+  43 cycles. scripts/macro_pins.py checks the synthesized netlist, and the
+  floorplan check in CI the placed distance of each pin register.
+- Global placement keeps out of the channel between the two macros of
+  each pair, where only the pin registers stand (F8: global route before
+  repair -3.12 ns against -5.56 ns), nets over 500 um are buffered from
+  placement on, and setup repair after the tree and at global route works
+  on every failing endpoint, with the tree repair's rebuffer chains taken
+  out and further rounds on the global routes (F12b: tree +0.013 ns,
+  global route -0.47 ns).
+- The ECO and finish stages hold every unchanged clock net as special
+  wires while the detailed router runs, so that the router routes round
+  them and leaves them whole; on R4's database sign-off's routing check
+  finds no short and no open after the finish stage (E4h) and after the
+  ECO stage (E4i), where the clock wires kept aside before had left ten
+  shorts (*ECO stage on the routed layout*).
 - Throughput attempts in the cycle-level model, which agrees with the bench
   within 0.01 on every workload line: levels per pixel, protection nearer
   the bound with merged tag writes, and latitude bands. Only levels per
@@ -142,30 +154,25 @@ tag write in a port B stage" (bench, mutants, coverage).
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup (-6.17 ns routed on R4, -1.95 ns at global route on F6): the
-  macros obstruct Metal1 to Metal4, so a net from a channel leaves by its
-  ends. With the pin registers and the port B stage, the texel read and
-  the tag write enables no longer fail; F6's worst paths run from the
-  probe's coordinate register into its hold and read decisions, the read
-  side's check against the staged write. No trial has reached the -0.35 ns
-  at global route that detailed routing waits for. An early macro clock
-  tap (F0c) broke the skew limit and is not in the flow.
+- Setup (-6.17 ns routed on R4, -0.47 ns at global route on F12b): the 30
+  endpoints left at global route are the vertical interpolation's product
+  into u_pixel_path.color (about 6.6 ns of logic in one cycle) and the
+  in-flight store's read decision into read, read_ptr and the store
+  macros' address registers. No trial has reached the -0.35 ns at global
+  route that detailed routing waits for. A fresh global route of F12b's
+  placement in another session read -0.77 ns, so the figure moves by some
+  0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
+  limit and is not in the flow.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
-- Levels per pixel with flip-flop epochs: its specification was reviewed,
-  and its RTL, reference model, Murphi models and cases were built outside
-  main, and the testbench's frame store now serves the levels outside main
-  too, where the twelve runs pass at 0.939 pixel per clock on the worst
-  line (line 180), 0.989 on line 810 and 43 cycles of all-hit latency. It
-  has not landed: its placement trial F4 (104,238 cells, 13,000 flops)
-  placed at 61.8% of the L, above the floorplan check's band of 53% +- 5
-  points, with the level decision at -6.80 ns in one cycle. Since then the
-  level is decided over two register stages (4.67 ns at worst in the
-  address stage, without wires) and the epochs are stored in 4 bits,
-  which leaves an estimated 60.7% of the L; latches for the epoch array or
-  levels alone (0.942 at worst in the model, with weaker orientation
-  frames) are the candidates left. The throughput stays at 0.593 on line
-  810 until it lands.
+- Throughput (0.613 on line 810 against 0.92): levels per pixel alone
+  (branch levels, on the quad stage) keep the present epochs, add no
+  cycle, and reach 0.925, 0.986, 0.987, 0.938 and 0.994 on lines 40 to
+  810 in the bench with a frame store that serves the levels (0.923 at the
+  worst of 20 seeds), at 93,323 cells and an estimated 56.9% of the L.
+  Its placement (F9) ended at -0.39 ns on the level decision's step sample
+  registers, so it has not landed. Levels with flip-flop epochs (branch
+  lod) reach 0.939 and would put the L at about 60.7%.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds; no layout of
   the frozen outline is routed.
@@ -178,24 +185,18 @@ Each open sign-off item stands in signoff/pending with its figure.
   routes, which reorders every wire.
 - Clocks: port skew 0.584 ns at clk against 0.5, and one register's clock
   slew at 273.8 ps at the typical corner.
-- Routing, LVS, parasitics: R4's detailed route was whole (sign-off's
-  routing check on it passes), but every later run of the detailed router
-  opens the nets with the trunk rule, also with nothing changed, so the
-  finish stage's antenna rounds left clk_trunk in pieces, hclk off its
-  port and a Metal3 short to VDD at (1128.0, 2173.5) um. The ECO and finish
-  stages now keep the clock wires aside during each route and fail on an
-  open clock net, and the trunk nets get their diodes before global route.
-  On R4's ECO result (E4g) every clock net stays whole, but the router,
-  which no longer sees the kept wires, routes across them: sign-off's
-  routing check finds ten clock-to-signal shorts. The wires must be held
-  as fixed shapes instead (*ECO stage on the routed layout*, section 7).
+- Routing, LVS, parasitics: on R4, the finish stage's antenna rounds
+  left clk_trunk in pieces, hclk off its port and a Metal3 short to VDD at
+  (1128.0, 2173.5) um. The ECO and finish stages now hold the clock nets
+  as special wires and pass sign-off's routing check on R4's database
+  (E4h, E4i), but drc, lvs and antenna were not run on those results, and
+  no layout of the frozen outline has been through them.
 - Electrical: 224 pins over the slew limit and 78 over capacitance at the
   slow corner (R3f: 546 and 100).
 - Antenna: one clock leaf net at a ratio of 225.6.
 - Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
   EM limit beside the bottom taps; the present grid is checked on F0's
   placement only (worst 39.0%), with R4's activity on 54.6% of its pins.
-- Throughput: line 810 at 0.593 against 0.92 on the landed RTL.
 
 ## Weaknesses found and not fixed
 
