@@ -301,7 +301,7 @@ Figure                          F6                 F7
 ==============================  =================  =================
 Placed WNS                      0.00 ns            0.00 ns
 Hold buffers after the tree     1,731              1,760
-Tree, repaired                  -0.33 ns, TNS -3.8 -0.72 ns, TNS -3.5
+Tree, repaired                  -0.33 ns, -3.8     -0.72 ns, -3.5
 Global route, before repair     -4.36 ns           -5.56 ns, -961
 Global route, repaired          -1.95 ns, -113     -1.51 ns, -110
 Hold after global route, fast   +0.003 ns          +0.046 ns
