@@ -344,7 +344,7 @@ Placed WNS                      0.00 ns            0.00 ns            as F8
 Tree, repaired                  -0.72 ns           -0.92 ns, -4.3     -0.63 ns, -2.3
 Global route, before repair     -5.56 ns, -961     -3.12 ns, -284     -3.27 ns, -256
 Global route, setup repaired    -                  -0.84 ns           -0.73 ns, -11.7
-Global route, after hold repair -1.51 ns, -110     -0.84 ns, -54      -1.02 ns, -20.0
+After setup and hold repair     -1.51 ns, -110     -0.84 ns, -54      -1.02 ns, -20.0
 Failing endpoints, repaired     386                199                83
 Hold after global route, fast   +0.046 ns          -0.335 ns          -0.026 ns
 Overflow                        0                  0                  0
