@@ -86,6 +86,17 @@ E4i   ECO stage on R4's detailed route, clock      ECO         -3.12      -170.1
       nets held as special wires
 F4    F3's RTL with levels per pixel and epochs    placement   -6.80      -            -      -         -     -
       in flip-flops, stopped before repair
+F7    quad stage (RTL)                             placement   0.00       0            -      -         -     -
+F7    global route and repair                      global      -1.51      -110         +0.05  0         -     -
+F8    F7 with the pair channels kept out of        global      -0.84      -54          -0.34  0         -     -
+      global placement
+F8b   F8, every failing endpoint repaired          global      -1.02      -20.0        -0.03  0         -     -
+F9    levels per pixel alone (RTL, branch levels)  placement   -0.39      -8.1         -      -         -     -
+F10   F8b with nets over 300 um buffered           global      -          -            -      28        -     -
+F12a  F8 with rebuffer chains taken out at         global      -          -            -      -         -     -
+      global route, crashed
+F12b  F8b with nets over 500 um buffered           tree        +0.01      0            +0.05  -         -     -
+F12b  global route and two setup rounds            global      -0.47      -7.6         -0.05  0         -     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
