@@ -298,8 +298,10 @@ set wire_length_option   [expr {$max_wire_length > 0 ? [list -max_wire_length $m
 # left 235 of 675 endpoints failing at global route after its repair.
 set setup_repair_tns     100
 # Setup repair rounds on the global routes after the hold repair, while a
-# round gains 10 ps or more (trial F12b: the second round gained 0.26 ns)
-set setup_repair_rounds  3
+# round gains 10 ps or more (trial F12b: the first gained 0.26 ns). A
+# second round on the same routes stopped the router with GRT-0229 (an
+# edge usage of 65535) in trial F12c, so one round is made.
+set setup_repair_rounds  1
 set hold_margin          0.05
 
 # -----------------------------------------------------------------------------

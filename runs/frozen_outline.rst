@@ -449,9 +449,12 @@ F12b's repaired placement into the global router again in a new session
 to repeat the setup repair. That fresh global route read -0.77 ns (TNS
 -16.6) and fast hold -0.19 ns, where the incremental routes of the stage
 had read -0.47 ns, and its repair round gained 8 ps, so the stage was
-dropped. The global route stage itself now repeats the setup round on its
-incremental routes while a round gains at least 10 ps, up to three rounds
-(F12c, from F12b's tree).
+dropped. The global route stage was then made to repeat the setup round on its
+incremental routes while a round gains at least 10 ps, up to three rounds.
+Run F12c did so from F12b's tree: its first round gave F12b's -0.474 ns
+again, and the second stopped the global router in its first move with
+GRT-0229 (vertical edge usage 65535 against a limit of 2800), a counter
+that has wrapped. The stage makes one round since.
 
 15 Not run or open
 ==================
