@@ -13,38 +13,67 @@ module dve_filter (
   output logic [29:0] out_color
 );
 
+  // a (16 - f) + b f is formed as a + sum of (f[i] ? b : a) << i over the four
+  // bits of f, since 16 - f = ~f + 1 for f below 16. Each row is a select of
+  // a or b, and the five rows meet in a carry-save tree before one
+  // carry-propagate adder, with no multiplier and no subtraction.
+  function automatic logic [1:0][17:0] compress3(input logic [17:0] x, input logic [17:0] y,
+                                                 input logic [17:0] z);
+    compress3[0] = x ^ y ^ z;
+    compress3[1] = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [4:0][17:0] blend_rows(input logic [13:0] a, input logic [13:0] b,
+                                                  input logic [3:0] weight);
+    for (int row = 0; row < 4; row++) begin
+      blend_rows[row] = 18'(weight[row] ? b : a) << row;
+    end
+    blend_rows[4] = 18'(a);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stage 1: horizontal interpolation
   // ---------------------------------------------------------------------------
 
-  // t00 (16 - fu) + t10 fu is formed as 16 t00 + fu (t10 - t00), so fu feeds
-  // half the partial products and its complement is not needed here.
   logic [13:0] top [3];
   logic [13:0] bottom [3];
-  logic [4:0]  fv_weight;
-  logic [4:0]  fv_complement;
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_horizontal
-    logic signed [10:0] top_step;
-    logic signed [10:0] bottom_step;
-    logic signed [15:0] top_sum;
-    logic signed [15:0] bottom_sum;
+    for (genvar line = 0; line < 2; line++) begin : g_line
+      logic [9:0]       left;
+      logic [9:0]       right;
+      logic [4:0][17:0] rows;
+      logic [1:0][17:0] first;
+      logic [1:0][17:0] second;
+      logic [1:0][17:0] third;
+      logic [13:0]      sum;
 
-    assign top_step    = signed'({1'b0, in_t10[10*channel +: 10]}) - signed'({1'b0, in_t00[10*channel +: 10]});
-    assign bottom_step = signed'({1'b0, in_t11[10*channel +: 10]}) - signed'({1'b0, in_t01[10*channel +: 10]});
+      assign left  = line == 0 ? in_t00[10*channel +: 10] : in_t01[10*channel +: 10];
+      assign right = line == 0 ? in_t10[10*channel +: 10] : in_t11[10*channel +: 10];
+      assign rows  = blend_rows(14'(left), 14'(right), in_fu);
 
-    assign top_sum    = signed'({2'b00, in_t00[10*channel +: 10], 4'd0}) + top_step * signed'({1'b0, in_fu});
-    assign bottom_sum = signed'({2'b00, in_t01[10*channel +: 10], 4'd0}) + bottom_step * signed'({1'b0, in_fu});
+      // Carry-save tree, five rows to two
+      assign first  = compress3(rows[0], rows[1], rows[2]);
+      assign second = compress3(first[0], first[1], rows[3]);
+      assign third  = compress3(second[0], second[1], rows[4]);
 
-    always_ff @(posedge clk) begin
-      top[channel] <= top_sum[13:0];
-      bottom[channel] <= bottom_sum[13:0];
+      dve_prefix_adder #(.WIDTH(14)) u_sum (
+        .a        (third[0][13:0]),
+        .b        (third[1][13:0]),
+        .carry_in (1'b0),
+        .sum      (sum)
+      );
+
+      if (line == 0) begin : g_top
+        always_ff @(posedge clk) begin
+          top[channel] <= sum;
+        end
+      end else begin : g_bottom
+        always_ff @(posedge clk) begin
+          bottom[channel] <= sum;
+        end
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fv_weight <= {1'b0, in_fv};
-    fv_complement <= 5'd16 - {1'b0, in_fv};
   end
 
   // ---------------------------------------------------------------------------
@@ -52,11 +81,34 @@ module dve_filter (
   // ---------------------------------------------------------------------------
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_vertical
-    logic [17:0] blend;
+    logic [3:0]       fv;
+    logic [4:0][17:0] rows;
+    logic [1:0][17:0] first;
+    logic [1:0][17:0] second;
+    logic [1:0][17:0] third;
+    logic [1:0][17:0] fourth;
+    logic [17:0]      blend;
 
-    assign blend = {4'd0, top[channel]} * {13'd0, fv_complement}
-                 + {4'd0, bottom[channel]} * {13'd0, fv_weight}
-                 + 18'd128;
+    // Each channel has its own copy of fv, so that one register bit selects
+    // only the 14 row bits of its channel.
+    always_ff @(posedge clk) begin
+      fv <= in_fv;
+    end
+
+    assign rows = blend_rows(top[channel], bottom[channel], fv);
+
+    // Carry-save tree, five rows and the rounding constant to two
+    assign first  = compress3(rows[0], rows[1], rows[2]);
+    assign second = compress3(rows[3], rows[4], 18'd128);
+    assign third  = compress3(first[0], first[1], second[0]);
+    assign fourth = compress3(third[0], third[1], second[1]);
+
+    dve_prefix_adder #(.WIDTH(18)) u_sum (
+      .a        (fourth[0]),
+      .b        (fourth[1]),
+      .carry_in (1'b0),
+      .sum      (blend)
+    );
 
     always_ff @(posedge clk) begin
       out_color[10*channel +: 10] <= blend[17:8];
