@@ -61,7 +61,8 @@ module dve_cache_store
   logic        read_stage1;
   logic        read_stage2;
   logic [8:0]  read_ptr1;
-  logic [8:0]  read_ptr2;
+  logic        head_arrival;
+  logic        head_arrival_next;
   logic        accept;
   logic        drop;
 
@@ -71,77 +72,131 @@ module dve_cache_store
   logic [1:0]  count_next;
   logic [1:0]  issued_next;
   logic [1:0]  issue_index_next;
-  logic        entry_issue_next;
-  logic [1:0]  unissued_next;
-  logic [2:0]  pending_next;
 
   function automatic logic [1:0] wrap3(input logic [2:0] index);
     return (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
   endfunction
 
-  assign accept           = direct || (read_stage2 && read_ptr2 == commit_ptr && buffer_count != 2'd3);
-  assign drop             = read_stage2 && read_ptr2 == commit_ptr && buffer_count == 2'd3;
-  assign count_after_read = count - 9'(accept);
+  // pointer == base + 1, from the bits that the increment flips, without an
+  // adder in the path
+  function automatic logic is_next(input logic [8:0] pointer, input logic [8:0] base);
+    logic [8:0] flip;
+    flip[0] = 1'b1;
+    for (int i = 1; i < 9; i++) begin
+      flip[i] = flip[i-1] & base[i-1];
+    end
+    return (pointer ^ base) == flip;
+  endfunction
+
+  // head_arrival is high when the read that reaches the pin registers is of
+  // the record at the commit pointer. It is registered from read_ptr1 and the
+  // commit pointer after the edge, so that accept and drop start from a flop
+  // rather than from a pointer compare.
+  assign accept            = direct || (head_arrival && buffer_count != 2'd3);
+  assign drop              = head_arrival && buffer_count == 2'd3;
+  assign count_after_read  = count - 9'(accept);
+  assign head_arrival_next = read_stage1 && (accept ? read_ptr1 == commit_ptr + 9'd1 : read_ptr1 == commit_ptr);
 
   // State after the edge. The texel read issues the head entry in the next
-  // cycle unless it replays then. commit comes late from the compare, so
-  // the read is formed for either outcome and commit selects one.
+  // cycle unless it replays then.
   //
   // The hit decision frees and rewinds late. A freed entry moves the head
   // and the issued count alike, and a rewind always starts a replay, in
   // which the texel read takes no entry. The entry to issue next is
   // therefore formed from the registered pointers alone, as if there were
   // no rewind.
-  logic [8:0]  read_ptr_kept;
-  logic        direct_room;
-  logic        read_if_held;
-  logic        read_if_commit;
+  //
+  // entry_free, entry_rewind and replay_next from the hit decision and
+  // commit from the compare all settle late in the cycle. The read and the
+  // direct choice are formed for every value of these inputs, and the
+  // inputs only select among them. The candidates are kept as nets, so
+  // that mapping does not fold the late inputs back into the compares.
+  logic [8:0]            read_ptr_kept;
+  logic [8:0]            read_ptr_direct;
+  logic                  store_drained;
+  (* keep *) logic [1:0] direct_after_free;
+  logic [7:0][1:0]       unissued_after;
+  logic [7:0]            room_after;
+  (* keep *) logic [7:0] read_after_held;
+  (* keep *) logic [7:0] read_after_commit;
+  logic                  kept_at_write;
+  logic                  kept_at_write_next;
+  logic [2:0]            late_case;
+  logic                  direct_room;
 
   always_comb begin
     write_ptr_next   = commit ? write_ptr + 9'd1 : write_ptr;
     count_next       = buffer_count + 2'(accept) - 2'(entry_free);
-    direct_room      = count_after_read == 9'd0 && count_next != 2'd3;
-    direct_next      = commit && direct_room;
-    read_ptr_kept    = drop ? commit_ptr : read_ptr + 9'(read);
-    read_ptr_next    = direct_next ? write_ptr_next : read_ptr_kept;
     issued_next      = entry_rewind ? 2'd0 : buffer_issued + 2'(entry_issue) - 2'(entry_free);
     issue_index_next = wrap3(3'(buffer_head) + 3'(buffer_issued) + 3'(entry_issue));
     entry_valid_next = 3'(buffer_issued) + 3'(entry_issue) != 3'(buffer_count) + 3'(accept);
-    entry_issue_next = ~replay_next & entry_valid_next;
-    unissued_next    = count_next - issued_next - 2'(entry_issue_next);
-    pending_next     = 3'(unissued_next) + 3'(read) + 3'(read_stage1);
-    read_if_held     = read_ptr_kept != write_ptr && pending_next < 3'd3;
-    read_if_commit   = read_ptr_kept != write_ptr + 9'd1 && pending_next < 3'd3 && !direct_room;
-    read_next        = commit ? read_if_commit : read_if_held;
+    read_ptr_kept    = drop ? commit_ptr : read_ptr + 9'(read);
+    read_ptr_direct  = write_ptr + 9'd1;
+
+    // read_ptr_kept against write_ptr and write_ptr + 1
+    if (drop) begin
+      kept_at_write      = commit_ptr == write_ptr;
+      kept_at_write_next = is_next(commit_ptr, write_ptr);
+    end else if (read) begin
+      kept_at_write      = is_next(write_ptr, read_ptr);
+      kept_at_write_next = read_ptr == write_ptr;
+    end else begin
+      kept_at_write      = read_ptr == write_ptr;
+      kept_at_write_next = is_next(read_ptr, write_ptr);
+    end
+
+    // Room for a direct record, by entry_free
+    store_drained = accept ? count == 9'd1 : count == 9'd0;
+    for (int free = 0; free < 2; free++) begin
+      direct_after_free[free] = store_drained && 2'(buffer_count + 2'(accept) - 2'(free)) != 2'd3;
+    end
+
+    // Read, by {entry_rewind, entry_free, replay_next}
+    for (int late = 0; late < 8; late++) begin
+      unissued_after[late]    = 2'(buffer_count + 2'(accept) - 2'(late[1]))
+                              - (late[2] ? 2'd0 : 2'(buffer_issued + 2'(entry_issue) - 2'(late[1])))
+                              - 2'(!late[0] && entry_valid_next);
+      room_after[late]        = 3'(unissued_after[late]) + 3'(read) + 3'(read_stage1) < 3'd3;
+      read_after_held[late]   = room_after[late] && !kept_at_write;
+      read_after_commit[late] = room_after[late] && !kept_at_write_next && !direct_after_free[late[1]];
+    end
+
+    // Late selects
+    late_case     = {entry_rewind, entry_free, replay_next};
+    direct_room   = direct_after_free[entry_free];
+    direct_next   = commit && direct_room;
+    read_ptr_next = direct_next ? read_ptr_direct : read_ptr_kept;
+    read_next     = commit ? read_after_commit[late_case] : read_after_held[late_case];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr   <= '0;
-      commit_ptr  <= '0;
-      read_ptr    <= '0;
-      read        <= 1'b0;
-      read_stage1 <= 1'b0;
-      read_stage2 <= 1'b0;
-      direct      <= 1'b0;
-      count       <= '0;
-      full        <= 1'b0;
+      write_ptr    <= '0;
+      commit_ptr   <= '0;
+      read_ptr     <= '0;
+      read         <= 1'b0;
+      read_stage1  <= 1'b0;
+      read_stage2  <= 1'b0;
+      head_arrival <= 1'b0;
+      direct       <= 1'b0;
+      count        <= '0;
+      full         <= 1'b0;
     end else begin
-      count       <= commit ? count_after_read + 9'd1 : count_after_read;
-      write_ptr   <= write_ptr_next;
-      commit_ptr  <= commit_ptr + 9'(accept);
-      read_ptr    <= read_ptr_next;
-      read        <= read_next;
-      read_stage1 <= read;
-      read_stage2 <= read_stage1;
-      direct      <= direct_next;
-      full        <= commit ? count_after_read >= 9'(STORE_ADMIT - 1) : count_after_read >= 9'(STORE_ADMIT);
+      count        <= commit ? count_after_read + 9'd1 : count_after_read;
+      write_ptr    <= write_ptr_next;
+      commit_ptr   <= commit_ptr + 9'(accept);
+      read_ptr     <= read_ptr_next;
+      read         <= read_next;
+      read_stage1  <= read;
+      read_stage2  <= read_stage1;
+      head_arrival <= head_arrival_next;
+      direct       <= direct_next;
+      full         <= commit ? count_after_read >= 9'(STORE_ADMIT - 1) : count_after_read >= 9'(STORE_ADMIT);
     end
   end
 
   always_ff @(posedge clk) begin
     read_ptr1 <= read_ptr;
-    read_ptr2 <= read_ptr1;
   end
 
   // ---------------------------------------------------------------------------
@@ -359,7 +414,8 @@ module dve_cache_store
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(commit && full));
-      assert (!(direct && (buffer_count == 2'd3 || (read_stage2 && read_ptr2 == commit_ptr))));
+      assert (!(direct && (buffer_count == 2'd3 || head_arrival)));
+      assert (!(head_arrival && !read_stage2));
       assert (!(commit && !write));
       assert (!(write && read && write_ptr[7:0] == read_ptr[7:0]));
 
