@@ -107,22 +107,23 @@ module dve_cache_store
   // no rewind.
   //
   // entry_free, entry_rewind and replay_next from the hit decision and
-  // commit from the compare all settle late in the cycle. The read and the
-  // direct choice are formed for every value of these inputs, and the
-  // inputs only select among them. The candidates are kept as nets, so
-  // that mapping does not fold the late inputs back into the compares.
+  // commit from the compare all settle late in the cycle. For the same
+  // reason the buffer room does not depend on entry_free. The read is formed
+  // for either outcome of the compare, and commit selects one. Both are kept
+  // as nets, so that mapping does not fold commit back into the pointer
+  // compares.
   logic [8:0]            read_ptr_kept;
   logic [8:0]            read_ptr_direct;
-  logic                  store_drained;
-  (* keep *) logic [1:0] direct_after_free;
-  logic [7:0][1:0]       unissued_after;
-  logic [7:0]            room_after;
-  (* keep *) logic [7:0] read_after_held;
-  (* keep *) logic [7:0] read_after_commit;
   logic                  kept_at_write;
   logic                  kept_at_write_next;
-  logic [2:0]            late_case;
+  logic                  store_drained;
+  (* keep *) logic [1:0] direct_after_free;
+  logic [1:0]            unissued_held;
+  logic [1:0]            unissued_next;
+  logic [2:0]            pending_next;
   logic                  direct_room;
+  (* keep *) logic       read_if_held;
+  (* keep *) logic       read_if_commit;
 
   always_comb begin
     write_ptr_next   = commit ? write_ptr + 9'd1 : write_ptr;
@@ -151,22 +152,18 @@ module dve_cache_store
       direct_after_free[free] = store_drained && 2'(buffer_count + 2'(accept) - 2'(free)) != 2'd3;
     end
 
-    // Read, by {entry_rewind, entry_free, replay_next}
-    for (int late = 0; late < 8; late++) begin
-      unissued_after[late]    = 2'(buffer_count + 2'(accept) - 2'(late[1]))
-                              - (late[2] ? 2'd0 : 2'(buffer_issued + 2'(entry_issue) - 2'(late[1])))
-                              - 2'(!late[0] && entry_valid_next);
-      room_after[late]        = 3'(unissued_after[late]) + 3'(read) + 3'(read_stage1) < 3'd3;
-      read_after_held[late]   = room_after[late] && !kept_at_write;
-      read_after_commit[late] = room_after[late] && !kept_at_write_next && !direct_after_free[late[1]];
-    end
+    // Reads in flight and entries not yet issued after the edge
+    unissued_held  = buffer_count + 2'(accept) - buffer_issued - 2'(entry_issue);
+    unissued_next  = entry_rewind ? buffer_count + 2'(accept) : unissued_held - 2'(~replay_next & entry_valid_next);
+    pending_next   = 3'(unissued_next) + 3'(read) + 3'(read_stage1);
+    direct_room    = direct_after_free[entry_free];
+    read_if_held   = !kept_at_write && pending_next < 3'd3;
+    read_if_commit = !kept_at_write_next && pending_next < 3'd3 && !direct_room;
 
     // Late selects
-    late_case     = {entry_rewind, entry_free, replay_next};
-    direct_room   = direct_after_free[entry_free];
     direct_next   = commit && direct_room;
     read_ptr_next = direct_next ? read_ptr_direct : read_ptr_kept;
-    read_next     = commit ? read_after_commit[late_case] : read_after_held[late_case];
+    read_next     = commit ? read_if_commit : read_if_held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -425,6 +422,7 @@ module dve_cache_store
       assert (!(entry_issue && !entry_valid));
       assert (!(entry_free && buffer_issued == 2'd0));
       assert (!(entry_rewind && entry_free));
+      assert (!(entry_rewind && !replay_next));
     end
   end
 
