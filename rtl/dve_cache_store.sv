@@ -108,19 +108,20 @@ module dve_cache_store
   //
   // entry_free, entry_rewind and replay_next from the hit decision and
   // commit from the compare all settle late in the cycle. For the same
-  // reason the buffer room does not depend on entry_free. The read is formed
-  // for either outcome of the compare, and commit selects one. Both are kept
-  // as nets, so that mapping does not fold commit back into the pointer
-  // compares.
+  // reason the buffer room does not depend on entry_free, and it is formed
+  // for a rewind, a replay and an issue, which the hit decision selects. The
+  // read is formed for either outcome of the compare, and commit selects
+  // one. These candidates are kept as nets, so that mapping does not fold
+  // the late inputs back into them.
   logic [8:0]            read_ptr_kept;
   logic [8:0]            read_ptr_direct;
   logic                  kept_at_write;
   logic                  kept_at_write_next;
   logic                  store_drained;
   (* keep *) logic [1:0] direct_after_free;
-  logic [1:0]            unissued_held;
-  logic [1:0]            unissued_next;
-  logic [2:0]            pending_next;
+  logic [2:0][1:0]       unissued_after;
+  (* keep *) logic [2:0] room_after;
+  logic                  read_room;
   logic                  direct_room;
   (* keep *) logic       read_if_held;
   (* keep *) logic       read_if_commit;
@@ -152,13 +153,18 @@ module dve_cache_store
       direct_after_free[free] = store_drained && 2'(buffer_count + 2'(accept) - 2'(free)) != 2'd3;
     end
 
-    // Reads in flight and entries not yet issued after the edge
-    unissued_held  = buffer_count + 2'(accept) - buffer_issued - 2'(entry_issue);
-    unissued_next  = entry_rewind ? buffer_count + 2'(accept) : unissued_held - 2'(~replay_next & entry_valid_next);
-    pending_next   = 3'(unissued_next) + 3'(read) + 3'(read_stage1);
+    // Room for a read after a rewind, a replay or an issue
+    unissued_after[2] = buffer_count + 2'(accept);
+    unissued_after[1] = unissued_after[2] - buffer_issued - 2'(entry_issue);
+    unissued_after[0] = unissued_after[1] - 2'(entry_valid_next);
+    for (int after = 0; after < 3; after++) begin
+      room_after[after] = 3'(unissued_after[after]) + 3'(read) + 3'(read_stage1) < 3'd3;
+    end
+
+    read_room      = room_after[entry_rewind ? 2 : (replay_next ? 1 : 0)];
     direct_room    = direct_after_free[entry_free];
-    read_if_held   = !kept_at_write && pending_next < 3'd3;
-    read_if_commit = !kept_at_write_next && pending_next < 3'd3 && !direct_room;
+    read_if_held   = !kept_at_write && read_room;
+    read_if_commit = !kept_at_write_next && read_room && !direct_room;
 
     // Late selects
     direct_next   = commit && direct_room;
