@@ -283,6 +283,14 @@ t10 = (u1, v0), t01 = (u0, v1) and t11 = (u1, v1) is filtered as
 * h0 = t00 * (16 - fu) + t10 * fu and h1 = t01 * (16 - fu) + t11 * fu, 14 bits;
 * f = (h0 * (16 - fv) + h1 * fv + 128) >> 8, 10 bits.
 
+The filter has no multiplier. Because 16 - w = ~w + 1 for a 4-bit weight w,
+each interpolation a * (16 - w) + b * w is formed as a plus four rows, where
+row i is b shifted left by i if bit i of w is set and a shifted left by i
+otherwise. The five rows, and the rounding constant in the vertical stage,
+are reduced to two in a carry-save tree of three levels and added in a
+prefix adder. Each channel has its own register of fv, so that no register
+bit selects more than the 14 row bits of one channel.
+
 3.8 Shade and output
 --------------------
 
@@ -612,6 +620,17 @@ section 3.6. Records are read ahead of that point. A record that arrives at
 a full buffer is dropped and read again, which happens only while the head
 replays. Buffer entries are freed when their pixel reaches the hit decision,
 so the pixels discarded by a replay are read again from the buffer.
+
+The read that reaches the store's output registers is compared with the
+commit pointer one cycle ahead, from the pointers as they will stand after
+the edge. The result is registered, and the buffer's accept and drop
+decisions start from that register. The hit decision's free, rewind and
+replay and the compare's commit settle late in the cycle. The buffer room
+is therefore formed for a rewind, a replay and an issue, and the read for
+either outcome of the compare, and these inputs only select among them.
+The room does not depend on the free, because a freed entry leaves the
+buffer count and the issued count alike, and a rewind frees nothing and
+always starts a replay.
 
 A record committed while the store holds no other record, and while the
 record buffer will have room after the edge, is not read. At the next edge
@@ -1285,6 +1304,25 @@ No.   Change                                  Reason                            
                                               the tag column, the probe between       failing paths.
                                               the tag pairs and probe_hold below
                                               them.
+6     The in-flight store registers, one      Trial F12b reached -0.47 ns at global   The all-hit latency stays at 43 cycles
+      cycle ahead, whether the read reaching  route after repair, with 30 failing     (bench run hit_latency), and the worst
+      its output registers is of the record   endpoints (*Frozen outline and the      workload line at 0.613 pixel per clock
+      at the commit pointer. It forms the     registers at the macro pins*, section   (bench run workload). In the
+      buffer room for a rewind, a replay and  14). The color register missed by 0.47  slow-corner STA of the flow's
+      an issue and the read for either        ns after about 6.6 ns of logic from     synthesized netlist, buffered for
+      outcome of the compare, and the hit     fv_weight through the vertical          fanout and without wires, the worst
+      decision and commit only select. The    products and sum. The store's read,     logic path into the color register
+      filter forms each interpolation from    read_ptr and port B pin registers       falls from 5.29 to 3.28 ns, and into
+      selected rows in a carry-save tree and  missed by up to 0.45 ns, on paths from  the horizontal stage from 5.04 to 3.42
+      a prefix adder, with a register of fv   the data pin registers through the hit  ns. Into the store's read registers it
+      for each channel (sections 3.7 and      decision, the pointer compare, the      falls from 3.06 to 2.40 ns from the
+      4.7).                                   buffer room and the read decision.      hit decision, from 3.69 to 3.12 ns
+                                                                                      from the compare and from 3.66 to 2.68
+                                                                                      ns from the store's own registers. The
+                                                                                      synthesis gives 89,135 cells and
+                                                                                      10,351 flops, against 90,863 and
+                                                                                      10,357 before. No placement trial has
+                                                                                      been run on it.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
