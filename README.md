@@ -23,7 +23,9 @@ setup repair after the tree and at global route works on every failing
 endpoint in repeated rounds. The tree of trial F12b is repaired to +0.013
 ns, and its global route reads -0.47 ns after repair (30 endpoints, TNS
 -7.6 ns), against -1.95 ns for F6 before these changes; detailed routing
-waits for -0.35 ns there. The ECO and finish stages now hold every
+waits for -0.35 ns there. Its 30 failing endpoints, the filter's vertical
+product and the store's read decision, are shortened in the RTL since
+(change 6 after freeze), which no trial has yet carried to global route. The ECO and finish stages now hold every
 unchanged clock net as special wires while the router runs, and on R4's
 database the sign-off routing check finds no short and no open after
 either stage (runs E4h, E4i). Levels per pixel alone, built outside main,
@@ -40,9 +42,9 @@ synthesized netlist of R3f, by the scripts of commit "Count a via landing
 on the pin layer as joining a clock port". Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
-figures are those of the sign-off function run of the quad stage's commit
-"Specify the quad stage" (bench, mutants, coverage), which main merged
-unchanged.
+figures are those of the sign-off function run of the commit "Describe
+the filter's selected rows and the store's registered head arrival"
+(bench, mutants, coverage), which main merged unchanged.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,7 +53,7 @@ unchanged.
 | Core clock, placed and global route | WNS >= -0.35 ns at global route | placed 0.00 ns, tree +0.013 ns, global route -0.47 ns after repair, TNS -7.6 ns, 30 endpoints (F12b); -1.95 ns for F6 before the quad stage, the channel keep-outs and the repair rounds | runs F6 to F12b |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.613 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel alone (not landed): 0.925 at worst in the bench with a frame store that serves levels, placed at -0.39 ns (F9) | bench workload, throughput model |
-| Cells | about 88,000 planned; ceiling 176,000 | 90,863 after synthesis | flow synthesis, signoff size |
+| Cells | about 88,000 planned; ceiling 176,000 | 89,135 after synthesis, 10,351 flops | flow synthesis, signoff size |
 | Utilization of the L | 53% at RTL freeze | 57.7% placed on the frozen outline with nets over 500 um buffered (F12b); 55.5% before (F5) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
@@ -158,8 +160,10 @@ Each open sign-off item stands in signoff/pending with its figure.
   endpoints left at global route are the vertical interpolation's product
   into u_pixel_path.color (about 6.6 ns of logic in one cycle) and the
   in-flight store's read decision into read, read_ptr and the store
-  macros' address registers. No trial has reached the -0.35 ns at global
-  route that detailed routing waits for. A fresh global route of F12b's
+  macros' address registers. Change 6 after freeze shortens both (5.29 to
+  3.28 ns and 3.06 to 2.40 ns of logic without wires), but no trial has
+  carried it to global route yet, and no trial has reached the -0.35 ns
+  at global route that detailed routing waits for. A fresh global route of F12b's
   placement in another session read -0.77 ns, so the figure moves by some
   0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
   limit and is not in the flow.
