@@ -456,7 +456,38 @@ again, and the second stopped the global router in its first move with
 GRT-0229 (vertical edge usage 65535 against a limit of 2800), a counter
 that has wrapped. The stage makes one round since.
 
-15 Not run or open
+15 Filter and store paths shortened, F13
+========================================
+
+F13 takes the RTL of change 6 after freeze at its first complete commit
+("Register the store's head arrival a cycle ahead"), whose store later
+changed again before it was merged, with the flow of F12c (nets over 500
+um buffered, up to three setup rounds at global route). It synthesized to
+89,281 cells.
+
+==============================  =================  =================
+Figure                          F12b               F13
+==============================  =================  =================
+Placed WNS                      0.00 ns            0.00 ns
+Tree, repaired                  +0.013 ns          +0.030 ns
+Hold buffers after the tree     1,835              1,673
+Global route, before repair     -2.72 ns, -158     -2.05 ns, -122
+After setup and hold repair     -0.74 ns, -12.2    -0.10 ns, -0.99
+After the setup rounds          -0.47 ns, -7.6     -0.056 ns, -0.06
+Failing endpoints, repaired     30                 1
+Hold after global route, fast   -0.052 ns          +0.045 ns
+Overflow                        0                  0
+Wire length                     9.47 m             9.33 m
+==============================  =================  =================
+
+The first setup round took F13 to -0.003 ns and the second back to -0.056
+ns, on the enable of the texel read's output clock gate
+(u_cache.u_texel_read.u_output_gate.u_gate/GATE). F13 is the first trial
+within the -0.35 ns that detailed routing waits for. Its detailed route
+was started to learn the router's behaviour on this flow. Trial F14 runs
+the merged RTL of change 6 through the same stages.
+
+16 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a
