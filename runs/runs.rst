@@ -97,9 +97,9 @@ F12a  F8 with rebuffer chains taken out at         global      -          -     
       global route, crashed
 F12b  F8b with nets over 500 um buffered           tree        +0.01      0            +0.05  -         -     -
 F12b  global route and two setup rounds            global      -0.47      -7.6         -0.05  0         -     -
-F12c  F12b's tree, repeated setup rounds,         global      -0.47      -7.6         -0.05  -         -     -
+F12c  F12b's tree, repeated setup rounds,          global      -0.47      -7.6         -0.05  -         -     -
       stopped with GRT-0229
-F13   filter and store paths (RTL, first          global      -0.056     -0.06        +0.05  0         -     -
+F13   filter and store paths (RTL, first           global      -0.056     -0.06        +0.05  0         -     -
       complete commit of change 6)
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
