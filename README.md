@@ -25,7 +25,10 @@ ns, and its global route reads -0.47 ns after repair (30 endpoints, TNS
 -7.6 ns), against -1.95 ns for F6 before these changes; detailed routing
 waits for -0.35 ns there. Its 30 failing endpoints, the filter's vertical
 product and the store's read decision, are shortened in the RTL since
-(change 6 after freeze), which no trial has yet carried to global route. The ECO and finish stages now hold every
+(change 6 after freeze). Trial F13, on the first complete commit of that
+change, reaches -0.056 ns at global route (one endpoint, overflow 0, fast
+hold +0.045 ns), the first trial within that limit; the merged RTL of
+change 6 has not yet been through the stages (trial F14). The ECO and finish stages now hold every
 unchanged clock net as special wires while the router runs, and on R4's
 database the sign-off routing check finds no short and no open after
 either stage (runs E4h, E4i). Levels per pixel alone, built outside main,
@@ -50,7 +53,7 @@ the filter's selected rows and the store's registered head arrival"
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | placed 0.00 ns, tree +0.013 ns, global route -0.47 ns after repair, TNS -7.6 ns, 30 endpoints (F12b); -1.95 ns for F6 before the quad stage, the channel keep-outs and the repair rounds | runs F6 to F12b |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | first commit of change 6 (F13): placed 0.00 ns, tree +0.030 ns, global route -0.056 ns after repair, one endpoint; F12b before change 6: -0.47 ns, 30 endpoints; F6: -1.95 ns | runs F6 to F13 |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.613 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel alone (not landed): 0.925 at worst in the bench with a frame store that serves levels, placed at -0.39 ns (F9) | bench workload, throughput model |
 | Cells | about 88,000 planned; ceiling 176,000 | 89,135 after synthesis, 10,351 flops | flow synthesis, signoff size |
@@ -161,9 +164,10 @@ Each open sign-off item stands in signoff/pending with its figure.
   into u_pixel_path.color (about 6.6 ns of logic in one cycle) and the
   in-flight store's read decision into read, read_ptr and the store
   macros' address registers. Change 6 after freeze shortens both (5.29 to
-  3.28 ns and 3.06 to 2.40 ns of logic without wires), but no trial has
-  carried it to global route yet, and no trial has reached the -0.35 ns
-  at global route that detailed routing waits for. A fresh global route of F12b's
+  3.28 ns and 3.06 to 2.40 ns of logic without wires). Trial F13, on its
+  first complete commit, reaches -0.056 ns at global route; the merged
+  RTL of change 6 has no trial to global route yet, and no layout of the
+  frozen outline is routed in detail. A fresh global route of F12b's
   placement in another session read -0.77 ns, so the figure moves by some
   0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
   limit and is not in the flow.
