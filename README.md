@@ -126,7 +126,7 @@ the filter's selected rows and the store's registered head arrival"
   repair -3.12 ns against -5.56 ns), nets over 500 um are buffered from
   placement on, and setup repair after the tree and at global route works
   on every failing endpoint, with the tree repair's rebuffer chains taken
-  out and further rounds on the global routes (F12b: tree +0.013 ns,
+  out and a further round on the global routes (F12b: tree +0.013 ns,
   global route -0.47 ns).
 - The ECO and finish stages hold every unchanged clock net as special
   wires while the detailed router runs, so that the router routes round
