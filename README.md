@@ -20,21 +20,21 @@ stage of the probe, and a port B stage carries each tag write to its pin
 registers, with the all-hit latency at 43 cycles. Global placement now
 keeps out of the macro pair channels, nets over 500 um are buffered, and
 setup repair after the tree and at global route works on every failing
-endpoint, with one further round on the global routes. The tree of trial F12b is repaired to +0.013
-ns, and its global route reads -0.47 ns after repair (30 endpoints, TNS
--7.6 ns), against -1.95 ns for F6 before these changes; detailed routing
-waits for -0.35 ns there. Its 30 failing endpoints, the filter's vertical
-product and the store's read decision, are shortened in the RTL since
-(change 6 after freeze). Trial F13, on the first complete commit of that
-change, reaches -0.056 ns at global route (one endpoint, overflow 0, fast
-hold +0.045 ns), the first trial within that limit; the merged RTL of
-change 6 has not yet been through the stages (trial F14). The ECO and
-finish stages now hold every unchanged clock net as special wires while
-the router runs, and on R4's
+endpoint, with one further round on the global routes. The tree of trial
+F12b is repaired to +0.013 ns, and its global route reads -0.47 ns after
+repair (30 endpoints, TNS -7.6 ns), against -1.95 ns for F6 before these
+changes; detailed routing waits for -0.35 ns there. Its 30 failing
+endpoints, the filter's vertical product and the store's read decision,
+are shortened in the RTL since (change 6 after freeze). Trial F13, on
+the first complete commit of that change, reaches -0.056 ns at global
+route (one endpoint, overflow 0, fast hold +0.045 ns), the first trial
+within that limit; the merged RTL of change 6 has not yet been through
+the stages (trial F14). The ECO and finish stages now hold every
+unchanged clock net as special wires while the router runs, and on R4's
 database the sign-off routing check finds no short and no open after
-either stage (runs E4h, E4i). Levels per pixel alone, built outside main,
-reach 0.925 on the worst workload line in the bench. The routed figures
-below are still those of run R4, whose whole `signoff run` ended
+either stage (runs E4h, E4i). Levels per pixel alone, built outside
+main, reach 0.925 on the worst workload line in the bench. The routed
+figures below are still those of run R4, whose whole `signoff run` ended
 **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
 ## Targets and results
