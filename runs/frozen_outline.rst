@@ -484,8 +484,16 @@ The first setup round took F13 to -0.003 ns and the second back to -0.056
 ns, on the enable of the texel read's output clock gate
 (u_cache.u_texel_read.u_output_gate.u_gate/GATE). F13 is the first trial
 within the -0.35 ns that detailed routing waits for. Its detailed route
-was started to learn the router's behaviour on this flow. Trial F14 runs
-the merged RTL of change 6 through the same stages.
+was started to learn the router's behaviour on this flow.
+
+Trial F14 runs the merged RTL of change 6 (89,135 cells) with the
+committed flow, one setup round at global route. It placed at 0.00 ns and
+its tree repaired to +0.004 ns. Its global route had no overflow and read
+-1.82 ns before repair (TNS -158), but the stage stopped in repair_design
+with GRT-0232 (routing congestion too high) when the router took the
+buffers for nets over 500 um. F12b and F13 had passed that step. F14b
+repeats the stage from F14's tree with repair_design at the tool's own
+wire limit.
 
 16 Not run or open
 ==================
