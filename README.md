@@ -28,8 +28,9 @@ endpoints, the filter's vertical product and the store's read decision,
 are shortened in the RTL since (change 6 after freeze). Trial F13, on
 the first complete commit of that change, reaches -0.056 ns at global
 route (one endpoint, overflow 0, fast hold +0.045 ns), the first trial
-within that limit; the merged RTL of change 6 has not yet been through
-the stages (trial F14). The ECO and finish stages now hold every
+within that limit. The merged RTL of change 6 (F14) places at 0.00 ns
+and its tree at +0.004 ns, but its global route stage stopped with
+GRT-0232 in repair_design. The ECO and finish stages now hold every
 unchanged clock net as special wires while the router runs, and on R4's
 database the sign-off routing check finds no short and no open after
 either stage (runs E4h, E4i). Levels per pixel alone, built outside
@@ -167,8 +168,9 @@ Each open sign-off item stands in signoff/pending with its figure.
   macros' address registers. Change 6 after freeze shortens both (5.29 to
   3.28 ns and 3.06 to 2.40 ns of logic without wires). Trial F13, on its
   first complete commit, reaches -0.056 ns at global route; the merged
-  RTL of change 6 has no trial to global route yet, and no layout of the
-  frozen outline is routed in detail. A fresh global route of F12b's
+  RTL (F14) stopped in the global route stage's repair_design with
+  GRT-0232 (routing congestion too high) after a global route without
+  overflow, and no layout of the frozen outline is routed in detail. A fresh global route of F12b's
   placement in another session read -0.77 ns, so the figure moves by some
   0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
   limit and is not in the flow.
