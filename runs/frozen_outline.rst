@@ -492,8 +492,13 @@ its tree repaired to +0.004 ns. Its global route had no overflow and read
 -1.82 ns before repair (TNS -158), but the stage stopped in repair_design
 with GRT-0232 (routing congestion too high) when the router took the
 buffers for nets over 500 um. F12b and F13 had passed that step. F14b
-repeats the stage from F14's tree with repair_design at the tool's own
-wire limit.
+repeated the stage from F14's tree with repair_design at the tool's own
+wire limit. Its setup and hold repair reached -1.02 ns (TNS -5.3 ns, fast
+hold +0.047 ns), and the incremental route of its setup round then failed
+with congestion (GRT-0116). The merged change 6 thus reads 1 ns worse than
+F13's commit after the first repair on its own placement, and both its
+runs stopped in the router's incremental mode. Which of the store's later
+commits or the placement moved it is not known.
 
 16 Not run or open
 ==================
