@@ -30,13 +30,14 @@ the first complete commit of that change, reaches -0.056 ns at global
 route (one endpoint, overflow 0, fast hold +0.045 ns), the first trial
 within that limit. The merged RTL of change 6 (F14) places at 0.00 ns
 and its tree at +0.004 ns, but its global route stage stopped with
-GRT-0232 in repair_design. The ECO and finish stages now hold every
-unchanged clock net as special wires while the router runs, and on R4's
-database the sign-off routing check finds no short and no open after
-either stage (runs E4h, E4i). Levels per pixel alone, built outside
-main, reach 0.925 on the worst workload line in the bench. The routed
-figures below are still those of run R4, whose whole `signoff run` ended
-**SIGNOFF FAIL**, and every miss stands in signoff/pending.
+GRT-0232 in repair_design, and at the tool's own wire limit (F14b) with
+congestion after a first repair at -1.02 ns. The ECO and finish stages
+now hold every unchanged clock net as special wires while the router
+runs, and on R4's database the sign-off routing check finds no short and
+no open after either stage (runs E4h, E4i). Levels per pixel alone,
+built outside main, reach 0.925 on the worst workload line in the bench.
+The routed figures below are still those of run R4, whose whole `signoff
+run` ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -170,7 +171,9 @@ Each open sign-off item stands in signoff/pending with its figure.
   first complete commit, reaches -0.056 ns at global route; the merged
   RTL (F14) stopped in the global route stage's repair_design with
   GRT-0232 (routing congestion too high) after a global route without
-  overflow, and no layout of the frozen outline is routed in detail. A fresh global route of F12b's
+  overflow, and F14b, at the tool's wire limit, repaired to -1.02 ns and
+  then failed with congestion; no layout of the frozen outline is routed
+  in detail. A fresh global route of F12b's
   placement in another session read -0.77 ns, so the figure moves by some
   0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
   limit and is not in the flow.
