@@ -500,7 +500,33 @@ F13's commit after the first repair on its own placement, and both its
 runs stopped in the router's incremental mode. Which of the store's later
 commits or the placement moved it is not known.
 
-16 Not run or open
+16 Detailed route of F13
+========================
+
+F13's global route database went through the detailed route stage with
+eight threads in 1 h 33 min (8 h 52 min of CPU, 9.9 GB at peak). The
+router reached 0 violations, with 7.19 m of wire, and 74 nets over the
+antenna ratio for the finish stage. The ECO stage's extraction session
+then read the routed layout, in the flow's own timing with the extracted
+parasitics:
+
+==============================  =================  =================
+Figure                          Global route       Routed
+==============================  =================  =================
+Setup, slow                     -0.056 ns, -0.06   -0.524 ns, -2.91
+Hold, slow / fast               +0.058 / +0.045    -0.070 / -0.054
+==============================  =================  =================
+
+Setup came out 0.47 ns worse routed than at global route, so -0.35 ns at
+global route leaves no routed margin on this design. The ECO stage's hold
+repair took hold to +0.066 ns slow and +0.052 ns fast without changing
+setup, and the stage was still routing its changes when the work stopped.
+Its electrical report before repair lists the A_MEN and B_MEN pins of the
+bank 2 macros at a slew of 12.12 ns against 0.60 ns, among others. F13's
+RTL is not main's (the store changed again before the merge), so none of
+these figures stands for the present design.
+
+17 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a

@@ -101,6 +101,7 @@ F12c  F12b's tree, repeated setup rounds,          global      -0.47      -7.6  
       stopped with GRT-0229
 F13   filter and store paths (RTL, first           global      -0.056     -0.06        +0.05  0         -     -
       complete commit of change 6)
+F13   detailed route, flow extraction              route       -0.524     -2.91        -0.05  -         0     -
 F14   merged change 6 (RTL)                        tree        +0.004     0            +0.05  -         -     -
 F14   global route, stopped in repair_design       global      -1.82      -158         -0.35  0         -     -
       with GRT-0232 (before repair)
