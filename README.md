@@ -172,8 +172,11 @@ Each open sign-off item stands in signoff/pending with its figure.
   RTL (F14) stopped in the global route stage's repair_design with
   GRT-0232 (routing congestion too high) after a global route without
   overflow, and F14b, at the tool's wire limit, repaired to -1.02 ns and
-  then failed with congestion; no layout of the frozen outline is routed
-  in detail. A fresh global route of F12b's
+  then failed with congestion. F13's database routed in detail with 0
+  router violations in 1 h 33 min and reads -0.524 ns of setup with the
+  flow's extraction, 0.47 ns worse than at global route, so the -0.35 ns
+  rule leaves no routed margin here; being of an earlier commit of change
+  6, it is a trial, and no layout of the present RTL is routed. A fresh global route of F12b's
   placement in another session read -0.77 ns, so the figure moves by some
   0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
   limit and is not in the flow.
