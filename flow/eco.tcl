@@ -40,6 +40,8 @@ foreach corner [sta::scenes] {
 }
 report_corners routed
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold_before.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup_before.txt
+report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/eco_endpoints_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
 
 # -----------------------------------------------------------------------------
@@ -171,6 +173,18 @@ dict for {net_name iterm} $drivers {
 }
 puts "eco: [dict size $drivers] nets over the slew or capacitance limit, $upsized drivers upsized, $buffered buffered"
 
+# Setup is repaired on the extracted parasitics before hold. Trial F13's
+# detailed route read -0.524 ns at the slow corner where its global route
+# had read -0.056 ns, so the last setup misses are mended here, on the
+# routed wires, where the estimate no longer stands between them.
+# Buffering needs the global routes of the nets it splits, which the routed
+# block has only as guides (RSZ-0074 on trial F13), so only sizing and pin
+# swaps are used.
+if {$setup_repair_passes > 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+report_corners "setup repaired"
 repair_timing -hold -hold_margin $hold_margin
 report_corners repaired
 
@@ -374,4 +388,6 @@ save_stage 9_eco
 routed_parasitics $build_dir/9_eco.spef
 report_corners "eco routed"
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup.txt
+report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/eco_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt

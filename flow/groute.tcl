@@ -95,6 +95,27 @@ estimate_parasitics -global_routing
 report_corners "global route"
 report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/groute_endpoints_pre_repair.txt
 
+# Incremental routes
+#
+# Each repair routes its changed nets incrementally, and that route stopped
+# with GRT-0232 or GRT-0116 where the first route had left an edge at its
+# capacity (trials F14 and F14b, and F15 inside repair_design). The routes
+# are let finish, the overflowed edges of each explicit incremental route
+# are counted, and the stage fails at its end if any remain.
+grt::set_allow_congestion 1
+set congestion_left 0
+proc report_congestion {report} {
+  global congestion_left
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  puts "groute: $markers congested edges in [file tail $report]"
+  set congestion_left $markers
+}
+
 # Repair on global-route parasitics: slew and capacitance first, then setup
 # with the stage's cap on passes, then hold at both corners, which the SRAM
 # data inputs missed by up to 0.99 ns after the first route (review finding
@@ -106,7 +127,9 @@ if {$setup_repair_passes > 0} {
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+file delete $report_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+report_congestion $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Legalizing the hold buffers and routing the moved nets again cost trial
@@ -123,7 +146,9 @@ for {set round 0} {$setup_repair_passes > 0 && $round < $setup_repair_rounds} {i
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  file delete $report_dir/congestion_round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_round.rpt
+  report_congestion $report_dir/congestion_round.rpt
   estimate_parasitics -global_routing
   report_corners "global route setup round $round"
   if {[slow_setup_wns] < $before + 0.010} break
@@ -139,4 +164,11 @@ repair_antennas $antenna_master -iterations $antenna_iterations -ratio_margin $a
 check_antennas -report_file $report_dir/antenna_global.txt
 
 save_stage 9_groute
+
+# The database is kept for a look at the congested edges, and the stage
+# fails, since detailed routing waits for a global route without overflow.
+if {$congestion_left > 0} {
+  puts "GROUTE FAIL: $congestion_left congested edges after the last incremental route"
+  exit 1
+}
 
