@@ -7,7 +7,7 @@ source flow/clock_wires.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set spef $build_dir/9_route.spef
+set spef $build_dir/9_antenna.spef
 
 # -----------------------------------------------------------------------------
 # Parasitics of the detailed route
@@ -19,7 +19,7 @@ set spef $build_dir/9_route.spef
 # SPEF is therefore written in a session of its own (ECO_EXTRACT=1) that
 # saves no database, and the repair session only reads it.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  open_corners 9_route
+  open_corners 9_antenna
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   source constraints/func.sdc
@@ -28,7 +28,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-open_corners 9_route
+open_corners 9_antenna
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -117,6 +117,17 @@ est::set_parasitics_src placement
 # its maximum RC, so slew and capacitance are repaired with a margin (%).
 set electrical_margin 15
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# Memory enables
+#
+# Every macro's A_MEN and B_MEN take the inverse of scan_en, and synthesis
+# merges the fourteen inverters into one that drives all 28 pins across the
+# die (8 to 12 ns of slew). The function mode's case analysis makes the net
+# constant, so repair_design leaves it alone there. It is repaired once more
+# with scan_en free, which the shift mode times.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers whose routed wire detours around the macro column
 #

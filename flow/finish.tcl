@@ -56,7 +56,7 @@ if {[info exists ::env(FINISH_ROUND)]} {
   if {[llength $released]} {
     open_finish finish_round$round
   } else {
-    open_finish [expr {$round == 0 ? "9_eco" : "finish_round[expr {$round - 1}]"}]
+    open_finish [expr {$round == 0 ? $::env(FINISH_INPUT) : "finish_round[expr {$round - 1}]"}]
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
   foreach {layer adjustment} $layer_adjustment {
@@ -98,8 +98,16 @@ if {[info exists ::env(FINISH_ROUND)]} {
   exit
 }
 
+# The antenna stage (FINISH_ANTENNA) runs the rounds on the detailed route,
+# ahead of the ECO's extraction. A diode added after the ECO took trial
+# E13's net _000263_ from 87 to 331 fF in its round's route (a detour by
+# the tag channels' right ends), and the finish stage's routed setup fell
+# from -0.19 to -4.33 ns on it. Here the rounds find only the nets that the
+# ECO itself routed again.
+set antenna_stage [info exists ::env(FINISH_ANTENNA)]
+set input [expr {$antenna_stage ? "9_route" : "9_eco"}]
+set ::env(FINISH_INPUT) $input
 foreach stale [glob -nocomplain $build_dir/finish_round*] { file delete $stale }
-set input 9_eco
 for {set round 0} {$round < $finish_antenna_rounds} {incr round} {
   set ::env(FINISH_ROUND) $round
   exec openroad -no_init -no_splash -exit flow/finish.tcl >@ stdout 2>@ stderr
@@ -118,6 +126,17 @@ unset ::env(FINISH_ROUND)
 
 open_finish $input
 set block [ord::get_db_block]
+if {$antenna_stage} {
+  check_antennas -report_file $report_dir/antenna_stage.txt
+  set open_clocks [open_clock_nets $block]
+  if {[llength $open_clocks]} {
+    puts "antenna: open clock nets: [join $open_clocks]"
+    exit 1
+  }
+  save_stage 9_antenna
+  foreach stale [glob -nocomplain $build_dir/finish_round*] { file delete $stale }
+  exit
+}
 check_antennas -report_file $report_dir/antenna_routed.txt
 
 # Clock port stubs

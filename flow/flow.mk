@@ -89,7 +89,7 @@ STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MA
 CHECK_MODES  := func shift
 CHECK_CORNERS := slow fast typ
 
-.PHONY: flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-check-clock-tree flow-check-clock-tree-bad
+.PHONY: flow-cts flow-groute flow-route flow-antenna flow-eco flow-final flow-gds flow-check-clock-tree flow-check-clock-tree-bad
 
 $(FLOW_DIR)/8_cts.odb: flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/7_place.odb
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
@@ -100,11 +100,15 @@ $(FLOW_DIR)/9_groute.odb: flow/groute.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8
 $(FLOW_DIR)/9_route.odb: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_groute.odb
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
+# Antenna rounds on the detailed route, each in a session of its own
+$(FLOW_DIR)/9_antenna.odb: flow/finish.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+	FINISH_ANTENNA=1 $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/antenna.log 2>&1 || { tail -20 $(FLOW_DIR)/antenna.log; exit 1; }
+
 # Extraction reorders the wires of the database it reads, so the routed
 # parasitics are written in a session of their own ahead of the repair. The
 # repair session fails on a routing violation, an open clock net or an
 # antenna net that the ECO added.
-$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 
@@ -132,6 +136,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 flow-cts:   $(FLOW_DIR)/8_cts.odb
 flow-groute: $(FLOW_DIR)/9_groute.odb
 flow-route: $(FLOW_DIR)/9_route.odb
+flow-antenna: $(FLOW_DIR)/9_antenna.odb
 flow-eco:   $(FLOW_DIR)/9_eco.odb
 flow-final: $(FLOW_DIR)/final.odb
 flow-gds:   $(FLOW_DIR)/final.gds

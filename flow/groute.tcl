@@ -95,41 +95,51 @@ estimate_parasitics -global_routing
 report_corners "global route"
 report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/groute_endpoints_pre_repair.txt
 
-# Incremental routes
+# Congestion in the incremental routes
 #
-# Each repair routes its changed nets incrementally, and that route stopped
-# with GRT-0232 or GRT-0116 where the first route had left an edge at its
-# capacity (trials F14 and F14b, and F15 inside repair_design). The routes
-# are let finish, the overflowed edges of each explicit incremental route
-# are counted, and the stage fails at its end if any remain.
-grt::set_allow_congestion 1
-set congestion_left 0
-proc report_congestion {report} {
-  global congestion_left
-  set markers 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set markers [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
+# The incremental routes after each repair can end with congestion
+# (GRT-0116, trial F14b's setup round) or stop inside a repair
+# (GRT-0232, F14's repair_design, with the buffers for nets over 500 um).
+# Let finish with congestion, they leave the guides of every net through an
+# overflowed edge marked, and the detailed router refuses those (DRT-0352,
+# 16,334 guides on 999 nets in F15d). Either stop is therefore caught, and
+# the whole block is routed once more, with the router's full overflow
+# iterations. A congested guide left at the end of the stage fails it.
+proc route_again_on_congestion {script} {
+  global build_dir report_dir
+  if {![catch {uplevel 1 $script} message]} return
+  if {![regexp {GRT-0(116|232)} $message]} { error $message }
+  puts "groute: $message, the block is routed again"
+  global_route -guide_file $build_dir/route.guide \
+    -congestion_report_file $report_dir/congestion_again.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+}
+
+proc congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { incr count }
+    }
   }
-  puts "groute: $markers congested edges in [file tail $report]"
-  set congestion_left $markers
+  return $count
 }
 
 # Repair on global-route parasitics: slew and capacitance first, then setup
 # with the stage's cap on passes, then hold at both corners, which the SRAM
 # data inputs missed by up to 0.99 ns after the first route (review finding
 # R12). Moved cells are legalized and their nets routed again.
-repair_design {*}$wire_length_option
+route_again_on_congestion {repair_design {*}$wire_length_option}
 if {$setup_repair_passes > 0} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-file delete $report_dir/congestion_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
-report_congestion $report_dir/congestion_repair.rpt
+route_again_on_congestion {
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 
 # Legalizing the hold buffers and routing the moved nets again cost trial
@@ -146,9 +156,9 @@ for {set round 0} {$setup_repair_passes > 0 && $round < $setup_repair_rounds} {i
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
   detailed_placement
-  file delete $report_dir/congestion_round.rpt
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_round.rpt
-  report_congestion $report_dir/congestion_round.rpt
+  route_again_on_congestion {
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  }
   estimate_parasitics -global_routing
   report_corners "global route setup round $round"
   if {[slow_setup_wns] < $before + 0.010} break
@@ -167,8 +177,10 @@ save_stage 9_groute
 
 # The database is kept for a look at the congested edges, and the stage
 # fails, since detailed routing waits for a global route without overflow.
-if {$congestion_left > 0} {
-  puts "GROUTE FAIL: $congestion_left congested edges after the last incremental route"
+set congested [congested_guides]
+puts "groute: $congested congested guides at the end of the stage"
+if {$congested > 0} {
+  puts "GROUTE FAIL: $congested congested guides"
   exit 1
 }
 
