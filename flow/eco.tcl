@@ -302,7 +302,7 @@ foreach net [clock_nets $block] {
 }
 puts "eco: clock nets over new or moved cells, routed with them: [expr {[llength $clocks_over_cells] ? [join $clocks_over_cells] : "none"}]"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion
 global_connect
 
 # -----------------------------------------------------------------------------
@@ -349,7 +349,7 @@ for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 
     set wire [[find_net $block $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_antenna.rpt
+  global_route -end_incremental -allow_congestion
   global_connect
   puts "eco: $diode_count diodes in all, on [llength $antennas_new] nets this round"
   puts "eco: [keep_clock_wires $block] clock nets held"

@@ -105,6 +105,8 @@ report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $re
 # 16,334 guides on 999 nets in F15d). Either stop is therefore caught, and
 # the whole block is routed once more, with the router's full overflow
 # iterations. A congested guide left at the end of the stage fails it.
+# The incremental routes write no congestion report: the tool names that
+# file from a stale string and leaves it in the working folder.
 proc route_again_on_congestion {script} {
   global build_dir report_dir
   if {![catch {uplevel 1 $script} message]} return
@@ -138,7 +140,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 route_again_on_congestion {
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  global_route -end_incremental
 }
 estimate_parasitics -global_routing
 
@@ -157,7 +159,7 @@ for {set round 0} {$setup_repair_passes > 0 && $round < $setup_repair_rounds} {i
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
   detailed_placement
   route_again_on_congestion {
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    global_route -end_incremental
   }
   estimate_parasitics -global_routing
   report_corners "global route setup round $round"
