@@ -309,7 +309,7 @@ global_connect
 # Detailed route
 # -----------------------------------------------------------------------------
 
-set_thread_count $thread_count
+set_thread_count $route_threads
 set drc_report $report_dir/eco_drc.rpt
 puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
 detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1

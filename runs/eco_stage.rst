@@ -112,17 +112,19 @@ Section 8 gives the form that replaced the global wire.
 5 The stage
 ===========
 
-The stage takes 9_route.odb and writes 9_eco.odb, which the finish stage
-reads. Its steps are:
+The stage takes 9_antenna.odb, the detailed route after the antenna
+stage's rounds, and writes 9_eco.odb, which the finish stage reads. Its
+steps are:
 
-1. Extract the detailed route and write the SPEF, in a session that saves
+1. Extract the routed layout and write the SPEF, in a session that saves
    nothing.
 2. Read the SPEF for the slow and the fast corner, and count the clock
    nets' pieces and the antenna nets as routed.
-3. repair_design with a slew and capacitance margin of 15%, then upsize or
-   buffer the drivers of nets still over a limit on the extracted
-   parasitics.
-4. repair_timing -hold with a margin of 0.05 ns at both corners.
+3. repair_design with a slew and capacitance margin of 15%, once more with
+   scan_en free for the macros' memory enables, then upsize or buffer the
+   drivers of nets still over a limit on the extracted parasitics.
+4. repair_timing -setup with sizing and pin swaps only, then
+   repair_timing -hold with a margin of 0.05 ns at both corners.
 5. Legalize with every unchanged cell held (FIRM), destroy the wires of
    every new, resized or moved cell's nets and of every net whose pins
    changed, and route them globally (incremental).
@@ -134,11 +136,12 @@ reads. Its steps are:
 8. Fail on any routing violation, open clock net or added antenna net;
    otherwise write 9_eco.odb and time it on its own extraction.
 
-The antenna nets that the detailed route already had are left to the
-finish stage's rounds. A repair_antennas round in the stage (E1) put
-diodes on 125 nets, rerouted for over half an hour and ended on a short to
-the VDD via stack at (1125.1, 2173.5) um on Metal3, the place of R4's short
-with VDD after its finish stage.
+The antenna nets of the detailed route are repaired ahead of the stage,
+by the finish stage's rounds run on 9_route.odb (the antenna stage,
+section 9). A repair_antennas round inside the stage (E1) put diodes on
+125 nets, rerouted for over half an hour and ended on a short to the VDD
+via stack at (1125.1, 2173.5) um on Metal3, the place of R4's short with
+VDD after its finish stage.
 
 6 Results
 =========
@@ -397,8 +400,64 @@ Slow setup WNS / TNS (ns)           -3.136 / -147.63        -3.121 / -170.06
 Slow / fast hold WNS (ns)           0.080 / -0.005          0.080 / 0.049
 ==================================  ======================  ======================
 
-9 Not checked
-=============
+9 Setup repair, memory enables and the antenna stage, E13
+=========================================================
+
+Runs E13 to E13c start from the detailed route of trial F13 (the first
+complete commit of change 6, runs/frozen_outline.rst section 16), whose
+flow extraction read -0.524 ns of setup (34 endpoints, TNS -2.91 ns).
+F13's RTL is not main's, so these runs test the stages, not the design.
+
+E13 added setup repair to the stage on the extracted parasitics. Buffering
+needs the global routes of the nets it splits, which the routed block
+holds only as guides, and repair_timing stopped with RSZ-0074 on its first
+buffer, so the stage sizes and swaps pins only. That took setup to
+-0.122 ns (49 cells resized, 22 pin swaps) before the reroute and -0.191
+ns, TNS -0.60, after it, with hold at +0.066 ns slow and +0.048 ns fast,
+no routing violation and every clock net whole. The finish stage and the
+GDS then ran, and a whole sign-off run was made on the result (not
+recorded, since the RTL is not main's):
+
+============  =========================================================
+Group         E13, sign-off 1.6d
+============  =========================================================
+Passed        design, bench, size, placement, structure, antenna, grid,
+              crossings, equiv, macros, coverage, parasitics, corners,
+              mutants, gatesim, exceptions, constrained, clocks, sdc,
+              power, routing, rtl, ir, lvs, drc (25 groups)
+slack         setup -5.226 ns slow (90 endpoints), -0.287 ns typical;
+              hold +0.052 ns
+electrical    51 slew and 2 capacitance pins at the slow corner
+goals         line throughput 0.613
+record        no row, since the run was not recorded
+============  =========================================================
+
+Two causes made the slack and electrical misses:
+
+- Every macro's A_MEN and B_MEN take the inverse of scan_en. Synthesis
+  merged the fourteen inverters into one, which drove all 28 pins across
+  the die at 8 to 12 ns of slew. The function mode's case analysis makes
+  the net constant, so repair_design left it alone at every stage. The
+  stage now runs repair_design once more with scan_en free: in E13b it
+  put 24 buffers on three nets, and setup came to -0.103 ns before the
+  reroute.
+- The finish stage's first antenna round put a diode on net _000263_
+  (u_cache.u_probe.lookup_entry[8]'s input), and its route took the net
+  from 87 to 331 fF round the tag channels' right ends. The finish
+  stage's routed setup fell from -0.19 to -4.33 ns on it, and sign-off
+  read -5.23 ns with a 7.2 ns slew. The antenna rounds now run on the
+  detailed route in a stage of their own (the finish stage's rounds with
+  FINISH_ANTENNA set), ahead of the ECO's extraction, so that the ECO
+  times and repairs what the diodes did.
+
+E13c ran the chain so: the antenna stage (two rounds, 1,065 s, a diode on
+clk_trunk in the first, no clock net open) read -4.264 ns in the ECO's
+extraction, the ECO buffered the drivers of two detoured nets and sized
+for setup, and reached -0.087 ns (TNS -0.12) before its reroute, with hold
+at +0.065 ns slow and +0.056 ns fast.
+
+10 Not checked
+==============
 
 The finish stage was run on E4 (run E4f) with two changes outside the
 repository: it opened 9_eco in place of 9_route, and its detailed routes

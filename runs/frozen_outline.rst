@@ -526,7 +526,77 @@ bank 2 macros at a slew of 12.12 ns against 0.60 ns, among others. F13's
 RTL is not main's (the store changed again before the merge), so none of
 these figures stands for the present design.
 
-17 Not run or open
+17 Congestion in the global route stage's repairs, F15
+======================================================
+
+F15 takes F14's tree (the merged RTL of change 6) into the global route
+stage again, to find a form of the stage that ends without stopping.
+F14's first route had no overflow, but its report marked one edge at the
+tag channels' right ends, (1065.6, 2138.4) to (1072.8, 2145.6) um, with 31
+horizontal tracks used of 28. Every variant below starts from the same
+first route, at -1.821 ns before repair (TNS -158.4).
+
+======  ==========================================  ==========================================
+Run     Stage as run                                Result
+======  ==========================================  ==========================================
+F15     incremental routes let finish with          repair_design stopped with GRT-0232, as
+        congestion                                  in F14
+F15     the router let finish with congestion for   repair_design had not ended after 30
+        the repairs' own routes too                 minutes, each buffer running the router's
+                                                    overflow iterations; stopped
+F15c    F15 with no layer adjustment                -1.474 ns before repair; repair_design had
+                                                    not ended after 50 minutes; stopped
+F15d    nets buffered at the tool's own limit       -1.022 ns after the first repair, -0.910
+        (F14b), congestion allowed                  ns after the setup round, whose route
+                                                    ended with congestion; the detailed
+                                                    router refused the marked guides
+                                                    (DRT-0352) after 206 s
+F15e    F15d, counting the marked guides at the     the stage failed on 16,334 marked guides
+        end of the stage                            on 999 nets, as it should
+F15f    the repairs inside an explicit              repair_design stopped with GRT-0232
+        incremental session
+F15g    F15e, and the whole block routed again      the setup round's route stopped with
+        when an incremental route stops             GRT-0116 and was routed again: -0.628 ns,
+                                                    TNS -4.81, 19 endpoints, fast hold
+                                                    -0.010 ns, no marked guide
+F15h    F15g with nets over 500 um buffered         repair_design stopped with GRT-0232 after
+                                                    418 buffers and was routed again: -0.784
+                                                    ns after the first repair, -0.706 ns
+                                                    after the setup round, TNS -2.56, 10
+                                                    endpoints, hold +0.077 / +0.046 ns, no
+                                                    marked guide
+======  ==========================================  ==========================================
+
+The router's incremental mode cannot get round the one full edge by the
+tag channels. Allowed to finish, it leaves the guides of every net through
+an overflowed edge marked, which the detailed router refuses. Allowed to
+finish during repair_design, it repeats its overflow iterations for every
+buffer. The stage therefore catches either stop (GRT-0116 at the end of
+an incremental route, GRT-0232 inside a repair), routes the whole block
+again with the full overflow iterations, and carries on with the repair on
+the new routes. It fails at its end on a marked guide, which F15e showed
+on F15d's database. The incremental routes also write no congestion
+report, since the tool names that file from a stale string and left it in
+the working folder.
+
+F15h was taken on to the detailed route, since its long-net buffers left
+fewer endpoints and positive hold. Its ten failing endpoints are the
+store's read pointer and the store macros' B_ADDR registers, with the
+probe's tag read at -0.055 ns:
+
+::
+
+    u_cache.u_store.read_ptr[1]$_DFF_PN0_/D         -0.706 (VIOLATED)
+    u_cache.u_store.u_store_hi.b_addr[1]$_DFF_P_/D  -0.632 (VIOLATED)
+    u_cache.u_store.u_store_lo.b_addr[1]$_DFF_P_/D  -0.561 (VIOLATED)
+
+Against F13 (-0.056 ns at global route on the first complete commit of
+change 6), F15h is 0.65 ns worse. The difference is in the long-net
+buffers, which F13's repair_design placed in full on incremental routes and
+F15h only in part before the stop. The full edge by the tag channels is
+the cause to remove, in the floorplan or the placement density there.
+
+18 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a
