@@ -107,6 +107,13 @@ F14   global route, stopped in repair_design       global      -1.82      -158  
       with GRT-0232 (before repair)
 F14b  F14 at the tool's wire limit, stopped        global      -1.02      -5.3         +0.05  -         -     -
       with GRT-0116 after the first repair
+F15d  F14's tree at the tool's wire limit,         global      -0.910     -4.47        +0.05  marked    -     -
+      congestion allowed; DRT-0352 in the route
+F15g  F15d, the block routed again on a stop       global      -0.628     -4.81        -0.01  0         -     -
+F15h  F15g with nets over 500 um buffered until    global      -0.706     -2.56        +0.05  0         -     -
+      the stop (GRT-0232)
+E13   F13's detailed route, ECO with setup sizing  ECO         -0.191     -0.60        +0.05  -         0     -
+E13   whole sign-off run on E13's GDS              sign-off    -5.226     -            +0.05  -         0     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
@@ -120,8 +127,10 @@ RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*,
 registers at the macro pins* and *ECO stage on the routed layout*. Hold
 in the clock tree rows is the fast corner's worst slack after repair, and
 in the later rows the worst of both corners. Rows from R2a on are timed
-with the flow's own extraction (R2a, R3, E4, E4g, E4h, E4i) or global-route
+with the flow's own extraction (R2a, R3, E4, E4g, E4h, E4i, E13) or global-route
 parasitics (G1, G3 to G5, F0, F3, F5, F6); R2a's hold is the figure from
 before the parasitics were read back. DRC in the E4 to E4i rows is the
 router's own count; sign-off's routing check finds ten shorts on E4g and
-none on E4h or E4i.
+none on E4h or E4i. The second E13 row is sign-off's own timing and
+routing check, on a run that was not recorded, since F13's RTL is not
+main's. "Marked" overflow means guides that the router marked congested.

@@ -11,33 +11,34 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
 ![Routed L, run R4](doc/images/routed_l.png)
 
-The design is **not signed off**, and no layout of the present RTL or
-the frozen outline is routed yet. The flow builds the outline of RTL
+The design is **not signed off**, and no layout of the present RTL has
+been through a whole sign-off run. The flow builds the outline of RTL
 freeze (core 2356.80 x 2948.40 um). Every SRAM input is driven by a
 register of its own that the placement stage holds beside its pin, the
 tag read is decided from registered sets in a quad stage and an issue
 stage of the probe, and a port B stage carries each tag write to its pin
-registers, with the all-hit latency at 43 cycles. Global placement now
-keeps out of the macro pair channels, nets over 500 um are buffered, and
-setup repair after the tree and at global route works on every failing
-endpoint, with one further round on the global routes. The tree of trial
-F12b is repaired to +0.013 ns, and its global route reads -0.47 ns after
-repair (30 endpoints, TNS -7.6 ns), against -1.95 ns for F6 before these
-changes; detailed routing waits for -0.35 ns there. Its 30 failing
-endpoints, the filter's vertical product and the store's read decision,
-are shortened in the RTL since (change 6 after freeze). Trial F13, on
-the first complete commit of that change, reaches -0.056 ns at global
-route (one endpoint, overflow 0, fast hold +0.045 ns), the first trial
-within that limit. The merged RTL of change 6 (F14) places at 0.00 ns
-and its tree at +0.004 ns, but its global route stage stopped with
-GRT-0232 in repair_design, and at the tool's own wire limit (F14b) with
-congestion after a first repair at -1.02 ns. The ECO and finish stages
-now hold every unchanged clock net as special wires while the router
-runs, and on R4's database the sign-off routing check finds no short and
-no open after either stage (runs E4h, E4i). Levels per pixel alone,
-built outside main, reach 0.925 on the worst workload line in the bench.
-The routed figures below are still those of run R4, whose whole `signoff
-run` ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
+registers, with the all-hit latency at 43 cycles. The filter's products
+and the store's read decision are shortened (change 6 after freeze).
+
+The back end now runs from the global route to the GDS on this outline.
+The global route stage catches the router's congestion stops in its
+repairs and routes the whole block again (F15h: -0.706 ns after repair,
+10 endpoints, hold +0.077 ns slow and +0.046 ns fast), the antenna rounds
+run on the detailed route ahead of the ECO, and the ECO stage sizes for
+setup on the extracted parasitics, repairs hold and the macros' memory
+enables, and routes only what it changed. On the detailed route of trial
+F13 (an earlier commit of change 6) that chain took routed setup from
+-0.524 ns to -0.087 ns before its reroute (E13c), and a whole sign-off run
+on the result of the chain before those last fixes (E13) passed 25 groups,
+drc, lvs, routing, antenna, clocks, parasitics, rtl and ir among them,
+and failed on slack, electrical (both traced to two causes that the chain
+now repairs, runs E13b and E13c),
+the throughput goal and the record. Levels per pixel alone, built
+outside main, reach 0.925 on the worst workload line in the bench and
+place at 0.00 ns on the merged RTL, but put the L at 58.5%, over the
+floorplan check's band. The routed figures below are still those of run
+R4, whose whole `signoff run` ended **SIGNOFF FAIL**, and every miss
+stands in signoff/pending.
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ the filter's selected rows and the store's registered head arrival"
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | first commit of change 6 (F13): placed 0.00 ns, tree +0.030 ns, global route -0.056 ns after repair, one endpoint; F12b before change 6: -0.47 ns, 30 endpoints; F6: -1.95 ns | runs F6 to F13 |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns | runs F6 to F15h |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.613 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel alone (not landed): 0.925 at worst in the bench with a frame store that serves levels, placed at -0.39 ns (F9) | bench workload, throughput model |
 | Cells | about 88,000 planned; ceiling 176,000 | 89,135 after synthesis, 10,351 flops | flow synthesis, signoff size |
@@ -162,60 +163,64 @@ the filter's selected rows and the store's registered head arrival"
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup (-6.17 ns routed on R4, -0.47 ns at global route on F12b): the 30
-  endpoints left at global route are the vertical interpolation's product
-  into u_pixel_path.color (about 6.6 ns of logic in one cycle) and the
-  in-flight store's read decision into read, read_ptr and the store
-  macros' address registers. Change 6 after freeze shortens both (5.29 to
-  3.28 ns and 3.06 to 2.40 ns of logic without wires). Trial F13, on its
-  first complete commit, reaches -0.056 ns at global route; the merged
-  RTL (F14) stopped in the global route stage's repair_design with
-  GRT-0232 (routing congestion too high) after a global route without
-  overflow, and F14b, at the tool's wire limit, repaired to -1.02 ns and
-  then failed with congestion. F13's database routed in detail with 0
-  router violations in 1 h 33 min and reads -0.524 ns of setup with the
-  flow's extraction, 0.47 ns worse than at global route, so the -0.35 ns
-  rule leaves no routed margin here; being of an earlier commit of change
-  6, it is a trial, and no layout of the present RTL is routed. A fresh global route of F12b's
-  placement in another session read -0.77 ns, so the figure moves by some
-  0.3 ns with the routes. An early macro clock tap (F0c) broke the skew
-  limit and is not in the flow.
+- Setup (-6.17 ns routed on R4): the merged RTL of change 6 reads -0.706
+  ns at global route after repair (F15h, 10 endpoints, the store's read
+  pointer and its macros' B_ADDR registers), 0.65 ns worse than F13 on
+  the first commit of change 6. The router's incremental mode cannot get
+  round one full edge at the tag channels' right ends, (1065.6, 2138.4)
+  um, so the buffers for nets over 500 um stop it (GRT-0232) and are
+  placed only in part before the stage routes the whole block again
+  (*Frozen outline and the registers at the macro pins*, section 17).
+  F13's detailed route read 0.47 ns worse than its global route with the
+  flow's extraction, and sign-off read a further 0.4 ns worse than the
+  flow on E13's worst paths (maximum RC at 1.12 times the nominal
+  capacitance), so the routed layout needs the ECO's setup sizing and
+  more margin at global route than -0.35 ns gives. An early macro clock
+  tap (F0c) broke the skew limit and is not in the flow.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Throughput (0.613 on line 810 against 0.92): levels per pixel alone
-  (branch levels, on the quad stage) keep the present epochs, add no
-  cycle, and reach 0.925, 0.986, 0.987, 0.938 and 0.994 on lines 40 to
-  810 in the bench with a frame store that serves the levels (0.923 at the
-  worst of 20 seeds), at 93,323 cells and an estimated 56.9% of the L.
-  Its placement (F9) ended at -0.39 ns on the level decision's step sample
-  registers, so it has not landed. Levels with flip-flop epochs (branch
-  lod) reach 0.939 and would put the L at about 60.7%.
+  (branch levels) keep the present epochs, add no cycle, and reach 0.925,
+  0.986, 0.987, 0.938 and 0.994 on lines 40 to 810 in the bench with a
+  frame store that serves the levels (0.923 at the worst of 20 seeds).
+  Their level decision now forms its sums and compares beside the adders,
+  and the branch, merged with change 6, places at 0.00 ns (F9b, 93,599
+  cells), but the L stands at 58.5%, over the floorplan check's 53% +- 5,
+  and its mutants at 26 of 30, the bar itself. It has not landed. Levels
+  with flip-flop epochs (branch lod) reach 0.939 and would put the L at
+  about 60.7%.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
-  frozen outline's 7,012,874 um2 that the flow now builds; no layout of
-  the frozen outline is routed.
-- Hold (-0.486 ns slow on R4) and output hold: the ECO stage now completes
-  on R4's detailed route in 27 minutes with no routing violation and every
-  clock net whole. Sign-off's timing on its database reads hold +0.034 ns
-  slow and -0.033 ns fast (three SRAM inputs), output hold met, port skew
-  0.308 ns and 70 slew and 40 capacitance pins (*ECO stage on the routed
-  layout*). DRT-1010 came from extracting parasitics in the session that
-  routes, which reorders every wire.
-- Clocks: port skew 0.584 ns at clk against 0.5, and one register's clock
-  slew at 273.8 ps at the typical corner.
-- Routing, LVS, parasitics: on R4, the finish stage's antenna rounds
-  left clk_trunk in pieces, hclk off its port and a Metal3 short to VDD at
-  (1128.0, 2173.5) um. The ECO and finish stages now hold the clock nets
-  as special wires and pass sign-off's routing check on R4's database
-  (E4h, E4i), but drc, lvs and antenna were not run on those results, and
-  no layout of the frozen outline has been through them.
-- Electrical: 224 pins over the slew limit and 78 over capacitance at the
-  slow corner (R3f: 546 and 100).
-- Antenna: one clock leaf net at a ratio of 225.6.
+  frozen outline's 7,012,874 um2 that the flow now builds. On the frozen
+  outline only trial F13, of an earlier commit of change 6, has been
+  routed and through a sign-off run (E13).
+- Hold (-0.486 ns slow on R4) and output hold: the ECO stage repairs hold
+  on the extracted parasitics; on F13's detailed route it reached +0.066
+  ns slow and +0.048 ns fast, and sign-off read +0.052 ns on E13.
+- Clocks: port skew 0.584 ns at clk and one register's clock slew at
+  273.8 ps on R4; sign-off's clocks group passed on E13.
+- Routing, LVS, drc, antenna, parasitics: sign-off passed all five on E13,
+  the chain on F13's detailed route with the clock nets held as special
+  wires; no layout of the present RTL has been through them yet.
+- Electrical: one inverter drove all 28 memory enable pins at 8 to 12 ns
+  of slew, and a diode added after the ECO made a 331 fF detour (E13: 51
+  slew and 2 capacitance pins at the slow corner); the ECO stage now
+  repairs the first with scan_en free and sees the second, since the
+  antenna rounds run before it.
 - Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
   EM limit beside the bottom taps; the present grid is checked on F0's
   placement only (worst 39.0%), with R4's activity on 54.6% of its pins.
 
 ## Weaknesses found and not fixed
+
+- Synthesis merges the fourteen memory enable inverters into one, and the
+  placement and tree stages leave its net alone, since the function
+  mode's case analysis makes it constant; only the ECO stage repairs it.
+- After a caught congestion stop, the global route stage carries on with
+  the buffers for long nets that repair_design placed before the stop
+  (418 in F15h), not with all of them.
+- OpenROAD's incremental global route names its congestion report from a
+  stale string and leaves the file in the working folder, so the flow
+  asks for none there.
 
 - The bench check itself still runs each run at one register seed; the
   further seeds run only in the mutant and coverage checks. The geometry
