@@ -47,9 +47,9 @@ module granby_dve_tb;
   localparam int          ACK_SWEEP_IDLE      = 400;
 
   // The core leaves reset at the second clk edge after rst_n rises and then
-  // sweeps the cache for 256 cycles. fill_rsp_ready is first high at clk
-  // edge 259 after the release and rin_ready at edge 260, or later while a
-  // commit is pending. Neither may rise earlier.
+  // sweeps the cache for 256 cycles. fill_rsp_ready is high from clk edge
+  // 259 after the release on, and rin_ready from edge 260, or later while a
+  // commit is pending.
   localparam int          SWEEP_CYCLES        = 256;
   localparam int          FILL_READY_EDGE     = 259;
   localparam int          RIN_READY_EDGE      = 260;
@@ -528,6 +528,7 @@ module granby_dve_tb;
   // Ready after a core reset, in clk edges from the release of rst_n
   longint      core_release_cycle;
   bit          ready_seen;
+  bit          commit_at_release;
   int          rin_ready_edge;
   int          fill_ready_edge;
 
@@ -1084,6 +1085,7 @@ module granby_dve_tb;
   endfunction
 
   function automatic void sample_core_ports();
+    longint edge_number;
     clk_cycle++;
 
     // At power-up rst_n is low from time 0 with no falling edge, so the
@@ -1113,20 +1115,32 @@ module granby_dve_tb;
                                      fill_rsp_ready, pix_valid, pix_data}))
       fail("X on a core output after reset");
 
-    // Ready edges after the release of rst_n
+    // Ready edges after the release of rst_n. fill_rsp_ready is low during
+    // the reset sweep alone, so it rises at exactly one edge and stays high.
+    edge_number = clk_cycle - core_release_cycle;
+    if (released_once && fill_rsp_ready !== (edge_number >= FILL_READY_EDGE)) begin
+      if (edge_number < FILL_READY_EDGE)
+        fail($sformatf("fill_rsp_ready high at clk edge %0d after rst_n rises, before the reset sweep ends (edge %0d)",
+                       edge_number, FILL_READY_EDGE));
+      else if (edge_number == FILL_READY_EDGE || fill_ready_edge < 0)
+        fail($sformatf("fill_rsp_ready low at clk edge %0d after rst_n rises, after the reset sweep", edge_number));
+      else
+        fail($sformatf("fill_rsp_ready falls at clk edge %0d after rst_n rises, outside the reset sweep", edge_number));
+    end
     if (!ready_seen) begin
-      int edge_number;
-      edge_number = int'(clk_cycle - core_release_cycle);
+      if (fill_rsp_ready && fill_ready_edge < 0)
+        fill_ready_edge = int'(edge_number);
       if (rin_ready && edge_number < RIN_READY_EDGE)
         fail($sformatf("rin_ready high at clk edge %0d after rst_n rises, before the reset sweep ends (edge %0d)",
                        edge_number, RIN_READY_EDGE));
-      if (fill_rsp_ready && edge_number < FILL_READY_EDGE)
-        fail($sformatf("fill_rsp_ready high at clk edge %0d after rst_n rises, before the reset sweep ends (edge %0d)",
-                       edge_number, FILL_READY_EDGE));
-      if (fill_rsp_ready && fill_ready_edge < 0)
-        fill_ready_edge = edge_number;
-      if (rin_ready && rin_ready_edge < 0)
-        rin_ready_edge = edge_number;
+      if (commit_may_be_pending)
+        commit_at_release = 1;
+      if (rin_ready && rin_ready_edge < 0) begin
+        rin_ready_edge = int'(edge_number);
+        if (!commit_at_release && rin_ready_edge != RIN_READY_EDGE)
+          fail($sformatf("rin_ready rises at clk edge %0d after rst_n rises with no commit pending, not at edge %0d",
+                         rin_ready_edge, RIN_READY_EDGE));
+      end
       if (rin_ready_edge >= 0 && fill_ready_edge >= 0) begin
         ready_seen = 1;
         if (core_resets == 0)
@@ -1344,6 +1358,7 @@ module granby_dve_tb;
   function automatic void note_core_release();
     core_release_cycle = clk_cycle;
     ready_seen         = 0;
+    commit_at_release  = commit_may_be_pending;
     rin_ready_edge     = -1;
     fill_ready_edge    = -1;
   endfunction
@@ -2387,6 +2402,7 @@ module granby_dve_tb;
     fabric_resets         = 0;
     core_release_cycle    = 0;
     ready_seen            = 1;
+    commit_at_release     = 0;
     rin_ready_edge        = -1;
     fill_ready_edge       = -1;
     frame_open            = 0;
