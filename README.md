@@ -49,8 +49,8 @@ synthesized netlist of R3f, by the scripts of commit "Count a via landing
 on the pin layer as joining a clock port". Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
-figures are those of the sign-off function run of the commit "Describe
-the filter's selected rows and the store's registered head arrival"
+figures are those of the sign-off function run of the commit "Check that
+fill_rsp_ready is high from exactly clk edge 259 after each core reset"
 (bench, mutants, coverage), which main merged unchanged.
 
 | Target (the specification's) | Limit | Measured | Source |
@@ -65,7 +65,7 @@ the filter's selected rows and the store's registered head arrival"
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 12 of 12 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
@@ -153,8 +153,11 @@ the filter's selected rows and the store's registered head arrival"
   the L, Liberty per corner, resolved SDC, netlists, SPEF), tried on R4,
   and a pin order check that fails when the committed order differs from
   the layout.
-- A directed reset sweep across the commit acknowledge catches control
-  mutant 104, every bench run runs again from a random register state at a
+- The bench checks that fill_rsp_ready is high from exactly clk edge 259
+  after each core reset and rin_ready rises at edge 260 when no commit is
+  pending, which catches the last control survivor ('!sweep_last' stuck
+  at 1, one edge late). A directed reset sweep across the commit
+  acknowledge catches the earlier control mutant 104, every bench run runs again from a random register state at a
   seed of its own in the mutant and coverage checks, and the three cache
   cases added for earlier survivors still catch their mutants on the
   present probe.
