@@ -157,10 +157,10 @@ fill_rsp_ready is high from exactly clk edge 259 after each core reset"
   after each core reset and rin_ready rises at edge 260 when no commit is
   pending, which catches the last control survivor ('!sweep_last' stuck
   at 1, one edge late). A directed reset sweep across the commit
-  acknowledge catches the earlier control mutant 104, every bench run runs again from a random register state at a
-  seed of its own in the mutant and coverage checks, and the three cache
-  cases added for earlier survivors still catch their mutants on the
-  present probe.
+  acknowledge catches the earlier control mutant 104, every bench run
+  runs again from a random register state at a seed of its own in the
+  mutant and coverage checks, and the three cache cases added for earlier
+  survivors still catch their mutants on the present probe.
 
 ## Open
 
