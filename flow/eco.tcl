@@ -7,7 +7,15 @@ source flow/clock_wires.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set spef $build_dir/9_antenna.spef
+
+# The stage runs twice (ECO_INPUT, ECO_OUTPUT). The nets that a round
+# routes again can detour by the tag channels' right ends: run E13c's round
+# took six nets from 0.06 to 0.10 pF up to 0.28 to 0.48 pF and its setup
+# from -0.087 to -2.103 ns. The second round times those routes on their
+# own extraction and repairs them.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "9_antenna"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
+set spef $build_dir/$eco_input.spef
 
 # -----------------------------------------------------------------------------
 # Parasitics of the detailed route
@@ -19,7 +27,7 @@ set spef $build_dir/9_antenna.spef
 # SPEF is therefore written in a session of its own (ECO_EXTRACT=1) that
 # saves no database, and the repair session only reads it.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  open_corners 9_antenna
+  open_corners $eco_input
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   source constraints/func.sdc
@@ -28,7 +36,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-open_corners 9_antenna
+open_corners $eco_input
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -387,16 +395,16 @@ if {[llength $open_after] > 0} { lappend failures "open clock nets: [join $open_
 
 drop_clock_copies $block
 if {[llength $failures] > 0} {
-  save_stage 9_eco_failed
+  save_stage ${eco_output}_failed
   puts "ECO FAIL: [join $failures {; }]"
   exit 1
 }
 
-save_stage 9_eco
+save_stage $eco_output
 
 # Routed timing, after the database is written because extraction reorders
 # the wires
-routed_parasitics $build_dir/9_eco.spef
+routed_parasitics $build_dir/$eco_output.spef
 report_corners "eco routed"
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold.txt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup.txt

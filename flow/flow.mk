@@ -110,7 +110,8 @@ $(FLOW_DIR)/9_antenna.odb: flow/finish.tcl flow/clock_wires.tcl $(SETTINGS) $(SD
 # antenna net that the ECO added.
 $(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_extract.log; exit 1; }
-	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	ECO_OUTPUT=9_eco_first $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	ECO_INPUT=9_eco_first $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_second.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_second.log; exit 1; }
 
 $(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl flow/clock_wires.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
