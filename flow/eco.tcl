@@ -17,6 +17,11 @@ set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "9_an
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
 set spef $build_dir/$eco_input.spef
 
+# Cells that a round adds are named after its output, since the database
+# refuses a name that the first round took (E13c's second round stopped on
+# eco_antenna_0).
+set eco_prefix [string map {9_ ""} $eco_output]
+
 # -----------------------------------------------------------------------------
 # Parasitics of the detailed route
 # -----------------------------------------------------------------------------
@@ -186,7 +191,7 @@ dict for {net_name iterm} $drivers {
     lassign [$iterm getAvgXY] found x y
     # Without a name the command stops on a null pointer (signal 11).
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location [list [um $x] [um $y]] \
-      -buffer_name eco_slew_buffer -net_name eco_slew_net
+      -buffer_name ${eco_prefix}_slew_buffer -net_name ${eco_prefix}_slew_net
     incr buffered
   }
 }
@@ -343,7 +348,7 @@ for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 
     set net [find_net $block $name]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} continue
-      set inst [odb::dbInst_create $block $diode "eco_antenna_$diode_count"]
+      set inst [odb::dbInst_create $block $diode "${eco_prefix}_antenna_$diode_count"]
       $inst setLocation {*}[[$iterm getInst] getLocation]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
