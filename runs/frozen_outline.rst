@@ -596,10 +596,33 @@ buffers, which F13's repair_design placed in full on incremental routes and
 F15h only in part before the stop. The full edge by the tag channels is
 the cause to remove, in the floorplan or the placement density there.
 
-18 Not run or open
+18 Detailed route of F15h
+=========================
+
+F15h's global route database went through the detailed route stage with
+eight threads in 1 h 31 min (9 h 22 min of CPU, 11.5 GB at peak), beside
+other runs. The router reached 0 violations and left 104 nets over the
+antenna ratio. An extraction session on the routed database read, in the
+flow's own timing:
+
+==============================  =================  =================
+Figure                          Global route       Routed
+==============================  =================  =================
+Setup, slow                     -0.706 ns, -2.56   -1.265 ns, -8.86
+Hold, slow / fast               +0.077 / +0.046    +0.013 / +0.008
+==============================  =================  =================
+
+As in F13, setup came out about 0.5 ns worse routed than at global route.
+The antenna stage, the two ECO rounds and the finish stage follow
+(*ECO stage on the routed layout*, section 9).
+
+19 Not run or open
 ==================
 
-* No trial of this record was routed in detail, since none reached a
-  global-route WNS of -0.35 ns.
-* The diodes at the trunk nets' loads (global route stage) are not yet
-  tested on a detailed route.
+* F13 and F15h were routed in detail, though F15h's global route read
+  -0.706 ns, beyond the -0.35 ns that detailed routing waits for, so that
+  the stages after it could be run on the present RTL.
+* The full edge by the tag channels' right ends, which stops the global
+  route stage's incremental routes and makes the ECO's and the antenna
+  rounds' reroutes detour, is not yet removed from the floorplan or the
+  placement.
