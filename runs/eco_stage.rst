@@ -456,7 +456,42 @@ extraction, the ECO buffered the drivers of two detoured nets and sized
 for setup, and reached -0.087 ns (TNS -0.12) before its reroute, with hold
 at +0.065 ns slow and +0.056 ns fast.
 
-10 Not checked
+10 The chain on the present RTL, F15h
+=====================================
+
+F15h's detailed route (runs/frozen_outline.rst section 18) went through
+the chain as committed. The antenna stage's two rounds took 1,630 s and
+left no clock net open; the ECO's extraction then read -1.270 ns of setup
+(TNS -8.96) and hold of +0.017 ns slow and +0.009 ns fast.
+
+The first ECO round upsized one driver and buffered seven over the slew or
+capacitance limit, sized for setup to -0.090 ns (TNS -0.16) and repaired
+hold to +0.053 ns slow and +0.050 ns fast. It changed 136 cells and routed
+324 nets again, with 33 diodes on the ten nets that its route had left
+over the antenna ratio, and ended with no routing violation and every
+clock net whole after 53 minutes. Its own extraction then read -3.367 ns
+(TNS -48.58, 72 endpoints): 13 nets of the probe had grown by over 0.1 pF
+in the reroute, the worst from 0.104 to 0.478 pF (net37264), as in E13c.
+The second round, which the chain runs for this, was cut by a restart of
+the machine before it ended, and its database was lost with the build
+folder.
+
+Run F15h1 took the first round's result through the finish stage (674 s,
+one antenna round) and the GDS, and sign-off's run on it was cut by the
+same restart before its drc, lvs, routing, clocks, ir, rtl, gatesim and
+mutants groups had reported. Of the groups that reported, lock, design,
+size, bench, placement, structure, antenna, grid, crossings, equiv,
+coverage, macros, parasitics and corners passed. electrical failed at the
+slow corner on 28 slew pins (worst scan_en_buffer_2_1_8/A, 3.378 ns: the
+ECO repairs with scan_en free and leaves the scan enable's own buffers
+alone), 18 capacitance pins (worst fanout59395/X, 504 fF) and one fanout
+pin (a clock buffer of a tag gate, 16 against 8), and at the typical and
+fast corners on the memory enables of one tag macro (0.654 and 0.495 ns).
+slack failed at slow setup only, -4.104 ns (161 of 21,528 endpoints, TNS
+-92.28, staged_write[13] to compare_stale[1]); hold and typical setup
+passed. The run is not recorded in runs/signoff.csv, since it did not end.
+
+11 Not checked
 ==============
 
 The finish stage was run on E4 (run E4f) with two changes outside the

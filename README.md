@@ -9,7 +9,7 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run R4](doc/images/routed_l.png)
+![Routed L, run F15h1: F15h's detailed route after the first ECO round and the finish stage](doc/images/routed_l.png)
 
 The design is **not signed off**, and no layout of the present RTL has
 been through a whole sign-off run. The flow builds the outline of RTL
