@@ -48,10 +48,13 @@ signoff: $(FINAL_TARGET)
 	@if grep -q "^FAIL" $(OWN_SUMMARY); then echo "SIGNOFF SCRIPTS FAIL: $$(grep -c '^FAIL' $(OWN_SUMMARY)) of $(words $(OWN_CHECKS)) failed"; exit 1; fi
 	@echo "SIGNOFF SCRIPTS PASS: $(words $(OWN_CHECKS)) of $(words $(OWN_CHECKS))"
 
-# Only SIGNOFF PASS counts here. OPEN exits 0 but is not signed off.
+# Only SIGNOFF PASS counts here. OPEN exits 0 but is not signed off. The
+# whole run records its figures in runs/signoff.csv unless RECORD is empty.
+RECORD ?= --record
+
 signoff-run:
 	@mkdir -p $(OWN_DIR)
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) | tee $(OWN_DIR)/signoff_run.log
+	$(SIGNOFF) run $(CONFIG) $(RECORD) --out $(SIGNOFF_OUT) | tee $(OWN_DIR)/signoff_run.log
 	@tail -1 $(OWN_DIR)/signoff_run.log | grep -q "^SIGNOFF PASS"
 
 # The sustained load is the whole workload run, without the peak window.
