@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import functools
 import math
 import re
 import sys
@@ -275,14 +276,48 @@ def texel(u, v, seed):
     return h & 0x3FFFFFFF
 
 
-def fill_block(bu, bv, seed):
-    """The 128-bit fill response for block (bu, bv)."""
+LEVELS = 4
+
+
+def level_sizes(config):
+    """Width and height of levels 0 to 3, each a multiple of four."""
+    w4 = min(max(config.width4, 1), 512)
+    h4 = min(max(config.height4, 1), 384)
+    return tuple((4 * -(-w4 // (1 << level)), 4 * -(-h4 // (1 << level)))
+                 for level in range(LEVELS))
+
+
+@functools.lru_cache(maxsize=1 << 20)
+def level_texel(sizes, level, u, v, seed):
+    """Texel (u, v) of a level, the rounded mean of four texels of the level
+    below it, channel by channel."""
+    if level == 0:
+        return texel(u, v, seed)
+    width, height = sizes[level - 1]
+    sums = [0, 0, 0]
+    for row in (2 * v, 2 * v + 1):
+        row = min(row, height - 1)
+        for column in (2 * u, 2 * u + 1):
+            column %= width
+            for index, value in enumerate(channels(level_texel(sizes, level - 1, column, row, seed))):
+                sums[index] += value
+    luma, cb, cr = ((total + 2) >> 2 for total in sums)
+    return (cr << 20) | (cb << 10) | luma
+
+
+def fill_block(bu, bv, seed, level=0, sizes=None):
+    """The 128-bit fill response for block (bu, bv) of a level."""
     u = 2 * bu
     v = 2 * bv
-    return (texel(u, v, seed)
-            | texel(u + 1, v, seed) << 32
-            | texel(u, v + 1, seed) << 64
-            | texel(u + 1, v + 1, seed) << 96)
+    if level == 0:
+        return (texel(u, v, seed)
+                | texel(u + 1, v, seed) << 32
+                | texel(u, v + 1, seed) << 64
+                | texel(u + 1, v + 1, seed) << 96)
+    return (level_texel(sizes, level, u, v, seed)
+            | level_texel(sizes, level, u + 1, v, seed) << 32
+            | level_texel(sizes, level, u, v + 1, seed) << 64
+            | level_texel(sizes, level, u + 1, v + 1, seed) << 96)
 
 
 # =============================================================================
@@ -348,7 +383,7 @@ def angles(X, Y, Z, count):
     return lon, m, lat
 
 
-def address(config, lon, lat):
+def source_coordinates(config, lon, lat):
     width = config.width
     height = config.height
 
@@ -356,19 +391,101 @@ def address(config, lon, lat):
     ub = (ua + config.u_offset) & 0x1FFFF
     if ub >= 16 * width:
         ub -= 16 * width
-    u0 = (ub >> 4) & 0x7FF
-    fu = ub & 0xF
 
     la = min(max(lat + 0x4000, 0), 0x8000)
     va = (la * config.v_scale) >> 15
     vb = min(va + config.v_offset, 16 * (height - 1))
-    v0 = (vb >> 4) & 0x7FF
-    fv = vb & 0xF
+    return {"ua": ua, "ub": ub, "la": la, "va": va, "vb": vb}
 
+
+def level_bias(level):
+    """Half a texel of the level less half a source texel, in sixteenths of a
+    source texel, so that every level puts a texel's value at its centre."""
+    return 8 * ((1 << level) - 1)
+
+
+def level_quad(config, ub, vb, level):
+    width, height = level_sizes(config)[level]
+    bias = level_bias(level)
+    ul = ub - bias
+    if ul < 0:
+        ul += 16 * config.width
+    ul >>= level
+    vl = min(max(vb - bias, 0) >> level, 16 * (height - 1))
+    u0 = (ul >> 4) & 0x7FF
+    v0 = (vl >> 4) & 0x7FF
     u1 = 0 if u0 + 1 == width else (u0 + 1) & 0x7FF
     v1 = 0 if v0 + 1 == height else v0 + 1
-    return {"ua": ua, "ub": ub, "la": la, "va": va, "vb": vb,
-            "u0": u0, "v0": v0, "u1": u1, "v1": v1, "fu": fu, "fv": fv}
+    return {"level": level, "ul": ul, "vl": vl, "u0": u0, "v0": v0, "u1": u1, "v1": v1,
+            "fu": ul & 0xF, "fv": vl & 0xF}
+
+
+def address(config, lon, lat, level=0):
+    result = source_coordinates(config, lon, lat)
+    result.update(level_quad(config, result["ub"], result["vb"], level))
+    return result
+
+
+# =============================================================================
+# Level of detail
+# =============================================================================
+
+SPAN = 8
+LEAD = 2
+
+
+def span_step(width, earlier, later):
+    """Largest of |du| and |dv| between two coordinates, in sixteenths of a
+    source texel, with du taken the short way round the longitude wrap."""
+    du = later[0] - earlier[0]
+    if du >= 8 * width:
+        du -= 16 * width
+    elif du < -8 * width:
+        du += 16 * width
+    return max(abs(du), abs(later[1] - earlier[1]))
+
+
+def next_level(level, step):
+    """Rise above 1.0 texel per pixel of the level, fall below 0.8 of the
+    limit of the level below."""
+    if level < LEVELS - 1 and step > 1 << (7 + level):
+        while level < LEVELS - 1 and step > 1 << (7 + level):
+            level += 1
+        return level
+    while level > 0 and 5 * step < 1 << (8 + level):
+        level -= 1
+    return level
+
+
+class LevelTracker:
+    """Level of each coordinate of a line, decided at every span start from
+    the step between the coordinates LEAD and LEAD + SPAN before it."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.index = 0
+        self.level = 0
+        self.samples = {}
+
+    def advance(self, width, sol, inside, ub, vb):
+        if sol:
+            self.reset()
+        index = self.index
+        if index % SPAN == 0 and index >= 2 * SPAN:
+            later = self.samples.get(index - LEAD)
+            earlier = self.samples.get(index - LEAD - SPAN)
+            if later is not None and earlier is not None:
+                self.level = next_level(self.level, span_step(width, earlier, later))
+        if index % SPAN == SPAN - LEAD:
+            self.samples.pop(index - 2 * SPAN, None)
+            if inside:
+                self.samples[index] = (ub, vb)
+            else:
+                self.samples.pop(index, None)
+        self.index += 1
+        return self.level
 
 
 def channels(word):
@@ -393,11 +510,9 @@ def shade(filtered, intensity, key):
     return (key << 30) | (cr << 20) | (cb << 10) | luma
 
 
-def trace(config, x, y, seed, count=None):
-    """Every intermediate value of the pixel at (x, y), stage by stage.
-
-    The texels are None for a background pixel, which reads none.
-    """
+def geometry(config, x, y, count=None):
+    """Every value of the pixel at (x, y) up to its source coordinates ub
+    and vb, which do not depend on the level."""
     if count is None:
         count = iterations()
 
@@ -407,22 +522,31 @@ def trace(config, x, y, seed, count=None):
     X, Y, Z = rotate(config, px, py, pz14)
     intensity = shade_intensity(config, px, py, pz14)
     lon, m, lat = angles(X, Y, Z, count)
-    quad = address(config, lon, lat)
 
     result = {"x": x, "y": y, "dx": dx, "dy": dy, "px": px, "py": py,
               "s": s, "inside": inside, "disc": disc, "key": key, "pz": pz,
               "X": X, "Y": Y, "Z": Z, "intensity": intensity,
               "lon": lon, "m": m, "lat": lat}
+    result.update(source_coordinates(config, lon, lat))
+    return result
+
+
+def texture(config, result, seed, level):
+    """Complete a geometry result with the quad of its level, the texels
+    and the output pixel. The texels are None for a background pixel, which
+    reads none."""
+    quad = level_quad(config, result["ub"], result["vb"], level)
     result.update(quad)
 
-    if inside:
+    if result["inside"]:
+        sizes = level_sizes(config)
         u0, u1, v0, v1 = quad["u0"], quad["u1"], quad["v0"], quad["v1"]
-        t00 = texel(u0, v0, seed)
-        t10 = texel(u1, v0, seed)
-        t01 = texel(u0, v1, seed)
-        t11 = texel(u1, v1, seed)
+        t00 = level_texel(sizes, level, u0, v0, seed)
+        t10 = level_texel(sizes, level, u1, v0, seed)
+        t01 = level_texel(sizes, level, u0, v1, seed)
+        t11 = level_texel(sizes, level, u1, v1, seed)
         filtered = bilinear(t00, t10, t01, t11, quad["fu"], quad["fv"])
-        pix_data = shade(filtered, intensity, key)
+        pix_data = shade(filtered, result["intensity"], result["key"])
     else:
         t00 = t10 = t01 = t11 = None
         filtered = None
@@ -433,12 +557,38 @@ def trace(config, x, y, seed, count=None):
     return result
 
 
-def pixel(config, x, y, seed, count=None):
-    return trace(config, x, y, seed, count)["pix_data"]
+def trace(config, x, y, seed, count=None, level=0):
+    """Every intermediate value of the pixel at (x, y), stage by stage, read
+    at the given level."""
+    return texture(config, geometry(config, x, y, count), seed, level)
+
+
+def pixel(config, x, y, seed, count=None, level=0):
+    return trace(config, x, y, seed, count, level)["pix_data"]
+
+
+class Raster:
+    """Coordinates in input order, each read at the level that its line
+    gives it."""
+
+    def __init__(self, count=None):
+        self.count = count
+        self.levels = LevelTracker()
+
+    def reset(self):
+        self.levels.reset()
+
+    def trace(self, config, word, seed):
+        x, y = split_raster_word(word)
+        result = geometry(config, x, y, self.count)
+        sol = (word >> 27) & 1
+        level = self.levels.advance(config.width, sol, result["inside"], result["ub"], result["vb"])
+        return texture(config, result, seed, level)
 
 
 def quad_blocks(result):
-    """Block coordinates (bu, bv) of the texels of a traced pixel, by bank order."""
+    """Block coordinates (bu, bv) at the pixel's level of the texels of a
+    traced pixel, by bank order."""
     us = (result["u0"], result["u1"])
     vs = (result["v0"], result["v1"])
     return [(u >> 1, v >> 1) for v in vs for u in us]
@@ -480,12 +630,20 @@ def replay_case(case_file, count=None):
             yield working, seed, word & MASK32
         elif command == 0x04:
             seed = word & MASK32
-        elif command == 0x05:
+        elif command in (0x05, 0x06):
             pass
         elif command == 0xFF:
             return
         else:
             raise ValueError(f"unknown case word {line}")
+
+
+def replay_traces(case_file, count=None):
+    """Yield (config, seed, raster word, trace) for each coordinate of a
+    case.hex file, each traced at its level."""
+    raster = Raster(count)
+    for config, seed, word in replay_case(case_file, count):
+        yield config, seed, word, raster.trace(config, word, seed)
 
 
 def main():
@@ -501,10 +659,8 @@ def main():
         case_file = case_file / "case.hex"
 
     wanted = set(arguments.index)
-    for index, (config, seed, word) in enumerate(replay_case(case_file)):
+    for index, (config, seed, word, result) in enumerate(replay_traces(case_file)):
         if index in wanted:
-            x, y = split_raster_word(word)
-            result = trace(config, x, y, seed)
             print(f"coordinate {index}: rin_data {word:08x}")
             for name, value in result.items():
                 if isinstance(value, int) and name.startswith(("t", "pix")):

@@ -33,6 +33,7 @@ class Case:
         self.traces = []
         self.shadow = model.Config()
         self.working = model.Config()
+        self.raster = model.Raster()
         self.seed = 0
         self.frames = 0
 
@@ -56,8 +57,9 @@ class Case:
         self.words.append("06_00000000000000")
 
     def stream(self, items):
-        """Send one frame of (x, y) coordinates as a single line, where the
-        item "drain" waits until every pixel sent so far has left."""
+        """Send one frame of scattered (x, y) coordinates, each as a line of
+        its own so that it reads level 0, where the item "drain" waits until
+        every pixel sent so far has left."""
         coordinates = [item for item in items if item != "drain"]
         first = 0
         last = len(coordinates) - 1
@@ -66,8 +68,7 @@ class Case:
             if item == "drain":
                 self.drain()
                 continue
-            edge = dict(sof=int(index == first), eof=int(index == last),
-                        sol=int(index == first), eol=int(index == last))
+            edge = dict(sof=int(index == first), eof=int(index == last), sol=1, eol=1)
             self.coordinate(*item, **edge)
             index += 1
         self.frames += 1
@@ -75,16 +76,30 @@ class Case:
     def coordinate(self, x, y, **flags):
         word = model.raster_word(x, y, **flags)
         self.words.append(f"03_000000_{word:08X}")
-        result = model.trace(self.working, x, y, self.seed)
+        result = self.raster.trace(self.working, word, self.seed)
         self.expected.append(result["pix_data"])
         self.traces.append(result)
 
-    def frame(self, lines, field=0, between=None):
+    def core_reset(self, number):
+        """Marker at which the testbench resets the core, which returns the
+        level to 0 as a coordinate with sol does."""
+        self.marker(number)
+        self.raster.reset()
+
+    def level_counts(self):
+        counts = [0] * model.LEVELS
+        for result in self.traces:
+            if result["inside"]:
+                counts[result["level"]] += 1
+        return counts
+
+    def frame(self, lines, field=0, between=None, scattered=False):
         """Send lines of (x, y) coordinates as one frame or field.
 
         sof and eof mark the first and last coordinate, sol and eol the
         first and last of each line. between(index) is called before
-        line index and may add words such as markers.
+        line index and may add words such as markers. scattered sends every
+        coordinate as a line of its own, so that it reads level 0.
         """
         lines = [line for line in lines if line]
         last_line = len(lines) - 1
@@ -96,7 +111,8 @@ class Case:
                 self.coordinate(x, y, field=field,
                                 sof=int(line_index == 0 and index == 0),
                                 eof=int(line_index == last_line and index == last),
-                                sol=int(index == 0), eol=int(index == last))
+                                sol=int(scattered or index == 0),
+                                eol=int(scattered or index == last))
         self.frames += 1
 
     def padding(self, config, rng, pending=0, multiple=64):
@@ -117,8 +133,16 @@ class Case:
 
     def summary(self):
         inside = sum(result["inside"] for result in self.traces)
+        levels = "/".join(str(count) for count in self.level_counts())
         return (f"{self.name:<18} {len(self.expected):6d} coordinates "
-                f"{inside:6d} inside {self.frames:3d} frames")
+                f"{inside:6d} inside {self.frames:3d} frames, levels 0-3 {levels}")
+
+    def require_level_zero(self):
+        """Directed cases pick their blocks at level 0, so a pixel read at
+        another level would miss the pattern it was chosen for."""
+        counts = self.level_counts()
+        if any(counts[1:]):
+            raise SystemExit(f"{self.name}: {sum(counts[1:])} pixels inside read above level 0")
 
 
 # =============================================================================
@@ -435,7 +459,7 @@ def distinct_blocks(case, start, stop):
     blocks = set()
     for result in case.traces[start:stop]:
         if result["inside"]:
-            blocks.update(model.quad_blocks(result))
+            blocks.update((result["level"], bu, bv) for bu, bv in model.quad_blocks(result))
     return len(blocks)
 
 
@@ -498,6 +522,97 @@ def case_small_sphere():
     return case
 
 
+def case_levels():
+    case = Case("levels")
+    case.select_seed(0x00000056)
+    texture = dict(width=2048, height=1024, light=(0.25, -0.3, 0.92), ambient=40,
+                   key_gain=16384)
+
+    # Along the equator the step falls from the silhouette to the centre and
+    # rises again. A centre step of 1.8 texels per pixel lies inside the
+    # band between the fall (1.6) and the rise (2.0) of level 2, so level 2
+    # is kept through the centre. At 1.4 the centre falls to level 1 and at
+    # 0.7 to level 0. Longitude zero faces the viewer, so the middle of
+    # each line also crosses the wrap of u.
+    for radius in (181, 233, 466):
+        config = model.make_config(radius=radius, centre=(960, 540), rotation_matrix=GLOBE,
+                                   **texture)
+        case.configure(config)
+        case.commit()
+        case.frame([segment(540, 960 - radius - 16, 2 * radius + 32)])
+
+    # Rolled a quarter turn, the line runs along a meridian and dv sets the
+    # step. A run of background coordinates in the middle of the second
+    # line leaves two span starts without a step, which keep the level.
+    config = model.make_config(radius=362, centre=(960, 540),
+                               rotation_matrix=model.multiply(GLOBE, ROLL), **texture)
+    case.configure(config)
+    case.commit()
+    gap = [(x, 20) for x in range(24)]
+    left = segment(560, 960 - 378, 300)
+    case.frame([segment(540, 960 - 378, 756), left[:150] + gap + left[150:]])
+
+    level_alias(case)
+    return case
+
+
+def level_alias(case):
+    """Pixels that need a block at level 1 whose coordinates equal those of a
+    level-0 block that a pixel just before them filled. The two are
+    different lines of one set, so the second must miss."""
+    rng = random.Random(0x4C41)
+    config = magnified_config(rng)
+    case.configure(config)
+    case.commit()
+    sizes = model.level_sizes(config)
+    traces = {}
+    for x, y in grid(config, 2):
+        result = model.trace(config, x, y, case.seed)
+        if result["inside"]:
+            traces[(x, y)] = result
+    by_block = defaultdict(list)
+    for point, result in traces.items():
+        if result["u0"] % 2 == 0 and result["v0"] % 2 == 0:
+            by_block[(result["u0"] >> 1, result["v0"] >> 1)].append(point)
+    background = background_pixels(config, 14, rng)
+    points = sorted(traces)
+    rng.shuffle(points)
+
+    # A line opens with two inside coordinates at n = 6 and 14, 1 to 2 texels
+    # per pixel apart, so that the coordinate at n = 16 reads level 1.
+    lines = []
+    used = set()
+    for target in points:
+        quad = model.level_quad(config, traces[target]["ub"], traces[target]["vb"], 1)
+        if quad["u0"] % 2 or quad["v0"] % 2:
+            continue
+        block = (quad["u0"] >> 1, quad["v0"] >> 1)
+        if block in used or not by_block.get(block):
+            continue
+        first = rng.choice(points)
+        for second in points:
+            step = model.span_step(config.width, (traces[first]["ub"], traces[first]["vb"]),
+                                   (traces[second]["ub"], traces[second]["vb"]))
+            if 128 < step <= 256:
+                break
+        else:
+            continue
+        used.add(block)
+        lines.append([by_block[block][0]])
+        lines.append(background[:6] + [first] + background[6:13] + [second] + background[13:14] + [target])
+        if len(lines) == 16:
+            break
+    case.frame(lines)
+    case.alias_patterns = len(lines) // 2
+    check_levels = [case.traces[-1 - 18 * k]["level"] for k in range(len(lines) // 2)]
+    if sizes[1][0] < 8 or any(level != 1 for level in check_levels):
+        raise SystemExit(f"levels: alias targets read levels {check_levels}, not 1")
+
+
+# The raster line through the centre of a rolled globe follows a meridian
+ROLL = ((0, -1, 0), (1, 0, 0), (0, 0, 1))
+
+
 # =============================================================================
 # Design-review cases
 # =============================================================================
@@ -547,7 +662,7 @@ def case_review_r1(set_function):
         if len(triples) == 48:
             break
 
-    # Epochs are 64 pixels from the first coordinate after reset. Every
+    # Epochs are 16 pixels from the first coordinate after reset. Every
     # triple starts at offset 8 of a 16-pixel slot, so none crosses an
     # epoch boundary, and background pixels fill the slot.
     filler = background_pixels(config, 16 * len(triples), rng)
@@ -557,7 +672,7 @@ def case_review_r1(set_function):
         stream.extend(slot[:8])
         stream.extend((e["x"], e["y"]) for e in triple)
         stream.extend(slot[11:])
-    case.frame([stream])
+    case.frame([stream], scattered=True)
     case.patterns = len(triples)
     return case
 
@@ -622,7 +737,7 @@ def case_review_r2(set_function):
             stream.extend(rng.choice(warm_points) for _ in range(6))
             count += 1
     stream.extend(case.padding(config, rng, len(stream)))
-    case.frame([stream])
+    case.frame([stream], scattered=True)
     case.patterns = count
     return case
 
@@ -680,7 +795,7 @@ def case_review_r3(set_function):
         if count == 90:
             break
     stream.extend(case.padding(config, rng, len(stream)))
-    case.frame([stream])
+    case.frame([stream], scattered=True)
     case.patterns = count
     return case
 
@@ -708,16 +823,16 @@ def case_review_r5(set_function):
             break
 
     case.marker(1)
-    case.frame([lines])
+    case.frame([lines], scattered=True)
     # Marker 2 is the core reset point. The working configuration is
     # cleared by the reset, so it is committed again.
-    case.marker(2)
+    case.core_reset(2)
     case.commit()
     case.marker(3)
     again = lines[:]
     rng.shuffle(again)
     again.extend(case.padding(config, rng, len(again)))
-    case.frame([again])
+    case.frame([again], scattered=True)
     return case
 
 
@@ -773,7 +888,7 @@ def case_review_r7(set_function):
 # that precedes every case of a run: the sequence number, the epoch and the
 # tag write queue's slots all start at 0 there.
 
-EPOCH_PIXELS = 64
+EPOCH_PIXELS = 16
 
 
 def magnified_config(rng):
@@ -821,10 +936,10 @@ def case_window_drained(set_function):
 
     # In epoch 6, pixels A and B take both ways of a set. The pipeline then
     # drains after exactly 448, 576 or 704 pixels, where the 9-bit sequence
-    # number (448, 64, 192) is a multiple of 64 with bit 6 set, and C needs
-    # a third block of the set. With nothing in flight the window is empty
-    # and frees both ways, although the recently-used bits of A and B are
-    # still set.
+    # number (448, 64, 192) starts epoch 28, 4 or 12, on either side of
+    # epoch 6, and C needs a third block of the set. With nothing in flight
+    # the window is empty and frees both ways, although after 448 pixels the
+    # recently-used bits of A and B are still set.
     triples = [blocks[:3] for _, blocks in sorted(by_set.items()) if len(blocks) >= 3]
     rng.shuffle(triples)
     chosen = [triples.pop() for _ in range(3)]
@@ -946,12 +1061,11 @@ def case_tag_queue_live(set_function):
 
     # Every single-write pixel misses one fresh block of a set of its own.
     # Each pattern starts at tag queue slot 0 and pushes 14 single writes,
-    # the seventh for L. In the next epoch P refreshes L and allocates M in
-    # one pass: M goes to slot 6, which L's write held eight writes before,
-    # and L's refresh to slot 7. Three more P follow. The third P looks M up
-    # while its write is still queued, so it must find it by forwarding from
-    # the live entry in slot 6. The fourth covers a write that leaves the
-    # queue one edge later.
+    # the seventh for L. In the next epoch P hits L and allocates M in one
+    # pass: M goes to slot 6, which L's write held eight writes before.
+    # Three more P follow. The third P looks M up while its write is still
+    # queued, so it must find it by forwarding from the live entry in slot
+    # 6. The fourth covers a write that leaves the queue one edge later.
     warm = list(singles)
     rng.shuffle(warm)
     items = []
@@ -979,6 +1093,39 @@ def case_tag_queue_live(set_function):
     return case
 
 
+def case_epoch_mark(set_function):
+    case = Case("epoch_mark")
+    rng = random.Random(0x454D)
+    config = magnified_config(rng)
+    table = QuadTable(config, grid(config, 3), set_function)
+    singles, by_set = single_block_pixels(table)
+    filler = Filler(config, rng)
+    case.select_seed(0x00000074)
+    case.configure(config)
+    case.commit()
+
+    # A and then Z take ways 0 and 1 of a set. Two epochs later M misses in
+    # another set and waits for its fill, B hits A's line behind it, and C
+    # needs a third block of the set. Only B's epoch mark keeps A's line
+    # protected, and without it C would take way 0 from under B.
+    triples = [blocks[:3] for _, blocks in sorted(by_set.items()) if len(blocks) >= 3]
+    rng.shuffle(triples)
+    half = len(triples) // 2
+    items = []
+    count = 0
+    for (line_a, line_z, line_c), (line_m, _, _) in zip(triples[:half], triples[half:]):
+        items.extend(["drain", singles[line_a][0], singles[line_z][0]])
+        items.extend(filler.take(2 * EPOCH_PIXELS + 8))
+        items.extend(["drain", singles[line_m][0], singles[line_a][-1], singles[line_c][0]])
+        items.extend(filler.take(4))
+        count += 1
+        if count == 12:
+            break
+    case.stream(items)
+    case.patterns = count
+    return case
+
+
 # =============================================================================
 # Notes
 # =============================================================================
@@ -996,6 +1143,10 @@ def texel_steps(case):
     return steps
 
 
+LEVEL_ZERO_CASES = ("hit_latency", "review_r1", "review_r2", "review_r3", "review_r5",
+                    "window_drained", "tag_port_conflict", "tag_queue_live", "epoch_mark")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vector cases.")
     parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))
@@ -1011,6 +1162,7 @@ def main():
         "fields": case_fields,
         "workload": case_workload,
         "small_sphere": case_small_sphere,
+        "levels": case_levels,
         "review_r1": lambda: case_review_r1(set_function),
         "review_r2": lambda: case_review_r2(set_function),
         "review_r3": lambda: case_review_r3(set_function),
@@ -1019,12 +1171,15 @@ def main():
         "window_drained": lambda: case_window_drained(set_function),
         "tag_port_conflict": lambda: case_tag_port_conflict(set_function),
         "tag_queue_live": lambda: case_tag_queue_live(set_function),
+        "epoch_mark": lambda: case_epoch_mark(set_function),
     }
     names = arguments.only or list(builders)
 
     print(f"CORDIC_ITERATIONS = {model.iterations()}, set index {set_source}")
     for name in names:
         case = builders[name]()
+        if name in LEVEL_ZERO_CASES:
+            case.require_level_zero()
         case.write(arguments.out)
         line = case.summary()
         if hasattr(case, "patterns"):

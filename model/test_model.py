@@ -415,6 +415,156 @@ def south_pole_reads_first_rows():
 
 
 # =============================================================================
+# Levels
+# =============================================================================
+
+@test
+def level_sizes_cover_the_source():
+    config = texture_config(1920, 1080)
+    check(model.level_sizes(config) == ((1920, 1080), (960, 540), (480, 272), (240, 136)),
+          f"1920 x 1080: {model.level_sizes(config)}")
+    for width4 in range(1, 513):
+        for height4 in (1, 3, 270, 384):
+            config = dataclasses.replace(config, width4=width4, height4=height4)
+            for level, (width, height) in enumerate(model.level_sizes(config)):
+                check(width % 4 == 0 and height % 4 == 0, f"level {level} of {width4}: not a multiple of 4")
+                check(width << level >= config.width and height << level >= config.height,
+                      f"level {level} of {width4} x {height4} does not cover the source")
+
+
+@test
+def level_thresholds():
+    cases = (
+        (0, 128, 0), (0, 129, 1), (0, 256, 1), (0, 257, 2), (0, 513, 3), (0, 5000, 3),
+        (1, 103, 1), (1, 102, 0), (1, 256, 1), (1, 257, 2),
+        (2, 205, 2), (2, 204, 1), (2, 102, 0), (2, 512, 2), (2, 513, 3),
+        (3, 410, 3), (3, 409, 2), (3, 204, 1), (3, 0, 0), (3, 9000, 3),
+    )
+    for level, step, expected in cases:
+        got = model.next_level(level, step)
+        check(got == expected, f"level {level}, step {step}: {got}, expected {expected}")
+
+
+@test
+def step_takes_the_short_way_round():
+    width = 2048
+    check(model.span_step(width, (16 * width - 40, 0), (30, 0)) == 70, "across the wrap")
+    check(model.span_step(width, (30, 0), (16 * width - 40, 0)) == 70, "back across the wrap")
+    check(model.span_step(width, (0, 0), (8 * width, 0)) == 8 * width, "half a turn")
+    check(model.span_step(width, (0, 100), (5, 900)) == 800, "v step")
+
+
+@test
+def level_quad_stays_in_its_level():
+    rng = random.Random(8)
+    for _ in range(20000):
+        width = 4 * rng.randint(1, 512)
+        height = 4 * rng.randint(1, 384)
+        config = texture_config(width, height, u_scale=rng.randint(0, 16 * width),
+                                u_offset=rng.randrange(16 * width),
+                                v_scale=rng.randint(0, 0xFFFF), v_offset=rng.randint(0, 0xFFFF))
+        level = rng.randrange(model.LEVELS)
+        level_width, level_height = model.level_sizes(config)[level]
+        quad = model.address(config, rng.getrandbits(16), model.wrap(rng.getrandbits(16), 16), level)
+        check(quad["u0"] < level_width and quad["v0"] < level_height, f"quad outside its level: {quad}")
+        check(quad["u1"] < level_width and quad["v1"] < level_height, f"quad outside its level: {quad}")
+        if quad["v0"] == level_height - 1:
+            check(quad["fv"] == 0 and quad["v1"] == 0, f"last row of level {level}: {quad}")
+        if (quad["u0"] >> 1) != (quad["u1"] >> 1):
+            check((quad["u0"] >> 1) & 1 != (quad["u1"] >> 1) & 1, f"column blocks {quad}")
+        if (quad["v0"] >> 1) != (quad["v1"] >> 1):
+            check((quad["v0"] >> 1) & 1 != (quad["v1"] >> 1) & 1, f"row blocks {quad}")
+
+
+@test
+def levels_keep_edges_in_place():
+    # An edge between source columns s - 1 and s, with s = 2^L (j + 1), lies
+    # at source position s - 0.5. At level L it lies between texels j and
+    # j + 1, whose values stand at the centres of their source spans, so the
+    # bilinear weights must be equal there.
+    config = texture_config(2048, 1024)
+    for level in range(1, model.LEVELS):
+        for j in range(0, 200, 7):
+            edge = 16 * ((1 << level) * (j + 1)) - 8
+            quad = model.level_quad(config, edge, edge, level)
+            check((quad["u0"], quad["fu"]) == (j, 8), f"level {level}, column edge {j}: {quad}")
+            if j + 1 < model.level_sizes(config)[level][1]:
+                check((quad["v0"], quad["fv"]) == (j, 8), f"level {level}, row edge {j}: {quad}")
+    quad = model.level_quad(config, 3, 3, 2)
+    check(quad["u0"] == 511 and quad["u1"] == 0 and quad["vl"] == 0, f"bias across the wrap and at row 0: {quad}")
+
+
+@test
+def level_texel_is_the_rounded_mean():
+    seed = 0x51
+    config = texture_config(12, 12)
+    sizes = model.level_sizes(config)
+    check(sizes[1] == (8, 8) and sizes[2] == (4, 4), f"sizes {sizes}")
+
+    def mean(texels):
+        result = 0
+        for shift in (0, 10, 20):
+            total = sum((value >> shift) & 0x3FF for value in texels)
+            result |= ((total + 2) >> 2) << shift
+        return result
+
+    # Level 1 column 7 covers source columns 14 and 15, which wrap to 2 and
+    # 3, and row 7 covers rows 14 and 15, which read row 11.
+    for u, v in ((0, 0), (3, 5), (7, 7), (5, 6)):
+        columns = [c - 12 if c >= 12 else c for c in (2 * u, 2 * u + 1)]
+        rows = [min(r, 11) for r in (2 * v, 2 * v + 1)]
+        texels = [model.texel(c, r, seed) for r in rows for c in columns]
+        check(model.level_texel(sizes, 1, u, v, seed) == mean(texels), f"level 1 texel ({u}, {v})")
+    # A column far beyond the level is taken modulo the width of the level below
+    texels = [model.level_texel(sizes, 1, c % 8, r, seed) for r in (2, 3) for c in (2044, 2045)]
+    check(model.level_texel(sizes, 2, 1022, 1, seed) == mean(texels), "level 2 column 1022 of a 4-texel level")
+    texels = [model.level_texel(sizes, 1, c, r, seed) for r in (2, 3) for c in (6, 7)]
+    check(model.level_texel(sizes, 2, 3, 1, seed) == mean(texels), "level 2 from level 1")
+    check(mean([0x3FF, 0x3FF, 0x3FF, 0]) == 0x2FF and mean([1, 1, 0, 0]) == 1 and mean([1, 0, 0, 0]) == 0,
+          "rounding of the mean")
+    block = model.fill_block(3, 2, seed, 2, sizes)
+    check(block >> 96 == model.level_texel(sizes, 2, 7, 5, seed), "fill response order at a level")
+
+
+@test
+def levels_match_throughput_model():
+    # The cycle-level model's attempt a+b is the reference for the level
+    # choice, so the bit-exact model must pick the same level everywhere.
+    sys.path.insert(0, str(model.REPOSITORY / "model" / "throughput"))
+    from attempts import PIXEL_LEVELS
+    from workload import pixel_levels
+
+    folder = model.REPOSITORY / "tests" / "cases"
+    compared = 0
+    for name in ("workload", "small_sphere", "levels", "smoke", "random_config", "fields"):
+        lines = []
+        for config, _, word, result in model.replay_traces(folder / name / "case.hex"):
+            if (word >> 27) & 1:
+                lines.append([])
+            lines[-1].append((config, result))
+        for line in lines:
+            width = line[0][0].width
+            inside = numpy.array([bool(result["inside"]) for _, result in line])
+            ub = numpy.array([result["ub"] for _, result in line], dtype=numpy.int64)
+            vb = numpy.array([result["vb"] for _, result in line], dtype=numpy.int64)
+            expected = pixel_levels(inside, ub, vb, width, PIXEL_LEVELS).tolist()
+            got = [result["level"] for _, result in line]
+            check(got == expected, f"{name}, line at y {line[0][1]['y']}: levels differ from "
+                  f"the throughput model at {[i for i, (a, b) in enumerate(zip(got, expected)) if a != b][:3]}")
+            compared += len(line)
+    check(compared > 10000, f"only {compared} coordinates compared")
+
+
+@test
+def core_reset_restarts_the_level():
+    tracker = model.LevelTracker()
+    levels = [tracker.advance(2048, index == 0, 1, 2000 * index, 0) for index in range(40)]
+    check(levels[16:] == [3] * 24 and levels[:16] == [0] * 16, f"levels {levels}")
+    tracker.reset()
+    check(tracker.advance(2048, 0, 1, 0, 0) == 0, "level after a reset")
+
+
+# =============================================================================
 # Registers, texture and cases
 # =============================================================================
 
@@ -459,7 +609,7 @@ def texture_matches_vectorized_hash():
 
 
 CASE_NAMES = ("smoke", "hit_latency", "random_config", "fields", "workload", "small_sphere",
-              "review_r1", "review_r2", "review_r3", "review_r5", "review_r7")
+              "levels", "review_r1", "review_r2", "review_r3", "review_r5", "review_r7")
 
 
 @test
@@ -475,8 +625,7 @@ def cases_match_model():
               f"iteration count: {header}")
         expected = [int(line, 16) for line in expected_file.read_text().splitlines()
                     if line and not line.startswith("//")]
-        computed = [model.pixel(config, *model.split_raster_word(word), seed)
-                    for config, seed, word in model.replay_case(case_file)]
+        computed = [result["pix_data"] for _, _, _, result in model.replay_traces(case_file)]
         check(len(computed) == len(expected), f"{name}: {len(computed)} coordinates, "
               f"{len(expected)} expected pixels")
         mismatches = [i for i, (a, b) in enumerate(zip(computed, expected)) if a != b]

@@ -29,7 +29,11 @@ module granby_dve_tb;
 
   // Cache cases that need exact cycle alignment, run with no gaps and every
   // ready high
-  localparam string       SMOKE_CASES         = "smoke,window_drained,tag_port_conflict,tag_queue_live";
+  localparam string       SMOKE_CASES         = "smoke,window_drained,tag_port_conflict,tag_queue_live,epoch_mark";
+
+  // The levels case runs after small_sphere, and the level reset test after it
+  localparam string       SPHERE_CASES        = "small_sphere,levels";
+  localparam string       LEVEL_RESET_CASE    = "levels";
 
   // Minimum reset lengths of the specification, section 6.7: rst_n 4 hclk
   // periods (56.4 ns), which 9 clk edges after a mid-cycle assertion give,
@@ -47,12 +51,17 @@ module granby_dve_tb;
   localparam int          ACK_SWEEP_IDLE      = 400;
 
   // The core leaves reset at the second clk edge after rst_n rises and then
-  // sweeps the cache for 256 cycles. fill_rsp_ready is first high at clk
-  // edge 259 after the release and rin_ready at edge 260, or later while a
-  // commit is pending. Neither may rise earlier.
+  // sweeps the cache for 256 cycles. fill_rsp_ready is high from clk edge
+  // 259 after the release on, and rin_ready from edge 260, or later while a
+  // commit is pending.
   localparam int          SWEEP_CYCLES        = 256;
   localparam int          FILL_READY_EDGE     = 259;
   localparam int          RIN_READY_EDGE      = 260;
+
+  // Levels of the frame store, and the coordinates of a line that read
+  // level 0 whatever their steps (two spans of eight)
+  localparam int          LEVELS              = 4;
+  localparam int          LEVEL_ZERO_SPAN     = 16;
 
   // Register map
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -64,6 +73,8 @@ module granby_dve_tb;
   localparam logic [11:0] REG_CENTER     = 12'h020;
   localparam logic [11:0] REG_INV_RADIUS = 12'h024;
   localparam logic [11:0] REG_KEY_GAIN   = 12'h028;
+  localparam logic [11:0] REG_TEX_SIZE   = 12'h070;
+  localparam logic [11:0] REG_U_MAP      = 12'h074;
   localparam logic [31:0] ID_VALUE       = 32'h4456_0001;
 
   // Pixel check kinds
@@ -96,6 +107,7 @@ module granby_dve_tb;
   logic         fill_req_valid;
   logic         fill_req_ready;
   logic [19:0]  fill_req_addr;
+  logic [1:0]   fill_req_level;
   logic [9:0]   fill_req_tag;
 
   logic         fill_rsp_valid;
@@ -137,6 +149,7 @@ module granby_dve_tb;
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
     .fill_req_addr  (fill_req_addr),
+    .fill_req_level (fill_req_level),
     .fill_req_tag   (fill_req_tag),
     .fill_rsp_valid (fill_rsp_valid),
     .fill_rsp_ready (fill_rsp_ready),
@@ -211,6 +224,17 @@ module granby_dve_tb;
   int  early_commits;
   int  background_per_line;
   int  background_sent;
+
+  // Texture fields of a configuration
+  typedef struct packed {
+    logic [31:0] size;
+    logic [31:0] u_map;
+  } texture_t;
+
+  // Texture of the working configuration, taken from the register image at
+  // each commit, because the shadow registers may already hold the next
+  // frame's while the last pixels of a frame fetch
+  texture_t    working_texture;
 
   // ===========================================================================
   // Random numbers (own generator, so runs repeat in any simulator)
@@ -337,6 +361,26 @@ module granby_dve_tb;
     return count;
   endfunction
 
+  // Coordinate with sol that opens the line of a case position. A core
+  // reset restarts the level of a line, so a case is resumed there. Markers
+  // may stand inside a line, but no configuration word does.
+  function automatic int line_start(input int pc);
+    if (case_words[pc][63:56] == 8'h03 && case_words[pc][27])
+      return pc;
+    for (int i = pc - 1; i >= 0; i--)
+      case (case_words[i][63:56])
+        8'h03: begin
+          if (case_words[i][27])
+            return i;
+          if (case_words[i][28])
+            return pc;
+        end
+        8'h05, 8'h06: ;
+        default: return pc;
+      endcase
+    return pc;
+  endfunction
+
   // Texture seed in force at a case position
   function automatic int unsigned seed_at(input int pc);
     int unsigned seed;
@@ -358,6 +402,14 @@ module granby_dve_tb;
     for (int i = 0; i < pc; i++)
       if (case_words[i][63:56] == 8'h01 && case_words[i][43:32] != REG_COMMIT)
         register_image[int'(case_words[i][43:32])] = case_words[i][31:0];
+  endfunction
+
+  // Texture of the register image, which the next commit copies
+  function automatic texture_t image_texture();
+    texture_t texture;
+    texture.size  = register_image.exists(int'(REG_TEX_SIZE)) ? register_image[int'(REG_TEX_SIZE)] : 32'h0;
+    texture.u_map = register_image.exists(int'(REG_U_MAP)) ? register_image[int'(REG_U_MAP)] : 32'h0;
+    return texture;
   endfunction
 
   function automatic logic [31:0] field_mask(input logic [11:0] address);
@@ -450,17 +502,98 @@ module granby_dve_tb;
     return h & 32'h3FFF_FFFF;
   endfunction
 
+  // Level sizes from the TEX_SIZE register, each a multiple of four texels
+  function automatic int level_width(input logic [31:0] tex_size, input int level);
+    int w4;
+    w4 = int'(tex_size[9:0]);
+    w4 = w4 < 1 ? 1 : (w4 > 512 ? 512 : w4);
+    return 4 * ((w4 + (1 << level) - 1) >> level);
+  endfunction
+
+  function automatic int level_height(input logic [31:0] tex_size, input int level);
+    int h4;
+    h4 = int'(tex_size[25:16]);
+    h4 = h4 < 1 ? 1 : (h4 > 384 ? 384 : h4);
+    return 4 * ((h4 + (1 << level) - 1) >> level);
+  endfunction
+
+  // Rounded mean of four texels, channel by channel
+  function automatic logic [31:0] mean_texel(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c, input logic [31:0] d);
+    logic [31:0] result;
+    result = '0;
+    for (int channel = 0; channel < 3; channel++)
+      result[10 * channel +: 10] = 10'((12'(a[10 * channel +: 10]) + 12'(b[10 * channel +: 10]) +
+                                        12'(c[10 * channel +: 10]) + 12'(d[10 * channel +: 10]) + 12'd2) >> 2);
+    return result;
+  endfunction
+
+  // Columns 2u and 2u + 1 and rows 2v and 2v + 1 of the level below, the
+  // column taken modulo that level's width and the row clamped at its height
+  function automatic void source_texels(input logic [31:0] tex_size, input int level, input int u, input int v,
+                                        output int column [2], output int row [2]);
+    int width;
+    int height;
+    width  = level_width(tex_size, level - 1);
+    height = level_height(tex_size, level - 1);
+    for (int i = 0; i < 2; i++) begin
+      column[i] = (2 * u + i) % width;
+      row[i] = 2 * v + i;
+      if (row[i] >= height)
+        row[i] = height - 1;
+    end
+  endfunction
+
+  // Each level is formed from the one below it, never from the source at once
+  function automatic logic [31:0] level1_texel(input int u, input int v, input logic [31:0] seed,
+                                               input logic [31:0] tex_size);
+    int column [2];
+    int row [2];
+    source_texels(tex_size, 1, u, v, column, row);
+    return mean_texel(texel(column[0], row[0], seed), texel(column[1], row[0], seed),
+                      texel(column[0], row[1], seed), texel(column[1], row[1], seed));
+  endfunction
+
+  function automatic logic [31:0] level2_texel(input int u, input int v, input logic [31:0] seed,
+                                               input logic [31:0] tex_size);
+    int column [2];
+    int row [2];
+    source_texels(tex_size, 2, u, v, column, row);
+    return mean_texel(level1_texel(column[0], row[0], seed, tex_size), level1_texel(column[1], row[0], seed, tex_size),
+                      level1_texel(column[0], row[1], seed, tex_size), level1_texel(column[1], row[1], seed, tex_size));
+  endfunction
+
+  function automatic logic [31:0] level3_texel(input int u, input int v, input logic [31:0] seed,
+                                               input logic [31:0] tex_size);
+    int column [2];
+    int row [2];
+    source_texels(tex_size, 3, u, v, column, row);
+    return mean_texel(level2_texel(column[0], row[0], seed, tex_size), level2_texel(column[1], row[0], seed, tex_size),
+                      level2_texel(column[0], row[1], seed, tex_size), level2_texel(column[1], row[1], seed, tex_size));
+  endfunction
+
+  function automatic logic [31:0] level_texel(input int level, input int u, input int v, input logic [31:0] seed,
+                                              input logic [31:0] tex_size);
+    case (level)
+      0:       return texel(u, v, seed);
+      1:       return level1_texel(u, v, seed, tex_size);
+      2:       return level2_texel(u, v, seed, tex_size);
+      default: return level3_texel(u, v, seed, tex_size);
+    endcase
+  endfunction
+
   // Bits 31 and 30 are ignored by the design, so they carry noise here
-  function automatic logic [127:0] block_texels(input logic [19:0] address, input logic [31:0] seed);
-    logic [31:0] bu;
-    logic [31:0] bv;
+  function automatic logic [127:0] block_texels(input logic [1:0] level, input logic [19:0] address,
+                                                input logic [31:0] seed, input logic [31:0] tex_size);
+    int bu;
+    int bv;
     logic [127:0] data;
-    bu = {22'd0, address[9:0]};
-    bv = {22'd0, address[19:10]};
-    data[31:0]   = texel(2 * bu,     2 * bv,     seed);
-    data[63:32]  = texel(2 * bu + 1, 2 * bv,     seed);
-    data[95:64]  = texel(2 * bu,     2 * bv + 1, seed);
-    data[127:96] = texel(2 * bu + 1, 2 * bv + 1, seed);
+    bu = int'(address[9:0]);
+    bv = int'(address[19:10]);
+    data[31:0]   = level_texel(level, 2 * bu,     2 * bv,     seed, tex_size);
+    data[63:32]  = level_texel(level, 2 * bu + 1, 2 * bv,     seed, tex_size);
+    data[95:64]  = level_texel(level, 2 * bu,     2 * bv + 1, seed, tex_size);
+    data[127:96] = level_texel(level, 2 * bu + 1, 2 * bv + 1, seed, tex_size);
     for (int i = 0; i < 4; i++)
       data[32 * i + 30 +: 2] = 2'(random_next());
     return data;
@@ -483,12 +616,16 @@ module granby_dve_tb;
     longint      requests_at_accept;
     longint      eofs_at_accept;
     bit          clean_at_accept;
+    texture_t    texture;
+    int          line_position;
   } coordinate_t;
 
   typedef struct {
     logic [9:0]  tag;
+    logic [1:0]  level;
     logic [19:0] address;
     logic [31:0] seed;
+    texture_t    texture;
     longint      due;
   } fill_t;
 
@@ -510,16 +647,22 @@ module granby_dve_tb;
   bit          pix_waiting;
   logic [39:0] pix_waiting_data;
   bit          request_waiting;
-  logic [29:0] request_waiting_data;
+  logic [31:0] request_waiting_data;
   bit          released_once;
 
   // Statistics
   longint      coordinates_accepted;
   longint      case_coordinates_accepted;
+  int          case_progress;
   longint      pixels_checked;
   longint      pixels_unchecked;
   longint      fill_requests;
   longint      fill_responses;
+  longint      level_requests [LEVELS];
+  longint      edge_requests;
+  longint      alias_requests;
+  int          line_position;
+  int          level_reset_peak;
   int          fills_outstanding_max;
   longint      progress_cycle;
   int          core_resets;
@@ -528,6 +671,7 @@ module granby_dve_tb;
   // Ready after a core reset, in clk edges from the release of rst_n
   longint      core_release_cycle;
   bit          ready_seen;
+  bit          commit_at_release;
   int          rin_ready_edge;
   int          fill_ready_edge;
 
@@ -946,6 +1090,8 @@ module granby_dve_tb;
     item.accept_cycle          = clk_cycle;
     item.requests_at_accept    = fill_requests;
     item.eofs_at_accept        = eofs_accepted;
+    item.line_position         = item.data[27] ? 0 : line_position;
+    line_position              = item.line_position + 1;
 
     // An all-hit stream starts at an empty pipeline with no fill outstanding
     if (in_flight.size() == 0 && fill_pending.size() == 0 && !fill_presenting && !request_waiting)
@@ -970,6 +1116,8 @@ module granby_dve_tb;
     if (item.case_pc < 0)
       return;
     case_coordinates_accepted++;
+    if (item.line > case_progress)
+      case_progress = item.line;
     if (item.peak && peak_start_ns < 0.0)
       peak_start_ns = $realtime;
     if (item.marker_valid) begin
@@ -1053,37 +1201,95 @@ module granby_dve_tb;
     end
   endfunction
 
+  // Texture of the pixels in flight. A commit copies only into an empty
+  // pipeline, so every pixel that can read texels shares one.
+  function automatic bit requesting_texture(output texture_t texture, output bit level_zero);
+    bit found;
+    found      = 0;
+    texture    = '0;
+    level_zero = 1;
+    foreach (in_flight[i]) begin
+      if (in_flight[i].check == CHECK_BACKGROUND)
+        continue;
+      if (found && in_flight[i].texture != texture)
+        fail($sformatf("fill request while pixels of two configurations are in flight (TEX_SIZE %08h and %08h)",
+                       texture.size, in_flight[i].texture.size));
+      if (in_flight[i].line_position >= LEVEL_ZERO_SPAN)
+        level_zero = 0;
+      texture = in_flight[i].texture;
+      found   = 1;
+    end
+    return found;
+  endfunction
+
   function automatic void take_fill_request();
-    logic [9:0] bv;
-    fill_t      fill;
+    logic [9:0]  bu;
+    logic [9:0]  bv;
+    texture_t    texture;
+    bit          level_zero;
+    int          width;
+    int          height;
+    bit          wrapped;
+    fill_t       fill;
     fill_requests++;
+    level_requests[fill_req_level]++;
     clean_stream = 0;
+    bu = fill_req_addr[9:0];
     bv = fill_req_addr[19:10];
     if (bv > 10'd767)
       fail($sformatf("fill request for block bu %0d bv %0d, outside 0..1023 x 0..767",
-                     fill_req_addr[9:0], bv));
+                     bu, bv));
+
+    // The block must lie inside its level, and a line's first two spans read
+    // level 0. A longitude mapping beyond u_scale <= 16 W and u_offset < 16 W
+    // may name any column.
+    if (!requesting_texture(texture, level_zero)) begin
+      fail($sformatf("fill request for level %0d block bu %0d bv %0d with no sphere pixel in flight",
+                     fill_req_level, bu, bv));
+    end else begin
+      width   = level_width(texture.size, fill_req_level);
+      height  = level_height(texture.size, fill_req_level);
+      wrapped = int'(texture.u_map[15:0]) <= 16 * level_width(texture.size, 0) &&
+                int'(texture.u_map[31:16]) < 16 * level_width(texture.size, 0);
+      if ((wrapped && 2 * int'(bu) >= width) || 2 * int'(bv) >= height)
+        fail($sformatf("fill request for level %0d block bu %0d bv %0d, outside the level's %0d x %0d texels",
+                       fill_req_level, bu, bv, width, height));
+      if (2 * int'(bu) + 2 == width || 2 * int'(bv) + 2 == height)
+        edge_requests++;
+      if (level_zero && fill_req_level != 2'd0)
+        fail($sformatf("fill request at level %0d while every pixel in flight is among the first %0d coordinates of its line",
+                       fill_req_level, LEVEL_ZERO_SPAN));
+    end
+
     foreach (fill_pending[i]) begin
       if (fill_pending[i].tag == fill_req_tag)
         fail($sformatf("fill request tag %03h issued while a request with that tag is outstanding", fill_req_tag));
-      if (fill_pending[i].address == fill_req_addr)
-        fail($sformatf("second fill request for block bu %0d bv %0d while the first is outstanding",
-                       fill_req_addr[9:0], bv));
+      if (fill_pending[i].address == fill_req_addr && fill_pending[i].level == fill_req_level)
+        fail($sformatf("second fill request for level %0d block bu %0d bv %0d while the first is outstanding",
+                       fill_req_level, bu, bv));
+      else if (fill_pending[i].address == fill_req_addr)
+        alias_requests++;
     end
-    if (fill_presenting && fill_current.address == fill_req_addr)
-      fail($sformatf("second fill request for block bu %0d bv %0d while its response is being presented",
-                     fill_req_addr[9:0], bv));
+    if (fill_presenting && fill_current.address == fill_req_addr && fill_current.level == fill_req_level)
+      fail($sformatf("second fill request for level %0d block bu %0d bv %0d while its response is being presented",
+                     fill_req_level, bu, bv));
     if (fill_presenting && fill_current.tag == fill_req_tag)
       fail($sformatf("fill request tag %03h issued while its response is being presented", fill_req_tag));
-    fill.tag     = fill_req_tag;
-    fill.address = fill_req_addr;
-    fill.seed    = texture_seed;
-    fill.due     = clk_cycle + longint'(random_range(32, 128));
+    if (fill_req_level > level_reset_peak)
+      level_reset_peak = fill_req_level;
+    fill.tag      = fill_req_tag;
+    fill.level    = fill_req_level;
+    fill.address  = fill_req_addr;
+    fill.seed     = texture_seed;
+    fill.texture  = texture;
+    fill.due      = clk_cycle + longint'(random_range(32, 128));
     fill_pending.push_back(fill);
     if (fill_pending.size() > fills_outstanding_max)
       fills_outstanding_max = fill_pending.size();
   endfunction
 
   function automatic void sample_core_ports();
+    longint edge_number;
     clk_cycle++;
 
     // At power-up rst_n is low from time 0 with no falling edge, so the
@@ -1109,24 +1315,36 @@ module granby_dve_tb;
       return;
     end
 
-    if (released_once && $isunknown({rin_ready, fill_req_valid, fill_req_addr, fill_req_tag,
+    if (released_once && $isunknown({rin_ready, fill_req_valid, fill_req_addr, fill_req_level, fill_req_tag,
                                      fill_rsp_ready, pix_valid, pix_data}))
       fail("X on a core output after reset");
 
-    // Ready edges after the release of rst_n
+    // Ready edges after the release of rst_n. fill_rsp_ready is low during
+    // the reset sweep alone, so it rises at exactly one edge and stays high.
+    edge_number = clk_cycle - core_release_cycle;
+    if (released_once && fill_rsp_ready !== (edge_number >= FILL_READY_EDGE)) begin
+      if (edge_number < FILL_READY_EDGE)
+        fail($sformatf("fill_rsp_ready high at clk edge %0d after rst_n rises, before the reset sweep ends (edge %0d)",
+                       edge_number, FILL_READY_EDGE));
+      else if (edge_number == FILL_READY_EDGE || fill_ready_edge < 0)
+        fail($sformatf("fill_rsp_ready low at clk edge %0d after rst_n rises, after the reset sweep", edge_number));
+      else
+        fail($sformatf("fill_rsp_ready falls at clk edge %0d after rst_n rises, outside the reset sweep", edge_number));
+    end
     if (!ready_seen) begin
-      int edge_number;
-      edge_number = int'(clk_cycle - core_release_cycle);
+      if (fill_rsp_ready && fill_ready_edge < 0)
+        fill_ready_edge = int'(edge_number);
       if (rin_ready && edge_number < RIN_READY_EDGE)
         fail($sformatf("rin_ready high at clk edge %0d after rst_n rises, before the reset sweep ends (edge %0d)",
                        edge_number, RIN_READY_EDGE));
-      if (fill_rsp_ready && edge_number < FILL_READY_EDGE)
-        fail($sformatf("fill_rsp_ready high at clk edge %0d after rst_n rises, before the reset sweep ends (edge %0d)",
-                       edge_number, FILL_READY_EDGE));
-      if (fill_rsp_ready && fill_ready_edge < 0)
-        fill_ready_edge = edge_number;
-      if (rin_ready && rin_ready_edge < 0)
-        rin_ready_edge = edge_number;
+      if (commit_may_be_pending)
+        commit_at_release = 1;
+      if (rin_ready && rin_ready_edge < 0) begin
+        rin_ready_edge = int'(edge_number);
+        if (!commit_at_release && rin_ready_edge != RIN_READY_EDGE)
+          fail($sformatf("rin_ready rises at clk edge %0d after rst_n rises with no commit pending, not at edge %0d",
+                         rin_ready_edge, RIN_READY_EDGE));
+      end
       if (rin_ready_edge >= 0 && fill_ready_edge >= 0) begin
         ready_seen = 1;
         if (core_resets == 0)
@@ -1138,12 +1356,12 @@ module granby_dve_tb;
     // Valid held with data stable
     if (pix_waiting && (!pix_valid || pix_data !== pix_waiting_data))
       fail($sformatf("pix_valid dropped or pix_data changed before pix_ready (held %010h)", pix_waiting_data));
-    if (request_waiting && (!fill_req_valid || {fill_req_addr, fill_req_tag} !== request_waiting_data))
+    if (request_waiting && (!fill_req_valid || {fill_req_level, fill_req_addr, fill_req_tag} !== request_waiting_data))
       fail("fill_req_valid dropped or fill request changed before fill_req_ready");
     pix_waiting          = pix_valid && !pix_ready;
     pix_waiting_data     = pix_data;
     request_waiting      = fill_req_valid && !fill_req_ready;
-    request_waiting_data = {fill_req_addr, fill_req_tag};
+    request_waiting_data = {fill_req_level, fill_req_addr, fill_req_tag};
 
     // Transfers at this edge
     if (line_active && !rin_valid)
@@ -1210,7 +1428,8 @@ module granby_dve_tb;
         fill_current    = fill_pending[pick];
         fill_pending.delete(pick);
         fill_presenting = 1;
-        fill_rsp_data   = block_texels(fill_current.address, fill_current.seed);
+        fill_rsp_data   = block_texels(fill_current.level, fill_current.address, fill_current.seed,
+                                       fill_current.texture.size);
         fill_rsp_tag    = fill_current.tag;
       end
     end
@@ -1280,6 +1499,10 @@ module granby_dve_tb;
     item.check    = check;
     item.case_pc  = -1;
     item.line     = -1;
+
+    // It reads texels only under a commit taken again after the reset,
+    // which copies the shadow registers
+    item.texture  = image_texture();
     if (check == CHECK_EITHER)
       item.expected = expected_pixels[sequence_at(pc_hint)][39:0];
     return item;
@@ -1305,6 +1528,7 @@ module granby_dve_tb;
         lost_pc = raster_queue[i].case_pc;
     if (lost_pc < 0)
       lost_pc = sequencer_pc;
+    lost_pc = line_start(lost_pc);
     if (rewind_pc < 0 || lost_pc < rewind_pc)
       rewind_pc = lost_pc;
 
@@ -1318,7 +1542,8 @@ module granby_dve_tb;
     commit_in_frame  = 0;
     commit_eof_cycle = -1;
 
-    hint  = sweep_config_final ? final_probe_pc : rewind_pc;
+    line_position    = 0;
+    hint  = sweep_config_final ? line_start(final_probe_pc) : rewind_pc;
     if (!commit_may_be_pending)
       check = CHECK_BACKGROUND;
     else if (sweep_config_final && final_probe_pc >= 0)
@@ -1344,6 +1569,7 @@ module granby_dve_tb;
   function automatic void note_core_release();
     core_release_cycle = clk_cycle;
     ready_seen         = 0;
+    commit_at_release  = commit_may_be_pending;
     rin_ready_edge     = -1;
     fill_ready_edge    = -1;
   endfunction
@@ -1489,6 +1715,8 @@ module granby_dve_tb;
     if (interrupted)
       return;
     wait_status_clear(interrupted);
+    if (!interrupted)
+      working_texture = image_texture();
   endtask
 
   task automatic wait_drained(output bit interrupted);
@@ -1603,6 +1831,7 @@ module granby_dve_tb;
           item.case_pc  = sequencer_pc;
           item.line     = sequence_number + 1;
           item.peak     = in_peak_segment;
+          item.texture  = working_texture;
           if (background_per_line > 0 && image_committed && item.expected !== BACKGROUND &&
               !is_inside(int'(item.data[11:0]), int'(item.data[23:12])))
             fail($sformatf("expected.hex line %0d is not background for x %0d y %0d, outside the sphere by the setup arithmetic",
@@ -1641,6 +1870,7 @@ module granby_dve_tb;
           sequence_number++;
           if (commit_after_push) begin
             wait_status_clear(interrupted);
+            working_texture = image_texture();
             image_committed = 1;
             sequencer_pc    = commit_pc;
             early_commits++;
@@ -1658,6 +1888,7 @@ module granby_dve_tb;
                 extra.check    = CHECK_BACKGROUND;
                 extra.case_pc  = -1;
                 extra.line     = -1;
+                extra.texture  = working_texture;
                 push_coordinate(extra, interrupted);
                 background_sent++;
               end
@@ -1722,6 +1953,7 @@ module granby_dve_tb;
     bit random_reset_run;
     if (!load_case(name))
       return;
+    case_progress      = 0;
     random_reset_run   = reset_core_enabled || reset_fabric_enabled;
     random_resets_stop = 0;
     if (random_reset_run)
@@ -1874,12 +2106,13 @@ module granby_dve_tb;
   // Reset runs
   // ===========================================================================
 
-  // Resets at random points of the case traffic
+  // Resets at random points of the case, spread by the furthest coordinate
+  // taken, since a core reset sends the line of a lost pixel again
   task automatic random_resets(input bit core, input bit fabric, input int count);
     longint target;
     for (int i = 0; i < count; i++) begin
       target = longint'(case_coordinates) * (i + 1) / (count + 1) + random_range(0, 40);
-      while (case_coordinates_accepted < target && !random_resets_stop)
+      while (case_progress < target && !random_resets_stop)
         @(posedge clk);
       repeat (random_range(0, 30)) @(posedge clk);
       if (random_resets_stop)
@@ -1894,6 +2127,60 @@ module granby_dve_tb;
       wait_drained(interrupted);
   endtask
 
+  // Case coordinates first to last as a frame of their own, sof on the
+  // first and, when the frame is closed, eof and eol on the last. Their
+  // pixels are those of the case when first opens a line of it.
+  task automatic push_line(input int first, input int last, input bit sol, input bit close, input int check,
+                           output bit interrupted);
+    int          sequence_number;
+    coordinate_t item;
+    sequence_number = sequence_at(first);
+    interrupted     = 0;
+    for (int i = first; i <= last && !interrupted; i++) begin
+      if (case_words[i][63:56] != 8'h03)
+        continue;
+      item             = '{default: '0};
+      item.data        = case_words[i][31:0];
+      item.data[28:25] = {close && i == last, sol && i == first, close && i == last, i == first};
+      item.check       = check;
+      item.expected    = expected_pixels[sequence_number][39:0];
+      item.case_pc     = -1;
+      item.line        = sequence_number + 1;
+      item.texture     = working_texture;
+      sequence_number++;
+      push_coordinate(item, interrupted);
+    end
+  endtask
+
+  // The case's coordinates from the start of the line of pc up to pc, so
+  // that each reads at the level of its case
+  task automatic push_probe_line(input int pc, input int check, output bit interrupted);
+    push_line(line_start(pc), pc, 1, 1, check, interrupted);
+  endtask
+
+  task automatic send_probe_line(input int pc, input int check, output bit interrupted);
+    push_probe_line(pc, check, interrupted);
+    if (!interrupted)
+      wait_drained(interrupted);
+  endtask
+
+  // A sphere pixel after the last configuration, near the start of its line
+  function automatic int sweep_probe_pc();
+    int chosen;
+    chosen = -1;
+    for (int i = last_config_pc + 1; i < case_length; i++)
+      if (case_words[i][63:56] == 8'h03) begin
+        if (chosen < 0)
+          chosen = i;
+        if (expected_pixels[sequence_at(i)][39:0] !== BACKGROUND) begin
+          chosen = i;
+          if (random_chance(20))
+            break;
+        end
+      end
+    return chosen;
+  endfunction
+
   // Resets in each cycle of a commit handshake (steps 0 to 31) and of the
   // status transfer after a frame end (steps 33 to 64). Step 32 finds when
   // a frame end reaches FRAMES; each step starts with a checked pixel.
@@ -1903,30 +2190,21 @@ module granby_dve_tb;
     longint      frame_seen;
     longint      accepted;
     int          offset_low;
-    coordinate_t item;
 
     sweep_config_final = 1;
-    final_probe_pc     = -1;
-    for (int i = last_config_pc + 1; i < case_length; i++)
-      if (case_words[i][63:56] == 8'h03) begin
-        final_probe_pc = i;
-        if (random_chance(5))
-          break;
-      end
+    final_probe_pc     = sweep_probe_pc();
     if (final_probe_pc < 0) begin
       fail("case has no coordinate after its last configuration word for the reset sweep");
       return;
     end
 
     offset_low = 0;
-    item          = probe_coordinate(final_probe_pc, CHECK_EXACT);
-    item.expected = expected_pixels[sequence_at(final_probe_pc)][39:0];
     for (int step = 0; step <= 65 && error_count < ERROR_STOP_COUNT; step++) begin
       if (sequencer_interrupt != 0)
         recover();
       if (commit_may_be_pending)
         wait_status_clear(interrupted);
-      send_single_frame(item, interrupted);
+      send_probe_line(final_probe_pc, CHECK_EXACT, interrupted);
       if (step == 65 || interrupted)
         continue;
 
@@ -1945,7 +2223,7 @@ module granby_dve_tb;
       end
 
       // Status transfer: the reset follows the acceptance of a frame end
-      push_coordinate(item, interrupted);
+      push_probe_line(final_probe_pc, CHECK_EXACT, interrupted);
       while (raster_presenting || raster_queue.size() > 0)
         @(posedge clk);
       accepted = clk_cycle;
@@ -2002,8 +2280,8 @@ module granby_dve_tb;
     int          probe_pc;
     int          trials;
     int          first_lost;
+    logic [39:0] expected;
     ahb_result_t result;
-    coordinate_t item;
 
     probe_enabled = 0;
     wait_status_clear(interrupted);
@@ -2020,7 +2298,7 @@ module granby_dve_tb;
       fail("commit acknowledge sweep: the case ends with no enabled configuration and no sphere pixel");
       return;
     end
-    item = probe_coordinate(probe_pc, CHECK_EITHER);
+    expected = expected_pixels[sequence_at(probe_pc)][39:0];
 
     lock_fabric_clock();
     trials = int'((ACK_SWEEP_LAST_NS - ACK_SWEEP_FIRST_NS) / ACK_SWEEP_STEP_NS) + 1;
@@ -2046,8 +2324,8 @@ module granby_dve_tb;
       rewind_pc           = -1;
 
       wait_status_clear(interrupted);
-      send_single_frame(item, interrupted);
-      kept.push_back(last_pixel_data === item.expected);
+      send_probe_line(probe_pc, CHECK_EITHER, interrupted);
+      kept.push_back(last_pixel_data === expected);
     end
 
     first_lost = -1;
@@ -2066,6 +2344,115 @@ module granby_dve_tb;
     else
       $display("NOTE commit acknowledge sweep: %0d resets, the configuration is kept up to %.2f ns and lost from %.2f ns after the COMMIT edge (hclk edge %0d)",
                kept.size(), offset[first_lost - 1], offset[first_lost], interval[first_lost]);
+    probe_enabled = 1;
+  endtask
+
+  // ===========================================================================
+  // Level reset
+  // ===========================================================================
+
+  // Last coordinate of the line that opens at first
+  function automatic int line_end(input int first, output int count);
+    int last;
+    last  = first;
+    count = 0;
+    for (int i = first; i < case_length; i++)
+      if (case_words[i][63:56] == 8'h03) begin
+        if (count > 0 && case_words[i][27])
+          break;
+        last = i;
+        count++;
+        if (case_words[i][28])
+          break;
+      end
+    return last;
+  endfunction
+
+  // Commits the configuration and selects the seed in force at a case position
+  task automatic configure_at(input int pc, output bit interrupted);
+    wait_drained(interrupted);
+    rebuild_image(pc);
+    program_image(interrupted);
+    sequencer_commit(interrupted);
+    texture_seed = seed_at(pc);
+  endtask
+
+  // A core reset cuts the first line of the levels case where it reads above
+  // level 0. The line that follows is sent without sol, so the reset alone
+  // must return the level to 0 and restart the count: the first line again,
+  // then a line whose coordinate 7 lies on the sphere, which shows a span
+  // step still armed from before the reset.
+  task automatic level_reset_test();
+    bit interrupted;
+    int cut_first;
+    int cut_last;
+    int cut_count;
+    int cut_pc;
+    int peak [2];
+    int next_first [2];
+    int next_last;
+    int count;
+
+    if (case_name != LEVEL_RESET_CASE) begin
+      fail({"level reset test: case ", case_name, " loaded, not ", LEVEL_RESET_CASE});
+      return;
+    end
+    cut_first = -1;
+    for (int i = 0; i < case_length && cut_first < 0; i++)
+      if (case_words[i][63:56] == 8'h03 && case_words[i][27])
+        cut_first = i;
+    cut_last = cut_first < 0 ? -1 : line_end(cut_first, cut_count);
+    if (cut_first < 0 || cut_count < 4 * LEVEL_ZERO_SPAN) begin
+      fail("level reset test: the case opens with no line of 64 coordinates or more");
+      return;
+    end
+
+    // The cut is no multiple of a span, so a count that runs on misplaces
+    // every later span
+    cut_pc = cut_first;
+    count  = 0;
+    for (int i = cut_first; count < 8 * (cut_count / 16) + 3; i++)
+      if (case_words[i][63:56] == 8'h03) begin
+        cut_pc = i;
+        count++;
+      end
+
+    next_first[0] = cut_first;
+    next_first[1] = -1;
+    for (int i = last_config_pc + 1; i < case_length && next_first[1] < 0; i++)
+      if (case_words[i][63:56] == 8'h03 && case_words[i][27]) begin
+        next_last = line_end(i, count);
+        if (count > 8 && expected_pixels[sequence_at(i) + 7][39:0] !== BACKGROUND)
+          next_first[1] = i;
+      end
+    if (next_first[1] < 0) begin
+      fail("level reset test: no line after the last configuration has coordinate 7 on the sphere");
+      return;
+    end
+
+    probe_enabled = 0;
+    for (int round = 0; round < 2; round++) begin
+      configure_at(cut_first, interrupted);
+      level_reset_peak = 0;
+      push_line(cut_first, cut_pc, 1, 0, CHECK_EXACT, interrupted);
+      wait_drained(interrupted);
+      peak[round] = level_reset_peak;
+
+      apply_reset(1, 0);
+      while (!rst_n)
+        @(posedge clk);
+      sequencer_interrupt = 0;
+      rewind_pc           = -1;
+      configure_at(next_first[round], interrupted);
+      next_last = line_end(next_first[round], count);
+      push_line(next_first[round], next_last, 0, 1, CHECK_EXACT, interrupted);
+      wait_drained(interrupted);
+    end
+    if (peak[0] == 0 || peak[1] == 0)
+      fail("level reset test: no fill request above level 0 before a reset");
+    else
+      $display("NOTE level reset test: resets after %0d of %0d coordinates at fills up to level %0d and %0d, then lines of %0d and %0d coordinates without sol",
+               8 * (cut_count / 16) + 3, cut_count, peak[0], peak[1], cut_count, count);
     probe_enabled = 1;
   endtask
 
@@ -2194,6 +2581,7 @@ module granby_dve_tb;
         hclk_drift         = -0.009;
       end
       "small_sphere": begin
+        list               = SPHERE_CASES;
         burst_stalls       = 1;
         fill_ready_percent = 90;
       end
@@ -2277,6 +2665,9 @@ module granby_dve_tb;
     $display("NOTE coordinates %0d, pixels checked %0d, not compared %0d, fill requests %0d, responses %0d, at most %0d outstanding",
              coordinates_accepted, pixels_checked, pixels_unchecked, fill_requests, fill_responses,
              fills_outstanding_max);
+    $display("NOTE fill requests at levels 0 to 3: %0d %0d %0d %0d, at the last block column or row of their level %0d, beside an outstanding one for the same block at another level %0d",
+             level_requests[0], level_requests[1], level_requests[2], level_requests[3], edge_requests,
+             alias_requests);
     if (background_per_line > 0)
       $display("NOTE %0d background coordinates added between lines", background_sent);
     if (early_configuration)
@@ -2294,6 +2685,9 @@ module granby_dve_tb;
         $display("NOTE all-hit latency %0d to %0d cycles over %0d pixels", hit_latency_min, hit_latency_max,
                  hit_latency_samples);
         $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+        if (hit_latency_min != hit_latency_max)
+          fail($sformatf("all-hit pixels take %0d to %0d cycles, where every one takes the same", hit_latency_min,
+                         hit_latency_max));
         if (hit_latency_max > HIT_LATENCY_LIMIT)
           $display("NOTE all-hit latency %0d cycles exceeds the specification's %0d", hit_latency_max,
                    HIT_LATENCY_LIMIT);
@@ -2377,10 +2771,18 @@ module granby_dve_tb;
     released_once         = 0;
     coordinates_accepted  = 0;
     case_coordinates_accepted = 0;
+    case_progress         = 0;
     pixels_checked        = 0;
     pixels_unchecked      = 0;
     fill_requests         = 0;
     fill_responses        = 0;
+    level_requests        = '{default: 0};
+    edge_requests         = 0;
+    alias_requests        = 0;
+    line_position         = 0;
+    level_reset_peak      = 0;
+    commit_at_release     = 0;
+    working_texture       = '0;
     fills_outstanding_max = 0;
     progress_cycle        = 0;
     core_resets           = 0;
@@ -2500,6 +2902,10 @@ module granby_dve_tb;
     end
     if (test_name == "reset_core") begin
       commit_acknowledge_sweep();
+      end_of_case_checks();
+    end
+    if (test_name == "small_sphere" && error_count < ERROR_STOP_COUNT) begin
+      level_reset_test();
       end_of_case_checks();
     end
 

@@ -39,7 +39,12 @@ FLOP_EPOCHS = dataclasses.replace(PRESENT, epoch_in_flops=True, epoch_shift=4, e
 BURSTS = dataclasses.replace(FLOP_EPOCHS, tag_write_queue=16, merge_tag_writes=True)
 COARSE_FLOP_EPOCHS = dataclasses.replace(FLOP_EPOCHS, epoch_shift=6, epoch_bits=3)
 
-PIXEL_LEVELS = Reduction("pixel", limit=1.0, levels=3, span=8, mode="blocked", hysteresis=0.8)
+# The address stage measures the step of a span between the pixels 2 and
+# 10 before it, so that the decision has two cycles.
+PIXEL_LEVELS = Reduction("pixel", limit=1.0, levels=3, span=8, mode="blocked", hysteresis=0.8, lead=2)
+
+# Levels alone as built, at the limit of 0.5 texel per pixel
+BUILT_LEVELS = dataclasses.replace(PIXEL_LEVELS, limit=0.5)
 LATITUDE_BANDS = Reduction("latitude", limit=1.0, levels=3)
 
 
@@ -60,9 +65,10 @@ ATTEMPTS = {
     "c": Attempt(PRESENT, LATITUDE_BANDS),
     "a+b": Attempt(FLOP_EPOCHS, PIXEL_LEVELS),
     "c+b": Attempt(FLOP_EPOCHS, LATITUDE_BANDS),
+    "levels": Attempt(PRESENT, BUILT_LEVELS),
 }
 
-SEED_ATTEMPTS = ("present", "a+b", "c+b")
+SEED_ATTEMPTS = ("present", "a+b", "c+b", "levels")
 LIMIT_SWEEP = (0.5, 0.75, 1.0, 1.25, 1.5)
 
 
@@ -91,10 +97,12 @@ def frame_job(arguments):
     name, orientation = ORIENTATIONS[orientation_index]
     stream = frame_stream(workload_effect(orientation), by_name(SET_FUNCTION), range(1080), reduction)
     output = []
-    for attempt_name in names:
+    for entry in names:
+        attempt = ATTEMPTS[entry] if isinstance(entry, str) else entry[1]
+        label = entry if isinstance(entry, str) else entry[0]
         stats = {}
-        results = simulate(stream, ATTEMPTS[attempt_name].pipeline, seed=1 + orientation_index, stats=stats)
-        output.append((attempt_name, name, results, stats))
+        results = simulate(stream, attempt.pipeline, seed=1 + orientation_index, stats=stats)
+        output.append((label, name, results, stats))
     return output
 
 
@@ -142,6 +150,10 @@ def main():
     parser.add_argument("--seeds", type=int, default=20,
                         help="fill latency seeds for the spread of the workload case")
     parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--frame-limits", type=float, nargs="*", default=[],
+                        help="step limits at which the orientation frames are also run")
+    parser.add_argument("--leads", type=int, nargs="*", default=[],
+                        help="distances from the last pixel of the step to the span, over the seeds")
     options = parser.parse_args()
     names = list(ATTEMPTS) if "all" in options.attempt else options.attempt
     output = Path(options.output)
@@ -219,6 +231,32 @@ def main():
             emit("Workload case over %d fill latency seeds, mean / lowest" % options.seeds)
             emit(table(["attempt"] + ["line %d" % number for number in line_numbers], rows))
 
+        # Spread against the lead of the level decision
+        led = [name for name in seeded if ATTEMPTS[name].reduction.kind == "pixel"]
+        if led and options.leads and options.seeds > 1:
+            seeds = tuple(100 + 3 * index for index in range(options.seeds))
+            jobs = []
+            for name in led:
+                for lead in options.leads:
+                    reduction = dataclasses.replace(ATTEMPTS[name].reduction, lead=lead)
+                    jobs.append(([("%s lead %d" % (name, lead), ATTEMPTS[name])], reduction, seeds))
+            spread = {}
+            for batch in pool.imap(case_job, jobs):
+                for label, seed, results, stats in batch:
+                    note_safety(label.split()[0], stats)
+                    spread.setdefault(label, []).append([result.rate for result in results])
+                    for result in results:
+                        write_line("leads", label, "case", seed, result)
+            rows = []
+            for label, runs in spread.items():
+                columns = list(zip(*runs))
+                rows.append([label] + ["%.4f / %.4f" % (sum(column) / len(column), min(column))
+                                       for column in columns])
+            emit()
+            emit("Workload case against the lead of the level decision, %d seeds, mean / lowest"
+                 % options.seeds)
+            emit(table(["attempt, lead"] + ["line %d" % number for number in line_numbers], rows))
+
         # Orientation frames
         jobs = [(index, group, reduction) for reduction, group in groups.items()
                 for index in range(len(ORIENTATIONS))]
@@ -265,6 +303,40 @@ def main():
             emit()
             emit("Workload case against the step limit of the reduced source")
             emit(table(["attempt, limit"] + ["line %d" % number for number in line_numbers] + ["fills"], rows))
+
+        # Orientation frames against the limit of the reduced sources
+        if swept and options.frame_limits:
+            jobs = []
+            for name in swept:
+                attempt = ATTEMPTS[name]
+                for limit in options.frame_limits:
+                    reduction = dataclasses.replace(attempt.reduction, limit=limit)
+                    label = "%s %.2f" % (name, limit)
+                    jobs += [(index, [(label, attempt)], reduction) for index in range(len(ORIENTATIONS))]
+            limited = {}
+            for batch in pool.imap_unordered(frame_job, jobs):
+                for label, orientation, results, stats in batch:
+                    note_safety(label.split()[0], stats)
+                    limited[(label, orientation)] = results
+                    for result in results:
+                        write_line("frame limits", label, orientation, 1, result)
+            rows = []
+            for name in swept:
+                for limit in options.frame_limits:
+                    label = "%s %.2f" % (name, limit)
+                    row = [label]
+                    for orientation, _ in ORIENTATIONS:
+                        results = limited[(label, orientation)]
+                        worst = min(results, key=lambda result: result.rate)
+                        passing = sum(result.rate >= TARGET for result in results)
+                        row += ["%.4f" % worst.rate, worst.line, passing]
+                    rows.append(row)
+            header = ["attempt, limit"]
+            for orientation, _ in ORIENTATIONS:
+                header += [orientation, "line", "pass"]
+            emit()
+            emit("Orientation frames against the step limit, worst line and lines at %.2f or more" % TARGET)
+            emit(table(header, rows))
 
     emit()
     emit("Victim protection: replacements of a valid line checked against the window")

@@ -36,6 +36,7 @@ class Reduction:
     span: int = 8
     mode: str = "blocked"
     hysteresis: float = 1.0
+    lead: int = 1
 
 
 NO_REDUCTION = Reduction()
@@ -57,11 +58,12 @@ def pixel_levels(inside, ub, vb, width, reduction):
     The step is the larger of |du| and |dv| over the last span pixels,
     divided by span, because the CORDIC error of one pixel is about as large
     as the step itself. blocked: the level is decided once per span, from
-    the span before it, and holds for the whole span; rolling: every pixel
-    takes the step over the span pixels before it. A level goes up when the
-    step passes limit at the current level and down only when it falls
-    below hysteresis times the limit of the level below. A line starts at
-    level 0, and a pixel without a step keeps the level before it.
+    the step that ends lead pixels before it, and holds for the whole span;
+    rolling: every pixel takes the step over the span pixels before it. A
+    level goes up when the step passes limit at the current level and down
+    only when it falls below hysteresis times the limit of the level below.
+    A line starts at level 0, and a pixel without a step keeps the level
+    before it.
     """
     span = reduction.span
     count = len(ub)
@@ -79,8 +81,8 @@ def pixel_levels(inside, ub, vb, width, reduction):
     level = 0
     for index in range(count):
         if reduction.mode == "blocked":
-            decide = index % span == 0 and index > 0 and known[index - 1]
-            source = index - 1
+            source = index - reduction.lead
+            decide = index % span == 0 and source >= 0 and known[source]
         else:
             decide = known[index]
             source = index
