@@ -405,16 +405,20 @@ def level_bias(level):
 
 
 def level_quad(config, ub, vb, level):
+    """Quad of a level. The column keeps bits 14:0 of the biased source
+    column, and u1 wraps at 2^(11 - L) as well as at the level's width, so
+    that a level-L block column stays below 2^(10 - L) under any longitude
+    mapping."""
     width, height = level_sizes(config)[level]
     bias = level_bias(level)
     ul = ub - bias
     if ul < 0:
         ul += 16 * config.width
-    ul >>= level
+    ul = (ul & 0x7FFF) >> level
     vl = min(max(vb - bias, 0) >> level, 16 * (height - 1))
     u0 = (ul >> 4) & 0x7FF
     v0 = (vl >> 4) & 0x7FF
-    u1 = 0 if u0 + 1 == width else (u0 + 1) & 0x7FF
+    u1 = 0 if u0 + 1 == width else (u0 + 1) & (0x7FF >> level)
     v1 = 0 if v0 + 1 == height else v0 + 1
     return {"level": level, "ul": ul, "vl": vl, "u0": u0, "v0": v0, "u1": u1, "v1": v1,
             "fu": ul & 0xF, "fv": vl & 0xF}
@@ -433,6 +437,10 @@ def address(config, lon, lat, level=0):
 SPAN = 8
 LEAD = 2
 
+# A level rises when the step exceeds 0.5 texel per pixel of its own,
+# 2^LIMIT_LOG2 sixteenths of a level-0 texel over a span
+LIMIT_LOG2 = 6
+
 
 def span_step(width, earlier, later):
     """Largest of |du| and |dv| between two coordinates, in sixteenths of a
@@ -446,13 +454,13 @@ def span_step(width, earlier, later):
 
 
 def next_level(level, step):
-    """Rise above 1.0 texel per pixel of the level, fall below 0.8 of the
+    """Rise above 0.5 texel per pixel of the level, fall below 0.8 of the
     limit of the level below."""
-    if level < LEVELS - 1 and step > 1 << (7 + level):
-        while level < LEVELS - 1 and step > 1 << (7 + level):
+    if level < LEVELS - 1 and step > 1 << (LIMIT_LOG2 + level):
+        while level < LEVELS - 1 and step > 1 << (LIMIT_LOG2 + level):
             level += 1
         return level
-    while level > 0 and 5 * step < 1 << (8 + level):
+    while level > 0 and 5 * step < 1 << (LIMIT_LOG2 + 1 + level):
         level -= 1
     return level
 

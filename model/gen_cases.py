@@ -530,9 +530,9 @@ def case_levels():
 
     # Along the equator the step falls from the silhouette to the centre and
     # rises again. A centre step of 1.8 texels per pixel lies inside the
-    # band between the fall (1.6) and the rise (2.0) of level 2, so level 2
-    # is kept through the centre. At 1.4 the centre falls to level 1 and at
-    # 0.7 to level 0. Longitude zero faces the viewer, so the middle of
+    # band between the fall (1.6) and the rise (2.0) of level 3, so level 3
+    # is kept through the centre. At 1.4 the centre falls to level 2 and at
+    # 0.7 to level 1. Longitude zero faces the viewer, so the middle of
     # each line also crosses the wrap of u.
     for radius in (181, 233, 466):
         config = model.make_config(radius=radius, centre=(960, 540), rotation_matrix=GLOBE,
@@ -578,8 +578,8 @@ def level_alias(case):
     points = sorted(traces)
     rng.shuffle(points)
 
-    # A line opens with two inside coordinates at n = 6 and 14, 1 to 2 texels
-    # per pixel apart, so that the coordinate at n = 16 reads level 1.
+    # A line opens with two inside coordinates at n = 6 and 14, 0.5 to 1
+    # texel per pixel apart, so that the coordinate at n = 16 reads level 1.
     lines = []
     used = set()
     for target in points:
@@ -593,7 +593,7 @@ def level_alias(case):
         for second in points:
             step = model.span_step(config.width, (traces[first]["ub"], traces[first]["vb"]),
                                    (traces[second]["ub"], traces[second]["vb"]))
-            if 128 < step <= 256:
+            if 1 << model.LIMIT_LOG2 < step <= 2 << model.LIMIT_LOG2:
                 break
         else:
             continue
@@ -662,7 +662,7 @@ def case_review_r1(set_function):
         if len(triples) == 48:
             break
 
-    # Epochs are 16 pixels from the first coordinate after reset. Every
+    # Epochs are 64 pixels from the first coordinate after reset. Every
     # triple starts at offset 8 of a 16-pixel slot, so none crosses an
     # epoch boundary, and background pixels fill the slot.
     filler = background_pixels(config, 16 * len(triples), rng)
@@ -888,7 +888,7 @@ def case_review_r7(set_function):
 # that precedes every case of a run: the sequence number, the epoch and the
 # tag write queue's slots all start at 0 there.
 
-EPOCH_PIXELS = 16
+EPOCH_PIXELS = 64
 
 
 def magnified_config(rng):
@@ -936,10 +936,10 @@ def case_window_drained(set_function):
 
     # In epoch 6, pixels A and B take both ways of a set. The pipeline then
     # drains after exactly 448, 576 or 704 pixels, where the 9-bit sequence
-    # number (448, 64, 192) starts epoch 28, 4 or 12, on either side of
-    # epoch 6, and C needs a third block of the set. With nothing in flight
-    # the window is empty and frees both ways, although after 448 pixels the
-    # recently-used bits of A and B are still set.
+    # number (448, 64, 192) is a multiple of 64 with bit 6 set, and C needs
+    # a third block of the set. With nothing in flight the window is empty
+    # and frees both ways, although the recently-used bits of A and B are
+    # still set.
     triples = [blocks[:3] for _, blocks in sorted(by_set.items()) if len(blocks) >= 3]
     rng.shuffle(triples)
     chosen = [triples.pop() for _ in range(3)]
@@ -1061,11 +1061,12 @@ def case_tag_queue_live(set_function):
 
     # Every single-write pixel misses one fresh block of a set of its own.
     # Each pattern starts at tag queue slot 0 and pushes 14 single writes,
-    # the seventh for L. In the next epoch P hits L and allocates M in one
-    # pass: M goes to slot 6, which L's write held eight writes before.
-    # Three more P follow. The third P looks M up while its write is still
-    # queued, so it must find it by forwarding from the live entry in slot
-    # 6. The fourth covers a write that leaves the queue one edge later.
+    # the seventh for L. In the next epoch P refreshes L and allocates M in
+    # one pass: M goes to slot 6, which L's write held eight writes before,
+    # and L's refresh to slot 7. Three more P follow. The third P looks M up
+    # while its write is still queued, so it must find it by forwarding from
+    # the live entry in slot 6. The fourth covers a write that leaves the
+    # queue one edge later.
     warm = list(singles)
     rng.shuffle(warm)
     items = []
@@ -1093,39 +1094,6 @@ def case_tag_queue_live(set_function):
     return case
 
 
-def case_epoch_mark(set_function):
-    case = Case("epoch_mark")
-    rng = random.Random(0x454D)
-    config = magnified_config(rng)
-    table = QuadTable(config, grid(config, 3), set_function)
-    singles, by_set = single_block_pixels(table)
-    filler = Filler(config, rng)
-    case.select_seed(0x00000074)
-    case.configure(config)
-    case.commit()
-
-    # A and then Z take ways 0 and 1 of a set. Two epochs later M misses in
-    # another set and waits for its fill, B hits A's line behind it, and C
-    # needs a third block of the set. Only B's epoch mark keeps A's line
-    # protected, and without it C would take way 0 from under B.
-    triples = [blocks[:3] for _, blocks in sorted(by_set.items()) if len(blocks) >= 3]
-    rng.shuffle(triples)
-    half = len(triples) // 2
-    items = []
-    count = 0
-    for (line_a, line_z, line_c), (line_m, _, _) in zip(triples[:half], triples[half:]):
-        items.extend(["drain", singles[line_a][0], singles[line_z][0]])
-        items.extend(filler.take(2 * EPOCH_PIXELS + 8))
-        items.extend(["drain", singles[line_m][0], singles[line_a][-1], singles[line_c][0]])
-        items.extend(filler.take(4))
-        count += 1
-        if count == 12:
-            break
-    case.stream(items)
-    case.patterns = count
-    return case
-
-
 # =============================================================================
 # Notes
 # =============================================================================
@@ -1144,7 +1112,7 @@ def texel_steps(case):
 
 
 LEVEL_ZERO_CASES = ("hit_latency", "review_r1", "review_r2", "review_r3", "review_r5",
-                    "window_drained", "tag_port_conflict", "tag_queue_live", "epoch_mark")
+                    "window_drained", "tag_port_conflict", "tag_queue_live")
 
 
 def main():
@@ -1171,7 +1139,6 @@ def main():
         "window_drained": lambda: case_window_drained(set_function),
         "tag_port_conflict": lambda: case_tag_port_conflict(set_function),
         "tag_queue_live": lambda: case_tag_queue_live(set_function),
-        "epoch_mark": lambda: case_epoch_mark(set_function),
     }
     names = arguments.only or list(builders)
 

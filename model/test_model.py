@@ -435,10 +435,10 @@ def level_sizes_cover_the_source():
 @test
 def level_thresholds():
     cases = (
-        (0, 128, 0), (0, 129, 1), (0, 256, 1), (0, 257, 2), (0, 513, 3), (0, 5000, 3),
-        (1, 103, 1), (1, 102, 0), (1, 256, 1), (1, 257, 2),
-        (2, 205, 2), (2, 204, 1), (2, 102, 0), (2, 512, 2), (2, 513, 3),
-        (3, 410, 3), (3, 409, 2), (3, 204, 1), (3, 0, 0), (3, 9000, 3),
+        (0, 64, 0), (0, 65, 1), (0, 128, 1), (0, 129, 2), (0, 257, 3), (0, 5000, 3),
+        (1, 52, 1), (1, 51, 0), (1, 128, 1), (1, 129, 2),
+        (2, 103, 2), (2, 102, 1), (2, 51, 0), (2, 256, 2), (2, 257, 3),
+        (3, 205, 3), (3, 204, 2), (3, 102, 1), (3, 0, 0), (3, 9000, 3),
     )
     for level, step, expected in cases:
         got = model.next_level(level, step)
@@ -474,6 +474,20 @@ def level_quad_stays_in_its_level():
             check((quad["u0"] >> 1) & 1 != (quad["u1"] >> 1) & 1, f"column blocks {quad}")
         if (quad["v0"] >> 1) != (quad["v1"] >> 1):
             check((quad["v0"] >> 1) & 1 != (quad["v1"] >> 1) & 1, f"row blocks {quad}")
+
+
+@test
+def level_columns_fit_their_tag_codes():
+    # Under a longitude mapping beyond the source, u0 and u1 of level L stay
+    # below 2^(11 - L), so that a block column fits the level's tag code.
+    rng = random.Random(9)
+    for _ in range(20000):
+        width = 4 * rng.randint(1, 512)
+        config = texture_config(width, 4 * rng.randint(1, 384), u_scale=rng.getrandbits(16),
+                                u_offset=rng.getrandbits(16))
+        level = rng.randrange(model.LEVELS)
+        quad = model.address(config, rng.getrandbits(16), model.wrap(rng.getrandbits(16), 16), level)
+        check(quad["u0"] < 2048 >> level and quad["u1"] < 2048 >> level, f"level {level} column: {quad}")
 
 
 @test
@@ -528,10 +542,10 @@ def level_texel_is_the_rounded_mean():
 
 @test
 def levels_match_throughput_model():
-    # The cycle-level model's attempt a+b is the reference for the level
+    # The cycle-level model's built levels are the reference for the level
     # choice, so the bit-exact model must pick the same level everywhere.
     sys.path.insert(0, str(model.REPOSITORY / "model" / "throughput"))
-    from attempts import PIXEL_LEVELS
+    from attempts import BUILT_LEVELS
     from workload import pixel_levels
 
     folder = model.REPOSITORY / "tests" / "cases"
@@ -547,7 +561,7 @@ def levels_match_throughput_model():
             inside = numpy.array([bool(result["inside"]) for _, result in line])
             ub = numpy.array([result["ub"] for _, result in line], dtype=numpy.int64)
             vb = numpy.array([result["vb"] for _, result in line], dtype=numpy.int64)
-            expected = pixel_levels(inside, ub, vb, width, PIXEL_LEVELS).tolist()
+            expected = pixel_levels(inside, ub, vb, width, BUILT_LEVELS).tolist()
             got = [result["level"] for _, result in line]
             check(got == expected, f"{name}, line at y {line[0][1]['y']}: levels differ from "
                   f"the throughput model at {[i for i, (a, b) in enumerate(zip(got, expected)) if a != b][:3]}")
