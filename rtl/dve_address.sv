@@ -1,21 +1,26 @@
 // =============================================================================
-// dve_address.sv            texel quad origin and fractions
+// dve_address.sv            texel quad origin, fractions and level
 // =============================================================================
 
 module dve_address (
-  input  logic        clk,
-  input  logic [15:0] in_lon,
-  input  logic [15:0] in_lat,
-  input  logic [15:0] u_scale,
-  input  logic [15:0] u_offset,
-  input  logic [15:0] v_scale,
-  input  logic [15:0] v_offset,
-  input  logic [16:0] u_span,
-  input  logic [14:0] v_limit,
-  output logic [10:0] out_u0,
-  output logic [10:0] out_v0,
-  output logic [3:0]  out_fu,
-  output logic [3:0]  out_fv
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [15:0]      in_lon,
+  input  logic [15:0]      in_lat,
+  input  logic [15:0]      u_scale,
+  input  logic [15:0]      u_offset,
+  input  logic [15:0]      v_scale,
+  input  logic [15:0]      v_offset,
+  input  logic [16:0]      u_span,
+  input  logic [3:0][14:0] v_limit,
+  input  logic             source_valid,
+  input  logic             source_inside,
+  input  logic             source_sol,
+  output logic [10:0]      out_u0,
+  output logic [10:0]      out_v0,
+  output logic [3:0]       out_fu,
+  output logic [3:0]       out_fv,
+  output logic [1:0]       out_level
 );
 
   import dve_pkg::*;
@@ -108,20 +113,181 @@ module dve_address (
   );
 
   // ---------------------------------------------------------------------------
-  // v stage 2: clamp, and the output register
+  // v stage 2: clamp
   // ---------------------------------------------------------------------------
 
   logic [17:0] v_sum;
   logic [17:0] v_final;
+  logic [16:0] source_u;
+  logic [14:0] source_v;
 
-  assign v_sum = product_v[32:15];
-  assign v_final = v_sum > {3'b000, v_limit} ? {3'b000, v_limit} : v_sum;
+  assign v_sum    = product_v[32:15];
+  assign v_final  = v_sum > {3'b000, v_limit[0]} ? {3'b000, v_limit[0]} : v_sum;
+  assign source_u = u_aligned;
+  assign source_v = v_final[14:0];
+
+  // ---------------------------------------------------------------------------
+  // Level of the span
+  // ---------------------------------------------------------------------------
+
+  // source_u and source_v hold coordinate n of its line as it enters the
+  // output register. The step of span k is measured between the
+  // coordinates at position 6 of spans k - 1 and k - 2, n = 8k - 2 and
+  // n = 8k - 10, and their difference is registered as the first of them
+  // enters. The coordinate at n = 8k - 1 enters at least one edge later,
+  // applies the wrap and the thresholds of its own span to the level, and
+  // registers the level that the first coordinate of span k reads.
+  logic [2:0]  count;
+  logic [1:0]  level;
+  logic [2:0]  position;
+  logic [1:0]  level_here;
+  logic [1:0]  level_next;
+  logic        sample_point;
+  logic        span_end;
+  logic        sample_valid;
+  logic [16:0] sample_u;
+  logic [14:0] sample_v;
+
+  assign position     = source_sol ? 3'd0 : count;
+  assign level_here   = source_sol ? 2'd0 : level;
+  assign sample_point = position == 3'd6;
+  assign span_end     = position == 3'd7;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count        <= '0;
+      level        <= '0;
+      sample_valid <= 1'b0;
+    end else if (source_valid) begin
+      count <= position + 3'd1;
+      level <= level_next;
+      if (sample_point) begin
+        sample_valid <= source_inside;
+      end else if (source_sol) begin
+        sample_valid <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    out_u0 <= u_aligned[14:4];
-    out_fu <= u_aligned[3:0];
-    out_v0 <= v_final[14:4];
-    out_fv <= v_final[3:0];
+    if (source_valid && sample_point) begin
+      sample_u <= source_u;
+      sample_v <= source_v;
+    end
+  end
+
+  // Difference of the two samples
+  logic               known;
+  logic signed [18:0] du;
+  logic signed [15:0] dv;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      known <= 1'b0;
+    end else if (source_valid && sample_point) begin
+      known <= sample_valid && source_inside;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (source_valid && sample_point) begin
+      du <= $signed({2'b00, source_u}) - $signed({2'b00, sample_u});
+      dv <= $signed({1'b0, source_v}) - $signed({1'b0, sample_v});
+    end
+  end
+
+  // max(|du|, |dv|) against each threshold, in sixteenths of a texel over
+  // eight pixels. A level rises above 0.5 texel per pixel of its own (64,
+  // 128, 256) and is kept while 5 step >= 2^(7 + level), which is a step
+  // above 51, 102 or 204. The thresholds are taken on du and on both wrap
+  // corrections at once, and the wrap compare only selects among them.
+  localparam int THRESHOLDS = 6;
+  localparam logic [THRESHOLDS-1:0][9:0] THRESHOLD = '{10'd256, 10'd204, 10'd128, 10'd102, 10'd64, 10'd51};
+
+  logic signed [18:0]    half_span;
+  logic                  wrap_down;
+  logic                  wrap_up;
+  logic [2:0][18:0]      du_choice;
+  logic [THRESHOLDS-1:0] over;
+
+  assign half_span    = $signed({3'b000, u_span[16:1]});
+  assign wrap_down    = du >= half_span;
+  assign wrap_up      = du < -half_span;
+  assign du_choice[0] = du;
+  assign du_choice[1] = du - $signed({2'b00, u_span});
+  assign du_choice[2] = du + $signed({2'b00, u_span});
+
+  always_comb begin
+    logic [2:0] over_u;
+
+    for (int t = 0; t < THRESHOLDS; t++) begin
+      for (int c = 0; c < 3; c++) begin
+        over_u[c] = $signed(du_choice[c]) > $signed({9'd0, THRESHOLD[t]})
+                 || $signed(du_choice[c]) < -$signed({9'd0, THRESHOLD[t]});
+      end
+      over[t] = (wrap_down ? over_u[1] : wrap_up ? over_u[2] : over_u[0])
+             || dv > $signed({6'd0, THRESHOLD[t]}) || dv < -$signed({6'd0, THRESHOLD[t]});
+    end
+  end
+
+  // Level decision at the span's last coordinate
+  always_comb begin
+    logic [2:0] above;
+    logic [3:1] keep;
+    logic [1:0] raised;
+    logic [1:0] kept;
+
+    above  = {over[5], over[3], over[1]};
+    keep   = {over[4], over[2], over[0]};
+    raised = above[2] ? 2'd3 : above[1] ? 2'd2 : 2'd1;
+    kept   = keep[3] ? 2'd3 : keep[2] ? 2'd2 : keep[1] ? 2'd1 : 2'd0;
+
+    level_next = level_here;
+    if (span_end && known) begin
+      if (level_here != 2'd3 && above[level_here]) begin
+        level_next = raised;
+      end else if (kept < level_here) begin
+        level_next = kept;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Level coordinates and the output register
+  // ---------------------------------------------------------------------------
+
+  // The bias of 8 (2^L - 1) sixteenths puts a level's texel at the centre of
+  // the source texels it stands for. Every level is formed at once from
+  // source_u and v_sum, and level_here only selects, so that the level adds
+  // no stage. v_limit[L] already holds the source row clamp, biased and
+  // shifted, so each row is clamped once. The column keeps bits 14:0 of
+  // the biased source column, so that a level-L block column stays below
+  // 2^(10 - L) under any longitude mapping.
+  logic [3:0][16:0] level_u;
+  logic [3:0][14:0] level_v;
+
+  always_comb begin
+    logic [17:0] biased_u;
+    logic [16:0] wrapped_u;
+    logic [18:0] biased_v;
+    logic [17:0] shifted_v;
+
+    for (int l = 0; l < 4; l++) begin
+      biased_u   = {1'b0, source_u} - 18'(8 * ((1 << l) - 1));
+      wrapped_u  = biased_u[17] ? 17'(biased_u + {1'b0, u_span}) : biased_u[16:0];
+      level_u[l] = {2'b00, wrapped_u[14:0]} >> l;
+      biased_v   = {1'b0, v_sum} - 19'(8 * ((1 << l) - 1));
+      shifted_v  = biased_v[18] ? 18'd0 : biased_v[17:0] >> l;
+      level_v[l] = shifted_v > {3'b000, v_limit[l]} ? v_limit[l] : shifted_v[14:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_u0    <= level_u[level_here][14:4];
+    out_fu    <= level_u[level_here][3:0];
+    out_v0    <= level_v[level_here][14:4];
+    out_fv    <= level_v[level_here][3:0];
+    out_level <= level_here;
   end
 
 endmodule

@@ -16,6 +16,7 @@ module dve_cache_fill_queue
   output logic                fill_req_valid,
   input  logic                fill_req_ready,
   output logic [19:0]         fill_req_addr,
+  output logic [1:0]          fill_req_level,
   output logic [9:0]          fill_req_tag
 );
 
@@ -58,8 +59,9 @@ module dve_cache_fill_queue
 
   always_ff @(posedge clk) begin
     if (load) begin
-      fill_req_addr <= block_of(queue_head.set, queue_head.tag);
-      fill_req_tag  <= {queue_head.stamp, queue_head.way, queue_head.set};
+      fill_req_addr  <= block_of(queue_head.set, queue_head.tag);
+      fill_req_level <= level_of(queue_head.tag);
+      fill_req_tag   <= {queue_head.stamp, queue_head.way, queue_head.set};
     end
   end
 

@@ -30,13 +30,16 @@ package dve_cache_pkg;
     logic [11:0] tag;
   } tag_half_t;
 
-  // Any tag with bv[9:8] = 3 is unreachable because bv stays below 768.
-  // INVALID_TAG and tag_valid must follow the bit placement of tag_of.
-  localparam logic [11:0] INVALID_TAG  = 12'hC00;
+  // The tag of a level-L line is a code. Every level above 0 takes the codes
+  // that the level below it leaves free, those with tag[11:10], tag[9:8] or
+  // tag[7:6] equal to 3. A level-L block has bu below 2^(10 - L) and bv
+  // below 3 * 2^(8 - L), so no code of level 3 has tag[5:4] = 3, and 0xFFF
+  // is free for the invalid tag.
+  localparam logic [11:0] INVALID_TAG  = 12'hFFF;
   localparam tag_half_t   INVALID_HALF = '{epoch: 3'd0, stamp: 1'b0, tag: INVALID_TAG};
 
   // ---------------------------------------------------------------------------
-  // Set function
+  // Set function and tag codes
   // ---------------------------------------------------------------------------
 
   // bu[0] and bv[0] must stay in the set unhashed, so that the lines of one
@@ -45,17 +48,51 @@ package dve_cache_pkg;
     return {bv[2:1] ^ bu[6:5], bv[0], bu[4:1] ^ bv[6:3], bu[0]};
   endfunction
 
-  function automatic logic [11:0] tag_of(input logic [9:0] bu, input logic [9:0] bv);
-    return {bv[9:3], bu[9:5]};
+  function automatic logic [11:0] tag_of(input logic [9:0] bu, input logic [9:0] bv, input logic [1:0] level);
+    case (level)
+      2'd0:    return {bv[9:3], bu[9:5]};
+      2'd1:    return {2'b11, bv[8:3], bu[8:5]};
+      2'd2:    return {4'b1111, bv[7:3], bu[7:5]};
+      default: return {6'b111111, bv[6:3], bu[6:5]};
+    endcase
   endfunction
 
-  // {bv, bu}
+  function automatic logic [1:0] level_of(input logic [11:0] tag);
+    if (tag[11:10] != 2'b11) begin
+      return 2'd0;
+    end else if (tag[9:8] != 2'b11) begin
+      return 2'd1;
+    end else if (tag[7:6] != 2'b11) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
+  // {bv, bu} at the level of the tag
   function automatic logic [19:0] block_of(input logic [7:0] set, input logic [11:0] tag);
     logic [9:0] bu;
     logic [9:0] bv;
 
-    bv[9:3] = tag[11:5];
-    bu[9:5] = tag[4:0];
+    bu = '0;
+    bv = '0;
+    case (level_of(tag))
+      2'd0: begin
+        bv[9:3] = tag[11:5];
+        bu[9:5] = tag[4:0];
+      end
+      2'd1: begin
+        bv[8:3] = tag[9:4];
+        bu[8:5] = tag[3:0];
+      end
+      2'd2: begin
+        bv[7:3] = tag[7:3];
+        bu[7:5] = tag[2:0];
+      end
+      default: begin
+        bv[6:3] = tag[5:2];
+        bu[6:5] = tag[1:0];
+      end
+    endcase
     bv[2:1] = set[7:6] ^ bu[6:5];
     bv[0]   = set[5];
     bu[4:1] = set[4:1] ^ bv[6:3];
@@ -64,7 +101,7 @@ package dve_cache_pkg;
   endfunction
 
   function automatic logic tag_valid(input logic [11:0] tag);
-    return tag[11:10] != 2'b11;
+    return tag[11:4] != 8'hFF;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -192,6 +229,7 @@ package dve_cache_pkg;
     logic [7:0]  intensity;
     logic [9:0]  key;
     logic [4:0]  flags;
+    logic [1:0]  level;
   } pixel_t;
 
   typedef struct packed {
@@ -240,13 +278,13 @@ package dve_cache_pkg;
 
   // way and stamp are indexed by bank
   typedef struct packed {
-    logic        spare_high;
+    logic        level_high;
     logic [4:0]  flags;
     logic [9:0]  key;
     logic [7:0]  intensity;
     logic [3:0]  stamp;
     logic [3:0]  way;
-    logic        spare_low;
+    logic        level_low;
     logic        inside_sphere;
     logic [3:0]  fv;
     logic [3:0]  fu;

@@ -8,8 +8,8 @@ module dve_cache_probe
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  logic [11:0]              cfg_width,
-  input  logic [11:0]              cfg_height,
+  input  logic [3:0][11:0]         cfg_width,
+  input  logic [3:0][11:0]         cfg_height,
 
   output logic                     probe_hold,
   input  logic                     in_valid,
@@ -74,8 +74,8 @@ module dve_cache_probe
   logic [3:0][7:0]   probe_set;
   logic [3:0][11:0]  probe_tag;
   probe_entry_t      in_entry;
-  logic [11:0]       last_column;
-  logic [11:0]       last_row;
+  logic [3:0][11:0]  last_column;
+  logic [3:0][11:0]  last_row;
 
   assign in_take    = in_valid & ~probe_hold;
   assign issue_take = issue_valid & ~probe_hold;
@@ -92,11 +92,14 @@ module dve_cache_probe
 
   // The configuration changes only while the cache is empty
   always_ff @(posedge clk) begin
-    last_column <= cfg_width - 12'd1;
-    last_row    <= cfg_height - 12'd1;
+    for (int level = 0; level < 4; level++) begin
+      last_column[level] <= cfg_width[level] - 12'd1;
+      last_row[level]    <= cfg_height[level] - 12'd1;
+    end
   end
 
-  assign coming_blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column, last_row);
+  assign coming_blocks = quad_blocks(in_pixel.u0, in_pixel.v0, last_column[in_pixel.level],
+                                     last_row[in_pixel.level]);
 
   always_ff @(posedge clk) begin
     if (!probe_hold) begin
@@ -104,7 +107,7 @@ module dve_cache_probe
       issue_pixel <= quad_pixel;
       for (int b = 0; b < 4; b++) begin
         quad_set[b] <= set_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
-        quad_tag[b] <= tag_of(coming_blocks[b][9:0], coming_blocks[b][19:10]);
+        quad_tag[b] <= tag_of(coming_blocks[b][9:0], coming_blocks[b][19:10], in_pixel.level);
       end
     end
   end
@@ -1063,8 +1066,8 @@ module dve_cache_probe
     store_record.flags         = compare_entry.pixel.flags;
     store_record.way           = way & {4{pixel_inside}};
     store_record.stamp         = stamp & {4{pixel_inside}};
-    store_record.spare_low     = 1'b0;
-    store_record.spare_high    = 1'b0;
+    store_record.level_low     = compare_entry.pixel.level[0];
+    store_record.level_high    = compare_entry.pixel.level[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -1203,10 +1206,11 @@ module dve_cache_probe
       if (issue_valid) begin
         logic [3:0][19:0] blocks;
 
-        blocks = quad_blocks(issue_pixel.u0, issue_pixel.v0, last_column, last_row);
+        blocks = quad_blocks(issue_pixel.u0, issue_pixel.v0, last_column[issue_pixel.level],
+                             last_row[issue_pixel.level]);
         for (int b = 0; b < 4; b++) begin
           assert (probe_set[b] == set_of(blocks[b][9:0], blocks[b][19:10]));
-          assert (probe_tag[b] == tag_of(blocks[b][9:0], blocks[b][19:10]));
+          assert (probe_tag[b] == tag_of(blocks[b][9:0], blocks[b][19:10], issue_pixel.level));
         end
       end
       for (int b = 0; b < 4; b++) begin

@@ -8,8 +8,8 @@ module dve_cache_store
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [11:0] cfg_width,
-  input  logic [11:0] cfg_height,
+  input  logic [3:0][11:0] cfg_width,
+  input  logic [3:0][11:0] cfg_height,
 
   input  logic        write,
   input  logic        commit,
@@ -261,15 +261,18 @@ module dve_cache_store
   // ---------------------------------------------------------------------------
 
   // The configuration changes only while the cache is empty
-  logic [11:0]      last_column;
-  logic [11:0]      last_row;
+  logic [3:0][11:0] last_column;
+  logic [3:0][11:0] last_row;
 
   always_ff @(posedge clk) begin
-    last_column <= cfg_width - 12'd1;
-    last_row    <= cfg_height - 12'd1;
+    for (int level = 0; level < 4; level++) begin
+      last_column[level] <= cfg_width[level] - 12'd1;
+      last_row[level]    <= cfg_height[level] - 12'd1;
+    end
   end
 
   record_t          pin_record;
+  logic [1:0]       pin_level;
   logic [3:0][19:0] pin_blocks;
   read_entry_t      new_entry;
 
@@ -281,7 +284,9 @@ module dve_cache_store
     end else begin
       pin_record = {high_pin, low_pin};
     end
-    pin_blocks              = quad_blocks(pin_record.u0, pin_record.v0, last_column, last_row);
+    pin_level               = {pin_record.level_high, pin_record.level_low};
+    pin_blocks              = quad_blocks(pin_record.u0, pin_record.v0, last_column[pin_level],
+                                          last_row[pin_level]);
     new_entry.way           = pin_record.way;
     new_entry.stamp         = pin_record.stamp;
     new_entry.inside_sphere = pin_record.inside_sphere;

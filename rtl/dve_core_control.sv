@@ -112,14 +112,35 @@ module dve_core_control (
   assign height_clamped = configuration.height4 == 10'd0 ? 9'd1
                         : (configuration.height4 > 10'd384 ? 9'd384 : configuration.height4[8:0]);
 
+  // Level L is 4 * ceil(size4 / 2^L) texels on each side. Its row limit
+  // is the source's last row less the level's bias, shifted, or the
+  // level's own last row where that is lower, so that the address stage
+  // clamps once.
+  logic [14:0] source_last_row;
+
+  assign source_last_row = {height_clamped, 6'd0} - 15'd16;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       texture <= '0;
     end else begin
-      texture.width <= {width_clamped, 2'b00};
-      texture.height <= {1'b0, height_clamped, 2'b00};
       texture.u_span <= {1'b0, width_clamped, 6'd0};
-      texture.v_limit <= {height_clamped, 6'd0} - 15'd16;
+      for (int level = 0; level < dve_pkg::TEXEL_LEVELS; level++) begin
+        logic [9:0]  width_level;
+        logic [8:0]  height_level;
+        logic [14:0] level_last_row;
+        logic [15:0] biased_row;
+        logic [14:0] shifted_row;
+
+        width_level    = 10'((11'(width_clamped) + 11'((1 << level) - 1)) >> level);
+        height_level   = 9'((10'(height_clamped) + 10'((1 << level) - 1)) >> level);
+        level_last_row = {height_level, 6'd0} - 15'd16;
+        biased_row     = {1'b0, source_last_row} - 16'(8 * ((1 << level) - 1));
+        shifted_row    = biased_row[15] ? 15'd0 : biased_row[14:0] >> level;
+        texture.width[level]   <= {width_level, 2'b00};
+        texture.height[level]  <= {1'b0, height_level, 2'b00};
+        texture.v_limit[level] <= shifted_row < level_last_row ? shifted_row : level_last_row;
+      end
     end
   end
 

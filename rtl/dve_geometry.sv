@@ -20,6 +20,7 @@ module dve_geometry (
   output logic [10:0]  out_v0,
   output logic [3:0]   out_fu,
   output logic [3:0]   out_fv,
+  output logic [1:0]   out_level,
   output logic         out_inside,
   output logic [7:0]   out_intensity,
   output logic [9:0]   out_key,
@@ -64,11 +65,23 @@ module dve_geometry (
   assign out_valid = stage_valid[GEOMETRY_LATENCY-1];
   assign busy = |stage_valid;
 
-  dve_delay #(.WIDTH(5), .DEPTH(GEOMETRY_LATENCY)) u_flags_delay (
+  // The level decision in the address stage reads the flags, the inside bit
+  // and the valid bit of the coordinate that enters its output register
+  logic       source_valid;
+  logic [4:0] source_flags;
+  logic       source_inside;
+
+  assign source_valid = stage_valid[GEOMETRY_LATENCY-2];
+
+  dve_delay #(.WIDTH(5), .DEPTH(GEOMETRY_LATENCY - 1)) u_flags_delay (
     .clk      (gated_clk),
     .in_data  (in_flags),
-    .out_data (out_flags)
+    .out_data (source_flags)
   );
+
+  always_ff @(posedge gated_clk) begin
+    out_flags <= source_flags;
+  end
 
   // ---------------------------------------------------------------------------
   // Setup and key ramp
@@ -94,11 +107,15 @@ module dve_geometry (
     .out_inside (on_sphere)
   );
 
-  dve_delay #(.WIDTH(1), .DEPTH(AFTER_SETUP)) u_inside_delay (
+  dve_delay #(.WIDTH(1), .DEPTH(AFTER_SETUP - 1)) u_inside_delay (
     .clk      (gated_clk),
     .in_data  (on_sphere),
-    .out_data (out_inside)
+    .out_data (source_inside)
   );
+
+  always_ff @(posedge gated_clk) begin
+    out_inside <= source_inside;
+  end
 
   dve_key_ramp u_key_ramp (
     .clk      (gated_clk),
@@ -246,19 +263,24 @@ module dve_geometry (
   // ---------------------------------------------------------------------------
 
   dve_address u_address (
-    .clk      (gated_clk),
-    .in_lon   (longitude),
-    .in_lat   (latitude),
-    .u_scale  (configuration.u_scale),
-    .u_offset (configuration.u_offset),
-    .v_scale  (configuration.v_scale),
-    .v_offset (configuration.v_offset),
-    .u_span   (texture.u_span),
-    .v_limit  (texture.v_limit),
-    .out_u0   (out_u0),
-    .out_v0   (out_v0),
-    .out_fu   (out_fu),
-    .out_fv   (out_fv)
+    .clk           (gated_clk),
+    .reset_n       (reset_n),
+    .in_lon        (longitude),
+    .in_lat        (latitude),
+    .u_scale       (configuration.u_scale),
+    .u_offset      (configuration.u_offset),
+    .v_scale       (configuration.v_scale),
+    .v_offset      (configuration.v_offset),
+    .u_span        (texture.u_span),
+    .v_limit       (texture.v_limit),
+    .source_valid  (source_valid),
+    .source_inside (source_inside),
+    .source_sol    (source_flags[FLAG_SOL]),
+    .out_u0        (out_u0),
+    .out_v0        (out_v0),
+    .out_fu        (out_fu),
+    .out_fv        (out_fv),
+    .out_level     (out_level)
   );
 
 endmodule

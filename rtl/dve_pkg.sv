@@ -80,12 +80,16 @@ package dve_pkg;
     logic [15:0] v_offset;
   } dve_config_t;
 
-  // Texture sizes and address limits taken from the working configuration
+  // Texture sizes and address limits taken from the working configuration,
+  // for each of the four levels. v_limit[L] is the largest level row
+  // coordinate in sixteenths that the clamp of the source row leaves.
+  localparam int TEXEL_LEVELS = 4;
+
   typedef struct packed {
-    logic [11:0] width;
-    logic [11:0] height;
-    logic [16:0] u_span;
-    logic [14:0] v_limit;
+    logic [TEXEL_LEVELS-1:0][11:0] width;
+    logic [TEXEL_LEVELS-1:0][11:0] height;
+    logic [16:0]             u_span;
+    logic [TEXEL_LEVELS-1:0][14:0] v_limit;
   } dve_texture_t;
 
   function automatic int ceil_log2(input int value);

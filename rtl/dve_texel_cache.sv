@@ -8,8 +8,8 @@ module dve_texel_cache
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [11:0]  cfg_width,
-  input  logic [11:0]  cfg_height,
+  input  logic [3:0][11:0] cfg_width,
+  input  logic [3:0][11:0] cfg_height,
 
   output logic         probe_hold,
   input  logic         in_valid,
@@ -17,6 +17,7 @@ module dve_texel_cache
   input  logic [10:0]  in_v0,
   input  logic [3:0]   in_fu,
   input  logic [3:0]   in_fv,
+  input  logic [1:0]   in_level,
   input  logic         in_inside,
   input  logic [7:0]   in_intensity,
   input  logic [9:0]   in_key,
@@ -41,6 +42,7 @@ module dve_texel_cache
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
   output logic [19:0]  fill_req_addr,
+  output logic [1:0]   fill_req_level,
   output logic [9:0]   fill_req_tag,
   input  logic         fill_rsp_valid,
   output logic         fill_rsp_ready,
@@ -79,7 +81,8 @@ module dve_texel_cache
     inside_sphere: in_inside,
     intensity: in_intensity,
     key:       in_key,
-    flags:     in_flags
+    flags:     in_flags,
+    level:     in_level
   };
 
   // ---------------------------------------------------------------------------
@@ -121,6 +124,7 @@ module dve_texel_cache
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
     .fill_req_addr  (fill_req_addr),
+    .fill_req_level (fill_req_level),
     .fill_req_tag   (fill_req_tag)
   );
 

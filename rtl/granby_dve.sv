@@ -15,6 +15,7 @@ module granby_dve (
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
   output logic [19:0]  fill_req_addr,
+  output logic [1:0]   fill_req_level,
   output logic [9:0]   fill_req_tag,
 
   input  logic         fill_rsp_valid,
@@ -175,6 +176,7 @@ module granby_dve (
   logic [10:0] probe_v0;
   logic [3:0]  probe_fu;
   logic [3:0]  probe_fv;
+  logic [1:0]  probe_level;
   logic        probe_inside;
   logic [7:0]  probe_intensity;
   logic [9:0]  probe_key;
@@ -196,6 +198,7 @@ module granby_dve (
     .out_v0        (probe_v0),
     .out_fu        (probe_fu),
     .out_fv        (probe_fv),
+    .out_level     (probe_level),
     .out_inside    (probe_inside),
     .out_intensity (probe_intensity),
     .out_key       (probe_key),
@@ -232,6 +235,7 @@ module granby_dve (
     .in_v0          (probe_v0),
     .in_fu          (probe_fu),
     .in_fv          (probe_fv),
+    .in_level       (probe_level),
     .in_inside      (probe_inside),
     .in_intensity   (probe_intensity),
     .in_key         (probe_key),
@@ -253,6 +257,7 @@ module granby_dve (
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
     .fill_req_addr  (fill_req_addr),
+    .fill_req_level (fill_req_level),
     .fill_req_tag   (fill_req_tag),
     .fill_rsp_valid (fill_rsp_valid),
     .fill_rsp_ready (fill_rsp_ready),
