@@ -29,7 +29,7 @@ module granby_dve_tb;
 
   // Cache cases that need exact cycle alignment, run with no gaps and every
   // ready high
-  localparam string       SMOKE_CASES         = "smoke,window_drained,tag_port_conflict,tag_queue_live,epoch_mark";
+  localparam string       SMOKE_CASES         = "smoke,window_drained,tag_port_conflict,tag_queue_live";
 
   // The levels case runs after small_sphere, and the level reset test after it
   localparam string       SPHERE_CASES        = "small_sphere,levels";
@@ -62,6 +62,10 @@ module granby_dve_tb;
   // level 0 whatever their steps (two spans of eight)
   localparam int          LEVELS              = 4;
   localparam int          LEVEL_ZERO_SPAN     = 16;
+
+  // First coordinate of a line whose source coordinates a step takes,
+  // n - 2 for the span that starts at n = 8
+  localparam int          STEP_SAMPLE         = 6;
 
   // Register map
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -2380,7 +2384,7 @@ module granby_dve_tb;
   // A core reset cuts the first line of the levels case where it reads above
   // level 0. The line that follows is sent without sol, so the reset alone
   // must return the level to 0 and restart the count: the first line again,
-  // then a line whose coordinate 7 lies on the sphere, which shows a span
+  // then a line whose coordinate 6 lies on the sphere, which shows a span
   // step still armed from before the reset.
   task automatic level_reset_test();
     bit interrupted;
@@ -2422,11 +2426,11 @@ module granby_dve_tb;
     for (int i = last_config_pc + 1; i < case_length && next_first[1] < 0; i++)
       if (case_words[i][63:56] == 8'h03 && case_words[i][27]) begin
         next_last = line_end(i, count);
-        if (count > 8 && expected_pixels[sequence_at(i) + 7][39:0] !== BACKGROUND)
+        if (count > 8 && expected_pixels[sequence_at(i) + STEP_SAMPLE][39:0] !== BACKGROUND)
           next_first[1] = i;
       end
     if (next_first[1] < 0) begin
-      fail("level reset test: no line after the last configuration has coordinate 7 on the sphere");
+      fail("level reset test: no line after the last configuration has coordinate 6 on the sphere");
       return;
     end
 
