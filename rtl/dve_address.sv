@@ -13,6 +13,7 @@ module dve_address (
   input  logic [15:0]      v_offset,
   input  logic [16:0]      u_span,
   input  logic [3:0][14:0] v_limit,
+  input  logic [3:0][14:0] v_bound,
   input  logic             source_valid,
   input  logic             source_inside,
   input  logic             source_sol,
@@ -117,14 +118,14 @@ module dve_address (
   // ---------------------------------------------------------------------------
 
   logic [17:0] v_sum;
-  logic [17:0] v_final;
+  logic        v_over;
   logic [16:0] source_u;
   logic [14:0] source_v;
 
   assign v_sum    = product_v[32:15];
-  assign v_final  = v_sum > {3'b000, v_limit[0]} ? {3'b000, v_limit[0]} : v_sum;
+  assign v_over   = v_sum > {3'b000, v_limit[0]};
   assign source_u = u_aligned;
-  assign source_v = v_final[14:0];
+  assign source_v = v_over ? v_limit[0] : v_sum[14:0];
 
   // ---------------------------------------------------------------------------
   // Level of the span
@@ -176,10 +177,16 @@ module dve_address (
     end
   end
 
-  // Difference of the two samples
+  // Difference of the two samples. dv is registered as both of its values,
+  // before and after the clamp of the source row, and the clamp compare
+  // selects between them at the decision, so that the compare does not
+  // follow the final add of the v product in one cycle.
   logic               known;
   logic signed [18:0] du;
   logic signed [15:0] dv;
+  logic signed [15:0] dv_source;
+  logic signed [15:0] dv_clamped;
+  logic               dv_over;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -192,9 +199,13 @@ module dve_address (
   always_ff @(posedge clk) begin
     if (source_valid && sample_point) begin
       du <= $signed({2'b00, source_u}) - $signed({2'b00, sample_u});
-      dv <= $signed({1'b0, source_v}) - $signed({1'b0, sample_v});
+      dv_source  <= $signed({1'b0, v_sum[14:0]}) - $signed({1'b0, sample_v});
+      dv_clamped <= $signed({1'b0, v_limit[0]}) - $signed({1'b0, sample_v});
+      dv_over    <= v_over;
     end
   end
+
+  assign dv = dv_over ? dv_clamped : dv_source;
 
   // max(|du|, |dv|) against each threshold, in sixteenths of a texel over
   // eight pixels. A level rises above 0.5 texel per pixel of its own (64,
@@ -260,25 +271,30 @@ module dve_address (
   // the source texels it stands for. Every level is formed at once from
   // source_u and v_sum, and level_here only selects, so that the level adds
   // no stage. v_limit[L] already holds the source row clamp, biased and
-  // shifted, so each row is clamped once. The column keeps bits 14:0 of
-  // the biased source column, so that a level-L block column stays below
-  // 2^(10 - L) under any longitude mapping.
+  // shifted, so each row is clamped once, and the clamp compares v_sum
+  // with v_bound[L] beside the bias subtraction rather than after it. The
+  // column keeps bits 14:0 of the biased source column, so that a level-L
+  // block column stays below 2^(10 - L) under any longitude mapping.
   logic [3:0][16:0] level_u;
   logic [3:0][14:0] level_v;
 
   always_comb begin
     logic [17:0] biased_u;
     logic [16:0] wrapped_u;
-    logic [18:0] biased_v;
-    logic [17:0] shifted_v;
+    logic [17:0] biased_v;
 
     for (int l = 0; l < 4; l++) begin
       biased_u   = {1'b0, source_u} - 18'(8 * ((1 << l) - 1));
       wrapped_u  = biased_u[17] ? 17'(biased_u + {1'b0, u_span}) : biased_u[16:0];
       level_u[l] = {2'b00, wrapped_u[14:0]} >> l;
-      biased_v   = {1'b0, v_sum} - 19'(8 * ((1 << l) - 1));
-      shifted_v  = biased_v[18] ? 18'd0 : biased_v[17:0] >> l;
-      level_v[l] = shifted_v > {3'b000, v_limit[l]} ? v_limit[l] : shifted_v[14:0];
+      biased_v   = v_sum - 18'(8 * ((1 << l) - 1));
+      if (v_sum >= {3'b000, v_bound[l]}) begin
+        level_v[l] = v_limit[l];
+      end else if (v_sum < 18'(8 * ((1 << l) - 1))) begin
+        level_v[l] = 15'd0;
+      end else begin
+        level_v[l] = 15'(biased_v >> l);
+      end
     end
   end
 

@@ -115,7 +115,8 @@ module dve_core_control (
   // Level L is 4 * ceil(size4 / 2^L) texels on each side. Its row limit
   // is the source's last row less the level's bias, shifted, or the
   // level's own last row where that is lower, so that the address stage
-  // clamps once.
+  // clamps once. The bound (limit + 1) 2^L + bias lets the address stage
+  // compare the source row before the bias is taken off.
   logic [14:0] source_last_row;
 
   assign source_last_row = {height_clamped, 6'd0} - 15'd16;
@@ -131,6 +132,7 @@ module dve_core_control (
         logic [14:0] level_last_row;
         logic [15:0] biased_row;
         logic [14:0] shifted_row;
+        logic [14:0] row_limit;
 
         width_level    = 10'((11'(width_clamped) + 11'((1 << level) - 1)) >> level);
         height_level   = 9'((10'(height_clamped) + 10'((1 << level) - 1)) >> level);
@@ -139,7 +141,9 @@ module dve_core_control (
         shifted_row    = biased_row[15] ? 15'd0 : biased_row[14:0] >> level;
         texture.width[level]   <= {width_level, 2'b00};
         texture.height[level]  <= {1'b0, height_level, 2'b00};
-        texture.v_limit[level] <= shifted_row < level_last_row ? shifted_row : level_last_row;
+        row_limit      = shifted_row < level_last_row ? shifted_row : level_last_row;
+        texture.v_limit[level] <= row_limit;
+        texture.v_bound[level] <= 15'(((row_limit + 15'd1) << level) + 15'(8 * ((1 << level) - 1)));
       end
     end
   end

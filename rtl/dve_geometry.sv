@@ -273,6 +273,7 @@ module dve_geometry (
     .v_offset      (configuration.v_offset),
     .u_span        (texture.u_span),
     .v_limit       (texture.v_limit),
+    .v_bound       (texture.v_bound),
     .source_valid  (source_valid),
     .source_inside (source_inside),
     .source_sol    (source_flags[FLAG_SOL]),

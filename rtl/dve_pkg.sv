@@ -82,14 +82,16 @@ package dve_pkg;
 
   // Texture sizes and address limits taken from the working configuration,
   // for each of the four levels. v_limit[L] is the largest level row
-  // coordinate in sixteenths that the clamp of the source row leaves.
+  // coordinate in sixteenths that the clamp of the source row leaves, and
+  // v_bound[L] the smallest source row coordinate that reads it.
   localparam int TEXEL_LEVELS = 4;
 
   typedef struct packed {
     logic [TEXEL_LEVELS-1:0][11:0] width;
     logic [TEXEL_LEVELS-1:0][11:0] height;
-    logic [16:0]             u_span;
+    logic [16:0]                   u_span;
     logic [TEXEL_LEVELS-1:0][14:0] v_limit;
+    logic [TEXEL_LEVELS-1:0][14:0] v_bound;
   } dve_texture_t;
 
   function automatic int ceil_log2(input int value);
