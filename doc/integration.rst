@@ -48,19 +48,22 @@ left, upward             clk (at the height of the notch corner), then rst_n,   
                          htrans, hwrite, hsize, hburst, hprot, hmastlock,
                          hready, hwdata, hreadyout, hresp, hrdata
 notch, vertical edge,    fill_req_valid, fill_req_ready, fill_req_addr,          Metal3  3.36 um
-upward                   fill_req_tag
+upward                   fill_req_tag, fill_req_level
 notch, horizontal edge,  fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           Metal4  3.84 to 4.32 um
 rightward                fill_rsp_data
 bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                Metal4  4.32 um
 =======================  ======================================================  ======  ===============
 
 The fill request pins face the channel of the lower tag pair, where the
-probe and its request registers sit. The fill response pins are centred on
+probe and its request registers sit. fill_req_level comes last, above
+fill_req_tag[9], so that the 32 request pins placed before it keep their
+positions, and its two pins extend the request group by 6.72 um upward.
+The layouts recorded so far were built without it. The fill response pins are centred on
 the horizontal edge of the notch. Their pitch alternates between 3.84 and
 4.32 um because each pin is snapped to a Metal4 track.
 
 The pin order file for the frame-store controller (fill_pin_order.txt of
-the hand-off, committed in doc/) lists the 32 request and 140 response pins
+the hand-off, committed in doc/) lists the 34 request and 140 response pins
 in their order along each notch edge, each with its direction, layer,
 centre in die coordinates and offset from the notch corner, and the clk
 and rst_n pins that the fill channel shares. It is generated from the final
@@ -206,8 +209,8 @@ not timed.
 --------------------------
 
 Both directions are valid/ready on clk (interface description, section 1).
-A request names one aligned 2x2 texel block and carries a 10-bit tag
-{stamp, way, set}, and the response returns that tag unchanged with the
+A request names one aligned 2x2 texel block of one level (fill_req_level)
+and carries a 10-bit tag {stamp, way, set}, and the response returns that tag unchanged with the
 block's four texels. The frame store may return responses in any order,
 must return each request's tag exactly once, and must never return a tag
 for which no request is outstanding. At most one fill is outstanding for a
@@ -221,27 +224,37 @@ verification plan). A longer latency lowers the rate at which pixels leave,
 and the 0.92 pixel per clock of the specification holds only for the
 latency that was modelled.
 
-7.2 Texel step of the source
-----------------------------
+7.2 Levels of the source
+------------------------
 
-The cache holds 512 lines of 2x2 texels in 256 sets of two ways. A line of
-a small sphere over a large source steps over many texels per pixel, and
-when its quads straddle two block rows every pixel inside the sphere needs
-two new lines. The tag port then takes one write per cycle and the rate
-falls below 0.92 pixel per clock.
+The engine reads each pixel from one of four levels of its source,
+chosen from the texel step along the raster line (specification, section
+3.6). The frame-store controller must hold levels 1 to 3 of every source
+beside the source itself, formed exactly as the interface description
+gives (section 2), and must answer a request of any level with the same
+latency and ordering rules as one of level 0. The three levels need a third
+more memory than the source (1/4 + 1/16 + 1/64 of it), and for live video
+they are formed anew for every frame before its first request.
 
-The largest centre-line texel step that keeps a 1080p60 line at 0.92 pixel
-per clock or more is 0.59 texels per pixel, for every sphere radius from
-100 to 1100 pixels (*Texel cache throughput and victim protection*, table
-7.2, under the protection rule chosen for the cache). The frame-store
-controller must supply a reduced source, such as a decimated copy of the
-frame, wherever the configured mapping would step further than this along
-the centre line.
+A level rises wherever the step along a line exceeds 0.5 texel per pixel
+of that level, up to level 3, so the engine reduces the source itself up
+to a step of 4 source texels per pixel along a line. Beyond that, which for
+one turn of longitude over 2048 texels is a centre line on a sphere of
+radius below 82 pixels, the controller must supply a decimated source in
+place of the frame. Near a pole the step along a latitude circle passes 4
+on any sphere, and the few pixels there read level 3 at more than half a
+texel per pixel.
 
-This limit comes from the cycle-level throughput model and not from the
-RTL. It does not by itself guarantee 0.92 on every line, because some
-lines of the sustained workload stay below 0.92 at smaller steps (same
-record, section 8).
+The rule of the frozen cache, a reduced source wherever the centre-line
+step exceeds 0.59 texels per pixel (*Texel cache throughput and victim
+protection*, table 7.2), was derived without levels. The centre-line sweep
+of section 7 of that record has not been recorded with levels, so the rule
+stays in force until it has.
+
+With levels, the cycle-level throughput model holds every line of the
+testbench's workload case at 0.942 pixel per clock or more (same record,
+section 11.8), and the sideways and tilted frames of that record still
+have lines below 0.92.
 
 8 Constraints at the boundary
 =============================

@@ -22,6 +22,7 @@ rin_data           in    32     clk     raster coordinate (table 2.1)
 fill_req_valid     out   1      clk     fill request valid
 fill_req_ready     in    1      clk     fill request ready
 fill_req_addr      out   20     clk     block coordinates {bv, bu}
+fill_req_level     out   2      clk     level of the block, 0 to 3
 fill_req_tag       out   10     clk     request tag {stamp, way, set}
 fill_rsp_valid     in    1      clk     fill response valid
 fill_rsp_ready     out   1      clk     fill response ready
@@ -78,12 +79,33 @@ Bits     Name    Meaning
 39:30    key     key, 0 transparent to 1023 opaque
 =======  ======  ===========================================================
 
-A fill request names one aligned 2x2 texel block by its block coordinates
-bu = u >> 1 and bv = v >> 1. fill_req_addr is {bv[9:0], bu[9:0]}. The tag
-{stamp, way, set[7:0]} is returned unchanged on the response. The response
-carries the four texels of the block as in table 2.3. Each texel is
-{stamp, spare, Cr, Cb, Y} with Y in bits 9:0, Cb in 19:10 and Cr in 29:20.
-The frame store's bits 31 and 30 are ignored.
+A fill request names one aligned 2x2 texel block of level L by its block
+coordinates bu = u >> 1 and bv = v >> 1 at that level. fill_req_level is L
+and fill_req_addr is {bv[9:0], bu[9:0]}. The tag {stamp, way, set[7:0]} is
+returned unchanged on the response. The response carries the four texels of
+the block as in table 2.3. Each texel is {stamp, spare, Cr, Cb, Y} with Y in
+bits 9:0, Cb in 19:10 and Cr in 29:20. The frame store's bits 31 and 30 are
+ignored.
+
+Level 0 is the source. Level L, for L = 1 to 3, is a copy of the source
+decimated by 2^L in both directions, W_L = 4 * ceil(w4 / 2^L) texels wide
+and H_L = 4 * ceil(h4 / 2^L) texels high, where w4 and h4 are the clamped
+size fields of TEX_SIZE (specification, section 3.6). Its texel (u, v),
+for any column u and row v that a request can name, is the rounded mean of
+four texels of level L - 1, formed for each of Y, Cb and Cr alone:
+
+* t = (a + b + c + d + 2) >> 2, where a, b, c and d are the channel's
+  values at columns 2u and 2u + 1 and rows 2v and 2v + 1 of level L - 1;
+* every column of level L - 1 is taken modulo W_(L-1), as longitude wraps;
+* a row at H_(L-1) or beyond is read at row H_(L-1) - 1.
+
+A mapping within the range of the specification, section 3.6, names only
+columns below W_L. Other mappings can name columns up to 2^(11 - L) - 1,
+and the modulo defines their texels too.
+
+The mean is taken level by level, so a level-3 texel is formed from level
+2 and not from the 64 source texels at once. The frame store and the
+reference model must both form it this way to agree bit for bit.
 
 Table 2.3 gives the texel order of fill_rsp_data.
 
@@ -173,14 +195,19 @@ Tag read and tag write of one set at one edge          Never reaches the macro, 
 Texel read and fill write of one data word at one      The fill is written and the pixel is read again. It
 edge                                                   leaves in order with the filled texels, some cycles
                                                        later.
-Two or more pixels missing on one block                Exactly one fill request. Every pixel leaves in
-                                                       order with that block's texels.
+Two or more pixels missing on one block of one         Exactly one fill request. Every pixel leaves in
+level                                                  order with that block's texels.
+Pixels missing on one block at two levels              Two fill requests with the same fill_req_addr and
+                                                       different fill_req_level, outstanding together,
+                                                       each answered under its own tag and both counted
+                                                       in FILLS. The controller must not merge them.
 Fills returned out of order                            Each is written at the set and way of its tag.
                                                        Pixels leave in input order.
-A third block of one set while both ways hold lines    The pixel waits at the compare until a way is free
+A third line of one set while both ways hold lines     The pixel waits at the compare until a way is free
 that pixels in flight still need                       and rin_ready falls meanwhile. No pixel is lost.
-Fill requests not taken (fill_req_ready low)           fill_req_valid stays high with addr and tag stable.
-                                                       When the request queue is full, rin_ready falls.
+Fill requests not taken (fill_req_ready low)           fill_req_valid stays high with addr, level and tag
+                                                       stable. When the request queue is full, rin_ready
+                                                       falls.
 pix_ready low                                          pix_valid stays high with pix_data stable. The
                                                        pipeline fills and rin_ready falls.
 Coordinates offered while rin_ready falls              Every coordinate transferred while rin_ready was
@@ -253,7 +280,8 @@ rin_ready                          0, and 0 until the reset sweep ends          
 pix_valid                          0                                            as in operation
 pix_data                           last value                                   as in operation
 fill_req_valid                     0                                            as in operation
-fill_req_addr, fill_req_tag        last value                                   as in operation
+fill_req_addr, fill_req_level      last value                                   as in operation
+fill_req_tag                       last value                                   as in operation
 fill_rsp_ready                     0, and 0 until the reset sweep ends          as in operation
 hreadyout                          as in operation                              1
 hresp                              as in operation                              0 (OKAY)

@@ -94,33 +94,33 @@ Rotation               products (2 stages), row sums, saturation,        4
                        quadrant fold
 CORDIC longitude       two iterations per stage                          ceil(N / 2)
 CORDIC latitude        two iterations per stage                          ceil(N / 2)
-Address generation     v: scale with offset, then clamp                  2
-                       (u: scale, offset and wrap during the latitude
-                       CORDIC, then a delay line)
-Texel cache            tag probe 5, in-flight store 1, texel read 3      9
+Address generation     v: scale with offset, then clamp, level           2
+                       coordinates and level (u: scale, offset and wrap
+                       during the latitude CORDIC, then a delay line)
+Texel cache            tag probe 6, in-flight store 1, texel read 3      10
 Bilinear filter        horizontal, then vertical interpolation           2
 Shade and output       shade register, output register                   2
 =====================  ================================================  ===============
 
 The all-hit latency, counted from the clk edge that transfers a coordinate
 at rin to the edge that transfers its pixel at pix with pix_ready high, is
-therefore 32 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
-count. The limit is 44 cycles, which N = 10 to 12 meet.
+therefore 33 + 2 ceil(N / 2) cycles. Table 2.2 gives it for each iteration
+count. The limit is 44 cycles, which N = 10 meets.
 
 ==========  ==========
 N           Latency
 ==========  ==========
-10          42
-11, 12      44
-13, 14      46
+10          43
+11, 12      45
+13, 14      47
 ==========  ==========
 
-The hit_latency run of the testbench reports FIGURE hit_latency_cycles 42.
+The hit_latency run of the testbench reports FIGURE hit_latency_cycles 43.
 The bench counts as all-hit every pixel for which no fill request was
 made. That includes pixels that hit but are held
 for one cycle at the compare, when a hit refreshes the epochs of four lines
 and the tag write queue has fewer than four free entries. A pixel that is
-not held takes 42 cycles, and two more if its record follows others still
+not held takes 43 cycles, and two more if its record follows others still
 in the in-flight store (section 4.7).
 
 A coordinate may still be accepted in the cycle after the pipeline is held,
@@ -249,30 +249,102 @@ Latitude:
 3.6 Address generation
 ----------------------
 
-Texel coordinates carry four fraction bits.
+Texel coordinates carry four fraction bits. Each pixel reads a level L of
+the source, from 0 (the source itself) to 3, where level L is the copy
+decimated by 2^L in both directions that the frame-store controller
+supplies (interface description, section 2). The level coordinates are
+formed from the source coordinates ub and vb in three steps.
+
+Source coordinates:
 
 * ua = (lon * u_scale) >> 16, with lon read as unsigned.
 * ub = ua + u_offset, 17 bits. If ub >= 16 * W then ub = ub - 16 * W, once.
-* u0 = ub[14:4] and fu = ub[3:0].
 * la = clamp(lat + 0x4000, 0, 0x8000), with lat read as signed. The CORDIC
   can end a few LSBs beyond a pole, and the clamp keeps such a pixel at its
   own pole.
 * va = (la * v_scale) >> 15.
 * vb = min(va + v_offset, 16 * (H - 1)).
-* v0 = vb[14:4] and fv = vb[3:0].
 
 The mapping is meant for u_scale <= 16 * W and u_offset < 16 * W, so that
 one subtraction wraps ub. Other values are computed exactly as above and
 still give block coordinates within the texture store's range, but the
 picture is then not wrapped correctly.
 
-The quad is the texels (u0, v0), (u1, v0), (u0, v1) and (u1, v1), where
-u1 = 0 if u0 + 1 = W and else (u0 + 1) wrap 11, and v1 = 0 if v0 + 1 = H and
-else v0 + 1. Longitude wraps, so the last column pairs with column 0. The
-clamp on vb gives the last row a vertical fraction of zero, so its pairing
-with row 0 never reaches the output. Because W and H are multiples of four,
-the two columns and the two rows of every quad differ in their block
-coordinate's low bit (section 4), even across the wrap.
+Level sizes. With w4 = clamp(width4, 1, 512) and h4 = clamp(height4, 1,
+384), level L is W_L = 4 * ceil(w4 / 2^L) texels wide and H_L = 4 *
+ceil(h4 / 2^L) texels high, so W_0 = W and H_0 = H. Every level size is a
+multiple of four, which the bank and set rules of section 4.1 need, and
+a level covers at least the whole source.
+
+Level. The coordinates of a line are numbered n = 0, 1, 2 and so on in
+input order from the coordinate with sol, counting every coordinate,
+inside the sphere or not. Span k holds the coordinates 8k to 8k + 7. The
+level is 0 at the coordinate with sol and after a core reset, and may
+change only at the start of a span:
+
+* At n = 8k with k >= 2, if the coordinates n - 2 and n - 10 are both
+  inside the sphere, the step is measured between them:
+  du = ub(n - 2) - ub(n - 10) and dv = vb(n - 2) - vb(n - 10), signed.
+* If du >= 8W, 16W is subtracted from it, and if du < -8W, 16W is added,
+  so that the step across the longitude wrap is the short one.
+* S = max(abs(du), abs(dv)) is the step over eight pixels in sixteenths of
+  a source texel, so S / 128 is the step in texels per pixel.
+* While L < 3 and S > 2^(6 + L), L rises by one. The level rises when the
+  step at the current level exceeds 0.5 texel per pixel.
+* Otherwise, while L > 0 and 5S < 2^(7 + L), L falls by one. The level falls
+  when the step drops below 0.8 times the limit of the level below.
+
+At every other coordinate the level is kept. Every coordinate of a span
+reads at the level that the decision at its start leaves, and a coordinate
+outside the sphere carries the level too, although it reads nothing. A new
+level therefore takes effect exactly at coordinate 8k, the first of span k,
+however many cycles without a coordinate the input leaves.
+
+The limit of 0.5 texel per pixel is the one that holds every line of the
+sustained workload at 0.92 pixel per clock with margin in the cycle-level
+throughput model (*Texel cache throughput and victim protection*, section
+11.8). A limit of 1.0 leaves line 180 at 0.909.
+
+The step is measured two coordinates ahead of the span so that the
+address stage can form the level over two cycles. The difference of the
+two coordinates is registered as coordinate n - 2 enters the address
+output register. Coordinate n - 1 enters at least one edge later, and as
+it enters, the wrap correction and the six threshold compares of the rules
+above (steps above 51, 64, 102, 128, 204 and 256) set the level that
+coordinate n reads. The difference register loads only at coordinate
+n - 2, so the thresholds are always those of the span that follows. The
+level coordinates of all four levels are formed beside the clamp of vb,
+and the level only selects one of them into the output register, so the
+level adds no cycle.
+
+Level coordinates. A texel of level L stands for the source texels 2^L u
+to 2^L u + 2^L - 1, so its value belongs at their centre, (2^L - 1) / 2
+source texels beyond column 2^L u. The bias b_L = 8 * (2^L - 1) sixteenths
+of a source texel (0, 8, 24 and 56) is taken off before the shift, so that
+an edge of the source stays in place at every level:
+
+* uL = (ub - b_L)[14:0] >> L, where 16W is added to ub - b_L if it is
+  negative, u0 = uL[14:4] and fu = uL[3:0].
+* vL = min(max(vb - b_L, 0) >> L, 16 * (H_L - 1)), v0 = vL[14:4] and
+  fv = vL[3:0].
+
+Because W_L * 2^L >= W, uL stays below 16 * W_L whenever ub stays below
+16 * W. Only bits 14:0 of the biased column are shifted, so u0 stays below
+2^(11 - L) under any mapping, which the tag codes of section 4.1 need. At
+level 0 the bias is 0 and uL and vL equal ub and vb.
+
+The quad is the level-L texels (u0, v0), (u1, v0), (u0, v1) and (u1, v1),
+where u1 = 0 if u0 + 1 = W_L and else (u0 + 1) wrap (11 - L), and v1 = 0 if
+v0 + 1 = H_L and else v0 + 1. Longitude wraps, so the last column pairs
+with column 0. The clamp on vL gives the last row a vertical fraction of
+zero, so its pairing with row 0 never reaches the output. Because W_L and
+H_L are multiples of four, the two columns and the two rows of every quad
+differ in their block coordinate's low bit (section 4), even across the
+wrap.
+
+The level is measured along the raster line only. A pixel whose step is
+large only from one line to the next reads a finer level than its step
+would choose.
 
 3.7 Bilinear filter
 -------------------
@@ -307,10 +379,13 @@ leave the cache in the order in which they entered it.
 4.1 Organization
 ----------------
 
-A texel at (u, v) is held in bank {v[0], u[0]}, so the four texels of any quad
-fall in the four banks. A cache line is an aligned 2x2 block at block
-coordinates bu = u >> 1 and bv = v >> 1, with one texel in each bank at the
-same set and way. The cache has 256 sets and 2 ways. Each bank has one tag
+A texel at (u, v) of any level is held in bank {v[0], u[0]}, so the four
+texels of any quad fall in the four banks. A cache line is an aligned 2x2
+block of one level L at block coordinates bu = u >> 1 and bv = v >> 1 of
+that level, with one texel in each bank at the same set and way. A line is
+named by its level and its block, so a block of one level and the block
+with the same coordinates at another level are different lines. The cache
+has 256 sets and 2 ways. Each bank has one tag
 macro, which holds both ways of a set in one word, and one data macro per way.
 Two further macros hold the in-flight store. Table 4.1 lists the fourteen
 macros.
@@ -328,20 +403,32 @@ Every macro output is captured by a register at the macro pins, with no logic
 in between. The four tag copies always hold the same words, because every tag
 write goes to all four at one address.
 
-The set and tag of a block are formed as follows (set function x3u5).
+The set of a block is formed from its level coordinates (set function
+x3u5), and its tag is a 12-bit code of the level and the block.
 
 * set = {bv[2:1] ^ bu[6:5], bv[0], bu[4:1] ^ bv[6:3], bu[0]}
-* tag = {bv[9:3], bu[9:5]}
+* tag = {bv[9:3], bu[9:5]} at level 0, {11b, bv[8:3], bu[8:5]} at level 1,
+  {1111b, bv[7:3], bu[7:5]} at level 2 and {111111b, bv[6:3], bu[6:5]} at
+  level 3.
 
-The block is recovered with bv[2:1] = set[7:6] ^ bu[6:5], bv[0] = set[5],
-bu[4:1] = set[4:1] ^ bv[6:3] and bu[0] = set[0], where bu[6:5] and bv[6:3]
-are read from the tag. The set keeps bu[0] and bv[0] unhashed, so the up to
-four lines of one quad always fall in different sets, even across the wrap of
-section 3.6. Any run of 128 blocks along u or along v lands in distinct sets.
-The functions set_of, tag_of and block_of in the cache package are the only
-place where the set function is defined. Because bv stays below 768, a tag
-with bv[9:8] = 3 (tag[11:10] = 3) never occurs, and the code 0xC00 marks an
-invalid way.
+A block of level L has bu below 2^(10 - L) (section 3.6) and bv below
+3 * 2^(8 - L), because H_L is at most 1536 / 2^L. Level 0 therefore never
+has tag[11:10] = 3, level 1 never has tag[9:8] = 3 and level 2 never has
+tag[7:6] = 3, so every level above 0 takes codes that the level below it
+leaves free, and the level is the first of those three fields that is not
+3. Level 3 never has tag[5:4] = 3, which leaves 0xFFF to mark an invalid
+way, and a way is valid while tag[11:4] differs from 0xFF. The four levels
+use 3072, 768, 192 and 48 codes.
+
+The block is recovered by reading bv[9:3] and bu[9:5] from the tag at its
+level, with the bits above the level's range 0, and then bv[2:1] =
+set[7:6] ^ bu[6:5], bv[0] = set[5], bu[4:1] = set[4:1] ^ bv[6:3] and
+bu[0] = set[0]. The set keeps bu[0] and bv[0] unhashed, so the up to four
+lines of one quad always fall in different sets, even across the wrap of
+section 3.6. Any run of 128 blocks along u or along v lands in distinct
+sets. The functions set_of, tag_of, level_of and block_of in the cache
+package are the only place where the set function and the codes are
+defined.
 
 Table 4.2 gives the layout of a tag word. Way 0 occupies bits 15:0 and way 1
 bits 31:16, and a way is written alone through the bit mask.
@@ -349,7 +436,7 @@ bits 31:16, and a way is written alone through the bit mask.
 ==========  ======  =======================================================
 Bits        Field   Meaning
 ==========  ======  =======================================================
-11:0        tag     block tag, 0xC00 when the way is invalid
+11:0        tag     tag code of level and block, 0xFFF when invalid
 12          stamp   toggled at each allocation of the way
 15:13       epoch   epoch of the last pixel that allocated or refreshed it
 ==========  ======  =======================================================
@@ -363,24 +450,24 @@ stamp bits are indexed by bank.
 ==========  ===========  ==================================================
 Bits        Field        Meaning
 ==========  ===========  ==================================================
-10:0        u0           quad origin, column
-21:11       v0           quad origin, row
+10:0        u0           quad origin, column, at the pixel's level
+21:11       v0           quad origin, row, at the pixel's level
 25:22       fu           horizontal fraction
 29:26       fv           vertical fraction
 30          inside       pixel lies on the sphere and needs texels
-31                       0
+31          level[0]     level of the quad, low bit
 35:32       way          way of the line of each bank
 39:36       stamp        stamp expected in the data word of each bank
 47:40       intensity    shading intensity
 57:48       key          key
 62:58       flags        {field, eol, sol, eof, sof}
-63                       0
+63          level[1]     level of the quad, high bit
 ==========  ===========  ==================================================
 
 4.2 Pipeline
 ------------
 
-The probe has five cycles, the store one and the texel read three. Table
+The probe has six cycles, the store one and the texel read three. Table
 4.4 gives the work of each cycle for a pixel whose texels all hit and whose
 record finds the in-flight store empty, counted from the cycle in which the
 pixel is in the address-generation output register.
@@ -388,22 +475,23 @@ pixel is in the address-generation output register.
 =====  ===============  ======================================================
 Cycle  Unit             Work
 =====  ===============  ======================================================
-0      tag probe        sets of the quad formed, tag read set up at the edge
-1      tag probe        issue stage, tag read made at the edge
-2      tag probe        tag macro access, words registered at the pins
-3      tag probe        lookup: forwarding and tag match of each way
-4      tag probe        compare: allocation and stall, record written
-5      in-flight store  sets recomputed, record enters the record buffer
-6      texel read       data read made at the edge
-7      texel read       data macro access, words registered at the pins
-8      texel read       stamp check and hit decision
-9                       out_valid high with the quad
+0      tag probe        sets and tag codes of the quad formed
+1      tag probe        quad stage, tag read set up at the edge
+2      tag probe        issue stage, tag read made at the edge
+3      tag probe        tag macro access, words registered at the pins
+4      tag probe        lookup: forwarding and tag match of each way
+5      tag probe        compare: allocation and stall, record written
+6      in-flight store  sets recomputed, record enters the record buffer
+7      texel read       data read made at the edge
+8      texel read       data macro access, words registered at the pins
+9      texel read       stamp check and hit decision
+10                      out_valid high with the quad
 =====  ===============  ======================================================
 
-The all-hit latency is therefore 9 cycles, and one pixel per clock is
+The all-hit latency is therefore 10 cycles, and one pixel per clock is
 accepted and delivered while every texel hits and out_ready stays high. A
 record that follows others still in the store is read from its macros,
-which takes three cycles in place of cycle 5. A pixel whose read would meet
+which takes three cycles in place of cycle 6. A pixel whose read would meet
 a tag write at the macro waits one cycle in the issue stage (section 4.4).
 
 A tag write leaves its queue into the port B stage of the probe, moves into
@@ -415,16 +503,18 @@ after that, two edges after the pop.
 
 The probe handles one pixel per clock in these steps.
 
-1. Read. The four sets of the quad are formed from u0, v0, u1 and v1 (section
-   3.6) as the pixel moves from the address-generation output register into
-   the issue stage of the probe, and each bank reads its own set on port A
-   of its tag copy at the edge that takes the pixel from the issue stage. A
+1. Read. The four sets and tag codes of the quad are formed from u0, v0,
+   u1, v1 and the level (section 3.6) as the pixel moves from the
+   address-generation output register into the quad stage of the probe.
+   They are registered there, set up the tag read as the pixel moves on
+   into the issue stage, and each bank reads its own set on port A of its
+   tag copy at the edge that takes the pixel from the issue stage. A
    bank whose set equals the set it read last does not read (section 4.4).
    A bank whose set is that of the tag write in the port B stage does not
    read either, and the pixel then waits one cycle in the issue stage.
    A pixel with inside = 0 occupies the same slot but reads nothing. The
-   wrap of u1 and v1 is tested against registered copies of width - 1 and
-   height - 1.
+   wrap of u1 and v1 is tested against registered copies of W_L - 1 and
+   H_L - 1 of each level.
 2. Arrival. One edge later the pixel enters the three-entry front queue. The
    head of the queue is the lookup stage. An entry keeps the tag words of its
    pixel and takes every tag write issued while it waits.
@@ -445,7 +535,8 @@ The probe handles one pixel per clock in these steps.
 6. Refresh. A hit whose stored epoch differs from the current epoch writes the
    way again with the current epoch and the same tag and stamp.
 7. Request. Every allocation queues a fill request tagged {stamp, way, set}.
-   The request names the block {bv, bu} = block_of(set, tag).
+   The request names the level level_of(tag) and the block {bv, bu} =
+   block_of(set, tag) of that level.
 8. Store. The pixel's record, with the way and the stamp of each bank, is
    written into the in-flight store at the edge at which the pixel leaves the
    compare.
@@ -457,8 +548,8 @@ to four entries per clock. Both are circular. New entries are written into
 free slots while the compare decides, and only the count and the valid bits
 wait for the pixel to pass. Tag writes leave their queue one per clock into
 the port B stage and reach port B of all four tag copies two edges later.
-Fill requests leave through the port register
-(fill_req_valid, fill_req_addr, fill_req_tag), and a request taken by the
+Fill requests leave through the port register (fill_req_valid,
+fill_req_addr, fill_req_level, fill_req_tag), and a request taken by the
 controller moves only the head index of its queue.
 
 4.4 Forwarding and read elision
@@ -604,8 +695,9 @@ after its commit. That edge also makes the record's last write, for which
 the macros give no defined data, so such a read takes the record from the
 write registers, and two registers carry it beside the store's output
 registers. A record leaves the store when it enters the three-entry record
-buffer, where the sets are recomputed from the quad origin with the wrap of
-section 3.6. Records are read ahead of that point. A record that arrives at
+buffer, where the sets are recomputed from the quad origin and the level,
+with the wrap of section 3.6 at the level's size. Records are read ahead of
+that point. A record that arrives at
 a full buffer is dropped and read again, which happens only while the head
 replays. Buffer entries are freed when their pixel reaches the hit decision,
 so the pixels discarded by a replay are read again from the buffer.
@@ -692,7 +784,8 @@ tag write popped after a read, before its compare           applied to the held 
 tag write issued or in the pin registers after a read       applied to the words at the pins
 tag write queued at the lookup                              applied by forwarding, newest last
 tag write of the pixel ahead, at the edge of the lookup     applied to the second lookup copy
-two pixels missing on one block                             second one hits the allocation, one fill
+two pixels missing on one block of one level                second one hits the allocation, one fill
+one block at two levels                                     two lines, each with its own fill
 two blocks of one set while both ways are protected         compare stalls until a way is free
 vector marks of the pixel ahead, at the edge of the lookup  applied to the second lookup copy
 vector marks and clear registered, not yet written          applied by the lookup
@@ -761,6 +854,16 @@ which the model leaves open or does not model.
 * Vector marks reach the flip-flops one edge after the pass, with the
   outstanding marks applied by the lookup, so every compare sees the same
   bits as in the model.
+* The level sizes are rounded up to multiples of four texels (section
+  3.6), where the model takes W >> L and H >> L. The two agree whenever W
+  and H are multiples of 32, as in the model's workloads.
+* The longitude step du is corrected by 16W once, where the model reduces
+  it modulo 16W. The two agree for ub < 16W.
+* The level coordinates carry the bias b_L (section 3.6), which the model
+  leaves out. It moves a quad by less than one texel of its level and
+  leaves the level of every pixel as it is.
+* A core reset returns the level to 0 and restarts the coordinate count
+  as a coordinate with sol does. The model starts the level at sol only.
 
 5 Memories
 ==========
@@ -776,6 +879,9 @@ u_cache.u_probe.u_tag<b>                      4      tag read of the probe      
 u_cache.u_texel_read.u_data<b>_<w>            8      fill write, reset sweep      texel read
 u_cache.u_store.u_store_lo, u_store_hi        2      record write                 record read
 ============================================  =====  ===========================  ===========================
+
+The tag macros hold the level of each way inside its tag code (table 4.2),
+and the store macros hold the level of a record in bit 31 of each word.
 
 Every macro is instantiated through the wrapper dve_sram_2p_256x32. The
 wrapper ties A_DLY and B_DLY to 1 and every BIST input (clock, enable,
@@ -975,8 +1081,8 @@ registers have no reset. Those of the geometry stages are clocked during
 the reset, and no valid pixel reads them. The cache forgets its outstanding fills, clears its pixel
 sequence number (so the first epoch after the reset is 0) and runs the
 reset sweep, which writes whole tag words (invalid code, stamp 0, epoch 0)
-and stamp 0 into every data word in 256 cycles. The first coordinate can be
-accepted once the sweep has ended. With no commit pending, rin_ready rises
+and stamp 0 into every data word in 256 cycles. The level returns to 0. The
+first coordinate can be accepted once the sweep has ended. With no commit pending, rin_ready rises
 at the 260th clk edge after rst_n rises, and with a commit pending at the
 261st (both measured by the testbench). The fabric domain runs on.
 
@@ -1270,6 +1376,28 @@ No.   Change                                  Reason                            
                                                                                       gives 89,611 cells and 10,222 flops,
                                                                                       against 89,272 and 10,159 before. No
                                                                                       placement trial has been run on it.
+5     Each pixel reads one of four levels of  The testbench's workload run reaches    The all-hit latency stays at 43
+      its source, chosen from its texel step  0.593 pixel per clock on line 810       cycles, that of the probe's quad stage
+      along the line with hysteresis at a     against 0.92 (bench_line_throughput,    (bench run hit_latency). With a frame
+      limit of 0.5 texel per pixel, and a     after change 4). In the cycle-level     store that serves the levels as the
+      cache line is named by its level and    throughput model, levels alone at a     interface description gives, every
+      block through a 12-bit tag code. The    limit of 0.5 lift the worst line of     bench run passes, and the workload
+      step of a span is measured two          the workload case to 0.942, and to      run's lines reach 0.925, 0.986, 0.987,
+      coordinates ahead of it, and the level  0.934 at the worst of 20 fill latency   0.938 and 0.994 pixel per clock (lines
+      coordinates of all four levels are      seeds, where levels with flip-flop      40 to 810), and 0.923 on line 40 at
+      formed beside the row clamp, so the     epochs put the L above the floorplan    the worst of 20 seeds. In a
+      level adds no cycle. The epochs and     check's band (*Texel cache throughput   slow-corner STA of the flow's
+      their refresh writes stay in the tag    and victim protection*, sections 11.8   synthesis without wires, no logic
+      word (sections 2, 3.6, 4 and 5).        and 11.9).                              path into the address stage's
+                                                                                      registers exceeds 5.43 ns (4.30 ns
+                                                                                      before). The synthesis gives 93,323
+                                                                                      cells and 10,725 flops against 90,863
+                                                                                      and 10,357 with the quad stage, and
+                                                                                      1.252 mm2 of logic against 1.214 mm2.
+                                                                                      Scaled by design area as placement
+                                                                                      trial F3, the L would stand at about
+                                                                                      56.9%. No placement trial has been
+                                                                                      run on it.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
@@ -1526,7 +1654,10 @@ probe, the tag write queue with forwarding, the epoch window, the
 registered probe hold with its skid entry, the in-flight store, the record
 buffer and the texel read with replay, cycle by cycle, with the
 end-of-frame and reset sweeps. Both pass with the design as specified
-(*Texel cache protocol, Murphi model runs*, section 1).
+(*Texel cache protocol, Murphi model runs*, section 1). The models name a
+line by its set and tag alone. The level of a line is part of its tag code
+(section 4.1), so the probe's tables and rules are the same at every level
+and the models stand for lines of any level unchanged.
 
 Table 10.1 gives the properties that are checked.
 
