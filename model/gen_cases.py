@@ -552,6 +552,27 @@ def case_levels():
     left = segment(560, 960 - 378, 300)
     case.frame([segment(540, 960 - 378, 756), left[:150] + gap + left[150:]])
 
+    # A longitude mapping beyond the source (u_offset above 16W) leaves ub
+    # at 2^15 or more after its one subtraction, where a level's column
+    # keeps only bits 14:0 of the biased source column. With w4 = 63 the
+    # source is not twice as wide as level 1, so a level-1 quad at the last
+    # column reads other texels when it pairs with a column beyond the level
+    # than with column 0.
+    config = model.make_config(radius=466, centre=(960, 540), rotation_matrix=GLOBE,
+                               width=252, height=256, u_scale=0x8000, u_offset=40882,
+                               light=(0.25, -0.3, 0.92), ambient=40)
+    case.configure(config)
+    case.commit()
+    start = len(case.traces)
+    case.frame([segment(y, 960 - 466 - 16, 2 * 466 + 32) for y in (520, 540, 560, 580)])
+    width = model.level_sizes(config)[1][0]
+    edges = sum(1 for result in case.traces[start:]
+                if result["inside"] and result["level"] == 1 and result["u0"] == width - 1
+                and result["ub"] - model.level_bias(1) >= 1 << 15)
+    if edges == 0:
+        raise SystemExit("levels: no level-1 pixel at the last column with a source column at 2^15 or more")
+    case.wide_edges = edges
+
     level_alias(case)
     return case
 
