@@ -58,19 +58,21 @@ The fill request pins face the channel of the lower tag pair, where the
 probe and its request registers sit. fill_req_level comes last, above
 fill_req_tag[9], so that the 32 request pins placed before it keep their
 positions, and its two pins extend the request group by 6.72 um upward.
-The layouts recorded so far were built without it. The fill response pins are centred on
-the horizontal edge of the notch. Their pitch alternates between 3.84 and
-4.32 um because each pin is snapped to a Metal4 track.
+The layouts recorded so far were built without it. The fill response pins
+are centred on the horizontal edge of the notch. Their pitch alternates
+between 3.84 and 4.32 um because each pin is snapped to a Metal4 track.
 
 The pin order file for the frame-store controller (fill_pin_order.txt of
-the hand-off, committed in doc/) lists the 34 request and 140 response pins
-in their order along each notch edge, each with its direction, layer,
+the hand-off, committed in doc/) lists the request and response pins in
+their order along each notch edge, each with its direction, layer,
 centre in die coordinates and offset from the notch corner, and the clk
 and rst_n pins that the fill channel shares. It is generated from the final
 database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
-layout (make pin-order-check).
+layout (make pin-order-check). The committed file comes from a layout
+without fill_req_level and lists 32 request pins, and a layout with the
+port gives 34.
 
 3 Supply taps
 =============
@@ -210,11 +212,12 @@ not timed.
 
 Both directions are valid/ready on clk (interface description, section 1).
 A request names one aligned 2x2 texel block of one level (fill_req_level)
-and carries a 10-bit tag {stamp, way, set}, and the response returns that tag unchanged with the
-block's four texels. The frame store may return responses in any order,
-must return each request's tag exactly once, and must never return a tag
-for which no request is outstanding. At most one fill is outstanding for a
-way, and the request queue of the block holds eight requests.
+and carries a 10-bit tag {stamp, way, set}, and the response returns that
+tag unchanged with the block's four texels. The frame store may return
+responses in any order, must return each request's tag exactly once, and
+must never return a tag for which no request is outstanding. At most one
+fill is outstanding for a way, and the request queue of the block holds
+eight requests.
 
 The block places no bound on the latency of a response. Its throughput was modelled and tested with
 the frame store taking one request per cycle and returning each response 32
