@@ -33,7 +33,7 @@ set_output_delay {*}$core -min 0.0 $raster_out
 # -----------------------------------------------------------------------------
 
 set fill_in  [get_ports {fill_req_ready fill_rsp_valid fill_rsp_data[*] fill_rsp_tag[*]}]
-set fill_out [get_ports {fill_req_valid fill_req_addr[*] fill_req_tag[*] fill_rsp_ready}]
+set fill_out [get_ports {fill_req_valid fill_req_addr[*] fill_req_tag[*] fill_req_level[*] fill_rsp_ready}]
 set_input_delay  {*}$core -max 2.5 $fill_in
 set_input_delay  {*}$core -min 0.0 $fill_in
 set_output_delay {*}$core -max 2.5 $fill_out
