@@ -8,6 +8,7 @@
     "rtl/dve_sync2.sv",
     "rtl/dve_reset_sync.sv",
     "rtl/dve_prefix_adder.sv",
+    "rtl/dve_add3.sv",
     "rtl/dve_multiplier.sv",
     "rtl/dve_delay.sv",
     "rtl/dve_raster_input.sv",

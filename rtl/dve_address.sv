@@ -39,11 +39,13 @@ module dve_address (
   logic [31:0] product_u;
 
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_product_u (
-    .clk     (clk),
-    .a       (in_lon),
-    .b       (u_scale),
-    .addend  ('0),
-    .product (product_u)
+    .clk             (clk),
+    .a               (in_lon),
+    .b               (u_scale),
+    .addend          ('0),
+    .product         (product_u),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   // ---------------------------------------------------------------------------
@@ -80,6 +82,8 @@ module dve_address (
   logic        above_pole;
   logic [15:0] latitude_up;
   logic [32:0] product_v;
+  logic [32:0] redundant_sum_v;
+  logic [32:0] redundant_carry_v;
 
   // Adding 0x4000 moves the south pole to zero. The CORDIC can end a few LSBs
   // beyond either pole, and the clamp keeps such a pixel at its own pole.
@@ -106,11 +110,13 @@ module dve_address (
     .B_SIGNED        (1'b0),
     .REGISTER_OUTPUT (1'b0)
   ) u_product_v (
-    .clk     (clk),
-    .a       ({1'b0, latitude_up}),
-    .b       (v_scale),
-    .addend  ({2'b00, v_offset, 15'd0}),
-    .product (product_v)
+    .clk             (clk),
+    .a               ({1'b0, latitude_up}),
+    .b               (v_scale),
+    .addend          ({2'b00, v_offset, 15'd0}),
+    .product         (product_v),
+    .redundant_sum   (redundant_sum_v),
+    .redundant_carry (redundant_carry_v)
   );
 
   // ---------------------------------------------------------------------------
@@ -118,14 +124,48 @@ module dve_address (
   // ---------------------------------------------------------------------------
 
   logic [17:0] v_sum;
+  logic [17:0] v_high_sum;
+  logic [17:0] v_high_carry;
+  logic        v_low_carry;
   logic        v_over;
   logic [16:0] source_u;
   logic [14:0] source_v;
 
   assign v_sum    = product_v[32:15];
-  assign v_over   = v_sum > {3'b000, v_limit[0]};
   assign source_u = u_aligned;
   assign source_v = v_over ? v_limit[0] : v_sum[14:0];
+
+  // Every sum and compare on v_sum is formed from the product's carry-save
+  // form beside the final adder, not after it. v_sum is below 2^17, so bit
+  // 17 of an 18-bit difference with a 15-bit value is its sign.
+  assign v_high_sum   = redundant_sum_v[32:15];
+  assign v_high_carry = redundant_carry_v[32:15];
+
+  // Carry out of the low 15 bits
+  dve_add3 #(.WIDTH(16), .SIGN_ONLY(1'b1)) u_v_low (
+    .a         ({1'b0, redundant_sum_v[14:0]}),
+    .b         ({1'b0, redundant_carry_v[14:0]}),
+    .c         ('0),
+    .carry_low (1'b0),
+    .carry_in  (1'b0),
+    .sum       (),
+    .negative  (v_low_carry)
+  );
+
+  // v_sum > v_limit[0]
+  logic v_within;
+
+  dve_add3 #(.WIDTH(18), .SIGN_ONLY(1'b1)) u_v_over (
+    .a         (v_high_sum),
+    .b         (v_high_carry),
+    .c         (~{3'b000, v_limit[0]}),
+    .carry_low (1'b0),
+    .carry_in  (v_low_carry),
+    .sum       (),
+    .negative  (v_within)
+  );
+
+  assign v_over = !v_within;
 
   // ---------------------------------------------------------------------------
   // Level of the span
@@ -177,10 +217,14 @@ module dve_address (
     end
   end
 
-  // Difference of the two samples. dv is registered as both of its values,
-  // before and after the clamp of the source row, and the clamp compare
-  // selects between them at the decision, so that the compare does not
-  // follow the final add of the v product in one cycle.
+  // Difference of the two samples, with the wrap correction of du applied
+  // as it is registered. The differences, the corrections and the wrap
+  // compares are each formed from the samples and the coordinate at once,
+  // so that no compare follows an add in the same cycle. dv is registered
+  // as both of its values, before and after the clamp of the source row,
+  // and the clamp compare selects between them at the decision. The
+  // difference before the clamp is taken on all of v_sum, and differs from
+  // the row difference only when the clamped one is selected.
   logic               known;
   logic signed [18:0] du;
   logic signed [15:0] dv;
@@ -196,10 +240,95 @@ module dve_address (
     end
   end
 
+  logic [18:0] column_now;
+  logic [18:0] column_then;
+  logic [18:0] span;
+  logic [18:0] half_span;
+  logic [18:0] du_direct;
+  logic [18:0] du_down;
+  logic [18:0] du_up;
+  logic        below_half;
+  logic        below_minus_half;
+  logic [15:0] dv_next;
+
+  assign column_now  = {2'b00, source_u};
+  assign column_then = ~{2'b00, sample_u};
+  assign span        = {2'b00, u_span};
+  assign half_span   = {3'b000, u_span[16:1]};
+
+  // du, du - 16W and du + 16W
+  dve_add3 #(.WIDTH(19)) u_du_direct (
+    .a         (column_now),
+    .b         (column_then),
+    .c         ('0),
+    .carry_low (1'b0),
+    .carry_in  (1'b1),
+    .sum       (du_direct),
+    .negative  ()
+  );
+
+  dve_add3 #(.WIDTH(19)) u_du_down (
+    .a         (column_now),
+    .b         (column_then),
+    .c         (~span),
+    .carry_low (1'b1),
+    .carry_in  (1'b1),
+    .sum       (du_down),
+    .negative  ()
+  );
+
+  dve_add3 #(.WIDTH(19)) u_du_up (
+    .a         (column_now),
+    .b         (column_then),
+    .c         (span),
+    .carry_low (1'b0),
+    .carry_in  (1'b1),
+    .sum       (du_up),
+    .negative  ()
+  );
+
+  // du < 8W and du < -8W
+  dve_add3 #(.WIDTH(19), .SIGN_ONLY(1'b1)) u_wrap_down (
+    .a         (column_now),
+    .b         (column_then),
+    .c         (~half_span),
+    .carry_low (1'b1),
+    .carry_in  (1'b1),
+    .sum       (),
+    .negative  (below_half)
+  );
+
+  dve_add3 #(.WIDTH(19), .SIGN_ONLY(1'b1)) u_wrap_up (
+    .a         (column_now),
+    .b         (column_then),
+    .c         (half_span),
+    .carry_low (1'b0),
+    .carry_in  (1'b1),
+    .sum       (),
+    .negative  (below_minus_half)
+  );
+
+  // v_sum - sample_v
+  dve_add3 #(.WIDTH(16)) u_dv (
+    .a         (v_high_sum[15:0]),
+    .b         (v_high_carry[15:0]),
+    .c         (~{1'b0, sample_v}),
+    .carry_low (1'b1),
+    .carry_in  (v_low_carry),
+    .sum       (dv_next),
+    .negative  ()
+  );
+
   always_ff @(posedge clk) begin
     if (source_valid && sample_point) begin
-      du <= $signed({2'b00, source_u}) - $signed({2'b00, sample_u});
-      dv_source  <= $signed({1'b0, v_sum[14:0]}) - $signed({1'b0, sample_v});
+      if (!below_half) begin
+        du <= du_down;
+      end else if (below_minus_half) begin
+        du <= du_up;
+      end else begin
+        du <= du_direct;
+      end
+      dv_source  <= dv_next;
       dv_clamped <= $signed({1'b0, v_limit[0]}) - $signed({1'b0, sample_v});
       dv_over    <= v_over;
     end
@@ -210,33 +339,15 @@ module dve_address (
   // max(|du|, |dv|) against each threshold, in sixteenths of a texel over
   // eight pixels. A level rises above 0.5 texel per pixel of its own (64,
   // 128, 256) and is kept while 5 step >= 2^(7 + level), which is a step
-  // above 51, 102 or 204. The thresholds are taken on du and on both wrap
-  // corrections at once, and the wrap compare only selects among them.
+  // above 51, 102 or 204.
   localparam int THRESHOLDS = 6;
   localparam logic [THRESHOLDS-1:0][9:0] THRESHOLD = '{10'd256, 10'd204, 10'd128, 10'd102, 10'd64, 10'd51};
 
-  logic signed [18:0]    half_span;
-  logic                  wrap_down;
-  logic                  wrap_up;
-  logic [2:0][18:0]      du_choice;
   logic [THRESHOLDS-1:0] over;
 
-  assign half_span    = $signed({3'b000, u_span[16:1]});
-  assign wrap_down    = du >= half_span;
-  assign wrap_up      = du < -half_span;
-  assign du_choice[0] = du;
-  assign du_choice[1] = du - $signed({2'b00, u_span});
-  assign du_choice[2] = du + $signed({2'b00, u_span});
-
   always_comb begin
-    logic [2:0] over_u;
-
     for (int t = 0; t < THRESHOLDS; t++) begin
-      for (int c = 0; c < 3; c++) begin
-        over_u[c] = $signed(du_choice[c]) > $signed({9'd0, THRESHOLD[t]})
-                 || $signed(du_choice[c]) < -$signed({9'd0, THRESHOLD[t]});
-      end
-      over[t] = (wrap_down ? over_u[1] : wrap_up ? over_u[2] : over_u[0])
+      over[t] = du > $signed({9'd0, THRESHOLD[t]}) || du < -$signed({9'd0, THRESHOLD[t]})
              || dv > $signed({6'd0, THRESHOLD[t]}) || dv < -$signed({6'd0, THRESHOLD[t]});
     end
   end
@@ -275,25 +386,54 @@ module dve_address (
   // with v_bound[L] beside the bias subtraction rather than after it. The
   // column keeps bits 14:0 of the biased source column, so that a level-L
   // block column stays below 2^(10 - L) under any longitude mapping.
+  logic [3:0]       below_bound;
+  logic [3:0]       below_bias;
+  logic [3:0][17:0] biased_v;
+
+  for (genvar l = 0; l < 4; l++) begin : g_level_row
+    dve_add3 #(.WIDTH(18), .SIGN_ONLY(1'b1)) u_bound (
+      .a         (v_high_sum),
+      .b         (v_high_carry),
+      .c         (~{3'b000, v_bound[l]}),
+      .carry_low (1'b1),
+      .carry_in  (v_low_carry),
+      .sum       (),
+      .negative  (below_bound[l])
+    );
+
+    if (l == 0) begin : g_source
+      assign biased_v[l]   = v_sum;
+      assign below_bias[l] = 1'b0;
+    end else begin : g_biased
+      dve_add3 #(.WIDTH(18)) u_bias (
+        .a         (v_high_sum),
+        .b         (v_high_carry),
+        .c         (-18'(8 * ((1 << l) - 1))),
+        .carry_low (1'b0),
+        .carry_in  (v_low_carry),
+        .sum       (biased_v[l]),
+        .negative  (below_bias[l])
+      );
+    end
+  end
+
   logic [3:0][16:0] level_u;
   logic [3:0][14:0] level_v;
 
   always_comb begin
     logic [17:0] biased_u;
     logic [16:0] wrapped_u;
-    logic [17:0] biased_v;
 
     for (int l = 0; l < 4; l++) begin
       biased_u   = {1'b0, source_u} - 18'(8 * ((1 << l) - 1));
       wrapped_u  = biased_u[17] ? 17'(biased_u + {1'b0, u_span}) : biased_u[16:0];
       level_u[l] = {2'b00, wrapped_u[14:0]} >> l;
-      biased_v   = v_sum - 18'(8 * ((1 << l) - 1));
-      if (v_sum >= {3'b000, v_bound[l]}) begin
+      if (!below_bound[l]) begin
         level_v[l] = v_limit[l];
-      end else if (v_sum < 18'(8 * ((1 << l) - 1))) begin
+      end else if (below_bias[l]) begin
         level_v[l] = 15'd0;
       end else begin
-        level_v[l] = 15'(biased_v >> l);
+        level_v[l] = 15'(biased_v[l] >> l);
       end
     end
   end

@@ -39,27 +39,33 @@ module dve_intensity (
   logic [31:0] product_z;
 
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_product_x (
-    .clk     (clk),
-    .a       (lx),
-    .b       (px),
-    .addend  ('0),
-    .product (product_x)
+    .clk             (clk),
+    .a               (lx),
+    .b               (px),
+    .addend          ('0),
+    .product         (product_x),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_product_y (
-    .clk     (clk),
-    .a       (ly),
-    .b       (py),
-    .addend  ('0),
-    .product (product_y)
+    .clk             (clk),
+    .a               (ly),
+    .b               (py),
+    .addend          ('0),
+    .product         (product_y),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_product_z (
-    .clk     (clk),
-    .a       (lz),
-    .b       (pz14),
-    .addend  ('0),
-    .product (product_z)
+    .clk             (clk),
+    .a               (lz),
+    .b               (pz14),
+    .addend          ('0),
+    .product         (product_z),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   // ---------------------------------------------------------------------------

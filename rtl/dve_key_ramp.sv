@@ -13,11 +13,13 @@ module dve_key_ramp (
 
   // disc is zero outside the sphere, so the key is zero there too
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_product (
-    .clk     (clk),
-    .a       (in_disc[23:8]),
-    .b       (key_gain),
-    .addend  ('0),
-    .product (product)
+    .clk             (clk),
+    .a               (in_disc[23:8]),
+    .b               (key_gain),
+    .addend          ('0),
+    .product         (product),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   always_ff @(posedge clk) begin

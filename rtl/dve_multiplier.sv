@@ -13,7 +13,9 @@ module dve_multiplier #(
   input  logic [A_WIDTH-1:0]         a,
   input  logic [B_WIDTH-1:0]         b,
   input  logic [A_WIDTH+B_WIDTH-1:0] addend,
-  output logic [A_WIDTH+B_WIDTH-1:0] product
+  output logic [A_WIDTH+B_WIDTH-1:0] product,
+  output logic [A_WIDTH+B_WIDTH-1:0] redundant_sum,
+  output logic [A_WIDTH+B_WIDTH-1:0] redundant_carry
 );
 
   localparam int WIDTH  = A_WIDTH + B_WIDTH;
@@ -168,6 +170,10 @@ module dve_multiplier #(
                       | (partial_carry & correction)) << 1;
   assign second_sum   = first_sum ^ first_carry ^ addend;
   assign second_carry = ((first_sum & first_carry) | (first_sum & addend) | (first_carry & addend)) << 1;
+
+  // The product in carry-save form, for compares that run beside the adder
+  assign redundant_sum   = second_sum;
+  assign redundant_carry = second_carry;
 
   dve_prefix_adder #(.WIDTH(WIDTH)) u_sum (
     .a        (second_sum),

@@ -53,11 +53,13 @@ module dve_rotation (
   for (genvar row = 0; row < 3; row++) begin : g_row
     for (genvar column = 0; column < 3; column++) begin : g_column
       dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_product (
-        .clk     (clk),
-        .a       (point[column]),
-        .b       (matrix[row][column]),
-        .addend  ('0),
-        .product (product[row][column])
+        .clk             (clk),
+        .a               (point[column]),
+        .b               (matrix[row][column]),
+        .addend          ('0),
+        .product         (product[row][column]),
+        .redundant_sum   (),
+        .redundant_carry ()
       );
     end
   end

@@ -36,19 +36,23 @@ module dve_setup (
   logic signed [28:0] product_y;
 
   dve_multiplier #(.A_WIDTH(13), .B_WIDTH(16), .B_SIGNED(1'b0), .REGISTER_OUTPUT(1'b0)) u_product_x (
-    .clk     (clk),
-    .a       (dx),
-    .b       (inv_radius),
-    .addend  ('0),
-    .product (product_x)
+    .clk             (clk),
+    .a               (dx),
+    .b               (inv_radius),
+    .addend          ('0),
+    .product         (product_x),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   dve_multiplier #(.A_WIDTH(13), .B_WIDTH(16), .B_SIGNED(1'b0), .REGISTER_OUTPUT(1'b0)) u_product_y (
-    .clk     (clk),
-    .a       (dy),
-    .b       (inv_radius),
-    .addend  ('0),
-    .product (product_y)
+    .clk             (clk),
+    .a               (dy),
+    .b               (inv_radius),
+    .addend          ('0),
+    .product         (product_y),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   // ---------------------------------------------------------------------------
@@ -85,19 +89,23 @@ module dve_setup (
   logic [15:0] py_square_stage [2];
 
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_x (
-    .clk     (clk),
-    .a       (px),
-    .b       (px),
-    .addend  ('0),
-    .product (square_x)
+    .clk             (clk),
+    .a               (px),
+    .b               (px),
+    .addend          ('0),
+    .product         (square_x),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   dve_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_y (
-    .clk     (clk),
-    .a       (py),
-    .b       (py),
-    .addend  ('0),
-    .product (square_y)
+    .clk             (clk),
+    .a               (py),
+    .b               (py),
+    .addend          ('0),
+    .product         (square_y),
+    .redundant_sum   (),
+    .redundant_carry ()
   );
 
   always_ff @(posedge clk) begin

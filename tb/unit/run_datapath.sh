@@ -16,6 +16,7 @@ files=(
   rtl/dve_clock_gate.sv
   tb/unit/sg13g2_slgcp_1.sv
   rtl/dve_prefix_adder.sv
+  rtl/dve_add3.sv
   rtl/dve_multiplier.sv
   rtl/dve_delay.sv
   rtl/dve_setup.sv
