@@ -53,7 +53,7 @@ proc bus {name width} {
   return $bits
 }
 
-set stated(vertical)   [concat fill_req_valid fill_req_ready [bus fill_req_addr 20] [bus fill_req_tag 10]]
+set stated(vertical)   [concat fill_req_valid fill_req_ready [bus fill_req_addr 20] [bus fill_req_tag 10] [bus fill_req_level 2]]
 set stated(horizontal) [concat fill_rsp_valid fill_rsp_ready [bus fill_rsp_tag 10] [bus fill_rsp_data 128]]
 set layer(vertical)    $pin_layer_horizontal
 set layer(horizontal)  $pin_layer_vertical
