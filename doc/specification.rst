@@ -355,6 +355,14 @@ t10 = (u1, v0), t01 = (u0, v1) and t11 = (u1, v1) is filtered as
 * h0 = t00 * (16 - fu) + t10 * fu and h1 = t01 * (16 - fu) + t11 * fu, 14 bits;
 * f = (h0 * (16 - fv) + h1 * fv + 128) >> 8, 10 bits.
 
+The filter has no multiplier. Because 16 - w = ~w + 1 for a 4-bit weight w,
+each interpolation a * (16 - w) + b * w is formed as a plus four rows, where
+row i is b shifted left by i if bit i of w is set and a shifted left by i
+otherwise. The five rows, and the rounding constant in the vertical stage,
+are reduced to two in a carry-save tree of three levels and added in a
+prefix adder. Each channel has its own register of fv, so that no register
+bit selects more than the 14 row bits of one channel.
+
 3.8 Shade and output
 --------------------
 
@@ -506,10 +514,10 @@ The probe handles one pixel per clock in these steps.
 1. Read. The four sets and tag codes of the quad are formed from u0, v0,
    u1, v1 and the level (section 3.6) as the pixel moves from the
    address-generation output register into the quad stage of the probe.
-   They are registered there, set up the tag read as the pixel moves on
-   into the issue stage, and each bank reads its own set on port A of its
-   tag copy at the edge that takes the pixel from the issue stage. A
-   bank whose set equals the set it read last does not read (section 4.4).
+   The quad stage registers them with the pixel, and the issue stage
+   follows it. Each bank reads its own set on port A of its tag copy at
+   the edge that takes the pixel from the issue stage. A bank whose set
+   equals the set it read last does not read (section 4.4).
    A bank whose set is that of the tag write in the port B stage does not
    read either, and the pixel then waits one cycle in the issue stage.
    A pixel with inside = 0 occupies the same slot but reads nothing. The
@@ -680,7 +688,7 @@ whenever the front queue will hold more than the lookup pixel, so the two
 pixels taken before the hold takes effect always find a place in the
 three-entry front queue. It is also high from the edge that takes a pixel
 with eof set until the frame sweep ends, and during the reset sweep. It
-holds the issue stage of the probe with the geometry stages. After the
+holds the quad and issue stages of the probe with the geometry stages. After the
 store only the hit decision holds pixels (section 4.8).
 
 4.7 In-flight store and record buffer
@@ -701,6 +709,17 @@ that point. A record that arrives at
 a full buffer is dropped and read again, which happens only while the head
 replays. Buffer entries are freed when their pixel reaches the hit decision,
 so the pixels discarded by a replay are read again from the buffer.
+
+The read that reaches the store's output registers is compared with the
+commit pointer one cycle ahead, from the pointers as they will stand after
+the edge. The result is registered, and the buffer's accept and drop
+decisions start from that register. The hit decision's free, rewind and
+replay and the compare's commit settle late in the cycle. The buffer room
+is therefore formed for a rewind, a replay and an issue, and the read for
+either outcome of the compare, and these inputs only select among them.
+The room does not depend on the free, because a freed entry leaves the
+buffer count and the issued count alike, and a rewind frees nothing and
+always starts a replay.
 
 A record committed while the store holds no other record, and while the
 record buffer will have room after the edge, is not read. At the next edge
@@ -1376,7 +1395,38 @@ No.   Change                                  Reason                            
                                                                                       gives 89,611 cells and 10,222 flops,
                                                                                       against 89,272 and 10,159 before. No
                                                                                       placement trial has been run on it.
-5     Each pixel reads one of four levels of  The testbench's workload run reaches    The all-hit latency stays at 43
+5     The sets and tags of the quad are       Trial F6 of change 4 reached -1.95 ns   The all-hit latency rises from 42 to
+      formed in a quad stage of the probe     at global route after repair. Its       43 cycles (bench run hit_latency), and
+      from the address-generation output      worst paths ran from probe_v0 through   the worst workload line rises from
+      register, and the read decision takes   the wrap of u1 and v1, the set          0.593 to 0.613 pixel per clock (bench
+      them from that register (sections 2,    function and the elision and            run workload). The synthesis gives
+      4.2 and 4.3).                           collision compares into probe_hold,     90,863 cells and 10,357 flops, against
+                                              read_ahead and the tag read pin         89,611 and 10,222 before. Trial F7
+                                              registers, about 1,800 um of wire       reached -1.51 ns at global route after
+                                              between the address register above      repair, without probe_v0 among its
+                                              the tag column, the probe between       failing paths.
+                                              the tag pairs and probe_hold below
+                                              them.
+6     The in-flight store registers, one      Trial F12b reached -0.47 ns at global   The all-hit latency stays at 43 cycles
+      cycle ahead, whether the read reaching  route after repair, with 30 failing     (bench run hit_latency), and the worst
+      its output registers is of the record   endpoints (*Frozen outline and the      workload line at 0.613 pixel per clock
+      at the commit pointer. It forms the     registers at the macro pins*, section   (bench run workload). In the
+      buffer room for a rewind, a replay and  14). The color register missed by 0.47  slow-corner STA of the flow's
+      an issue and the read for either        ns after about 6.6 ns of logic from     synthesized netlist, buffered for
+      outcome of the compare, and the hit     fv_weight through the vertical          fanout and without wires, the worst
+      decision and commit only select. The    products and sum. The store's read,     logic path into the color register
+      filter forms each interpolation from    read_ptr and port B pin registers       falls from 5.29 to 3.28 ns, and into
+      selected rows in a carry-save tree and  missed by up to 0.45 ns, on paths from  the horizontal stage from 5.04 to 3.42
+      a prefix adder, with a register of fv   the data pin registers through the hit  ns. Into the store's read registers it
+      for each channel (sections 3.7 and      decision, the pointer compare, the      falls from 3.06 to 2.40 ns from the
+      4.7).                                   buffer room and the read decision.      hit decision, from 3.69 to 3.12 ns
+                                                                                      from the compare and from 3.66 to 2.68
+                                                                                      ns from the store's own registers. The
+                                                                                      synthesis gives 89,135 cells and
+                                                                                      10,351 flops, against 90,863 and
+                                                                                      10,357 before. No placement trial has
+                                                                                      been run on it.
+7     Each pixel reads one of four levels of  The testbench's workload run reaches    The all-hit latency stays at 43
       its source, chosen from its texel step  0.593 pixel per clock on line 810       cycles, that of the probe's quad stage
       along the line with hysteresis at a     against 0.92 (bench_line_throughput,    (bench run hit_latency). With a frame
       limit of 0.5 texel per pixel, and a     after change 4). In the cycle-level     store that serves the levels as the

@@ -12,7 +12,7 @@ register-keeping synthesis of chain R5 (87,194 cells). F2 takes the
 synthesis of the RTL in which every SRAM input is driven by a register
 (88,278 cells, specification section 7.7). Stages ran with four threads,
 each chain in a build folder of its own (build/flow_f0, flow_f1, flow_f2,
-flow_f3, flow_f4, flow_f5, flow_f6, flow_f0c).
+flow_f3, flow_f4, flow_f5, flow_f6, flow_f0c, flow_f7 to flow_f10).
 
 2 Frozen outline, F0
 ====================
@@ -288,7 +288,245 @@ macro inputs loses what the early clock takes. The change is not in the
 flow. A lead needs a macro tap in each arm, which the trunk's fanout of 8
 does not leave room for without a second trunk level.
 
-10 Not run or open
+10 Quad stage, F7
+=================
+
+F7 takes change 5 after freeze (90,863 cells, 10,357 flops): the sets and
+tags of the quad are registered in a quad stage of the probe from the
+address register, so the read decision starts from registered sets. The
+flow is that of F6 (build/flow_f7).
+
+==============================  =================  =================
+Figure                          F6                 F7
+==============================  =================  =================
+Placed WNS                      0.00 ns            0.00 ns
+Hold buffers after the tree     1,731              1,760
+Tree, repaired                  -0.33 ns, -3.8     -0.72 ns, -3.5
+Global route, before repair     -4.36 ns           -5.56 ns, -961
+Global route, repaired          -1.95 ns, -113     -1.51 ns, -110
+Hold after global route, fast   +0.003 ns          +0.046 ns
+Failing endpoints, repaired     -                  386
+==============================  =================  =================
+
+probe_v0 is gone from the failing paths. The 386 failing endpoints spread
+over the CORDIC stages, the v product, the filter and the probe's lookup.
+Most of the worst paths end on a gate that the kit has in one drive only
+(xnor2_1, a221oi_1), driving 500 to 900 um to a buffer beside the far
+register:
+
+::
+
+    0.110    8.228 v _091298_/Y (sg13g2_a21oi_1)            (1914.2, 657.7)
+    1.548    9.777 ^ _091299_/Y (sg13g2_xnor2_1)            (1914.7, 661.5)
+    0.579   10.355 ^ place33167/X (sg13g2_buf_8)            (1985.8, 869.4)
+   -1.506   slack (VIOLATED)   u_geometry.u_latitude.g_stage[2].u_y_first.a[17]
+
+The driver of that path stands between the two macros of bank 3's pair.
+The channels between the two macros of a pair held 1,363 to 2,454 cells
+each, pin registers and unrelated logic alike, and a net from there
+reaches the rest of the L only round the channel's ends.
+
+11 Pair channels, F8 and F8b
+============================
+
+F8 puts a soft placement blockage over the channel between the two macros
+of each pair while global placement runs, after the pin registers are
+held at their pins. The legalizer may still place repair and hold buffers
+there. F8b repeats F8 from its placement with setup repair after the tree
+and at global route working on every failing endpoint (repair_timing
+-repair_tns 100) rather than on the worst alone.
+
+==============================  =================  =================  =================
+Figure                          F7                 F8                 F8b
+==============================  =================  =================  =================
+Cells in a pair channel         1,363 to 2,454     249 to 382         as F8
+Placed WNS                      0.00 ns            0.00 ns            as F8
+Tree, repaired                  -0.72 ns           -0.92 ns, -4.3     -0.63 ns, -2.3
+Global route, before repair     -5.56 ns, -961     -3.12 ns, -284     -3.27 ns, -256
+Global route, setup repaired    -                  -0.84 ns           -0.73 ns, -11.7
+After setup and hold repair     -1.51 ns, -110     -0.84 ns, -54      -1.02 ns, -20.0
+Failing endpoints, repaired     386                199                83
+Hold after global route, fast   +0.046 ns          -0.335 ns          -0.026 ns
+Overflow                        0                  0                  0
+Global route stage              490 s              828 s              1476 s
+==============================  =================  =================  =================
+
+The channels now hold the pin registers (127 to 164 in each) and few other
+cells. The global route before repair gains 2.4 ns. Repairing every
+failing endpoint costs ten minutes at global route and takes TNS from -54
+to -20 ns. The hold buffers that follow, with their legalization and the
+nets routed again, take WNS from -0.73 back to -1.02 ns.
+
+F8's fast-corner hold miss is a scan path between two pin registers of a
+bank macro whose clocks the useful skew step set 0.74 ns apart
+(u_cache.u_texel_read.data_pin[249] to data_pin[248], SCD). Hold repair
+left it (RSZ-0064). F8b's repair did not meet that path either.
+
+The worst path of F8b again ends on an xnor2_1 that drives 870 um, from
+the last latitude CORDIC stage between the lower bank columns to the
+latitude register beside the address stage:
+
+::
+
+    0.205    8.083 v place33917/X (sg13g2_buf_1)            (1502.9, 831.6)
+    1.583    9.666 ^ _087584_/Y (sg13g2_xnor2_1)            (1509.1, 842.9)
+    0.565   10.231 ^ place33771/X (sg13g2_buf_8)            (1161.6, 1364.6)
+   -1.022   slack (VIOLATED)   u_geometry.latitude[14]
+
+12 Levels alone, placed, F9
+===========================
+
+F9 placed the RTL of levels per pixel alone (branch levels: 93,323 cells,
+10,725 flops, all-hit latency 43 cycles) with F8's flow. The placement's
+four repair rounds ended at -0.39 ns, TNS -8.1 ns, on the step sample
+registers of the level decision (u_geometry.u_address.sample_v[12]),
+against 0.00 ns for F8. The run was stopped after placement to free the
+cores for F10, so the tree and global route of the level RTL are not
+known.
+
+13 Long nets buffered, F10
+==========================
+
+F10 repeats F8b from synthesis with repair_design limited to nets of 300
+um at placement, after the tree and at global route, so that a gate of
+one drive no longer drives a long net alone, and with a second setup
+repair on the routes of the first. Placement buffered 2,929 long nets with
+6,154 buffers (5.9% more area), and placed at 0.00 ns. The tree's repair
+reached -0.45 ns (TNS -4.4), but its worst path carried 18 rebuffer cells
+in a row (2.1 ns), which the tree stage's repair had strung after the
+chains from placement were taken out.
+
+Global route then failed with congestion (GRT-0116): 28 overflowing edges,
+16 on Metal5, 8 on Metal3 and 4 on Metal4, at x 1065 to 1080 um between y
+1742 and 2167 um, the right ends of the tag channels, where the nets of the
+tag pin registers leave for the corridor. The wire length rose from 9.23 m
+(F8b) to 10.13 m. The run F11, which took F10's placement with the chains
+removed after each setup repair, was stopped, since it shares the
+placement that congests.
+
+14 Long nets at 500 um and the repair rounds, F12b
+==================================================
+
+The remove_buffers call that took the rebuffer chains out at global route
+crashed in the global router (signal 11 in GlobalRouter::removeNet, run
+F12a on F8's placement, after its first setup repair had reached -0.61
+ns), so chains are taken out only after the tree's repair, where no route
+exists yet. F12b repeats F10 with nets limited to 500 um, which the tool
+warns is below its own 1,471 um. Placement buffered fewer nets and placed
+at 0.00 ns with the L at 57.7% (floorplan check), inside the band.
+
+==============================  =================  =================
+Figure                          F8b                F12b
+==============================  =================  =================
+Tree, repaired                  -0.63 ns, -2.3     +0.013 ns, 0
+Useful skew buffers             223                111
+Hold buffers after the tree     1,822              1,835
+Global route, before repair     -3.27 ns, -256     -2.72 ns, -158
+After setup and hold repair     -1.02 ns, -20.0    -0.74 ns, -12.2
+After the second setup repair   -                  -0.47 ns, -7.6
+Failing endpoints, repaired     83                 30
+Hold after global route, fast   -0.026 ns          -0.052 ns
+Overflow                        0                  0
+Wire length                     9.23 m             9.47 m
+Global route stage              1,476 s            3,141 s
+==============================  =================  =================
+
+The 30 failing endpoints are the vertical interpolation's product into
+u_pixel_path.color (about 6.6 ns of logic, with two short rebuffer chains
+on it) and the in-flight store's read pointer and read decision (the
+compare of the read pointer two stages back with the commit pointer, the
+drop and the direct-path room ahead of read_ptr and the store macros'
+B_ADDR registers):
+
+::
+
+    u_pixel_path.color[29]$_DFF_P_/D          -0.474 (VIOLATED)
+    u_cache.u_store.read$_DFF_PN0_/D          -0.448 (VIOLATED)
+    u_cache.u_store.read_ptr[2]$_DFF_PN0_/D   -0.442 (VIOLATED)
+
+Since the second repair still gained 0.26 ns, a stage of its own read
+F12b's repaired placement into the global router again in a new session
+to repeat the setup repair. That fresh global route read -0.77 ns (TNS
+-16.6) and fast hold -0.19 ns, where the incremental routes of the stage
+had read -0.47 ns, and its repair round gained 8 ps, so the stage was
+dropped. The global route stage was then made to repeat the setup round on its
+incremental routes while a round gains at least 10 ps, up to three rounds.
+Run F12c did so from F12b's tree: its first round gave F12b's -0.474 ns
+again, and the second stopped the global router in its first move with
+GRT-0229 (vertical edge usage 65535 against a limit of 2800), a counter
+that has wrapped. The stage makes one round since.
+
+15 Filter and store paths shortened, F13
+========================================
+
+F13 takes the RTL of change 6 after freeze at its first complete commit
+("Register the store's head arrival a cycle ahead"), whose store later
+changed again before it was merged, with the flow of F12c (nets over 500
+um buffered, up to three setup rounds at global route). It synthesized to
+89,281 cells.
+
+==============================  =================  =================
+Figure                          F12b               F13
+==============================  =================  =================
+Placed WNS                      0.00 ns            0.00 ns
+Tree, repaired                  +0.013 ns          +0.030 ns
+Hold buffers after the tree     1,835              1,673
+Global route, before repair     -2.72 ns, -158     -2.05 ns, -122
+After setup and hold repair     -0.74 ns, -12.2    -0.10 ns, -0.99
+After the setup rounds          -0.47 ns, -7.6     -0.056 ns, -0.06
+Failing endpoints, repaired     30                 1
+Hold after global route, fast   -0.052 ns          +0.045 ns
+Overflow                        0                  0
+Wire length                     9.47 m             9.33 m
+==============================  =================  =================
+
+The first setup round took F13 to -0.003 ns and the second back to -0.056
+ns, on the enable of the texel read's output clock gate
+(u_cache.u_texel_read.u_output_gate.u_gate/GATE). F13 is the first trial
+within the -0.35 ns that detailed routing waits for. Its detailed route
+was started to learn the router's behaviour on this flow.
+
+Trial F14 runs the merged RTL of change 6 (89,135 cells) with the
+committed flow, one setup round at global route. It placed at 0.00 ns and
+its tree repaired to +0.004 ns. Its global route had no overflow and read
+-1.82 ns before repair (TNS -158), but the stage stopped in repair_design
+with GRT-0232 (routing congestion too high) when the router took the
+buffers for nets over 500 um. F12b and F13 had passed that step. F14b
+repeated the stage from F14's tree with repair_design at the tool's own
+wire limit. Its setup and hold repair reached -1.02 ns (TNS -5.3 ns, fast
+hold +0.047 ns), and the incremental route of its setup round then failed
+with congestion (GRT-0116). The merged change 6 thus reads 1 ns worse than
+F13's commit after the first repair on its own placement, and both its
+runs stopped in the router's incremental mode. Which of the store's later
+commits or the placement moved it is not known.
+
+16 Detailed route of F13
+========================
+
+F13's global route database went through the detailed route stage with
+eight threads in 1 h 33 min (8 h 52 min of CPU, 9.9 GB at peak). The
+router reached 0 violations, with 7.19 m of wire, and 74 nets over the
+antenna ratio for the finish stage. The ECO stage's extraction session
+then read the routed layout, in the flow's own timing with the extracted
+parasitics:
+
+==============================  =================  =================
+Figure                          Global route       Routed
+==============================  =================  =================
+Setup, slow                     -0.056 ns, -0.06   -0.524 ns, -2.91
+Hold, slow / fast               +0.058 / +0.045    -0.070 / -0.054
+==============================  =================  =================
+
+Setup came out 0.47 ns worse routed than at global route, so -0.35 ns at
+global route leaves no routed margin on this design. The ECO stage's hold
+repair took hold to +0.066 ns slow and +0.052 ns fast without changing
+setup, and the stage was still routing its changes when the work stopped.
+Its electrical report before repair lists the A_MEN and B_MEN pins of the
+bank 2 macros at a slew of 12.12 ns against 0.60 ns, among others. F13's
+RTL is not main's (the store changed again before the merge), so none of
+these figures stands for the present design.
+
+17 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a

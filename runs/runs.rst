@@ -80,8 +80,33 @@ F6    port B stage of the tag writes (RTL)         placement   0.00       0     
 F6    global route and repair                      global      -1.95      -113         +0.00  0         -     -
 E4    ECO stage on R4's detailed route             ECO         -3.14      -147.6       -0.01  -         0     -
 E4g   finish on E4, clock wires kept aside         finish      -3.24      -149.4       +0.02  -         0     -
+E4h   finish on E4, clock nets held as special     finish      -3.28      -149.0       +0.01  -         0     -
+      wires
+E4i   ECO stage on R4's detailed route, clock      ECO         -3.12      -170.1       +0.05  -         0     -
+      nets held as special wires
 F4    F3's RTL with levels per pixel and epochs    placement   -6.80      -            -      -         -     -
       in flip-flops, stopped before repair
+F7    quad stage (RTL)                             placement   0.00       0            -      -         -     -
+F7    global route and repair                      global      -1.51      -110         +0.05  0         -     -
+F8    F7 with the pair channels kept out of        global      -0.84      -54          -0.34  0         -     -
+      global placement
+F8b   F8, every failing endpoint repaired          global      -1.02      -20.0        -0.03  0         -     -
+F9    levels per pixel alone (RTL, branch levels)  placement   -0.39      -8.1         -      -         -     -
+F10   F8b with nets over 300 um buffered           global      -          -            -      28        -     -
+F12a  F8 with rebuffer chains taken out at         global      -          -            -      -         -     -
+      global route, crashed
+F12b  F8b with nets over 500 um buffered           tree        +0.01      0            +0.05  -         -     -
+F12b  global route and two setup rounds            global      -0.47      -7.6         -0.05  0         -     -
+F12c  F12b's tree, repeated setup rounds,          global      -0.47      -7.6         -0.05  -         -     -
+      stopped with GRT-0229
+F13   filter and store paths (RTL, first           global      -0.056     -0.06        +0.05  0         -     -
+      complete commit of change 6)
+F13   detailed route, flow extraction              route       -0.524     -2.91        -0.05  -         0     -
+F14   merged change 6 (RTL)                        tree        +0.004     0            +0.05  -         -     -
+F14   global route, stopped in repair_design       global      -1.82      -158         -0.35  0         -     -
+      with GRT-0232 (before repair)
+F14b  F14 at the tool's wire limit, stopped        global      -1.02      -5.3         +0.05  -         -     -
+      with GRT-0116 after the first repair
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
@@ -95,7 +120,8 @@ RTL*, *Clock tree of the revised RTL*, *First clock tree, route and GDS*,
 registers at the macro pins* and *ECO stage on the routed layout*. Hold
 in the clock tree rows is the fast corner's worst slack after repair, and
 in the later rows the worst of both corners. Rows from R2a on are timed
-with the flow's own extraction (R2a, R3, E4, E4g) or global-route
+with the flow's own extraction (R2a, R3, E4, E4g, E4h, E4i) or global-route
 parasitics (G1, G3 to G5, F0, F3, F5, F6); R2a's hold is the figure from
-before the parasitics were read back. DRC in the E4 and E4g rows is the
-router's own count; sign-off's routing check on E4g finds ten shorts.
+before the parasitics were read back. DRC in the E4 to E4i rows is the
+router's own count; sign-off's routing check finds ten shorts on E4g and
+none on E4h or E4i.
