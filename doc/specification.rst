@@ -307,10 +307,14 @@ throughput model (*Texel cache throughput and victim protection*, section
 
 The step is measured two coordinates ahead of the span so that the
 address stage can form the level over two cycles. The difference of the
-two coordinates is registered as coordinate n - 2 enters the address
-output register. Coordinate n - 1 enters at least one edge later, and as
-it enters, the wrap correction and the six threshold compares of the rules
-above (steps above 51, 64, 102, 128, 204 and 256) set the level that
+two coordinates is registered, with its wrap correction applied, as
+coordinate n - 2 enters the address output register. du, du - 16W, du +
+16W and the two wrap compares are formed at once from the stored sample
+and the coordinate, and every sum and compare on va + v_offset is formed
+from the carry-save form of the v product beside its final adder, so that
+no compare follows an addition within the cycle. Coordinate n - 1 enters at
+least one edge later, and as it enters, the six threshold compares of the
+rules above (steps above 51, 64, 102, 128, 204 and 256) set the level that
 coordinate n reads. The difference register loads only at coordinate
 n - 2, so the thresholds are always those of the span that follows. The
 level coordinates of all four levels are formed beside the clamp of vb,
@@ -1426,28 +1430,25 @@ No.   Change                                  Reason                            
                                                                                       10,351 flops, against 90,863 and
                                                                                       10,357 before. No placement trial has
                                                                                       been run on it.
-7     Each pixel reads one of four levels of  The testbench's workload run reaches    The all-hit latency stays at 43
-      its source, chosen from its texel step  0.593 pixel per clock on line 810       cycles, that of the probe's quad stage
-      along the line with hysteresis at a     against 0.92 (bench_line_throughput,    (bench run hit_latency). With a frame
-      limit of 0.5 texel per pixel, and a     after change 4). In the cycle-level     store that serves the levels as the
-      cache line is named by its level and    throughput model, levels alone at a     interface description gives, every
-      block through a 12-bit tag code. The    limit of 0.5 lift the worst line of     bench run passes, and the workload
-      step of a span is measured two          the workload case to 0.942, and to      run's lines reach 0.925, 0.986, 0.987,
-      coordinates ahead of it, and the level  0.934 at the worst of 20 fill latency   0.938 and 0.994 pixel per clock (lines
-      coordinates of all four levels are      seeds, where levels with flip-flop      40 to 810), and 0.923 on line 40 at
-      formed beside the row clamp, so the     epochs put the L above the floorplan    the worst of 20 seeds. In a
-      level adds no cycle. The epochs and     check's band (*Texel cache throughput   slow-corner STA of the flow's
-      their refresh writes stay in the tag    and victim protection*, sections 11.8   synthesis without wires, no logic
-      word (sections 2, 3.6, 4 and 5).        and 11.9).                              path into the address stage's
-                                                                                      registers exceeds 5.43 ns (4.30 ns
-                                                                                      before). The synthesis gives 93,323
-                                                                                      cells and 10,725 flops against 90,863
-                                                                                      and 10,357 with the quad stage, and
-                                                                                      1.252 mm2 of logic against 1.214 mm2.
-                                                                                      Scaled by design area as placement
-                                                                                      trial F3, the L would stand at about
-                                                                                      56.9%. No placement trial has been
-                                                                                      run on it.
+7     Each pixel reads one of four levels of  The testbench's workload run reaches    The all-hit latency stays at 43 cycles
+      its source, chosen from its texel step  0.613 pixel per clock on line 810       (bench run hit_latency). With a frame
+      along the line with hysteresis at a     against 0.92 (bench_line_throughput,    store that serves the levels as the
+      limit of 0.5 texel per pixel, and a     after changes 5 and 6). In the          interface description gives, every
+      cache line is named by its level and    cycle-level throughput model, levels    bench run passes, and the workload
+      block through a 12-bit tag code. The    alone at a limit of 0.5 lift the worst  run's lines reach 0.925, 0.986, 0.987,
+      step of a span is measured two          line of the workload case to 0.942,     0.938 and 0.994 pixel per clock (lines
+      coordinates ahead of it, and the level  and to 0.934 at the worst of 20 fill    40 to 810), and 0.923 on line 40 at
+      coordinates of all four levels are      latency seeds, where levels with        the worst of 20 seeds. The synthesis
+      formed beside the row clamp, so the     flip-flop epochs put the L above the    gives 93,599 cells and 10,719 flops
+      level adds no cycle. The step is        floorplan check's band (*Texel cache    against 89,135 and 10,351 after change
+      registered with its wrap correction,    throughput and victim protection*,      6. Trial F9b placed at 0.00 ns, with
+      and every sum and compare on the row    sections 11.8 and 11.9). Trial F9 of    at least +0.13 ns into every register
+      is formed beside the v product's final  the first build placed at -0.41 ns on   of the address stage, where F9 missed
+      adder. The epochs and their refresh     the step sample registers, after the    by 0.41 ns. The L stands at 58.5%, 0.5
+      writes stay in the tag word (sections   final add of the v product and a        points above the floorplan check's
+      2, 3.6, 4 and 5).                       compare with the row limit (*Frozen     band, and the tree and global route of
+                                              outline and the registers at the macro  F9b were not run.
+                                              pins*, section 17).
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
