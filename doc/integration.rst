@@ -56,9 +56,9 @@ bottom, rightward        pix_valid, pix_ready, pix_data, scan_out               
 
 The fill request pins face the channel of the lower tag pair, where the
 probe and its request registers sit. fill_req_level comes last, above
-fill_req_tag[9], so that the 32 request pins placed before it keep their
-positions, and its two pins extend the request group by 6.72 um upward.
-The layouts recorded so far were built without it. The fill response pins
+fill_req_tag[9]. The request group stays centred on the channel, so its
+two pins lengthen the group by 6.72 um and move the 32 pins before them
+3.36 um down. The layouts recorded so far were built without it. The fill response pins
 are centred on the horizontal edge of the notch. Their pitch alternates
 between 3.84 and 4.32 um because each pin is snapped to a Metal4 track.
 
@@ -71,8 +71,9 @@ database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
 layout (make pin-order-check). The committed file comes from a layout
-without fill_req_level and lists 32 request pins, and a layout with the
-port gives 34.
+without fill_req_level and lists 32 request pins. A layout with the port
+gives 34, and the committed file is written again from the first final
+database that has it.
 
 3 Supply taps
 =============
