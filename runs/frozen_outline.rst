@@ -526,7 +526,81 @@ bank 2 macros at a slew of 12.12 ns against 0.60 ns, among others. F13's
 RTL is not main's (the store changed again before the merge), so none of
 these figures stands for the present design.
 
-17 Not run or open
+17 Levels alone, placed again, F9b
+==================================
+
+F9b places the merge of main into branch levels, with change 6 and the
+reworked level decision of change 7 after freeze, with the committed flow
+(nets over 500 um buffered, build/flow of branch levels). It synthesized
+to 93,599 cells and 10,719 flops.
+
+F9's worst paths ran from the v product's carry-save registers through
+the final adder and then a compare of v_sum with the row limit into the
+step sample registers and the address output register. The flow's area
+mapping builds an 18-bit compare as a chain of about nine gates, which
+took 2.3 ns after the add, and each sum bit drove 15 loads:
+
+::
+
+    0.375    0.375 v partial_carry[7]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    0.449    3.253 v _078473_/Y (sg13g2_xnor2_1)           final add, v_sum
+    0.353    3.606 v place36577/X (sg13g2_buf_8)
+    0.385    5.185 v _078517_/Y (sg13g2_nand4_1)           compare with v_limit[0]
+    0.111    6.894 ^ sample_v[12]$_DFF_P_/D                -0.408 (VIOLATED)
+
+The level register itself was not among F9's worst paths, but on the
+branch's own flow its worst path ran from u_span through the wrap
+corrections of du, built as ripple adders, into the threshold compares
+(6.20 ns, +0.24 ns).
+
+Change 7 forms every sum and compare on v_sum from the carry-save form
+of the product beside the final adder, in prefix trees (the row limit,
+the four row bounds, the three level biases and dv), and applies the
+wrap correction to du as the step is registered, from du, du - 16W,
+du + 16W and both wrap compares formed at once. The thresholds at the
+decision then compare registered values only. Table 17.1 gives the
+worst slack into the address stage's registers.
+
+==============================  =================  =================
+Endpoint                        F9                 F9b
+==============================  =================  =================
+Step sample (sample_v)          -0.408 ns          +0.98 ns
+Step (du, dv)                   -                  +1.23 ns
+Level register                  -                  +1.03 ns
+Address output (probe_v0)       -0.370 ns          +0.13 ns
+v product, first stage          -                  +0.18 ns
+==============================  =================  =================
+
+Table 17.2 gives the whole placement against F9.
+
+==============================  =================  =================
+Figure                          F9                 F9b
+==============================  =================  =================
+Cells after synthesis           93,323             93,599
+Flops                           10,725             10,719
+Placed WNS                      -0.41 ns           0.00 ns
+Placed TNS                      -8.9 ns            0
+Utilization of the L            57.0%              58.5% (fails)
+==============================  =================  =================
+
+F9's figures are those of the placement log and report in its build
+folder (section 12 gave -0.39 ns and -8.1 ns), and its utilization is
+taken from the log's design area, as the floorplan check counts it.
+
+F9b's worst endpoints, at +0.05 ns, are CORDIC stages of the longitude.
+The same RTL change, placed before the merge with the branch's own flow
+(that of F7), took the address stage from -0.08 to +0.07 ns and the
+level register from +0.24 to +3.07 ns, and cost 1,480 cells and 0.3
+points of the L (57.1% to 57.4%).
+
+The floorplan check fails F9b on the utilization of the L, 58.5%
+against at most 58%. F9 was placed before nets over 500 um were
+buffered, and F12b, which first buffered them, stood at 57.7% with the
+quad stage alone. Levels alone thus leave no room in the band with the
+present flow, and change 7 adds 0.3 points of it. The tree and global
+route of F9b were not run.
+
+18 Not run or open
 ==================
 
 * No trial of this record was routed in detail, since none reached a

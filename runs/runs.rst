@@ -107,6 +107,8 @@ F14   global route, stopped in repair_design       global      -1.82      -158  
       with GRT-0232 (before repair)
 F14b  F14 at the tool's wire limit, stopped        global      -1.02      -5.3         +0.05  -         -     -
       with GRT-0116 after the first repair
+F9b   levels alone merged with change 6, level     placement   0.00       0            -      -         -     3.047
+      decision beside its adders (RTL, change 7)
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
