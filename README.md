@@ -34,8 +34,10 @@ GRT-0232 in repair_design, and at the tool's own wire limit (F14b) with
 congestion after a first repair at -1.02 ns. The ECO and finish stages
 now hold every unchanged clock net as special wires while the router
 runs, and on R4's database the sign-off routing check finds no short and
-no open after either stage (runs E4h, E4i). Levels per pixel alone,
-built outside main, reach 0.925 on the worst workload line in the bench.
+no open after either stage (runs E4h, E4i). Levels per pixel alone
+(change 7 after freeze) hold every workload line at 0.925 or more in the
+bench, and their merge with change 6 places at 0.00 ns (F9b), but with
+the L at 58.5%, above the floorplan check's band.
 The routed figures below are still those of run R4, whose whole `signoff
 run` ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
@@ -48,25 +50,24 @@ synthesized netlist of R3f, by the scripts of commit "Count a via landing
 on the pin layer as joining a clock port". Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
-figures are those of the sign-off function run of the commit "Describe
-the filter's selected rows and the store's registered head arrival"
-(bench, mutants, coverage), which main merged unchanged.
+figures are those of the sign-off function run of the merge of main
+into branch levels (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | first commit of change 6 (F13): placed 0.00 ns, tree +0.030 ns, global route -0.056 ns after repair, one endpoint; F12b before change 6: -0.47 ns, 30 endpoints; F6: -1.95 ns | runs F6 to F13 |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | first commit of change 6 (F13): placed 0.00 ns, tree +0.030 ns, global route -0.056 ns after repair, one endpoint; F12b before change 6: -0.47 ns, 30 endpoints; F6: -1.95 ns; levels merged with change 6 (F9b): placed 0.00 ns | runs F6 to F13, F9b |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
-| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.613 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel alone (not landed): 0.925 at worst in the bench with a frame store that serves levels, placed at -0.39 ns (F9) | bench workload, throughput model |
-| Cells | about 88,000 planned; ceiling 176,000 | 89,135 after synthesis, 10,351 flops | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.7% placed on the frozen outline with nets over 500 um buffered (F12b); 55.5% before (F5) | floorplan check, specification 7.6 |
+| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
+| Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
+| Utilization of the L | 53% at RTL freeze | 58.5% placed on the frozen outline (F9b), outside the band; 57.7% before levels (F12b) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
-| Bench | every run | 12 of 12 pass | signoff bench |
+| Bench | every run | 16 of 16 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 39.0% (VSS Metal1), taps 36.8 mA at most | make em-grid, make reports |
 | DRC, LVS | clean | DRC 10 minimum-area markers on clk_trunk; LVS 2 opens (clk_trunk, hclk) and 1 short (VDD with a signal net at (1128.0, 2173.5) um); density not checked | signoff drc, lvs, R4 |
@@ -141,8 +142,10 @@ the filter's selected rows and the store's registered head arrival"
   the bound with merged tag writes, and latitude bands. Only levels per
   pixel with 16-pixel epochs in flip-flops reaches 0.92 on every workload
   line (0.954 at worst; *Texel cache throughput and victim protection*,
-  section 11), and it is the adopted change. Its specification was
-  reviewed before its RTL (design review, section 6).
+  section 11). Levels alone, which keep the present epochs and reach
+  0.942 in the model, are the change built (change 7 after freeze). The
+  specification of levels was reviewed before their RTL (design review,
+  section 6).
 - The drop script agrees with sign-off's ir check: the grid sessions had
   used the platform's signal-wire resistances and counted each load twice.
   The tap rail gaps and second TopMetal1 straps give 1.05% of drop and 39.0%
@@ -182,14 +185,15 @@ Each open sign-off item stands in signoff/pending with its figure.
   limit and is not in the flow.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
-- Throughput (0.613 on line 810 against 0.92): levels per pixel alone
-  (branch levels, on the quad stage) keep the present epochs, add no
-  cycle, and reach 0.925, 0.986, 0.987, 0.938 and 0.994 on lines 40 to
-  810 in the bench with a frame store that serves the levels (0.923 at the
-  worst of 20 seeds), at 93,323 cells and an estimated 56.9% of the L.
-  Its placement (F9) ended at -0.39 ns on the level decision's step sample
-  registers, so it has not landed. Levels with flip-flop epochs (branch
-  lod) reach 0.939 and would put the L at about 60.7%.
+- Utilization (58.5% of the L on F9b against at most 58%): levels per
+  pixel alone add about one point, and the level decision's adders of
+  change 7 a further 0.3. F9b's tree and global route were not run.
+- Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
+  kept nets of the new prefix trees in the address stage that feed nothing
+  (u_du_up, u_wrap_down), so no test reaches them.
+- Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
+  seeds, against 0.92. Levels do not help that line, whose loss is the
+  no-way stall of 64-pixel epochs.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds; no layout of
   the frozen outline is routed.
