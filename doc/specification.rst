@@ -1448,7 +1448,7 @@ No.   Change                                  Reason                            
       writes stay in the tag word (sections   final add of the v product and a        points above the floorplan check's
       2, 3.6, 4 and 5).                       compare with the row limit (*Frozen     band, and the tree and global route of
                                               outline and the registers at the macro  F9b were not run.
-                                              pins*, section 17).
+                                              pins*, section 19).
 ====  ======================================  ======================================  ======================================
 
 8 Power grid

@@ -7,7 +7,20 @@ source flow/clock_wires.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set spef $build_dir/9_route.spef
+
+# The stage runs twice (ECO_INPUT, ECO_OUTPUT). The nets that a round
+# routes again can detour by the tag channels' right ends: run E13c's round
+# took six nets from 0.06 to 0.10 pF up to 0.28 to 0.48 pF and its setup
+# from -0.087 to -2.103 ns. The second round times those routes on their
+# own extraction and repairs them.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "9_antenna"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
+set spef $build_dir/$eco_input.spef
+
+# Cells that a round adds are named after its output, since the database
+# refuses a name that the first round took (E13c's second round stopped on
+# eco_antenna_0).
+set eco_prefix [string map {9_ ""} $eco_output]
 
 # -----------------------------------------------------------------------------
 # Parasitics of the detailed route
@@ -19,7 +32,7 @@ set spef $build_dir/9_route.spef
 # SPEF is therefore written in a session of its own (ECO_EXTRACT=1) that
 # saves no database, and the repair session only reads it.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  open_corners 9_route
+  open_corners $eco_input
   source $platform_dir/setRC.tcl
   set ::clock_tree_built 1
   source constraints/func.sdc
@@ -28,7 +41,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-open_corners 9_route
+open_corners $eco_input
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -40,6 +53,8 @@ foreach corner [sta::scenes] {
 }
 report_corners routed
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold_before.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup_before.txt
+report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/eco_endpoints_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
 
 # -----------------------------------------------------------------------------
@@ -116,6 +131,17 @@ est::set_parasitics_src placement
 set electrical_margin 15
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
+# Memory enables
+#
+# Every macro's A_MEN and B_MEN take the inverse of scan_en, and synthesis
+# merges the fourteen inverters into one that drives all 28 pins across the
+# die (8 to 12 ns of slew). The function mode's case analysis makes the net
+# constant, so repair_design leaves it alone there. It is repaired once more
+# with scan_en free, which the shift mode times.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports scan_en]
+
 # Drivers whose routed wire detours around the macro column
 #
 # repair_design sizes its buffer trees on Steiner estimates. A net that the
@@ -165,12 +191,24 @@ dict for {net_name iterm} $drivers {
     lassign [$iterm getAvgXY] found x y
     # Without a name the command stops on a null pointer (signal 11).
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location [list [um $x] [um $y]] \
-      -buffer_name eco_slew_buffer -net_name eco_slew_net
+      -buffer_name ${eco_prefix}_slew_buffer -net_name ${eco_prefix}_slew_net
     incr buffered
   }
 }
 puts "eco: [dict size $drivers] nets over the slew or capacitance limit, $upsized drivers upsized, $buffered buffered"
 
+# Setup is repaired on the extracted parasitics before hold. Trial F13's
+# detailed route read -0.524 ns at the slow corner where its global route
+# had read -0.056 ns, so the last setup misses are mended here, on the
+# routed wires, where the estimate no longer stands between them.
+# Buffering needs the global routes of the nets it splits, which the routed
+# block has only as guides (RSZ-0074 on trial F13), so only sizing and pin
+# swaps are used.
+if {$setup_repair_passes > 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+report_corners "setup repaired"
 repair_timing -hold -hold_margin $hold_margin
 report_corners repaired
 
@@ -277,14 +315,14 @@ foreach net [clock_nets $block] {
 }
 puts "eco: clock nets over new or moved cells, routed with them: [expr {[llength $clocks_over_cells] ? [join $clocks_over_cells] : "none"}]"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion
 global_connect
 
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 
-set_thread_count $thread_count
+set_thread_count $route_threads
 set drc_report $report_dir/eco_drc.rpt
 puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
 detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
@@ -310,7 +348,7 @@ for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 
     set net [find_net $block $name]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} continue
-      set inst [odb::dbInst_create $block $diode "eco_antenna_$diode_count"]
+      set inst [odb::dbInst_create $block $diode "${eco_prefix}_antenna_$diode_count"]
       $inst setLocation {*}[[$iterm getInst] getLocation]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
@@ -324,7 +362,7 @@ for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 
     set wire [[find_net $block $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_antenna.rpt
+  global_route -end_incremental -allow_congestion
   global_connect
   puts "eco: $diode_count diodes in all, on [llength $antennas_new] nets this round"
   puts "eco: [keep_clock_wires $block] clock nets held"
@@ -362,16 +400,18 @@ if {[llength $open_after] > 0} { lappend failures "open clock nets: [join $open_
 
 drop_clock_copies $block
 if {[llength $failures] > 0} {
-  save_stage 9_eco_failed
+  save_stage ${eco_output}_failed
   puts "ECO FAIL: [join $failures {; }]"
   exit 1
 }
 
-save_stage 9_eco
+save_stage $eco_output
 
 # Routed timing, after the database is written because extraction reorders
 # the wires
-routed_parasitics $build_dir/9_eco.spef
+routed_parasitics $build_dir/$eco_output.spef
 report_corners "eco routed"
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup.txt
+report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/eco_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt

@@ -526,7 +526,97 @@ bank 2 macros at a slew of 12.12 ns against 0.60 ns, among others. F13's
 RTL is not main's (the store changed again before the merge), so none of
 these figures stands for the present design.
 
-17 Levels alone, placed again, F9b
+17 Congestion in the global route stage's repairs, F15
+======================================================
+
+F15 takes F14's tree (the merged RTL of change 6) into the global route
+stage again, to find a form of the stage that ends without stopping.
+F14's first route had no overflow, but its report marked one edge at the
+tag channels' right ends, (1065.6, 2138.4) to (1072.8, 2145.6) um, with 31
+horizontal tracks used of 28. Every variant below starts from the same
+first route, at -1.821 ns before repair (TNS -158.4).
+
+======  ==========================================  ==========================================
+Run     Stage as run                                Result
+======  ==========================================  ==========================================
+F15     incremental routes let finish with          repair_design stopped with GRT-0232, as
+        congestion                                  in F14
+F15     the router let finish with congestion for   repair_design had not ended after 30
+        the repairs' own routes too                 minutes, each buffer running the router's
+                                                    overflow iterations; stopped
+F15c    F15 with no layer adjustment                -1.474 ns before repair; repair_design had
+                                                    not ended after 50 minutes; stopped
+F15d    nets buffered at the tool's own limit       -1.022 ns after the first repair, -0.910
+        (F14b), congestion allowed                  ns after the setup round, whose route
+                                                    ended with congestion; the detailed
+                                                    router refused the marked guides
+                                                    (DRT-0352) after 206 s
+F15e    F15d, counting the marked guides at the     the stage failed on 16,334 marked guides
+        end of the stage                            on 999 nets, as it should
+F15f    the repairs inside an explicit              repair_design stopped with GRT-0232
+        incremental session
+F15g    F15e, and the whole block routed again      the setup round's route stopped with
+        when an incremental route stops             GRT-0116 and was routed again: -0.628 ns,
+                                                    TNS -4.81, 19 endpoints, fast hold
+                                                    -0.010 ns, no marked guide
+F15h    F15g with nets over 500 um buffered         repair_design stopped with GRT-0232 after
+                                                    418 buffers and was routed again: -0.784
+                                                    ns after the first repair, -0.706 ns
+                                                    after the setup round, TNS -2.56, 10
+                                                    endpoints, hold +0.077 / +0.046 ns, no
+                                                    marked guide
+======  ==========================================  ==========================================
+
+The router's incremental mode cannot get round the one full edge by the
+tag channels. Allowed to finish, it leaves the guides of every net through
+an overflowed edge marked, which the detailed router refuses. Allowed to
+finish during repair_design, it repeats its overflow iterations for every
+buffer. The stage therefore catches either stop (GRT-0116 at the end of
+an incremental route, GRT-0232 inside a repair), routes the whole block
+again with the full overflow iterations, and carries on with the repair on
+the new routes. It fails at its end on a marked guide, which F15e showed
+on F15d's database. The incremental routes also write no congestion
+report, since the tool names that file from a stale string and left it in
+the working folder.
+
+F15h was taken on to the detailed route, since its long-net buffers left
+fewer endpoints and positive hold. Its ten failing endpoints are the
+store's read pointer and the store macros' B_ADDR registers, with the
+probe's tag read at -0.055 ns:
+
+::
+
+    u_cache.u_store.read_ptr[1]$_DFF_PN0_/D         -0.706 (VIOLATED)
+    u_cache.u_store.u_store_hi.b_addr[1]$_DFF_P_/D  -0.632 (VIOLATED)
+    u_cache.u_store.u_store_lo.b_addr[1]$_DFF_P_/D  -0.561 (VIOLATED)
+
+Against F13 (-0.056 ns at global route on the first complete commit of
+change 6), F15h is 0.65 ns worse. The difference is in the long-net
+buffers, which F13's repair_design placed in full on incremental routes and
+F15h only in part before the stop. The full edge by the tag channels is
+the cause to remove, in the floorplan or the placement density there.
+
+18 Detailed route of F15h
+=========================
+
+F15h's global route database went through the detailed route stage with
+eight threads in 1 h 31 min (9 h 22 min of CPU, 11.5 GB at peak), beside
+other runs. The router reached 0 violations and left 104 nets over the
+antenna ratio. An extraction session on the routed database read, in the
+flow's own timing:
+
+==============================  =================  =================
+Figure                          Global route       Routed
+==============================  =================  =================
+Setup, slow                     -0.706 ns, -2.56   -1.265 ns, -8.86
+Hold, slow / fast               +0.077 / +0.046    +0.013 / +0.008
+==============================  =================  =================
+
+As in F13, setup came out about 0.5 ns worse routed than at global route.
+The antenna stage, the two ECO rounds and the finish stage follow
+(*ECO stage on the routed layout*, section 9).
+
+19 Levels alone, placed again, F9b
 ==================================
 
 F9b places the merge of main into branch levels, with change 6 and the
@@ -558,7 +648,7 @@ of the product beside the final adder, in prefix trees (the row limit,
 the four row bounds, the three level biases and dv), and applies the
 wrap correction to du as the step is registered, from du, du - 16W,
 du + 16W and both wrap compares formed at once. The thresholds at the
-decision then compare registered values only. Table 17.1 gives the
+decision then compare registered values only. Table 19.1 gives the
 worst slack into the address stage's registers.
 
 ==============================  =================  =================
@@ -571,7 +661,7 @@ Address output (probe_v0)       -0.370 ns          +0.13 ns
 v product, first stage          -                  +0.18 ns
 ==============================  =================  =================
 
-Table 17.2 gives the whole placement against F9.
+Table 19.2 gives the whole placement against F9.
 
 ==============================  =================  =================
 Figure                          F9                 F9b
@@ -600,10 +690,13 @@ quad stage alone. Levels alone thus leave no room in the band with the
 present flow, and change 7 adds 0.3 points of it. The tree and global
 route of F9b were not run.
 
-18 Not run or open
+20 Not run or open
 ==================
 
-* No trial of this record was routed in detail, since none reached a
-  global-route WNS of -0.35 ns.
-* The diodes at the trunk nets' loads (global route stage) are not yet
-  tested on a detailed route.
+* F13 and F15h were routed in detail, though F15h's global route read
+  -0.706 ns, beyond the -0.35 ns that detailed routing waits for, so that
+  the stages after it could be run on the present RTL.
+* The full edge by the tag channels' right ends, which stops the global
+  route stage's incremental routes and makes the ECO's and the antenna
+  rounds' reroutes detour, is not yet removed from the floorplan or the
+  placement.
