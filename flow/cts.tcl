@@ -14,20 +14,6 @@ set db    [ord::get_db]
 lassign [notch_corner] notch_x notch_y
 
 # -----------------------------------------------------------------------------
-# Tie cells
-# -----------------------------------------------------------------------------
-
-# Synthesis leaves one tie cell of each kind for the whole block, with
-# thousands of loads (unused resets, macro BIST and mask inputs). Copies are
-# placed beside the loads, no more than the kit's fanout limit on each.
-foreach tie [list $tie_high $tie_low] {
-  lassign $tie cell port
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation $tie_separation -max_fanout $tie_fanout $library/$cell/$port
-}
-detailed_placement
-
-# -----------------------------------------------------------------------------
 # clk sinks by arm
 # -----------------------------------------------------------------------------
 

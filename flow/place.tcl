@@ -96,6 +96,77 @@ global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 foreach inst $pin_registers { $inst setPlacementStatus PLACED }
 foreach channel $channel_blockages { odb::dbBlockage_destroy $channel }
 source flow/scan_stitch.tcl
+
+# Shared tie cells
+# The floorplan stage gives every tie load a tie cell of its own, 13,298
+# cells and 1.9 points of the L on the level RTL. Loads of one kind in a
+# strip of rows share one tie cell within the group width, up to the
+# fanout limit, and the cell is set at the centre of its loads.
+proc share_tie {group port} {
+  lassign [lindex $group 0] x y load tie
+  set net [[$tie findITerm $port] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    lassign $entry x y load other
+    incr sum_x $x
+    incr sum_y $y
+    if {$other eq $tie} continue
+    set other_net [$load getNet]
+    $load disconnect
+    $load connect $net
+    if {[llength [$other_net getITerms]] == 1} {
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+    }
+  }
+  set master [$tie getMaster]
+  set count [llength $group]
+  $tie setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $tie setPlacementStatus PLACED
+}
+
+set strip_height [dbu [expr {$tie_strip_rows * $row_height}]]
+set group_width  [dbu $tie_group_width]
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  set strips [dict create]
+  set load_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set net [[$inst findITerm $port] getNet]
+    if {[llength [$net getBTerms]] > 0} continue
+    # The stitch takes each scan output port off the constant net, which
+    # leaves its tie cell without a load.
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [$load getAvgXY] found x y
+      dict lappend strips [expr {$y / $strip_height}] [list $x $y $load $inst]
+      incr load_count
+    }
+  }
+  set group_count 0
+  foreach strip [dict keys $strips] {
+    set group {}
+    foreach entry [lsort -integer -index 0 [dict get $strips $strip]] {
+      if {[llength $group] == $tie_fanout || ([llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $group_width)} {
+        share_tie $group $port
+        incr group_count
+        set group {}
+      }
+      lappend group $entry
+    }
+    share_tie $group $port
+    incr group_count
+  }
+  puts "tie cells $cell: $group_count for $load_count loads"
+}
+
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

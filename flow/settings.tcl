@@ -57,6 +57,11 @@ set core_box           {2356.80 2948.40}
 # 20% of the cell area, are still to come.
 set utilization_tolerance 0.05
 set place_density      0.60
+# Tie loads of one kind share a tie cell within a strip of rows and a
+# width, up to the kit's fanout limit.
+set tie_fanout         8
+set tie_strip_rows     5
+set tie_group_width    30.0
 set aspect_ratio       1.25
 set site_name          CoreSite
 set x_pitch            0.48
@@ -263,9 +268,6 @@ set leaf_rounds          4
 set skew_rounds          3
 set skew_step            0.13
 set skew_endpoints       200
-
-set tie_fanout           8
-set tie_separation       5.0
 
 # Slow-corner slew bound at clock pins; slew there read 1.07 times the
 # typical corner's on tree T2, and routing adds to the estimate.
