@@ -1194,7 +1194,9 @@ grid.
 
 Table 7.1 gives the derivation from the floorplan stage of the flow for
 run P13, before scan insertion. The logic cells include a tie cell for
-each tie load.
+each tie load. After global placement, up to eight loads of one kind within
+five rows and 30 um share one tie cell, which takes the level RTL from
+13,298 tie cells to 3,436 and its placed L from 58.5% to 57.1% (trial F9d).
 
 ==================================  ==========================
 Quantity                            Value
@@ -1444,11 +1446,13 @@ No.   Change                                  Reason                            
       registered with its wrap correction,    throughput and victim protection*,      6. Trial F9b placed at 0.00 ns, with
       and every sum and compare on the row    sections 11.8 and 11.9). Trial F9 of    at least +0.13 ns into every register
       is formed beside the v product's final  the first build placed at -0.41 ns on   of the address stage, where F9 missed
-      adder. The epochs and their refresh     the step sample registers, after the    by 0.41 ns. The L stands at 58.5%, 0.5
-      writes stay in the tag word (sections   final add of the v product and a        points above the floorplan check's
-      2, 3.6, 4 and 5).                       compare with the row limit (*Frozen     band, and the tree and global route of
-                                              outline and the registers at the macro  F9b were not run.
-                                              pins*, section 19).
+      adder. The epochs and their refresh     the step sample registers, after the    by 0.41 ns. With a tie cell for each
+      writes stay in the tag word (sections   final add of the v product and a        tie load the L stood at 58.5%, above
+      2, 3.6, 4 and 5).                       compare with the row limit (*Frozen     the floorplan check's band. With
+                                              outline and the registers at the macro  shared tie cells (section 7.1) trial
+                                              pins*, section 19).                     F9d places at 0.00 ns with the L at
+                                                                                      57.1%, and its tree repairs to +0.044
+                                                                                      ns.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid

@@ -690,7 +690,120 @@ quad stage alone. Levels alone thus leave no room in the band with the
 present flow, and change 7 adds 0.3 points of it. The tree and global
 route of F9b were not run.
 
-20 Not run or open
+20 Placed area of the level RTL, F9c and F9d
+============================================
+
+F9c places the merge of main into branch levels (the RTL of F9b, 93,599
+cells and 10,719 flops after synthesis) with the merged flow, and gives
+F9b's figures again: 58.5% of the L, placed WNS 0.00 ns and TNS 0. Main's
+RTL with the same flow (commit "Record run F15h1", 89,135 cells) places at
+57.0%. Every stage ran with four threads, the level RTL in build/flow of
+branch levels and main's RTL in a build folder of its own.
+
+The floorplan check counts every standard cell but fillers. Table 20.1
+sorts the placed cells by kind, from the names that each step gives its
+cells and from the masters against the scan stage's database. A cell that
+setup repair resized counts at its synthesized master under its own kind,
+and the difference goes to the setup repair row.
+
+========================================  ===================  ===================  ===================
+Kind (cells, um2)                         Main's RTL           F9c                  F9d
+========================================  ===================  ===================  ===================
+Synthesized logic                         78,757   690,172     82,853   725,239     82,853   725,239
+Scan flops and clock gates                10,359   657,577     10,727   680,946     10,727   680,946
+Tie cells                                 13,060    94,784     13,298    96,512      3,436    24,937
+Buffers kept from global placement         8,144    69,840      9,068    80,556      9,068    80,556
+Long-wire buffers (500 um)                 2,513    86,883      2,609    90,650      2,609    90,650
+Other repair_design buffers                  134     2,141        150     2,432        150     2,432
+Port buffers                                 329     4,776        331     4,805        331     4,805
+Scan enable trees, scan port buffers       1,514    16,611      1,558    17,024      1,558    17,024
+Setup repair, buffers and upsizing            31     1,145         30       889         31       898
+Total                                    114,841 1,623,926    120,624 1,699,048    110,763 1,627,484
+Utilization of the L                      57.0%                58.5%                57.1%
+========================================  ===================  ===================  ===================
+
+One point of the L is 52,116 um2. Against main's RTL, the level RTL adds
+35,067 um2 of logic, 23,369 um2 of flops and clock gates (368 flops) and
+10,716 um2 of buffers that global placement keeps, and 75,122 um2 or 1.44
+points in all. The scan flop swap costs 14.5 um2 a flop, 155,586 um2 or
+3.0 points. Setup repair at placement adds under 1,000 um2, since it
+starts at -0.99 ns on 222 endpoints and ends with 89 cells upsized and 44
+buffers, 13 of which the chain removal takes out again. The kit needs no
+tap cells, and hold cells come only after the tree.
+
+The tie cells are the one kind that does not follow from the logic. 9,842
+tiehi cells hold the reset pins of reset-less flops, and the rest hold the
+macros' BIST, mask, delay and data inputs and the D pins of 12 flops that
+load a constant, every cell with one load in F9c (1.85 points of the L).
+
+The floorplan stage's repair_tie_fanout gives every load a cell of its
+own. Its -max_fanout option has no effect in this OpenROAD: on the
+synthesized netlist with -max_fanout 8 it inserts 10,202 tiehi cells for
+10,202 loads. The tree stage's repair_tie_fanout with -max_fanout 8 thus
+left one cell per load as well. Global placement put many of the single
+ties far from their loads, about 200 um from the pins of bank 3's data
+macros and up to 910 um elsewhere, because nothing else pulls them.
+
+The placement stage now lets up to eight loads of one kind share one tie
+cell within a strip of five rows and 30 um, set at the centre of its
+loads, right after the scan stitch, and removes the eight tie cells that
+the stitch leaves without a load on the scan outputs. The tree stage no
+longer calls repair_tie_fanout, which would split the shared nets again.
+Table 20.2 gives the placement of F9d against F9c.
+
+==============================  =================  =================
+Figure                          F9c                F9d
+==============================  =================  =================
+Tie cells                       13,298             3,436
+Tie net wire (HPWL)             0.93 m             0.10 m
+Placed cell area                1,699,048 um2      1,627,484 um2
+Utilization of the L            58.5% (fails)      57.1% (passes)
+HPWL, legalized                 6.47 m             5.64 m
+WNS before setup repair         -0.987 ns          -0.992 ns
+Placed WNS, TNS                 0.00 ns, 0         0.00 ns, 0
+==============================  =================  =================
+
+The placement log and the floorplan check of F9d read:
+
+::
+
+    tie cells sg13g2_tiehi: 3036 for 10202 loads
+    tie cells sg13g2_tielo: 400 for 3088 loads
+    cell area              1627484 um2
+    utilization of L          57.1 %  (target 53% +- 5 points)
+    pass utilization of the L
+
+against F9c's check:
+
+::
+
+    cell area              1699048 um2
+    utilization of L          58.5 %  (target 53% +- 5 points)
+    FAIL utilization of the L 58.5% is outside the target band
+
+F9d's tie nets have 3.9 loads on average, and 3,395 of 3,436 span less
+than 50 um. Global placement is the same in both runs up to the stitch,
+so the repairs meet the same 222 endpoints, with the same worst one
+before repair (u_cache.u_texel_read.u_data0_0.b_addr[3]). The
+floorplan check, the placed run checks of CI, the bad-input check, the
+early sign-off run (SIGNOFF PARTIAL, 4 groups passed) and the scan shift
+simulation (8 of 8 chains, 10,719 flops) pass on F9d.
+
+The tree stage on F9d repairs to +0.044 ns at the slow corner (TNS 0),
+with hold at +0.066 ns slow and +0.050 ns fast after 1,797 hold buffers,
+and 84 useful skew buffers. Its design area is 3.147 mm2, 60.4% of the L,
+which the floorplan check does not judge after placement.
+
+The long-wire buffers are the largest kind left that repair adds: 2,609
+cells and 1.7 points, 1,327 of them buf_16. They were added for the
+global route (sections 13 and 14), so they stay. The buffers kept from
+global placement (1.5 points) come from the repair_design that
+timing-driven placement runs at its overflow checkpoints. It keeps its changes in this
+OpenROAD (virtual: false) and builds them from buf_1 (7,350 cells), which
+the flow's own repair_design leaves out because such chains cost up to 3
+ns on a multiplier operand.
+
+21 Not run or open
 ==================
 
 * F13 and F15h were routed in detail, though F15h's global route read

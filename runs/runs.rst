@@ -116,6 +116,11 @@ E13   F13's detailed route, ECO with setup sizing  ECO         -0.191     -0.60 
 E13   whole sign-off run on E13's GDS              sign-off    -5.226     -            +0.05  -         0     -
 F9b   levels alone merged with change 6, level     placement   0.00       0            -      -         -     3.047
       decision beside its adders (RTL, change 7)
+F9c   F9b's RTL after the merge of the global      placement   0.00       0            -      -         -     3.047
+      route and ECO work, L at 58.5%
+F9d   F9c with tie cells shared, up to eight       placement   0.00       0            -      -         -     2.975
+      loads in five rows by 30 um, L at 57.1%
+F9d   tree                                         tree        +0.044     0            +0.05  -         -     3.147
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

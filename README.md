@@ -34,8 +34,9 @@ drc, lvs, routing, antenna, clocks, parasitics, rtl and ir among them,
 and failed on slack, electrical (both traced to two causes that the chain
 now repairs, runs E13b and E13c), the throughput goal and the record. Levels per pixel alone (change 7
 after freeze) hold every workload line at 0.925 or more in the bench, and
-their merge with change 6 places at 0.00 ns (F9b), but with the L at
-58.5%, above the floorplan check's band. The routed figures below are
+their merge with change 6 places at 0.00 ns with the L at 57.1%, inside
+the floorplan check's band, now that nearby tie loads share a tie cell
+(F9d, 58.5% before). The routed figures below are
 still those of run R4, whose whole `signoff run` ended **SIGNOFF FAIL**,
 and every miss stands in signoff/pending.
 
@@ -55,11 +56,11 @@ into branch levels (bench, mutants, coverage).
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9b): placed 0.00 ns | runs F6 to F15h, F9b |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9d): placed 0.00 ns, tree +0.044 ns | runs F6 to F15h, F9d |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
 | Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 58.5% placed on the frozen outline (F9b), outside the band; 57.7% before levels (F12b) | floorplan check, specification 7.6 |
+| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline with shared tie cells (F9d); 58.5% with a tie cell for each load (F9c), outside the band; main's RTL 57.0% with a tie cell for each load | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
@@ -153,6 +154,14 @@ into branch levels (bench, mutants, coverage).
   the L, Liberty per corner, resolved SDC, netlists, SPEF), tried on R4,
   and a pin order check that fails when the committed order differs from
   the layout.
+- Tie cells are shared after global placement by up to eight loads of one
+  kind within five rows and 30 um. The floorplan stage had given each of
+  the 13,298 tie loads of the level RTL a cell of its own (1.85 points of
+  the L), since repair_tie_fanout ignores -max_fanout, and F9d places with
+  3,436 and the L at 57.1% against 58.5%, at 0.00 ns as before. The
+  level RTL adds 1.44 points to main's placed L, and the band keeps 0.9
+  points (*Frozen outline and the registers at the macro pins*, section
+  20).
 - The bench checks that fill_rsp_ready is high from exactly clk edge 259
   after each core reset and rin_ready rises at edge 260 when no commit is
   pending, which catches the last control survivor ('!sweep_last' stuck
@@ -182,9 +191,6 @@ Each open sign-off item stands in signoff/pending with its figure.
   tap (F0c) broke the skew limit and is not in the flow.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
-- Utilization (58.5% of the L on F9b against at most 58%): levels per
-  pixel alone add about one point, and the level decision's adders of
-  change 7 a further 0.3. F9b's tree and global route were not run.
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
   kept nets of the new prefix trees in the address stage that feed nothing
   (u_du_up, u_wrap_down), so no test reaches them.
@@ -223,7 +229,13 @@ Each open sign-off item stands in signoff/pending with its figure.
 - OpenROAD's incremental global route names its congestion report from a
   stale string and leaves the file in the working folder, so the flow
   asks for none there.
-
+- Timing-driven global placement keeps the buffers of the repair_design
+  that it runs at its overflow checkpoints (virtual: false), 9,068 on F9d,
+  7,350 of them buf_1, which the flow's own repair_design leaves out
+  because buf_1 chains cost up to 3 ns on a multiplier operand.
+- With buf_1 and buf_2 left out, the placement stage's repair_design takes
+  delay cells as fanout buffers (147 on F9d, 142 of them
+  dlygate4sd3_1).
 - The bench check itself still runs each run at one register seed; the
   further seeds run only in the mutant and coverage checks. The geometry
   valid-bit fault shows at about one seed in eight.
