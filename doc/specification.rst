@@ -1451,8 +1451,8 @@ No.   Change                                  Reason                            
       2, 3.6, 4 and 5).                       compare with the row limit (*Frozen     the floorplan check's band. With
                                               outline and the registers at the macro  shared tie cells (section 7.1) trial
                                               pins*, section 19).                     F9d places at 0.00 ns with the L at
-                                                                                      57.1%, and its tree repairs to +0.044
-                                                                                      ns.
+                                                                                      57.1%, its tree repairs to +0.044 ns
+                                                                                      and its global route to -0.171 ns.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid

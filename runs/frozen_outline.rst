@@ -789,10 +789,40 @@ floorplan check, the placed run checks of CI, the bad-input check, the
 early sign-off run (SIGNOFF PARTIAL, 4 groups passed) and the scan shift
 simulation (8 of 8 chains, 10,719 flops) pass on F9d.
 
-The tree stage on F9d repairs to +0.044 ns at the slow corner (TNS 0),
-with hold at +0.066 ns slow and +0.050 ns fast after 1,797 hold buffers,
-and 84 useful skew buffers. Its design area is 3.147 mm2, 60.4% of the L,
-which the floorplan check does not judge after placement.
+F9d was taken on through the tree and the global route stage. Table 20.3
+gives both beside F14 and F15h, the same stages on main's RTL with a tie
+cell for each load.
+
+==================================  =====================  =====================
+Figure                              F14 and F15h           F9d
+==================================  =====================  =====================
+Tree, repaired                      +0.004 ns, 0           +0.044 ns, 0
+Hold buffers after the tree         -                      1,797
+Design area after the tree          -                      3.147 mm2 (60.4%)
+Global route, before repair         -1.82 ns, -158         -2.97 ns, -209
+Long-net buffers at global route    418, then GRT-0232     2,114 on 1,422 nets
+After setup and hold repair         -0.784 ns              -0.514 ns, -2.77
+After the setup round               -0.706 ns, -2.56       -0.171 ns, -0.46
+Failing endpoints                   10                     3
+Hold after global route, slow/fast  +0.077 / +0.046 ns     +0.038 / +0.042 ns
+Overflow, marked guides             0, 0                   0, 0
+==================================  =====================  =====================
+
+F9d's first global route had no overflow (9.66 m of wire), and its
+repair_design placed every long-net buffer without a congestion stop. The
+three failing endpoints are the store's read pointer, as in F15h:
+
+::
+
+    u_cache.u_store.read_ptr[7]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.811    8.982   -0.171 (VIOLATED)
+    u_cache.u_store.read_ptr[4]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.825    8.972   -0.147 (VIOLATED)
+    u_cache.u_store.read_ptr[2]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.825    8.971   -0.146 (VIOLATED)
+
+F9d is the first global route of the level RTL and the first trial since
+F13 within the -0.35 ns that detailed routing waits for. The stage took
+47 minutes. Whether the shared tie cells removed the stop that F14 and
+F15h met at the tag channels' right ends is not known, since main's RTL
+has not been routed with them.
 
 The long-wire buffers are the largest kind left that repair adds: 2,609
 cells and 1.7 points, 1,327 of them buf_16. They were added for the

@@ -121,6 +121,7 @@ F9c   F9b's RTL after the merge of the global      placement   0.00       0     
 F9d   F9c with tie cells shared, up to eight       placement   0.00       0            -      -         -     2.975
       loads in five rows by 30 um, L at 57.1%
 F9d   tree                                         tree        +0.044     0            +0.05  -         -     3.147
+F9d   global route and one setup round             global      -0.171     -0.46        +0.04  0         -     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

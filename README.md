@@ -36,7 +36,8 @@ now repairs, runs E13b and E13c), the throughput goal and the record. Levels per
 after freeze) hold every workload line at 0.925 or more in the bench, and
 their merge with change 6 places at 0.00 ns with the L at 57.1%, inside
 the floorplan check's band, now that nearby tie loads share a tie cell
-(F9d, 58.5% before). The routed figures below are
+(F9d, 58.5% before). F9d's global route reads -0.171 ns after repair on
+three endpoints, with no congestion stop. The routed figures below are
 still those of run R4, whose whole `signoff run` ended **SIGNOFF FAIL**,
 and every miss stands in signoff/pending.
 
@@ -56,7 +57,7 @@ into branch levels (bench, mutants, coverage).
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9d): placed 0.00 ns, tree +0.044 ns | runs F6 to F15h, F9d |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9d): placed 0.00 ns, tree +0.044 ns, global route -0.171 ns after repair, 3 endpoints, TNS -0.46 ns | runs F6 to F15h, F9d |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
 | Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
@@ -188,7 +189,11 @@ Each open sign-off item stands in signoff/pending with its figure.
   flow on E13's worst paths (maximum RC at 1.12 times the nominal
   capacitance), so the routed layout needs the ECO's setup sizing and
   more margin at global route than -0.35 ns gives. An early macro clock
-  tap (F0c) broke the skew limit and is not in the flow.
+  tap (F0c) broke the skew limit and is not in the flow. The level RTL
+  with shared tie cells (F9d) reads -0.171 ns at global route after
+  repair (three endpoints of the store's read pointer, TNS -0.46 ns), and
+  its repair_design placed every long-net buffer without a stop; it has
+  not been routed in detail.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
