@@ -11,8 +11,8 @@ link_design $::env(DESIGN_TOP)
 # Every flop of the kit has a reset pin, so synthesis ties the reset-less
 # ones high through one tie cell, whose net of over 7,000 pins global
 # routing could not route. Each load gets a tie cell of its own, ahead of
-# remove_buffers so that no buffer hides a tie load, and the placement stage
-# lets nearby loads share them again.
+# remove_buffers so that no buffer hides a tie load. The placement stage
+# then lets nearby loads share one.
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -787,7 +787,11 @@ so the repairs meet the same 222 endpoints, with the same worst one
 before repair (u_cache.u_texel_read.u_data0_0.b_addr[3]). The
 floorplan check, the placed run checks of CI, the bad-input check, the
 early sign-off run (SIGNOFF PARTIAL, 4 groups passed) and the scan shift
-simulation (8 of 8 chains, 10,719 flops) pass on F9d.
+simulation (8 of 8 chains, 10,719 flops) pass on F9d. No RTL or bench file
+changed, and the sign-off function run of the merged branch gives what it
+gave before the merge: 16 of 16 bench runs, 26 of 30 and 20 of 20
+mutants, 100% of lines and branches, and 0.9249 on the worst workload
+line.
 
 F9d was taken on through the tree and the global route stage. Table 20.3
 gives both beside F14 and F15h, the same stages on main's RTL with a tie
@@ -820,9 +824,26 @@ three failing endpoints are the store's read pointer, as in F15h:
 
 F9d is the first global route of the level RTL and the first trial since
 F13 within the -0.35 ns that detailed routing waits for. The stage took
-47 minutes. Whether the shared tie cells removed the stop that F14 and
-F15h met at the tag channels' right ends is not known, since main's RTL
-has not been routed with them.
+47 minutes.
+
+F16 takes main's RTL through the same stages with the shared tie cells,
+in a build folder of its own, to learn whether they removed the stop that
+F14 and F15h met. It places at 55.7% of the L (1,553,774 um2 of cells,
+3,394 tie cells for 13,052 loads) and 0.00 ns, and its tree repairs to
++0.049 ns with 1,740 hold buffers. Its global route read -1.47 ns before
+repair (TNS -163), repair_design stopped again with GRT-0232, and the
+stage routed the block again and repaired to -0.303 ns (TNS -0.78, hold
++0.050 / +0.049 ns). The setup round's incremental route then stopped the
+stage:
+
+::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (152, 115) usage=65535 limit=2800
+    Error: groute.tcl, 167 GRT-0229
+
+This is the wrapped edge counter of F12c (section 14), which the stage
+does not catch. The shared tie cells thus do not remove main's congestion
+stop, and F9d's route without one is not owed to them alone.
 
 The long-wire buffers are the largest kind left that repair adds: 2,609
 cells and 1.7 points, 1,327 of them buf_16. They were added for the
@@ -839,6 +860,10 @@ ns on a multiplier operand.
 * F13 and F15h were routed in detail, though F15h's global route read
   -0.706 ns, beyond the -0.35 ns that detailed routing waits for, so that
   the stages after it could be run on the present RTL.
+* F9d was not routed in detail, and the four-state simulation was not
+  run, since no RTL changed.
+* The global route stage catches GRT-0116 and GRT-0232 but not GRT-0229,
+  which stopped F16's setup round, so F16 has no global route database.
 * The full edge by the tag channels' right ends, which stops the global
   route stage's incremental routes and makes the ECO's and the antenna
   rounds' reroutes detour, is not yet removed from the floorplan or the

@@ -122,6 +122,9 @@ F9d   F9c with tie cells shared, up to eight       placement   0.00       0     
       loads in five rows by 30 um, L at 57.1%
 F9d   tree                                         tree        +0.044     0            +0.05  -         -     3.147
 F9d   global route and one setup round             global      -0.171     -0.46        +0.04  0         -     -
+F16   main's RTL with the tie cells shared         placement   0.00       0            -      -         -     2.902
+F16   global route, repaired to -0.303 ns, then    global      -0.303     -0.78        +0.05  0         -     -
+      stopped with GRT-0229 in the setup round
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

@@ -32,14 +32,15 @@ F13 (an earlier commit of change 6) that chain took routed setup from
 on the result of the chain before those last fixes (E13) passed 25 groups,
 drc, lvs, routing, antenna, clocks, parasitics, rtl and ir among them,
 and failed on slack, electrical (both traced to two causes that the chain
-now repairs, runs E13b and E13c), the throughput goal and the record. Levels per pixel alone (change 7
-after freeze) hold every workload line at 0.925 or more in the bench, and
-their merge with change 6 places at 0.00 ns with the L at 57.1%, inside
-the floorplan check's band, now that nearby tie loads share a tie cell
-(F9d, 58.5% before). F9d's global route reads -0.171 ns after repair on
-three endpoints, with no congestion stop. The routed figures below are
-still those of run R4, whose whole `signoff run` ended **SIGNOFF FAIL**,
-and every miss stands in signoff/pending.
+now repairs, runs E13b and E13c), the throughput goal and the record.
+
+Levels per pixel alone (change 7 after freeze) hold every workload line
+at 0.925 or more in the bench. Their merge with change 6 places at 0.00 ns
+with the L at 57.1%, inside the floorplan check's band, now that nearby
+tie loads share a tie cell (F9d, 58.5% before), and its global route
+reads -0.171 ns after repair on three endpoints, with no congestion stop.
+The routed figures below are still those of run R4, whose whole `signoff
+run` ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -61,7 +62,7 @@ into branch levels (bench, mutants, coverage).
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
 | Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline with shared tie cells (F9d); 58.5% with a tie cell for each load (F9c), outside the band; main's RTL 57.0% with a tie cell for each load | floorplan check, specification 7.6 |
+| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline with shared tie cells (F9d); 58.5% with a tie cell for each load (F9c), outside the band; main's RTL 57.0% with a tie cell for each load and 55.7% with shared ones (F16) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
@@ -231,6 +232,10 @@ Each open sign-off item stands in signoff/pending with its figure.
 - After a caught congestion stop, the global route stage carries on with
   the buffers for long nets that repair_design placed before the stop
   (418 in F15h), not with all of them.
+- The global route stage routes the block again after GRT-0116 and
+  GRT-0232 but stops on GRT-0229, the wrapped edge counter, which ended
+  F16's setup round (main's RTL with shared tie cells) after a repair to
+  -0.303 ns.
 - OpenROAD's incremental global route names its congestion report from a
   stale string and leaves the file in the working folder, so the flow
   asks for none there.
