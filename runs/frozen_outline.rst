@@ -690,8 +690,8 @@ quad stage alone. Levels alone thus leave no room in the band with the
 present flow, and change 7 adds 0.3 points of it. The tree and global
 route of F9b were not run.
 
-20 Placed area of the level RTL, F9c and F9d
-============================================
+20 Placed area of the level RTL, F9c, F9d and F16
+=================================================
 
 F9c places the merge of main into branch levels (the RTL of F9b, 93,599
 cells and 10,719 flops after synthesis) with the merged flow, and gives
@@ -782,16 +782,16 @@ against F9c's check:
     FAIL utilization of the L 58.5% is outside the target band
 
 F9d's tie nets have 3.9 loads on average, and 3,395 of 3,436 span less
-than 50 um. Global placement is the same in both runs up to the stitch,
-so the repairs meet the same 222 endpoints, with the same worst one
-before repair (u_cache.u_texel_read.u_data0_0.b_addr[3]). The
-floorplan check, the placed run checks of CI, the bad-input check, the
-early sign-off run (SIGNOFF PARTIAL, 4 groups passed) and the scan shift
-simulation (8 of 8 chains, 10,719 flops) pass on F9d. No RTL or bench file
-changed, and the sign-off function run of the merged branch gives what it
-gave before the merge: 16 of 16 bench runs, 26 of 30 and 20 of 20
-mutants, 100% of lines and branches, and 0.9249 on the worst workload
-line.
+than 50 um. Global placement is the same in both runs up to the stitch, so
+the repairs meet the same 222 endpoints, with the same worst one before
+repair (u_cache.u_texel_read.u_data0_0.b_addr[3]). The floorplan check,
+the placed run checks of CI, the bad-input check, the early sign-off run
+(SIGNOFF PARTIAL, 4 groups passed) and the scan shift simulation (8 of 8
+chains, 10,719 flops) pass on F9d, and the committed flow, run again from
+synthesis, gives its figures exactly. No RTL or bench file changed, and
+the sign-off function run of the merged branch gives what it gave before
+the merge: 16 of 16 bench runs, 26 of 30 and 20 of 20 mutants, 100% of
+lines and branches, and 0.9249 on the worst workload line.
 
 F9d was taken on through the tree and the global route stage. Table 20.3
 gives both beside F14 and F15h, the same stages on main's RTL with a tie
@@ -849,10 +849,10 @@ The long-wire buffers are the largest kind left that repair adds: 2,609
 cells and 1.7 points, 1,327 of them buf_16. They were added for the
 global route (sections 13 and 14), so they stay. The buffers kept from
 global placement (1.5 points) come from the repair_design that
-timing-driven placement runs at its overflow checkpoints. It keeps its changes in this
-OpenROAD (virtual: false) and builds them from buf_1 (7,350 cells), which
-the flow's own repair_design leaves out because such chains cost up to 3
-ns on a multiplier operand.
+timing-driven placement runs at its overflow checkpoints. It keeps its
+changes in this OpenROAD (virtual: false) and builds them from buf_1
+(7,350 cells), which the flow's own repair_design leaves out because such
+chains cost up to 3 ns on a multiplier operand.
 
 21 Not run or open
 ==================
