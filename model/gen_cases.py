@@ -33,6 +33,7 @@ class Case:
         self.traces = []
         self.shadow = model.Config()
         self.working = model.Config()
+        self.raster = model.Raster()
         self.seed = 0
         self.frames = 0
 
@@ -56,8 +57,9 @@ class Case:
         self.words.append("06_00000000000000")
 
     def stream(self, items):
-        """Send one frame of (x, y) coordinates as a single line, where the
-        item "drain" waits until every pixel sent so far has left."""
+        """Send one frame of scattered (x, y) coordinates, each as a line of
+        its own so that it reads level 0, where the item "drain" waits until
+        every pixel sent so far has left."""
         coordinates = [item for item in items if item != "drain"]
         first = 0
         last = len(coordinates) - 1
@@ -66,8 +68,7 @@ class Case:
             if item == "drain":
                 self.drain()
                 continue
-            edge = dict(sof=int(index == first), eof=int(index == last),
-                        sol=int(index == first), eol=int(index == last))
+            edge = dict(sof=int(index == first), eof=int(index == last), sol=1, eol=1)
             self.coordinate(*item, **edge)
             index += 1
         self.frames += 1
@@ -75,16 +76,30 @@ class Case:
     def coordinate(self, x, y, **flags):
         word = model.raster_word(x, y, **flags)
         self.words.append(f"03_000000_{word:08X}")
-        result = model.trace(self.working, x, y, self.seed)
+        result = self.raster.trace(self.working, word, self.seed)
         self.expected.append(result["pix_data"])
         self.traces.append(result)
 
-    def frame(self, lines, field=0, between=None):
+    def core_reset(self, number):
+        """Marker at which the testbench resets the core, which returns the
+        level to 0 as a coordinate with sol does."""
+        self.marker(number)
+        self.raster.reset()
+
+    def level_counts(self):
+        counts = [0] * model.LEVELS
+        for result in self.traces:
+            if result["inside"]:
+                counts[result["level"]] += 1
+        return counts
+
+    def frame(self, lines, field=0, between=None, scattered=False):
         """Send lines of (x, y) coordinates as one frame or field.
 
         sof and eof mark the first and last coordinate, sol and eol the
         first and last of each line. between(index) is called before
-        line index and may add words such as markers.
+        line index and may add words such as markers. scattered sends every
+        coordinate as a line of its own, so that it reads level 0.
         """
         lines = [line for line in lines if line]
         last_line = len(lines) - 1
@@ -96,7 +111,8 @@ class Case:
                 self.coordinate(x, y, field=field,
                                 sof=int(line_index == 0 and index == 0),
                                 eof=int(line_index == last_line and index == last),
-                                sol=int(index == 0), eol=int(index == last))
+                                sol=int(scattered or index == 0),
+                                eol=int(scattered or index == last))
         self.frames += 1
 
     def padding(self, config, rng, pending=0, multiple=64):
@@ -117,8 +133,16 @@ class Case:
 
     def summary(self):
         inside = sum(result["inside"] for result in self.traces)
+        levels = "/".join(str(count) for count in self.level_counts())
         return (f"{self.name:<18} {len(self.expected):6d} coordinates "
-                f"{inside:6d} inside {self.frames:3d} frames")
+                f"{inside:6d} inside {self.frames:3d} frames, levels 0-3 {levels}")
+
+    def require_level_zero(self):
+        """Directed cases pick their blocks at level 0, so a pixel read at
+        another level would miss the pattern it was chosen for."""
+        counts = self.level_counts()
+        if any(counts[1:]):
+            raise SystemExit(f"{self.name}: {sum(counts[1:])} pixels inside read above level 0")
 
 
 # =============================================================================
@@ -435,7 +459,7 @@ def distinct_blocks(case, start, stop):
     blocks = set()
     for result in case.traces[start:stop]:
         if result["inside"]:
-            blocks.update(model.quad_blocks(result))
+            blocks.update((result["level"], bu, bv) for bu, bv in model.quad_blocks(result))
     return len(blocks)
 
 
@@ -498,6 +522,118 @@ def case_small_sphere():
     return case
 
 
+def case_levels():
+    case = Case("levels")
+    case.select_seed(0x00000056)
+    texture = dict(width=2048, height=1024, light=(0.25, -0.3, 0.92), ambient=40,
+                   key_gain=16384)
+
+    # Along the equator the step falls from the silhouette to the centre and
+    # rises again. A centre step of 1.8 texels per pixel lies inside the
+    # band between the fall (1.6) and the rise (2.0) of level 3, so level 3
+    # is kept through the centre. At 1.4 the centre falls to level 2 and at
+    # 0.7 to level 1. Longitude zero faces the viewer, so the middle of
+    # each line also crosses the wrap of u.
+    for radius in (181, 233, 466):
+        config = model.make_config(radius=radius, centre=(960, 540), rotation_matrix=GLOBE,
+                                   **texture)
+        case.configure(config)
+        case.commit()
+        case.frame([segment(540, 960 - radius - 16, 2 * radius + 32)])
+
+    # Rolled a quarter turn, the line runs along a meridian and dv sets the
+    # step. A run of background coordinates in the middle of the second
+    # line leaves two span starts without a step, which keep the level.
+    config = model.make_config(radius=362, centre=(960, 540),
+                               rotation_matrix=model.multiply(GLOBE, ROLL), **texture)
+    case.configure(config)
+    case.commit()
+    gap = [(x, 20) for x in range(24)]
+    left = segment(560, 960 - 378, 300)
+    case.frame([segment(540, 960 - 378, 756), left[:150] + gap + left[150:]])
+
+    # A longitude mapping beyond the source (u_offset above 16W) leaves ub
+    # at 2^15 or more after its one subtraction, where a level's column
+    # keeps only bits 14:0 of the biased source column. With w4 = 63 the
+    # source is not twice as wide as level 1, so a level-1 quad at the last
+    # column reads other texels when it pairs with a column beyond the level
+    # than with column 0.
+    config = model.make_config(radius=466, centre=(960, 540), rotation_matrix=GLOBE,
+                               width=252, height=256, u_scale=0x8000, u_offset=40882,
+                               light=(0.25, -0.3, 0.92), ambient=40)
+    case.configure(config)
+    case.commit()
+    start = len(case.traces)
+    case.frame([segment(y, 960 - 466 - 16, 2 * 466 + 32) for y in (520, 540, 560, 580)])
+    width = model.level_sizes(config)[1][0]
+    edges = sum(1 for result in case.traces[start:]
+                if result["inside"] and result["level"] == 1 and result["u0"] == width - 1
+                and result["ub"] - model.level_bias(1) >= 1 << 15)
+    if edges == 0:
+        raise SystemExit("levels: no level-1 pixel at the last column with a source column at 2^15 or more")
+    case.wide_edges = edges
+
+    level_alias(case)
+    return case
+
+
+def level_alias(case):
+    """Pixels that need a block at level 1 whose coordinates equal those of a
+    level-0 block that a pixel just before them filled. The two are
+    different lines of one set, so the second must miss."""
+    rng = random.Random(0x4C41)
+    config = magnified_config(rng)
+    case.configure(config)
+    case.commit()
+    sizes = model.level_sizes(config)
+    traces = {}
+    for x, y in grid(config, 2):
+        result = model.trace(config, x, y, case.seed)
+        if result["inside"]:
+            traces[(x, y)] = result
+    by_block = defaultdict(list)
+    for point, result in traces.items():
+        if result["u0"] % 2 == 0 and result["v0"] % 2 == 0:
+            by_block[(result["u0"] >> 1, result["v0"] >> 1)].append(point)
+    background = background_pixels(config, 14, rng)
+    points = sorted(traces)
+    rng.shuffle(points)
+
+    # A line opens with two inside coordinates at n = 6 and 14, 0.5 to 1
+    # texel per pixel apart, so that the coordinate at n = 16 reads level 1.
+    lines = []
+    used = set()
+    for target in points:
+        quad = model.level_quad(config, traces[target]["ub"], traces[target]["vb"], 1)
+        if quad["u0"] % 2 or quad["v0"] % 2:
+            continue
+        block = (quad["u0"] >> 1, quad["v0"] >> 1)
+        if block in used or not by_block.get(block):
+            continue
+        first = rng.choice(points)
+        for second in points:
+            step = model.span_step(config.width, (traces[first]["ub"], traces[first]["vb"]),
+                                   (traces[second]["ub"], traces[second]["vb"]))
+            if 1 << model.LIMIT_LOG2 < step <= 2 << model.LIMIT_LOG2:
+                break
+        else:
+            continue
+        used.add(block)
+        lines.append([by_block[block][0]])
+        lines.append(background[:6] + [first] + background[6:13] + [second] + background[13:14] + [target])
+        if len(lines) == 16:
+            break
+    case.frame(lines)
+    case.alias_patterns = len(lines) // 2
+    check_levels = [case.traces[-1 - 18 * k]["level"] for k in range(len(lines) // 2)]
+    if sizes[1][0] < 8 or any(level != 1 for level in check_levels):
+        raise SystemExit(f"levels: alias targets read levels {check_levels}, not 1")
+
+
+# The raster line through the centre of a rolled globe follows a meridian
+ROLL = ((0, -1, 0), (1, 0, 0), (0, 0, 1))
+
+
 # =============================================================================
 # Design-review cases
 # =============================================================================
@@ -557,7 +693,7 @@ def case_review_r1(set_function):
         stream.extend(slot[:8])
         stream.extend((e["x"], e["y"]) for e in triple)
         stream.extend(slot[11:])
-    case.frame([stream])
+    case.frame([stream], scattered=True)
     case.patterns = len(triples)
     return case
 
@@ -622,7 +758,7 @@ def case_review_r2(set_function):
             stream.extend(rng.choice(warm_points) for _ in range(6))
             count += 1
     stream.extend(case.padding(config, rng, len(stream)))
-    case.frame([stream])
+    case.frame([stream], scattered=True)
     case.patterns = count
     return case
 
@@ -680,7 +816,7 @@ def case_review_r3(set_function):
         if count == 90:
             break
     stream.extend(case.padding(config, rng, len(stream)))
-    case.frame([stream])
+    case.frame([stream], scattered=True)
     case.patterns = count
     return case
 
@@ -708,16 +844,16 @@ def case_review_r5(set_function):
             break
 
     case.marker(1)
-    case.frame([lines])
+    case.frame([lines], scattered=True)
     # Marker 2 is the core reset point. The working configuration is
     # cleared by the reset, so it is committed again.
-    case.marker(2)
+    case.core_reset(2)
     case.commit()
     case.marker(3)
     again = lines[:]
     rng.shuffle(again)
     again.extend(case.padding(config, rng, len(again)))
-    case.frame([again])
+    case.frame([again], scattered=True)
     return case
 
 
@@ -996,6 +1132,10 @@ def texel_steps(case):
     return steps
 
 
+LEVEL_ZERO_CASES = ("hit_latency", "review_r1", "review_r2", "review_r3", "review_r5",
+                    "window_drained", "tag_port_conflict", "tag_queue_live")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vector cases.")
     parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))
@@ -1011,6 +1151,7 @@ def main():
         "fields": case_fields,
         "workload": case_workload,
         "small_sphere": case_small_sphere,
+        "levels": case_levels,
         "review_r1": lambda: case_review_r1(set_function),
         "review_r2": lambda: case_review_r2(set_function),
         "review_r3": lambda: case_review_r3(set_function),
@@ -1025,6 +1166,8 @@ def main():
     print(f"CORDIC_ITERATIONS = {model.iterations()}, set index {set_source}")
     for name in names:
         case = builders[name]()
+        if name in LEVEL_ZERO_CASES:
+            case.require_level_zero()
         case.write(arguments.out)
         line = case.summary()
         if hasattr(case, "patterns"):

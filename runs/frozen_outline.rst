@@ -616,12 +616,254 @@ As in F13, setup came out about 0.5 ns worse routed than at global route.
 The antenna stage, the two ECO rounds and the finish stage follow
 (*ECO stage on the routed layout*, section 9).
 
-19 Not run or open
+19 Levels alone, placed again, F9b
+==================================
+
+F9b places the merge of main into branch levels, with change 6 and the
+reworked level decision of change 7 after freeze, with the committed flow
+(nets over 500 um buffered, build/flow of branch levels). It synthesized
+to 93,599 cells and 10,719 flops.
+
+F9's worst paths ran from the v product's carry-save registers through
+the final adder and then a compare of v_sum with the row limit into the
+step sample registers and the address output register. The flow's area
+mapping builds an 18-bit compare as a chain of about nine gates, which
+took 2.3 ns after the add, and each sum bit drove 15 loads:
+
+::
+
+    0.375    0.375 v partial_carry[7]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    0.449    3.253 v _078473_/Y (sg13g2_xnor2_1)           final add, v_sum
+    0.353    3.606 v place36577/X (sg13g2_buf_8)
+    0.385    5.185 v _078517_/Y (sg13g2_nand4_1)           compare with v_limit[0]
+    0.111    6.894 ^ sample_v[12]$_DFF_P_/D                -0.408 (VIOLATED)
+
+The level register itself was not among F9's worst paths, but on the
+branch's own flow its worst path ran from u_span through the wrap
+corrections of du, built as ripple adders, into the threshold compares
+(6.20 ns, +0.24 ns).
+
+Change 7 forms every sum and compare on v_sum from the carry-save form
+of the product beside the final adder, in prefix trees (the row limit,
+the four row bounds, the three level biases and dv), and applies the
+wrap correction to du as the step is registered, from du, du - 16W,
+du + 16W and both wrap compares formed at once. The thresholds at the
+decision then compare registered values only. Table 19.1 gives the
+worst slack into the address stage's registers.
+
+==============================  =================  =================
+Endpoint                        F9                 F9b
+==============================  =================  =================
+Step sample (sample_v)          -0.408 ns          +0.98 ns
+Step (du, dv)                   -                  +1.23 ns
+Level register                  -                  +1.03 ns
+Address output (probe_v0)       -0.370 ns          +0.13 ns
+v product, first stage          -                  +0.18 ns
+==============================  =================  =================
+
+Table 19.2 gives the whole placement against F9.
+
+==============================  =================  =================
+Figure                          F9                 F9b
+==============================  =================  =================
+Cells after synthesis           93,323             93,599
+Flops                           10,725             10,719
+Placed WNS                      -0.41 ns           0.00 ns
+Placed TNS                      -8.9 ns            0
+Utilization of the L            57.0%              58.5% (fails)
+==============================  =================  =================
+
+F9's figures are those of the placement log and report in its build
+folder (section 12 gave -0.39 ns and -8.1 ns), and its utilization is
+taken from the log's design area, as the floorplan check counts it.
+
+F9b's worst endpoints, at +0.05 ns, are CORDIC stages of the longitude.
+The same RTL change, placed before the merge with the branch's own flow
+(that of F7), took the address stage from -0.08 to +0.07 ns and the
+level register from +0.24 to +3.07 ns, and cost 1,480 cells and 0.3
+points of the L (57.1% to 57.4%).
+
+The floorplan check fails F9b on the utilization of the L, 58.5%
+against at most 58%. F9 was placed before nets over 500 um were
+buffered, and F12b, which first buffered them, stood at 57.7% with the
+quad stage alone. Levels alone thus leave no room in the band with the
+present flow, and change 7 adds 0.3 points of it. The tree and global
+route of F9b were not run.
+
+20 Placed area of the level RTL, F9c, F9d and F16
+=================================================
+
+F9c places the merge of main into branch levels (the RTL of F9b, 93,599
+cells and 10,719 flops after synthesis) with the merged flow, and gives
+F9b's figures again: 58.5% of the L, placed WNS 0.00 ns and TNS 0. Main's
+RTL with the same flow (commit "Record run F15h1", 89,135 cells) places at
+57.0%. Every stage ran with four threads, the level RTL in build/flow of
+branch levels and main's RTL in a build folder of its own.
+
+The floorplan check counts every standard cell but fillers. Table 20.1
+sorts the placed cells by kind, from the names that each step gives its
+cells and from the masters against the scan stage's database. A cell that
+setup repair resized counts at its synthesized master under its own kind,
+and the difference goes to the setup repair row.
+
+========================================  ===================  ===================  ===================
+Kind (cells, um2)                         Main's RTL           F9c                  F9d
+========================================  ===================  ===================  ===================
+Synthesized logic                         78,757   690,172     82,853   725,239     82,853   725,239
+Scan flops and clock gates                10,359   657,577     10,727   680,946     10,727   680,946
+Tie cells                                 13,060    94,784     13,298    96,512      3,436    24,937
+Buffers kept from global placement         8,144    69,840      9,068    80,556      9,068    80,556
+Long-wire buffers (500 um)                 2,513    86,883      2,609    90,650      2,609    90,650
+Other repair_design buffers                  134     2,141        150     2,432        150     2,432
+Port buffers                                 329     4,776        331     4,805        331     4,805
+Scan enable trees, scan port buffers       1,514    16,611      1,558    17,024      1,558    17,024
+Setup repair, buffers and upsizing            31     1,145         30       889         31       898
+Total                                    114,841 1,623,926    120,624 1,699,048    110,763 1,627,484
+Utilization of the L                      57.0%                58.5%                57.1%
+========================================  ===================  ===================  ===================
+
+One point of the L is 52,116 um2. Against main's RTL, the level RTL adds
+35,067 um2 of logic, 23,369 um2 of flops and clock gates (368 flops) and
+10,716 um2 of buffers that global placement keeps, and 75,122 um2 or 1.44
+points in all. The scan flop swap costs 14.5 um2 a flop, 155,586 um2 or
+3.0 points. Setup repair at placement adds under 1,000 um2, since it
+starts at -0.99 ns on 222 endpoints and ends with 89 cells upsized and 44
+buffers, 13 of which the chain removal takes out again. The kit needs no
+tap cells, and hold cells come only after the tree.
+
+The tie cells are the one kind that does not follow from the logic. 9,842
+tiehi cells hold the reset pins of reset-less flops, and the rest hold the
+macros' BIST, mask, delay and data inputs and the D pins of 12 flops that
+load a constant, every cell with one load in F9c (1.85 points of the L).
+
+The floorplan stage's repair_tie_fanout gives every load a cell of its
+own. Its -max_fanout option has no effect in this OpenROAD: on the
+synthesized netlist with -max_fanout 8 it inserts 10,202 tiehi cells for
+10,202 loads. The tree stage's repair_tie_fanout with -max_fanout 8 thus
+left one cell per load as well. Global placement put many of the single
+ties far from their loads, about 200 um from the pins of bank 3's data
+macros and up to 910 um elsewhere, because nothing else pulls them.
+
+The placement stage now lets up to eight loads of one kind share one tie
+cell within a strip of five rows and 30 um, set at the centre of its
+loads, right after the scan stitch, and removes the eight tie cells that
+the stitch leaves without a load on the scan outputs. The tree stage no
+longer calls repair_tie_fanout, which would split the shared nets again.
+Table 20.2 gives the placement of F9d against F9c.
+
+==============================  =================  =================
+Figure                          F9c                F9d
+==============================  =================  =================
+Tie cells                       13,298             3,436
+Tie net wire (HPWL)             0.93 m             0.10 m
+Placed cell area                1,699,048 um2      1,627,484 um2
+Utilization of the L            58.5% (fails)      57.1% (passes)
+HPWL, legalized                 6.47 m             5.64 m
+WNS before setup repair         -0.987 ns          -0.992 ns
+Placed WNS, TNS                 0.00 ns, 0         0.00 ns, 0
+==============================  =================  =================
+
+The placement log and the floorplan check of F9d read:
+
+::
+
+    tie cells sg13g2_tiehi: 3036 for 10202 loads
+    tie cells sg13g2_tielo: 400 for 3088 loads
+    cell area              1627484 um2
+    utilization of L          57.1 %  (target 53% +- 5 points)
+    pass utilization of the L
+
+against F9c's check:
+
+::
+
+    cell area              1699048 um2
+    utilization of L          58.5 %  (target 53% +- 5 points)
+    FAIL utilization of the L 58.5% is outside the target band
+
+F9d's tie nets have 3.9 loads on average, and 3,395 of 3,436 span less
+than 50 um. Global placement is the same in both runs up to the stitch, so
+the repairs meet the same 222 endpoints, with the same worst one before
+repair (u_cache.u_texel_read.u_data0_0.b_addr[3]). The floorplan check,
+the placed run checks of CI, the bad-input check, the early sign-off run
+(SIGNOFF PARTIAL, 4 groups passed) and the scan shift simulation (8 of 8
+chains, 10,719 flops) pass on F9d, and the committed flow, run again from
+synthesis, gives its figures exactly. No RTL or bench file changed, and
+the sign-off function run of the merged branch gives what it gave before
+the merge: 16 of 16 bench runs, 26 of 30 and 20 of 20 mutants, 100% of
+lines and branches, and 0.9249 on the worst workload line.
+
+F9d was taken on through the tree and the global route stage. Table 20.3
+gives both beside F14 and F15h, the same stages on main's RTL with a tie
+cell for each load.
+
+==================================  =====================  =====================
+Figure                              F14 and F15h           F9d
+==================================  =====================  =====================
+Tree, repaired                      +0.004 ns, 0           +0.044 ns, 0
+Hold buffers after the tree         -                      1,797
+Design area after the tree          -                      3.147 mm2 (60.4%)
+Global route, before repair         -1.82 ns, -158         -2.97 ns, -209
+Long-net buffers at global route    418, then GRT-0232     2,114 on 1,422 nets
+After setup and hold repair         -0.784 ns              -0.514 ns, -2.77
+After the setup round               -0.706 ns, -2.56       -0.171 ns, -0.46
+Failing endpoints                   10                     3
+Hold after global route, slow/fast  +0.077 / +0.046 ns     +0.038 / +0.042 ns
+Overflow, marked guides             0, 0                   0, 0
+==================================  =====================  =====================
+
+F9d's first global route had no overflow (9.66 m of wire), and its
+repair_design placed every long-net buffer without a congestion stop. The
+three failing endpoints are the store's read pointer, as in F15h:
+
+::
+
+    u_cache.u_store.read_ptr[7]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.811    8.982   -0.171 (VIOLATED)
+    u_cache.u_store.read_ptr[4]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.825    8.972   -0.147 (VIOLATED)
+    u_cache.u_store.read_ptr[2]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.825    8.971   -0.146 (VIOLATED)
+
+F9d is the first global route of the level RTL and the first trial since
+F13 within the -0.35 ns that detailed routing waits for. The stage took
+47 minutes.
+
+F16 takes main's RTL through the same stages with the shared tie cells,
+in a build folder of its own, to learn whether they removed the stop that
+F14 and F15h met. It places at 55.7% of the L (1,553,774 um2 of cells,
+3,394 tie cells for 13,052 loads) and 0.00 ns, and its tree repairs to
++0.049 ns with 1,740 hold buffers. Its global route read -1.47 ns before
+repair (TNS -163), repair_design stopped again with GRT-0232, and the
+stage routed the block again and repaired to -0.303 ns (TNS -0.78, hold
++0.050 / +0.049 ns). The setup round's incremental route then stopped the
+stage:
+
+::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (152, 115) usage=65535 limit=2800
+    Error: groute.tcl, 167 GRT-0229
+
+This is the wrapped edge counter of F12c (section 14), which the stage
+does not catch. The shared tie cells thus do not remove main's congestion
+stop, and F9d's route without one is not owed to them alone.
+
+The long-wire buffers are the largest kind left that repair adds: 2,609
+cells and 1.7 points, 1,327 of them buf_16. They were added for the
+global route (sections 13 and 14), so they stay. The buffers kept from
+global placement (1.5 points) come from the repair_design that
+timing-driven placement runs at its overflow checkpoints. It keeps its
+changes in this OpenROAD (virtual: false) and builds them from buf_1
+(7,350 cells), which the flow's own repair_design leaves out because such
+chains cost up to 3 ns on a multiplier operand.
+
+21 Not run or open
 ==================
 
 * F13 and F15h were routed in detail, though F15h's global route read
   -0.706 ns, beyond the -0.35 ns that detailed routing waits for, so that
   the stages after it could be run on the present RTL.
+* F9d was not routed in detail, and the four-state simulation was not
+  run, since no RTL changed.
+* The global route stage catches GRT-0116 and GRT-0232 but not GRT-0229,
+  which stopped F16's setup round, so F16 has no global route database.
 * The full edge by the tag channels' right ends, which stops the global
   route stage's incremental routes and makes the ECO's and the antenna
   rounds' reroutes detour, is not yet removed from the floorplan or the

@@ -32,13 +32,15 @@ F13 (an earlier commit of change 6) that chain took routed setup from
 on the result of the chain before those last fixes (E13) passed 25 groups,
 drc, lvs, routing, antenna, clocks, parasitics, rtl and ir among them,
 and failed on slack, electrical (both traced to two causes that the chain
-now repairs, runs E13b and E13c),
-the throughput goal and the record. Levels per pixel alone, built
-outside main, reach 0.925 on the worst workload line in the bench and
-place at 0.00 ns on the merged RTL, but put the L at 58.5%, over the
-floorplan check's band. The routed figures below are still those of run
-R4, whose whole `signoff run` ended **SIGNOFF FAIL**, and every miss
-stands in signoff/pending.
+now repairs, runs E13b and E13c), the throughput goal and the record.
+
+Levels per pixel alone (change 7 after freeze) hold every workload line
+at 0.925 or more in the bench. Their merge with change 6 places at 0.00 ns
+with the L at 57.1%, inside the floorplan check's band, now that nearby
+tie loads share a tie cell (F9d, 58.5% before), and its global route
+reads -0.171 ns after repair on three endpoints, with no congestion stop.
+The routed figures below are still those of run R4, whose whole `signoff
+run` ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -49,25 +51,24 @@ synthesized netlist of R3f, by the scripts of commit "Count a via landing
 on the pin layer as joining a clock port". Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
-figures are those of the sign-off function run of the commit "Check that
-fill_rsp_ready is high from exactly clk edge 259 after each core reset"
-(bench, mutants, coverage), which main merged unchanged.
+figures are those of the sign-off function run of the merge of main
+into branch levels (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
 | Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns | runs F6 to F15h |
+| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9d): placed 0.00 ns, tree +0.044 ns, global route -0.171 ns after repair, 3 endpoints, TNS -0.46 ns | runs F6 to F15h, F9d |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
-| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.613 (line 810); lines 40, 180, 360, 540 at 0.93, 0.90, 0.99, 0.95; levels per pixel alone (not landed): 0.925 at worst in the bench with a frame store that serves levels, placed at -0.39 ns (F9) | bench workload, throughput model |
-| Cells | about 88,000 planned; ceiling 176,000 | 89,135 after synthesis, 10,351 flops | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.7% placed on the frozen outline with nets over 500 um buffered (F12b); 55.5% before (F5) | floorplan check, specification 7.6 |
+| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
+| Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
+| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline with shared tie cells (F9d); 58.5% with a tie cell for each load (F9c), outside the band; main's RTL 57.0% with a tie cell for each load and 55.7% with shared ones (F16) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
 | Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
 | Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
-| Bench | every run | 12 of 12 pass | signoff bench |
+| Bench | every run | 16 of 16 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 39.0% (VSS Metal1), taps 36.8 mA at most | make em-grid, make reports |
 | DRC, LVS | clean | DRC 10 minimum-area markers on clk_trunk; LVS 2 opens (clk_trunk, hclk) and 1 short (VDD with a signal net at (1128.0, 2173.5) um); density not checked | signoff drc, lvs, R4 |
@@ -142,8 +143,10 @@ fill_rsp_ready is high from exactly clk edge 259 after each core reset"
   the bound with merged tag writes, and latitude bands. Only levels per
   pixel with 16-pixel epochs in flip-flops reaches 0.92 on every workload
   line (0.954 at worst; *Texel cache throughput and victim protection*,
-  section 11), and it is the adopted change. Its specification was
-  reviewed before its RTL (design review, section 6).
+  section 11). Levels alone, which keep the present epochs and reach
+  0.942 in the model, are the change built (change 7 after freeze). The
+  specification of levels was reviewed before their RTL (design review,
+  section 6).
 - The drop script agrees with sign-off's ir check: the grid sessions had
   used the platform's signal-wire resistances and counted each load twice.
   The tap rail gaps and second TopMetal1 straps give 1.05% of drop and 39.0%
@@ -153,6 +156,14 @@ fill_rsp_ready is high from exactly clk edge 259 after each core reset"
   the L, Liberty per corner, resolved SDC, netlists, SPEF), tried on R4,
   and a pin order check that fails when the committed order differs from
   the layout.
+- Tie cells are shared after global placement by up to eight loads of one
+  kind within five rows and 30 um. The floorplan stage had given each of
+  the 13,298 tie loads of the level RTL a cell of its own (1.85 points of
+  the L), since repair_tie_fanout ignores -max_fanout, and F9d places with
+  3,436 and the L at 57.1% against 58.5%, at 0.00 ns as before. The
+  level RTL adds 1.44 points to main's placed L, and the band keeps 0.9
+  points (*Frozen outline and the registers at the macro pins*, section
+  20).
 - The bench checks that fill_rsp_ready is high from exactly clk edge 259
   after each core reset and rin_ready rises at edge 260 when no commit is
   pending, which catches the last control survivor ('!sweep_last' stuck
@@ -179,19 +190,19 @@ Each open sign-off item stands in signoff/pending with its figure.
   flow on E13's worst paths (maximum RC at 1.12 times the nominal
   capacitance), so the routed layout needs the ECO's setup sizing and
   more margin at global route than -0.35 ns gives. An early macro clock
-  tap (F0c) broke the skew limit and is not in the flow.
+  tap (F0c) broke the skew limit and is not in the flow. The level RTL
+  with shared tie cells (F9d) reads -0.171 ns at global route after
+  repair (three endpoints of the store's read pointer, TNS -0.46 ns), and
+  its repair_design placed every long-net buffer without a stop; it has
+  not been routed in detail.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
-- Throughput (0.613 on line 810 against 0.92): levels per pixel alone
-  (branch levels) keep the present epochs, add no cycle, and reach 0.925,
-  0.986, 0.987, 0.938 and 0.994 on lines 40 to 810 in the bench with a
-  frame store that serves the levels (0.923 at the worst of 20 seeds).
-  Their level decision now forms its sums and compares beside the adders,
-  and the branch, merged with change 6, places at 0.00 ns (F9b, 93,599
-  cells), but the L stands at 58.5%, over the floorplan check's 53% +- 5,
-  and its mutants at 26 of 30, the bar itself. It has not landed. Levels
-  with flip-flop epochs (branch lod) reach 0.939 and would put the L at
-  about 60.7%.
+- Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
+  kept nets of the new prefix trees in the address stage that feed nothing
+  (u_du_up, u_wrap_down), so no test reaches them.
+- Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
+  seeds, against 0.92. Levels do not help that line, whose loss is the
+  no-way stall of 64-pixel epochs.
 - Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
   frozen outline's 7,012,874 um2 that the flow now builds. On the frozen
   outline only trial F13, of an earlier commit of change 6, has been
@@ -221,10 +232,20 @@ Each open sign-off item stands in signoff/pending with its figure.
 - After a caught congestion stop, the global route stage carries on with
   the buffers for long nets that repair_design placed before the stop
   (418 in F15h), not with all of them.
+- The global route stage routes the block again after GRT-0116 and
+  GRT-0232 but stops on GRT-0229, the wrapped edge counter, which ended
+  F16's setup round (main's RTL with shared tie cells) after a repair to
+  -0.303 ns.
 - OpenROAD's incremental global route names its congestion report from a
   stale string and leaves the file in the working folder, so the flow
   asks for none there.
-
+- Timing-driven global placement keeps the buffers of the repair_design
+  that it runs at its overflow checkpoints (virtual: false), 9,068 on F9d,
+  7,350 of them buf_1, which the flow's own repair_design leaves out
+  because buf_1 chains cost up to 3 ns on a multiplier operand.
+- With buf_1 and buf_2 left out, the placement stage's repair_design takes
+  delay cells as fanout buffers (147 on F9d, 142 of them
+  dlygate4sd3_1).
 - The bench check itself still runs each run at one register seed; the
   further seeds run only in the mutant and coverage checks. The geometry
   valid-bit fault shows at about one seed in eight.
