@@ -51,18 +51,18 @@ typical corner on 150 register pins and tree roots with 16 loads. On
 placement P12 the tree stage took these steps, each tried as a tree of its
 own:
 
-=====  ==================================================  =========  ========  ==========  ==========
-Tree   Change                                              Insertion  Skew      Nets over   Slow WNS
-                                                           slow (ns)  slow (ns) fanout 8    (ns)
-=====  ==================================================  =========  ========  ==========  ==========
-T2     before (on P11)                                     2.268      0.451     -           -0.90
-T3     slow clock-pin slew held under 0.12 ns after the    2.239      0.538     8           -1.86
+=====  ==================================================  =========  =========  ==========  ==========
+Tree   Change                                              Insertion  Skew       Nets over   Slow WNS
+                                                           slow (ns)  slow (ns)  fanout 8    (ns)
+=====  ==================================================  =========  =========  ==========  ==========
+T2     before (on P11)                                     2.268      0.451      -           -0.90
+T3     slow clock-pin slew held under 0.12 ns after the    2.239      0.538      8           -1.86
        balance
-T4     T3 with 200 um between tree buffers                 -          -         2           -1.91
-T5     T4 with the split gates behind a trunk buffer       3.057      0.546     0           -2.01
-T6     T4 with the split gates on a second root buffer     2.487      0.601     0           -1.72
-T7     T6 with the slew step ahead of the balance          -          -         -           -1.72
-=====  ==================================================  =========  ========  ==========  ==========
+T4     T3 with 200 um between tree buffers                 -          -          2           -1.91
+T5     T4 with the split gates behind a trunk buffer       3.057      0.546      0           -2.01
+T6     T4 with the split gates on a second root buffer     2.487      0.601      0           -1.72
+T7     T6 with the slew step ahead of the balance          -          -          -           -1.72
+=====  ==================================================  =========  =========  ==========  ==========
 
 At 400 um between buffers the tree builder gave the roots of the hclk tree
 and of five gated trees 16 loads each; at 200 um none is over 8. The clk

@@ -125,6 +125,14 @@ F9d   global route and one setup round             global      -0.171     -0.46 
 F16   main's RTL with the tie cells shared         placement   0.00       0            -      -         -     2.902
 F16   global route, repaired to -0.303 ns, then    global      -0.303     -0.78        +0.05  0         -     -
       stopped with GRT-0229 in the setup round
+F17a  F15h with cells that serve no macro moved    tree        -1.006     -2.41        +0.05  -         -     -
+      out of the pair channels to the nearest
+      free rows; first route stopped, overflow
+F17b  F17a with the cells moved to their pins'     tree        +0.031     0            +0.05  -         -     -
+      centroid off the macro column
+F17b  first global route, before repair            global      -3.209     -195.25      -0.32  0         -     -
+F17c  F17b with the corridor rows cut; stopped     global      -1.653     -168.16      -0.14  0         -     -
+      in repair (before-repair figures)
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
