@@ -491,7 +491,58 @@ slack failed at slow setup only, -4.104 ns (161 of 21,528 endpoints, TNS
 -92.28, staged_write[13] to compare_stale[1]); hold and typical setup
 passed. The run is not recorded in runs/signoff.csv, since it did not end.
 
-11 Not checked
+11 Both rounds and sign-off, E15
+================================
+
+The chain of commit "Run the whole sign-off of make signoff with
+--record" (main's RTL before change 7) was built again from synthesis.
+Placement, tree and global route gave F15h's figures exactly, the detailed
+route again had 0 violations and 104 antenna nets, and the antenna stage
+and the first ECO round gave the figures of section 10 (-1.270 ns routed,
+-0.090 ns sized, -3.367 ns after its reroute). Run E15 is this chain to
+the GDS with both ECO rounds.
+
+The second round read the first round's extraction, upsized one driver
+over the capacitance limit, sized for setup to -0.118 ns (TNS -0.25) and
+kept hold at +0.052 ns slow and +0.050 ns fast. It changed 34 cells and
+routed 100 nets again, with 11 diodes on two nets, and ended with no
+routing violation and every clock net whole. Its own extraction read
+-2.846 ns (TNS -121.61), so the second reroute took other nets of the
+probe round the tag channels' right ends, as the first had. Table 11.1
+gives the setup of each step in the flow's timing.
+
+==================================  ==================  ==================
+Step                                WNS (ns)            TNS (ns)
+==================================  ==================  ==================
+Routed, after the antenna stage     -1.270              -8.96
+First round, sized                  -0.090              -0.16
+First round, routed and extracted   -3.367              -48.58
+Second round, sized                 -0.118              -0.25
+Second round, routed and extracted  -2.846              -121.61
+==================================  ==================  ==================
+
+Sign-off ran every group but drc on E15's GDS with --record (drc was left
+out for time, and the run is therefore no sign-off). lock, design, size,
+bench, structure, placement, crossings, coverage, equiv, grid, corners,
+macros, gatesim, exceptions, constrained, sdc, power, mutants and ir
+passed, and routing, antenna, parasitics, lvs and rtl found nothing but
+reported their R4 pending rows as stale. Hold passed at every corner in
+both modes. The misses are these:
+
+* slack: slow func setup -3.538 ns, 299 of 21,528 endpoints, TNS -226.8
+  ns. The worst path runs from front_from_pin[0] through a fanout tree of
+  buffers kept from global placement (place38636, buf_1, 1.85 ns, and
+  place38635, 1.78 ns, on detoured nets) to compare_stale[1].
+* electrical: at the slow corner 11 slew pins (worst 3.364 ns against
+  2.507), 16 capacitance pins (worst place38636/X, 497.4 fF) and one
+  fanout pin (a store gate's root clock buffer, 16 loads), and at the
+  typical and fast corners the memory enables of tag macro 2.
+* clocks: port skew 0.541 ns at clk (7 of 297 port registers), and a
+  register clock slew of 186.5 ps at the typical corner (4 pins).
+* goals: bench_line_throughput 0.613 on this RTL, which levels per pixel
+  (change 7) replaces.
+
+12 Not checked
 ==============
 
 The finish stage was run on E4 (run E4f) with two changes outside the

@@ -133,6 +133,10 @@ F17b  F17a with the cells moved to their pins'     tree        +0.031     0     
 F17b  first global route, before repair            global      -3.209     -195.25      -0.32  0         -     -
 F17c  F17b with the corridor rows cut; stopped     global      -1.653     -168.16      -0.14  0         -     -
       in repair (before-repair figures)
+F9d   detailed route, flow extraction              route       -0.703     -15.08       -0.07  -         0     -
+E15   F15h's chain built again, both ECO rounds    ECO         -2.846     -121.61      +0.05  -         0     -
+      (second round's own extraction)
+E15   sign-off, every group but drc, recorded      sign-off    -3.538     -226.8       +0.04  -         -     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

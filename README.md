@@ -9,7 +9,7 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run F15h1: F15h's detailed route after the first ECO round and the finish stage](doc/images/routed_l.png)
+![Routed L, run E15: F15h's detailed route after both ECO rounds and the finish stage, on main's RTL before change 7](doc/images/routed_l.png)
 
 The design is **not signed off**, and no layout of the present RTL has
 been through a whole sign-off run. The flow builds the outline of RTL
@@ -39,16 +39,32 @@ at 0.925 or more in the bench. Their merge with change 6 places at 0.00 ns
 with the L at 57.1%, inside the floorplan check's band, now that nearby
 tie loads share a tie cell (F9d, 58.5% before), and its global route
 reads -0.171 ns after repair on three endpoints, with no congestion stop.
-The routed figures below are still those of run R4, whose whole `signoff
-run` ended **SIGNOFF FAIL**, and every miss stands in signoff/pending.
+Levels are merged into this commit.
+
+The chain of the commit before the merge ("Run the whole sign-off of make
+signoff with --record", main's RTL before change 7) was built again from
+synthesis and taken to the GDS with both ECO rounds (run E15). Sign-off
+ran every group but drc on it, with --record (drc was left out for time,
+so the run is no sign-off). On the frozen outline the routed layout
+passes routing, lvs, antenna, parasitics, rtl, equiv, gatesim, ir and
+hold at every corner and mode. It misses slow setup by 3.538 ns, since
+each ECO round sizes to about -0.1 ns and its reroute then takes nets of
+the probe round the tag channels' right ends, and it misses electrical
+and clocks by a few pins. The level RTL's detailed route (F9d) reads
+-0.703 ns in the flow's extraction, against F15h's -1.265 ns, and has not
+been through the ECO. Every miss stands in signoff/pending.
 
 ## Targets and results
 
-Routed figures come from run R4 and the whole sign-off run on it (signoff
-1.6d), recorded in *Timing-driven placement and the channels*
-(runs/placement_channels.rst). R4 was built in the box of run P13, on the
-synthesized netlist of R3f, by the scripts of commit "Count a via landing
-on the pin layer as joining a clock port". Placed and global-route
+Routed figures come from run E15 and the sign-off run on it (signoff
+1.6d, every group but drc, recorded in runs/signoff.csv), in *ECO stage
+on the routed layout* (runs/eco_stage.rst), section 11. E15 was built on
+the frozen outline from synthesis by the scripts and RTL of commit "Run
+the whole sign-off of make signoff with --record", the last before levels
+per pixel were merged, so its bench figures are those of the RTL without
+levels (0.613 on the worst line). Rows marked R4 come from run R4 in the
+box of run P13 (*Timing-driven placement and the channels*), for checks
+that were not run on E15. Placed and global-route
 figures of the frozen outline come from the trials in *Frozen outline and
 the registers at the macro pins* (runs/frozen_outline.rst). Function
 figures are those of the sign-off function run of the merge of main
@@ -56,24 +72,24 @@ into branch levels (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.042 ns | setup WNS -6.17 ns, 683 of 18,358 endpoints, TNS -540.6 ns; typical -0.87 ns (R3f: -8.85 ns, TNS -968.5 ns) | signoff slack, R4 |
-| Hold, routed | >= 0 | slow -0.486 ns (198 endpoints, scan data inputs), fast -0.305 ns (374); output hold -0.018 ns slow on 4 pix_data ports | signoff slack, R4 |
+| Core clock, slow corner, routed | 7.042 ns | E15: setup WNS -3.538 ns, 299 of 21,528 endpoints, TNS -226.8 ns, typical and fast met; F9d (level RTL) routed, flow extraction before the ECO: -0.703 ns, TNS -15.08 ns; R4: -6.17 ns | signoff slack, E15; runs F9d, R4 |
+| Hold, routed | >= 0 | E15: met at every corner in both modes (worst +0.041 ns); R4: -0.486 ns slow | signoff slack, E15 |
 | Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9d): placed 0.00 ns, tree +0.044 ns, global route -0.171 ns after repair, 3 endpoints, TNS -0.46 ns | runs F6 to F15h, F9d |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
 | Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
 | Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline with shared tie cells (F9d); 58.5% with a tie cell for each load (F9c), outside the band; main's RTL 57.0% with a tie cell for each load and 55.7% with shared ones (F16) | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | routed R4: 2.88 ns; skew 1.625 ns slow, 1.143 ns typical, 0.869 ns fast, with clk_trunk open to the LR tap; tree T9 with placement parasitics: 2.68 ns, 0.460 ns slow | clock tree check, R4 and T9 |
-| Clock slew at registers | 150 ps, typical | 273.8 ps at one register (u_cache.u_texel_read.data_pin[42]); 8,751 of 8,752 met | signoff clocks, R4 |
-| Port skew | 0.5 ns | 0.584 ns at clk, 69 of 295 port registers over | signoff clocks, R4 |
+| Clock slew at registers | 150 ps, typical | E15: 186.5 ps at u_cache.u_probe.tag_pin[42], 4 of 10,351 pins over | signoff clocks, E15 |
+| Port skew | 0.5 ns | E15: 0.541 ns at clk, 7 of 297 port registers over | signoff clocks, E15 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
-| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E15: sign-off's ir 1.10% VDD, 1.27% VSS at peak (188.2 mW); R4: sign-off's ir 1.12% VDD, 1.13% VSS at peak, the project's script 1.13% and 1.14%; F0 placed with the present grid: 1.01% VDD, 1.05% VSS at 1.25 times peak | signoff ir, make ir-report |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | R4 (older grid): Metal1 rails beside the bottom taps 91.1% VDD, 108.3% VSS; F0 placed with the present grid: worst 39.0% (VSS Metal1), taps 36.8 mA at most | make em-grid, make reports |
-| DRC, LVS | clean | DRC 10 minimum-area markers on clk_trunk; LVS 2 opens (clk_trunk, hclk) and 1 short (VDD with a signal net at (1128.0, 2173.5) um); density not checked | signoff drc, lvs, R4 |
-| Antennas | none | 1 net (a clock leaf net, ratio 225.6 against 200) | signoff antenna, R4 |
-| Register partners | every RTL register paired | R4: 1,765 registers differ, 497 unpartnered; the register-keeping synthesis passes the check on its own netlist | signoff rtl |
+| DRC, LVS | clean | E15: LVS clean, DRC not run (E13, the chain on F13's route, passed drc); R4: 10 minimum-area markers | signoff lvs, E15; drc, E13 |
+| Antennas | none | E15: none | signoff antenna, E15 |
+| Register partners | every RTL register paired | E15: passes (27 of 35,647 compare points by 20,000 random cycles) | signoff rtl, E15 |
 | Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | RTL passes; 8 of 8 chains (9,124 flops in the placed netlist of CI); written; passed on R3f's GDS | make four-state, scan-shift, pin-order, tm2-spacing |
 
 ## Closed
@@ -104,9 +120,13 @@ into branch levels (bench, mutants, coverage).
 - Flow from synthesis to GDS with global route and repair, detailed route,
   antenna repair, clock port stubs, fill and the stream; routed timing
   reads the extracted parasitics back.
-- Whole `signoff run` in both modes on the routed GDS of R3f and of R4;
-  runs/signoff.csv holds R3f's figures (R4's run was not made with
-  --record).
+- Whole `signoff run` in both modes on the routed GDS of R3f and of R4,
+  and every group but drc on E15's; runs/signoff.csv holds E15's figures
+  (made with --record, which `make signoff` now passes).
+- The routed layout of the frozen outline (E15, both ECO rounds, the
+  finish stage with the clock nets held as special wires) passes
+  sign-off's routing, lvs, antenna, parasitics, rtl, equiv, gatesim, ir
+  (1.10% VDD, 1.27% VSS at peak) and hold at every corner and mode.
 - `make signoff` runs the whole command and the project's own scripts,
   each seen to fail on a bad input.
 - CI: model test, `signoff run --only lock,design,bench,mutants,coverage`,
@@ -177,24 +197,21 @@ into branch levels (bench, mutants, coverage).
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup (-6.17 ns routed on R4): the merged RTL of change 6 reads -0.706
-  ns at global route after repair (F15h, 10 endpoints, the store's read
-  pointer and its macros' B_ADDR registers), 0.65 ns worse than F13 on
-  the first commit of change 6. The router's incremental mode cannot get
-  round one full edge at the tag channels' right ends, (1065.6, 2138.4)
-  um, so the buffers for nets over 500 um stop it (GRT-0232) and are
-  placed only in part before the stage routes the whole block again
-  (*Frozen outline and the registers at the macro pins*, section 17).
-  F13's detailed route read 0.47 ns worse than its global route with the
-  flow's extraction, and sign-off read a further 0.4 ns worse than the
-  flow on E13's worst paths (maximum RC at 1.12 times the nominal
-  capacitance), so the routed layout needs the ECO's setup sizing and
-  more margin at global route than -0.35 ns gives. An early macro clock
-  tap (F0c) broke the skew limit and is not in the flow. The level RTL
-  with shared tie cells (F9d) reads -0.171 ns at global route after
-  repair (three endpoints of the store's read pointer, TNS -0.46 ns), and
-  its repair_design placed every long-net buffer without a stop; it has
-  not been routed in detail.
+- Setup: E15 misses slow setup by 3.538 ns (299 endpoints, TNS -226.8
+  ns) after both ECO rounds. Each round sizes the routed layout to about
+  -0.1 ns in the flow's timing (-0.090 and -0.118 ns), and each reroute
+  takes other nets of the probe round the tag channels' right ends (0.1
+  to 0.5 pF), so the rounds end at -3.367 and -2.846 ns. The global route
+  stage's incremental routes stop at the same place (GRT-0232, F15h at
+  -0.706 ns). The channels hold buffers, flops and gates that serve no
+  macro pin (F15h: 512, 99 and 205 in the lower tag channel), and the
+  rows of the channels' bands ran on into the corridor beside the
+  hotspot; moving those cells out (F17a to F17c, not committed) halved
+  the nets that leave the channels but cost 9% of wire length and ended
+  no route better (*Frozen outline and the registers at the macro
+  pins*, section 21). The level RTL with shared tie cells (F9d) reads
+  -0.171 ns at global route and -0.703 ns routed in the flow's
+  extraction, and has not been through the ECO.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
@@ -203,23 +220,21 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
   seeds, against 0.92. Levels do not help that line, whose loss is the
   no-way stall of 64-pixel epochs.
-- Outline: R4 was built in P13's box (7,342,681 um2 of die), above the
-  frozen outline's 7,012,874 um2 that the flow now builds. On the frozen
-  outline only trial F13, of an earlier commit of change 6, has been
-  routed and through a sign-off run (E13).
-- Hold (-0.486 ns slow on R4) and output hold: the ECO stage repairs hold
-  on the extracted parasitics; on F13's detailed route it reached +0.066
-  ns slow and +0.048 ns fast, and sign-off read +0.052 ns on E13.
-- Clocks: port skew 0.584 ns at clk and one register's clock slew at
-  273.8 ps on R4; sign-off's clocks group passed on E13.
-- Routing, LVS, drc, antenna, parasitics: sign-off passed all five on E13,
-  the chain on F13's detailed route with the clock nets held as special
-  wires; no layout of the present RTL has been through them yet.
-- Electrical: one inverter drove all 28 memory enable pins at 8 to 12 ns
-  of slew, and a diode added after the ECO made a 331 fF detour (E13: 51
-  slew and 2 capacitance pins at the slow corner); the ECO stage now
-  repairs the first with scan_en free and sees the second, since the
-  antenna rounds run before it.
+- Outline: the frozen outline is built and routed (E15, die area
+  7,012,874 um2), and sign-off's goals group passes the die area.
+- Hold: met on E15 at every corner in both modes. F9d's detailed route
+  reads -0.065 ns slow before the ECO's hold repair.
+- Clocks: E15's port skew is 0.541 ns at clk (7 of 297 port registers
+  over 0.5 ns), and 4 register clock pins of the tag read registers are
+  at up to 186.5 ps at the typical corner. The project's clock tree check
+  was not run on E15.
+- DRC: not run on E15 (left out of the run for time). E13, the same
+  chain on F13's route, passed it.
+- Electrical: E15 has 11 slew pins (worst 3.364 ns), 16 capacitance
+  pins (worst 497.4 fF, place38636, a buf_1 kept from timing-driven
+  global placement on a detoured net) and one clock buffer with 16 loads
+  at the slow corner, and the memory enables of tag macro 2 at 0.532 ns
+  typical and 0.433 ns fast.
 - Grid: the routed rails of R4 (older grid) reach 108.3% of the derated
   EM limit beside the bottom taps; the present grid is checked on F0's
   placement only (worst 39.0%), with R4's activity on 54.6% of its pins.
