@@ -51,8 +51,9 @@ hold at every corner and mode. It misses slow setup by 3.538 ns, since
 each ECO round sizes to about -0.1 ns and its reroute then takes nets of
 the probe round the tag channels' right ends, and it misses electrical
 and clocks by a few pins. The level RTL's detailed route (F9d) reads
--0.703 ns in the flow's extraction, against F15h's -1.265 ns, and has not
-been through the ECO. Every miss stands in signoff/pending.
+-0.703 ns in the flow's extraction, against F15h's -1.265 ns, and the
+first ECO round sized it to -0.141 ns before a reroute that had not ended
+when this commit was made. Every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -211,7 +212,8 @@ Each open sign-off item stands in signoff/pending with its figure.
   no route better (*Frozen outline and the registers at the macro
   pins*, section 21). The level RTL with shared tie cells (F9d) reads
   -0.171 ns at global route and -0.703 ns routed in the flow's
-  extraction, and has not been through the ECO.
+  extraction, and the first ECO round sized it to -0.141 ns; its reroute
+  had not ended.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
