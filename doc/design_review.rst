@@ -128,7 +128,8 @@ Table 2.1 lists the findings of the first round.
      - none
      - No change. Budgets count from the mean clock arrival, and each port
        register is placed at its pins.
-     - signoff timing and clocks checks after routing (not run yet)
+     - signoff clocks check on run E20's routed layout: every item
+       passes, port skew 0.463 ns at clk and 0.034 ns at hclk
    * - R11
      - Three CORDIC iterations or root bits per stage have little margin.
      - minor
@@ -143,8 +144,10 @@ Table 2.1 lists the findings of the first round.
        can give.
      - minor
      - Hold delay cells on the macro inputs are budgeted in cells and area.
-     - hold at both corners in signoff after routing (not run yet); 800
-       hold cells in the floorplan estimate
+     - hold at both corners in signoff on run E20's routed layout: met
+       at the fast corner, missed by 0.042 ns at the slow corner on 14
+       store SRAM data inputs, which only the ECO stage repairs (open);
+       800 hold cells in the floorplan estimate
    * - R13
      - Utilization as the tools count it divides by the bounding box.
      - minor
@@ -159,8 +162,9 @@ Table 2.1 lists the findings of the first round.
      - minor
      - All twelve tap via arrays are sized for at least 25 mA at 60% of the
        limit.
-     - grid stage count (44 cuts against 30 needed); EM report after
-       routing (not run yet)
+     - grid stage count (44 cuts against 30 needed); the project's EM
+       script on run E20's routed layout: the tap arrays carry 24.8 to
+       48.6 mA, at most 52.6% of their limit
 
 3 Second round
 ==============
@@ -221,8 +225,10 @@ Table 3.1 lists the findings of the second round.
      - The fabric releases hresetn synchronously to hclk, and the
        constraints give it an input delay of 0 ns and 7.0 ns on hclk, so
        that recovery and removal are timed at every fabric register.
-     - early sign-off run (constraints); signoff timing after routing
-       (not run yet); bench run reset_fabric (function)
+     - early sign-off run (constraints); signoff timing on run E20's
+       routed layout: every recovery and removal check met (removal from
+       hresetn at the fabric registers +0.477 ns, slow); bench run
+       reset_fabric (function)
    * - S5
      - A core reset while the fabric captures a status value. After the
        reset a frame can end within a few cycles, and the core could load

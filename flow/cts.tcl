@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 open_corners 7_place
-source $platform_dir/setRC.tcl
+kit_rc
 source constraints/func.sdc
 source flow/repair_procs.tcl
 set_dont_use $dont_use
@@ -102,11 +102,40 @@ proc centroid {members} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Root buffer at the clk pin on the left edge, at the junction height
+# Root buffers
+#
+# The two root buffers stood at the clk pin on the left edge, in adjacent
+# rows, left of the first VSS strap. Their VSS current ran 60 um along the
+# rail between the rows to that strap, and at 1.25 times peak that rail
+# reached 67.1% of the Metal1 DC limit (run E20), the worst grid segment of
+# the block. Each root buffer now stands centred on the first VDD strap at
+# least root_strap_distance from the core's left edge, at the junction
+# height, the second two rows below it: its VDD current goes straight up
+# the strap's via stack, and its VSS current splits between the VSS straps
+# on either side. Neither shares a rail with the other.
+set root_strap_distance 100
+proc strap_centres {net_name layer_name} {
+  global block
+  set xs {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} continue
+      if {[$shape getDY] <= [$shape getDX]} continue
+      lappend xs [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    }
+  }
+  return [lsort -unique -integer $xs]
+}
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 set core [$block getCoreArea]
+set root_x {}
+foreach x [strap_centres VDD TopMetal1] {
+  if {$x >= [$core xMin] + [dbu $root_strap_distance]} { set root_x $x; break }
+}
+if {$root_x eq ""} { error "cts: no VDD TopMetal1 strap for the root buffers" }
+set root_x [expr {$root_x - [[$db findMaster $trunk_master] getWidth] / 2}]
 set trunk_net [odb::dbNet_create $block clk_trunk]
-trunk_buffer clk_root_buffer [$core xMin] $pin_y $clk_net $trunk_net
+trunk_buffer clk_root_buffer $root_x $pin_y $clk_net $trunk_net
 
 # One tap buffer at the centroid of each group's sinks
 set tap_nets {}
@@ -206,7 +235,7 @@ foreach inst [$block getInsts] {
 if {[llength $gate_roots]} {
   set gates_trunk [odb::dbNet_create $block clk_trunk_gates]
   $gates_trunk setSigType CLOCK
-  trunk_buffer clk_root_gates_buffer [$core xMin] $pin_y $clk_net $gates_trunk
+  trunk_buffer clk_root_gates_buffer $root_x [expr {$pin_y - 2 * [dbu $row_height]}] $clk_net $gates_trunk
   foreach inst $gate_roots {
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $gates_trunk
@@ -382,6 +411,44 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   if {![array size slow_nets]} break
 }
 puts "clock slew fixes $slew_fixes"
+
+# Fanout of the clock buffers
+#
+# The builder drove all 16 registers of each of three store gates from the
+# gated tree's root buffer (clkbuf_0_u_cache.u_store.gen_entry[0 to
+# 2].u_gate.gated_clk, run E20), against the kit's fanout limit of 8, which
+# sign-off holds on clocks too. A clock buffer with more loads gets its loads
+# cut across x into groups of cluster_size or fewer, each behind a buffer of
+# the same size at its centroid, so that every group takes one stage more.
+set fanout_fixes 0
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $clock_buffers $master] < 0} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend loads [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $x $y]
+  }
+  if {[llength $loads] <= $cluster_size} continue
+  set loads [lsort -real -index 1 $loads]
+  set fanout_groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
+  for {set fanout_group 0} {$fanout_group < $fanout_groups} {incr fanout_group} {
+    set first [expr {$fanout_group * [llength $loads] / $fanout_groups}]
+    set last  [expr {($fanout_group + 1) * [llength $loads] / $fanout_groups - 1}]
+    set members [lrange $loads $first $last]
+    lassign [centroid $members] x y
+    insert_buffer -buffer_cell $master -load_pins [lmap load $members { lindex $load 0 }] \
+      -location [list [um $x] [um $y]] -buffer_name clk_fanout_$fanout_fixes -net_name clk_fanout_net_$fanout_fixes
+    incr fanout_fixes
+  }
+  puts "clock fanout: [$inst getName] drove [llength $loads] loads, now $fanout_groups buffers"
+}
+puts "clock fanout buffers $fanout_fixes"
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -558,7 +625,7 @@ puts "rebuffer chains removed: [llength $chained] cells"
 if {[llength $chained]} { remove_buffers {*}$chained }
 
 set_dont_use sg13g2_buf_1
-repair_design {*}$wire_length_option
+repair_design_both_modes {*}$wire_length_option
 
 # -----------------------------------------------------------------------------
 # Useful skew

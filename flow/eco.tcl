@@ -22,6 +22,12 @@ set spef $build_dir/$eco_input.spef
 # eco_antenna_0).
 set eco_prefix [string map {9_ ""} $eco_output]
 
+# What a round routes again: "touched", the nets of changed cells between
+# the other nets' fixed wires (runs E16 to E19), or "all", every signal net
+# with the clock nets held (run E21).
+set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+if {$eco_reroute ni {touched all}} { error "eco: ECO_REROUTE is touched or all, not $eco_reroute" }
+
 # -----------------------------------------------------------------------------
 # Parasitics of the detailed route
 # -----------------------------------------------------------------------------
@@ -33,7 +39,7 @@ set eco_prefix [string map {9_ ""} $eco_output]
 # saves no database, and the repair session only reads it.
 if {[info exists ::env(ECO_EXTRACT)]} {
   open_corners $eco_input
-  source $platform_dir/setRC.tcl
+  kit_rc
   set ::clock_tree_built 1
   source constraints/func.sdc
   routed_parasitics $spef
@@ -42,15 +48,16 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 open_corners $eco_input
-source $platform_dir/setRC.tcl
+kit_rc
 set ::clock_tree_built 1
 source constraints/func.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
-}
+read_corner_spefs $spef
+# Port budgets take their reference pins from the clock arrivals as the
+# constraints are read: read again on the extracted layout.
+source constraints/func.sdc
 report_corners routed
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold_before.txt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup_before.txt
@@ -483,20 +490,48 @@ foreach net [clock_nets $block] {
 }
 puts "eco: clock nets over new or moved cells, routed with them: [expr {[llength $clocks_over_cells] ? [join $clocks_over_cells] : "none"}]"
 
-set guides [first_route_guides [dict values $touched] $pins_before]
-global_route -end_incremental -allow_congestion
-puts "eco: [destroy_left_wires [dict keys $touched]] touched nets unrouted after the global route"
-puts "eco: [restore_first_route_guides $guides] of [dict size $touched] touched nets routed on first-route guides"
-global_connect
-
-# -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-
 set_thread_count $route_threads
 set drc_report $report_dir/eco_drc.rpt
-puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
-detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
+if {$eco_reroute eq "all"} {
+  # Every signal net is routed again. The clock nets stay held, but for
+  # those over new or moved cells. The block gets a fresh global route with
+  # the held clock wires as obstructions, and every net whose pins are those
+  # it had before the round then goes back to its guides of the first global
+  # route, so that its detailed route follows the one that was extracted.
+  # Only new and split nets keep the fresh guides. The detailed router then
+  # works on the whole block at once, as in the first route, in place of a
+  # few nets between fixed wires, which left shorts at the TopMetal1 strap's
+  # via stacks in every form of runs E16 to E19.
+  global_route -end_incremental -allow_congestion
+  puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
+  set signal_nets {}
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend signal_nets $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
+  }
+  set guides [first_route_guides $signal_nets $pins_before]
+  puts "eco: $unrouted signal nets unrouted; first-route guides kept for [dict size $guides]"
+  global_route -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion -verbose
+  puts "eco: [restore_first_route_guides $guides] of [llength $signal_nets] signal nets routed on first-route guides"
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+} else {
+  set guides [first_route_guides [dict values $touched] $pins_before]
+  global_route -end_incremental -allow_congestion
+  puts "eco: [destroy_left_wires [dict keys $touched]] touched nets unrouted after the global route"
+  puts "eco: [restore_first_route_guides $guides] of [dict size $touched] touched nets routed on first-route guides"
+  global_connect
+
+  # ---------------------------------------------------------------------------
+  # Detailed route
+  # ---------------------------------------------------------------------------
+
+  puts "eco: [keep_clock_wires $block $clocks_over_cells] clock nets held"
+  detailed_route -output_drc $drc_report -droute_end_iter $repair_route_end_iteration -verbose 1
+}
 puts "eco: [restore_clock_wires $block 1] clock nets restored"
 route_violations_again $drc_report [dict keys $clock_hold_first]
 
@@ -586,6 +621,7 @@ save_stage $eco_output
 # Routed timing, after the database is written because extraction reorders
 # the wires
 routed_parasitics $build_dir/$eco_output.spef
+source constraints/func.sdc
 report_corners "eco routed"
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold.txt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/eco_setup.txt

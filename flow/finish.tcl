@@ -11,7 +11,7 @@ file mkdir $report_dir
 proc open_finish {name} {
   global platform_dir
   open_corners $name
-  source $platform_dir/setRC.tcl
+  kit_rc
   set ::clock_tree_built 1
   source constraints/func.sdc
 }
@@ -178,6 +178,11 @@ write_verilog -remove_cells [concat $fill_masters $antenna_master] $build_dir/fi
 # -----------------------------------------------------------------------------
 
 routed_parasitics $build_dir/final.spef
+# The port budgets take their reference pins from the clock arrivals when
+# the constraints are read, which this session did before the parasitics
+# (E20's fast setup read 2.286 ns here against 2.343 ns with the SPEF read
+# first), so they are read again on the extracted layout.
+source constraints/func.sdc
 
 report_corners routed
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/final_setup.txt

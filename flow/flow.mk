@@ -61,8 +61,12 @@ flow-ci: $(FLOW_DIR)/7_place.odb flow-check-floorplan
 	@if grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(FLOW_DIR)/place.log; then exit 1; fi
 	@echo "flow-ci: placed run clean"
 
+# The check judges the placed floorplan, whose utilization band the flow's
+# settings give. The tree, the repairs and the fill add to the cells after
+# placement (61.9% on E20's final database), so the placed database is named
+# even where a caller has set ODB to the final one.
 flow-check-floorplan: $(FLOW_DIR)/7_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	ODB=$(FLOW_DIR)/7_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL|utilization|FLOORPLAN)" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # A database with one macro flipped and one cell in the notch must fail.

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 open_corners 8_cts
-source $platform_dir/setRC.tcl
+kit_rc
 set ::clock_tree_built 1
 source constraints/func.sdc
 set_dont_use $dont_use
@@ -132,7 +132,7 @@ proc congested_guides {} {
 # with the stage's cap on passes, then hold at both corners, which the SRAM
 # data inputs missed by up to 0.99 ns after the first route (review finding
 # R12). Moved cells are legalized and their nets routed again.
-route_again_on_congestion {repair_design {*}$wire_length_option}
+route_again_on_congestion {repair_design_both_modes {*}$wire_length_option}
 if {$setup_repair_passes > 0} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
 }

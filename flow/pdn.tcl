@@ -119,7 +119,16 @@ foreach edge {bottom top} {
   }
 }
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each TopMetal1 strap joins every rail it crosses through a via stack to
+# Metal1. With pads on Metal2 to Metal5 as wide as the 10 um strap, the
+# stacks closed 20 vertical tracks of Metal2 and Metal4 at every rail under
+# a strap, a fifth of the vertical tracks across the core, and at x 1120 to
+# 1130 um the corridor by the tag channels' right ends, where the ECO's
+# reroutes of runs E16 to E19 ended on shorts to such a stack. The stacks
+# are cut to four columns at the strap's centre (trial F18: 18% more Metal2
+# and Metal4 tracks, 2.3% less wire and 0.44 ns better setup at the first
+# global route).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/repair_procs.tcl
 open_stage 6_pdn
 read_liberty $sram_lib(slow)
-source $platform_dir/setRC.tcl
+kit_rc
 source constraints/func.sdc
 set_dont_use $dont_use
 
@@ -184,7 +184,7 @@ set_dont_use sg13g2_buf_2
 
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design {*}$wire_length_option
+repair_design_both_modes {*}$wire_length_option
 unset_dont_use sg13g2_buf_2
 
 # Timing repair on unlegalized cells lost about 1 ns at legalization, so

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 open_corners 9_groute
-source $platform_dir/setRC.tcl
+kit_rc
 set ::clock_tree_built 1
 source constraints/func.sdc
 

@@ -154,6 +154,129 @@ proc save_stage {name} {
   puts "checkpoint $build_dir/$name.odb"
 }
 
+# Wire and via parasitics of each corner, for estimates and extraction
+#
+# Sign-off times the slow corner with maximum RC and the fast corner with
+# minimum RC, from the kit's nominal extraction rules with every capacitance
+# 12% over nominal at the slow corner and 12% under it at the fast one
+# (its SPEF units); the flow's estimates and extraction were nominal at both.
+# On F9d's routed layout (run E20) the flow read -0.722 ns of setup where
+# sign-off read -1.125 ns, from the same extraction. Each corner loaded in a
+# session gets its scale here. A session that loads one library without
+# corners loads the slow one, and takes the slow scale.
+set rc_scale [dict create slow 1.12 fast 0.88 typ 1.00 default 1.12]
+
+proc corner_rc_scale {corner} {
+  global rc_scale
+  if {![dict exists $rc_scale $corner]} { error "no RC scale for corner $corner" }
+  return [dict get $rc_scale $corner]
+}
+
+# The platform's setRC.tcl, corner by corner with the capacitances scaled.
+# It also writes its via resistances into the technology layers (Via1 to
+# Via4 at 2 ohm a cut, TopVia1 at 0.4 ohm), a tenth of the kit's technology
+# LEF (20, 4.0 and 2.2 ohm), which extraction takes from the LEF's vias.
+# Every cut layer gets back the LEF's resistance, so that the estimates
+# count vias as extraction does.
+# A database written after setRC.tcl carries the lower figures, so they are
+# read from the LEF itself.
+proc lef_cut_resistances {} {
+  global tech_lef
+  set handle [open $tech_lef]
+  set text [read $handle]
+  close $handle
+  set cuts {}
+  set name ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set name $layer; set cut 0; continue }
+    if {$name eq ""} continue
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+    if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { lappend cuts $name $ohms }
+    if {[regexp {^END\s+(\S+)} $line -> ended] && $ended eq $name} { set name "" }
+  }
+  if {![llength $cuts]} { error "no cut layer resistance in $tech_lef" }
+  return $cuts
+}
+
+proc kit_rc {} {
+  global platform_dir
+  set tech [ord::get_db_tech]
+  set cuts [lef_cut_resistances]
+  set handle [open $platform_dir/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set commands 0
+  foreach corner [sta::scenes] {
+    set scale [corner_rc_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command options]} continue
+      if {[regexp -- {-capacitance\s+(\S+)} $options -> cap]} {
+        regsub -- {-capacitance\s+\S+} $options "-capacitance [expr {$cap * $scale}]" options
+      }
+      $command -corner $corner {*}$options
+      incr commands
+    }
+    foreach {name ohms} $cuts {
+      # set_layer_rc takes kilohms
+      set_layer_rc -corner $corner -via $name -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  # With a corner named, set_layer_rc leaves the technology layer as
+  # setRC.tcl wrote it.
+  foreach {name ohms} $cuts { [$tech findLayer $name] setResistance $ohms }
+  if {$commands == 0} { error "kit_rc: no RC command read from $platform_dir/setRC.tcl" }
+}
+
+# A corner's copy of an extracted SPEF, with its capacitance unit scaled,
+# beside the SPEF unless named
+proc corner_spef {spef corner {copy ""}} {
+  set scale [corner_rc_scale $corner]
+  if {$copy eq ""} { set copy [file rootname $spef].$corner.[pid].spef }
+  set in [open $spef]
+  set out [open $copy w]
+  set header 0
+  for {set count 0} {!$header && $count < 100 && [gets $in line] >= 0} {incr count} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set header 1
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {!$header} {
+    file delete $copy
+    error "corner_spef: no *C_UNIT line in the header of $spef"
+  }
+  return $copy
+}
+
+# The extracted SPEF read into every loaded corner at its scale
+proc read_corner_spefs {spef} {
+  foreach corner [sta::scenes] {
+    set copy [corner_spef $spef $corner]
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
+}
+
+# Slew, capacitance and fanout repair in both modes
+#
+# Every macro's A_MEN and B_MEN take the inverse of scan_en, and synthesis
+# merges the fourteen inverters into one that drives all 28 pins across the
+# die. The function mode's case analysis makes that net constant, so
+# repair_design leaves it alone there, and the routed layout of run E20 kept
+# its slew at up to 14.56 ns at the slow corner, every slew violation of the
+# block. The repair therefore runs a second time with scan_en free, as the
+# shift mode times it.
+proc repair_design_both_modes {args} {
+  repair_design {*}$args
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -363,8 +486,8 @@ proc open_corners {name {corners {slow fast}}} {
 # Parasitics of the routed layout for every loaded corner. extract_parasitics
 # alone left the timer's nets without wire load (clk_trunk read 0.00 pF of
 # wire against 0.53 pF from the SPEF), so the SPEF is written and read back.
-# The kit's extraction rules are nominal only, so both corners read the same
-# file.
+# The kit's extraction rules are nominal only: each corner reads the file at
+# its own scale (corner_spef).
 proc routed_parasitics {spef} {
   global rcx_rules
   define_process_corner -ext_model_index 0 X
@@ -386,9 +509,7 @@ proc routed_parasitics {spef} {
     file delete $spef.dropped
   }
   file delete $spef.raw
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spef
 }
 
 # Worst setup, total setup and worst hold slack of each loaded corner

@@ -7,7 +7,7 @@ set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/final.o
 set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 open_corners $odb_file $corner
-source $platform_dir/setRC.tcl
+kit_rc
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -22,10 +22,10 @@ read_db $odb_file
 # -----------------------------------------------------------------------------
 
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+kit_rc
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted, $::env(SPEF)"
+  read_corner_spefs $::env(SPEF)
+  set parasitics "extracted, $::env(SPEF), capacitance at [corner_rc_scale [lindex [sta::scenes] 0]] times nominal"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

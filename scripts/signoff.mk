@@ -15,10 +15,12 @@ POWER_DIR     := $(OWN_DIR)/power
 OWN_OPENROAD  := openroad -no_init -no_splash -exit
 OWN_SUMMARY   := $(OWN_DIR)/signoff_summary.txt
 
-OWN_CHECKS    := signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
+# The hand-off views are built first, since sign-off's rebuilt check
+# compares the committed abstract and timing models with them.
+OWN_CHECKS    := handoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
                  ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order-check pin-order-bad \
                  pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad \
-                 handoff handoff-check handoff-check-bad
+                 handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
         ir-report ir-report-bad reports tm2-spacing tm2-spacing-bad pin-order pin-order-bad \

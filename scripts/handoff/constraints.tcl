@@ -23,9 +23,7 @@ foreach file [list $odb_file $spef_file constraints/$mode.sdc] {
 # Both corners are loaded, so that the reference pin of each port budget is
 # the register nearest the mean clock arrival at both, as in the flow.
 open_corners $odb_file {slow fast}
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_file
-}
+read_corner_spefs $spef_file
 
 # -----------------------------------------------------------------------------
 # Mode constraints
