@@ -114,7 +114,7 @@ handoff-check:
 	$(PYTHON) scripts/handoff/check_liberty.py --slow $(HANDOFF_SLOW) --fast $(HANDOFF_FAST) \
 	  --sdc $(HANDOFF_DIR)/granby_dve_func.sdc --config $(CONFIG) --sta-log $(HANDOFF_LOGS)/check_liberty_sta.log || status=1; \
 	for mode in $(HANDOFF_MODES); do \
-	  references=$(HANDOFF_LOGS)/sdc_$$mode.log; test $$mode = func && references="$$references $(FLOW_DIR)/finish.log"; \
+	  references=$(HANDOFF_DIR)/logs/sdc_$$mode.log; test $$mode = func && references="$$references $(FLOW_DIR)/finish.log"; \
 	  MODE=$$mode NETLIST=$(HANDOFF_DIR)/granby_dve.v SDC=$(HANDOFF_SDC_DIR)/granby_dve_$$mode.sdc \
 	    SPEF_SLOW=$(HANDOFF_DIR)/granby_dve_slow.spef SPEF_FAST=$(HANDOFF_DIR)/granby_dve_fast.spef \
 	    REFERENCES="$$references" THREADS=$(HANDOFF_THREADS) \
@@ -143,7 +143,7 @@ handoff-check-bad:
 	cp $(HANDOFF_DIR)/granby_dve_shift.sdc $(HANDOFF_DIR)/bad/granby_dve_shift.sdc
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/bad/granby_dve.gds
 	printf 'X' | dd of=$(HANDOFF_DIR)/bad/granby_dve.gds bs=1 seek=1000 conv=notrunc status=none
-	@if $(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_DIR)/granby_dve_raw.lef \
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_LOGS=$(HANDOFF_DIR)/bad/logs HANDOFF_LEF=$(HANDOFF_DIR)/granby_dve_raw.lef \
 	    HANDOFF_FAST=$(HANDOFF_SLOW) HANDOFF_SDC_DIR=$(HANDOFF_DIR)/bad HANDOFF_GDS=$(HANDOFF_DIR)/bad/granby_dve.gds \
 	    > $(HANDOFF_DIR)/bad/check.log 2>&1; then \
 	  echo "damaged views passed"; exit 1; fi
