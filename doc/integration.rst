@@ -16,18 +16,20 @@ TopMetal1 for its grid. Nothing of the block enters the notch.
 The outline is fixed by the frozen core box of the specification, section
 7.6, and the core edges sit 4.80 um (x) and 7.56 um (y) inside the die. The
 notch corner is the centre of the core box. Table 1.1 gives the outline of
-run R4, on which the hand-off views were first built, beside the frozen
-outline. The die size and the notch corner of the final layout are written
-into the header of the pin order file and into the LEF abstract when they
-are generated (section 9).
+run E20, the routed layout on the frozen outline from which the hand-off
+views were built. The die size and the notch corner of the final layout are
+written into the header of the pin order file and into the LEF abstract
+when they are generated (section 9).
 
-==========================  ===========================  ===========================
-Quantity                    Run R4 (box of run P13)      Frozen outline
-==========================  ===========================  ===========================
-Core box                    2412.48 x 3016.44 um         2356.80 x 2948.40 um
-Die box                     2422.08 x 3031.56 um         core box and margins
-Notch corner (die)          (1211.04, 1515.78) um        centre of the core box
-==========================  ===========================  ===========================
+==========================  ===========================
+Quantity                    Run E20
+==========================  ===========================
+Core box                    2356.80 x 2948.40 um
+Die box                     2366.40 x 2963.52 um
+Die area                    7,012,874 um2
+Area of the L               5,259,655 um2
+Notch corner (die)          (1183.20, 1481.76) um
+==========================  ===========================
 
 2 Pins
 ======
@@ -37,30 +39,31 @@ vertical edges and on Metal4 on horizontal edges, 0.2 um wide and 0.8 um
 deep. The clk and hclk pins are 0.4 um wide and 1.6 um deep, the width of
 the clock trunk rule. Every bus runs from bit 0 upward, which is upward on
 a vertical edge and rightward on a horizontal one. Table 2.1 gives the
-order by edge. The coordinates of every pin are those of the LEF abstract.
+order by edge and the pin count of run E20, 366 signal pins in all. The
+coordinates of every pin are those of the LEF abstract.
 
-=======================  ======================================================  ======  ===============
-Edge                     Pins in order                                           Layer   Pitch
-=======================  ======================================================  ======  ===============
-left, upward             clk (at the height of the notch corner), then rst_n,    Metal3  4.2 um
+=======================  ======================================================  ====  ======  ===============
+Edge                     Pins in order                                           Pins  Layer   Pitch
+=======================  ======================================================  ====  ======  ===============
+left, upward             clk (at the height of the notch corner), then rst_n,    142   Metal3  4.2 um
                          test_mode, scan_en, scan_in, then rin_valid,
                          rin_ready, rin_data, then hclk, hresetn, hsel, haddr,
                          htrans, hwrite, hsize, hburst, hprot, hmastlock,
                          hready, hwdata, hreadyout, hresp, hrdata
-notch, vertical edge,    fill_req_valid, fill_req_ready, fill_req_addr,          Metal3  3.36 um
+notch, vertical edge,    fill_req_valid, fill_req_ready, fill_req_addr,          34    Metal3  3.36 um
 upward                   fill_req_tag, fill_req_level
-notch, horizontal edge,  fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           Metal4  3.84 to 4.32 um
+notch, horizontal edge,  fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           140   Metal4  3.84 to 4.32 um
 rightward                fill_rsp_data
-bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                Metal4  4.32 um
-=======================  ======================================================  ======  ===============
+bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                50    Metal4  4.32 um
+=======================  ======================================================  ====  ======  ===============
 
 The fill request pins face the channel of the lower tag pair, where the
 probe and its request registers sit. fill_req_level comes last, above
 fill_req_tag[9]. The request group stays centred on the channel, so its
 two pins lengthen the group by 6.72 um and move the 32 pins before them
-3.36 um down. The layouts recorded so far were built without it. The fill response pins
-are centred on the horizontal edge of the notch. Their pitch alternates
-between 3.84 and 4.32 um because each pin is snapped to a Metal4 track.
+3.36 um down. The fill response pins are centred on the horizontal edge of
+the notch. Their pitch alternates between 3.84 and 4.32 um because each
+pin is snapped to a Metal4 track.
 
 The pin order file for the frame-store controller (fill_pin_order.txt of
 the hand-off, committed in doc/) lists the request and response pins in
@@ -70,10 +73,9 @@ and rst_n pins that the fill channel shares. It is generated from the final
 database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
-layout (make pin-order-check). The committed file comes from a layout
-without fill_req_level and lists 32 request pins. A layout with the port
-gives 34, and the committed file is written again from the first final
-database that has it.
+layout (make pin-order-check). The committed file is written from run
+E20 and lists 34 request pins (from 151.20 to 262.08 um above the notch
+corner) and 140 response pins (from 287.04 to 887.04 um right of it).
 
 3 Supply taps
 =============
