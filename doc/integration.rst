@@ -83,29 +83,30 @@ corner) and 140 response pins (from 287.04 to 887.04 um right of it).
 The chip's TopMetal2 straps feed the block through twelve taps, three for
 each net on the top edge (over UL) and three for each net on the bottom
 edge. Each tap lands on a 10 x 10 um TopMetal1 pad, which is a supply pin
-of the block, with an array of 44 TopVia1 cuts under it. Each pad is sized
-for 25 mA at 60% of the TopVia1 limit (specification, section 8.2). Table
-3.1 gives the pad centres from the grid stage on the frozen outline, in die
-coordinates. The currents through the taps come from the power report of
-the final layout, and the repository holds no figure for each tap of run
-R4.
+of the block, with an array of TopVia1 cuts under it. The arrays are sized
+for 30 mA on the top edge and 45 mA on the bottom edge at 60% of the
+TopVia1 limit (specification, section 8.2). Table 3.1 gives the pad centres
+in die coordinates, the cuts under each pad and the current through each
+tap at 1.25 times peak power on run E20, from the project's EM script
+(make em-grid). The middle bottom VDD tap carries 48.63 mA, more than the
+45 mA of the sizing, and its 66 cuts still run at 52.6% of their limit.
 
-=====  ======  =========  =========  ========================
-Net    Edge    x (um)     y (um)     Current
-=====  ======  =========  =========  ========================
-VDD    top     224.80     2951.24    from the power report
-VSS    top     274.80     2945.57    from the power report
-VDD    top     624.80     2951.24    from the power report
-VSS    top     674.80     2945.57    from the power report
-VDD    top     1024.80    2951.24    from the power report
-VSS    top     1074.80    2945.57    from the power report
-VDD    bottom  424.80     12.29      from the power report
-VSS    bottom  474.80     17.95      from the power report
-VDD    bottom  1224.80    12.29      from the power report
-VSS    bottom  1274.80    17.95      from the power report
-VDD    bottom  1924.80    12.29      from the power report
-VSS    bottom  1974.80    17.95      from the power report
-=====  ======  =========  =========  ========================
+=====  ======  =========  =========  =====  ===================
+Net    Edge    x (um)     y (um)     Cuts   Current (mA), E20
+=====  ======  =========  =========  =====  ===================
+VDD    top     224.80     2951.24    44     26.48
+VSS    top     274.80     2945.57    44     27.64
+VDD    top     624.80     2951.24    44     26.43
+VSS    top     674.80     2945.57    44     26.48
+VDD    top     1024.80    2951.24    44     25.43
+VSS    top     1074.80    2945.57    44     24.81
+VDD    bottom  424.80     12.29      66     43.37
+VSS    bottom  474.80     17.95      99     44.37
+VDD    bottom  1224.80    12.29      66     48.63
+VSS    bottom  1274.80    17.95      99     48.11
+VDD    bottom  1924.80    12.29      66     41.81
+VSS    bottom  1974.80    17.95      99     40.72
+=====  ======  =========  =========  =====  ===================
 
 The chip must land a TopVia2 array of its own strap on each pad. The block
 has no other supply pin, and no supply enters it elsewhere.
