@@ -117,15 +117,21 @@ has no other supply pin, and no supply enters it elsewhere.
 Table 4.1 lists the clocks. The two clocks are asynchronous, and every
 path between them ends at a two-stage synchronizer or at data that a
 handshake holds stable. The insertion delays are those of the timing
-models of run R4, from the clock pin to the registers.
+models of run E20, from the clock pin to the registers.
 
 =======  ==================  ===========  =================  ========================  ========================
-Clock    Functional period   Shift        Setup / hold       Insertion, slow (R4)      Insertion, fast (R4)
+Clock    Functional period   Shift        Setup / hold       Insertion, slow (E20)     Insertion, fast (E20)
                                           uncertainty
 =======  ==================  ===========  =================  ========================  ========================
-clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    1.105 to 2.652 ns         0.493 to 1.322 ns
-hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.520 to 0.577 ns         0.235 to 0.276 ns
+clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    1.630 to 2.451 ns         0.850 to 1.405 ns
+hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.636 to 0.701 ns         0.301 to 0.328 ns
 =======  ==================  ===========  =================  ========================  ========================
+
+The models of E20 were written on the nominal extraction (section 9.1).
+The project's clock tree check, on its own extraction of the same layout,
+puts the latest clk register at 2.664 ns slow and 1.511 ns fast and the
+latest hclk register at 0.854 and 0.383 ns, within the specification's
+3.0 ns.
 
 The chip's clock tree is balanced to the mean clock arrival at the port
 registers of the block, and the port budgets of section 8 count from that
@@ -186,23 +192,25 @@ The flow swaps every flop for its scan twin and stitches eight chains by
 location after placement. Seven chains run on clk and one on hclk, so no
 chain crosses a clock domain, and no chain ends on the first stage of a
 synchronizer. The chains are shifted at 25 MHz (40 ns on both clocks) with
-test_mode and scan_en at 1. test_mode makes the clock gates pass the clock,
-holds both asynchronous resets inactive and holds the memory enables low.
-In operation both are 0 and must stay static. Table 6.1 gives the scan
-ports and the chain lengths of run R4.
+test_mode and scan_en at 1. test_mode holds both asynchronous resets
+inactive, and scan_en makes the clock gates pass the clock and holds the
+memory enables low. In operation both are 0 and must stay static. Table 6.1 gives the scan
+ports and the chain lengths of run E20, 10,719 flops in all.
 
 =========  ==========  =======  ===========  ==================
-Chain      scan_in     Clock    Flops (R4)   scan_out
+Chain      scan_in     Clock    Flops (E20)  scan_out
 =========  ==========  =======  ===========  ==================
-0 to 6     [0] to [6]  clk      1,189 or     [0] to [6]
-                                1,190 each
+0 to 6     [0] to [6]  clk      1,470 or     [0] to [6]
+                                1,471 each
 7          [7]         hclk     425          [7]
 =========  ==========  =======  ===========  ==================
 
 The order of the flops in each chain, from scan_in to scan_out, is the
 chain file of the hand-off (section 9), which the flow writes with the
-chains. scan_out carries the last flop of each chain and has no function
-while test_mode is 0. The scan ports have a quarter of their clock's period
+chains. The project's scan shift simulation shifts 256 bits through every
+chain of E20's final netlist and measures each length as in table 6.1.
+scan_out carries the last flop of each chain and has no function while
+test_mode is 0. The scan ports have a quarter of their clock's period
 in both modes (table 8.1). The BIST ports of the fourteen SRAM macros are
 tied inactive inside the block, so the macros have no test access from the
 chip. Only the func and shift modes are constrained. Capture at speed is
