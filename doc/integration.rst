@@ -333,9 +333,9 @@ chip-level antenna check must allow for it.
 
 make handoff builds every view from the final database of the flow into
 build/handoff, with a SHA-256 list of the files, and make signoff runs it.
-Table 9.1 gives the files. The abstract and the timing models are
-committed once the final layout exists, and the committed pin order, now
-that of run R4, is regenerated from it.
+Table 9.1 gives the files. make handoff-commit copies the abstract and the
+timing models into views/ once the final layout exists. None is committed
+yet. The committed pin order is that of run E20.
 
 ==========================  ================================================================
 File                        Content
@@ -350,20 +350,26 @@ granby_dve.v                scan-inserted netlist with the antenna diodes and wi
                             fill cells, for timing with the parasitics and for LVS
 granby_dve_logic.v          the flow's final netlist, without fill cells and antenna diodes,
                             for simulation
-granby_dve_slow.spef,       parasitics of the final layout from the flow's extraction
-granby_dve_fast.spef
+granby_dve_slow.spef,       the flow's final extraction with its capacitance unit scaled to
+granby_dve_fast.spef        the corner (1.12 at slow, 0.88 at fast)
 granby_dve_func.sdc,        constraints of each mode as OpenSTA resolved them, with every
 granby_dve_shift.sdc        value and reference pin written out
 granby_dve_scan_chains.txt  the flops of each chain from scan_in to scan_out
 fill_pin_order.txt          the fill pin order (section 2)
 ==========================  ================================================================
 
-The kit's extraction rules are nominal only, so both SPEF files hold the
-same parasitics, and the timing models of both corners are built on them.
-The models are written from the func constraints without the driving cell
-on clk and hclk, because the model generator counts that cell into every
-arc from the clock. They contain no supply pins, as the kit's Liberty
-does not. The written SDC files carry no comments. The reasons for their
+The kit's extraction rules are nominal only. Each corner's SPEF is
+therefore the final extraction with its capacitance unit scaled to the
+corner, as the flow and sign-off time that corner, and each timing model is
+written in a session that loads only its own corner and that corner's SPEF.
+With both corners loaded, the model generator gave the fast model the slow
+corner's clock-to-output. The views of run E20 were built before the
+scaling, with the nominal extraction at both corners, so their slow func
+setup reads the flow's -0.722 ns where sign-off read -1.125 ns. The models
+are written from the func constraints without the driving cell on clk and
+hclk, because the model generator counts that cell into every arc from the
+clock. They contain no supply pins, as the kit's Liberty does not. The
+written SDC files carry no comments. The reasons for their
 exceptions stand in the constraints of the repository. Their budgets name
 a register clock pin of the flat netlist as reference, so they serve the
 block's netlist and not a chip timed with the models.
@@ -373,38 +379,53 @@ block's netlist and not a chip timed with the models.
 
 make handoff-check reads every view back, and make handoff-check-bad
 feeds it a damaged copy of each view, which must fail. Table 9.2 gives what
-each view was checked against, with the figures of run R4.
+each view was checked against, with the figures of run E20.
 
 ==============  ==============================================  ==================================================
-View            Checked against                                 Result on run R4
+View            Checked against                                 Result on run E20
 ==============  ==============================================  ==================================================
 GDS             the flow's final GDS, byte for byte             equal
-LEF             the final database, read back in OpenROAD:      2422.08 x 3031.56 um, 366 pins (364 signal pins
+LEF             the final database, read back in OpenROAD:      2366.40 x 2963.52 um, 368 pins (366 signal pins
                 size, every port's direction and shapes,        and 12 tap pads) equal to the ports, 12 of 12 tap
                 pads at the grid stage's tap points, notch      points, notch obstructed on Metal1 to TopMetal2,
-                on every routing layer, overlap outline,        overlap 5,507,011 um2 (the L), no TopMetal2
+                on every routing layer, overlap outline,        overlap 5,259,655 um2 (the L), no TopMetal2
                 no TopMetal2 outside the notch, no              obstruction outside the notch, no pad covered
                 obstruction over a pad
-Liberty         OpenSTA's reading of each model, the arcs of    222 setup and 221 hold arcs (rst_n has no hold)
-                every port, and slow against fast               and 116 clock-to-output arcs at each corner,
-                                                                clock-to-output 2.389 to 4.625 ns slow and 1.012
-                                                                to 2.100 ns fast, fast 0.42 to 0.45 times slow
-SDC             the netlist with both SPEF files, against the   func slow setup -5.217 ns (TNS -307.54 ns) and
-                layout timed with constraints/ in the same      hold -0.448 ns, fast setup 1.658 ns and hold
-                session and, for func, the flow's routed        -0.336 ns, equal to the flow's routed timing,
-                timing                                          shift slow setup 25.698 ns and hold -0.448 ns,
-                                                                equal to the layout's
-Netlists, SPEF  the flow's files, byte for byte                 equal
-Pin order       the committed copy, line for line               equal
+Liberty         OpenSTA's reading of each model, the arcs of    246 inputs and 118 outputs, 222 setup and 221
+                every port, and slow against fast               hold arcs (rst_n has no hold), clock-to-output on
+                                                                every output, 2.511 to 4.990 ns slow and 1.070
+                                                                to 2.331 ns fast, fast 0.422 to 0.494 times slow
+SDC             the netlist with both SPEF files, against the   func slow setup -0.722 ns (TNS -15.47 ns) and
+                layout timed with constraints/ in the same      hold -0.065 ns, fast setup 2.343 ns and hold
+                session and, for func, the finish stage's       0.008 ns, equal to the layout's; against the
+                routed timing                                   finish stage equal at slow, but fast setup
+                                                                2.343 ns against 2.286 ns (fails); shift slow
+                                                                setup 25.985 ns and hold 0.012 ns, fast 27.782
+                                                                and 0.008 ns, equal to the layout's
+Logic netlist,  the flow's files, byte for byte                 equal
+chain file
+SPEF            the final extraction scaled to the corner by    equal (for E20, the nominal extraction at both
+                the same script, byte for byte                  corners)
+Pin order       the committed copy, line for line               equal, after the copy was written from E20
 ==============  ==============================================  ==================================================
+
+The port budgets take their reference pins from the clock arrivals when
+the constraints are read, and E20's finish stage read them before its
+parasitics, so its fast setup (2.286 ns) differs from that of the hand-off
+sessions (2.343 ns). The finish and ECO stages now read the constraints
+again after the parasitics. Until a layout is built with them, the
+hand-off check fails on this one comparison.
 
 The following were not checked. The LEF has not been through a chip-level
 placement, pin access or antenna run. The models have not been compared
 with flat timing of a chip, and their constraints do not vary with the slew
-of the clock input, because the generator writes them as scalars. The SPEF
-was not compared with the sign-off extraction, which uses corner rules
-about 11% from nominal. The GDS is not run through DRC and LVS by this
-target, because sign-off's drc and lvs checks judge the same file.
+of the clock input, because the generator writes them as scalars. The
+scan-inserted netlist is checked only by being linked and timed in the SDC
+check. The SPEF was compared only with the flow's own extraction, not with
+sign-off's. The scaled SPEF and the models built on it have not yet been
+made from a layout. The GDS is not run through DRC and LVS by this target,
+because sign-off's drc and lvs checks judge the same file, and both passed
+on E20.
 
 10 Known misses
 ===============
