@@ -430,42 +430,38 @@ on E20.
 10 Known misses
 ===============
 
-The layout of run R4 misses the items of table 10.1, each standing in the
-sign-off pending list or among the open items of the README. The final
-layout must close them before the views are handed off as signed off.
+Run E20 was taken from the antenna stage to the GDS without the ECO stage,
+which has not passed on this layout, so the ECO's sizing, hold repair and
+slew repair are missing from it. E20 misses the items of table 10.1, each
+standing in the sign-off pending list or among the open items of the
+README. The final layout must close them before the views are handed off
+as signed off.
 
-==============================  ==========================================================  ========
-Item                            Figure                                                      Run
-==============================  ==========================================================  ========
-Setup, slow, func               -6.175 ns, 683 of 18,358 endpoints, TNS -540.6 ns, from     R4
-                                the probe coordinates into the tag macros, and -0.870 ns
-                                at the typical corner
-Hold                            -0.486 ns slow (198 endpoints, scan data inputs) and        R4
-                                -0.305 ns fast (374), output hold on pix_data -0.018 ns
-                                slow (4 ports) and -0.058 ns fast (33)
-Port skew at clk                0.584 ns against 0.5 ns, 69 of 295 port registers           R4
-Register clock slew             273.8 ps against 150 ps at one register, typical corner     R4
-Clock tree                      skew 1.625 ns slow against 0.6 ns, with clk_trunk open      R4
-                                towards the LR tap
-Routing and LVS                 hclk and clk_trunk open, 10 minimum-area markers on         R4
-                                clk_trunk, one Metal3 short of VDD at (1128.0, 2173.5) um
-Parasitics                      hclk and clk_trunk only partly extracted                    R4
-Antenna                         one clock leaf net at a ratio of 225.6 against 200          R4
-Slew and capacitance            224 pins over the slew limit and 78 over capacitance at     R4
-                                the slow corner
-RTL match                       1,765 registers differ and 497 are unpartnered, because     R4
-                                R4's netlist precedes the register-keeping synthesis
-Four-state reset                R4's final netlist not simulated                            R4
-ECO stage                       stops in the router (DRT-1010), so hold and slew are not    R4
-                                repaired on the routed layout
-Grid EM                         Metal1 rails beside the bottom taps at 108.3% (VSS) of      R4
-                                the limit at 1.25 times peak on R4's older grid; the
-                                present grid reads 39.0% on F0's placement, and no routed
-                                layout of it was checked
-Static drop                     1.41% at 1.25 times peak against 2% (sign-off's ir check    R4
-                                1.12% at peak); 1.05% on F0's placement with the present
-                                grid
-Throughput                      line 810 at 0.616 pixel per clock against 0.92              model
-Size                            87,194 cells after synthesis against the planned 31,000,    synthesis
-                                within the size check's bar
-==============================  ==========================================================  ========
+==============================  ==========================================================
+Item                            Figure on run E20
+==============================  ==========================================================
+Setup, slow, func               -1.125 ns, 207 of 22,258 endpoints, TNS -68.46 ns, from
+                                the probe's pending set to its compare stage; typical
+                                and fast corners and shift mode met
+Hold, slow, func                -0.042 ns on 14 SRAM data inputs (TNS -0.292 ns), 6 of
+                                the two store macros and 8 of the data macros of banks 0
+                                and 1; typical and fast corners and shift mode met
+Slew                            62 pins at the slow corner and 57 at typical and fast,
+                                57 of them on the memory enable net (A_MEN and B_MEN up
+                                to 14.56 ns slow against 0.595 ns, its antenna diodes
+                                and its driver), and at the slow corner the SCE pins of
+                                the geometry unit's clock gate and its four split copies
+                                (up to 2.571 ns against 2.507 ns)
+Fanout                          16 loads against 8 on the root clock buffers of three
+                                store entry gates
+Antenna                         two Metal2 nets over the ratio of 200, lookup_entry[10]
+                                in the probe at 251.3 and clk_slew_net_444670 at 272.7
+Clock skew                      clk 0.775 ns slow against 0.6 ns (project's clock tree
+                                check), 0.574 ns typical and 0.524 ns fast
+Grid EM                         the project's EM script at 1.25 times peak: a VSS Metal1
+                                rail beside the clock root buffer (y 1481.76 um, x 16 to
+                                65 um) at 67.1% of the DC limit against 60%, 16 segments
+                                at 60% or more, vias at 12.6% at most
+Hand-off check                  func SDC fast setup 2.343 ns against 2.286 ns in the
+                                finish stage's session (section 9.2)
+==============================  ==========================================================
