@@ -16,18 +16,20 @@ TopMetal1 for its grid. Nothing of the block enters the notch.
 The outline is fixed by the frozen core box of the specification, section
 7.6, and the core edges sit 4.80 um (x) and 7.56 um (y) inside the die. The
 notch corner is the centre of the core box. Table 1.1 gives the outline of
-run R4, on which the hand-off views were first built, beside the frozen
-outline. The die size and the notch corner of the final layout are written
-into the header of the pin order file and into the LEF abstract when they
-are generated (section 9).
+run E20, the routed layout on the frozen outline from which the hand-off
+views were built. The die size and the notch corner of the final layout are
+written into the header of the pin order file and into the LEF abstract
+when they are generated (section 9).
 
-==========================  ===========================  ===========================
-Quantity                    Run R4 (box of run P13)      Frozen outline
-==========================  ===========================  ===========================
-Core box                    2412.48 x 3016.44 um         2356.80 x 2948.40 um
-Die box                     2422.08 x 3031.56 um         core box and margins
-Notch corner (die)          (1211.04, 1515.78) um        centre of the core box
-==========================  ===========================  ===========================
+==========================  ===========================
+Quantity                    Run E20
+==========================  ===========================
+Core box                    2356.80 x 2948.40 um
+Die box                     2366.40 x 2963.52 um
+Die area                    7,012,874 um2
+Area of the L               5,259,655 um2
+Notch corner (die)          (1183.20, 1481.76) um
+==========================  ===========================
 
 2 Pins
 ======
@@ -37,30 +39,31 @@ vertical edges and on Metal4 on horizontal edges, 0.2 um wide and 0.8 um
 deep. The clk and hclk pins are 0.4 um wide and 1.6 um deep, the width of
 the clock trunk rule. Every bus runs from bit 0 upward, which is upward on
 a vertical edge and rightward on a horizontal one. Table 2.1 gives the
-order by edge. The coordinates of every pin are those of the LEF abstract.
+order by edge and the pin count of run E20, 366 signal pins in all. The
+coordinates of every pin are those of the LEF abstract.
 
-=======================  ======================================================  ======  ===============
-Edge                     Pins in order                                           Layer   Pitch
-=======================  ======================================================  ======  ===============
-left, upward             clk (at the height of the notch corner), then rst_n,    Metal3  4.2 um
+=======================  ======================================================  ====  ======  ===============
+Edge                     Pins in order                                           Pins  Layer   Pitch
+=======================  ======================================================  ====  ======  ===============
+left, upward             clk (at the height of the notch corner), then rst_n,    142   Metal3  4.2 um
                          test_mode, scan_en, scan_in, then rin_valid,
                          rin_ready, rin_data, then hclk, hresetn, hsel, haddr,
                          htrans, hwrite, hsize, hburst, hprot, hmastlock,
                          hready, hwdata, hreadyout, hresp, hrdata
-notch, vertical edge,    fill_req_valid, fill_req_ready, fill_req_addr,          Metal3  3.36 um
+notch, vertical edge,    fill_req_valid, fill_req_ready, fill_req_addr,          34    Metal3  3.36 um
 upward                   fill_req_tag, fill_req_level
-notch, horizontal edge,  fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           Metal4  3.84 to 4.32 um
+notch, horizontal edge,  fill_rsp_valid, fill_rsp_ready, fill_rsp_tag,           140   Metal4  3.84 to 4.32 um
 rightward                fill_rsp_data
-bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                Metal4  4.32 um
-=======================  ======================================================  ======  ===============
+bottom, rightward        pix_valid, pix_ready, pix_data, scan_out                50    Metal4  4.32 um
+=======================  ======================================================  ====  ======  ===============
 
 The fill request pins face the channel of the lower tag pair, where the
 probe and its request registers sit. fill_req_level comes last, above
 fill_req_tag[9]. The request group stays centred on the channel, so its
 two pins lengthen the group by 6.72 um and move the 32 pins before them
-3.36 um down. The layouts recorded so far were built without it. The fill response pins
-are centred on the horizontal edge of the notch. Their pitch alternates
-between 3.84 and 4.32 um because each pin is snapped to a Metal4 track.
+3.36 um down. The fill response pins are centred on the horizontal edge of
+the notch. Their pitch alternates between 3.84 and 4.32 um because each
+pin is snapped to a Metal4 track.
 
 The pin order file for the frame-store controller (fill_pin_order.txt of
 the hand-off, committed in doc/) lists the request and response pins in
@@ -70,10 +73,9 @@ and rst_n pins that the fill channel shares. It is generated from the final
 database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
-layout (make pin-order-check). The committed file comes from a layout
-without fill_req_level and lists 32 request pins. A layout with the port
-gives 34, and the committed file is written again from the first final
-database that has it.
+layout (make pin-order-check). The committed file is written from run
+E20 and lists 34 request pins (from 151.20 to 262.08 um above the notch
+corner) and 140 response pins (from 287.04 to 887.04 um right of it).
 
 3 Supply taps
 =============
@@ -81,29 +83,30 @@ database that has it.
 The chip's TopMetal2 straps feed the block through twelve taps, three for
 each net on the top edge (over UL) and three for each net on the bottom
 edge. Each tap lands on a 10 x 10 um TopMetal1 pad, which is a supply pin
-of the block, with an array of 44 TopVia1 cuts under it. Each pad is sized
-for 25 mA at 60% of the TopVia1 limit (specification, section 8.2). Table
-3.1 gives the pad centres from the grid stage on the frozen outline, in die
-coordinates. The currents through the taps come from the power report of
-the final layout, and the repository holds no figure for each tap of run
-R4.
+of the block, with an array of TopVia1 cuts under it. The arrays are sized
+for 30 mA on the top edge and 45 mA on the bottom edge at 60% of the
+TopVia1 limit (specification, section 8.2). Table 3.1 gives the pad centres
+in die coordinates, the cuts under each pad and the current through each
+tap at 1.25 times peak power on run E20, from the project's EM script
+(make em-grid). The middle bottom VDD tap carries 48.63 mA, more than the
+45 mA of the sizing, and its 66 cuts still run at 52.6% of their limit.
 
-=====  ======  =========  =========  ========================
-Net    Edge    x (um)     y (um)     Current
-=====  ======  =========  =========  ========================
-VDD    top     224.80     2951.24    from the power report
-VSS    top     274.80     2945.57    from the power report
-VDD    top     624.80     2951.24    from the power report
-VSS    top     674.80     2945.57    from the power report
-VDD    top     1024.80    2951.24    from the power report
-VSS    top     1074.80    2945.57    from the power report
-VDD    bottom  424.80     12.29      from the power report
-VSS    bottom  474.80     17.95      from the power report
-VDD    bottom  1224.80    12.29      from the power report
-VSS    bottom  1274.80    17.95      from the power report
-VDD    bottom  1924.80    12.29      from the power report
-VSS    bottom  1974.80    17.95      from the power report
-=====  ======  =========  =========  ========================
+=====  ======  =========  =========  =====  ===================
+Net    Edge    x (um)     y (um)     Cuts   Current (mA), E20
+=====  ======  =========  =========  =====  ===================
+VDD    top     224.80     2951.24    44     26.48
+VSS    top     274.80     2945.57    44     27.64
+VDD    top     624.80     2951.24    44     26.43
+VSS    top     674.80     2945.57    44     26.48
+VDD    top     1024.80    2951.24    44     25.43
+VSS    top     1074.80    2945.57    44     24.81
+VDD    bottom  424.80     12.29      66     43.37
+VSS    bottom  474.80     17.95      99     44.37
+VDD    bottom  1224.80    12.29      66     48.63
+VSS    bottom  1274.80    17.95      99     48.11
+VDD    bottom  1924.80    12.29      66     41.81
+VSS    bottom  1974.80    17.95      99     40.72
+=====  ======  =========  =========  =====  ===================
 
 The chip must land a TopVia2 array of its own strap on each pad. The block
 has no other supply pin, and no supply enters it elsewhere.
@@ -114,15 +117,21 @@ has no other supply pin, and no supply enters it elsewhere.
 Table 4.1 lists the clocks. The two clocks are asynchronous, and every
 path between them ends at a two-stage synchronizer or at data that a
 handshake holds stable. The insertion delays are those of the timing
-models of run R4, from the clock pin to the registers.
+models of run E20, from the clock pin to the registers.
 
 =======  ==================  ===========  =================  ========================  ========================
-Clock    Functional period   Shift        Setup / hold       Insertion, slow (R4)      Insertion, fast (R4)
+Clock    Functional period   Shift        Setup / hold       Insertion, slow (E20)     Insertion, fast (E20)
                                           uncertainty
 =======  ==================  ===========  =================  ========================  ========================
-clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    1.105 to 2.652 ns         0.493 to 1.322 ns
-hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.520 to 0.577 ns         0.235 to 0.276 ns
+clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    1.630 to 2.451 ns         0.850 to 1.405 ns
+hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.636 to 0.701 ns         0.301 to 0.328 ns
 =======  ==================  ===========  =================  ========================  ========================
+
+The models of E20 were written on the nominal extraction (section 9.1).
+The project's clock tree check, on its own extraction of the same layout,
+puts the latest clk register at 2.664 ns slow and 1.511 ns fast and the
+latest hclk register at 0.854 and 0.383 ns, within the specification's
+3.0 ns.
 
 The chip's clock tree is balanced to the mean clock arrival at the port
 registers of the block, and the port budgets of section 8 count from that
@@ -183,23 +192,25 @@ The flow swaps every flop for its scan twin and stitches eight chains by
 location after placement. Seven chains run on clk and one on hclk, so no
 chain crosses a clock domain, and no chain ends on the first stage of a
 synchronizer. The chains are shifted at 25 MHz (40 ns on both clocks) with
-test_mode and scan_en at 1. test_mode makes the clock gates pass the clock,
-holds both asynchronous resets inactive and holds the memory enables low.
-In operation both are 0 and must stay static. Table 6.1 gives the scan
-ports and the chain lengths of run R4.
+test_mode and scan_en at 1. test_mode holds both asynchronous resets
+inactive, and scan_en makes the clock gates pass the clock and holds the
+memory enables low. In operation both are 0 and must stay static. Table 6.1 gives the scan
+ports and the chain lengths of run E20, 10,719 flops in all.
 
 =========  ==========  =======  ===========  ==================
-Chain      scan_in     Clock    Flops (R4)   scan_out
+Chain      scan_in     Clock    Flops (E20)  scan_out
 =========  ==========  =======  ===========  ==================
-0 to 6     [0] to [6]  clk      1,189 or     [0] to [6]
-                                1,190 each
+0 to 6     [0] to [6]  clk      1,470 or     [0] to [6]
+                                1,471 each
 7          [7]         hclk     425          [7]
 =========  ==========  =======  ===========  ==================
 
 The order of the flops in each chain, from scan_in to scan_out, is the
 chain file of the hand-off (section 9), which the flow writes with the
-chains. scan_out carries the last flop of each chain and has no function
-while test_mode is 0. The scan ports have a quarter of their clock's period
+chains. The project's scan shift simulation shifts 256 bits through every
+chain of E20's final netlist and measures each length as in table 6.1.
+scan_out carries the last flop of each chain and has no function while
+test_mode is 0. The scan ports have a quarter of their clock's period
 in both modes (table 8.1). The BIST ports of the fourteen SRAM macros are
 tied inactive inside the block, so the macros have no test access from the
 chip. Only the func and shift modes are constrained. Capture at speed is
@@ -322,9 +333,9 @@ chip-level antenna check must allow for it.
 
 make handoff builds every view from the final database of the flow into
 build/handoff, with a SHA-256 list of the files, and make signoff runs it.
-Table 9.1 gives the files. The abstract and the timing models are
-committed once the final layout exists, and the committed pin order, now
-that of run R4, is regenerated from it.
+Table 9.1 gives the files. make handoff-commit copies the abstract and the
+timing models into views/ once the final layout exists. None is committed
+yet. The committed pin order is that of run E20.
 
 ==========================  ================================================================
 File                        Content
@@ -339,20 +350,26 @@ granby_dve.v                scan-inserted netlist with the antenna diodes and wi
                             fill cells, for timing with the parasitics and for LVS
 granby_dve_logic.v          the flow's final netlist, without fill cells and antenna diodes,
                             for simulation
-granby_dve_slow.spef,       parasitics of the final layout from the flow's extraction
-granby_dve_fast.spef
+granby_dve_slow.spef,       the flow's final extraction with its capacitance unit scaled to
+granby_dve_fast.spef        the corner (1.12 at slow, 0.88 at fast)
 granby_dve_func.sdc,        constraints of each mode as OpenSTA resolved them, with every
 granby_dve_shift.sdc        value and reference pin written out
 granby_dve_scan_chains.txt  the flops of each chain from scan_in to scan_out
 fill_pin_order.txt          the fill pin order (section 2)
 ==========================  ================================================================
 
-The kit's extraction rules are nominal only, so both SPEF files hold the
-same parasitics, and the timing models of both corners are built on them.
-The models are written from the func constraints without the driving cell
-on clk and hclk, because the model generator counts that cell into every
-arc from the clock. They contain no supply pins, as the kit's Liberty
-does not. The written SDC files carry no comments. The reasons for their
+The kit's extraction rules are nominal only. Each corner's SPEF is
+therefore the final extraction with its capacitance unit scaled to the
+corner, as the flow and sign-off time that corner, and each timing model is
+written in a session that loads only its own corner and that corner's SPEF.
+With both corners loaded, the model generator gave the fast model the slow
+corner's clock-to-output. The views of run E20 were built before the
+scaling, with the nominal extraction at both corners, so their slow func
+setup reads the flow's -0.722 ns where sign-off read -1.125 ns. The models
+are written from the func constraints without the driving cell on clk and
+hclk, because the model generator counts that cell into every arc from the
+clock. They contain no supply pins, as the kit's Liberty does not. The
+written SDC files carry no comments. The reasons for their
 exceptions stand in the constraints of the repository. Their budgets name
 a register clock pin of the flat netlist as reference, so they serve the
 block's netlist and not a chip timed with the models.
@@ -362,78 +379,89 @@ block's netlist and not a chip timed with the models.
 
 make handoff-check reads every view back, and make handoff-check-bad
 feeds it a damaged copy of each view, which must fail. Table 9.2 gives what
-each view was checked against, with the figures of run R4.
+each view was checked against, with the figures of run E20.
 
 ==============  ==============================================  ==================================================
-View            Checked against                                 Result on run R4
+View            Checked against                                 Result on run E20
 ==============  ==============================================  ==================================================
 GDS             the flow's final GDS, byte for byte             equal
-LEF             the final database, read back in OpenROAD:      2422.08 x 3031.56 um, 366 pins (364 signal pins
+LEF             the final database, read back in OpenROAD:      2366.40 x 2963.52 um, 368 pins (366 signal pins
                 size, every port's direction and shapes,        and 12 tap pads) equal to the ports, 12 of 12 tap
                 pads at the grid stage's tap points, notch      points, notch obstructed on Metal1 to TopMetal2,
-                on every routing layer, overlap outline,        overlap 5,507,011 um2 (the L), no TopMetal2
+                on every routing layer, overlap outline,        overlap 5,259,655 um2 (the L), no TopMetal2
                 no TopMetal2 outside the notch, no              obstruction outside the notch, no pad covered
                 obstruction over a pad
-Liberty         OpenSTA's reading of each model, the arcs of    222 setup and 221 hold arcs (rst_n has no hold)
-                every port, and slow against fast               and 116 clock-to-output arcs at each corner,
-                                                                clock-to-output 2.389 to 4.625 ns slow and 1.012
-                                                                to 2.100 ns fast, fast 0.42 to 0.45 times slow
-SDC             the netlist with both SPEF files, against the   func slow setup -5.217 ns (TNS -307.54 ns) and
-                layout timed with constraints/ in the same      hold -0.448 ns, fast setup 1.658 ns and hold
-                session and, for func, the flow's routed        -0.336 ns, equal to the flow's routed timing,
-                timing                                          shift slow setup 25.698 ns and hold -0.448 ns,
-                                                                equal to the layout's
-Netlists, SPEF  the flow's files, byte for byte                 equal
-Pin order       the committed copy, line for line               equal
+Liberty         OpenSTA's reading of each model, the arcs of    246 inputs and 118 outputs, 222 setup and 221
+                every port, and slow against fast               hold arcs (rst_n has no hold), clock-to-output on
+                                                                every output, 2.511 to 4.990 ns slow and 1.070
+                                                                to 2.331 ns fast, fast 0.422 to 0.494 times slow
+SDC             the netlist with both SPEF files, against the   func slow setup -0.722 ns (TNS -15.47 ns) and
+                layout timed with constraints/ in the same      hold -0.065 ns, fast setup 2.343 ns and hold
+                session and, for func, the finish stage's       0.008 ns, equal to the layout's; against the
+                routed timing                                   finish stage equal at slow, but fast setup
+                                                                2.343 ns against 2.286 ns (fails); shift slow
+                                                                setup 25.985 ns and hold 0.012 ns, fast 27.782
+                                                                and 0.008 ns, equal to the layout's
+Logic netlist,  the flow's files, byte for byte                 equal
+chain file
+SPEF            the final extraction scaled to the corner by    equal (for E20, the nominal extraction at both
+                the same script, byte for byte                  corners)
+Pin order       the committed copy, line for line               equal, after the copy was written from E20
 ==============  ==============================================  ==================================================
+
+The port budgets take their reference pins from the clock arrivals when
+the constraints are read, and E20's finish stage read them before its
+parasitics, so its fast setup (2.286 ns) differs from that of the hand-off
+sessions (2.343 ns). The finish and ECO stages now read the constraints
+again after the parasitics. Until a layout is built with them, the
+hand-off check fails on this one comparison.
 
 The following were not checked. The LEF has not been through a chip-level
 placement, pin access or antenna run. The models have not been compared
 with flat timing of a chip, and their constraints do not vary with the slew
-of the clock input, because the generator writes them as scalars. The SPEF
-was not compared with the sign-off extraction, which uses corner rules
-about 11% from nominal. The GDS is not run through DRC and LVS by this
-target, because sign-off's drc and lvs checks judge the same file.
+of the clock input, because the generator writes them as scalars. The
+scan-inserted netlist is checked only by being linked and timed in the SDC
+check. The SPEF was compared only with the flow's own extraction, not with
+sign-off's. The scaled SPEF and the models built on it have not yet been
+made from a layout. The GDS is not run through DRC and LVS by this target,
+because sign-off's drc and lvs checks judge the same file, and both passed
+on E20.
 
 10 Known misses
 ===============
 
-The layout of run R4 misses the items of table 10.1, each standing in the
-sign-off pending list or among the open items of the README. The final
-layout must close them before the views are handed off as signed off.
+Run E20 was taken from the antenna stage to the GDS without the ECO stage,
+which has not passed on this layout, so the ECO's sizing, hold repair and
+slew repair are missing from it. E20 misses the items of table 10.1, each
+standing in the sign-off pending list or among the open items of the
+README. The final layout must close them before the views are handed off
+as signed off.
 
-==============================  ==========================================================  ========
-Item                            Figure                                                      Run
-==============================  ==========================================================  ========
-Setup, slow, func               -6.175 ns, 683 of 18,358 endpoints, TNS -540.6 ns, from     R4
-                                the probe coordinates into the tag macros, and -0.870 ns
-                                at the typical corner
-Hold                            -0.486 ns slow (198 endpoints, scan data inputs) and        R4
-                                -0.305 ns fast (374), output hold on pix_data -0.018 ns
-                                slow (4 ports) and -0.058 ns fast (33)
-Port skew at clk                0.584 ns against 0.5 ns, 69 of 295 port registers           R4
-Register clock slew             273.8 ps against 150 ps at one register, typical corner     R4
-Clock tree                      skew 1.625 ns slow against 0.6 ns, with clk_trunk open      R4
-                                towards the LR tap
-Routing and LVS                 hclk and clk_trunk open, 10 minimum-area markers on         R4
-                                clk_trunk, one Metal3 short of VDD at (1128.0, 2173.5) um
-Parasitics                      hclk and clk_trunk only partly extracted                    R4
-Antenna                         one clock leaf net at a ratio of 225.6 against 200          R4
-Slew and capacitance            224 pins over the slew limit and 78 over capacitance at     R4
-                                the slow corner
-RTL match                       1,765 registers differ and 497 are unpartnered, because     R4
-                                R4's netlist precedes the register-keeping synthesis
-Four-state reset                R4's final netlist not simulated                            R4
-ECO stage                       stops in the router (DRT-1010), so hold and slew are not    R4
-                                repaired on the routed layout
-Grid EM                         Metal1 rails beside the bottom taps at 108.3% (VSS) of      R4
-                                the limit at 1.25 times peak on R4's older grid; the
-                                present grid reads 39.0% on F0's placement, and no routed
-                                layout of it was checked
-Static drop                     1.41% at 1.25 times peak against 2% (sign-off's ir check    R4
-                                1.12% at peak); 1.05% on F0's placement with the present
-                                grid
-Throughput                      line 810 at 0.616 pixel per clock against 0.92              model
-Size                            87,194 cells after synthesis against the planned 31,000,    synthesis
-                                within the size check's bar
-==============================  ==========================================================  ========
+==============================  ==========================================================
+Item                            Figure on run E20
+==============================  ==========================================================
+Setup, slow, func               -1.125 ns, 207 of 22,258 endpoints, TNS -68.46 ns, from
+                                the probe's pending set to its compare stage; typical
+                                and fast corners and shift mode met
+Hold, slow, func                -0.042 ns on 14 SRAM data inputs (TNS -0.292 ns), 6 of
+                                the two store macros and 8 of the data macros of banks 0
+                                and 1; typical and fast corners and shift mode met
+Slew                            62 pins at the slow corner and 57 at typical and fast,
+                                57 of them on the memory enable net (A_MEN and B_MEN up
+                                to 14.56 ns slow against 0.595 ns, its antenna diodes
+                                and its driver), and at the slow corner the SCE pins of
+                                the geometry unit's clock gate and its four split copies
+                                (up to 2.571 ns against 2.507 ns)
+Fanout                          16 loads against 8 on the root clock buffers of three
+                                store entry gates
+Antenna                         two Metal2 nets over the ratio of 200, lookup_entry[10]
+                                in the probe at 251.3 and clk_slew_net_444670 at 272.7
+Clock skew                      clk 0.775 ns slow against 0.6 ns (project's clock tree
+                                check), 0.574 ns typical and 0.524 ns fast
+Grid EM                         the project's EM script at 1.25 times peak: a VSS Metal1
+                                rail beside the clock root buffer (y 1481.76 um, x 16 to
+                                65 um) at 67.1% of the DC limit against 60%, 16 segments
+                                at 60% or more, vias at 12.6% at most
+Hand-off check                  func SDC fast setup 2.343 ns against 2.286 ns in the
+                                finish stage's session (section 9.2)
+==============================  ==========================================================
