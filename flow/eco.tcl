@@ -8,11 +8,11 @@ source flow/clock_wires.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# The stage runs twice (ECO_INPUT, ECO_OUTPUT). The nets that a round
-# routes again can detour by the tag channels' right ends: run E13c's round
-# took six nets from 0.06 to 0.10 pF up to 0.28 to 0.48 pF and its setup
-# from -0.087 to -2.103 ns. The second round times those routes on their
-# own extraction and repairs them.
+# A round reads ECO_INPUT and writes ECO_OUTPUT. With only the touched
+# nets routed again, their routes can detour by the tag channels' right
+# ends (E13c took six nets from 0.06 to 0.10 pF up to 0.28 to 0.48 pF and
+# its setup from -0.087 to -2.103 ns), and a second round timed them on
+# their own extraction. Routing every signal net again (run E21) needs one.
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "9_antenna"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
 set spef $build_dir/$eco_input.spef
@@ -25,7 +25,7 @@ set eco_prefix [string map {9_ ""} $eco_output]
 # What a round routes again: "touched", the nets of changed cells between
 # the other nets' fixed wires (runs E16 to E19), or "all", every signal net
 # with the clock nets held (run E21).
-set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
 if {$eco_reroute ni {touched all}} { error "eco: ECO_REROUTE is touched or all, not $eco_reroute" }
 
 # -----------------------------------------------------------------------------

@@ -115,16 +115,25 @@ $(FLOW_DIR)/9_antenna.odb: flow/finish.tcl flow/clock_wires.tcl $(SETTINGS) $(SD
 #
 # ECO_ROUNDS=0 takes the antenna stage's database on unchanged, for a
 # sign-off run of the layout without the ECO (run E20, where the ECO's
-# reroute left shorts under a TopMetal1 strap). The default runs both rounds.
-ECO_ROUNDS ?= 2
+# reroute left shorts under a TopMetal1 strap). The default is one round
+# that routes every signal net again (run E21, the first to pass); two
+# rounds of the older form, which reroutes only the touched nets, are
+# ECO_ROUNDS=2 ECO_REROUTE=touched.
+ECO_ROUNDS  ?= 1
+ECO_REROUTE ?= all
+export ECO_REROUTE
 
 $(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
 ifeq ($(ECO_ROUNDS),0)
 	cp $(FLOW_DIR)/9_antenna.odb $@
 else
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_extract.log; exit 1; }
+ifeq ($(ECO_ROUNDS),1)
+	ECO_OUTPUT=9_eco $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+else
 	ECO_OUTPUT=9_eco_first $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	ECO_INPUT=9_eco_first $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_second.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_second.log; exit 1; }
+endif
 endif
 
 $(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl flow/clock_wires.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb

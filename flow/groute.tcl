@@ -99,10 +99,11 @@ report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $re
 #
 # The incremental routes after each repair can end with congestion
 # (GRT-0116, trial F14b's setup round) or stop inside a repair
-# (GRT-0232, F14's repair_design, with the buffers for nets over 500 um).
-# Let finish with congestion, they leave the guides of every net through an
+# (GRT-0232, F14's repair_design, with the buffers for nets over 500 um),
+# or stop on an edge whose usage reads 65535 (GRT-0229, the setup rounds of
+# F16 and F19). Let finish with congestion, they leave the guides of every net through an
 # overflowed edge marked, and the detailed router refuses those (DRT-0352,
-# 16,334 guides on 999 nets in F15d). Either stop is therefore caught, and
+# 16,334 guides on 999 nets in F15d). Each stop is therefore caught, and
 # the whole block is routed once more, with the router's full overflow
 # iterations. A congested guide left at the end of the stage fails it.
 # The incremental routes write no congestion report: the tool names that
@@ -110,7 +111,7 @@ report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $re
 proc route_again_on_congestion {script} {
   global build_dir report_dir
   if {![catch {uplevel 1 $script} message]} return
-  if {![regexp {GRT-0(116|232)} $message]} { error $message }
+  if {![regexp {GRT-0(116|229|232)} $message]} { error $message }
   puts "groute: $message, the block is routed again"
   global_route -guide_file $build_dir/route.guide \
     -congestion_report_file $report_dir/congestion_again.rpt \
@@ -132,7 +133,11 @@ proc congested_guides {} {
 # with the stage's cap on passes, then hold at both corners, which the SRAM
 # data inputs missed by up to 0.99 ns after the first route (review finding
 # R12). Moved cells are legalized and their nets routed again.
-route_again_on_congestion {repair_design_both_modes {*}$wire_length_option}
+# The memory enable and the other nets that func mode holds constant were
+# repaired with scan_en free after placement and after the tree. A third
+# such pass here (trial F19) found 643 long wires on scan-only nets, added
+# 722 buffers and 20 minutes, where E20's sign-off saw no slew miss on them.
+route_again_on_congestion {repair_design {*}$wire_length_option}
 if {$setup_repair_passes > 0} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
 }

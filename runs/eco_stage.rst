@@ -669,7 +669,51 @@ frozen outline). It did not pass these:
   slew 104.3 ps at most); the group fails only because its pending row
   is stale, and the row is removed.
 
-14 Not checked
+14 Every signal net routed again, E21
+=====================================
+
+Run E21 takes E20's antenna-stage database (F9d's route) through one ECO
+round of commit "Time the flow's corners as sign-off does ..." with
+ECO_REROUTE=all, and on through the finish stage and the GDS. The round
+reads the routed extraction with each corner at sign-off's RC scale
+(*Frozen outline and the registers at the macro pins*, section 25), and
+then repairs as before: slew and capacitance, the memory enable net with
+scan_en free, sizing and pin swaps for setup, and hold. It holds the clock
+nets (2,430 of 2,512; the others lie over moved cells), destroys the wire
+of every other signal net (112,663), routes the block globally afresh with
+the held clock wires as obstructions, and puts every net whose pins are
+unchanged back on its first-route guides (113,428 of 117,515). The
+detailed router then routes the whole block, as in the first route, with
+four threads.
+
+=============================  ====================  ====================
+Figure                         before the round      E21
+=============================  ====================  ====================
+Slow setup WNS, TNS            -1.125 ns, -68.47     -0.697 ns, -8.56
+Failing endpoints (clk)        207                   68
+Hold, slow / fast              -0.042 / +0.008 ns    +0.064 / +0.046 ns
+Router passes, violations      -                     14 passes, 0
+Antenna nets new since route   -                     51, then 3, then none
+Wire length                    7.52 m (first route)  7.18 m
+=============================  ====================  ====================
+
+Sizing, pin swaps and 42 hold buffers took the extracted timing to -0.445
+ns (TNS -1.83 ns) and +0.055 ns hold. The full route costs 0.25 ns of that
+on the probe's compare_stale[6] and [0], while the clock nets and the
+unchanged nets keep their routes, and it ends clean. The antenna rounds
+put 106 diodes on 54 nets, each round with its own detailed route, and the
+stage ends with no routing violation, no open clock net and no new
+antenna net, so the ECO stage passes for the first time on the frozen
+outline. The round took 3 hours 25 minutes with four threads, most of it
+in the detailed routes.
+
+In the flow's own report after the round, 29 pins on the scan_en buffer
+tree read up to 2.78 ns of slew against 2.51 ns, and one tag macro's
+A_MEN 0.62 ns against 0.60 ns. Buffering in the ECO stops with GRT-0703
+on a routed block, so the round sizes only; the remaining setup has to be
+met before routing.
+
+15 Not checked
 ==============
 
 The finish stage was run on E4 (run E4f) with two changes outside the

@@ -145,6 +145,12 @@ F18   F9d with the TopMetal1 via stacks cut to     global      -0.284     -1.45 
       four columns
 E20   F9d without the ECO, whole sign-off with     sign-off    -1.125     -68.46       -0.04  -         0     -
       drc, recorded
+F19   F9d's RTL from synthesis: four-column        global      -0.911     -17.92       +0.01  stopped   -     -
+      stacks, corners at sign-off's RC, root
+      buffers on a strap, memory enable repaired
+      (first repair; GRT-0229 in the setup round)
+E21   E20's antenna stage, one ECO round with      ECO         -0.697     -8.56        +0.05  -         0     -
+      every signal net routed again
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
@@ -164,4 +170,7 @@ before the parasitics were read back. DRC in the E4 to E4i rows is the
 router's own count; sign-off's routing check finds ten shorts on E4g and
 none on E4h or E4i. The second E13 row is sign-off's own timing and
 routing check, on a run that was not recorded, since F13's RTL is not
-main's. "Marked" overflow means guides that the router marked congested.
+main's. "Marked" overflow means guides that the router marked congested. Rows F19 and E21 and
+later time each corner at sign-off's RC scale (capacitance 1.12 times
+nominal at the slow corner); earlier flow rows are at nominal RC, which
+read E20 0.40 ns better than sign-off.

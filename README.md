@@ -11,35 +11,31 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
 ![Routed L, run E20: F9d's detailed route of the level RTL after the antenna and finish stages, without the ECO](doc/images/routed_l.png)
 
-The design is **not signed off**. Run E20 is the first whole sign-off
-run (every group, drc included, recorded in runs/signoff.csv) of a layout
-of the present RTL, with levels per pixel (change 7 after freeze) merged:
-F9d's detailed route on the frozen outline (core 2356.80 x 2948.40 um),
-taken through the antenna and finish stages to the GDS with the ECO stage
-left out (`make ECO_ROUNDS=0 signoff`, scripts of commit "Route the ECO's
-touched nets on their first-route guides ..."). Sign-off passes 25 groups
-on it, drc, lvs, routing, parasitics, rtl, equiv, gatesim, ir (1.04% VDD,
-1.19% VSS at peak), clocks' every item and goals (worst workload line
-0.9249, latency 43 cycles, die area) among them. It misses slow setup by
-1.125 ns and slow hold by 0.042 ns on 14 SRAM data inputs, the memory
-enable net's slew and three clock gate buffers' fanout (electrical), and
-two antenna nets.
+The design is **not signed off**. Run E20 is the last whole sign-off run
+recorded in runs/signoff.csv (every group, drc included): F9d's detailed
+route of the present RTL on the frozen outline (core 2356.80 x 2948.40
+um), taken to the GDS without the ECO stage. Sign-off passes 25 groups on
+it, drc, lvs, routing, parasitics, rtl, equiv, gatesim, ir, clocks and
+goals (worst workload line 0.9249, latency 43 cycles, die area) among
+them, and misses slow setup by 1.125 ns, slow hold by 0.042 ns on 14 SRAM
+data inputs, slew on the memory enable and scan_en nets, the fanout of
+three clock gate buffers, and two antenna nets.
 
-The ECO stage would repair those, but on F9d no form of it has passed.
-Its incremental global route counts every routed wire as an obstruction
-and frees a net's tracks only when it destroys the wire itself, so the
-stage as it was rerouted each touched net round its own old tracks, by
-the tag channels' right ends (E15: -2.846 ns after both rounds; E16 on
-F9d: -1.608 ns and three shorts). The stage now keeps a touched net whose
-pins are unchanged on its first-route guides and routes a violation's
-neighbourhood again, and its last shorts (E19) lie on the via stack of the
-VDD TopMetal1 strap at x 1120 to 1130 um, whose pads close the vertical
-layers across the strap's width at every rail. Trial F18 cuts every such
-stack to four columns: 18% more vertical tracks and a first global route
-0.44 ns better, but -0.284 ns after repair against F9d's -0.171 ns, and
-not yet routed in detail or checked for drop and EM (*Frozen outline and
-the registers at the macro pins*, section 23; *ECO stage on the routed
-layout*, sections 12 and 13).
+The flow had timed both corners at nominal RC, where sign-off times the
+slow corner with 12% more capacitance and the fast one with 12% less, so
+it read E20 at -0.722 ns. Every flow session now times each corner at
+sign-off's scale, and reads E20 at -1.125 ns, as sign-off does (*Frozen
+outline and the registers at the macro pins*, section 25). With that, run
+E21 is the first ECO round to pass on the frozen outline: on E20's route
+it sizes for setup, repairs hold and the memory enable net, and routes
+every signal net again with the clock nets held, which ends with no
+routing violation, no open clock net and no new antenna net. Its routed
+extraction reads -0.697 ns (68 endpoints, TNS -8.56 ns) and hold +0.064
+ns slow and +0.046 ns fast (*ECO stage on the routed layout*, section 14).
+Trial F19 builds the chain again from synthesis with the scaled corners,
+four-column via stacks under the TopMetal1 straps, the root buffers on a
+strap and the memory enable net buffered before routing; its global route
+reads -0.911 ns after the first repair (section 26 of the same record).
 
 ## Targets and results
 
@@ -189,17 +185,13 @@ Each open sign-off item stands in signoff/pending with its figure.
 
 - Setup: E20, without the ECO, misses slow setup by 1.125 ns (207
   endpoints, TNS -68.46 ns), on probe paths from the pending set to the
-  compare stage; the flow's own extraction of the same route read -0.722
-  ns, and the ECO's first round sizes it to -0.141 ns. No form of the
-  ECO stage passes on F9d (E16 to E19): the stage as it was rerouted the
-  touched nets round their own old tracks (-1.608 ns and three shorts),
-  and the present one still leaves two nets shorted to the VDD strap's
-  via stack at x 1120 to 1130 um. The tag channels' right ends, where the
-  incremental routes detour, hold cells that serve no macro pin and a
-  TopMetal1 strap whose via stacks close the vertical tracks at every
-  rail (F17a to F17c, F18; *Frozen outline and the registers at the
-  macro pins*, sections 21 and 23). The next runs: F18's detailed route
-  with the present ECO stage, and drop and EM of its stacks.
+  compare stage. E21's ECO round sizes it to -0.445 ns and its full
+  reroute ends at -0.697 ns (68 endpoints) in the flow's extraction at
+  sign-off's RC. Buffering stops with GRT-0703 on a routed block, so the
+  ECO sizes only, and the rest has to be met before routing: F19's global
+  route reads -0.911 ns after the first repair at the scaled RC, against
+  -0.35 ns at which detailed routing should start. F19b, the same chain
+  with the setup round's GRT-0229 caught, was running at this landing.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
@@ -231,41 +223,60 @@ Each open sign-off item stands in signoff/pending with its figure.
   flow-check-floorplan, flow-check-clock-tree, handoff-check), and
   SIGNOFF FAIL stands for the sign-off run.
 - Hold: E20 misses by 0.042 ns at the slow corner on 14 SRAM data
-  inputs of the store, which the ECO's hold repair would take (in the
-  flow's timing it repairs F9d to +0.051 ns slow and +0.050 ns fast);
-  E15 met hold everywhere.
-- Electrical: on E20 every slew pin over the limit is on the memory
-  enable net (A_MEN and B_MEN up to 14.56 ns at the slow corner), which
-  only the ECO repairs, and the root clock buffers of three store entry
-  gates drive 16 loads against 8. No capacitance pin is over.
+  inputs (6 of the store, 8 of the data macros of banks 0 and 1). E21's
+  ECO repairs them (+0.064 ns slow, +0.046 ns fast in the flow's
+  extraction).
+- Electrical: on E20, 57 of the 62 slow-corner slew pins over the limit
+  are on the memory enable net (A_MEN and B_MEN up to 14.56 ns) and 5 are
+  SCE pins of the geometry clock gates on the scan_en tree (2.571 ns
+  against 2.507 ns), and three store gate clock buffers drive 16 loads.
+  E21's ECO buffers the memory enable net; in its own report 29 pins of
+  the scan_en buffer tree stay at up to 2.78 ns against 2.51 ns. F19
+  splits the clock buffers' loads in the tree stage (each store gate now
+  drives two buffers of eight).
 - Antennas: E20 has two nets over the ratio (251.3 and 272.7 against
   200), which the antenna stage and the finish stage's rounds left with
   diodes added.
-- Hand-off: sign-off's rebuilt group is not applicable, since no
-  [[rebuilt]] view is listed yet, and the LEF and Liberty views of the
-  block are not yet committed with their generators. The integration
-  notes still give R4's scan chain lengths and placement figures, the
-  drop and EM report (`make reports`) was not rebuilt on E20, and no
-  release is made.
-- Grid: on E20's routed layout at 1.25 times peak (the project's EM
-  script, `make em-grid`), 16 VSS Metal1 rail segments reach 60% of the
-  LEF DC limit or more, the worst at 67.1% on the rail at y 1481.76 um
-  between x 16 and 65 um, beside the clock root buffer at the left edge;
-  every via layer stays at or under 12.6%, and the taps carry 24.8 to
-  48.6 mA (52.6% of their cuts at most).
+- Hand-off: the views build from E20 (`make handoff`), and make handoff
+  now runs ahead of the sign-off run and `make handoff-commit` copies the
+  abstract and the two timing models to views/ for sign-off's rebuilt
+  check; no views are committed yet. `make reports` was not rebuilt on a
+  routed layout of the present RTL, and no release is made.
+- Grid: on E20's routed layout at 1.25 times peak (`make em-grid`), 16
+  VSS Metal1 rail segments reach 60% of the LEF DC limit or more, the
+  worst at 67.1% beside the two clock root buffers at the left edge. At
+  global route the four-column stacks read 31.6% at worst against 56.4%
+  for the strap-wide ones (F18 against F9d), and F19 stands the root
+  buffers on a VDD strap, two rows apart.
+- Clock skew: the project's clock tree check reads 0.775 ns at the slow
+  corner on E20 against 0.6 ns (0.796 ns at sign-off's RC). The earliest
+  registers hang on the clock gate tap (from 1.966 ns), and the latest are
+  registers that the useful skew step clocks late in the ll0, lr1, ul0
+  and ul1 trees (up to 2.762 ns).
+- The floorplan check now judges the placed database only, since the band
+  of 53% +- 5 points is the placed utilization (F9d 57.1%); E20's final
+  database reads 61.9%.
 
 ## Weaknesses found and not fixed
 
-- Synthesis merges the fourteen memory enable inverters into one, and the
-  placement and tree stages leave its net alone, since the function
-  mode's case analysis makes it constant; only the ECO stage repairs it.
+- Synthesis merges the fourteen memory enable inverters into one, and
+  repair_design leaves its net alone in func mode, since the case
+  analysis makes it constant; the flow now runs it again with scan_en free
+  after placement and after the tree.
+- The flow had timed both corners at nominal RC, against sign-off's 1.12
+  and 0.88 times the capacitance, and the platform's setRC.tcl wrote a
+  tenth of the LEF's via resistance into the technology; every flow figure
+  before F19 and E21 is at nominal RC, which read E20 0.40 ns better than
+  sign-off.
+- The ECO stage sizes only: repair_timing's buffering on a routed block
+  stops with GRT-0703 (tried on E20's database). Routing every signal net
+  again (E21) takes 2.5 to 3 hours with four threads.
 - After a caught congestion stop, the global route stage carries on with
   the buffers for long nets that repair_design placed before the stop
   (418 in F15h), not with all of them.
-- The global route stage routes the block again after GRT-0116 and
-  GRT-0232 but stops on GRT-0229, the wrapped edge counter, which ended
-  F16's setup round (main's RTL with shared tie cells) after a repair to
-  -0.303 ns.
+- The global route stage stopped on GRT-0229, the wrapped edge counter,
+  in the setup rounds of F16 and F19; it now routes the block again on it,
+  as on GRT-0116 and GRT-0232, which F19b is the first run to use.
 - OpenROAD's incremental global route, in a session that reads a routed
   block, counts every routed wire as an obstruction and frees a dirty
   net's tracks only when it destroys that net's wire itself, so its
@@ -322,7 +333,8 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make scan-shift` | shifts a pattern through every chain of the placed netlist |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the back-end stages, each from the previous checkpoint |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and the project's own scripts |
-| `make ECO_ROUNDS=0 signoff` | the same with the antenna stage's database taken on without the ECO (run E20) |
+| `make ECO_ROUNDS=0 signoff` | the same with the antenna stage's database taken on without the ECO (run E20); the default ECO is one round that routes every signal net again (run E21), and `ECO_ROUNDS=2 ECO_REROUTE=touched` gives the older two rounds |
+| `make handoff-commit` | copies the abstract and the two timing models just built to views/ |
 | `make picture` | the layout picture of the placed L |
 | `make picture-routed` | the layout picture of the routed L |
 | `make handoff`, `make handoff-check` | the hand-off views from build/flow, and their read-back checks |
