@@ -149,6 +149,8 @@ F19   F9d's RTL from synthesis: four-column        global      -0.911     -17.92
       stacks, corners at sign-off's RC, root
       buffers on a strap, memory enable repaired
       (first repair; GRT-0229 in the setup round)
+F19b  F19 with GRT-0229 caught, no scan_en-free    global      -0.413     -0.99        -0.04  0         -     -
+      repair at global route
 E21   E20's antenna stage, one ECO round with      ECO         -0.697     -8.56        +0.05  -         0     -
       every signal net routed again
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============

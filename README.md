@@ -35,7 +35,7 @@ ns slow and +0.046 ns fast (*ECO stage on the routed layout*, section 14).
 Trial F19 builds the chain again from synthesis with the scaled corners,
 four-column via stacks under the TopMetal1 straps, the root buffers on a
 strap and the memory enable net buffered before routing; its global route
-reads -0.911 ns after the first repair (section 26 of the same record).
+(F19b) is repaired to -0.413 ns (section 26 of the same record).
 
 ## Targets and results
 
@@ -188,10 +188,12 @@ Each open sign-off item stands in signoff/pending with its figure.
   compare stage. E21's ECO round sizes it to -0.445 ns and its full
   reroute ends at -0.697 ns (68 endpoints) in the flow's extraction at
   sign-off's RC. Buffering stops with GRT-0703 on a routed block, so the
-  ECO sizes only, and the rest has to be met before routing: F19's global
-  route reads -0.911 ns after the first repair at the scaled RC, against
-  -0.35 ns at which detailed routing should start. F19b, the same chain
-  with the setup round's GRT-0229 caught, was running at this landing.
+  ECO sizes only, and the rest has to be met before routing. At the
+  scaled RC, F19b's global route is repaired to -0.413 ns (8 endpoints,
+  TNS -0.99 ns, worst at the texel read's decision_fresh), 0.06 ns beyond
+  the -0.35 ns at which detailed routing should start; it was routed all
+  the same to measure the route's shift, and its detailed route was
+  running at this landing.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
