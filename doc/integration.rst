@@ -430,6 +430,17 @@ on E20.
 10 Known misses
 ===============
 
+The views in views/ are those of run E21, which takes E20's route through
+one ECO round (sizing, hold repair, the memory enable net, and every
+signal net routed again) and the finish stage. E21 meets hold at every
+corner and in both modes, and misses slow setup by 0.697 ns (68 of 22,258
+endpoints, TNS -8.56 ns), the slew limit on 17 pins of the scan_en buffer
+tree at the slow corner (2.776 ns against 2.507 ns), the fanout limit at
+the three store gate buffers (16 loads against 8), the antenna ratio on
+clk_slew_net_444670 (277.2 against 200), and the project's clock skew
+limit at the slow corner (0.783 ns against 0.6 ns). The other sections
+and table 10.1 give run E20's figures.
+
 Run E20 was taken from the antenna stage to the GDS without the ECO stage,
 which has not passed on this layout, so the ECO's sizing, hold repair and
 slew repair are missing from it. E20 misses the items of table 10.1, each

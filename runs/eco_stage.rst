@@ -710,8 +710,30 @@ in the detailed routes.
 In the flow's own report after the round, 29 pins on the scan_en buffer
 tree read up to 2.78 ns of slew against 2.51 ns, and one tag macro's
 A_MEN 0.62 ns against 0.60 ns. Buffering in the ECO stops with GRT-0703
-on a routed block, so the round sizes only; the remaining setup has to be
-met before routing.
+on a routed block (tried on E20's database in a session of its own), so
+the round sizes only; the remaining setup has to be met before routing.
+
+The finish stage's two antenna rounds added diodes to clk_slew_net_444670
+again, kept all 2,512 clock nets whole and read the ECO's figures. Sign-off
+then ran every group but drc in one run with --record, and drc in a run of
+its own, since the whole run would not have ended inside the session. The
+first gave SIGNOFF PARTIAL with 25 groups passing and three open:
+
+* slack: slow func setup -0.69656 ns, 68 of 22,258 endpoints, TNS -8.56
+  ns, from pending_held_set[3] to compare_stale[6]; hold met at every
+  corner in both modes (+0.0455 ns at worst). The flow's extraction had
+  read -0.697 ns.
+* electrical: 17 slow-corner slew pins on the scan_en buffer tree
+  (fanout50371/A 2.776 ns against 2.507 ns) in both modes, and the three
+  store gate clock buffers with 16 loads.
+* antenna: clk_slew_net_444670 at 277.2 against 200.
+
+ir (1.04% VDD, 1.19% VSS at peak), power (184.3 mW), clocks (port skew
+0.453 ns at clk, clock slew 98.0 ps), lvs, routing, parasitics, rtl,
+equiv, gatesim, bench, mutants, coverage and goals pass, and rebuilt
+passes on the views committed from E21 (3 of 3) in a run of its own. The drc run passes (its
+three items, 2,591 s). The stage's default is now this form (ECO_ROUNDS=1,
+ECO_REROUTE=all).
 
 15 Not checked
 ==============

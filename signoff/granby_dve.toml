@@ -155,3 +155,22 @@ sources.VDD = [["TopMetal1",  224.80, 2951.24], ["TopMetal1",  624.80, 2951.24],
                ["TopMetal1",  424.80,   12.29], ["TopMetal1", 1224.80,   12.29], ["TopMetal1", 1924.80,   12.29]]
 sources.VSS = [["TopMetal1",  274.80, 2945.57], ["TopMetal1",  674.80, 2945.57], ["TopMetal1", 1074.80, 2945.57],
                ["TopMetal1",  474.80,   17.95], ["TopMetal1", 1274.80,   17.95], ["TopMetal1", 1974.80,   17.95]]
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The abstract and the timing models in views/ are copied by make
+# handoff-commit from the views that make handoff builds from the final
+# layout; make signoff builds them again ahead of this run.
+[[rebuilt]]
+committed = "views/granby_dve.lef"
+built     = "build/handoff/granby_dve.lef"
+
+[[rebuilt]]
+committed = "views/granby_dve_slow.lib"
+built     = "build/handoff/granby_dve_slow.lib"
+
+[[rebuilt]]
+committed = "views/granby_dve_fast.lib"
+built     = "build/handoff/granby_dve_fast.lib"

@@ -9,71 +9,74 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run E20: F9d's detailed route of the level RTL after the antenna and finish stages, without the ECO](doc/images/routed_l.png)
+![Routed L, run E21: F9d's route of the level RTL after one ECO round that routed every signal net again, and the finish stage](doc/images/routed_l.png)
 
-The design is **not signed off**. Run E20 is the last whole sign-off run
-recorded in runs/signoff.csv (every group, drc included): F9d's detailed
-route of the present RTL on the frozen outline (core 2356.80 x 2948.40
-um), taken to the GDS without the ECO stage. Sign-off passes 25 groups on
-it, drc, lvs, routing, parasitics, rtl, equiv, gatesim, ir, clocks and
-goals (worst workload line 0.9249, latency 43 cycles, die area) among
-them, and misses slow setup by 1.125 ns, slow hold by 0.042 ns on 14 SRAM
-data inputs, slew on the memory enable and scan_en nets, the fanout of
-three clock gate buffers, and two antenna nets.
+The design is **not signed off**. Run E21 is the last sign-off run,
+recorded in runs/signoff.csv: F9d's detailed route of the present RTL on
+the frozen outline (core 2356.80 x 2948.40 um) after one ECO round that
+sizes for setup, repairs hold and the memory enable net, and routes every
+signal net again with the clock nets held, then the finish stage and the
+GDS (ECO and finish of commit "Time the flow's corners as sign-off does
+...", the route of commit "Route the ECO's touched nets on their
+first-route guides ..."). It is the first ECO round to pass on the frozen
+outline: no routing violation, no open clock net, no new antenna net.
+Sign-off ran every group but drc and rebuilt in one run (--record), and
+drc and rebuilt in runs of their own, which pass. The first passes 25
+groups, among them lvs, routing, parasitics, rtl, equiv, gatesim, ir
+(1.04% VDD, 1.19% VSS at peak), power (184.3 mW), clocks (port skew 0.453
+ns, clock slew 98.0 ps) and goals (worst workload line 0.9249, latency 43
+cycles, die area), with hold met at every corner. It misses slow setup by
+0.697 ns (68 endpoints, TNS -8.56 ns), 17 slew pins on the scan_en buffer
+tree, the fanout of three clock gate buffers, and one antenna net (*ECO
+stage on the routed layout*, section 14).
 
 The flow had timed both corners at nominal RC, where sign-off times the
 slow corner with 12% more capacitance and the fast one with 12% less, so
-it read E20 at -0.722 ns. Every flow session now times each corner at
-sign-off's scale, and reads E20 at -1.125 ns, as sign-off does (*Frozen
-outline and the registers at the macro pins*, section 25). With that, run
-E21 is the first ECO round to pass on the frozen outline: on E20's route
-it sizes for setup, repairs hold and the memory enable net, and routes
-every signal net again with the clock nets held, which ends with no
-routing violation, no open clock net and no new antenna net. Its routed
-extraction reads -0.697 ns (68 endpoints, TNS -8.56 ns) and hold +0.064
-ns slow and +0.046 ns fast (*ECO stage on the routed layout*, section 14).
-Trial F19 builds the chain again from synthesis with the scaled corners,
-four-column via stacks under the TopMetal1 straps, the root buffers on a
-strap and the memory enable net buffered before routing; its global route
-(F19b) is repaired to -0.413 ns (section 26 of the same record).
+it read E20's route at -0.722 ns against sign-off's -1.125 ns. Every flow
+session now times each corner at sign-off's scale, and E21's own
+extraction reads what sign-off reads (-0.697 ns). The ECO sizes only, so
+setup has to be met before routing. Trial F19b builds the chain again
+from synthesis with the scaled corners, four-column via stacks under the
+TopMetal1 straps, the root buffers on a strap, the memory enable net
+buffered before routing and the clock fanout split; its global route is
+repaired to -0.413 ns, and its detailed route was running at this
+landing (*Frozen outline and the registers at the macro pins*, sections
+24 to 26).
 
 ## Targets and results
 
-Routed figures come from run E20 and the whole sign-off run on it
-(signoff 1.6d, every group, recorded in runs/signoff.csv), in *ECO stage
-on the routed layout*, section 13. E20 is F9d's
-chain (the level RTL, built on the frozen outline from synthesis,
-*Frozen outline and the registers at the macro pins*, sections 20 and
-22) taken from the antenna stage to the GDS by the scripts of commit
-"Route the ECO's touched nets on their first-route guides ..." with
-ECO_ROUNDS=0. Rows marked E15 come from the older RTL's layout with both
-ECO rounds, and rows marked R4 from run R4 in the box of run P13, for
-checks that were not run on a later layout. Placed and global-route
-figures of the frozen outline come from the trials in *Frozen outline
-and the registers at the macro pins*. Function
-figures are E20's sign-off run's (bench, mutants, coverage).
+Routed figures come from run E21 and the sign-off runs on it (signoff
+1.6d: every group but drc with --record, which wrote runs/signoff.csv,
+and drc in a run of its own), in *ECO stage on the routed layout*,
+section 14, and from the project's scripts on E21. Rows marked E20 give
+the same route without the ECO, whose whole sign-off run (drc included)
+is in section 13 of that record. Placed and global-route figures come
+from the trials in *Frozen outline and the registers at the macro pins*.
+Function figures are E21's sign-off run's (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.042 ns | E20 (no ECO): setup WNS -1.125 ns, 207 of 22,258 endpoints, TNS -68.46 ns, typical and fast met; E16 (F9d with the ECO's first round as it was): -1.608 ns in the flow's extraction; E15 (older RTL, both ECO rounds): -3.538 ns | signoff slack, E20, E15; run E16 |
-| Hold, routed | >= 0 | E20: -0.042 ns slow on 14 SRAM data inputs of the store (no ECO hold repair), met at typical and fast and in shift mode; E15: met everywhere (+0.041 ns) | signoff slack, E20, E15 |
-| Core clock, placed and global route | WNS >= -0.35 ns at global route | merged change 6 (F14 placement and tree, F15h global route): placed 0.00 ns, tree +0.004 ns, global route -0.706 ns after repair, 10 endpoints, TNS -2.56 ns; first commit of change 6 (F13): -0.056 ns, one endpoint; F12b before change 6: -0.47 ns; F6: -1.95 ns; levels merged with change 6 (F9d): placed 0.00 ns, tree +0.044 ns, global route -0.171 ns after repair, 3 endpoints, TNS -0.46 ns | runs F6 to F15h, F9d |
+| Core clock, slow corner, routed | 7.042 ns | E21: setup WNS -0.697 ns, 68 of 22,258 endpoints, TNS -8.56 ns, typical and fast met; E20 (no ECO): -1.125 ns, 207 endpoints | signoff slack, E21, E20 |
+| Hold, routed | >= 0 | E21: met at every corner and in both modes (+0.046 ns at worst); E20: -0.042 ns slow on 14 SRAM data inputs | signoff slack, E21, E20 |
+| Core clock, global route | WNS >= -0.35 ns before detailed routing | F19b at sign-off's RC: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns; F9d at nominal RC: -0.171 ns | runs F9d, F19b |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
-| Cells | about 88,000 planned; ceiling 176,000 | 93,599 after synthesis, 10,719 flops | flow synthesis, signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline with shared tie cells (F9d); 58.5% with a tie cell for each load (F9c), outside the band; main's RTL 57.0% with a tie cell for each load and 55.7% with shared ones (F16) | floorplan check, specification 7.6 |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | E20 routed (the project's clock tree check): insertion 2.664 ns slow; skew 0.775 ns slow, 0.574 ns typical, 0.524 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E20 |
-| Clock slew at registers | 150 ps, typical | E20: 104.3 ps at most, none over | signoff clocks, E20 |
-| Port skew | 0.5 ns | E20: 0.463 ns at clk (0 of 299 port registers over), 0.034 ns at hclk | signoff clocks, E20 |
+| Cells | about 88,000 planned; ceiling 176,000 | 93,585 after synthesis, 10,719 flops | signoff size |
+| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline (F9d, E21's placement) | floorplan check, specification 7.6 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | E21 routed (the project's clock tree check at sign-off's RC): insertion 2.746 ns slow; skew 0.783 ns slow, 0.562 ns typical, 0.455 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E21 |
+| Clock slew at registers | 150 ps, typical | E21: 98.0 ps at most, none over | signoff clocks, E21 |
+| Port skew | 0.5 ns | E21: 0.453 ns at clk (0 of 299 port registers over), 0.037 ns at hclk | signoff clocks, E21 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
-| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E20: the project's script at 1.25 times the load 1.30% VDD, 1.47% VSS at peak (229.1 mA), 1.21% and 1.38% sustained, worst at the clock root buffer on VSS; sign-off's ir 1.04% VDD, 1.19% VSS at peak (184.3 mW); E15: 1.10% and 1.27% | make ir-report, signoff ir, E20 |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E20 routed: VSS Metal1 67.1% beside the clock root buffer (16 segments at 60% or more), vias 12.6% at most, taps 24.8 to 48.6 mA; F0 placed: 39.0% | make em-grid, E20 |
-| DRC, LVS | clean | E20: DRC clean (862 KLayout rules), LVS clean | signoff drc, lvs, E20 |
-| Antennas | none | E20: 2 nets over the ratio (251.3 and 272.7 against 200), left by the antenna and finish stages; E15: none | signoff antenna, E20 |
-| Register partners | every RTL register paired | E20: passes (27 of 36,874 compare points by 20,000 random cycles) | signoff rtl, E20 |
-| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E20: four-state passes on the RTL and the final netlist; 8 of 8 chains, 10,719 flops, 1,727 cycles; pin order written from E20 (the committed copy predated the level pins); no TopMetal2 in the block | make four-state, scan-shift, pin-order, tm2-spacing, E20 |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E21: sign-off's ir 1.04% VDD, 1.19% VSS at peak (184.3 mW), worst at the clock root buffer on VSS; the project's script at 1.25 times the load (sign-off's RC) 1.32% VDD, 1.51% VSS at peak (232.4 mW), 1.23% and 1.42% sustained | signoff ir, make ir-report, E21 |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E21 routed (E20's grid and placement, sign-off's RC): VSS Metal1 73.2% beside the two clock root buffers at the left edge (16 segments at 60% or more), VDD Metal1 56.8%, every via layer at 12.7% at most, TopMetal1 27.3%; at global route the four-column stacks read 31.6% at worst against 56.4% (F18 against F9d) | make em-grid |
+| DRC, LVS | clean | E21: DRC clean (sign-off's drc in a run of its own, 2,591 s), LVS clean | signoff drc, lvs, E21 |
+| Antennas | none | E21: 1 net over the ratio (clk_slew_net_444670, 277.2 against 200), left by the antenna and finish stages; the ECO cleared the 54 nets its reroute added | signoff antenna, E21 |
+| Electrical | Liberty and SDC limits | E21: 17 slew pins on the scan_en buffer tree at the slow corner (2.776 ns against 2.507); 3 store gate clock buffers with 16 loads against 8 (split in the tree stage from F19 on) | signoff electrical, E21 |
+| Register partners | every RTL register paired | E21: passes | signoff rtl, E21 |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E21: four-state passes on the RTL and the final netlist; pin order equals the layout; no TopMetal2 in the block; scan shift 8 of 8 chains (10,719 flops) on the placed netlist in CI | make four-state, pin-order-check, tm2-spacing, scan-shift |
+| Hand-off views | built and checked | E21: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds the abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt |
 
 ## Closed
 
@@ -104,8 +107,9 @@ figures are E20's sign-off run's (bench, mutants, coverage).
   antenna repair, clock port stubs, fill and the stream; routed timing
   reads the extracted parasitics back.
 - Whole `signoff run` in both modes on the routed GDS of R3f, of R4 and
-  of E20 (every group, drc included), and every group but drc on E15's;
-  runs/signoff.csv holds E20's figures (made with --record, which `make
+  of E20 (every group, drc included), every group but drc on E15's, and
+  on E21's every group but drc in one run and drc in another;
+  runs/signoff.csv holds E21's figures (made with --record, which `make
   signoff` passes).
 - The routed layout of the level RTL on the frozen outline (E20, without
   the ECO) passes sign-off's drc, lvs, routing, parasitics, rtl, equiv,
@@ -179,15 +183,32 @@ figures are E20's sign-off run's (bench, mutants, coverage).
   mutant and coverage checks, and the three cache cases added for earlier
   survivors still catch their mutants on the present probe.
 
+- The flow times each corner at sign-off's RC (capacitance 1.12 times
+  nominal at the slow corner, 0.88 at the fast one) in its estimates and
+  its extraction, with the LEF's via resistance, and reads the SDC again
+  after the SPEF; on E21 its own extraction reads sign-off's setup and
+  hold to the picosecond (*Frozen outline and the registers at the macro
+  pins*, section 25).
+- The ECO stage passes on the frozen outline (E21): one round that sizes,
+  repairs hold and the memory enable net, and routes every signal net
+  again with the clock nets held, ends with no routing violation, no open
+  clock net and no new antenna net, and sign-off's hold is met at every
+  corner in both modes.
+- Hand-off views from E21: the abstract and both timing models are
+  committed in views/ by `make handoff-commit`, and sign-off's rebuilt
+  group passes on them; each corner's SPEF carries its RC scale, and
+  handoff-check passes.
+- The floorplan check judges the placed database (F9d: 57.1% of the L),
+  whose band the specification derives, also under `make signoff`.
+
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup: E20, without the ECO, misses slow setup by 1.125 ns (207
-  endpoints, TNS -68.46 ns), on probe paths from the pending set to the
-  compare stage. E21's ECO round sizes it to -0.445 ns and its full
-  reroute ends at -0.697 ns (68 endpoints) in the flow's extraction at
-  sign-off's RC. Buffering stops with GRT-0703 on a routed block, so the
+- Setup: E21 misses slow setup by 0.697 ns (68 endpoints, TNS -8.56 ns),
+  on probe paths from the pending set to the compare stage. Its ECO
+  round sized E20's -1.125 ns to -0.445 ns, and the full reroute gave
+  back 0.25 ns. Buffering stops with GRT-0703 on a routed block, so the
   ECO sizes only, and the rest has to be met before routing. At the
   scaled RC, F19b's global route is repaired to -0.413 ns (8 endpoints,
   TNS -0.99 ns, worst at the texel read's decision_fresh), 0.06 ns beyond
@@ -202,62 +223,44 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
   seeds, against 0.92. Levels do not help that line, whose loss is the
   no-way stall of 64-pixel epochs.
-- Outline: the frozen outline is built and routed (E20, die area
+- Outline: the frozen outline is built and routed (E20, E21, die area
   7,012,874 um2), and sign-off's goals group passes the die area.
-- The project's scripts on E20 (`make ECO_ROUNDS=0 signoff`): four-state
-  (RTL and final netlist), ir-report (1.30% VDD, 1.47% VSS at 1.25 times
-  peak), tm2-spacing, scan-shift and the bad-input runs of four-state,
-  em-grid, ir-report, tm2-spacing, pin order and the clock tree check
-  pass. em-grid fails (67.1%, below), the clock tree check fails on clk
-  skew at the slow corner (0.775 ns against 0.6; insertion 2.664 ns),
-  the floorplan check fails on the final database's utilization (61.9%,
-  since the band of 53% +- 5 points is the placed database's, where F9d
-  reads 57.1%), and the pin order check failed on the committed copy,
-  which predated the level pins and is written again from E20 here.
-  `make handoff` built the views from E20 (abstract, Liberty per corner,
-  resolved SDC, netlists, SPEF, pin order). `make handoff-check` passes
-  the abstract, the Liberty and the shift mode's SDC, and fails one
-  comparison: the written func SDC gives fast setup +2.343 ns where the
-  finish stage's session reads +2.286 ns, against +2.343 ns in its own
-  single-corner session; the finish stage loads both corners in one
-  session, which mixes their clock latencies. make's summary reads
-  SIGNOFF SCRIPTS FAIL, 6 of 20 (signoff-run, em-grid, pin-order-check,
-  flow-check-floorplan, flow-check-clock-tree, handoff-check), and
-  SIGNOFF FAIL stands for the sign-off run.
-- Hold: E20 misses by 0.042 ns at the slow corner on 14 SRAM data
-  inputs (6 of the store, 8 of the data macros of banks 0 and 1). E21's
-  ECO repairs them (+0.064 ns slow, +0.046 ns fast in the flow's
-  extraction).
-- Electrical: on E20, 57 of the 62 slow-corner slew pins over the limit
-  are on the memory enable net (A_MEN and B_MEN up to 14.56 ns) and 5 are
-  SCE pins of the geometry clock gates on the scan_en tree (2.571 ns
-  against 2.507 ns), and three store gate clock buffers drive 16 loads.
-  E21's ECO buffers the memory enable net; in its own report 29 pins of
-  the scan_en buffer tree stay at up to 2.78 ns against 2.51 ns. F19
-  splits the clock buffers' loads in the tree stage (each store gate now
-  drives two buffers of eight).
-- Antennas: E20 has two nets over the ratio (251.3 and 272.7 against
-  200), which the antenna stage and the finish stage's rounds left with
-  diodes added.
-- Hand-off: the views build from E20 (`make handoff`), and make handoff
-  now runs ahead of the sign-off run and `make handoff-commit` copies the
-  abstract and the two timing models to views/ for sign-off's rebuilt
-  check; no views are committed yet. `make reports` was not rebuilt on a
-  routed layout of the present RTL, and no release is made.
-- Grid: on E20's routed layout at 1.25 times peak (`make em-grid`), 16
-  VSS Metal1 rail segments reach 60% of the LEF DC limit or more, the
-  worst at 67.1% beside the two clock root buffers at the left edge. At
-  global route the four-column stacks read 31.6% at worst against 56.4%
-  for the strap-wide ones (F18 against F9d), and F19 stands the root
-  buffers on a VDD strap, two rows apart.
-- Clock skew: the project's clock tree check reads 0.775 ns at the slow
-  corner on E20 against 0.6 ns (0.796 ns at sign-off's RC). The earliest
-  registers hang on the clock gate tap (from 1.966 ns), and the latest are
-  registers that the useful skew step clocks late in the ll0, lr1, ul0
-  and ul1 trees (up to 2.762 ns).
-- The floorplan check now judges the placed database only, since the band
-  of 53% +- 5 points is the placed utilization (F9d 57.1%); E20's final
-  database reads 61.9%.
+- The project's scripts on E21, run one by one beside the sign-off runs
+  rather than by one `make signoff`: four-state (RTL and final netlist),
+  handoff-check, pin-order-check, tm2-spacing and the floorplan check on
+  the placed database pass; the clock tree check fails on clk skew at the
+  slow corner (0.783 ns against 0.6; insertion 2.746 ns); ir-report
+  passes (1.32% VDD, 1.51% VSS at 1.25 times peak, 1.23% and 1.42%
+  sustained) and em-grid fails (73.2%, below).
+  The bad-input runs were not repeated on E21, since no check's code
+  changed; they passed on E20.
+- Electrical: 17 slow-corner slew pins on the scan_en buffer tree
+  (fanout50371/A at 2.776 ns against 2.507 ns, in both modes) and three
+  store gate clock buffers with 16 loads. E21's ECO buffered the memory
+  enable net (E20: 62 pins up to 14.56 ns). F19 splits the clock buffers'
+  loads in the tree stage (each store gate now drives two buffers of
+  eight); the scan_en tree is not yet repaired.
+- Antennas: one net over the ratio, clk_slew_net_444670 (277.2 against
+  200), a clock net that the antenna stage and the finish stage's rounds
+  have left with diodes added since E20.
+- Hand-off: the views build from E21 and views/ holds its abstract and
+  timing models, which sign-off's rebuilt group compares (3 of 3 pass).
+  They are E21's: a clean `make signoff` of this commit builds F19b's
+  chain, whose views differ, until they are committed again. `make
+  reports` was not rebuilt on a routed layout of the present RTL, and no
+  release is made.
+- Grid: on E21's routed layout, which keeps E20's grid and placement, at
+  1.25 times peak (`make em-grid`, sign-off's RC, 185.9 mW) 16 VSS Metal1
+  rail segments reach 60% of the LEF DC limit or more, the worst at 73.2%
+  beside the two clock root buffers at the left edge (E20 at nominal RC:
+  67.1%); every via layer stays at or under 12.7%. At global route the four-column stacks read 31.6%
+  at worst against 56.4% for the strap-wide ones (F18 against F9d), and
+  F19 stands the root buffers on a VDD strap, two rows apart.
+- Clock skew: the project's clock tree check reads 0.783 ns at the slow
+  corner on E21 against 0.6 ns. On E20 the earliest registers hang on the
+  clock gate tap (from 1.966 ns), and the latest are registers that the
+  useful skew step clocks late in the ll0, lr1, ul0 and ul1 trees (up to
+  2.762 ns).
 
 ## Weaknesses found and not fixed
 
