@@ -1020,10 +1020,10 @@ The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1,
 scan_en = 1). In shift the clock gates pass the clock, the scan flops take
 SD, both asynchronous resets are held inactive and the memory enables are
 held low. The flow stitches eight chains by location after placement, seven
-on clk (747 or 748 flops each) and one on hclk (425 flops), as the scan
-shift simulation of the placed netlist measures them, so no chain
-crosses a clock domain and no chain ends on the first stage of a
-synchronizer.
+on clk (1,470 or 1,471 flops each) and one on hclk (425 flops), as the scan
+shift simulation of run E20's final netlist measures them (*Integration
+notes*, section 6), so no chain crosses a clock domain and no chain ends on
+the first stage of a synchronizer.
 
 6.3 Commit
 ----------
@@ -1105,9 +1105,12 @@ the reset, and no valid pixel reads them. The cache forgets its outstanding fill
 sequence number (so the first epoch after the reset is 0) and runs the
 reset sweep, which writes whole tag words (invalid code, stamp 0, epoch 0)
 and stamp 0 into every data word in 256 cycles. The level returns to 0. The
-first coordinate can be accepted once the sweep has ended. With no commit pending, rin_ready rises
-at the 260th clk edge after rst_n rises, and with a commit pending at the
-261st (both measured by the testbench). The fabric domain runs on.
+first coordinate can be accepted once the sweep has ended. With no commit
+pending, rin_ready is first high at the 260th clk edge after rst_n rises. A
+commit that is pending when rst_n rises, or whose COMMIT write ends at an
+hclk edge before the 257th clk edge, is copied first and moves that edge to
+the 262nd. A later commit leaves the 260th edge unchanged and is taken like
+any commit between frames. The fabric domain runs on.
 
 The frame-store controller's fill channel must be reset by rst_n as well,
 because a fill answered after a core reset would carry a tag that the next
