@@ -1534,14 +1534,14 @@ The chip's TopMetal2 straps feed VDD and VSS through three taps each on the
 top edge, which lies over UL alone, and three each on the bottom edge. Each
 tap lands on a 10 x 10 um TopMetal1 pad, which is a block supply pin, where
 a TopMetal1 strap crosses the tap strap of its net. At 1.25 times peak the
-top taps carry up to 26.0 mA and the bottom taps up to 40.9 mA (run R4,
-section 8.4), against 25 mA in the first resistive estimate. The TopVia1
-array under each pad is sized for 30 mA at the top and 45 mA at the bottom.
+top taps carry up to 28.0 mA and the bottom taps up to 49.4 mA on the
+routed layout of run E21 (*Supply grid drop and EM report*, section 4).
 TopVia1 allows 1.4 mA a cut (DCCURRENTDENSITY of the technology LEF), so at
-60% of the limit a top pad needs ceil(30 / 0.84) = 36 cuts and a bottom pad
-ceil(45 / 0.84) = 54. The grid stage counts the cuts in the database. Table
-8.2 gives the pads from the grid stage on the frozen outline (core box
-2356.80 x 2948.40 um).
+60% of the limit a cut carries 0.84 mA. The 44 cuts of a top pad then carry
+37 mA, the 66 of a bottom VDD pad 55 mA and the 99 of a bottom VSS pad 83
+mA. The grid stage counts the cuts in the database. Table 8.2 gives the
+pads from the grid stage on the frozen outline (core box 2356.80 x 2948.40
+um).
 
 =====  ======  =========  =========  =====
 Net    Edge    x (um)     y (um)     Cuts

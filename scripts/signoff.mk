@@ -122,14 +122,16 @@ ir-report-bad: $(POWER_DIR)/peak.tsv $(POWER_DIR)/sustained.tsv
 # -----------------------------------------------------------------------------
 
 # The report is written whatever the figures show, and fails where a limit is
-# missed. REPORT_OUT=doc/grid publishes it from the final layout.
+# missed. REPORT_OUT=doc/grid REPORT_RUN=(run name) publishes it from the
+# final layout.
 REPORT_OUT    ?= $(OWN_DIR)/reports
+REPORT_RUN    ?=
 
 reports: $(POWER_DIR)/peak.tsv $(POWER_DIR)/sustained.tsv
 	@rm -rf $(OWN_DIR)/em $(OWN_DIR)/ir
 	-$(MAKE) --no-print-directory -k em-grid ir-report ODB=$(ODB) > $(OWN_DIR)/reports.log 2>&1
 	$(PYTHON) scripts/grid_report.py --ir $(OWN_DIR)/ir --em $(OWN_DIR)/em --peak $(POWER_DIR)/peak.tsv \
-	  --sustained $(POWER_DIR)/sustained.tsv --odb $(ODB) --out $(REPORT_OUT)
+	  --sustained $(POWER_DIR)/sustained.tsv --odb $(ODB) --out $(REPORT_OUT) $(if $(REPORT_RUN),--run $(REPORT_RUN))
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing

@@ -300,9 +300,13 @@ Each open sign-off item stands in signoff/pending with its figure.
 - With buf_1 and buf_2 left out, the placement stage's repair_design takes
   delay cells as fanout buffers (147 on F9d, 142 of them
   dlygate4sd3_1).
-- The bench check itself still runs each run at one register seed; the
-  further seeds run only in the mutant and coverage checks. The geometry
-  valid-bit fault shows at about one seed in eight.
+- The bench check itself still runs each run at one register seed. It
+  takes twelve runs at most, and the design has twelve, so the further
+  seeds (the extra bench in signoff/granby_dve.toml) run only in the
+  mutant and coverage checks. The geometry valid-bit fault shows at about
+  one seed in eight. Sign-off's gatesim group, as its help describes it,
+  runs every run on both netlists from three random starts and from all
+  ones.
 - The sign-off bench is built without the RTL's assertions; with them on,
   the twelve runs pass and no assertion fires (run by hand, not in CI).
 - Mutant 105 (fill_rsp_ready one edge late) survives, since the bench
