@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/clock_wires.tcl
+source flow/repair_procs.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -287,6 +288,24 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Rebuffer chains
+#
+# The global route stage's setup repair left chains of up to 23 rebuffer
+# cells within a few microns (F19b: 2.8 ns on the worst path). Their inner
+# links are taken out ahead of the incremental route, and the wires of
+# their nets first, because removing a buffer from a routed net inside the
+# incremental route stops on GRT-0703. The merged nets are routed again.
+set chain_links [rebuffer_chain_links]
+foreach name $chain_links {
+  foreach pin {A X} {
+    set wire [[[[$block findInst $name] findITerm $pin] getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+if {[llength $chain_links]} { remove_buffers {*}$chain_links }
+puts "eco: [llength $chain_links] rebuffer chain links removed"
+report_corners "rebuffer chains removed"
+
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -301,10 +320,13 @@ global_route -start_incremental -allow_congestion
 # source itself on a routed block and routes each changed net globally.
 est::set_parasitics_src placement
 
-# The flow's extraction is nominal, and sign-off reads the slow corner with
-# its maximum RC, so slew and capacitance are repaired with a margin (%).
+# Slew and capacitance are repaired with a margin (%) on Steiner estimates.
+# The nets whose pins the repair changes get fresh routes, and E21's
+# scan_en buffer nets, repaired to 85% of the slew limit, came out of the
+# reroute at up to 111% (2.78 ns against 2.51), so slew takes a wider margin.
+set slew_margin 30
 set electrical_margin 15
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $slew_margin -cap_margin $electrical_margin
 
 # Memory enables
 #
@@ -314,7 +336,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 # constant, so repair_design leaves it alone there. It is repaired once more
 # with scan_en free, which the shift mode times.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $slew_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers whose routed wire detours around the macro column

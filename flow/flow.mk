@@ -123,7 +123,7 @@ ECO_ROUNDS  ?= 1
 ECO_REROUTE ?= all
 export ECO_REROUTE
 
-$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
 ifeq ($(ECO_ROUNDS),0)
 	cp $(FLOW_DIR)/9_antenna.odb $@
 else

@@ -7,7 +7,7 @@
 # The ends of each chain stay, so the path keeps its isolation from side
 # loads. remove_buffers with no argument strips every buffer, the clock tree
 # too, so it is called only with names.
-proc remove_rebuffer_chains {} {
+proc rebuffer_chain_links {} {
   set links {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
@@ -29,6 +29,11 @@ proc remove_rebuffer_chains {} {
     if {$load eq "" || ![string match rebuffer* [$load getName]]} continue
     lappend links [$inst getName]
   }
+  return $links
+}
+
+proc remove_rebuffer_chains {} {
+  set links [rebuffer_chain_links]
   puts "rebuffer chain links removed: [llength $links]"
   if {[llength $links] > 0} {
     remove_buffers {*}$links
