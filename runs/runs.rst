@@ -153,6 +153,10 @@ F19b  F19 with GRT-0229 caught, no scan_en-free    global      -0.413     -0.99 
       repair at global route
 E21   E20's antenna stage, one ECO round with      ECO         -0.697     -8.56        +0.05  -         0     -
       every signal net routed again
+F19b  F19b's detailed route and antenna stage,     route       -0.902     -5.58        -0.07  -         0     -
+      before the ECO
+F20   F19b's global route with rebuffer chains     global      -          -            -      stopped   -     -
+      removed after the first repair (signal 11)
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
