@@ -430,16 +430,19 @@ on E20.
 10 Known misses
 ===============
 
-The views in views/ are those of run E21, which takes E20's route through
-one ECO round (sizing, hold repair, the memory enable net, and every
-signal net routed again) and the finish stage. E21 meets hold at every
-corner and in both modes, and misses slow setup by 0.697 ns (68 of 22,258
-endpoints, TNS -8.56 ns), the slew limit on 17 pins of the scan_en buffer
-tree at the slow corner (2.776 ns against 2.507 ns), the fanout limit at
-the three store gate buffers (16 loads against 8), the antenna ratio on
-clk_slew_net_444670 (277.2 against 200), and the project's clock skew
-limit at the slow corner (0.783 ns against 0.6 ns). The other sections
-and table 10.1 give run E20's figures.
+The views in views/ are those of run E22, which takes F19b's route (the
+chain from synthesis with every corner at sign-off's RC) through one ECO
+round (sizing, hold and slew repair, and every signal net routed again)
+and the finish stage. E22 meets hold at every corner and in both modes,
+the electrical and antenna limits, drop and EM. It misses slow setup by
+0.108 ns (7 of 22,258 endpoints, TNS -0.28 ns), the port skew limit at
+clk at the slow corner (0.542 ns against 0.5 ns, at
+u_cache.u_texel_read.u_data0_0.b_addr[6]), the clock slew limit at one
+register at the typical corner (152.7 ps against 150 ps), and the
+project's clock skew limit (0.878 ns slow and 0.610 ns typical against
+0.6 ns). Its drop, EM and tap currents are in the *Supply grid drop and
+EM report*. The other sections and table 10.1 give run E20's figures,
+which are not yet brought to E22.
 
 Run E20 was taken from the antenna stage to the GDS without the ECO stage,
 which has not passed on this layout, so the ECO's sizing, hold repair and

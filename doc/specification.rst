@@ -1534,8 +1534,8 @@ The chip's TopMetal2 straps feed VDD and VSS through three taps each on the
 top edge, which lies over UL alone, and three each on the bottom edge. Each
 tap lands on a 10 x 10 um TopMetal1 pad, which is a block supply pin, where
 a TopMetal1 strap crosses the tap strap of its net. At 1.25 times peak the
-top taps carry up to 28.0 mA and the bottom taps up to 49.4 mA on the
-routed layout of run E21 (*Supply grid drop and EM report*, section 4).
+top taps carry up to 27.6 mA and the bottom taps up to 49.4 mA on the
+routed layout of run E22 (*Supply grid drop and EM report*, section 4).
 TopVia1 allows 1.4 mA a cut (DCCURRENTDENSITY of the technology LEF), so at
 60% of the limit a cut carries 0.84 mA. The 44 cuts of a top pad then carry
 37 mA, the 66 of a bottom VDD pad 55 mA and the 99 of a bottom VSS pad 83

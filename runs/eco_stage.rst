@@ -735,7 +735,78 @@ passes on the views committed from E21 (3 of 3) in a run of its own. The drc run
 three items, 2,591 s). The stage's default is now this form (ECO_ROUNDS=1,
 ECO_REROUTE=all).
 
-15 Not checked
+15 The default round on F19b's route, E22
+=========================================
+
+Run E22 takes F19b's antenna stage (*Frozen outline and the registers at
+the macro pins*, section 26) through the default ECO round of commit "ECO:
+take out the inner links of rebuffer chains ...", then the finish stage and
+the GDS, all by make from that stage on. The round is E21's with two
+changes. It takes out the inner links of rebuffer chains (53 cells here)
+ahead of its incremental route, after it destroys their nets' wires, and
+it repairs slew to 70% of the limit in place of 85%, because E21's
+scan_en buffer nets had left the reroute at up to 111% of it. The detailed
+routes ran with eight threads.
+
+=============================  ====================  ====================
+Figure                         before the round      E22
+=============================  ====================  ====================
+Slow setup WNS, TNS            -0.902 ns, -5.58      -0.108 ns, -0.28
+Failing endpoints (clk)        37                    7
+Hold, slow / fast              -0.074 / -0.049 ns    +0.065 / +0.044 ns
+Router passes, violations      -                     9 passes, 0
+Antenna nets new since route   -                     48, then 2, then none
+Wire length                    7.41 m (first route)  7.05 m
+=============================  ====================  ====================
+
+Repair_design put 29 buffers on 27 nets in the two modes, one driver was
+upsized for a detour, and sizing and pin swaps on 60 cells took the
+extracted timing to +0.052 ns (TNS 0) before 24 hold buffers. The full
+route gave back 0.16 ns, on the probe's compare_stale[0] (from
+issued_valid) and compare_view bits. The antenna rounds put 98 diodes on
+50 nets, and the stage ended with no routing violation, no open clock net
+and no new antenna net. The round took 2 hours 4 minutes. The finish stage
+found no antenna net and kept all 2,480 clock nets whole.
+
+Sign-off ran every group but drc and rebuilt in one run with --record, and
+drc and rebuilt in runs of their own. The first gave SIGNOFF FAIL with 24
+groups passing:
+
+* slack (open): slow func setup -0.10764 ns, 7 of 22,258 endpoints, TNS
+  -0.284 ns, from issued_valid to compare_stale[0]. Hold is met at every
+  corner in both modes (+0.044 ns at worst, fast). The flow's extraction
+  had read -0.108 ns.
+* clocks: port skew 0.542 ns at clk, slow func, at
+  u_cache.u_texel_read.u_data0_0.b_addr[6] (2.49 ns against the mean of
+  1.948 ns), one of the registers that the tree's useful skew step clocks
+  late, and a clock slew of 152.7 ps at the typical corner on
+  u_cache.u_store.u_store_hi.a_wdata[15], in both modes.
+* antenna and electrical failed only on their pending rows, which no
+  longer had a miss under them: no net breaks an antenna rule, and no pin
+  is over a slew, capacitance or fanout limit in either mode (worst slew
+  B_MEN of u_data3_0 at 0.566 ns against 0.595 ns).
+
+ir (1.13% VDD, 1.19% VSS at peak), power (183.4 mW), lvs, routing,
+parasitics, rtl, equiv, gatesim, bench, mutants, coverage and goals pass,
+rebuilt passes on the views committed from E22 (3 of 3), and the drc run
+passes (its three items, 2,661 s).
+
+The project's scripts ran beside those runs. Four-state (RTL and final
+netlist), the scan shift on the final netlist (8 of 8 chains),
+handoff-check, pin-order-check, tm2-spacing and the floorplan check
+(57.4%) pass, and so does the drop and EM report (`make reports`, now in
+doc/grid): 1.43% VDD and 1.51% VSS at 1.25 times peak, 1.34% and 1.42%
+sustained, and 42.0% of the EM limit at worst, on VSS Metal1, where E21
+had read 73.2% beside the root buffers. The clock tree check fails on clk
+skew, 0.878 ns slow and 0.610 ns typical (0.493 ns fast), and on one
+register's clock slew of 0.153 ns typical; insertion is 2.733 ns.
+
+Trial E23 runs a second round on E22 with only the touched nets routed
+again (ECO_REROUTE=touched), outside make. Its sizing took -0.108 ns to
++0.002 ns (34 cells, 91 nets); its detailed route was running at this
+record.
+
+16 Not checked
 ==============
 
 The finish stage was run on E4 (run E4f) with two changes outside the

@@ -157,6 +157,9 @@ F19b  F19b's detailed route and antenna stage,     route       -0.902     -5.58 
       before the ECO
 F20   F19b's global route with rebuffer chains     global      -          -            -      stopped   -     -
       removed after the first repair (signal 11)
+E22   F19b's antenna stage, the default ECO round  sign-off    -0.108     -0.28        +0.04  -         0     -
+      (rebuffer chains out, slew margin 30%),
+      finish; every group but drc, recorded
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

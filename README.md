@@ -9,74 +9,68 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run E21: F9d's route of the level RTL after one ECO round that routed every signal net again, and the finish stage](doc/images/routed_l.png)
+![Routed L, run E22: F19b's route of the level RTL after the default ECO round and the finish stage](doc/images/routed_l.png)
 
-The design is **not signed off**. Run E21 is the last sign-off run,
-recorded in runs/signoff.csv: F9d's detailed route of the present RTL on
-the frozen outline (core 2356.80 x 2948.40 um) after one ECO round that
-sizes for setup, repairs hold and the memory enable net, and routes every
-signal net again with the clock nets held, then the finish stage and the
-GDS (ECO and finish of commit "Time the flow's corners as sign-off does
-...", the route of commit "Route the ECO's touched nets on their
-first-route guides ..."). It is the first ECO round to pass on the frozen
-outline: no routing violation, no open clock net, no new antenna net.
+The design is **not signed off**. Run E22 is the last sign-off run,
+recorded in runs/signoff.csv: the chain of commit "ECO: take out the inner
+links of rebuffer chains ..." built by make from synthesis on the frozen
+outline (core 2356.80 x 2948.40 um) as trial F19b, its detailed route, the
+default ECO round (sizing, hold, slew with margin, then every signal net
+routed again with the clock nets held), the finish stage and the GDS.
 Sign-off ran every group but drc and rebuilt in one run (--record), and
-drc and rebuilt in runs of their own, which pass. The first passes 25
-groups, among them lvs, routing, parasitics, rtl, equiv, gatesim, ir
-(1.04% VDD, 1.19% VSS at peak), power (184.3 mW), clocks (port skew 0.453
-ns, clock slew 98.0 ps) and goals (worst workload line 0.9249, latency 43
-cycles, die area), with hold met at every corner. It misses slow setup by
-0.697 ns (68 endpoints, TNS -8.56 ns), 17 slew pins on the scan_en buffer
-tree, the fanout of three clock gate buffers, and one antenna net (*ECO
-stage on the routed layout*, section 14).
+drc and rebuilt in runs of their own. The first passes 24 groups, among
+them lvs, routing, parasitics, rtl, equiv, gatesim, ir (1.13% VDD, 1.19%
+VSS at peak), power (183.4 mW), electrical (no pin over a limit in either
+mode) and antenna (no net over the ratio), which failed only on their
+stale pending rows, and goals (worst workload line 0.9249, latency 43
+cycles, die area), with hold met at every corner. drc (2,661 s) and
+rebuilt (3 of 3) pass. It misses slow setup by 0.108 ns (7 endpoints, TNS
+-0.28 ns), port skew at clk by 0.042 ns and the typical clock slew limit
+at one register by 2.7 ps (*ECO stage on the routed layout*, section 15).
+The project's clock tree check reads 0.878 ns of skew at the slow corner
+against 0.6 ns. The project's drop and EM report passes (1.43% VDD and
+1.51% VSS at 1.25 times peak, 42.0% of the EM limit at worst).
 
-The flow had timed both corners at nominal RC, where sign-off times the
-slow corner with 12% more capacitance and the fast one with 12% less, so
-it read E20's route at -0.722 ns against sign-off's -1.125 ns. Every flow
-session now times each corner at sign-off's scale, and E21's own
-extraction reads what sign-off reads (-0.697 ns). The ECO sizes only, so
-setup has to be met before routing. Trial F19b builds the chain again
-from synthesis with the scaled corners, four-column via stacks under the
-TopMetal1 straps, the root buffers on a strap, the memory enable net
-buffered before routing and the clock fanout split; its global route is
-repaired to -0.413 ns, and its detailed route was running at this
-landing (*Frozen outline and the registers at the macro pins*, sections
-24 to 26).
+E22 is the first run in which the tree, the estimates and the extraction
+all use sign-off's RC: its route read -0.902 ns where E20's read -1.125
+ns, and the ECO left 7 failing endpoints where E21's left 68. Trial E23, a
+second ECO round on E22 that routes only the touched nets again, sized it
+to +0.002 ns; its detailed route was running at this landing, outside make.
 
 ## Targets and results
 
-Routed figures come from run E21 and the sign-off runs on it (signoff
-1.6d: every group but drc with --record, which wrote runs/signoff.csv,
-and drc in a run of its own), in *ECO stage on the routed layout*,
-section 14, and from the project's scripts on E21. Rows marked E20 give
-the same route without the ECO, whose whole sign-off run (drc included)
-is in section 13 of that record. Placed and global-route figures come
+Routed figures come from run E22 and the sign-off runs on it (signoff
+1.6d: every group but drc and rebuilt with --record, which wrote
+runs/signoff.csv, and drc and rebuilt in runs of their own), in *ECO stage
+on the routed layout*, section 15, and from the project's scripts on E22.
+Rows marked E21 give the earlier layout (F9d's route with one ECO round),
+whose figures are in section 14 of that record. Placed and global-route figures come
 from the trials in *Frozen outline and the registers at the macro pins*.
-Function figures are E21's sign-off run's (bench, mutants, coverage).
+Function figures are E22's sign-off run's (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.042 ns | E21: setup WNS -0.697 ns, 68 of 22,258 endpoints, TNS -8.56 ns, typical and fast met; E20 (no ECO): -1.125 ns, 207 endpoints | signoff slack, E21, E20 |
-| Hold, routed | >= 0 | E21: met at every corner and in both modes (+0.046 ns at worst); E20: -0.042 ns slow on 14 SRAM data inputs | signoff slack, E21, E20 |
-| Core clock, global route | WNS >= -0.35 ns before detailed routing | F19b at sign-off's RC: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns; F9d at nominal RC: -0.171 ns | runs F9d, F19b |
+| Core clock, slow corner, routed | 7.042 ns | E22: setup WNS -0.108 ns, 7 of 22,258 endpoints, TNS -0.28 ns, typical and fast met; E21: -0.697 ns, 68 endpoints | signoff slack, E22, E21 |
+| Hold, routed | >= 0 | E22: met at every corner and in both modes (+0.044 ns at worst, fast) | signoff slack, E22 |
+| Core clock, global route | WNS >= -0.35 ns before detailed routing | F19b at sign-off's RC: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same; routed -0.902 ns before the ECO) | runs F19b |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
 | Cells | about 88,000 planned; ceiling 176,000 | 93,585 after synthesis, 10,719 flops | signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.1% placed on the frozen outline (F9d, E21's placement) | floorplan check, specification 7.6 |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | E21 routed (the project's clock tree check at sign-off's RC): insertion 2.746 ns slow; skew 0.783 ns slow, 0.562 ns typical, 0.455 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E21 |
-| Clock slew at registers | 150 ps, typical | E21: 98.0 ps at most, none over | signoff clocks, E21 |
-| Port skew | 0.5 ns | E21: 0.453 ns at clk (0 of 299 port registers over), 0.037 ns at hclk | signoff clocks, E21 |
+| Utilization of the L | 53% at RTL freeze | 57.4% placed on the frozen outline (F19b, E22's placement) | floorplan check, specification 7.6 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | E22 routed (the project's clock tree check at sign-off's RC): insertion 2.733 ns slow; skew 0.878 ns slow, 0.610 ns typical, 0.493 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E22 |
+| Clock slew at registers | 150 ps, typical | E22: 152.7 ps at u_cache.u_store.u_store_hi.a_wdata[15], 1 of 10,719 pins over | signoff clocks, E22 |
+| Port skew | 0.5 ns | E22: 0.542 ns at clk, slow (1 of 298 port registers over, u_data0_0.b_addr[6], clocked late by the useful skew step), 0.390 typical, 0.308 fast; 0.038 ns at hclk | signoff clocks, E22 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
-| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E21: sign-off's ir 1.04% VDD, 1.19% VSS at peak (184.3 mW), worst at the clock root buffer on VSS; the project's script at 1.25 times the load (sign-off's RC) 1.32% VDD, 1.51% VSS at peak (232.4 mW), 1.23% and 1.42% sustained | signoff ir, make ir-report, E21 |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E21 routed (E20's grid and placement, sign-off's RC): VSS Metal1 73.2% beside the two clock root buffers at the left edge (16 segments at 60% or more), VDD Metal1 56.8%, every via layer at 12.7% at most, TopMetal1 27.3%; at global route the four-column stacks read 31.6% at worst against 56.4% (F18 against F9d) | make em-grid |
-| DRC, LVS | clean | E21: DRC clean (sign-off's drc in a run of its own, 2,591 s), LVS clean | signoff drc, lvs, E21 |
-| Antennas | none | E21: 1 net over the ratio (clk_slew_net_444670, 277.2 against 200), left by the antenna and finish stages; the ECO cleared the 54 nets its reroute added | signoff antenna, E21 |
-| Electrical | Liberty and SDC limits | E21: 17 slew pins on the scan_en buffer tree at the slow corner (2.776 ns against 2.507); 3 store gate clock buffers with 16 loads against 8 (split in the tree stage from F19 on) | signoff electrical, E21 |
-| Register partners | every RTL register paired | E21: passes | signoff rtl, E21 |
-| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E21: four-state passes on the RTL and the final netlist; pin order equals the layout; no TopMetal2 in the block; scan shift 8 of 8 chains (10,719 flops) on the placed netlist in CI | make four-state, pin-order-check, tm2-spacing, scan-shift |
-| Hand-off views | built and checked | E21: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds the abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E22: sign-off's ir 1.13% VDD, 1.19% VSS at peak (183.4 mW); the project's script at 1.25 times the load (sign-off's RC) 1.43% VDD, 1.51% VSS at peak (185.0 mW), 1.34% and 1.42% sustained (172.8 mW) | signoff ir, make reports, E22 |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E22 routed (four-column stacks, root buffers on a strap, sign-off's RC): 42.0% at worst (VSS Metal1), VDD Metal1 41.1%, Metal5 38.6%, every via layer at 20.2% at most, TopMetal1 27.3%; taps up to 49.4 mA (53.4% of their cuts' limit); E21 had read 73.2% beside the root buffers | make reports (doc/grid) |
+| DRC, LVS | clean | E22: DRC clean (sign-off's drc in a run of its own, 3 of 3 items, 2,661 s), LVS clean | signoff drc, lvs, E22 |
+| Antennas | none | E22: no net over the ratio; the ECO's rounds put 98 diodes on the 50 nets its reroute added | signoff antenna, E22 |
+| Electrical | Liberty and SDC limits | E22: no slew, capacitance or fanout pin over in either mode (worst slew 0.566 ns against 0.595 at a data bank's B_MEN) | signoff electrical, E22 |
+| Register partners | every RTL register paired | E22: passes | signoff rtl, E22 |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E22: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (10,719 flops) on the final netlist; pin order equals the layout; no TopMetal2 in the block | make four-state, scan-shift, pin-order-check, tm2-spacing |
+| Hand-off views | built and checked | E22: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds E22's abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt |
 
 ## Closed
 
@@ -108,8 +102,8 @@ Function figures are E21's sign-off run's (bench, mutants, coverage).
   reads the extracted parasitics back.
 - Whole `signoff run` in both modes on the routed GDS of R3f, of R4 and
   of E20 (every group, drc included), every group but drc on E15's, and
-  on E21's every group but drc in one run and drc in another;
-  runs/signoff.csv holds E21's figures (made with --record, which `make
+  on E21's and E22's every group but drc in one run and drc in another;
+  runs/signoff.csv holds E22's figures (made with --record, which `make
   signoff` passes).
 - The routed layout of the level RTL on the frozen outline (E20, without
   the ECO) passes sign-off's drc, lvs, routing, parasitics, rtl, equiv,
@@ -186,35 +180,56 @@ Function figures are E21's sign-off run's (bench, mutants, coverage).
 - The flow times each corner at sign-off's RC (capacitance 1.12 times
   nominal at the slow corner, 0.88 at the fast one) in its estimates and
   its extraction, with the LEF's via resistance, and reads the SDC again
-  after the SPEF; on E21 its own extraction reads sign-off's setup and
-  hold to the picosecond (*Frozen outline and the registers at the macro
+  after the SPEF; on E21 and E22 its own extraction reads sign-off's
+  setup and hold to the picosecond (*Frozen outline and the registers at the macro
   pins*, section 25).
-- The ECO stage passes on the frozen outline (E21): one round that sizes,
-  repairs hold and the memory enable net, and routes every signal net
-  again with the clock nets held, ends with no routing violation, no open
-  clock net and no new antenna net, and sign-off's hold is met at every
-  corner in both modes.
-- Hand-off views from E21: the abstract and both timing models are
+- The ECO stage passes on the frozen outline (E21, E22): one round that
+  sizes, repairs hold and the memory enable net, and routes every signal
+  net again with the clock nets held, ends with no routing violation, no
+  open clock net and no new antenna net, and sign-off's hold is met at
+  every corner in both modes. On E22 it took -0.902 ns to -0.108 ns.
+- Hand-off views from E22: the abstract and both timing models are
   committed in views/ by `make handoff-commit`, and sign-off's rebuilt
   group passes on them; each corner's SPEF carries its RC scale, and
   handoff-check passes.
 - The floorplan check judges the placed database (F9d: 57.1% of the L),
   whose band the specification derives, also under `make signoff`.
+- E22 meets sign-off's electrical group in both modes and its antenna
+  group: the chain's repair with scan_en free after placement and after
+  the tree, the split of clock buffer loads in groups of eight and the
+  ECO's slew margin of 30% left no slew, capacitance or fanout pin over a
+  limit, and the ECO's rounds and the finish stage left no antenna net.
+- The drop and EM report of E22 is committed in doc/grid by `make reports
+  REPORT_OUT=doc/grid REPORT_RUN=E22`, with both drop maps and the current
+  of each tap. Every drop, segment, via and tap is within its limit:
+  1.43% VDD and 1.51% VSS at 1.25 times peak, and 42.0% of the EM limit
+  at worst, where E21 had read 73.2% beside the root buffers. E22 carries
+  the four-column stacks and the root buffers on a VDD strap, which E21's
+  grid did not.
 
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup: E21 misses slow setup by 0.697 ns (68 endpoints, TNS -8.56 ns),
-  on probe paths from the pending set to the compare stage. Its ECO
-  round sized E20's -1.125 ns to -0.445 ns, and the full reroute gave
-  back 0.25 ns. Buffering stops with GRT-0703 on a routed block, so the
-  ECO sizes only, and the rest has to be met before routing. At the
-  scaled RC, F19b's global route is repaired to -0.413 ns (8 endpoints,
-  TNS -0.99 ns, worst at the texel read's decision_fresh), 0.06 ns beyond
-  the -0.35 ns at which detailed routing should start; it was routed all
-  the same to measure the route's shift, and its detailed route was
-  running at this landing.
+- Setup: E22 misses slow setup by 0.108 ns (7 endpoints, TNS -0.28 ns) on
+  the probe's compare_stale and compare_view bits. Its ECO round sized
+  -0.902 ns to +0.052 ns, and the full reroute gave back 0.16 ns. Trial
+  E23 runs a second round on E22 with only the touched nets routed again
+  (34 cells sized, +0.002 ns before its reroute), outside make; its
+  detailed route was running at this landing, and a second round is not
+  yet the flow's default.
+- Clocks (sign-off): port skew at clk 0.542 ns at the slow corner against
+  0.5 ns, at u_cache.u_texel_read.u_data0_0.b_addr[6], which the useful
+  skew step clocks late; one register's clock slew of 152.7 ps at the
+  typical corner against 150 ps.
+- Clock skew (the project's check): 0.878 ns at the slow corner and 0.610
+  ns typical against 0.6 ns (0.493 ns fast passes). The tree stage
+  balances to within 0.45 ns on its estimate, and the route is 0.30 ns
+  later than that estimate on average and 0.10 to 0.18 ns more at the
+  register subtrees of ul0, ul1 and ll0; the latest sinks are useful skew
+  registers (*Frozen outline and the registers at the macro pins*,
+  section 28, from scripts/clock_arrivals). Neither a tap-aware estimate
+  nor a useful skew window counted from the earliest sink has been tried.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
@@ -223,44 +238,21 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
   seeds, against 0.92. Levels do not help that line, whose loss is the
   no-way stall of 64-pixel epochs.
-- Outline: the frozen outline is built and routed (E20, E21, die area
-  7,012,874 um2), and sign-off's goals group passes the die area.
-- The project's scripts on E21, run one by one beside the sign-off runs
-  rather than by one `make signoff`: four-state (RTL and final netlist),
-  handoff-check, pin-order-check, tm2-spacing and the floorplan check on
-  the placed database pass; the clock tree check fails on clk skew at the
-  slow corner (0.783 ns against 0.6; insertion 2.746 ns); ir-report
-  passes (1.32% VDD, 1.51% VSS at 1.25 times peak, 1.23% and 1.42%
-  sustained) and em-grid fails (73.2%, below).
-  The bad-input runs were not repeated on E21, since no check's code
-  changed; they passed on E20.
-- Electrical: 17 slow-corner slew pins on the scan_en buffer tree
-  (fanout50371/A at 2.776 ns against 2.507 ns, in both modes) and three
-  store gate clock buffers with 16 loads. E21's ECO buffered the memory
-  enable net (E20: 62 pins up to 14.56 ns). F19 splits the clock buffers'
-  loads in the tree stage (each store gate now drives two buffers of
-  eight); the scan_en tree is not yet repaired.
-- Antennas: one net over the ratio, clk_slew_net_444670 (277.2 against
-  200), a clock net that the antenna stage and the finish stage's rounds
-  have left with diodes added since E20.
-- Hand-off: the views build from E21 and views/ holds its abstract and
-  timing models, which sign-off's rebuilt group compares (3 of 3 pass).
-  They are E21's: a clean `make signoff` of this commit builds F19b's
-  chain, whose views differ, until they are committed again. `make
-  reports` was not rebuilt on a routed layout of the present RTL, and no
-  release is made.
-- Grid: on E21's routed layout, which keeps E20's grid and placement, at
-  1.25 times peak (`make em-grid`, sign-off's RC, 185.9 mW) 16 VSS Metal1
-  rail segments reach 60% of the LEF DC limit or more, the worst at 73.2%
-  beside the two clock root buffers at the left edge (E20 at nominal RC:
-  67.1%); every via layer stays at or under 12.7%. At global route the four-column stacks read 31.6%
-  at worst against 56.4% for the strap-wide ones (F18 against F9d), and
-  F19 stands the root buffers on a VDD strap, two rows apart.
-- Clock skew: the project's clock tree check reads 0.783 ns at the slow
-  corner on E21 against 0.6 ns. On E20 the earliest registers hang on the
-  clock gate tap (from 1.966 ns), and the latest are registers that the
-  useful skew step clocks late in the ll0, lr1, ul0 and ul1 trees (up to
-  2.762 ns).
+- The project's scripts on E22 were run one by one beside the sign-off
+  runs rather than by one `make signoff`: four-state (RTL and final
+  netlist), scan shift on the final netlist, handoff-check,
+  pin-order-check, tm2-spacing, the floorplan check (57.4%), ir-report
+  and em-grid pass; the clock tree check fails on skew. The bad-input
+  runs were not repeated on E22; they passed on E20.
+- Hand-off: views/ holds E22's abstract and timing models. The
+  integration notes give E22's misses in their section 10, but their
+  other figures (pin table, tap currents, model insertion, table 10.1)
+  are still E20's.
+- Release: no `make signoff` has been run from a clean checkout of the
+  present commit in one go, and no release is made. The chain from
+  synthesis to sign-off takes about 7 hours on this machine (global
+  route 75 minutes, detailed route 100, the ECO round 125, sign-off 20
+  without drc and 45 for drc).
 
 ## Weaknesses found and not fixed
 
@@ -275,7 +267,17 @@ Each open sign-off item stands in signoff/pending with its figure.
   sign-off.
 - The ECO stage sizes only: repair_timing's buffering on a routed block
   stops with GRT-0703 (tried on E20's database). Routing every signal net
-  again (E21) takes 2.5 to 3 hours with four threads.
+  again takes 2.5 to 3 hours with four threads (E21) and 2 hours with
+  eight (E22).
+- The global route stage's setup repair strings rebuffer chains (23 cells
+  in 35 um on F19b's worst path). Taking them out inside the stage's
+  incremental route stopped the session on signal 11 (trial F20), and on a
+  routed block inside an incremental route remove_buffers stops on
+  GRT-0703; the ECO takes them out ahead of its incremental route, so the
+  global route and the first detailed route still carry them.
+- The tree stage's placement estimate of the clock wires does not follow
+  the route: F19b's routed arrivals are 0.11 to 0.67 ns later, by tap, so
+  a tree balanced to 0.45 ns spreads over 0.88 ns once routed.
 - After a caught congestion stop, the global route stage carries on with
   the buffers for long nets that repair_design placed before the stop
   (418 in F15h), not with all of them.
@@ -347,7 +349,8 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make picture` | the layout picture of the placed L |
 | `make picture-routed` | the layout picture of the routed L |
 | `make handoff`, `make handoff-check` | the hand-off views from build/flow, and their read-back checks |
-| `make reports` | the drop and EM report of build/flow/final.odb with its drop maps |
+| `make reports` | the drop and EM report of build/flow/final.odb with its drop maps; `REPORT_OUT=doc/grid REPORT_RUN=name` publishes it |
+| `scripts/clock_arrivals/clock_arrivals.tcl`, `compare.py` | each clk sink's arrival as the tree stage, the global route stage or the route sees it (STAGE=cts, groute or routed; ODB, OUT, SPEF), and the routed arrivals against the others by tap |
 | `make pin-order` | writes doc/fill_pin_order.txt from the layout (`pin-order-check` compares) |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from
