@@ -801,10 +801,17 @@ had read 73.2% beside the root buffers. The clock tree check fails on clk
 skew, 0.878 ns slow and 0.610 ns typical (0.493 ns fast), and on one
 register's clock slew of 0.153 ns typical; insertion is 2.733 ns.
 
-Trial E23 runs a second round on E22 with only the touched nets routed
-again (ECO_REROUTE=touched), outside make. Its sizing took -0.108 ns to
-+0.002 ns (34 cells, 91 nets); its detailed route was running at this
-record.
+Trial E23 ran a second round on E22 with only the touched nets routed
+again (ECO_REROUTE=touched), outside make and with four router threads.
+Repair_design put 12 buffers on 9 nets, and sizing took -0.108 ns to
++0.002 ns (34 cells and one hold buffer, 91 nets routed again, 55 of them
+on their first-route guides). The detailed route ended clean after 5
+passes, and one antenna round put a diode on each of two new nets. Routed,
+E23 reads -0.128 ns (TNS -0.23 ns, 4 endpoints: compare_stale[0], [1] and
+[7] and a data bank's b_addr[1]), worse than E22 at its worst endpoint, so
+the touched nets' reroute gave back 0.13 ns of a repair that had reached
+no margin. E23 was not signed off, and the second round stays out of the
+default.
 
 16 Not checked
 ==============

@@ -160,6 +160,8 @@ F20   F19b's global route with rebuffer chains     global      -          -     
 E22   F19b's antenna stage, the default ECO round  sign-off    -0.108     -0.28        +0.04  -         0     -
       (rebuffer chains out, slew margin 30%),
       finish; every group but drc, recorded
+E23   E22 with a second ECO round, only the        ECO         -0.128     -0.23        +0.05  -         0     -
+      touched nets routed again (not taken)
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

@@ -35,7 +35,8 @@ E22 is the first run in which the tree, the estimates and the extraction
 all use sign-off's RC: its route read -0.902 ns where E20's read -1.125
 ns, and the ECO left 7 failing endpoints where E21's left 68. Trial E23, a
 second ECO round on E22 that routes only the touched nets again, sized it
-to +0.002 ns; its detailed route was running at this landing, outside make.
+to +0.002 ns and read -0.128 ns once routed (4 endpoints), so it was not
+taken.
 
 ## Targets and results
 
@@ -214,10 +215,10 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Setup: E22 misses slow setup by 0.108 ns (7 endpoints, TNS -0.28 ns) on
   the probe's compare_stale and compare_view bits. Its ECO round sized
   -0.902 ns to +0.052 ns, and the full reroute gave back 0.16 ns. Trial
-  E23 runs a second round on E22 with only the touched nets routed again
-  (34 cells sized, +0.002 ns before its reroute), outside make; its
-  detailed route was running at this landing, and a second round is not
-  yet the flow's default.
+  E23, a second round on E22 with only the touched nets routed again,
+  sized 34 cells to +0.002 ns and read -0.128 ns (TNS -0.23 ns, 4
+  endpoints) once routed: sizing alone reaches no margin on these probe
+  paths, so the rest has to come before routing or from buffering.
 - Clocks (sign-off): port skew at clk 0.542 ns at the slow corner against
   0.5 ns, at u_cache.u_texel_read.u_data0_0.b_addr[6], which the useful
   skew step clocks late; one register's clock slew of 152.7 ps at the
