@@ -16,13 +16,13 @@ TopMetal1 for its grid. Nothing of the block enters the notch.
 The outline is fixed by the frozen core box of the specification, section
 7.6, and the core edges sit 4.80 um (x) and 7.56 um (y) inside the die. The
 notch corner is the centre of the core box. Table 1.1 gives the outline of
-run E20, the routed layout on the frozen outline from which the hand-off
+run E22, the routed layout on the frozen outline from which the hand-off
 views were built. The die size and the notch corner of the final layout are
 written into the header of the pin order file and into the LEF abstract
 when they are generated (section 9).
 
 ==========================  ===========================
-Quantity                    Run E20
+Quantity                    Run E22
 ==========================  ===========================
 Core box                    2356.80 x 2948.40 um
 Die box                     2366.40 x 2963.52 um
@@ -39,7 +39,7 @@ vertical edges and on Metal4 on horizontal edges, 0.2 um wide and 0.8 um
 deep. The clk and hclk pins are 0.4 um wide and 1.6 um deep, the width of
 the clock trunk rule. Every bus runs from bit 0 upward, which is upward on
 a vertical edge and rightward on a horizontal one. Table 2.1 gives the
-order by edge and the pin count of run E20, 366 signal pins in all. The
+order by edge and the pin count of run E22, 366 signal pins in all. The
 coordinates of every pin are those of the LEF abstract.
 
 =======================  ======================================================  ====  ======  ===============
@@ -73,9 +73,10 @@ and rst_n pins that the fill channel shares. It is generated from the final
 database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
-layout (make pin-order-check). The committed file is written from run
-E20 and lists 34 request pins (from 151.20 to 262.08 um above the notch
-corner) and 140 response pins (from 287.04 to 887.04 um right of it).
+layout (make pin-order-check). The committed file was written from run
+E20, equals E22's layout and lists 34 request pins (from 151.20 to 262.08
+um above the notch corner) and 140 response pins (from 287.04 to 887.04
+um right of it).
 
 3 Supply taps
 =============
@@ -84,28 +85,29 @@ The chip's TopMetal2 straps feed the block through twelve taps, three for
 each net on the top edge (over UL) and three for each net on the bottom
 edge. Each tap lands on a 10 x 10 um TopMetal1 pad, which is a supply pin
 of the block, with an array of TopVia1 cuts under it. The arrays are sized
-for 30 mA on the top edge and 45 mA on the bottom edge at 60% of the
-TopVia1 limit (specification, section 8.2). Table 3.1 gives the pad centres
-in die coordinates, the cuts under each pad and the current through each
-tap at 1.25 times peak power on run E20, from the project's EM script
-(make em-grid). The middle bottom VDD tap carries 48.63 mA, more than the
-45 mA of the sizing, and its 66 cuts still run at 52.6% of their limit.
+for 37 mA at the top edge and 55 mA (VDD) or 83 mA (VSS) on the bottom
+edge at 60% of the TopVia1 limit (specification, section 8.2). Table 3.1
+gives the pad centres in die coordinates, the cuts under each pad and the
+current through each tap at 1.25 times peak power on run E22, from the
+project's EM script (make reports, *Supply grid drop and EM report*). The
+middle bottom VDD tap carries the most, 49.38 mA, at 53.4% of its cuts'
+limit.
 
 =====  ======  =========  =========  =====  ===================
-Net    Edge    x (um)     y (um)     Cuts   Current (mA), E20
+Net    Edge    x (um)     y (um)     Cuts   Current (mA), E22
 =====  ======  =========  =========  =====  ===================
-VDD    top     224.80     2951.24    44     26.48
-VSS    top     274.80     2945.57    44     27.64
-VDD    top     624.80     2951.24    44     26.43
-VSS    top     674.80     2945.57    44     26.48
-VDD    top     1024.80    2951.24    44     25.43
-VSS    top     1074.80    2945.57    44     24.81
-VDD    bottom  424.80     12.29      66     43.37
-VSS    bottom  474.80     17.95      99     44.37
-VDD    bottom  1224.80    12.29      66     48.63
-VSS    bottom  1274.80    17.95      99     48.11
-VDD    bottom  1924.80    12.29      66     41.81
-VSS    bottom  1974.80    17.95      99     40.72
+VDD    top     224.80     2951.24    44     26.35
+VSS    top     274.80     2945.57    44     27.63
+VDD    top     624.80     2951.24    44     26.30
+VSS    top     674.80     2945.57    44     26.51
+VDD    top     1024.80    2951.24    44     25.35
+VSS    top     1074.80    2945.57    44     24.75
+VDD    bottom  424.80     12.29      66     44.26
+VSS    bottom  474.80     17.95      99     45.12
+VDD    bottom  1224.80    12.29      66     49.38
+VSS    bottom  1274.80    17.95      99     48.74
+VDD    bottom  1924.80    12.29      66     42.45
+VSS    bottom  1974.80    17.95      99     41.36
 =====  ======  =========  =========  =====  ===================
 
 The chip must land a TopVia2 array of its own strap on each pad. The block
@@ -116,22 +118,23 @@ has no other supply pin, and no supply enters it elsewhere.
 
 Table 4.1 lists the clocks. The two clocks are asynchronous, and every
 path between them ends at a two-stage synchronizer or at data that a
-handshake holds stable. The insertion delays are those of the timing
-models of run E20, from the clock pin to the registers.
+handshake holds stable. The insertion delays are the latest ones of the
+timing models of run E22, from the clock pin to the registers, as the
+project's hand-off check reads them.
 
 =======  ==================  ===========  =================  ========================  ========================
-Clock    Functional period   Shift        Setup / hold       Insertion, slow (E20)     Insertion, fast (E20)
+Clock    Functional period   Shift        Setup / hold       Insertion, slow (E22)     Insertion, fast (E22)
                                           uncertainty
 =======  ==================  ===========  =================  ========================  ========================
-clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    1.630 to 2.451 ns         0.850 to 1.405 ns
-hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.636 to 0.701 ns         0.301 to 0.328 ns
+clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    2.485 ns                  1.194 ns
+hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.638 ns                  0.290 ns
 =======  ==================  ===========  =================  ========================  ========================
 
-The models of E20 were written on the nominal extraction (section 9.1).
-The project's clock tree check, on its own extraction of the same layout,
-puts the latest clk register at 2.664 ns slow and 1.511 ns fast and the
-latest hclk register at 0.854 and 0.383 ns, within the specification's
-3.0 ns.
+The models of E22 were written on each corner's extraction at its RC scale
+(section 9.1). The project's clock tree check, on the same extraction,
+puts the latest clk register at 2.733 ns slow and 1.297 ns fast and the
+latest hclk register at 0.811 and 0.343 ns, within the specification's
+3.0 ns; sign-off's latest clk port register is at 2.49 ns slow.
 
 The chip's clock tree is balanced to the mean clock arrival at the port
 registers of the block, and the port budgets of section 8 count from that
@@ -195,10 +198,10 @@ synchronizer. The chains are shifted at 25 MHz (40 ns on both clocks) with
 test_mode and scan_en at 1. test_mode holds both asynchronous resets
 inactive, and scan_en makes the clock gates pass the clock and holds the
 memory enables low. In operation both are 0 and must stay static. Table 6.1 gives the scan
-ports and the chain lengths of run E20, 10,719 flops in all.
+ports and the chain lengths of run E22, 10,719 flops in all.
 
 =========  ==========  =======  ===========  ==================
-Chain      scan_in     Clock    Flops (E20)  scan_out
+Chain      scan_in     Clock    Flops (E22)  scan_out
 =========  ==========  =======  ===========  ==================
 0 to 6     [0] to [6]  clk      1,470 or     [0] to [6]
                                 1,471 each
@@ -208,7 +211,7 @@ Chain      scan_in     Clock    Flops (E20)  scan_out
 The order of the flops in each chain, from scan_in to scan_out, is the
 chain file of the hand-off (section 9), which the flow writes with the
 chains. The project's scan shift simulation shifts 256 bits through every
-chain of E20's final netlist and measures each length as in table 6.1.
+chain of E22's final netlist and measures each length as in table 6.1.
 scan_out carries the last flop of each chain and has no function while
 test_mode is 0. The scan ports have a quarter of their clock's period
 in both modes (table 8.1). The BIST ports of the fourteen SRAM macros are
@@ -334,8 +337,8 @@ chip-level antenna check must allow for it.
 make handoff builds every view from the final database of the flow into
 build/handoff, with a SHA-256 list of the files, and make signoff runs it.
 Table 9.1 gives the files. make handoff-commit copies the abstract and the
-timing models into views/ once the final layout exists. None is committed
-yet. The committed pin order is that of run E20.
+timing models into views/, which holds those of run E22. The committed
+pin order was written from run E20 and equals E22's layout.
 
 ==========================  ================================================================
 File                        Content
@@ -363,9 +366,8 @@ therefore the final extraction with its capacitance unit scaled to the
 corner, as the flow and sign-off time that corner, and each timing model is
 written in a session that loads only its own corner and that corner's SPEF.
 With both corners loaded, the model generator gave the fast model the slow
-corner's clock-to-output. The views of run E20 were built before the
-scaling, with the nominal extraction at both corners, so their slow func
-setup reads the flow's -0.722 ns where sign-off read -1.125 ns. The models
+corner's clock-to-output. The views of run E22 are built on the scaled
+extraction, and their slow func setup reads sign-off's -0.108 ns. The models
 are written from the func constraints without the driving cell on clk and
 hclk, because the model generator counts that cell into every arc from the
 clock. They contain no supply pins, as the kit's Liberty does not. The
@@ -379,42 +381,39 @@ block's netlist and not a chip timed with the models.
 
 make handoff-check reads every view back, and make handoff-check-bad
 feeds it a damaged copy of each view, which must fail. Table 9.2 gives what
-each view was checked against, with the figures of run E20.
+each view was checked against, with the figures of run E22.
 
 ==============  ==============================================  ==================================================
-View            Checked against                                 Result on run E20
+View            Checked against                                 Result on run E22
 ==============  ==============================================  ==================================================
 GDS             the flow's final GDS, byte for byte             equal
 LEF             the final database, read back in OpenROAD:      2366.40 x 2963.52 um, 368 pins (366 signal pins
                 size, every port's direction and shapes,        and 12 tap pads) equal to the ports, 12 of 12 tap
-                pads at the grid stage's tap points, notch      points, notch obstructed on Metal1 to TopMetal2,
-                on every routing layer, overlap outline,        overlap 5,259,655 um2 (the L), no TopMetal2
-                no TopMetal2 outside the notch, no              obstruction outside the notch, no pad covered
+                pads at the grid stage's tap points, notch      points, notch obstructed on 7 layers, overlap
+                on every routing layer, overlap outline,        5,259,655 um2 (the L), no TopMetal2 obstruction
+                no TopMetal2 outside the notch, no              outside the notch, no pad covered
                 obstruction over a pad
 Liberty         OpenSTA's reading of each model, the arcs of    246 inputs and 118 outputs, 222 setup and 221
                 every port, and slow against fast               hold arcs (rst_n has no hold), clock-to-output on
-                                                                every output, 2.511 to 4.990 ns slow and 1.070
-                                                                to 2.331 ns fast, fast 0.422 to 0.494 times slow
-SDC             the netlist with both SPEF files, against the   func slow setup -0.722 ns (TNS -15.47 ns) and
-                layout timed with constraints/ in the same      hold -0.065 ns, fast setup 2.343 ns and hold
-                session and, for func, the finish stage's       0.008 ns, equal to the layout's; against the
-                routed timing                                   finish stage equal at slow, but fast setup
-                                                                2.343 ns against 2.286 ns (fails); shift slow
-                                                                setup 25.985 ns and hold 0.012 ns, fast 27.782
-                                                                and 0.008 ns, equal to the layout's
+                                                                every output, 2.469 to 4.942 ns slow and 1.021
+                                                                to 2.257 ns fast, fast 0.401 to 0.466 times slow
+SDC             the netlist with both SPEF files, against the   func slow setup -0.108 ns (TNS -0.28 ns) and
+                layout timed with constraints/ in the same      hold 0.065 ns, fast setup 2.384 ns and hold
+                session and, for func, the finish stage's       0.044 ns, equal to the layout's and to the
+                routed timing                                   finish stage's; shift slow setup 25.965 ns and
+                                                                hold 0.110 ns, fast 27.851 and 0.051 ns, equal
+                                                                to the layout's
 Logic netlist,  the flow's files, byte for byte                 equal
 chain file
-SPEF            the final extraction scaled to the corner by    equal (for E20, the nominal extraction at both
-                the same script, byte for byte                  corners)
-Pin order       the committed copy, line for line               equal, after the copy was written from E20
+SPEF            the final extraction scaled to the corner by    equal
+                the same script, byte for byte
+Pin order       the committed copy, line for line               equal
 ==============  ==============================================  ==================================================
 
 The port budgets take their reference pins from the clock arrivals when
-the constraints are read, and E20's finish stage read them before its
-parasitics, so its fast setup (2.286 ns) differs from that of the hand-off
-sessions (2.343 ns). The finish and ECO stages now read the constraints
-again after the parasitics. Until a layout is built with them, the
-hand-off check fails on this one comparison.
+the constraints are read. The finish and ECO stages read the constraints
+again after the parasitics, so E22's finish stage and the hand-off
+sessions agree (E20's had differed at fast setup, 2.286 against 2.343 ns).
 
 The following were not checked. The LEF has not been through a chip-level
 placement, pin access or antenna run. The models have not been compared
@@ -422,10 +421,9 @@ with flat timing of a chip, and their constraints do not vary with the slew
 of the clock input, because the generator writes them as scalars. The
 scan-inserted netlist is checked only by being linked and timed in the SDC
 check. The SPEF was compared only with the flow's own extraction, not with
-sign-off's. The scaled SPEF and the models built on it have not yet been
-made from a layout. The GDS is not run through DRC and LVS by this target,
+sign-off's. The GDS is not run through DRC and LVS by this target,
 because sign-off's drc and lvs checks judge the same file, and both passed
-on E20.
+on E22.
 
 10 Known misses
 ===============
@@ -434,48 +432,22 @@ The views in views/ are those of run E22, which takes F19b's route (the
 chain from synthesis with every corner at sign-off's RC) through one ECO
 round (sizing, hold and slew repair, and every signal net routed again)
 and the finish stage. E22 meets hold at every corner and in both modes,
-the electrical and antenna limits, drop and EM. It misses slow setup by
-0.108 ns (7 of 22,258 endpoints, TNS -0.28 ns), the port skew limit at
-clk at the slow corner (0.542 ns against 0.5 ns, at
-u_cache.u_texel_read.u_data0_0.b_addr[6]), the clock slew limit at one
-register at the typical corner (152.7 ps against 150 ps), and the
-project's clock skew limit (0.878 ns slow and 0.610 ns typical against
-0.6 ns). Its drop, EM and tap currents are in the *Supply grid drop and
-EM report*. The other sections and table 10.1 give run E20's figures,
-which are not yet brought to E22.
-
-Run E20 was taken from the antenna stage to the GDS without the ECO stage,
-which has not passed on this layout, so the ECO's sizing, hold repair and
-slew repair are missing from it. E20 misses the items of table 10.1, each
-standing in the sign-off pending list or among the open items of the
-README. The final layout must close them before the views are handed off
-as signed off.
+the electrical and antenna limits, drop and EM (*Supply grid drop and EM
+report*). It misses the items of table 10.1, each standing in the
+sign-off pending list or among the open items of the README. The final
+layout must close them before the views are handed off as signed off.
 
 ==============================  ==========================================================
-Item                            Figure on run E20
+Item                            Figure on run E22
 ==============================  ==========================================================
-Setup, slow, func               -1.125 ns, 207 of 22,258 endpoints, TNS -68.46 ns, from
-                                the probe's pending set to its compare stage; typical
+Setup, slow, func               -0.108 ns, 7 of 22,258 endpoints, TNS -0.28 ns, from
+                                the probe's issued_valid to compare_stale[0]; typical
                                 and fast corners and shift mode met
-Hold, slow, func                -0.042 ns on 14 SRAM data inputs (TNS -0.292 ns), 6 of
-                                the two store macros and 8 of the data macros of banks 0
-                                and 1; typical and fast corners and shift mode met
-Slew                            62 pins at the slow corner and 57 at typical and fast,
-                                57 of them on the memory enable net (A_MEN and B_MEN up
-                                to 14.56 ns slow against 0.595 ns, its antenna diodes
-                                and its driver), and at the slow corner the SCE pins of
-                                the geometry unit's clock gate and its four split copies
-                                (up to 2.571 ns against 2.507 ns)
-Fanout                          16 loads against 8 on the root clock buffers of three
-                                store entry gates
-Antenna                         two Metal2 nets over the ratio of 200, lookup_entry[10]
-                                in the probe at 251.3 and clk_slew_net_444670 at 272.7
-Clock skew                      clk 0.775 ns slow against 0.6 ns (project's clock tree
-                                check), 0.574 ns typical and 0.524 ns fast
-Grid EM                         the project's EM script at 1.25 times peak: a VSS Metal1
-                                rail beside the clock root buffer (y 1481.76 um, x 16 to
-                                65 um) at 67.1% of the DC limit against 60%, 16 segments
-                                at 60% or more, vias at 12.6% at most
-Hand-off check                  func SDC fast setup 2.343 ns against 2.286 ns in the
-                                finish stage's session (section 9.2)
+Port skew, clk                  0.542 ns at the slow corner against 0.5 ns, at
+                                u_cache.u_texel_read.u_data0_0.b_addr[6] (2.49 ns
+                                against the mean of 1.948 ns); typical and fast met
+Clock slew at registers         152.7 ps at the typical corner against 150 ps, at
+                                u_cache.u_store.u_store_hi.a_wdata[15], in both modes
+Clock skew                      clk 0.878 ns slow and 0.610 ns typical against 0.6 ns
+                                (project's clock tree check), 0.493 ns fast
 ==============================  ==========================================================

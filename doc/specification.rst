@@ -1021,7 +1021,7 @@ scan_en = 1). In shift the clock gates pass the clock, the scan flops take
 SD, both asynchronous resets are held inactive and the memory enables are
 held low. The flow stitches eight chains by location after placement, seven
 on clk (1,470 or 1,471 flops each) and one on hclk (425 flops), as the scan
-shift simulation of run E20's final netlist measures them (*Integration
+shift simulation of run E22's final netlist measures them (*Integration
 notes*, section 6), so no chain crosses a clock domain and no chain ends on
 the first stage of a synchronizer.
 

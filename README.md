@@ -245,10 +245,9 @@ Each open sign-off item stands in signoff/pending with its figure.
   pin-order-check, tm2-spacing, the floorplan check (57.4%), ir-report
   and em-grid pass; the clock tree check fails on skew. The bad-input
   runs were not repeated on E22; they passed on E20.
-- Hand-off: views/ holds E22's abstract and timing models. The
-  integration notes give E22's misses in their section 10, but their
-  other figures (pin table, tap currents, model insertion, table 10.1)
-  are still E20's.
+- Hand-off: views/ holds E22's abstract and timing models, and the
+  integration notes give E22's outline, tap currents, model insertion,
+  view checks and misses. The views are not signed off.
 - Release: no `make signoff` has been run from a clean checkout of the
   present commit in one go, and no release is made. The chain from
   synthesis to sign-off takes about 7 hours on this machine (global
