@@ -799,7 +799,10 @@ doc/grid): 1.43% VDD and 1.51% VSS at 1.25 times peak, 1.34% and 1.42%
 sustained, and 42.0% of the EM limit at worst, on VSS Metal1, where E21
 had read 73.2% beside the root buffers. The clock tree check fails on clk
 skew, 0.878 ns slow and 0.610 ns typical (0.493 ns fast), and on one
-register's clock slew of 0.153 ns typical; insertion is 2.733 ns.
+register's clock slew of 0.153 ns typical; insertion is 2.733 ns. The
+nine bad-input runs of those scripts (four-state, em-grid, ir-report,
+tm2-spacing, both pin order runs, the clock tree check, handoff-check and
+the scan shift) each rejected its damaged input on E22.
 
 Trial E23 ran a second round on E22 with only the touched nets routed
 again (ECO_REROUTE=touched), outside make and with four router threads.

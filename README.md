@@ -243,8 +243,9 @@ Each open sign-off item stands in signoff/pending with its figure.
   runs rather than by one `make signoff`: four-state (RTL and final
   netlist), scan shift on the final netlist, handoff-check,
   pin-order-check, tm2-spacing, the floorplan check (57.4%), ir-report
-  and em-grid pass; the clock tree check fails on skew. The bad-input
-  runs were not repeated on E22; they passed on E20.
+  and em-grid pass; the clock tree check fails on skew. The nine
+  bad-input runs of those checks were run on E22 as well, and each
+  rejected its damaged input.
 - Hand-off: views/ holds E22's abstract and timing models, and the
   integration notes give E22's outline, tap currents, model insertion,
   view checks and misses. The views are not signed off.
