@@ -17,6 +17,11 @@ links of rebuffer chains ..." built by make from synthesis on the frozen
 outline (core 2356.80 x 2948.40 um) as trial F19b, its detailed route, the
 default ECO round (sizing, hold, slew with margin, then every signal net
 routed again with the clock nets held), the finish stage and the GDS.
+F19b's stages up to the antenna stage ran in earlier sessions on files
+equal to that commit's, but for a procedure file that placement also reads,
+which the commit rearranges without changing what placement does; its
+detailed route was started again from the global route after the session
+that began it had ended.
 Sign-off ran every group but drc and rebuilt in one run (--record), and
 drc and rebuilt in runs of their own. The first passes 24 groups, among
 them lvs, routing, parasitics, rtl, equiv, gatesim, ir (1.13% VDD, 1.19%
