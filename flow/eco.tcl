@@ -406,6 +406,57 @@ if {$setup_repair_passes > 0} {
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 report_corners "setup repaired"
+
+# Weak drivers on near-failing paths
+#
+# Sizing cannot mend a stage whose kit cell has no stronger drive and which
+# drives a long wire, and such a stage swings with its wire. On F19b's route
+# (run E22) the worst path ran through _067480_, a nand3_1 that drove 80 fF to
+# a buf_16 far off, 0.96 ns at 1.10 ns of slew; the paths of the next four
+# failing endpoints each held a nand4_1, an o21ai_1 or a register output at
+# 0.5 to 1.2 ns of slew. The round sized those paths to +0.052 ns, and the
+# full reroute, which changes such a wire by some femtofarads, took them to
+# -0.108 ns. An output over eco_weak_slew on a path with less than
+# eco_weak_slack therefore gets a buffer at its pin, which drives the wire in
+# its place, and sizing runs again.
+proc weak_driver_pins {slack_limit slew_limit endpoints} {
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $endpoints -endpoint_path_count 1 -slack_max $slack_limit] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slew_max] < $slew_limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      # A buffer of an earlier round is sized, not buffered again.
+      if {[string match *_drive_* [[$iterm getInst] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      dict set drivers [$net getName] $iterm
+    }
+  }
+  return $drivers
+}
+
+set weak_buffers 0
+for {set round 0} {$round < $eco_weak_rounds && $setup_repair_passes > 0} {incr round} {
+  set drivers [weak_driver_pins $eco_weak_slack $eco_weak_slew $eco_weak_endpoints]
+  puts "eco: weak driver round $round: [dict size $drivers] outputs over $eco_weak_slew ns of slew on paths under $eco_weak_slack ns"
+  if {![dict size $drivers]} break
+  dict for {net_name iterm} $drivers {
+    lassign [$iterm getAvgXY] found x y
+    puts "eco:   [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName]) on $net_name"
+    insert_buffer -buffer_cell $eco_weak_buffer -net [get_nets $net_name] -location [list [um $x] [um $y]] \
+      -buffer_name ${eco_prefix}_drive_$weak_buffers -net_name ${eco_prefix}_drive_net_$weak_buffers
+    incr weak_buffers
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  report_corners "weak drivers buffered"
+}
+puts "eco: $weak_buffers weak driver buffers"
+
 repair_timing -hold -hold_margin $hold_margin
 report_corners repaired
 

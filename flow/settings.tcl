@@ -428,6 +428,16 @@ set setup_repair_tns     100
 # edge usage of 65535) in trial F12c, so one round is made.
 set setup_repair_rounds  1
 set hold_margin          0.05
+# Weak drivers on the routed layout's near-failing paths (the ECO stage):
+# an output whose slow-corner slew exceeds eco_weak_slew on a path with less
+# than eco_weak_slack gets a buffer of eco_weak_buffer at its pin, for up to
+# eco_weak_rounds rounds over eco_weak_endpoints endpoints. The slack bound
+# covers what the ECO's reroute gave back on F19b (0.16 ns, run E22).
+set eco_weak_slew        0.5
+set eco_weak_slack       0.25
+set eco_weak_endpoints   500
+set eco_weak_buffer      sg13g2_buf_8
+set eco_weak_rounds      2
 
 # -----------------------------------------------------------------------------
 # Routing
