@@ -33,7 +33,7 @@ switch $stage {
 
 # Each clk sink with the tap net above it, found by walking up the drivers
 set channel [open $out_file w]
-puts $channel "sink\tarrival_ns\ttap\tlevels"
+puts $channel "sink\tarrival_ns\ttap\tlevels\tleaf_driver\tsetup_slack_ns\tlaunch_slack_ns"
 set count 0
 foreach pin [sta::all_registers -clock_pins] {
   set clocks {}
@@ -43,6 +43,20 @@ foreach pin [sta::all_registers -clock_pins] {
   if {![string is double -strict $arrival]} { error "clock_arrivals: no arrival at [get_full_name $pin]" }
   set db_pin [sta::sta_to_db_pin $pin]
   set net [$db_pin getNet]
+  set leaf [$net getFirstOutput]
+  set leaf_driver [expr {$leaf eq "NULL" ? "-" : "[[$leaf getInst] getName] [[[$leaf getInst] getMaster] getName]"}]
+  # The register's worst setup slack at its data input (D) and on the paths
+  # it launches (Q), "-" where it has no such pin or no constrained path
+  set slacks {}
+  foreach data_pin {D Q} {
+    set slack -
+    set inst [$db_pin getInst]
+    if {[$inst findITerm $data_pin] ne "NULL"} {
+      set value [get_property [get_pins "[$inst getName]/$data_pin"] slack_max]
+      if {[string is double -strict $value] && abs($value) < 1e20} { set slack [format %.4f $value] }
+    }
+    lappend slacks $slack
+  }
   set levels 0
   while {$levels < 40} {
     set name [$net getName]
@@ -57,7 +71,7 @@ foreach pin [sta::all_registers -clock_pins] {
     set net [$input getNet]
     incr levels
   }
-  puts $channel [join [list [get_full_name $pin] [format %.4f $arrival] [$net getName] $levels] \t]
+  puts $channel [join [list [get_full_name $pin] [format %.4f $arrival] [$net getName] $levels $leaf_driver {*}$slacks] \t]
   incr count
 }
 close $channel
