@@ -9,6 +9,15 @@ source flow/repair_procs.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Setup margin of the round's sizing: the flow's 0.05 ns and the 0.16 ns
+# that E22's full reroute gave back. At the flow's margin the round of
+# trial E24 stopped sizing at +0.079 ns, since no path was under it.
+set eco_setup_margin   0.2
+# Antenna rounds on the nets that break the rule only since the round:
+# E24's took 53 nets, then 4, and left one after the two rounds that the
+# finish stage makes.
+set eco_antenna_rounds 4
+
 # A round reads ECO_INPUT and writes ECO_OUTPUT. With only the touched
 # nets routed again, their routes can detour by the tag channels' right
 # ends (E13c took six nets from 0.06 to 0.10 pF up to 0.28 to 0.48 pF and
@@ -402,7 +411,7 @@ puts "eco: [dict size $drivers] nets over the slew or capacitance limit, $upsize
 # block has only as guides (RSZ-0074 on trial F13), so only sizing and pin
 # swaps are used.
 if {$setup_repair_passes > 0} {
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 report_corners "setup repaired"
@@ -451,7 +460,7 @@ for {set round 0} {$round < $eco_weak_rounds && $setup_repair_passes > 0} {incr 
       -buffer_name ${eco_prefix}_drive_$weak_buffers -net_name ${eco_prefix}_drive_net_$weak_buffers
     incr weak_buffers
   }
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   report_corners "weak drivers buffered"
 }
@@ -621,7 +630,7 @@ puts "eco: [llength $antennas_before] antenna nets as routed, new since the ECO:
 
 set diode [[ord::get_db] findMaster $antenna_master]
 set diode_count 0
-for {set round 0} {$round < $finish_antenna_rounds && [llength $antennas_new] > 0} {incr round} {
+for {set round 0} {$round < $eco_antenna_rounds && [llength $antennas_new] > 0} {incr round} {
   global_route -start_incremental -allow_congestion
   set held [hold_placed $block]
   foreach name $antennas_new {
