@@ -162,6 +162,11 @@ E22   F19b's antenna stage, the default ECO round  sign-off    -0.108     -0.28 
       finish; every group but drc, recorded
 E23   E22 with a second ECO round, only the        ECO         -0.128     -0.23        +0.05  -         0     -
       touched nets routed again (not taken)
+E24   E22's round with weak drivers buffered,      ECO         -0.021     -0.02        +0.03  -         0     -
+      stopped on one antenna net after two
+      rounds (saved database extracted)
+E25   E24 with a 0.2 ns sizing margin (+0.207 ns   ECO         -          -            -      -         -     -
+      before the reroute), stopped for E26
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
