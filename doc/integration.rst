@@ -16,13 +16,13 @@ TopMetal1 for its grid. Nothing of the block enters the notch.
 The outline is fixed by the frozen core box of the specification, section
 7.6, and the core edges sit 4.80 um (x) and 7.56 um (y) inside the die. The
 notch corner is the centre of the core box. Table 1.1 gives the outline of
-run E22, the routed layout on the frozen outline from which the hand-off
+run E26, the routed layout on the frozen outline from which the hand-off
 views were built. The die size and the notch corner of the final layout are
 written into the header of the pin order file and into the LEF abstract
 when they are generated (section 9).
 
 ==========================  ===========================
-Quantity                    Run E22
+Quantity                    Run E26
 ==========================  ===========================
 Core box                    2356.80 x 2948.40 um
 Die box                     2366.40 x 2963.52 um
@@ -39,7 +39,7 @@ vertical edges and on Metal4 on horizontal edges, 0.2 um wide and 0.8 um
 deep. The clk and hclk pins are 0.4 um wide and 1.6 um deep, the width of
 the clock trunk rule. Every bus runs from bit 0 upward, which is upward on
 a vertical edge and rightward on a horizontal one. Table 2.1 gives the
-order by edge and the pin count of run E22, 366 signal pins in all. The
+order by edge and the pin count of run E26, 366 signal pins in all. The
 coordinates of every pin are those of the LEF abstract.
 
 =======================  ======================================================  ====  ======  ===============
@@ -74,7 +74,7 @@ database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
 layout (make pin-order-check). The committed file was written from run
-E20, equals E22's layout and lists 34 request pins (from 151.20 to 262.08
+E20, equals E26's layout and lists 34 request pins (from 151.20 to 262.08
 um above the notch corner) and 140 response pins (from 287.04 to 887.04
 um right of it).
 
@@ -88,25 +88,25 @@ of the block, with an array of TopVia1 cuts under it. The arrays are sized
 for 37 mA at the top edge and 55 mA (VDD) or 83 mA (VSS) on the bottom
 edge at 60% of the TopVia1 limit (specification, section 8.2). Table 3.1
 gives the pad centres in die coordinates, the cuts under each pad and the
-current through each tap at 1.25 times peak power on run E22, from the
+current through each tap at 1.25 times peak power on run E26, from the
 project's EM script (make reports, *Supply grid drop and EM report*). The
-middle bottom VDD tap carries the most, 49.38 mA, at 53.4% of its cuts'
+middle bottom VDD tap carries the most, 49.39 mA, at 53.5% of its cuts'
 limit.
 
 =====  ======  =========  =========  =====  ===================
-Net    Edge    x (um)     y (um)     Cuts   Current (mA), E22
+Net    Edge    x (um)     y (um)     Cuts   Current (mA), E26
 =====  ======  =========  =========  =====  ===================
 VDD    top     224.80     2951.24    44     26.35
 VSS    top     274.80     2945.57    44     27.63
-VDD    top     624.80     2951.24    44     26.30
+VDD    top     624.80     2951.24    44     26.31
 VSS    top     674.80     2945.57    44     26.51
 VDD    top     1024.80    2951.24    44     25.35
 VSS    top     1074.80    2945.57    44     24.75
 VDD    bottom  424.80     12.29      66     44.26
-VSS    bottom  474.80     17.95      99     45.12
-VDD    bottom  1224.80    12.29      66     49.38
-VSS    bottom  1274.80    17.95      99     48.74
-VDD    bottom  1924.80    12.29      66     42.45
+VSS    bottom  474.80     17.95      99     45.13
+VDD    bottom  1224.80    12.29      66     49.39
+VSS    bottom  1274.80    17.95      99     48.75
+VDD    bottom  1924.80    12.29      66     42.44
 VSS    bottom  1974.80    17.95      99     41.36
 =====  ======  =========  =========  =====  ===================
 
@@ -119,22 +119,22 @@ has no other supply pin, and no supply enters it elsewhere.
 Table 4.1 lists the clocks. The two clocks are asynchronous, and every
 path between them ends at a two-stage synchronizer or at data that a
 handshake holds stable. The insertion delays are the latest ones of the
-timing models of run E22, from the clock pin to the registers, as the
+timing models of run E26, from the clock pin to the registers, as the
 project's hand-off check reads them.
 
 =======  ==================  ===========  =================  ========================  ========================
-Clock    Functional period   Shift        Setup / hold       Insertion, slow (E22)     Insertion, fast (E22)
+Clock    Functional period   Shift        Setup / hold       Insertion, slow (E26)     Insertion, fast (E26)
                                           uncertainty
 =======  ==================  ===========  =================  ========================  ========================
-clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    2.485 ns                  1.194 ns
-hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.638 ns                  0.290 ns
+clk      7.042 ns (142 MHz)  40 ns        0.212 / 0.05 ns    2.480 ns                  1.193 ns
+hclk     14.084 ns (71 MHz)  40 ns        0.423 / 0.05 ns    0.639 ns                  0.291 ns
 =======  ==================  ===========  =================  ========================  ========================
 
-The models of E22 were written on each corner's extraction at its RC scale
+The models of E26 were written on each corner's extraction at its RC scale
 (section 9.1). The project's clock tree check, on the same extraction,
-puts the latest clk register at 2.733 ns slow and 1.297 ns fast and the
-latest hclk register at 0.811 and 0.343 ns, within the specification's
-3.0 ns; sign-off's latest clk port register is at 2.49 ns slow.
+puts the latest clk register at 2.729 ns slow and 1.296 ns fast and the
+latest hclk register at 0.813 and 0.344 ns, within the specification's
+3.0 ns; sign-off's latest clk port register is at 2.488 ns slow.
 
 The chip's clock tree is balanced to the mean clock arrival at the port
 registers of the block, and the port budgets of section 8 count from that
@@ -198,10 +198,10 @@ synchronizer. The chains are shifted at 25 MHz (40 ns on both clocks) with
 test_mode and scan_en at 1. test_mode holds both asynchronous resets
 inactive, and scan_en makes the clock gates pass the clock and holds the
 memory enables low. In operation both are 0 and must stay static. Table 6.1 gives the scan
-ports and the chain lengths of run E22, 10,719 flops in all.
+ports and the chain lengths of run E26, 10,719 flops in all.
 
 =========  ==========  =======  ===========  ==================
-Chain      scan_in     Clock    Flops (E22)  scan_out
+Chain      scan_in     Clock    Flops (E26)  scan_out
 =========  ==========  =======  ===========  ==================
 0 to 6     [0] to [6]  clk      1,470 or     [0] to [6]
                                 1,471 each
@@ -211,7 +211,7 @@ Chain      scan_in     Clock    Flops (E22)  scan_out
 The order of the flops in each chain, from scan_in to scan_out, is the
 chain file of the hand-off (section 9), which the flow writes with the
 chains. The project's scan shift simulation shifts 256 bits through every
-chain of E22's final netlist and measures each length as in table 6.1.
+chain of E26's final netlist and measures each length as in table 6.1.
 scan_out carries the last flop of each chain and has no function while
 test_mode is 0. The scan ports have a quarter of their clock's period
 in both modes (table 8.1). The BIST ports of the fourteen SRAM macros are
@@ -337,8 +337,8 @@ chip-level antenna check must allow for it.
 make handoff builds every view from the final database of the flow into
 build/handoff, with a SHA-256 list of the files, and make signoff runs it.
 Table 9.1 gives the files. make handoff-commit copies the abstract and the
-timing models into views/, which holds those of run E22. The committed
-pin order was written from run E20 and equals E22's layout.
+timing models into views/, which holds those of run E26. The committed
+pin order was written from run E20 and equals E26's layout.
 
 ==========================  ================================================================
 File                        Content
@@ -366,8 +366,8 @@ therefore the final extraction with its capacitance unit scaled to the
 corner, as the flow and sign-off time that corner, and each timing model is
 written in a session that loads only its own corner and that corner's SPEF.
 With both corners loaded, the model generator gave the fast model the slow
-corner's clock-to-output. The views of run E22 are built on the scaled
-extraction, and their slow func setup reads sign-off's -0.108 ns. The models
+corner's clock-to-output. The views of run E26 are built on the scaled
+extraction, and their slow func setup reads sign-off's -0.077 ns. The models
 are written from the func constraints without the driving cell on clk and
 hclk, because the model generator counts that cell into every arc from the
 clock. They contain no supply pins, as the kit's Liberty does not. The
@@ -381,10 +381,10 @@ block's netlist and not a chip timed with the models.
 
 make handoff-check reads every view back, and make handoff-check-bad
 feeds it a damaged copy of each view, which must fail. Table 9.2 gives what
-each view was checked against, with the figures of run E22.
+each view was checked against, with the figures of run E26.
 
 ==============  ==============================================  ==================================================
-View            Checked against                                 Result on run E22
+View            Checked against                                 Result on run E26
 ==============  ==============================================  ==================================================
 GDS             the flow's final GDS, byte for byte             equal
 LEF             the final database, read back in OpenROAD:      2366.40 x 2963.52 um, 368 pins (366 signal pins
@@ -395,13 +395,14 @@ LEF             the final database, read back in OpenROAD:      2366.40 x 2963.5
                 obstruction over a pad
 Liberty         OpenSTA's reading of each model, the arcs of    246 inputs and 118 outputs, 222 setup and 221
                 every port, and slow against fast               hold arcs (rst_n has no hold), clock-to-output on
-                                                                every output, 2.469 to 4.942 ns slow and 1.021
-                                                                to 2.257 ns fast, fast 0.401 to 0.466 times slow
-SDC             the netlist with both SPEF files, against the   func slow setup -0.108 ns (TNS -0.28 ns) and
-                layout timed with constraints/ in the same      hold 0.065 ns, fast setup 2.384 ns and hold
-                session and, for func, the finish stage's       0.044 ns, equal to the layout's and to the
-                routed timing                                   finish stage's; shift slow setup 25.965 ns and
-                                                                hold 0.110 ns, fast 27.851 and 0.051 ns, equal
+                                                                every output, 2.481 to 4.929 ns slow and 1.025
+                                                                to 2.254 ns fast, every fast arc below its slow
+                                                                one
+SDC             the netlist with both SPEF files, against the   func slow setup -0.077 ns (TNS -0.09 ns) and
+                layout timed with constraints/ in the same      hold 0.073 ns, fast setup 2.380 ns and hold
+                session and, for func, the finish stage's       0.043 ns, equal to the layout's and to the
+                routed timing                                   finish stage's; shift slow setup 25.988 ns and
+                                                                hold 0.111 ns, fast 27.847 and 0.050 ns, equal
                                                                 to the layout's
 Logic netlist,  the flow's files, byte for byte                 equal
 chain file
@@ -412,7 +413,7 @@ Pin order       the committed copy, line for line               equal
 
 The port budgets take their reference pins from the clock arrivals when
 the constraints are read. The finish and ECO stages read the constraints
-again after the parasitics, so E22's finish stage and the hand-off
+again after the parasitics, so E26's finish stage and the hand-off
 sessions agree (E20's had differed at fast setup, 2.286 against 2.343 ns).
 
 The following were not checked. The LEF has not been through a chip-level
@@ -423,31 +424,33 @@ scan-inserted netlist is checked only by being linked and timed in the SDC
 check. The SPEF was compared only with the flow's own extraction, not with
 sign-off's. The GDS is not run through DRC and LVS by this target,
 because sign-off's drc and lvs checks judge the same file, and both passed
-on E22.
+on E22 and on E26.
 
 10 Known misses
 ===============
 
-The views in views/ are those of run E22, which takes F19b's route (the
+The views in views/ are those of run E26, which takes F19b's route (the
 chain from synthesis with every corner at sign-off's RC) through one ECO
-round (sizing, hold and slew repair, and every signal net routed again)
-and the finish stage. E22 meets hold at every corner and in both modes,
-the electrical and antenna limits, drop and EM (*Supply grid drop and EM
-report*). It misses the items of table 10.1, each standing in the
-sign-off pending list or among the open items of the README. The final
-layout must close them before the views are handed off as signed off.
+round (weak drivers buffered, sizing to a 0.2 ns margin, hold and slew
+repair, and every signal net routed again) and the finish stage. E26 meets
+hold at every corner and in both modes, the electrical and antenna limits,
+drop and EM (*Supply grid drop and EM report*). It misses the items of
+table 10.1, each standing in the sign-off pending list or among the open
+items of the README. The final layout must close them before the views are
+handed off as signed off.
 
 ==============================  ==========================================================
-Item                            Figure on run E22
+Item                            Figure on run E26
 ==============================  ==========================================================
-Setup, slow, func               -0.108 ns, 7 of 22,258 endpoints, TNS -0.28 ns, from
-                                the probe's issued_valid to compare_stale[0]; typical
-                                and fast corners and shift mode met
-Port skew, clk                  0.542 ns at the slow corner against 0.5 ns, at
-                                u_cache.u_texel_read.u_data0_0.b_addr[6] (2.49 ns
-                                against the mean of 1.948 ns); typical and fast met
-Clock slew at registers         152.7 ps at the typical corner against 150 ps, at
+Setup, slow, func               -0.077 ns, 2 of 22,258 endpoints, TNS -0.09 ns, from
+                                the store's high_pin[31] to the port B address
+                                registers u_data1_0.b_addr[6] and u_data0_1.b_addr[1];
+                                typical and fast corners and shift mode met
+Port skew, clk                  0.539 ns at the slow corner against 0.5 ns, at
+                                u_cache.u_texel_read.u_data0_0.b_addr[6] (2.488 ns
+                                against the mean of 1.949 ns); typical and fast met
+Clock slew at registers         153.8 ps at the typical corner against 150 ps, at
                                 u_cache.u_store.u_store_hi.a_wdata[15], in both modes
-Clock skew                      clk 0.878 ns slow and 0.610 ns typical against 0.6 ns
-                                (project's clock tree check), 0.493 ns fast
+Clock skew                      clk 0.876 ns slow and 0.604 ns typical against 0.6 ns
+                                (project's clock tree check), 0.492 ns fast
 ==============================  ==========================================================

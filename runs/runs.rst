@@ -167,6 +167,8 @@ E24   E22's round with weak drivers buffered,      ECO         -0.021     -0.02 
       rounds (saved database extracted)
 E25   E24 with a 0.2 ns sizing margin (+0.207 ns   ECO         -          -            -      -         -     -
       before the reroute), stopped for E26
+E26   E25 with up to four antenna rounds, finish;  sign-off    -0.077     -0.09        +0.04  -         0     -
+      every group but drc, recorded
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

@@ -9,74 +9,75 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run E22: F19b's route of the level RTL after the default ECO round and the finish stage](doc/images/routed_l.png)
+![Routed L, run E26: F19b's route of the level RTL after the ECO round (weak drivers buffered, sizing to a 0.2 ns margin) and the finish stage](doc/images/routed_l.png)
 
-The design is **not signed off**. Run E22 is the last sign-off run,
-recorded in runs/signoff.csv: the chain of commit "ECO: take out the inner
-links of rebuffer chains ..." built by make from synthesis on the frozen
-outline (core 2356.80 x 2948.40 um) as trial F19b, its detailed route, the
-default ECO round (sizing, hold, slew with margin, then every signal net
-routed again with the clock nets held), the finish stage and the GDS.
-F19b's stages up to the antenna stage ran in earlier sessions on files
-equal to that commit's, but for a procedure file that placement also reads,
-which the commit rearranges without changing what placement does; its
-detailed route was started again from the global route after the session
-that began it had ended.
+The design is **not signed off**. Run E26 is the last sign-off run,
+recorded in runs/signoff.csv: F19b's chain (built by make from synthesis
+on the frozen outline, core 2356.80 x 2948.40 um, through its detailed
+route and antenna stage) taken by make through the ECO round of commit
+"ECO: size to a 0.2 ns margin and make up to four antenna rounds", the
+finish stage and the GDS. The round now buffers weak drivers on
+near-failing paths and sizes to a margin of 0.2 ns before it routes every
+signal net again with the clock nets held. F19b's stages up to the antenna
+stage ran in earlier sessions on files equal to that commit's but for a
+procedure file that placement also reads, which a later commit rearranged
+without changing what placement does; a `make signoff` from a clean
+checkout, under way at this commit, has rebuilt those stages with the same
+results (the synthesized netlist's cells, the placed netlist, the tree
+stage's figures and the global and detailed routes' logs agree).
 Sign-off ran every group but drc and rebuilt in one run (--record), and
-drc and rebuilt in runs of their own. The first passes 24 groups, among
-them lvs, routing, parasitics, rtl, equiv, gatesim, ir (1.13% VDD, 1.19%
-VSS at peak), power (183.4 mW), electrical (no pin over a limit in either
-mode) and antenna (no net over the ratio), which failed only on their
-stale pending rows, and goals (worst workload line 0.9249, latency 43
-cycles, die area), with hold met at every corner. drc (2,661 s) and
-rebuilt (3 of 3) pass. It misses slow setup by 0.108 ns (7 endpoints, TNS
--0.28 ns), port skew at clk by 0.042 ns and the typical clock slew limit
-at one register by 2.7 ps (*ECO stage on the routed layout*, section 15).
-The project's clock tree check reads 0.878 ns of skew at the slow corner
-against 0.6 ns. The project's drop and EM report passes (1.43% VDD and
-1.51% VSS at 1.25 times peak, 42.0% of the EM limit at worst).
+drc and rebuilt in runs of their own. The first passes 26 groups, among
+them lvs, routing, parasitics, rtl, equiv, gatesim, electrical, antenna,
+ir (1.14% VDD, 1.19% VSS at peak), power (183.4 mW) and goals (worst
+workload line 0.9249, latency 43 cycles, die area), with hold met at every
+corner, and leaves two open: slack and clocks. It misses slow setup by
+0.077 ns at two bank address registers (TNS -0.09 ns), port skew at clk by
+0.039 ns and the typical clock slew limit at one register by 3.8 ps
+(*ECO stage on the routed layout*, section 16). rebuilt (3 of 3) and
+drc (3 of 3, 2,528 s) pass in their own runs. The project's clock tree check reads
+0.876 ns of skew at the slow corner against 0.6 ns.
 
-E22 is the first run in which the tree, the estimates and the extraction
-all use sign-off's RC: its route read -0.902 ns where E20's read -1.125
-ns, and the ECO left 7 failing endpoints where E21's left 68. Trial E23, a
-second ECO round on E22 that routes only the touched nets again, sized it
-to +0.002 ns and read -0.128 ns once routed (4 endpoints), so it was not
-taken.
+E26 closes the probe's compare paths, which ended all of E22's seven
+failing endpoints (-0.108 ns): their stages driven by a kit cell with no
+stronger size over a long wire get a buffer at the driver. The reroute
+still gives back 0.28 ns of the sized estimate on paths that the step did
+not pick. Trial E24, the step at the flow's 0.05 ns margin, read -0.021 ns
+routed but stopped on one antenna net after two rounds.
 
 ## Targets and results
 
-Routed figures come from run E22 and the sign-off runs on it (signoff
+Routed figures come from run E26 and the sign-off runs on it (signoff
 1.6d: every group but drc and rebuilt with --record, which wrote
 runs/signoff.csv, and drc and rebuilt in runs of their own), in *ECO stage
-on the routed layout*, section 15, and from the project's scripts on E22.
-Rows marked E21 give the earlier layout (F9d's route with one ECO round),
-whose figures are in section 14 of that record. Placed and global-route figures come
+on the routed layout*, section 16, and from the project's scripts on E26.
+Rows marked E22 give the layout before the weak-driver step, whose
+figures are in section 15 of that record. Placed and global-route figures come
 from the trials in *Frozen outline and the registers at the macro pins*.
-Function figures are E22's sign-off run's (bench, mutants, coverage).
+Function figures are E26's sign-off run's (bench, mutants, coverage).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.042 ns | E22: setup WNS -0.108 ns, 7 of 22,258 endpoints, TNS -0.28 ns, typical and fast met; E21: -0.697 ns, 68 endpoints | signoff slack, E22, E21 |
-| Hold, routed | >= 0 | E22: met at every corner and in both modes (+0.044 ns at worst, fast) | signoff slack, E22 |
+| Core clock, slow corner, routed | 7.042 ns | E26: setup WNS -0.077 ns, 2 of 22,258 endpoints (bank port B address registers), TNS -0.09 ns, typical and fast met; E22: -0.108 ns, 7 endpoints | signoff slack, E26, E22 |
+| Hold, routed | >= 0 | E26: met at every corner and in both modes (+0.043 ns at worst, fast) | signoff slack, E26 |
 | Core clock, global route | WNS >= -0.35 ns before detailed routing | F19b at sign-off's RC: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same; routed -0.902 ns before the ECO) | runs F19b |
 | All-hit latency | <= 44 cycles | 43 | bench hit_latency |
 | Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
 | Cells | about 88,000 planned; ceiling 176,000 | 93,585 after synthesis, 10,719 flops | signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.4% placed on the frozen outline (F19b, E22's placement) | floorplan check, specification 7.6 |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | E22 routed (the project's clock tree check at sign-off's RC): insertion 2.733 ns slow; skew 0.878 ns slow, 0.610 ns typical, 0.493 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E22 |
-| Clock slew at registers | 150 ps, typical | E22: 152.7 ps at u_cache.u_store.u_store_hi.a_wdata[15], 1 of 10,719 pins over | signoff clocks, E22 |
-| Port skew | 0.5 ns | E22: 0.542 ns at clk, slow (1 of 298 port registers over, u_data0_0.b_addr[6], clocked late by the useful skew step), 0.390 typical, 0.308 fast; 0.038 ns at hclk | signoff clocks, E22 |
+| Utilization of the L | 53% at RTL freeze | 57.4% placed on the frozen outline (F19b, E26's placement) | floorplan check, specification 7.6 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | E26 routed (the project's clock tree check at sign-off's RC): insertion 2.729 ns slow; skew 0.876 ns slow, 0.604 ns typical, 0.492 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E26 |
+| Clock slew at registers | 150 ps, typical | E26: 153.8 ps at u_cache.u_store.u_store_hi.a_wdata[15], 1 of 10,719 pins over | signoff clocks, E26 |
+| Port skew | 0.5 ns | E26: 0.539 ns at clk, slow (1 of 298 port registers over, u_data0_0.b_addr[6], clocked late by the useful skew step); typical, fast and hclk pass | signoff clocks, E26 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
-| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E22: sign-off's ir 1.13% VDD, 1.19% VSS at peak (183.4 mW); the project's script at 1.25 times the load (sign-off's RC) 1.43% VDD, 1.51% VSS at peak (185.0 mW), 1.34% and 1.42% sustained (172.8 mW) | signoff ir, make reports, E22 |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E22 routed (four-column stacks, root buffers on a strap, sign-off's RC): 42.0% at worst (VSS Metal1), VDD Metal1 41.1%, Metal5 38.6%, every via layer at 20.2% at most, TopMetal1 27.3%; taps up to 49.4 mA (53.4% of their cuts' limit); E21 had read 73.2% beside the root buffers | make reports (doc/grid) |
-| DRC, LVS | clean | E22: DRC clean (sign-off's drc in a run of its own, 3 of 3 items, 2,661 s), LVS clean | signoff drc, lvs, E22 |
-| Antennas | none | E22: no net over the ratio; the ECO's rounds put 98 diodes on the 50 nets its reroute added | signoff antenna, E22 |
-| Electrical | Liberty and SDC limits | E22: no slew, capacitance or fanout pin over in either mode (worst slew 0.566 ns against 0.595 at a data bank's B_MEN) | signoff electrical, E22 |
-| Register partners | every RTL register paired | E22: passes | signoff rtl, E22 |
-| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E22: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (10,719 flops) on the final netlist; pin order equals the layout; no TopMetal2 in the block | make four-state, scan-shift, pin-order-check, tm2-spacing |
-| Hand-off views | built and checked | E22: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds E22's abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E26: sign-off's ir 1.14% VDD, 1.19% VSS at peak (183.4 mW); the project's script at 1.25 times the load (sign-off's RC) 1.43% VDD, 1.51% VSS at peak (185.0 mW), 1.34% and 1.42% sustained (172.8 mW) | signoff ir, make reports, E26 |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E26 routed (four-column stacks, root buffers on a strap, sign-off's RC): 41.7% at worst (VSS Metal1), VDD Metal1 41.1%, Metal5 38.6%, every via layer at 20.2% at most, TopMetal1 27.3%; taps up to 49.4 mA (53.5% of their cuts' limit); E21 had read 73.2% beside the root buffers | make reports (doc/grid) |
+| DRC, LVS | clean | E26: DRC clean (sign-off's drc in a run of its own, 3 of 3 items, 2,528 s), LVS clean | signoff drc, lvs, E26 |
+| Antennas | none | E26: no net over the ratio; the ECO's four rounds put 174 diodes on the nets its reroute added (43, then 4, 2 and 1) | signoff antenna, E26 |
+| Electrical | Liberty and SDC limits | E26: no slew, capacitance or fanout pin over in either mode (worst slew 0.549 ns against 0.595 at a data bank's B_MEN) | signoff electrical, E26 |
+| Register partners | every RTL register paired | E26: passes | signoff rtl, E26 |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E26: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (10,719 flops) on the final netlist; pin order equals the layout; no TopMetal2 in the block | make four-state, scan-shift, pin-order-check, tm2-spacing |
+| Hand-off views | built and checked | E26: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds E26's abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt |
 
 ## Closed
 
@@ -108,8 +109,8 @@ Function figures are E22's sign-off run's (bench, mutants, coverage).
   reads the extracted parasitics back.
 - Whole `signoff run` in both modes on the routed GDS of R3f, of R4 and
   of E20 (every group, drc included), every group but drc on E15's, and
-  on E21's and E22's every group but drc in one run and drc in another;
-  runs/signoff.csv holds E22's figures (made with --record, which `make
+  on E21's, E22's and E26's every group but drc in one run and drc in
+  another; runs/signoff.csv holds E26's figures (made with --record, which `make
   signoff` passes).
 - The routed layout of the level RTL on the frozen outline (E20, without
   the ECO) passes sign-off's drc, lvs, routing, parasitics, rtl, equiv,
@@ -186,56 +187,71 @@ Function figures are E22's sign-off run's (bench, mutants, coverage).
 - The flow times each corner at sign-off's RC (capacitance 1.12 times
   nominal at the slow corner, 0.88 at the fast one) in its estimates and
   its extraction, with the LEF's via resistance, and reads the SDC again
-  after the SPEF; on E21 and E22 its own extraction reads sign-off's
+  after the SPEF; on E21, E22 and E26 its own extraction reads sign-off's
   setup and hold to the picosecond (*Frozen outline and the registers at the macro
   pins*, section 25).
-- The ECO stage passes on the frozen outline (E21, E22): one round that
+- The ECO stage passes on the frozen outline (E21, E22, E26): one round that
   sizes, repairs hold and the memory enable net, and routes every signal
   net again with the clock nets held, ends with no routing violation, no
   open clock net and no new antenna net, and sign-off's hold is met at
-  every corner in both modes. On E22 it took -0.902 ns to -0.108 ns.
-- Hand-off views from E22: the abstract and both timing models are
+  every corner in both modes. On E22 it took -0.902 ns to -0.108 ns, and
+  on E26 to -0.077 ns.
+- The ECO round buffers weak drivers: an output over 0.5 ns of slew on a
+  path under 0.25 ns, a kit cell with no stronger size driving a long wire
+  (nand3_1, nand4_1, o21ai_1, buf_1, register outputs), gets a buf_8 at
+  its pin, and sizing works to a margin of 0.2 ns. On F19b's route this
+  closed the probe's compare paths, which ended all seven of E22's failing
+  endpoints, and E26 misses at two bank address registers only.
+- Hand-off views from E26: the abstract and both timing models are
   committed in views/ by `make handoff-commit`, and sign-off's rebuilt
   group passes on them; each corner's SPEF carries its RC scale, and
   handoff-check passes.
 - The floorplan check judges the placed database (F9d: 57.1% of the L),
   whose band the specification derives, also under `make signoff`.
-- E22 meets sign-off's electrical group in both modes and its antenna
-  group: the chain's repair with scan_en free after placement and after
+- E22 and E26 meet sign-off's electrical group in both modes and its
+  antenna group: the chain's repair with scan_en free after placement and after
   the tree, the split of clock buffer loads in groups of eight and the
   ECO's slew margin of 30% left no slew, capacitance or fanout pin over a
   limit, and the ECO's rounds and the finish stage left no antenna net.
-- The drop and EM report of E22 is committed in doc/grid by `make reports
-  REPORT_OUT=doc/grid REPORT_RUN=E22`, with both drop maps and the current
-  of each tap. Every drop, segment, via and tap is within its limit:
-  1.43% VDD and 1.51% VSS at 1.25 times peak, and 42.0% of the EM limit
-  at worst, where E21 had read 73.2% beside the root buffers. E22 carries
-  the four-column stacks and the root buffers on a VDD strap, which E21's
-  grid did not.
+- The drop and EM report of E26 is committed in doc/grid by `make reports
+  REPORT_RUN=E26` (written to build/own/reports and copied), with both
+  drop maps and the current of each tap. Every drop, segment, via and tap
+  is within its limit: 1.43% VDD and 1.51% VSS at 1.25 times peak, and
+  41.7% of the EM limit at worst (E22: 42.0%), where E21 had read 73.2%
+  beside the root buffers. E22 and E26 carry the four-column stacks and
+  the root buffers on a VDD strap, which E21's grid did not.
 
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Setup: E22 misses slow setup by 0.108 ns (7 endpoints, TNS -0.28 ns) on
-  the probe's compare_stale and compare_view bits. Its ECO round sized
-  -0.902 ns to +0.052 ns, and the full reroute gave back 0.16 ns. Trial
-  E23, a second round on E22 with only the touched nets routed again,
-  sized 34 cells to +0.002 ns and read -0.128 ns (TNS -0.23 ns, 4
-  endpoints) once routed: sizing alone reaches no margin on these probe
-  paths, so the rest has to come before routing or from buffering.
-- Clocks (sign-off): port skew at clk 0.542 ns at the slow corner against
+- Setup: E26 misses slow setup by 0.077 ns (2 endpoints, TNS -0.09 ns) at
+  the port B address registers of two data banks (u_data1_0.b_addr[6],
+  u_data0_1.b_addr[1]), from the store's high_pin[31]. The round sized and
+  buffered to +0.207 ns, and the full reroute gave back 0.28 ns; the worst
+  path holds a nand4_1 at 0.99 ns that the weak-driver step did not pick,
+  since it looks at the paths as sized, before the reroute. Attempts on
+  this class: E22 (the default round, -0.108 ns), E23 (a second round
+  routing only the touched nets, -0.128 ns), E24 (weak drivers at the
+  flow's margin, -0.021 ns on its saved database, stopped on an antenna
+  net) and E26 (-0.077 ns). Trial E27, weak drivers buffered before sizing
+  on every path under 0.5 ns, was started and had not run its route when
+  these figures were written.
+- Clocks (sign-off): port skew at clk 0.539 ns at the slow corner against
   0.5 ns, at u_cache.u_texel_read.u_data0_0.b_addr[6], which the useful
-  skew step clocks late; one register's clock slew of 152.7 ps at the
-  typical corner against 150 ps.
-- Clock skew (the project's check): 0.878 ns at the slow corner and 0.610
-  ns typical against 0.6 ns (0.493 ns fast passes). The tree stage
+  skew step clocks late and whose setup slack was +0.04 ns before the ECO;
+  one register's clock slew of 153.8 ps at the typical corner against
+  150 ps.
+- Clock skew (the project's check): 0.876 ns at the slow corner and 0.604
+  ns typical against 0.6 ns (0.492 ns fast passes). The tree stage
   balances to within 0.45 ns on its estimate, and the route is 0.30 ns
   later than that estimate on average and 0.10 to 0.18 ns more at the
-  register subtrees of ul0, ul1 and ll0; the latest sinks are useful skew
-  registers (*Frozen outline and the registers at the macro pins*,
-  section 28, from scripts/clock_arrivals). Neither a tap-aware estimate
-  nor a useful skew window counted from the earliest sink has been tried.
+  register subtrees of ul0, ul1 and ll0 (*Frozen outline and the registers
+  at the macro pins*, section 28). A 0.55 ns window from the earliest sink
+  leaves out 107 sinks, and the bank address registers among them have
+  -0.10 to +0.04 ns of setup slack, so no clock change alone closes it on
+  this layout (section 29). Neither a tap-aware estimate nor a useful skew
+  window counted from the earliest sink has been tried.
 - The port B stage makes a read that meets the staged tag write wait a
   cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
@@ -244,22 +260,30 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
   seeds, against 0.92. Levels do not help that line, whose loss is the
   no-way stall of 64-pixel epochs.
-- The project's scripts on E22 were run one by one beside the sign-off
+- The project's scripts on E26 were run one by one beside the sign-off
   runs rather than by one `make signoff`: four-state (RTL and final
   netlist), scan shift on the final netlist, handoff-check,
-  pin-order-check, tm2-spacing, the floorplan check (57.4%), ir-report
-  and em-grid pass; the clock tree check fails on skew. The nine
-  bad-input runs of those checks were run on E22 as well, and each
-  rejected its damaged input.
-- Hand-off: views/ holds E22's abstract and timing models, and the
-  integration notes give E22's outline, tap currents, model insertion,
+  pin-order-check, tm2-spacing, the floorplan check (57.4%) and the drop
+  and EM report pass; the clock tree check fails on skew and on one
+  register's clock slew. The nine bad-input runs of those checks were run
+  on E22, each rejecting its damaged input, and not again on E26.
+- Hand-off: views/ holds E26's abstract and timing models, and the
+  integration notes give E26's outline, tap currents, model insertion,
   view checks and misses. The views are not signed off.
-- Release: no `make signoff` has been run from a clean checkout of the
-  present commit in one go, and no release is made. The chain from
-  synthesis to sign-off takes about 7 hours on this machine (global
-  route 75 minutes, detailed route 100, the ECO round 125, sign-off 20
-  without drc and 45 for drc).
-
+- Release: no release is made yet. A `make signoff` from a clean checkout
+  (an empty build folder of its own) was started at 13:08 on commit "ECO:
+  buffer weak drivers on near-failing paths before hold repair", and its
+  checkout was moved at 14:50 to commit "ECO: size to a 0.2 ns margin and
+  make up to four antenna rounds", before its ECO stage began; the two
+  commits differ in flow/eco.tcl and in files that no stage reads. It
+  rebuilt synthesis through the antenna stage with F19b's results
+  (synthesis to placement 8 minutes, tree 8, global route 86, detailed
+  route 82, antenna stage 20). Its ECO stage was killed by the kernel's
+  out-of-memory killer at 17:09 while E26's sign-off runs and trial E27
+  ran beside it, and `make signoff` was run again in the same checkout at
+  17:40, continuing from the ECO stage, which is E26's round on the same
+  database. It had not ended at this commit. The ECO round takes about 2
+  hours and the whole sign-off run with the project's scripts about 2 more.
 ## Weaknesses found and not fixed
 
 - Synthesis merges the fourteen memory enable inverters into one, and
@@ -295,6 +319,14 @@ Each open sign-off item stands in signoff/pending with its figure.
   net's tracks only when it destroys that net's wire itself, so its
   reroutes on a routed layout see the tag channels' right ends full and
   detour (*ECO stage on the routed layout*, section 12).
+- The ECO's full reroute gives back 0.10 to 0.28 ns of the sized estimate
+  (E24, E26). The weak-driver step picks its drivers on the paths as sized
+  before the reroute, so a weak driver on a path with more than 0.25 ns
+  there can still end a failing path once routed (E26's worst path).
+- Runs side by side share 47 GiB: the `make signoff` run's ECO stage (10
+  GiB) was killed by the kernel's out-of-memory killer while E26's sign-off
+  runs (drc's KLayout sessions take 1.5 to 4.5 GiB each) and trial E27 ran
+  beside it.
 - OpenROAD reads the script that it runs as it goes: an edit of
   flow/eco.tcl during run E18 stopped that run on a broken command.
   Scripts are not edited while a stage that reads them runs.
@@ -356,7 +388,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make picture-routed` | the layout picture of the routed L |
 | `make handoff`, `make handoff-check` | the hand-off views from build/flow, and their read-back checks |
 | `make reports` | the drop and EM report of build/flow/final.odb with its drop maps; `REPORT_OUT=doc/grid REPORT_RUN=name` publishes it |
-| `scripts/clock_arrivals/clock_arrivals.tcl`, `compare.py` | each clk sink's arrival as the tree stage, the global route stage or the route sees it (STAGE=cts, groute or routed; ODB, OUT, SPEF), and the routed arrivals against the others by tap |
+| `scripts/clock_arrivals/clock_arrivals.tcl`, `compare.py` | each clk sink's arrival as the tree stage, the global route stage or the route sees it (STAGE=cts, groute or routed; ODB, OUT, SPEF), with its leaf driver and its register's setup and launch slack, and the routed arrivals against the others by tap; `--window W --floors F...` lists the sinks that a skew window leaves out and the leaf nets before each floor |
 | `make pin-order` | writes doc/fill_pin_order.txt from the layout (`pin-order-check` compares) |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from
