@@ -16,13 +16,18 @@ OWN_OPENROAD  := openroad -no_init -no_splash -exit
 OWN_SUMMARY   := $(OWN_DIR)/signoff_summary.txt
 
 # The hand-off views are built first, since sign-off's rebuilt check
-# compares the committed abstract and timing models with them.
-OWN_CHECKS    := handoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
-                 ir-report ir-report-bad tm2-spacing tm2-spacing-bad pin-order-check pin-order-bad \
-                 pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree flow-check-clock-tree-bad \
-                 handoff-check handoff-check-bad
+# compares the committed abstract and timing models with them. The whole
+# sign-off run then goes in the background beside the checks that do not
+# read it, and the drop and EM checks, which read its peak activity, follow
+# once it has ended. Each check writes its log in OWN_DIR.
+OWN_FIRST     := handoff
+OWN_SIDE      := sustained-activity four-state four-state-bad tm2-spacing tm2-spacing-bad pin-order-check \
+                 pin-order-bad pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree \
+                 flow-check-clock-tree-bad handoff-check handoff-check-bad
+OWN_AFTER     := em-grid em-grid-bad ir-report ir-report-bad
+OWN_CHECKS    := $(OWN_FIRST) signoff-run $(OWN_SIDE) $(OWN_AFTER)
 
-.PHONY: signoff signoff-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
+.PHONY: signoff signoff-run release-run sustained-activity four-state four-state-bad em-grid em-grid-bad \
         ir-report ir-report-bad reports tm2-spacing tm2-spacing-bad pin-order pin-order-bad \
         pin-order-check pin-order-check-bad
 
@@ -30,20 +35,29 @@ OWN_CHECKS    := handoff signoff-run sustained-activity four-state four-state-ba
 # Whole run
 # -----------------------------------------------------------------------------
 
-# Every check runs, whatever an earlier one gave, and the summary fails if
-# any of them failed.
+# One check: its log, a PASS or FAIL line in the summary, and the last lines
+# that tell its verdict.
+OWN_RUN = $(MAKE) --no-print-directory $$check ODB=$(ODB) GDS=$(GDS) NETLIST=$(NETLIST) SCAN_NETLIST=$(NETLIST) \
+            > $(OWN_DIR)/$$check.log 2>&1 && echo "PASS $$check" > $(OWN_DIR)/$$check.status \
+            || echo "FAIL $$check ($(OWN_DIR)/$$check.log)" > $(OWN_DIR)/$$check.status
+
+# Every check runs, whatever an earlier one gave, and the summary, in the
+# order of OWN_CHECKS, fails if any of them failed or left no verdict.
 signoff: $(FINAL_TARGET)
 	@mkdir -p $(OWN_DIR)
-	@rm -f $(OWN_SUMMARY)
+	@rm -f $(OWN_SUMMARY) $(addprefix $(OWN_DIR)/,$(addsuffix .status,$(OWN_CHECKS)))
+	@for check in $(OWN_FIRST); do $(OWN_RUN); done
+	@check=signoff-run; ( $(OWN_RUN) ) & \
+	 if [ -n "$(RELEASE_RUN)" ]; then $(MAKE) --no-print-directory release-run > $(OWN_DIR)/release-run.log 2>&1 & fi; \
+	 for check in $(OWN_SIDE); do $(OWN_RUN); done; \
+	 wait; \
+	 for check in $(OWN_AFTER); do $(OWN_RUN); done
+	@if [ -n "$(RELEASE_RUN)" ]; then echo "release run: $$(tail -1 $(RELEASE_OUT)/release_run.log 2>/dev/null || echo 'no verdict')"; fi
 	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check ODB=$(ODB) GDS=$(GDS) NETLIST=$(NETLIST) \
-	       SCAN_NETLIST=$(NETLIST) > $(OWN_DIR)/$$check.log 2>&1; then \
-	    echo "PASS $$check" >> $(OWN_SUMMARY); \
-	  else \
-	    echo "FAIL $$check ($(OWN_DIR)/$$check.log)" >> $(OWN_SUMMARY); \
-	  fi; \
+	  if [ -f $(OWN_DIR)/$$check.status ]; then cat $(OWN_DIR)/$$check.status; \
+	  else echo "FAIL $$check (no verdict)"; fi >> $(OWN_SUMMARY); \
 	  grep -hE "^(SIGNOFF|FOUR STATE|EM GRID|IR REPORT|TM2 SPACING|PIN ORDER|SCAN SHIFT|CLOCK TREE|HANDOFF|FAIL|[a-z-]+: )" \
-	    $(OWN_DIR)/$$check.log | tail -3 | sed "s/^/  $$check: /"; \
+	    $(OWN_DIR)/$$check.log 2>/dev/null | tail -3 | sed "s/^/  $$check: /"; \
 	done
 	@echo "-------------------------------------------------------------------------------"
 	@cat $(OWN_SUMMARY)
@@ -53,6 +67,15 @@ signoff: $(FINAL_TARGET)
 # Only SIGNOFF PASS counts here. OPEN exits 0 but is not signed off. The
 # whole run records its figures in runs/signoff.csv unless RECORD is empty.
 RECORD ?= --record
+
+# The release bars (nothing may be open), in a folder of their own. `make
+# signoff RELEASE_RUN=1` runs it beside the whole run, once the views are
+# built; its verdict is printed and is not one of the summary's checks.
+RELEASE_OUT ?= build/signoff/release
+release-run:
+	@mkdir -p $(RELEASE_OUT)
+	$(SIGNOFF) run $(CONFIG) --release --out $(RELEASE_OUT)/granby_dve > $(RELEASE_OUT)/release_run.log 2>&1; \
+	  status=$$?; tail -1 $(RELEASE_OUT)/release_run.log; exit $$status
 
 signoff-run:
 	@mkdir -p $(OWN_DIR)
