@@ -19,26 +19,45 @@ export DESIGN_TOP DESIGN_FILES
 # Stages
 # -----------------------------------------------------------------------------
 
-$(FLOW_DIR)/synth.v: flow/synth.tcl flow/abc_area.script $(SETTINGS) $(DESIGN_JSON) $(DESIGN_FILES)
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage's output depends on NAME.inputs, the checksums of its scripts,
+# settings and the stage before it, which is written again only when a
+# checksum differs. A fresh checkout, a touched script or a stage built again
+# to the same bytes therefore redoes nothing after it.
+.PHONY: FORCE
+FORCE:
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/synth.inputs: flow/synth.tcl flow/abc_area.script $(SETTINGS) $(DESIGN_JSON) $(DESIGN_FILES)
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	mkdir -p $(FLOW_DIR)
 	SYNTH_DIR=$(FLOW_DIR) yosys -c flow/synth.tcl > $(FLOW_DIR)/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 
-$(FLOW_DIR)/2_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/2_floorplan.inputs: flow/floorplan.tcl $(SETTINGS) $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
 
-$(FLOW_DIR)/3_macros.odb: flow/macros.tcl $(SETTINGS) $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_macros.inputs: flow/macros.tcl $(SETTINGS) $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/3_macros.inputs
 	$(OPENROAD) flow/macros.tcl > $(FLOW_DIR)/macros.log 2>&1 || { tail -20 $(FLOW_DIR)/macros.log; exit 1; }
 
-$(FLOW_DIR)/4_pins.odb: flow/pins.tcl $(SETTINGS) $(FLOW_DIR)/3_macros.odb
+$(FLOW_DIR)/4_pins.inputs: flow/pins.tcl $(SETTINGS) $(FLOW_DIR)/3_macros.odb
+$(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/4_pins.inputs
 	$(OPENROAD) flow/pins.tcl > $(FLOW_DIR)/pins.log 2>&1 || { tail -20 $(FLOW_DIR)/pins.log; exit 1; }
 
-$(FLOW_DIR)/5_scan.odb: flow/scan.tcl $(SETTINGS) $(FLOW_DIR)/4_pins.odb
+$(FLOW_DIR)/5_scan.inputs: flow/scan.tcl $(SETTINGS) $(FLOW_DIR)/4_pins.odb
+$(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.inputs
 	$(OPENROAD) flow/scan.tcl > $(FLOW_DIR)/scan.log 2>&1 || { tail -20 $(FLOW_DIR)/scan.log; exit 1; }
 
-$(FLOW_DIR)/6_pdn.odb: flow/pdn.tcl $(SETTINGS) $(FLOW_DIR)/5_scan.odb
+$(FLOW_DIR)/6_pdn.inputs: flow/pdn.tcl $(SETTINGS) $(FLOW_DIR)/5_scan.odb
+$(FLOW_DIR)/6_pdn.odb: $(FLOW_DIR)/6_pdn.inputs
 	$(OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/pdn.log; exit 1; }
 
-$(FLOW_DIR)/7_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/6_pdn.odb
+$(FLOW_DIR)/7_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/6_pdn.odb
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/7_place.inputs
 	$(OPENROAD) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 
 flow-synth:     $(FLOW_DIR)/synth.v
@@ -95,17 +114,21 @@ CHECK_CORNERS := slow fast typ
 
 .PHONY: flow-cts flow-groute flow-route flow-antenna flow-eco flow-final flow-gds flow-check-clock-tree flow-check-clock-tree-bad
 
-$(FLOW_DIR)/8_cts.odb: flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/7_place.odb
+$(FLOW_DIR)/8_cts.inputs: flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/7_place.odb
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.inputs
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 
-$(FLOW_DIR)/9_groute.odb: flow/groute.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/9_groute.inputs: flow/groute.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/9_groute.odb: $(FLOW_DIR)/9_groute.inputs
 	$(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1 || { tail -20 $(FLOW_DIR)/groute.log; exit 1; }
 
-$(FLOW_DIR)/9_route.odb: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_groute.odb
+$(FLOW_DIR)/9_route.inputs: flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_groute.odb
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.inputs
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
 # Antenna rounds on the detailed route, each in a session of its own
-$(FLOW_DIR)/9_antenna.odb: flow/finish.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_antenna.inputs: flow/finish.tcl flow/clock_wires.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_antenna.inputs
 	FINISH_ANTENNA=1 $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/antenna.log 2>&1 || { tail -20 $(FLOW_DIR)/antenna.log; exit 1; }
 
 # Extraction reorders the wires of the database it reads, so the routed
@@ -123,7 +146,8 @@ ECO_ROUNDS  ?= 1
 ECO_REROUTE ?= all
 export ECO_REROUTE
 
-$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_wires.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
+$(FLOW_DIR)/9_eco.inputs: flow/eco.tcl flow/clock_wires.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.inputs
 ifeq ($(ECO_ROUNDS),0)
 	cp $(FLOW_DIR)/9_antenna.odb $@
 else
@@ -136,7 +160,8 @@ else
 endif
 endif
 
-$(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl flow/clock_wires.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/final.inputs: flow/finish.tcl flow/pin_stubs.tcl flow/clock_wires.tcl $(SETTINGS) $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder, and
@@ -145,7 +170,8 @@ $(FLOW_DIR)/final.odb: flow/finish.tcl flow/pin_stubs.tcl flow/clock_wires.tcl $
 # empty in the kit's SRAM GDS itself and are let through.
 GDS_EMPTY := RM_IHPSG13_2P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final_gds.inputs: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.inputs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
