@@ -453,8 +453,11 @@ set antenna_master       sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       20
 # The detailed router runs with more threads than the other stages, at a
-# fixed count so that its result repeats.
-set route_threads        8
+# fixed count so that its result repeats. On F19b's global route, twelve
+# threads took 34 minutes for the first pass where eight took 56, with the
+# same violation count at every tenth of the pass and at its end (82,178;
+# trials E28 and E30).
+set route_threads        12
 # The first routed run held 97 to 136 markers from its 11th pass to its
 # 18th and ended clean after its 33rd, so the router keeps its default limit.
 set route_end_iteration  64
