@@ -169,6 +169,19 @@ E25   E24 with a 0.2 ns sizing margin (+0.207 ns   ECO         -          -     
       before the reroute), stopped for E26
 E26   E25 with up to four antenna rounds, finish;  sign-off    -0.077     -0.09        +0.04  -         0     -
       every group but drc, recorded
+E27   E26's round with weak drivers picked ahead   ECO         -          -            -      -         -     -
+      of sizing on paths under 0.5 ns (+0.206 ns
+      sized); ended with the session in its route
+E28   E27's round, router at twelve threads,       route       -          -            -      -         -     -
+      from synthesis (tree and global route as
+      F19b); stopped in the route's fourth pass
+      (46,497 violations after the third)
+E29   E28's placement with port registers bounded  tree        +0.051     0            +0.05  -         -     -
+      at 0.35 ns over their mean in the useful
+      skew step (bound not reached; stopped)
+E30   E28's global route routed with eight         route       -          -            -      -         -     -
+      threads: first pass as E28's (82,178
+      violations), stopped
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

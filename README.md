@@ -22,9 +22,11 @@ signal net again with the clock nets held. F19b's stages up to the antenna
 stage ran in earlier sessions on files equal to that commit's but for a
 procedure file that placement also reads, which a later commit rearranged
 without changing what placement does; a `make signoff` from a clean
-checkout, under way at this commit, has rebuilt those stages with the same
-results (the synthesized netlist's cells, the placed netlist, the tree
-stage's figures and the global and detailed routes' logs agree).
+checkout rebuilt those stages with the same results (the synthesized
+netlist's cells, the placed netlist, the tree stage's figures and the
+global and detailed routes' logs agree) before it ended with its working
+session, and trial E28 rebuilt synthesis through the global route again
+with F19b's figures on the present machine.
 Sign-off ran every group but drc and rebuilt in one run (--record), and
 drc and rebuilt in runs of their own. The first passes 26 groups, among
 them lvs, routing, parasitics, rtl, equiv, gatesim, electrical, antenna,
@@ -220,6 +222,14 @@ Function figures are E26's sign-off run's (bench, mutants, coverage).
   41.7% of the EM limit at worst (E22: 42.0%), where E21 had read 73.2%
   beside the root buffers. E22 and E26 carry the four-column stacks and
   the root buffers on a VDD strap, which E21's grid did not.
+- Flow stages are redone when the content of their inputs changes, not
+  their dates: each stage's output depends on the checksums of its
+  scripts, settings, constraints and the stage before it (a touched
+  synthesis script and RTL file left synthesis alone in a second make).
+- `make signoff` builds the hand-off views, then runs the whole sign-off
+  run beside the checks that do not read it, and the drop and EM checks
+  once it has ended; a run with every input missing wrote a verdict line
+  for each check.
 
 ## Open
 
@@ -235,8 +245,10 @@ Each open sign-off item stands in signoff/pending with its figure.
   routing only the touched nets, -0.128 ns), E24 (weak drivers at the
   flow's margin, -0.021 ns on its saved database, stopped on an antenna
   net) and E26 (-0.077 ns). Trial E27, weak drivers buffered before sizing
-  on every path under 0.5 ns, was started and had not run its route when
-  these figures were written.
+  on every path under 0.5 ns (+0.206 ns sized), ended with its working
+  session in its reroute, and trial E28, which took that round from
+  synthesis, was stopped in its first detailed route, which with the ECO
+  round could not end within the session; the round is not in the flow.
 - Clocks (sign-off): port skew at clk 0.539 ns at the slow corner against
   0.5 ns, at u_cache.u_texel_read.u_data0_0.b_addr[6], which the useful
   skew step clocks late and whose setup slack was +0.04 ns before the ECO;
@@ -270,20 +282,31 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Hand-off: views/ holds E26's abstract and timing models, and the
   integration notes give E26's outline, tap currents, model insertion,
   view checks and misses. The views are not signed off.
-- Release: no release is made yet. A `make signoff` from a clean checkout
-  (an empty build folder of its own) was started at 13:08 on commit "ECO:
-  buffer weak drivers on near-failing paths before hold repair", and its
-  checkout was moved at 14:50 to commit "ECO: size to a 0.2 ns margin and
-  make up to four antenna rounds", before its ECO stage began; the two
-  commits differ in flow/eco.tcl and in files that no stage reads. It
-  rebuilt synthesis through the antenna stage with F19b's results
+- Release: no release is made yet. The `make signoff` from a clean
+  checkout that was started at 13:08 on commit "ECO: buffer weak drivers on
+  near-failing paths before hold repair" (moved at 14:50, before its ECO
+  stage, to commit "ECO: size to a 0.2 ns margin and make up to four
+  antenna rounds") had rebuilt synthesis through the antenna stage with
+  F19b's results. Its ECO stage was killed by
+  the kernel's out-of-memory killer at 17:09 while E26's sign-off runs and
+  trial E27 ran beside it; run again in the same checkout at 17:40, it
+  ended with the working session before the ECO stage did, and its build
+  folder, with trial E27's, was lost with the machine. On that machine
+  the chain took about 5 hours 40 minutes from an empty build folder
   (synthesis to placement 8 minutes, tree 8, global route 86, detailed
-  route 82, antenna stage 20). Its ECO stage was killed by the kernel's
-  out-of-memory killer at 17:09 while E26's sign-off runs and trial E27
-  ran beside it, and `make signoff` was run again in the same checkout at
-  17:40, continuing from the ECO stage, which is E26's round on the same
-  database. It had not ended at this commit. The ECO round takes about 2
-  hours and the whole sign-off run with the project's scripts about 2 more.
+  route 82, antenna stage 20, ECO 125, finish and stream 13) and the
+  checks about 2 hours after it, one after another. On the present
+  machine synthesis to the global route took the same time (E28: 4, 9,
+  15 and 82 minutes), but a pass of the detailed router takes 30 to 34
+  minutes even with twelve threads, so the route and the ECO round take
+  longer. `make signoff` now runs the whole sign-off run beside the checks
+  that do not read it, and `RELEASE_RUN=1` the release bars beside both;
+  even so a release from an empty machine needs more than 7.5 hours,
+  more than a working session allows before its results must be
+  committed. The detailed router now runs with twelve threads, which took
+  F19b's first pass from 56 to 34 minutes with the same violations
+  (trials E28 and E30, *ECO stage on the routed layout*, section 16).
+
 ## Weaknesses found and not fixed
 
 - Synthesis merges the fourteen memory enable inverters into one, and
@@ -327,6 +350,19 @@ Each open sign-off item stands in signoff/pending with its figure.
   GiB) was killed by the kernel's out-of-memory killer while E26's sign-off
   runs (drc's KLayout sessions take 1.5 to 4.5 GiB each) and trial E27 ran
   beside it.
+- The tree stage's clock slew step swaps a leaf driver for the next size,
+  and where the driver is already the largest buffer it puts another
+  buffer ahead of the same loads, which does not shorten their wire: on
+  E28's tree two leaf nets stayed over the 0.12 ns target through all
+  four rounds (0.138 and 0.126 ns at the slow corner's estimate, each
+  driven by a buf_16). The register over the typical limit on E22 and
+  E26, u_store_hi.a_wdata[15], read 0.100 ns slow on that estimate and
+  153.8 ps typical once routed, so the estimate does not find it either.
+- Synthesis writes the netlist's assign statements in an order that
+  differs between runs (E28 against a second synthesis of the same files:
+  807 lines differ, the same lines when sorted); placement read the same
+  netlist either way on F19b's rebuild, and a stage after synthesis is
+  redone only when the netlist's bytes change.
 - OpenROAD reads the script that it runs as it goes: an edit of
   flow/eco.tcl during run E18 stopped that run on a broken command.
   Scripts are not edited while a stage that reads them runs.
@@ -381,7 +417,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make scan-shift` | shifts a pattern through every chain of the placed netlist |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the back-end stages, each from the previous checkpoint |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and the project's own scripts |
+| `make signoff` | rebuilds to GDS, builds the hand-off views, then runs `signoff run` (recorded) beside the project's own scripts; `RELEASE_RUN=1` runs `signoff run --release` beside them in build/signoff/release |
 | `make ECO_ROUNDS=0 signoff` | the same with the antenna stage's database taken on without the ECO (run E20); the default ECO is one round that routes every signal net again (run E21), and `ECO_ROUNDS=2 ECO_REROUTE=touched` gives the older two rounds |
 | `make handoff-commit` | copies the abstract and the two timing models just built to views/ |
 | `make picture` | the layout picture of the placed L |
