@@ -161,6 +161,12 @@ rst_n is asserted asynchronously and released through a two-stage
 synchronizer on clk inside the block. Its path to that synchronizer is
 bounded to one clk period and has no hold check.
 
+rin_ready, pix_valid, fill_req_valid and fill_rsp_ready fall
+asynchronously when rst_n is asserted, at any point of the clk cycle. The
+raster source, the pixel sink and the fill channel must therefore be reset
+by the same rst_n, or must take that fall as asynchronous. The timing
+models carry no arc from rst_n to these outputs.
+
 5.2 Fabric reset
 ----------------
 

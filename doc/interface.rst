@@ -68,6 +68,10 @@ Bits     Name    Meaning
 31:29            reserved, ignored
 =======  ======  ===========================================================
 
+A frame or field runs from a coordinate with sof to one with eof, and a line
+from one with sol to one with eol. x, y and the order of the coordinates are
+otherwise free. Other flag sequences are not allowed.
+
 Table 2.2 gives the fields of pix_data.
 
 =======  ======  ===========================================================
@@ -138,33 +142,33 @@ the first.
 
 Table 3.1 gives the register map.
 
-=======  ===========  ====  ======================================  ===========
-Address  Name         Acc   Fields                                  Reset
-=======  ===========  ====  ======================================  ===========
-0x000    ID           RO    32'h4456_0001                           4456_0001
-0x004    CTRL         RW    [0] enable                              undefined
-0x008    COMMIT       WO    [0] write 1 to request a commit         0
-0x00C    STATUS       RO    [0] commit pending                      0
-0x010    FRAMES       RO    [15:0] frames completed                 0
-0x014    FILLS        RO    [15:0] fill requests in the last frame  0
-0x020    CENTER       RW    [11:0] cx, [27:16] cy                   undefined
-0x024    INV_RADIUS   RW    [15:0] inv_radius                       undefined
-0x028    KEY_GAIN     RW    [15:0] key_gain                         undefined
-0x02C    LIGHT_XY     RW    [15:0] lx, [31:16] ly                   undefined
-0x030    LIGHT_Z      RW    [15:0] lz, [23:16] ambient              undefined
-0x040    M00          RW    [15:0] m00                              undefined
-0x044    M01          RW    [15:0] m01                              undefined
-0x048    M02          RW    [15:0] m02                              undefined
-0x04C    M10          RW    [15:0] m10                              undefined
-0x050    M11          RW    [15:0] m11                              undefined
-0x054    M12          RW    [15:0] m12                              undefined
-0x058    M20          RW    [15:0] m20                              undefined
-0x05C    M21          RW    [15:0] m21                              undefined
-0x060    M22          RW    [15:0] m22                              undefined
-0x070    TEX_SIZE     RW    [9:0] width4, [25:16] height4           undefined
-0x074    U_MAP        RW    [15:0] u_scale, [31:16] u_offset        undefined
-0x078    V_MAP        RW    [15:0] v_scale, [31:16] v_offset        undefined
-=======  ===========  ====  ======================================  ===========
+=======  ===========  ====  ========================================  ===========
+Address  Name         Acc   Fields                                    Reset
+=======  ===========  ====  ========================================  ===========
+0x000    ID           RO    32'h4456_0001                             4456_0001
+0x004    CTRL         RW    [0] enable                                undefined
+0x008    COMMIT       WO    [0] write 1 to request a commit, reads 0  0
+0x00C    STATUS       RO    [0] commit pending                        0
+0x010    FRAMES       RO    [15:0] frames completed                   0
+0x014    FILLS        RO    [15:0] fill requests in the last frame    0
+0x020    CENTER       RW    [11:0] cx, [27:16] cy                     undefined
+0x024    INV_RADIUS   RW    [15:0] inv_radius                         undefined
+0x028    KEY_GAIN     RW    [15:0] key_gain                           undefined
+0x02C    LIGHT_XY     RW    [15:0] lx, [31:16] ly                     undefined
+0x030    LIGHT_Z      RW    [15:0] lz, [23:16] ambient                undefined
+0x040    M00          RW    [15:0] m00                                undefined
+0x044    M01          RW    [15:0] m01                                undefined
+0x048    M02          RW    [15:0] m02                                undefined
+0x04C    M10          RW    [15:0] m10                                undefined
+0x050    M11          RW    [15:0] m11                                undefined
+0x054    M12          RW    [15:0] m12                                undefined
+0x058    M20          RW    [15:0] m20                                undefined
+0x05C    M21          RW    [15:0] m21                                undefined
+0x060    M22          RW    [15:0] m22                                undefined
+0x070    TEX_SIZE     RW    [9:0] width4, [25:16] height4             undefined
+0x074    U_MAP        RW    [15:0] u_scale, [31:16] u_offset          undefined
+0x078    V_MAP        RW    [15:0] v_scale, [31:16] v_offset          undefined
+=======  ===========  ====  ========================================  ===========
 
 Unused bits read as 0. The working configuration in the core resets to all
 zeros, so after a core reset every pixel is background until a commit with
@@ -175,7 +179,7 @@ every frame end. rst_n restarts the count at 0, and the registers keep their
 last values until the next copy. hresetn clears the registers, and the next
 copy shows the count that the core kept. A frame ends when the cache starts
 its end-of-frame sweep, and FILLS holds exactly the fill request transfers
-of that frame.
+of that frame. FRAMES and FILLS count modulo 2^16.
 
 4 Requests that meet
 ====================
@@ -242,7 +246,13 @@ phase of the COMMIT write
 COMMIT write while a commit is pending                 OKAY, no second request.
 COMMIT write while a frame runs                        The copy follows the eof coordinate, the drain and
                                                        the end-of-frame sweep.
-COMMIT write between frames                            The copy follows the drain of the pipeline.
+COMMIT write between frames                            The copy follows the drain of the pipeline. A frame
+                                                       whose sof is transferred four or more clk periods
+                                                       after the COMMIT write completes takes the new
+                                                       configuration, and a frame with six or more
+                                                       coordinates transferred before then keeps the old
+                                                       one. Between these, a frame takes either, for all
+                                                       its pixels.
 Commit while the cache sweeps                          The copy waits until the sweep ends.
 Read in the cycle after a write to the same register   Returns the value written.
 STATUS read in the cycle after the COMMIT write        Bit 0 reads 1.
@@ -255,9 +265,9 @@ AHB transfer while hresetn is low                      Not accepted. hreadyout i
 First transfer after hresetn rises                     Accepted.
 rst_n while a commit is pending                        The working configuration becomes zero, then the
                                                        commit is taken after the reset sweep.
-hresetn while a commit is pending                      Dropped, unless the core copies within the three
-                                                       clk edges it takes to see the request fall. Either
-                                                       way the working configuration is one complete set.
+hresetn while a commit is pending                      Dropped, unless the core copies by the fourth clk
+                                                       edge after the assertion. Either way the working
+                                                       configuration is one complete set.
 Frame end during a status transfer                     The next transfer carries the latest values. FRAMES
                                                        can advance by more than one.
 rst_n during a status transfer                         The fabric captures the held value, which does not

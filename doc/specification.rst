@@ -22,7 +22,10 @@ The engine accepts one coordinate and delivers one pixel per clock while the
 cache hits. Misses are hidden by looking up tags early and parking the pixel
 in a 256-entry in-flight store until its fills return. The sustained rate is
 at least 0.92 pixel per clock over a 1080p60 line, which is 1920 pixels in at
-most 2087 of the 2104 cycles of a line at 142 MHz.
+most 2087 of the 2104 cycles of a line at 142 MHz. The rate of a line is 1920
+over the cycles from its first coordinate accepted to the first of the next
+line, with a coordinate offered in every cycle, pix_ready high and the frame
+store of the integration notes, section 7.1.
 
 The ports, fields and registers are given in the interface description of
 granby-dve. This document gives the arithmetic, the pipeline, the cache, the
@@ -1086,9 +1089,9 @@ multi-bit value sampled directly. The steps are these.
 
 The holding register has no reset and is loaded only in step 2. If frames
 end faster than a transfer completes, the fabric receives the values of the
-latest frame end and FRAMES advances by more than one. FRAMES shows a frame
-about 49 clk cycles after its eof coordinate is accepted with the pipeline
-otherwise empty (reset runs of the testbench).
+latest frame end and FRAMES advances by more than one. With the pipeline
+otherwise empty, FRAMES shows a frame within 20 clk cycles after its eof
+pixel is transferred at pix, at every CORDIC iteration count.
 
 6.5 Effect of each reset
 ------------------------
@@ -1110,7 +1113,9 @@ pending, rin_ready is first high at the 260th clk edge after rst_n rises. A
 commit that is pending when rst_n rises, or whose COMMIT write ends at an
 hclk edge before the 257th clk edge, is copied first and moves that edge to
 the 262nd. A later commit leaves the 260th edge unchanged and is taken like
-any commit between frames. The fabric domain runs on.
+any commit between frames. The fabric domain runs on. After the reset the
+raster source may start a new frame with sof or continue the cut frame
+without one.
 
 The frame-store controller's fill channel must be reset by rst_n as well,
 because a fill answered after a core reset would carry a tag that the next
@@ -1134,7 +1139,8 @@ of reset. The core then starts between frames while commit_request is still
 reset sweep has ended.
 
 A commit pending when hresetn is asserted is dropped unless the core copies
-it within the three clk edges that it takes to see commit_request fall.
+it by the fourth clk edge after the assertion, since it takes three clk
+edges to see commit_request fall and the copy is registered at the next.
 Either way the working configuration holds one complete set of shadow
 values, and the raster input resumes.
 
@@ -1160,9 +1166,10 @@ Reset       Must clear                         Minimum             Derivation
 ==========  =================================  ==================  ==========================================
 rst_n       status_request seen low by the     4 hclk periods      3 hclk edges to see the request low and
             fabric, status_acknowledge low     (56.4 ns)           1 more to clear the acknowledge
-hresetn     commit_request seen low by the     3 hclk periods      3 clk edges to see the request low and 1
-            core, commit_acknowledge low       (42.3 ns)           more to clear the acknowledge (28.2 ns),
-                                                                   rounded up to whole hclk periods
+hresetn     commit_request seen low by the     3 hclk periods      3 clk edges to see the request low, 1 to
+            core, commit_acknowledge low       (42.3 ns)           load the copy and 1 more to clear the
+                                                                   acknowledge (35.2 ns), rounded up to
+                                                                   whole hclk periods
 both        the larger of the two              4 hclk periods
 ==========  =================================  ==================  ==========================================
 
