@@ -18,6 +18,7 @@ module dve_core_control (
   input  logic                  pipeline_busy,
   input  logic                  cache_empty,
   input  logic                  sweep_busy,
+  input  logic                  frame_sweep,
   output logic                  block,
 
   input  logic                  fill_issued,
@@ -157,27 +158,20 @@ module dve_core_control (
   logic [15:0] fill_count;
   logic [15:0] fills_last_frame;
 
-  logic        eof_taken;
-  logic        sweep_busy_last;
+  logic        frame_sweep_last;
 
   // A frame is counted when the cache starts its end-of-frame sweep. By then
   // every pixel of the frame is past the hit decision, so every fill request
-  // of the frame has left the port.
+  // of the frame has left the port. The reset sweep is not counted.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      eof_taken <= 1'b0;
-      sweep_busy_last <= 1'b0;
+      frame_sweep_last <= 1'b0;
     end else begin
-      sweep_busy_last <= sweep_busy;
-      if (take && take_eof) begin
-        eof_taken <= 1'b1;
-      end else if (frame_end) begin
-        eof_taken <= 1'b0;
-      end
+      frame_sweep_last <= frame_sweep;
     end
   end
 
-  assign frame_end = eof_taken && sweep_busy && !sweep_busy_last;
+  assign frame_end = frame_sweep && !frame_sweep_last;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -38,6 +38,7 @@ module dve_texel_cache
 
   output logic         cache_empty,
   output logic         sweep_busy,
+  output logic         frame_sweep,
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
@@ -113,6 +114,8 @@ module dve_texel_cache
     .reset_sweep_next (reset_sweep_next),
     .sweep_set        (sweep_set)
   );
+
+  assign frame_sweep = sweep_busy & ~reset_sweep;
 
   dve_cache_fill_queue u_fill_queue (
     .clk            (clk),

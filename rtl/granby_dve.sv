@@ -115,6 +115,7 @@ module granby_dve (
   logic         pixel_busy;
   logic         cache_empty;
   logic         sweep_busy;
+  logic         frame_sweep;
   logic         fill_issued;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -139,6 +140,7 @@ module granby_dve (
     .pipeline_busy      (geometry_busy || pixel_busy),
     .cache_empty        (cache_empty),
     .sweep_busy         (sweep_busy),
+    .frame_sweep        (frame_sweep),
     .block              (block),
     .fill_issued        (fill_issued),
     .status_request     (status_request),
@@ -254,6 +256,7 @@ module granby_dve (
     .out_flags      (texel_flags),
     .cache_empty    (cache_empty),
     .sweep_busy     (sweep_busy),
+    .frame_sweep    (frame_sweep),
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
     .fill_req_addr  (fill_req_addr),
