@@ -97,7 +97,10 @@ module dve_ahb_registers (
   logic       commit_written;
   logic       error_second;
 
-  assign transfer = hsel && hready && htrans[1];
+  // hresetn is timed on hclk, so it qualifies the transfer directly. No
+  // register then loads from the bus while the fabric is in reset, hrdata
+  // included, which has no reset of its own.
+  assign transfer = hresetn && hsel && hready && htrans[1];
   assign word_address = haddr[11:2];
   assign size_error = hsize != 3'd2;
 
