@@ -178,6 +178,12 @@ removal at every fabric register, with an input delay on hclk of 0 ns
 (minimum) and 7.0 ns (maximum), the same budget as the other AHB-Lite
 inputs.
 
+hresetn also qualifies every AHB-Lite transfer, so that no register loads
+from the bus while the fabric is in reset. hrdata has no reset and keeps its
+value through the reset only where hresetn falls within the same input
+budget. An assertion inside the setup window of the edge that ends a read's
+address phase can leave hrdata with part of that read's data.
+
 5.3 Minimum lengths
 -------------------
 

@@ -219,9 +219,11 @@ Coordinates offered while rin_ready falls              Every coordinate transfer
 Commit pending at the eof coordinate                   eof is taken. The next sof waits in the input queue
                                                        or at the port until the copy, and rin_ready falls
                                                        within two cycles.
-Back-to-back eof and sof with no commit pending        Both are taken. sof waits until the frame has
-                                                       drained and the 256-cycle end-of-frame sweep has
-                                                       ended, and rin_ready falls meanwhile.
+Back-to-back eof and sof with no commit pending        Both are taken, and each frame is counted. sof waits
+                                                       at the cache until the frame has drained and the
+                                                       256-cycle end-of-frame sweep has ended. rin_ready
+                                                       falls a few cycles after the eof pixel reaches the
+                                                       cache, when the input queue is full.
 Fill response during the reset sweep                   fill_rsp_ready is 0. No response is taken.
 Fill request at the end of a frame                     Counted in FILLS of its own frame, because the frame
                                                        ends when its last pixel has passed the cache.
