@@ -21,11 +21,11 @@ package dve_cache_pkg;
   localparam int FLAG_EOF = 1;
 
   // ---------------------------------------------------------------------------
-  // Tag word, way 0 in bits 15:0 and way 1 in bits 31:16
+  // Tag word, way 0 in bits 12:0 and way 1 in bits 28:16
   // ---------------------------------------------------------------------------
 
+  // Bits 15:13 and 31:29 of the macro word are written 0 and never read
   typedef struct packed {
-    logic [2:0]  epoch;
     logic        stamp;
     logic [11:0] tag;
   } tag_half_t;
@@ -36,7 +36,7 @@ package dve_cache_pkg;
   // below 3 * 2^(8 - L), so no code of level 3 has tag[5:4] = 3, and 0xFFF
   // is free for the invalid tag.
   localparam logic [11:0] INVALID_TAG  = 12'hFFF;
-  localparam tag_half_t   INVALID_HALF = '{epoch: 3'd0, stamp: 1'b0, tag: INVALID_TAG};
+  localparam tag_half_t   INVALID_HALF = '{stamp: 1'b0, tag: INVALID_TAG};
 
   // ---------------------------------------------------------------------------
   // Set function and tag codes
@@ -239,6 +239,8 @@ package dve_cache_pkg;
     logic [3:0]       primary;
   } probe_entry_t;
 
+  typedef tag_half_t [1:0] tag_word_t;
+
   typedef struct packed {
     logic [7:0] set;
     logic       way;
@@ -253,20 +255,16 @@ package dve_cache_pkg;
   } fill_request_t;
 
   // match is the registered compare of the write's set with the word's set
-  function automatic logic [31:0] apply_write(
-    input logic [31:0] word,
+  function automatic tag_word_t apply_write(
+    input tag_word_t   word,
     input logic        match,
     input tag_write_t  write
   );
-    logic [31:0] result;
+    tag_word_t result;
 
     result = word;
     if (match) begin
-      if (write.way) begin
-        result[31:16] = write.half;
-      end else begin
-        result[15:0] = write.half;
-      end
+      result[write.way] = write.half;
     end
 
     return result;

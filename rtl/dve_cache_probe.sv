@@ -220,10 +220,10 @@ module dve_cache_probe
   // the data and mask registers for each facing pair (u_tag0 with u_tag1,
   // u_tag2 with u_tag3), one register per pin.
   logic [3:0][31:0]  tag_dout;
-  logic [3:0][31:0]  tag_pin;
+  tag_word_t [3:0]   tag_pin;
   logic [3:0]        tag_b_write_pin;
   logic [3:0][7:0]   tag_b_address_pin;
-  logic [1:0][31:0]  tag_b_data_pin;
+  tag_word_t [1:0]   tag_b_data_pin;
   logic [1:0][31:0]  tag_b_mask_pin;
 
   dve_sram_2p_256x32 u_tag0 (
@@ -238,7 +238,7 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[0]),
     .b_addr  (tag_b_address_pin[0]),
-    .b_wdata (tag_b_data_pin[0]),
+    .b_wdata ({3'b000, tag_b_data_pin[0][1], 3'b000, tag_b_data_pin[0][0]}),
     .b_wmask (tag_b_mask_pin[0]),
     .b_rdata ()
   );
@@ -255,7 +255,7 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[1]),
     .b_addr  (tag_b_address_pin[1]),
-    .b_wdata (tag_b_data_pin[0]),
+    .b_wdata ({3'b000, tag_b_data_pin[0][1], 3'b000, tag_b_data_pin[0][0]}),
     .b_wmask (tag_b_mask_pin[0]),
     .b_rdata ()
   );
@@ -272,7 +272,7 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[2]),
     .b_addr  (tag_b_address_pin[2]),
-    .b_wdata (tag_b_data_pin[1]),
+    .b_wdata ({3'b000, tag_b_data_pin[1][1], 3'b000, tag_b_data_pin[1][0]}),
     .b_wmask (tag_b_mask_pin[1]),
     .b_rdata ()
   );
@@ -289,13 +289,15 @@ module dve_cache_probe
     .b_read  (1'b0),
     .b_write (tag_b_write_pin[3]),
     .b_addr  (tag_b_address_pin[3]),
-    .b_wdata (tag_b_data_pin[1]),
+    .b_wdata ({3'b000, tag_b_data_pin[1][1], 3'b000, tag_b_data_pin[1][0]}),
     .b_wmask (tag_b_mask_pin[1]),
     .b_rdata ()
   );
 
   always_ff @(posedge clk) begin
-    tag_pin <= tag_dout;
+    for (int b = 0; b < 4; b++) begin
+      tag_pin[b] <= {tag_dout[b][28:16], tag_dout[b][12:0]};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -355,7 +357,8 @@ module dve_cache_probe
   assign sweep_set_next = sweeping ? sweep_set + 8'd1 : sweep_set;
 
   // A write word holds the same half twice, and the mask has four groups:
-  // the tag field and the stamp with the epoch, of each way
+  // the tag field and the stamp with the three unused bits above it, of
+  // each way
   logic        tag_b_write;
   logic [7:0]  tag_b_address;
   tag_half_t   tag_b_half;
@@ -472,9 +475,9 @@ module dve_cache_probe
   // write is applied to every word.
   logic [3:0]        read_delay;
   logic [3:0]        pin_fresh;
-  logic [3:0][31:0]  held_word;
-  logic [3:0][31:0]  fresh_word;
-  logic [3:0][31:0]  current;
+  tag_word_t [3:0]   held_word;
+  tag_word_t [3:0]   fresh_word;
+  tag_word_t [3:0]   current;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -514,8 +517,8 @@ module dve_cache_probe
   logic                               arriving;
   probe_entry_t                       arrive_entry;
   probe_entry_t [FRONT_DEPTH-1:0]     front_entry;
-  logic [FRONT_DEPTH-1:0][3:0][31:0]  front_words;
-  logic [FRONT_DEPTH-1:0][3:0][31:0]  front_base;
+  tag_word_t [FRONT_DEPTH-1:0][3:0]  front_words;
+  tag_word_t [FRONT_DEPTH-1:0][3:0]  front_base;
   logic [FRONT_DEPTH-1:0]             front_from_pin;
   logic [1:0]                         front_head;
   logic [1:0]                         advance_head;
@@ -525,7 +528,7 @@ module dve_cache_probe
   logic                               lookup_valid;
   logic                               lookup_advance;
   probe_entry_t                       lookup_entry;
-  logic [3:0][31:0]                   lookup_base;
+  tag_word_t [3:0]                    lookup_base;
   logic                               compare_valid;
   logic                               compare_load;
   logic                               stall;
@@ -609,6 +612,7 @@ module dve_cache_probe
   // select and the queue forwarding.
   tag_half_t [3:0][1:0]              effective;
   way_view_t [3:0][1:0]              lookup_view;
+  logic [3:0][1:0][2:0]              lookup_epoch;
   logic [3:0][3:0]                   lookup_set_equal;
   logic [3:0][3:0]                   lookup_tag_equal;
   logic [3:0]                        lookup_forwarded;
@@ -663,14 +667,14 @@ module dve_cache_probe
         issued_here         = issued_valid & issued_held_set[b] & (issued_write.way == 1'(w));
         pending_here        = pending_valid & pending_held_set[b] & (pending_write.way == 1'(w));
         staged_here         = staged_valid & staged_held_set[b] & (staged_write.way == 1'(w));
-        pin_equal           = tag_pin[b][16*w +: 12] == fresh_tag[b];
-        held_equal          = held_word[b][16*w +: 12] == fresh_tag[b];
+        pin_equal           = tag_pin[b][w].tag == fresh_tag[b];
+        held_equal          = held_word[b][w].tag == fresh_tag[b];
         fresh_equal         = pending_here ? pending_fresh_tag[b] : issued_here ? issued_fresh_tag[b] : pin_equal;
         current_equal[b][w] = staged_here ? staged_fresh_tag[b] : pin_fresh[b] ? fresh_equal : held_equal;
 
         for (int i = 0; i < FRONT_DEPTH; i++) begin
           staged_here  = staged_valid & staged_front_set[i][b] & (staged_write.way == 1'(w));
-          words_equal  = front_words[i][b][16*w +: 12] == front_entry[i].tag[b];
+          words_equal  = front_words[i][b][w].tag == front_entry[i].tag[b];
           front_equal[i][b][w] = front_from_pin[i] ? current_equal[b][w]
                                : staged_here ? staged_front_tag[i][b] : words_equal;
         end
@@ -684,7 +688,7 @@ module dve_cache_probe
     logic [TAG_QUEUE_DEPTH-1:0] set_equal;
     logic [TAG_QUEUE_DEPTH-1:0] tag_equal;
     logic [TAG_QUEUE_DEPTH-1:0] match;
-    logic [15:0]                forwarded;
+    tag_half_t                  forwarded;
 
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < TAG_QUEUE_DEPTH; i++) begin
@@ -697,16 +701,16 @@ module dve_cache_probe
           match[i] = set_equal[i] & (tag_queue[i].way == 1'(w));
         end
 
-        forwarded = (|match) ? 16'd0 : lookup_base[b][16*w +: 16];
+        forwarded = (|match) ? '0 : lookup_base[b][w];
         for (int i = 0; i < TAG_QUEUE_DEPTH; i++) begin
-          forwarded = forwarded | ({16{match[i]}} & tag_queue[i].half);
+          forwarded = forwarded | ({$bits(tag_half_t){match[i]}} & tag_queue[i].half);
         end
         effective[b][w] = forwarded;
 
         lookup_view[b][w].valid  = tag_valid(effective[b][w].tag);
         lookup_view[b][w].hit    = (|match) ? |(match & tag_equal) : base_equal[b][w];
         lookup_view[b][w].recent = lookup_recent[b][w];
-        lookup_view[b][w].epoch  = effective[b][w].epoch;
+        lookup_view[b][w].epoch  = lookup_epoch[b][w];
         lookup_view[b][w].stamp  = effective[b][w].stamp;
       end
     end
@@ -740,7 +744,15 @@ module dve_cache_probe
   // and a quarter is read and marked for at most one line per pixel. Bit
   // 2 * {set[7:6], set[4:1]} + way of quarter {set[5], set[0]} belongs to a
   // set and way.
+  //
+  // The epoch of each way's last use is kept beside the vectors, indexed
+  // and marked as they are, so that a hit writes no tag. Only bits 7:6 of
+  // the sequence number are stored. Bit 8 is that of the current period if
+  // the way is marked in the current vector and that of the older period
+  // otherwise. A way marked in neither vector is never protected, so its
+  // epoch is not needed.
   logic [1:0][3:0][127:0] recent;
+  logic [3:0][127:0][1:0] last_epoch;
   logic [3:0][5:0]        recent_index;
   logic [3:0][5:0]        recent_index_next;
   logic [3:0][1:0]        recent_quarter;
@@ -751,13 +763,14 @@ module dve_cache_probe
   logic [3:0]             mark_way;
   logic                   mark_vector;
   logic                   mark_turn;
+  logic [1:0]             mark_epoch;
   logic [8:0]             compare_seq;
   logic [8:0]             retire_seq;
   logic [8:0]             compare_seq_next;
   logic                   turn_pending;
   logic                   turn;
   logic [3:0]             need_use;
-  logic [3:0]             need_write;
+  logic [3:0]             allocate;
   logic [3:0]             way;
   logic [3:0]             stamp;
   logic [2:0]             epoch_now;
@@ -802,26 +815,36 @@ module dve_cache_probe
     recent_quarter <= recent_quarter_next;
   end
 
+  // A period that the pixel in the compare stage ends leaves the older
+  // vector's bit out of the recent bit. The epoch's bit 8 needs no such
+  // term: with the turn, a way marked in the current vector keeps the
+  // period it was used in, and any other way is no longer recent.
   always_comb begin
     logic [3:0][1:0][1:0] bits;
     logic [3:0][1:0]      after;
+    logic [3:0][1:0]      marked;
+    logic [3:0][1:0][1:0] low;
+    logic [3:0][1:0][2:0] epoch;
 
     for (int q = 0; q < 4; q++) begin
       for (int w = 0; w < 2; w++) begin
+        marked[q][w] = mark_valid & mark_use[q] & (mark_index[q] == recent_index[q]) & (mark_way[q] == 1'(w));
         for (int v = 0; v < 2; v++) begin
           bits[q][w][v] = recent[v][q][2 * recent_index[q] + w];
           if (mark_valid && mark_vector == 1'(v)) begin
-            bits[q][w][v] = bits[q][w][v]
-                          | (mark_use[q] & (mark_index[q] == recent_index[q]) & (mark_way[q] == 1'(w)));
+            bits[q][w][v] = bits[q][w][v] | marked[q][w];
           end else if (mark_valid && mark_turn) begin
             bits[q][w][v] = 1'b0;
           end
         end
         after[q][w] = bits[q][w][compare_seq[8]] | (bits[q][w][~compare_seq[8]] & ~turn_pending);
+        low[q][w]   = marked[q][w] ? mark_epoch : last_epoch[q][2 * recent_index[q] + w];
+        epoch[q][w] = {bits[q][w][compare_seq[8]] ? compare_seq[8] : ~compare_seq[8], low[q][w]};
       end
     end
     for (int b = 0; b < 4; b++) begin
       lookup_recent[b] = after[recent_quarter[b]];
+      lookup_epoch[b]  = epoch[recent_quarter[b]];
     end
   end
 
@@ -838,6 +861,7 @@ module dve_cache_probe
     mark_use    <= '0;
     mark_vector <= compare_seq[8];
     mark_turn   <= compare_seq[7:0] == 8'hFF;
+    mark_epoch  <= compare_seq[7:6];
     for (int b = 0; b < 4; b++) begin
       if (need_use[b]) begin
         mark_use[quarter_of(compare_entry.set[b])]   <= 1'b1;
@@ -865,6 +889,17 @@ module dve_cache_probe
     end
   end
 
+  // Epoch flops have no reset, because the sweeps clear the vectors
+  always_ff @(posedge clk) begin
+    if (mark_valid) begin
+      for (int q = 0; q < 4; q++) begin
+        if (mark_use[q]) begin
+          last_epoch[q][2 * mark_index[q] + 32'(mark_way[q])] <= mark_epoch;
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Compare stage
   // ---------------------------------------------------------------------------
@@ -883,24 +918,25 @@ module dve_cache_probe
     for (int b = 0; b < 4; b++) begin
       for (int w = 0; w < 2; w++) begin
         for (int j = 0; j < 4; j++) begin
-          wrote[j] = need_write[j] & lookup_set_equal[b][j] & (way[j] == 1'(w));
+          wrote[j] = allocate[j] & lookup_set_equal[b][j] & (way[j] == 1'(w));
           used[j]  = need_use[j] & lookup_set_equal[b][j] & (way[j] == 1'(w));
         end
         lookup_view_prior[b][w] = lookup_view[b][w];
         if (|wrote) begin
           lookup_view_prior[b][w].valid = 1'b1;
           lookup_view_prior[b][w].hit   = |(wrote & lookup_tag_equal[b]);
-          lookup_view_prior[b][w].epoch = epoch_now;
           lookup_view_prior[b][w].stamp = |(wrote & stamp);
           lookup_prior_hit[b]           = lookup_prior_hit[b] | lookup_view_prior[b][w].hit;
         end
-        lookup_view_prior[b][w].recent = lookup_view[b][w].recent | (|used);
+        if (|used) begin
+          lookup_view_prior[b][w].recent = 1'b1;
+          lookup_view_prior[b][w].epoch  = epoch_now;
+        end
       end
     end
   end
 
   way_view_t [3:0][1:0]  compare_view;
-  logic [3:0][1:0]       compare_stale;
   logic [3:0]            compare_prior_hit;
   logic [3:0]            compare_forwarded;
   logic                  compare_clk;
@@ -925,25 +961,10 @@ module dve_cache_probe
   );
 
   // The copy is chosen at the loading edge by the pass of the pixel ahead,
-  // so the compare stage starts from one registered view. A pass moves the
-  // epoch on at the same edge, and stale compares each way's epoch with the
-  // one that the compare stage will see.
-  logic [3:0][1:0] lookup_stale;
-  logic [3:0][1:0] lookup_stale_prior;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int w = 0; w < 2; w++) begin
-        lookup_stale[b][w]       = lookup_view[b][w].epoch != compare_seq[8:6];
-        lookup_stale_prior[b][w] = lookup_view_prior[b][w].epoch != compare_seq_next[8:6];
-      end
-    end
-  end
-
+  // so the compare stage starts from one registered view
   always_ff @(posedge compare_clk) begin
     compare_entry     <= lookup_entry;
     compare_view      <= compare_pass ? lookup_view_prior : lookup_view;
-    compare_stale     <= compare_pass ? lookup_stale_prior : lookup_stale;
     compare_prior_hit <= compare_pass ? lookup_prior_hit : 4'd0;
     compare_forwarded <= lookup_forwarded;
   end
@@ -960,11 +981,7 @@ module dve_cache_probe
 
   logic [7:0]        window;
   logic [3:0]        hit;
-  logic [3:0]        refresh;
   logic [3:0]        no_way;
-  logic [3:0]        need_fill;
-  logic [2:0]        write_count;
-  logic [2:0]        fill_count;
   logic              pixel_inside;
 
   assign epoch_now    = compare_seq[8:6];
@@ -994,19 +1011,15 @@ module dve_cache_probe
       end else begin
         stamp[b] = victim ? ~way1.stamp : ~way0.stamp;
       end
-
-      refresh[b] = (hit_way[0] & compare_stale[b][0]) | (hit_way[1] & compare_stale[b][1]);
     end
   end
 
   // An empty compare stage holds the last arrived entry beside the words of
   // an empty front-queue slot, which no tag read has defined. Its uses are
   // cleared, so the queues' slot write enables never follow those words.
-  assign need_use    = {4{compare_valid & pixel_inside}} & compare_entry.primary;
-  assign need_write  = need_use & (~hit | refresh);
-  assign need_fill   = need_use & ~hit;
-  assign write_count = 3'(need_write[0]) + 3'(need_write[1]) + 3'(need_write[2]) + 3'(need_write[3]);
-  assign fill_count  = 3'(need_fill[0]) + 3'(need_fill[1]) + 3'(need_fill[2]) + 3'(need_fill[3]);
+  // Only an allocation writes a tag and requests a fill.
+  assign need_use = {4{compare_valid & pixel_inside}} & compare_entry.primary;
+  assign allocate = need_use & ~hit;
 
   // Room is tested against thresholds formed from the registered counts
   function automatic logic short_of_room(input logic [3:0] need, input logic [3:0] room);
@@ -1024,8 +1037,8 @@ module dve_cache_probe
 
   assign stall = compare_valid & (store_full
                                 | |(need_use & no_way)
-                                | short_of_room(need_write, tag_room)
-                                | short_of_room(need_fill, fill_room));
+                                | short_of_room(allocate, tag_room)
+                                | short_of_room(allocate, fill_room));
 
   assign compare_pass = compare_valid & ~stall;
 
@@ -1035,13 +1048,12 @@ module dve_cache_probe
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      tag_push[b]                 = need_write[b];
+      tag_push[b]                 = allocate[b];
       tag_push_data[b].set        = compare_entry.set[b];
       tag_push_data[b].way        = way[b];
-      tag_push_data[b].half.epoch = epoch_now;
       tag_push_data[b].half.stamp = stamp[b];
       tag_push_data[b].half.tag   = compare_entry.tag[b];
-      fill_push[b]                = need_fill[b];
+      fill_push[b]                = allocate[b];
       fill_push_data[b].set       = compare_entry.set[b];
       fill_push_data[b].tag       = compare_entry.tag[b];
       fill_push_data[b].way       = way[b];
@@ -1232,6 +1244,15 @@ module dve_cache_probe
           assert (hit[b] || way_free(way[b] ? view[b][1] : view[b][0], window));
           assert (!(view[b][0].hit && view[b][1].hit));
         end
+      end
+
+      // a pixel that hits every line it owns writes no tag and is held only
+      // by a full store
+      if (compare_valid && !(|allocate)) begin
+        assert (!stall || store_full);
+      end
+      for (int b = 0; b < 4; b++) begin
+        assert (!tag_push[b] || !hit[b]);
       end
 
       // no pixel is probed during a sweep

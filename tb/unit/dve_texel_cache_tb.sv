@@ -15,6 +15,7 @@ module dve_texel_cache_tb;
   logic         scan_en = 1'b0;
   logic [11:0]  cfg_width = 12'd64;
   logic [11:0]  cfg_height = 12'd64;
+  logic [1:0]   in_level = 2'd0;
   logic         probe_hold;
   logic         in_valid = 1'b0;
   logic [10:0]  in_u0 = '0;
@@ -42,6 +43,7 @@ module dve_texel_cache_tb;
   logic         fill_req_valid;
   logic         fill_req_ready = 1'b0;
   logic [19:0]  fill_req_addr;
+  logic [1:0]   fill_req_level;
   logic [9:0]   fill_req_tag;
   logic         fill_rsp_valid = 1'b0;
   logic         fill_rsp_ready;
@@ -50,7 +52,12 @@ module dve_texel_cache_tb;
 
   always #3.521 clk = ~clk;
 
-  dve_texel_cache u_dut (.*);
+  // Every pixel is of level 0
+  dve_texel_cache u_dut (
+    .cfg_width  ({4{cfg_width}}),
+    .cfg_height ({4{cfg_height}}),
+    .*
+  );
 
   // ---------------------------------------------------------------------------
   // Reference texture, after the verification plan's noise formula
@@ -334,10 +341,10 @@ module dve_texel_cache_tb;
         if (u_dut.u_probe.pixel_inside && |(u_dut.u_probe.compare_entry.primary & u_dut.u_probe.no_way)) begin
           stall_no_way++;
         end
-        if (4'(u_dut.u_probe.write_count) > u_dut.u_probe.tag_room) begin
+        if (4'($countones(u_dut.u_probe.allocate)) > u_dut.u_probe.tag_room) begin
           stall_tag_room++;
         end
-        if (4'(u_dut.u_probe.fill_count) > u_dut.u_probe.fill_room) begin
+        if (4'($countones(u_dut.u_probe.allocate)) > u_dut.u_probe.fill_room) begin
           stall_fill_room++;
         end
       end
@@ -345,9 +352,9 @@ module dve_texel_cache_tb;
         skid_cycles++;
       end
       for (int b = 0; b < 4; b++) begin
-        if (u_dut.u_probe.in_take && u_dut.u_probe.in_pixel.inside_sphere && u_dut.u_probe.elide[b]) begin
+        if (u_dut.u_probe.read_pixel_next && u_dut.u_probe.elide_next[b]) begin
           elided_reads++;
-          if (u_dut.u_probe.tag_write && u_dut.u_probe.tag_write_set == u_dut.u_probe.in_entry.set[b]) begin
+          if (u_dut.u_probe.collide_next[b]) begin
             elided_writes++;
           end
         end
@@ -355,7 +362,7 @@ module dve_texel_cache_tb;
       if (u_dut.u_probe.turn) begin
         turnovers++;
       end
-      if (u_dut.u_probe.tag_head_valid && u_dut.u_probe.tag_conflict) begin
+      if (u_dut.u_probe.read_blocked) begin
         write_waits++;
       end
       if (u_dut.u_probe.compare_pass && u_dut.u_probe.pixel_inside) begin
@@ -893,7 +900,7 @@ module dve_texel_cache_tb;
         case_r2();
         drain(5000);
         require(forwarded_hits > 0 && prior_hits > 0 && write_waits > 0 && elided_writes > 0,
-                "hits on queued writes and on the writes of the pixel ahead, tag writes held off by a read and writes beside an elided read");
+                "hits on queued writes and on the writes of the pixel ahead, reads held off by a tag write and writes beside an elided read");
       end
 
       "r3": begin
