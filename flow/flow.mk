@@ -139,11 +139,12 @@ $(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_antenna.inputs
 # ECO_ROUNDS=0 takes the antenna stage's database on unchanged, for a
 # sign-off run of the layout without the ECO (run E20, where the ECO's
 # reroute left shorts under a TopMetal1 strap). The default is one round
-# that routes every signal net again (run E21, the first to pass); two
-# rounds of the older form, which reroutes only the touched nets, are
-# ECO_ROUNDS=2 ECO_REROUTE=touched.
+# that routes only the nets that it touched again, which ended clean in 5
+# router passes on E22 (trial E23) where routing every signal net again
+# (ECO_REROUTE=all, runs E21 to E26) is a second complete detailed route of
+# two hours or more. Two rounds are ECO_ROUNDS=2.
 ECO_ROUNDS  ?= 1
-ECO_REROUTE ?= all
+ECO_REROUTE ?= touched
 export ECO_REROUTE
 
 $(FLOW_DIR)/9_eco.inputs: flow/eco.tcl flow/clock_wires.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
