@@ -117,11 +117,11 @@ N           Latency
 
 The hit_latency run of the testbench reports FIGURE hit_latency_cycles 43.
 The bench counts as all-hit every pixel for which no fill request was
-made. That includes pixels that hit but are held
-for one cycle at the compare, when a hit refreshes the epochs of four lines
-and the tag write queue has fewer than four free entries. A pixel that is
-not held takes 43 cycles, and two more if its record follows others still
-in the in-flight store (section 4.7).
+made. A hit writes no tag (section 4.5), so a stream of hits is never held
+in the cache, in any order of its lines, and each of its pixels takes 43
+cycles. A pixel takes two more if its record follows others still in the
+in-flight store (section 4.7), which only pixels queued behind a miss or a
+low pix_ready can meet.
 
 A coordinate may still be accepted in the cycle after the pipeline is held,
 because rin_ready and the probe hold are both registered. Such coordinates
@@ -443,14 +443,15 @@ package are the only place where the set function and the codes are
 defined.
 
 Table 4.2 gives the layout of a tag word. Way 0 occupies bits 15:0 and way 1
-bits 31:16, and a way is written alone through the bit mask.
+bits 31:16, and a way is written alone through the bit mask. The epoch of
+each way is held in flip-flops (section 4.5), not in the tag word.
 
 ==========  ======  =======================================================
 Bits        Field   Meaning
 ==========  ======  =======================================================
 11:0        tag     tag code of level and block, 0xFFF when invalid
 12          stamp   toggled at each allocation of the way
-15:13       epoch   epoch of the last pixel that allocated or refreshed it
+15:13       -       0, written with the stamp and never read
 ==========  ======  =======================================================
 
 A data word is the texel of table 2.3 of the interface description with the
@@ -505,6 +506,7 @@ accepted and delivered while every texel hits and out_ready stays high. A
 record that follows others still in the store is read from its macros,
 which takes three cycles in place of cycle 6. A pixel whose read would meet
 a tag write at the macro waits one cycle in the issue stage (section 4.4).
+Only allocations write tags, so a pixel behind hits alone never waits there.
 
 A tag write leaves its queue into the port B stage of the probe, moves into
 the pin registers at the next edge, and is written by the macros at the edge
@@ -532,20 +534,21 @@ The probe handles one pixel per clock in these steps.
    pixel and takes every tag write issued while it waits.
 3. Lookup. Each bank applies the queued tag writes to its word and compares
    the tag of its texel's block with both ways. The result of each way
-   (valid, hit, epoch, stamp and its recently-used bit) is formed twice, as
-   found and with the writes and marks of the pixel in the compare stage
-   applied. The second copy is registered into the compare stage when the
+   (valid, hit, stamp, its recently-used bit and the epoch of its last use)
+   is formed twice, as found and with the writes and marks of the pixel in
+   the compare stage applied. The second copy is registered into the compare stage when the
    pixel ahead passes at the same edge, and the first one otherwise.
 4. Compare. A bank owns the line of its texel unless an even u0 or v0 puts
    that line in the bank of column u0 or row v0, so each distinct line of the
    quad is handled by exactly one owning bank.
 5. Allocate. A missing line takes a free way of its set, toggles that way's
-   stamp, and writes {epoch, stamp, tag} into the way through the bit mask.
+   stamp, and writes {stamp, tag} into the way through the bit mask.
    Of two free ways the invalid one is taken (way 0 first), otherwise the one
    used longest ago, where a way with no recently-used bit counts as older
    than any epoch, and way 0 on a tie.
-6. Refresh. A hit whose stored epoch differs from the current epoch writes the
-   way again with the current epoch and the same tag and stamp.
+6. Mark. Every line that the pixel hits or allocates is marked as used, in
+   the current recently-used vector and with the current epoch (section
+   4.5). A hit writes no tag.
 7. Request. Every allocation queues a fill request tagged {stamp, way, set}.
    The request names the level level_of(tag) and the block {bv, bu} =
    block_of(set, tag) of that level.
@@ -554,7 +557,9 @@ The probe handles one pixel per clock in these steps.
    compare.
 
 A pixel leaves the compare only when every write, fill request and record
-that it needs can be accepted at once, so it never allocates in part. The
+that it needs can be accepted at once, so it never allocates in part. Each
+allocation makes one tag write and one fill request, so a pixel that hits
+all its lines needs neither queue. The
 tag write queue and the fill request queue hold 8 entries each and take up
 to four entries per clock. Both are circular. New entries are written into
 free slots while the compare decides, and only the count and the valid bits
@@ -640,6 +645,16 @@ current vector is R[compare_seq[8]]. When the compare count reaches a
 multiple of 256, the older vector is cleared and becomes current, so a bit is
 kept for 256 to 512 pixels after the last use of its line.
 
+The epoch of a way is that of the last pixel that hit or allocated it. It is
+kept in two flip-flops per set and way (1024 in all), indexed and marked as
+the vector bits are, so that a hit writes no tag. The flip-flops hold bits
+7:6 of the last use's sequence number. Bit 8 is restored from the vectors:
+it equals compare_seq[8] when the way's bit is set in the current vector,
+because the last use then lies in the current period, and its inverse
+otherwise. A way with neither bit set is free and counts as older than any
+epoch, so its epoch is never needed. The epoch flip-flops have no reset and
+neither sweep writes them.
+
 A valid way is protected while the window is not empty, its bit is set in
 either vector, and its epoch lies in the window. An empty window frees every
 way. A set bit bounds the age of the way's last use to less than 512 pixels,
@@ -650,13 +665,15 @@ pixel being probed, before every pixel of the window while the window holds
 window there.
 
 The marks and the clear of a passing pixel are registered and reach the
-vectors one edge later. The lookup reads both vectors through registered
-copies of the head's quarter indices, applies the registered marks and clear,
-and drops the older vector when the pixel in the compare stage completes a
-period if it passes. The marks of the pixel in the compare stage are added to
-the second copy of the lookup results (section 4.4).
-Every pixel is therefore judged on the vectors exactly as they stand after
-the pixels before it.
+vectors and the epoch flip-flops one edge later. The lookup reads both
+vectors and the epochs through registered copies of the head's quarter
+indices, applies the registered marks and clear, and drops the older vector
+when the pixel in the compare stage completes a period if it passes. The
+epoch's bit 8 needs no such term, because a way marked in the vector that
+the turn makes the older one keeps the period of its use. The marks of the
+pixel in the compare stage, with its epoch, are added to the second copy of
+the lookup results (section 4.4). Every pixel is therefore judged on the
+vectors and epochs exactly as they stand after the pixels before it.
 
 Because a line is never replaced while a pixel needs it, one stamp bit tells
 the occupant that a pixel expects from the previous one. This rests on the
@@ -677,6 +694,10 @@ fewer free tag write queue entries than writes      tag writes leave the queue
 fewer free fill request queue entries than fills    requests leave the queue
 the in-flight store holds 253 records               records enter the buffer
 ==================================================  ===============================
+
+Every condition but the full store needs a line to allocate, and the store
+fills only behind a pixel that waits for its fill or a low out_ready, so a
+stream of hits is never stalled.
 
 The stall decision uses only registered lookup results, the registered
 window and registered queue and store counts. The tag read never waits for
@@ -810,8 +831,9 @@ tag write of the pixel ahead, at the edge of the lookup     applied to the secon
 two pixels missing on one block of one level                second one hits the allocation, one fill
 one block at two levels                                     two lines, each with its own fill
 two blocks of one set while both ways are protected         compare stalls until a way is free
-vector marks of the pixel ahead, at the edge of the lookup  applied to the second lookup copy
-vector marks and clear registered, not yet written          applied by the lookup
+hit on a way last used in an earlier epoch                  no tag write, the epoch is marked
+vector and epoch marks of the pixel ahead, at the lookup    applied to the second lookup copy
+vector and epoch marks and clear registered, not written    applied by the lookup
 period ending at the pass of the pixel ahead                older vector dropped by the lookup
 record write of a stalled pixel                             rewritten each cycle, pointer held
 texel read and fill write of one data word at one edge      write completes, the head replays
@@ -833,15 +855,15 @@ At the end of each frame or field the probe takes the pixel whose eof flag is
 set and then holds. It waits until every pixel has passed the hit decision
 and the tag write queue is empty, so no fill is outstanding. It then writes
 the invalid code into the tag field of both ways of every set under the bit
-mask, keeping stamps and epochs, one set per cycle in 256 cycles, and
+mask, keeping stamps, one set per cycle in 256 cycles, and
 releases probe_hold. The source is live video, so no line outlives its frame.
 During the sweep both recently-used vectors are cleared and both sequence
 numbers return to 0, so every frame starts its periods and epochs at its
 first pixel.
 
 After a core reset the cache writes whole tag words (invalid code, stamp 0,
-epoch 0) and 0 into every data word, one set per cycle in 256 cycles, and
-clears the vectors as the frame sweep does. probe_hold stays high and
+bits 15:13 0) and 0 into every data word, one set per cycle in 256 cycles,
+and clears the vectors as the frame sweep does. probe_hold stays high and
 fill_rsp_ready low until the sweep ends, and the first pixel can be taken
 257 edges after the reset is released. Fills that were outstanding at the
 reset are forgotten, because the frame-store controller's fill channel is
@@ -866,7 +888,8 @@ which the model leaves open or does not model.
 
 * Both sweeps clear the vectors and restart the sequence numbers, as the
   model starts each frame. The vectors have no reset of their own, and the
-  reset sweep clears them before the first pixel.
+  reset sweep clears them before the first pixel. The epoch flip-flops are
+  neither reset nor swept, and are read only under a vector bit.
 * A sweep clears the record of the last set read, because the sweep writes
   are not applied to the held words.
 * The store count ends when a record enters the record buffer, four pixels
@@ -874,9 +897,11 @@ which the model leaves open or does not model.
   three beyond it. The limit is therefore 253 records instead of 254.
 * A pixel with inside = 0 reads nothing and leaves the last set read
   unchanged, as in the model.
-* Vector marks reach the flip-flops one edge after the pass, with the
-  outstanding marks applied by the lookup, so every compare sees the same
-  bits as in the model.
+* Vector and epoch marks reach the flip-flops one edge after the pass, with
+  the outstanding marks applied by the lookup, so every compare sees the
+  same bits and epochs as in the model. The model keeps a 3-bit epoch per
+  way (epoch_in_flops), where the RTL stores two bits and restores bit 8
+  from the vectors.
 * The level sizes are rounded up to multiples of four texels (section
   3.6), where the model takes W >> L and H >> L. The two agree whenever W
   and H are multiples of 32, as in the model's workloads.
@@ -952,6 +977,9 @@ u_data<b>_<w> B     B_REN, B_ADDR                u_texel_read.data_read_pin[b][w
                                                  u_texel_read.data_address_pin[b][w]
 ==================  ===========================  ====================================================
 
+Bits 15:13 and 31:29 of B_DIN of the tag macros are tied to 0, and the
+same bits of A_DOUT are left unconnected.
+
 The other pins, the memory enables aside, are tied to constants: the read
 enable, data and mask of each write-only port, the write enable, data and
 mask of each read-only port, the store and data write masks (all ones), DLY
@@ -986,7 +1014,7 @@ The macro inputs need about 1.0 ns of hold at the slow corner and about
 register launches sooner than that, and clocking a macro early enough is
 not allowed by the 0.6 ns skew limit of section 9. Hold delay cells on the
 macro inputs are therefore part of the cell and area budget, and with the
-registers of table 5.2 beside the pins this holds for all 820
+registers of table 5.2 beside the pins this holds for all 796
 register-driven inputs. The floorplan estimate counts 800 cells of
 sg13g2_dlygate4sd3_1 (section 7). Early macro clocking is not counted on
 for hold.
@@ -1103,8 +1131,8 @@ restart at 0. The status holding register keeps its value. Datapath
 registers have no reset. Those of the geometry stages are clocked during
 the reset, and no valid pixel reads them. The cache forgets its outstanding fills, clears its pixel
 sequence number (so the first epoch after the reset is 0) and runs the
-reset sweep, which writes whole tag words (invalid code, stamp 0, epoch 0)
-and stamp 0 into every data word in 256 cycles. The level returns to 0. The
+reset sweep, which writes whole tag words (invalid code, stamp 0, bits
+15:13 0) and stamp 0 into every data word in 256 cycles. The level returns to 0. The
 first coordinate can be accepted once the sweep has ended. With no commit
 pending, rin_ready is first high at the 260th clk edge after rst_n rises. A
 commit that is pending when rst_n rises, or whose COMMIT write ends at an
@@ -1456,6 +1484,22 @@ No.   Change                                  Reason                            
                                               pins*, section 19).                     F9d places at 0.00 ns with the L at
                                                                                       57.1%, its tree repairs to +0.044 ns
                                                                                       and its global route to -0.171 ns.
+8     The epoch of each way's last use is     A hit whose stored epoch was not the    Every bench run passes, with the
+      kept in flip-flops beside the           current one wrote its way again         all-hit latency at 43 cycles (bench
+      recently-used vectors and marked by     through the tag write queue. In         run hit_latency) and the worst
+      every hit and allocation as the vector  all-hit streams the compare stalled on  workload line at 0.9249 pixel per
+      bits are, so a hit writes no tag. Two   the queue's room and the issue stage    clock. In the cache unit testbench 480
+      bits per set and way are stored (1024   held a read that met a staged refresh,  hits alternating between two quads of
+      flip-flops) and bit 8 is restored from  so an output cycle was empty after      eight lines take 480 cycles at 10
+      the vectors. The refresh writes, their  each 64-pixel epoch boundary and the    cycles through the cache (501 cycles
+      stall and the epoch field of the tag    latency rose from 43 to 46 cycles.      and up to 12 before), and 2880 hits
+      word are removed (sections 2, 4 and     Hits revisiting 90 filled quads in      over 90 quads in random order take
+      5).                                     random order gave about one pixel in    2880 cycles (4738 and up to 28
+                                              two cycles.                             before). The synthesis gives 97,992
+                                                                                      cells and 11,569 flops, against 93,599
+                                                                                      and 10,719 after change 7, and 2.7%
+                                                                                      more cell area (+70,144 um2). No
+                                                                                      placement trial has been run on it.
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
@@ -1708,7 +1752,8 @@ The tag, fill and read protocol of the cache was model-checked in Murphi
 covers the requests tagged {stamp, way, set}, responses returned in any
 order and a core reset that clears the controller's fill channel. A
 response that no way waits for is an error. The pipeline model follows the
-probe, the tag write queue with forwarding, the epoch window, the
+probe, the tag write queue with forwarding, the epoch window with the
+epochs in flip-flops marked one edge after the pass, the
 registered probe hold with its skid entry, the in-flight store, the record
 buffer and the texel read with replay, cycle by cycle, with the
 end-of-frame and reset sweeps. Both pass with the design as specified
@@ -1766,7 +1811,8 @@ No.   Decision
       when every pixel has passed the hit decision and the tag write queue
       is empty, so no fill is outstanding.
 10    A core reset clears the pixel sequence number, so the first epoch
-      after it is 0, as the reset sweep writes.
+      after it is 0. The reset sweep clears the vectors, so no epoch kept
+      from before the reset is read.
 11    The controller's fill channel may leave reset before or after the core.
       Until it does it takes no request and presents no response.
 12    A tag write leaves the queue for the port B stage at every edge. A
@@ -1783,8 +1829,9 @@ deadlocks (R1). The last fault needs three pixels in one epoch, so the
 pipeline model uses epochs of three pixels. A read checked against the
 write in the pin registers rather than the staged one, or checked only for
 a pixel that moves on, lets the macro write a set that port A reads at the
-same edge. A word read from the macro without the staged write lets a line
-be replaced while a pixel needs it.
+same edge. A word read from the macro without the staged write, or a
+compare that misses the registered epoch mark of the pixel that passed one
+edge earlier, lets a line be replaced while a pixel needs it.
 
 The models leave out a second set in the pipeline model (so a port B write
 beside a port A read of another set is not checked), quads that span two or

@@ -1082,9 +1082,9 @@ def case_tag_queue_live(set_function):
 
     # Every single-write pixel misses one fresh block of a set of its own.
     # Each pattern starts at tag queue slot 0 and pushes 14 single writes,
-    # the seventh for L. In the next epoch P refreshes L and allocates M in
-    # one pass: M goes to slot 6, which L's write held eight writes before,
-    # and L's refresh to slot 7. Three more P follow. The third P looks M up
+    # the seventh for L. In the next epoch P hits L and allocates M in one
+    # pass: M goes to slot 6, which L's write held eight writes before.
+    # Three more P follow. The third P looks M up
     # while its write is still queued, so it must find it by forwarding from
     # the live entry in slot 6. The fourth covers a write that leaves the
     # queue one edge later.

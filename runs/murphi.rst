@@ -11,8 +11,19 @@ run under a 300 s time-out by ``make model``. The probe pipeline model runs
 in three configurations, each under five minutes. Table 1.1 gives the
 tool's own summary lines.
 
-The runs of table 1.1 follow the fourth change after freeze (specification,
-section 7.7). A popped tag write stands one cycle in the port B stage and
+The runs of table 1.1 follow the eighth change after freeze (specification,
+section 7.7). The epoch of each way's last use sits in flip-flops beside the
+tag word, and every pixel that passes the compare, hit or allocation,
+registers a mark that writes its epoch there one edge later. The compare
+sees the flip-flops with that registered mark applied. A hit writes no tag
+and never waits for the tag write queue, and the tag words, the queued
+writes and the port B registers carry no epoch. The runs used 3 threads
+(``make model MURPHI_THREADS=3``) on a machine shared with other runs, and
+every run passes. The state vectors of the probe pipeline are 371 to 384
+bits.
+
+The fourth change after freeze gave the port B timing that the model still
+follows. A popped tag write stands one cycle in the port B stage and
 one in the pin registers, and the macro writes it at the edge after that.
 The pixel in the issue stage, the model's address slot, reads its tag word
 at the first edge at which reads are allowed, whether or not the hold keeps
@@ -20,9 +31,10 @@ it there, and keeps the word current with the port B writes until it moves
 on. A word read from the macro takes the staged write, which the read did
 not see. A read whose set is that of the staged write is not made, and the
 pixel is held for one cycle and reads at the next edge. The queue pops at
-every edge while it holds a write. The runs used 2 threads (``make model
-MURPHI_THREADS=2``) on a machine shared with other runs, and every run
-passes. The state vectors of the probe pipeline grew to 399 to 412 bits.
+every edge while it holds a write. Those runs, with 2 threads and the
+epochs in the tag word, passed after 1968071, 861184 and 2990088 states in
+97.1 s, 29.3 s and 95.2 s for the three pipeline configurations, with state
+vectors of 399 to 412 bits.
 
 The end-of-frame sweep of the model writes the tags at the edges of its
 counter, not through the port B registers. The sweep therefore starts in
@@ -49,11 +61,11 @@ writes are, so the write landed one epoch late. Those runs passed, with
 ==========================  ========================  ===============  =======================================================
 Run                         Overridden constants      Wall time        rumur summary
 ==========================  ========================  ===============  =======================================================
-fill_protocol               none                      36.8 s           No error found. 1172611 states, 4482895 rules fired
-probe_pipeline              none                      97.1 s           No error found. 1968071 states, 5401955 rules fired
-probe_pipeline_reset        NUM_BLOCKS=2,             29.3 s           No error found. 861184 states, 2304003 rules fired
+fill_protocol               none                      33.3 s           No error found. 1172611 states, 4482895 rules fired
+probe_pipeline              none                      62.7 s           No error found. 1603483 states, 4493283 rules fired
+probe_pipeline_reset        NUM_BLOCKS=2,             20.4 s           No error found. 755444 states, 2032085 rules fired
                             CORE_RESET=true
-probe_pipeline_frames       NUM_BLOCKS=2,             95.2 s           No error found. 2990088 states, 7460169 rules fired
+probe_pipeline_frames       NUM_BLOCKS=2,             64.4 s           No error found. 2565788 states, 6375125 rules fired
                             FRAME_ENDS=true,
                             MAX_FLIGHT=3
 ==========================  ========================  ===============  =======================================================
@@ -74,23 +86,28 @@ the results.
 =======================  ===========================================  ====================================================================  ===========
 Run                      Fault                                        Tool output                                                           States
 =======================  ===========================================  ====================================================================  ===========
-fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       66
+fill_protocol_seed1      controller fill channel not reset by rst_n   invariant "one fill in flight per line, and only while waiting"       61
                                                                       failed
-probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            76
+probe_pipeline_seed1     queued tag writes not forwarded to the       Assertion failed: ... line replaced while a pixel needs it            309
                          compare
-probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  1094023
-probe_pipeline_seed3     read checked against the write in the pin    Assertion failed: ... port B write meets a port A read of its set     863
+probe_pipeline_seed2     epoch window includes the probed pixel       Assertion failed: ... no pixel leaves while draining                  22284
+probe_pipeline_seed3     read checked against the write in the pin    Assertion failed: ... port B write meets a port A read of its set     500
                          registers, not the staged write that the
                          macro makes at the read's edge
-probe_pipeline_seed4     read checked against the staged write only   Assertion failed: ... port B write meets a port A read of its set     19867
+probe_pipeline_seed4     read checked against the staged write only   Assertion failed: ... port B write meets a port A read of its set     1985
                          for a pixel that moves on, not for one that
                          the hold keeps
-probe_pipeline_seed5     staged write not applied to a word read      Assertion failed: ... line replaced while a pixel needs it            3896
+probe_pipeline_seed5     staged write not applied to a word read      Assertion failed: ... line replaced while a pixel needs it            5100
                          from the macro
+probe_pipeline_seed6     registered epoch mark of the pixel that      Assertion failed: ... line replaced while a pixel needs it            86274
+                         passed one edge earlier left out of the
+                         compare
 =======================  ===========================================  ====================================================================  ===========
 
-The states are those explored up to the report, with 2 threads, after the
-fourth change of section 1. Seeds 3 and 4 were restated for it, because the
+The states are those explored up to the report, with 3 threads, after the
+eighth change of section 1. Seed 6 was added for it. After the fourth
+change, with 2 threads, the first six took 66, 76, 1094023, 863, 19867 and
+3896 states. Seeds 3 and 4 were restated for the fourth change, because the
 queue no longer checks a pop against a read, and seed 5 is the missing
 forwarding of the extra edge. After the second change, with 3 threads, the
 first five took 61, 140, 22598, 173 and 19708 states. With the port B
@@ -163,6 +180,11 @@ The following are not modelled:
 * Quads that span two or four blocks, so the four tag copies are one array
   and every pixel reads one line.
 * Aliasing of a stale 3-bit epoch into the window, which only adds a stall.
+* The recently-used vectors, and with them the two stored epoch bits and the
+  bit 8 that the design restores from the vectors. The model keeps the whole
+  relative epoch of each way. The cache unit testbench checks the restored
+  epoch of every recent way that a miss sees against the epoch of its last
+  use.
 * The stages past the hit decision and the two-entry output skid buffer.
   pix_ready low at the decision is a replay.
 * The valid/ready register on the fill response port and the release skew of

@@ -25,7 +25,8 @@ probe_pipeline_frames_SET     := NUM_BLOCKS=2 FRAME_ENDS=true MAX_FLIGHT=3
 
 # Seeded faults, each must be caught with the message given
 MURPHI_SEEDS    := fill_protocol_seed1 probe_pipeline_seed1 probe_pipeline_seed2 \
-                   probe_pipeline_seed3 probe_pipeline_seed4 probe_pipeline_seed5
+                   probe_pipeline_seed3 probe_pipeline_seed4 probe_pipeline_seed5 \
+                   probe_pipeline_seed6
 
 fill_protocol_seed1_SOURCE    := fill_protocol.m
 fill_protocol_seed1_SET       := SEED_FAULT=1
@@ -45,6 +46,9 @@ probe_pipeline_seed4_EXPECT   := port B write meets a port A read of its set
 probe_pipeline_seed5_SOURCE   := probe_pipeline.m
 probe_pipeline_seed5_SET      := SEED_FAULT=5
 probe_pipeline_seed5_EXPECT   := line replaced while a pixel needs it
+probe_pipeline_seed6_SOURCE   := probe_pipeline.m
+probe_pipeline_seed6_SET      := SEED_FAULT=6
+probe_pipeline_seed6_EXPECT   := line replaced while a pixel needs it
 
 .PHONY: model model-seeded
 .PRECIOUS: $(MURPHI_BUILD)/%.m $(MURPHI_BUILD)/%.c $(MURPHI_BUILD)/%.bin

@@ -23,7 +23,8 @@ const
   -- epoch window, 3 checks a read against the write in the pin registers
   -- instead of the staged write that the macro makes at the read's edge,
   -- 4 checks only the read of a pixel that moves on, missing the read of a
-  -- held one, 5 leaves the staged write out of a word read from the macro
+  -- held one, 5 leaves the staged write out of a word read from the macro,
+  -- 6 leaves the registered epoch mark out of the compare
   SEED_FAULT      : 0;
 
 type
@@ -58,7 +59,6 @@ type
     valid : boolean;
     block : block_t;
     stamp : stamp_t;
-    epoch : epoch_t;
   end;
 
   word_t : array [way_t] of half_t;
@@ -113,6 +113,14 @@ var
   -- memories
   tags            : array [set_t] of word_t;
   data            : array [set_t] of array [way_t] of line_t;
+
+  -- epoch of each way's last use, in flip-flops beside the tag macro; a
+  -- use is registered in the mark and written one edge later
+  epochs          : array [set_t] of array [way_t] of epoch_t;
+  mark_valid      : boolean;
+  mark_set        : set_t;
+  mark_way        : way_t;
+  mark_epoch      : epoch_t;
 
   -- tag probe; the address slot is the issue stage, whose pixel reads its
   -- tag word at the first edge it may and keeps it current until it moves
@@ -186,12 +194,24 @@ begin
   return word;
 end;
 
+-- The compare sees the flip-flops with the registered mark applied.
+function last_epoch(w : way_t) : epoch_t;
+begin
+  if mark_valid & SEED_FAULT != 6 then
+    if mark_set = compare.pixel.set & mark_way = w then
+      return mark_epoch;
+    end;
+  end;
+  return epochs[compare.pixel.set][w];
+end;
+
 -- Older pixels are all past the compare, so the window runs from relative
 -- epoch 0 up to the epoch of the pixel just ahead of the probed one.
-function way_free(half : half_t) : boolean;
-var top : 0 .. MAX_FLIGHT;
+function way_free(word : word_t; w : way_t) : boolean;
+var top : 0 .. MAX_FLIGHT; epoch : epoch_t;
 begin
-  if !half.valid | half.epoch = NUM_EPOCHS then
+  epoch := last_epoch(w);
+  if !word[w].valid | epoch = NUM_EPOCHS then
     return true;
   end;
   if SEED_FAULT = 2 then
@@ -202,7 +222,7 @@ begin
   if top = 0 then
     return true;
   end;
-  return half.epoch > epoch_of(top - 1);
+  return epoch > epoch_of(top - 1);
 end;
 
 function hit_way(word : word_t) : 0 .. NUM_WAYS;
@@ -235,12 +255,11 @@ begin
   word := forwarded();
   way := hit_way(word);
   if way < NUM_WAYS then
-    return word[way].epoch != epoch_of(compare.pixel.offset)
-         & write_count = WRITE_DEPTH;
+    return false;
   end;
   return write_count = WRITE_DEPTH
        | request_count = REQUEST_DEPTH
-       | !exists w : way_t do way_free(word[w]) endexists;
+       | !exists w : way_t do way_free(word, w) endexists;
 end;
 
 function compare_allocates() : boolean;
@@ -338,12 +357,12 @@ end;
 -- Retirement shift
 -- =============================================================================
 
-procedure shift_epoch(var half : half_t);
+procedure shift_epoch(var epoch : epoch_t);
 begin
-  if half.epoch = 0 then
-    half.epoch := NUM_EPOCHS;
-  elsif half.epoch < NUM_EPOCHS then
-    half.epoch := half.epoch - 1;
+  if epoch = 0 then
+    epoch := NUM_EPOCHS;
+  elsif epoch < NUM_EPOCHS then
+    epoch := epoch - 1;
   end;
 end;
 
@@ -386,20 +405,10 @@ begin
     phase := 0;
     for s : set_t do
       for w : way_t do
-        shift_epoch(tags[s][w]);
+        shift_epoch(epochs[s][w]);
       end;
     end;
-    for w : way_t do
-      if address_read then shift_epoch(address_word[w]); end;
-      if tag_read.valid then shift_epoch(tag_read.word[w]); end;
-      if skid.valid then shift_epoch(skid.word[w]); end;
-      if compare.valid then shift_epoch(compare.word[w]); end;
-    end;
-    for i : 0 .. WRITE_DEPTH - 1 do
-      if i < write_count then shift_epoch(tag_writes[i].half); end;
-    end;
-    if stage_valid then shift_epoch(stage_write.half); end;
-    if pin_valid then shift_epoch(pin_write.half); end;
+    if mark_valid then shift_epoch(mark_epoch); end;
   else
     phase := phase + 1;
   end;
@@ -418,6 +427,10 @@ begin
   clear_probe(tag_read);
   clear_probe(skid);
   clear_probe(compare);
+  mark_valid := false;
+  undefine mark_set;
+  undefine mark_way;
+  undefine mark_epoch;
   hold := false;
   undefine tag_writes;
   write_count := 0;
@@ -456,7 +469,7 @@ ruleset tag_stamp : stamp_t; data_stamp : stamp_t; b : block_t do
         tags[s][w].valid := true;
         tags[s][w].block := b;
         tags[s][w].stamp := tag_stamp;
-        tags[s][w].epoch := 0;
+        epochs[s][w] := 0;
         data[s][w].swept := false;
         data[s][w].block := b;
         data[s][w].stale := false;
@@ -499,6 +512,9 @@ var
   word            : word_t;
   way             : 0 .. NUM_WAYS;
   epoch           : epoch_t;
+  new_mark        : boolean;
+  new_mark_set    : set_t;
+  new_mark_way    : way_t;
   new_write       : boolean;
   write_entry     : tag_write_t;
   new_request     : boolean;
@@ -591,6 +607,7 @@ begin
 
   -- compare, allocate, request
   stall := compare_stalls();
+  new_mark := false;
   new_write := false;
   new_request := false;
   clear_slot(next_store_write);
@@ -600,26 +617,22 @@ begin
     epoch := epoch_of(compare.pixel.offset);
     next_store_write.valid := true;
     next_store_write.pixel := compare.pixel;
+    new_mark := true;
+    new_mark_set := compare.pixel.set;
     if way < NUM_WAYS then
+      new_mark_way := way;
       next_store_write.pixel.way := way;
       next_store_write.pixel.stamp := word[way].stamp;
-      if word[way].epoch != epoch then
-        new_write := true;
-        write_entry.set := compare.pixel.set;
-        write_entry.way := way;
-        write_entry.half := word[way];
-        write_entry.half.epoch := epoch;
-      end;
     else
-      assert way_free(word[victim]) "victim not free";
+      assert way_free(word, victim) "victim not free";
       check_victim(compare.pixel.set, victim, retire);
+      new_mark_way := victim;
       new_write := true;
       write_entry.set := compare.pixel.set;
       write_entry.way := victim;
       write_entry.half.valid := true;
       write_entry.half.block := compare.pixel.block;
       write_entry.half.stamp := 1 - word[victim].stamp;
-      write_entry.half.epoch := epoch;
       new_request := true;
       request_entry.set := compare.pixel.set;
       request_entry.way := victim;
@@ -863,7 +876,6 @@ begin
       tags[sweep_set][w].valid := false;
       undefine tags[sweep_set][w].block;
       tags[sweep_set][w].stamp := 0;
-      tags[sweep_set][w].epoch := 0;
       data[sweep_set][w].swept := true;
       undefine data[sweep_set][w].block;
       data[sweep_set][w].stale := false;
@@ -875,6 +887,21 @@ begin
     else
       sweep_set := sweep_set + 1;
     end;
+  end;
+
+  -- epoch marks, written one edge after the pass
+  if mark_valid then
+    epochs[mark_set][mark_way] := mark_epoch;
+  end;
+  mark_valid := new_mark;
+  if new_mark then
+    mark_set := new_mark_set;
+    mark_way := new_mark_way;
+    mark_epoch := epoch;
+  else
+    undefine mark_set;
+    undefine mark_way;
+    undefine mark_epoch;
   end;
 
   if retire then
@@ -926,7 +953,7 @@ begin
   end;
   if compare_allocates() then
     word := forwarded();
-    return way_free(word[victim]);
+    return way_free(word, victim);
   end;
   return victim = 0;
 end;

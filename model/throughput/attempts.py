@@ -31,13 +31,13 @@ import dve_model
 # Attempts
 # ---------------------------------------------------------------------------
 
-PRESENT = RULES["epoch-vectors"]
+# Epochs of 64 pixels in flip-flops, marked by every use, so that hits write
+# no tag; the vectors tell whether an epoch may be trusted.
+PRESENT = dataclasses.replace(RULES["epoch-vectors"], epoch_in_flops=True)
 
-# Epochs of 16 pixels in flip-flops, marked by every use; the vectors still
-# tell whether an epoch may be trusted.
-FLOP_EPOCHS = dataclasses.replace(PRESENT, epoch_in_flops=True, epoch_shift=4, epoch_bits=5)
+# The same with epochs of 16 pixels in 5 bits
+FLOP_EPOCHS = dataclasses.replace(PRESENT, epoch_shift=4, epoch_bits=5)
 BURSTS = dataclasses.replace(FLOP_EPOCHS, tag_write_queue=16, merge_tag_writes=True)
-COARSE_FLOP_EPOCHS = dataclasses.replace(FLOP_EPOCHS, epoch_shift=6, epoch_bits=3)
 
 # The address stage measures the step of a span between the pixels 2 and
 # 10 before it, so that the decision has two cycles.
@@ -61,7 +61,6 @@ ATTEMPTS = {
     "a": Attempt(PRESENT, PIXEL_LEVELS),
     "b": Attempt(BURSTS),
     "b-epochs": Attempt(FLOP_EPOCHS),
-    "b-64": Attempt(COARSE_FLOP_EPOCHS),
     "c": Attempt(PRESENT, LATITUDE_BANDS),
     "a+b": Attempt(FLOP_EPOCHS, PIXEL_LEVELS),
     "c+b": Attempt(FLOP_EPOCHS, LATITUDE_BANDS),

@@ -193,9 +193,22 @@ class EpochVectors(unittest.TestCase):
 
 FLOP_EPOCHS = Pipeline(port_a_reuse=True, protection="epoch-vectors", store_limit=254, epoch_in_flops=True,
                        epoch_shift=4, epoch_bits=5)
+PRESENT = Pipeline(port_a_reuse=True, protection="epoch-vectors", store_limit=254, epoch_in_flops=True)
 
 
 class FlopEpochs(unittest.TestCase):
+
+    def test_alternating_hits_run_at_one_per_clock(self):
+        # Two quads of four lines each, in eight sets, alternate at every
+        # pixel, so every pixel reads its four sets on port A.
+        first = pixel(*[(8 + k, 100 + k) for k in range(4)])
+        second = pixel(*[(40 + k, 200 + k) for k in range(4)])
+        warm = [first, second] + [BACKGROUND] * 1918
+        hits = [first, second] * 960
+        results = simulate([line(0, warm), line(1, hits)], PRESENT)
+        self.assertEqual(results[1].fills, 0)
+        self.assertEqual(results[1].tag_writes, 0)
+        self.assertEqual(results[1].cycles, 1920)
 
     def test_hits_write_no_tag(self):
         same = [pixel((5, 77))] * 1920

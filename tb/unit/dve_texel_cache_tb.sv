@@ -155,6 +155,7 @@ module dve_texel_cache_tb;
   longint     prior_hits = 0;
   longint     turnovers = 0;
   longint     vector_frees = 0;
+  logic [2:0] last_use_epoch [512];
   longint     evictions = 0;
   longint     max_window = 0;
 
@@ -430,6 +431,27 @@ module dve_texel_cache_tb;
         size = longint'(u_dut.u_probe.compare_seq - u_dut.u_probe.retire_seq);
         if (size > max_window) begin
           max_window = size;
+        end
+
+        // The victim choice sees the epoch of each recent way's last use
+        for (int b = 0; b < 4; b++) begin
+          if (u_dut.u_probe.need_use[b] && !u_dut.u_probe.hit[b]) begin
+            for (int w = 0; w < 2; w++) begin
+              logic [8:0] line;
+
+              line = {u_dut.u_probe.compare_entry.set[b], 1'(w)};
+              if (u_dut.u_probe.view[b][w].valid && u_dut.u_probe.view[b][w].recent
+                  && u_dut.u_probe.view[b][w].epoch != last_use_epoch[line]) begin
+                fail($sformatf("set %0d way %0d seen with epoch %0d, last used in epoch %0d",
+                               line[8:1], w, u_dut.u_probe.view[b][w].epoch, last_use_epoch[line]));
+              end
+            end
+          end
+        end
+        for (int b = 0; b < 4; b++) begin
+          if (u_dut.u_probe.need_use[b]) begin
+            last_use_epoch[{u_dut.u_probe.compare_entry.set[b], u_dut.u_probe.way[b]}] = u_dut.u_probe.compare_seq[8:6];
+          end
         end
         for (int b = 0; b < 4; b++) begin
           if (u_dut.u_probe.need_use[b]) begin
