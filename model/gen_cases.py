@@ -1116,6 +1116,108 @@ def case_tag_queue_live(set_function):
 
 
 # =============================================================================
+# Frame counting and hit streams
+# =============================================================================
+
+def case_back_to_back():
+    case = Case("back_to_back")
+    config = model.make_config(radius=300, centre=(960, 540), width=512, height=256,
+                               rotation_matrix=spin(0, tilt=0.3),
+                               light=(0.3, -0.4, 0.87), ambient=32, key_gain=16384)
+    case.select_seed(0x00000081)
+    case.configure(config)
+    case.commit()
+
+    # Two frames of four coordinates, then five frames of one, each group
+    # offered back to back behind a marker
+    case.marker(0)
+    line = segment(520, 940, 4)
+    case.frame([line])
+    case.frame([line])
+    case.marker(1)
+    for x in range(950, 955):
+        case.frame([[(x, 530)]])
+    return case
+
+
+# Sphere of radius 400 over a 2048 x 1536 texture, turned 30 degrees about
+# its polar axis and tilted 10 degrees
+HIT_STREAM_REGISTERS = {
+    0x004: 0x0000_0001, 0x020: 0x021C_03C0, 0x024: 0x0000_0A3D, 0x028: 0x0000_2EE0,
+    0x02C: 0xE666_ECCD, 0x030: 0x0030_376D, 0x040: 0x0000_376D, 0x044: 0x0000_FA71,
+    0x048: 0x0000_E07C, 0x04C: 0x0000_2000, 0x050: 0x0000_09A0, 0x054: 0x0000_3695,
+    0x058: 0x0000_0000, 0x05C: 0x0000_9835, 0x060: 0x0000_124D, 0x070: 0x0180_0200,
+    0x074: 0x0000_8000, 0x078: 0x0000_5FF0,
+}
+
+STREAM_PIXELS = 480
+REVISIT_QUADS = 90
+REVISIT_PASSES = 32
+
+
+def revisit_quads(config, set_function, rng):
+    """Quads of four blocks each, no block shared, and at most two blocks in
+    any set, so that every line stays in the cache once filled."""
+    table = QuadTable(config, grid(config, 5), set_function)
+    entries = [e for e in table.entries if len(e["blocks"]) == 4]
+    rng.shuffle(entries)
+    lines_in_set = defaultdict(int)
+    used = set()
+    picked = []
+    for entry in entries:
+        if used.intersection(entry["blocks"]):
+            continue
+        if any(lines_in_set[s] >= 2 for s in entry["sets"]):
+            continue
+        picked.append((entry["x"], entry["y"]))
+        used.update(entry["blocks"])
+        for s in entry["sets"]:
+            lines_in_set[s] += 1
+        if len(picked) == REVISIT_QUADS:
+            return picked
+    raise SystemExit(f"hit_stream: only {len(picked)} quads fit two ways per set")
+
+
+def case_hit_stream(set_function):
+    case = Case("hit_stream")
+    rng = random.Random(0x4853)
+    config = model.decode_registers(HIT_STREAM_REGISTERS)
+    case.select_seed(0x00000082)
+    case.configure(config)
+    case.commit()
+
+    # Marker 0: a frame opens with two coordinates whose quads fill eight
+    # lines. Marker 1: the stream that alternates between them. Marker 2:
+    # one coordinate closes the frame.
+    pair = [(900, 500), (1010, 580)]
+    case.marker(0)
+    case.coordinate(*pair[0], sof=1, sol=1, eol=1)
+    case.coordinate(*pair[1], sol=1, eol=1)
+    case.marker(1)
+    for index in range(STREAM_PIXELS):
+        case.coordinate(*pair[index % 2], sol=1, eol=1)
+    case.marker(2)
+    case.coordinate(*pair[0], eof=1, sol=1, eol=1)
+    case.frames += 1
+
+    # Marker 3: the next frame fills 90 quads. Marker 4: 32 passes over them,
+    # each in an order of its own.
+    quads = revisit_quads(config, set_function, rng)
+    case.marker(3)
+    for index, point in enumerate(quads):
+        case.coordinate(*point, sof=int(index == 0), sol=1, eol=1)
+    case.marker(4)
+    for number in range(REVISIT_PASSES):
+        order = quads[:]
+        rng.shuffle(order)
+        for index, point in enumerate(order):
+            last = number == REVISIT_PASSES - 1 and index == len(order) - 1
+            case.coordinate(*point, eof=int(last), sol=1, eol=1)
+    case.frames += 1
+    return case
+
+
+# =============================================================================
 # Notes
 # =============================================================================
 
@@ -1133,7 +1235,8 @@ def texel_steps(case):
 
 
 LEVEL_ZERO_CASES = ("hit_latency", "review_r1", "review_r2", "review_r3", "review_r5",
-                    "window_drained", "tag_port_conflict", "tag_queue_live")
+                    "window_drained", "tag_port_conflict", "tag_queue_live", "back_to_back",
+                    "hit_stream")
 
 
 def main():
@@ -1160,6 +1263,8 @@ def main():
         "window_drained": lambda: case_window_drained(set_function),
         "tag_port_conflict": lambda: case_tag_port_conflict(set_function),
         "tag_queue_live": lambda: case_tag_queue_live(set_function),
+        "back_to_back": case_back_to_back,
+        "hit_stream": lambda: case_hit_stream(set_function),
     }
     names = arguments.only or list(builders)
 

@@ -35,6 +35,17 @@ module granby_dve_tb;
   localparam string       SPHERE_CASES        = "small_sphere,levels";
   localparam string       LEVEL_RESET_CASE    = "levels";
 
+  // Directed cases: back-to-back frames (fields run) and hit streams
+  // (hit_latency run)
+  localparam string       BACK_TO_BACK_CASE   = "back_to_back";
+  localparam string       HIT_STREAM_CASE     = "hit_stream";
+  localparam int          FRAME_SETTLE_CYCLES = 300;
+  localparam int          STREAM_IDLE_CYCLES  = 200;
+
+  // Frame-store response delay in clk cycles after the request
+  localparam int          FILL_DELAY_LOW      = 32;
+  localparam int          FILL_DELAY_HIGH     = 128;
+
   // Minimum reset lengths of the specification, section 6.7: rst_n 4 hclk
   // periods (56.4 ns), which 9 clk edges after a mid-cycle assertion give,
   // and hresetn 3 hclk periods
@@ -194,6 +205,8 @@ module granby_dve_tb;
   int          pix_ready_percent;
   int          raster_gap_percent;
   int          fill_ready_percent;
+  int          fill_delay_low;
+  int          fill_delay_high;
   int          initial_reset_clk_cycles;
   int          initial_reset_hclk_cycles;
   bit          poll_enabled;
@@ -616,6 +629,7 @@ module granby_dve_tb;
     bit          marker_valid;
     int          marker;
     bit          peak;
+    bit          stream;
     longint      accept_cycle;
     longint      requests_at_accept;
     longint      eofs_at_accept;
@@ -691,6 +705,16 @@ module granby_dve_tb;
   int          hit_latency_max;
   int          hit_latency_min;
   longint      hit_latency_samples;
+
+  // Hit streams of the directed test
+  longint      stream_coordinates;
+  longint      stream_pixels;
+  longint      stream_first_accept;
+  longint      stream_last_accept;
+  longint      stream_first_pixel;
+  longint      stream_last_pixel;
+  int          stream_latency_min;
+  int          stream_latency_max;
 
   // Line throughput
   bit          line_active;
@@ -798,6 +822,7 @@ module granby_dve_tb;
     logic [2:0]  size;
     logic [31:0] wdata;
     bit          poll;
+    bit          reset_after;
     bit          has_expect;
     bit          expect_error;
     logic [31:0] expect_data;
@@ -831,6 +856,12 @@ module granby_dve_tb;
   int           fabric_reset_edges;
   int           fabric_reset_left;
   int           fabric_first_access;
+
+  // Address phases that the master drives while hresetn is low
+  ahb_request_t reset_phases [$];
+  bit           reset_phase_write;
+  logic [31:0]  reset_phase_wdata;
+  logic [31:0]  hrdata_held;
 
   // Another slave on the bus drives hready in its own data phase
   assign hready = other_active ? other_ready : hreadyout;
@@ -906,6 +937,8 @@ module granby_dve_tb;
     end
     if (!data_request.poll && !data_request.other_slave)
       ahb_results[data_request.id] = result;
+    if (data_request.reset_after)
+      fabric_reset_request = 1;
   endfunction
 
   function automatic void abort_request(input ahb_request_t request);
@@ -919,15 +952,27 @@ module granby_dve_tb;
     bit slave_data_phase;
     hclk_cycle++;
 
-    // hresetn may act on the next edge, so the check starts one edge in
+    // hresetn may act on the next edge, so the check starts one edge in.
+    // hrdata holds the value of the last edge before the reset until the
+    // first edge after it.
     if (!hresetn) begin
       if (fabric_reset_edges > 0 && hreadyout !== 1'b1)
         fail("hreadyout low during fabric reset");
       if (fabric_reset_edges > 0 && hresp !== 1'b0)
         fail("hresp ERROR during fabric reset");
+      if (fabric_reset_edges == 0)
+        hrdata_held = hrdata;
+      else if (hrdata !== hrdata_held) begin
+        fail($sformatf("hrdata changes from %08h to %08h at hclk edge %0d of a fabric reset",
+                       hrdata_held, hrdata, fabric_reset_edges));
+        hrdata_held = hrdata;
+      end
       fabric_reset_edges++;
       return;
     end
+    if (fabric_reset_edges > 0 && hrdata !== hrdata_held)
+      fail($sformatf("hrdata changes from %08h to %08h at the last hclk edge of a fabric reset",
+                     hrdata_held, hrdata));
     fabric_reset_edges = 0;
     if ($isunknown({hreadyout, hresp, hrdata}))
       fail("X on an AHB output");
@@ -968,6 +1013,38 @@ module granby_dve_tb;
     hburst    = 3'b000;
     hprot     = 4'b0011;
     hmastlock = 1'b0;
+  endfunction
+
+  // A master may go on driving transfers while hresetn is low, and the
+  // slave must accept none: queued phases first, then random ones. The
+  // power-up reset keeps an idle bus, so that the stimulus of the runs that
+  // give the figures, which have no later reset, does not move.
+  function automatic void drive_reset_bus();
+    ahb_request_t phase;
+    bit           write_before;
+    logic [31:0]  wdata_before;
+    write_before = reset_phase_write;
+    wdata_before = reset_phase_wdata;
+    other_active = 0;
+    if (reset_phases.size() > 0) begin
+      phase     = reset_phases.pop_front();
+      hsel      = 1'b1;
+      htrans    = 2'b10;
+      haddr     = phase.address;
+      hwrite    = phase.write;
+      hsize     = phase.size;
+      hburst    = 3'b000;
+      hprot     = 4'b0011;
+      hmastlock = 1'b0;
+      reset_phase_write = phase.write;
+      reset_phase_wdata = phase.wdata;
+    end else begin
+      drive_idle_bus();
+      if (fabric_resets > 0 && random_chance(50))
+        htrans = 2'b10;
+      reset_phase_write = 0;
+    end
+    hwdata = write_before ? wdata_before : random_next();
   endfunction
 
   function automatic void push_first_accesses();
@@ -1020,22 +1097,22 @@ module granby_dve_tb;
   endfunction
 
   function automatic void drive_fabric_ports();
+    // hresetn stays low for RESET_HCLK_CYCLES edges after the one it follows
     if (fabric_reset_request && hresetn) begin
       hresetn              = 1'b0;
       fabric_reset_left    = RESET_HCLK_CYCLES;
       fabric_reset_request = 0;
       on_fabric_reset_asserted();
+    end else if (!hresetn && fabric_reset_left > 0) begin
+      fabric_reset_left--;
     end
     if (!hresetn) begin
-      if (fabric_reset_left > 0)
-        fabric_reset_left--;
       if (fabric_reset_left == 0) begin
         hresetn = 1'b1;
+        reset_phases.delete();
         push_first_accesses();
       end else begin
-        drive_idle_bus();
-        other_active = 0;
-        hwdata       = random_next();
+        drive_reset_bus();
         return;
       end
     end
@@ -1105,6 +1182,13 @@ module granby_dve_tb;
     raster_presenting = 0;
     coordinates_accepted++;
     progress_cycle = clk_cycle;
+
+    if (item.stream) begin
+      if (stream_coordinates == 0)
+        stream_first_accept = clk_cycle;
+      stream_last_accept = clk_cycle;
+      stream_coordinates++;
+    end
 
     if (item.data[26]) begin
       eof_core_epoch++;
@@ -1192,6 +1276,21 @@ module granby_dve_tb;
         hit_latency_max = latency;
       if (latency < hit_latency_min)
         hit_latency_min = latency;
+    end
+
+    if (item.stream) begin
+      if (stream_pixels == 0)
+        stream_first_pixel = clk_cycle;
+      stream_last_pixel = clk_cycle;
+      stream_pixels++;
+      if (item.requests_at_accept == fill_requests) begin
+        int latency;
+        latency = int'(clk_cycle - item.accept_cycle);
+        if (latency > stream_latency_max)
+          stream_latency_max = latency;
+        if (latency < stream_latency_min)
+          stream_latency_min = latency;
+      end
     end
 
     if (item.data[26]) begin
@@ -1286,7 +1385,7 @@ module granby_dve_tb;
     fill.address  = fill_req_addr;
     fill.seed     = texture_seed;
     fill.texture  = texture;
-    fill.due      = clk_cycle + longint'(random_range(32, 128));
+    fill.due      = clk_cycle + longint'(random_range(fill_delay_low, fill_delay_high));
     fill_pending.push_back(fill);
     if (fill_pending.size() > fills_outstanding_max)
       fills_outstanding_max = fill_pending.size();
@@ -2461,6 +2560,209 @@ module granby_dve_tb;
   endtask
 
   // ===========================================================================
+  // Directed tests
+  // ===========================================================================
+
+  function automatic int marker_pc(input int number);
+    for (int i = 0; i < case_length; i++)
+      if (case_words[i][63:56] == 8'h05 && case_words[i][31:0] == 32'(number))
+        return i;
+    fail($sformatf("case %s has no marker %0d", case_name, number));
+    return case_length;
+  endfunction
+
+  // Case coordinates from first to last, with the flags of the case
+  task automatic push_case_range(input int first, input int last, input bit stream, output bit interrupted);
+    int          sequence_number;
+    coordinate_t item;
+    sequence_number = sequence_at(first);
+    interrupted     = 0;
+    for (int i = first; i <= last && !interrupted; i++) begin
+      if (case_words[i][63:56] != 8'h03)
+        continue;
+      item          = '{default: '0};
+      item.data     = case_words[i][31:0];
+      item.expected = expected_pixels[sequence_number][39:0];
+      item.check    = CHECK_EXACT;
+      item.case_pc  = i;
+      item.line     = sequence_number + 1;
+      item.stream   = stream;
+      item.texture  = working_texture;
+      sequence_number++;
+      push_coordinate(item, interrupted);
+    end
+  endtask
+
+  task automatic wait_accepted();
+    while (raster_presenting || raster_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  function automatic void directed_ports(input int delay_high);
+    pix_ready_percent  = 100;
+    raster_gap_percent = 0;
+    fill_ready_percent = 100;
+    burst_stalls       = 0;
+    pix_stall_left     = 0;
+    request_stall_left = 0;
+    fill_delay_low     = 0;
+    fill_delay_high    = delay_high;
+  endfunction
+
+  // Back-to-back frames: two frames of four coordinates, then five frames
+  // of one, each group offered at consecutive edges after both resets.
+  // Every frame must be counted, and FILLS must hold the fill requests
+  // between the eof pixels of the last two frames.
+  task automatic back_to_back_test();
+    bit          interrupted;
+    int          first [2];
+    int          last [2];
+    int          frames [2];
+    ahb_result_t result;
+
+    probe_enabled = 0;
+    apply_reset(1, 1);
+    while (!rst_n || !hresetn || fabric_reset_request)
+      @(posedge clk);
+    sequencer_interrupt = 0;
+    rewind_pc           = -1;
+    if (!load_case(BACK_TO_BACK_CASE))
+      return;
+    directed_ports(20);
+    configure_at(marker_pc(0), interrupted);
+
+    first  = '{marker_pc(0) + 1, marker_pc(1) + 1};
+    last   = '{marker_pc(1) - 1, case_length - 1};
+    frames = '{2, 7};
+    for (int group = 0; group < 2; group++) begin
+      push_case_range(first[group], last[group], 0, interrupted);
+      wait_drained(interrupted);
+      repeat (FRAME_SETTLE_CYCLES) @(posedge clk);
+      if (fills_last_frame == 0)
+        fail("back-to-back frames: the last frame made no fill request after the sweep of the one before");
+      ahb_access(0, REG_FRAMES, 32'h0, 3'd2, result);
+      if (result.error || result.aborted || result.rdata !== 32'(frames[group]))
+        fail($sformatf("back-to-back frames: FRAMES reads %0d after %0d frames, expected %0d",
+                       result.rdata, frames[group], frames[group]));
+      ahb_access(0, REG_FILLS, 32'h0, 3'd2, result);
+      if (result.error || result.aborted || result.rdata !== 32'(fills_last_frame))
+        fail($sformatf("back-to-back frames: FILLS reads %0d, the last frame made %0d fill requests",
+                       result.rdata, fills_last_frame));
+      $display("NOTE back-to-back frames: %0d frames counted, %0d fill requests in the last", frames[group],
+               fills_last_frame);
+    end
+    probe_enabled = 1;
+  endtask
+
+  // One all-hit stream: a coordinate offered in every cycle from an empty
+  // pipeline. Coordinates and pixels must pass one per clock, each pixel at
+  // the latency of isolated hits, with no fill request.
+  task automatic run_stream(input string name, input int first, input int last, input int reference);
+    bit     interrupted;
+    longint requests;
+    longint count;
+    longint accept_cycles;
+    longint pixel_cycles;
+    stream_coordinates = 0;
+    stream_pixels      = 0;
+    stream_latency_min = 1 << 30;
+    stream_latency_max = 0;
+    requests           = fill_requests;
+    push_case_range(first, last, 1, interrupted);
+    wait_drained(interrupted);
+
+    count         = longint'(sequence_at(last + 1) - sequence_at(first));
+    accept_cycles = stream_last_accept - stream_first_accept + 1;
+    pixel_cycles  = stream_last_pixel - stream_first_pixel + 1;
+    $display("NOTE %s hit stream: %0d coordinates taken in %0d cycles, %0d pixels in %0d cycles, latency %0d to %0d cycles, %0d fill requests",
+             name, stream_coordinates, accept_cycles, stream_pixels, pixel_cycles, stream_latency_min,
+             stream_latency_max, fill_requests - requests);
+    if (fill_requests != requests)
+      fail($sformatf("%s hit stream: %0d fill requests for lines filled before it", name, fill_requests - requests));
+    if (stream_pixels != count || accept_cycles != count)
+      fail($sformatf("%s hit stream: %0d coordinates taken in %0d cycles with rin_valid high in every one",
+                     name, stream_coordinates, accept_cycles));
+    if (pixel_cycles != count)
+      fail($sformatf("%s hit stream: %0d pixels leave in %0d cycles, %0d of them without a pixel", name,
+                     stream_pixels, pixel_cycles, pixel_cycles - stream_pixels));
+    if (stream_latency_min != stream_latency_max || (reference >= 0 && stream_latency_max != reference))
+      fail($sformatf("%s hit stream: all-hit pixels take %0d to %0d cycles, isolated hits %0d", name,
+                     stream_latency_min, stream_latency_max, reference));
+  endtask
+
+  // Hit streams after the hit_latency case, with fills answered within 40
+  // cycles: a frame opens with two coordinates, and after 200 idle cycles
+  // 480 coordinates alternate between them. The next frame fills 90 quads
+  // and then revisits them in 32 passes of random order.
+  task automatic hit_stream_test();
+    bit interrupted;
+    int reference;
+    int marks [5];
+
+    reference = hit_latency_samples > 0 ? hit_latency_max : -1;
+    if (!load_case(HIT_STREAM_CASE))
+      return;
+    directed_ports(40);
+    foreach (marks[i])
+      marks[i] = marker_pc(i);
+    configure_at(marks[0], interrupted);
+
+    push_case_range(marks[0] + 1, marks[1] - 1, 0, interrupted);
+    wait_accepted();
+    repeat (STREAM_IDLE_CYCLES) @(posedge clk);
+    wait_drained(interrupted);
+    run_stream("alternating", marks[1] + 1, marks[2] - 1, reference);
+
+    push_case_range(marks[2] + 1, marks[4] - 1, 0, interrupted);
+    wait_accepted();
+    repeat (STREAM_IDLE_CYCLES) @(posedge clk);
+    wait_drained(interrupted);
+    run_stream("revisiting", marks[4] + 1, case_length - 1, reference);
+  endtask
+
+  // Transfers met by a fabric reset. The reset falls just after the edge
+  // that completes a read of ID, while the master drives a read of
+  // KEY_GAIN for two cycles, and in a second reset writes of M00 to M02.
+  // None may be accepted.
+  task automatic fabric_reset_transfer_test();
+    logic [11:0]  address [3];
+    logic [31:0]  value [3];
+    ahb_request_t request;
+    ahb_result_t  result;
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        check_write(REG_KEY_GAIN, 32'h0000_1234);
+        request = new_request(0, REG_KEY_GAIN, 32'h0, 3'd2);
+        reset_phases = '{request, request};
+      end else begin
+        address = '{12'h040, 12'h044, 12'h048};
+        reset_phases.delete();
+        foreach (address[i]) begin
+          ahb_access(0, address[i], 32'h0, 3'd2, result);
+          value[i] = result.rdata;
+          reset_phases.push_back(new_request(1, address[i], ~result.rdata, 3'd2));
+        end
+      end
+      request             = new_request(0, REG_ID, 32'h0, 3'd2);
+      request.has_expect  = 1;
+      request.expect_data = ID_VALUE;
+      request.reset_after = 1;
+      ahb_queue.push_back(request);
+      while (hresetn)
+        @(posedge hclk);
+      while (!hresetn)
+        @(posedge hclk);
+      sequencer_interrupt = 0;
+      if (round == 1)
+        foreach (address[i])
+          check_read(address[i], value[i]);
+      wait_ahb_idle();
+    end
+    $display("NOTE fabric reset: a read of KEY_GAIN and writes of M00 to M02 driven during hresetn, none taken");
+  endtask
+
+  // ===========================================================================
   // Run settings and watchdog
   // ===========================================================================
 
@@ -2513,6 +2815,8 @@ module granby_dve_tb;
     pix_ready_percent         = 100;
     raster_gap_percent        = 0;
     fill_ready_percent        = 100;
+    fill_delay_low            = FILL_DELAY_LOW;
+    fill_delay_high           = FILL_DELAY_HIGH;
     hclk_drift                = 0.0;
     initial_reset_clk_cycles  = 16;
     initial_reset_hclk_cycles = 16;
@@ -2802,6 +3106,17 @@ module granby_dve_tb;
     hit_latency_max       = 0;
     hit_latency_min       = 1 << 30;
     hit_latency_samples   = 0;
+    stream_coordinates    = 0;
+    stream_pixels         = 0;
+    stream_first_accept   = 0;
+    stream_last_accept    = 0;
+    stream_first_pixel    = 0;
+    stream_last_pixel     = 0;
+    stream_latency_min    = 1 << 30;
+    stream_latency_max    = 0;
+    reset_phase_write     = 0;
+    reset_phase_wdata     = '0;
+    hrdata_held           = '0;
     line_active           = 0;
     line_gap_cycles       = 0;
     clean_stream          = 0;
@@ -2882,8 +3197,10 @@ module granby_dve_tb;
     if (test_name == "reset_fabric")
       fabric_first_access = FIRST_ACCESS_COMMIT;
 
-    if (test_name == "ahb")
+    if (test_name == "ahb") begin
       register_map_test();
+      fabric_reset_transfer_test();
+    end
 
     // Cases, each later one after both resets
     foreach (case_list[i]) begin
@@ -2910,6 +3227,14 @@ module granby_dve_tb;
     end
     if (test_name == "small_sphere" && error_count < ERROR_STOP_COUNT) begin
       level_reset_test();
+      end_of_case_checks();
+    end
+    if (test_name == "fields" && error_count < ERROR_STOP_COUNT) begin
+      back_to_back_test();
+      end_of_case_checks();
+    end
+    if (test_name == "hit_latency" && error_count < ERROR_STOP_COUNT) begin
+      hit_stream_test();
       end_of_case_checks();
     end
 
