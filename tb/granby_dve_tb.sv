@@ -2618,6 +2618,8 @@ module granby_dve_tb;
     int          first [2];
     int          last [2];
     int          frames [2];
+    logic [31:0] frames_read;
+    logic [31:0] fills_read;
     ahb_result_t result;
 
     probe_enabled = 0;
@@ -2631,9 +2633,12 @@ module granby_dve_tb;
     directed_ports(20);
     configure_at(marker_pc(0), interrupted);
 
-    first  = '{marker_pc(0) + 1, marker_pc(1) + 1};
-    last   = '{marker_pc(1) - 1, case_length - 1};
-    frames = '{2, 7};
+    first[0]  = marker_pc(0) + 1;
+    first[1]  = marker_pc(1) + 1;
+    last[0]   = first[1] - 2;
+    last[1]   = case_length - 1;
+    frames[0] = 2;
+    frames[1] = 7;
     for (int group = 0; group < 2; group++) begin
       push_case_range(first[group], last[group], 0, interrupted);
       wait_drained(interrupted);
@@ -2641,15 +2646,17 @@ module granby_dve_tb;
       if (fills_last_frame == 0)
         fail("back-to-back frames: the last frame made no fill request after the sweep of the one before");
       ahb_access(0, REG_FRAMES, 32'h0, 3'd2, result);
-      if (result.error || result.aborted || result.rdata !== 32'(frames[group]))
+      frames_read = result.rdata;
+      if (result.error || result.aborted || frames_read !== 32'(frames[group]))
         fail($sformatf("back-to-back frames: FRAMES reads %0d after %0d frames, expected %0d",
-                       result.rdata, frames[group], frames[group]));
+                       frames_read, frames[group], frames[group]));
       ahb_access(0, REG_FILLS, 32'h0, 3'd2, result);
-      if (result.error || result.aborted || result.rdata !== 32'(fills_last_frame))
+      fills_read = result.rdata;
+      if (result.error || result.aborted || fills_read !== 32'(fills_last_frame))
         fail($sformatf("back-to-back frames: FILLS reads %0d, the last frame made %0d fill requests",
-                       result.rdata, fills_last_frame));
-      $display("NOTE back-to-back frames: %0d frames counted, %0d fill requests in the last", frames[group],
-               fills_last_frame);
+                       fills_read, fills_last_frame));
+      $display("NOTE back-to-back frames: FRAMES reads %0d after %0d frames, FILLS %0d for %0d fill requests in the last",
+               frames_read, frames[group], fills_read, fills_last_frame);
     end
     probe_enabled = 1;
   endtask
@@ -2734,7 +2741,8 @@ module granby_dve_tb;
       if (round == 0) begin
         check_write(REG_KEY_GAIN, 32'h0000_1234);
         request = new_request(0, REG_KEY_GAIN, 32'h0, 3'd2);
-        reset_phases = '{request, request};
+        reset_phases.push_back(request);
+        reset_phases.push_back(request);
       end else begin
         address = '{12'h040, 12'h044, 12'h048};
         reset_phases.delete();
