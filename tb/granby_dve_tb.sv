@@ -2686,7 +2686,7 @@ module granby_dve_tb;
              stream_latency_max, fill_requests - requests);
     if (fill_requests != requests)
       fail($sformatf("%s hit stream: %0d fill requests for lines filled before it", name, fill_requests - requests));
-    if (stream_pixels != count || accept_cycles != count)
+    if (stream_coordinates != count || accept_cycles != count)
       fail($sformatf("%s hit stream: %0d coordinates taken in %0d cycles with rin_valid high in every one",
                      name, stream_coordinates, accept_cycles));
     if (pixel_cycles != count)
