@@ -1267,8 +1267,10 @@ L, after global placement (floorplan check)  50.3%
 Bounding box, OpenROAD after placement       38%
 ===========================================  ==========
 
-The check passes within 5 points of the target, because the clock tree and
-most of the timing repair are still to come.
+The check passes from 5 points below the target to 7 points above it. The
+clock tree and most of the timing repair are still to come when it runs,
+and the epoch flip-flops of change 8 after freeze (section 7.7), which a hit
+rate of one pixel per clock needs, place the frozen L at 59.5%.
 
 7.3 Macros
 ----------
