@@ -40,6 +40,7 @@ include flow/flow.mk
 include scripts/scan_shift/scan.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/line_rate/line_rate.mk
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -202,6 +202,8 @@ module granby_dve_tb;
   bit          early_configuration;
   bit          reset_core_enabled;
   bit          reset_fabric_enabled;
+  bit          oldest_first;
+  longint      run_limit_cycles;
   string       case_list [$];
   int          case_reset_marker [$];
 
@@ -1085,6 +1087,192 @@ module granby_dve_tb;
   endfunction
 
   // ===========================================================================
+  // Line rate test over whole frames, not one of the sign-off bench runs
+  // ===========================================================================
+
+  // The rate of a line is 1920 over the cycles from the edge that accepts its
+  // sol coordinate to the edge that accepts the next line's. The last line of
+  // the frame ends at the edge after its eol coordinate, since the frame
+  // sweep follows it.
+  localparam int          RATE_WIDTH          = 1920;
+  localparam int          RATE_LINE_CYCLES    = 8000;
+  localparam string       RATE_NAMES [18]     = '{"CTRL", "CENTER", "INV_RADIUS", "KEY_GAIN", "LIGHT_XY",
+                                                  "LIGHT_Z", "M00", "M01", "M02", "M10", "M11", "M12",
+                                                  "M20", "M21", "M22", "TEX_SIZE", "U_MAP", "V_MAP"};
+  localparam logic [11:0] RATE_ADDRESSES [18] = '{12'h004, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030,
+                                                  12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054,
+                                                  12'h058, 12'h05C, 12'h060, 12'h070, 12'h074, 12'h078};
+
+  logic [31:0] rate_registers [int];
+  logic [31:0] rate_texture_seed;
+  int          rate_first_line;
+  int          rate_last_line;
+  int          rate_open_line;
+  int          rate_open_pixels;
+  longint      rate_open_cycle;
+  longint      rate_open_fills;
+  longint      rate_gap_cycles;
+  int          rate_cycles [int];
+  longint      rate_out_first [int];
+  longint      rate_out_last [int];
+
+  function automatic void configure_line_rate();
+    logic [31:0] value;
+    foreach (RATE_NAMES[i])
+      if ($value$plusargs({RATE_NAMES[i], "=%h"}, value))
+        rate_registers[int'(RATE_ADDRESSES[i])] = value;
+      else
+        fail({"line_rate needs +", RATE_NAMES[i], "=<hex>"});
+    if (!$value$plusargs("texture_seed=%h", rate_texture_seed))
+      rate_texture_seed = 32'h44;
+    if (!$value$plusargs("first_line=%d", rate_first_line))
+      rate_first_line = 0;
+    if (!$value$plusargs("last_line=%d", rate_last_line))
+      rate_last_line = 1079;
+    if (rate_first_line < 0 || rate_last_line > 1079 || rate_first_line > rate_last_line)
+      fail($sformatf("line range %0d to %0d is outside 0 to 1079", rate_first_line, rate_last_line));
+    begin
+      string order;
+      if (!$value$plusargs("fill_order=%s", order))
+        order = "due";
+      if (order != "due" && order != "oldest")
+        fail({"fill_order must be due or oldest, not ", order});
+      oldest_first = order == "oldest";
+    end
+    run_limit_cycles = longint'(rate_last_line - rate_first_line + 1) * RATE_LINE_CYCLES + 100000;
+    rate_open_line   = -1;
+    rate_gap_cycles  = 0;
+  endfunction
+
+  function automatic void line_rate_close(input longint end_cycle);
+    real rate;
+    if (rate_open_pixels != RATE_WIDTH)
+      fail($sformatf("line %0d has %0d coordinates, not %0d", rate_open_line, rate_open_pixels, RATE_WIDTH));
+    rate_cycles[rate_open_line] = int'(end_cycle - rate_open_cycle);
+    rate = real'(RATE_WIDTH) / real'(end_cycle - rate_open_cycle);
+    $display("RATE line %0d cycles %0d rate %.4f fills %0d", rate_open_line, end_cycle - rate_open_cycle, rate,
+             fill_requests - rate_open_fills);
+    rate_open_line = -1;
+  endfunction
+
+  function automatic void line_rate_accept(input coordinate_t item);
+    if (item.data[27]) begin
+      if (rate_open_line >= 0)
+        line_rate_close(clk_cycle);
+      rate_open_line   = int'(item.data[23:12]);
+      rate_open_pixels = 0;
+      rate_open_cycle  = clk_cycle;
+      rate_open_fills  = fill_requests;
+    end
+    if (rate_open_line >= 0)
+      rate_open_pixels++;
+    if (item.data[26] && rate_open_line >= 0)
+      line_rate_close(clk_cycle + 1);
+  endfunction
+
+  // First and last pixel of each line at pix, for the output-side figure
+  function automatic void line_rate_pixel(input coordinate_t item);
+    int line;
+    line = int'(item.data[23:12]);
+    if (item.data[27])
+      rate_out_first[line] = clk_cycle;
+    if (item.data[28])
+      rate_out_last[line] = clk_cycle;
+  endfunction
+
+  // rin_valid is stable at the clk edge, one drive delay before it changes
+  task automatic line_rate_gaps();
+    forever begin
+      @(posedge clk);
+      if (rate_open_line >= 0 && !rin_valid)
+        rate_gap_cycles++;
+    end
+  endtask
+
+  task automatic line_rate_test();
+    bit interrupted;
+    if (error_count > 0)
+      return;
+    fork
+      line_rate_gaps();
+    join_none
+
+    // Configuration
+    register_image.delete();
+    foreach (rate_registers[address])
+      register_image[address] = rate_registers[address];
+    program_image(interrupted);
+    if (!interrupted)
+      sequencer_commit(interrupted);
+    if (interrupted) begin
+      fail("reset during the line rate test");
+      return;
+    end
+    texture_seed = rate_texture_seed;
+    $display("NOTE line rate: lines %0d to %0d, texture seed %08h, fill responses %0s first", rate_first_line,
+             rate_last_line, rate_texture_seed, oldest_first ? "oldest" : "earliest due");
+
+    // One frame, a coordinate offered in every cycle
+    for (int y = rate_first_line; y <= rate_last_line; y++)
+      for (int x = 0; x < RATE_WIDTH; x++) begin
+        coordinate_t item;
+        item         = '{default: '0};
+        item.data    = 32'(y << 12 | x);
+        item.data[25] = y == rate_first_line && x == 0;
+        item.data[26] = y == rate_last_line && x == RATE_WIDTH - 1;
+        item.data[27] = x == 0;
+        item.data[28] = x == RATE_WIDTH - 1;
+        item.check   = is_inside(x, y) ? CHECK_NONE : CHECK_BACKGROUND;
+        item.case_pc = -1;
+        item.line    = -1;
+        item.texture = working_texture;
+        push_coordinate(item, interrupted);
+        if (error_count >= ERROR_STOP_COUNT)
+          return;
+      end
+    wait_drained(interrupted);
+    end_of_case_checks();
+  endtask
+
+  function automatic void line_rate_report();
+    int  worst_line;
+    real worst_rate;
+    int  under;
+    int  missing;
+    worst_line = -1;
+    worst_rate = 2.0;
+    under      = 0;
+    missing    = 0;
+    for (int y = rate_first_line; y <= rate_last_line; y++) begin
+      real rate;
+      if (!rate_cycles.exists(y)) begin
+        missing++;
+        continue;
+      end
+      rate = real'(RATE_WIDTH) / real'(rate_cycles[y]);
+      if (rate < THROUGHPUT_LIMIT)
+        under++;
+      if (rate < worst_rate) begin
+        worst_rate = rate;
+        worst_line = y;
+      end
+      if (rate_out_first.exists(y) && rate_out_first.exists(y + 1) && y < rate_last_line)
+        $display("RATE out line %0d cycles %0d rate %.4f", y, rate_out_first[y + 1] - rate_out_first[y],
+                 real'(RATE_WIDTH) / real'(rate_out_first[y + 1] - rate_out_first[y]));
+      else if (rate_out_first.exists(y) && rate_out_last.exists(y))
+        $display("RATE out line %0d cycles %0d rate %.4f", y, rate_out_last[y] - rate_out_first[y] + 1,
+                 real'(RATE_WIDTH) / real'(rate_out_last[y] - rate_out_first[y] + 1));
+    end
+    if (missing > 0)
+      fail($sformatf("%0d of lines %0d to %0d have no rate", missing, rate_first_line, rate_last_line));
+    if (rate_gap_cycles != 0)
+      fail($sformatf("rin_valid was low in %0d cycles of measured lines", rate_gap_cycles));
+    if (worst_line >= 0)
+      $display("RATE worst line %0d rate %.4f, %0d of %0d lines under %.2f", worst_line, worst_rate, under,
+               rate_last_line - rate_first_line + 1, THROUGHPUT_LIMIT);
+  endfunction
+
+  // ===========================================================================
   // Core port engine
   // ===========================================================================
 
@@ -1117,6 +1305,8 @@ module granby_dve_tb;
       end
     end
 
+    if (test_name == "line_rate")
+      line_rate_accept(item);
     if (item.case_pc < 0)
       return;
     case_coordinates_accepted++;
@@ -1161,6 +1351,8 @@ module granby_dve_tb;
       return;
     end
     item = in_flight.pop_front();
+    if (test_name == "line_rate")
+      line_rate_pixel(item);
     last_pixel_data = pix_data;
     if (item.peak)
       peak_end_ns = $realtime;
@@ -1411,7 +1603,7 @@ module granby_dve_tb;
       request_stall_left = random_range(20, 200);
     fill_req_ready = !rst_n || (request_stall_left == 0 && random_chance(fill_ready_percent));
 
-    // Frame store: responses, earliest due first
+    // Frame store: responses, earliest due first or oldest due first
     if (!rst_n) begin
       fill_rsp_valid = 1'b1;
       fill_rsp_tag   = 10'(random_next());
@@ -1424,7 +1616,7 @@ module granby_dve_tb;
       pick     = -1;
       earliest = clk_cycle + 1;
       foreach (fill_pending[i])
-        if (fill_pending[i].due < earliest) begin
+        if (fill_pending[i].due < earliest && !(oldest_first && pick >= 0)) begin
           earliest = fill_pending[i].due;
           pick     = i;
         end
@@ -2513,6 +2705,8 @@ module granby_dve_tb;
     pix_ready_percent         = 100;
     raster_gap_percent        = 0;
     fill_ready_percent        = 100;
+    oldest_first              = 0;
+    run_limit_cycles          = RUN_LIMIT_CYCLES;
     hclk_drift                = 0.0;
     initial_reset_clk_cycles  = 16;
     initial_reset_hclk_cycles = 16;
@@ -2533,6 +2727,10 @@ module granby_dve_tb;
           list = SMOKE_CASES;
       end
       "hit_latency", "workload": ;
+      "line_rate": begin
+        list = "";
+        configure_line_rate();
+      end
       "random_config": begin
         background_per_line = 3;
         fill_ready_percent  = 75;
@@ -2610,8 +2808,8 @@ module granby_dve_tb;
                        clk_cycle - progress_cycle, in_flight.size(), raster_queue.size(), fill_pending.size()));
         finish_run();
       end
-      if (clk_cycle > RUN_LIMIT_CYCLES) begin
-        fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT_CYCLES));
+      if (clk_cycle > run_limit_cycles) begin
+        fail($sformatf("watchdog: run longer than %0d cycles", run_limit_cycles));
         finish_run();
       end
     end
@@ -2712,6 +2910,9 @@ module granby_dve_tb;
       end
       print_power_window();
     end
+
+    if (test_name == "line_rate")
+      line_rate_report();
 
     if (coordinates_accepted == 0)
       fail("no coordinate was sent");
@@ -2899,6 +3100,8 @@ module granby_dve_tb;
       reset_marker = case_reset_marker[i];
       run_case(case_list[i]);
     end
+    if (test_name == "line_rate")
+      line_rate_test();
 
     if (reset_core_enabled || reset_fabric_enabled) begin
       handshake_sweep(reset_core_enabled, reset_fabric_enabled);
