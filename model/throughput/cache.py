@@ -57,6 +57,7 @@ class LineResult:
     tag_writes: int = 0
     refreshes: int = 0
     evictions: int = 0
+    start: int = 0
 
     @property
     def rate(self):
@@ -390,6 +391,7 @@ def simulate(lines, pipeline=Pipeline(), seed=1, trailing_pixels=64, stats=None)
 
     for index, result in enumerate(results):
         result.cycles = last_accept[index] - first_accept[index] + 1
+        result.start = first_accept[index]
     if stats is not None:
         stats["largest_window"] = max(stats.get("largest_window", 0), largest_window)
         stats["checked"] = stats.get("checked", 0) + checked

@@ -47,7 +47,7 @@ line-rate: $(LINE_RATE_BIN)
 	$(PYTHON) scripts/line_rate/frames.py > $(LINE_RATE_DIR)/frames.txt
 	$(call LINE_RATE_RUN,$(LINE_RATE_DIR)/frames.txt,$(LINE_RATE_DIR)/logs,$(LINE_RATE_TIMEOUT))
 	set -o pipefail; $(PYTHON) scripts/line_rate/report.py $(LINE_RATE_DIR)/frames.txt $(LINE_RATE_DIR)/logs \
-	  --rtl "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with local changes')" \
+	  --rtl "$$(git log -1 --format=%h -- rtl)$$(git diff --quiet HEAD -- rtl || echo ' with local changes')" \
 	  | tee $(LINE_RATE_DIR)/report.txt
 
 # Two damaged runs of the upright frame must both fail: one cut short at

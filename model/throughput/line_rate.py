@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# line_rate.py  Model of the line rate frames, beside the RTL's figures
+# ---------------------------------------------------------------------------
+
+import os
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import argparse
+import csv
+import re
+import sys
+import time
+from multiprocessing import Pool
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from attempts import ATTEMPTS
+from cache import STALL_CAUSES, simulate
+from run import REPOSITORY, SET_FUNCTION, TARGET, table
+from setindex import by_name
+from workload import config_mapping, pixel_quads
+
+import dve_model as model
+
+sys.path.insert(0, str(REPOSITORY / "scripts" / "line_rate"))
+
+from frames import FRAMES
+
+WIDTH = 1920
+RTL_LINE = re.compile(r"^RATE line (\d+) cycles (\d+) rate ([0-9.]+) fills (\d+)")
+
+
+# ---------------------------------------------------------------------------
+# Bit-exact source coordinates of a whole line, as dve_model.geometry
+# ---------------------------------------------------------------------------
+
+def wrap(value, bits):
+    value = value & ((1 << bits) - 1)
+    return np.where(value >> (bits - 1), value - (1 << bits), value)
+
+
+def saturate(value, bits):
+    return np.clip(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+def cordic(x, y, z, count):
+    for i in range(count):
+        up = y >= 0
+        x, y, z = (np.where(up, x + (y >> i), x - (y >> i)),
+                   np.where(up, y - (x >> i), y + (x >> i)),
+                   np.where(up, z + model.ATAN_TABLE[i], z - model.ATAN_TABLE[i]))
+        x = wrap(x, 20)
+        y = wrap(y, 20)
+        z = z & 0xFFFF
+    return x, y, z
+
+
+def line_coordinates(config, line, count):
+    x = np.arange(WIDTH, dtype=np.int64)
+    dx = wrap(x - config.cx, 13)
+    dy = wrap(np.full(WIDTH, line - config.cy, dtype=np.int64), 13)
+    px = saturate((dx * config.inv_radius) >> 6, 16)
+    py = saturate((dy * config.inv_radius) >> 6, 16)
+    s = px * px + py * py
+    inside = (s < (1 << 28)) & bool(config.enable)
+    disc = np.where(inside, np.minimum(((1 << 28) - s) >> 4, model.DISC_MAX), 0)
+
+    # Integer root, corrected after the floating-point estimate
+    root = np.floor(np.sqrt(disc.astype(np.float64))).astype(np.int64)
+    root = np.where(root * root > disc, root - 1, root)
+    root = np.where((root + 1) * (root + 1) <= disc, root + 1, root)
+    pz14 = root << 2
+
+    rows = [saturate((m0 * px + m1 * py + m2 * pz14) >> 14, 18) for m0, m1, m2 in config.matrix()]
+    X, Y, Z = rows
+    x0 = wrap(X << 1, 20)
+    y0 = wrap(Y << 1, 20)
+    fold = x0 < 0
+    z0 = np.where(fold, 0x8000, 0)
+    x0, y0 = np.where(fold, wrap(-x0, 20), x0), np.where(fold, wrap(-y0, 20), y0)
+    m, _, lon = cordic(x0, y0, z0, count)
+    _, _, lat = cordic(m, wrap(Z << 1, 20), np.zeros(WIDTH, dtype=np.int64), count)
+    lat = wrap(lat, 16)
+
+    width = config.width
+    height = config.height
+    ua = (lon * config.u_scale) >> 16
+    ub = (ua + config.u_offset) & 0x1FFFF
+    ub = np.where(ub >= 16 * width, ub - 16 * width, ub)
+    la = np.clip(lat + 0x4000, 0, 0x8000)
+    va = (la * config.v_scale) >> 15
+    vb = np.minimum(va + config.v_offset, 16 * (height - 1))
+    return inside, ub, vb
+
+
+def frame_lines(writes, first, last, reduction):
+    config = model.decode_registers(dict(writes))
+    count = model.iterations()
+    mapping = config_mapping(config)
+    set_function = by_name(SET_FUNCTION)
+    lines = []
+    for line in range(first, last + 1):
+        inside, ub, vb = line_coordinates(config, line, count)
+        pixels, reads = pixel_quads(inside, ub, vb, mapping, set_function, reduction, "bank")
+        lines.append((line, pixels, reads))
+    return lines
+
+
+# ---------------------------------------------------------------------------
+# Jobs
+# ---------------------------------------------------------------------------
+
+def frame_job(arguments):
+    name, first, last, writes, attempt_name, seed = arguments
+    attempt = ATTEMPTS[attempt_name]
+    lines = frame_lines(writes, first, last, attempt.reduction)
+    results = simulate(lines, attempt.pipeline, seed=seed)
+
+    # Each line ends at the next line's first accept, the last at its own end
+    rows = []
+    for index, result in enumerate(results):
+        if index + 1 < len(results):
+            cycles = results[index + 1].start - result.start
+        else:
+            cycles = result.cycles
+        rows.append(dict(line=result.line, cycles=cycles, rate=WIDTH / cycles, fills=result.fills,
+                         replays=result.replays, tag_writes=result.tag_writes,
+                         **{cause: result.stalls[cause] for cause in STALL_CAUSES}))
+    return name, attempt_name, rows
+
+
+def rtl_rates(log):
+    rates = {}
+    if log.exists():
+        for text in log.read_text(errors="replace").splitlines():
+            match = RTL_LINE.match(text)
+            if match:
+                rates[int(match.group(1))] = 1920.0 / int(match.group(2))
+    return rates
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Model the frames of the line rate runs.")
+    parser.add_argument("--attempt", default="levels", choices=list(ATTEMPTS))
+    parser.add_argument("--frames", nargs="*", help="frame names (default: every frame)")
+    parser.add_argument("--rtl-logs", default=str(REPOSITORY / "build" / "line_rate" / "logs"),
+                        help="folder of the RTL runs' logs, NAME.due.log")
+    parser.add_argument("--output", default=str(REPOSITORY / "build" / "line_rate" / "model"))
+    parser.add_argument("--workers", type=int, default=5)
+    parser.add_argument("--seed", type=int, default=1)
+    options = parser.parse_args()
+    output = Path(options.output)
+    output.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+
+    jobs = [(name, first, last, writes, options.attempt, options.seed)
+            for name, first, last, writes in FRAMES if not options.frames or name in options.frames]
+    summary = []
+    detail = []
+    with Pool(options.workers) as pool, open(output / ("%s.csv" % options.attempt), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        columns = ["line", "cycles", "rate", "fills", "replays", "tag_writes"] + list(STALL_CAUSES)
+        writer.writerow(["frame", "attempt"] + columns + ["rtl_rate"])
+        for name, attempt_name, rows in pool.imap(frame_job, jobs):
+            rtl = rtl_rates(Path(options.rtl_logs) / ("%s.due.log" % name))
+            for row in rows:
+                writer.writerow([name, attempt_name] + [("%.4f" % row[key]) if key == "rate" else row[key]
+                                                        for key in columns]
+                                + ["%.4f" % rtl[row["line"]] if row["line"] in rtl else ""])
+            worst = min(rows, key=lambda row: row["rate"])
+            under = sum(row["rate"] < TARGET for row in rows)
+            rtl_worst = min(rtl, key=rtl.get) if rtl else None
+
+            # RTL less model, over the frame and over the lines that either puts under the target
+            pairs = [(rtl[row["line"]], row["rate"]) for row in rows if row["line"] in rtl]
+            low = [pair for pair in pairs if min(pair) < TARGET]
+            summary.append([name, "%.4f" % worst["rate"], worst["line"], under,
+                            "%.4f" % rtl[worst["line"]] if worst["line"] in rtl else "-",
+                            "-" if rtl_worst is None else "%.4f (%d)" % (rtl[rtl_worst], rtl_worst),
+                            "%+.4f" % np.mean([a - b for a, b in pairs]) if pairs else "-",
+                            "%+.4f" % np.mean([a - b for a, b in low]) if low else "-"]
+                           + [worst[cause] for cause in STALL_CAUSES])
+
+            # Stall classes of the RTL's worst lines in the model
+            for line in sorted(rtl, key=rtl.get)[:3]:
+                row = next((row for row in rows if row["line"] == line), None)
+                if row is not None:
+                    detail.append([name, line, "%.4f" % rtl[line], "%.4f" % row["rate"], row["fills"],
+                                   row["replays"]] + [row[cause] for cause in STALL_CAUSES])
+            print("%s done, %.0f s" % (name, time.time() - started), flush=True)
+
+    report = ["Model attempt %s, fill latency seed %d, earliest due first" % (options.attempt, options.seed),
+              table(["frame", "worst", "line", "under", "rtl there", "rtl worst (line)", "rtl-model",
+                     "under only"] + list(STALL_CAUSES),
+                    summary),
+              "",
+              "The RTL's three worst lines of each frame in the model",
+              table(["frame", "line", "rtl", "model", "fills", "replays"] + list(STALL_CAUSES), detail),
+              "",
+              "Elapsed %.0f s" % (time.time() - started)]
+    text = "\n".join(report) + "\n"
+    (output / ("%s.txt" % options.attempt)).write_text(text)
+    print(text)
+
+
+if __name__ == "__main__":
+    main()
