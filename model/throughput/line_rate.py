@@ -30,7 +30,7 @@ import dve_model as model
 
 sys.path.insert(0, str(REPOSITORY / "scripts" / "line_rate"))
 
-from frames import FRAMES
+from frames import FRAMES, globe
 
 WIDTH = 1920
 RTL_LINE = re.compile(r"^RATE line (\d+) cycles (\d+) rate ([0-9.]+) fills (\d+)")
@@ -135,6 +135,14 @@ def frame_job(arguments):
     return name, attempt_name, rows
 
 
+def spin_job(arguments):
+    spin, attempt_name, seed = arguments
+    _, _, rows = frame_job(("globe_%d" % spin, 0, 1079, globe(float(spin)), attempt_name, seed))
+    worst = min(rows, key=lambda row: row["rate"])
+    return [spin, "%.4f" % worst["rate"], worst["line"], sum(row["rate"] < TARGET for row in rows),
+            worst["no_free_way"], worst["tag_write_queue"]]
+
+
 def rtl_rates(log):
     rates = {}
     if log.exists():
@@ -158,10 +166,23 @@ def main():
     parser.add_argument("--output", default=str(REPOSITORY / "build" / "line_rate" / "model"))
     parser.add_argument("--workers", type=int, default=5)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spin-step", type=int, default=0,
+                        help="run the radius 540 sphere at every multiple of this many degrees of spin instead")
     options = parser.parse_args()
     output = Path(options.output)
     output.mkdir(parents=True, exist_ok=True)
     started = time.time()
+
+    if options.spin_step:
+        jobs = [(spin, options.attempt, options.seed) for spin in range(0, 360, options.spin_step)]
+        with Pool(options.workers) as pool:
+            rows = list(pool.imap(spin_job, jobs))
+        text = ("Radius 540 over 1920 x 1080 against spin, attempt %s, seed %d\n" % (options.attempt, options.seed)
+                + table(["spin", "worst", "line", "under", "no_free_way", "tag_write_queue"], rows)
+                + "\n\nElapsed %.0f s\n" % (time.time() - started))
+        (output / ("%s_spins.txt" % options.attempt)).write_text(text)
+        print(text)
+        return
 
     jobs = [(name, first, last, writes, options.attempt, options.seed)
             for name, first, last, writes in FRAMES if not options.frames or name in options.frames]

@@ -85,6 +85,8 @@ FRAMES = (
     ("globe_42", 0, 1079, GLOBE_42),
     ("globe_42_lines_236_247", 236, 247, GLOBE_42),
     ("globe_0", 0, 1079, globe(0.0)),
+    ("globe_120", 0, 1079, globe(120.0)),
+    ("globe_300", 0, 1079, globe(300.0)),
     ("globe_pole_247", 0, 1079, POLE_247),
     ("globe_42_tilt30_roll15", 0, 1079, globe(42.048, 30.0, 15.0)),
     ("upright", 0, 1079, orientation_frame(0.0, 0.0, 0.0)),
