@@ -1112,6 +1112,9 @@ module granby_dve_tb;
   longint      rate_open_cycle;
   longint      rate_open_fills;
   longint      rate_gap_cycles;
+  int          rate_trace_line;
+  longint      rate_last_accept;
+  int          rate_segment_stalls [RATE_WIDTH / 64];
   int          rate_cycles [int];
   longint      rate_out_first [int];
   longint      rate_out_last [int];
@@ -1139,6 +1142,8 @@ module granby_dve_tb;
         fail({"fill_order must be due or oldest, not ", order});
       oldest_first = order == "oldest";
     end
+    if (!$value$plusargs("trace_line=%d", rate_trace_line))
+      rate_trace_line = -1;
     run_limit_cycles = longint'(rate_last_line - rate_first_line + 1) * RATE_LINE_CYCLES + 100000;
     rate_open_line   = -1;
     rate_gap_cycles  = 0;
@@ -1152,17 +1157,28 @@ module granby_dve_tb;
     rate = real'(RATE_WIDTH) / real'(end_cycle - rate_open_cycle);
     $display("RATE line %0d cycles %0d rate %.4f fills %0d", rate_open_line, end_cycle - rate_open_cycle, rate,
              fill_requests - rate_open_fills);
+    if (rate_open_line == rate_trace_line)
+      foreach (rate_segment_stalls[i])
+        $display("RATE trace line %0d pixels %0d to %0d stall cycles %0d", rate_open_line, 64 * i, 64 * i + 63,
+                 rate_segment_stalls[i]);
     rate_open_line = -1;
   endfunction
 
   function automatic void line_rate_accept(input coordinate_t item);
+    // Cycles between one coordinate of the traced line and the next, by
+    // 64-pixel segment
+    if (rate_open_line == rate_trace_line && rate_open_pixels > 0)
+      rate_segment_stalls[(rate_open_pixels - 1) / 64] += int'(clk_cycle - rate_last_accept - 1);
+    rate_last_accept = clk_cycle;
+
     if (item.data[27]) begin
       if (rate_open_line >= 0)
         line_rate_close(clk_cycle);
-      rate_open_line   = int'(item.data[23:12]);
-      rate_open_pixels = 0;
-      rate_open_cycle  = clk_cycle;
-      rate_open_fills  = fill_requests;
+      rate_open_line      = int'(item.data[23:12]);
+      rate_open_pixels    = 0;
+      rate_open_cycle     = clk_cycle;
+      rate_open_fills     = fill_requests;
+      rate_segment_stalls = '{default: 0};
     end
     if (rate_open_line >= 0)
       rate_open_pixels++;
