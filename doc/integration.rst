@@ -234,13 +234,15 @@ must never return a tag for which no request is outstanding. At most one
 fill is outstanding for a way, and the request queue of the block holds
 eight requests.
 
-The block places no bound on the latency of a response. Its throughput was modelled and tested with
-the frame store taking one request per cycle and returning each response 32
-to 128 clk cycles after its request, at most one response per cycle
-(*Texel cache throughput and victim protection*, section 2, and the
-verification plan). A longer latency lowers the rate at which pixels leave,
-and the 0.92 pixel per clock of the specification holds only for the
-latency that was modelled.
+The block places no bound on the latency of a response. Its throughput was
+modelled and measured with the frame store taking one request per cycle and
+returning each response 32 to 128 clk cycles after its request, at most one
+response per cycle (*Texel cache throughput and victim protection*, sections
+2 and 12). Even with that frame store the 0.92 pixel per clock of the
+specification is met only on some content (specification, section 1). The
+frame store does not set those rates, because it takes a request in every
+cycle, and in the throughput model the fill request queue never stalls a
+pixel on that content. A longer latency lowers the rate further.
 
 7.2 Levels of the source
 ------------------------
@@ -269,10 +271,12 @@ protection*, table 7.2), was derived without levels. The centre-line sweep
 of section 7 of that record has not been recorded with levels, so the rule
 stays in force until it has.
 
-With levels, the cycle-level throughput model holds every line of the
-testbench's workload case at 0.942 pixel per clock or more (same record,
-section 11.8), and the sideways and tilted frames of that record still
-have lines below 0.92.
+The rule bounds the step but does not give the rate. Every frame measured
+in section 12 of that record lies within it, and on all but two of them some
+lines run below 0.92 pixel per clock on the RTL: the workload sphere down to
+0.44, the sideways frame of radius 1100 down to 0.55 and spheres of radius
+540 at a step of 0.57 down to 0.75. The rate of 0.92 can therefore be
+relied on only for content that has been measured to reach it.
 
 8 Constraints at the boundary
 =============================

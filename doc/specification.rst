@@ -20,9 +20,20 @@ arrived.
 
 The engine accepts one coordinate and delivers one pixel per clock while the
 cache hits. Misses are hidden by looking up tags early and parking the pixel
-in a 256-entry in-flight store until its fills return. The sustained rate is
-at least 0.92 pixel per clock over a 1080p60 line, which is 1920 pixels in at
-most 2087 of the 2104 cycles of a line at 142 MHz.
+in a 256-entry in-flight store until its fills return. The required
+sustained rate is 0.92 pixel per clock averaged over a 1080p60 line, which is
+1920 pixels in at most 2087 of the 2104 cycles of a line at 142 MHz.
+
+The design does not meet that rate on every line. On whole frames of the
+sustained workload, a raster-filling sphere spinning over a noise source,
+291 to 442 of the 1080 lines of each frame run below 0.92 and the worst at
+0.44 pixel per clock. Spheres of radius 540 over a 1920 x 1080 source miss
+it on some lines at most orientations, down to 0.75 with the pole toward the
+viewer. Of the frames measured, only an upright sphere of radius 540 at one
+spin and the upright frame of radius 1100 reach 0.92 on every line
+(*Texel cache throughput and victim protection*, section 12). The lines
+that miss are held by pixels whose missing line finds no free way in its
+set of two ways.
 
 The ports, fields and registers are given in the interface description of
 granby-dve. This document gives the arithmetic, the pipeline, the cache, the
