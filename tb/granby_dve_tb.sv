@@ -1232,16 +1232,16 @@ module granby_dve_tb;
     for (int y = rate_first_line; y <= rate_last_line; y++)
       for (int x = 0; x < RATE_WIDTH; x++) begin
         coordinate_t item;
-        item         = '{default: '0};
-        item.data    = 32'(y << 12 | x);
+        item          = '{default: '0};
+        item.data     = 32'(y << 12 | x);
         item.data[25] = y == rate_first_line && x == 0;
         item.data[26] = y == rate_last_line && x == RATE_WIDTH - 1;
         item.data[27] = x == 0;
         item.data[28] = x == RATE_WIDTH - 1;
-        item.check   = is_inside(x, y) ? CHECK_NONE : CHECK_BACKGROUND;
-        item.case_pc = -1;
-        item.line    = -1;
-        item.texture = working_texture;
+        item.check    = is_inside(x, y) ? CHECK_NONE : CHECK_BACKGROUND;
+        item.case_pc  = -1;
+        item.line     = -1;
+        item.texture  = working_texture;
         push_coordinate(item, interrupted);
         if (error_count >= ERROR_STOP_COUNT)
           return;
