@@ -65,7 +65,7 @@ ATTEMPTS = {
     "a+b": Attempt(FLOP_EPOCHS, PIXEL_LEVELS),
     "c+b": Attempt(FLOP_EPOCHS, LATITUDE_BANDS),
     "levels": Attempt(PRESENT, BUILT_LEVELS),
-    "levels+b-64": Attempt(COARSE_FLOP_EPOCHS, BUILT_LEVELS),
+    "levels-refresh": Attempt(RULES["epoch-vectors"], BUILT_LEVELS),
 }
 
 SEED_ATTEMPTS = ("present", "a+b", "c+b", "levels")
