@@ -41,6 +41,7 @@ include scripts/scan_shift/scan.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
 include scripts/line_rate/line_rate.mk
+include scripts/power_windows/power_windows.mk
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -631,6 +631,7 @@ module granby_dve_tb;
     bit          marker_valid;
     int          marker;
     bit          peak;
+    int          segment;
     bit          stream;
     longint      accept_cycle;
     longint      requests_at_accept;
@@ -731,6 +732,9 @@ module granby_dve_tb;
   real         segment_start_ns [$];
   longint      segment_start_fills [$];
   int          segment_marker [$];
+  real         segment_end_ns [$];
+  real         fill_response_ns [$];
+  bit          fill_response_way [$];
   real         last_pixel_ns;
   real         peak_start_ns;
   real         peak_end_ns;
@@ -1382,6 +1386,9 @@ module granby_dve_tb;
     if (in_flight.size() == 0 && fill_pending.size() == 0 && !fill_presenting && !request_waiting)
       clean_stream = 1;
     item.clean_at_accept = clean_stream;
+    item.segment = segment_start_ns.size() - 1;
+    if (item.case_pc >= 0 && item.marker_valid)
+      item.segment++;
     in_flight.push_back(item);
     raster_presenting = 0;
     coordinates_accepted++;
@@ -1456,6 +1463,11 @@ module granby_dve_tb;
     last_pixel_data = pix_data;
     if (item.peak)
       peak_end_ns = $realtime;
+    if (item.segment >= 0) begin
+      while (segment_end_ns.size() <= item.segment)
+        segment_end_ns.push_back(-1.0);
+      segment_end_ns[item.segment] = $realtime;
+    end
     if (item.data[25] && !item.data[26] && item.eofs_at_accept == eofs_accepted)
       frame_open = 1;
 
@@ -1686,6 +1698,8 @@ module granby_dve_tb;
     if (fill_rsp_valid && fill_rsp_ready) begin
       fill_presenting = 0;
       fill_responses++;
+      fill_response_ns.push_back($realtime);
+      fill_response_way.push_back(fill_rsp_tag[8]);
     end
   endfunction
 
@@ -3191,6 +3205,35 @@ module granby_dve_tb;
     $display("FIGURE power_to_ns %0d", longint'(end_ns));
   endfunction
 
+  // Each marked segment's window runs from its first coordinate accepted to
+  // its last pixel out, as the peak window does. A fill writes its texels
+  // into all four banks of its way, so a window with fills of both ways
+  // fills every data macro.
+  function automatic void print_segment_windows();
+    int     number;
+    real    start_ns;
+    real    end_ns;
+    longint fills [2];
+    for (int i = 0; i < segment_start_ns.size(); i++) begin
+      number = segment_marker[i] & 32'h7FFF_FFFF;
+      if (i >= segment_end_ns.size() || segment_end_ns[i] < segment_start_ns[i]) begin
+        fail($sformatf("segment after marker %0d has no pixel out", number));
+        continue;
+      end
+      start_ns = segment_start_ns[i];
+      end_ns   = segment_end_ns[i];
+      fills    = '{0, 0};
+      for (int k = 0; k < fill_response_ns.size(); k++)
+        if (fill_response_ns[k] >= start_ns && fill_response_ns[k] <= end_ns)
+          fills[fill_response_way[k]]++;
+      $display("FIGURE window_%0d_from_ns %0d", number, longint'(start_ns));
+      $display("FIGURE window_%0d_to_ns %0d", number, longint'(end_ns));
+      $display("NOTE window %0d: %0d to %0d ns, fill responses %0d to way 0 and %0d to way 1, %0s", number,
+               longint'(start_ns), longint'(end_ns), fills[0], fills[1],
+               fills[0] > 0 && fills[1] > 0 ? "every data macro filled" : "not every data macro filled");
+    end
+  endfunction
+
   task automatic finish_run();
     $display("NOTE coordinates %0d, pixels checked %0d, not compared %0d, fill requests %0d, responses %0d, at most %0d outstanding",
              coordinates_accepted, pixels_checked, pixels_unchecked, fill_requests, fill_responses,
@@ -3237,6 +3280,7 @@ module granby_dve_tb;
                    THROUGHPUT_LIMIT);
       end
       print_power_window();
+      print_segment_windows();
     end
 
     if (test_name == "line_rate")
