@@ -182,6 +182,15 @@ E29   E28's placement with port registers bounded  tree        +0.051     0     
 E30   E28's global route routed with eight         route       -          -            -      -         -     -
       threads: first pass as E28's (82,178
       violations), stopped
+F21   change 8 (epochs in flip-flops) from         tree        -0.276     -1.24        +0.05  -         -     3.099
+      synthesis on the frozen outline; placed
+      -0.08 ns at 59.5% of the L
+F21   F21's global route: first route did not      global      -          -            -      stopped   -     -
+      converge in 2.5 rounds of 50 iterations
+F21b  F21 with place density 0.55 (raised to 0.74  placement   -0.08      -0.14        -      -         -     3.099
+      by the placer, so the same placement)
+F21c  F21 with routability-driven global           placement   0.00       0            -      -         -     3.088
+      placement (59.2% of the L)
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
