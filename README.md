@@ -9,68 +9,68 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Routed L, run E26: F19b's route of the level RTL after the ECO round (weak drivers buffered, sizing to a 0.2 ns margin) and the finish stage](doc/images/routed_l.png)
+![Placed L, trial F21: the present RTL on the frozen outline](doc/images/placed_l.png)
 
-The design is **not signed off**. Run E26 is the last sign-off run,
-recorded in runs/signoff.csv: F19b's chain (built by make from synthesis
-on the frozen outline, core 2356.80 x 2948.40 um, through its detailed
-route and antenna stage) taken by make through the ECO round of commit
-"ECO: size to a 0.2 ns margin and make up to four antenna rounds", the
-finish stage and the GDS. The round now buffers weak drivers on
-near-failing paths and sizes to a margin of 0.2 ns before it routes every
-signal net again with the clock nets held. F19b's stages up to the antenna
-stage ran in earlier sessions on files equal to that commit's but for a
-procedure file that placement also reads, which a later commit rearranged
-without changing what placement does; a `make signoff` from a clean
-checkout rebuilt those stages with the same results (the synthesized
-netlist's cells, the placed netlist, the tree stage's figures and the
-global and detailed routes' logs agree) before it ended with its working
-session, and trial E28 rebuilt synthesis through the global route again
-with F19b's figures on the present machine.
-Sign-off ran every group but drc and rebuilt in one run (--record), and
-drc and rebuilt in runs of their own. The first passes 26 groups, among
-them lvs, routing, parasitics, rtl, equiv, gatesim, electrical, antenna,
-ir (1.14% VDD, 1.19% VSS at peak), power (183.4 mW) and goals (worst
-workload line 0.9249, latency 43 cycles, die area), with hold met at every
-corner, and leaves two open: slack and clocks. It misses slow setup by
-0.077 ns at two bank address registers (TNS -0.09 ns), port skew at clk by
-0.039 ns and the typical clock slew limit at one register by 3.8 ps
-(*ECO stage on the routed layout*, section 16). rebuilt (3 of 3) and
-drc (3 of 3, 2,528 s) pass in their own runs. The project's clock tree check reads
-0.876 ns of skew at the slow corner against 0.6 ns.
+The design is **not signed off**, and the RTL of this commit has not yet
+been laid out to GDS. This RTL counts every frame at the start of its own
+end-of-frame sweep, takes no AHB-Lite transfer while hresetn is low, and
+keeps the epoch of each cache way in flip-flops, so that a hit writes no
+tag and hits pass at one pixel per clock in any order (change 8 after
+freeze, specification, section 7.7). Trial F21 took it from synthesis
+through placement and the tree on the frozen outline: 97,992 cells and
+11,569 flops, the L placed at 59.5% (inside the floorplan check's band,
+which now reaches 7 points above the 53% target), placed WNS -0.08 ns and
+-0.276 ns after the tree's repair, but its first global route did not
+converge, with twice the overflow of E26's RTL at the same estimate in the
+slot between u_store_hi and u_tag0 and at the right ends of the tag
+channels (*Frozen outline and the registers at the macro pins*, section
+31). Its detailed route, ECO round, GDS and sign-off run are still to come.
 
-E26 closes the probe's compare paths, which ended all of E22's seven
-failing endpoints (-0.108 ns): their stages driven by a kit cell with no
-stronger size over a long wire get a buffer at the driver. The reroute
-still gives back 0.28 ns of the sized estimate on paths that the step did
-not pick. Trial E24, the step at the flow's 0.05 ns margin, read -0.021 ns
-routed but stopped on one antenna net after two rounds.
+Routed and sign-off figures marked E26 below are those of the RTL before
+these changes, at commit "Records: trials E27 to E30 (weak drivers ahead of
+sizing, router threads, port registers in the useful skew step)": run E26,
+F19b's route taken through the ECO round, the finish stage and the GDS,
+signed off in every group but drc and rebuilt in one run (--record, in
+runs/signoff.csv) and in those two in runs of their own. It passed 26
+groups and left slack (-0.077 ns at two bank address registers) and clocks
+(port skew 0.539 ns, one register's clock slew 153.8 ps typical) open
+(*ECO stage on the routed layout*, section 16). views/ still holds E26's
+abstract and timing models, which do not describe the present RTL, and the
+routed picture below is E26's.
+
+![Routed L, run E26: the RTL before change 8, after the ECO round and the finish stage](doc/images/routed_l.png)
+
+The line rate of 0.92 pixel per clock is not met on whole frames: on every
+line of fourteen frames, `make line-rate` finds lines below it on twelve,
+down to 0.438 on the sustained workload sphere, where no free way is left
+in a set of two (*Texel cache throughput and victim protection*, section
+12). The bench's five workload lines give 0.9249.
 
 ## Targets and results
 
-Routed figures come from run E26 and the sign-off runs on it (signoff
-1.6d: every group but drc and rebuilt with --record, which wrote
-runs/signoff.csv, and drc and rebuilt in runs of their own), in *ECO stage
-on the routed layout*, section 16, and from the project's scripts on E26.
-Rows marked E22 give the layout before the weak-driver step, whose
-figures are in section 15 of that record. Placed and global-route figures come
-from the trials in *Frozen outline and the registers at the macro pins*.
-Function figures are E26's sign-off run's (bench, mutants, coverage).
+Function, synthesis, placement and global-route figures are those of the
+RTL of this commit: the bench, mutant and coverage runs of `signoff run`
+on it, `make line-rate`, and trial F21 (*Frozen outline and the registers
+at the macro pins*, section 31). Routed figures marked E26 come from run
+E26 and the sign-off runs on it (signoff 1.6d, *ECO stage on the routed
+layout*, section 16) and from the project's scripts on E26, all on the RTL
+before change 8; rows marked E22 give that layout before the weak-driver
+step.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | E26: setup WNS -0.077 ns, 2 of 22,258 endpoints (bank port B address registers), TNS -0.09 ns, typical and fast met; E22: -0.108 ns, 7 endpoints | signoff slack, E26, E22 |
 | Hold, routed | >= 0 | E26: met at every corner and in both modes (+0.043 ns at worst, fast) | signoff slack, E26 |
-| Core clock, global route | WNS >= -0.35 ns before detailed routing | F19b at sign-off's RC: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same; routed -0.902 ns before the ECO) | runs F19b |
-| All-hit latency | <= 44 cycles | 43 | bench hit_latency |
-| Throughput, worst 1080p60 line | >= 0.92 px/clk | 0.925 (line 40); lines 180, 360, 540, 810 at 0.986, 0.987, 0.938, 0.994; 0.923 at the worst of 20 seeds | bench workload |
-| Cells | about 88,000 planned; ceiling 176,000 | 93,585 after synthesis, 10,719 flops | signoff size |
-| Utilization of the L | 53% at RTL freeze | 57.4% placed on the frozen outline (F19b, E26's placement) | floorplan check, specification 7.6 |
+| Core clock, global route | WNS >= -0.35 ns before detailed routing | F21: first global route stopped after 2.5 rounds of 50 iterations without removing its overflow, so no repaired figure; before change 8, F19b: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same) | runs F21, F19b |
+| All-hit latency | <= 44 cycles | 43 for each of 3,961 all-hit pixels, among them streams of hits at one pixel per clock (480 alternating between two quads, 2,880 revisiting 90 filled quads in random order) | bench hit_latency |
+| Throughput, every 1080p60 line | >= 0.92 px/clk | **missed**: on every line of 14 whole frames, 12 have lines below 0.92; the sustained workload sphere spinning over noise 0.438 at worst (spin 0, line 981), 291 to 442 of its 1080 lines below; spheres of radius 540 over a 1920 x 1080 source 0.754 (pole toward the viewer) to 0.934; cause: no free way in a set of two. The bench's five workload lines: 0.9249 (line 40), which the goal judges | make line-rate; bench workload |
+| Cells | about 88,000 planned; ceiling 176,000 | 97,992 after the flow's synthesis, 11,569 flops (F21); E26's RTL 93,585 and 10,719 | flow synthesis, signoff size (E26) |
+| Utilization of the L | 53% at RTL freeze | 59.5% placed on the frozen outline (F21), in the floorplan check's band of 48% to 60% (specification, section 7.2); E26's RTL 57.4% | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | E26 routed (the project's clock tree check at sign-off's RC): insertion 2.729 ns slow; skew 0.876 ns slow, 0.604 ns typical, 0.492 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E26 |
 | Clock slew at registers | 150 ps, typical | E26: 153.8 ps at u_cache.u_store.u_store_hi.a_wdata[15], 1 of 10,719 pins over | signoff clocks, E26 |
 | Port skew | 0.5 ns | E26: 0.539 ns at clk, slow (1 of 298 port registers over, u_data0_0.b_addr[6], clocked late by the useful skew step); typical, fast and hclk pass | signoff clocks, E26 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines and branches (one exclusion with its reason) | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control (run before the last bench additions) | signoff mutants |
+| Coverage | 90% of lines and branches | 1297 of 1299 lines and 484 of 485 branches (the tag queue's supersede test, which only the refresh writes reached often, is the branch missed) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E26: sign-off's ir 1.14% VDD, 1.19% VSS at peak (183.4 mW); the project's script at 1.25 times the load (sign-off's RC) 1.43% VDD, 1.51% VSS at peak (185.0 mW), 1.34% and 1.42% sustained (172.8 mW) | signoff ir, make reports, E26 |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E26 routed (four-column stacks, root buffers on a strap, sign-off's RC): 41.7% at worst (VSS Metal1), VDD Metal1 41.1%, Metal5 38.6%, every via layer at 20.2% at most, TopMetal1 27.3%; taps up to 49.4 mA (53.5% of their cuts' limit); E21 had read 73.2% beside the root buffers | make reports (doc/grid) |
@@ -194,7 +194,8 @@ Function figures are E26's sign-off run's (bench, mutants, coverage).
   pins*, section 25).
 - The ECO stage passes on the frozen outline (E21, E22, E26): one round that
   sizes, repairs hold and the memory enable net, and routes every signal
-  net again with the clock nets held, ends with no routing violation, no
+  net again with the clock nets held (the default round now routes only
+  the nets that it touched, as trial E23 did), ends with no routing violation, no
   open clock net and no new antenna net, and sign-off's hold is met at
   every corner in both modes. On E22 it took -0.902 ns to -0.108 ns, and
   on E26 to -0.077 ns.
@@ -231,10 +232,72 @@ Function figures are E26's sign-off run's (bench, mutants, coverage).
   once it has ended; a run with every input missing wrote a verdict line
   for each check.
 
+- Every frame is counted: the core counts a frame at each start of the
+  cache's own end-of-frame sweep, so back-to-back frames, however many are
+  in the geometry stages at once, each show in FRAMES with their own FILLS
+  (bench run fields: two frames of four coordinates back to back read
+  FRAMES 2, and five frames of one coordinate 7; the RTL before read 1).
+- No AHB-Lite transfer is taken while hresetn is low, so hrdata keeps its
+  value through a fabric reset (bench run ahb, and a check in every run
+  that resets the fabric during traffic; the RTL before loaded KEY_GAIN's
+  value at the first edge of the reset).
+- Hits pass the probe at one pixel per clock: the epoch of each way's last
+  use is kept in 1,024 flip-flops beside the recently-used vectors, with
+  bit 8 restored from them, so a hit writes no tag, and the refresh writes
+  and their stalls are gone (bench run hit_latency: 480 hits alternating
+  between two quads leave in 480 cycles and 2,880 hits over 90 quads in
+  random order in 2,880, every one at 43 cycles, where the RTL before took
+  494 and 10,549 cycles and up to 155). The throughput model, the Murphi
+  probe model (with a seventh seeded fault) and the cache unit testbench
+  follow the change.
+- `make line-rate` measures the rate as the specification, section 1, now
+  defines it, on every line of whole frames (sustained workload spheres
+  at three spins, spheres of radius 540 over a 1920 x 1080 source, the
+  orientation frames of the throughput record), and fails on a line below
+  0.92, a crash, a time-out or a missing line (`make line-rate-bad` shows
+  the last two). `make signoff` runs both.
+- The documents state the hresetn window of a pending commit (the fourth
+  clk edge, 35.2 ns), the asynchronous fall of the four clk outputs at
+  rst_n, what a read of COMMIT returns, the counts modulo 2^16, the legal
+  flag sequences, the bound on when FRAMES shows a frame, which
+  configuration a frame takes at a commit, the restart after a cut frame
+  and the measure of the line rate.
+
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
+- Layout of the present RTL: trial F21's first global route does not
+  converge (section 31 of *Frozen outline and the registers at the macro
+  pins*). Its overflow at a short estimate is twice E26's RTL's, in the
+  vertical layers of the slot between u_store_hi and u_tag0 and at the
+  right ends of the tag channels, on nets of the probe's own logic; the
+  cause of the extra crossing is not traced. Routability-driven global
+  placement took 4% off it and placed at 0.00 ns, and the flow's place
+  density has no effect at this size, because the placer raises it to
+  0.74. The detailed route, the ECO round, the GDS, the sign-off run and
+  new hand-off views of this RTL are still to be made, and the sign-off
+  rows below (setup, clocks, clock skew) are E26's, on the RTL before
+  change 8.
+- Line rate: `make line-rate` fails (signoff/pending, line_rate_script).
+  On every line of 14 whole frames, with the frame store of the
+  integration notes, section 7.1, 24 of 28 runs (12 frames, each with
+  earliest-due and oldest-first responses) have lines below 0.92, down to
+  0.438 on the sustained workload sphere and 0.754 on a sphere of radius
+  540 with the pole toward the viewer. The throughput model puts the loss
+  in pixels whose missing line finds no free way in its set of two, and
+  the fill request queue and the frame store never stall them
+  (*Texel cache throughput and victim protection*, section 12). The
+  specification, section 1, and the integration notes, section 7, state
+  the rate as missed. The goal bench_line_throughput, judged on the bench's
+  five workload lines, reads 0.9249.
+- Peak-power window: the workload run now gives each marked line's window
+  and the fills of each way in it (every one of the five fills every data
+  macro), and `make power-windows` measures each window's power with the
+  sign-off power check on the final layout and fails unless the
+  configuration's window draws the most. It has not run on a layout of the
+  present RTL, so the configuration still names line 360, and the IR and
+  EM checks and reports have not been run at the chosen window.
 - Setup: E26 misses slow setup by 0.077 ns (2 endpoints, TNS -0.09 ns) at
   the port B address registers of two data banks (u_data1_0.b_addr[6],
   u_data0_1.b_addr[1]), from the store's high_pin[31]. The round sized and
@@ -264,14 +327,15 @@ Each open sign-off item stands in signoff/pending with its figure.
   -0.10 to +0.04 ns of setup slack, so no clock change alone closes it on
   this layout (section 29). Neither a tap-aware estimate nor a useful skew
   window counted from the earliest sink has been tried.
-- The port B stage makes a read that meets the staged tag write wait a
-  cycle, which costs 0.8% on line 360 of the workload (1.000 to 0.992).
+- A read that meets a staged tag write waits a cycle in the issue stage.
+  Only allocations write tags now, so a pixel behind hits alone never
+  waits, but a hit right behind an allocation of its set can.
 - Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
   kept nets of the new prefix trees in the address stage that feed nothing
   (u_du_up, u_wrap_down), so no test reaches them.
-- Throughput margin: line 40 stays at 0.925, and 0.923 at the worst of 20
-  seeds, against 0.92. Levels do not help that line, whose loss is the
-  no-way stall of 64-pixel epochs.
+- Throughput margin on the bench: line 40 of the workload run stays at
+  0.925, and 0.923 at the worst of 20 seeds, against 0.92 (E26's RTL; the
+  present RTL gives 0.9249 at the default seed).
 - The project's scripts on E26 were run one by one beside the sign-off
   runs rather than by one `make signoff`: four-state (RTL and final
   netlist), scan shift on the final netlist, handoff-check,
@@ -282,30 +346,20 @@ Each open sign-off item stands in signoff/pending with its figure.
 - Hand-off: views/ holds E26's abstract and timing models, and the
   integration notes give E26's outline, tap currents, model insertion,
   view checks and misses. The views are not signed off.
-- Release: no release is made yet. The `make signoff` from a clean
-  checkout that was started at 13:08 on commit "ECO: buffer weak drivers on
-  near-failing paths before hold repair" (moved at 14:50, before its ECO
-  stage, to commit "ECO: size to a 0.2 ns margin and make up to four
-  antenna rounds") had rebuilt synthesis through the antenna stage with
-  F19b's results. Its ECO stage was killed by
-  the kernel's out-of-memory killer at 17:09 while E26's sign-off runs and
-  trial E27 ran beside it; run again in the same checkout at 17:40, it
-  ended with the working session before the ECO stage did, and its build
-  folder, with trial E27's, was lost with the machine. On that machine
-  the chain took about 5 hours 40 minutes from an empty build folder
-  (synthesis to placement 8 minutes, tree 8, global route 86, detailed
-  route 82, antenna stage 20, ECO 125, finish and stream 13) and the
-  checks about 2 hours after it, one after another. On the present
-  machine synthesis to the global route took the same time (E28: 4, 9,
-  15 and 82 minutes), but a pass of the detailed router takes 30 to 34
-  minutes even with twelve threads, so the route and the ECO round take
-  longer. `make signoff` now runs the whole sign-off run beside the checks
-  that do not read it, and `RELEASE_RUN=1` the release bars beside both;
-  even so a release from an empty machine needs more than 7.5 hours,
-  more than a working session allows before its results must be
-  committed. The detailed router now runs with twelve threads, which took
-  F19b's first pass from 56 to 34 minutes with the same violations
-  (trials E28 and E30, *ECO stage on the routed layout*, section 16).
+- Release: no release is made. The present RTL has no routed layout, and
+  views/ holds E26's views of the RTL before change 8. On the last
+  machine the chain took about 5 hours 40 minutes from an empty build
+  folder (synthesis to placement 8 minutes, tree 8, global route 86,
+  detailed route 82, antenna stage 20, ECO 125, finish and stream 13) and
+  the checks about 2 hours after it. On the present kind of machine
+  synthesis to the tree takes 4, 9 and 15 minutes, F19b's global route
+  stage took 82, and a pass of the detailed router takes 30 to 34 minutes
+  with twelve threads (trials E28 and E30). The ECO round now routes only
+  the nets that it touched, which takes a second complete detailed route
+  out of the chain, and `make signoff` runs the whole sign-off run beside
+  the checks that do not read it (`RELEASE_RUN=1` the release bars beside
+  both). A release from an empty machine still needs the route of a
+  layout that converges first.
 
 ## Weaknesses found and not fixed
 
@@ -387,8 +441,23 @@ Each open sign-off item stands in signoff/pending with its figure.
   the twelve runs pass and no assertion fires (run by hand, not in CI).
 - Mutant 105 (fill_rsp_ready one edge late) survives, since the bench
   checks only that it does not rise early.
-- The unit testbench of the texel cache (outside CI) no longer builds
-  against the probe with the issue stage.
+- The unit testbench of the texel cache (outside CI) builds again, at
+  level 0 alone; 9 of its 10 runs pass, and its frames run fails at the
+  same pixel on the RTL before and after change 8, likely because it
+  changes the texture seed at the next frame's sof two stages earlier than
+  the probe holds (not traced). The datapath unit testbench (outside CI)
+  fails 13,281 of its 21,253 vectors on the present RTL and on main before
+  change 8 alike; its vectors were not regenerated for the levels.
+- hresetn qualifies every AHB-Lite transfer, and hrdata, which has no
+  reset, keeps its value through a fabric reset only where hresetn falls
+  within its input budget; an assertion inside the setup window of the
+  edge that ends a read's address phase can leave hrdata partly loaded
+  (integration notes, section 5.2). The crossings check has not yet run on
+  a layout with this RTL.
+- On some single lines the RTL runs up to 0.12 pixel per clock below the
+  throughput model (line 82 of the tilted and rolled sphere, 0.822 against
+  0.921), and the upright frame loses about 0.08 evenly over each line
+  where the model has no stall; neither gap is traced.
 - Verilator 5.046 miscompiled a wide array select with a function call in
   its index under line coverage and --x-assign unique; the RTL now uses a
   plain index signal there.
@@ -418,13 +487,15 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make scan-shift` | shifts a pattern through every chain of the placed netlist |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the back-end stages, each from the previous checkpoint |
 | `make signoff` | rebuilds to GDS, builds the hand-off views, then runs `signoff run` (recorded) beside the project's own scripts; `RELEASE_RUN=1` runs `signoff run --release` beside them in build/signoff/release |
-| `make ECO_ROUNDS=0 signoff` | the same with the antenna stage's database taken on without the ECO (run E20); the default ECO is one round that routes every signal net again (run E21), and `ECO_ROUNDS=2 ECO_REROUTE=touched` gives the older two rounds |
+| `make ECO_ROUNDS=0 signoff` | the same with the antenna stage's database taken on without the ECO (run E20); the default ECO is one round that routes only the nets it touched again (as trial E23), `ECO_REROUTE=all` routes every signal net again (runs E21 to E26), and `ECO_ROUNDS=2` gives two rounds |
 | `make handoff-commit` | copies the abstract and the two timing models just built to views/ |
 | `make picture` | the layout picture of the placed L |
 | `make picture-routed` | the layout picture of the routed L |
 | `make handoff`, `make handoff-check` | the hand-off views from build/flow, and their read-back checks |
 | `make reports` | the drop and EM report of build/flow/final.odb with its drop maps; `REPORT_OUT=doc/grid REPORT_RUN=name` publishes it |
 | `scripts/clock_arrivals/clock_arrivals.tcl`, `compare.py` | each clk sink's arrival as the tree stage, the global route stage or the route sees it (STAGE=cts, groute or routed; ODB, OUT, SPEF), with its leaf driver and its register's setup and launch slack, and the routed arrivals against the others by tap; `--window W --floors F...` lists the sinks that a skew window leaves out and the leaf nets before each floor |
+| `make line-rate`, `line-rate-bad` | every line of 14 whole frames of the RTL in Verilator, five at a time, with a per-frame report in build/line_rate/report.txt (about 5 minutes) |
+| `make power-windows`, `power-windows-bad` | the power of each workload line's window on the final layout, and whether the configuration names the peak one |
 | `make pin-order` | writes doc/fill_pin_order.txt from the layout (`pin-order-check` compares) |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from
