@@ -191,6 +191,11 @@ F21b  F21 with place density 0.55 (raised to 0.74  placement   -0.08      -0.14 
       by the placer, so the same placement)
 F21c  F21 with routability-driven global           placement   0.00       0            -      -         -     3.088
       placement (59.2% of the L)
+F21c  tree                                         tree        -0.007     -0.01        +0.05  -         -     -
+F21c  global route: first route did not converge   global      -          -            -      stopped   -     -
+      in 2.5 rounds of 50 iterations
+F21d  vector and epoch registers in a region       placement   -          -            -      -         -     -
+      above the tags: GPL-0307 divergence, twice
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
