@@ -272,10 +272,14 @@ Each open sign-off item stands in signoff/pending with its figure.
   pins*). Its overflow at a short estimate is twice E26's RTL's, in the
   vertical layers of the slot between u_store_hi and u_tag0 and at the
   right ends of the tag channels, on nets of the probe's own logic; the
-  cause of the extra crossing is not traced. Routability-driven global
-  placement took 4% off it and placed at 0.00 ns, and the flow's place
-  density has no effect at this size, because the placer raises it to
-  0.74. The detailed route, the ECO round, the GDS, the sign-off run and
+  cause of the extra crossing is not traced. The probe's placed area in the lower
+  arm grew by about the epoch array, beside the vectors, while its area
+  beside the tag macros stayed the same. Routability-driven global
+  placement took 4% off the overflow and its tree repaired to -0.007 ns
+  (F21c), but its global route did not converge either; a region that
+  keeps the vector and epoch registers above the tag macros made global
+  placement diverge (F21d, GPL-0307); and the flow's place density has no
+  effect at this size, because the placer raises it to 0.74. The detailed route, the ECO round, the GDS, the sign-off run and
   new hand-off views of this RTL are still to be made, and the sign-off
   rows below (setup, clocks, clock skew) are E26's, on the RTL before
   change 8.
