@@ -42,6 +42,12 @@ module granby_dve_tb;
   localparam int          FRAME_SETTLE_CYCLES = 300;
   localparam int          STREAM_IDLE_CYCLES  = 200;
 
+  // FRAMES after the eof pixel, in clk cycles (specification, section 6.4),
+  // measured at eight hclk phases
+  localparam real         FRAME_DELAY_LIMIT   = 20.0;
+  localparam int          FRAME_DELAY_PHASES  = 8;
+  localparam int          FRAME_DELAY_TIMEOUT = 2000;
+
   // Frame-store response delay in clk cycles after the request
   localparam int          FILL_DELAY_LOW      = 32;
   localparam int          FILL_DELAY_HIGH     = 128;
@@ -2661,6 +2667,94 @@ module granby_dve_tb;
     probe_enabled = 1;
   endtask
 
+  // Frames of one coordinate, each sent to an empty pipeline after the
+  // end-of-frame sweep of the one before, with a FRAMES read in every hclk
+  // cycle. The delay runs from the clk edge that transfers the eof pixel to
+  // the hclk edge that completes the first read of the new count. hrdata
+  // loads FRAMES at the end of the address phase, so that edge comes two
+  // hclk periods (4 clk cycles) after the one at which FRAMES changes.
+  // Each frame moves the hclk edges by an eighth of the hclk period.
+  task automatic frame_delay_test();
+    bit           interrupted;
+    int           first;
+    int           count;
+    int           pc;
+    longint       base;
+    longint       start;
+    real          pixel_ns;
+    real          shown_ns;
+    real          delay;
+    real          delay_min;
+    real          delay_max;
+    int           ids [$];
+    ahb_request_t request;
+    ahb_result_t  result;
+
+    first     = marker_pc(1) + 1;
+    count     = case_length - first;
+    delay_min = 1.0e9;
+    delay_max = -1.0e9;
+    for (int phase = 0; phase < FRAME_DELAY_PHASES && error_count < ERROR_STOP_COUNT; phase++) begin
+      wait_drained(interrupted);
+      repeat (FRAME_SETTLE_CYCLES) @(posedge clk);
+      hclk_stretch_ns = hclk_period_ns / FRAME_DELAY_PHASES;
+      repeat (2) @(posedge hclk);
+      ahb_access(0, REG_FRAMES, 32'h0, 3'd2, result);
+      base = longint'(result.rdata[15:0]);
+
+      pc       = first + phase % count;
+      pixel_ns = -1.0;
+      shown_ns = -1.0;
+      start    = clk_cycle;
+      fork
+        begin
+          push_case_range(pc, pc, 0, interrupted);
+          while (raster_presenting || raster_queue.size() > 0 || in_flight.size() > 0)
+            @(posedge clk);
+          pixel_ns = $realtime;
+        end
+        begin
+          while (shown_ns < 0.0 && clk_cycle - start < FRAME_DELAY_TIMEOUT) begin
+            if (ahb_queue.size() == 0) begin
+              request = new_request(0, REG_FRAMES, 32'h0, 3'd2);
+              ids.push_back(request.id);
+              ahb_queue.push_back(request);
+            end
+            @(posedge hclk);
+            while (ids.size() > 0 && ahb_results.exists(ids[0])) begin
+              result = ahb_results[ids[0]];
+              ahb_results.delete(ids.pop_front());
+              if (!result.error && !result.aborted && longint'(result.rdata[15:0]) == ((base + 1) & 16'hFFFF) &&
+                  shown_ns < 0.0)
+                shown_ns = $realtime;
+            end
+          end
+        end
+      join
+      wait_ahb_idle();
+      foreach (ids[i])
+        ahb_results.delete(ids[i]);
+      ids.delete();
+
+      if (shown_ns < 0.0 || pixel_ns < 0.0) begin
+        fail($sformatf("FRAMES does not read %0d within %0d clk cycles of a frame of one coordinate",
+                       base + 1, FRAME_DELAY_TIMEOUT));
+        continue;
+      end
+      delay = (shown_ns - pixel_ns) / clk_period_ns;
+      if (delay < delay_min)
+        delay_min = delay;
+      if (delay > delay_max)
+        delay_max = delay;
+      if (delay > FRAME_DELAY_LIMIT)
+        fail($sformatf("FRAMES shows a frame %.2f clk cycles after its eof pixel at pix, beyond %.0f (hclk phase %0d of %0d)",
+                       delay, FRAME_DELAY_LIMIT, phase, FRAME_DELAY_PHASES));
+    end
+    if (delay_max >= 0.0)
+      $display("NOTE FRAMES shows a frame %.2f to %.2f clk cycles after its eof pixel at pix over %0d hclk phases, the read's 4 included (limit %.0f)",
+               delay_min, delay_max, FRAME_DELAY_PHASES, FRAME_DELAY_LIMIT);
+  endtask
+
   // One all-hit stream: a coordinate offered in every cycle from an empty
   // pipeline. Coordinates and pixels must pass one per clock, each pixel at
   // the latency of isolated hits, with no fill request.
@@ -3239,6 +3333,7 @@ module granby_dve_tb;
     end
     if (test_name == "fields" && error_count < ERROR_STOP_COUNT) begin
       back_to_back_test();
+      frame_delay_test();
       end_of_case_checks();
     end
     if (test_name == "hit_latency" && error_count < ERROR_STOP_COUNT) begin
