@@ -573,8 +573,59 @@ def case_levels():
         raise SystemExit("levels: no level-1 pixel at the last column with a source column at 2^15 or more")
     case.wide_edges = edges
 
+    level_wrap(case)
     level_alias(case)
     return case
+
+
+WRAP_STEP_INTERVAL = 4
+
+
+def level_wrap(case):
+    """Lines whose two step samples lie on either side of the longitude
+    wrap, swept over the wrapped step in both directions: forward (du <
+    -8W, 16W added) and backward (du >= 8W, 16W subtracted). On a texture
+    40 texels wide, half the circumference (8W = 320) lies just above the
+    level-3 threshold (256), so the wrapped step runs over every threshold,
+    and a step read the long way round would give another level."""
+    rng = random.Random(0x5752)
+    config = model.make_config(radius=466, centre=(960, 540), width=40, height=64,
+                               rotation_matrix=GLOBE, light=(0.25, -0.3, 0.92), ambient=40)
+    case.configure(config)
+    case.commit()
+    span = 16 * config.width
+
+    # Rows near the equator, so that dv stays small
+    by_column = defaultdict(list)
+    for y in range(534, 547, 2):
+        first, last = chord(config, y)
+        for x in range(first, last + 1):
+            result = model.geometry(config, x, y)
+            if result["inside"]:
+                by_column[result["ub"]].append((x, y))
+    points = sorted(point for column in by_column.values() for point in column)
+    background = background_pixels(config, 14, rng)
+
+    # Samples at n = 6 and 14 and the first reader of the step at n = 16
+    lines = []
+    for direction in (1, -1):
+        for step in range(0, 8 * config.width + 1, WRAP_STEP_INTERVAL):
+            pairs = [(then, (then + direction * step) % span) for then in sorted(by_column)]
+            pairs = [(then, now) for then, now in pairs
+                     if now in by_column and (now < then if direction > 0 else now > then)]
+            if not pairs:
+                continue
+            then, now = rng.choice(pairs)
+            first = rng.choice(by_column[then])
+            second = rng.choice(by_column[now])
+            lines.append(background[:6] + [first] + background[6:13] + [second] + background[13:14]
+                         + [rng.choice(points)])
+    start = len(case.traces)
+    case.frame(lines)
+    case.wrap_lines = len(lines)
+    levels = {case.traces[start + 17 * k - 1]["level"] for k in range(1, len(lines) + 1)}
+    if levels != set(range(model.LEVELS)):
+        raise SystemExit(f"levels: the wrap steps read levels {sorted(levels)}, not 0 to 3")
 
 
 def level_alias(case):
@@ -1053,24 +1104,26 @@ def case_tag_queue_live(set_function):
     case.configure(config)
     case.commit()
 
-    # Pixels P whose quad spans block L (row v0, banks 2 and 3) and block M
-    # (row v0 + 1, banks 0 and 1) in one block column. u0 is even and v0
-    # odd, so banks 0 and 2 own the lines and push their tag writes in that
-    # order.
+    # Pixels P whose quad has block N in the bank of texel (u0, v0) and
+    # block M in bank 0, so that P pushes M's tag write before N's: u0 odd
+    # and v0 even (N in bank 1), u0 even and v0 odd (bank 2), or both odd
+    # (bank 3, with two more blocks between them).
+    last_column = config.width - 1
     last_row = config.height - 1
-    spans = []
+    quads = defaultdict(list)
     for entry in table.entries:
-        if len(entry["blocks"]) != 2:
-            continue
         result = model.trace(config, entry["x"], entry["y"], 0)
         u0, v0 = result["u0"], result["v0"]
-        if u0 % 2 == 1 or v0 % 2 == 0 or v0 == last_row:
+        bank = (v0 % 2) << 1 | (u0 % 2)
+        if bank == 0 or u0 == last_column or v0 == last_row:
             continue
-        upper = (u0 >> 1, v0 >> 1)
-        lower = (u0 >> 1, (v0 + 1) >> 1)
-        if upper in singles:
-            spans.append(((entry["x"], entry["y"]), upper, lower))
-    rng.shuffle(spans)
+        if len(entry["blocks"]) != (4 if bank == 3 else 2):
+            continue
+        block = (u0 >> 1, v0 >> 1)
+        if len(by_set[table.set_of(block)]) >= 3:
+            quads[bank].append(((entry["x"], entry["y"]), block, entry["blocks"]))
+    for bank in quads:
+        rng.shuffle(quads[bank])
 
     used_sets = set()
 
@@ -1081,29 +1134,30 @@ def case_tag_queue_live(set_function):
         used_sets.update(table.set_of(block) for block in blocks)
 
     # Every single-write pixel misses one fresh block of a set of its own.
-    # Each pattern starts at tag queue slot 0 and pushes 14 single writes,
-    # the seventh for L. In the next epoch P hits L and allocates M in one
-    # pass: M goes to slot 6, which L's write held eight writes before.
-    # Three more P follow. The third P looks M up
-    # while its write is still queued, so it must find it by forwarding from
-    # the live entry in slot 6. The fourth covers a write that leaves the
-    # queue one edge later.
+    # Each pattern starts at tag queue slot 0. Write 6 allocates block L of
+    # N's set in way 0 and write 7 block K of that set in way 1, then six
+    # more single writes follow and the pipeline drains. P then allocates M
+    # in slot 6 and N in way 0, in place of L, whose write slot 6 held eight
+    # writes before, so N's write must not take the live bit of M's. Three
+    # more P follow. The third P looks M up while its write is still
+    # queued, so it must find it by forwarding from the live entry in slot
+    # 6. The fourth covers a write that leaves the queue one edge later.
+    # The pattern of bank 3 comes last, because its P writes four lines.
     warm = list(singles)
     rng.shuffle(warm)
     items = []
     count = 0
-    for pattern in range(3):
-        span = next(s for s in spans if fresh([s[1], s[2]]))
-        spans.remove(span)
-        point, upper, lower = span
-        claim([upper, lower])
+    for bank in (2, 1, 3):
+        point, block, blocks = next(q for q in quads[bank] if fresh(q[2]))
+        claim(blocks)
+        earlier = [other for other in by_set[table.set_of(block)] if other not in blocks][:2]
         writes = []
-        while len(writes) < 13:
-            block = warm.pop()
-            if fresh([block]):
-                claim([block])
-                writes.append(singles[block][0])
-        sequence = writes[:6] + [singles[upper][0]] + writes[6:]
+        while len(writes) < 12:
+            candidate = warm.pop()
+            if fresh([candidate]):
+                claim([candidate])
+                writes.append(singles[candidate][0])
+        sequence = writes[:6] + [singles[other][0] for other in earlier] + writes[6:]
         items.extend(sequence)
         items.extend(filler.take(EPOCH_PIXELS + 4 - len(sequence)))
         items.append("drain")
