@@ -69,7 +69,7 @@ step.
 | Insertion delay, skew | 3.0 ns, 0.6 ns | E26 routed (the project's clock tree check at sign-off's RC): insertion 2.729 ns slow; skew 0.876 ns slow, 0.604 ns typical, 0.492 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E26 |
 | Clock slew at registers | 150 ps, typical | E26: 153.8 ps at u_cache.u_store.u_store_hi.a_wdata[15], 1 of 10,719 pins over | signoff clocks, E26 |
 | Port skew | 0.5 ns | E26: 0.539 ns at clk, slow (1 of 298 port registers over, u_data0_0.b_addr[6], clocked late by the useful skew step); typical, fast and hclk pass | signoff clocks, E26 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control (run before the last bench additions) | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control; the survivor, decision_collision[2] stuck at 0, never reaches a port, since the stamp test already rejects the colliding read | signoff mutants |
 | Coverage | 90% of lines and branches | 1297 of 1299 lines and 484 of 485 branches (the tag queue's supersede test, which only the refresh writes reached often, is the branch missed) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E26: sign-off's ir 1.14% VDD, 1.19% VSS at peak (183.4 mW); the project's script at 1.25 times the load (sign-off's RC) 1.43% VDD, 1.51% VSS at peak (185.0 mW), 1.34% and 1.42% sustained (172.8 mW) | signoff ir, make reports, E26 |
@@ -334,9 +334,9 @@ Each open sign-off item stands in signoff/pending with its figure.
 - A read that meets a staged tag write waits a cycle in the issue stage.
   Only allocations write tags now, so a pixel behind hits alone never
   waits, but a hit right behind an allocation of its set can.
-- Mutants: 26 of 30, at the bar (28 before change 7). Two survivors are
-  kept nets of the new prefix trees in the address stage that feed nothing
-  (u_du_up, u_wrap_down), so no test reaches them.
+- Coverage misses the tag queue's supersede branch (two lines): only
+  refresh writes reached it often, and no case yet allocates a way again
+  while its last allocation is still queued.
 - Throughput margin on the bench: line 40 of the workload run stays at
   0.925, and 0.923 at the worst of 20 seeds, against 0.92 (E26's RTL; the
   present RTL gives 0.9249 at the default seed).
