@@ -250,6 +250,11 @@ step.
   494 and 10,549 cycles and up to 155). The throughput model, the Murphi
   probe model (with a seventh seeded fault) and the cache unit testbench
   follow the change.
+- The bench checks that FRAMES shows a frame within 20 clk cycles after its
+  eof pixel with the pipeline otherwise empty (7.10 to 8.85 cycles at eight
+  hclk phases, run fields), and its levels and tag_queue_live cases now
+  catch the two address adder mutants and the tag queue mutant that
+  survived (29 of 30 mutants caught).
 - `make line-rate` measures the rate as the specification, section 1, now
   defines it, on every line of whole frames (sustained workload spheres
   at three spins, spheres of radius 540 over a 1920 x 1080 source, the
