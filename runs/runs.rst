@@ -196,6 +196,8 @@ F21c  global route: first route did not converge   global      -          -     
       in 2.5 rounds of 50 iterations
 F21d  vector and epoch registers in a region       placement   -          -            -      -         -     -
       above the tags: GPL-0307 divergence, twice
+F21e  F21c with adjustments 0.05 on Metal2 and     global      -          -            -      stopped   -     -
+      Metal3, none above: first route as F21c
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
