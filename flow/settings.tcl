@@ -80,8 +80,12 @@ set pair_gap           20.0
 # blocked Metal2 to Metal4 over its whole height next to the notch, and nets
 # from the probe logic to LR took the column's far side or overflowed (first
 # route, global route R1). The gap, less the macro halo, is a routing
-# corridor without rows.
-set notch_gap          110.0
+# corridor without rows. At 110 um the corridor's vertical layers
+# overflowed once the probe kept its epochs in flip-flops (trial F21: a
+# short global route of the placement left 3,137, in the corridor and in
+# the slot under the tags); at 160 um the same route leaves 915 (F22), at
+# the bank pairs' pin rows as on the earlier RTL.
+set notch_gap          160.0
 # A register at a macro pin lies at most this far from it (Manhattan, from
 # the register's origin), which a register across a 120 um channel from a
 # pin of either macro of a pair meets.
