@@ -198,6 +198,10 @@ F21d  vector and epoch registers in a region       placement   -          -     
       above the tags: GPL-0307 divergence, twice
 F21e  F21c with adjustments 0.05 on Metal2 and     global      -          -            -      stopped   -     -
       Metal3, none above: first route as F21c
+F22a  F21 with the corridor beside the tag column  placement   0.00       0            -      -         -     3.088
+      widened to 160 um (L at 59.3%)
+F22b  F21 with a 210 um corridor                   placement   -0.10      -0.21        -      -         -     3.092
+F22a  tree                                         tree        -0.006     -0.01        +0.05  -         -     3.287
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
