@@ -1289,17 +1289,18 @@ rate of one pixel per clock needs, place the frozen L at 59.5%.
 Macros sit in facing pairs across a 120 um channel (120.07 um on the row
 grid). The lower macro of a pair is mirrored (MX), so that the pins of both
 face the channel. A pair is 393.94 um tall. Table 7.3 gives the lower left
-corners from the macro stage on the frozen outline (run F0).
+corners from the macro stage on the frozen outline (runs F0 and, for the
+tag and store column, F22).
 
 ==========  ====  ===========  ===========  ========
 Macro       Orn   x (um)       y (um)       Quarter
 ==========  ====  ===========  ===========  ========
-u_tag0      MX    370.56       1493.10      UL
-u_tag1      R0    370.56       1750.14      UL
-u_tag2      MX    370.56       1908.90      UL
-u_tag3      R0    370.56       2165.94      UL
-u_store_lo  MX    370.56       1077.30      LL
-u_store_hi  R0    370.56       1334.34      LL
+u_tag0      MX    320.16       1493.10      UL
+u_tag1      R0    320.16       1750.14      UL
+u_tag2      MX    320.16       1908.90      UL
+u_tag3      R0    320.16       2165.94      UL
+u_store_lo  MX    320.16       1077.30      LL
+u_store_hi  R0    320.16       1334.34      LL
 u_data0_0   MX    14.88        37.80        LL
 u_data0_1   R0    14.88        294.84       LL
 u_data1_0   MX    14.88        453.60       LL
@@ -1344,12 +1345,13 @@ pix_*, scan_out*       bottom                    x 1075.20 to 1291.20
 
 Every macro has a 10 um halo, in which the rows are cut and a hard
 placement blockage is placed. Back-to-back pairs are 20 um apart, and the
-tag and store column stands 110 um from the notch edge. The 100 um between
+tag and store column stands 160 um from the notch edge. The 150 um between
 its halo and the notch edge is a routing corridor without rows, from the
 clk trunk corridor at the junction to the top edge: it carries the nets
 from the tag channels down to LR on Metal2 to Metal5. With the column 10 um
 from the notch, these nets could pass only on the column's far side, and
-global routing overflowed there. The Metal5 blockage that holds the trunk
+global routing overflowed there; with a 100 um corridor, its vertical
+layers overflowed once the probe kept its epochs in flip-flops. The Metal5 blockage that holds the trunk
 corridor at the junction ends at the column's halo, so that the rows
 beside the corridor keep their stacked vias. A band of five rows
 along the bottom edge and along the top edge of UL carries no cells, so
