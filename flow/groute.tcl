@@ -100,8 +100,9 @@ report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $re
 # The incremental routes after each repair can end with congestion
 # (GRT-0116, trial F14b's setup round) or stop inside a repair
 # (GRT-0232, F14's repair_design, with the buffers for nets over 500 um),
-# or stop on an edge whose usage reads 65535 (GRT-0229, the setup rounds of
-# F16 and F19). Let finish with congestion, they leave the guides of every net through an
+# or stop on an edge whose usage reads 65535 (GRT-0229 on a vertical edge,
+# the setup rounds of F16, F19 and F25; GRT-0228 on a horizontal one, the
+# setup round of F24). Let finish with congestion, they leave the guides of every net through an
 # overflowed edge marked, and the detailed router refuses those (DRT-0352,
 # 16,334 guides on 999 nets in F15d). Each stop is therefore caught, and
 # the whole block is routed once more, with the router's full overflow
@@ -111,7 +112,7 @@ report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $re
 proc route_again_on_congestion {script} {
   global build_dir report_dir
   if {![catch {uplevel 1 $script} message]} return
-  if {![regexp {GRT-0(116|229|232)} $message]} { error $message }
+  if {![regexp {GRT-0(116|228|229|232)} $message]} { error $message }
   puts "groute: $message, the block is routed again"
   global_route -guide_file $build_dir/route.guide \
     -congestion_report_file $report_dir/congestion_again.rpt \
@@ -161,7 +162,22 @@ proc slow_setup_wns {} {
 for {set round 0} {$setup_repair_passes > 0 && $round < $setup_repair_rounds} {incr round} {
   set before [slow_setup_wns]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
+  # A stop inside the repair's own incremental routes ends the rounds: the
+  # repair's cells are legalized and the block is routed again in full.
+  if {[catch {
+    repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
+  } message]} {
+    if {![regexp {GRT-0(116|228|229)} $message]} { error $message }
+    puts "groute: $message in setup round $round, the block is routed again"
+    catch {global_route -end_incremental}
+    detailed_placement
+    global_route -guide_file $build_dir/route.guide \
+      -congestion_report_file $report_dir/congestion_again.rpt \
+      -verbose
+    estimate_parasitics -global_routing
+    report_corners "global route setup round $round, stopped"
+    break
+  }
   detailed_placement
   route_again_on_congestion {
     global_route -end_incremental

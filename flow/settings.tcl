@@ -454,8 +454,8 @@ set max_routing_layer    Metal5
 # 0.5 on Metal3 a short global route left a total overflow of 22,487 there.
 # The horizontal layers keep their whole capacity: with 0.1 on Metal3 and
 # 0.05 on Metal5 the first global route of trial F22a ended with 53 overflow
-# at the two ends of the upper tag channel, and without them (F22h0) it
-# converged in 17 extra iterations.
+# at the two ends of the upper tag channel, and without them (F24) it
+# converged in 16 extra iterations.
 set layer_adjustment     [expr {[info exists ::env(LAYER_ADJUSTMENT)] ? $::env(LAYER_ADJUSTMENT) : {Metal2 0.1 Metal3 0 Metal4 0.05 Metal5 0}}]
 set antenna_master       sg13g2_antennanp
 set antenna_iterations   5

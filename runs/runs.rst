@@ -202,6 +202,17 @@ F22a  F21 with the corridor beside the tag column  placement   0.00       0     
       widened to 160 um (L at 59.3%)
 F22b  F21 with a 210 um corridor                   placement   -0.10      -0.21        -      -         -     3.092
 F22a  tree                                         tree        -0.006     -0.01        +0.05  -         -     3.287
+F22a  global route: first route ended with 53      global      -          -            -      53        -     -
+      overflow at the upper tag channel's ends
+F23   F22a with the rows that cross the pair       tree        -0.899     -7.23        +0.04  -         -     -
+      channels ended at the corridor (placed
+      -0.67 ns); not taken
+F24   F22a's tree, no adjustment on Metal3 and     global      -4.094     -59.66       -0.20  0         -     -
+      Metal5: first repair; setup round stopped
+      with GRT-0228
+F25   F22a's tree, no adjustment on any layer:     global      -1.518     -138.80      -0.19  0         -     -
+      first repair; setup round stopped with
+      GRT-0229
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:
