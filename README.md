@@ -9,22 +9,27 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Placed L, trial F21: the present RTL on the frozen outline](doc/images/placed_l.png)
+![Placed L, trial F22a: the present RTL on the frozen outline, with the 150 um routing corridor beside the tag column](doc/images/placed_l.png)
 
 The design is **not signed off**, and the RTL of this commit has not yet
 been laid out to GDS. This RTL counts every frame at the start of its own
 end-of-frame sweep, takes no AHB-Lite transfer while hresetn is low, and
 keeps the epoch of each cache way in flip-flops, so that a hit writes no
 tag and hits pass at one pixel per clock in any order (change 8 after
-freeze, specification, section 7.7). Trial F21 took it from synthesis
-through placement and the tree on the frozen outline: 97,992 cells and
-11,569 flops, the L placed at 59.5% (inside the floorplan check's band,
-which now reaches 7 points above the 53% target), placed WNS -0.08 ns and
--0.276 ns after the tree's repair, but its first global route did not
-converge, with twice the overflow of E26's RTL at the same estimate in the
-slot between u_store_hi and u_tag0 and at the right ends of the tag
-channels (*Frozen outline and the registers at the macro pins*, section
-31). Its detailed route, ECO round, GDS and sign-off run are still to come.
+freeze, specification, section 7.7). Its synthesis gives 97,992 cells and
+11,569 flops. With the routing corridor beside the tag column widened from
+100 to 150 um (trial F22a), the L places at 59.3% (inside the floorplan
+check's band, which now reaches 7 points above the 53% target) at WNS
+0.00 ns, and the tree repairs to -0.006 ns. The first global route
+converges once Metal3 and Metal5 keep their whole capacity (trials F24 and
+F25, 16 and 14 extra iterations), but neither global route stage ended:
+after the first repair they read -4.094 ns and -1.518 ns, and the first
+setup round stopped on an edge whose usage read 65535 (GRT-0228,
+GRT-0229) inside repair_timing. The stage now catches that stop and routes
+the block again; the trials that repeat F24 and F25 with it, F24b and
+F25b, had not ended at this commit (*Frozen outline and the registers at
+the macro pins*, section 32). So no global route database, detailed
+route, ECO round, GDS or sign-off run of this RTL exists yet.
 
 Routed and sign-off figures marked E26 below are those of the RTL before
 these changes, at commit "Records: trials E27 to E30 (weak drivers ahead of
@@ -50,8 +55,8 @@ in a set of two (*Texel cache throughput and victim protection*, section
 
 Function, synthesis, placement and global-route figures are those of the
 RTL of this commit: the bench, mutant and coverage runs of `signoff run`
-on it, `make line-rate`, and trial F21 (*Frozen outline and the registers
-at the macro pins*, section 31). Routed figures marked E26 come from run
+on it, `make line-rate`, and trials F21, F22a, F24 and F25 (*Frozen
+outline and the registers at the macro pins*, sections 31 and 32). Routed figures marked E26 come from run
 E26 and the sign-off runs on it (signoff 1.6d, *ECO stage on the routed
 layout*, section 16) and from the project's scripts on E26, all on the RTL
 before change 8; rows marked E22 give that layout before the weak-driver
@@ -61,11 +66,11 @@ step.
 |---|---|---|---|
 | Core clock, slow corner, routed | 7.042 ns | E26: setup WNS -0.077 ns, 2 of 22,258 endpoints (bank port B address registers), TNS -0.09 ns, typical and fast met; E22: -0.108 ns, 7 endpoints | signoff slack, E26, E22 |
 | Hold, routed | >= 0 | E26: met at every corner and in both modes (+0.043 ns at worst, fast) | signoff slack, E26 |
-| Core clock, global route | WNS >= -0.35 ns before detailed routing | F21: first global route stopped after 2.5 rounds of 50 iterations without removing its overflow, so no repaired figure; before change 8, F19b: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same) | runs F21, F19b |
+| Core clock, global route | WNS >= -0.35 ns before detailed routing | F24: first route converged; -4.094 ns after the first repair, then stopped in the first setup round (GRT-0228); F25 (no adjustment on any layer): -1.518 ns after the first repair, stopped likewise (GRT-0229); no repaired figure of this RTL. Before change 8, F19b: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same) | runs F24, F25, F19b |
 | All-hit latency | <= 44 cycles | 43 for each of 3,961 all-hit pixels, among them streams of hits at one pixel per clock (480 alternating between two quads, 2,880 revisiting 90 filled quads in random order) | bench hit_latency |
 | Throughput, every 1080p60 line | >= 0.92 px/clk | **missed**: on every line of 14 whole frames, 12 have lines below 0.92; the sustained workload sphere spinning over noise 0.438 at worst (spin 0, line 981), 291 to 442 of its 1080 lines below; spheres of radius 540 over a 1920 x 1080 source 0.754 (pole toward the viewer) to 0.934; cause: no free way in a set of two. The bench's five workload lines: 0.9249 (line 40), which the goal judges | make line-rate; bench workload |
-| Cells | about 88,000 planned; ceiling 176,000 | 97,992 after the flow's synthesis, 11,569 flops (F21); E26's RTL 93,585 and 10,719 | flow synthesis, signoff size (E26) |
-| Utilization of the L | 53% at RTL freeze | 59.5% placed on the frozen outline (F21), in the floorplan check's band of 48% to 60% (specification, section 7.2); E26's RTL 57.4% | floorplan check, specification 7.6 |
+| Cells | about 88,000 planned; ceiling 176,000 | 97,992 after the flow's synthesis, 11,569 flops (F21, F22a); E26's RTL 93,585 and 10,719 | flow synthesis, signoff size (E26) |
+| Utilization of the L | 53% at RTL freeze | 59.3% placed on the frozen outline (F22a; F21 59.5%), in the floorplan check's band of 48% to 60% (specification, section 7.2); E26's RTL 57.4% | floorplan check, specification 7.6 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | E26 routed (the project's clock tree check at sign-off's RC): insertion 2.729 ns slow; skew 0.876 ns slow, 0.604 ns typical, 0.492 ns fast; trunk rule and width held on every trunk net | make flow-check-clock-tree, E26 |
 | Clock slew at registers | 150 ps, typical | E26: 153.8 ps at u_cache.u_store.u_store_hi.a_wdata[15], 1 of 10,719 pins over | signoff clocks, E26 |
 | Port skew | 0.5 ns | E26: 0.539 ns at clk, slow (1 of 298 port registers over, u_data0_0.b_addr[6], clocked late by the useful skew step); typical, fast and hclk pass | signoff clocks, E26 |
@@ -78,7 +83,7 @@ step.
 | Antennas | none | E26: no net over the ratio; the ECO's four rounds put 174 diodes on the nets its reroute added (43, then 4, 2 and 1) | signoff antenna, E26 |
 | Electrical | Liberty and SDC limits | E26: no slew, capacitance or fanout pin over in either mode (worst slew 0.549 ns against 0.595 at a data bank's B_MEN) | signoff electrical, E26 |
 | Register partners | every RTL register paired | E26: passes | signoff rtl, E26 |
-| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E26: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (10,719 flops) on the final netlist, and on F21's placed netlist 8 of 8 (11,568 flops); pin order equals the layout; no TopMetal2 in the block | make four-state, scan-shift, pin-order-check, tm2-spacing |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E26: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (10,719 flops) on the final netlist, and on F22a's placed netlist (a CI run of commit "Flow: routing corridor beside the tag column widened to 160 um") 8 of 8 (11,568 flops, 1,848 cycles); pin order equals the layout; no TopMetal2 in the block | make four-state, scan-shift, pin-order-check, tm2-spacing |
 | Hand-off views | built and checked | E26: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds E26's abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt |
 
 ## Closed
@@ -272,19 +277,24 @@ step.
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Layout of the present RTL: trial F21's first global route does not
-  converge (section 31 of *Frozen outline and the registers at the macro
-  pins*). Its overflow at a short estimate is twice E26's RTL's, in the
-  vertical layers of the slot between u_store_hi and u_tag0 and at the
-  right ends of the tag channels, on nets of the probe's own logic; the
-  cause of the extra crossing is not traced. The probe's placed area in the lower
-  arm grew by about the epoch array, beside the vectors, while its area
-  beside the tag macros stayed the same. Routability-driven global
-  placement took 4% off the overflow and its tree repaired to -0.007 ns
-  (F21c), but its global route did not converge either; a region that
-  keeps the vector and epoch registers above the tag macros made global
-  placement diverge (F21d, GPL-0307); and the flow's place density has no
-  effect at this size, because the placer raises it to 0.74. The detailed route, the ECO round, the GDS, the sign-off run and
+- Layout of the present RTL (sections 31 and 32 of *Frozen outline and
+  the registers at the macro pins*). With the 100 um corridor beside the
+  tag column, the first global route did not converge (F21): the
+  corridor's vertical layers overflowed. The corridor is now 150 um
+  (F22a: placed 0.00 ns, tree -0.006 ns), and with no adjustment on
+  Metal3 and Metal5 the first route converges (F24), where the former
+  adjustments left 53 overflow at the ends of the upper tag channel. The
+  global route stage has not yet ended on this RTL: after the first
+  repair F24 read -4.094 ns (2.8 ns worse than the repair's own estimate,
+  at the fill request registers; not traced) and F25 -1.518 ns, and both
+  stopped in the first setup round on GRT-0228 and GRT-0229, raised inside
+  repair_timing. The stage now catches that stop and routes the block
+  again; its trials F24b and F25b had not ended at this commit. Ending
+  the rows that cross the pair channels at the corridor (F23) placed and
+  repaired worse and is not taken; routability-driven placement (F21c), a
+  region for the vector and epoch registers (F21d, GPL-0307) and the
+  flow's place density (raised by the placer to 0.74) did not help at the
+  former corridor. The detailed route, the ECO round, the GDS, the sign-off run and
   new hand-off views of this RTL are still to be made, and the sign-off
   rows below (setup, clocks, clock skew) are E26's, on the RTL before
   change 8.
