@@ -164,12 +164,14 @@ for {set round 0} {$setup_repair_passes > 0 && $round < $setup_repair_rounds} {i
   global_route -start_incremental
   # A stop inside the repair's own incremental routes ends the rounds: the
   # repair's cells are legalized and the block is routed again in full.
+  # Ending the incremental route after such a stop aborts the tool (signal
+  # 6 in the congestion report's net search, trials F24b and F25b), so it
+  # is not ended. This branch has not yet run to its end.
   if {[catch {
     repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns $setup_repair_tns
   } message]} {
     if {![regexp {GRT-0(116|228|229)} $message]} { error $message }
     puts "groute: $message in setup round $round, the block is routed again"
-    catch {global_route -end_incremental}
     detailed_placement
     global_route -guide_file $build_dir/route.guide \
       -congestion_report_file $report_dir/congestion_again.rpt \

@@ -213,6 +213,10 @@ F24   F22a's tree, no adjustment on Metal3 and     global      -4.094     -59.66
 F25   F22a's tree, no adjustment on any layer:     global      -1.518     -138.80      -0.19  0         -     -
       first repair; setup round stopped with
       GRT-0229
+F24b  F24 with the setup round's stop caught: as   global      -          -            -      -         -     -
+      F24 up to the stop, then aborted (signal 6)
+      ending the incremental route
+F25b  F25 likewise: aborted in the same place      global      -          -            -      -         -     -
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

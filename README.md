@@ -25,10 +25,11 @@ converges once Metal3 and Metal5 keep their whole capacity (trials F24 and
 F25, 16 and 14 extra iterations), but neither global route stage ended:
 after the first repair they read -4.094 ns and -1.518 ns, and the first
 setup round stopped on an edge whose usage read 65535 (GRT-0228,
-GRT-0229) inside repair_timing. The stage now catches that stop and routes
-the block again; the trials that repeat F24 and F25 with it, F24b and
-F25b, had not ended at this commit (*Frozen outline and the registers at
-the macro pins*, section 32). So no global route database, detailed
+GRT-0229) inside repair_timing. A first form of a catch for that stop
+(F24b, F25b) aborted the tool when it ended the incremental route; the
+stage now goes from the stop straight to legalization and a full route,
+a form not yet run (*Frozen outline and the registers at the macro pins*,
+section 32). So no global route database, detailed
 route, ECO round, GDS or sign-off run of this RTL exists yet.
 
 Routed and sign-off figures marked E26 below are those of the RTL before
@@ -288,8 +289,10 @@ Each open sign-off item stands in signoff/pending with its figure.
   repair F24 read -4.094 ns (2.8 ns worse than the repair's own estimate,
   at the fill request registers; not traced) and F25 -1.518 ns, and both
   stopped in the first setup round on GRT-0228 and GRT-0229, raised inside
-  repair_timing. The stage now catches that stop and routes the block
-  again; its trials F24b and F25b had not ended at this commit. Ending
+  repair_timing. A first catch of that stop aborted the tool when it
+  ended the incremental route (F24b, F25b); the stage's present catch,
+  which routes the block again in full without ending it, has not yet
+  run. Ending
   the rows that cross the pair channels at the corridor (F23) placed and
   repaired worse and is not taken; routability-driven placement (F21c), a
   region for the vector and epoch registers (F21d, GPL-0307) and the
