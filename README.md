@@ -497,6 +497,16 @@ Each open sign-off item stands in signoff/pending with its figure.
   F0, and the hold repair after the tree inserts 1,715 buffers (585 on
   F0), mostly at SRAM inputs, whose hold is 0.40 ns at the fast corner.
 
+- On the present RTL, the global route stage's first repair makes the
+  route read worse than repair_timing's own estimate: 2.8 ns worse in
+  trial F24 (-4.094 against -1.322 ns), worst at the fill request
+  registers; the cause has not been traced. The stage's repair_design
+  buffers 1,379 to 1,447 long wires there, and the stage runs about two
+  hours at four threads (F19b: 82 minutes).
+- The global route stage's catch of a stop inside a setup round's repair
+  (GRT-0228, GRT-0229) has not yet run in its present form; its first
+  form aborted the tool (trials F24b, F25b).
+
 ## Use
 
 | Command | What it does |
