@@ -42,6 +42,7 @@ include scripts/signoff.mk
 include scripts/handoff.mk
 include scripts/line_rate/line_rate.mk
 include scripts/power_windows/power_windows.mk
+include scripts/antenna_strict/antenna_strict.mk
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -53,7 +54,7 @@ include scripts/power_windows/power_windows.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: test-model function flow-ci flow-check-bad-input flow-early scan-shift scan-shift-bad
+ci: test-model function flow-ci flow-check-bad-input flow-early scan-shift scan-shift-bad antenna-strict-bad
 
 clean:
 	rm -rf build/flow build/signoff build/handoff

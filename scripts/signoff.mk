@@ -24,7 +24,7 @@ OWN_FIRST     := handoff
 OWN_SIDE      := sustained-activity four-state four-state-bad tm2-spacing tm2-spacing-bad pin-order-check \
                  pin-order-bad pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree \
                  flow-check-clock-tree-bad handoff-check handoff-check-bad line-rate line-rate-bad \
-                 power-windows power-windows-bad
+                 power-windows power-windows-bad antenna-strict antenna-strict-bad
 OWN_AFTER     := em-grid em-grid-bad ir-report ir-report-bad
 OWN_CHECKS    := $(OWN_FIRST) signoff-run $(OWN_SIDE) $(OWN_AFTER)
 
@@ -57,7 +57,7 @@ signoff: $(FINAL_TARGET)
 	@for check in $(OWN_CHECKS); do \
 	  if [ -f $(OWN_DIR)/$$check.status ]; then cat $(OWN_DIR)/$$check.status; \
 	  else echo "FAIL $$check (no verdict)"; fi >> $(OWN_SUMMARY); \
-	  grep -hE "^(SIGNOFF|FOUR STATE|EM GRID|IR REPORT|TM2 SPACING|PIN ORDER|SCAN SHIFT|CLOCK TREE|HANDOFF|LINE RATE|POWER WINDOWS|FAIL|[a-z-]+: )" \
+	  grep -hE "^(SIGNOFF|FOUR STATE|EM GRID|IR REPORT|TM2 SPACING|PIN ORDER|SCAN SHIFT|CLOCK TREE|HANDOFF|LINE RATE|POWER WINDOWS|ANTENNA STRICT|FAIL|[a-z-]+: )" \
 	    $(OWN_DIR)/$$check.log 2>/dev/null | tail -3 | sed "s/^/  $$check: /"; \
 	done
 	@echo "-------------------------------------------------------------------------------"
