@@ -469,6 +469,12 @@ puts "eco: $weak_buffers weak driver buffers"
 repair_timing -hold -hold_margin $hold_margin
 report_corners repaired
 
+# A hold buffer in front of a macro pin leaves the pin's diode on the
+# buffer's input net (flow/pin_antennas.tcl), so each diode goes back onto
+# its pin's net, and the nets that it left and joined are routed again.
+source flow/pin_antennas.tcl
+puts "eco: diodes beside macro inputs connected again: [llength [connect_pin_antennas $block $antenna_master]] nets"
+
 # Cells that the repair left as they were are held in place, so that the
 # legalizer moves only new and resized cells and no clock net is torn up.
 set held {}

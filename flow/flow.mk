@@ -56,7 +56,7 @@ $(FLOW_DIR)/6_pdn.inputs: flow/pdn.tcl $(SETTINGS) $(FLOW_DIR)/5_scan.odb
 $(FLOW_DIR)/6_pdn.odb: $(FLOW_DIR)/6_pdn.inputs
 	$(OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/pdn.log; exit 1; }
 
-$(FLOW_DIR)/7_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/6_pdn.odb
+$(FLOW_DIR)/7_place.inputs: flow/place.tcl flow/pin_antennas.tcl flow/scan_stitch.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/6_pdn.odb
 $(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/7_place.inputs
 	$(OPENROAD) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 
@@ -118,7 +118,7 @@ $(FLOW_DIR)/8_cts.inputs: flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/7_pl
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.inputs
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 
-$(FLOW_DIR)/9_groute.inputs: flow/groute.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/9_groute.inputs: flow/groute.tcl flow/pin_antennas.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb
 $(FLOW_DIR)/9_groute.odb: $(FLOW_DIR)/9_groute.inputs
 	$(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1 || { tail -20 $(FLOW_DIR)/groute.log; exit 1; }
 
@@ -147,7 +147,7 @@ ECO_ROUNDS  ?= 1
 ECO_REROUTE ?= touched
 export ECO_REROUTE
 
-$(FLOW_DIR)/9_eco.inputs: flow/eco.tcl flow/clock_wires.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
+$(FLOW_DIR)/9_eco.inputs: flow/eco.tcl flow/clock_wires.tcl flow/pin_antennas.tcl flow/repair_procs.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_DIR)/9_antenna.odb
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.inputs
 ifeq ($(ECO_ROUNDS),0)
 	cp $(FLOW_DIR)/9_antenna.odb $@

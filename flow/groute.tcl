@@ -19,8 +19,13 @@ file mkdir $report_dir
 
 # The SRAM abstract does not show how much gate its pins carry, so nets that
 # cross its edge can break the antenna rule in the GDS while check_antennas
-# passes. A diode goes beside each macro input, just outside the halo, and
-# beside each gate that a macro output drives.
+# passes. Each macro input has a diode beside it from the placement stage
+# (flow/pin_antennas.tcl), which goes back onto its pin's net here after the
+# tree's buffers; a pin without one gets a diode just outside the halo. A
+# diode also goes beside each gate that a macro output drives.
+source flow/pin_antennas.tcl
+puts "diodes beside macro inputs connected again: [llength [connect_pin_antennas $block $antenna_master]] nets"
+set tagged [tagged_pins $block $antenna_master]
 set antenna_cell [[ord::get_db] findMaster $antenna_master]
 set halo [dbu $macro_halo]
 set row  [dbu $row_height]
@@ -42,6 +47,7 @@ foreach macro [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm getIoType] eq "INPUT"} {
+      if {[dict exists $tagged [list [$macro getName] [[$iterm getMTerm] getName]]]} continue
       lassign [$iterm getAvgXY] found x y
       if {$y - [$box yMin] < [$box yMax] - $y} {
         set y [expr {[$box yMin] - $halo - $row}]
@@ -192,6 +198,15 @@ report_corners "global route repaired"
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/groute_hold.txt
 report_checks -path_delay max -group_path_count 1000 -format end -digits 3 > $report_dir/groute_endpoints.txt
+
+# The repairs put buffers in front of macro pins (hold buffers at the
+# memory inputs among them), so each pin's diode is connected to its net
+# again and the changed nets are routed again.
+global_route -start_incremental
+puts "diodes beside macro inputs connected again: [llength [connect_pin_antennas $block $antenna_master]] nets"
+route_again_on_congestion {
+  global_route -end_incremental
+}
 
 # Antenna ratios are repaired with a margin, because the first route ended
 # with 69 nets over the ratio where global routing had left none.

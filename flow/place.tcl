@@ -23,6 +23,13 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set halo [dbu $macro_halo]
 set row  [dbu $row_height]
+
+# Diodes beside the macro inputs (flow/pin_antennas.tcl), in the first row
+# outside the halo; the pin registers take the row beyond.
+source flow/pin_antennas.tcl
+set pin_diodes [reserve_pin_antennas $block $antenna_master $halo $row]
+puts "diodes beside macro inputs: [llength $pin_diodes]"
+
 array unset pin_targets
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -32,7 +39,7 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} continue
-    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $halo - $row : [$box yMax] + $halo}]
+    set y [pin_row_y $box $y $halo $row register]
     set registers {}
     foreach other [$net getITerms] {
       set inst [$other getInst]
@@ -93,7 +100,7 @@ puts "pair channels kept for pin registers: [llength $channel_blockages]"
 # overflow checkpoints. Without it the cache probe's registers spread from
 # the tag column to LR (run P13) and its paths crossed the die twice.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
-foreach inst $pin_registers { $inst setPlacementStatus PLACED }
+foreach inst [concat $pin_registers $pin_diodes] { $inst setPlacementStatus PLACED }
 foreach channel $channel_blockages { odb::dbBlockage_destroy $channel }
 source flow/scan_stitch.tcl
 
@@ -166,6 +173,7 @@ foreach tie [list $tie_high $tie_low] {
   }
   puts "tie cells $cell: $group_count for $load_count loads"
 }
+puts "diodes connected to their pins' nets: [llength [connect_pin_antennas $block $antenna_master]] nets"
 
 estimate_parasitics -placement
 
