@@ -74,7 +74,7 @@ database by scripts/pin_order.tcl (make pin-order). The same script fails
 when a fill pin is off its edge, on another layer or out of the bit order
 above, and make signoff fails when the committed file differs from the
 layout (make pin-order-check). The committed file was written from run
-E31 and lists 34 request pins (from 778.68 to 889.56 um above the notch
+E34 and lists 34 request pins (from 778.68 to 889.56 um above the notch
 corner) and 140 response pins (from 287.04 to 887.04 um right of it).
 
 3 Supply taps
@@ -352,8 +352,8 @@ chip-level antenna check must allow for it.
 make handoff builds every view from the final database of the flow into
 build/handoff, with a SHA-256 list of the files, and make signoff runs it.
 Table 9.1 gives the files. make handoff-commit copies the abstract and the
-timing models into views/, which holds those of run E31. The committed
-pin order was written from run E31.
+timing models into views/, which holds those of run E34. The committed
+pin order was written from run E34.
 
 ==========================  ================================================================
 File                        Content
@@ -444,24 +444,20 @@ on E22 and on E26.
 10 Known misses
 ===============
 
-The views in views/ are those of run E31, which takes F31's route of the
-present RTL through the antenna stage and the finish stage without the
-ECO round. E31 meets the electrical limits, DRC, LVS, port skew, drop and
-EM (*Supply grid drop and EM report*). It misses the items of table 10.1,
-each standing in the sign-off pending list or among the open items of the
-README. The final layout must close them before the views are handed off
-as signed off.
+The views in views/ are those of run E34, which takes F34's route of the
+present RTL through the antenna stage, the ECO round and the finish stage.
+E34 meets setup, hold, the electrical limits, DRC, LVS, clock slew, port
+skew, drop and EM (*Supply grid drop and EM report*), and sign-off's
+antenna check. It misses the items of table 10.1, each standing in the
+sign-off pending list or among the open items of the README. The final
+layout must close them before the views are handed off as signed off.
 
 ==============================  ==========================================================
-Item                            Figure on run E31
+Item                            Figure on run E34
 ==============================  ==========================================================
-Setup, slow, func               -0.572 ns, 76 of 23,932 endpoints, TNS -10.55 ns, worst
-                                haddr[8] to hrdata[6] (hclk); typical and fast met
-Hold                            -0.111 ns slow, -0.054 ns fast, 14 endpoints, at the
-                                tag macros' port B mask pins
-Antenna                         net46041 on Metal2, ratio 210.18 against 200
-Clock slew at registers         211.32 ps at the typical corner against 150 ps, at
-                                shadow[154] (hclk), in both modes
-Clock skew                      clk 0.992 ns slow, 0.789 ns typical and 0.651 ns fast
+Clock skew                      clk 1.148 ns slow, 0.882 ns typical and 0.703 ns fast
                                 against 0.6 ns (project's clock tree check)
+Antenna, derived check of the   two hold buffers at 202.88 (Metal2) and 202.06 (Metal3)
+stream                          against 200; no gate inside a macro
+Line rate                       the RTL's own miss (specification, section 1)
 ==============================  ==========================================================

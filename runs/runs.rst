@@ -257,6 +257,16 @@ E32   the default ECO round on E31's antenna       ECO         -0.432     -0.71 
       stage: sized to +0.051 ns, 41 hold
       buffers, 523 nets routed again; finish;
       not signed off
+F34   F31 with a diode beside each macro input     global      -0.714     -38.26       -0.11  0         -     -
+      pin set at placement, the pin registers one
+      row further out; global route stage: setup
+      round 0 stopped (GRT-0228), full route
+E34   F34's detailed route (0 violations, 9        sign-off    +0.026     0            +0.05  -         0     -
+      passes), antenna stage (97 nets, then 2),
+      ECO round (+0.026 ns, 510 nets routed
+      again), finish; whole run recorded; derived
+      antenna check: 2 hold buffer nets at 202.88
+      and 202.06, none in a macro
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

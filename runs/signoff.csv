@@ -15,16 +15,16 @@ granby_dve,bench_window_810_from_ns,65002
 granby_dve,bench_window_810_to_ns,79854
 granby_dve,bench_window_977_from_ns,81818
 granby_dve,bench_window_977_to_ns,248791
-granby_dve,cell_area_um2,1.91819e+06
+granby_dve,cell_area_um2,1.93125e+06
 granby_dve,core_area_um2,6.94879e+06
 granby_dve,die_area_um2,7.01287e+06
 granby_dve,excepted_endpoints,1514
 granby_dve,exceptions,10
-granby_dve,hold_slack_ns,-0.110829
+granby_dve,hold_slack_ns,0.052045
 granby_dve,max_delays_ns,47.042
 granby_dve,period_ns,7.042
-granby_dve,power_mw,185.499
-granby_dve,setup_slack_ns,-0.571845
+granby_dve,power_mw,187.331
+granby_dve,setup_slack_ns,0.026313
 granby_dve,synth_cells,97845
-granby_dve,timed_endpoints,48181
-granby_dve,wire_length_um,6.7671e+06
+granby_dve,timed_endpoints,48179
+granby_dve,wire_length_um,6.80455e+06

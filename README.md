@@ -17,33 +17,35 @@ low, and keeps the epoch of each cache way in flip-flops, so that a hit
 writes no tag and hits pass at one pixel per clock in any order (change 8
 after freeze, specification, section 7.7). Its synthesis gives 97,992
 cells and 11,569 flops. The flow places the tag pairs at the top of the
-upper arm along its left edge (F31): the L places at 58.2% at WNS 0.00 ns,
-the tree repairs to +0.029 ns, and the global route stage ends at -0.977
-ns (TNS -110.93 ns, 524 endpoints) with no overflow, against the -0.35 ns
-that detailed routing waits for, since its setup round stops on GRT-0228
-(*Frozen outline and the registers at the macro pins*, sections 35 and
-36).
+upper arm along its left edge, and a diode beside every macro input pin
+from the placement stage on (F34): the L places at 58.7% at WNS +0.02 ns,
+the tree repairs to +0.021 ns, and the global route stage ends at -0.714
+ns (TNS -38.26 ns) with no overflow, against the -0.35 ns that detailed
+routing waits for, since its setup round stops on GRT-0228 (*Frozen
+outline and the registers at the macro pins*, sections 35 to 37).
 
-Run E31 is the layout of this RTL that went through sign-off: F31's detailed
-route (0 violations after 8 passes), the antenna stage, the finish stage
-and the GDS, built by `make ECO_ROUNDS=0 build/flow/final.gds` at commit
-"Records: trial F33, the clock nets' non-default rules off in the global
-route stage" (the same files as this commit's flow), without the ECO
-round, which would not have ended in time for the sign-off run. One whole sign-off run with --record (signoff 1.6d) passed 26
-groups, among them drc and lvs, and ended SIGNOFF FAIL: antenna failed,
-since its item was put in signoff/pending only after the run, and slack,
-clocks and goals (bench_line_throughput, 0.4438) were open. The project's own checks
-ran beside it. Setup misses by 0.572 ns (76 endpoints, worst an hclk input
-path into hrdata) and hold by 0.111 ns (14 endpoints at the tag macros'
-mask pins), one antenna net is over its ratio (210 against 200), clk skew
-is 0.992 ns slow against 0.6, and one hclk register has 211 ps of clock
-slew typical. The ECO round on the same route (run E32, the flow's default,
-not signed off) sized to +0.051 ns, repaired hold to +0.050 ns and ended at
--0.432 ns after its reroute, on two endpoints (hrdata[6] and hrdata[4]).
-The power windows, the drop and EM report, the hand-off views in views/,
-the pin order file and the routed picture are E31's.
+Run E34 is the layout of this RTL and of this commit's flow that went
+through sign-off: F34's detailed route (0 violations after 9 passes), the
+antenna stage, the ECO round, the finish stage and the GDS, the stages of
+`make build/flow/final.gds`. One whole sign-off run with --record (signoff
+1.6d) met setup (+0.026 ns slow), hold (+0.052 ns fast), the antenna rule,
+clock slew and port skew, and passed 26 groups, among them drc and lvs.
+It ended SIGNOFF FAIL, because the pending rows of setup, hold, antenna
+and clocks that E31 had left were still listed, and sign-off fails a row
+under which nothing fails; the goal bench_line_throughput (0.4438) was
+open. Those rows are now removed, and `signoff run --only
+antenna,slack,clocks,goals` on E34 then passed antenna (1 of 1 items),
+slack (36 of 36) and clocks (16 of 16); its goals check failed for want
+of the bench's figure, since the bench was not in the run. The project's own checks ran
+beside it under `make signoff`. Two targets stay missed on E34: clk skew
+is 1.148 ns slow against 0.6, and the derived antenna check of the stream
+marks two hold buffers just over the ratio (202.88 and 202.06 against 200),
+where no gate inside a macro is marked any more. The power windows, the
+drop and EM report, the hand-off views in views/, the pin order file and
+the routed picture are E34's. Run E31, of the flow of commit ad18dd1 on the
+same RTL, is the layout before it (section 36 of that record).
 
-![Routed L, run E31: the present RTL after the detailed route, the antenna stage and the finish stage](doc/images/routed_l.png)
+![Routed L, run E34: the present RTL after the detailed route, the antenna stage, the ECO round and the finish stage](doc/images/routed_l.png)
 
 The line rate of 0.92 pixel per clock is not met on whole frames: on every
 line of fourteen frames, `make line-rate` finds lines below it on twelve,
@@ -57,36 +59,35 @@ workload run, 0.4438 on line 981, and stands in signoff/pending.
 Every figure below is of the RTL of this commit. Function, synthesis,
 placement and global-route figures come from the bench, mutant and
 coverage runs of `signoff run` on it, `make line-rate`, and trials F21,
-F22a and F24 to F33 (*Frozen outline and the registers at the macro
-pins*, sections 31 to 35). Routed figures marked E31 come from run E31's
-whole sign-off run (signoff 1.6d, --record, runs/signoff.csv) and the
-project's scripts on E31 (section 36 of that record); E32 is the ECO
-round on E31's route, measured by the flow's own extraction and not
-signed off.
+F22a, F24 to F33 and F34 (*Frozen outline and the registers at the macro
+pins*, sections 31 to 35 and 37). Routed figures marked E34 come from run
+E34's whole sign-off run (signoff 1.6d, --record, runs/signoff.csv) and
+the project's scripts on E34 under `make signoff` (section 37 of that
+record).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.042 ns | **missed**: E31 setup WNS -0.572 ns, 76 of 23,932 endpoints, TNS -10.55 ns (worst haddr[8] to hrdata[6], hclk); typical and fast met. E32 (ECO round, flow's extraction): -0.432 ns, 2 endpoints (hrdata[6], hrdata[4]), TNS -0.71 ns | signoff slack, E31; ECO stage log, E32 |
-| Hold, routed | >= 0 | **missed**: E31 -0.111 ns slow, -0.054 ns fast, 14 endpoints (tag probe's port B mask registers to u_tag0's B_BM pins); E32 +0.050 ns after its 41 hold buffers | signoff slack, E31; ECO stage log, E32 |
-| Core clock, global route | WNS >= -0.35 ns before detailed routing | **missed**: F31 (tag pairs at the top of UL, the flow of this commit) -0.977 ns, TNS -110.93 ns, 524 endpoints (21 below -0.5 ns; banks' read pins, store read pointer), no overflow, hold -0.137 ns fast (repaired again in the ECO stage); F26 (column beside the notch) -1.306 ns, TNS -30.17 ns, 157 endpoints (paths round the column). Before change 8, F19b: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same) | runs F31, F26 to F28, F19b |
+| Core clock, slow corner, routed | 7.042 ns | E34: setup WNS +0.026 ns slow, TNS 0; typical +1.694 ns, fast +2.406 ns; shift mode met | signoff slack, E34 |
+| Hold, routed | >= 0 | E34: +0.052 ns fast, +0.092 ns typical, +0.111 ns slow; shift mode +0.053 ns | signoff slack, E34 |
+| Core clock, global route | WNS >= -0.35 ns before detailed routing | **missed**: F34 (the flow of this commit) -0.714 ns, TNS -38.26 ns, no overflow, hold -0.111 ns fast (repaired again in the ECO stage), after its setup round 0 stopped on GRT-0228; F31 (the same RTL, the flow before the diodes at placement) -0.977 ns, TNS -110.93 ns. Before change 8, F19b: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same) | runs F34, F31, F19b |
 | All-hit latency | <= 44 cycles | 43 for each of 3,961 all-hit pixels, among them streams of hits at one pixel per clock (480 alternating between two quads, 2,880 revisiting 90 filled quads in random order) | bench hit_latency |
 | Throughput, every 1080p60 line | >= 0.92 px/clk | **missed**: on every line of 14 whole frames, 12 have lines below 0.92; the sustained workload sphere spinning over noise 0.438 at worst (spin 0, line 981), 291 to 442 of its 1080 lines below; spheres of radius 540 over a 1920 x 1080 source 0.754 (pole toward the viewer) to 0.934; cause: no free way in a set of two. The goal's figure, the bench's workload run with line 981 of spin 0 after lines 977 to 980: 0.4438 (4,326 cycles), pending | make line-rate; bench workload |
-| Cells | about 88,000 planned; ceiling 176,000 | 97,992 after the flow's synthesis, 11,569 flops; signoff size passes on E31 | flow synthesis, signoff size (E31) |
-| Utilization of the L | 53% at RTL freeze | 58.2% placed on the frozen outline (F31, and the floorplan check on E31's placed database), in the floorplan check's band of 48% to 60% (specification, section 7.2) | floorplan check, specification 7.6 |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | **skew missed**: E31 routed (the project's clock tree check at sign-off's RC): insertion 2.849 ns slow; clk skew 0.992 ns slow, 0.789 ns typical, 0.651 ns fast, from the address sum registers (earliest); hclk skew 0.341 ns; trunk rule and width held on every trunk net | make flow-check-clock-tree, E31 |
-| Clock slew at registers | 150 ps, typical | **missed**: E31 211.32 ps at shadow[154] (hclk), 1 of 11,568 pins over | signoff clocks, E31 |
-| Port skew | 0.5 ns | E31: passes (signoff clocks, 14 of its 16 items pass; the two misses are the clock slew above, one per mode) | signoff clocks, E31 |
+| Cells | about 88,000 planned; ceiling 176,000 | 97,992 after the flow's synthesis, 11,569 flops; signoff size passes on E34 | flow synthesis, signoff size (E34) |
+| Utilization of the L | 53% at RTL freeze | 58.7% placed on the frozen outline (the floorplan check on E34's placed database, F34), in the floorplan check's band of 48% to 60% (specification, section 7.2) | floorplan check, specification 7.6 |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | **skew missed**: E34 routed (the project's clock tree check at sign-off's RC): insertion 2.888 ns slow; clk skew 1.148 ns slow, 0.882 ns typical, 0.703 ns fast, from the key delay registers u_geometry.u_key_delay (earliest); hclk skew 0.377 ns slow; trunk rule and width held on every trunk net | make flow-check-clock-tree, E34 |
+| Clock slew at registers | 150 ps, typical | E34: passes (signoff clocks); the project's check reads 108 ps at worst (clk) and 59 ps (hclk), typical | signoff clocks, flow-check-clock-tree, E34 |
+| Port skew | 0.5 ns | E34: passes (signoff clocks) | signoff clocks, E34 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control; the survivor, decision_collision[2] stuck at 0, never reaches a port, since the stamp test already rejects the colliding read | signoff mutants |
 | Coverage | 90% of lines and branches | 1297 of 1299 lines and 484 of 485 branches (the tag queue's supersede test, which only the refresh writes reached often, is the branch missed) | signoff coverage |
 | Bench | every run | 16 of 16 pass | signoff bench |
-| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E31: sign-off's ir 1.26% VDD, 1.18% VSS at peak (185.5 mW, line 360's window); the project's script at 1.25 times the load (sign-off's RC) 1.59% VDD, 1.50% VSS at peak (187.2 mW), 1.31% and 1.24% sustained (152.4 mW) | signoff ir, make reports, E31 |
-| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E31 routed (sign-off's RC): 42.0% at worst (VSS Metal1), VDD Metal1 40.4%, Metal5 36.7%, Via4 31.0% (estimated), the other via layers 18.9% at most, TopMetal1 26.6%; taps up to 48.1 mA (52.1% of their cuts' limit) | make reports (doc/grid), E31 |
-| DRC, LVS | clean | E31: DRC clean (3 of 3 items, 5,892 s); LVS clean (10 of 10 items) | signoff drc, lvs, E31 |
-| Antennas | none | **missed**: E31 one net over its ratio, net46041 on Metal2, 210.18 against 200; the antenna stage put diodes on 80 nets, then 2, and the finish stage's rounds left this one | signoff antenna, E31 |
-| Electrical | Liberty and SDC limits | E31: passes in both modes (19 of 19 items) | signoff electrical, E31 |
-| Register partners | every RTL register paired | E31: passes (rtl, 7 of 7 items) | signoff rtl, E31 |
-| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E31: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (11,568 flops, 1,848 cycles) on the final netlist; pin order written from E31 and equal to it; no TopMetal2 in the block; the bad-input runs of four-state, tm2-spacing, pin order, clock tree, hand-off and power windows each reject their input | make four-state, scan-shift, pin-order-check, tm2-spacing, E31 |
-| Hand-off views | built and checked | E31: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds E31's abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt, E31 |
+| Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E34: sign-off's ir 1.16% VDD, 1.12% VSS at peak (187.3 mW, line 360's window); the project's script at 1.25 times the load (sign-off's RC) 1.46% VDD, 1.42% VSS at peak (189.1 mW), 1.20% and 1.17% sustained (153.8 mW) | signoff ir, make reports, E34 |
+| EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E34 routed (sign-off's RC): 47.3% at worst (VDD Metal1), VSS Metal1 38.8%, Metal5 37.1%, Via4 31.4% (estimated), TopMetal1 26.9%, the other via layers 19.0% at most; taps up to 48.7 mA (52.7% of their cuts' limit) | make reports (doc/grid), E34 |
+| DRC, LVS | clean | E34: DRC clean (3 of 3 items, 5,695 s); LVS clean (10 of 10 items) | signoff drc, lvs, E34 |
+| Antennas | none | E34: sign-off's antenna check passes. **Missed** in the project's derived check of the stream (make antenna-strict, which counts a diode or driver only from the metal that joins it): two hold buffers at ratio 202.88 on Metal2 (hold50726, net44041) and 202.06 on Metal3 (hold47999, fill_rsp_data[101]) against 200, no gate inside a macro (E31: the gate behind u_data3_1's A_BIST_ADDR[2] at 244) | signoff antenna, make antenna-strict, E34 |
+| Electrical | Liberty and SDC limits | E34: passes in both modes (19 of 19 items) | signoff electrical, E34 |
+| Register partners | every RTL register paired | E34: passes (rtl, 7 of 7 items) | signoff rtl, E34 |
+| Four-state reset, scan shift, pin order, TM2.bR | no unknown control output; every chain; written; 5 um | E34: four-state passes on the RTL and the final netlist; scan shift 8 of 8 chains (11,568 flops, 1,848 cycles) on the final netlist; pin order written from E34 and equal to it; no TopMetal2 in the block; the bad-input runs of four-state, tm2-spacing, pin order, clock tree, hand-off, power windows and the derived antenna check each reject their input | make four-state, scan-shift, pin-order-check, tm2-spacing, E34 |
+| Hand-off views | built and checked | E34: abstract, Liberty per corner (one corner per session), resolved SDC, SPEF per corner at its RC scale; handoff-check passes; views/ holds E34's abstract and models, and sign-off's rebuilt group passes (3 of 3) | make handoff, handoff-check, signoff rebuilt, E34 |
 
 ## Closed
 
@@ -119,9 +120,9 @@ signed off.
 - Whole `signoff run` in both modes on the routed GDS of R3f, of R4 and
   of E20 (every group, drc included), every group but drc on E15's, and
   on E21's, E22's and E26's every group but drc in one run and drc in
-  another, and on E31's (the present RTL) every group in one run;
-  runs/signoff.csv holds E31's figures (made with --record, which `make
-  signoff` passes).
+  another, and on E31's and E34's (the present RTL) every group in one
+  run; runs/signoff.csv holds E34's figures (made with --record, which
+  `make signoff` passes).
 - The routed layout of the level RTL on the frozen outline (E20, without
   the ECO) passes sign-off's drc, lvs, routing, parasitics, rtl, equiv,
   gatesim, ir (1.04% VDD, 1.19% VSS at peak), power, corners and goals,
@@ -213,7 +214,7 @@ signed off.
   its pin, and sizing works to a margin of 0.2 ns. On F19b's route this
   closed the probe's compare paths, which ended all seven of E22's failing
   endpoints, and E26 misses at two bank address registers only.
-- Hand-off views from E31: the abstract and both timing models are
+- Hand-off views from E34: the abstract and both timing models are
   committed in views/ by `make handoff-commit`, and sign-off's rebuilt
   group passes on them; each corner's SPEF carries its RC scale, and
   handoff-check passes.
@@ -224,11 +225,19 @@ signed off.
   the tree, the split of clock buffer loads in groups of eight and the
   ECO's slew margin of 30% left no slew, capacitance or fanout pin over a
   limit, and the ECO's rounds and the finish stage left no antenna net.
-- The drop and EM report of E31 is committed in doc/grid by `make reports
-  REPORT_OUT=doc/grid REPORT_RUN=E31`, with both drop maps and the current
-  of each tap. Every drop, segment, via and tap is within its limit: 1.59%
-  VDD and 1.50% VSS at 1.25 times peak, and 42.0% of the EM limit at
-  worst, on the four-column stacks and the root buffers on a VDD strap.
+- The drop and EM report of E34 is committed in doc/grid by `make reports
+  REPORT_OUT=doc/grid REPORT_RUN=E34`, with both drop maps and the current
+  of each tap. Every drop, segment, via and tap is within its limit: 1.46%
+  VDD and 1.42% VSS at 1.25 times peak, and 47.3% of the EM limit at
+  worst.
+- Every macro input pin has a diode of its own from the placement stage
+  on, at the pin's x in the first row outside the halo, and the global
+  route stage and the ECO round connect it to its pin's net again after
+  their repairs. On E31's GDS the derived antenna check marked the gate
+  behind u_data3_1's A_BIST_ADDR[2] at 244, whose diode had been
+  legalized 36 to 44 um from the pin; on E34's it marks no gate inside a
+  macro (*Frozen outline and the registers at the macro pins*, section
+  37).
 - Flow stages are redone when the content of their inputs changes, not
   their dates: each stage's output depends on the checksums of its
   scripts, settings, constraints and the stage before it (a touched
@@ -273,28 +282,27 @@ signed off.
   flag sequences, the bound on when FRAMES shows a frame, which
   configuration a frame takes at a commit, the restart after a cut frame
   and the measure of the line rate.
-- The peak-power window is measured on the layout: `make power-windows` measured the six
-  windows of the workload run on E31's final layout, each of which fills
-  every data macro; line 360 draws the most (185.50 mW, verification
-  plan, table 6.2), so the configuration keeps it, and sign-off's ir and
-  power groups and the drop and EM report ran at it. It must be measured
-  again on the next layout.
+- The peak-power window is measured on the layout: `make power-windows`
+  measured the six windows of the workload run on E34's final layout, each
+  of which fills every data macro; line 360 draws the most (187.33 mW,
+  verification plan, table 6.2), so the configuration keeps it, and
+  sign-off's ir and power groups and the drop and EM report ran at it. It
+  must be measured again on the next layout.
 
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Layout of the present RTL (sections 31 to 36 of *Frozen outline and
+- Layout of the present RTL (sections 31 to 37 of *Frozen outline and
   the registers at the macro pins*). The global route stage ends at
-  -0.977 ns (F31), beyond the -0.35 ns that detailed routing waits for,
+  -0.714 ns (F34), beyond the -0.35 ns that detailed routing waits for,
   since its setup round stops on GRT-0228 (an edge usage of 65535, an
   underflow in the router) before it repairs anything; trial F33 showed
-  that the clock nets' non-default rules are not its cause. E31, signed
-  off without the ECO round, misses setup, hold, antenna, clock slew and
-  skew (rows below and signoff/pending). The ECO round on the same route
-  (E32) closes hold and all but two setup endpoints; its finish stage
-  ended at -0.432 ns and hold +0.050 ns on its own extraction with one
-  antenna net left, and it has no sign-off run.
+  that the clock nets' non-default rules are not its cause. E34 was
+  routed all the same, and its ECO round closed setup and hold; it misses
+  clock skew and the derived antenna check (rows below). The layout is of
+  an RTL that misses the line rate, so a mended RTL needs a layout of its
+  own.
 - Line rate: `make line-rate` fails (signoff/pending, line_rate_script).
   On every line of 14 whole frames, with the frame store of the
   integration notes, section 7.1, 24 of 28 runs (12 frames, each with
@@ -311,25 +319,20 @@ Each open sign-off item stands in signoff/pending with its figure.
   first coordinate accepted to the first of the next line: 0.4438 on line
   981 (the whole-frame run gives it 0.4381), so the goal fails and stands
   in signoff/pending. The five marked lines keep 0.9249 to 0.9943.
-- Setup and hold (sign-off, E31): setup -0.572 ns on 76 endpoints (TNS
-  -10.55 ns), the worst an hclk path from haddr[8] (7 ns of external
-  input delay) through a nand4_1 of 1.18 ns into hrdata[6]; hold -0.111
-  ns slow and -0.054 ns fast on 14 endpoints at the tag macros' B_BM pins.
-  E31 skipped the ECO round. E32's round sized to +0.051 ns with 41 hold
-  buffers, and its reroute gave back 0.48 ns on hrdata[6] and hrdata[4]
-  (-0.432 ns, TNS -0.71 ns), as E26's reroute gave back 0.28 ns.
-- Clocks (sign-off, E31): one hclk register, shadow[154], has a clock
-  slew of 211.32 ps at the typical corner against 150 ps, in both modes;
-  port skew passes.
-- Clock skew (the project's check, E31): 0.992 ns at the slow corner,
-  0.789 ns typical and 0.651 ns fast against 0.6 ns, from the address sum
-  registers of u_geometry.u_address (the earliest sinks); insertion
-  2.849 ns slow within 3.0 ns. The tree balances on its own estimate, and
-  the route moves the register subtrees apart (section 28 on the earlier
+- Clock skew (the project's check, E34): 1.148 ns at the slow corner,
+  0.882 ns typical and 0.703 ns fast against 0.6 ns, from the key delay
+  registers of u_geometry.u_key_delay (the earliest sinks); insertion
+  2.888 ns slow within 3.0 ns. The tree balances on its own estimate, and
+  the route moves the register subtrees apart (section 28 on an earlier
   layout); neither a tap-aware estimate nor a useful skew window counted
   from the earliest sink has been tried.
-- Antenna (sign-off, E31): net46041 on Metal2, ratio 210.18 against 200;
-  the ECO round's antenna rounds were not run on E31.
+- Antenna (the project's derived check of the stream, E34; signoff/pending,
+  antenna_strict_script): the input gates of two hold buffers stand over
+  the ratio, hold50726 at 202.88 on Metal2 (net44041) and hold47999 at
+  202.06 on Metal3 (fill_rsp_data[101]), against 200. The router's own
+  antenna check passes both nets, so the finish stage's antenna rounds do
+  not see them, and no ECO of their own has been run. No gate inside a
+  macro is marked. Sign-off's antenna check passes.
 - A read that meets a staged tag write waits a cycle in the issue stage.
   Only allocations write tags now, so a pixel behind hits alone never
   waits, but a hit right behind an allocation of its set can.
@@ -340,25 +343,17 @@ Each open sign-off item stands in signoff/pending with its figure.
   0.925, and 0.923 at the worst of 20 seeds, against 0.92 (E26's RTL; the
   present RTL gives 0.9249 at the default seed). This margin holds only for
   the five marked lines, not for the worst line of whole frames.
-- The project's scripts on E31 were run one by one beside the sign-off
-  run rather than by one `make signoff`, which would have built the views
-  a second time: four-state (RTL and final netlist), scan shift on the
-  final netlist, handoff-check, pin-order-check, tm2-spacing, the
-  floorplan check, power-windows and the drop and EM report, and the bad
-  input runs of four-state, tm2-spacing, pin order (two), clock tree,
-  hand-off and power windows. The clock tree check fails on skew and on
-  one register's clock slew. `make line-rate` was not run again on E31,
-  since it reads only the RTL, which has not changed since its figures.
-- Hand-off: views/ holds E31's abstract and timing models, built from a
-  layout that misses setup, hold, antenna and clock skew. The integration
-  notes' outline, tap currents and model insertion are still E26's where
-  they give figures. The views are not signed off.
+- Hand-off: views/ holds E34's abstract and timing models, built from a
+  layout that misses clock skew and the derived antenna check, of an RTL
+  that misses the line rate. The integration notes' outline, tap currents
+  and model insertion are still E26's where they give figures. The views
+  are not signed off.
 - Release: no release is made. The chain from an empty build folder took
-  on this machine: synthesis 5 minutes, floorplan to placement 20, tree
-  5, global route stage 82, detailed route 73 (0 violations after 8
-  passes), antenna stage 30, finish and stream 32; the ECO round (E32) 67
-  minutes and its finish 28. Views 30 minutes, and the sign-off run and
-  the project's checks about 75 minutes beside each other.
+  on this machine: synthesis 4 minutes, floorplan to placement 10, tree
+  14, global route stage 100, detailed route 119 (0 violations after 9
+  passes, twelve threads), antenna stage 39, the ECO round 51 and finish
+  and stream 7 (E34). Views 10 minutes, and the sign-off run and the
+  project's checks 3 hours beside each other (drc 95 minutes).
 
 ## Weaknesses found and not fixed
 
@@ -508,6 +503,7 @@ Each open sign-off item stands in signoff/pending with its figure.
 | `make line-rate`, `line-rate-bad` | every line of 14 whole frames of the RTL in Verilator, five at a time, with a per-frame report in build/line_rate/report.txt (about 5 minutes) |
 | `make power-windows`, `power-windows-bad` | the power of each workload line's window on the final layout, and whether the configuration names the peak one |
 | `make pin-order` | writes doc/fill_pin_order.txt from the layout (`pin-order-check` compares) |
+| `make antenna-strict`, `antenna-strict-bad` | the kit's antenna deck, derived at run time so that a diode or driver counts only from the metal that joins it, on build/flow/final.gds (ANTENNA_GDS), with each marked gate named from the database (about an hour with eight threads); the bad-input run judges two small generated layouts |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
