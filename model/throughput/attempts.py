@@ -68,6 +68,90 @@ ATTEMPTS = {
     "levels-refresh": Attempt(RULES["epoch-vectors"], BUILT_LEVELS),
 }
 
+
+# ---------------------------------------------------------------------------
+# Line rate mends on top of levels
+# ---------------------------------------------------------------------------
+
+def admitting(records, pipeline=PRESENT):
+    """The store admits a pixel while it holds fewer than records, which the
+    model counts one stage later."""
+    return dataclasses.replace(pipeline, store_limit=records + 1)
+
+
+# Epochs of 32 pixels in flip-flops, as 3-bit epochs with bit 8 restored
+# from the vectors would give
+EPOCHS_32 = dataclasses.replace(PRESENT, epoch_shift=5, epoch_bits=4)
+
+# Epochs of 32 pixels in 2 bits, restored by two vectors of 128 pixels;
+# a way with neither bit set is free only while the window holds 128 pixels
+# or fewer, so the store admits while it holds fewer than 125 records.
+SHORT_VECTORS = admitting(125, dataclasses.replace(EPOCHS_32, vector_period=128))
+
+# The same 2048 flip-flops with the store admitting up to 192 records: a
+# way without a vector bit is free only while the window holds 128 pixels
+# or fewer.
+SOFT_VECTORS = admitting(192, dataclasses.replace(EPOCHS_32, vector_period=128, stale_window=128))
+
+# Epochs of 32 pixels back in the tag word (bits 15:13, seq bits 7:5) with
+# refresh writes, bit 8 restored by the vectors, and the epoch flip-flops
+# given up
+TAG_EPOCHS_32 = dataclasses.replace(RULES["epoch-vectors"], epoch_shift=5, epoch_bits=4)
+
+MENDS = {
+    "levels-admit-160": Attempt(admitting(160), BUILT_LEVELS),
+    "levels-exact": Attempt(RULES["exact"], BUILT_LEVELS),
+    "levels-epoch32": Attempt(EPOCHS_32, BUILT_LEVELS),
+    "levels-k19": Attempt(PRESENT, BUILT_LEVELS, "k19"),
+    "levels-k27": Attempt(PRESENT, BUILT_LEVELS, "k27"),
+    "levels-k45": Attempt(PRESENT, BUILT_LEVELS, "k45"),
+    "levels-overflow2": Attempt(dataclasses.replace(PRESENT, overflow_lines=2), BUILT_LEVELS),
+    "k27-exact": Attempt(RULES["exact"], BUILT_LEVELS, "k27"),
+    "k27-epoch32": Attempt(EPOCHS_32, BUILT_LEVELS, "k27"),
+    "k27-overflow2": Attempt(dataclasses.replace(PRESENT, overflow_lines=2), BUILT_LEVELS, "k27"),
+    "k27-overflow4": Attempt(dataclasses.replace(PRESENT, overflow_lines=4), BUILT_LEVELS, "k27"),
+    "k27-epoch16": Attempt(admitting(160, FLOP_EPOCHS), BUILT_LEVELS, "k27"),
+    "k27-epoch32-overflow2": Attempt(dataclasses.replace(EPOCHS_32, overflow_lines=2), BUILT_LEVELS, "k27"),
+    "k27-exact-overflow2": Attempt(dataclasses.replace(RULES["exact"], overflow_lines=2), BUILT_LEVELS, "k27"),
+    "k27-short": Attempt(SHORT_VECTORS, BUILT_LEVELS, "k27"),
+    "k27-soft-overflow2": Attempt(dataclasses.replace(SOFT_VECTORS, overflow_lines=2), BUILT_LEVELS, "k27"),
+    "k27-overflow3": Attempt(dataclasses.replace(PRESENT, overflow_lines=3), BUILT_LEVELS, "k27"),
+    "k27l21-overflow4": Attempt(dataclasses.replace(PRESENT, overflow_lines=4), BUILT_LEVELS, "k27l21"),
+    "k27-tag32": Attempt(TAG_EPOCHS_32, BUILT_LEVELS, "k27"),
+    "k27-tag32-overflow2": Attempt(dataclasses.replace(TAG_EPOCHS_32, overflow_lines=2), BUILT_LEVELS, "k27"),
+    "k27-tag32-overflow3": Attempt(dataclasses.replace(TAG_EPOCHS_32, overflow_lines=3), BUILT_LEVELS, "k27"),
+    "k27-tag32-overflow4": Attempt(dataclasses.replace(TAG_EPOCHS_32, overflow_lines=4), BUILT_LEVELS, "k27"),
+    "k27-tag32-overflow6": Attempt(dataclasses.replace(TAG_EPOCHS_32, overflow_lines=6), BUILT_LEVELS, "k27"),
+}
+
+# Overflow lines on the codes of their sets' ways, with the write kept in
+# the port B stage against a read of its set
+BORROWED = dataclasses.replace(TAG_EPOCHS_32, overflow_borrows_code=True, port_conflict="stage_keep")
+MENDS.update({
+    "k27-tag32-overflow4-borrow": Attempt(dataclasses.replace(BORROWED, overflow_lines=4), BUILT_LEVELS, "k27"),
+    "k27-tag32-overflow6-borrow": Attempt(dataclasses.replace(BORROWED, overflow_lines=6), BUILT_LEVELS, "k27"),
+    "k27-tag32-overflow4-borrow-carry": Attempt(dataclasses.replace(BORROWED, overflow_lines=4),
+                                                dataclasses.replace(BUILT_LEVELS, carry_start=True), "k27"),
+})
+
+# The line's start level carried from the line before, with the write kept
+# in the port B stage, on simpler caches
+CARRY = dataclasses.replace(BUILT_LEVELS, carry_start=True)
+KEPT = dataclasses.replace(PRESENT, port_conflict="stage_keep")
+MENDS.update({
+    "levels-carry": Attempt(KEPT, CARRY),
+    "k27-carry": Attempt(KEPT, CARRY, "k27"),
+    "k27-tag32-carry": Attempt(dataclasses.replace(TAG_EPOCHS_32, port_conflict="stage_keep"), CARRY, "k27"),
+    "k27-tag32-overflow2-borrow-carry": Attempt(dataclasses.replace(BORROWED, overflow_lines=2), CARRY, "k27"),
+    "k27-carry-limit375": Attempt(KEPT, dataclasses.replace(CARRY, limit=0.375), "k27"),
+    "k27-overflow4-borrow-carry": Attempt(dataclasses.replace(KEPT, overflow_lines=4, overflow_borrows_code=True),
+                                          CARRY, "k27"),
+    "k27-epoch32-overflow4-borrow-carry": Attempt(dataclasses.replace(EPOCHS_32, port_conflict="stage_keep",
+                                                                      overflow_lines=4, overflow_borrows_code=True),
+                                                  CARRY, "k27"),
+})
+ATTEMPTS.update(MENDS)
+
 SEED_ATTEMPTS = ("present", "a+b", "c+b", "levels")
 LIMIT_SWEEP = (0.5, 0.75, 1.0, 1.25, 1.5)
 
@@ -76,9 +160,13 @@ LIMIT_SWEEP = (0.5, 0.75, 1.0, 1.25, 1.5)
 # Jobs
 # ---------------------------------------------------------------------------
 
+def attempt_of(entry):
+    return ATTEMPTS[entry] if isinstance(entry, str) else entry[1]
+
+
 def case_job(arguments):
     names, reduction, seeds = arguments
-    frames = case_frames(WORKLOAD_CASE, by_name(SET_FUNCTION), reduction)
+    frames = case_frames(WORKLOAD_CASE, by_name(attempt_of(names[0]).set_function), reduction)
     output = []
     for name in names:
         attempt = ATTEMPTS[name] if isinstance(name, str) else name[1]
@@ -95,7 +183,8 @@ def case_job(arguments):
 def frame_job(arguments):
     orientation_index, names, reduction = arguments
     name, orientation = ORIENTATIONS[orientation_index]
-    stream = frame_stream(workload_effect(orientation), by_name(SET_FUNCTION), range(1080), reduction)
+    set_function = by_name(attempt_of(names[0]).set_function)
+    stream = frame_stream(workload_effect(orientation), set_function, range(1080), reduction)
     output = []
     for entry in names:
         attempt = ATTEMPTS[entry] if isinstance(entry, str) else entry[1]
@@ -107,9 +196,10 @@ def frame_job(arguments):
 
 
 def by_reduction(names):
+    """Attempts that share a line stream, keyed by reduction and set function."""
     groups = {}
     for name in names:
-        groups.setdefault(ATTEMPTS[name].reduction, []).append(name)
+        groups.setdefault((ATTEMPTS[name].reduction, ATTEMPTS[name].set_function), []).append(name)
     return groups
 
 
@@ -184,7 +274,7 @@ def main():
         # Testbench workload case, seed 11 as in the rule-set study
         groups = by_reduction(names)
         case = {}
-        jobs = [(group, reduction, (11,)) for reduction, group in groups.items()]
+        jobs = [(group, reduction, (11,)) for (reduction, _), group in groups.items()]
         for batch in pool.imap(case_job, jobs):
             for name, seed, results, stats in batch:
                 note_safety(name, stats)
@@ -214,7 +304,7 @@ def main():
         if seeded and options.seeds > 1:
             seeds = tuple(100 + 3 * index for index in range(options.seeds))
             spread = {}
-            jobs = [(group, reduction, seeds) for reduction, group in by_reduction(seeded).items()]
+            jobs = [(group, reduction, seeds) for (reduction, _), group in by_reduction(seeded).items()]
             for batch in pool.imap(case_job, jobs):
                 for name, seed, results, stats in batch:
                     note_safety(name, stats)
@@ -258,7 +348,7 @@ def main():
             emit(table(["attempt, lead"] + ["line %d" % number for number in line_numbers], rows))
 
         # Orientation frames
-        jobs = [(index, group, reduction) for reduction, group in groups.items()
+        jobs = [(index, group, reduction) for (reduction, _), group in groups.items()
                 for index in range(len(ORIENTATIONS))]
         frames = {}
         for batch in pool.imap_unordered(frame_job, jobs):

@@ -38,7 +38,7 @@ class SetFunction:
                     fields.append((axis, bit))
         return fields
 
-    def set_index(self, bu, bv):
+    def set_index(self, bu, bv, level=0):
         coordinate = {"u": bu, "v": bv}
         index = np.zeros_like(bu)
         for entry in self.bits:
@@ -74,6 +74,43 @@ class SetFunction:
         """True if a tag can carry bv[9:8] = 3 unambiguously."""
         fields = self.tag_fields()
         return ("v", 9) in fields and ("v", 8) in fields
+
+
+@dataclass(frozen=True)
+class LatticeSetFunction:
+    """Set {h[5:4], bv[0], h[3:0], bu[0]} with h = (bu[6:1] + multiplier *
+    bv[9:1] + level_step * level) mod 64.
+
+    The sets of the 2x2-block squares (bu >> 1, bv >> 1) repeat on a
+    lattice, so a walk in any direction meets a set again only after the
+    lattice's shortest vector. bu[6:1] leaves the tag and bv[9:1] stays in
+    it, so the level-0 tag is {bv[9:1], bu[9:7]}, again 12 bits.
+    """
+    name: str
+    formula: str
+    multiplier: int
+    level_step: int = 0
+
+    def hashed(self, bu, bv, level):
+        return ((bu >> 1) + self.multiplier * (bv >> 1) + self.level_step * level) & 63
+
+    def set_index(self, bu, bv, level=0):
+        hashed = self.hashed(bu, bv, level)
+        return ((hashed >> 4) << 6) | ((bv & 1) << 5) | ((hashed & 15) << 1) | (bu & 1)
+
+    def tag(self, bu, bv, level=0):
+        """Tag field of a level, {bv[9-L:1], bu[9-L:7]} in 12 - 2L bits,
+        which the level code fills with ones from the top."""
+        return ((bv >> 1) << (3 - level)) | (bu >> 7)
+
+    def block(self, set_index, tag, level=0):
+        """Recover (bu, bv) from set and tag."""
+        column_bits = 3 - level
+        bv = ((tag >> column_bits) << 1) | ((set_index >> 5) & 1)
+        hashed = (((set_index >> 6) & 3) << 4) | ((set_index >> 1) & 15)
+        low = (hashed - self.multiplier * (bv >> 1) - self.level_step * level) & 63
+        bu = ((tag & ((1 << column_bits) - 1)) << 7) | (low << 1) | (set_index & 1)
+        return bu, bv
 
 
 def field(axis, high, low):
@@ -118,8 +155,17 @@ CANDIDATES = (
 )
 
 
+LATTICES = (
+    LatticeSetFunction("k19", "(bu[6:1] + 19 bv[9:1]) mod 64", 19),
+    LatticeSetFunction("k27", "(bu[6:1] + 27 bv[9:1]) mod 64", 27),
+    LatticeSetFunction("k37", "(bu[6:1] + 37 bv[9:1]) mod 64", 37),
+    LatticeSetFunction("k45", "(bu[6:1] + 45 bv[9:1]) mod 64", 45),
+    LatticeSetFunction("k27l21", "(bu[6:1] + 27 bv[9:1] + 21 level) mod 64", 27, 21),
+)
+
+
 def by_name(name):
-    for candidate in CANDIDATES:
+    for candidate in CANDIDATES + LATTICES:
         if candidate.name == name:
             return candidate
     raise KeyError(name)

@@ -5,14 +5,17 @@
 import sys
 import unittest
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cache import Pipeline, ProtectionError, simulate
-from setindex import CANDIDATES, TAG_BITS, by_name
-from workload import Mapping, Reduction, band_levels, pixel_levels, pixel_quads
+from setindex import CANDIDATES, LATTICES, TAG_BITS, by_name
+from workload import Mapping, Reduction, band_levels, first_decision, level_size, pixel_levels, pixel_quads
+
+import dve_model
 
 
 def pixel(*blocks):
@@ -56,6 +59,50 @@ class SetFunctions(unittest.TestCase):
                         self.assertFalse((quad[first] == quad[second]).any())
 
 
+class LatticeSets(unittest.TestCase):
+
+    # Largest block coordinates of each level under the tag codes
+    LIMITS = ((1024, 768), (512, 384), (256, 192), (128, 96))
+
+    def test_block_recovered_at_every_level(self):
+        for candidate in LATTICES:
+            for level, (width, height) in enumerate(self.LIMITS):
+                with self.subTest(candidate=candidate.name, level=level):
+                    bu = np.arange(width).repeat(height)
+                    bv = np.tile(np.arange(height), width)
+                    set_index = candidate.set_index(bu, bv, level)
+                    tag = candidate.tag(bu, bv, level)
+                    self.assertLess(int(set_index.max()), 256)
+                    self.assertLess(int(tag.max()), 1 << (TAG_BITS - 2 * level))
+                    recovered_u, recovered_v = candidate.block(set_index, tag, level)
+                    self.assertTrue((recovered_u == bu).all() and (recovered_v == bv).all())
+
+    def test_level_codes_leave_invalid_free(self):
+        # The field above each level's tag is never all ones, as for x3u5
+        for candidate in LATTICES:
+            for level, (width, height) in enumerate(self.LIMITS):
+                tag = candidate.tag(np.arange(width).repeat(height), np.tile(np.arange(height), width), level)
+                width_bits = TAG_BITS - 2 * level
+                self.assertFalse(((tag >> (width_bits - 2)) == 3).any())
+
+    def test_quad_lines_in_distinct_sets(self):
+        bu = np.arange(1023).repeat(767)
+        bv = np.tile(np.arange(767), 1023)
+        for candidate in LATTICES:
+            with self.subTest(candidate=candidate.name):
+                quad = [candidate.set_index(bu + du, bv + dv) for du in (0, 1) for dv in (0, 1)]
+                for first in range(4):
+                    for second in range(first + 1, 4):
+                        self.assertFalse((quad[first] == quad[second]).any())
+
+    def test_walk_of_quarter_slope_spreads(self):
+        # x3u5 puts every block of this meridian walk in one set
+        bv = 375 - 8 * np.arange(8)
+        bu = 34 + 2 * np.arange(8)
+        self.assertEqual(len(set(by_name("x3u5").set_index(bu, bv).tolist())), 1)
+        self.assertEqual(len(set(by_name("k27").set_index(bu, bv).tolist())), 8)
+
+
 class CacheModel(unittest.TestCase):
 
     def test_all_hits_run_at_one_per_clock(self):
@@ -68,9 +115,56 @@ class CacheModel(unittest.TestCase):
         # Every pixel reads set 5 on port A, so each epoch refresh waits
         # for a stall to free port B.
         same = [pixel((5, 77))] * 1920
-        results = simulate([line(0, same), line(1, same)])
+        results = simulate([line(0, same), line(1, same)], Pipeline(port_conflict="write_wait"))
         self.assertGreater(results[1].stalls["tag_write_queue"], 0)
         self.assertGreater(results[1].cycles, 1920)
+
+    def test_read_meeting_staged_write_holds_one_cycle(self):
+        # Every pixel reads set 5, so each refresh meets a read and holds
+        # the pixel in the issue stage for exactly one cycle.
+        same = [pixel((5, 77))] * 1920
+        results = simulate([line(0, same), line(1, same)], Pipeline(port_conflict="read_hold"))
+        self.assertEqual(results[1].stalls["tag_write_queue"], 0)
+        self.assertEqual(results[1].stalls["read_hold"], results[1].tag_writes)
+        self.assertEqual(results[1].cycles, 1920 + results[1].tag_writes)
+
+    def test_write_meets_read_six_pixels_behind(self):
+        # The allocation of pixel 100 stands in the port B stage while
+        # pixel 106 is in the quad stage.
+        for other, holds in ((105, 0), (106, 1), (107, 0)):
+            pixels = [BACKGROUND] * 1920
+            pixels[100] = pixel((5, 1))
+            pixels[other] = pixel((5, 1))
+            result = simulate([line(0, pixels)])[0]
+            self.assertEqual(result.stalls["read_hold"], holds, other)
+
+    def test_elided_read_meets_no_write(self):
+        same = [pixel((5, 77))] * 1920
+        results = simulate([line(0, same), line(1, same)], Pipeline(port_a_reuse=True))
+        self.assertGreater(results[1].tag_writes, 0)
+        self.assertEqual(results[1].stalls["read_hold"], 0)
+        self.assertEqual(results[1].cycles, 1920)
+
+    def test_stage_keep_outlasts_short_runs_of_one_set(self):
+        # Set 5 is read by three pixels in a row at most, so a kept write
+        # always reaches the macro before the fourth cycle.
+        first = pixel((5, 77))
+        second = pixel((9, 88))
+        pixels = [first, first, first, second, second, second] * 320
+        stream = [line(0, pixels), line(1, pixels)]
+        held = simulate(stream, Pipeline(port_conflict="read_hold"))[1]
+        kept = simulate(stream, Pipeline(port_conflict="stage_keep"))[1]
+        self.assertGreater(held.stalls["read_hold"], 0)
+        self.assertEqual(kept.stalls["read_hold"], 0)
+        self.assertEqual(kept.cycles, 1920)
+        self.assertEqual(kept.tag_writes, held.tag_writes)
+
+    def test_stage_keep_holds_after_limit(self):
+        # Every pixel reads set 5, so each kept write holds a read after
+        # three cycles in the stage.
+        same = [pixel((5, 77))] * 1920
+        result = simulate([line(0, same), line(1, same)], Pipeline(port_conflict="stage_keep"))[1]
+        self.assertEqual(result.stalls["read_hold"], result.tag_writes)
 
     def test_background_runs_at_one_per_clock(self):
         results = simulate([line(0, [((), ())] * 1920)])
@@ -88,6 +182,56 @@ class CacheModel(unittest.TestCase):
         results = simulate([line(0, pixels)])
         self.assertEqual(results[0].fills, 3)
         self.assertGreater(results[0].stalls["no_free_way"], 0)
+
+    def test_overflow_line_takes_third_block(self):
+        pixels = [((), ())] * 10 + [pixel((9, 1)), pixel((9, 2)), pixel((9, 3))] + [((), ())] * 1907
+        results = simulate([line(0, pixels)], Pipeline(port_a_reuse=True, overflow_lines=1))
+        self.assertEqual(results[0].fills, 3)
+        self.assertEqual(results[0].overflows, 1)
+        self.assertEqual(results[0].stalls["no_free_way"], 0)
+
+    def test_overflow_line_protected_while_in_use(self):
+        # Blocks 3 and 4 both overflow set 9, so block 4 waits for the
+        # pixel of block 3 to retire.
+        pixels = ([((), ())] * 10 + [pixel((9, 1)), pixel((9, 2)), pixel((9, 3)), pixel((9, 4))]
+                  + [((), ())] * 1906)
+        results = simulate([line(0, pixels)], Pipeline(port_a_reuse=True, overflow_lines=1))
+        self.assertEqual(results[0].fills, 4)
+        self.assertGreater(results[0].stalls["no_free_way"], 0)
+
+    def test_borrowed_codes_limit_a_set_to_two_overflow_lines(self):
+        # Blocks 3 and 4 of set 9 take the codes of its two ways, so block 5
+        # waits although a third overflow line is free.
+        pixels = [BACKGROUND] * 1920
+        for index in range(5):
+            pixels[10 + index] = pixel((9, index + 1))
+        own = simulate([line(0, pixels)], Pipeline(port_a_reuse=True, overflow_lines=3))[0]
+        borrowed = simulate([line(0, pixels)], Pipeline(port_a_reuse=True, overflow_lines=3,
+                                                        overflow_borrows_code=True))[0]
+        self.assertEqual(own.stalls["no_free_way"], 0)
+        self.assertGreater(borrowed.stalls["no_free_way"], 0)
+        self.assertEqual(borrowed.fills, 5)
+
+    def test_allocation_of_lending_way_frees_overflow_line(self):
+        # Block 3 overflows set 9 and borrows the code of way 1 (block 2,
+        # used last). Long after, block 4 takes way 0 and block 5 way 1,
+        # which frees block 3's line, so block 3 misses again.
+        pixels = [BACKGROUND] * 1920
+        for index, block in ((10, 1), (11, 2), (12, 3), (600, 4), (601, 3), (1200, 5), (1201, 3)):
+            pixels[index] = pixel((9, block))
+        pipeline = Pipeline(port_a_reuse=True, protection="exact", overflow_lines=1)
+        own = simulate([line(0, pixels)], pipeline)[0]
+        borrowed = simulate([line(0, pixels)], Pipeline(**{**pipeline.__dict__, "overflow_borrows_code": True}))[0]
+        self.assertEqual(own.fills, 5)
+        self.assertEqual(borrowed.fills, 6)
+
+    def test_response_order_moves_only_the_timing(self):
+        # One new line per pixel, so responses fall due together
+        pixels = [pixel((index % 256, index)) for index in range(1920)]
+        results = [simulate([line(0, pixels)], Pipeline(port_a_reuse=True, fill_order=order))[0]
+                   for order in ("due", "oldest")]
+        self.assertEqual(results[0].fills, results[1].fills)
+        self.assertNotEqual(results[0].replays, results[1].replays)
 
     def test_port_b_limits_four_new_lines_per_pixel(self):
         pixels = []
@@ -246,7 +390,7 @@ class MergedTagWrites(unittest.TestCase):
         # Port A reads set 5 at every pixel, so no refresh of set 5 leaves
         # the queue; merged refreshes never fill it.
         same = [pixel((5, 77))] * 1920
-        merged = simulate([line(0, same), line(1, same)], Pipeline(merge_tag_writes=True))
+        merged = simulate([line(0, same), line(1, same)], Pipeline(merge_tag_writes=True, port_conflict="write_wait"))
         self.assertEqual(merged[1].stalls["tag_write_queue"], 0)
         self.assertEqual(merged[1].cycles, 1920)
 
@@ -282,6 +426,18 @@ class ReducedSources(unittest.TestCase):
                                                                              "hysteresis": 1.0}))
         self.assertEqual(set(held[24:].tolist()), {1})
         self.assertEqual(set(plain[24:].tolist()), {0, 1})
+
+    def test_line_starts_at_carried_level(self):
+        # A step of 2.5 texels takes level 2 at the first decision, pixel 16
+        ub = ramp((2.5,), span=128)
+        inside = np.ones(len(ub), dtype=bool)
+        inside[:4] = False
+        cold = pixel_levels(inside, ub, np.zeros_like(ub), 2048, self.LEVELS)
+        carried = pixel_levels(inside, ub, np.zeros_like(ub), 2048, self.LEVELS, start=2)
+        self.assertEqual(first_decision(inside, self.LEVELS), 16)
+        self.assertEqual(set(cold[:16].tolist()), {0})
+        self.assertEqual(set(carried[:16].tolist()), {2})
+        self.assertEqual(cold[16:].tolist(), carried[16:].tolist())
 
     def test_background_restarts_nothing(self):
         ub = ramp((3.0,), span=48)
@@ -322,6 +478,28 @@ class ReducedSources(unittest.TestCase):
                     self.assertEqual(len(sets), len(set(sets)))
                     self.assertEqual(set(sets), set(reads[index]))
 
+    def test_level_sizes_are_multiples_of_four(self):
+        self.assertEqual([level_size(1080, level) for level in range(4)], [1080, 540, 272, 136])
+        self.assertEqual([level_size(2048, level) for level in range(4)], [2048, 1024, 512, 256])
+
+    def test_level_quads_match_reference(self):
+        # Columns from 0 cross the wrap of the biased column at every level
+        # above 0, and the last rows meet the clamp of each level.
+        config = SimpleNamespace(width=1920, height=1080, width4=480, height4=270)
+        mapping = Mapping(1920, 1080, 0.3, 1080.0)
+        ub = ramp((0.25, 0.75, 1.5, 3.0, 6.0, 3.0, 1.5, 0.75))
+        for row in (0, 5, 301, 1078, 1079):
+            vb = np.full(len(ub), 16 * row + 7, dtype=np.int64)
+            inside = np.ones(len(ub), dtype=bool)
+            levels = pixel_levels(inside, ub, vb, 1920, self.LEVELS)
+            pixels, _ = pixel_quads(inside, ub, vb, mapping, by_name("x3u5"), self.LEVELS, "bank")
+            self.assertEqual(set(levels.tolist()), {0, 1, 2, 3})
+            for index, pixel_lines in enumerate(pixels):
+                quad = dve_model.level_quad(config, int(ub[index]), int(vb[index]), int(levels[index]))
+                expected = {(levels[index] << 20) | ((v >> 1) << 10) | (u >> 1)
+                            for u in (quad["u0"], quad["u1"]) for v in (quad["v0"], quad["v1"])}
+                self.assertEqual({line_id for _, line_id in pixel_lines}, expected)
+
     def test_line_carries_its_level(self):
         # A level-1 block and the level-0 block of the same coordinates are
         # different lines.
@@ -334,7 +512,8 @@ class ReducedSources(unittest.TestCase):
         for index, pixel_lines in enumerate(pixels):
             for _, line_id in pixel_lines:
                 self.assertEqual(line_id >> 20, levels[index])
-                self.assertEqual((line_id >> 10) & 0x3FF, (300 >> levels[index]) >> 1)
+                v0 = (16 * 300 - 8 * ((1 << levels[index]) - 1)) >> levels[index] >> 4
+                self.assertIn((line_id >> 10) & 0x3FF, {v0 >> 1, (v0 + 1) >> 1})
         self.assertEqual(set(levels.tolist()), {0, 1})
 
     def test_latitude_rows_read_decimated_columns(self):
@@ -348,7 +527,8 @@ class ReducedSources(unittest.TestCase):
         pixels, _ = pixel_quads(inside, ub, vb, mapping, by_name("x3u5"), reduction, "bank", bands)
         polar = {line_id & 0x3FF for _, line_id in pixels[0]}
         equator = {line_id & 0x3FF for _, line_id in pixels[1]}
-        self.assertEqual(polar, {(1601 >> 3) >> 1})
+        # Level 3 takes 56 sixteenths off ub, so u0 is 199 and u1 200
+        self.assertEqual(polar, {99, 100})
         self.assertEqual(equator, {800, 801})
 
 if __name__ == "__main__":

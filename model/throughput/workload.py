@@ -38,6 +38,10 @@ class Reduction:
     hysteresis: float = 1.0
     lead: int = 1
 
+    # A line starts at the level that the line before took at its first
+    # decision rather than at level 0 (whole frames of line_rate.py only)
+    carry_start: bool = False
+
 
 NO_REDUCTION = Reduction()
 
@@ -52,7 +56,7 @@ class Mapping:
     v_offset: float = 0.0
 
 
-def pixel_levels(inside, ub, vb, width, reduction):
+def pixel_levels(inside, ub, vb, width, reduction, start=0):
     """Level of each pixel from the texel step of the line around it.
 
     The step is the larger of |du| and |dv| over the last span pixels,
@@ -62,8 +66,8 @@ def pixel_levels(inside, ub, vb, width, reduction):
     rolling: every pixel takes the step over the span pixels before it. A
     level goes up when the step passes limit at the current level and down
     only when it falls below hysteresis times the limit of the level below.
-    A line starts at level 0, and a pixel without a step keeps the level
-    before it.
+    A line starts at level start, and a pixel without a step keeps the
+    level before it.
     """
     span = reduction.span
     count = len(ub)
@@ -77,8 +81,8 @@ def pixel_levels(inside, ub, vb, width, reduction):
     known[span:] = inside[span:] & inside[:-span]
     known = known.tolist()
 
-    levels = [0] * count
-    level = 0
+    levels = [start] * count
+    level = start
     for index in range(count):
         if reduction.mode == "blocked":
             source = index - reduction.lead
@@ -96,6 +100,17 @@ def pixel_levels(inside, ub, vb, width, reduction):
     return np.array(levels, dtype=np.int64)
 
 
+def first_decision(inside, reduction):
+    """Index of the first span start at which a blocked line measures its
+    step, or None."""
+    span = reduction.span
+    for index in range(span, len(inside), span):
+        source = index - reduction.lead
+        if source >= span and inside[source] and inside[source - span]:
+            return index
+    return None
+
+
 def band_levels(mapping, reduction):
     """Level of each block row along u, from the latitude of its row nearest
     the pole."""
@@ -110,26 +125,36 @@ def band_levels(mapping, reduction):
     return levels
 
 
+def level_size(size, level):
+    """Width or height of a level, rounded up to a multiple of four texels
+    as dve_model.level_sizes gives it, so that the two rows of a quad that
+    wraps still differ in bv[0]."""
+    return 4 * (((size >> 2) + (1 << level) - 1) >> level)
+
+
 def pixel_quads(inside, ub, vb, mapping, set_function, reduction=NO_REDUCTION, order="quad",
-                bands=None):
+                bands=None, start_level=0):
     """Per-pixel tuples of (set, line) for the distinct lines of each quad,
     and per-pixel tuples of the set that each bank reads.
 
     A line is (level << 20) | (bv << 10) | bu. order gives the order of the
     distinct lines, by quad position (u0 v0, u1 v0, u0 v1, u1 v1) or by
-    bank {v[0], u[0]}.
+    bank {v[0], u[0]}. The quad of each level is that of
+    dve_model.level_quad, with the bias b_L taken off ub and vb before the
+    shift.
     """
     width = mapping.width
     height = mapping.height
     count = len(ub)
     if reduction.kind == "pixel":
-        pixel_level = pixel_levels(inside, ub, vb, width, reduction)
+        pixel_level = pixel_levels(inside, ub, vb, width, reduction, start_level)
     else:
         pixel_level = np.zeros(count, dtype=np.int64)
 
     # Rows of the quad, each with its own level and columns
-    level_height = height >> pixel_level
-    vb_level = np.minimum(vb >> pixel_level, 16 * (level_height - 1))
+    level_height = level_size(height, pixel_level)
+    v_biased = np.maximum(vb - dve_model.level_bias(pixel_level), 0)
+    vb_level = np.minimum(v_biased >> pixel_level, 16 * (level_height - 1))
     v0 = vb_level >> 4
     v1 = np.where(v0 + 1 == level_height, 0, v0 + 1)
     rows = []
@@ -138,9 +163,11 @@ def pixel_quads(inside, ub, vb, mapping, set_function, reduction=NO_REDUCTION, o
             level = bands[v >> 1]
         else:
             level = pixel_level
-        level_width = width >> level
-        u0 = (ub >> level) >> 4
-        u1 = np.where(u0 + 1 == level_width, 0, u0 + 1)
+        level_width = level_size(width, level)
+        u_biased = ub - dve_model.level_bias(level)
+        u_biased = np.where(u_biased < 0, u_biased + 16 * width, u_biased) & 0x7FFF
+        u0 = (u_biased >> level) >> 4
+        u1 = np.where(u0 + 1 == level_width, 0, (u0 + 1) & (0x7FF >> level))
         rows.append((v, level, u0, u1))
 
     positions = []
@@ -150,7 +177,7 @@ def pixel_quads(inside, ub, vb, mapping, set_function, reduction=NO_REDUCTION, o
             bv = v >> 1
             safe_u = np.where(inside, bu, 0)
             safe_v = np.where(inside, bv, 0)
-            sets = set_function.set_index(safe_u, safe_v)
+            sets = set_function.set_index(safe_u, safe_v, level)
             lines = (level << 20) | (safe_v << 10) | safe_u
             bank = ((v & 1) << 1) | (u & 1)
             positions.append((sets, lines, bank))
