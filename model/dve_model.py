@@ -467,7 +467,9 @@ def next_level(level, step):
 
 class LevelTracker:
     """Level of each coordinate of a line, decided at every span start from
-    the step between the coordinates LEAD and LEAD + SPAN before it."""
+    the step between the coordinates LEAD and LEAD + SPAN before it. A line
+    starts at the carried level, the one that the first decision of the
+    line before left, and a frame's first line starts at level 0."""
 
     def __init__(self):
         self.reset()
@@ -475,17 +477,27 @@ class LevelTracker:
     def reset(self):
         self.index = 0
         self.level = 0
+        self.carried = 0
+        self.decided = False
         self.samples = {}
 
-    def advance(self, width, sol, inside, ub, vb):
+    def advance(self, width, sof, sol, inside, ub, vb):
+        if sof:
+            self.carried = 0
         if sol:
-            self.reset()
+            self.index = 0
+            self.level = self.carried
+            self.decided = False
+            self.samples = {}
         index = self.index
         if index % SPAN == 0 and index >= 2 * SPAN:
             later = self.samples.get(index - LEAD)
             earlier = self.samples.get(index - LEAD - SPAN)
             if later is not None and earlier is not None:
                 self.level = next_level(self.level, span_step(width, earlier, later))
+                if not self.decided:
+                    self.carried = self.level
+                    self.decided = True
         if index % SPAN == SPAN - LEAD:
             self.samples.pop(index - 2 * SPAN, None)
             if inside:
@@ -589,8 +601,9 @@ class Raster:
     def trace(self, config, word, seed):
         x, y = split_raster_word(word)
         result = geometry(config, x, y, self.count)
+        sof = (word >> 25) & 1
         sol = (word >> 27) & 1
-        level = self.levels.advance(config.width, sol, result["inside"], result["ub"], result["vb"])
+        level = self.levels.advance(config.width, sof, sol, result["inside"], result["ub"], result["vb"])
         return texture(config, result, seed, level)
 
 

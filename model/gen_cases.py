@@ -82,7 +82,7 @@ class Case:
 
     def core_reset(self, number):
         """Marker at which the testbench resets the core, which returns the
-        level to 0 as a coordinate with sol does."""
+        carried level to 0 as a coordinate with sof does."""
         self.marker(number)
         self.raster.reset()
 

@@ -544,38 +544,76 @@ def level_texel_is_the_rounded_mean():
 def levels_match_throughput_model():
     # The cycle-level model's built levels are the reference for the level
     # choice, so the bit-exact model must pick the same level everywhere.
+    # Its whole frames carry the start level as line_rate.py does.
     sys.path.insert(0, str(model.REPOSITORY / "model" / "throughput"))
     from attempts import BUILT_LEVELS
-    from workload import pixel_levels
+    from workload import first_decision, pixel_levels
 
     folder = model.REPOSITORY / "tests" / "cases"
     compared = 0
+    carried_lines = 0
     for name in ("workload", "small_sphere", "levels", "smoke", "random_config", "fields"):
         lines = []
         for config, _, word, result in model.replay_traces(folder / name / "case.hex"):
             if (word >> 27) & 1:
                 lines.append([])
-            lines[-1].append((config, result))
+            lines[-1].append((config, word, result))
+        start = 0
         for line in lines:
+            if (line[0][1] >> 25) & 1:
+                start = 0
             width = line[0][0].width
-            inside = numpy.array([bool(result["inside"]) for _, result in line])
-            ub = numpy.array([result["ub"] for _, result in line], dtype=numpy.int64)
-            vb = numpy.array([result["vb"] for _, result in line], dtype=numpy.int64)
-            expected = pixel_levels(inside, ub, vb, width, BUILT_LEVELS).tolist()
-            got = [result["level"] for _, result in line]
-            check(got == expected, f"{name}, line at y {line[0][1]['y']}: levels differ from "
+            inside = numpy.array([bool(result["inside"]) for _, _, result in line])
+            ub = numpy.array([result["ub"] for _, _, result in line], dtype=numpy.int64)
+            vb = numpy.array([result["vb"] for _, _, result in line], dtype=numpy.int64)
+            expected = pixel_levels(inside, ub, vb, width, BUILT_LEVELS, start).tolist()
+            got = [result["level"] for _, _, result in line]
+            check(got == expected, f"{name}, line at y {line[0][2]['y']}: levels differ from "
                   f"the throughput model at {[i for i, (a, b) in enumerate(zip(got, expected)) if a != b][:3]}")
             compared += len(line)
+            carried_lines += start > 0
+            decision = first_decision(inside, BUILT_LEVELS)
+            if decision is not None:
+                start = expected[decision]
     check(compared > 10000, f"only {compared} coordinates compared")
+    check(carried_lines > 0, "no line started above level 0")
 
 
 @test
 def core_reset_restarts_the_level():
     tracker = model.LevelTracker()
-    levels = [tracker.advance(2048, index == 0, 1, 2000 * index, 0) for index in range(40)]
+    levels = [tracker.advance(2048, index == 0, index == 0, 1, 2000 * index, 0) for index in range(40)]
     check(levels[16:] == [3] * 24 and levels[:16] == [0] * 16, f"levels {levels}")
     tracker.reset()
-    check(tracker.advance(2048, 0, 1, 0, 0) == 0, "level after a reset")
+    check(tracker.advance(2048, 0, 1, 1, 0, 0) == 0, "level after a reset")
+
+
+@test
+def line_starts_at_carried_level():
+    # A step of 2000 sixteenths per coordinate takes level 3 at the first
+    # decision, coordinate 16. The next line starts there, a line without a
+    # decision keeps it, and sof returns the line to level 0.
+    def line(tracker, count, step=2000, sof=0, inside=1):
+        return [tracker.advance(2048, sof and index == 0, index == 0, inside, step * index, 0)
+                for index in range(count)]
+
+    tracker = model.LevelTracker()
+    check(line(tracker, 40, sof=1) == [0] * 16 + [3] * 24, "first line of a frame")
+    check(line(tracker, 40, step=0) == [3] * 16 + [0] * 24, "line after a level-3 decision")
+    check(line(tracker, 40) == [0] * 16 + [3] * 24, "line after a level-0 decision")
+    check(line(tracker, 12) == [3] * 12, "short line without a decision")
+    check(line(tracker, 40, inside=0) == [3] * 40, "background line without a decision")
+    check(line(tracker, 20) == [3] * 20, "line after two lines without a decision")
+    check(line(tracker, 20, sof=1) == [0] * 16 + [3] * 4, "first line of the next frame")
+
+    # Only the first decision of a line is carried, not the last
+    tracker = model.LevelTracker()
+    first = [tracker.advance(2048, index == 0, index == 0, 1, (2000 if index < 12 else 0) * index, 0)
+             for index in range(40)]
+    check(first[16:24] == [3] * 8 and first[-1] == 0, f"levels {first}")
+    check(line(tracker, 1, step=0) == [3], "carried level of the first decision")
+    tracker.reset()
+    check(line(tracker, 1) == [0], "carried level after a reset")
 
 
 # =============================================================================
