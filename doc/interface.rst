@@ -194,8 +194,8 @@ mechanism inside the texel cache is given in the specification, section 4.
 =====================================================  =====================================================
 Case                                                   Outcome at the ports
 =====================================================  =====================================================
-Tag read and tag write of one set at one edge          Never reaches the macro, because the write waits.
-                                                       Not visible.
+Tag read and tag write of one set at one edge          Never reaches the macro, because the write or the
+                                                       read waits. Not visible.
 Texel read and fill write of one data word at one      The fill is written and the pixel is read again. It
 edge                                                   leaves in order with the filled texels, some cycles
                                                        later.
@@ -205,10 +205,17 @@ Pixels missing on one block at two levels              Two fill requests with th
                                                        different fill_req_level, outstanding together,
                                                        each answered under its own tag and both counted
                                                        in FILLS. The controller must not merge them.
-Fills returned out of order                            Each is written at the set and way of its tag.
-                                                       Pixels leave in input order.
-A third line of one set while both ways hold lines     The pixel waits at the compare until a way is free
-that pixels in flight still need                       and rin_ready falls meanwhile. No pixel is lost.
+Fills returned out of order                            Each is written where its tag says. Pixels leave
+                                                       in input order.
+Fill requests whose tags differ in the stamp alone     Both can be outstanding together, one for a way
+                                                       and one for an overflow line that borrows its
+                                                       code. Each is answered under its own tag.
+A third line of one set while both ways hold lines     The line is held in one of four overflow lines
+that pixels in flight still need                       when one is free and its set has a way to lend
+                                                       (specification, section 4.12). Otherwise the pixel
+                                                       waits at the compare until a way or an overflow
+                                                       line is free, and rin_ready falls meanwhile. No
+                                                       pixel is lost.
 Fill requests not taken (fill_req_ready low)           fill_req_valid stays high with addr, level and tag
                                                        stable. When the request queue is full, rin_ready
                                                        falls.

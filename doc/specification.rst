@@ -27,16 +27,17 @@ of a line is 1920 over the cycles from its first coordinate accepted to the
 first of the next line, with a coordinate offered in every cycle, pix_ready
 high and the frame store of the integration notes, section 7.1.
 
-The design does not meet that rate on every line. On whole frames of the
+The rate is checked on every line of the frames that make line-rate runs,
+13 whole frames and a run of lines 236 to 247 of one of them. They are the
 sustained workload, a raster-filling sphere spinning over a noise source,
-291 to 442 of the 1080 lines of each frame run below 0.92 and the worst at
-0.44 pixel per clock. Spheres of radius 540 over a 1920 x 1080 source miss
-it on some lines at most orientations, down to 0.75 with the pole toward the
-viewer. Of the frames measured, only an upright sphere of radius 540 at one
-spin and the upright frame of radius 1100 reach 0.92 on every line
-(*Texel cache throughput and victim protection*, section 12). The lines
-that miss are held by pixels whose missing line finds no free way in its
-set of two ways.
+at three spins, the same sphere at four fixed orientations and spheres of
+radius 540 over a 1920 x 1080 source at six spins and orientations. In the
+cycle-level throughput model of the cache of section 4 (attempt
+k27-epoch32-overflow4-borrow-carry of model/throughput/line_rate.py, fill
+latency seed 1, responses returned earliest due first), the worst line of
+these frames runs at 0.934 pixel per clock with CORDIC_ITERATIONS = 10 (line
+911 of the sideways frame) and at 0.939 with 14. The RTL's rates are
+measured on the same frames by make line-rate. RTL: not yet measured.
 
 The ports, fields and registers are given in the interface description of
 granby-dve. This document gives the arithmetic, the pipeline, the cache, the
@@ -293,7 +294,7 @@ a level covers at least the whole source.
 Level. The coordinates of a line are numbered n = 0, 1, 2 and so on in
 input order from the coordinate with sol, counting every coordinate,
 inside the sphere or not. Span k holds the coordinates 8k to 8k + 7. The
-level is 0 at the coordinate with sol and after a core reset, and may
+coordinate with sol starts at the carried level (below), and the level may
 change only at the start of a span:
 
 * At n = 8k with k >= 2, if the coordinates n - 2 and n - 10 are both
@@ -313,6 +314,17 @@ reads at the level that the decision at its start leaves, and a coordinate
 outside the sphere carries the level too, although it reads nothing. A new
 level therefore takes effect exactly at coordinate 8k, the first of span k,
 however many cycles without a coordinate the input leaves.
+
+Carried level. The first decision of a line is the first span start at
+which the step is measured, with both samples inside the sphere. The level
+that it leaves, changed or not, becomes the carried level, at which the
+next line starts. A line with no decision leaves the carried level as it
+was. The carried level is 0 after a core reset and at the coordinate with
+sof, so the first line of every frame or field starts at level 0. The
+carried level takes two flip-flops, and a third records that the line has
+made its first decision. Without the carry every line would read its
+first 16 coordinates at level 0 whatever its step, and with it they read
+at the level that the line before chose.
 
 The limit of 0.5 texel per pixel is the one that holds every line of the
 sustained workload at 0.92 pixel per clock with margin in the cycle-level
@@ -413,8 +425,9 @@ named by its level and its block, so a block of one level and the block
 with the same coordinates at another level are different lines. The cache
 has 256 sets and 2 ways. Each bank has one tag
 macro, which holds both ways of a set in one word, and one data macro per way.
-Two further macros hold the in-flight store. Table 4.1 lists the fourteen
-macros.
+Two further macros hold the in-flight store. Four overflow lines in
+flip-flops hold lines whose sets have no free way (section 4.12). Table 4.1
+lists the fourteen macros.
 
 ==============  =====  ==============================  ===============================
 Instance        Count  Port A                          Port B
@@ -430,12 +443,12 @@ in between. The four tag copies always hold the same words, because every tag
 write goes to all four at one address.
 
 The set of a block is formed from its level coordinates (set function
-x3u5), and its tag is a 12-bit code of the level and the block.
+k27), and its tag is a 12-bit code of the level and the block.
 
-* set = {bv[2:1] ^ bu[6:5], bv[0], bu[4:1] ^ bv[6:3], bu[0]}
-* tag = {bv[9:3], bu[9:5]} at level 0, {11b, bv[8:3], bu[8:5]} at level 1,
-  {1111b, bv[7:3], bu[7:5]} at level 2 and {111111b, bv[6:3], bu[6:5]} at
-  level 3.
+* h = (bu[6:1] + 27 * bv[9:1]) mod 64, 6 bits.
+* set = {h[5:4], bv[0], h[3:0], bu[0]}.
+* tag = {bv[9:1], bu[9:7]} at level 0, {11b, bv[8:1], bu[8:7]} at level 1,
+  {1111b, bv[7:1], bu[7]} at level 2 and {111111b, bv[6:1]} at level 3.
 
 A block of level L has bu below 2^(10 - L) (section 3.6) and bv below
 3 * 2^(8 - L), because H_L is at most 1536 / 2^L. Level 0 therefore never
@@ -446,15 +459,15 @@ leaves free, and the level is the first of those three fields that is not
 way, and a way is valid while tag[11:4] differs from 0xFF. The four levels
 use 3072, 768, 192 and 48 codes.
 
-The block is recovered by reading bv[9:3] and bu[9:5] from the tag at its
-level, with the bits above the level's range 0, and then bv[2:1] =
-set[7:6] ^ bu[6:5], bv[0] = set[5], bu[4:1] = set[4:1] ^ bv[6:3] and
-bu[0] = set[0]. The set keeps bu[0] and bv[0] unhashed, so the up to four
-lines of one quad always fall in different sets, even across the wrap of
-section 3.6. Any run of 128 blocks along u or along v lands in distinct
-sets. The functions set_of, tag_of, level_of and block_of in the cache
-package are the only place where the set function and the codes are
-defined.
+The block is recovered by reading bv[9:1] and bu[9:7] from the tag at its
+level, with the bits above the level's range 0, and then bv[0] = set[5],
+bu[0] = set[0] and bu[6:1] = ({set[7:6], set[4:1]} - 27 * bv[9:1]) mod 64.
+The set keeps bu[0] and bv[0] unhashed, so the up to four lines of one
+quad always fall in different sets, even across the wrap of section 3.6.
+Because 27 is odd, any run of 128 blocks along u or along v lands in
+distinct sets. The functions set_of, tag_of, level_of and block_of in the
+cache package are the only place where the set function and the codes are
+defined, and the record buffer recomputes sets through set_of.
 
 Table 4.2 gives the layout of a tag word. Way 0 occupies bits 15:0 and way 1
 bits 31:16, and a way is written alone through the bit mask. The epoch of
@@ -506,11 +519,12 @@ Cycle  Unit             Work
 1      tag probe        quad stage, tag read set up at the edge
 2      tag probe        issue stage, tag read made at the edge
 3      tag probe        tag macro access, words registered at the pins
-4      tag probe        lookup: forwarding and tag match of each way
+4      tag probe        lookup: forwarding, match of ways and overflow lines
 5      tag probe        compare: allocation and stall, record written
 6      in-flight store  sets recomputed, record enters the record buffer
 7      texel read       data read made at the edge
-8      texel read       data macro access, words registered at the pins
+8      texel read       data macro access, words and overflow texels
+                        registered
 9      texel read       stamp check and hit decision
 10                      out_valid high with the quad
 =====  ===============  ======================================================
@@ -518,13 +532,16 @@ Cycle  Unit             Work
 The all-hit latency is therefore 10 cycles, and one pixel per clock is
 accepted and delivered while every texel hits and out_ready stays high. A
 record that follows others still in the store is read from its macros,
-which takes three cycles in place of cycle 6. A pixel whose read would meet
-a tag write at the macro waits one cycle in the issue stage (section 4.4).
-Only allocations write tags, so a pixel behind hits alone never waits there.
+which takes three cycles in place of cycle 6. A read that would meet a tag
+write at the macro is made, and the write is kept in the port B stage for
+up to three cycles. Only a fourth consecutive meeting holds the pixel one
+cycle in the issue stage (section 4.4). Only allocations in a way write
+tags, so a pixel behind hits alone never meets a write.
 
 A tag write leaves its queue into the port B stage of the probe, moves into
-the pin registers at the next edge, and is written by the macros at the edge
-after that, two edges after the pop.
+the pin registers at the next edge at which it is not kept, and is written
+by the macros at the edge after that. A write that is not kept is written
+two edges after the pop, and a kept one up to three edges later.
 
 4.3 Tag probe
 -------------
@@ -537,9 +554,9 @@ The probe handles one pixel per clock in these steps.
    The quad stage registers them with the pixel, and the issue stage
    follows it. Each bank reads its own set on port A of its tag copy at
    the edge that takes the pixel from the issue stage. A bank whose set
-   equals the set it read last does not read (section 4.4).
-   A bank whose set is that of the tag write in the port B stage does not
-   read either, and the pixel then waits one cycle in the issue stage.
+   equals the set it read last does not read (section 4.4). A bank whose
+   set is that of the tag write in the port B stage reads, and the write is
+   kept in the stage, at most three times in a row (section 4.4).
    A pixel with inside = 0 occupies the same slot but reads nothing. The
    wrap of u1 and v1 is tested against registered copies of W_L - 1 and
    H_L - 1 of each level.
@@ -547,10 +564,12 @@ The probe handles one pixel per clock in these steps.
    head of the queue is the lookup stage. An entry keeps the tag words of its
    pixel and takes every tag write issued while it waits.
 3. Lookup. Each bank applies the queued tag writes to its word and compares
-   the tag of its texel's block with both ways. The result of each way
-   (valid, hit, stamp, its recently-used bit and the epoch of its last use)
-   is formed twice, as found and with the writes and marks of the pixel in
-   the compare stage applied. The second copy is registered into the compare stage when the
+   the tag of its texel's block with both ways and with the valid overflow
+   lines (section 4.12). The result of each way (valid, hit, stamp, its
+   recently-used bit and the epoch of its last use) and of each overflow
+   line (hit, protected, pinning) is formed twice, as found and with the
+   writes, marks and overflow updates of the pixel in the compare stage
+   applied. The second copy is registered into the compare stage when the
    pixel ahead passes at the same edge, and the first one otherwise.
 4. Compare. A bank owns the line of its texel unless an even u0 or v0 puts
    that line in the bank of column u0 or row v0, so each distinct line of the
@@ -559,26 +578,34 @@ The probe handles one pixel per clock in these steps.
    stamp, and writes {stamp, tag} into the way through the bit mask.
    Of two free ways the invalid one is taken (way 0 first), otherwise the one
    used longest ago, where a way with no recently-used bit counts as older
-   than any epoch, and way 0 on a tie.
-6. Mark. Every line that the pixel hits or allocates is marked as used, in
-   the current recently-used vector and with the current epoch (section
-   4.5). A hit writes no tag.
-7. Request. Every allocation queues a fill request tagged {stamp, way, set}.
-   The request names the level level_of(tag) and the block {bv, bu} =
-   block_of(set, tag) of that level.
+   than any epoch, and way 0 on a tie (section 4.5). A missing line that
+   finds no free way takes an overflow line if one can be given (section
+   4.12), and the compare stalls otherwise.
+6. Mark. Every line that the pixel hits or allocates in a way is marked as
+   used, in the current recently-used vector and with the current epoch
+   (section 4.5). A hit writes no tag. A line that the pixel hits or
+   allocates in an overflow line takes the pixel's sequence number as its
+   last use instead.
+7. Request. Every allocation queues a fill request tagged {stamp, way, set},
+   which for an overflow line is the code that it borrows. The request
+   names the level level_of(tag) and the block {bv, bu} = block_of(set,
+   tag) of that level.
 8. Store. The pixel's record, with the way and the stamp of each bank, is
    written into the in-flight store at the edge at which the pixel leaves the
-   compare.
+   compare. A bank whose line is in an overflow line records the borrowed
+   way and stamp.
 
 A pixel leaves the compare only when every write, fill request and record
 that it needs can be accepted at once, so it never allocates in part. Each
-allocation makes one tag write and one fill request, so a pixel that hits
-all its lines needs neither queue. The
-tag write queue and the fill request queue hold 8 entries each and take up
-to four entries per clock. Both are circular. New entries are written into
-free slots while the compare decides, and only the count and the valid bits
-wait for the pixel to pass. Tag writes leave their queue one per clock into
-the port B stage and reach port B of all four tag copies two edges later.
+allocation in a way makes one tag write and one fill request, and each
+allocation in an overflow line makes a fill request alone, so a pixel that
+hits all its lines needs neither queue. The tag write queue and the fill
+request queue hold 8 entries each and take up to four entries per clock.
+Both are circular. New entries are written into free slots while the
+compare decides, and only the count and the valid bits wait for the pixel
+to pass. Tag writes leave their queue at most one per clock into the port B
+stage and reach port B of all four tag copies two edges after the pop, or
+later while kept in the stage (section 4.4).
 Fill requests leave through the port register (fill_req_valid,
 fill_req_addr, fill_req_level, fill_req_tag), and a request taken by the
 controller moves only the head index of its queue.
@@ -589,22 +616,28 @@ controller moves only the head index of its queue.
 A compare sees every tag write issued after its read, whether the write is
 still queued or already written. Three mechanisms together give this.
 
-* Popped writes. A write that leaves the queue is staged for one cycle in
-  the port B stage, pending for one cycle in the pin registers, and issued
-  at the edge at which the macros write it. Each bank keeps its current
-  word, the word of the set it read last with every write popped since. In
-  the cycle after a read it is taken from the pins with the issued and the
-  pending write applied, because the read saw neither. Otherwise it is taken
-  from a held copy. The staged write is applied to either. Every front queue
-  entry and the lookup apply the staged write to their own words.
+* Popped writes. A write that leaves the queue is staged in the port B
+  stage for one cycle, or up to four while it is kept, pending for one
+  cycle in the pin registers, and issued at the edge at which the macros
+  write it. Each bank keeps its current word, the word of the set it read
+  last with every write popped since. In the cycle after a read it is taken
+  from the pins with the issued and the pending write applied, because the
+  read saw neither. Otherwise it is taken from a held copy. The staged
+  write is applied to either, in every cycle in which it is staged. Every
+  front queue entry and the lookup apply the staged write to their own
+  words in the same way. Applying a write twice leaves a word as applying
+  it once, so a word that took the write while it was kept may take it
+  again.
 * Queued writes. The lookup applies the newest queued write of each set and
   way. A queued write stops being forwarded when a newer write to the same
   set and way is queued, so the lookup applies at most one queued write to
   each way. Superseded writes still reach the macro in their order.
 * The pixel ahead. The lookup applies the writes of the pixel in the compare
-  stage, as that stage decides them, to a second copy of its way results.
-  That copy is registered into the compare stage when the pixel ahead passes
-  at the edge at which the current pixel leaves the lookup.
+  stage, as that stage decides them, to a second copy of its way results,
+  and its overflow allocations, last uses and frees to a second copy of its
+  overflow results (section 4.12). That copy is registered into the compare
+  stage when the pixel ahead passes at the edge at which the current pixel
+  leaves the lookup.
 
 The entry of the lookup pixel is a register, loaded at each edge from the
 front queue entry that becomes the head, so that the queue forwarding
@@ -613,40 +646,49 @@ word, a front queue entry and the staged, pending and issued writes) is
 compared with the tags of its own pixel before the head is selected, and
 only the equality bits pass the head select. A tag write is compared with
 the sets and tags that it will meet in the next cycle at the edge that pops
-it, and again at each of the next two edges for the words at the pins.
-These equalities are registered beside the staged, the pending and the
-issued write.
+it, again at each edge at which it is kept, and again at each of the next
+two edges for the words at the pins. These equalities are registered beside
+the staged, the pending and the issued write. A kept write therefore meets
+the held words, the front queue entries and the lookup entry of each cycle
+with equalities formed for them, and every pixel that reads its set while it
+is kept finds it applied.
 
 A bank does not read port A when its set equals the set it read last,
 because its current word is kept up to date as above. A port B write is
 never made to a set that port A reads at the same edge, because the macro
 gives no defined data then. The read registers are loaded one cycle ahead
 with the sets of the pixel that will stand in the issue stage, in the cycle
-in which the write that the macros make at the same edge stands in the port
-B stage. A bank whose set equals the set of that staged write makes no read,
-and probe_hold keeps the pixel in the issue stage for one cycle, after which
-the bank reads its set with the write in place. A bank that elides its read
-meets no write. The queue therefore pops at every edge while it holds a
-write, and the pop does not depend on the sets of any pixel. The read is
-made whether or not probe_hold then keeps the pixel in the issue stage, so
-that the read does not wait for the stall. A pixel that is kept finds its
-sets read last and reads nothing more. No read is set up while a sweep is
-due or running, and both sweeps clear the record of the last set read, so
-the first pixel after a sweep reads every bank.
+in which the write that the macros would make at the same edge stands in the
+port B stage. When a bank that reads has the set of that staged write, the
+read is made and the write is kept: it stays in the port B stage, the pin
+registers take no write at that edge and the queue does not pop. A write is
+kept for at most three consecutive cycles. At a fourth consecutive meeting
+the bank makes no read, the write moves on, and probe_hold keeps the pixel
+in the issue stage for one cycle, after which the bank reads its set with
+the write in place. A bank that elides its read meets no write, and a sweep
+write is never kept. The keep, and with it the pop, is decided from
+registered sets alone (those of the pixel that will stand in the issue
+stage, the sets read last and the staged write's set), so that the pop
+follows one compare and its elision terms. Every other read is made whether
+or not probe_hold then keeps the pixel in the issue stage, so that the read
+does not wait for the stall. A pixel that is held finds its sets read last
+and reads nothing more. No read is set up while a sweep is due or running,
+and both sweeps clear the record of the last set read, so the first pixel
+after a sweep reads every bank.
 
 4.5 Victim protection
 ---------------------
 
 Every pixel gets a 9-bit sequence number when it leaves the compare, and its
-epoch is bits 8:6 of that number, so one epoch spans 64 pixels. The window
-contains the pixels that have left the compare and have not yet passed the
-hit decision, and never the pixel being probed. It is held as an 8-bit mask
-of epoch values in a register, which includes the pixel that leaves the
-compare at the same edge and counts retirements one cycle late. A late
-retirement only widens the window. The retirement signal crosses from the
-hit decision to the probe through a register, whose bit is added back to
-the registered retirement count, so the window is the same as with a direct
-connection.
+epoch is bits 8:5 of that number, so one epoch spans 32 pixels and there are
+16 epochs. The window contains the pixels that have left the compare and
+have not yet passed the hit decision, and never the pixel being probed. It
+is held as a 16-bit mask of epoch values in a register, which includes the
+pixel that leaves the compare at the same edge and counts retirements one
+cycle late. A late retirement only widens the window. The retirement signal
+crosses from the hit decision to the probe through a register, whose bit is
+added back to the registered retirement count, so the window is the same as
+with a direct connection.
 
 Two recently-used vectors R0 and R1 of 512 bits hold one bit per set and way,
 in flip-flops. The distinct lines of one quad differ in bu[0] and bv[0], which
@@ -660,9 +702,9 @@ multiple of 256, the older vector is cleared and becomes current, so a bit is
 kept for 256 to 512 pixels after the last use of its line.
 
 The epoch of a way is that of the last pixel that hit or allocated it. It is
-kept in two flip-flops per set and way (1024 in all), indexed and marked as
-the vector bits are, so that a hit writes no tag. The flip-flops hold bits
-7:6 of the last use's sequence number. Bit 8 is restored from the vectors:
+kept in three flip-flops per set and way (1536 in all), indexed and marked
+as the vector bits are, so that a hit writes no tag. The flip-flops hold bits
+7:5 of the last use's sequence number. Bit 8 is restored from the vectors:
 it equals compare_seq[8] when the way's bit is set in the current vector,
 because the last use then lies in the current period, and its inverse
 otherwise. A way with neither bit set is free and counts as older than any
@@ -672,11 +714,14 @@ neither sweep writes them.
 A valid way is protected while the window is not empty, its bit is set in
 either vector, and its epoch lies in the window. An empty window frees every
 way. A set bit bounds the age of the way's last use to less than 512 pixels,
-which is at most seven epochs, so its 3-bit epoch compares without aliasing.
-A way with neither bit set was last used more than 256 pixels before the
-pixel being probed, before every pixel of the window while the window holds
-256 pixels or fewer, and is free. Section 4.7 gives the bound that keeps the
-window there.
+which is at most 15 epochs, so its 4-bit epoch compares without aliasing. A
+way with neither bit set was last used more than 256 pixels before the pixel
+being probed, before every pixel of the window while the window holds 256
+pixels or fewer, and is free. Section 4.7 gives the bound that keeps the
+window there. Of two valid free ways the victim is the older, where the age
+of a way is (epoch_now - epoch) mod 16 and epoch_now is bits 8:5 of the
+probed pixel's sequence number. A way pinned by an overflow line is neither
+free nor a victim, whatever its bits (section 4.12).
 
 The marks and the clear of a passing pixel are registered and reach the
 vectors and the epoch flip-flops one edge later. The lookup reads both
@@ -692,7 +737,8 @@ vectors and epochs exactly as they stand after the pixels before it.
 Because a line is never replaced while a pixel needs it, one stamp bit tells
 the occupant that a pixel expects from the previous one. This rests on the
 rule that a way with no fill outstanding holds the same stamp in its tag and
-in its data words.
+in its data words. An overflow line uses the inverse of its lender's stamp,
+and section 4.12 gives why that code is never the way's own.
 
 4.6 Stalls and holds
 --------------------
@@ -700,21 +746,25 @@ in its data words.
 The compare stalls in the cycle in which one of the conditions of table 4.5
 arises. The record write pointer stalls with it.
 
-==================================================  ===============================
-Condition                                           Released when
-==================================================  ===============================
-a line to allocate has no free way                  the window drains past an epoch
-fewer free tag write queue entries than writes      tag writes leave the queue
-fewer free fill request queue entries than fills    requests leave the queue
-the in-flight store holds 253 records               records enter the buffer
-==================================================  ===============================
+==========================================================  ============================================
+Condition                                                   Released when
+==========================================================  ============================================
+a line to allocate has no free way and no overflow line     the window drains past the epoch of a way or
+                                                            the last use of an overflow line
+fewer free tag write queue entries than writes              tag writes leave the queue
+fewer free fill request queue entries than fills            requests leave the queue
+the in-flight store holds 253 records                       records enter the buffer
+==========================================================  ============================================
 
 Every condition but the full store needs a line to allocate, and the store
 fills only behind a pixel that waits for its fill or a low out_ready, so a
-stream of hits is never stalled.
+stream of hits is never stalled. A tag write that is kept in the port B
+stage (section 4.4) leaves the queue up to three cycles later, which can
+lengthen a stall on the tag write queue.
 
-The stall decision uses only registered lookup results, the registered
-window and registered queue and store counts. The tag read never waits for
+The stall decision uses only registered lookup results, among them the hit,
+protection and pinning bits of the overflow lines, the registered window
+and registered queue and store counts. The tag read never waits for
 it. The record is written at the store's write pointer in every cycle in
 which the compare stage holds a pixel, and the pointer moves only when the
 pixel passes, so a stalled record is written again until it passes. Front
@@ -725,10 +775,12 @@ through a clock gate.
 probe_hold is registered. It is high after any edge following a stall, and
 whenever the front queue will hold more than the lookup pixel, so the two
 pixels taken before the hold takes effect always find a place in the
-three-entry front queue. It is also high from the edge that takes a pixel
-with eof set until the frame sweep ends, and during the reset sweep. It
-holds the quad and issue stages of the probe with the geometry stages. After the
-store only the hit decision holds pixels (section 4.8).
+three-entry front queue. It is high for one cycle when a read meets a tag
+write that has been kept for three cycles (section 4.4). It is also high
+from the edge that takes a pixel with eof set until the frame sweep ends,
+and during the reset sweep. It holds the quad and issue stages of the probe
+with the geometry stages. After the store only the hit decision holds
+pixels (section 4.8).
 
 4.7 In-flight store and record buffer
 -------------------------------------
@@ -742,12 +794,12 @@ after its commit. That edge also makes the record's last write, for which
 the macros give no defined data, so such a read takes the record from the
 write registers, and two registers carry it beside the store's output
 registers. A record leaves the store when it enters the three-entry record
-buffer, where the sets are recomputed from the quad origin and the level,
-with the wrap of section 3.6 at the level's size. Records are read ahead of
-that point. A record that arrives at
-a full buffer is dropped and read again, which happens only while the head
-replays. Buffer entries are freed when their pixel reaches the hit decision,
-so the pixels discarded by a replay are read again from the buffer.
+buffer, where the sets are recomputed through set_of from the quad origin
+and the level, with the wrap of section 3.6 at the level's size. Records are
+read ahead of that point. A record that arrives at a full buffer is dropped
+and read again, which happens only while the head replays. Buffer entries
+are freed when their pixel reaches the hit decision, so the pixels discarded
+by a replay are read again from the buffer.
 
 The read that reaches the store's output registers is compared with the
 commit pointer one cycle ahead, from the pointers as they will stand after
@@ -793,16 +845,18 @@ its ways and registered at the pins. The read address and enables are
 decided one cycle ahead, from the record buffer and the hit decision as they
 will stand after the edge, and registered beside the pins. The buffer entry
 to read next is formed from the registered buffer pointers, because a freed
-entry moves the head and the issued count alike and a rewind always starts
-a replay, so the decision only selects between that entry and the
-replaying one. The read of the next pixel is issued before the decision on
-the current one. The hit
-decision compares the stamp of each bank's data word with the stamp that the
-pixel carries from its probe. The check uses its own copy of the expected
-way and stamp of each bank, registered with the decision stage, so that the
-texel select of the output register does not load it. The pixel retires into
-the output register when every stamp matches, no read met a fill write
-(section 4.10) and the output register is free or being taken (out_ready).
+entry moves the head and the issued count alike and a rewind always starts a
+replay, so the decision only selects between that entry and the replaying
+one. The read of the next pixel is issued before the decision on the current
+one. The hit decision compares the stamp of each bank's data word with the
+stamp that the pixel carries from its probe. A bank whose set, way and stamp
+are the code of a valid overflow line takes its texel from that line
+instead, and hits when the line is filled (section 4.12). The check uses its
+own copy of the expected way and stamp of each bank, registered with the
+decision stage, so that the texel select of the output register does not
+load it. The pixel retires into the output register when every stamp
+matches, no read met a fill write (section 4.10) and the output register is
+free or being taken (out_ready).
 
 Otherwise the head replays. The reads issued after it are discarded, the
 record buffer is rewound to the first of them, and from the next edge the
@@ -823,9 +877,14 @@ and fill_rsp_ready is high except during the reset sweep. One edge later the
 response enters registers beside the pins of the data macros, and at the
 next edge it writes its four texels into the four banks at {set, way} on
 port A, with the stamp from its tag in bit 31. The data registers of a bank
-serve both its ways. Responses may return in any order, and each is written
-where its tag says. At most one fill is outstanding for a way, because the
-way cannot be allocated again while the pixel that requested it waits.
+serve both its ways. A response whose tag is the code of a valid overflow
+line is written into that line at the same edge and not into the data
+macros (section 4.12). Responses may return in any order, and each is
+written where its tag says. At most one fill is outstanding for each code
+{stamp, way, set}. A way cannot be allocated again while the pixel that
+requested its fill waits, and the borrowed code of section 4.12 differs
+from the way's own, so a way can have one fill of its own and one of an
+overflow line outstanding together.
 
 4.10 Requests that meet on one address or resource
 --------------------------------------------------
@@ -835,7 +894,9 @@ Table 4.7 gives the outcome wherever two requests can meet.
 ==========================================================  ==========================================
 Case                                                        Outcome
 ==========================================================  ==========================================
-tag read and tag write of one set at one edge               pixel held one cycle, read at next edge
+tag read and tag write of one set at one edge               write kept in the port B stage, read made
+fourth such meeting in consecutive cycles                   pixel held one cycle, read at next edge
+tag write kept in the port B stage                          applied to every word of its set meanwhile
 tag read of a pixel held in the issue stage                 read made once, later reads elided
 tag write to the set that a bank elides at the same edge    write proceeds, applied to the held word
 tag write popped after a read, before its compare           applied to the held word
@@ -844,7 +905,10 @@ tag write queued at the lookup                              applied by forwardin
 tag write of the pixel ahead, at the edge of the lookup     applied to the second lookup copy
 two pixels missing on one block of one level                second one hits the allocation, one fill
 one block at two levels                                     two lines, each with its own fill
-two blocks of one set while both ways are protected         compare stalls until a way is free
+third line of a set while both ways are protected           line takes an overflow line, else stall
+line held in an overflow line                               hit, no tag write, no fill, last use set
+overflow updates of the pixel ahead, at the lookup          applied to the second lookup copy
+allocation or loan of a way lent to an overflow line        that overflow line freed at the pass
 hit on a way last used in an earlier epoch                  no tag write, the epoch is marked
 vector and epoch marks of the pixel ahead, at the lookup    applied to the second lookup copy
 vector and epoch marks and clear registered, not written    applied by the lookup
@@ -852,7 +916,9 @@ period ending at the pass of the pixel ahead                older vector dropped
 record write of a stalled pixel                             rewritten each cycle, pointer held
 texel read and fill write of one data word at one edge      write completes, the head replays
 fill written while the head replays                         next replay read sees it
-fills returning out of order                                each written at its own set and way
+fills returning out of order                                each written where its code says
+fill response with the code of an overflow line             written into that line, not the macros
+texel read of a record with an overflow line's code         texel taken from the line, not the macro
 store write and read of one record at one edge              read takes the record from the write registers
 record committed to an empty store with buffer room         enters the buffer from the write registers
 record arriving at a full record buffer                     dropped and read again
@@ -871,39 +937,168 @@ and the tag write queue is empty, so no fill is outstanding. It then writes
 the invalid code into the tag field of both ways of every set under the bit
 mask, keeping stamps, one set per cycle in 256 cycles, and
 releases probe_hold. The source is live video, so no line outlives its frame.
-During the sweep both recently-used vectors are cleared and both sequence
+During the sweep both recently-used vectors are cleared, every overflow
+line and its copy in the texel read are invalidated, and both sequence
 numbers return to 0, so every frame starts its periods and epochs at its
 first pixel.
 
 After a core reset the cache writes whole tag words (invalid code, stamp 0,
 bits 15:13 0) and 0 into every data word, one set per cycle in 256 cycles,
-and clears the vectors as the frame sweep does. probe_hold stays high and
-fill_rsp_ready low until the sweep ends, and the first pixel can be taken
-257 edges after the reset is released. Fills that were outstanding at the
-reset are forgotten, because the frame-store controller's fill channel is
-reset by the same reset. sweep_busy is high while either sweep writes.
+and clears the vectors and the overflow lines as the frame sweep does.
+probe_hold stays high and fill_rsp_ready low until the sweep ends, and the
+first pixel can be taken 257 edges after the reset is released. Fills that
+were outstanding at the reset are forgotten, because the frame-store
+controller's fill channel is reset by the same reset. sweep_busy is high
+while either sweep writes.
 
 The frame sweep's writes enter the port B stage one edge ahead of the sweep
-counter, so the macros write each set one edge after the counter names it.
-The first read after the sweep is held against the last sweep write as
-against any staged write (section 4.4). The reset sweep's tag writes trail
-the counter by one edge more, because the stage and the pin registers reset
-to no access, and its tag words are written at edges 3 to 258 after the
-release. Its data words are written at edges 2 to 257. No fill can be taken
-before edge 259 and no tag read comes before the raster input opens at edge
-260.
+counter, so the macros write each set one edge after the counter names it. A
+sweep write is never kept, so the first read after the sweep that meets the
+last sweep write is held for one cycle (section 4.4). The reset sweep's tag
+writes trail the counter by one edge more, because the stage and the pin
+registers reset to no access, and its tag words are written at edges 3 to
+258 after the release. Its data words are written at edges 2 to 257. No fill
+can be taken before edge 259 and no tag read comes before the raster input
+opens at edge 260.
 
-4.12 Rules beyond the throughput model
+4.12 Overflow lines
+-------------------
+
+Four overflow lines O0 to O3, held in flip-flops beside the sets, take a
+line whose set has no free way. An overflow line holds one line of any set
+and level and writes no tag. For its fill tag and its records it borrows
+the code of one way of its set, the lender, with the lender's stamp
+inverted, so the fill tag, the record and the data words keep their widths.
+The lender keeps its own line. Table 4.8 gives the state of each overflow
+line, of which the probe holds the identity and last use and the texel
+read a copy of the code with the texels.
+
+===========  ======  ====  ======================================================
+Place        Field   Bits  Meaning
+===========  ======  ====  ======================================================
+probe        valid   1     a line is held
+probe        set     8     set of the line
+probe        tag     12    tag code of the line's level and block (section 4.1)
+probe        way     1     lender, the way of the set whose code is borrowed
+probe        stamp   1     borrowed stamp, the inverse of the lender's stamp
+probe        last    9     sequence number of the line's last user
+texel read   valid   1     copy of the probe's valid bit
+texel read   code    10    copy of {stamp, way, set}
+texel read   data    120   {Cr, Cb, Y} of the line's texel in each bank
+texel read   filled  1     the fill response has been written
+===========  ======  ====  ======================================================
+
+The four lines take 128 flip-flops in the probe and 528 in the texel read.
+
+Lookup. Each bank compares its line {set, tag} with every valid overflow
+line beside its two ways. A line is never both in a way and in an overflow
+line, so at most one of the six compares matches. A match in an overflow
+line is a hit. It writes no tag and requests no fill, the record takes the
+line's way and stamp for that bank, and the pass sets the line's last to
+the pixel's sequence number. It marks no vector bit and no epoch of the
+lender.
+
+Protection. With retire_seq the sequence number of the oldest pixel of the
+window and compare_seq that of the probed pixel, an overflow line is
+protected while it is valid, the window is not empty and its last user is
+in the window:
+
+* ((last - retire_seq) mod 512) < ((compare_seq - retire_seq) mod 512).
+
+retire_seq counts retirements one cycle late, as the window does (section
+4.5), which only releases a line later. A line whose last user lies 512 or
+more pixels back can count as protected again for a while. That only delays
+its reuse and the release of its lender.
+
+Pinning. Way w of set s is pinned while a protected overflow line has set s
+and way w. A pinned way is neither free nor a victim and is not lent again,
+so its stamp stays as it was lent while the line that borrows its code is
+in use.
+
+Allocation. A line that misses in both ways and in every overflow line and
+finds no free way takes an overflow line when both of these hold:
+
+* An overflow line is free. The invalid line of lowest index is taken, or
+  if every line is valid, the unprotected line whose last user is oldest
+  ((retire_seq - last) mod 512 largest, lowest index on a tie). A line that
+  another bank of the same pixel hits or takes is not free, and the banks
+  choose in bank order.
+* The line's set has a way that is not pinned. The lender is the way not
+  pinned that was used last: the younger epoch, where a way with no
+  recently-used bit counts as older than any epoch, and way 0 on a tie. The
+  way used last would stay protected longest anyway, so pinning it costs
+  least.
+
+The pass writes {valid, set, tag, way = lender, stamp = inverse of the
+lender's stamp, last = the pixel's sequence number} into the overflow line,
+and the texel read's copy clears filled. No tag is written. A fill request
+is queued with the tag {stamp, way, set} of the borrowed code and the block
+block_of(set, tag) at level level_of(tag), as for a way. If either
+condition fails, the compare stalls (table 4.5).
+
+Freeing. When a pass allocates way w of set s, or lends it to a new
+overflow line, every other valid overflow line with set s and way w is
+invalidated at that pass. Such a line is not protected, because the way
+would be pinned, so its fill has returned and no pixel of the window uses
+it. Both sweeps invalidate every overflow line (section 4.11).
+
+The pixel ahead. The lookup forms the hit, protection and pinning results of
+the overflow lines twice, as found and with the allocations, last uses and
+frees of the pixel in the compare stage applied, and registers the second
+copy when that pixel passes (section 4.4). Every pixel is therefore judged
+on the overflow lines as the pixels before it left them.
+
+Texel read. The copy in the texel read takes every allocation and free from
+the probe through registers, at most two edges after the pass. The overflow
+select of the pixel's own record is registered three edges after the pass at
+the earliest (table 4.4). The fill request reaches the port one edge after
+the pass at the earliest, so a response to it is registered at the port two
+edges after the pass at the earliest, whatever the frame store's latency.
+Both are therefore formed from a copy that is up to date. A response whose
+tag equals the code of a valid line writes that line's data and sets filled
+at the edge at which it would have written the data macros, and writes no
+data macro. The lender's data words keep its own line.
+
+For each bank, the hit decision takes the texel from the overflow line
+whose code equals the record's {set, way, stamp}, and the bank hits when
+that line is filled. The line comes ahead of the data word, which can carry
+the same stamp, because while the lender's own fill is outstanding its data
+words still hold its previous line under the inverted stamp. The code
+match, the selected texel and its filled bit are registered at the edge at
+which the data words are registered at the pins, so that the decision
+chooses only among registered sources and the path from the pins to the
+filter gains no compare. A select that meets the write of its line's fill
+at the same edge sees the line unfilled, and the head replays as for a
+read that meets a fill write (section 4.8).
+
+Borrowed codes. The code of a valid overflow line never equals that of a
+fill or record of its lender, nor that of another valid overflow line:
+
+* The lender's own fills and records use its current stamp s, and the
+  overflow line uses ~s.
+* The lender is not allocated again, which would toggle its stamp to ~s,
+  while the overflow line is protected, because it is pinned. Its
+  allocation frees the line at that pass, and the free reaches the texel
+  read's copy before any record or response of the new code.
+* The lender's previous fill, under ~s, returned before the lender was
+  allocated with s, because the way was protected until the pixel that
+  requested that fill had passed the hit decision.
+* A way is lent again only while it is not pinned, and that loan frees the
+  earlier line with the same code.
+
+4.13 Rules beyond the throughput model
 --------------------------------------
 
-The cycle-level throughput model defines the protection rule, the elision of
-unchanged reads and the admission bound. The RTL fixes the following points,
-which the model leaves open or does not model.
+The cycle-level throughput model defines the protection rule, the overflow
+lines, the kept tag write, the elision of unchanged reads and the admission
+bound. The RTL fixes the following points, which the model leaves open or
+does not model.
 
-* Both sweeps clear the vectors and restart the sequence numbers, as the
-  model starts each frame. The vectors have no reset of their own, and the
-  reset sweep clears them before the first pixel. The epoch flip-flops are
-  neither reset nor swept, and are read only under a vector bit.
+* Both sweeps clear the vectors and the overflow lines and restart the
+  sequence numbers, as the model starts each frame. The vectors have no
+  reset of their own, and the reset sweep clears them before the first
+  pixel. The epoch flip-flops are neither reset nor swept, and are read
+  only under a vector bit.
 * A sweep clears the record of the last set read, because the sweep writes
   are not applied to the held words.
 * The store count ends when a record enters the record buffer, four pixels
@@ -913,19 +1108,21 @@ which the model leaves open or does not model.
   unchanged, as in the model.
 * Vector and epoch marks reach the flip-flops one edge after the pass, with
   the outstanding marks applied by the lookup, so every compare sees the
-  same bits and epochs as in the model. The model keeps a 3-bit epoch per
-  way (epoch_in_flops), where the RTL stores two bits and restores bit 8
+  same bits and epochs as in the model. The model keeps a 4-bit epoch per
+  way (epoch_in_flops), where the RTL stores three bits and restores bit 8
   from the vectors.
-* The level sizes are rounded up to multiples of four texels (section
-  3.6), where the model takes W >> L and H >> L. The two agree whenever W
-  and H are multiples of 32, as in the model's workloads.
+* The lender of an overflow line is the way not pinned with the younger
+  epoch, where the model takes the way whose last user came later. The two
+  can differ only when both ways were last used in one epoch.
+* The protection and the choice of an overflow line compare 9-bit sequence
+  numbers, where the model compares whole pixel counts. They differ only for
+  a line whose last user lies 512 or more pixels back, which the RTL can
+  keep a while longer.
 * The longitude step du is corrected by 16W once, where the model reduces
   it modulo 16W. The two agree for ub < 16W.
-* The level coordinates carry the bias b_L (section 3.6), which the model
-  leaves out. It moves a quad by less than one texel of its level and
-  leaves the level of every pixel as it is.
-* A core reset returns the level to 0 and restarts the coordinate count
-  as a coordinate with sol does. The model starts the level at sol only.
+* A core reset returns the level and the carried level to 0 and restarts
+  the coordinate count as a coordinate with sol does. The model starts
+  every frame at level 0 and has no core reset.
 
 5 Memories
 ==========
@@ -1142,19 +1339,19 @@ core. Pixels in flight are lost, the input queue and the output buffer are
 emptied, the working configuration becomes all zeros (so every pixel is
 background until a commit with enable set), and the frame and fill counters
 restart at 0. The status holding register keeps its value. Datapath
-registers have no reset. Those of the geometry stages are clocked during
-the reset, and no valid pixel reads them. The cache forgets its outstanding fills, clears its pixel
-sequence number (so the first epoch after the reset is 0) and runs the
-reset sweep, which writes whole tag words (invalid code, stamp 0, bits
-15:13 0) and stamp 0 into every data word in 256 cycles. The level returns to 0. The
-first coordinate can be accepted once the sweep has ended. With no commit
-pending, rin_ready is first high at the 260th clk edge after rst_n rises. A
-commit that is pending when rst_n rises, or whose COMMIT write ends at an
-hclk edge before the 257th clk edge, is copied first and moves that edge to
-the 262nd. A later commit leaves the 260th edge unchanged and is taken like
-any commit between frames. The fabric domain runs on. After the reset the
-raster source may start a new frame with sof or continue the cut frame
-without one.
+registers have no reset. Those of the geometry stages are clocked during the
+reset, and no valid pixel reads them. The cache forgets its outstanding
+fills, clears its pixel sequence number (so the first epoch after the reset
+is 0) and runs the reset sweep, which writes whole tag words (invalid code,
+stamp 0, bits 15:13 0) and stamp 0 into every data word in 256 cycles. The
+level and the carried level return to 0. The first coordinate can be
+accepted once the sweep has ended. With no commit pending, rin_ready is
+first high at the 260th clk edge after rst_n rises. A commit that is pending
+when rst_n rises, or whose COMMIT write ends at an hclk edge before the
+257th clk edge, is copied first and moves that edge to the 262nd. A later
+commit leaves the 260th edge unchanged and is taken like any commit between
+frames. The fabric domain runs on. After the reset the raster source may
+start a new frame with sof or continue the cut frame without one.
 
 The frame-store controller's fill channel must be reset by rst_n as well,
 because a fill answered after a core reset would carry a tag that the next
@@ -1520,6 +1717,17 @@ No.   Change                                  Reason                            
                                                                                       and 10,719 after change 7, and 2.7%
                                                                                       more cell area (+70,144 um2). No
                                                                                       placement trial has been run on it.
+9     The set function is k27, the epochs     Whole frames of the line-rate runs      RTL: not yet measured.
+      span 32 pixels (three flip-flops per    reached 0.44 pixel per clock at worst,
+      set and way, 1536 in all), a tag write  held by pixels whose missing line
+      is kept in the port B stage for up to   found no free way (*Texel cache
+      three cycles against a read of its      throughput and victim protection*,
+      set, and four overflow lines in         section 12). In the cycle-level
+      flip-flops borrow a way's code. A line  throughput model these changes
+      starts at the level that the first      together keep every line of those
+      decision of the line before left        frames at 0.934 or more (section 1).
+      (sections 1, 3.6, 4.1 to 4.6 and
+      4.12).
 ====  ======================================  ======================================  ======================================
 
 8 Power grid
@@ -1770,15 +1978,16 @@ and what is not covered.
 The tag, fill and read protocol of the cache was model-checked in Murphi
 (rumur) before its RTL was written, in two models. The fill protocol model
 covers the requests tagged {stamp, way, set}, responses returned in any
-order and a core reset that clears the controller's fill channel. A
-response that no way waits for is an error. The pipeline model follows the
-probe, the tag write queue with forwarding, the epoch window with the
-epochs in flip-flops marked one edge after the pass, the
-registered probe hold with its skid entry, the in-flight store, the record
-buffer and the texel read with replay, cycle by cycle, with the
-end-of-frame and reset sweeps. Both pass with the design as specified
-(*Texel cache protocol, Murphi model runs*, section 1). The models name a
-line by its set and tag alone. The level of a line is part of its tag code
+order and a core reset that clears the controller's fill channel. A response
+that no way waits for is an error. The pipeline model follows the probe, the
+tag write queue with forwarding, the epoch window with the epochs in
+flip-flops marked one edge after the pass, the registered probe hold with
+its skid entry, the in-flight store, the record buffer and the texel read
+with replay, cycle by cycle, with the end-of-frame and reset sweeps. Both
+pass with the design as it stood before the kept tag write and the overflow
+lines (*Texel cache protocol, Murphi model runs*, section 1). Neither model
+covers those two, and neither has been run on them. The models name a line
+by its set and tag alone. The level of a line is part of its tag code
 (section 4.1), so the probe's tables and rules are the same at every level
 and the models stand for lines of any level unchanged.
 
@@ -1800,8 +2009,8 @@ Progress       With no new input, fills answered and pix_ready high, a pixel
                eventually lands (fill protocol model).
 =============  ==============================================================
 
-Writing the models fixed the points of table 10.2, which the RTL
-implements.
+Writing the models fixed the points of table 10.2. The RTL implements them
+all but point 12, which the kept tag write of section 4.4 replaces.
 
 ====  =========================================================================
 No.   Decision
@@ -1855,11 +2064,11 @@ edge earlier, lets a line be replaced while a pixel needs it.
 
 The models leave out a second set in the pipeline model (so a port B write
 beside a port A read of another set is not checked), quads that span two or
-four blocks (the four tag copies are one array), aliasing of a stale 3-bit
+four blocks (the four tag copies are one array), aliasing of a stale
 epoch, the stages past the hit decision, and continuous raster input in the
 progress check. The pipeline model keeps a popped tag write in the port B
-stage and then in the pin registers for one cycle each, as the RTL does,
-but writes both sweeps at the edges of their counter. Its end-of-frame sweep
+stage and then in the pin registers for one cycle each, as the RTL did
+before the kept write, but writes both sweeps at the edges of their counter. Its end-of-frame sweep
 therefore starts only when the stage and the pin registers are empty, which
 keeps the order of the RTL, and the RTL's reset sweep trails by edges that
 no read can meet (section 4.11). Frame ends and core reset are checked in
