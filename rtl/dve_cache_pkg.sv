@@ -42,18 +42,25 @@ package dve_cache_pkg;
   // Set function and tag codes
   // ---------------------------------------------------------------------------
 
-  // bu[0] and bv[0] must stay in the set unhashed, so that the lines of one
-  // quad always fall in different sets.
+  // The set hashes h = (bu[6:1] + 27 bv[9:1]) mod 64 and leaves bu[0] and
+  // bv[0] unhashed in bits 0 and 5, so that the lines of one quad always
+  // fall in different sets. 27 is odd, so any 128 consecutive blocks along
+  // u or along v land in distinct sets.
+  localparam logic [5:0] SET_MULTIPLIER = 6'd27;
+
   function automatic logic [7:0] set_of(input logic [9:0] bu, input logic [9:0] bv);
-    return {bv[2:1] ^ bu[6:5], bv[0], bu[4:1] ^ bv[6:3], bu[0]};
+    logic [5:0] hashed;
+
+    hashed = bu[6:1] + SET_MULTIPLIER * bv[6:1];
+    return {hashed[5:4], bv[0], hashed[3:0], bu[0]};
   endfunction
 
   function automatic logic [11:0] tag_of(input logic [9:0] bu, input logic [9:0] bv, input logic [1:0] level);
     case (level)
-      2'd0:    return {bv[9:3], bu[9:5]};
-      2'd1:    return {2'b11, bv[8:3], bu[8:5]};
-      2'd2:    return {4'b1111, bv[7:3], bu[7:5]};
-      default: return {6'b111111, bv[6:3], bu[6:5]};
+      2'd0:    return {bv[9:1], bu[9:7]};
+      2'd1:    return {2'b11, bv[8:1], bu[8:7]};
+      2'd2:    return {4'b1111, bv[7:1], bu[7]};
+      default: return {6'b111111, bv[6:1]};
     endcase
   endfunction
 
@@ -72,30 +79,30 @@ package dve_cache_pkg;
   function automatic logic [19:0] block_of(input logic [7:0] set, input logic [11:0] tag);
     logic [9:0] bu;
     logic [9:0] bv;
+    logic [5:0] hashed;
 
     bu = '0;
     bv = '0;
     case (level_of(tag))
       2'd0: begin
-        bv[9:3] = tag[11:5];
-        bu[9:5] = tag[4:0];
+        bv[9:1] = tag[11:3];
+        bu[9:7] = tag[2:0];
       end
       2'd1: begin
-        bv[8:3] = tag[9:4];
-        bu[8:5] = tag[3:0];
+        bv[8:1] = tag[9:2];
+        bu[8:7] = tag[1:0];
       end
       2'd2: begin
-        bv[7:3] = tag[7:3];
-        bu[7:5] = tag[2:0];
+        bv[7:1] = tag[7:1];
+        bu[7]   = tag[0];
       end
       default: begin
-        bv[6:3] = tag[5:2];
-        bu[6:5] = tag[1:0];
+        bv[6:1] = tag[5:0];
       end
     endcase
-    bv[2:1] = set[7:6] ^ bu[6:5];
+    hashed  = {set[7:6], set[4:1]};
     bv[0]   = set[5];
-    bu[4:1] = set[4:1] ^ bv[6:3];
+    bu[6:1] = hashed - SET_MULTIPLIER * bv[6:1];
     bu[0]   = set[0];
     return {bv, bu};
   endfunction
@@ -150,20 +157,21 @@ package dve_cache_pkg;
   // ---------------------------------------------------------------------------
 
   // Epochs held by pixels past the compare and not yet past the hit decision.
-  // The sequence numbers count pixels at those two points, and the window
-  // never spans more than six of the eight epoch values.
-  function automatic logic [7:0] epoch_window(input logic [8:0] compare_seq, input logic [8:0] retire_seq);
+  // The sequence numbers count pixels at those two points, and an epoch is
+  // bits 8:5 of one. The window of at most 256 pixels never spans more than
+  // nine of the sixteen epoch values.
+  function automatic logic [15:0] epoch_window(input logic [8:0] compare_seq, input logic [8:0] retire_seq);
     logic [8:0] newest;
-    logic [2:0] oldest;
-    logic [2:0] span;
-    logic [2:0] offset;
+    logic [3:0] oldest;
+    logic [3:0] span;
+    logic [3:0] offset;
 
     newest = compare_seq - 9'd1;
-    oldest = retire_seq[8:6];
-    span   = newest[8:6] - oldest;
+    oldest = retire_seq[8:5];
+    span   = newest[8:5] - oldest;
 
-    for (int e = 0; e < 8; e++) begin
-      offset          = 3'(e) - oldest;
+    for (int e = 0; e < 16; e++) begin
+      offset          = 4'(e) - oldest;
       epoch_window[e] = (compare_seq != retire_seq) && (offset <= span);
     end
   endfunction
@@ -174,34 +182,35 @@ package dve_cache_pkg;
     logic       valid;
     logic       hit;
     logic       recent;
-    logic [2:0] epoch;
+    logic [3:0] epoch;
     logic       stamp;
   } way_view_t;
 
   // A valid way is protected while it was used in the last two vector
   // periods and its epoch lies in the window. An empty window has no epochs.
-  function automatic logic way_free(input way_view_t way, input logic [7:0] window);
+  function automatic logic way_free(input way_view_t way, input logic [15:0] window);
     return !way.valid || !way.recent || !window[way.epoch];
   endfunction
 
-  // Prefer an invalid way, then the way touched longest ago. A way with no
-  // recent bit counts as older than any epoch.
+  // Prefer an invalid way, then the way touched longest ago. A recent way
+  // was last used under 512 pixels ago, at most 15 epochs, so its age is
+  // exact mod 16. A way with no recent bit counts as older than any epoch.
   function automatic logic choose_victim(
-    input way_view_t  way0,
-    input way_view_t  way1,
-    input logic [7:0] window,
-    input logic [2:0] epoch_now
+    input way_view_t   way0,
+    input way_view_t   way1,
+    input logic [15:0] window,
+    input logic [3:0]  epoch_now
   );
     logic       free0;
     logic       free1;
-    logic [3:0] age0;
-    logic [3:0] age1;
+    logic [4:0] age0;
+    logic [4:0] age1;
     logic       victim;
 
     free0 = way_free(way0, window);
     free1 = way_free(way1, window);
-    age0  = way0.recent ? {1'b0, epoch_now - way0.epoch} : 4'd8;
-    age1  = way1.recent ? {1'b0, epoch_now - way1.epoch} : 4'd8;
+    age0  = way0.recent ? {1'b0, epoch_now - way0.epoch} : 5'd16;
+    age1  = way1.recent ? {1'b0, epoch_now - way1.epoch} : 5'd16;
 
     if (!way0.valid) begin
       victim = 1'b0;

@@ -155,14 +155,20 @@ module dve_cache_probe
   // the bank holds.
   //
   // A read set up in this cycle reaches the macro at the same edge as the
-  // write now in the port B stage. A bank that would read that set makes no
-  // read, and the pixel is held for one cycle and reads it at the next edge,
-  // so the queue pops without looking at the pixel's sets.
+  // write now in the port B stage. When a bank would read that set, the
+  // write stays in the stage for one more cycle (stage_keep), the pins get
+  // no write at that edge and the read is made. After three consecutive
+  // keeps the write goes instead, and the bank makes no read and the pixel
+  // is held for one cycle to read it at the next edge. Sweep writes are
+  // never kept.
   logic              probe_hold_next;
   logic              read_pixel_next;
   logic [3:0]        read_next;
   logic [3:0]        elide_next;
   logic [3:0]        collide_next;
+  logic              read_meets_write;
+  logic              stage_keep;
+  logic [1:0]        keep_count;
   logic              read_blocked;
   logic              tag_b_write_stage;
   logic [7:0]        tag_b_address_stage;
@@ -179,9 +185,13 @@ module dve_cache_probe
     for (int b = 0; b < 4; b++) begin
       elide_next[b]   = read_valid_ahead[b] & (coming_set[b] == read_set_ahead[b]);
       collide_next[b] = tag_b_write_stage & (coming_set[b] == tag_b_address_stage);
-      read_next[b]    = read_pixel_next & ~elide_next[b] & ~collide_next[b];
     end
-    read_blocked = read_pixel_next & |(~elide_next & collide_next);
+    read_meets_write = read_pixel_next & |(~elide_next & collide_next);
+    stage_keep       = read_meets_write & staged_valid & (keep_count != 2'd3);
+    read_blocked     = read_meets_write & ~stage_keep;
+    for (int b = 0; b < 4; b++) begin
+      read_next[b] = read_pixel_next & ~elide_next[b] & (~collide_next[b] | stage_keep);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +199,9 @@ module dve_cache_probe
       read_valid_ahead <= '0;
       read_ahead       <= '0;
       tag_a_read_pin   <= '0;
+      keep_count       <= '0;
     end else begin
+      keep_count     <= stage_keep ? keep_count + 2'd1 : 2'd0;
       if (sweep_next) begin
         read_valid_ahead <= '0;
       end else begin
@@ -342,10 +354,11 @@ module dve_cache_probe
     .room       (tag_room)
   );
 
-  // The head leaves the queue into the port B stage at every edge, and
-  // reaches the pin registers one edge later. The read issue above keeps
-  // port A off its set at the edge at which the macro writes it.
-  assign tag_pop = tag_head_valid & (state == RUN || state == DRAIN);
+  // The head leaves the queue into the port B stage at every edge at which
+  // the stage does not keep its write, and reaches the pin registers one
+  // edge later. The read issue above keeps port A off its set at the edge
+  // at which the macro writes it.
+  assign tag_pop = tag_head_valid & (state == RUN || state == DRAIN) & ~stage_keep;
 
   // Sweep writes pass through the same stage. The frame sweep's writes are
   // set up as the counter names them and reach the macro two edges later,
@@ -394,15 +407,17 @@ module dve_cache_probe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_b_write_stage <= 1'b0;
-    end else begin
+    end else if (!stage_keep) begin
       tag_b_write_stage <= tag_b_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_b_address_stage <= tag_b_address;
-    tag_b_half_stage    <= tag_b_half;
-    tag_b_groups_stage  <= tag_b_groups;
+    if (!stage_keep) begin
+      tag_b_address_stage <= tag_b_address;
+      tag_b_half_stage    <= tag_b_half;
+      tag_b_groups_stage  <= tag_b_groups;
+    end
   end
 
   assign tag_b_mask_stage = {{4{tag_b_groups_stage[3]}}, {12{tag_b_groups_stage[2]}},
@@ -419,7 +434,7 @@ module dve_cache_probe
       if (!rst_n) begin
         tag_b_write_pin_copy <= 1'b0;
       end else begin
-        tag_b_write_pin_copy <= tag_b_write_stage;
+        tag_b_write_pin_copy <= tag_b_write_stage & ~stage_keep;
       end
     end
 
@@ -451,14 +466,16 @@ module dve_cache_probe
       pending_valid <= 1'b0;
       issued_valid  <= 1'b0;
     end else begin
-      staged_valid  <= tag_pop;
-      pending_valid <= staged_valid;
+      staged_valid  <= tag_pop | stage_keep;
+      pending_valid <= staged_valid & ~stage_keep;
       issued_valid  <= pending_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    staged_write  <= tag_head;
+    if (!stage_keep) begin
+      staged_write <= tag_head;
+    end
     pending_write <= staged_write;
     issued_write  <= pending_write;
   end
@@ -612,7 +629,7 @@ module dve_cache_probe
   // select and the queue forwarding.
   tag_half_t [3:0][1:0]              effective;
   way_view_t [3:0][1:0]              lookup_view;
-  logic [3:0][1:0][2:0]              lookup_epoch;
+  logic [3:0][1:0][3:0]              lookup_epoch;
   logic [3:0][3:0]                   lookup_set_equal;
   logic [3:0][3:0]                   lookup_tag_equal;
   logic [3:0]                        lookup_forwarded;
@@ -637,16 +654,27 @@ module dve_cache_probe
   // word compares need only see it. The pending and issued steps are
   // compared again at each later edge, for the pins alone: the held word and
   // the entries' words took the write while it was staged.
+  //
+  // A kept write is compared again at each edge that keeps it, because a
+  // read made while it is staged brings a new word to the pins without it.
+  // The front entries then already hold it, so their staged compares are
+  // cleared. The two compares of the staged write serve the kept and the
+  // pending step alike, and stage_keep only selects.
   always_ff @(posedge clk) begin
+    logic kept_held_set;
+    logic kept_fresh_tag;
+
     for (int b = 0; b < 4; b++) begin
-      staged_held_set[b]   <= tag_head.set == last_set[b];
-      staged_fresh_tag[b]  <= tag_head.half.tag == arrive_entry.tag[b];
-      pending_held_set[b]  <= staged_write.set == last_set[b];
-      pending_fresh_tag[b] <= staged_write.half.tag == arrive_entry.tag[b];
+      kept_held_set        = staged_write.set == last_set[b];
+      kept_fresh_tag       = staged_write.half.tag == arrive_entry.tag[b];
+      staged_held_set[b]   <= stage_keep ? kept_held_set : tag_head.set == last_set[b];
+      staged_fresh_tag[b]  <= stage_keep ? kept_fresh_tag : tag_head.half.tag == arrive_entry.tag[b];
+      pending_held_set[b]  <= kept_held_set;
+      pending_fresh_tag[b] <= kept_fresh_tag;
       issued_held_set[b]   <= pending_write.set == last_set[b];
       issued_fresh_tag[b]  <= pending_write.half.tag == arrive_entry.tag[b];
       for (int i = 0; i < FRONT_DEPTH; i++) begin
-        staged_front_set[i][b] <= tag_head.set == front_entry[i].set[b];
+        staged_front_set[i][b] <= ~stage_keep & (tag_head.set == front_entry[i].set[b]);
         staged_front_tag[i][b] <= tag_head.half.tag == front_entry[i].tag[b];
       end
     end
@@ -746,13 +774,13 @@ module dve_cache_probe
   // set and way.
   //
   // The epoch of each way's last use is kept beside the vectors, indexed
-  // and marked as they are, so that a hit writes no tag. Only bits 7:6 of
+  // and marked as they are, so that a hit writes no tag. Only bits 7:5 of
   // the sequence number are stored. Bit 8 is that of the current period if
   // the way is marked in the current vector and that of the older period
   // otherwise. A way marked in neither vector is never protected, so its
   // epoch is not needed.
   logic [1:0][3:0][127:0] recent;
-  logic [3:0][127:0][1:0] last_epoch;
+  logic [3:0][127:0][2:0] last_epoch;
   logic [3:0][5:0]        recent_index;
   logic [3:0][5:0]        recent_index_next;
   logic [3:0][1:0]        recent_quarter;
@@ -763,7 +791,7 @@ module dve_cache_probe
   logic [3:0]             mark_way;
   logic                   mark_vector;
   logic                   mark_turn;
-  logic [1:0]             mark_epoch;
+  logic [2:0]             mark_epoch;
   logic [8:0]             compare_seq;
   logic [8:0]             retire_seq;
   logic [8:0]             compare_seq_next;
@@ -773,7 +801,7 @@ module dve_cache_probe
   logic [3:0]             allocate;
   logic [3:0]             way;
   logic [3:0]             stamp;
-  logic [2:0]             epoch_now;
+  logic [3:0]             epoch_now;
 
   function automatic logic [1:0] quarter_of(input logic [7:0] set);
     return {set[5], set[0]};
@@ -823,8 +851,8 @@ module dve_cache_probe
     logic [3:0][1:0][1:0] bits;
     logic [3:0][1:0]      after;
     logic [3:0][1:0]      marked;
-    logic [3:0][1:0][1:0] low;
-    logic [3:0][1:0][2:0] epoch;
+    logic [3:0][1:0][2:0] low;
+    logic [3:0][1:0][3:0] epoch;
 
     for (int q = 0; q < 4; q++) begin
       for (int w = 0; w < 2; w++) begin
@@ -861,7 +889,7 @@ module dve_cache_probe
     mark_use    <= '0;
     mark_vector <= compare_seq[8];
     mark_turn   <= compare_seq[7:0] == 8'hFF;
-    mark_epoch  <= compare_seq[7:6];
+    mark_epoch  <= compare_seq[7:5];
     for (int b = 0; b < 4; b++) begin
       if (need_use[b]) begin
         mark_use[quarter_of(compare_entry.set[b])]   <= 1'b1;
@@ -979,12 +1007,12 @@ module dve_cache_probe
   // Allocation and stall
   // ---------------------------------------------------------------------------
 
-  logic [7:0]        window;
+  logic [15:0]       window;
   logic [3:0]        hit;
   logic [3:0]        no_way;
   logic              pixel_inside;
 
-  assign epoch_now    = compare_seq[8:6];
+  assign epoch_now    = compare_seq[8:5];
   assign pixel_inside = compare_entry.pixel.inside_sphere;
 
   always_comb begin
@@ -1093,10 +1121,10 @@ module dve_cache_probe
   // retire comes from the hit decision at the far end of the block. It is
   // registered here first, and retire_seq adds the registered bit back, so
   // the window is the same as with an unregistered retire.
-  logic [7:0] window_pass;
-  logic [7:0] window_hold;
-  logic       retired;
-  logic [8:0] retire_count;
+  logic [15:0] window_pass;
+  logic [15:0] window_hold;
+  logic        retired;
+  logic [8:0]  retire_count;
 
   assign compare_seq_next = compare_seq + 9'd1;
   assign retire_seq       = retire_count + 9'(retired);
@@ -1137,7 +1165,7 @@ module dve_cache_probe
 
   assign front_empty = ~arriving & ~lookup_valid & ~compare_valid;
   assign sweep_last  = sweep_set == 8'hFF;
-  assign drain_done  = front_empty && window == 8'd0 && !tag_head_valid;
+  assign drain_done  = front_empty && window == 16'd0 && !tag_head_valid;
 
   always_comb begin
     state_next = state;
