@@ -40,6 +40,7 @@ module dve_texel_cache_tb;
   logic [4:0]   out_flags;
   logic         cache_empty;
   logic         sweep_busy;
+  logic         frame_sweep;
   logic         fill_req_valid;
   logic         fill_req_ready = 1'b0;
   logic [19:0]  fill_req_addr;
@@ -143,6 +144,8 @@ module dve_texel_cache_tb;
   longint     stall_fill_room = 0;
   longint     skid_cycles = 0;
   longint     write_waits = 0;
+  longint     stage_keeps = 0;
+  longint     keep_limits = 0;
   longint     forwarded_hits = 0;
   longint     replays = 0;
   longint     collisions = 0;
@@ -155,7 +158,7 @@ module dve_texel_cache_tb;
   longint     prior_hits = 0;
   longint     turnovers = 0;
   longint     vector_frees = 0;
-  logic [2:0] last_use_epoch [512];
+  logic [3:0] last_use_epoch [512];
   longint     evictions = 0;
   longint     max_window = 0;
 
@@ -365,6 +368,12 @@ module dve_texel_cache_tb;
       end
       if (u_dut.u_probe.read_blocked) begin
         write_waits++;
+        if (u_dut.u_probe.staged_valid) begin
+          keep_limits++;
+        end
+      end
+      if (u_dut.u_probe.stage_keep) begin
+        stage_keeps++;
       end
       if (u_dut.u_probe.compare_pass && u_dut.u_probe.pixel_inside) begin
         for (int b = 0; b < 4; b++) begin
@@ -393,6 +402,59 @@ module dve_texel_cache_tb;
       end
       if (sweep_busy && !probe_hold) begin
         fail("probe_hold low during a sweep");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag words against every write that has entered the port B stage
+  // ---------------------------------------------------------------------------
+
+  // The held word of each bank and the words of the lookup pixel must hold
+  // every write popped so far, whether it is staged, kept in the stage,
+  // pending or issued. Sweep writes are not forwarded, and a bank's word is
+  // checked again from its first read after a sweep.
+  dve_cache_pkg::tag_half_t shadow [256][2];
+  logic [3:0][7:0]          word_set;
+  logic [3:0]               word_defined = '0;
+  longint                   word_checks = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || u_dut.u_probe.sweeping) begin
+      word_defined = '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (u_dut.u_probe.pin_fresh[b]) begin
+          word_defined[b] = 1'b1;
+        end
+        if (word_defined[b]) begin
+          word_checks++;
+          if (u_dut.u_probe.current[b] != {shadow[word_set[b]][1], shadow[word_set[b]][0]}) begin
+            fail($sformatf("bank %0d holds a word of set %0d without a popped write", b, word_set[b]));
+          end
+        end
+        if (u_dut.u_probe.lookup_valid && u_dut.u_probe.lookup_entry.pixel.inside_sphere
+            && u_dut.u_probe.lookup_base[b] != {shadow[u_dut.u_probe.lookup_entry.set[b]][1],
+                                                shadow[u_dut.u_probe.lookup_entry.set[b]][0]}) begin
+          fail($sformatf("lookup bank %0d misses a popped write to set %0d", b, u_dut.u_probe.lookup_entry.set[b]));
+        end
+      end
+    end
+    word_set = u_dut.u_probe.last_set;
+
+    if (u_dut.u_probe.tag_b_write && !u_dut.u_probe.stage_keep) begin
+      logic [7:0] set;
+      logic [3:0] groups;
+
+      set    = u_dut.u_probe.tag_b_address;
+      groups = u_dut.u_probe.tag_b_groups;
+      for (int w = 0; w < 2; w++) begin
+        if (groups[2 * w]) begin
+          shadow[set][w].tag = u_dut.u_probe.tag_b_half.tag;
+        end
+        if (groups[2 * w + 1]) begin
+          shadow[set][w].stamp = u_dut.u_probe.tag_b_half.stamp;
+        end
       end
     end
   end
@@ -450,7 +512,7 @@ module dve_texel_cache_tb;
         end
         for (int b = 0; b < 4; b++) begin
           if (u_dut.u_probe.need_use[b]) begin
-            last_use_epoch[{u_dut.u_probe.compare_entry.set[b], u_dut.u_probe.way[b]}] = u_dut.u_probe.compare_seq[8:6];
+            last_use_epoch[{u_dut.u_probe.compare_entry.set[b], u_dut.u_probe.way[b]}] = u_dut.u_probe.compare_seq[8:5];
           end
         end
         for (int b = 0; b < 4; b++) begin
@@ -458,7 +520,7 @@ module dve_texel_cache_tb;
             logic [8:0] line;
             logic       victim_valid;
             logic       victim_recent;
-            logic [2:0] victim_epoch;
+            logic [3:0] victim_epoch;
 
             line          = {u_dut.u_probe.compare_entry.set[b], u_dut.u_probe.way[b]};
             victim_valid  = u_dut.u_probe.view[b][u_dut.u_probe.way[b]].valid;
@@ -787,6 +849,22 @@ module dve_texel_cache_tb;
   endtask
 
   // R3: a head miss followed by hits on the same and on other lines
+  // Runs of pixels around one block, each reading it in another bank, so
+  // that every read meets the block's tag write while it is staged
+  task automatic case_keep();
+    set_texture(512, 512, 32'd15);
+    for (int round = 0; round < 300; round++) begin
+      int bu;
+      int bv;
+
+      bu = 1 + $urandom_range(253);
+      bv = 1 + $urandom_range(253);
+      for (int k = 0; k < 12; k++) begin
+        stimulus.push_back(make_pixel(2 * bu - 1 + 2 * (k % 2), 2 * bv - 1 + 2 * ((k / 2) % 2), 1'b1, 32'd15));
+      end
+    end
+  endtask
+
   task automatic case_r3();
     set_texture(512, 512, 32'd13);
     add_region(0, 0, 16, 8, 32'd13);
@@ -840,6 +918,8 @@ module dve_texel_cache_tb;
   task automatic report(input string name);
     $display("COVER %s: stalls %0d (no way %0d, store full %0d, tag queue %0d, fill queue %0d), skid %0d,",
              name, stall_cycles, stall_no_way, stall_store_full, stall_tag_room, stall_fill_room, skid_cycles);
+    $display("COVER %s: stage keeps %0d, write waits after three keeps %0d, tag words checked %0d",
+             name, stage_keeps, keep_limits, word_checks);
     $display("COVER %s: write waits %0d, forwarded hits %0d, replays %0d, fill collisions %0d (at the pins %0d), store drops %0d, max store %0d, sweeps %0d",
              name, write_waits, forwarded_hits, replays, collisions, macro_collisions, store_drops, max_store, sweeps);
     $display("COVER %s: elided reads %0d (with a write to the set %0d), prior-pixel hits %0d, vector turnovers %0d",
@@ -921,8 +1001,15 @@ module dve_texel_cache_tb;
         out_ready_percent = 90;
         case_r2();
         drain(5000);
-        require(forwarded_hits > 0 && prior_hits > 0 && write_waits > 0 && elided_writes > 0,
-                "hits on queued writes and on the writes of the pixel ahead, reads held off by a tag write and writes beside an elided read");
+        require(forwarded_hits > 0 && prior_hits > 0 && write_waits + stage_keeps > 0 && elided_writes > 0,
+                "hits on queued writes and on the writes of the pixel ahead, reads met by a staged tag write and writes beside an elided read");
+      end
+
+      "keep": begin
+        out_ready_percent = 90;
+        case_keep();
+        drain(5000);
+        require(stage_keeps > 0 && keep_limits > 0, "tag writes kept in the port B stage, and held reads after three keeps");
       end
 
       "r3": begin

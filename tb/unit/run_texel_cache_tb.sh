@@ -10,7 +10,7 @@ set -e
 cd "$(dirname "$0")/../.."
 BUILD_DIR=${BUILD_DIR:-build/unit/texel_cache}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-TESTS="smoke random frames r1 r2 r3 r4 r5 hit_latency line_walk"
+TESTS="smoke random frames r1 r2 r3 r4 r5 keep hit_latency line_walk"
 
 # -----------------------------------------------------------------------------
 # Build
