@@ -17,6 +17,7 @@ module dve_address (
   input  logic             source_valid,
   input  logic             source_inside,
   input  logic             source_sol,
+  input  logic             source_sof,
   output logic [10:0]      out_u0,
   output logic [10:0]      out_v0,
   output logic [3:0]       out_fu,
@@ -178,8 +179,15 @@ module dve_address (
   // enters. The coordinate at n = 8k - 1 enters at least one edge later,
   // applies the wrap and the thresholds of its own span to the level, and
   // registers the level that the first coordinate of span k reads.
+  //
+  // A line starts at the level that the first decision of the line before
+  // left, and a frame's first line at level 0. A line with no decision
+  // passes the carried level on unchanged.
   logic [2:0]  count;
   logic [1:0]  level;
+  logic [1:0]  carried_level;
+  logic        line_decided;
+  logic [1:0]  start_level;
   logic [2:0]  position;
   logic [1:0]  level_here;
   logic [1:0]  level_next;
@@ -190,15 +198,18 @@ module dve_address (
   logic [14:0] sample_v;
 
   assign position     = source_sol ? 3'd0 : count;
-  assign level_here   = source_sol ? 2'd0 : level;
+  assign start_level  = source_sof ? 2'd0 : carried_level;
+  assign level_here   = source_sol ? start_level : level;
   assign sample_point = position == 3'd6;
   assign span_end     = position == 3'd7;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      count        <= '0;
-      level        <= '0;
-      sample_valid <= 1'b0;
+      count         <= '0;
+      level         <= '0;
+      carried_level <= '0;
+      line_decided  <= 1'b0;
+      sample_valid  <= 1'b0;
     end else if (source_valid) begin
       count <= position + 3'd1;
       level <= level_next;
@@ -206,6 +217,15 @@ module dve_address (
         sample_valid <= source_inside;
       end else if (source_sol) begin
         sample_valid <= 1'b0;
+      end
+      if (source_sol) begin
+        line_decided <= 1'b0;
+        if (source_sof) begin
+          carried_level <= 2'd0;
+        end
+      end else if (span_end && known && !line_decided) begin
+        line_decided  <= 1'b1;
+        carried_level <= level_next;
       end
     end
   end

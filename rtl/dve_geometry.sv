@@ -277,6 +277,7 @@ module dve_geometry (
     .source_valid  (source_valid),
     .source_inside (source_inside),
     .source_sol    (source_flags[FLAG_SOL]),
+    .source_sof    (source_flags[FLAG_SOF]),
     .out_u0        (out_u0),
     .out_v0        (out_v0),
     .out_fu        (out_fu),
