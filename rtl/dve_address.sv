@@ -194,6 +194,7 @@ module dve_address (
   logic        sample_point;
   logic        span_end;
   logic        sample_valid;
+  logic        known;
   logic [16:0] sample_u;
   logic [14:0] sample_v;
 
@@ -245,7 +246,6 @@ module dve_address (
   // and the clamp compare selects between them at the decision. The
   // difference before the clamp is taken on all of v_sum, and differs from
   // the row difference only when the clamped one is selected.
-  logic               known;
   logic signed [18:0] du;
   logic signed [15:0] dv;
   logic signed [15:0] dv_source;

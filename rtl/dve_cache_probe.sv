@@ -169,6 +169,7 @@ module dve_cache_probe
   logic              read_meets_write;
   logic              stage_keep;
   logic [1:0]        keep_count;
+  logic              staged_valid;
   logic              read_blocked;
   logic              tag_b_write_stage;
   logic [7:0]        tag_b_address_stage;
@@ -325,7 +326,6 @@ module dve_cache_probe
   tag_write_t                        tag_head;
   logic [3:0]                        tag_room;
   logic                              compare_pass;
-  logic                              staged_valid;
   tag_write_t                        staged_write;
   logic [3:0]                        staged_held_set;
   logic [3:0]                        staged_fresh_tag;
