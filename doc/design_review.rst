@@ -15,7 +15,10 @@ misses the sustained rate (section 5). The revision that follows from it
 changes the cache, and it needs the same review before its RTL is frozen.
 The later change that adds texel levels and holds the epochs in flip-flops
 was reviewed before its RTL by a reviewer given only the requirements and
-the changed specification (section 6).
+the changed specification (section 6). The change that raises the line rate
+of the texel cache with set function k27, 32-pixel epochs, the kept tag
+write, overflow lines and a carried level was reviewed before its RTL in
+the same way (section 7).
 
 Severity is serious where the case hangs the pipeline, loses or corrupts a
 pixel or a register value, or misses a target of the specification, and
@@ -552,3 +555,154 @@ correctly.
 * The epoch array without reset is read only under a vector bit, which
   both sweeps clear, so neither a random start state nor the epochs of an
   earlier frame can protect or choose a way.
+
+7 Line rate of the texel cache
+==============================
+
+The change sets the cache to set function k27 with level-prefixed tag codes,
+keeps the epochs of 32 pixels in flip-flops, keeps a tag write in the port B
+stage for up to three cycles against a read of its set, adds four overflow
+lines in flip-flops that borrow the code of a way of their set, and starts
+each line at a carried level. It was read against the requirements with
+concrete pixel sequences, sets, tags, stamps, sequence numbers, fill timings
+and sweeps, and its budgets were recomputed. Table 7.1 lists the findings.
+
+.. list-table:: Findings on the line-rate changes of the texel cache
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Overflow line O0 is valid and unprotected, with lender way 0 of set
+       0x21, and O1 to O3 are protected. Pixel P has its bank 0 line A in
+       set 0x21, where way 0 is the victim, and its bank 3 line B in set
+       0x84, whose ways are both protected, way 1 with stamp 1. Way 0 of
+       0x21 was last used before the window and is not pinned. At P's pass
+       bank 0 allocates way 0 of 0x21, and bank 3 takes O0, the only
+       unprotected line, with lender way 1 of 0x84 and code {0, 1, 0x84}.
+       Section 4.12 of the specification invalidates at that pass every
+       other valid overflow line with set 0x21 and way 0, which is O0, and
+       it gives no order between that free and the take, in the probe or
+       in the texel read's copy. If the free is applied, the response to B
+       matches no valid line and is written into way 1 of set 0x84 with
+       stamp 0. That way still holds line Y, stamp 1, for older pixels of
+       the window. The first of them read after the response (fills return
+       in any order) sees stamp 0 against 1 with no fill outstanding, and
+       the head replays for good.
+     - serious
+     - A take overrides a free at the same pass. The free applies only to
+       overflow lines that no bank of the passing pixel takes, and the
+       texel read's copy applies the allocations of a pass after its frees.
+     - Murphi pipeline model with an overflow line (to be written), with
+       the free applied last as a seeded fault; cache unit testbench case
+       in which one bank allocates the lender of the overflow line that
+       another bank takes (to be written)
+   * - M2
+     - Section 7.2 of the specification places the frozen L at 59.5% with
+       the epochs of change 8, and the floorplan check passes up to 60.0%.
+       This change adds 512 epoch flip-flops, the 656 of the overflow lines,
+       128 for each bank's registered code match, overflow texel and filled
+       bit, and about 130 that hold a fill response until the overflow
+       write, because the data pin registers may drive nothing else
+       (section 5). At 63.5 um2 a flip-flop (sg13g2_sdfrbpq_1, after the
+       scan swap) these 1,426 flip-flops alone take 90,557 um2, which puts
+       the L of the frozen outline (5,211,592 um2) at 61.2%. With load
+       multiplexers for the epochs and the overflow texels and the growth
+       of 1.18 of section 7.1 it stands at about 62.0%. Row 9 of section
+       7.7 gives no area, and section 7.2 keeps 59.5%.
+     - serious
+     - Give the area of the change and the L that it places in section 7.7.
+       Above 60%, derive a new outline by section 7.6, with the pin order
+       and the tap points moved, or state the L that the frozen outline is
+       held to and the reason. Fewer overflow lines do not suffice, because
+       two lines save about 0.4 point.
+     - floorplan check in CI, on the first placement of the changed RTL
+   * - M3
+     - Section 10.2 of the specification states that neither Murphi model
+       covers the kept tag write or the overflow lines, and that neither
+       has been run on them. The fill protocol model reports a response
+       that no way waits for as an error, and table 10.1 requires every
+       fill to land in a way that waits for it. Every overflow fill, tagged
+       {~s, w, set} while way w holds stamp s, lands in a line of
+       flip-flops that no way waits for, often while the way's own fill
+       {s, w, set} is outstanding. The requirements ask for this protocol to
+       be model-checked before its RTL is written, and row M1 is a fault of
+       the kind that the models are there to find.
+     - serious
+     - Give the fill protocol model one overflow line with its borrowed
+       code, the free and take rules and the copy in the texel read two
+       edges behind the probe. Give the pipeline model the kept write with
+       its fourth-meeting hold, a second set and one overflow line. State
+       the ownership property for overflow lines in table 10.1, run both
+       models, and bring section 10.2 to the result.
+     - Murphi fill protocol and pipeline models with the kept write and an
+       overflow line (to be written), with seeded faults for row M1 and for
+       a texel taken from the data word ahead of a matching overflow line
+   * - M4
+     - Overflow line O0 is taken by pixel 40 of a frame and never used
+       again. At pixel 560 (9-bit sequence number 48) with retire_seq at
+       520 (8), (40 - 8) mod 512 = 32 is below 48 - 8 = 40, so O0 counts as
+       protected 480 pixels after its last user retired, and stays so until
+       pixel 552 retires. Meanwhile it pins its lender and is not free. A
+       third line of a set whose ways are both protected then stalls the
+       compare where the throughput model, which compares whole pixel
+       counts, takes O0. The rate of 0.934 in section 1 of the
+       specification therefore does not bound the RTL, and its margin over
+       0.92 is 0.014.
+     - minor
+     - Keep a live bit for each overflow line, set at each last use and
+       cleared when the retirement count reaches last + 1 (a 9-bit equality
+       that every retirement passes, since at most one pixel retires a
+       cycle). A line is protected while it is valid and live. This is
+       exact for any window and replaces the two subtractions.
+     - throughput model with the RTL's protection of overflow lines (to be
+       written); make line-rate on the RTL
+
+The following cases were worked through the changed rules and were handled
+correctly.
+
+* With bv below 768, 384, 192 and 96 at levels 0 to 3, the two bits after
+  each level's prefix of ones never read 3, so the levels take 3072, 768,
+  192 and 48 codes that no other level reaches, and 0xFFF is never a line.
+  block_of recovers bu[6:1] from the set at every level.
+* The up to four lines of a quad differ in bu[0] and bv[0], which k27 keeps
+  as set bits 0 and 5, so they fall in four quarters, also across the wrap
+  of u1 to column 0 and at the clamped last row. Any 128 consecutive
+  blocks along u or along v take distinct sets.
+* With 32-pixel epochs a set vector bit bounds a way's age to 15 epochs,
+  and a window of 257 pixels spans at most 9 epochs, so no 4-bit epoch
+  outside the window aliases into it. Bit 8 is restored correctly when the
+  pixel ahead completes a period, because its marks go into the vector that
+  becomes the older one.
+* A bank cannot read one set in two consecutive cycles, because the second
+  read is elided, so four consecutive meetings need reads of the set from
+  different banks or alternating sets. The read made against a kept write
+  takes it from the stage or the pin registers in the next cycle, the
+  fourth meeting reads one edge later with the write in place, and no read
+  after the eof pixel keeps a write into the frame sweep.
+* A lender allocated while its overflow line is unprotected frees the line
+  at that pass, and the copy in the texel read takes the free at most two
+  edges after the pass, ahead of any record (three edges) or response (matched
+  after the second edge) of the new code. While the lender's own fill is
+  outstanding, its data words carry the overflow code's stamp, and the
+  overflow line is selected ahead of them.
+* An overflow line taken again under the same code, or a way lent again,
+  clears filled before any record of the new line is read. A hit on an
+  overflow line by the pixel ahead pins its lender for the next lookup, and
+  the pixel ahead's allocation of a lender frees the line for it.
+* The record keeps 64 bits and the fill tag 10 bits, the probe's 128 and
+  the texel read's 528 overflow flip-flops add up from table 4.8, and the
+  all-hit latency stays at 43 cycles with no cycle added by k27, the keep
+  or the overflow select.
+* The six level thresholds (51, 64, 102, 128, 204 and 256) give the rise
+  above 0.5 texel per pixel and the fall below 0.8 of the lower level's
+  limit, and the carried level gives every line's first spans the level
+  that the line before chose at its first decision, from 0 at sof and
+  after a core reset.
+* Every overflow fill has a pixel waiting for it, so no fill is outstanding
+  when the end-of-frame sweep starts, and a core reset forgets overflow
+  fills with the controller's channel.
