@@ -1280,6 +1280,372 @@ def case_hit_stream(set_function):
 
 
 # =============================================================================
+# Overflow lines, kept tag writes and long hit streams
+# =============================================================================
+
+def lattice_set(bu, bv):
+    """k27, {h[5:4], bv[0], h[3:0], bu[0]} with h = (bu[6:1] + 27 bv[9:1]) mod 64"""
+    hashed = ((bu >> 1) + 27 * (bv >> 1)) & 63
+    return (hashed >> 4) << 6 | (bv & 1) << 5 | (hashed & 15) << 1 | (bu & 1)
+
+
+# Check markers of the testbench. A marker with bit 30 set opens a segment
+# whose coordinates are judged by its kind, or is a checkpoint of the fill
+# requests made since the last checkpoint. Checkpoints follow a drain.
+CHECK_MARKER = 0x40000000
+SEGMENT_STREAM = 1
+SEGMENT_BOUNDED = 2
+CHECKPOINT_COUNT = 3
+CHECKPOINT_RESTART = 4
+SEGMENT_PLAIN = 5
+
+
+def check_marker(kind, argument=0):
+    return CHECK_MARKER | kind << 24 | argument
+
+
+# Coordinates reach the cache about 33 cycles after they are taken, so a
+# segment ends with background coordinates that fill the geometry
+# pipeline, and a pixel held in the cache shows at rin_ready.
+PIPELINE_PADDING = 48
+
+
+def count_marker(fills, overflows):
+    """Exact fill requests and overflow requests (made while two requests
+    of their set are outstanding) since the last checkpoint."""
+    return check_marker(CHECKPOINT_COUNT, overflows << 12 | fills)
+
+
+def scattered_frame(case, items):
+    """One frame of coordinates, each a line of its own so that it reads the
+    level of its frame start, 0. An item "drain" waits for every pixel sent
+    so far and an int is a marker."""
+    coordinates = [item for item in items if isinstance(item, tuple)]
+    last = len(coordinates) - 1
+    index = 0
+    for item in items:
+        if item == "drain":
+            case.drain()
+        elif isinstance(item, int):
+            case.marker(item)
+        else:
+            case.coordinate(*item, sof=int(index == 0), eof=int(index == last), sol=1, eol=1)
+            index += 1
+    case.frames += 1
+
+
+class SetPicker:
+    """Sets with enough single-block blocks, each handed out once."""
+
+    def __init__(self, by_set, singles, rng, blocks=6, pixels=3):
+        self.by_set = by_set
+        self.sets = [s for s in sorted(by_set)
+                     if sum(1 for b in by_set[s] if len(singles[b]) >= pixels) >= blocks]
+        rng.shuffle(self.sets)
+        self.singles = singles
+        self.pixels = pixels
+        self.taken = set()
+
+    def claim(self, set_index):
+        self.taken.add(set_index)
+
+    def take(self):
+        while self.sets:
+            set_index = self.sets.pop()
+            if set_index not in self.taken:
+                self.taken.add(set_index)
+                return [b for b in self.by_set[set_index] if len(self.singles[b]) >= self.pixels]
+        raise SystemExit("overflow_lines: too few sets with enough single-block blocks")
+
+
+def case_overflow_lines(set_function=lattice_set):
+    case = Case("overflow_lines")
+    rng = random.Random(0x4F56)
+    config = magnified_config(rng)
+    table = QuadTable(config, grid(config, 2), set_function)
+    singles, by_set = single_block_pixels(table)
+    picker = SetPicker(by_set, singles, rng)
+    filler = Filler(config, rng)
+    case.select_seed(0x00000091)
+    case.configure(config)
+    case.commit()
+
+    def pixel(block, number=0):
+        pixels = singles[block]
+        return pixels[number % len(pixels)]
+
+    def revisit(blocks, count):
+        return [pixel(rng.choice(blocks), rng.randrange(8)) for _ in range(count)]
+
+    def round_blocks():
+        return [picker.take()[:6] for _ in range(2)]
+
+    def burst(sets):
+        """X1 and X2 of each set take its ways, X3 and X4 an overflow line
+        each, lent by one way of the set."""
+        order = [sets[s][k] for k in range(4) for s in range(len(sets))]
+        return [pixel(block) for block in order]
+
+    items = []
+    counts = []
+
+    # Rounds of two sets with four blocks each, sent at one per clock and
+    # then revisited while their fills are outstanding. The second and
+    # third rounds reuse the overflow lines of the round before.
+    rounds = []
+    for _ in range(3):
+        sets = round_blocks()
+        rounds.append(sets)
+        items.append(check_marker(SEGMENT_STREAM))
+        items.extend(burst(sets))
+        items.extend(revisit([b for blocks in sets for b in blocks[:4]], 16))
+        items.extend(filler.take(PIPELINE_PADDING))
+        items.extend(["drain", count_marker(8, 4)])
+        counts.append((8, 4))
+
+    # A way borrowed again: both ways of set A are protected by hits, and a
+    # fifth block X6 borrows the way used last, whose earlier overflow line
+    # must be freed at that pass.
+    a_blocks, b_blocks = rounds[-1]
+    items.append(check_marker(SEGMENT_BOUNDED))
+    items.extend([pixel(a_blocks[0], 1), pixel(a_blocks[1], 1), pixel(a_blocks[5]), pixel(a_blocks[5], 1)])
+    items.extend(revisit(a_blocks[:4] + a_blocks[5:6], 12))
+    items.extend(filler.take(PIPELINE_PADDING))
+    items.extend(["drain", check_marker(CHECKPOINT_RESTART)])
+
+    # A way allocated: with the window empty, X5 of set B takes a way, and
+    # the overflow line that the way lent is freed at that pass.
+    items.append(check_marker(SEGMENT_BOUNDED))
+    items.extend([pixel(b_blocks[4]), pixel(b_blocks[4], 1)])
+    items.extend(revisit(b_blocks[:5], 12))
+    items.extend(filler.take(PIPELINE_PADDING))
+    items.extend(["drain", check_marker(CHECKPOINT_RESTART)])
+
+    # The pixel ahead: consecutive pixels on one block, the second of which
+    # must find the overflow line that the first takes.
+    blocks = picker.take()
+    items.append(check_marker(SEGMENT_STREAM))
+    items.extend(pixel(blocks[k], n) for k, n in ((0, 0), (1, 0), (2, 0), (2, 1), (2, 2), (3, 0), (3, 1),
+                                                  (0, 1), (1, 1), (2, 3), (3, 2)))
+    items.extend(filler.take(PIPELINE_PADDING))
+    items.extend(["drain", count_marker(4, 2)])
+
+    # Quads of two and four blocks whose every line finds both ways of its
+    # set protected, so that one pass takes two or four overflow lines.
+    for width in (2, 4):
+        quads = [e for e in table.entries if len(e["blocks"]) == width and len(set(e["sets"])) == width]
+        rng.shuffle(quads)
+        for entry in quads:
+            sets = entry["sets"]
+            if any(s in picker.taken for s in sets):
+                continue
+            others = [[b for b in by_set[s] if b not in entry["blocks"] and singles.get(b)] for s in sets]
+            if all(len(o) >= 2 for o in others):
+                break
+        else:
+            raise SystemExit(f"overflow_lines: no {width}-block quad with two more blocks in each set")
+        for s in sets:
+            picker.claim(s)
+        prefill = [singles[o[k]][0] for k in range(2) for o in others]
+        quad = (entry["x"], entry["y"])
+        items.append(check_marker(SEGMENT_STREAM))
+        items.extend(prefill + [quad, quad])
+        items.extend(rng.sample(prefill, len(prefill)) + [quad])
+        items.extend(filler.take(PIPELINE_PADDING))
+        items.extend(["drain", count_marker(3 * width, width)])
+
+    # Three sets with four blocks each need six overflow lines at once, so
+    # two pixels wait until an overflow line is no longer protected.
+    sets = [picker.take()[:4] for _ in range(3)]
+    items.append(check_marker(SEGMENT_BOUNDED))
+    items.extend(burst(sets))
+    items.extend(revisit([b for blocks in sets for b in blocks[:4]], 24))
+    items.extend(filler.take(PIPELINE_PADDING))
+    items.extend(["drain", check_marker(CHECKPOINT_RESTART)])
+
+    # A last round leaves four overflow lines valid at the end-of-frame
+    # sweep. The next frame reads the same blocks of another texture, so a
+    # line kept through the sweep would give old texels.
+    last = round_blocks()
+    items.append(check_marker(SEGMENT_STREAM))
+    items.extend(burst(last))
+    items.extend(filler.take(PIPELINE_PADDING))
+    items.extend(["drain", count_marker(8, 4)])
+    items.extend(filler.take(4))
+    scattered_frame(case, items)
+
+    swapped = [blocks[2:4] + blocks[0:2] for blocks in last]
+    case.select_seed(0x00000092)
+    scattered_frame(case, [check_marker(SEGMENT_STREAM)] + burst(swapped) + filler.take(PIPELINE_PADDING)
+                    + ["drain", count_marker(8, 4)] + filler.take(4))
+
+    # A core reset sweeps the overflow lines too
+    case.core_reset(OVERFLOW_RESET_MARKER)
+    case.commit()
+    case.select_seed(0x00000093)
+    scattered_frame(case, [check_marker(SEGMENT_STREAM)] + burst(swapped) + filler.take(PIPELINE_PADDING)
+                    + ["drain", count_marker(8, 4)] + filler.take(4))
+    case.patterns = len(counts)
+    return case
+
+
+OVERFLOW_RESET_MARKER = 2
+
+
+def case_kept_write(set_function=lattice_set):
+    case = Case("kept_write")
+    rng = random.Random(0x4B57)
+    config = magnified_config(rng)
+    table = QuadTable(config, grid(config, 2), set_function)
+    singles, by_set = single_block_pixels(table)
+    pairs = defaultdict(list)
+    for entry in table.entries:
+        if len(entry["blocks"]) == 2:
+            pairs[entry["blocks"]].append((entry["x"], entry["y"]))
+    case.select_seed(0x000000A1)
+    case.configure(config)
+    case.commit()
+
+    # A pattern misses block C of set S, whose tag write then stands in the
+    # port B stage while the next pixels read S. Each reader has C as one
+    # block of a two-block quad and a warm line as the other, and readers
+    # that have C on either side alternate, so that every reader reads S
+    # in two banks that read another set just before.
+    def neighbours(block, vertical):
+        bu, bv = block
+        if vertical:
+            return (bu, bv - 1), (bu, bv + 1)
+        return (bu - 1, bv), (bu + 1, bv)
+
+    candidates = []
+    for block in sorted(singles):
+        for vertical in (0, 1):
+            before, after = neighbours(block, vertical)
+            first = pairs.get(tuple(sorted((before, block))))
+            second = pairs.get(tuple(sorted((block, after))))
+            if first and second and before in singles and after in singles:
+                candidates.append((block, vertical, before, after, first, second))
+    rng.shuffle(candidates)
+
+    miss_sets = set()
+    warm_lines = defaultdict(set)
+    patterns = []
+    wanted = {0: 30, 1: 30}
+    for block, vertical, before, after, first, second in candidates:
+        if wanted[vertical] == 0:
+            continue
+        miss = set_function(*block)
+        warm = [before, after]
+        if miss in miss_sets or warm_lines.get(miss):
+            continue
+        if any(set_function(*w) in miss_sets for w in warm):
+            continue
+        added = defaultdict(set)
+        for w in warm:
+            added[set_function(*w)].add(w)
+        if any(len(warm_lines.get(s, set()) | lines) > 2 for s, lines in added.items()):
+            continue
+        for s, lines in added.items():
+            warm_lines[s] |= lines
+        miss_sets.add(miss)
+        patterns.append((block, first, second, warm))
+        wanted[vertical] -= 1
+        if not any(wanted.values()):
+            break
+    if any(wanted.values()):
+        raise SystemExit(f"kept_write: only {len(patterns)} patterns")
+
+    # Filler pixels hit warm lines of sets that no pattern misses
+    fillers = []
+    for block in rng.sample(sorted(singles), len(singles)):
+        s = set_function(*block)
+        if s in miss_sets or len(warm_lines[s]) >= 2 or block in warm_lines[s]:
+            continue
+        warm_lines[s].add(block)
+        fillers.append(block)
+        if len(fillers) == 12:
+            break
+
+    warm_blocks = sorted({b for lines in warm_lines.values() for b in lines})
+    items = [singles[b][0] for b in warm_blocks]
+    items.extend(["drain", count_marker(len(warm_blocks), 0)])
+
+    def filler_pixels(count):
+        return [rng.choice(singles[rng.choice(fillers)]) for _ in range(count)]
+
+    def pattern_pixels(pattern, distance, readers):
+        block, first, second, _ = pattern
+        pixels = [singles[block][0]] + filler_pixels(distance)
+        for k in range(readers):
+            pixels.append(rng.choice(first if k % 2 == 0 else second))
+        return pixels + filler_pixels(3)
+
+    # Up to three readers in a row, after zero to six fillers: the write is
+    # kept for every meeting and no pixel waits in the issue stage.
+    short = patterns[:42]
+    items.append(check_marker(SEGMENT_STREAM))
+    for index, pattern in enumerate(short):
+        items.extend(pattern_pixels(pattern, index % 7, 1 + (index // 7) % 3))
+    items.extend(background_pixels(config, PIPELINE_PADDING, rng))
+    items.extend(["drain", count_marker(len(short), 0)])
+
+    # Four to six readers in a row: the fourth meeting holds the pixel
+    items.append(check_marker(SEGMENT_PLAIN))
+    for index, pattern in enumerate(patterns[42:]):
+        items.extend(pattern_pixels(pattern, 2 + index % 5, 4 + index % 3))
+    items.extend(["drain", count_marker(len(patterns) - len(short), 0)])
+    scattered_frame(case, items)
+    case.patterns = len(patterns)
+    return case
+
+
+HIT_LINES = 30
+HIT_LINE_LENGTH = 40
+
+
+def case_hit_lines(set_function=lattice_set):
+    case = Case("hit_lines")
+    rng = random.Random(0x484C)
+    config = magnified_config(rng)
+    case.select_seed(0x000000B1)
+    case.configure(config)
+    case.commit()
+
+    # Lines of 40 coordinates on 30 rows near the centre, whose blocks fit
+    # in two ways of every set, are read once to fill them and then again
+    # as one stream of 1200 pixels, over two turns of the sequence number.
+    for attempt in range(200):
+        x0 = 960 + rng.randrange(-200, 160)
+        y0 = 540 + rng.randrange(-200, 160)
+        lines = [segment(y0 + 2 * k, x0, HIT_LINE_LENGTH) for k in range(HIT_LINES)]
+        lines_in_set = defaultdict(set)
+        for x, y in (point for line in lines for point in line):
+            result = model.trace(config, x, y, 0)
+            if not result["inside"]:
+                break
+            for block in model.quad_blocks(result):
+                lines_in_set[set_function(*block)].add(block)
+        else:
+            if max(len(b) for b in lines_in_set.values()) <= 2:
+                break
+    else:
+        raise SystemExit("hit_lines: no raster region whose blocks fit two ways per set")
+
+    case.marker(0)
+    for index, line in enumerate(lines):
+        for n, (x, y) in enumerate(line):
+            case.coordinate(x, y, sof=int(index == 0 and n == 0), sol=int(n == 0), eol=int(n == len(line) - 1))
+    case.marker(1)
+    for index, line in enumerate(lines):
+        for n, (x, y) in enumerate(line):
+            last = index == len(lines) - 1 and n == len(line) - 1
+            case.coordinate(x, y, eof=int(last), sol=int(n == 0), eol=int(n == len(line) - 1))
+    case.frames += 1
+    case.patterns = sum(len(b) for b in lines_in_set.values())
+    return case
+
+
+# =============================================================================
 # Notes
 # =============================================================================
 
@@ -1298,7 +1664,7 @@ def texel_steps(case):
 
 LEVEL_ZERO_CASES = ("hit_latency", "review_r1", "review_r2", "review_r3", "review_r5",
                     "window_drained", "tag_port_conflict", "tag_queue_live", "back_to_back",
-                    "hit_stream")
+                    "hit_stream", "overflow_lines", "kept_write", "hit_lines")
 
 
 def main():
@@ -1327,6 +1693,9 @@ def main():
         "tag_queue_live": lambda: case_tag_queue_live(set_function),
         "back_to_back": case_back_to_back,
         "hit_stream": lambda: case_hit_stream(set_function),
+        "overflow_lines": case_overflow_lines,
+        "kept_write": case_kept_write,
+        "hit_lines": case_hit_lines,
     }
     names = arguments.only or list(builders)
 

@@ -28,8 +28,23 @@ module granby_dve_tb;
   localparam string       REVIEW_CASES        = "review_r1,review_r2,review_r3,review_r5@2,review_r7";
 
   // Cache cases that need exact cycle alignment, run with no gaps and every
-  // ready high
-  localparam string       SMOKE_CASES         = "smoke,window_drained,tag_port_conflict,tag_queue_live";
+  // ready high. overflow_lines takes a core reset at its marker 2.
+  localparam string       SMOKE_CASES         = {"smoke,window_drained,tag_port_conflict,tag_queue_live,",
+                                                 "overflow_lines@2,kept_write"};
+
+  // Check markers: bit 30 set, the kind in bits 27:24 and an argument in
+  // bits 23:0. A segment runs to the next check marker, and a checkpoint
+  // follows a drain.
+  localparam int          SEGMENT_STREAM      = 1;
+  localparam int          SEGMENT_BOUNDED     = 2;
+  localparam int          CHECKPOINT_COUNT    = 3;
+  localparam int          CHECKPOINT_RESTART  = 4;
+  localparam int          SEGMENT_PLAIN       = 5;
+  localparam string       SEGMENT_NAME [6]    = '{"-", "stream", "bounded", "count", "restart", "plain"};
+
+  // Two ways and two overflow lines per set, four overflow lines in all
+  localparam int          SET_FILLS_LIMIT     = 4;
+  localparam int          OVERFLOW_LINES      = 4;
 
   // The levels case runs after small_sphere, and the level reset test after it
   localparam string       SPHERE_CASES        = "small_sphere,levels";
@@ -39,6 +54,7 @@ module granby_dve_tb;
   // (hit_latency run)
   localparam string       BACK_TO_BACK_CASE   = "back_to_back";
   localparam string       HIT_STREAM_CASE     = "hit_stream";
+  localparam string       HIT_LINES_CASE      = "hit_lines";
   localparam int          FRAME_SETTLE_CYCLES = 300;
   localparam int          STREAM_IDLE_CYCLES  = 200;
 
@@ -406,6 +422,25 @@ module granby_dve_tb;
     return pc;
   endfunction
 
+  // Coordinate with sof that opens the frame of a case position. A line
+  // starts at the level that the line before it left, and only a frame
+  // start or a core reset returns that to 0, so a case is resumed at its
+  // frame after a core reset.
+  function automatic int frame_start(input int pc);
+    for (int i = pc; i >= 0; i--)
+      case (case_words[i][63:56])
+        8'h03: begin
+          if (case_words[i][25])
+            return i;
+          if (i < pc && case_words[i][26])
+            return pc;
+        end
+        8'h05, 8'h06: ;
+        default: return pc;
+      endcase
+    return pc;
+  endfunction
+
   // Texture seed in force at a case position
   function automatic int unsigned seed_at(input int pc);
     int unsigned seed;
@@ -645,6 +680,8 @@ module granby_dve_tb;
     bit          clean_at_accept;
     texture_t    texture;
     int          line_position;
+    bit          level_zero;
+    int          check_segment;
   } coordinate_t;
 
   typedef struct {
@@ -689,11 +726,39 @@ module granby_dve_tb;
   longint      edge_requests;
   longint      alias_requests;
   int          line_position;
+  bit          carried_zero;
+  bit          line_level_zero;
   int          level_reset_peak;
   int          fills_outstanding_max;
   longint      progress_cycle;
   int          core_resets;
   int          fabric_resets;
+
+  // Overflow lines, seen as fill requests made while two requests of their
+  // set are outstanding
+  longint      overflow_requests;
+  int          overflow_set_max;
+  longint      set_mismatches;
+
+  // Check segments and checkpoints of the cases
+  typedef struct {
+    int     kind;
+    int     case_pc;
+    longint count;
+    longint first_accept;
+    longint last_accept;
+    bit     judged;
+  } check_segment_t;
+
+  check_segment_t check_segments [$];
+  int          check_segment_open;
+  longint      checkpoint_fills;
+  longint      checkpoint_overflows;
+  int          checkpoints_passed;
+  int          stream_segments_passed;
+  int          bounded_wait_max;
+  int          run_fill_delay_low;
+  int          run_fill_delay_high;
 
   // Ready after a core reset, in clk edges from the release of rst_n
   longint      core_release_cycle;
@@ -1402,8 +1467,20 @@ module granby_dve_tb;
     item.accept_cycle          = clk_cycle;
     item.requests_at_accept    = fill_requests;
     item.eofs_at_accept        = eofs_accepted;
+    // The first 16 coordinates of a line read the carried level, which is
+    // known to be 0 from a frame start or a core reset until a line long
+    // enough to decide a level has passed
+    if (item.data[27] && line_position > LEVEL_ZERO_SPAN)
+      carried_zero = 0;
+    if (item.data[25])
+      carried_zero = 1;
+    if (item.data[27])
+      line_level_zero = carried_zero;
     item.line_position         = item.data[27] ? 0 : line_position;
     line_position              = item.line_position + 1;
+    item.level_zero            = line_level_zero && item.line_position < LEVEL_ZERO_SPAN;
+    if (item.check_segment > 0)
+      segment_accept(item.check_segment - 1);
 
     // An all-hit stream starts at an empty pipeline with no fill outstanding
     if (in_flight.size() == 0 && fill_pending.size() == 0 && !fill_presenting && !request_waiting)
@@ -1554,7 +1631,7 @@ module granby_dve_tb;
       if (found && in_flight[i].texture != texture)
         fail($sformatf("fill request while pixels of two configurations are in flight (TEX_SIZE %08h and %08h)",
                        texture.size, in_flight[i].texture.size));
-      if (in_flight[i].line_position >= LEVEL_ZERO_SPAN)
+      if (!in_flight[i].level_zero)
         level_zero = 0;
       texture = in_flight[i].texture;
       found   = 1;
@@ -1597,9 +1674,18 @@ module granby_dve_tb;
       if (2 * int'(bu) + 2 == width || 2 * int'(bv) + 2 == height)
         edge_requests++;
       if (level_zero && fill_req_level != 2'd0)
-        fail($sformatf("fill request at level %0d while every pixel in flight is among the first %0d coordinates of its line",
+        fail($sformatf("fill request at level %0d while every pixel in flight is among the first %0d coordinates of a line that starts at level 0",
                        fill_req_level, LEVEL_ZERO_SPAN));
     end
+
+    // A wrong set is reported once, so that the other checks go on
+    if (fill_req_tag[7:0] !== block_set(bu, bv)) begin
+      if (set_mismatches == 0)
+        fail($sformatf("fill request for level %0d block bu %0d bv %0d carries set %02h in its tag, not the block's set %02h",
+                       fill_req_level, bu, bv, fill_req_tag[7:0], block_set(bu, bv)));
+      set_mismatches++;
+    end
+    count_overflow_request();
 
     foreach (fill_pending[i]) begin
       if (fill_pending[i].tag == fill_req_tag)
@@ -1626,6 +1712,43 @@ module granby_dve_tb;
     fill_pending.push_back(fill);
     if (fill_pending.size() > fills_outstanding_max)
       fills_outstanding_max = fill_pending.size();
+  endfunction
+
+  // Set of a block (set function k27)
+  function automatic logic [7:0] block_set(input logic [9:0] bu, input logic [9:0] bv);
+    logic [5:0] hashed;
+    hashed = 6'(bu[6:1] + 6'd27 * bv[6:1]);
+    return {hashed[5:4], bv[0], hashed[3:0], bu[0]};
+  endfunction
+
+  // A way has at most one fill outstanding, so a request made while two of
+  // its set are outstanding fills an overflow line. A set holds two ways
+  // and lends each to at most one overflow line, and four overflow lines
+  // exist.
+  function automatic void count_overflow_request();
+    int per_set [int];
+    int excess;
+    foreach (fill_pending[i])
+      per_set[int'(fill_pending[i].tag[7:0])]++;
+    if (fill_presenting)
+      per_set[int'(fill_current.tag[7:0])]++;
+    if (per_set.exists(int'(fill_req_tag[7:0])) && per_set[int'(fill_req_tag[7:0])] >= 2) begin
+      overflow_requests++;
+      checkpoint_overflows++;
+    end
+    per_set[int'(fill_req_tag[7:0])]++;
+    if (per_set[int'(fill_req_tag[7:0])] > overflow_set_max)
+      overflow_set_max = per_set[int'(fill_req_tag[7:0])];
+    if (per_set[int'(fill_req_tag[7:0])] > SET_FILLS_LIMIT)
+      fail($sformatf("fill request %03h makes %0d requests of set %02h outstanding, more than two ways and two overflow lines",
+                     fill_req_tag, per_set[int'(fill_req_tag[7:0])], fill_req_tag[7:0]));
+    excess = 0;
+    foreach (per_set[set_index])
+      if (per_set[set_index] > 2)
+        excess += per_set[set_index] - 2;
+    if (excess > OVERFLOW_LINES)
+      fail($sformatf("fill request %03h leaves %0d requests outstanding beyond two per set, more than the %0d overflow lines",
+                     fill_req_tag, excess, OVERFLOW_LINES));
   endfunction
 
   function automatic void sample_core_ports();
@@ -1828,7 +1951,9 @@ module granby_dve_tb;
   // ===========================================================================
 
   // Coordinate presented from the assertion of rst_n until it is taken. It
-  // closes a frame of its own so that a commit can complete behind it.
+  // closes a frame of its own so that a commit can complete behind it, and
+  // it is the first coordinate of a frame of the case, so that it reads
+  // level 0 as there.
   function automatic coordinate_t probe_coordinate(input int pc_hint, input int check);
     coordinate_t item;
     logic [31:0] data;
@@ -1870,7 +1995,7 @@ module granby_dve_tb;
         lost_pc = raster_queue[i].case_pc;
     if (lost_pc < 0)
       lost_pc = sequencer_pc;
-    lost_pc = line_start(lost_pc);
+    lost_pc = frame_start(lost_pc);
     if (rewind_pc < 0 || lost_pc < rewind_pc)
       rewind_pc = lost_pc;
 
@@ -1885,7 +2010,9 @@ module granby_dve_tb;
     commit_eof_cycle = -1;
 
     line_position    = 0;
-    hint  = sweep_config_final ? line_start(final_probe_pc) : rewind_pc;
+    carried_zero     = 1;
+    line_level_zero  = 1;
+    hint  = sweep_config_final ? frame_start(final_probe_pc) : rewind_pc;
     if (!commit_may_be_pending)
       check = CHECK_BACKGROUND;
     else if (sweep_config_final && final_probe_pc >= 0)
@@ -2089,6 +2216,111 @@ module granby_dve_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Check segments and checkpoints
+  // ===========================================================================
+
+  // The overflow lines are seen with fills answered 96 to 128 cycles after
+  // their requests, so that a burst makes all its requests before the
+  // first answer. The tag write case answers within 40 cycles, so that its
+  // misses leave the in-flight store far from full.
+  function automatic void case_fill_delays(input string name);
+    fill_delay_low  = run_fill_delay_low;
+    fill_delay_high = run_fill_delay_high;
+    if (name == "overflow_lines") begin
+      fill_delay_low  = 96;
+      fill_delay_high = 128;
+    end else if (name == "kept_write") begin
+      fill_delay_low  = 0;
+      fill_delay_high = 40;
+    end
+  endfunction
+
+  function automatic void open_checks();
+    check_segments.delete();
+    check_segment_open   = -1;
+    checkpoint_fills     = fill_requests;
+    checkpoint_overflows = 0;
+  endfunction
+
+  function automatic void segment_accept(input int index);
+    if (index < 0 || index >= check_segments.size())
+      return;
+    if (check_segments[index].count == 0)
+      check_segments[index].first_accept = clk_cycle;
+    check_segments[index].last_accept = clk_cycle;
+    check_segments[index].count++;
+  endfunction
+
+  // A stream segment is offered one coordinate in every cycle and must be
+  // taken in as many cycles. A bounded segment may wait, but in all for no
+  // more than twice the longest fill delay, the time in which a line whose
+  // users have all left frees its way or its overflow line.
+  function automatic void judge_segments();
+    foreach (check_segments[i]) begin
+      longint cycles;
+      int     waited;
+      if (check_segments[i].judged || check_segments[i].count == 0)
+        continue;
+      check_segments[i].judged = 1;
+      cycles = check_segments[i].last_accept - check_segments[i].first_accept + 1;
+      waited = int'(cycles - check_segments[i].count);
+      case (check_segments[i].kind)
+        SEGMENT_STREAM: begin
+          if (waited != 0)
+            fail($sformatf("stream segment at case word %0d: %0d coordinates taken in %0d cycles with one offered in every cycle",
+                           check_segments[i].case_pc, check_segments[i].count, cycles));
+          else
+            stream_segments_passed++;
+        end
+        SEGMENT_BOUNDED: begin
+          if (waited > bounded_wait_max)
+            bounded_wait_max = waited;
+          if (waited > 2 * fill_delay_high)
+            fail($sformatf("bounded segment at case word %0d: %0d coordinates taken in %0d cycles, %0d cycles of waiting against at most %0d",
+                           check_segments[i].case_pc, check_segments[i].count, cycles, waited,
+                           2 * fill_delay_high));
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // Checkpoints stand after a drain, so every request of the pixels before
+  // them has been made
+  function automatic void check_marker(input logic [31:0] value);
+    int  kind;
+    int  fills;
+    int  overflows;
+    kind = int'(value[27:24]);
+    case (kind)
+      SEGMENT_STREAM, SEGMENT_BOUNDED, SEGMENT_PLAIN: begin
+        check_segment_t segment;
+        segment            = '{default: 0};
+        segment.kind       = kind;
+        segment.case_pc    = sequencer_pc;
+        check_segments.push_back(segment);
+        check_segment_open = check_segments.size() - 1;
+      end
+      CHECKPOINT_COUNT, CHECKPOINT_RESTART: begin
+        check_segment_open = -1;
+        judge_segments();
+        fills     = int'(fill_requests - checkpoint_fills);
+        overflows = int'(checkpoint_overflows);
+        if (kind == CHECKPOINT_COUNT) begin
+          if (fills != int'(value[11:0]) || overflows != int'(value[23:12]))
+            fail($sformatf("checkpoint at case word %0d: %0d fill requests, %0d of them for overflow lines, expected %0d and %0d",
+                           sequencer_pc, fills, overflows, value[11:0], value[23:12]));
+          else
+            checkpoints_passed++;
+        end
+        checkpoint_fills     = fill_requests;
+        checkpoint_overflows = 0;
+      end
+      default: fail($sformatf("case word %0d: check marker of unknown kind %0d", sequencer_pc, kind));
+    endcase
+  endfunction
+
   // Brings the design back after resets: the pixels in flight at a core
   // reset are lost, so the case is rewound to the oldest of them.
   task automatic recover();
@@ -2174,6 +2406,7 @@ module granby_dve_tb;
           item.line     = sequence_number + 1;
           item.peak     = in_peak_segment;
           item.texture  = working_texture;
+          item.check_segment = check_segment_open + 1;
           if (background_per_line > 0 && image_committed && item.expected !== BACKGROUND &&
               !is_inside(int'(item.data[11:0]), int'(item.data[23:12])))
             fail($sformatf("expected.hex line %0d is not background for x %0d y %0d, outside the sphere by the setup arithmetic",
@@ -2248,6 +2481,11 @@ module granby_dve_tb;
           texture_seed = word[31:0];
         end
         8'h05: begin
+          if (word[30]) begin
+            check_marker(word[31:0]);
+            sequencer_pc++;
+            continue;
+          end
           pending_marker       = int'(word[31:0]);
           pending_marker_valid = 1;
           in_peak_segment      = word[31];
@@ -2295,6 +2533,8 @@ module granby_dve_tb;
     bit random_reset_run;
     if (!load_case(name))
       return;
+    case_fill_delays(name);
+    open_checks();
     case_progress      = 0;
     random_reset_run   = reset_core_enabled || reset_fabric_enabled;
     random_resets_stop = 0;
@@ -2320,6 +2560,7 @@ module granby_dve_tb;
 
   task automatic end_of_case_checks();
     repeat (200) @(posedge clk);
+    judge_segments();
     if (in_flight.size() != 0)
       fail($sformatf("%0d pixels missing at the end of the case", in_flight.size()));
     if (fill_pending.size() != 0 || fill_presenting)
@@ -2494,10 +2735,10 @@ module granby_dve_tb;
     end
   endtask
 
-  // The case's coordinates from the start of the line of pc up to pc, so
+  // The case's coordinates from the start of the frame of pc up to pc, so
   // that each reads at the level of its case
   task automatic push_probe_line(input int pc, input int check, output bit interrupted);
-    push_line(line_start(pc), pc, 1, 1, check, interrupted);
+    push_line(frame_start(pc), pc, 1, 1, check, interrupted);
   endtask
 
   task automatic send_probe_line(input int pc, input int check, output bit interrupted);
@@ -3054,6 +3295,29 @@ module granby_dve_tb;
     run_stream("revisiting", marks[4] + 1, case_length - 1, reference);
   endtask
 
+  // Lines of 40 coordinates on 30 rows are read once to fill their blocks,
+  // and after 200 idle cycles again as one stream of 1200 pixels, which
+  // passes the sequence number's wrap twice.
+  task automatic hit_lines_test();
+    bit interrupted;
+    int reference;
+    int marks [2];
+
+    reference = hit_latency_samples > 0 ? hit_latency_max : -1;
+    if (!load_case(HIT_LINES_CASE))
+      return;
+    directed_ports(40);
+    foreach (marks[i])
+      marks[i] = marker_pc(i);
+    configure_at(marks[0], interrupted);
+
+    push_case_range(marks[0] + 1, marks[1] - 1, 0, interrupted);
+    wait_accepted();
+    repeat (STREAM_IDLE_CYCLES) @(posedge clk);
+    wait_drained(interrupted);
+    run_stream("line", marks[1] + 1, case_length - 1, reference);
+  endtask
+
   // Transfers met by a fabric reset. The reset falls just after the edge
   // that completes a read of ID, while the master drives a read of
   // KEY_GAIN for two cycles, and in a second reset writes of M00 to M02.
@@ -3240,6 +3504,8 @@ module granby_dve_tb;
       end
     endcase
     parse_case_list(list);
+    run_fill_delay_low  = fill_delay_low;
+    run_fill_delay_high = fill_delay_high;
 
     hclk_period_ns = 2.0 * clk_period_ns * (1.0 + hclk_drift);
     hclk_phase_ns  = random_fraction() * hclk_period_ns;
@@ -3346,6 +3612,14 @@ module granby_dve_tb;
     $display("NOTE fill requests at levels 0 to 3: %0d %0d %0d %0d, at the last block column or row of their level %0d, beside an outstanding one for the same block at another level %0d",
              level_requests[0], level_requests[1], level_requests[2], level_requests[3], edge_requests,
              alias_requests);
+    $display("NOTE fill requests for overflow lines %0d, at most %0d requests of one set outstanding, %0d with a set other than their block's",
+             overflow_requests, overflow_set_max, set_mismatches);
+    if (checkpoints_passed > 0 || stream_segments_passed > 0) begin
+      $display("NOTE check segments: %0d streams at one coordinate per clock, %0d fill checkpoints exact, bounded segments waited at most %0d cycles",
+               stream_segments_passed, checkpoints_passed, bounded_wait_max);
+      $display("FIGURE overflow_requests %0d", overflow_requests);
+      $display("FIGURE overflow_wait_cycles %0d", bounded_wait_max);
+    end
     if (background_per_line > 0)
       $display("NOTE %0d background coordinates added between lines", background_sent);
     if (early_configuration)
@@ -3462,6 +3736,17 @@ module granby_dve_tb;
     edge_requests         = 0;
     alias_requests        = 0;
     line_position         = 0;
+    carried_zero          = 1;
+    line_level_zero       = 1;
+    overflow_requests     = 0;
+    set_mismatches        = 0;
+    overflow_set_max      = 0;
+    check_segment_open    = -1;
+    checkpoint_fills      = 0;
+    checkpoint_overflows  = 0;
+    checkpoints_passed    = 0;
+    stream_segments_passed = 0;
+    bounded_wait_max      = 0;
     level_reset_peak      = 0;
     commit_at_release     = 0;
     working_texture       = '0;
@@ -3613,6 +3898,8 @@ module granby_dve_tb;
     end
     if (test_name == "hit_latency" && error_count < ERROR_STOP_COUNT) begin
       hit_stream_test();
+      end_of_case_checks();
+      hit_lines_test();
       end_of_case_checks();
     end
 
