@@ -7,15 +7,12 @@ import argparse
 import dataclasses
 import math
 import random
-import re
-import sys
 from collections import defaultdict
 from pathlib import Path
 
 import dve_model as model
 
 REPOSITORY = model.REPOSITORY
-CACHE_PACKAGE_FILE = REPOSITORY / "rtl" / "dve_cache_pkg.sv"
 
 RASTER_WIDTH = 1920
 RASTER_HEIGHT = 1080
@@ -186,69 +183,12 @@ def chord(config, y):
 # Cache set function
 # =============================================================================
 
-def mirrored_set(bu, bv):
-    """x3u5, {bv[2:1] ^ bu[6:5], bv[0], bu[4:1] ^ bv[6:3], bu[0]}"""
-    return ((((bv >> 1) ^ (bu >> 5)) & 0x3) << 6 | (bv & 1) << 5
-            | (((bu >> 1) ^ (bv >> 3)) & 0xF) << 1 | (bu & 1))
-
-
-MIRRORED = "mirrored {bv[2:1] ^ bu[6:5], bv[0], bu[4:1] ^ bv[6:3], bu[0]}"
-
-
-def parse_slice(text):
-    match = re.fullmatch(r"(\w+)\s*\[\s*(\d+)\s*(?::\s*(\d+))?\s*\]", text.strip())
-    if not match or not match.group(1).endswith(("bu", "bv")):
-        return None
-    high = int(match.group(2))
-    low = int(match.group(3)) if match.group(3) else high
-    return match.group(1)[-2:], high, low
-
-
-def load_set_function(package_file=CACHE_PACKAGE_FILE):
-    """The set index of the RTL, parsed from its package when possible.
-
-    A concatenation of bit slices of bu and bv is understood, where each
-    field may be an XOR of slices of equal width. Anything else falls back
-    to the mirrored x3u5 with a warning, which changes which coordinates
-    the review cases pick but never their expected pixels.
-    """
-    try:
-        text = Path(package_file).read_text()
-    except OSError:
-        print(f"warning: {package_file} not found, set index {MIRRORED}", file=sys.stderr)
-        return mirrored_set, MIRRORED
-
-    text = re.sub(r"//[^\n]*", "", text)
-    function = re.search(r"function\b[^;]*\bset\w*\s*\((.*?)endfunction", text, re.S)
-    fields = None
-    if function:
-        concatenation = re.search(r"\{([^{}]*)\}\s*;", function.group(1))
-        if concatenation:
-            fields = []
-            for part in concatenation.group(1).split(","):
-                terms = [parse_slice(term) for term in part.split("^")]
-                widths = {high - low + 1 for _, high, low in terms} if None not in terms else set()
-                if len(widths) != 1:
-                    fields = None
-                    break
-                fields.append((widths.pop(), terms))
-    if not fields or sum(width for width, _ in fields) != 8:
-        print(f"warning: set index in {package_file} not understood, {MIRRORED}", file=sys.stderr)
-        return mirrored_set, MIRRORED
-
-    def parsed_set(bu, bv):
-        value = 0
-        for width, terms in fields:
-            field_value = 0
-            for name, high, low in terms:
-                source = bu if name == "bu" else bv
-                field_value ^= (source >> low) & ((1 << width) - 1)
-            value = (value << width) | field_value
-        return value
-
-    text = ", ".join(" ^ ".join(f"{n}[{h}:{l}]" if h != l else f"{n}[{h}]" for n, h, l in terms)
-                     for _, terms in fields)
-    return parsed_set, f"parsed from the cache package: {{{text}}}"
+# The directed cases pick coordinates by the set function of the
+# specification, section 4.1. Their expected pixels do not depend on it.
+def lattice_set(bu, bv):
+    """k27, {h[5:4], bv[0], h[3:0], bu[0]} with h = (bu[6:1] + 27 bv[9:1]) mod 64"""
+    hashed = ((bu >> 1) + 27 * (bv >> 1)) & 63
+    return (hashed >> 4) << 6 | (bv & 1) << 5 | (hashed & 15) << 1 | (bu & 1)
 
 
 # =============================================================================
@@ -968,7 +908,8 @@ def case_review_r7(set_function):
 # that precedes every case of a run: the sequence number, the epoch and the
 # tag write queue's slots all start at 0 there.
 
-EPOCH_PIXELS = 64
+EPOCH_PIXELS = 32
+PATTERN_PIXELS = 64
 
 
 def magnified_config(rng):
@@ -1015,11 +956,13 @@ def case_window_drained(set_function):
     case.commit()
 
     # In epoch 6, pixels A and B take both ways of a set. The pipeline then
-    # drains after exactly 448, 576 or 704 pixels, where the 9-bit sequence
-    # number (448, 64, 192) is a multiple of 64 with bit 6 set, and C needs
+    # drains after exactly 480, 608 or 736 pixels, where the 9-bit sequence
+    # number (480, 96, 224) is a multiple of 32 with bit 5 set, and C needs
     # a third block of the set. With nothing in flight the window is empty
-    # and frees both ways, although the recently-used bits of A and B are
-    # still set.
+    # and frees both ways, although the recently-used bits of A and B may
+    # still be set, so C replaces A in way 0 and a later A misses again.
+    # Had C found the ways protected, it would have taken an overflow line
+    # and left A in place, so each pattern is checked by its fill count.
     triples = [blocks[:3] for _, blocks in sorted(by_set.items()) if len(blocks) >= 3]
     rng.shuffle(triples)
     chosen = [triples.pop() for _ in range(3)]
@@ -1028,12 +971,15 @@ def case_window_drained(set_function):
     for first, second, _ in chosen:
         items.extend([singles[first][0], singles[second][0]])
     sent = len(items)
-    for start, (_, _, third) in zip((448, 576, 704), chosen):
+    for index, (start, (first, _, third)) in enumerate(zip((480, 608, 736), chosen)):
         items.extend(filler.take(start - sent))
-        items.extend(["drain", singles[third][0]])
-        sent = start + 1
+        items.extend(["drain", count_marker(6 if index == 0 else 2, 0), singles[third][0]])
+        items.extend(filler.take(8))
+        items.extend(["drain", singles[first][1 % len(singles[first])]])
+        sent = start + 10
     items.extend(filler.take(4))
-    case.stream(items)
+    items.extend(["drain", count_marker(2, 0)])
+    scattered_frame(case, items)
     case.patterns = len(chosen)
     return case
 
@@ -1167,10 +1113,10 @@ def case_tag_queue_live(set_function):
                 writes.append(singles[candidate][0])
         sequence = writes[:6] + [singles[other][0] for other in earlier] + writes[6:]
         items.extend(sequence)
-        items.extend(filler.take(EPOCH_PIXELS + 4 - len(sequence)))
+        items.extend(filler.take(PATTERN_PIXELS + 4 - len(sequence)))
         items.append("drain")
         items.extend([point] * 4)
-        items.extend(filler.take(EPOCH_PIXELS - 4 - 4))
+        items.extend(filler.take(PATTERN_PIXELS - 4 - 4))
         count += 1
     case.stream(items)
     case.patterns = count
@@ -1282,12 +1228,6 @@ def case_hit_stream(set_function):
 # =============================================================================
 # Overflow lines, kept tag writes and long hit streams
 # =============================================================================
-
-def lattice_set(bu, bv):
-    """k27, {h[5:4], bv[0], h[3:0], bu[0]} with h = (bu[6:1] + 27 bv[9:1]) mod 64"""
-    hashed = ((bu >> 1) + 27 * (bv >> 1)) & 63
-    return (hashed >> 4) << 6 | (bv & 1) << 5 | (hashed & 15) << 1 | (bu & 1)
-
 
 # Check markers of the testbench. A marker with bit 30 set opens a segment
 # whose coordinates are judged by its kind, or is a checkpoint of the fill
@@ -1645,6 +1585,91 @@ def case_hit_lines(set_function=lattice_set):
     return case
 
 
+CARRY_RESET_MARKER = 7
+
+
+def case_carried_level():
+    case = Case("carried_level")
+    config = model.make_config(radius=233, centre=(960, 540), rotation_matrix=GLOBE, width=2048, height=1024,
+                               light=(0.25, -0.3, 0.92), ambient=40, key_gain=16384)
+    case.select_seed(0x000000C1)
+    case.configure(config)
+    case.commit()
+
+    # Along the equator the silhouette leaves level 3 and the centre, at
+    # 1.4 texels per pixel, level 2. A line from the silhouette therefore
+    # carries level 3 into a line that starts at the centre, whose first
+    # decision falls to level 2 and carries that on.
+    silhouette = segment(540, 960 - 233 - 16, 64)
+    centre = [segment(y, 940, 40) for y in (536, 538, 542, 544, 546)]
+    short = segment(541, 950, 10)
+    late = segment(543, 960 - 233 - 12, 48)
+
+    def frame(lines):
+        start = len(case.traces)
+        case.frame(lines)
+        return case.traces[start:]
+
+    def line_levels(traces, lines):
+        levels = []
+        index = 0
+        for line in lines:
+            levels.append([t["level"] for t in traces[index:index + len(line)]])
+            index += len(line)
+        return levels
+
+    def differs(traces, level):
+        """Pixels that would be others at the given level"""
+        return sum(1 for t in traces if t["inside"]
+                   and model.pixel(config, t["x"], t["y"], case.seed, level=level) != t["pix_data"])
+
+    # Frame A: level 3 carried into a centre line, level 2 through a line
+    # of ten coordinates without a decision, and a line whose first step
+    # samples lie outside the sphere, so that its first decision comes at
+    # its third span start.
+    lines = [silhouette, centre[0], short, centre[1], late, centre[2]]
+    traces = frame(lines)
+    levels = line_levels(traces, lines)
+    starts = [line[0] for line in levels]
+    if starts[:4] != [0, 3, 2, 2] or levels[1][16] != 2:
+        raise SystemExit(f"carried_level: frame A starts its lines at levels {starts}")
+    carried = traces[len(silhouette):len(silhouette) + 16]
+    case.carry_pixels = differs(carried, 0)
+
+    # Frame B: the first line of a frame starts at level 0 whatever the
+    # last line of the frame before left
+    case.frame([silhouette])
+    traces = frame([centre[3], centre[4]])
+    if traces[0]["level"] != 0 or traces[40]["level"] != 2:
+        raise SystemExit("carried_level: frame B does not start at level 0 and carry level 2")
+    case.frame_pixels = differs(traces[:16], 3)
+
+    # Frame C: a core reset in the middle of a line that starts at level
+    # 3, after which the line is sent again with sol and starts at 0
+    for n, (x, y) in enumerate(silhouette):
+        case.coordinate(x, y, sof=int(n == 0), sol=int(n == 0), eol=int(n == len(silhouette) - 1))
+    for n, (x, y) in enumerate(centre[0][:12]):
+        case.coordinate(x, y, sol=int(n == 0))
+    if case.traces[-1]["level"] != 3:
+        raise SystemExit("carried_level: the line cut by the core reset does not read level 3")
+    case.core_reset(CARRY_RESET_MARKER)
+    case.commit()
+    start = len(case.traces)
+    for index, line in enumerate((centre[0], centre[3])):
+        for n, (x, y) in enumerate(line):
+            case.coordinate(x, y, eof=int(index == 1 and n == len(line) - 1), sol=int(n == 0),
+                            eol=int(n == len(line) - 1))
+    case.frames += 1
+    traces = case.traces[start:]
+    if traces[0]["level"] != 0 or traces[40]["level"] != 2:
+        raise SystemExit("carried_level: the line after the core reset does not start at level 0")
+    case.reset_pixels = differs(traces[:16], 3)
+    if not (case.carry_pixels and case.frame_pixels and case.reset_pixels):
+        raise SystemExit("carried_level: a start level that no pixel shows")
+    case.patterns = case.carry_pixels + case.frame_pixels + case.reset_pixels
+    return case
+
+
 # =============================================================================
 # Notes
 # =============================================================================
@@ -1673,7 +1698,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
 
-    set_function, set_source = load_set_function()
+    set_function = lattice_set
 
     builders = {
         "smoke": case_smoke,
@@ -1696,10 +1721,11 @@ def main():
         "overflow_lines": case_overflow_lines,
         "kept_write": case_kept_write,
         "hit_lines": case_hit_lines,
+        "carried_level": case_carried_level,
     }
     names = arguments.only or list(builders)
 
-    print(f"CORDIC_ITERATIONS = {model.iterations()}, set index {set_source}")
+    print(f"CORDIC_ITERATIONS = {model.iterations()}, set function k27")
     for name in names:
         case = builders[name]()
         if name in LEVEL_ZERO_CASES:

@@ -47,7 +47,7 @@ module granby_dve_tb;
   localparam int          OVERFLOW_LINES      = 4;
 
   // The levels case runs after small_sphere, and the level reset test after it
-  localparam string       SPHERE_CASES        = "small_sphere,levels";
+  localparam string       SPHERE_CASES        = "small_sphere,carried_level@7,levels";
   localparam string       LEVEL_RESET_CASE    = "levels";
 
   // Directed cases: back-to-back frames (fields run) and hit streams
