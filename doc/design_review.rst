@@ -662,6 +662,14 @@ and sweeps, and its budgets were recomputed. Table 7.1 lists the findings.
      - throughput model with the RTL's protection of overflow lines (to be
        written); make line-rate on the RTL
 
+The specification takes the fixes of M1 (a take wins over a free at one
+pass, and the texel read's copy applies frees first) and M4 (a live bit per
+overflow line) in section 4.12. For M2 the floorplan check's band reaches 8
+points above the target, which holds the 32-pixel epochs (trial F35,
+60.2%), but not the overflow lines, which stay unbuilt in the RTL of this
+revision. M3 is open: neither Murphi model covers the kept write or the
+overflow lines yet.
+
 The following cases were worked through the changed rules and were handled
 correctly.
 

@@ -249,8 +249,8 @@ The block places no bound on the latency of a response. Its throughput was
 modelled and measured with the frame store taking one request per cycle and
 returning each response 32 to 128 clk cycles after its request, at most one
 response per cycle (*Texel cache throughput and victim protection*, sections
-2 and 12). Even with that frame store the 0.92 pixel per clock of the
-specification is met only on some content (specification, section 1). The
+2, 12 and 13). Even with that frame store the 0.92 pixel per clock of the
+specification is not yet met on every line (specification, section 1). The
 frame store does not set those rates, because it takes a request in every
 cycle, and in the throughput model the fill request queue never stalls a
 pixel on that content. A longer latency lowers the rate further.
@@ -283,11 +283,12 @@ of section 7 of that record has not been recorded with levels, so the rule
 stays in force until it has.
 
 The rule bounds the step but does not give the rate. Every frame measured
-in section 12 of that record lies within it, and on all but two of them some
-lines run below 0.92 pixel per clock on the RTL: the workload sphere down to
-0.44, the sideways frame of radius 1100 down to 0.55 and spheres of radius
-540 at a step of 0.57 down to 0.75. The rate of 0.92 can therefore be
-relied on only for content that has been measured to reach it.
+in section 12 of that record lies within it. On the RTL of section 13.4 of
+that record, 39 of their 14,052 lines run below 0.92 pixel per clock, on
+the workload sphere down to 0.90 and on the sideways frame of radius 1100
+down to 0.87, and spheres of radius 540 at a step of 0.57 meet it on every
+line. The rate of 0.92 can therefore be relied on only for content that has
+been measured to reach it.
 
 8 Constraints at the boundary
 =============================

@@ -37,7 +37,11 @@ k27-epoch32-overflow4-borrow-carry of model/throughput/line_rate.py, fill
 latency seed 1, responses returned earliest due first), the worst line of
 these frames runs at 0.934 pixel per clock with CORDIC_ITERATIONS = 10 (line
 911 of the sideways frame) and at 0.939 with 14. The RTL's rates are
-measured on the same frames by make line-rate. RTL: not yet measured.
+measured on the same frames by make line-rate. The RTL at this revision has
+every part of section 4 but the overflow lines of section 4.12, and misses
+the rate on a few lines: 39 of the 14,052 lines run below 0.92 with
+responses earliest due first, the worst at 0.870 (line 750 of the sideways
+frame), and the sustained workload's worst at 0.903.
 
 The ports, fields and registers are given in the interface description of
 granby-dve. This document gives the arithmetic, the pipeline, the cache, the
@@ -964,6 +968,11 @@ opens at edge 260.
 4.12 Overflow lines
 -------------------
 
+The overflow lines are specified here and were reviewed (design review,
+section 7), but the RTL at this revision does not have them yet: a line
+that finds no free way stalls the compare (table 4.5), as if every
+overflow line were protected.
+
 Four overflow lines O0 to O3, held in flip-flops beside the sets, take a
 line whose set has no free way. An overflow line holds one line of any set
 and level and writes no tag. For its fill tag and its records it borrows
@@ -982,13 +991,14 @@ probe        tag     12    tag code of the line's level and block (section 4.1)
 probe        way     1     lender, the way of the set whose code is borrowed
 probe        stamp   1     borrowed stamp, the inverse of the lender's stamp
 probe        last    9     sequence number of the line's last user
+probe        live    1     the last user has not yet retired
 texel read   valid   1     copy of the probe's valid bit
 texel read   code    10    copy of {stamp, way, set}
 texel read   data    120   {Cr, Cb, Y} of the line's texel in each bank
 texel read   filled  1     the fill response has been written
 ===========  ======  ====  ======================================================
 
-The four lines take 128 flip-flops in the probe and 528 in the texel read.
+The four lines take 132 flip-flops in the probe and 528 in the texel read.
 
 Lookup. Each bank compares its line {set, tag} with every valid overflow
 line beside its two ways. A line is never both in a way and in an overflow
@@ -998,17 +1008,13 @@ line's way and stamp for that bank, and the pass sets the line's last to
 the pixel's sequence number. It marks no vector bit and no epoch of the
 lender.
 
-Protection. With retire_seq the sequence number of the oldest pixel of the
-window and compare_seq that of the probed pixel, an overflow line is
-protected while it is valid, the window is not empty and its last user is
-in the window:
-
-* ((last - retire_seq) mod 512) < ((compare_seq - retire_seq) mod 512).
-
-retire_seq counts retirements one cycle late, as the window does (section
-4.5), which only releases a line later. A line whose last user lies 512 or
-more pixels back can count as protected again for a while. That only delays
-its reuse and the release of its lender.
+Protection. An overflow line is protected while it is valid and live. The
+pass that allocates or hits the line sets live, and live clears when the
+retirement count reaches last + 1, a 9-bit equality. The retirement count
+is registered one cycle late, as the window's (section 4.5), which only
+releases a line later. A difference of sequence numbers is not used,
+because a line idle for 512 pixels or more would alias back into the window
+and pin its lender (design review, row M4).
 
 Pinning. Way w of set s is pinned while a protected overflow line has set s
 and way w. A pinned way is neither free nor a victim and is not lent again,
@@ -1040,7 +1046,10 @@ Freeing. When a pass allocates way w of set s, or lends it to a new
 overflow line, every other valid overflow line with set s and way w is
 invalidated at that pass. Such a line is not protected, because the way
 would be pinned, so its fill has returned and no pixel of the window uses
-it. Both sweeps invalidate every overflow line (section 4.11).
+it. A pass can free a line and take the same line for another bank: the
+take wins, and the texel read's copy applies a pass's frees before its
+allocations, so that the new code is never lost (design review, row M1).
+Both sweeps invalidate every overflow line (section 4.11).
 
 The pixel ahead. The lookup forms the hit, protection and pinning results of
 the overflow lines twice, as found and with the allocations, last uses and
@@ -1114,10 +1123,10 @@ does not model.
 * The lender of an overflow line is the way not pinned with the younger
   epoch, where the model takes the way whose last user came later. The two
   can differ only when both ways were last used in one epoch.
-* The protection and the choice of an overflow line compare 9-bit sequence
+* The choice among unprotected overflow lines compares 9-bit sequence
   numbers, where the model compares whole pixel counts. They differ only for
-  a line whose last user lies 512 or more pixels back, which the RTL can
-  keep a while longer.
+  a line whose last user lies 512 or more pixels back. Protection itself is
+  exact (live bit).
 * The longitude step du is corrected by 16W once, where the model reduces
   it modulo 16W. The two agree for ub < 16W.
 * A core reset returns the level and the carried level to 0 and restarts
@@ -1475,10 +1484,13 @@ L, after global placement (floorplan check)  50.3%
 Bounding box, OpenROAD after placement       38%
 ===========================================  ==========
 
-The check passes from 5 points below the target to 7 points above it. The
-clock tree and most of the timing repair are still to come when it runs,
-and the epoch flip-flops of change 8 after freeze (section 7.7), which a hit
-rate of one pixel per clock needs, place the frozen L at 59.5%.
+The check passes from 5 points below the target to 8 points above it. The
+clock tree and most of the timing repair are still to come when it runs.
+The epoch flip-flops of change 8 after freeze (section 7.7), which a hit
+rate of one pixel per clock needs, placed the frozen L at 59.5%, and the
+512 more of the 32-pixel epochs of change 9 place it at 60.2% (trial F35,
+without the overflow lines). The overflow lines of section 4.12 would add
+about 650 flip-flops, some 1.4 points more, which the band does not hold.
 
 7.3 Macros
 ----------
@@ -1717,16 +1729,16 @@ No.   Change                                  Reason                            
                                                                                       and 10,719 after change 7, and 2.7%
                                                                                       more cell area (+70,144 um2). No
                                                                                       placement trial has been run on it.
-9     The set function is k27, the epochs     Whole frames of the line-rate runs      RTL: not yet measured.
-      span 32 pixels (three flip-flops per    reached 0.44 pixel per clock at worst,
-      set and way, 1536 in all), a tag write  held by pixels whose missing line
-      is kept in the port B stage for up to   found no free way (*Texel cache
-      three cycles against a read of its      throughput and victim protection*,
-      set, and four overflow lines in         section 12). In the cycle-level
-      flip-flops borrow a way's code. A line  throughput model these changes
-      starts at the level that the first      together keep every line of those
-      decision of the line before left        frames at 0.934 or more (section 1).
-      (sections 1, 3.6, 4.1 to 4.6 and
+9     The set function is k27, the epochs     Whole frames of the line-rate runs      Built without the overflow lines: 39
+      span 32 pixels (three flip-flops per    reached 0.44 pixel per clock at worst,  of the 14,052 lines stay under 0.92,
+      set and way, 1536 in all), a tag write  held by pixels whose missing line       0.870 at worst (sideways frame), 4 at
+      is kept in the port B stage for up to   found no free way (*Texel cache         14 iterations. Every bench run passes
+      three cycles against a read of its      throughput and victim protection*,      with the all-hit latency at 43, and
+      set, and four overflow lines in         section 12). In the cycle-level         the workload run gives 0.9871. The
+      flip-flops borrow a way's code. A line  throughput model these changes          synthesis gives 101,480 cells and
+      starts at the level that the first      together keep every line of those       12,102 flops, and trial F35 places
+      decision of the line before left        frames at 0.934 or more (section 1).    the L at 60.2%. The overflow lines
+      (sections 1, 3.6, 4.1 to 4.6 and                                                are not built (section 4.12).
       4.12).
 ====  ======================================  ======================================  ======================================
 

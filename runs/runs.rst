@@ -267,6 +267,11 @@ E34   F34's detailed route (0 violations, 9        sign-off    +0.026     0     
       again), finish; whole run recorded; derived
       antenna check: 2 hold buffer nets at 202.88
       and 202.06, none in a macro
+F35   line-rate RTL without the overflow lines     placement   -1.03      -24.98       -      -         -     3.137
+      (k27 sets, 32-pixel epochs, kept port B
+      write, carried level): floorplan check
+      60.2% of the L, over the 60% band; trial
+      only, not routed
 ====  ===========================================  ==========  =========  ===========  =====  ========  ====  =============
 
 The records beside this table give the causes and fixes:

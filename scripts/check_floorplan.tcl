@@ -53,10 +53,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
 
-# The band reaches 7 points above the target: the epoch flip-flops that a
+# The band reaches 8 points above the target: the epoch flip-flops that a
 # hit rate of one pixel per clock needs (change 8 after freeze) place the
-# frozen L at 59.5% (trial F21).
-set utilization_growth 0.07
+# frozen L at 59.5% (trial F21), and the 512 more of the 32-pixel epochs
+# that the line rate needs (change 9) at 60.2% (trial F35).
+set utilization_growth 0.08
 puts [format "L core area       %12.0f um2" $l_area]
 puts [format "cell area         %12.0f um2" $cell_area]
 puts [format "macro area        %12.0f um2" $macro_area]

@@ -23,7 +23,7 @@ OWN_SUMMARY   := $(OWN_DIR)/signoff_summary.txt
 OWN_FIRST     := handoff
 OWN_SIDE      := sustained-activity four-state four-state-bad tm2-spacing tm2-spacing-bad pin-order-check \
                  pin-order-bad pin-order-check-bad scan-shift flow-check-floorplan flow-check-clock-tree \
-                 flow-check-clock-tree-bad handoff-check handoff-check-bad line-rate line-rate-bad \
+                 flow-check-clock-tree-bad handoff-check handoff-check-bad line-rate line-rate-bad overflow-case \
                  power-windows power-windows-bad antenna-strict antenna-strict-bad
 OWN_AFTER     := em-grid em-grid-bad ir-report ir-report-bad
 OWN_CHECKS    := $(OWN_FIRST) signoff-run $(OWN_SIDE) $(OWN_AFTER)

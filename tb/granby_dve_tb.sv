@@ -28,9 +28,9 @@ module granby_dve_tb;
   localparam string       REVIEW_CASES        = "review_r1,review_r2,review_r3,review_r5@2,review_r7";
 
   // Cache cases that need exact cycle alignment, run with no gaps and every
-  // ready high. overflow_lines takes a core reset at its marker 2.
-  localparam string       SMOKE_CASES         = {"smoke,window_drained,tag_port_conflict,tag_queue_live,",
-                                                 "overflow_lines@2,kept_write"};
+  // ready high. overflow_lines runs alone (+cases=overflow_lines@2, make
+  // overflow-case) and takes a core reset at its marker 2.
+  localparam string       SMOKE_CASES         = "smoke,window_drained,tag_port_conflict,tag_queue_live,kept_write";
 
   // Check markers: bit 30 set, the kind in bits 27:24 and an argument in
   // bits 23:0. A segment runs to the next check marker, and a checkpoint

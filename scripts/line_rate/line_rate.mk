@@ -11,7 +11,7 @@ LINE_RATE_OBJ     := $(LINE_RATE_DIR)/obj
 LINE_RATE_BIN     := $(LINE_RATE_OBJ)/granby_dve_tb
 LINE_RATE_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: line-rate line-rate-bad
+.PHONY: line-rate line-rate-bad overflow-case
 
 # -----------------------------------------------------------------------------
 # Testbench, built once for every frame
@@ -71,3 +71,20 @@ line-rate-bad: $(LINE_RATE_BIN)
 	@grep -q "^cut_short .*540 lines without a rate, first 540" $(LINE_RATE_BAD)/report.txt
 	@grep -q "^timed_out .*timed out" $(LINE_RATE_BAD)/report.txt
 	@echo "line-rate-bad: the short and the stopped run are both rejected"
+
+# -----------------------------------------------------------------------------
+# Overflow case
+# -----------------------------------------------------------------------------
+
+# The smoke run's overflow_lines case alone, whose streams need the overflow
+# lines of the specification, section 4.12. It passes only on BENCH PASS
+# with no BENCH FAIL.
+OVERFLOW_CASE_LOG := $(LINE_RATE_DIR)/overflow_case.log
+
+overflow-case: $(LINE_RATE_BIN)
+	@mkdir -p $(LINE_RATE_DIR)
+	timeout 300 $(LINE_RATE_BIN) +test=smoke +cases=overflow_lines@2 +period_ns=$(LINE_RATE_PERIOD) \
+	  > $(OVERFLOW_CASE_LOG) 2>&1 || true
+	@grep -m 5 "ERROR" $(OVERFLOW_CASE_LOG) || true
+	@grep -E "^BENCH (PASS|FAIL)" $(OVERFLOW_CASE_LOG) || echo "overflow-case: no verdict"
+	@grep -qx "BENCH PASS" $(OVERFLOW_CASE_LOG) && ! grep -q "BENCH FAIL" $(OVERFLOW_CASE_LOG)

@@ -11,21 +11,20 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
 ![Placed L, trial F31: the present RTL on the frozen outline, with the tag pairs at the top of the upper arm along its left edge](doc/images/placed_l.png)
 
-The design is **not signed off**. This RTL counts every frame at the start
-of its own end-of-frame sweep, takes no AHB-Lite transfer while hresetn is
-low, and keeps the epoch of each cache way in flip-flops, so that a hit
-writes no tag and hits pass at one pixel per clock in any order (change 8
-after freeze, specification, section 7.7). Its synthesis gives 97,992
-cells and 11,569 flops. The flow places the tag pairs at the top of the
-upper arm along its left edge, and a diode beside every macro input pin
-from the placement stage on (F34): the L places at 58.7% at WNS +0.02 ns,
-the tree repairs to +0.021 ns, and the global route stage ends at -0.714
-ns (TNS -38.26 ns) with no overflow, against the -0.35 ns that detailed
-routing waits for, since its setup round stops on GRT-0228 (*Frozen
-outline and the registers at the macro pins*, sections 35 to 37).
+The design is **not signed off**, and **the RTL at this commit has no
+layout**. It changes the texel cache for the line rate (change 9 after
+freeze, specification, section 7.7): the set function k27, epochs of 32
+pixels in 1,536 flip-flops, a tag write kept in the port B stage for up to
+three cycles against a read of its set, and a start level carried from the
+line before. The four overflow lines that the change also specifies
+(specification, section 4.12) are not in the RTL yet. Its synthesis gives
+101,480 cells and 12,102 flops, and trial F35 places it at 60.2% of the L
+at WNS -1.03 ns before the tree. The last finished layout is run E34, of
+commit f9032ec and the RTL before this change; its figures below are
+marked E34.
 
-Run E34 is the layout of this RTL and of this commit's flow that went
-through sign-off: F34's detailed route (0 violations after 9 passes), the
+Run E34 is the layout of the RTL of commit f9032ec, with the flow of this
+commit, that went through sign-off: F34's detailed route (0 violations after 9 passes), the
 antenna stage, the ECO round, the finish stage and the GDS, the stages of
 `make build/flow/final.gds`. One whole sign-off run with --record (signoff
 1.6d) met setup (+0.026 ns slow), hold (+0.052 ns fast), the antenna rule,
@@ -47,19 +46,21 @@ same RTL, is the layout before it (section 36 of that record).
 
 ![Routed L, run E34: the present RTL after the detailed route, the antenna stage, the ECO round and the finish stage](doc/images/routed_l.png)
 
-The line rate of 0.92 pixel per clock is not met on whole frames: on every
-line of fourteen frames, `make line-rate` finds lines below it on twelve,
-down to 0.438 on the sustained workload sphere, where no free way is left
-in a set of two (*Texel cache throughput and victim protection*, section
-12). The goal bench_line_throughput now reads that line in the bench's
-workload run, 0.4438 on line 981, and stands in signoff/pending.
+The line rate of 0.92 pixel per clock is met on 14,013 of the 14,052 lines
+that `make line-rate` runs (responses earliest due first), against 11,961
+before the change. 39 lines stay below it, 36 of them on the sideways frame
+(down to 0.870) and one on each sustained workload frame (down to 0.903),
+where a pixel still finds no free way in its set; the overflow lines are
+meant for these (*Texel cache throughput and victim protection*, section
+13). The goal bench_line_throughput reads 0.9871 in the bench's workload
+run.
 
 ## Targets and results
 
-Every figure below is of the RTL of this commit. Function, synthesis,
-placement and global-route figures come from the bench, mutant and
-coverage runs of `signoff run` on it, `make line-rate`, and trials F21,
-F22a, F24 to F33 and F34 (*Frozen outline and the registers at the macro
+Function, synthesis and line-rate figures are of the RTL of this commit,
+from the bench, mutant and coverage runs of `signoff run` on it, `make
+line-rate` and trial F35. Global-route and routed figures are of the RTL of
+commit f9032ec, from trials F21, F22a, F24 to F33 and F34 (*Frozen outline and the registers at the macro
 pins*, sections 31 to 35 and 37). Routed figures marked E34 come from run
 E34's whole sign-off run (signoff 1.6d, --record, runs/signoff.csv) and
 the project's scripts on E34 under `make signoff` (section 37 of that
@@ -70,16 +71,16 @@ record).
 | Core clock, slow corner, routed | 7.042 ns | E34: setup WNS +0.026 ns slow, TNS 0; typical +1.694 ns, fast +2.406 ns; shift mode met | signoff slack, E34 |
 | Hold, routed | >= 0 | E34: +0.052 ns fast, +0.092 ns typical, +0.111 ns slow; shift mode +0.053 ns | signoff slack, E34 |
 | Core clock, global route | WNS >= -0.35 ns before detailed routing | **missed**: F34 (the flow of this commit) -0.714 ns, TNS -38.26 ns, no overflow, hold -0.111 ns fast (repaired again in the ECO stage), after its setup round 0 stopped on GRT-0228; F31 (the same RTL, the flow before the diodes at placement) -0.977 ns, TNS -110.93 ns. Before change 8, F19b: -0.413 ns after repair, 8 endpoints, TNS -0.99 ns (routed all the same) | runs F34, F31, F19b |
-| All-hit latency | <= 44 cycles | 43 for each of 3,961 all-hit pixels, among them streams of hits at one pixel per clock (480 alternating between two quads, 2,880 revisiting 90 filled quads in random order) | bench hit_latency |
-| Throughput, every 1080p60 line | >= 0.92 px/clk | **missed**: on every line of 14 whole frames, 12 have lines below 0.92; the sustained workload sphere spinning over noise 0.438 at worst (spin 0, line 981), 291 to 442 of its 1080 lines below; spheres of radius 540 over a 1920 x 1080 source 0.754 (pole toward the viewer) to 0.934; cause: no free way in a set of two. The goal's figure, the bench's workload run with line 981 of spin 0 after lines 977 to 980: 0.4438 (4,326 cycles), pending | make line-rate; bench workload |
-| Cells | about 88,000 planned; ceiling 176,000 | 97,992 after the flow's synthesis, 11,569 flops; signoff size passes on E34 | flow synthesis, signoff size (E34) |
-| Utilization of the L | 53% at RTL freeze | 58.7% placed on the frozen outline (the floorplan check on E34's placed database, F34), in the floorplan check's band of 48% to 60% (specification, section 7.2) | floorplan check, specification 7.6 |
+| All-hit latency | <= 44 cycles | 43 for each of 5,161 all-hit pixels, among them streams of hits at one pixel per clock (480 alternating between two quads, 2,880 revisiting 90 filled quads in random order, and 1,200 over 30 lines across two turns of the sequence number) | bench hit_latency |
+| Throughput, every 1080p60 line | >= 0.92 px/clk | **missed** on 39 of 14,052 lines (earliest-due responses; 40 oldest-first): sideways frame 36 lines, 0.870 at worst (line 750); sustained workload frames one line each, 0.903 at worst (spin 1, line 1046); every radius 540 frame met (0.921 at worst, tilted and rolled, line 990). At CORDIC_ITERATIONS = 14 (a scratch copy): 4 lines, 0.901 at worst (tilted and rolled, line 986). The goal's figure, the bench's workload run: 0.9871 | make line-rate; bench workload |
+| Cells | about 88,000 planned; ceiling 176,000 | 101,480 after the flow's synthesis, 12,102 flops (E34's RTL: 97,992, signoff size passes on E34) | flow synthesis |
+| Utilization of the L | 53% at RTL freeze | 60.2% placed on the frozen outline (trial F35), in the floorplan check's band of 48% to 61% (specification, section 7.2); E34's RTL 58.7% | floorplan check, F35 |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | **skew missed**: E34 routed (the project's clock tree check at sign-off's RC): insertion 2.888 ns slow; clk skew 1.148 ns slow, 0.882 ns typical, 0.703 ns fast, from the key delay registers u_geometry.u_key_delay (earliest); hclk skew 0.377 ns slow; trunk rule and width held on every trunk net | make flow-check-clock-tree, E34 |
 | Clock slew at registers | 150 ps, typical | E34: passes (signoff clocks); the project's check reads 108 ps at worst (clk) and 59 ps (hclk), typical | signoff clocks, flow-check-clock-tree, E34 |
 | Port skew | 0.5 ns | E34: passes (signoff clocks) | signoff clocks, E34 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control; the survivor, decision_collision[2] stuck at 0, never reaches a port, since the stamp test already rejects the colliding read | signoff mutants |
-| Coverage | 90% of lines and branches | 1297 of 1299 lines and 484 of 485 branches (the tag queue's supersede test, which only the refresh writes reached often, is the branch missed) | signoff coverage |
-| Bench | every run | 16 of 16 pass | signoff bench |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control. Two survivors: decision_collision[2] stuck at 0, which never reaches a port, since the stamp test already rejects the colliding read; and bit 4 of the tag write applied to a front queue word (apply_write in u_probe.front_base) stuck at 0, new with this RTL and not yet answered by a test | signoff mutants |
+| Coverage | 90% of lines and branches | 1318 of 1320 lines and 502 of 503 branches (the tag queue's supersede test is the branch missed) | signoff coverage |
+| Bench | every run | 16 of 16 pass; the overflow_lines case, run alone by `make overflow-case`, fails (pending) | signoff bench, make overflow-case |
 | Static drop | 2% per rail at 1.25 times peak (1.6% at peak) | E34: sign-off's ir 1.16% VDD, 1.12% VSS at peak (187.3 mW, line 360's window); the project's script at 1.25 times the load (sign-off's RC) 1.46% VDD, 1.42% VSS at peak (189.1 mW), 1.20% and 1.17% sustained (153.8 mW) | signoff ir, make reports, E34 |
 | EM on the grid at 1.25 times peak | 60% of the LEF DC limit | E34 routed (sign-off's RC): 47.3% at worst (VDD Metal1), VSS Metal1 38.8%, Metal5 37.1%, Via4 31.4% (estimated), TopMetal1 26.9%, the other via layers 19.0% at most; taps up to 48.7 mA (52.7% of their cuts' limit) | make reports (doc/grid), E34 |
 | DRC, LVS | clean | E34: DRC clean (3 of 3 items, 5,695 s); LVS clean (10 of 10 items) | signoff drc, lvs, E34 |
@@ -257,7 +258,8 @@ record).
   that resets the fabric during traffic; the RTL before loaded KEY_GAIN's
   value at the first edge of the reset).
 - Hits pass the probe at one pixel per clock: the epoch of each way's last
-  use is kept in 1,024 flip-flops beside the recently-used vectors, with
+  use is kept in flip-flops beside the recently-used vectors (1,024 then,
+  1,536 since the 32-pixel epochs of change 9), with
   bit 8 restored from them, so a hit writes no tag, and the refresh writes
   and their stalls are gone (bench run hit_latency: 480 hits alternating
   between two quads leave in 480 cycles and 2,880 hits over 90 quads in
@@ -289,36 +291,53 @@ record).
   sign-off's ir and power groups and the drop and EM report ran at it. It
   must be measured again on the next layout.
 
+- The line rate, from 2,091 of 14,052 lines below 0.92 to 39 (`make
+  line-rate`): the model was corrected for the level bias and the
+  issue-stage hold of a read that meets the staged write, which it had left
+  out, and its attempts found the change (throughput record, section 13),
+  reviewed before its RTL (design review, section 7). The RTL takes the
+  set function k27, which spreads the meridian walks that x3u5 put into one
+  set, 32-pixel epochs in flip-flops, the tag write kept in the port B
+  stage instead of holding the read (the whole loss of the upright frame,
+  now 0.990 at worst), and the carried start level. The globe_42 lines 236
+  to 247 now run at 0.987 at worst (line 246: 0.852 before), and the frame
+  with the pole toward the viewer at 0.922 (line 600: 0.743 before). The
+  bench's workload run reads 0.9871 for the goal (0.4438 before), and its
+  eleven marked lines 0.987 to 1.000. New bench cases cover the kept write,
+  the carried level and hit streams over many lines; the reference model
+  carries the level.
+
 ## Open
 
 Each open sign-off item stands in signoff/pending with its figure.
 
-- Layout of the present RTL (sections 31 to 37 of *Frozen outline and
-  the registers at the macro pins*). The global route stage ends at
-  -0.714 ns (F34), beyond the -0.35 ns that detailed routing waits for,
-  since its setup round stops on GRT-0228 (an edge usage of 65535, an
-  underflow in the router) before it repairs anything; trial F33 showed
-  that the clock nets' non-default rules are not its cause. E34 was
-  routed all the same, and its ECO round closed setup and hold; it misses
-  clock skew and the derived antenna check (rows below). The layout is of
-  an RTL that misses the line rate, so a mended RTL needs a layout of its
-  own.
-- Line rate: `make line-rate` fails (signoff/pending, line_rate_script).
-  On every line of 14 whole frames, with the frame store of the
-  integration notes, section 7.1, 24 of 28 runs (12 frames, each with
-  earliest-due and oldest-first responses) have lines below 0.92, down to
-  0.438 on the sustained workload sphere and 0.754 on a sphere of radius
-  540 with the pole toward the viewer. The throughput model puts the loss
-  in pixels whose missing line finds no free way in its set of two, and
-  the fill request queue and the frame store never stall them
-  (*Texel cache throughput and victim protection*, section 12). The
-  specification, section 1, and the integration notes, section 7, state
-  the rate as missed. The goal bench_line_throughput reads the bench's
-  workload run, which now also sends line 981 of spin 0 with the four
-  lines ahead of it for the cache state and measures each line from its
-  first coordinate accepted to the first of the next line: 0.4438 on line
-  981 (the whole-frame run gives it 0.4381), so the goal fails and stands
-  in signoff/pending. The five marked lines keep 0.9249 to 0.9943.
+- Layout of the RTL at this commit: none yet. It needs one run of the flow
+  of this commit to GDS and a whole sign-off run. E34 (commit f9032ec) is
+  the last finished layout; its global route stage ended at -0.714 ns
+  (F34), beyond the -0.35 ns that detailed routing waits for, since its
+  setup round stops on GRT-0228, and it was routed all the same. Trial F35
+  places this RTL at 60.2% of the L and WNS -1.03 ns before the tree
+  (F34's RTL: 58.7%).
+- Line rate: `make line-rate` fails (signoff/pending, line_rate_script) on
+  39 of 14,052 lines (40 with oldest-first responses): 36 on the sideways
+  frame, down to 0.870, and one on each sustained workload frame, down to
+  0.903. The cause is the stall of a pixel whose missing line finds both
+  ways of its set protected. The change's four overflow lines
+  (specification, section 4.12) take such a line in the throughput model,
+  which then keeps every line at 0.926 or more at 10 and 14 CORDIC
+  iterations (*Texel cache throughput and victim protection*, section 13).
+  They are specified and reviewed (design review, section 7, with the
+  fixes of rows M1 and M4), not built: a first RTL of them did not yet
+  meet the cycle in synthesis, and they would take the L about 1.4 points
+  over the floorplan check's band (row M2).
+- The bench's overflow_lines case, which needs the overflow lines, fails:
+  `make overflow-case` runs it alone (signoff/pending, overflow_case_script;
+  72 coordinates take 1,845 cycles where the case allows a stream at one
+  per clock, and no fill request goes to an overflow line).
+- The Murphi models do not yet cover the kept port B write or the overflow
+  lines (design review, row M3): the kept write went into the RTL before its
+  model check, checked only by the bench, the cache unit testbench's tag
+  shadow and the throughput model.
 - Clock skew (the project's check, E34): 1.148 ns at the slow corner,
   0.882 ns typical and 0.703 ns fast against 0.6 ns, from the key delay
   registers of u_geometry.u_key_delay (the earliest sinks); insertion
@@ -333,16 +352,14 @@ Each open sign-off item stands in signoff/pending with its figure.
   antenna check passes both nets, so the finish stage's antenna rounds do
   not see them, and no ECO of their own has been run. No gate inside a
   macro is marked. Sign-off's antenna check passes.
-- A read that meets a staged tag write waits a cycle in the issue stage.
-  Only allocations write tags now, so a pixel behind hits alone never
-  waits, but a hit right behind an allocation of its set can.
+- A read that meets the tag write in the port B stage keeps that write
+  there for up to three cycles, and only a fourth meeting in a row holds
+  the pixel a cycle in the issue stage. The pop of the tag write queue now
+  depends on the read compare of the pixel behind, a path that no layout
+  has timed yet.
 - Coverage misses the tag queue's supersede branch (two lines): only
   refresh writes reached it often, and no case yet allocates a way again
   while its last allocation is still queued.
-- Throughput margin on the bench: line 40 of the workload run stays at
-  0.925, and 0.923 at the worst of 20 seeds, against 0.92 (E26's RTL; the
-  present RTL gives 0.9249 at the default seed). This margin holds only for
-  the five marked lines, not for the worst line of whole frames.
 - Hand-off: views/ holds E34's abstract and timing models, built from a
   layout that misses clock skew and the derived antenna check, of an RTL
   that misses the line rate. The integration notes' outline, tap currents
