@@ -9,7 +9,7 @@ frame-store controller, then filtered, shaded and keyed. It is a flat IHP
 SG13G2 block at 142 MHz with an AHB-Lite control port at 71 MHz, fourteen
 RM_IHPSG13_2P_256x32_c2_bm_bist macros and an L-shaped outline.
 
-![Placed L, trial F31: the present RTL on the frozen outline, with the tag pairs at the top of the upper arm along its left edge](doc/images/placed_l.png)
+![Placed L, trial F35: the RTL of this commit on the frozen outline (placement only), with the tag pairs at the top of the upper arm along its left edge](doc/images/placed_l.png)
 
 The design is **not signed off**, and **the RTL at this commit has no
 layout**. It changes the texel cache for the line rate (change 9 after
