@@ -334,10 +334,12 @@ Each open sign-off item stands in signoff/pending with its figure.
   `make overflow-case` runs it alone (signoff/pending, overflow_case_script;
   72 coordinates take 1,845 cycles where the case allows a stream at one
   per clock, and no fill request goes to an overflow line).
-- The Murphi models do not yet cover the kept port B write or the overflow
-  lines (design review, row M3): the kept write went into the RTL before its
-  model check, checked only by the bench, the cache unit testbench's tag
-  shadow and the throughput model.
+- The Murphi models now cover the kept port B write and the overflow lines
+  (`make model model-seeded`: 9 configurations pass, 14 seeded faults
+  caught, 22 minutes), but only after the kept write went into the RTL, and
+  their findings (model/murphi/FINDINGS.txt) are not yet folded into the
+  specification, section 10.2, and the verification plan, section 8, whose
+  figures still describe the models before the change.
 - Clock skew (the project's check, E34): 1.148 ns at the slow corner,
   0.882 ns typical and 0.703 ns fast against 0.6 ns, from the key delay
   registers of u_geometry.u_key_delay (the earliest sinks); insertion
