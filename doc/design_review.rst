@@ -667,8 +667,10 @@ pass, and the texel read's copy applies frees first) and M4 (a live bit per
 overflow line) in section 4.12. For M2 the floorplan check's band reaches 8
 points above the target, which holds the 32-pixel epochs (trial F35,
 60.2%), but not the overflow lines, which stay unbuilt in the RTL of this
-revision. M3 is open: neither Murphi model covers the kept write or the
-overflow lines yet.
+revision. For M3 both Murphi models now cover the kept write and the overflow
+lines, with a seeded fault for each new rule, but they were run after the
+kept write went into the RTL, and their findings are not yet folded into
+the specification.
 
 The following cases were worked through the changed rules and were handled
 correctly.
